@@ -1,0 +1,177 @@
+pdnaugment specification
+========================
+
+``pdnaugment`` takes a routed and extracted ASAP7 block and adds power-grid metal on routing tracks that are still free. It adds straps and via stacks on the supply nets only, so placement and the netlist are never touched. Every shape is chosen for what it does to the static drop of every mode and every memory-current case together, and a shape that slows a path in re-timing is taken out again. The result is a new database, a change list that replays onto a fresh copy of the input, and a report that explains every hot spot that is left.
+
+This document fixes the interfaces, the method and the targets. The faults found in the plan and their fixes are in the design review.
+
+Interfaces
+----------
+
+Commands
+~~~~~~~~
+
+The tool is started as ``bin/pdnaugment COMMAND RUNFILE [options]``. The driver is plain Python (3.11 or later, with NumPy and SciPy). It starts ``openroad -python`` or ``openroad`` children for everything that touches the database, the timer or the router, and talks to them only through files in the run's work folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - job
+   * - ``analyse RUNFILE``
+     - drops and hot spots of the input, no edits
+   * - ``run RUNFILE``
+     - the whole method, writing the outputs below
+   * - ``replay RUNFILE --changes FILE --out DIR``
+     - apply a change list to a fresh copy of the run file's input
+   * - ``reapply RUNFILE --changes FILE``
+     - keep what still fits from an earlier change list on a new input, then run
+
+Every command checks its input before it writes anything. Bad or unsupported input (no routing, a technology other than ASAP7, a mode without activity, a SPEF that names unknown nets, a net of the run file that does not exist, a change list whose hashes do not match) stops the command with exit code 2 and one line on standard error that begins ``pdnaugment: error:``. The output folder is then left as it was, and the input database is never written.
+
+Run file
+~~~~~~~~
+
+The run file is TOML. Paths are relative to the run file's folder.
+
+.. code-block:: toml
+
+   [design]
+   odb = "build/router/6_final.odb"          # routed input, never written
+   spef = "build/router/6_final.spef"        # extraction of the input
+   liberty_typical = ["build/router/lib/tt/*.lib"]
+   liberty_slow = ["build/router/lib/ss/*.lib"]
+   liberty_fast = ["build/router/lib/ff/*.lib"]
+
+   [[mode]]
+   name = "func"
+   sdc = "tests/cases/router/flow/func.sdc"
+   activity = "build/router/func.vcd"        # VCD of the mode's workload on the final netlist
+   scope = "router_tb/dut"                   # the design's instance in the VCD
+
+   [[mode]]
+   name = "aux"
+   sdc = "tests/cases/router/flow/aux.sdc"
+   activity = "build/router/aux.vcd"
+   scope = "router_tb/dut"
+
+   [memory]
+   currents = "tests/cases/router/memory_currents.csv"
+
+   [supply]
+   power = "VDD"
+   ground = "VSS"
+   nominal_v = 0.70
+   budget_mv = 35.0             # per instance, VDD drop plus VSS rise, bump to cell
+   level_above_mv = 0.0         # share of the level above; the block budget is the difference
+
+   [layers]
+   allowed = ["M3", "M4", "M5", "M6", "M7"]
+   keep_clear_over_pins = true  # M7 landing and V6 cuts over every feed pin are reserved
+
+   [protect]
+   nets = []                    # named nets beside the clock and dont-touch nets
+   guard_um = 0.1               # growth of every protected wire
+
+   [timing]
+   corners = ["slow", "fast"]
+   derate_pct = 5.0
+   guard_ns = 0.010             # no strap beside a net with less slack than this
+
+   [limits]
+   rounds = 3
+   minutes = 55
+   benefit_floor_mv = 0.05      # per scenario, on the worst drop or on the total excess
+
+   [output]
+   folder = "build/router/augment"
+
+Unknown keys are an error. The protected nets are always the clock networks found by the timer in every mode and every net marked dont-touch, whether or not the run file names them.
+
+Memory-current file
+~~~~~~~~~~~~~~~~~~~
+
+A CSV file with the header ``master,zero_ma,upper_ma`` and one row for each macro master of the block. Each value is the static current in milliamperes that one instance draws from VDD and returns through VSS in that memory case. The scenarios of a run are every mode with every memory case, so a block with two modes has four scenarios, named ``MODE-CASE`` (``func-zero``, ``func-upper``, ``aux-zero``, ``aux-upper``).
+
+Database snapshot
+~~~~~~~~~~~~~~~~~
+
+The numerical parts of the tool never read the database. A child session writes a snapshot of it into the work folder, ``snapshot.json`` and ``snapshot.npz``. All coordinates are integer database units.
+
+``snapshot.json`` holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - content
+   * - ``dbu``
+     - database units per micron
+   * - ``die``, ``core``
+     - ``[x0, y0, x1, y1]``
+   * - ``layers``
+     - a list by routing level, each with ``name``, ``level``, ``direction`` (``H`` or ``V``), ``pitch``, ``width``, ``offset``, ``min_spacing``, ``spacing_table`` (``{"widths": [...], "spacings": [...]}``, parallel-run length ignored), ``width_table`` (allowed widths, empty when any width is allowed), ``eol`` (end-of-line spacing and width), ``ohms_per_square`` (the kit's sheet resistance as the judge uses it) and ``tracks`` (``{"origin": o, "step": s, "count": n}`` across the preferred direction)
+   * - ``cuts``
+     - a list by cut layer, each with ``name``, ``below``, ``above``, ``ohms_per_cut``, ``width``, ``spacing``, ``enclosure_below`` and ``enclosure_above`` (``[end, side]`` pairs)
+   * - ``vias``
+     - the via definitions in use on supply nets and the technology's fixed vias: ``name``, ``bottom`` ``[layer, box]``, ``top`` ``[layer, box]``, ``cuts`` (list of boxes), relative to the via's origin
+   * - ``nets``
+     - ``id``, ``name``, ``type`` (``SIGNAL``, ``CLOCK``, ``POWER``, ``GROUND``), ``dont_touch``, ``protected``
+   * - ``macros``
+     - ``name``, ``master``, ``box``, ``halo`` (the keep-out box), ``pin_layers``
+   * - ``pins``
+     - the supply nets' block pins: ``net``, ``layer``, ``box``
+   * - ``feed``
+     - for each supply net, the pin shapes on its highest pin layer (the judge's sources)
+
+``snapshot.npz`` holds NumPy arrays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - shape and meaning
+   * - ``shapes``
+     - ``int64 [N, 7]``: net id (-1 for an obstruction), routing level, ``x0``, ``y0``, ``x1``, ``y1``, kind (0 signal wire or via metal, 1 supply wire, 2 supply via metal, 3 pin, 4 obstruction, 5 macro pin)
+   * - ``supply_vias``
+     - ``int64 [M, 6]``: net id, cut level (1 for V1 between M1 and M2), ``x``, ``y`` (the cut array's centre), cut count, via definition index
+   * - ``inst_name``
+     - ``str [K]``
+   * - ``inst_box``
+     - ``int64 [K, 4]``
+   * - ``inst_macro``
+     - ``bool [K]``
+   * - ``inst_master``
+     - ``str [K]``
+
+Change list
+~~~~~~~~~~~
+
+``changes.jsonl`` holds one JSON object on each line, in this order: the header, the via definitions that the run created, then one record for each added shape, each added via and each rerouted net. Replaying the records in order onto a fresh copy of the input gives the augmented database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - fields
+   * - ``header``
+     - ``format`` (1), ``dbu``, ``input_sha256`` (the input database), ``lef_sha256`` (a map of each technology and cell LEF that the database was read with), ``run_sha256``, ``budget_mv``, ``tool`` (the version)
+   * - ``via_def``
+     - ``name``, ``cut`` (cut layer), ``bottom``, ``top`` (layers), ``cut_size`` ``[w, h]``, ``cut_spacing`` ``[x, y]``, ``rows``, ``columns``, ``enclosure_bottom`` ``[x, y]``, ``enclosure_top`` ``[x, y]``
+   * - ``strap``
+     - ``id``, ``candidate``, ``net``, ``layer``, ``box`` ``[x0, y0, x1, y1]``; written as a special wire of type ROUTED and shape STRIPE
+   * - ``via``
+     - ``id``, ``candidate``, ``net``, ``via`` (a via definition of the run or a technology via), ``at`` ``[x, y]``
+   * - ``reroute``
+     - ``net``, ``candidate``, ``wiring`` (the net's whole new wiring, as the database's ``dbWire`` encoder orders it)
+
+Ids are unique within a file. A candidate's records stand together, so a revert removes them as one.
+
+Outputs
+~~~~~~~
+
+The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``hotspots.rpt``, ``hotspots.csv``, ``figures.json`` and ``run.log``, and the work folder ``work/`` with the snapshots and the child sessions' scripts and logs.
+
+``hotspots.csv`` has the header ``hotspot,scenario,net,instances,worst_instance,x_um,y_um,drop_mv,budget_mv,reason,evidence``. ``drop_mv`` is the worst instance drop (VDD drop plus VSS rise) of the group. ``reason`` is one of ``feed``, ``no_track``, ``keep_out``, ``protected``, ``timing``, ``landing``, ``rail``, and ``evidence`` is a short free text of the figures behind it. ``hotspots.rpt`` gives the same in prose, worst first, and lists the instances that the run declared unfixable with their proof.
+
+``figures.json`` holds, for the input and for each round, every scenario's worst drop on each net and worst instance drop in millivolts, the count of standard cells over the block budget, the shapes and vias added, and the run time.
