@@ -1,0 +1,15 @@
+# wildspitze-pdn
+PYTHON ?= python3
+OPENROAD_PYTHON ?= /usr/bin/python3
+export PYTHONPATH := $(CURDIR)
+
+.PHONY: test ci full
+test:
+	$(PYTHON) -m pytest -q tests/unit
+
+-include tests/cases/router/router.mk
+-include tests/cases/router/flow/flow.mk
+-include baseline/baseline.mk
+-include tests/e2e/e2e.mk
+
+ci: test
