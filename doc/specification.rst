@@ -175,3 +175,44 @@ The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``
 ``hotspots.csv`` has the header ``hotspot,scenario,net,instances,worst_instance,x_um,y_um,drop_mv,budget_mv,reason,evidence``. ``drop_mv`` is the worst instance drop (VDD drop plus VSS rise) of the group. ``reason`` is one of ``feed``, ``no_track``, ``keep_out``, ``protected``, ``timing``, ``landing``, ``rail``, and ``evidence`` is a short free text of the figures behind it. ``hotspots.rpt`` gives the same in prose, worst first, and lists the instances that the run declared unfixable with their proof.
 
 ``figures.json`` holds, for the input and for each round, every scenario's worst drop on each net and worst instance drop in millivolts, the count of standard cells over the block budget, the shapes and vias added, and the run time.
+
+Method
+------
+
+A run works in rounds. Each round chooses metal against a resistor model of the block, routes the signal nets that the chosen via stacks displace, and then checks the result with the real extractor and timer. This section describes the tool's own steps. How the judge sees the result is under Targets.
+
+1. **Analyse.** We build a resistor network for each supply net from the snapshot and solve it in every scenario. Instance currents are computed the way the judge computes them. Activity comes from the mode's VCD alone, drivers and loads from the SDC, parasitics from the current layout, and the power at the typical corner is divided by the nominal supply. A macro draws its master's current from the memory-current file through its own supply pins. An instance's drop is its VDD drop plus its VSS rise, because the cell sees the difference.
+
+2. **Candidates.** A candidate is one strap on a run of free tracks of an allowed layer, together with every via that ties it to the same net's grid where the two cross. Ties are built from the LEF's fixed vias and cut classes as well as from its generate rules, so that a narrow strap can tie to a stock strap. A via stack down to the rails needs a legal landing on every layer that it passes. A candidate with fewer than two legal ties is discarded, so an added shape can never float.
+
+3. **Rank.** One adjoint solve per scenario and net gives the sensitivity of the objective to every candidate's conductance. The objective is the sum, over all scenarios and over the standard cells still in the objective, of each instance drop above the internal target, plus a smooth maximum of each net's worst drop in each scenario. Metal near the feed pins, or on the path by which current reaches a busy region through its neighbour, therefore ranks high even when the worst cell lies elsewhere. A memory beside a busy datapath is the usual case (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2).
+
+4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is the tracks used plus the coupling added to neighbouring signal nets. No candidate is taken beside a net under the slack guard. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
+
+5. **Reroute.** A chosen stack whose landing is held by an ordinary signal net may rip that net. The nets ripped in a round are routed in one router call, in a scratch session read from the DEF. In that session every other net is held as special wiring, and the tracks beside nets under the slack guard are blocked. The router's checker then runs over the touched windows. A net that fails has its candidate dropped and its old wiring restored, and the others are routed again. A session error such as DRT-1231 on a pin that nobody touched is retried in smaller groups, which may also rip the nets that the error names. Every ripped net is recorded against the candidate that caused it, and new wiring is spliced into the database only after the checker is clean.
+
+6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A path is worse when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected, and the method returns to step 4.
+
+7. **Write.** The last accepted state is saved with its change list, and the hot-spot report is written.
+
+Added straps are special wires of type ROUTED and shape STRIPE, because FIXED wires stall the router. Extraction, timing and power never run in a session that saves a database, because ``extract_parasitics`` drops the router's patches from the block in memory.
+
+Restoring wiring after a revert
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Wiring that a revert brings back is not legal by default, because later batches may have used its tracks, and a strap may have tied to the grid through a stack that has just gone. Before the reverted state is accepted, each restored wire is checked against the current occupancy, and the ties of every strap that tied through a reverted shape are counted again. A restored net that conflicts is rerouted, or its blocking candidate is reverted as well. A strap left with fewer than two ties is reverted. Only then does the router's checker run over the touched windows, and only a clean state is accepted.
+
+Stop rule
+~~~~~~~~~
+
+Selection ends when the best available batch improves neither any scenario's worst drop on either net, nor the total excess over the internal target of the cells still in the objective, by more than the benefit floor. A run also ends at its cap on rounds or on minutes. A new round is begun only if the elapsed time plus the longest round so far and the final write still fit inside the cap. The run always ends on the last accepted state, which is the last one whose timing is no worse than the input's.
+
+Unfixable cells
+~~~~~~~~~~~~~~~
+
+A cell stays in the objective until selection has ended, however little the metal near it helps. For each standard cell that is then still above the block budget in some scenario, the tool builds a proof state. It adds to the final state every candidate that the rules allow along the cell's whole current path from the feed pins, reroutes that the rules permit included. The current path is every branch of the network that carries at least 1% of a unit current drawn at the cell, taken from the adjoint solve, grown by one stock grid pitch (5.4 um). If the cell is still above the block budget in the solved proof state, that state is written as its own database and change list and judged by ``ir`` in all four variants. The cell is listed as unfixable only when the judged proof state also leaves it above the block budget. Its entry in ``hotspots.rpt`` names the proof run and the reason. A proof state is never the tool's output.
+
+Hot spots
+~~~~~~~~~
+
+A hot spot is a group of standard cells above the internal target in some scenario. Cells that lie within one stock grid pitch of each other belong to the same group. Each group gets one main reason from the list under Outputs, with the figures behind it.
