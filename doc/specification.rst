@@ -216,3 +216,122 @@ Hot spots
 ~~~~~~~~~
 
 A hot spot is a group of standard cells above the internal target in some scenario. Cells that lie within one stock grid pitch of each other belong to the same group. Each group gets one main reason from the list under Outputs, with the figures behind it.
+
+Grid and geometry
+-----------------
+
+Start grid
+~~~~~~~~~~
+
+The start is the grid that the platform's own PDN script builds, and it is never thinned. The platform picks its script by whether ``BLOCKS`` names hardened sub-blocks, not by whether macros are present. Our blocks hold memory macros but no hardened sub-block, so the platform's configuration selects ``grid_strategy-M1-M2-M5-M6.tcl``, which builds the following grid with its block pins on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width (um)
+     - pitch (um)
+     - offset (um)
+   * - M1, M2
+     - follow-pin rails on every row, tied by V1
+     - 0.018
+     - 0.54
+     - 0
+   * - M5
+     - vertical VDD and VSS straps, 0.072 um apart, tied to the M2 rails by stacked vias
+     - 0.12
+     - 5.4
+     - 0.300
+   * - M6
+     - horizontal VDD and VSS straps, 0.096 um apart, tied to M5
+     - 0.288
+     - 5.4
+     - 0.513
+   * - M4 to M5
+     - a macro grid for each orientation, halo 2 um, tying the memories' M4 supply pins to the M5 straps
+     - 
+     - 
+     - 
+
+There is no ring. The other script, which the platform uses only when ``BLOCKS`` is set, draws M5 at 2.16 um and M6 at 4.32 um pitch with a ring on M5 and M6, and is not our start.
+
+Layers and strap widths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tool adds metal on M3 to M7. M1 and M2 carry the rails and get no added metal, and M8 and M9 belong to the level above. Strap widths come only from each layer's width table. Every value there spans an odd number of tracks, so a strap's centreline stays on a track. Spacing is checked against each neighbour at the rule for the wider of the two shapes, with the end-of-line and corner rules at strap ends. On M4 to M7 any shape wider than the layer's minimum width needs 0.072 um to its neighbours, so a wide strap also keeps one track empty on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - track pitch (um)
+     - strap width (um) and tracks taken
+   * - M3
+     - vertical
+     - 0.036
+     - 0.018 (1), 0.090 (3), 0.162 (5), 0.234 (7)
+   * - M4
+     - horizontal
+     - 0.048
+     - 0.024 (1), 0.120 (5), 0.216 (7)
+   * - M5
+     - vertical
+     - 0.048
+     - 0.024 (1), 0.120 (5), 0.216 (7)
+   * - M6
+     - horizontal
+     - 0.064
+     - 0.032 (1), 0.160 (5), 0.288 (7)
+   * - M7
+     - vertical
+     - 0.064
+     - 0.032 (1), 0.160 (5), 0.288 (7)
+
+The tracks taken are those under the strap plus those that must stay empty beside it. For example, a 0.12 um M5 strap centred on a track has its edges 0.06 um from the centre. A minimum wire two tracks over has its near edge 0.084 um from the centre, which leaves 0.024 um where 0.072 um is needed. A wire three tracks over leaves exactly 0.072 um, so the strap takes five tracks. M3 has no wide-metal rule, so its straps take only the tracks under them.
+
+Keep-outs and protected nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Macro outlines with their halos, and the macros' pin layers inside those halos, are blocked for every added shape. So is every wire of a protected net, grown by the guard distance. The protected nets are:
+
+- the clock network of every mode, as the timer finds it with that mode's case analysis, from each clock source through the clock mux to the register and macro clock pins,
+- every net marked dont-touch,
+- the nets that the run file names,
+- the nets of paths that a revert has protected during the run.
+
+A protected net is never ripped. The guard is 0.1 um from the protected wire's edge. On every allowed layer this leaves at least two empty tracks between a protected wire and any added shape (on M4 and M5 the second track's wire edge lies 0.072 um away and the third's 0.120 um, on M6 and M7 the second's 0.096 um and the third's 0.160 um).
+
+Reserved landings over feed pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level above reaches each feed pin through M7 landings and V6 cuts directly over the pin. Both layers are therefore reserved over the whole box of every feed pin, from floorplan onward. The test blocks' flow places routing obstructions on M7 and V6 over each pin as soon as the pins are made, so the stock router keeps signal nets clear of them. The owner's baseline script and the tool treat the same boxes as blocked for every shape that they add, supply straps included.
+
+Feed
+----
+
+Each block is fed from a flip-chip bump array over it. Every bump site becomes block pins on the M6 straps of its own net inside the bump's footprint. The judge feeds each net over its block pins on their highest layer, and the tool reads the same pins from the snapshot, so both see the same feed.
+
+The bump pitch is taken from the range of fine-pitch flip-chip attach that dies of this class of process use, copper pillars and micro-bumps from about 40 um to about 150 um between bumps. This range is an assumption, since no document of the project gives the package. VDD and VSS sites alternate in a checkerboard, so the sites of one net lie a per-net pitch apart along each axis. The array is aligned so that each net has at least two by two sites on each block, with every footprint wholly on the core. For a block of width W and a footprint b this needs a per-net pitch of at most W - b, for example about 100 um on a block of 117 um with a 16 um footprint. The start's drop grows about as the square of the pitch, and the pitch is chosen so that the stock start shows cells beyond the block budget, as the blocks that owners bring do. A 16 um footprint holds two or three M6 straps of one net at the stock 5.4 um pitch.
+
+Both full-size blocks use the same array. The CI block, about 40 um across, has its own pitch under the same two-by-two rule.
+
+.. note::
+
+   Open item. The per-net pitch, the footprint, the array's offset on each block and the CI block's pitch are chosen by the router feed trial, whose run record is not yet written. Until it is, the level-above share below is worked at a per-net pitch of 50 um and a 16 um footprint.
+
+Memory currents
+---------------
+
+The kit's memory models carry placeholder power tables, so the tool and the judge both read a run-time copy of their Liberty with those tables zeroed, and memory current is an input. Each master has two cases. The zero case draws nothing. The upper case is a bound derived from the master's pins and clock, by the static method of Full-Chip Verification Methods for DSM Power Distribution Systems, Section 3.1, with every pin switching in every cycle:
+
+.. math::
+
+   I_\mathrm{upper} = \Big(\sum_\mathrm{pins} C_\mathrm{pin}\Big)\, V_\mathrm{nom}\, f_\mathrm{max} + I_\mathrm{internal}
+
+Here C_pin is each input pin's Liberty capacitance and each output's extracted load, every pin is taken as rising once per access with an access in every cycle, V_nom is 0.70 V, f_max is the fastest clock that any instance of the master runs on in any mode, and I_internal is a stated estimate of the array's own current per access at that rate. The bound leaves out leakage (the models give none), short-circuit current, and the peak within a cycle, which static analysis averages away. The judge's upper variants take ``power.macro_mw`` for each master as ``upper_ma`` times 0.70 V.
+
+.. note::
+
+   Open item. The figures for each master of the router, with their arithmetic and the internal estimate, come from the router memory-current run record, which is not yet written. They are recorded before the first start is measured.
