@@ -63,7 +63,7 @@ The run file is TOML. Paths are relative to the run file's folder.
    ground = "VSS"
    nominal_v = 0.70
    budget_mv = 35.0             # per instance, VDD drop plus VSS rise, bump to cell
-   level_above_mv = 0.0         # share of the level above; the block budget is the difference
+   level_above_mv = 1.1         # share of the level above; the block budget is the difference
 
    [layers]
    allowed = ["M3", "M4", "M5", "M6", "M7"]
@@ -311,9 +311,9 @@ The level above reaches each feed pin through M7 landings and V6 cuts directly o
 Feed
 ----
 
-Each block is fed from a flip-chip bump array over it. Every bump site becomes block pins on the M6 straps of its own net inside the bump's footprint. The judge feeds each net over its block pins on their highest layer, and the tool reads the same pins from the snapshot, so both see the same feed.
+Each block is fed from a flip-chip bump array over it. Every bump site becomes block pins on the M6 straps of its own net inside the bump's footprint. The judge feeds each net over its block pins on their highest layer, and the tool reads the same pins from the snapshot, so both see the same feed. Note that the stock script makes every M6 strap a block pin along its whole length, which would feed the grid everywhere and hide the drop. The test blocks' flow keeps the grid's metal as built and replaces those pins with the pins inside the footprints.
 
-The bump pitch is taken from the range of fine-pitch flip-chip attach that dies of this class of process use, copper pillars and micro-bumps from about 40 um to about 150 um between bumps. This range is an assumption, since no document of the project gives the package. VDD and VSS sites alternate in a checkerboard, so the sites of one net lie a per-net pitch apart along each axis. The array is aligned so that each net has at least two by two sites on each block, with every footprint wholly on the core. For a block of width W and a footprint b this needs a per-net pitch of at most W - b, for example about 100 um on a block of 117 um with a 16 um footprint. The start's drop grows about as the square of the pitch, and the pitch is chosen so that the stock start shows cells beyond the block budget, as the blocks that owners bring do. A 16 um footprint holds two or three M6 straps of one net at the stock 5.4 um pitch.
+The sites of each net form a square array of one per-net pitch, and the other net's array is offset from it by half a pitch in both directions, so that neighbouring bumps lie the per-net pitch divided by the square root of two apart. That spacing is taken from the range of fine-pitch flip-chip attach that dies of this class of process use, from about 25 um for micro-bumps to about 150 um for copper pillars. This range is an assumption, since no document of the project gives the package. The array is aligned so that each net has at least two by two sites on each block, with every footprint wholly on the core. For a block of width W and a footprint b this needs a per-net pitch of at most W - b, for example about 100 um on a block of 117 um with a 16 um footprint. The start's drop grows about as the square of the pitch, and the pitch is chosen so that the stock start shows cells beyond the block budget, as the blocks that owners bring do. A 16 um footprint holds two or three M6 straps of one net at the stock 5.4 um pitch.
 
 Both full-size blocks use the same array. The CI block, about 40 um across, has its own pitch under the same two-by-two rule.
 
@@ -330,8 +330,192 @@ The kit's memory models carry placeholder power tables, so the tool and the judg
 
    I_\mathrm{upper} = \Big(\sum_\mathrm{pins} C_\mathrm{pin}\Big)\, V_\mathrm{nom}\, f_\mathrm{max} + I_\mathrm{internal}
 
-Here C_pin is each input pin's Liberty capacitance and each output's extracted load, every pin is taken as rising once per access with an access in every cycle, V_nom is 0.70 V, f_max is the fastest clock that any instance of the master runs on in any mode, and I_internal is a stated estimate of the array's own current per access at that rate. The bound leaves out leakage (the models give none), short-circuit current, and the peak within a cycle, which static analysis averages away. The judge's upper variants take ``power.macro_mw`` for each master as ``upper_ma`` times 0.70 V.
+Here C_pin is each input pin's Liberty capacitance and each output's extracted load, every pin is taken as rising once per access with an access in every cycle, V_nom is 0.70 V, f_max is the fastest clock that any instance of the master runs on in any mode, and I_internal is a stated estimate of the array's own current per access at that rate. The bound leaves out leakage, which the zeroed copy drops with the rest of the placeholder tables, short-circuit current, and the peak within a cycle, which static analysis averages away. The judge's upper variants take ``power.macro_mw`` for each master as ``upper_ma`` times 0.70 V.
 
 .. note::
 
    Open item. The figures for each master of the router, with their arithmetic and the internal estimate, come from the router memory-current run record, which is not yet written. They are recorded before the first start is measured.
+
+Targets
+-------
+
+The bars are judged by ``signoff`` in a fresh process, never inside the tool, on the start, on the owner's baseline and on the tool's output, each with the same configuration. The start is the stock flow's routed block with the flow's own repair steps on, and the no-edit rerun is that start judged again. Drops are judged in four variants of the configuration, one for each scenario. Each variant sets ``power.mode`` to its mode, and the two upper variants also set ``power.macro_mw`` for every memory master.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - bar
+     - figure and resolution
+     - judged by
+   * - worst drop of each net, VDD and VSS, in each mode and memory case
+     - at most 0.75 times the start's figure on the same net and variant, and at least 0.1 mV below the baseline's, read from the variant's voltage files at 0.1 mV
+     - ``ir``, four variants
+   * - standard cells over the block budget
+     - none in any variant apart from listed unfixable cells, each with its judged proof, where an instance's drop is its VDD drop plus its VSS rise in the same variant
+     - ``ir`` voltage files, four variants
+   * - setup and hold, every mode and corner
+     - for each check, the worst slack no lower than the rerun's less 1 ps, the total negative slack no lower than the rerun's less 1 ps for each of the rerun's failing endpoints, and no more failing endpoints than the rerun, all read from the slack items of the two reports
+     - ``timing``
+   * - placement and netlist unchanged
+     - ``frozen`` against the start database with ``keep`` set to ``netlist``, ``placement``, ``base_layers``, ``clock_tree``, ``ports``, ``pins`` and ``outline``, and no cell added, removed or moved
+     - ``frozen``
+   * - no open, floating or illegal added shape
+     - each supply net in one piece and fed, no router marker, open or short, no deck rule broken beyond those that stock blocks break and no more markers than the start, no open or short in the extracted layout
+     - ``grid``, ``routing``, ``drc``, ``lvs``
+   * - replay
+     - the change list replayed onto a fresh copy of the input gives the same shapes, shape by shape, and the same judged figures
+     - the replay test, then every check above on the replayed database
+
+The resolution of 0.1 mV is the last digit of the judge's drop report, which gives three significant figures, at drops from 10 to 99 mV.
+
+A block may list at most five unfixable cells, and at most 0.01% of its standard cells, whichever is fewer. That is four on the router at about 45,000 cells and two on the scratchpad at about 25,000. A cell is unfixable only where no legal metal reaches its current path, as in a channel boxed in by macro halos, and a block has few such places. Every listed cell also carries a judged proof that is read one by one, so the count is kept small, and the share of cells ties it to the block's size.
+
+The owner's baseline is a plain Tcl script of the kind an owner writes, with no ranking. It takes the region of cells over the block budget (or, if there are none, a window around the worst cell), grows it to whole grid pitches, and adds M5 and M6 straps on every free track there at the grid's own pitch, with legal vias and with the reserved landings kept clear. It runs on the same start and is judged in the same four variants.
+
+Before the tool is tuned on a block, we record in ``runs/`` the block's sources and flow settings, the feed, the memory currents, the start's judged figures, the model margin, the level-above share and the baseline's judged figures. The targets are then fixed and never eased.
+
+Budgets
+-------
+
+Supply
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - nominal supply
+     - 0.70 V
+     - typical Liberty
+   * - supply budget per instance, VDD drop plus VSS rise, bump to cell
+     - 35.0 mV
+     - 5% of the nominal supply
+   * - level-above share
+     - 1.1 mV
+     - derived below, an assumption of the package
+   * - block budget per instance
+     - 33.9 mV
+     - 35.0 mV less 1.1 mV
+   * - model margin
+     - measured on each start, at least 1 mV
+     - derived below
+   * - internal target per instance
+     - block budget less the model margin
+     - 
+
+The level above is the bump and its stack down to the block's M6 pins. A block is analysed under a stated assumption about its supply where it joins the level above (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2), and the share is that assumption. It is worked out for one bump of one net with these assumptions:
+
+- a power density of 1.6 W/mm² over the block in its worst variant, the density at which the kit's grid was measured in Tool traps between a stock flow and sign-off, section "asap7, at 20,000 cells and more",
+- a per-net pitch of 50 um and a 16 um footprint, pending the feed trial,
+- a flip-chip bump of 30 mΩ,
+- under the bump, a pad on four 1.6 um M9 straps, and two 1.6 um M8 straps, one over each of the net's M6 pins (two pins, the worst alignment),
+- each M8 strap dropping to its pin through seven M7 landings 2.16 um apart, each 0.544 by 0.288 um,
+- cut arrays at the generate rules' pitch of 0.078 um for V6, V7 and V9, and 0.114 um for V8, which the deck needs,
+- the judge's resistances: 0.401 ohm/sq on M7, M8 and M9, 8.2 ohm a cut on V6 and V7, and 6.3 ohm a cut on V8 and V9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - count
+     - resistance (mΩ)
+   * - bump
+     - one
+     - 30.0
+   * - V9, pad to M9
+     - 4,305 cuts on each of four M9 straps
+     - 0.4
+   * - V8, M9 to M8
+     - 196 cuts at each of eight crossings
+     - 4.0
+   * - M8 to the landings, V7 and V6
+     - seven landings on each of two pins, each with 28 V7 and 28 V6 cuts (0.586 ohm), fed along M8 from the nearest M9 crossing (0.01 to 0.45 ohm)
+     - 56.6
+   * - stack
+     - 
+     - 91.0
+
+One bump draws 1.6 W/mm² x (50 um)² / 0.70 V = 5.71 mA, which drops 5.71 mA x 91.0 mΩ = 0.52 mV on its net. A cell sees both its VDD and its VSS bump, so the share per instance is 1.04 mV, taken as 1.1 mV. The share grows with the power density and with the square of the pitch, to 0.67 mV at 40 um, 1.50 mV at 60 um and 4.16 mV at 100 um. At the freeze it is worked out again with the trial's pitch and footprint and with the larger of 1.6 W/mm² and the start's judged power over its core area in the worst variant, rounded up to 0.1 mV, and entered as ``level_above_mv``.
+
+Model margin
+~~~~~~~~~~~~
+
+The margin covers the difference between the tool's model and the judge, measured on each start in Analyse. The current error is, for each mode, the sum over standard cells of the difference between the tool's current and the current in the judge's per-instance power report, divided by the sum of the judge's currents. The voltage error is, for each variant and net, the largest difference between the tool's and the judge's voltage at any standard cell, divided by the judge's worst drop on that net. The margin is the larger of the two errors times the block budget, and at least 1 mV. For example, errors of 2% and 4% give 0.04 x 33.9 mV = 1.4 mV, and an internal target of 32.5 mV.
+
+Slack guard and benefit floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A wide strap 0.072 um from a signal wire adds about 0.050 fF per um of parallel run (the kit's extraction rules, M4 over M1 at that spacing). A BUFx2 at the slow corner slows by 3.2 ps per fF, so with the 5% derate the strap costs about 0.17 ps per um of run beside a net driven that weakly. The guard of 10 ps therefore allows about 60 um of new strap beside one net, which is more than a hot spot spans, and re-timing catches whatever goes beyond. The guard counts from the input's worst slack in that mode and corner when that slack is positive, and from zero otherwise, so that an added strap cannot make a new worst path.
+
+The benefit floor is 0.05 mV, half the last digit of the judge's drop report, so a batch that gains less cannot move a judged figure. The same floor applies to the total excess, summed in millivolts over cells and scenarios.
+
+Run time
+~~~~~~~~
+
+The aim is under an hour per block, and the run file caps a run at three rounds and 55 minutes. The router call sets the size of a round. A plain ECO ``detailed_route`` costs about 2 minutes per 10,000 cells however small the change (Tool traps between a stock flow and sign-off, section "ECOs", measured on another kit and taken here as it stands), which is 9 minutes at 45,000 cells. Three such rounds come to 68 minutes with the other steps below. A DRT-1231 stop loses about 10 minutes and the rerun takes 15 (section "asap7, at 20,000 cells and more"), which adds another 16. The tool therefore routes only the ripped nets, in a scratch session in which every other net is held as special wiring. That way 20 changed gates of a 17,000-cell block routed in 22 s (section "ECOs"), about 1 minute when scaled to 45,000 cells. We budget 2 minutes for the call and 2 more for one retry in smaller groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - input checks and snapshot
+     - 2
+   * - network build and first solves of all scenarios
+     - 2
+   * - reference extraction of the input
+     - 2
+   * - reference timing (four runs) and power (two runs), side by side
+     - 3
+   * - each round: selection, with a solve after every batch
+     - 3
+   * - each round: database and DEF written
+     - 1
+   * - each round: router call over the ripped nets
+     - 2
+   * - each round: one retry in smaller groups
+     - 2
+   * - each round: splice and checker over the touched windows
+     - 1
+   * - each round: extraction
+     - 2
+   * - each round: timing (four runs) and power (two runs), side by side
+     - 3
+   * - final database, DEF, change list and report
+     - 2
+
+The setup takes 9 minutes, a round 14, and three rounds with the final write come to 53 minutes, inside the 55-minute cap and the hour. A run uses at most six cores, for the six child runs side by side. These shares are estimates, to be checked against the run time of the first full run.
+
+CI
+~~
+
+Each landing's CI aims at about 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+   * - unit tests
+     - 1
+   * - CI block of about 5,000 cells through the stock flow, scaled from about 40 minutes for 21,000 to 35,000 cells
+     - 6
+   * - the tool on the CI block, scaled from the full run by cell count
+     - 6
+   * - judging the start and the output
+     - 4
+   * - planted faults, the constraint fault re-running only re-timing and the checks
+     - 3
+
+Open items
+----------
+
+- The per-net pitch, the footprint, the array's offsets and the CI block's pitch wait for the router feed trial.
+- The memory-current bound of each master waits for the router memory-current run record.
+- The level-above share is worked at an assumed pitch and power density, and is worked again at the freeze.
+- The model margin is measured on each start by the correlation run, which has not been run.
+- The run file has no key yet for the judge's reports on the start, which Analyse compares with, or for the margin that they give.
+- The run-time and CI shares are estimates until the first full run and the first CI run give their figures.
