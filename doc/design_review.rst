@@ -16,7 +16,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A 0.12 um M5 strap on three free tracks, with a signal wire on the next track, is 0.024 um from it, while the spacing table asks 0.072 um beside any shape wider than 0.025 um. A strap of two tracks (0.072 um) is not in the width table at all. Either gives a router-checker or deck marker.
      - high
      - Widths only from the width table, whose values all span an odd number of tracks. Spacing at the rule for the wider shape, with end-of-line and corner rules at strap ends, so a wide strap keeps an empty track on each side.
-     - unit test of occupancy with a wide strap beside a wire, not yet written; ``routing`` and ``drc`` on every judged run
+     - unit test of occupancy with a wide strap beside a wire (not yet written), and ``routing`` and ``drc`` on every judged run
    * - R2
      - Re-timing in the tool's own session runs extraction, which drops the router's patches on signal nets from the block in memory. The next round sees those areas as free, the saved database fails the router's checker on nets that were never touched, and a replay, which keeps the patches, differs.
      - high
@@ -31,7 +31,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - The LEF's generate rules fit only exact widths, so a narrow M6 strap has no tie to a stock 0.12 um M5 strap, and a stack to the rails needs 0.234 um M3 and 0.216 um M4 landings. Most horizontal candidates would be dropped for want of a landing.
      - high
      - Ties built from the fixed vias and cut classes as well, held to the deck's cut spacing and enclosures.
-     - unit test of a tie for every layer pair at the stock strap widths, not yet written; ``drc`` on every judged run
+     - unit test of a tie for every layer pair at the stock strap widths (not yet written), and ``drc`` on every judged run
    * - R5
      - Selection stopped at 0.75 times the start less the margin. With a start of 30 mV and a baseline that reaches 19 mV, the tool stops near 21.5 mV and fails the baseline bar while candidates still help.
      - medium
@@ -41,17 +41,17 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A cell in a 2 um channel between memory halos stays at 38 mV. Any strap anywhere lowers it by microvolts, so no stop test fires, and the tool fills tracks across the block for hours.
      - medium
      - A benefit floor, caps on rounds and minutes, and the run ending on the best accepted state. The cell's proof follows once selection ends (R13).
-     - unit test on a small case with a boxed-in cell, not yet written; run time of the full router run
+     - unit test on a small case with a boxed-in cell (not yet written), and the run time of the full router run
    * - R7
      - Nets a and b are ripped in one session. Net a takes b's old M4 track, b fails, and restoring b's old wiring shorts it to a. A DRT-1231 on a net that nobody touched sinks the whole round while every other net is held.
      - high
      - A failed net's candidate is dropped and the other nets are routed again. Restored wiring is checked against the current occupancy first (R15). The checker runs over the touched windows before the splice. Session errors are retried in smaller groups, ripping the nets that the error names.
-     - test with two reroutes that compete for one track, not yet written; ``routing`` on the full router run
+     - test with two reroutes that compete for one track (not yet written), and ``routing`` on the full router run
    * - R8
      - A ripped net detours 6 um and loses 10 ps, inside the guard but worse than the no-edit rerun. Re-timing removes the straps beside the slow path, but the stack that caused the detour stands elsewhere, so nothing changes and the loop never ends.
      - high
      - Each reroute is recorded against its candidate. Worse paths are traced to straps and to reroutes, which are reverted together. Rounds are capped and the run ends on the last state whose timing is no worse.
-     - test that plants a slow reroute and sees it reverted, not yet written; ``timing`` on the full router run
+     - test that plants a slow reroute and sees it reverted (not yet written), and ``timing`` on the full router run
    * - R9
      - Each supply net had 35 mV of its own and the level above had none. A cell with 34 mV of VDD drop and 33 mV of VSS rise passed while it lost 9.6% of its supply.
      - high
@@ -76,7 +76,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A cell in a region fed through a busy neighbour is declared unfixable once the free tracks near it are used up, and leaves the objective. Straps along its current path nearer the feed pins would still bring it under the budget, so a fixable cell is listed.
      - high
      - Cells stay in the objective until selection ends. The proof then adds every legal candidate along the cell's whole current path from the feed pins, reroutes included, and the cell is listed only if the judged proof state still leaves it over the budget.
-     - unit test on a cell fed through a neighbour's region, not yet written; proof runs of the full router run
+     - unit test on a cell fed through a neighbour's region (not yet written), and the proof runs of the full router run
    * - R14
      - The worst cell of every scenario is boxed in, so no batch lowers any worst drop by more than the floor. Selection stops while hundreds of cells elsewhere are still over the budget and straps would fix them.
      - high
@@ -86,12 +86,12 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A timing revert restores a ripped net's old wiring, but a later strap now lies on its old track, which makes a short. A strap that tied to the grid through the reverted stack is left with one tie and floats.
      - high
      - Restored wiring is checked against the current occupancy and the ties of dependent straps are counted again. Whatever conflicts or lost its ties is rerouted or reverted before the router's checker runs and the state is accepted.
-     - test that reverts a stack under a dependent strap, not yet written; ``routing``, ``grid`` and ``lvs`` on the full router run
+     - test that reverts a stack under a dependent strap (not yet written), and ``routing``, ``grid`` and ``lvs`` on the full router run
    * - R16
      - The reroute of net a moves onto a track beside net b on a slow path and slows it. Tracing finds no strap beside b and no reroute of b, so nothing is reverted, and the next reroute session can again put wires beside nets with little slack.
      - medium
      - Worse paths are traced also to rerouted wires of other nets beside their nets. Tracks beside nets under the slack guard are blocked in the reroute session.
-     - test with a reroute that runs beside a critical net, not yet written; ``timing`` on the full router run
+     - test with a reroute that runs beside a critical net (not yet written), and ``timing`` on the full router run
    * - R17
      - With nothing reserved over the feed pins, the router puts a signal wire on M7 over a pin, or the tool or the baseline puts a strap there. The level above then cannot land its stack, while the judge, which feeds the pins directly, shows nothing wrong.
      - high

@@ -461,30 +461,43 @@ The aim is under an hour per block, and the run file caps a run at three rounds 
    :header-rows: 1
 
    * - step
+     - when
      - minutes
    * - input checks and snapshot
+     - once
      - 2
    * - network build and first solves of all scenarios
+     - once
      - 2
    * - reference extraction of the input
+     - once
      - 2
    * - reference timing (four runs) and power (two runs), side by side
+     - once
      - 3
-   * - each round: selection, with a solve after every batch
+   * - selection, with a solve after every batch
+     - each round
      - 3
-   * - each round: database and DEF written
+   * - database and DEF written
+     - each round
      - 1
-   * - each round: router call over the ripped nets
+   * - router call over the ripped nets
+     - each round
      - 2
-   * - each round: one retry in smaller groups
+   * - one retry in smaller groups
+     - each round
      - 2
-   * - each round: splice and checker over the touched windows
+   * - splice and checker over the touched windows
+     - each round
      - 1
-   * - each round: extraction
+   * - extraction
+     - each round
      - 2
-   * - each round: timing (four runs) and power (two runs), side by side
+   * - timing (four runs) and power (two runs), side by side
+     - each round
      - 3
    * - final database, DEF, change list and report
+     - once
      - 2
 
 The setup takes 9 minutes, a round 14, and three rounds with the final write come to 53 minutes, inside the 55-minute cap and the hour. A run uses at most six cores, for the six child runs side by side. These shares are estimates, to be checked against the run time of the first full run.
