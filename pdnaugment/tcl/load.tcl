@@ -1,0 +1,84 @@
+# Shared by the timing, ports and power sessions.
+
+proc ::pa::read_parasitics {path} {
+    set divider /
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match {\*NAME_MAP*} $line]} break
+    }
+    close $stream
+    # A flat layout keeps slashes inside names, and such a file says so with another divider.
+    sta::set_path_divider $divider
+    read_spef $path
+    sta::set_path_divider /
+}
+
+proc ::pa::load {} {
+    suppress_message STA 1212
+    foreach lib $::pa::libs { read_liberty $lib }
+    read_db $::pa::odb
+    if {$::pa::spef ne ""} { ::pa::read_parasitics $::pa::spef }
+}
+
+# The constraints as the judge applies them.
+proc ::pa::constrain {} {
+    set ::clock_tree_built 1
+
+    # A latency on a pin is a wish to the tree builder. Left in, it would make the clock ideal from there on.
+    rename ::sta::set_clock_latency_cmd ::sta::pa_clock_latency_cmd
+    proc ::sta::set_clock_latency_cmd {clock pin args} {
+        if {$pin eq "NULL"} { pa_clock_latency_cmd $clock $pin {*}$args }
+    }
+
+    # 'get_ports *' holds the supply ports too, and a load on one crashes the timer.
+    foreach command {port_ext_pin_cap port_ext_wire_cap} {
+        rename ::sta::set_$command ::sta::pa_$command
+        proc ::sta::set_$command {port args} [format {
+            if {[port_direction $port] ni {power ground}} { pa_%s $port {*}$args }
+        } $command]
+    }
+
+    dict for {name value} $::pa::vars { set ::$name $value; set ::env($name) $value }
+    cd $::pa::root
+    foreach file $::pa::sdc {
+        if {[catch { uplevel #0 [list source $file] } message]} {
+            set line ?
+            regexp {\(file "[^"]*" line (\d+)\)} $::errorInfo -> line
+            error "$file:$line: $message"
+        }
+    }
+    cd $::pa::here
+
+    foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+    sta::set_analysis_type_cmd on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+
+    # An SDC that asked for an arrival keeps each net's reduced model, which a later set_load does not reach.
+    if {$::pa::spef ne ""} { ::pa::read_parasitics $::pa::spef }
+}
+
+proc ::pa::ns {seconds} { format %.6f [expr {$seconds * 1e9}] }
+
+proc ::pa::net_name {pin} {
+    if {[$pin is_top_level_port]} {
+        set net [[sta::sta_to_db_port [$pin port]] getNet]
+        return [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    set net [$pin net]
+    return [expr {$net eq "NULL" ? "" : [[sta::sta_to_db_net $net] getName]}]
+}
+
+# Results go to a part file first, so that a cut-off session never leaves a whole-looking one.
+proc ::pa::open_result {path} {
+    set ::pa::result $path
+    set ::pa::out [open $path.part w]
+}
+
+proc ::pa::emit {args} { puts $::pa::out [join [lmap word $args { string map {\t { } \n { }} $word }] \t] }
+
+proc ::pa::close_result {} {
+    ::pa::emit end
+    close $::pa::out
+    file rename -force $::pa::result.part $::pa::result
+}

@@ -1,0 +1,333 @@
+"""Extraction and re-timing in child sessions, and the comparison of a state with the no-edit reference."""
+
+import math
+import os
+import re
+from dataclasses import dataclass, field
+from pathlib import Path
+
+from .session import InputError, Session, run, run_all
+
+KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+RULES = KIT / "rcx_patterns.rules"
+
+# The kit's Liberty corners, by role, with the names that the judge gives them.
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+SIDES = {"max": "setup", "min": "hold"}
+RESOLUTION_NS = 0.001
+
+
+@dataclass
+class Mode:
+    """One mode of the block: its constraints and its workload."""
+
+    name: str
+    sdc: list
+    activity: Path = None
+    scope: str = ""
+    variables: dict = field(default_factory=dict)
+
+
+@dataclass
+class Endpoint:
+    side: str  # max (setup and the other late checks) or min
+    role: str  # the timer's check role, such as "setup" or "output hold"
+    pin: str
+    slack_ns: float
+    start: str
+
+
+@dataclass
+class Timing:
+    """One mode at one corner, as the timer saw it."""
+
+    mode: str
+    corner: str
+    endpoints: dict  # (side, pin): Endpoint, the worst role at that pin
+    worst_ns: dict  # side: the timer's own worst slack
+    paths: dict  # (side, pin): nets on the worst path, in order from the endpoint
+    nets: dict  # net: (setup slack, hold slack) at its driver, in ns; None where no path passes
+    limits: dict  # max_slew, max_capacitance, max_fanout: {violating pin: slack}
+    derates: dict  # (cell_delay or net_delay, early or late): factor on the whole design
+
+    def figures(self, side):
+        """(WNS, TNS, failing endpoints) in ns; WNS is None where no endpoint is timed."""
+        slacks = [end.slack_ns for (end_side, _), end in self.endpoints.items() if end_side == side]
+        if not slacks:
+            return None, 0.0, 0
+        return min(slacks), sum(min(0.0, slack) for slack in slacks), sum(slack < 0 for slack in slacks)
+
+
+@dataclass
+class Worse:
+    """An endpoint that lost slack against the reference, with the nets of its worst path in this state."""
+
+    mode: str
+    corner: str
+    side: str
+    pin: str
+    reference_ns: float
+    slack_ns: float
+    nets: list
+
+
+@dataclass
+class Comparison:
+    worse: list  # of Worse
+    figures: list  # (mode, corner, figure, reference, state, worse) for every figure compared
+
+    @property
+    def no_worse(self):
+        return not self.worse and not any(row[5] for row in self.figures)
+
+    @property
+    def nets(self):
+        """Every net on the worst path of an endpoint that got worse."""
+        return sorted({net for one in self.worse for net in one.nets})
+
+
+def kit_cut_resistance(path=KIT / "setRC.tcl"):
+    """{cut layer: ohms a cut} from the kit's set_layer_rc lines, which give kOhm."""
+    text = Path(path).read_text()
+    found = {layer: 1000 * float(value) for layer, value in re.findall(r"set_layer_rc\s+-via\s+(\w+)\s+-resistance\s+(\S+)", text)}
+    if not found:
+        raise InputError(f"{path} gives no via resistance")
+    return found
+
+
+def extract(odb, folder, name="extract", rules=RULES, cuts=None, timeout_s=3600, threads=1):
+    """Extract the written database into folder/NAME.spef in a child, which never saves the database."""
+    folder = Path(folder).resolve()
+    spef = folder / f"{name}.spef"
+    session = Session(name, "extract.tcl", folder, {"odb": Path(odb).resolve(), "rules": Path(rules), "spef": spef,
+                                                   "cuts": cuts if cuts is not None else kit_cut_resistance()},
+                      [spef.name], timeout_s, threads)
+    run(session)
+    _settle_divider(session, spef)
+    return spef
+
+
+def _settle_divider(session, spef):
+    """Check the file and, where a name holds a slash, give it another divider, as the judge does."""
+    head, size = b"", 1 << 20
+    with open(spef, "rb") as stream:
+        while b"*D_NET" not in head:
+            chunk = stream.read(size)
+            if not chunk:
+                break
+            head += chunk
+    if b"*D_NET" not in head or b"*C_UNIT 1 PF" not in head:
+        raise session.fail("extraction found no routed net")
+    names = head[:head.index(b"*D_NET")].decode(errors="replace")
+    if not re.search(r"^\*\d+ \S*[^\\\s]/", names, re.M):
+        return
+    temporary = spef.with_suffix(".divided")
+    with open(spef, "rb") as source, open(temporary, "wb") as target:
+        first = source.read(size)
+        target.write(first.replace(b"*DIVIDER /", b"*DIVIDER |", 1))
+        while chunk := source.read(size):
+            target.write(chunk)
+    temporary.replace(spef)
+
+
+def check_spef(odb, spef, libs, folder, name="spef_check", timeout_s=1800):
+    """Raise InputError where the SPEF names a net or pin that the database lacks, or leaves drivers without parasitics."""
+    session = Session(name, "check.tcl", folder, {"odb": Path(odb).resolve(), "spef": Path(spef).resolve(),
+                                                 "libs": [Path(lib) for lib in libs], "out": f"{name}.tsv"}, [f"{name}.tsv"], timeout_s)
+    log = run(session)
+    if lost := re.findall(r"line \d+, ((?:net|pin|instance) \S+ not found)", log):
+        raise InputError(f"the SPEF {spef} does not fit the database {odb}: {lost[0]}, and {len(lost) - 1} more")
+    rows = _rows(session, f"{name}.tsv")
+    if not rows.get("loaded") or not int(rows["loaded"][0][0]):
+        raise InputError(f"the database {odb} has no routed signal net")
+    if bare := [net for net, in rows.get("unannotated", [])]:
+        raise InputError(f"the SPEF {spef} gives no or partial parasitics for {len(bare)} routed nets of {odb}, such as {bare[0]}")
+
+
+def timer_libraries(libs, folder):
+    """The Liberty files as the judge's timer reads them: a copy wherever a fault of the kit is mended."""
+    folder = Path(folder)
+    views = []
+    for lib in map(Path, libs):
+        if lib.suffix != ".lib":
+            views.append(lib)
+            continue
+        # A clock gate that is held open would pass no rising edge: a falling-only arc's condition then disables its default arc.
+        text, count = re.subn(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";', r"\1", lib.read_text(errors="replace"))
+        if not count:
+            views.append(lib)
+            continue
+        folder.mkdir(parents=True, exist_ok=True)
+        copy = folder / lib.name
+        if not copy.is_file() or copy.read_text(errors="replace") != text:
+            copy.write_text(text)
+        views.append(copy)
+    return views
+
+
+def timing_session(odb, spef, mode, corner, libs, folder, root, trace=None, timeout_s=3600, threads=1):
+    """The child that times one mode at one corner (slow, typical or fast) on the database with its SPEF."""
+    name = f"timing_{mode.name}_{corner}"
+    variables = {"SIGNOFF_MODE": mode.name, "SIGNOFF_CORNER": CORNERS[corner], "SIGNOFF_ROLE": corner} | mode.variables
+    return Session(name, "timing.tcl", folder,
+                   {"odb": Path(odb).resolve(), "spef": Path(spef).resolve(), "libs": [Path(lib) for lib in libs],
+                    "sdc": [Path(sdc).resolve() for sdc in mode.sdc], "root": Path(root).resolve(), "vars": variables,
+                    "trace": trace or {"max": 0.0, "min": 0.0}, "out": f"{name}.tsv", "constraints": f"{name}.sdc"},
+                   [f"{name}.tsv", f"{name}.sdc"], timeout_s, threads)
+
+
+def run_timing(odb, spef, modes, libraries, folder, root, reference=None, floor_ns=0.0, jobs=4, cores=4, timeout_s=3600):
+    """Time every mode at every corner side by side. libraries is {corner: Liberty files}.
+
+    With a reference, each session also traces the worst path of every endpoint under the reference's worst
+    slack (or floor_ns, if higher), which is where an endpoint that got worse moves a figure. Returns
+    {(mode, corner): Timing}.
+    """
+    folder = Path(folder).resolve()
+    views = {corner: timer_libraries(libs, folder / "liberty" / corner) for corner, libs in libraries.items()}
+    sessions = []
+    for mode in modes:
+        for corner in libraries:
+            trace = {side: floor_ns for side in SIDES}
+            if reference is not None:
+                known = reference[mode.name, corner]
+                trace = {side: _bar(known, side, floor_ns) + RESOLUTION_NS for side in SIDES}
+            sessions.append(timing_session(odb, spef, mode, corner, views[corner], folder, root, trace, timeout_s,
+                                           max(1, cores // max(1, min(jobs, len(modes) * len(libraries))))))
+    run_all(sessions, jobs)
+    return {(mode.name, corner): read_timing(session, mode.name, corner)
+            for session, (mode, corner) in zip(sessions, [(m, c) for m in modes for c in libraries])}
+
+
+def _rows(session, name):
+    """{tag: [fields]} of a result file, which must end with its end line."""
+    rows = {}
+    lines = session.result(name).read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        raise session.fail(f"{name} is cut off")
+    for line in lines[:-1]:
+        tag, *fields = line.split("\t")
+        rows.setdefault(tag, []).append(fields)
+    return rows
+
+
+def _slack(text):
+    value = float(text)
+    return None if not math.isfinite(value) or abs(value) > 1e6 else value
+
+
+def read_timing(session, mode, corner):
+    """Parse a timing session's results; anything unreadable or inconsistent raises SessionError."""
+    try:
+        rows = _rows(session, session.results[0])
+        endpoints, paths, worst = {}, {}, {}
+        for side, role, _port, slack, pin, start in rows.get("end", []):
+            one = Endpoint(side, role, pin, float(slack), start)
+            if (side, pin) not in endpoints or one.slack_ns < endpoints[side, pin].slack_ns:
+                endpoints[side, pin] = one
+        for side, pin, *nets in rows.get("path", []):
+            paths[side, pin] = nets
+        for side, value in rows.get("worst", []):
+            worst[side] = _slack(value)
+        nets = {}
+        for net, late, early in rows.get("net", []):
+            nets[net] = (_slack(late), _slack(early))
+        limits = {kind: {} for kind, _ in rows.get("limit", [])}
+        for kind, pin, slack in rows.get("violator", []):
+            limits[kind][pin] = float(slack)
+        if any(len(limits[kind]) != int(count) for kind, count in rows.get("limit", [])):
+            raise ValueError("the violators do not add up")
+    except (ValueError, TypeError) as error:
+        raise session.fail(f"unreadable result ({error})") from error
+    if set(worst) != set(SIDES) or set(limits) != {"max_slew", "max_capacitance", "max_fanout"}:
+        raise session.fail("the result lacks the worst slack or the limit checks")
+    for side in SIDES:
+        found = [end.slack_ns for (end_side, _), end in endpoints.items() if end_side == side]
+        # The timer keeps single-precision numbers.
+        if worst[side] is not None and found and worst[side] < min(0.0, min(found)) - 1e-5:
+            raise session.fail(f"the worst {SIDES[side]} slack, {worst[side]} ns, is on no reported path")
+    return Timing(mode, corner, endpoints, worst, paths, nets, limits, read_derates(session.result(session.results[1])))
+
+
+def read_derates(path):
+    """{(cell_delay or net_delay, early or late): factor} on the whole design, from write_sdc's output.
+
+    Each is the least safe factor over clock and data paths and both edges.
+    """
+    cases = {}
+    for line in Path(path).read_text().replace("\\\n", " ").splitlines():
+        words = line.split()
+        if not words or words[0] != "set_timing_derate" or "[" in line:
+            continue
+        flags = {word[1:] for word in words[1:-1] if word.startswith("-")}
+        if "cell_check" in flags:
+            continue
+        for what in [what for what in ("cell_delay", "net_delay") if what in flags] or ["cell_delay", "net_delay"]:
+            for path_kind in [kind for kind in ("clock", "data") if kind in flags] or ["clock", "data"]:
+                for edge in [edge for edge in ("rise", "fall") if edge in flags] or ["rise", "fall"]:
+                    for side in [side for side in ("early", "late") if side in flags]:
+                        cases[what, path_kind, edge, side] = float(words[-1])
+    found = {}
+    for what in ("cell_delay", "net_delay"):
+        for side in ("early", "late"):
+            factors = [cases.get((what, kind, edge, side), 1.0) for kind in ("clock", "data") for edge in ("rise", "fall")]
+            found[what, side] = min(factors) if side == "late" else max(factors)
+    return found
+
+
+def check_derates(timings, percent):
+    """Raise InputError where a mode's SDC derates cells or nets on the whole design by less than percent."""
+    for (mode, corner), timing in timings.items():
+        for (what, side), factor in timing.derates.items():
+            margin = 100 * (factor - 1) * (1 if side == "late" else -1)
+            if margin < percent - 1e-6:
+                raise InputError(f"the SDC of mode {mode} derates {side} {what.replace('_', ' ')} by {margin:g}% "
+                                 f"on the whole design at {corner}, and the run asks {percent:g}%")
+
+
+def compare(state, reference, resolution_ns=RESOLUTION_NS, floor_ns=0.0):
+    """Compare a state's timing with the no-edit reference, mode by mode and corner by corner.
+
+    An endpoint is worse where it lost more than the resolution and now lies under the reference's worst slack
+    of its side (or floor_ns, if higher), so that it moves the worst slack, the total negative slack or the
+    failing count. Figures are WNS, TNS and the failing count of each side, and the violators of each
+    electrical limit.
+    """
+    worse, figures = [], []
+    for key, timing in state.items():
+        known = reference.get(key)
+        if known is None:
+            raise ValueError(f"the reference has no timing of mode {key[0]} at {key[1]}")
+        for side, word in SIDES.items():
+            old, new = known.figures(side), timing.figures(side)
+            bar = _bar(known, side, floor_ns)
+            for name, before, after, lost in ((f"{word}_wns_ns", old[0], new[0], _lost(old[0], new[0], resolution_ns)),
+                                              (f"{word}_tns_ns", old[1], new[1], new[1] < old[1] - resolution_ns),
+                                              (f"{word}_failing", old[2], new[2], new[2] > old[2])):
+                figures.append((*key, name, before, after, lost))
+            for (end_side, pin), end in timing.endpoints.items():
+                if end_side != side:
+                    continue
+                before = known.endpoints.get((side, pin))
+                if end.slack_ns < bar and (before is None or end.slack_ns < before.slack_ns - resolution_ns):
+                    worse.append(Worse(*key, side, pin, before.slack_ns if before else None, end.slack_ns,
+                                       timing.paths.get((side, pin), [])))
+        for kind, pins in timing.limits.items():
+            new = sorted(pins.keys() - known.limits[kind].keys())
+            figures.append((*key, f"{kind}_violators", len(known.limits[kind]), len(pins), bool(new)))
+    traced = [one for one in worse if not one.nets]
+    if traced:
+        raise ValueError(f"{len(traced)} worse endpoints have no traced path, such as {traced[0].pin}: time the state with the reference")
+    return Comparison(sorted(worse, key=lambda one: one.slack_ns), figures)
+
+
+def _bar(reference, side, floor_ns):
+    """The slack under which a lost picosecond moves a figure of that side."""
+    worst = reference.figures(side)[0]
+    return floor_ns if worst is None else max(floor_ns, worst)
+
+
+def _lost(before, after, resolution_ns):
+    if after is None:
+        return False
+    return before is None or after < before - resolution_ns
