@@ -16,6 +16,11 @@ CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 SIDES = {"max": "setup", "min": "hold"}
 RESOLUTION_NS = 0.001
 
+# The judge's slack items, each with its side: the timer's role, or setup and hold split at ports.
+KINDS = {"setup": "max", "output_setup": "max", "recovery": "max", "gating_setup": "max",
+         "hold": "min", "output_hold": "min", "removal": "min", "gating_hold": "min"}
+ROLES = {"recovery": "recovery", "removal": "removal", "clock gating setup": "gating_setup", "clock gating hold": "gating_hold"}
+
 
 @dataclass
 class Mode:
@@ -30,7 +35,7 @@ class Mode:
 
 @dataclass
 class Endpoint:
-    side: str  # max (setup and the other late checks) or min
+    kind: str  # one of KINDS
     role: str  # the timer's check role, such as "setup" or "output hold"
     pin: str
     slack_ns: float
@@ -43,18 +48,23 @@ class Timing:
 
     mode: str
     corner: str
-    endpoints: dict  # (side, pin): Endpoint, the worst role at that pin
+    endpoints: dict  # (kind, pin): Endpoint, the worst path of that kind at that pin
     worst_ns: dict  # side: the timer's own worst slack
-    paths: dict  # (side, pin): nets on the worst path, in order from the endpoint
+    paths: dict  # (side, pin): nets on the paths to that pin under the trace limit, from the endpoint back
     nets: dict  # net: (setup slack, hold slack) at its driver, in ns; None where no path passes
     limits: dict  # max_slew, max_capacitance, max_fanout: {violating pin: slack}
     derates: dict  # (cell_delay or net_delay, early or late): factor on the whole design
 
-    def figures(self, side):
-        """(WNS, TNS, failing endpoints) in ns; WNS is None where no endpoint is timed."""
-        slacks = [end.slack_ns for (end_side, _), end in self.endpoints.items() if end_side == side]
-        if not slacks:
+    def figures(self, kinds):
+        """(WNS, TNS, failing endpoints) in ns over one kind, a list of kinds or a side; WNS is None where nothing is timed."""
+        kinds = [kind for kind, side in KINDS.items() if side == kinds] if kinds in SIDES else [kinds] if isinstance(kinds, str) else kinds
+        worst = {}
+        for (kind, pin), end in self.endpoints.items():
+            if kind in kinds:
+                worst[pin] = min(end.slack_ns, worst.get(pin, end.slack_ns))
+        if not worst:
             return None, 0.0, 0
+        slacks = worst.values()
         return min(slacks), sum(min(0.0, slack) for slack in slacks), sum(slack < 0 for slack in slacks)
 
 
@@ -64,9 +74,9 @@ class Worse:
 
     mode: str
     corner: str
-    side: str
+    kind: str
     pin: str
-    reference_ns: float
+    reference_ns: float  # None where the reference has no such endpoint
     slack_ns: float
     nets: list
 
@@ -176,27 +186,44 @@ def timing_session(odb, spef, mode, corner, libs, folder, root, trace=None, time
                    [f"{name}.tsv", f"{name}.sdc"], timeout_s, threads)
 
 
-def run_timing(odb, spef, modes, libraries, folder, root, reference=None, floor_ns=0.0, jobs=4, cores=4, timeout_s=3600):
+def run_timing(odb, spef, modes, libraries, folder, root, reference=None, guard_ns=0.0, jobs=4, cores=4, timeout_s=3600):
     """Time every mode at every corner side by side. libraries is {corner: Liberty files}.
 
-    With a reference, each session also traces the worst path of every endpoint under the reference's worst
-    slack (or floor_ns, if higher), which is where an endpoint that got worse moves a figure. Returns
-    {(mode, corner): Timing}.
+    Each session traces the paths of every endpoint that could count as worse in compare(): under the guard
+    over zero, and with a reference, under the guard over each kind's worst slack. Returns {(mode, corner): Timing}.
     """
     folder = Path(folder).resolve()
     views = {corner: timer_libraries(libs, folder / "liberty" / corner) for corner, libs in libraries.items()}
+    pairs = [(mode, corner) for mode in modes for corner in libraries]
+    threads = max(1, cores // max(1, min(jobs, len(pairs))))
     sessions = []
-    for mode in modes:
-        for corner in libraries:
-            trace = {side: floor_ns for side in SIDES}
-            if reference is not None:
-                known = reference[mode.name, corner]
-                trace = {side: _bar(known, side, floor_ns) + RESOLUTION_NS for side in SIDES}
-            sessions.append(timing_session(odb, spef, mode, corner, views[corner], folder, root, trace, timeout_s,
-                                           max(1, cores // max(1, min(jobs, len(modes) * len(libraries))))))
+    for mode, corner in pairs:
+        known = reference[mode.name, corner] if reference is not None else None
+        trace = {side: max(guard_bar(known, kind, guard_ns) for kind in KINDS if KINDS[kind] == side) + RESOLUTION_NS
+                 for side in SIDES}
+        sessions.append(timing_session(odb, spef, mode, corner, views[corner], folder, root, trace, timeout_s, threads))
     run_all(sessions, jobs)
-    return {(mode.name, corner): read_timing(session, mode.name, corner)
-            for session, (mode, corner) in zip(sessions, [(m, c) for m in modes for c in libraries])}
+    return {(mode.name, corner): read_timing(session, mode.name, corner) for session, (mode, corner) in zip(sessions, pairs)}
+
+
+def guard_bar(reference, kind, guard_ns):
+    """The slack under which an endpoint or net of that kind is guarded: the guard over the reference's worst slack
+    where that is positive, else over zero."""
+    worst = reference.figures(kind)[0] if reference is not None else None
+    return guard_ns + max(0.0, worst if worst is not None else 0.0)
+
+
+def guarded_nets(timings, guard_ns, reference=None):
+    """The signal nets whose setup slack lies under the guard in some mode and corner.
+
+    Coupling from a strap slows the net beside it, which costs setup slack. Hold slack is lost only on the
+    capture side of a clock, and clock nets are protected outright.
+    """
+    found = set()
+    for key, timing in timings.items():
+        bar = guard_bar((reference or timings)[key], "max", guard_ns)
+        found |= {net for net, (late, _) in timing.nets.items() if late is not None and late < bar}
+    return found
 
 
 def _rows(session, name):
@@ -221,12 +248,16 @@ def read_timing(session, mode, corner):
     try:
         rows = _rows(session, session.results[0])
         endpoints, paths, worst = {}, {}, {}
-        for side, role, _port, slack, pin, start in rows.get("end", []):
-            one = Endpoint(side, role, pin, float(slack), start)
-            if (side, pin) not in endpoints or one.slack_ns < endpoints[side, pin].slack_ns:
-                endpoints[side, pin] = one
+        for side, role, port, slack, pin, start in rows.get("end", []):
+            kind = ROLES.get(role) or ("output_" if port == "1" else "") + SIDES[side]
+            one = Endpoint(kind, role, pin, float(slack), start)
+            if KINDS[kind] != side:
+                raise ValueError(f"a {role} check on the {side} side")
+            if (kind, pin) not in endpoints or one.slack_ns < endpoints[kind, pin].slack_ns:
+                endpoints[kind, pin] = one
         for side, pin, *nets in rows.get("path", []):
-            paths[side, pin] = nets
+            known = paths.setdefault((side, pin), [])
+            known += [net for net in nets if net not in known]
         for side, value in rows.get("worst", []):
             worst[side] = _slack(value)
         nets = {}
@@ -242,7 +273,7 @@ def read_timing(session, mode, corner):
     if set(worst) != set(SIDES) or set(limits) != {"max_slew", "max_capacitance", "max_fanout"}:
         raise session.fail("the result lacks the worst slack or the limit checks")
     for side in SIDES:
-        found = [end.slack_ns for (end_side, _), end in endpoints.items() if end_side == side]
+        found = [end.slack_ns for end in endpoints.values() if KINDS[end.kind] == side]
         # The timer keeps single-precision numbers.
         if worst[side] is not None and found and worst[side] < min(0.0, min(found)) - 1e-5:
             raise session.fail(f"the worst {SIDES[side]} slack, {worst[side]} ns, is on no reported path")
@@ -285,49 +316,35 @@ def check_derates(timings, percent):
                                  f"on the whole design at {corner}, and the run asks {percent:g}%")
 
 
-def compare(state, reference, resolution_ns=RESOLUTION_NS, floor_ns=0.0):
-    """Compare a state's timing with the no-edit reference, mode by mode and corner by corner.
+def compare(state, reference, guard_ns, resolution_ns=RESOLUTION_NS):
+    """Compare a state's timing with the no-edit reference, mode by mode, corner by corner and check by check.
 
-    An endpoint is worse where it lost more than the resolution and now lies under the reference's worst slack
-    of its side (or floor_ns, if higher), so that it moves the worst slack, the total negative slack or the
-    failing count. Figures are WNS, TNS and the failing count of each side, and the violators of each
-    electrical limit.
+    An endpoint is worse where its slack fell by more than the resolution and now lies under the guard over its
+    check's worst reference slack (over zero where that is negative). The figures are the judge's: for each
+    check, the worst slack no lower than the reference's less the resolution, the total negative slack no lower
+    than the reference's less the resolution for each failing reference endpoint, no more failing endpoints,
+    and for each electrical limit no pin that newly violates it.
     """
     worse, figures = [], []
     for key, timing in state.items():
         known = reference.get(key)
         if known is None:
             raise ValueError(f"the reference has no timing of mode {key[0]} at {key[1]}")
-        for side, word in SIDES.items():
-            old, new = known.figures(side), timing.figures(side)
-            bar = _bar(known, side, floor_ns)
-            for name, before, after, lost in ((f"{word}_wns_ns", old[0], new[0], _lost(old[0], new[0], resolution_ns)),
-                                              (f"{word}_tns_ns", old[1], new[1], new[1] < old[1] - resolution_ns),
-                                              (f"{word}_failing", old[2], new[2], new[2] > old[2])):
-                figures.append((*key, name, before, after, lost))
-            for (end_side, pin), end in timing.endpoints.items():
-                if end_side != side:
-                    continue
-                before = known.endpoints.get((side, pin))
-                if end.slack_ns < bar and (before is None or end.slack_ns < before.slack_ns - resolution_ns):
-                    worse.append(Worse(*key, side, pin, before.slack_ns if before else None, end.slack_ns,
-                                       timing.paths.get((side, pin), [])))
+        for kind, side in KINDS.items():
+            old, new = known.figures(kind), timing.figures(kind)
+            if old[0] is None and new[0] is None:
+                continue
+            checks = ((f"{kind}_wns_ns", old[0], new[0], new[0] is not None and (old[0] is None or new[0] < old[0] - resolution_ns)),
+                      (f"{kind}_tns_ns", old[1], new[1], new[1] < old[1] - resolution_ns * old[2]),
+                      (f"{kind}_failing", old[2], new[2], new[2] > old[2]))
+            figures += [(*key, *check) for check in checks]
+            bar = guard_bar(known, kind, guard_ns)
+            for (end_kind, pin), end in timing.endpoints.items():
+                before = known.endpoints.get((kind, pin))
+                if end_kind == kind and end.slack_ns < bar and (before is None or end.slack_ns < before.slack_ns - resolution_ns):
+                    worse.append(Worse(*key, kind, pin, before.slack_ns if before else None, end.slack_ns, timing.paths.get((side, pin), [])))
         for kind, pins in timing.limits.items():
-            new = sorted(pins.keys() - known.limits[kind].keys())
-            figures.append((*key, f"{kind}_violators", len(known.limits[kind]), len(pins), bool(new)))
-    traced = [one for one in worse if not one.nets]
-    if traced:
-        raise ValueError(f"{len(traced)} worse endpoints have no traced path, such as {traced[0].pin}: time the state with the reference")
+            figures.append((*key, f"{kind}_violators", len(known.limits[kind]), len(pins), bool(pins.keys() - known.limits[kind].keys())))
+    if untraced := [one for one in worse if not one.nets]:
+        raise ValueError(f"{len(untraced)} worse endpoints have no traced path, such as {untraced[0].pin}: time the state with its reference")
     return Comparison(sorted(worse, key=lambda one: one.slack_ns), figures)
-
-
-def _bar(reference, side, floor_ns):
-    """The slack under which a lost picosecond moves a figure of that side."""
-    worst = reference.figures(side)[0]
-    return floor_ns if worst is None else max(floor_ns, worst)
-
-
-def _lost(before, after, resolution_ns):
-    if after is None:
-        return False
-    return before is None or after < before - resolution_ns
