@@ -148,6 +148,8 @@ proc stock_straps {net_name layer_name} {
   return [lsort -unique -integer -index 0 $straps]
 }
 
+# Pitch, width, spacing within a pair, offset of the pair's first strap from the core
+# edge, and which net comes first, as pdngen's add_pdn_stripe takes them
 proc stock_pattern {layer_name core_low} {
   set ground [stock_straps VSS $layer_name]
   set power [stock_straps VDD $layer_name]
@@ -161,24 +163,26 @@ proc stock_pattern {layer_name core_low} {
       set pitch $step
     }
   }
-  lassign [lindex $ground 0] first width
-  set pair $pitch
-  foreach strap $power {
-    set step [expr {([lindex $strap 0] - $first) % $pitch}]
-    if {$step < $pair} {
-      set pair $step
-    }
+  lassign [lindex $ground 0] ground_centre width
+  set power_centre [lindex $power 0 0]
+  set ahead [expr {($power_centre - $ground_centre) % $pitch}]
+  set behind [expr {($ground_centre - $power_centre) % $pitch}]
+  if {$ahead <= $behind} {
+    return [list $pitch $width [expr {$ahead - $width}] [expr {($ground_centre - $core_low) % $pitch}] GROUND]
   }
-  set offset [expr {($first - $core_low) % $pitch}]
-  return [list $pitch $width [expr {$pair - $width}] $offset]
+  return [list $pitch $width [expr {$behind - $width}] [expr {($power_centre - $core_low) % $pitch}] POWER]
 }
 
 set m5 [stock_pattern M5 [$core xMin]]
 set m6 [stock_pattern M6 [$core yMin]]
-lassign $m5 m5_pitch m5_width m5_spacing m5_offset
-lassign $m6 m6_pitch m6_width m6_spacing m6_offset
-puts "stock M5: pitch $m5_pitch width $m5_width spacing $m5_spacing offset $m5_offset"
-puts "stock M6: pitch $m6_pitch width $m6_width spacing $m6_spacing offset $m6_offset"
+lassign $m5 m5_pitch m5_width m5_spacing m5_offset m5_first
+lassign $m6 m6_pitch m6_width m6_spacing m6_offset m6_first
+foreach {name pattern} [list M5 $m5 M6 $m6] {
+  lassign $pattern pitch width spacing offset first
+  puts [format "stock %s: pitch %.3f um, width %.3f um, spacing %.3f um, offset %.3f um, %s first" $name \
+    [expr {$pitch / double($dbu)}] [expr {$width / double($dbu)}] [expr {$spacing / double($dbu)}] \
+    [expr {$offset / double($dbu)}] [string tolower $first]]
+}
 
 # Half-pitch shift on the layer's own tracks, so the added straps keep the stock straps' phase to the tracks.
 proc half_pitch {pitch layer_name} {
@@ -192,7 +196,7 @@ set m6_shift [half_pitch $m6_pitch M6]
 # Grow to whole pitches
 proc grow {low high origin pitch pair} {
   set first [expr {int(floor(double($low - $origin) / $pitch))}]
-  set last [expr {int(ceil(double($high - $origin) / $pitch))}]
+  set last [expr {max(int(ceil(double($high - $origin) / $pitch)), $first + 1)}]
   return [list [expr {$origin + $first * $pitch}] [expr {$origin + $last * $pitch + $pair}]]
 }
 
@@ -306,10 +310,10 @@ foreach name {VDD VSS} {
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name owner_straps -voltage_domains CORE
-add_pdn_stripe -grid owner_straps -layer M5 -width [expr {$m5_width / double($dbu)}] \
+add_pdn_stripe -grid owner_straps -layer M5 -starts_with $m5_first -width [expr {$m5_width / double($dbu)}] \
   -spacing [expr {$m5_spacing / double($dbu)}] -pitch [expr {$m5_pitch / double($dbu)}] \
   -offset [expr {($m5_offset + $m5_shift) % $m5_pitch / double($dbu)}]
-add_pdn_stripe -grid owner_straps -layer M6 -width [expr {$m6_width / double($dbu)}] \
+add_pdn_stripe -grid owner_straps -layer M6 -starts_with $m6_first -width [expr {$m6_width / double($dbu)}] \
   -spacing [expr {$m6_spacing / double($dbu)}] -pitch [expr {$m6_pitch / double($dbu)}] \
   -offset [expr {($m6_offset + $m6_shift) % $m6_pitch / double($dbu)}]
 add_pdn_connect -grid owner_straps -layers {M2 M5}
