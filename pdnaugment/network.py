@@ -215,7 +215,8 @@ class Stamp:
     ``first_order`` [k, k] is the candidate's own Laplacian reduced onto those points: the derivative of the
     matrix change at zero added conductance. ``exact`` [len(ports), len(ports)] is the exact change once the
     candidate's new nodes and the split wire segments are eliminated. ``attached`` counts distinct points on
-    the existing grid; a candidate with none changes nothing.
+    the existing grid; a candidate with none changes nothing. ``splits`` are the edges of the network that the
+    candidate cuts in two.
     """
 
     candidate: str
@@ -224,6 +225,7 @@ class Stamp:
     first_order: np.ndarray
     exact: np.ndarray
     attached: int
+    splits: tuple = ()
 
 
 @dataclass
@@ -341,8 +343,9 @@ class Network:
             best = ("tail", int(ends[np.argmin(distance)]), int(rect))
         return best
 
-    def _local(self, candidates):
-        """The new nodes and edges of a set of candidates, against this network as base."""
+    def _local(self, candidates, scale=1.0):
+        """The new nodes and edges of a set of candidates, against this network as base; scale multiplies the
+        candidates' own conductances."""
         tech = self.tech
         local = _Local()
         for candidate in candidates:
@@ -387,7 +390,7 @@ class Network:
             if length == 0:
                 local.keys[key] = local.port(end)
                 return local.keys[key]
-            local.edges.append((local.port(end), node, width / (length * tech.ohms_per_square[level])))
+            local.edges.append((local.port(end), node, scale * width / (length * tech.ohms_per_square[level])))
             return node
 
         for candidate in candidates:
@@ -398,7 +401,7 @@ class Network:
                 x, y = int(via.at[0]), int(via.at[1])
                 low, high = point(bottom, x, y), point(top, x, y)
                 if low != high:
-                    local.edges.append((low, high, tech.via_siemens(bottom, via.cuts)))
+                    local.edges.append((low, high, scale * tech.via_siemens(bottom, via.cuts)))
 
         for number, (level, box) in enumerate(local.straps):
             nodes = sorted(set(strap_points[number]), key=lambda node: local.xy[node])
@@ -406,9 +409,9 @@ class Network:
             along = 0 if horizontal else 1
             width = (box[3] - box[1]) if horizontal else (box[2] - box[0])
             for first, second in zip(nodes, nodes[1:]):
-                length = abs(local.xy[second][along] - local.xy[first][along])
+                length = abs(local.xy[second][1 + along] - local.xy[first][1 + along])
                 if length > 0:
-                    local.edges.append((first, second, width / (length * tech.ohms_per_square[level])))
+                    local.edges.append((first, second, scale * width / (length * tech.ohms_per_square[level])))
         return local
 
     def stamp(self, candidate):
@@ -450,7 +453,8 @@ class Network:
             exact[b, a] += g
         incident = set(edges[:, 0].astype(int)) | set(edges[:, 1].astype(int))
         attached = len([node for node in touch if node in incident])
-        return Stamp(candidate.id, np.array(base_nodes, np.int64), weights, first, exact, attached)
+        return Stamp(candidate.id, np.array(base_nodes, np.int64), weights, first, exact, attached,
+                     tuple(int(edge) for edge in local.splits))
 
     def _chains(self, local):
         chain, removed = [], []
@@ -459,26 +463,26 @@ class Network:
             total = self.edge_g[edge]
             nodes = [(0.0, local.port(a))] + sorted(points) + [(1.0, local.port(b))]
             for (t0, first), (t1, second) in zip(nodes, nodes[1:]):
-                if t1 > t0:
-                    chain.append((first, second, total / (t1 - t0)))
-                elif first != second:
-                    chain.append((first, second, total * 1e6))
+                chain.append((first, second, total / (t1 - t0) if t1 > t0 else total * 1e6))
             removed.append(edge)
         return chain, removed
 
-    def extend(self, candidates):
-        """A new network: this one with the candidates' straps and vias added exactly."""
+    def extend(self, candidates, scale=1.0):
+        """A new network: this one with the candidates' straps and vias added exactly (their conductances times
+        scale, which only derivative checks change)."""
         candidates = list(candidates)
         if not candidates:
             return self
-        local = self._local(candidates)
+        local = self._local(candidates, scale)
+        chain, removed = self._chains(local)
         fresh = [node for node in range(len(local.kind)) if local.kind[node][0] != "port"]
         number = {node: self.nodes + offset for offset, node in enumerate(fresh)}
         for node in range(len(local.kind)):
             if local.kind[node][0] == "port":
                 number[node] = local.kind[node][1]
-        chain, removed = self._chains(local)
         new_edges = np.array(local.edges + chain, float).reshape(-1, 3)
+        chain_rect = [int(self.edge_rect[edge]) for edge, points in local.splits.items() for _ in range(len(points) + 1)]
+        new_rect = np.array([-1] * len(local.edges) + chain_rect, np.int64)
         keep = np.ones(self.edges, bool)
         keep[removed] = False
         a = np.array([number[int(node)] for node in new_edges[:, 0]], np.int64)
@@ -491,7 +495,7 @@ class Network:
             edge_a=np.concatenate([self.edge_a[keep], a]), edge_b=np.concatenate([self.edge_b[keep], b]),
             edge_g=np.concatenate([self.edge_g[keep], new_edges[:, 2]]),
             edge_kind=np.concatenate([self.edge_kind[keep], np.full(len(a), WIRE, np.int8)]),
-            edge_rect=np.concatenate([self.edge_rect[keep], np.full(len(a), -1, np.int64)]),
+            edge_rect=np.concatenate([self.edge_rect[keep], new_rect]),
             fixed=np.concatenate([self.fixed, np.zeros(len(fresh), bool)]),
             rects=self.rects, inst_node=self.inst_node, inst_ohms=self.inst_ohms, inst_names=self.inst_names,
             added=tuple(self.added) + tuple(candidate.id for candidate in candidates), notes=list(self.notes))

@@ -123,7 +123,7 @@ def block(width_um=30.0, height_um=30.0, bump_um=15.0, macros=(), seed=1, utilis
                     continue
                 vias.append([net, 1, x, y, 1, 0])
                 count += 1
-                if count % stack_every:
+                if (count + column) % stack_every:
                     continue
                 vias += [[net, 2, x, y, 2, 1], [net, 3, x, y, 2, 2], [net, 4, x, y, 2, 3]]
                 shapes.append([net, 3, x - 9, y - 30, x + 9, y + 30, 2])

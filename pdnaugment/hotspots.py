@@ -1,0 +1,250 @@
+"""Hot spots that remain after selection, each with one main reason and its evidence."""
+
+import csv
+from dataclasses import dataclass, field
+
+import numpy as np
+from scipy.spatial import cKDTree
+
+from .network import _RectIndex, _components
+
+REASONS = ("feed", "no_track", "keep_out", "protected", "timing", "landing", "rail")
+REFUSED = ("timing", "landing", "protected", "keep_out", "no_track")
+
+
+@dataclass
+class Refusal:
+    """One fact from the driver about metal that could not be added, for the hot-spot reasons.
+
+    reason is one of no_track (no free track of an allowed layer in the box), keep_out (the box is under a
+    macro halo or its pin layers), protected (free tracks, but beside clock or dont-touch nets), timing (a
+    candidate refused under the timing guard or reverted after re-timing) and landing (a via stack could not
+    land, and no reroute was allowed or it failed). box is the region it concerns, in database units: a
+    refused candidate's region or the stretch of track that was searched. layer is the routing layer name
+    ("" for every layer), candidate the refused candidate's id where there was one, nets the signal nets
+    involved, count how many candidates or track runs the record stands for, and note a short free text.
+    """
+
+    reason: str
+    box: tuple
+    layer: str = ""
+    candidate: str = ""
+    nets: tuple = ()
+    count: int = 1
+    note: str = ""
+
+    def __post_init__(self):
+        if self.reason not in REFUSED:
+            raise ValueError(f"refusal reason {self.reason} is not one of {', '.join(REFUSED)}")
+
+
+@dataclass
+class Proof:
+    """The unfixable proof of one group of cells over budget.
+
+    verdict is unfixable (still over budget with every legal candidate on its current path added), timing
+    (only candidates refused for slack would bring it under budget), fixed (the proof showed it fixable and
+    the selection kept the candidates that fix it) or open (fixable, but the time cap ended the fix). Drops
+    are the group's worst instance drop in volts; path counts the candidates that the proof added for it.
+    """
+
+    group: int
+    instances: np.ndarray
+    verdict: str
+    before_v: float
+    proof_v: float
+    with_timing_v: float
+    budget_v: float
+    path: int
+    added: list = field(default_factory=list)
+    scenario: str = ""
+
+
+def group_cells(inst_box, members, gap):
+    """Connected groups (lists of instance indices) of the member instances whose boxes, grown by gap database
+    units, touch."""
+    members = np.flatnonzero(members) if np.asarray(members).dtype == bool else np.asarray(members, np.int64)
+    if len(members) == 0:
+        return []
+    boxes = np.asarray(inst_box, np.int64)[members]
+    grown = np.column_stack([np.zeros(len(members), np.int64), boxes[:, 0] - gap, boxes[:, 1] - gap,
+                             boxes[:, 2] + gap, boxes[:, 3] + gap])
+    size = max(int(np.median(grown[:, 3] - grown[:, 1])) * 4, 1)
+    first, second = _RectIndex(grown, size).overlapping(grown)
+    labels = _components(len(members), first, second)
+    order = np.argsort(labels, kind="stable")
+    bounds = np.flatnonzero(np.diff(labels[order])) + 1
+    return [members[part] for part in np.split(order, bounds)]
+
+
+@dataclass
+class Hotspot:
+    """A connected group of standard cells above the report threshold in some scenario."""
+
+    number: int
+    instances: np.ndarray
+    rows: list
+    reason: str
+    evidence: str
+    worst_v: float
+    proof: Proof = None
+
+
+def _upper_drop(networks, solution, instance, column, upper_level, trees):
+    """Drop in volts at the node of the upper mesh (level at or above upper_level) nearest to the instance's
+    pin, summed over both nets."""
+    total = 0.0
+    for net in solution.nets:
+        network = networks[net]
+        node = network.inst_node[instance]
+        if node < 0:
+            continue
+        if net not in trees:
+            upper = np.flatnonzero(network.level >= upper_level)
+            trees[net] = (cKDTree(network.xy[upper]), upper) if len(upper) else (None, upper)
+        tree, upper = trees[net]
+        if tree is None:
+            continue
+        _, nearest = tree.query(network.xy[node])
+        total += float(np.nan_to_num(solution.node_drop[net][upper[nearest], column]))
+    return total
+
+
+def _overlaps(box, other):
+    return box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]
+
+
+def find(solution, networks, inst_box, inst_names, threshold_v, budget_v, dbu, refusals=(), proofs=(),
+         halos=(), gap_um=0.1, reach_um=10.8, upper_level=5, layer_level=None):
+    """Hot spots, worst first.
+
+    A hot spot is a placement-connected group of counted standard cells whose instance drop exceeds
+    threshold_v in some scenario. Its reason comes from where the drop of its worst instance lies (nearest node
+    at upper_level and above against the rest: feed or rail) and from the refusals whose box meets the group
+    grown by reach_um on that side of the grid (upper layers for feed, lower layers and landings for rail). A
+    proof with verdict timing makes the reason timing, and one with verdict unfixable sets the timing
+    refusals aside, since the proof ran without them to no avail. halos are macro keep-out boxes; layer_level maps
+    layer names to routing levels. Distances are in database units, except those named _um.
+    """
+    layer_level = layer_level or {}
+    over = solution.over(threshold_v)
+    hot = over.any(axis=1)
+    groups = group_cells(inst_box, hot, int(gap_um * dbu))
+    proof_of = {}
+    for proof in proofs:
+        for instance in proof.instances:
+            proof_of[int(instance)] = proof
+    reach = int(reach_um * dbu)
+    trees = {}
+    drops = np.where(np.isfinite(solution.drop), solution.drop, np.inf)
+    result = []
+    for members in groups:
+        rows = []
+        for column, scenario in enumerate(solution.scenarios):
+            inside = members[over[members, column]]
+            if len(inside) == 0:
+                continue
+            worst = int(inside[np.argmax(drops[inside, column])])
+            parts = {net: float(solution.net_drop[net][worst, column]) for net in solution.nets}
+            rows.append({"scenario": scenario, "column": column, "instances": len(inside), "worst": worst,
+                         "drop": float(drops[worst, column]), "net": max(parts, key=parts.get), "parts": parts})
+        top = max(rows, key=lambda row: row["drop"])
+        box = np.asarray(inst_box)[members]
+        region = (int(box[:, 0].min()) - reach, int(box[:, 1].min()) - reach,
+                  int(box[:, 2].max()) + reach, int(box[:, 3].max()) + reach)
+        upper = _upper_drop(networks, solution, top["worst"], top["column"], upper_level, trees)
+        share = upper / top["drop"] if top["drop"] > 0 else 0.0
+        side_upper = share >= 0.5
+        counts = {}
+        for refusal in refusals:
+            if not _overlaps(region, refusal.box):
+                continue
+            level = layer_level.get(refusal.layer)
+            on_side = level is None or (level >= upper_level) == side_upper or (refusal.reason == "landing"
+                                                                                and not side_upper)
+            if on_side:
+                counts[refusal.reason] = counts.get(refusal.reason, 0) + max(int(refusal.count), 1)
+        proof = next((proof_of[int(member)] for member in members if int(member) in proof_of), None)
+        if proof is not None and proof.verdict == "unfixable":
+            counts.pop("timing", None)
+        under_halo = any(_overlaps(region, halo) for halo in halos)
+        if proof is not None and proof.verdict == "timing":
+            reason = "timing"
+        elif counts:
+            reason = max(REFUSED, key=lambda name: (counts.get(name, 0), -REFUSED.index(name)))
+        else:
+            reason = "feed" if side_upper else "rail"
+        words = [f"upper mesh {1e3 * upper:.1f} of {1e3 * top['drop']:.1f} mV ({100 * share:.0f}%)"]
+        if counts:
+            words.append("refused nearby: " + ", ".join(f"{name} {counts[name]}" for name in REFUSED if name in counts))
+        if under_halo:
+            words.append("beside a macro halo")
+        if proof is not None:
+            words.append(f"proof with {proof.path} path candidates: {1e3 * proof.proof_v:.1f} mV, {proof.verdict}")
+        result.append(Hotspot(0, members, rows, reason, "; ".join(words), top["drop"], proof))
+    result.sort(key=lambda hotspot: -hotspot.worst_v)
+    for number, hotspot in enumerate(result, 1):
+        hotspot.number = number
+    return result
+
+
+HEADER = ["hotspot", "scenario", "net", "instances", "worst_instance", "x_um", "y_um", "drop_mv", "budget_mv",
+          "reason", "evidence"]
+
+
+def write_csv(path, hotspots, inst_box, inst_names, budget_v, dbu):
+    """hotspots.csv: one row for each hot spot and each scenario in which it is above the threshold."""
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(HEADER)
+        for hotspot in hotspots:
+            for row in sorted(hotspot.rows, key=lambda row: -row["drop"]):
+                box = inst_box[row["worst"]]
+                writer.writerow([f"H{hotspot.number}", row["scenario"], row["net"], row["instances"],
+                                 str(inst_names[row["worst"]]), f"{(box[0] + box[2]) / 2 / dbu:.3f}",
+                                 f"{(box[1] + box[3]) / 2 / dbu:.3f}", f"{1e3 * row['drop']:.3f}",
+                                 f"{1e3 * budget_v:.3f}", hotspot.reason, hotspot.evidence])
+
+
+EXPLAIN = {
+    "feed": "most of the drop lies in the upper mesh between the feed pins and the region",
+    "no_track": "no free track of an allowed layer is left where the current crosses",
+    "keep_out": "the region lies under a macro halo or its pin layers",
+    "protected": "free tracks exist, but beside clock or dont-touch nets",
+    "timing": "the candidates that would help were refused or reverted for slack",
+    "landing": "via stacks could not land, and no reroute was allowed or it succeeded",
+    "rail": "the drop lies in the M1 and M2 rails between stacks",
+}
+
+
+def write_report(path, hotspots, inst_box, inst_names, budget_v, threshold_v, dbu, proofs=()):
+    """hotspots.rpt: the hot spots worst first in prose, then the unfixable instances with their proof."""
+    lines = ["Hot spots", "", f"{len(hotspots)} hot spots remain above the report threshold of "
+             f"{1e3 * threshold_v:.1f} mV. The block budget per instance is {1e3 * budget_v:.1f} mV.", ""]
+    for hotspot in hotspots:
+        top = max(hotspot.rows, key=lambda row: row["drop"])
+        box = inst_box[top["worst"]]
+        parts = ", ".join(f"{net} {1e3 * value:.1f} mV" for net, value in top["parts"].items())
+        lines.append(f"H{hotspot.number}: {len(hotspot.instances)} cells around {inst_names[top['worst']]} at "
+                     f"({(box[0] + box[2]) / 2 / dbu:.2f}, {(box[1] + box[3]) / 2 / dbu:.2f}) um. The worst drop is "
+                     f"{1e3 * top['drop']:.1f} mV in {top['scenario']} ({parts}).")
+        lines.append(f"    Reason: {hotspot.reason}, since {EXPLAIN[hotspot.reason]}. Evidence: {hotspot.evidence}.")
+        lines.append("")
+    unfixable = [proof for proof in proofs if proof.verdict != "fixed"]
+    lines += ["Unfixable instances", ""]
+    if not unfixable:
+        lines.append("No instance was declared unfixable.")
+    owner = {int(member): hotspot.number for hotspot in hotspots for member in hotspot.instances}
+    for proof in unfixable:
+        spots = sorted({owner[int(member)] for member in proof.instances if int(member) in owner})
+        where = f" in {', '.join(f'H{number}' for number in spots)}" if spots else ""
+        cells = ", ".join(str(inst_names[index]) for index in proof.instances[:20])
+        more = f" and {len(proof.instances) - 20} more" if len(proof.instances) > 20 else ""
+        timing = (f" With the candidates refused for slack it would reach {1e3 * proof.with_timing_v:.1f} mV."
+                  if np.isfinite(proof.with_timing_v) else "")
+        lines.append(f"Group {proof.group}{where} ({proof.verdict}): {cells}{more}. Worst drop {1e3 * proof.before_v:.1f} mV "
+                     f"in {proof.scenario}. The proof run added {proof.path} legal candidates along its current path "
+                     f"from the feed pins, reroutes included, and reached {1e3 * proof.proof_v:.1f} mV against the "
+                     f"{1e3 * proof.budget_v:.1f} mV budget.{timing}")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
