@@ -1,0 +1,761 @@
+`timescale 1ns / 1ps
+
+// Self-checking testbench of the router tile. The bench plays the four mesh
+// neighbours, the remote targets behind them and the host. Every packet that
+// it sends is kept in a scoreboard until the tile delivers it, and the host's
+// responses are checked against a queue of its own requests in issue order.
+module router_tb;
+
+`ifdef ROUTER_CI
+  localparam int NUM_VC = 2;
+  localparam bit ECC = 1'b0;
+  localparam int ENTRIES = 2;
+  localparam int ROB_DEPTH = 16;
+  localparam int ADDR_W = 4;
+  localparam int DATA_W = 16;
+  localparam int TAG_W = 4;
+`else
+  localparam int NUM_VC = 4;
+  localparam bit ECC = 1'b1;
+  localparam int ENTRIES = 128;
+  localparam int ROB_DEPTH = 256;
+  localparam int ADDR_W = 12;
+  localparam int DATA_W = 32;
+  localparam int TAG_W = 8;
+`endif
+
+  localparam int VC_W = $clog2(NUM_VC);
+  localparam int HALF = NUM_VC / 2;
+  localparam int HEADER_W = 12 + TAG_W + ADDR_W;
+  localparam int WIDTH = 2 + (HEADER_W > DATA_W ? HEADER_W : DATA_W);
+  localparam int CHECK_W = $clog2(WIDTH + $clog2(WIDTH) + 1);
+  localparam int FLIT_W = ECC ? WIDTH + CHECK_W + 1 : WIDTH;
+  localparam int SERIAL_W = TAG_W + ADDR_W;
+  localparam logic [2:0] NODE_X = 3'd3, NODE_Y = 3'd3;
+  localparam logic [5:0] NODE = {NODE_X, NODE_Y};
+  localparam int NORTH = 0, EAST = 1, SOUTH = 2, WEST = 3;
+  localparam logic [1:0] BODY = 2'b00, HEAD = 2'b01, TAIL = 2'b10, SINGLE = 2'b11;
+
+  typedef logic [WIDTH-1:0] flit_t;
+
+  // clocks, resets and mode
+  real noc_ns = 0.5, aux_ns = 0.5, host_ns = 0.5;
+  logic clk_noc = 1'b0, clk_aux = 1'b0, clk_host = 1'b0;
+  logic clk_sel = 1'b0, rst_rtr_n = 1'b0, rst_host_n = 1'b0;
+  string test = "func";
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("aux_ns=%f", aux_ns));
+    void'($value$plusargs("host_ns=%f", host_ns));
+    void'($value$plusargs("period_ns=%f", noc_ns));
+    clk_sel = test == "aux";
+  end
+
+  initial forever #(noc_ns / 2.0) clk_noc = ~clk_noc;
+  initial forever #(aux_ns / 2.0) clk_aux = ~clk_aux;
+  initial forever #(host_ns / 2.0) clk_host = ~clk_host;
+
+  wire clk_link = clk_sel ? clk_aux : clk_noc;
+
+  // mesh ports, in the order north, east, south, west
+  logic [FLIT_W-1:0] in_flit [4];
+  logic              in_valid [4];
+  logic [VC_W-1:0]   in_vc [4];
+  logic [NUM_VC-1:0] in_credit [4];
+  logic [FLIT_W-1:0] out_flit [4];
+  logic              out_valid [4];
+  logic [VC_W-1:0]   out_vc [4];
+  logic [NUM_VC-1:0] out_credit [4];
+
+  logic              host_req_valid = 1'b0, host_req_ready;
+  logic [5:0]        host_req_dest = '0;
+  logic [ADDR_W-1:0] host_req_addr = '0;
+  logic [DATA_W-1:0] host_req_data = '0;
+  logic              host_rsp_valid, host_rsp_ready = 1'b0;
+  logic [DATA_W-1:0] host_rsp_data;
+  logic [TAG_W-1:0]  host_rsp_tag;
+
+`ifdef ROUTER_CI
+  router_tile_ci dut (
+`else
+  router_tile dut (
+`endif
+    .clk_noc, .clk_aux, .clk_host, .clk_sel, .rst_rtr_n, .rst_host_n,
+    .n_in_flit(in_flit[NORTH]), .n_in_valid(in_valid[NORTH]), .n_in_vc(in_vc[NORTH]), .n_in_credit(in_credit[NORTH]),
+    .n_out_flit(out_flit[NORTH]), .n_out_valid(out_valid[NORTH]), .n_out_vc(out_vc[NORTH]), .n_out_credit(out_credit[NORTH]),
+    .e_in_flit(in_flit[EAST]), .e_in_valid(in_valid[EAST]), .e_in_vc(in_vc[EAST]), .e_in_credit(in_credit[EAST]),
+    .e_out_flit(out_flit[EAST]), .e_out_valid(out_valid[EAST]), .e_out_vc(out_vc[EAST]), .e_out_credit(out_credit[EAST]),
+    .s_in_flit(in_flit[SOUTH]), .s_in_valid(in_valid[SOUTH]), .s_in_vc(in_vc[SOUTH]), .s_in_credit(in_credit[SOUTH]),
+    .s_out_flit(out_flit[SOUTH]), .s_out_valid(out_valid[SOUTH]), .s_out_vc(out_vc[SOUTH]), .s_out_credit(out_credit[SOUTH]),
+    .w_in_flit(in_flit[WEST]), .w_in_valid(in_valid[WEST]), .w_in_vc(in_vc[WEST]), .w_in_credit(in_credit[WEST]),
+    .w_out_flit(out_flit[WEST]), .w_out_valid(out_valid[WEST]), .w_out_vc(out_vc[WEST]), .w_out_credit(out_credit[WEST]),
+    .host_req_valid, .host_req_ready, .host_req_dest, .host_req_addr, .host_req_data,
+    .host_rsp_valid, .host_rsp_ready, .host_rsp_data, .host_rsp_tag
+  );
+
+  // checking
+  int errors = 0;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL at %0t ns: %s", $time, message);
+    errors++;
+    if (errors >= 10) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  // link code, written independently of the RTL's
+  function automatic logic [FLIT_W-1:0] encode(flit_t data);
+    logic [FLIT_W-1:0] code;
+    int next;
+    if (!ECC)
+      return FLIT_W'(data);
+    code = '0;
+    next = 0;
+    for (int position = 1; position < FLIT_W; position++)
+      if ((position & (position - 1)) != 0) begin
+        code[position] = data[next];
+        next++;
+      end
+    for (int check = 0; check < CHECK_W; check++)
+      for (int position = 1; position < FLIT_W; position++)
+        if (position[check] && position != (1 << check))
+          code[1 << check] ^= code[position];
+    code[0] = ^code[FLIT_W-1:1];
+    return code;
+  endfunction
+
+  function automatic flit_t decode(logic [FLIT_W-1:0] code, output bit clean);
+    flit_t data;
+    int next;
+    logic [FLIT_W-1:0] check;
+    data = '0;
+    next = 0;
+    for (int position = 1; position < FLIT_W; position++)
+      if (!ECC || (position & (position - 1)) != 0) begin
+        data[next] = code[ECC ? position : position - 1];
+        next++;
+      end
+    if (!ECC) begin
+      clean = 1'b1;
+      return flit_t'(code);
+    end
+    check = encode(data);
+    clean = check == code;
+    return data;
+  endfunction
+
+  function automatic logic [1:0] kind(flit_t flit);
+    return flit[WIDTH-1 -: 2];
+  endfunction
+
+  function automatic flit_t make_head(logic [1:0] flit_kind, logic [5:0] dest, logic [5:0] source,
+                                      logic [SERIAL_W-1:0] serial);
+    flit_t flit;
+    flit = '0;
+    flit[WIDTH-1 -: 2] = flit_kind;
+    flit[HEADER_W-1:0] = {dest, source, serial};
+    return flit;
+  endfunction
+
+  function automatic flit_t make_data(logic [1:0] flit_kind, logic [DATA_W-1:0] data);
+    flit_t flit;
+    flit = '0;
+    flit[WIDTH-1 -: 2] = flit_kind;
+    flit[DATA_W-1:0] = data;
+    return flit;
+  endfunction
+
+  // XY routing seen from this node
+  function automatic int route(logic [5:0] dest);
+    if (dest[5:3] > NODE_X) return EAST;
+    if (dest[5:3] < NODE_X) return WEST;
+    if (dest[2:0] > NODE_Y) return NORTH;
+    if (dest[2:0] < NODE_Y) return SOUTH;
+    return 4;
+  endfunction
+
+  // port on which a packet from a node arrives here
+  function automatic int arrival(logic [5:0] source);
+    if (source[2:0] > NODE_Y) return NORTH;
+    if (source[2:0] < NODE_Y) return SOUTH;
+    return source[5:3] > NODE_X ? EAST : WEST;
+  endfunction
+
+  function automatic logic [DATA_W-1:0] remote_answer(logic [5:0] dest, logic [ADDR_W-1:0] address,
+                                                      logic [DATA_W-1:0] data);
+    logic [63:0] mixed;
+    mixed = {32'h9e3779b9, 26'(address), dest} * 64'h2545f4914f6cdd1d;
+    return data ^ DATA_W'(mixed[63:32]);
+  endfunction
+
+  function automatic logic [5:0] random_node();
+    logic [5:0] node;
+    do node = 6'($urandom); while (node == NODE);
+    return node;
+  endfunction
+
+  // packets
+  class packet;
+    int vc;
+    flit_t flits[$];
+    int port;
+  endclass
+
+  packet send_queue [4][$];
+  packet sending [4];
+  int    send_index [4];
+  int    credits [4][NUM_VC];
+
+  // scoreboards
+  packet transit [int];                 // by serial
+  logic [DATA_W-1:0] loop_expect [int]; // by source and serial
+  int    host_tag [longint];            // tag seen in the network, by request data
+
+  class remote_request;
+    int due;
+    packet answer;
+  endclass
+
+  remote_request remote [$];
+
+  class host_request;
+    logic [5:0] dest;
+    logic [ADDR_W-1:0] address;
+    logic [DATA_W-1:0] data;
+  endclass
+
+  host_request host_queue [$];
+  int last_tag = -1;
+
+  // traffic settings, per test
+  int transit_percent = 0;
+  int loop_percent = 0;
+  int host_percent = 0;
+  int self_percent = 10;
+  int credit_percent = 70;
+  int gap_percent = 10;
+  int error_percent = 0;
+  int slow_dest = -1;
+  int slow_latency = 0;
+  int min_latency = 4, max_latency = 60;
+  bit generate_on = 1'b0;
+  bit host_on = 1'b0;
+
+  // counts
+  int cycle = 0;
+  int transit_sent = 0, transit_done = 0, loop_sent = 0, loop_done = 0;
+  int host_sent = 0, host_done = 0, corrected = 0;
+  int serial_next = 1;
+
+  // bench copies of the tile's reset synchronisers
+  logic [1:0] link_sync = '0, host_sync = '0;
+  wire link_up = link_sync[1];
+  wire host_up = host_sync[1];
+
+  always @(posedge clk_link or negedge rst_rtr_n)
+    if (!rst_rtr_n) link_sync <= '0;
+    else link_sync <= {link_sync[0], 1'b1};
+
+  always @(posedge clk_host or negedge rst_rtr_n or negedge rst_host_n)
+    if (!rst_rtr_n || !rst_host_n) host_sync <= '0;
+    else host_sync <= {host_sync[0], 1'b1};
+
+  // a network reset empties the whole mesh, the host side included
+  task automatic clear_network();
+    for (int port = 0; port < 4; port++) begin
+      send_queue[port].delete();
+      sending[port] = null;
+      for (int vc = 0; vc < NUM_VC; vc++)
+        credits[port][vc] = ENTRIES;
+    end
+    transit.delete();
+    loop_expect.delete();
+    remote.delete();
+    clear_host();
+  endtask
+
+  task automatic clear_host();
+    host_queue.delete();
+    last_tag = -1;
+  endtask
+
+  // new traffic
+  task automatic add_transit(int port);
+    packet item;
+    logic [5:0] dest;
+    int length;
+    item = new();
+    case (port)
+      WEST: dest = {3'(NODE_X + $urandom_range(7 - NODE_X)), 3'($urandom_range(7))};
+      EAST: dest = {3'($urandom_range(NODE_X)), 3'($urandom_range(7))};
+      NORTH: dest = {NODE_X, 3'($urandom_range(NODE_Y - 1))};
+      default: dest = {NODE_X, 3'(NODE_Y + 1 + $urandom_range(6 - NODE_Y))};
+    endcase
+    if (dest == NODE)
+      dest = {NODE_X, NODE_Y + 3'd1};
+    length = 1 + $urandom_range(3);
+    item.vc = $urandom_range(NUM_VC - 1);
+    item.port = route(dest);
+    item.flits.push_back(make_head(length == 1 ? SINGLE : HEAD, dest, random_node(), SERIAL_W'(serial_next)));
+    for (int index = 1; index < length; index++)
+      item.flits.push_back(make_data(index == length - 1 ? TAIL : BODY, DATA_W'($urandom)));
+    transit[serial_next] = item;
+    serial_next = serial_next % ((1 << SERIAL_W) - 1) + 1;
+    send_queue[port].push_back(item);
+    transit_sent++;
+  endtask
+
+  task automatic add_loop_request(logic [5:0] source);
+    packet item;
+    logic [DATA_W-1:0] data;
+    item = new();
+    data = DATA_W'($urandom);
+    item.vc = $urandom_range(HALF - 1);
+    item.flits.push_back(make_head(HEAD, NODE, source, SERIAL_W'(serial_next)));
+    item.flits.push_back(make_data(TAIL, data));
+    loop_expect[{source, SERIAL_W'(serial_next)}] = data;
+    serial_next = serial_next % ((1 << SERIAL_W) - 1) + 1;
+    send_queue[arrival(source)].push_back(item);
+    loop_sent++;
+  endtask
+
+  // packets that leave the tile
+  flit_t received [4][NUM_VC][$];
+  int    owed [4][NUM_VC];
+
+  function automatic bit same_flits(flit_t sent[$], flit_t arrived[$]);
+    if (sent.size() != arrived.size())
+      return 1'b0;
+    foreach (sent[index])
+      if (sent[index] != arrived[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic finish_packet(int port, int vc);
+    flit_t flits[$];
+    logic [5:0] dest, source;
+    logic [SERIAL_W-1:0] serial;
+    flits = received[port][vc];
+    received[port][vc].delete();
+    dest = flits[0][HEADER_W-1 -: 6];
+    source = flits[0][HEADER_W-7 -: 6];
+    serial = flits[0][SERIAL_W-1:0];
+    if (route(dest) != port) begin
+      fail($sformatf("packet for node %02o left on port %0d", dest, port));
+      return;
+    end
+    if (source == NODE && vc < HALF) begin
+      remote_request pending;
+      logic [DATA_W-1:0] data;
+      logic [TAG_W-1:0] tag;
+      if (flits.size() != 2 || kind(flits[1]) != TAIL) begin
+        fail("request packet of the interface is malformed");
+        return;
+      end
+      data = flits[1][DATA_W-1:0];
+      tag = serial[ADDR_W +: TAG_W];
+      host_tag[longint'(data)] = tag;
+      pending = new();
+      pending.answer = new();
+      pending.answer.vc = HALF + $urandom_range(HALF - 1);
+      pending.answer.flits.push_back(make_head(HEAD, NODE, dest, serial));
+      pending.answer.flits.push_back(make_data(TAIL, remote_answer(dest, serial[ADDR_W-1:0], data)));
+      pending.answer.port = arrival(dest);
+      pending.due = cycle + (int'(dest) == slow_dest ? slow_latency : min_latency + $urandom_range(max_latency - min_latency));
+      remote.push_back(pending);
+    end else if (source == NODE) begin
+      int key;
+      key = {dest, serial};
+      if (!loop_expect.exists(key))
+        fail($sformatf("loopback answer to node %02o serial %0d was never asked for", dest, serial));
+      else if (flits.size() != 2 || flits[1][DATA_W-1:0] != loop_expect[key])
+        fail($sformatf("loopback answer to node %02o carries wrong data", dest));
+      else begin
+        loop_expect.delete(key);
+        loop_done++;
+      end
+    end else begin
+      int key;
+      key = int'(serial);
+      if (!transit.exists(key))
+        fail($sformatf("packet with serial %0d on port %0d was not sent or came twice", key, port));
+      else if (transit[key].port != port || !same_flits(transit[key].flits, flits))
+        fail($sformatf("packet with serial %0d is damaged or misrouted", key));
+      else begin
+        transit.delete(key);
+        transit_done++;
+      end
+    end
+  endtask
+
+  // mesh side, on the falling edge of the selected clock
+  always @(negedge clk_link) begin
+    cycle++;
+
+    if (!link_up) begin
+      for (int port = 0; port < 4; port++) begin
+        if (in_credit[port] != '0 || out_valid[port])
+          fail($sformatf("port %0d is active while the router is in reset", port));
+        in_valid[port] <= 1'b0;
+        out_credit[port] <= '0;
+      end
+    end else begin
+      // flits out of the tile
+      for (int port = 0; port < 4; port++) begin
+        if (out_valid[port]) begin
+          bit clean;
+          flit_t flit;
+          int vc;
+          flit = decode(out_flit[port], clean);
+          vc = int'(out_vc[port]);
+          if (!clean)
+            fail($sformatf("port %0d sent a flit with a bad check code", port));
+          owed[port][vc]++;
+          if (owed[port][vc] > ENTRIES)
+            fail($sformatf("port %0d overran channel %0d", port, vc));
+          received[port][vc].push_back(flit);
+          if (kind(received[port][vc][0]) inside {BODY, TAIL}) begin
+            fail($sformatf("port %0d channel %0d started a packet without a head", port, vc));
+            received[port][vc].delete();
+          end else if (kind(flit) inside {TAIL, SINGLE})
+            finish_packet(port, vc);
+        end
+        for (int vc = 0; vc < NUM_VC; vc++) begin
+          out_credit[port][vc] <= 1'b0;
+          if (owed[port][vc] > 0 && $urandom_range(99) < credit_percent) begin
+            out_credit[port][vc] <= 1'b1;
+            owed[port][vc]--;
+          end
+        end
+      end
+
+      // credits back from the tile
+      for (int port = 0; port < 4; port++)
+        for (int vc = 0; vc < NUM_VC; vc++)
+          if (in_credit[port][vc]) begin
+            credits[port][vc]++;
+            if (credits[port][vc] > ENTRIES)
+              fail($sformatf("port %0d returned too many credits on channel %0d", port, vc));
+          end
+
+      // answers of the remote targets
+      for (int index = remote.size() - 1; index >= 0; index--)
+        if (remote[index].due <= cycle) begin
+          send_queue[remote[index].answer.port].push_back(remote[index].answer);
+          remote.delete(index);
+        end
+
+      // new traffic
+      if (generate_on)
+        for (int port = 0; port < 4; port++) begin
+          if (send_queue[port].size() < 4 && $urandom_range(99) < transit_percent)
+            add_transit(port);
+          if ($urandom_range(99) < loop_percent && loop_expect.size() < 8)
+            add_loop_request(random_node());
+        end
+
+      // flits into the tile
+      for (int port = 0; port < 4; port++) begin
+        in_valid[port] <= 1'b0;
+        if (sending[port] == null && send_queue[port].size() > 0) begin
+          sending[port] = send_queue[port].pop_front();
+          send_index[port] = 0;
+        end
+        if (sending[port] != null) begin
+          if (credits[port][sending[port].vc] > 0 && $urandom_range(99) >= gap_percent) begin
+          logic [FLIT_W-1:0] code;
+          code = encode(sending[port].flits[send_index[port]]);
+          if (ECC && $urandom_range(99) < error_percent) begin
+            code[$urandom_range(FLIT_W - 1)] ^= 1'b1;
+            corrected++;
+          end
+          in_valid[port] <= 1'b1;
+          in_vc[port] <= VC_W'(sending[port].vc);
+          in_flit[port] <= code;
+          credits[port][sending[port].vc]--;
+          send_index[port]++;
+          if (send_index[port] == sending[port].flits.size())
+            sending[port] = null;
+          end
+        end
+      end
+    end
+  end
+
+  // host side
+  host_request offer;
+  int host_serial = 1;
+
+  always @(posedge clk_host) begin
+    if (host_req_valid && host_req_ready) begin
+      host_queue.push_back(offer);
+      host_sent++;
+      offer = null;
+    end
+    if (host_rsp_valid && host_rsp_ready) begin
+      if (host_queue.size() == 0)
+        fail("host received a response that it never asked for");
+      else begin
+        host_request oldest;
+        logic [DATA_W-1:0] expected;
+        oldest = host_queue.pop_front();
+        expected = oldest.dest == NODE ? oldest.data : remote_answer(oldest.dest, oldest.address, oldest.data);
+        if (host_rsp_data != expected)
+          fail($sformatf("host response %h, expected %h (node %02o)", host_rsp_data, expected, oldest.dest));
+        if (oldest.dest != NODE && host_tag.exists(longint'(oldest.data))
+            && int'(host_rsp_tag) != host_tag[longint'(oldest.data)])
+          fail($sformatf("host response tag %0d, the request carried %0d", host_rsp_tag, host_tag[longint'(oldest.data)]));
+        if (last_tag >= 0 && int'(host_rsp_tag) != (last_tag + 1) % ROB_DEPTH)
+          fail($sformatf("host response tag %0d after %0d", host_rsp_tag, last_tag));
+        last_tag = int'(host_rsp_tag);
+        host_done++;
+      end
+    end
+  end
+
+  always @(negedge clk_host) begin
+    if (!host_up && (host_req_ready || host_rsp_valid))
+      fail("host port is active while the interface is in reset");
+    if (offer == null && host_on && $urandom_range(99) < host_percent) begin
+      offer = new();
+      offer.dest = $urandom_range(99) < self_percent ? NODE : random_node();
+      if (slow_dest >= 0 && $urandom_range(99) < 50)
+        offer.dest = 6'(slow_dest);
+      offer.address = ADDR_W'($urandom);
+      offer.data = DATA_W'(host_serial * 32'h9e3779b1);
+      host_serial++;
+    end
+    host_req_valid <= offer != null;
+    if (offer != null) begin
+      host_req_dest <= offer.dest;
+      host_req_addr <= offer.address;
+      host_req_data <= offer.data;
+    end
+    host_rsp_ready <= $urandom_range(99) < 80;
+  end
+
+  // helpers for the tests
+  task automatic link_cycles(int count);
+    repeat (count) @(negedge clk_link);
+  endtask
+
+  task automatic host_cycles(int count);
+    repeat (count) @(negedge clk_host);
+  endtask
+
+  function automatic bit drained();
+    int busy;
+    busy = 0;
+    for (int port = 0; port < 4; port++)
+      busy += send_queue[port].size() + (sending[port] != null);
+    return busy == 0 && transit.size() == 0 && loop_expect.size() == 0 && remote.size() == 0
+           && host_queue.size() == 0 && offer == null;
+  endfunction
+
+  task automatic drain(string phase);
+    int waited;
+    generate_on = 1'b0;
+    host_on = 1'b0;
+    waited = 0;
+    while (!drained() && waited < 20000) begin
+      link_cycles(1);
+      waited++;
+    end
+    if (!drained())
+      fail($sformatf("%s: traffic did not drain (%0d transit, %0d loopback, %0d host, %0d remote left)",
+                     phase, transit.size(), loop_expect.size(), host_queue.size(), remote.size()));
+    link_cycles(20);
+  endtask
+
+  task automatic start();
+    clear_network();
+    for (int port = 0; port < 4; port++) begin
+      in_valid[port] = 1'b0;
+      in_vc[port] = '0;
+      in_flit[port] = '0;
+      out_credit[port] = '0;
+      for (int vc = 0; vc < NUM_VC; vc++)
+        owed[port][vc] = 0;
+    end
+    rst_rtr_n = 1'b0;
+    rst_host_n = 1'b0;
+    link_cycles(8);
+    host_cycles(8);
+    rst_rtr_n = 1'b1;
+    rst_host_n = 1'b1;
+    link_cycles(4);
+  endtask
+
+  // router reset alone, in the middle of traffic
+  // resets change a quarter period after a rising edge, clear of both edges
+  task automatic between_link_edges();
+    @(posedge clk_link);
+    #((clk_sel ? aux_ns : noc_ns) / 4.0);
+  endtask
+
+  task automatic between_host_edges();
+    @(posedge clk_host);
+    #(host_ns / 4.0);
+  endtask
+
+  task automatic reset_router();
+    between_link_edges();
+    rst_rtr_n = 1'b0;
+    generate_on = 1'b0;
+    clear_network();
+    offer = null;
+    for (int port = 0; port < 4; port++)
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        owed[port][vc] = 0;
+        received[port][vc].delete();
+      end
+    link_cycles(5);
+    // a packet waits for the first cycle after the reset
+    for (int port = 0; port < 4; port++)
+      add_transit(port);
+    add_loop_request(random_node());
+    between_link_edges();
+    rst_rtr_n = 1'b1;
+  endtask
+
+  // host reset alone: the answers to earlier requests must never arrive
+  task automatic reset_host();
+    between_host_edges();
+    rst_host_n = 1'b0;
+    clear_host();
+    offer = null;
+    host_cycles(4);
+    // the host offers a request from the first cycle after the reset
+    offer = new();
+    offer.dest = random_node();
+    offer.address = ADDR_W'($urandom);
+    offer.data = DATA_W'($urandom);
+    host_req_valid = 1'b1;
+    host_req_dest = offer.dest;
+    host_req_addr = offer.address;
+    host_req_data = offer.data;
+    between_host_edges();
+    rst_host_n = 1'b1;
+  endtask
+
+  // tests
+  int start_cycle;
+  int watchdog_cycles = 60000;
+
+  initial begin
+    #1;
+    start();
+    start_cycle = cycle;
+
+    case (test)
+      "func": begin
+        // mesh traffic on clk_noc, with some host requests
+        transit_percent = 60;
+        loop_percent = 2;
+        host_percent = 20;
+        error_percent = 2;
+        generate_on = 1'b1;
+        host_on = 1'b1;
+        link_cycles(3000);
+        drain("func");
+      end
+      "aux": begin
+        // host and loopback traffic on clk_aux, little transit
+        transit_percent = 3;
+        loop_percent = 15;
+        host_percent = 90;
+        self_percent = 25;
+        generate_on = 1'b1;
+        host_on = 1'b1;
+        link_cycles(3000);
+        drain("aux");
+      end
+      "reset_router": begin
+        transit_percent = 40;
+        loop_percent = 5;
+        host_percent = 60;
+        generate_on = 1'b1;
+        host_on = 1'b1;
+        link_cycles(600);
+        reset_router();
+        link_cycles(2);
+        generate_on = 1'b1;
+        host_on = 1'b1;
+        link_cycles(600);
+        drain("after router reset");
+      end
+      "reset_host": begin
+        transit_percent = 30;
+        loop_percent = 5;
+        host_percent = 80;
+        generate_on = 1'b1;
+        host_on = 1'b1;
+        link_cycles(600);
+        reset_host();
+        host_on = 1'b1;
+        link_cycles(600);
+        drain("after host reset");
+      end
+      "stale": begin
+        // model trace 1: a host reset leaves an answer in the network, and
+        // later requests must not take it for theirs
+        slow_dest = {3'd6, 3'd6};
+        slow_latency = 400;
+        offer = new();
+        offer.dest = 6'(slow_dest);
+        offer.address = '1;
+        offer.data = DATA_W'(32'h5a5a_0001);
+        while (host_queue.size() == 0) link_cycles(1);
+        link_cycles(50);
+        reset_host();
+        slow_dest = -1;
+        host_percent = 50;
+        host_on = 1'b1;
+        link_cycles(800);
+        drain("stale");
+      end
+      "reorder": begin
+        // model trace 2: the oldest answer comes last, after more answers than
+        // the interface has receive credits
+        slow_dest = {3'd0, 3'd7};
+        slow_latency = 600;
+        offer = new();
+        offer.dest = 6'(slow_dest);
+        offer.address = '0;
+        offer.data = DATA_W'(32'h0bad_0002);
+        while (host_queue.size() == 0) link_cycles(1);
+        slow_dest = -1;
+        min_latency = 2;
+        max_latency = 6;
+        self_percent = 0;
+        host_percent = 100;
+        host_on = 1'b1;
+        link_cycles(300);
+        host_on = 1'b0;
+        drain("reorder");
+      end
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    if (transit_done + loop_done + host_done == 0)
+      fail("no traffic was checked");
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+    $display("checked: %0d transit, %0d loopback, %0d host responses, %0d flits with a bit error",
+             transit_done, loop_done, host_done, corrected);
+    if (errors == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  always @(negedge clk_link)
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog: the test did not end");
+      $finish;
+    end
+
+endmodule
