@@ -138,7 +138,7 @@ def ports_session(odb, mode, libs, folder, root, timeout_s=1800):
     name = f"ports_{mode.name}"
     variables = {"SIGNOFF_MODE": mode.name, "SIGNOFF_CORNER": CORNERS["typical"], "SIGNOFF_ROLE": "typical"} | mode.variables
     return Session(name, "ports.tcl", folder, {"odb": Path(odb).resolve(), "spef": "", "libs": [Path(lib) for lib in libs],
-                                              "sdc": [Path(sdc).resolve() for sdc in mode.sdc], "root": Path(root).resolve(),
+                                              "sdc": [(Path(root) / sdc).resolve() for sdc in mode.sdc], "root": Path(root).resolve(),
                                               "vars": variables, "out": f"{name}.sdc"}, [f"{name}.sdc"], timeout_s)
 
 
@@ -158,6 +158,12 @@ def power_session(odb, spef, mode, libs, ports, folder, timeout_s=3600, threads=
                                                "libs": [Path(lib) for lib in libs], "ports": Path(ports).resolve(),
                                                "vcd": Path(mode.activity).resolve(), "scope": mode.scope, "out": f"{name}.tsv"},
                    [f"{name}.tsv"], timeout_s, threads)
+
+
+def power_sessions(odb, spef, modes, prepared, folder, threads=1, timeout_s=3600):
+    """The children that find every mode's power, as (mode, Session) pairs; prepared is what prepare() gave."""
+    views, ports = prepared
+    return [(mode.name, power_session(odb, spef, mode, views, ports[mode.name], folder, timeout_s, threads)) for mode in modes]
 
 
 def read_power(session, mode):
@@ -194,32 +200,39 @@ def read_power(session, mode):
     return Power(mode, watts, masters, macros, *counts, unannotated)
 
 
-def run_power(odb, spef, modes, libs, memory_masters, folder, root, ports=None, jobs=2, cores=2, timeout_s=3600,
-              annotated_pct=ANNOTATED_PCT):
-    """Find every mode's instance power side by side. libs are the typical Liberty files as the run gives them.
+def prepare(odb, modes, libs, memory_masters, folder, root, jobs=2, timeout_s=1800):
+    """What every power run of a run shares: the Liberty views and each mode's port constraints.
 
-    ports is {mode: port constraints} from an earlier call, which the constraints and netlist fix for a whole run;
-    without it they are written first. Returns ({mode: Power}, ports).
+    libs are the typical Liberty files as the run gives them. The VCD of every mode is checked for its scope
+    first. The port constraints depend only on the SDC and the netlist, so they are written once, from odb.
+    Returns (Liberty files, {mode: port constraints}).
     """
     folder = Path(folder).resolve()
     for mode in modes:
         check_activity(mode)
     views = power_libraries(libs, memory_masters, folder / "liberty")
-    if ports is None:
-        sessions = [ports_session(odb, mode, views, folder, root, timeout_s) for mode in modes]
-        run_all(sessions, jobs)
-        ports = {mode.name: port_constraints(session) for mode, session in zip(modes, sessions)}
-    threads = max(1, cores // max(1, min(jobs, len(modes))))
-    sessions = [power_session(odb, spef, mode, views, ports[mode.name], folder, timeout_s, threads) for mode in modes]
+    sessions = [ports_session(odb, mode, views, folder, root, timeout_s) for mode in modes]
     run_all(sessions, jobs)
+    return views, {mode.name: port_constraints(session) for mode, session in zip(modes, sessions)}
+
+
+def read_powers(pairs, modes, annotated_pct=ANNOTATED_PCT):
+    """{mode: Power} of sessions that have run. Too few pins with workload activity is an input error."""
     found = {}
-    for mode, session in zip(modes, sessions):
-        power = found[mode.name] = read_power(session, mode.name)
+    for mode, (name, session) in zip(modes, pairs):
+        power = found[name] = read_power(session, name)
         share = 100 * power.annotated / power.pins if power.pins else 0
         if share < annotated_pct:
-            raise InputError(f"the VCD {mode.activity} gives activity to {share:.1f}% of the pins in mode {mode.name}, under "
+            raise InputError(f"the VCD {mode.activity} gives activity to {share:.1f}% of the pins in mode {name}, under "
                              f"{annotated_pct:g}% (scope {mode.scope}; such as {', '.join(power.unannotated[:3])})")
-    return found, ports
+    return found
+
+
+def run_power(odb, spef, modes, prepared, folder, jobs=2, cores=2, timeout_s=3600):
+    """Find every mode's instance power side by side; returns {mode: Power}."""
+    pairs = power_sessions(odb, spef, modes, prepared, folder, max(1, cores // max(1, min(jobs, len(modes)))), timeout_s)
+    run_all([session for _, session in pairs], jobs)
+    return read_powers(pairs, modes)
 
 
 def write_power(power, path):

@@ -145,7 +145,7 @@ def check_spef(odb, spef, libs, folder, name="spef_check", timeout_s=1800):
     session = Session(name, "check.tcl", folder, {"odb": Path(odb).resolve(), "spef": Path(spef).resolve(),
                                                  "libs": [Path(lib) for lib in libs], "out": f"{name}.tsv"}, [f"{name}.tsv"], timeout_s)
     log = run(session)
-    if lost := re.findall(r"line \d+, ((?:net|pin|instance) \S+ not found)", log):
+    if lost := re.findall(r" line \d+, (.* not found)", log):
         raise InputError(f"the SPEF {spef} does not fit the database {odb}: {lost[0]}, and {len(lost) - 1} more")
     rows = _rows(session, f"{name}.tsv")
     if not rows.get("loaded") or not int(rows["loaded"][0][0]):
@@ -176,34 +176,71 @@ def timer_libraries(libs, folder):
 
 
 def timing_session(odb, spef, mode, corner, libs, folder, root, trace=None, timeout_s=3600, threads=1):
-    """The child that times one mode at one corner (slow, typical or fast) on the database with its SPEF."""
+    """The child that times one mode at one corner (slow, typical or fast) on the database with its SPEF.
+
+    The mode's SDC files are sourced from root, and relative ones are found there.
+    """
     name = f"timing_{mode.name}_{corner}"
     variables = {"SIGNOFF_MODE": mode.name, "SIGNOFF_CORNER": CORNERS[corner], "SIGNOFF_ROLE": corner} | mode.variables
     return Session(name, "timing.tcl", folder,
                    {"odb": Path(odb).resolve(), "spef": Path(spef).resolve(), "libs": [Path(lib) for lib in libs],
-                    "sdc": [Path(sdc).resolve() for sdc in mode.sdc], "root": Path(root).resolve(), "vars": variables,
+                    "sdc": [(Path(root) / sdc).resolve() for sdc in mode.sdc], "root": Path(root).resolve(), "vars": variables,
                     "trace": trace or {"max": 0.0, "min": 0.0}, "out": f"{name}.tsv", "constraints": f"{name}.sdc"},
                    [f"{name}.tsv", f"{name}.sdc"], timeout_s, threads)
 
 
-def run_timing(odb, spef, modes, libraries, folder, root, reference=None, guard_ns=0.0, jobs=4, cores=4, timeout_s=3600):
-    """Time every mode at every corner side by side. libraries is {corner: Liberty files}.
+def timing_sessions(odb, spef, modes, libraries, folder, root, reference=None, guard_ns=0.0, threads=1, timeout_s=3600):
+    """The children that time every mode at every corner, as ((mode, corner), Session) pairs.
 
-    Each session traces the paths of every endpoint that could count as worse in compare(): under the guard
-    over zero, and with a reference, under the guard over each kind's worst slack. Returns {(mode, corner): Timing}.
+    libraries is {corner: Liberty files}. Each session traces the paths of every endpoint that could count as
+    worse in compare(): under the guard over zero, and with a reference, under the guard over each check's worst
+    slack.
     """
     folder = Path(folder).resolve()
     views = {corner: timer_libraries(libs, folder / "liberty" / corner) for corner, libs in libraries.items()}
-    pairs = [(mode, corner) for mode in modes for corner in libraries]
-    threads = max(1, cores // max(1, min(jobs, len(pairs))))
-    sessions = []
-    for mode, corner in pairs:
-        known = reference[mode.name, corner] if reference is not None else None
-        trace = {side: max(guard_bar(known, kind, guard_ns) for kind in KINDS if KINDS[kind] == side) + RESOLUTION_NS
-                 for side in SIDES}
-        sessions.append(timing_session(odb, spef, mode, corner, views[corner], folder, root, trace, timeout_s, threads))
-    run_all(sessions, jobs)
-    return {(mode.name, corner): read_timing(session, mode.name, corner) for session, (mode, corner) in zip(sessions, pairs)}
+    pairs = []
+    for mode in modes:
+        for corner in libraries:
+            known = reference[mode.name, corner] if reference is not None else None
+            trace = {side: max(guard_bar(known, kind, guard_ns) for kind in KINDS if KINDS[kind] == side) + RESOLUTION_NS
+                     for side in SIDES}
+            pairs.append(((mode.name, corner), timing_session(odb, spef, mode, corner, views[corner], folder, root, trace,
+                                                               timeout_s, threads)))
+    return pairs
+
+
+def read_timings(pairs):
+    """{(mode, corner): Timing} of sessions that have run."""
+    return {key: read_timing(session, *key) for key, session in pairs}
+
+
+def run_timing(odb, spef, modes, libraries, folder, root, reference=None, guard_ns=0.0, jobs=4, cores=4, timeout_s=3600):
+    """Time every mode at every corner side by side; returns {(mode, corner): Timing}."""
+    count = len(modes) * len(libraries)
+    pairs = timing_sessions(odb, spef, modes, libraries, folder, root, reference, guard_ns, _threads(cores, jobs, count), timeout_s)
+    run_all([session for _, session in pairs], jobs)
+    return read_timings(pairs)
+
+
+def retime(odb, modes, libraries, power, folder, root, reference=None, guard_ns=0.0, jobs=6, cores=6, timeout_s=3600):
+    """Extract a written database, then time every mode at every corner and find each mode's power, side by side.
+
+    power is what currents.prepare() gave for the run. Returns (SPEF, {(mode, corner): Timing}, {mode: Power}).
+    """
+    from . import currents
+
+    folder = Path(folder).resolve()
+    spef = extract(odb, folder, timeout_s=timeout_s, threads=min(cores, 4))
+    count = len(modes) * (len(libraries) + 1)
+    threads = _threads(cores, jobs, count)
+    timed = timing_sessions(odb, spef, modes, libraries, folder, root, reference, guard_ns, threads, timeout_s)
+    powered = currents.power_sessions(odb, spef, modes, power, folder, threads, timeout_s)
+    run_all([session for _, session in timed + powered], jobs)
+    return spef, read_timings(timed), currents.read_powers(powered, modes)
+
+
+def _threads(cores, jobs, count):
+    return max(1, cores // max(1, min(jobs, count)))
 
 
 def guard_bar(reference, kind, guard_ns):
