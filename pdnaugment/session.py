@@ -81,10 +81,10 @@ def _command(session):
         settings = folder / f"{session.name}.json"
         settings.write_text(json.dumps({key: _plain(value) for key, value in session.variables.items()}, indent=1))
         return [OPENROAD, "-python", "-no_init", "-no_splash", "-exit", "-threads", str(session.threads), str(script), str(settings)]
-    lines = ["namespace eval ::pa {}"]
-    lines += [f"set ::pa::{key} {tcl_word(_plain(value))}" for key, value in session.variables.items()]
-    lines.append(f"set ::pa::here {tcl_word(str(folder))}")
-    lines.append(f"set ::pa::scripts {tcl_word(str(SCRIPTS))}")
+    lines = ["namespace eval ::pdnaugment {}"]
+    lines += [f"set ::pdnaugment::{key} {tcl_word(_plain(value))}" for key, value in session.variables.items()]
+    lines.append(f"set ::pdnaugment::here {tcl_word(str(folder))}")
+    lines.append(f"set ::pdnaugment::scripts {tcl_word(str(SCRIPTS))}")
     # Every error ends the child with a code, so that no half-written result is taken for a whole one.
     lines.append(f"if {{[catch {{source {tcl_word(str(script))}}} message]}} {{")
     lines.append('    puts "PDNAUGMENT-ERROR: $message"')
@@ -140,8 +140,11 @@ def run(session, cancel=None):
     with open(session.log, "w") as log:
         log.write("# " + " ".join(command) + "\n")
         log.flush()
-        process = subprocess.Popen(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
-                                   start_new_session=True)
+        try:
+            process = subprocess.Popen(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL,
+                                       start_new_session=True)
+        except OSError as error:
+            raise session.fail(f"cannot start {command[0]}: {error.strerror}") from error
         try:
             while True:
                 try:

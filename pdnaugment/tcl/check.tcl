@@ -1,9 +1,9 @@
-source [file join $::pa::scripts load.tcl]
+source [file join $::pdnaugment::scripts load.tcl]
 suppress_message STA 1212
-foreach lib $::pa::libs { read_liberty $lib }
-read_db $::pa::odb
-::pa::read_parasitics $::pa::spef
-::pa::open_result $::pa::out
+foreach lib $::pdnaugment::libs { read_liberty $lib }
+read_db $::pdnaugment::odb
+::pdnaugment::read_parasitics $::pdnaugment::spef
+::pdnaugment::open_result $::pdnaugment::out
 
 # Loaded nets whose pins lack parasitics, counted as the judge counts them
 sta::redirect_string_begin
@@ -23,8 +23,8 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] eq "NULL" && ![llength $inside]} continue
     incr loaded
     foreach pin $pins {
-        if {[dict exists $bare [string map {\\ {}} [$pin getName]]]} { ::pa::emit unannotated [$net getName]; break }
+        if {[dict exists $bare [string map {\\ {}} [$pin getName]]]} { ::pdnaugment::emit unannotated [$net getName]; break }
     }
 }
-::pa::emit loaded $loaded
-::pa::close_result
+::pdnaugment::emit loaded $loaded
+::pdnaugment::close_result

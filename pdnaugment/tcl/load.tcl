@@ -1,6 +1,6 @@
 # Shared by the timing, ports and power sessions.
 
-proc ::pa::read_parasitics {path} {
+proc ::pdnaugment::read_parasitics {path} {
     set divider /
     set stream [open $path]
     while {[gets $stream line] >= 0} {
@@ -13,41 +13,41 @@ proc ::pa::read_parasitics {path} {
     sta::set_path_divider /
 }
 
-proc ::pa::load {} {
+proc ::pdnaugment::load {} {
     suppress_message STA 1212
-    foreach lib $::pa::libs { read_liberty $lib }
-    read_db $::pa::odb
-    if {$::pa::spef ne ""} { ::pa::read_parasitics $::pa::spef }
+    foreach lib $::pdnaugment::libs { read_liberty $lib }
+    read_db $::pdnaugment::odb
+    if {$::pdnaugment::spef ne ""} { ::pdnaugment::read_parasitics $::pdnaugment::spef }
 }
 
 # The constraints as the judge applies them.
-proc ::pa::constrain {} {
+proc ::pdnaugment::constrain {} {
     set ::clock_tree_built 1
 
     # A latency on a pin is a wish to the tree builder. Left in, it would make the clock ideal from there on.
-    rename ::sta::set_clock_latency_cmd ::sta::pa_clock_latency_cmd
+    rename ::sta::set_clock_latency_cmd ::sta::unfiltered_clock_latency_cmd
     proc ::sta::set_clock_latency_cmd {clock pin args} {
-        if {$pin eq "NULL"} { pa_clock_latency_cmd $clock $pin {*}$args }
+        if {$pin eq "NULL"} { unfiltered_clock_latency_cmd $clock $pin {*}$args }
     }
 
     # 'get_ports *' holds the supply ports too, and a load on one crashes the timer.
     foreach command {port_ext_pin_cap port_ext_wire_cap} {
-        rename ::sta::set_$command ::sta::pa_$command
+        rename ::sta::set_$command ::sta::unfiltered_$command
         proc ::sta::set_$command {port args} [format {
-            if {[port_direction $port] ni {power ground}} { pa_%s $port {*}$args }
+            if {[port_direction $port] ni {power ground}} { unfiltered_%s $port {*}$args }
         } $command]
     }
 
-    dict for {name value} $::pa::vars { set ::$name $value; set ::env($name) $value }
-    cd $::pa::root
-    foreach file $::pa::sdc {
+    dict for {name value} $::pdnaugment::vars { set ::$name $value; set ::env($name) $value }
+    cd $::pdnaugment::root
+    foreach file $::pdnaugment::sdc {
         if {[catch { uplevel #0 [list source $file] } message]} {
             set line ?
             regexp {\(file "[^"]*" line (\d+)\)} $::errorInfo -> line
             error "$file:$line: $message"
         }
     }
-    cd $::pa::here
+    cd $::pdnaugment::here
 
     foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
     sta::set_analysis_type_cmd on_chip_variation
@@ -55,12 +55,12 @@ proc ::pa::constrain {} {
     sta::set_gated_clk_checks_enabled 1
 
     # An SDC that asked for an arrival keeps each net's reduced model, which a later set_load does not reach.
-    if {$::pa::spef ne ""} { ::pa::read_parasitics $::pa::spef }
+    if {$::pdnaugment::spef ne ""} { ::pdnaugment::read_parasitics $::pdnaugment::spef }
 }
 
-proc ::pa::ns {seconds} { format %.6f [expr {$seconds * 1e9}] }
+proc ::pdnaugment::ns {seconds} { format %.6f [expr {$seconds * 1e9}] }
 
-proc ::pa::net_name {pin} {
+proc ::pdnaugment::net_name {pin} {
     if {[$pin is_top_level_port]} {
         set net [[sta::sta_to_db_port [$pin port]] getNet]
         return [expr {$net eq "NULL" ? "" : [$net getName]}]
@@ -70,15 +70,15 @@ proc ::pa::net_name {pin} {
 }
 
 # Results go to a part file first, so that a cut-off session never leaves a whole-looking one.
-proc ::pa::open_result {path} {
-    set ::pa::result $path
-    set ::pa::out [open $path.part w]
+proc ::pdnaugment::open_result {path} {
+    set ::pdnaugment::result $path
+    set ::pdnaugment::out [open $path.part w]
 }
 
-proc ::pa::emit {args} { puts $::pa::out [join [lmap word $args { string map {\t { } \n { }} $word }] \t] }
+proc ::pdnaugment::emit {args} { puts $::pdnaugment::out [join [lmap word $args { string map {\t { } \n { }} $word }] \t] }
 
-proc ::pa::close_result {} {
-    ::pa::emit end
-    close $::pa::out
-    file rename -force $::pa::result.part $::pa::result
+proc ::pdnaugment::close_result {} {
+    ::pdnaugment::emit end
+    close $::pdnaugment::out
+    file rename -force $::pdnaugment::result.part $::pdnaugment::result
 }

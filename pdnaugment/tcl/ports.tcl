@@ -1,6 +1,6 @@
-source [file join $::pa::scripts load.tcl]
-::pa::load
-::pa::constrain
+source [file join $::pdnaugment::scripts load.tcl]
+::pdnaugment::load
+::pdnaugment::constrain
 set_cmd_units -time ns -capacitance pF -resistance kOhm
-write_sdc -no_timestamp -digits 9 $::pa::out.part
-file rename -force $::pa::out.part $::pa::out
+write_sdc -no_timestamp -digits 9 $::pdnaugment::out.part
+file rename -force $::pdnaugment::out.part $::pdnaugment::out

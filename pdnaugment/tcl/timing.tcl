@@ -1,34 +1,34 @@
-source [file join $::pa::scripts load.tcl]
-::pa::load
-::pa::constrain
+source [file join $::pdnaugment::scripts load.tcl]
+::pdnaugment::load
+::pdnaugment::constrain
 set_cmd_units -time ns -capacitance fF -resistance kohm
-write_sdc -no_timestamp -digits 6 $::pa::constraints
-::pa::open_result $::pa::out
+write_sdc -no_timestamp -digits 6 $::pdnaugment::constraints
+::pdnaugment::open_result $::pdnaugment::out
 
 # Endpoints, and the nets of the worst path to each one under the trace limit
 foreach side {max min} {
-    set limit [dict get $::pa::trace $side]
+    set limit [dict get $::pdnaugment::trace $side]
     foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000] {
         set pin [$end pin]
-        set slack [::pa::ns [$end slack]]
-        ::pa::emit end $side [$end check_role] [$pin is_top_level_port] $slack [get_full_name $pin] \
+        set slack [::pdnaugment::ns [$end slack]]
+        ::pdnaugment::emit end $side [$end check_role] [$pin is_top_level_port] $slack [get_full_name $pin] \
             [get_full_name [get_property $end startpoint]]
         if {$slack >= $limit} continue
         set nets {}
         foreach step [[$end path] pins] {
-            set net [::pa::net_name $step]
+            set net [::pdnaugment::net_name $step]
             if {$net ne "" && $net ni $nets} { lappend nets $net }
         }
-        ::pa::emit path $side [get_full_name $pin] {*}$nets
+        ::pdnaugment::emit path $side [get_full_name $pin] {*}$nets
     }
-    ::pa::emit worst $side [::pa::ns [sta::worst_slack_cmd $side]]
+    ::pdnaugment::emit worst $side [::pdnaugment::ns [sta::worst_slack_cmd $side]]
 }
 
 # Worst slack through each signal net, at its driver
 foreach pin [concat [get_pins -hierarchical * -filter "direction == output"] [lmap port [all_inputs] { sta::get_port_pin $port }]] {
-    set net [::pa::net_name $pin]
+    set net [::pdnaugment::net_name $pin]
     if {$net eq ""} continue
-    ::pa::emit net $net [get_property $pin slack_max] [get_property $pin slack_min]
+    ::pdnaugment::emit net $net [get_property $pin slack_max] [get_property $pin slack_min]
 }
 
 # Electrical limits
@@ -38,12 +38,12 @@ foreach kind {max_slew max_capacitance max_fanout} {
     set count 0
     foreach line [split [sta::redirect_string_end] \n] {
         if {[regexp {^(\S+)\s.*\s(-?[\d.]+)\s*\(VIOLATED\)} $line -> pin slack]} {
-            ::pa::emit violator $kind $pin $slack
+            ::pdnaugment::emit violator $kind $pin $slack
             incr count
         } elseif {[regexp {\(VIOLATED\)} $line]} {
             error "cannot read the $kind report: $line"
         }
     }
-    ::pa::emit limit $kind $count
+    ::pdnaugment::emit limit $kind $count
 }
-::pa::close_result
+::pdnaugment::close_result
