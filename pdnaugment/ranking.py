@@ -4,6 +4,8 @@ from dataclasses import dataclass
 
 import numpy as np
 
+from .solver import FLOATING_V
+
 
 @dataclass
 class Objective:
@@ -22,14 +24,20 @@ class Objective:
     softness_v: float = 0.5e-3
 
     def evaluate(self, solution, active=None):
-        """(J in volts, {net: dJ/d(instance drop on that net) [instances, S]}, parts {"excess", "maxima"})."""
+        """(J in volts, {net: dJ/d(instance drop on that net) [instances, S]}, parts {"excess", "maxima"}).
+
+        An instance on a floating part of the grid adds hinge(FLOATING_V - target), and FLOATING_V to the
+        maximum of its net, with no gradient.
+        """
         active = solution.counted & solution.standard if active is None else np.asarray(active, bool)
         total = solution.drop
         usable = active[:, None] & np.isfinite(total)
+        floating = active[:, None] & np.isinf(total)
         excess = np.where(usable, (total - self.target) / self.hinge_v, -np.inf)
         hinge = self.hinge_v * np.logaddexp(0.0, excess)
         slope = np.where(usable, 0.5 * (1.0 + np.tanh(0.5 * np.where(usable, excess, 0.0))), 0.0)
         value_excess = float(hinge[usable].sum())
+        value_excess += float(floating.sum()) * self.hinge_v * np.logaddexp(0.0, (FLOATING_V - self.target) / self.hinge_v)
         gradients = {net: slope.copy() for net in solution.nets}
         value_max = 0.0
         for net in solution.nets:
@@ -41,6 +49,7 @@ class Objective:
             weights = np.exp(scaled - peak)
             sums = weights.sum(axis=0)
             value_max += float(np.sum(self.softness_v * (peak + np.log(np.maximum(sums, 1e-300)))))
+            value_max += FLOATING_V * float((solution.counted[:, None] & np.isinf(drops)).any(axis=0).sum())
             gradients[net] += self.max_weight * weights / np.maximum(sums, 1e-300)
         value = value_excess + self.max_weight * value_max
         return value, gradients, {"excess": value_excess, "maxima": value_max}

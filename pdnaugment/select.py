@@ -406,21 +406,34 @@ class Selection:
 
         proofs = []
         order = np.argsort([-self._group_worst(self.solution, members, over)[0] for members in groups])
+        legal_set, union_set = set(legal), set(union)
         for number in order:
             members = groups[number]
             before, column = self._group_worst(self.solution, members, over)
             proof_v, _ = self._group_worst(proof_solution, members, None)
             timing_v = self._group_worst(with_timing, members, None)[0] if with_timing is not None else np.inf
-            path = [key for key in paths[number] if key in set(union)]
+            path = [key for key in paths[number] if key in union_set]
             record = Proof(int(number) + 1, members, "unfixable", before, proof_v, timing_v, settings.budget_v,
                            len(path), scenario=self.scenarios[column])
             if proof_v <= settings.budget_v:
-                record.verdict, record.added = self._fix(members, path, benefit[:, number], pool)
+                record.verdict = "open"
             elif timing_v <= settings.budget_v:
                 record.verdict = "timing"
             proofs.append(record)
-            self.log(f"proof group {record.group}: {len(members)} cells, {1e3 * before:.2f} mV, proof "
-                     f"{1e3 * proof_v:.2f} mV with {len(path)} candidates: {record.verdict}")
+
+        fixable = [proof for proof in proofs if proof.verdict == "open"]
+        if fixable:
+            wanted = {key for proof in fixable for key in paths[proof.group - 1] if key in union_set}
+            columns = [proof.group - 1 for proof in fixable]
+            added = self._fix([proof.instances for proof in fixable], [key for key in union if key in wanted],
+                              benefit[:, columns].sum(axis=1), pool)
+            for proof in fixable:
+                if self._group_worst(self.solution, proof.instances, None)[0] <= settings.budget_v:
+                    proof.verdict = "fixed"
+                    proof.added = [key for key in added if key in set(paths[proof.group - 1])]
+        for proof in proofs:
+            self.log(f"proof group {proof.group}: {len(proof.instances)} cells, {1e3 * proof.before_v:.2f} mV, proof "
+                     f"{1e3 * proof.proof_v:.2f} mV with {proof.path} candidates: {proof.verdict}")
         return proofs
 
     def _group_benefits(self, groups, over, pool):
@@ -464,29 +477,31 @@ class Selection:
         column = int(np.argmax(drops.max(axis=0)))
         return float(drops[:, column].max()), column
 
-    def _fix(self, members, path, benefit, pool):
+    def _fix(self, groups, path, benefit, pool):
+        """Keep the shortest prefix of path, by benefit over cost, that brings every group under budget (found by
+        bisection with exact solves); returns the candidates kept, none if even the whole path fails."""
         position = {key: row for row, key in enumerate(pool)}
         ranked = sorted(path, key=lambda key: -benefit[position[key]] / self.cost[key])
-        ranked = [key for key in ranked if not any(other in self.conflict[key] for other in self.chosen)]
         ranked = self._compatible(ranked, benefit[:, None], pool)
-        if self._elapsed() > self.settings.seconds:
-            return "open", []
+        budget = self.settings.budget_v
+
+        def fixed(count):
+            trial = self._solution_for(self._networks_for(self.chosen + ranked[:count]))
+            return all(self._group_worst(trial, members, None)[0] <= budget for members in groups)
+
+        if not ranked or self._elapsed() > self.settings.seconds or not fixed(len(ranked)):
+            return []
         low, high = 1, len(ranked)
         while low < high and self._elapsed() <= self.settings.seconds:
             middle = (low + high) // 2
-            trial = self._solution_for(self._networks_for(self.chosen + ranked[:middle]))
-            if self._group_worst(trial, members, None)[0] <= self.settings.budget_v:
+            if fixed(middle):
                 high = middle
             else:
                 low = middle + 1
         added = ranked[:high]
         self.chosen = self.chosen + added
         self._solve()
-        if self._group_worst(self.solution, members, None)[0] <= self.settings.budget_v:
-            return "fixed", added
-        self.chosen = self.chosen[:len(self.chosen) - len(added)]
-        self._solve()
-        return "open", []
+        return added
 
 
 def _box_of(candidate):

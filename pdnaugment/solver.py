@@ -6,6 +6,10 @@ import numpy as np
 from scipy.sparse.linalg import splu
 
 
+# an instance on a part of the grid that no feed reaches counts as this drop
+FLOATING_V = 1.0
+
+
 class SolveError(RuntimeError):
     """A network whose matrix cannot be factorised."""
 
@@ -111,22 +115,25 @@ class Solution:
         return (self.power, self.ground)
 
     def worst(self, net=None):
-        """(worst drop [S] in volts, instance index [S]) on one net, or of the instance drop when net is None."""
+        """(worst drop [S] in volts, instance index [S]) on one net, or of the instance drop when net is None.
+        An instance on a floating part of the grid counts as FLOATING_V."""
         values = self.drop if net is None else self.net_drop[net]
-        masked = np.where(self.counted[:, None] & np.isfinite(values), values, -np.inf)
+        values = np.where(np.isinf(values), FLOATING_V, values)
+        masked = np.where(self.counted[:, None] & ~np.isnan(values), values, -np.inf)
         index = np.argmax(masked, axis=0)
         return masked[index, np.arange(masked.shape[1])], index
 
     def over(self, limit, standard_only=True):
         """Instances [instances, S] whose drop exceeds limit (volts), standard cells only by default."""
         mask = self.counted & (self.standard if standard_only else True)
-        values = np.where(np.isfinite(self.drop), self.drop, np.inf)
+        values = np.where(np.isnan(self.drop), -np.inf, self.drop)
         return (values > limit) & mask[:, None]
 
     def excess(self, limit, members=None):
-        """Total drop beyond limit in volts over the given instances (default every counted standard cell) [S]."""
+        """Total drop beyond limit in volts over the given instances (default every counted standard cell) [S];
+        an instance on a floating part of the grid counts as FLOATING_V."""
         members = self.counted & self.standard if members is None else members
-        values = np.where(np.isfinite(self.drop), self.drop, 0.0)
+        values = np.where(np.isnan(self.drop), 0.0, np.where(np.isinf(self.drop), FLOATING_V, self.drop))
         return np.maximum(values[members] - limit, 0.0).sum(axis=0)
 
     def figures(self, budget):

@@ -107,27 +107,26 @@ def block(width_um=30.0, height_um=30.0, bump_um=15.0, macros=(), seed=1, utilis
         if shape[1] == 2:
             rail_pieces.setdefault((shape[3] + shape[5]) // 2, []).append((shape[2], shape[4], shape[0]))
 
-    def on_rail(x, y, net):
-        return any(start <= x <= end and owner == net for start, end, owner in rail_pieces.get(y, []))
-
-    # stacks and grid vias
+    # stacks on every rail piece, and grid vias
+    for row in range(rows + 1):
+        y = row * ROW
+        net = rail_net(row)
+        for start, end in sorted((start, end) for start, end, owner in rail_pieces.get(y, []) if owner == net):
+            crossings = [column for column in range(columns)
+                         if start <= m5_x(net, column) <= end and m5_x(net, column) + M5_WIDTH // 2 <= width]
+            stacked = [column for column in crossings if (row // 2 + column) % stack_every == 0] or crossings[:1]
+            for column in crossings:
+                x = m5_x(net, column)
+                vias.append([net, 1, x, y, 1, 0])
+                if column in stacked:
+                    vias += [[net, 2, x, y, 2, 1], [net, 3, x, y, 2, 2], [net, 4, x, y, 2, 3]]
+                    shapes.append([net, 3, x - 9, y - 30, x + 9, y + 30, 2])
+                    shapes.append([net, 4, x - 30, y - 12, x + 30, y + 12, 2])
     for net in (VDD, VSS):
         for column in range(columns):
             x = m5_x(net, column)
             if x + M5_WIDTH // 2 > width:
                 continue
-            count = 0
-            for row in range(rows + 1):
-                y = row * ROW
-                if rail_net(row) != net or not on_rail(x, y, net):
-                    continue
-                vias.append([net, 1, x, y, 1, 0])
-                count += 1
-                if (count + column) % stack_every:
-                    continue
-                vias += [[net, 2, x, y, 2, 1], [net, 3, x, y, 2, 2], [net, 4, x, y, 2, 3]]
-                shapes.append([net, 3, x - 9, y - 30, x + 9, y + 30, 2])
-                shapes.append([net, 4, x - 30, y - 12, x + 30, y + 12, 2])
             for line in range(lines):
                 y = m6_y(net, line)
                 if y + M6_WIDTH // 2 <= height:
