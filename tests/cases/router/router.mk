@@ -27,3 +27,25 @@ router-model: $(ROUTER_DIR)/model/ni.m
 	  grep -E "failed|deadlock|error trace" $(ROUTER_BUILD)/model/variant$$variant.log | head -3; \
 	done
 	@echo "router model: design passes, rejected variants fail"
+
+# Both configurations, every test, as the bench rules run them
+ROUTER_RTL := $(sort $(wildcard $(ROUTER_DIR)/rtl/*.sv))
+ROUTER_TB := $(ROUTER_DIR)/tb/router_tb.sv $(ROUTER_DIR)/tb/fakeram7_256x32.sv $(ROUTER_DIR)/tb/fakeram7_256x34.sv
+ROUTER_TESTS := func aux reset_router reset_host stale reorder
+ROUTER_CLOCKS := +aux_ns=0.5 +host_ns=0.5 +period_ns=0.5
+
+router-sim: router-sim-full router-sim-ci
+
+router-sim-full router-sim-ci: router-sim-%: $(ROUTER_RTL) $(ROUTER_TB)
+	mkdir -p $(ROUTER_BUILD)/sim
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 6 --top-module router_tb \
+	  $(if $(filter ci,$*),-DROUTER_CI) -Mdir $(ROUTER_BUILD)/sim/$* -o router_tb \
+	  $(ROUTER_RTL) $(ROUTER_TB) > $(ROUTER_BUILD)/sim/$*.build.log 2>&1 \
+	  || (tail -20 $(ROUTER_BUILD)/sim/$*.build.log; false)
+	@status=0; for test in $(ROUTER_TESTS); do \
+	  $(ROUTER_BUILD)/sim/$*/router_tb +test=$$test $(ROUTER_CLOCKS) > $(ROUTER_BUILD)/sim/$*.$$test.log 2>&1; \
+	  if grep -v '^- ' $(ROUTER_BUILD)/sim/$*.$$test.log | tail -n 1 | grep -qx "BENCH PASS" \
+	     && ! grep -q "BENCH FAIL" $(ROUTER_BUILD)/sim/$*.$$test.log; then \
+	    echo "$* $$test: pass, $$(grep '^FIGURE' $(ROUTER_BUILD)/sim/$*.$$test.log)"; \
+	  else echo "$* $$test: FAIL"; grep "BENCH FAIL" $(ROUTER_BUILD)/sim/$*.$$test.log | head -5; status=1; fi; \
+	done; exit $$status

@@ -1,0 +1,366 @@
+Router test block
+=================
+
+The router block is one tile of an 8 x 8 mesh network on chip: a five-port router (north, east, south, west and local) with the network interface of the tile's host on its local port. Packets are routed X first, then Y, and move flit by flit under credit flow control on virtual channels. The host issues requests to any node through the interface and gets the answers back in the order it asked, although the network returns them in any order. The tile sits at node (3, 3).
+
+The block serves the project as a full-size test case of about 45,000 cells with 12 SRAM macros, three clocks and two modes. Its reduced configuration (``router_tile_ci``) has the same ports and runs in CI.
+
+Operation
+---------
+
+Every input port writes arriving flits into one FIFO per virtual channel. A head flit at the front of its FIFO computes its output port from the destination and then claims a free output channel of its own traffic class. Requests travel on the lower half of the channels and responses on the upper half, so that a response never waits behind a request, which keeps the request and response protocol free of deadlock on top of the deadlock-free XY routing. Each output port and class grants one channel a cycle. Every flit then competes for the switch, first among the channels of its input port and then among the input ports that want the same output, both round-robin. A flit leaves only with a credit for its output channel, and the tail flit frees the output channel again. When nothing blocks it, a body flit crosses the tile in three cycles (link register, buffer, output register) and a head flit in four, the extra one for the channel allocation.
+
+In the full configuration each input buffer is kept in two single-port SRAMs (``fakeram7_256x34``), one for the even entries of each channel and one for the odd ones. A write always gets the bank it needs. A read from the same bank waits a cycle, after which reads and writes alternate between the banks, so one channel can stream at one flit a cycle. The head of each channel is served from a six-entry prefetch FIFO in flip-flops, which covers the SRAM's cycle of read latency and a bank collision. An arriving flit goes straight into the prefetch FIFO when its channel has nothing in the SRAM. In the reduced configuration the buffers are two-entry FIFOs in flip-flops.
+
+The network interface takes host requests from an asynchronous FIFO, gives each the next reorder tag and sends it as a two-flit packet. The tag's slot in the reorder SRAMs (``fakeram7_256x32``, banked by the tag's lowest bit) is reserved before the request leaves. A response is therefore always taken at once: its data is written into its slot, its receive credit goes straight back to the router, and the slots are read out in tag order into the response FIFO towards the host. Requests that other nodes send to this tile are answered by the interface itself with their own data (loopback), which the host can also use by addressing its own node.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - meaning
+     - ``router_tile``
+     - ``router_tile_ci``
+   * - ``NUM_VC``
+     - virtual channels per port, half for requests, half for responses
+     - 4
+     - 2
+   * - ``USE_RAM``
+     - input buffers in SRAM, else in flip-flops
+     - 1
+     - 0
+   * - ``DEPTH``
+     - entries per channel of a flip-flop buffer
+     - (unused)
+     - 2
+   * - ``PREFETCH``
+     - prefetch entries per channel of an SRAM buffer
+     - 6
+     - (unused)
+   * - ``ECC``
+     - error-correcting code on the mesh links
+     - 1
+     - 0
+   * - ``ROB_DEPTH``
+     - reorder tags, the most requests in flight
+     - 256
+     - 16
+   * - ``FIFO_DEPTH``
+     - words of each clock-crossing FIFO
+     - 16
+     - 4
+   * - ``ADDR_W``, ``DATA_W``, ``TAG_W``
+     - request address, data and tag width
+     - 12, 32, 8
+     - 4, 16, 4
+   * - ``WIDTH``
+     - flit width, 2 + max(12 + ``TAG_W`` + ``ADDR_W``, ``DATA_W``)
+     - 34
+     - 22
+   * - ``FLIT_W``
+     - link width, ``WIDTH`` plus the check bits when ``ECC`` is set
+     - 41
+     - 22
+
+An SRAM buffer holds 2 x 256 / ``NUM_VC`` entries per channel (128 in the full configuration), and that is the number of credits that a neighbour starts with on each channel. The interface starts with the same number towards the router's local input, and the router starts with two credits on each channel of the local output.
+
+The RTL is read with the slang front end (``SYNTH_HDL_FRONTEND = slang`` in the flow). Yosys's own Verilog reader does not accept it.
+
+Ports
+-----
+
+All mesh ports are on the muxed router clock. ``d`` stands for ``n``, ``e``, ``s`` and ``w``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``clk_noc``
+     - in
+     - 1
+     - 
+     - router clock of mode ``func``
+   * - ``clk_aux``
+     - in
+     - 1
+     - 
+     - router clock of mode ``aux``
+   * - ``clk_host``
+     - in
+     - 1
+     - 
+     - host side of the interface
+   * - ``clk_sel``
+     - in
+     - 1
+     - static
+     - 0 selects ``clk_noc``, 1 selects ``clk_aux``
+   * - ``rst_rtr_n``
+     - in
+     - 1
+     - asynchronous
+     - network reset, active low
+   * - ``rst_host_n``
+     - in
+     - 1
+     - asynchronous
+     - host reset, active low
+   * - ``d_in_flit``
+     - in
+     - ``FLIT_W``
+     - router
+     - flit from the neighbour
+   * - ``d_in_valid``
+     - in
+     - 1
+     - router
+     - a flit is on ``d_in_flit``
+   * - ``d_in_vc``
+     - in
+     - log2 ``NUM_VC``
+     - router
+     - its channel
+   * - ``d_in_credit``
+     - out
+     - ``NUM_VC``
+     - router
+     - one pulse a freed entry, per channel
+   * - ``d_out_flit``
+     - out
+     - ``FLIT_W``
+     - router
+     - flit to the neighbour
+   * - ``d_out_valid``
+     - out
+     - 1
+     - router
+     - a flit is on ``d_out_flit``
+   * - ``d_out_vc``
+     - out
+     - log2 ``NUM_VC``
+     - router
+     - its channel
+   * - ``d_out_credit``
+     - in
+     - ``NUM_VC``
+     - router
+     - one pulse a freed entry in the neighbour
+   * - ``host_req_valid``
+     - in
+     - 1
+     - host
+     - request offered
+   * - ``host_req_ready``
+     - out
+     - 1
+     - host
+     - request taken at this edge if valid
+   * - ``host_req_dest``
+     - in
+     - 6
+     - host
+     - destination node, {x, y}
+   * - ``host_req_addr``
+     - in
+     - ``ADDR_W``
+     - host
+     - address at the destination
+   * - ``host_req_data``
+     - in
+     - ``DATA_W``
+     - host
+     - request data
+   * - ``host_rsp_valid``
+     - out
+     - 1
+     - host
+     - response offered
+   * - ``host_rsp_ready``
+     - in
+     - 1
+     - host
+     - response taken at this edge if valid
+   * - ``host_rsp_data``
+     - out
+     - ``DATA_W``
+     - host
+     - response data
+   * - ``host_rsp_tag``
+     - out
+     - ``TAG_W``
+     - host
+     - reorder tag of the request, counting up by one per response
+
+Inputs of the mesh ports go straight into registers, and the check bits are decoded after them. ``d_out_valid``, ``d_out_vc`` and ``d_in_credit`` come straight from registers, and ``d_out_flit`` from a register through the encoder's XOR trees. On the host side ``host_req_ready``, ``host_rsp_valid``, ``host_rsp_data`` and ``host_rsp_tag`` are decoded from registers of the host clock domain (FIFO pointers and words), and ``host_req_*`` and ``host_rsp_ready`` feed registers of the host clock domain through a little logic. No path runs from an input port to an output port.
+
+Flits and packets
+-----------------
+
+The top two bits of a flit give its kind: ``01`` head, ``00`` body, ``10`` tail and ``11`` a packet of one flit. A head flit holds, from the top down, the destination (x in 3 bits, y in 3 bits), the source, the tag and the address. A data flit holds the data in its low bits. The interface sends and accepts two-flit packets (head, then a tail with the data). Transit packets of any length pass through the router unchanged. Packets must be well formed: a body or tail flit at the front of an idle channel is never served and blocks its channel.
+
+With ``ECC`` set, a link flit is an extended Hamming code of the flit: bit 0 is the overall parity, and bits 1 to 40 are the Hamming positions with the check bits at the powers of two. The input port corrects a single error. A double error is left as it came and is not reported.
+
+Clocks and resets
+-----------------
+
+The router and the network side of the interface run on ``clk_router``, the output of a glitch-free mux (``clock_mux``) of ``clk_noc`` and ``clk_aux``. Each side of the mux has a rising-edge flop that takes the select and the other side's enable, followed by a falling-edge enable flop, and the output is ``(clk_noc & a_enable) | (clk_aux & b_enable)``. ``clk_sel`` is static in each mode: mode ``func`` sets it to 0 and mode ``aux`` to 1. The mux flops have no reset and settle within three cycles of the slower clock from any state. The host side of the interface runs on ``clk_host``.
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchroniser on the domain's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchroniser
+     - clock
+     - input
+     - resets
+   * - ``router_reset``
+     - ``clk_router``
+     - ``rst_rtr_n``
+     - router, link registers, interface state (tags, reorder buffer, credits, loopback)
+   * - ``link_reset``
+     - ``clk_router``
+     - ``rst_rtr_n & rst_host_n``
+     - network side of both crossing FIFOs
+   * - ``host_reset``
+     - ``clk_host``
+     - ``rst_rtr_n & rst_host_n``
+     - host side of both crossing FIFOs and the host's ready flag
+
+**``rst_rtr_n`` alone** is the network reset, shared with every router of the mesh. All routers synchronise it in the same way on the same clock, so neighbours leave reset on the same edge with full credit counters, and a neighbour may send from the first rising edge after its own synchroniser has released. Everything in flight in the mesh is lost. The host side is reset with it, because both ends of each crossing FIFO must start together: requests that the host had handed over are never answered, and the host must drop what it was waiting for. While the reset or its synchroniser holds, ``d_in_credit``, ``d_out_valid``, ``host_req_ready`` and ``host_rsp_valid`` are low, and link inputs are not taken.
+
+**``rst_host_n`` alone** resets both crossing FIFOs and the host side. The router keeps routing and keeps its credits, and the loopback keeps answering other nodes. Requests still in the request FIFO are discarded before they get a tag. Requests that already have a tag stay outstanding: when the host reset is seen, the interface counts them (``drop_count``), and their responses are taken into the reorder buffer as usual but freed without being delivered. The host's next request gets the next tag, so a late response can never land in a new request's slot. ``host_req_ready`` rises one cycle after the host synchroniser releases.
+
+Clock crossings
+---------------
+
+Every signal that crosses between clock domains is listed below. Instance names are those of the RTL hierarchy under ``router_tile`` (under ``tile`` in ``router_tile_ci``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - ``clk_sel``
+     - static port
+     - ``clk_noc``, ``clk_aux`` (``clock_mux.a_sync``, ``clock_mux.b_sync``)
+     - synchroniser, static
+   * - ``clock_mux.b_enable``
+     - ``clk_aux`` (falling edge)
+     - ``clk_noc`` (``clock_mux.a_sync``, then ``a_enable``)
+     - synchroniser, gated by ``clk_sel``
+   * - ``clock_mux.a_enable``
+     - ``clk_noc`` (falling edge)
+     - ``clk_aux`` (``clock_mux.b_sync``, then ``b_enable``)
+     - synchroniser, gated by ``clk_sel``
+   * - ``rst_rtr_n``
+     - port
+     - ``clk_router`` (``router_reset.stages``)
+     - reset
+   * - ``rst_rtr_n & rst_host_n``
+     - ports
+     - ``clk_router`` (``link_reset.stages``), ``clk_host`` (``host_reset.stages``)
+     - reset
+   * - ``ni.request_fifo.write_gray``
+     - ``clk_host``
+     - ``clk_router`` (``write_gray_meta``, ``write_gray_sync``)
+     - synchroniser, Gray pointer
+   * - ``ni.request_fifo.read_gray``
+     - ``clk_router``
+     - ``clk_host`` (``read_gray_meta``, ``read_gray_sync``)
+     - synchroniser, Gray pointer
+   * - ``ni.request_fifo.store``
+     - ``clk_host``
+     - ``clk_router`` (``read_data`` into the sender's registers)
+     - qualified by ``write_gray_sync``
+   * - ``ni.response_fifo.write_gray``
+     - ``clk_router``
+     - ``clk_host`` (``write_gray_meta``, ``write_gray_sync``)
+     - synchroniser, Gray pointer
+   * - ``ni.response_fifo.read_gray``
+     - ``clk_host``
+     - ``clk_router`` (``read_gray_meta``, ``read_gray_sync``)
+     - synchroniser, Gray pointer
+   * - ``ni.response_fifo.store``
+     - ``clk_router``
+     - ``clk_host`` (``host_rsp_data``, ``host_rsp_tag`` ports)
+     - qualified by ``write_gray_sync``
+
+The registers of the mux (``a_sync``, ``a_enable`` on ``clk_noc``, ``b_sync``, ``b_enable`` on ``clk_aux``) form their own domains. Everything else on the network side is behind the live mux. The host's response words leave through ports, so the host must take them with its own handshake (``host_rsp_valid``, from the synchronised pointer, qualifies them). No path between ``clk_host`` and ``clk_router`` needs a timing check beyond the usual bound on the Gray pointers' and FIFO words' delays (one ``clk_host`` or ``clk_router`` period, whichever is shorter).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - master
+     - count (full)
+     - use
+   * - ``core.input_port[P].buffer.ram.sram[B].ram``, P = 0..4 (N, E, S, W, local), B = 0, 1
+     - ``fakeram7_256x34``
+     - 10
+     - input buffers, even (B = 0) and odd (B = 1) entries, 64 words per channel and bank
+   * - ``ni.sram[B].ram``, B = 0, 1
+     - ``fakeram7_256x32``
+     - 2
+     - reorder data, tags with lowest bit B, word = tag / 2
+
+The reduced configuration has only the two reorder SRAMs. All SRAMs are clocked by ``clk_router``. The testbench supplies its own models of both masters (``tests/cases/router/tb/fakeram7_*.sv``), because the kit's model ORs a write into the old word. A read returns the old word one clock later, and the output holds while ``ce_in`` is low.
+
+Reorder and credit protocol
+---------------------------
+
+The interface reserves a tag and its reorder slot together with the injection credits for the whole packet. A request leaves only if the next tag's slot is free and one request channel has two credits. The tag is the slot's index, tags are given out in order, and a slot is freed only when its response has been read out (or dropped) in order. The response's receive credit goes back to the router as soon as its data is written, because its slot is already reserved. On a request channel of the local output, the head flit's credit returns with its data flit, and the data flit's credit once the loopback answer has left, so the loopback queue holds at most one request per channel. Two credit returns on one channel in a cycle are spread over two cycles.
+
+The protocol was model-checked before the RTL was written (``make model``, model ``tests/cases/router/model/ni.m``, run with rumur). The model has two tags, two destinations that return responses in any order, one injection credit, one receive credit, and one-word request and response queues towards the host. It sends messages between the host, the interface, the router and the targets, and a message that its receiver does not expect (a response for a tag that is not pending) is an error. It checks that credits are conserved on both paths, that every pending tag has exactly one message in the network and no other tag has any, that the tags in use lie between the head and the tail, that the host waits for exactly the requests that are still live, that every response reaches the host in request order with its request's data, and that from every state the traffic can drain once no more resets come (a liveness property, with deadlock detection on). Each reset may come at any time. The design's model has 29,040 states and passes in under a second. A larger size (three tags, two credits of each kind, a two-word request queue) has 4,036,914 states and passed in 66 s on 6 threads, and is not part of ``make model``.
+
+Writing the model settled three questions:
+
+- A host reset must not clear the reorder buffer. In the rejected variant (``VARIANT`` 1), request A to a slow target takes tag 0, the host resets, and the buffer is cleared. The next request takes tag 0 again, and A's late response fills its slot with A's data. The model stops on the ownership invariant when the reset leaves A's message in the network with its slot free. The design keeps the tags and drops the answers to everything issued before the reset.
+- Responses need storage reserved per tag. In the rejected variant (``VARIANT`` 2), responses wait in the receive buffer until their turn. With request 0 at target 1 and request 1 at target 0, target 0 answers first and fills the buffer, and response 0 can no longer enter: the model reports a deadlock.
+- A response's receive credit returns when its data is written, not when it reaches the host. Holding it until delivery gives the same deadlock as variant 2.
+
+``make model`` runs the design and requires both rejected variants to fail. The model leaves out the router's internals (channels, allocation and the SRAM banks), packets of more than one message, the loopback, and the clock crossings, whose FIFOs it treats as reliable queues. The testbench covers those.
+
+Testbench
+---------
+
+``tests/cases/router/tb/router_tb.sv`` plays the four neighbours, the remote targets behind them and the host. It keeps every packet that it sends in a scoreboard until the tile delivers it, and checks for each one the output port that XY routing gives, every flit, and that it arrives once. The neighbours return credits with random delays and check that no channel is overrun. Remote targets answer each request after a random delay with ``data ^ f(dest, addr)``, so answers come back out of order. The host checks its responses against a queue of its own requests in issue order, the data, and that each tag matches the one its request carried in the network and follows the previous one. During every reset the bench checks that no port offers or accepts a transfer. Defining ``ROUTER_CI`` selects ``router_tile_ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``+test=func``
+     - mode ``func`` on ``clk_noc``: transit traffic on all four inputs, some host requests and loopback, and single-bit errors on 2% of the link flits
+   * - ``+test=aux``
+     - mode ``aux`` on ``clk_aux``: host requests every cycle it can, a quarter of them to its own node, loopback from other nodes, little transit
+   * - ``+test=reset_router``
+     - ``rst_rtr_n`` alone in mid-traffic, then a packet on every input and a loopback request in the first cycle after the reset ends, and more traffic
+   * - ``+test=reset_host``
+     - ``rst_host_n`` alone in mid-traffic, the host offering a request from the first cycle after the reset, and more traffic
+   * - ``+test=stale``
+     - model trace of variant 1: a request to a slow target, a host reset, then new requests; the late answer must be dropped
+   * - ``+test=reorder``
+     - model trace of variant 2: a request to a slow target, then a stream of requests to fast targets whose answers arrive first, far more than the receive credits
+   * - (every run)
+     - prints ``FIGURE cycles N``, the router clock cycles of the run, and ends on ``BENCH PASS``; a watchdog stops it after 60,000 cycles
+
+Each run takes ``+period_ns`` for ``clk_noc`` and ``+aux_ns`` and ``+host_ns`` for the other two clocks. ``make router-sim`` builds both configurations with Verilator and runs every test.
+
+Size
+----
+
+Synthesis by the flow's own step (ASAP7, slang front end, flat, ``ABC_AREA = 0``, an empty ``ADDER_MAP_FILE``, ``CORNER = WC``) gives 46,298 cells for ``router_tile``, of which 3,452 are buffers and 7,732 flip-flops, and 10,706 um2 of cell area with the 12 macros. ``router_tile_ci`` gives 7,059 cells, of which 499 are buffers and 1,287 flip-flops. The full configuration's flip-flops sit mainly in the prefetch FIFOs (5 ports x 4 channels x 6 entries x 34 bits) and the crossing FIFOs. The reduced one is larger than the planned 5,000 cells, because five ports of 22-bit flits with two channels each need that much.
