@@ -1,0 +1,362 @@
+"""The commands: input checks, the rounds of selection and re-timing, and the outputs."""
+
+import json
+import os
+import re
+import shutil
+import tempfile
+import time
+from pathlib import Path
+
+import numpy as np
+
+from . import __version__, candidates, changes, currents, hotspots, network, runfile, select, session, solver, timing
+from . import odb as children
+from .runfile import InputError
+from .snapshot import Snapshot
+
+KIT_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"}
+NOT_LOADS = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)", re.I)
+CORES = int(os.environ.get("PDNAUGMENT_CORES", min(12, os.cpu_count() or 4)))
+
+
+class Log:
+    """run.log, with a copy of each line on standard output."""
+
+    def __init__(self, path=None):
+        self.path = path
+        self.lines = []
+        self.started = time.monotonic()
+
+    def __call__(self, line):
+        stamped = f"[{time.monotonic() - self.started:7.1f} s] {line}"
+        self.lines.append(stamped)
+        print(stamped, flush=True)
+        if self.path:
+            with open(self.path, "a") as stream:
+                stream.write(stamped + "\n")
+
+    def attach(self, path):
+        self.path = path
+        Path(path).write_text("".join(line + "\n" for line in self.lines))
+
+
+def _modes(run):
+    return [timing.Mode(mode.name, [str(mode.sdc)], mode.activity, mode.scope) for mode in run.modes]
+
+
+def _libraries(run):
+    return {corner: [str(path) for path in run.liberty[corner]] for corner in run.timing["corners"]}
+
+
+def _protected(run):
+    return list(run.protect["nets"])
+
+
+# input checks
+
+def _snapshot(odb_path, folder, protect, log):
+    """Export a database's snapshot; a refusal of the exporter is an input error."""
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    arguments = [odb_path, folder]
+    for net in protect:
+        arguments += ["--protect", net]
+    started = time.monotonic()
+    code = children.run("export", *arguments, log=folder / "export.log")
+    text = (folder / "export.log").read_text(errors="replace")
+    refused = re.search(r"pdnaugment: error: (.*)", text)
+    if code == children.REFUSED or refused:
+        raise InputError(refused[1] if refused else f"the exporter refused {odb_path}")
+    if code != 0:
+        raise session.SessionError(f"the snapshot export of {odb_path} failed (exit {code}); see {folder / 'export.log'}")
+    log(f"snapshot of {Path(odb_path).name} in {time.monotonic() - started:.0f} s")
+    return Snapshot.load(folder)
+
+
+def _check_snapshot(snapshot, run):
+    """The input must be a routed ASAP7 block whose named nets exist."""
+    names = {layer.name for layer in snapshot.layers}
+    if not names <= KIT_LAYERS or not {"M1", "M2", "M5", "M6"} <= names:
+        raise InputError(f"the database's technology is not ASAP7 (routing layers {', '.join(sorted(names))})")
+    if not (snapshot.shapes[:, 6] == 0).any():
+        raise InputError(f"{run.odb} has no routed signal wire")
+    for net in (run.supply["power"], run.supply["ground"], *run.protect["nets"]):
+        if net not in snapshot.net_id:
+            raise InputError(f"the net {net} of the run file is not in {run.odb}")
+    kinds = {snapshot.net_type[snapshot.net_id[run.supply["power"]]], snapshot.net_type[snapshot.net_id[run.supply["ground"]]]}
+    if kinds != {"POWER", "GROUND"}:
+        raise InputError(f"{run.supply['power']} and {run.supply['ground']} are not the block's power and ground nets")
+
+
+def _check_inputs(run, folder, log):
+    """Every check of the input, in a scratch folder; returns the snapshot."""
+    snapshot = _snapshot(run.odb, Path(folder) / "snapshot", _protected(run), log)
+    _check_snapshot(snapshot, run)
+    for mode in _modes(run):
+        currents.check_activity(mode)
+    timing.check_spef(run.odb, run.spef, run.liberty["typical"], folder)
+    macros = set(snapshot.inst_master[snapshot.inst_macro].tolist())
+    if missing := sorted(macros - run.memory.keys()):
+        raise InputError(f"the memory-current file has no row for the macro masters {', '.join(missing)}")
+    log("input checks passed")
+    return snapshot
+
+
+def _start(run_path, log):
+    """Read the run file, check the input in a scratch folder, then make the output folder."""
+    run = runfile.load(run_path)
+    scratch = Path(tempfile.mkdtemp(prefix="pdnaugment-"))
+    try:
+        try:
+            _check_inputs(run, scratch, log)
+        except (session.InputError, currents.InputError) as error:
+            raise InputError(str(error)) from None
+        work = run.output / "work"
+        if work.exists():
+            shutil.rmtree(work)
+        run.output.mkdir(parents=True, exist_ok=True)
+        shutil.move(str(scratch), str(work))
+    finally:
+        shutil.rmtree(scratch, ignore_errors=True)
+    log.attach(run.output / "run.log")
+    log(f"pdnaugment {__version__} on {run.odb}")
+    return run, work, Snapshot.load(work / "snapshot")
+
+
+# model of the start
+
+class Model:
+    """The supply networks, the scenario currents and the instance masks of one database."""
+
+    def __init__(self, run, snapshot, powers, log):
+        self.run = run
+        self.snapshot = snapshot
+        self.info = snapshot.info
+        arrays = {"shapes": snapshot.shapes, "supply_vias": snapshot.supply_vias, "inst_name": snapshot.inst_name,
+                  "inst_box": snapshot.inst_box, "inst_macro": snapshot.inst_macro, "inst_master": snapshot.inst_master,
+                  "cut_shapes": snapshot.cut_shapes}
+        self.networks = network.build_supplies(self.info, arrays, run.supply["power"], run.supply["ground"])
+        for net in self.networks.values():
+            log(f"network {net.net}: {net.summary()}")
+        memory = {master: {case: value / 1e3 for case, value in row.items()} for master, row in run.memory.items()}
+        by_scenario = currents.scenarios(powers, memory, run.supply["nominal_v"])
+        loads = np.array([not NOT_LOADS.match(str(master)) for master in snapshot.inst_master])
+        names = [str(name) for name in snapshot.inst_name]
+        known = set(names)
+        for scenario, values in by_scenario.items():
+            by_scenario[scenario] = {name: amps for name, amps in values.items() if name in known}
+        self.scenarios, matrix = solver.scenario_currents(by_scenario, names)
+        matrix[~loads] = 0.0
+        self.currents = matrix
+        self.macro = snapshot.inst_macro.astype(bool)
+        self.standard = loads & ~self.macro
+        self.counted = solver.default_counted(self.currents, self.macro) & loads
+        self.names = np.array(names)
+
+    def solve(self, networks=None):
+        return solver.solve(networks or self.networks, self.currents, self.scenarios, self.counted, self.standard)
+
+
+def _figures(solution, budget_v):
+    """{scenario: worst drops per net and instance drop in mV, and the cells over budget}."""
+    found = {}
+    for column, scenario in enumerate(solution.scenarios):
+        entry = {}
+        for net, drops in solution.net_drop.items():
+            values = np.where(solution.counted, drops[:, column], -np.inf)
+            entry[f"worst_{net}_mv"] = round(1e3 * float(np.nanmax(values)), 3)
+        total = np.where(solution.standard, solution.drop[:, column], -np.inf)
+        entry["worst_instance_mv"] = round(1e3 * float(np.nanmax(total)), 3)
+        entry["cells_over_budget"] = int((np.nan_to_num(total, nan=0.0, neginf=0.0) > budget_v).sum())
+        found[scenario] = entry
+    return found
+
+
+def _reference(run, work, modes, log):
+    """Extraction, timing and power of the input with no edits."""
+    root = Path.cwd()
+    prepared = currents.prepare(run.odb, modes, [str(path) for path in run.liberty["typical"]], list(run.memory),
+                                work / "power", root)
+    started = time.monotonic()
+    spef, timings, powers = timing.retime(run.odb, modes, _libraries(run), prepared, work / "reference", root,
+                                          jobs=6, cores=CORES)
+    log(f"reference extraction, timing and power of the input in {time.monotonic() - started:.0f} s")
+    timing.check_derates(timings, run.timing["derate_pct"])
+    return prepared, timings, powers
+
+
+def _slack(timings):
+    """{net: worst setup slack in ns over every mode and corner}."""
+    worst = {}
+    for timed in timings.values():
+        for net, (late, _) in timed.nets.items():
+            if late is not None:
+                worst[net] = min(late, worst.get(net, late))
+    return worst
+
+
+def _write_hotspots(run, model, solution, folder, refusals=(), proofs=()):
+    budget_v = run.block_budget_mv / 1e3
+    found = hotspots.find(solution, model.networks, model.snapshot.inst_box, model.names, budget_v, budget_v,
+                          model.snapshot.dbu, refusals=refusals, proofs=proofs,
+                          halos=[tuple(macro["halo"]) for macro in model.snapshot.macros],
+                          layer_level={layer.name: layer.level for layer in model.snapshot.layers})
+    hotspots.write_csv(folder / "hotspots.csv", found, model.snapshot.inst_box, model.names, budget_v, model.snapshot.dbu)
+    hotspots.write_report(folder / "hotspots.rpt", found, model.snapshot.inst_box, model.names, budget_v, budget_v,
+                          model.snapshot.dbu, proofs)
+    return found
+
+
+# commands
+
+def analyse(run_path):
+    """Drops and hot spots of the input, with no edits."""
+    log = Log()
+    run, work, snapshot = _start(run_path, log)
+    modes = _modes(run)
+    _, timings, powers = _reference(run, work, modes, log)
+    model = Model(run, snapshot, powers, log)
+    solution = model.solve()
+    figures = {"input": _figures(solution, run.block_budget_mv / 1e3)}
+    found = _write_hotspots(run, model, solution, run.output)
+    (run.output / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
+    log(f"{len(found)} hot spots; figures in {run.output / 'figures.json'}")
+    return 0
+
+
+def _apply(run, change_path, folder, log):
+    """Write the input with a change list applied into folder/augmented.odb and .def."""
+    folder.mkdir(parents=True, exist_ok=True)
+    started = time.monotonic()
+    code = children.run("apply", run.odb, change_path, folder, "--run", run.path, log=folder / "apply.log")
+    text = (folder / "apply.log").read_text(errors="replace")
+    if refused := re.search(r"pdnaugment: error: (.*)", text):
+        raise InputError(refused[1])
+    if code != 0:
+        raise session.SessionError(f"applying {change_path} failed (exit {code}); see {folder / 'apply.log'}")
+    log(f"applied {Path(change_path).name} in {time.monotonic() - started:.0f} s")
+    return folder / "augmented.odb"
+
+
+def _change_list(run, snapshot, chosen, path):
+    head = changes.header(snapshot.dbu, run.odb, _lefs_of(run, snapshot), run.path, run.block_budget_mv)
+    via_defs, records = changes.candidate_records(chosen)
+    changes.write(path, head, via_defs, records)
+    return path
+
+
+def _lefs_of(run, snapshot):
+    """The LEF files the database was read with, found by name as the apply step finds them."""
+    names = [snapshot.info["tech"], *snapshot.info.get("libs", [])]
+    try:
+        return changes.find_lefs(names, changes.default_lef_folders(run.odb))
+    except changes.ChangeListError as error:
+        raise InputError(str(error)) from None
+
+
+def run(run_path):
+    """The whole method: select, write, re-time, revert what slowed a path, and write the outputs."""
+    log = Log()
+    run, work, snapshot = _start(run_path, log)
+    budget_v = run.block_budget_mv / 1e3
+    modes = _modes(run)
+    prepared, reference, powers = _reference(run, work, modes, log)
+    model = Model(run, snapshot, powers, log)
+    start = model.solve()
+    figures = {"input": _figures(start, budget_v), "rounds": []}
+    log("input: " + json.dumps(figures["input"]))
+
+    offered = candidates.generate(snapshot, layers=run.layers["allowed"], protect=_protected(run),
+                                  guard_um=run.protect["guard_um"], keep_clear_over_pins=run.layers["keep_clear_over_pins"])
+    if not offered:
+        log("no legal candidate on the allowed layers")
+    pairs = candidates.conflicts(snapshot, offered)
+    conflict = {}
+    for first, second in pairs:
+        conflict.setdefault(offered[first].id, set()).add(offered[second].id)
+    log(f"{len(offered)} candidates, {len(pairs)} conflicting pairs")
+    by_id = {candidate.id: candidate for candidate in offered}
+
+    margin_v = max(1e-3, float(os.environ.get("PDNAUGMENT_MARGIN_MV", "1.0")) / 1e3)
+    settings = select.Settings(budget_v=budget_v, target_v=budget_v - margin_v, guard_ns=run.timing["guard_ns"],
+                               floor_v=run.limits["benefit_floor_mv"] / 1e3,
+                               seconds=max(60.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])))
+    slack = _slack(reference)
+    guard = {net: value for net, value in slack.items() if net in timing.guarded_nets(reference, run.timing["guard_ns"])}
+    selection = select.Selection(model.networks, offered, model.currents, model.scenarios, snapshot.inst_box,
+                                 model.counted, model.standard, settings, slack=slack, conflicts=conflict, log=log)
+    accepted, accepted_folder, result = [], None, None
+    deadline = time.monotonic() + 60 * run.limits["minutes"]
+    for number in range(1, run.limits["rounds"] + 1):
+        result = selection.run()
+        chosen = [by_id[key] for key in result.chosen]
+        folder = work / f"round{number}"
+        folder.mkdir(parents=True, exist_ok=True)
+        change_path = _change_list(run, snapshot, chosen, folder / "changes.jsonl")
+        odb_path = _apply(run, change_path, folder, log)
+        _, timings, _ = timing.retime(odb_path, modes, _libraries(run), prepared, folder / "retime", Path.cwd(),
+                                      reference=reference, guard_ns=run.timing["guard_ns"], jobs=6, cores=CORES)
+        comparison = timing.compare(timings, reference, run.timing["guard_ns"])
+        entry = {"round": number, "candidates": len(chosen), "stop": result.stop,
+                 "model": _figures(result.solution, budget_v), "worse_endpoints": len(comparison.worse),
+                 "worse_figures": [list(row) for row in comparison.figures if row[5]]}
+        figures["rounds"].append(entry)
+        log(f"round {number}: {len(chosen)} candidates, {len(comparison.worse)} worse endpoints")
+        if comparison.no_worse:
+            accepted, accepted_folder = chosen, folder
+            break
+        nets = set(comparison.nets)
+        culprits = [candidate.id for candidate in chosen
+                    if nets & (set(candidate.neighbours) | set(candidate.rips))]
+        if not culprits:
+            log("no chosen candidate lies beside a worse path; the state is not accepted")
+            break
+        selection.remove(culprits, "timing")
+        selection.set_slack({**slack, **{net: -1.0 for net in nets}})
+        if time.monotonic() > deadline:
+            log("time limit reached")
+            break
+
+    if accepted_folder is None:
+        log("no round kept timing; the output is the input with no edits")
+        accepted_folder = work / "unchanged"
+        accepted_folder.mkdir(parents=True, exist_ok=True)
+        change_path = _change_list(run, snapshot, [], accepted_folder / "changes.jsonl")
+        _apply(run, change_path, accepted_folder, log)
+        final = start
+    else:
+        final = result.solution
+    for name in ("augmented.odb", "augmented.def", "changes.jsonl"):
+        shutil.copyfile(accepted_folder / name, run.output / name)
+    figures["output"] = _figures(final, budget_v)
+    figures["shapes"] = sum(len(candidate.straps) for candidate in accepted)
+    figures["vias"] = sum(len(candidate.vias) for candidate in accepted)
+    figures["seconds"] = round(time.monotonic() - log.started, 1)
+    found = _write_hotspots(run, model, final, run.output, selection.refusals(), result.proofs if result else ())
+    (run.output / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
+    log(f"output: {json.dumps(figures['output'])}")
+    log(f"{figures['shapes']} straps and {figures['vias']} vias added, {len(found)} hot spots left, "
+        f"{figures['seconds']:.0f} s")
+    return 0
+
+
+def replay(run_path, change_path, out):
+    """Apply a change list to a fresh copy of the run file's input."""
+    run = runfile.load(run_path)
+    change_path = Path(change_path).resolve()
+    if not change_path.is_file():
+        raise InputError(f"no change list {change_path}")
+    out = Path(out).resolve()
+    log = Log()
+    with tempfile.TemporaryDirectory(prefix="pdnaugment-") as scratch:
+        _apply(run, change_path, Path(scratch), log)
+        out.mkdir(parents=True, exist_ok=True)
+        for name in ("augmented.odb", "augmented.def"):
+            shutil.copyfile(Path(scratch) / name, out / name)
+    log(f"replayed {change_path} into {out}")
+    return 0
+
+
+def reapply(run_path, change_path):
+    raise InputError("reapply is not built yet")
