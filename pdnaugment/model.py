@@ -31,7 +31,10 @@ class Candidate:
     neighbours: dict = field(default_factory=dict)  # signal net: coupling length in um beside the straps
     tracks: int = 0  # routing tracks taken, for the cost
     region: tuple = ()  # bounding box, for grouping by hot spot
+    tie_points: list = field(default_factory=list)  # (x, y) of each tie; a stack is one tie
+    shapes: list = field(default_factory=list)  # (level, x0, y0, x1, y1) of all added metal, for conflicts
+    cuts: list = field(default_factory=list)  # (cut level, x0, y0, x1, y1) of all added cuts, for conflicts
 
     @property
     def ties(self):
-        return len(self.vias)
+        return len(self.tie_points) if self.tie_points else len(self.vias)
