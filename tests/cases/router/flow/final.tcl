@@ -1,0 +1,14 @@
+# Slack at each corner with its own parasitics; the stock report reads the SPEF once, for one corner.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set report [open $::env(REPORTS_DIR)/6_corners.rpt w]
+foreach corner {slow fast} {
+  foreach {side name} {max setup min hold} {
+    set path [lindex [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] 0]
+    set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    puts $report "$corner $name $slack"
+    puts "corners: $corner $name slack $slack"
+  }
+}
+close $report

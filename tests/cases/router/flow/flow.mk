@@ -1,0 +1,38 @@
+# router through the stock flow, from the project's root
+ROUTER_FLOW_DIR := tests/cases/router/flow
+ROUTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# The platform sets DONT_USE_CELLS itself, so the flow only takes it from the command line. DFFHQx4 has no scan twin.
+ROUTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ROUTER_HOOKS = floorplan=$(ROUTER_FLOW_DIR)/macros.tcl floorplan=$(ROUTER_FLOW_DIR)/feed.tcl \
+	floorplan=$(ROUTER_FLOW_DIR)/parasitics.tcl cts=$(ROUTER_FLOW_DIR)/cts_pre.tcl \
+	cts=$(ROUTER_FLOW_DIR)/cts_post.tcl final=$(ROUTER_FLOW_DIR)/final.tcl
+
+# $(1) build folder, $(2) design file, $(3) configs (the last is the flow's), $(4) cores
+define router_start
+	python3 $(ROUTER_FLOW_DIR)/inputs.py --design $(2) $(foreach config,$(3),--config $(config)) \
+		--work $(1) --results $(1)/results/asap7/router/base --settings '$(ROUTER_DONT_USE)' \
+		$(foreach hook,$(ROUTER_HOOKS),--stage $(hook)) --sdc $(ROUTER_FLOW_DIR)/func.sdc --sdc $(ROUTER_FLOW_DIR)/aux.sdc
+	$(ROUTER_ORFS) DESIGN_CONFIG=$(abspath $(lastword $(3))) WORK_HOME=$(abspath $(1)) NUM_CORES=$(4) \
+		DONT_USE_CELLS='$(ROUTER_DONT_USE)' finish
+	python3 $(ROUTER_FLOW_DIR)/memory.py --out $(1)/memory \
+		$$(sed -n 's/^export ROUTER_MACROS = //p' $(1)/inputs/design.mk)
+endef
+
+.PHONY: router-ci-start router-start router-stream router-vcd router-ci-vcd
+router-ci-start:
+	$(call router_start,build/router_ci,designs/router_ci.json,$(ROUTER_FLOW_DIR)/config.mk $(ROUTER_FLOW_DIR)/config_ci.mk,4)
+
+router-start:
+	$(call router_start,build/router,designs/router.json,$(ROUTER_FLOW_DIR)/config.mk,10)
+
+# make router-stream ODB=build/x.odb GDS=build/x.gds
+router-stream:
+	$(ROUTER_FLOW_DIR)/stream.sh $(ODB) $(GDS)
+
+ROUTER_MODELS = $(foreach model,$(wildcard tests/cases/router/tb/fakeram7_*.sv),--model $(model))
+
+router-vcd:
+	python3 $(ROUTER_FLOW_DIR)/vcd.py --design designs/router.json --work build/router $(ROUTER_MODELS)
+
+router-ci-vcd:
+	python3 $(ROUTER_FLOW_DIR)/vcd.py --design designs/router_ci.json --work build/router_ci $(ROUTER_MODELS)
