@@ -5,7 +5,7 @@ from dataclasses import dataclass
 import numpy as np
 
 from .model import Candidate, Strap, Via
-from .occupancy import SHIFT, BoxIndex, Occupancy, ragged
+from .occupancy import SHIFT, BoxIndex, Occupancy, breaks, ragged
 from .snapshot import SUPPLY_WIRE
 from .vias import ViaBuilder
 
@@ -209,11 +209,11 @@ class Generator:
     # candidates
 
     def generate(self, nets=None, layers=LAYERS, widths=None, region=None, spans=("pitch", "run"), stride=1,
-                 max_tracks=5):
+                 max_taken=7):
         """Candidates of every supply net (or those named) on the given layers.
 
         widths maps a layer name to the strap widths to try (default: width-table values over an odd number of
-        tracks up to max_tracks); region (x0, y0, x1, y1) keeps only straps on tracks inside it; stride keeps one
+        tracks that take at most max_taken tracks); region (x0, y0, x1, y1) keeps only straps on tracks inside it; stride keeps one
         track in so many. spans picks the lengths: 'pitch' for one grid pitch between ties to the grid (or one
         pitch window of stacks), 'run' for all legal ties of a whole free run.
         """
@@ -222,7 +222,7 @@ class Generator:
             pitch = self.grid_pitch(net)
             for name in layers:
                 layer = self.snapshot.layer(name)
-                for width in (widths or {}).get(name, layer.strap_widths(max_tracks)):
+                for width in (widths or {}).get(name, layer.strap_widths(max_taken)):
                     candidates.extend(self._layer(net, layer, width, region, spans, pitch, stride))
         return candidates
 
@@ -327,18 +327,17 @@ class Generator:
         metal = np.concatenate(metal)
         cuts = np.concatenate(cuts)
         region = (int(metal[:, 1].min()), int(metal[:, 2].min()), int(metal[:, 3].max()), int(metal[:, 4].max()))
-        spacing = int(layer.spacing(width))
-        taken = int(np.count_nonzero(np.abs(layer.tracks - centre) < half + layer.width // 2 + spacing))
+        taken = layer.tracks_taken(width)
         name = f"{net}:{layer.name}:{int(ties.track[members[0]])}:{low}-{high}:w{width}" + (":rip" if rips else "")
         return Candidate(name, net, [Strap(net, layer.name, box)], vias, list(via_defs.values()),
                          sorted(self.snapshot.net_name[other] for other in rips), {}, taken, region, points, metal, cuts)
 
 
 def generate(snapshot, nets=None, layers=LAYERS, widths=None, region=None, spans=("pitch", "run"), protect=(),
-             guard_um=0.1, keep_clear_over_pins=True, occupancy=None, stride=1, max_tracks=5):
+             guard_um=0.1, keep_clear_over_pins=True, occupancy=None, stride=1, max_taken=7):
     """Candidates of a snapshot's supply nets; see Generator.generate."""
     generator = Generator(snapshot, occupancy, protect, guard_um, keep_clear_over_pins)
-    return generator.generate(nets, layers, widths, region, spans, stride, max_tracks)
+    return generator.generate(nets, layers, widths, region, spans, stride, max_taken)
 
 
 def conflicts(snapshot, candidates):
@@ -433,12 +432,5 @@ class Claims:
 
 
 def _breaks(layer, boxes, first, second):
-    a, b = boxes[first], boxes[second]
-    along0, along1, cross0, cross1 = (0, 2, 1, 3) if layer.horizontal else (1, 3, 0, 2)
-    gap_along = np.maximum(b[:, along0] - a[:, along1], a[:, along0] - b[:, along1])
-    gap_cross = np.maximum(b[:, cross0] - a[:, cross1], a[:, cross0] - b[:, cross1])
-    width = np.maximum(np.minimum(a[:, 2] - a[:, 0], a[:, 3] - a[:, 1]), np.minimum(b[:, 2] - b[:, 0], b[:, 3] - b[:, 1]))
-    spacing = layer.spacing(width)
-    bad = (((gap_along < 0) & (gap_cross < spacing)) | ((gap_cross < 0) & (gap_along < np.maximum(spacing, layer.end_to_end)))
-           | ((gap_cross < spacing) & (gap_along < layer.corner_margin)))
+    bad = breaks(layer, boxes[first], boxes[second])
     return first[bad], second[bad]

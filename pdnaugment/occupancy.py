@@ -151,22 +151,14 @@ class Occupancy:
         data = self.layers[level]
         a, b = new[pairs_new], data["box"][others]
         along0, along1, cross0, cross1 = self._axes(level)
-        gap_along = np.maximum(b[:, along0] - a[:, along1], a[:, along0] - b[:, along1])
-        gap_cross = np.maximum(b[:, cross0] - a[:, cross1], a[:, cross0] - b[:, cross1])
-        width_a = np.minimum(a[:, 2] - a[:, 0], a[:, 3] - a[:, 1])
-        width_b = np.minimum(b[:, 2] - b[:, 0], b[:, 3] - b[:, 1])
-        spacing = layer.spacing(np.maximum(width_a, width_b))
-        inline = np.maximum(spacing, layer.end_to_end)
-        side = (gap_along < 0) & (gap_cross < spacing)
-        in_line = (gap_cross < 0) & (gap_along < inline)
-        corner = (gap_cross >= 0) & (gap_along >= 0) & (gap_cross < spacing) & (gap_along < layer.corner_margin)
-        normal = side | in_line | corner
         same = data["net"][others] == net
         held = same & (((b[:, cross0] >= a[:, cross0]) & (b[:, cross1] <= a[:, cross1]))
                        | ((a[:, 0] >= b[:, 0]) & (a[:, 1] >= b[:, 1]) & (a[:, 2] <= b[:, 2]) & (a[:, 3] <= b[:, 3])))
         hard = data["hard"][others]
+        gap_along = np.maximum(b[:, along0] - a[:, along1], a[:, along0] - b[:, along1])
+        gap_cross = np.maximum(b[:, cross0] - a[:, cross1], a[:, cross0] - b[:, cross1])
         blocked_hard = hard & (gap_along < 0) & (gap_cross < 0) & (data["owner"][others] != net)
-        return np.where(hard, blocked_hard, normal & ~held)
+        return np.where(hard, blocked_hard, breaks(layer, a, b) & ~held)
 
     def check(self, level, boxes, net):
         """Check new boxes [N, 4] of a net on one routing level against every obstacle; returns a Verdict."""
@@ -236,7 +228,9 @@ class Occupancy:
         in_line = (centre > b[:, cross0] - half) & (centre < b[:, cross1] + half)
         same = data["net"][rows] == net
         held = same & (b[:, cross0] >= centre - half) & (b[:, cross1] <= centre + half)
-        margin = np.where(in_line, np.maximum(spacing[rows], layer.end_to_end), layer.corner_margin)
+        gap = np.maximum(b[:, cross0] - (centre + half), (centre - half) - b[:, cross1])
+        margin = np.where(in_line, np.maximum(spacing[rows], layer.end_to_end),
+                          diagonal_margin(layer, np.maximum(gap, 0), spacing[rows]))
         margin = np.where(hard[rows], 0, margin)
         keep = ~held
         track, lo, hi = track[keep], b[keep, along0] - margin[keep], b[keep, along1] + margin[keep]
@@ -354,6 +348,34 @@ class Occupancy:
         for query, other, length in zip(queries[beside].tolist(), data["net"][others[beside]].tolist(), run[beside].tolist()):
             found[query][other] = found[query].get(other, 0) + length
         return found
+
+
+def breaks(layer, a, b):
+    """Whether new boxes a [K, 4] and existing boxes b [K, 4] on one layer break a spacing rule pairwise.
+
+    Side by side the spacing table binds at the wider of the two, with the parallel run ignored. In line the
+    end-to-end spacing binds as well. Diagonally the clearance is Euclidean, as the technology measures it, and
+    an end within the corner spacing across and the corner margin along breaks the corner rules.
+    """
+    along0, along1, cross0, cross1 = (0, 2, 1, 3) if layer.horizontal else (1, 3, 0, 2)
+    gap_along = np.maximum(b[:, along0] - a[:, along1], a[:, along0] - b[:, along1])
+    gap_cross = np.maximum(b[:, cross0] - a[:, cross1], a[:, cross0] - b[:, cross1])
+    width = np.maximum(np.minimum(a[:, 2] - a[:, 0], a[:, 3] - a[:, 1]), np.minimum(b[:, 2] - b[:, 0], b[:, 3] - b[:, 1]))
+    spacing = layer.spacing(width)
+    corner = max((layer.corner or {}).get("spacing") or 0, layer.min_spacing)
+    side = (gap_along < 0) & (gap_cross < spacing)
+    in_line = (gap_cross < 0) & (gap_along < np.maximum(spacing, layer.end_to_end))
+    diagonal = (gap_along >= 0) & (gap_cross >= 0) & (
+        (gap_along * gap_along + gap_cross * gap_cross < spacing * spacing)
+        | ((gap_cross < corner) & (gap_along < layer.corner_margin)))
+    return side | in_line | diagonal
+
+
+def diagonal_margin(layer, gap_cross, spacing):
+    """Distance along that a strap end needs from a shape's end at this distance across (0 <= gap < spacing)."""
+    corner = max((layer.corner or {}).get("spacing") or 0, layer.min_spacing)
+    euclid = np.ceil(np.sqrt(np.maximum(spacing * spacing - gap_cross * gap_cross, 0))).astype(np.int64)
+    return np.maximum(euclid, np.where(gap_cross < corner, layer.corner_margin, 0))
 
 
 def merge(track, lo, hi):

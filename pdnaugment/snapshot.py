@@ -63,15 +63,22 @@ class Layer:
         steps = np.diff(self.tracks)
         return int(steps.min()) if len(steps) else self.pitch
 
-    def strap_widths(self, max_tracks=5):
-        """Widths a strap may take with its centreline on a track: width-table values spanning an odd track count
-        of at most max_tracks."""
+    def tracks_taken(self, width):
+        """Tracks that a strap of this width centred on a track takes: those under it and those beside it where
+        a minimum-width wire would break the spacing of the wider shape."""
+        reach = width // 2 + self.width // 2 + int(self.spacing(max(width, self.width)))
+        pitch = self.track_pitch
+        return 2 * ((reach - 1) // pitch) + 1
+
+    def strap_widths(self, max_taken=7):
+        """Widths a strap may take: width-table values that span an odd number of tracks, so that the centreline
+        stays on a track, and take at most max_taken tracks."""
         allowed = self.width_table or [self.width]
         pitch = self.track_pitch
         widths = []
-        for tracks in range(1, max_tracks + 1, 2):
+        for tracks in range(1, 64, 2):
             width = (tracks - 1) * pitch + self.width
-            if width > max(allowed):
+            if width > max(allowed) or self.tracks_taken(width) > max_taken:
                 break
             if width in allowed:
                 widths.append(width)

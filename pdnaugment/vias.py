@@ -159,7 +159,20 @@ class ViaBuilder:
         end_bottom, end_top = self.end_enclosure(cut)
         best = None
         for size_x, size_y, spacing_x, spacing_y, each in self.options(cut, x_extent, y_extent, bottom_width, top_width):
-            columns, rows = fit(x_extent, size_x, spacing_x), fit(y_extent, size_y, spacing_y)
+            # The deck wants every cut as wide as the upper metal across it, or at least on one of its long
+            # edges (V*.AUX.2), so across the upper metal an array has one cut that fills it or two on its edges.
+            if bottom_horizontal:
+                across = self._across(size_x, spacing_x, x_extent)
+                if across is None:
+                    continue
+                columns, spacing_x = across
+                rows = fit(y_extent, size_y, spacing_y)
+            else:
+                across = self._across(size_y, spacing_y, y_extent)
+                if across is None:
+                    continue
+                rows, spacing_y = across
+                columns = fit(x_extent, size_x, spacing_x)
             if not columns or not rows:
                 continue
             score = (rows * columns * each, -rows * columns)
@@ -180,6 +193,15 @@ class ViaBuilder:
             return None
         via = ViaDef(cut.name, cut.below, cut.above, size, spacing, rows, columns, enclosure_bottom, enclosure_top, count)
         return self._as_tech(via)
+
+    @staticmethod
+    def _across(size, spacing, extent):
+        """(count, spacing) of cuts across the upper metal: one that fills it, or two on its edges."""
+        if size == extent:
+            return 1, spacing
+        if 2 * size + spacing <= extent:
+            return 2, extent - 2 * size
+        return None
 
     @staticmethod
     def _exact(pad, width, height):
