@@ -123,6 +123,24 @@ The numerical parts of the tool never read the database. A child session writes 
      - the supply nets' block pins: ``net``, ``layer``, ``box``
    * - ``feed``
      - for each supply net, the pin shapes on its highest pin layer (the judge's sources)
+   * - ``format``, ``design``, ``tech``, ``libs`` (added)
+     - the snapshot format (1), the block's name, and the names of the technology and libraries that the database was read with, by which the change list finds their LEF files
+   * - ``layers`` (added fields)
+     - ``eol`` holds ``spacing``, ``width``, ``within``, ``end_to_end`` and ``parallel_edge``. Added are ``eol_keepout`` (``width``, ``backward``, ``side``, ``forward``, ``corner_only``), ``corner_spacing`` (``spacing``, ``within``), ``min_area`` in square database units, and ``track_grids``, every track pattern of the layer (M2 has seven), of which ``tracks`` is the first
+   * - ``cuts`` (added fields)
+     - ``level`` (the routing level below), ``length`` (the long side of the default cut class), ``eol_enclosure`` and ``classes``, the cut classes with ``name``, ``width``, ``length`` and ``cuts``
+   * - ``vias`` (added fields)
+     - ``cut`` (the cut layer), ``cut_count`` (cuts for resistance, a bar cut counting as many as its class), ``tech``, and for a block via ``generate_rule`` and ``params`` (``cut_size``, ``cut_spacing``, ``rows``, ``columns``, ``enclosure_bottom``, ``enclosure_top``)
+   * - ``via_rules`` (added)
+     - the technology's generate rules: ``name``, ``default`` and ``layers``, each with its ``enclosure``, ``width`` range, cut ``rect`` and ``spacing`` as the LEF gives them
+   * - ``macros`` (added field)
+     - ``obstruction_layers``. The ``halo`` is the instance's own halo, or 2 um on each side (the platform's macro-grid halo) when it has none
+   * - ``feed`` (form)
+     - ``{net: {"layer": name, "boxes": [[x0, y0, x1, y1], ...]}}``
+   * - ``counts``, ``seconds`` (added)
+     - array sizes and the export's run time
+
+The export runs as ``openroad -python pdnaugment/odb/export.py INPUT.odb FOLDER [--protect NET ...]``. Clock nets are the nets of type CLOCK, the nets on clock pins (LEF ``USE CLOCK``) and the buffer and inverter chains that drive them. The driver adds the timer's clock networks through the run file's protect list.
 
 ``snapshot.npz`` holds NumPy arrays:
 
@@ -143,6 +161,8 @@ The numerical parts of the tool never read the database. A child session writes 
      - ``bool [K]``
    * - ``inst_master``
      - ``str [K]``
+   * - ``cut_shapes`` (added)
+     - ``int64 [C, 6]``: net id (-1 for an obstruction), cut level, ``x0``, ``y0``, ``x1``, ``y1`` of every via cut and every cut-layer obstruction
 
 Change list
 ~~~~~~~~~~~
@@ -165,7 +185,11 @@ Change list
    * - ``reroute``
      - ``net``, ``candidate``, ``wiring`` (the net's whole new wiring, as the database's ``dbWire`` encoder orders it)
 
-Ids are unique within a file. A candidate's records stand together, so a revert removes them as one.
+Ids are unique within a file. A candidate's records stand together, so a revert removes them as one. Each record names its kind in ``type`` (``header``, ``via_def``, ``strap``, ``via`` or ``reroute``).
+
+A reroute's ``wiring`` is a list of steps, each a JSON list: ``["path", layer, wire type]`` starts a path, and ``["junction", step, wire type]`` branches from the point or via of an earlier step, given by its index in the list. ``["short", step, layer, wire type]`` and ``["vwire", step, layer, wire type]`` start shorted and virtual paths. ``["point", x, y]``, ``["point_ext", x, y, extension]``, ``["via", name]`` and ``["tech_via", name]`` follow a path, ``["rect", dx0, dy0, dx1, dy1]`` is a patch on the last point, ``["iterm", instance, pin]`` and ``["bterm", pin]`` connect it, and ``["rule", name]`` after a path gives its non-default rule.
+
+``openroad -python pdnaugment/odb/apply.py INPUT.odb CHANGES FOLDER`` writes ``augmented.odb`` and ``augmented.def`` into the folder. It finds each LEF as ``NAME.lef`` in the platform's ``lef`` folder or beside the database (or takes ``--lef FILE``), checks the header's hashes against the database, the LEF files and the run file (``--run RUNFILE``) and every record against the database, and refuses with exit code 2 before writing anything if one does not fit.
 
 Outputs
 ~~~~~~~
