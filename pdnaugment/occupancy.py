@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from .snapshot import MACRO_PIN, OBSTRUCTION, PIN, SIGNAL_WIRE, SUPPLY_VIA, SUPPLY_WIRE
+from .snapshot import OBSTRUCTION, SIGNAL_WIRE
 
 FIRST_LEVEL, LAST_LEVEL = 2, 7
 BIN = 2000
@@ -82,11 +82,11 @@ class Verdict:
 class Occupancy:
     """Obstacles of every routing layer from M2 to M7, as a new shape of a supply net sees them.
 
-    Every shape of the snapshot is an obstacle under the spacing rules (the spacing table at the wider of the two
-    shapes with the parallel run ignored, the end-to-end rule in line, and a corner margin at strap ends). A shape
-    of the same net is harmless when the new shape's cross section holds it. Macro outlines with their halos on the
-    macro's layers and protected wiring grown by the guard are blocked outright. With ``keep_clear_over_pins``
-    the layer above the feed pins is reserved over them for the pin's own net, and no cut may go there.
+    Every shape of the snapshot is an obstacle under the spacing rules (see ``breaks``). A shape of the same net
+    is harmless when the new shape's cross section holds it. Macro outlines with their halos and protected wiring
+    grown by the guard are blocked outright on every layer. With ``keep_clear_over_pins`` the layer above the
+    feed pins (M7) is reserved over each pin, grown by that layer's spacing, for every added shape, and no cut
+    may go on the cut layer between (V6).
     """
 
     def __init__(self, snapshot, protect=(), guard_um=0.1, keep_clear_over_pins=True):
@@ -108,10 +108,8 @@ class Occupancy:
                 hard_boxes.append(boxes[guarded] + np.array([-1, -1, 1, 1]) * self.guard)
                 hard_owner.append(np.full(guarded.sum(), -1))
             for macro in snapshot.macros:
-                used = {snapshot.layer(name).level for name in macro.get("pin_layers", []) + macro.get("obstruction_layers", [])}
-                if level in used:
-                    hard_boxes.append(np.array([macro["halo"]], np.int64))
-                    hard_owner.append(np.array([-1]))
+                hard_boxes.append(np.array([macro["halo"]], np.int64))
+                hard_owner.append(np.array([-1]))
             if keep_clear_over_pins:
                 for name in snapshot.supplies():
                     for pin_level, box in snapshot.feed_boxes(name):
@@ -119,7 +117,7 @@ class Occupancy:
                             layer = snapshot.layer(level)
                             grow = int(layer.spacing(max(box[2] - box[0], box[3] - box[1])))
                             hard_boxes.append(np.array([box], np.int64) + np.array([-1, -1, 1, 1]) * grow)
-                            hard_owner.append(np.array([snapshot.net_id[name]]))
+                            hard_owner.append(np.array([-1]))
             hard_boxes = np.concatenate(hard_boxes).reshape(-1, 4) if hard_boxes else np.zeros((0, 4), np.int64)
             hard_owner = np.concatenate(hard_owner).astype(np.int64) if hard_owner else np.zeros(0, np.int64)
             count = len(hard_boxes)
@@ -393,9 +391,6 @@ def merge(track, lo, hi):
     np.maximum.at(ends, group, hi)
     return track[start], lo[start], ends
 
-
-__all__ = ["BoxIndex", "Occupancy", "Verdict", "merge", "ragged", "SIGNAL_WIRE", "SUPPLY_WIRE", "SUPPLY_VIA", "PIN",
-           "OBSTRUCTION", "MACRO_PIN"]
 
 
 def _zone(zones, track, value, closed_low):

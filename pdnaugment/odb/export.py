@@ -536,14 +536,19 @@ def export(path, folder, protect=(), halo_um=2.0):
             net_of.reshape(count), np.broadcast_to(rows[:, 1], (len(members), len(rows))).reshape(count),
             placed.reshape(count, 4), np.broadcast_to(kind, (len(members), len(rows))).reshape(count)]))
 
-    # block obstructions
-    obstruction_rows = []
+    # block obstructions, on metal and on cut layers
+    obstruction_rows, obstruction_cuts = [], []
     for obstruction in block.getObstructions():
         box = obstruction.getBBox()
         layer = box.getTechLayer()
-        if layer is not None and layer.getName() in levels and levels[layer.getName()] <= TOP_LEVEL:
+        if layer is None:
+            continue
+        if layer.getName() in levels and levels[layer.getName()] <= TOP_LEVEL:
             obstruction_rows.append([-1, levels[layer.getName()], *box_of(box), OBSTRUCTION])
+        elif layer.getName() in cut_levels:
+            obstruction_cuts.append([-1, cut_levels[layer.getName()], *box_of(box)])
     shapes.append(np.array(obstruction_rows, np.int64).reshape(-1, 7))
+    cut_shapes.append(np.array(obstruction_cuts, np.int64).reshape(-1, 6))
 
     # macros
     macros = []
