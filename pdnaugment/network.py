@@ -1,12 +1,14 @@
 """Resistor network of one supply net, built from a database snapshot as the sign-off grid solver builds it."""
 
 import json
+from copy import copy
 from dataclasses import dataclass, field
 from pathlib import Path
 
 import numpy as np
 from scipy import sparse
 from scipy.sparse import csgraph
+from scipy.spatial import cKDTree
 
 SIGNAL, SUPPLY_WIRE, SUPPLY_VIA, PIN, OBSTRUCTION, MACRO_PIN = range(6)
 WIRE, VIA, TERMINAL = range(3)
@@ -201,6 +203,12 @@ def _unique_rows(rows, **options):
     return (decoded,) + tuple(part.reshape(-1) for part in result[1:])
 
 
+def _point_key(level, xy):
+    """One int64 per point, in (level, x, y) order, for coordinates within 2**25 database units of zero."""
+    xy = np.asarray(xy, np.int64).reshape(-1, 2)
+    return ((np.asarray(level, np.int64) << 52) + ((xy[:, 0] + (1 << 25)) << 26) + (xy[:, 1] + (1 << 25)))
+
+
 def _components(count, first, second):
     graph = sparse.coo_matrix((np.ones(len(first)), (first, second)), shape=(count, count))
     return csgraph.connected_components(graph, directed=False)[1]
@@ -236,7 +244,9 @@ class Network:
     instance with several supply pin shapes to each of them through the solver's 1 mOhm terminal resistance.
     ``inst_node[k]`` is the node where instance k's current is drawn (-1 where it has no pin on this net) and
     ``inst_ohms[k]`` the series resistance between that node and the instance (1 mOhm for a single pin).
-    ``fixed`` marks feed nodes, held at the nominal voltage (power) or at zero (ground).
+    ``fixed`` marks feed nodes, held at the nominal voltage (power) or at zero (ground). ``added`` and
+    ``extra`` are the ids and the candidates whose metal the network carries. A network built from a
+    snapshot keeps it in ``source``, and the node of every point it placed (``point_keys``, ``point_node``).
     """
 
     net: str
@@ -255,7 +265,11 @@ class Network:
     inst_ohms: np.ndarray
     inst_names: np.ndarray = None
     added: tuple = ()
+    extra: tuple = ()
     notes: list = field(default_factory=list)
+    source: tuple = None
+    point_keys: np.ndarray = None
+    point_node: np.ndarray = None
 
     def __post_init__(self):
         self._index = None
@@ -296,6 +310,31 @@ class Network:
                     for level, count in zip(*np.unique(self.level, return_counts=True))}
         return {"net": self.net, "nodes": self.nodes, "edges": self.edges, "feed_nodes": int(self.fixed.sum()),
                 "floating_nodes": int(self.floating().sum()), "tapped_instances": tapped, "nodes_by_layer": by_level}
+
+    def node_map(self, other):
+        """For each node of other (a network of the same net), the node of this network at the same point:
+        the node it merged into, or the nearest node of its layer where this network placed no such point;
+        instance nodes map by instance."""
+        if self.point_keys is None:
+            if other.nodes > self.nodes:
+                raise ValueError("a grafted network maps only the network it was grafted on")
+            return np.arange(other.nodes)
+        result = np.full(other.nodes, -1, np.int64)
+        metal = np.flatnonzero(other.level > 0)
+        keys = _point_key(other.level[metal], other.xy[metal])
+        position = np.minimum(np.searchsorted(self.point_keys, keys), len(self.point_keys) - 1)
+        found = self.point_keys[position] == keys
+        result[metal[found]] = self.point_node[position[found]]
+        for level in np.unique(other.level[metal[~found]]):
+            lost = metal[~found][other.level[metal[~found]] == level]
+            mine = np.flatnonzero(self.level == level)
+            if len(mine) == 0:
+                continue
+            _, nearest = cKDTree(self.xy[mine]).query(other.xy[lost])
+            result[lost] = mine[nearest]
+        instances = np.flatnonzero((other.inst_node >= 0) & (self.inst_node >= 0))
+        result[other.inst_node[instances]] = self.inst_node[instances]
+        return result
 
     # candidate geometry
 
@@ -467,9 +506,23 @@ class Network:
             removed.append(edge)
         return chain, removed
 
-    def extend(self, candidates, scale=1.0):
-        """A new network: this one with the candidates' straps and vias added exactly (their conductances times
-        scale, which only derivative checks change)."""
+    def extend(self, candidates):
+        """A new network with the candidates' straps and vias added, built again from the snapshot as the
+        sign-off solver would build it (its node merging changes around new vias); a network without a
+        snapshot source is grafted instead. Node numbers change, see node_map."""
+        candidates = list(candidates)
+        if not candidates:
+            return self
+        if self.source is None:
+            return self.graft(candidates)
+        info, arrays, tapped, top_level = self.source
+        return build(info, arrays, self.net, self.tech, tapped, top_level, tuple(self.extra) + tuple(candidates))
+
+    def graft(self, candidates, scale=1.0):
+        """A new network: this one with the candidates' straps and vias grafted onto its nodes, their
+        conductances times scale (derivative checks change it). Node numbers are kept. The metal is exact,
+        but the solver's own re-merging of rail nodes near new vias is not, which can move a drop by a few
+        percent; extend gives the solver's network."""
         candidates = list(candidates)
         if not candidates:
             return self
@@ -498,7 +551,8 @@ class Network:
             edge_rect=np.concatenate([self.edge_rect[keep], new_rect]),
             fixed=np.concatenate([self.fixed, np.zeros(len(fresh), bool)]),
             rects=self.rects, inst_node=self.inst_node, inst_ohms=self.inst_ohms, inst_names=self.inst_names,
-            added=tuple(self.added) + tuple(candidate.id for candidate in candidates), notes=list(self.notes))
+            added=tuple(self.added) + tuple(candidate.id for candidate in candidates),
+            extra=tuple(self.extra) + tuple(candidates), notes=list(self.notes))
         return extended
 
 
@@ -769,14 +823,62 @@ def _connect(points, survivors, pair_point, pair_rect, rects, tech):
     return pairs, np.concatenate(rect_of)
 
 
-def build(info, arrays, net, tech=None, tapped=None):
+def _via_definition(record):
+    """A snapshot via definition from a change-list via_def record (a cut array centred on the origin)."""
+    width, height = record["cut_size"]
+    step_x, step_y = record.get("cut_spacing", [0, 0])
+    rows, columns = int(record.get("rows", 1)), int(record.get("columns", 1))
+    total_x = columns * width + (columns - 1) * step_x
+    total_y = rows * height + (rows - 1) * step_y
+    cuts = [[-total_x // 2 + column * (width + step_x), -total_y // 2 + row * (height + step_y),
+             -total_x // 2 + column * (width + step_x) + width, -total_y // 2 + row * (height + step_y) + height]
+            for row in range(rows) for column in range(columns)]
+    array = [-total_x // 2, -total_y // 2, -total_x // 2 + total_x, -total_y // 2 + total_y]
+
+    def grown(enclosure):
+        return [array[0] - enclosure[0], array[1] - enclosure[1], array[2] + enclosure[0], array[3] + enclosure[1]]
+
+    return {"name": record["name"], "cut": record.get("cut"), "bottom": [record["bottom"], grown(record["enclosure_bottom"])],
+            "top": [record["top"], grown(record["enclosure_top"])], "cuts": cuts, "cut_count": len(cuts)}
+
+
+def _candidate_rows(tech, net_id, candidates):
+    """(technology with the candidates' via definitions, shape rows, supply via rows) of the candidates'
+    metal, as the snapshot would hold it once written."""
+    definitions = list(tech.vias)
+    number = {definition["name"]: index for index, definition in enumerate(definitions)}
+    shapes, vias = [], []
+    for candidate in candidates:
+        for record in candidate.via_defs:
+            if record.get("name") not in number:
+                number[record["name"]] = len(definitions)
+                definitions.append(_via_definition(record))
+        for strap in candidate.straps:
+            shapes.append([net_id, tech.level_of(strap.layer), *[int(value) for value in strap.box], SUPPLY_WIRE])
+        for via in candidate.vias:
+            bottom = tech.level_of(via.bottom)
+            index = number.get(via.via, -1)
+            x, y = int(via.at[0]), int(via.at[1])
+            vias.append([net_id, bottom, x, y, int(via.cuts), index])
+            if index >= 0:
+                for key, level in (("bottom", bottom), ("top", bottom + 1)):
+                    box = definitions[index][key][1]
+                    shapes.append([net_id, level, x + box[0], y + box[1], x + box[2], y + box[3], SUPPLY_VIA])
+    extended = copy(tech)
+    extended.vias = definitions
+    return extended, np.array(shapes, np.int64).reshape(-1, 7), np.array(vias, np.int64).reshape(-1, 6)
+
+
+def build(info, arrays, net, tech=None, tapped=None, top_level=0, extra=()):
     """The Network of one supply net from a snapshot (info: snapshot.json as a dict, arrays: snapshot.npz).
 
     Wires, supply via metal, block pins and macro supply pins of the net are its metal. Nodes sit at shape
     centres, shape overlaps, via cuts, instance supply pins (a standard cell's pin is taken as the rail of the
     net under its centre), feed pins and every node pitch along the top layer, and are then merged per shape.
     Where the snapshot lists cell supply pins (kind 3 on M1 or M2), only cells with a pin of this net on the
-    rail are tapped. tapped (bool per instance) limits the tapped standard cells further.
+    rail are tapped. tapped (bool per instance) limits the tapped standard cells further. The solver spreads
+    extra nodes along the net's top layer only, so a network that will carry straps on a higher layer is
+    built with top_level set to that layer's level. extra candidates of this net are built in as if written.
     """
     tech = tech or Technology(info)
     ids = _net_ids(info)
@@ -790,6 +892,13 @@ def build(info, arrays, net, tech=None, tapped=None):
     notes = []
 
     shapes = np.asarray(arrays["shapes"], np.int64).reshape(-1, 7)
+    vias = np.asarray(arrays.get("supply_vias", np.zeros((0, 6))), np.int64).reshape(-1, 6)
+    source = (info, arrays, tapped, top_level)
+    extra = tuple(candidate for candidate in extra if candidate.net == net)
+    if extra:
+        tech, added_shapes, added_vias = _candidate_rows(tech, net_id, extra)
+        shapes = np.concatenate([shapes, added_shapes])
+        vias = np.concatenate([vias, added_vias])
     mine = shapes[(shapes[:, 0] == net_id) & (shapes[:, 1] >= 1)]
     wires = [mine[np.isin(mine[:, 6], (SUPPLY_WIRE, PIN, MACRO_PIN)), 1:6]]
     via_metal = _normalise(mine[mine[:, 6] == SUPPLY_VIA, 1:6])
@@ -812,7 +921,6 @@ def build(info, arrays, net, tech=None, tapped=None):
     parts.append(np.stack([a[:, 0], (np.maximum(a[:, 1], b[:, 1]) + np.minimum(a[:, 3], b[:, 3])) // 2,
                            (np.maximum(a[:, 2], b[:, 2]) + np.minimum(a[:, 4], b[:, 4])) // 2], 1))
 
-    vias = np.asarray(arrays.get("supply_vias", np.zeros((0, 6))), np.int64).reshape(-1, 6)
     vias = vias[vias[:, 0] == net_id]
     via_bottom, via_top, via_cuts, via_level = _via_points(tech, vias)
     parts += [via_bottom, via_top]
@@ -852,7 +960,7 @@ def build(info, arrays, net, tech=None, tapped=None):
     parts.append(np.stack([feed_boxes[:, 0], (feed_boxes[:, 1] + feed_boxes[:, 3]) // 2,
                            (feed_boxes[:, 2] + feed_boxes[:, 4]) // 2], 1))
 
-    top = int(max(part[:, 0].max() for part in parts if len(part)))
+    top = max(int(max(part[:, 0].max() for part in parts if len(part))), int(top_level))
     pitch = tech.node_pitch(top)
     for x0, y0, x1, y1 in rects[rects[:, 0] == top, 1:]:
         if x1 - x0 > y1 - y0:
@@ -970,15 +1078,18 @@ def build(info, arrays, net, tech=None, tapped=None):
     return Network(net=net, power=kind == "POWER", tech=tech, xy=xy, level=level, edge_a=edge_a, edge_b=edge_b,
                    edge_g=edge_g, edge_kind=edge_kind, edge_rect=edge_rect, fixed=fixed, rects=rects,
                    inst_node=inst_node, inst_ohms=inst_ohms, inst_names=None if names is None else np.asarray(names),
-                   notes=notes)
+                   added=tuple(candidate.id for candidate in extra), extra=extra, notes=notes, source=source,
+                   point_keys=_point_key(points[:, 0], points[:, 1:3]), point_node=node_of[representative])
 
 
-def build_supplies(info, arrays, power=None, ground=None, tapped=None):
-    """Networks of the power and the ground net, as {name: Network}; the nets default to the snapshot's supplies."""
+def build_supplies(info, arrays, power=None, ground=None, tapped=None, top_level=0):
+    """Networks of the power and the ground net, as {name: Network}; the nets default to the snapshot's supplies
+    (see build for tapped and top_level)."""
     tech = Technology(info)
     powers, grounds = _supply_names(info)
     power = power or (powers[0] if len(powers) == 1 else None)
     ground = ground or (grounds[0] if len(grounds) == 1 else None)
     if power is None or ground is None:
         raise SnapshotError(f"name the supply nets: power {powers}, ground {grounds}")
-    return {power: build(info, arrays, power, tech, tapped), ground: build(info, arrays, ground, tech, tapped)}
+    return {power: build(info, arrays, power, tech, tapped, top_level),
+            ground: build(info, arrays, ground, tech, tapped, top_level)}

@@ -17,8 +17,8 @@ class Settings:
     budget_v is the block budget per instance (power drop plus ground rise) and target_v the internal target
     that the objective works to. floor_v is the benefit floor per scenario, on any worst drop or on the total
     excess over budget. A batch starts at batch candidates and adapts between 1 and batch_max; review times
-    the batch size of the best candidates by first-order benefit over cost are evaluated exactly before a
-    batch is chosen, and final_review of them before the selection stops. Cost is track_cost per track taken
+    the batch size (at most review_max) of the best candidates by first-order benefit over cost are evaluated
+    exactly before a batch is chosen, and final_review of them before the selection stops. Cost is track_cost per track taken
     plus coupling_cost_per_um per um of length beside each signal net. Two candidates of one batch keep
     separation_um between their regions, and straps closer than spacing_tracks pitches of their layer, or
     vias of one cut layer closer than one pitch, conflict. path_share is the share of the largest benefit
@@ -32,9 +32,10 @@ class Settings:
     rounds: int = 60
     seconds: float = 1800.0
     batch: int = 8
-    batch_max: int = 64
-    review: int = 4
-    final_review: int = 200
+    batch_max: int = 32
+    review: int = 3
+    review_max: int = 96
+    final_review: int = 120
     track_cost: float = 1.0
     coupling_cost_per_um: float = 0.05
     separation_um: float = 2.0
@@ -77,7 +78,9 @@ class Result:
 class Selection:
     """Greedy selection of candidates on both supply nets for every scenario at once.
 
-    networks is {net: Network} of the start, candidates a list of pdnaugment.model.Candidate, currents
+    networks is {net: Network} of the start, built from the snapshot with top_level at the highest layer that
+    a candidate uses (the solver spreads its nodes on the top layer only), candidates a list of
+    pdnaugment.model.Candidate, currents
     [instances, S] in amperes for the scenario names, inst_box [instances, 4] in database units. counted
     marks the instances that the worst figures cover and standard the standard cells (the budget applies to
     them). slack is {signal net: worst slack in ns}. conflicts optionally adds {candidate id: ids it cannot
@@ -109,8 +112,7 @@ class Selection:
         self.refused = {}
         self.chosen = []
         self.stamps = {}
-        self.current_stamps = {}
-        self.split_edges = {net: set() for net in self.base}
+        self.maps = {}
         self.rounds = []
         self.started = time.monotonic()
         self.batch = settings.batch
@@ -178,14 +180,7 @@ class Selection:
         if key not in self.stamps:
             candidate = self.candidates[key]
             self.stamps[key] = self.base[candidate.net].stamp(candidate)
-        stamp = self.stamps[key]
-        net = self.candidates[key].net
-        if self.split_edges[net].intersection(stamp.splits):
-            if key not in self.current_stamps:
-                candidate = self.candidates[key]
-                self.current_stamps[key] = self.networks[net].stamp(candidate)
-            return self.current_stamps[key]
-        return stamp
+        return self.stamps[key]
 
     def _networks_for(self, keys):
         result = {}
@@ -203,17 +198,14 @@ class Selection:
     def _solve(self):
         self.networks = self._networks_for(self.chosen)
         self.solution = self._solution_for(self.networks)
-        self.current_stamps = {}
-        self.split_edges = {net: set() for net in self.base}
-        for key in self.chosen:
-            stamp = self.stamps.get(key) or self._stamp(key)
-            self.split_edges[self.candidates[key].net].update(stamp.splits)
+        self.maps = {net: None if network is self.base[net] else network.node_map(self.base[net])
+                     for net, network in self.networks.items()}
 
     def _figures(self, solution):
         active = self.counted & self.standard
         return {"worst": solution.worst()[0], "worst_net": {net: solution.worst(net)[0] for net in solution.nets},
                 "excess": solution.excess(self.settings.budget_v, active),
-                "objective": self.objective.evaluate(solution)[0]}
+                "objective": self.objective.evaluate(solution, gradient=False)[0]}
 
     def _gain(self, before, after):
         """Largest improvement in volts over scenarios of any worst drop or of the total excess over budget."""
@@ -253,13 +245,14 @@ class Selection:
         adjoint = ranking.adjoints(self.solution, gradients)
         stamps = [self._stamp(key) for key in keys]
         nets = [self.candidates[key].net for key in keys]
-        benefit = ranking.first_order(stamps, nets, self.solution, adjoint)
+        benefit = ranking.first_order(stamps, nets, self.solution, adjoint, self.maps)
         score = benefit / np.array([self.cost[key] for key in keys])
         order = [number for number in np.argsort(-score) if benefit[number] > 0][:count]
         if not order:
             return []
         before = self._figures(self.solution)
-        trials = ranking.trials(self.solution, [stamps[number] for number in order], [nets[number] for number in order])
+        trials = ranking.trials(self.solution, [stamps[number] for number in order], [nets[number] for number in order],
+                                self.maps)
         reviewed = []
         for number, trial in zip(order, trials):
             after = self._figures(trial)
@@ -297,7 +290,7 @@ class Selection:
             if not keys:
                 stop = "exhausted"
                 break
-            reviewed = self._review(keys, settings.review * self.batch)
+            reviewed = self._review(keys, min(settings.review * self.batch, settings.review_max))
             if not reviewed:
                 stop = "exhausted"
                 break
@@ -452,9 +445,10 @@ class Selection:
             net = self.candidates[key].net
             if stamp.attached == 0 or len(stamp.ports) == 0:
                 continue
-            drops = stamp.weights @ np.nan_to_num(solution.node_drop[net][stamp.ports])
+            ports = ranking._ports(stamp, net, self.maps)
+            drops = stamp.weights @ np.nan_to_num(solution.node_drop[net][ports])
             changes = stamp.first_order @ drops
-            adjoint_at = stamp.weights @ adjoint[net][stamp.ports]
+            adjoint_at = stamp.weights @ adjoint[net][ports]
             for number in range(len(groups)):
                 columns = slice(number * len(self.scenarios), (number + 1) * len(self.scenarios))
                 result[row, number] = float(np.sum(adjoint_at[:, columns] * changes))

@@ -55,12 +55,17 @@ class NetSolver:
 
     def instance_drops(self, node_drops, currents):
         """Drop [instances, S] at each instance in volts; NaN without a pin on the net, inf on a floating part."""
+        if not hasattr(self, "_tapped"):
+            node = self.network.inst_node
+            self._tapped = np.flatnonzero(node >= 0)
+            self._tap_node = node[self._tapped]
+            self._tap_ohms = self.network.inst_ohms[self._tapped, None]
+            self._stranded = self._tapped[self.floating[self._tap_node]]
         currents = np.asarray(currents, float).reshape(len(self.network.inst_node), -1)
-        node = self.network.inst_node
         drops = np.full(currents.shape, np.nan)
-        tapped = node >= 0
-        drops[tapped] = node_drops[node[tapped]] + currents[tapped] * self.network.inst_ohms[tapped, None]
-        drops[tapped & self.floating[np.maximum(node, 0)]] = np.inf
+        drops[self._tapped] = node_drops[self._tap_node] + currents[self._tapped] * self._tap_ohms
+        if len(self._stranded):
+            drops[self._stranded] = np.inf
         return drops
 
 
@@ -108,7 +113,13 @@ class Solution:
 
     @property
     def drop(self):
-        return self.net_drop[self.power] + self.net_drop[self.ground]
+        if getattr(self, "_drop", None) is None:
+            self._drop = self.net_drop[self.power] + self.net_drop[self.ground]
+        return self._drop
+
+    def forget(self):
+        """Drop cached sums after net_drop was replaced."""
+        self._drop = None
 
     @property
     def nets(self):
@@ -118,8 +129,8 @@ class Solution:
         """(worst drop [S] in volts, instance index [S]) on one net, or of the instance drop when net is None.
         An instance on a floating part of the grid counts as FLOATING_V."""
         values = self.drop if net is None else self.net_drop[net]
-        values = np.where(np.isinf(values), FLOATING_V, values)
         masked = np.where(self.counted[:, None] & ~np.isnan(values), values, -np.inf)
+        masked = np.minimum(masked, FLOATING_V)
         index = np.argmax(masked, axis=0)
         return masked[index, np.arange(masked.shape[1])], index
 

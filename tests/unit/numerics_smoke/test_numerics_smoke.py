@@ -60,7 +60,7 @@ def test_instance_drop_adds_both_nets(block):
 def finite_difference(block, candidate, objective, step=1e-5):
     nets, amps = block["nets"], block["amps"]
     start = objective.evaluate(block["solution"])[0]
-    scaled = dict(nets, **{candidate.net: nets[candidate.net].extend([candidate], scale=step)})
+    scaled = dict(nets, **{candidate.net: nets[candidate.net].graft([candidate], scale=step)})
     moved = solver.solve(scaled, amps, SCENARIOS, block["counted"], block["standard"])
     return (start - objective.evaluate(moved)[0]) / step
 
@@ -83,15 +83,37 @@ def test_sensitivity_matches_finite_differences(block):
     assert abs(finite_difference(block, chosen[0], objective) - wrong) > 1e-3 * abs(wrong)
 
 
-def test_single_candidate_evaluation_matches_extension(block):
+def test_single_candidate_evaluation_matches_graft(block):
     chosen = candidates(block)
     stamps = [block["nets"][candidate.net].stamp(candidate) for candidate in chosen]
     trials = ranking.trials(block["solution"], stamps, [candidate.net for candidate in chosen])
     for candidate, trial in zip(chosen, trials):
-        nets = dict(block["nets"], **{candidate.net: block["nets"][candidate.net].extend([candidate])})
+        nets = dict(block["nets"], **{candidate.net: block["nets"][candidate.net].graft([candidate])})
         exact = solver.solve(nets, block["amps"], SCENARIOS, block["counted"], block["standard"])
         size = block["nets"][candidate.net].nodes
         assert np.nanmax(np.abs(exact.node_drop[candidate.net][:size] - trial.node_drop[candidate.net])) < 1e-9
+
+
+def test_extension_rebuilds_what_the_graft_approximates(block):
+    chosen = candidates(block)
+    nets = block["nets"]
+    for net in nets:
+        mine = [candidate for candidate in chosen if candidate.net == net]
+        built = nets[net].extend(mine)
+        grafted = nets[net].graft(mine)
+        assert built.added == grafted.added == tuple(candidate.id for candidate in mine)
+        assert built.nodes != nets[net].nodes
+        mapping = built.node_map(nets[net])
+        assert (mapping >= 0).all()
+        assert (built.level[mapping] == nets[net].level).all()
+        solved = {"built": built, "grafted": grafted}
+        drops = {}
+        for name, network in solved.items():
+            pair = dict(nets, **{net: network})
+            drops[name] = solver.solve(pair, block["amps"], SCENARIOS, block["counted"], block["standard"])
+        worst = {name: solution.worst(net)[0] for name, solution in drops.items()}
+        assert np.all(np.abs(worst["built"] - worst["grafted"]) < 0.05 * worst["built"])
+        assert np.all(worst["built"] < block["solution"].worst(net)[0])
 
 
 def boxed_in_case():
