@@ -8,7 +8,7 @@ The block serves the project as a full-size test case of about 45,000 cells with
 Operation
 ---------
 
-Every input port writes arriving flits into one FIFO per virtual channel. A head flit at the front of its FIFO computes its output port from the destination and then claims a free output channel of its own traffic class. Requests travel on the lower half of the channels and responses on the upper half, so that a response never waits behind a request, which keeps the request and response protocol free of deadlock on top of the deadlock-free XY routing. Each output port and class grants one channel a cycle. Every flit then competes for the switch, first among the channels of its input port and then among the input ports that want the same output, both round-robin. A flit leaves only with a credit for its output channel, and the tail flit frees the output channel again. When nothing blocks it, a body flit crosses the tile in three cycles (link register, buffer, output register) and a head flit in four, the extra one for the channel allocation.
+Every input port writes arriving flits into one FIFO per virtual channel. A head flit at the front of its FIFO computes its output port from the destination and then claims a free output channel of its own traffic class. Only the turns of XY routing are built: a packet from north or south goes on south or north or to the local port, one from east or west goes anywhere but back, and one from the local port goes anywhere, itself included. Requests travel on the lower half of the channels and responses on the upper half, so that a response never waits behind a request, which keeps the request and response protocol free of deadlock on top of the deadlock-free XY routing. Each output port and class grants one channel a cycle. Every flit then competes for the switch, first among the channels of its input port and then among the input ports that want the same output, both round-robin. A flit leaves only with a credit for its output channel, and the tail flit frees the output channel again. When nothing blocks it, a body flit crosses the tile in three cycles (link register, buffer, output register) and a head flit in four, the extra one for the channel allocation.
 
 In the full configuration each input buffer is kept in two single-port SRAMs (``fakeram7_256x34``), one for the even entries of each channel and one for the odd ones. A write always gets the bank it needs. A read from the same bank waits a cycle, after which reads and writes alternate between the banks, so one channel can stream at one flit a cycle. The head of each channel is served from a six-entry prefetch FIFO in flip-flops, which covers the SRAM's cycle of read latency and a bank collision. An arriving flit goes straight into the prefetch FIFO when its channel has nothing in the SRAM. In the reduced configuration the buffers are two-entry FIFOs in flip-flops.
 
@@ -203,7 +203,7 @@ Inputs of the mesh ports go straight into registers, and the check bits are deco
 Flits and packets
 -----------------
 
-The top two bits of a flit give its kind: ``01`` head, ``00`` body, ``10`` tail and ``11`` a packet of one flit. A head flit holds, from the top down, the destination (x in 3 bits, y in 3 bits), the source, the tag and the address. A data flit holds the data in its low bits. The interface sends and accepts two-flit packets (head, then a tail with the data). Transit packets of any length pass through the router unchanged. Packets must be well formed: a body or tail flit at the front of an idle channel is never served and blocks its channel.
+The top two bits of a flit give its kind: ``01`` head, ``00`` body, ``10`` tail and ``11`` a packet of one flit. A head flit holds, from the top down, the destination (x in 3 bits, y in 3 bits), the source, the tag and the address. A data flit holds the data in its low bits. The interface sends and accepts two-flit packets (head, then a tail with the data). Transit packets of any length pass through the router unchanged. Packets must be well formed: a body or tail flit at the front of an idle channel is never served and blocks its channel. A packet whose destination needs a turn that XY routing never takes leaves on the local port, and the interface takes it as if it were addressed to this tile.
 
 With ``ECC`` set, a link flit is an extended Hamming code of the flit: bit 0 is the overall parity, and bits 1 to 40 are the Hamming positions with the check bits at the powers of two. The input port corrects a single error. A double error is left as it came and is not reported.
 
@@ -325,11 +325,10 @@ The interface reserves a tag and its reorder slot together with the injection cr
 
 The protocol was model-checked before the RTL was written (``make model``, model ``tests/cases/router/model/ni.m``, run with rumur). The model has two tags, two destinations that return responses in any order, one injection credit, one receive credit, and one-word request and response queues towards the host. It sends messages between the host, the interface, the router and the targets, and a message that its receiver does not expect (a response for a tag that is not pending) is an error. It checks that credits are conserved on both paths, that every pending tag has exactly one message in the network and no other tag has any, that the tags in use lie between the head and the tail, that the host waits for exactly the requests that are still live, that every response reaches the host in request order with its request's data, and that from every state the traffic can drain once no more resets come (a liveness property, with deadlock detection on). Each reset may come at any time. The design's model has 29,040 states and passes in under a second. A larger size (three tags, two credits of each kind, a two-word request queue) has 4,036,914 states and passed in 66 s on 6 threads, and is not part of ``make model``.
 
-Writing the model settled three questions:
+Writing the model settled two questions:
 
 - A host reset must not clear the reorder buffer. In the rejected variant (``VARIANT`` 1), request A to a slow target takes tag 0, the host resets, and the buffer is cleared. The next request takes tag 0 again, and A's late response fills its slot with A's data. The model stops on the ownership invariant when the reset leaves A's message in the network with its slot free. The design keeps the tags and drops the answers to everything issued before the reset.
-- Responses need storage reserved per tag. In the rejected variant (``VARIANT`` 2), responses wait in the receive buffer until their turn. With request 0 at target 1 and request 1 at target 0, target 0 answers first and fills the buffer, and response 0 can no longer enter: the model reports a deadlock.
-- A response's receive credit returns when its data is written, not when it reaches the host. Holding it until delivery gives the same deadlock as variant 2.
+- Responses need storage reserved per tag, and a response's receive credit must return when its data is written, not when the host takes it. In the rejected variant (``VARIANT`` 2), responses wait in the receive buffer, holding their credits, until their turn. With request 0 at target 1 and request 1 at target 0, target 0 answers first and takes the only receive credit, and response 0 can no longer enter: the model reports a deadlock.
 
 ``make model`` runs the design and requires both rejected variants to fail. The model leaves out the router's internals (channels, allocation and the SRAM banks), packets of more than one message, the loopback, and the clock crossings, whose FIFOs it treats as reliable queues. The testbench covers those.
 
@@ -363,4 +362,4 @@ Each run takes ``+period_ns`` for ``clk_noc`` and ``+aux_ns`` and ``+host_ns`` f
 Size
 ----
 
-Synthesis by the flow's own step (ASAP7, slang front end, flat, ``ABC_AREA = 0``, an empty ``ADDER_MAP_FILE``, ``CORNER = WC``) gives 46,298 cells for ``router_tile``, of which 3,452 are buffers and 7,732 flip-flops, and 10,706 um2 of cell area with the 12 macros. ``router_tile_ci`` gives 7,059 cells, of which 499 are buffers and 1,287 flip-flops. The full configuration's flip-flops sit mainly in the prefetch FIFOs (5 ports x 4 channels x 6 entries x 34 bits) and the crossing FIFOs. The reduced one is larger than the planned 5,000 cells, because five ports of 22-bit flits with two channels each need that much.
+Synthesis by the flow's own step (ASAP7, slang front end, flat, ``ABC_AREA = 0``, an empty ``ADDER_MAP_FILE``, ``CORNER = WC``) gives 45,475 cells for ``router_tile``, of which 3,417 are buffers and 7,680 flip-flops, and 10,599 um2 of cell area with the 12 macros. ``router_tile_ci`` gives 6,479 cells, of which 464 are buffers and 1,257 flip-flops. The full configuration's flip-flops sit mainly in the prefetch FIFOs (5 ports x 4 channels x 6 entries x 34 bits) and the crossing FIFOs. The reduced one is larger than the planned 5,000 cells, because five ports of 22-bit flits with two channels each need that much.

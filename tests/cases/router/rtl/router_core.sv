@@ -69,23 +69,37 @@ module router_core #(
   logic [CHANNELS-1:0][2:0] active_port;
   logic [CHANNELS-1:0][VC_W-1:0] active_vc;
 
+  // XY routing allows only these turns. A packet whose destination would need
+  // another one (no XY mesh sends it) is delivered to the local port.
+  function automatic bit turn_allowed(input int source, input int port);
+    case (source)
+      NORTH: return port == SOUTH || port == LOCAL;
+      SOUTH: return port == NORTH || port == LOCAL;
+      EAST:  return port != EAST;
+      WEST:  return port != WEST;
+      default: return 1'b1;
+    endcase
+  endfunction
+
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       logic [WIDTH-1:0] flit;
       logic [2:0] dest_x, dest_y;
+      int xy;
       flit = head_flit[channel / NUM_VC][channel % NUM_VC];
       dest_x = flit[DEST_LSB + 3 +: 3];
       dest_y = flit[DEST_LSB +: 3];
       if (dest_x > NODE_X[2:0])
-        route[channel] = 3'(EAST);
+        xy = EAST;
       else if (dest_x < NODE_X[2:0])
-        route[channel] = 3'(WEST);
+        xy = WEST;
       else if (dest_y > NODE_Y[2:0])
-        route[channel] = 3'(NORTH);
+        xy = NORTH;
       else if (dest_y < NODE_Y[2:0])
-        route[channel] = 3'(SOUTH);
+        xy = SOUTH;
       else
-        route[channel] = 3'(LOCAL);
+        xy = LOCAL;
+      route[channel] = turn_allowed(channel / NUM_VC, xy) ? 3'(xy) : 3'(LOCAL);
       wants_channel[channel] = head_valid[channel / NUM_VC][channel % NUM_VC]
                                && flit[HEAD_BIT] && !active[channel];
     end
@@ -115,7 +129,7 @@ module router_core #(
           end
         for (int member = 0; member < CLASS_CHANNELS; member++)
           allocate_request[port][class_index][member] =
-            wants_channel[class_channel(class_index, member)]
+            turn_allowed(member / HALF, port) && wants_channel[class_channel(class_index, member)]
             && route[class_channel(class_index, member)] == 3'(port) && class_free[port][class_index];
       end
 
@@ -175,7 +189,8 @@ module router_core #(
   for (genvar port = 0; port < PORTS; port++) begin : switch_output
     always_comb begin
       for (int source = 0; source < PORTS; source++)
-        output_request[port][source] = port_request[source] && port_route[source] == 3'(port);
+        output_request[port][source] = turn_allowed(source, port) && port_request[source]
+                                       && port_route[source] == 3'(port);
     end
 
     router_arbiter #(.N(PORTS)) arbiter (
