@@ -15,13 +15,17 @@ RAIL_LEVEL = 2
 
 @dataclass
 class Pattern:
-    """The vias of one kind of tie, all centred on the tie's point, and its landing pads relative to it."""
+    """The vias of one kind of tie, all centred on the tie's point, and its landing pads relative to it.
+
+    ``added`` is the metal that the tie adds outside the strap and the wire it ties to: its landing pads.
+    """
 
     vias: list  # ViaDef from the bottom up
     pads: list  # (level, box relative to the point)
     grid: bool  # a direct tie to the next layer's wire, not a stack
     metal: np.ndarray = None  # [k, 5] level and box of all its metal, relative
     cuts: np.ndarray = None  # [m, 5] cut level and box of all its cuts, relative
+    added: np.ndarray = None  # [p, 5] level and box of its landing pads, relative
 
     def __post_init__(self):
         metal, cuts = [], []
@@ -33,6 +37,7 @@ class Pattern:
         metal.extend((level, *box) for level, box in self.pads)
         self.metal = np.array(metal, np.int64).reshape(-1, 5)
         self.cuts = np.array(cuts, np.int64).reshape(-1, 5)
+        self.added = np.array([(level, *box) for level, box in self.pads], np.int64).reshape(-1, 5)
 
 
 class Ties:
@@ -299,6 +304,9 @@ class Generator:
             if settled is None:
                 continue
             low, high = settled
+            # two ties at one crossing make a stub, not a strap
+            if high - low < max(2 * width, 4 * layer.track_pitch):
+                continue
             built.append(self._candidate(net, layer, width, low, high, ties, window, frozenset()))
             extra = ripping[(ties.low[ripping] >= low) & (ties.high[ripping] <= high)]
             if len(extra):
@@ -313,6 +321,7 @@ class Generator:
         half = width // 2
         box = (low, centre - half, high, centre + half) if layer.horizontal else (centre - half, low, centre + half, high)
         vias, via_defs, metal, cuts, points = [], {}, [np.array([[layer.level, *box]], np.int64)], [], []
+        reach = [metal[0]]
         for index in members.tolist():
             pattern = ties.patterns[int(ties.pattern[index])]
             at = (int(ties.x[index]), int(ties.y[index]))
@@ -322,11 +331,13 @@ class Generator:
                 if not via.tech_via:
                     via_defs[via.name] = via.record()
             offset = np.array([0, at[0], at[1], at[0], at[1]], np.int64)
-            metal.append(pattern.metal + offset)
+            metal.append(pattern.added + offset)
             cuts.append(pattern.cuts + offset)
+            reach.append(pattern.metal + offset)
         metal = np.concatenate(metal)
         cuts = np.concatenate(cuts)
-        region = (int(metal[:, 1].min()), int(metal[:, 2].min()), int(metal[:, 3].max()), int(metal[:, 4].max()))
+        reach = np.concatenate(reach)
+        region = (int(reach[:, 1].min()), int(reach[:, 2].min()), int(reach[:, 3].max()), int(reach[:, 4].max()))
         taken = layer.tracks_taken(width)
         name = f"{net}:{layer.name}:{int(ties.track[members[0]])}:{low}-{high}:w{width}" + (":rip" if rips else "")
         return Candidate(name, net, [Strap(net, layer.name, box)], vias, list(via_defs.values()),

@@ -32,7 +32,7 @@ class Candidate:
     tracks: int = 0  # routing tracks taken, for the cost
     region: tuple = ()  # bounding box, for grouping by hot spot
     tie_points: list = field(default_factory=list)  # (x, y) of each tie; a stack is one tie
-    shapes: list = field(default_factory=list)  # (level, x0, y0, x1, y1) of all added metal, for conflicts
+    shapes: list = field(default_factory=list)  # (level, x0, y0, x1, y1) of added metal (strap, landings), for conflicts
     cuts: list = field(default_factory=list)  # (cut level, x0, y0, x1, y1) of all added cuts, for conflicts
 
     @property
