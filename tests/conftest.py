@@ -105,6 +105,21 @@ def toml_text(data):
     return "\n".join(lines)
 
 
+# the sign-off derates, which the tool checks in every mode's constraints
+DERATES = """
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+"""
+
+
+def two_cores():
+    """A command prefix that keeps a child and everything it starts on two processors."""
+    allowed = sorted(os.sched_getaffinity(0))
+    return ["taskset", "-c", ",".join(map(str, allowed[-2:]))] if shutil.which("taskset") else []
+
+
 def gcd_run(gcd, folder, odb=None, spef=None):
     """A complete, valid run file for the gcd block as a dict; its copies of the inputs sit in folder."""
     folder = Path(folder)
@@ -115,7 +130,7 @@ def gcd_run(gcd, folder, odb=None, spef=None):
     (inputs / "memory_currents.csv").write_text("master,zero_ma,upper_ma\n")
     # gcd has one clock and no mux, so both modes share its constraints and differ in workload
     sdc = inputs / "gcd.sdc"
-    sdc.write_text((FLOW_HOME / "designs" / "asap7" / "gcd" / "constraint.sdc").read_text())
+    sdc.write_text((FLOW_HOME / "designs" / "asap7" / "gcd" / "constraint.sdc").read_text() + DERATES)
     shutil.copy(gcd["func_vcd"], inputs / "func.vcd")
     shutil.copy(gcd["aux_vcd"], inputs / "aux.vcd")
     return {
@@ -173,8 +188,8 @@ class Result:
 
 def pdnaugment(*arguments, timeout=240, cwd=None):
     """Run bin/pdnaugment; a time-out fails the test."""
-    command = [str(ROOT / "bin" / "pdnaugment"), *map(str, arguments)]
-    environment = dict(os.environ, PYTHONPATH=str(ROOT))
+    command = [*two_cores(), str(ROOT / "bin" / "pdnaugment"), *map(str, arguments)]
+    environment = dict(os.environ, PYTHONPATH=str(ROOT), PDNAUGMENT_CORES="2")
     try:
         completed = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=cwd or ROOT,
                                    env=environment)
@@ -187,7 +202,7 @@ def openroad_python(script, *arguments, timeout=300, cwd=None):
     """Run a script in openroad -python; returns its completed process."""
     if shutil.which("openroad") is None:
         pytest.fail("openroad is not on PATH")
-    command = ["openroad", "-python", "-no_init", "-no_splash", "-exit", str(script), *map(str, arguments)]
+    command = [*two_cores(), "openroad", "-python", "-no_init", "-no_splash", "-exit", str(script), *map(str, arguments)]
     environment = dict(os.environ, PYTHONPATH=str(ROOT))
     try:
         return subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=cwd or ROOT, env=environment)
