@@ -79,14 +79,6 @@ module router_ni #(
   logic                 response_push, response_full, response_empty;
   logic [RESPONSE_W-1:0] response;
 
-  router_async_fifo #(.WIDTH(REQUEST_W), .DEPTH(FIFO_DEPTH)) request_fifo (
-    .write_clk(clk_host), .write_rst_n(host_rst_n),
-    .push(host_req_valid && host_up), .write_data({host_req_dest, host_req_addr, host_req_data}),
-    .full(request_full), .space(request_space),
-    .read_clk(clk), .read_rst_n(link_rst_n),
-    .pop(request_pop), .read_data(request), .empty(request_empty)
-  );
-
   // the FIFO's write side looks empty in reset, so ready waits for this flag
   logic host_up;
 
@@ -96,6 +88,14 @@ module router_ni #(
     else
       host_up <= 1'b1;
   end
+
+  router_async_fifo #(.WIDTH(REQUEST_W), .DEPTH(FIFO_DEPTH)) request_fifo (
+    .write_clk(clk_host), .write_rst_n(host_rst_n),
+    .push(host_req_valid && host_up), .write_data({host_req_dest, host_req_addr, host_req_data}),
+    .full(request_full), .space(request_space),
+    .read_clk(clk), .read_rst_n(link_rst_n),
+    .pop(request_pop), .read_data(request), .empty(request_empty)
+  );
 
   assign host_req_ready = host_up && !request_full;
 
