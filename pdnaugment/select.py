@@ -120,6 +120,7 @@ class Selection:
         self.solution = None
         self.set_slack(slack or {})
         self._solve()
+        self.best = []
 
     # setup
 
@@ -207,11 +208,22 @@ class Selection:
                 "excess": solution.excess(self.settings.budget_v, active),
                 "objective": self.objective.evaluate(solution, gradient=False)[0]}
 
-    def _gain(self, before, after):
-        """Largest improvement in volts over scenarios of any worst drop or of the total excess over budget."""
+    def _changes(self, before, after):
+        """Improvements in volts of every scenario's worst drops (instance and per net) and total excess."""
         gains = [before["worst"] - after["worst"], before["excess"] - after["excess"]]
         gains += [before["worst_net"][net] - after["worst_net"][net] for net in before["worst_net"]]
-        return float(np.max(np.concatenate([np.nan_to_num(np.asarray(gain, float), nan=-np.inf) for gain in gains])))
+        return np.nan_to_num(np.concatenate([np.asarray(gain, float) for gain in gains]), nan=0.0)
+
+    def _gain(self, before, after):
+        """Largest improvement in volts over scenarios of any worst drop or of the total excess over budget."""
+        return float(np.max(self._changes(before, after)))
+
+    def _passes(self, before, after):
+        """A change is kept when some figure improves by more than the floor and none gets worse by more, so
+        the last state kept is the best one."""
+        changes = self._changes(before, after)
+        return changes.max() > self.settings.floor_v and changes.min() >= -self.settings.floor_v
+
 
     def _available(self):
         blocked = set()
@@ -266,13 +278,14 @@ class Selection:
         self._solve()
         after = self._figures(self.solution)
         gain = self._gain(before, after)
-        if gain > self.settings.floor_v and after["objective"] < before["objective"]:
+        if self._passes(before, after):
             record = Round(len(self.rounds) + 1, list(keys), after["worst"], after["worst_net"], after["excess"],
                            after["objective"], self._elapsed(), note)
             self.rounds.append(record)
             self.log(f"round {record.number}: added {len(keys)} ({note}), worst "
                      f"{1e3 * float(np.max(after['worst'])):.3f} mV, excess {1e3 * float(np.sum(after['excess'])):.3f} mV, "
                      f"floor gain {1e3 * gain:.3f} mV")
+            self.best = list(self.chosen)
             return True, before["objective"] - after["objective"]
         self.chosen = previous
         self._solve()
@@ -314,6 +327,10 @@ class Selection:
             if not self._single(reviewed) and not self._single(self._review(keys, settings.final_review)):
                 stop = "floor"
                 break
+        if self.best != self.chosen:
+            self.chosen = list(self.best)
+            self._solve()
+            self.log("went back to the best state")
         self.log(f"selection stopped ({stop}) after {len(self.rounds)} rounds with {len(self.chosen)} candidates")
         proofs = self.prove()
         return Result(list(self.chosen), self.solution, self.networks, list(self.rounds), stop, proofs,
@@ -321,7 +338,7 @@ class Selection:
 
     def _single(self, reviewed):
         """Apply the best single candidate whose exact outcome passes the floor; True when one was kept."""
-        passing = sorted((item for item in reviewed if item[2] > self.settings.floor_v and item[1] > 0),
+        passing = sorted((item for item in reviewed if item[2] > self.settings.floor_v),
                          key=lambda item: -item[1] / self.cost[item[0]])
         for key, _, _ in passing[:3]:
             accepted, _ = self._apply([key], "single")
@@ -336,6 +353,7 @@ class Selection:
         for key in keys:
             self.refused[key] = reason
         self._solve()
+        self.best = list(self.chosen)
         self.log(f"removed {len(keys)} candidates ({reason})")
         return self.solution
 
