@@ -23,7 +23,7 @@ def main(argv=None):
             command.add_argument("--out", required=True)
     arguments = parser.parse_args(argv)
 
-    from . import driver
+    from . import driver, session
     try:
         if arguments.command == "analyse":
             return driver.analyse(arguments.runfile)
@@ -32,7 +32,7 @@ def main(argv=None):
         if arguments.command == "replay":
             return driver.replay(arguments.runfile, arguments.changes, arguments.out)
         return driver.reapply(arguments.runfile, arguments.changes)
-    except InputError as error:
+    except (InputError, session.InputError) as error:
         print(f"pdnaugment: error: {error}", file=sys.stderr)
         return 2
 

@@ -103,13 +103,17 @@ def _check_inputs(run, folder, log):
     return snapshot
 
 
-def _start(run_path, log):
-    """Read the run file, check the input in a scratch folder, then make the output folder."""
+def _start(run_path, log, reference=True):
+    """Read the run file, check the input and time it in a scratch folder, then make the output folder.
+
+    The reference timing belongs to the checks, since a mode whose SDC lacks the derates is refused.
+    """
     run = runfile.load(run_path)
     scratch = Path(tempfile.mkdtemp(prefix="pdnaugment-"))
     try:
         try:
             _check_inputs(run, scratch, log)
+            found = _reference(run, scratch, _modes(run), log) if reference else None
         except (session.InputError, currents.InputError) as error:
             raise InputError(str(error)) from None
         work = run.output / "work"
@@ -121,7 +125,23 @@ def _start(run_path, log):
         shutil.rmtree(scratch, ignore_errors=True)
     log.attach(run.output / "run.log")
     log(f"pdnaugment {__version__} on {run.odb}")
-    return run, work, Snapshot.load(work / "snapshot")
+    if found is not None:
+        # the sessions wrote absolute paths under the scratch folder
+        prepared = _moved(found[0], scratch, work)
+        found = (prepared, *found[1:])
+    return run, work, Snapshot.load(work / "snapshot"), found
+
+
+def _moved(value, old, new):
+    """value with every path under old moved under new."""
+    if isinstance(value, (str, Path)):
+        text = str(value)
+        return type(value)(text.replace(str(old), str(new), 1)) if text.startswith(str(old)) else value
+    if isinstance(value, dict):
+        return {key: _moved(item, old, new) for key, item in value.items()}
+    if isinstance(value, (list, tuple)):
+        return type(value)(_moved(item, old, new) for item in value)
+    return value
 
 
 # model of the start
@@ -186,6 +206,33 @@ def _reference(run, work, modes, log):
     return prepared, timings, powers
 
 
+def _couple(snapshot, offered):
+    """Add to each candidate's neighbours the signal nets that its straps pass over or under on the next layers,
+    or that run within two tracks on its own layer. Extraction couples all of them, not only the adjacent tracks."""
+    from .occupancy import BoxIndex
+
+    signal = snapshot.shapes[(snapshot.shapes[:, 6] == 0) & (snapshot.shapes[:, 0] >= 0)]
+    by_level = {}
+    for candidate in offered:
+        for strap in candidate.straps:
+            by_level.setdefault(snapshot.layer(strap.layer).level, []).append((candidate, strap.box))
+    for level, entries in by_level.items():
+        queries = np.array([box for _, box in entries], np.int64)
+        for other in (level - 1, level, level + 1):
+            shapes = signal[signal[:, 1] == other]
+            if not len(shapes):
+                continue
+            reach = 2 * snapshot.layer(level).pitch if other == level else max(1, snapshot.layer(level).pitch // 2)
+            first, second = BoxIndex(shapes[:, 2:6]).near(queries, reach)
+            a, b = queries[first], shapes[second, 2:6]
+            run = np.maximum(np.minimum(a[:, 2], b[:, 2]) - np.maximum(a[:, 0], b[:, 0]),
+                             np.minimum(a[:, 3], b[:, 3]) - np.maximum(a[:, 1], b[:, 1]))
+            for query, net, length in zip(first.tolist(), shapes[second, 0].tolist(), run.tolist()):
+                candidate = entries[query][0]
+                name = snapshot.net_name[net]
+                candidate.neighbours[name] = candidate.neighbours.get(name, 0.0) + max(length, 0) / snapshot.dbu
+
+
 def _slack(timings):
     """{net: worst setup slack in ns over every mode and corner}."""
     worst = {}
@@ -194,6 +241,44 @@ def _slack(timings):
             if late is not None:
                 worst[net] = min(late, worst.get(net, late))
     return worst
+
+
+def _acceptable(comparison, timings, reference, resolution_ns=timing.RESOLUTION_NS):
+    """No endpoint worse, and every figure that moved did so only through endpoints that lost less than the
+    resolution (a hold endpoint that crossed zero by a tenth of a picosecond counts as unchanged)."""
+    if comparison.worse:
+        return False
+    for mode, corner, figure, _, _, bad in comparison.figures:
+        if not bad:
+            continue
+        kind = re.sub(r"_(wns_ns|tns_ns|failing)$", "", figure)
+        if kind not in timing.KINDS or not figure.endswith("_failing"):
+            return False
+        state, known = timings[mode, corner], reference[mode, corner]
+        for (end_kind, pin), end in state.endpoints.items():
+            before = known.endpoints.get((end_kind, pin))
+            if end_kind == kind and end.slack_ns < 0 and (before is None or end.slack_ns < before.slack_ns - resolution_ns):
+                return False
+    return True
+
+
+def _traced_nets(comparison, timings, reference, resolution_ns=timing.RESOLUTION_NS):
+    """Nets on the paths of the endpoints that got worse, and of those behind a figure that got worse without a
+    single endpoint past the guard (such as a hold endpoint that crossed zero)."""
+    nets = set(comparison.nets)
+    for mode, corner, figure, _, _, bad in comparison.figures:
+        if not bad:
+            continue
+        kind = re.sub(r"_(wns_ns|tns_ns|failing|violators)$", "", figure)
+        if kind not in timing.KINDS:
+            continue
+        side = timing.KINDS[kind]
+        state, known = timings[mode, corner], reference[mode, corner]
+        for (end_kind, pin), end in state.endpoints.items():
+            before = known.endpoints.get((end_kind, pin))
+            if end_kind == kind and end.slack_ns < 0 and (before is None or end.slack_ns < before.slack_ns - resolution_ns / 10):
+                nets |= set(state.paths.get((side, pin), []))
+    return nets
 
 
 def _write_hotspots(run, model, solution, folder, refusals=(), proofs=()):
@@ -213,9 +298,7 @@ def _write_hotspots(run, model, solution, folder, refusals=(), proofs=()):
 def analyse(run_path):
     """Drops and hot spots of the input, with no edits."""
     log = Log()
-    run, work, snapshot = _start(run_path, log)
-    modes = _modes(run)
-    _, timings, powers = _reference(run, work, modes, log)
+    run, work, snapshot, (_, timings, powers) = _start(run_path, log)
     model = Model(run, snapshot, powers, log)
     solution = model.solve()
     figures = {"input": _figures(solution, run.block_budget_mv / 1e3)}
@@ -258,10 +341,9 @@ def _lefs_of(run, snapshot):
 def run(run_path):
     """The whole method: select, write, re-time, revert what slowed a path, and write the outputs."""
     log = Log()
-    run, work, snapshot = _start(run_path, log)
+    run, work, snapshot, (prepared, reference, powers) = _start(run_path, log)
     budget_v = run.block_budget_mv / 1e3
     modes = _modes(run)
-    prepared, reference, powers = _reference(run, work, modes, log)
     model = Model(run, snapshot, powers, log)
     start = model.solve()
     figures = {"input": _figures(start, budget_v), "rounds": []}
@@ -271,6 +353,7 @@ def run(run_path):
                                   guard_um=run.protect["guard_um"], keep_clear_over_pins=run.layers["keep_clear_over_pins"])
     if not offered:
         log("no legal candidate on the allowed layers")
+    _couple(snapshot, offered)
     pairs = candidates.conflicts(snapshot, offered)
     conflict = {}
     for first, second in pairs:
@@ -283,6 +366,8 @@ def run(run_path):
                                floor_v=run.limits["benefit_floor_mv"] / 1e3,
                                seconds=max(60.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])))
     slack = _slack(reference)
+    # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh: refuse it.
+    slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})
     guard = {net: value for net, value in slack.items() if net in timing.guarded_nets(reference, run.timing["guard_ns"])}
     selection = select.Selection(model.networks, offered, model.currents, model.scenarios, snapshot.inst_box,
                                  model.counted, model.standard, settings, slack=slack, conflicts=conflict, log=log)
@@ -303,10 +388,10 @@ def run(run_path):
                  "worse_figures": [list(row) for row in comparison.figures if row[5]]}
         figures["rounds"].append(entry)
         log(f"round {number}: {len(chosen)} candidates, {len(comparison.worse)} worse endpoints")
-        if comparison.no_worse:
+        if comparison.no_worse or _acceptable(comparison, timings, reference):
             accepted, accepted_folder = chosen, folder
             break
-        nets = set(comparison.nets)
+        nets = _traced_nets(comparison, timings, reference)
         culprits = [candidate.id for candidate in chosen
                     if nets & (set(candidate.neighbours) | set(candidate.rips))]
         if not culprits:

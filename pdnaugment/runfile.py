@@ -121,8 +121,6 @@ def read_memory_currents(path):
         if len(words) != 3 or zero < 0 or upper < zero:
             raise InputError(f"memory currents: line {number} of {path.name} needs 0 <= zero_ma <= upper_ma")
         table[words[0]] = {"zero": zero, "upper": upper}
-    if not table:
-        raise InputError(f"memory currents: {path.name} has no master")
     return table
 
 
