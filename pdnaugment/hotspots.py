@@ -42,10 +42,14 @@ class Refusal:
 class Proof:
     """The unfixable proof of one group of cells over budget.
 
-    verdict is unfixable (still over budget with every legal candidate on its current path added), timing
-    (only candidates refused for slack would bring it under budget), fixed (the proof showed it fixable and
-    the selection kept the candidates that fix it) or open (fixable, but the time cap ended the fix). Drops
-    are the group's worst instance drop in volts; path counts the candidates that the proof added for it.
+    verdict is unfixable (still over budget in its proof state, with every allowed candidate on its current
+    path added), timing (only candidates refused for slack would bring it under budget), fixed (the proof
+    state was under budget and the selection kept the candidates that fix it) or open (not settled within
+    the time cap). Drops are the group's worst instance drop in volts: before, in the proof state, and with
+    the slack-refused candidates too. path counts the candidates that the proof state added, state lists
+    their ids and added those that a fix kept. judged_v and run are for the driver: the judge's figure for
+    the proof state and the name of that run; a cell is listed unfixable only once its judged proof is over
+    the budget too.
     """
 
     group: int
@@ -58,6 +62,9 @@ class Proof:
     path: int
     added: list = field(default_factory=list)
     scenario: str = ""
+    state: list = field(default_factory=list)
+    judged_v: float = float("nan")
+    run: str = ""
 
 
 def group_cells(inst_box, members, gap):
@@ -115,11 +122,11 @@ def _overlaps(box, other):
 
 
 def find(solution, networks, inst_box, inst_names, threshold_v, budget_v, dbu, refusals=(), proofs=(),
-         halos=(), gap_um=0.1, reach_um=10.8, upper_level=5, layer_level=None):
+         halos=(), gap_um=5.4, reach_um=10.8, upper_level=5, layer_level=None):
     """Hot spots, worst first.
 
-    A hot spot is a placement-connected group of counted standard cells whose instance drop exceeds
-    threshold_v in some scenario. Its reason comes from where the drop of its worst instance lies (nearest node
+    A hot spot is a group of counted standard cells whose instance drop exceeds threshold_v (the internal
+    target) in some scenario, cells within gap_um (one stock grid pitch) of each other being one group. Its reason comes from where the drop of its worst instance lies (nearest node
     at upper_level and above against the rest: feed or rail) and from the refusals whose box meets the group
     grown by reach_um on that side of the grid (upper layers for feed, lower layers and landings for rail). A
     proof with verdict timing makes the reason timing, and one with verdict unfixable sets the timing
@@ -164,7 +171,8 @@ def find(solution, networks, inst_box, inst_names, threshold_v, budget_v, dbu, r
                                                                                 and not side_upper)
             if on_side:
                 counts[refusal.reason] = counts.get(refusal.reason, 0) + max(int(refusal.count), 1)
-        proof = next((proof_of[int(member)] for member in members if int(member) in proof_of), None)
+        proof = proof_of.get(top["worst"]) or next((proof_of[int(member)] for member in members
+                                                   if int(member) in proof_of), None)
         if proof is not None and proof.verdict == "unfixable":
             counts.pop("timing", None)
         under_halo = any(_overlaps(region, halo) for halo in halos)
@@ -242,9 +250,11 @@ def write_report(path, hotspots, inst_box, inst_names, budget_v, threshold_v, db
         more = f" and {len(proof.instances) - 20} more" if len(proof.instances) > 20 else ""
         timing = (f" With the candidates refused for slack it would reach {1e3 * proof.with_timing_v:.1f} mV."
                   if np.isfinite(proof.with_timing_v) else "")
-        lines.append(f"Group {proof.group}{where} ({proof.verdict}): {cells}{more}. Worst drop {1e3 * proof.before_v:.1f} mV "
-                     f"in {proof.scenario}. The proof run added {proof.path} legal candidates along its current path "
+        judged = (f" The judge's run {proof.run} of the proof state gave {1e3 * proof.judged_v:.1f} mV."
+                  if proof.run and np.isfinite(proof.judged_v) else " The proof state is not yet judged.")
+        lines.append(f"Proof {proof.group}{where} ({proof.verdict}): {cells}{more}. Worst drop {1e3 * proof.before_v:.1f} mV "
+                     f"in {proof.scenario}. The proof state added {proof.path} allowed candidates along its current path "
                      f"from the feed pins, reroutes included, and reached {1e3 * proof.proof_v:.1f} mV against the "
-                     f"{1e3 * proof.budget_v:.1f} mV budget.{timing}")
+                     f"{1e3 * proof.budget_v:.1f} mV budget.{timing}{judged}")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")

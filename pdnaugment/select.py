@@ -15,14 +15,17 @@ class Settings:
     """Figures of the selection: volts, seconds, ns of slack, um of distance.
 
     budget_v is the block budget per instance (power drop plus ground rise) and target_v the internal target
-    that the objective works to. floor_v is the benefit floor per scenario, on any worst drop or on the total
-    excess over budget. A batch starts at batch candidates and adapts between 1 and batch_max; review times
+    that the objective works to. floor_v is the benefit floor, on any scenario's worst drop of either net or
+    on the total excess over target_v of the standard cells, summed over cells and scenarios. A batch is
+    begun only while the time so far, the longest batch so far and reserve_s fit inside seconds. A batch starts at batch candidates and adapts between 1 and batch_max; review times
     the batch size (at most review_max) of the best candidates by first-order benefit over cost are evaluated
     exactly before a batch is chosen, and final_review of them before the selection stops. Cost is track_cost per track taken
     plus coupling_cost_per_um per um of length beside each signal net. Two candidates of one batch keep
     separation_um between their regions, and straps closer than spacing_tracks pitches of their layer, or
-    vias of one cut layer closer than one pitch, conflict. path_share is the share of the largest benefit
-    above which a candidate counts as lying on a group's current path in the proof.
+    vias of one cut layer closer than one pitch, conflict. A candidate whose predicted or exact gain of the
+    objective is under a thousandth of floor_v is never taken. A cell's current path in the proof is every
+    branch carrying path_share of a unit current drawn at it, grown by path_grow_um, and only the proof_cells
+    worst cells over budget are proved.
     """
 
     budget_v: float
@@ -40,8 +43,10 @@ class Settings:
     coupling_cost_per_um: float = 0.05
     separation_um: float = 2.0
     spacing_tracks: float = 1.0
-    proof_gap_um: float = 0.1
-    path_share: float = 1e-4
+    path_share: float = 0.01
+    path_grow_um: float = 5.4
+    proof_cells: int = 40
+    reserve_s: float = 0.0
     max_weight: float = 10.0
     hinge_v: float = 0.2e-3
     softness_v: float = 0.5e-3
@@ -205,13 +210,14 @@ class Selection:
     def _figures(self, solution):
         active = self.counted & self.standard
         return {"worst": solution.worst()[0], "worst_net": {net: solution.worst(net)[0] for net in solution.nets},
-                "excess": solution.excess(self.settings.budget_v, active),
+                "excess": solution.excess(self.settings.target_v, active),
                 "objective": self.objective.evaluate(solution, gradient=False)[0]}
 
     def _changes(self, before, after):
-        """Improvements in volts of every scenario's worst drops (instance and per net) and total excess."""
-        gains = [before["worst"] - after["worst"], before["excess"] - after["excess"]]
-        gains += [before["worst_net"][net] - after["worst_net"][net] for net in before["worst_net"]]
+        """Improvements in volts of every scenario's worst drop on each net and of the total excess over the
+        internal target, summed over cells and scenarios."""
+        gains = [before["worst_net"][net] - after["worst_net"][net] for net in before["worst_net"]]
+        gains.append([np.sum(before["excess"]) - np.sum(after["excess"])])
         return np.nan_to_num(np.concatenate([np.asarray(gain, float) for gain in gains]), nan=0.0)
 
     def _gain(self, before, after):
@@ -259,7 +265,8 @@ class Selection:
         nets = [self.candidates[key].net for key in keys]
         benefit = ranking.first_order(stamps, nets, self.solution, adjoint, self.maps)
         score = benefit / np.array([self.cost[key] for key in keys])
-        order = [number for number in np.argsort(-score) if benefit[number] > 0][:count]
+        least = 1e-3 * self.settings.floor_v
+        order = [number for number in np.argsort(-score) if benefit[number] > least][:count]
         if not order:
             return []
         before = self._figures(self.solution)
@@ -295,10 +302,12 @@ class Selection:
         """Select batches until the stop rule or a cap ends it, then prove or fix the groups still over budget."""
         settings = self.settings
         stop = "rounds"
+        longest = 0.0
         for _ in range(settings.rounds):
-            if self._elapsed() > settings.seconds:
+            if self._elapsed() + longest + settings.reserve_s > settings.seconds:
                 stop = "time"
                 break
+            begun = self._elapsed()
             keys = self._available()
             if not keys:
                 stop = "exhausted"
@@ -310,13 +319,14 @@ class Selection:
             reviewed.sort(key=lambda item: -item[1] / self.cost[item[0]])
             picked, predicted = [], 0.0
             for key, gain, _ in reviewed:
-                if gain <= 0 or len(picked) >= self.batch:
+                if gain <= 1e-3 * settings.floor_v or len(picked) >= self.batch:
                     continue
                 if any(other in self.conflict[key] for other in picked) or not self._separate(key, picked):
                     continue
                 picked.append(key)
                 predicted += gain
             accepted, realised = (self._apply(picked, f"batch of {len(picked)}") if picked else (False, 0.0))
+            longest = max(longest, self._elapsed() - begun)
             if accepted:
                 if realised >= 0.7 * predicted:
                     self.batch = min(self.batch * 2, settings.batch_max)
@@ -324,7 +334,9 @@ class Selection:
                     self.batch = max(self.batch // 2, 1)
                 continue
             self.batch = 1
-            if not self._single(reviewed) and not self._single(self._review(keys, settings.final_review)):
+            kept = self._single(reviewed) or self._single(self._review(keys, settings.final_review))
+            longest = max(longest, self._elapsed() - begun)
+            if not kept:
                 stop = "floor"
                 break
         if self.best != self.chosen:
@@ -378,74 +390,116 @@ class Selection:
     # unfixable proof
 
     def prove(self):
-        """Run the unfixable proof on every group of standard cells still over budget.
+        """Proof states for the standard cells still over the block budget in some scenario, one per cell.
 
-        Each group's current path is the set of candidates whose first-order benefit to that group alone is
-        above path_share of the best one: every legal candidate from the feed pins to the group, reroutes
-        included. All path candidates of all groups that do not conflict are added together; a group still
-        over budget is unfixable. If the candidates refused for slack would bring it under budget, its verdict
-        is timing. A group that the proof brings under budget is fixed for real with the shortest prefix of
-        its path candidates, by benefit over cost, that does it.
+        A cell's current path is every branch of either net that carries at least path_share of a unit
+        current drawn at the cell (the transfer solve of the adjoint), grown by path_grow_um. The proof state
+        adds to the final state every candidate of the path's net that the rules allow and whose metal meets
+        the grown path, slack-refused ones left out, without conflicts; cells with the same such set share one
+        solve. A cell still over budget there gets verdict unfixable, and Proof.state lists that state's added
+        candidates, for the judge to confirm; a proof state is never the output. If the slack-refused
+        candidates on the path would bring it under budget, the verdict is timing. Cells under budget in their
+        proof state are fixed for real with the shortest prefix of their path candidates, by benefit over cost,
+        that does it (verdict fixed, or open when the time cap ends that first). Only the proof_cells worst
+        cells are proved; the others stay open.
         """
         settings = self.settings
         over = self.solution.over(settings.budget_v)
-        tech = next(iter(self.base.values())).tech
-        groups = group_cells(self.inst_box, over.any(axis=1), int(settings.proof_gap_um * tech.dbu))
-        if not groups:
+        drops = np.where(np.isfinite(self.solution.drop), self.solution.drop, np.inf)
+        cells = np.flatnonzero(over.any(axis=1))
+        if len(cells) == 0:
             return []
-        self.log(f"proof: {len(groups)} groups over budget")
+        cells = cells[np.argsort(-np.where(over[cells], drops[cells], -np.inf).max(axis=1), kind="stable")]
+        self.log(f"proof: {len(cells)} cells over budget")
+        traced = [np.array([cell]) for cell in cells[:settings.proof_cells]]
         blocked = set()
         for key in self.chosen:
             blocked |= self.conflict[key]
-        legal = [key for key in self.order if key not in self.chosen and key not in blocked
-                 and key not in self.refused and self._stamp(key).attached > 0]
-        timing = [key for key in self.order if key not in self.chosen and key not in blocked
-                  and self.refused.get(key) == "timing" and self._stamp(key).attached > 0]
+        open_keys = [key for key in self.order if key not in self.chosen and key not in blocked]
+        legal = [key for key in open_keys if key not in self.refused]
+        timing = [key for key in open_keys if self.refused.get(key) == "timing"]
         pool = legal + timing
-        benefit = self._group_benefits(groups, over, pool)
-        paths = []
-        for number in range(len(groups)):
-            column = benefit[:, number]
-            top = column.max(initial=0.0)
-            paths.append([pool[index] for index in np.flatnonzero(column > settings.path_share * top)] if top > 0 else [])
-        union = self._compatible([key for path in paths for key in path if key in set(legal)], benefit, pool)
-        proof_solution = self._solution_for(self._networks_for(self.chosen + union))
-        with_timing = None
-        if timing:
-            extra = self._compatible(union + [key for path in paths for key in path if key in set(timing)], benefit, pool)
-            with_timing = self._solution_for(self._networks_for(self.chosen + extra))
+        benefit = self._group_benefits(traced, over, pool)
+        paths = self._paths(traced, over, pool)
 
-        proofs = []
-        order = np.argsort([-self._group_worst(self.solution, members, over)[0] for members in groups])
-        legal_set, union_set = set(legal), set(union)
-        for number in order:
-            members = groups[number]
+        proofs, states = [], {}
+        legal_set, timing_set = set(legal), set(timing)
+        for number, cell in enumerate(cells):
+            members = np.array([cell])
             before, column = self._group_worst(self.solution, members, over)
-            proof_v, _ = self._group_worst(proof_solution, members, None)
-            timing_v = self._group_worst(with_timing, members, None)[0] if with_timing is not None else np.inf
-            path = [key for key in paths[number] if key in union_set]
-            record = Proof(int(number) + 1, members, "unfixable", before, proof_v, timing_v, settings.budget_v,
-                           len(path), scenario=self.scenarios[column])
-            if proof_v <= settings.budget_v:
-                record.verdict = "open"
-            elif timing_v <= settings.budget_v:
-                record.verdict = "timing"
+            record = Proof(number + 1, members, "open", before, np.nan, np.inf, settings.budget_v, 0,
+                           scenario=self.scenarios[column])
             proofs.append(record)
+            if number >= len(traced) or self._elapsed() > settings.seconds:
+                continue
+            added = self._compatible([key for key in paths[number] if key in legal_set], benefit, pool)
+            record.path, record.state = len(added), added
+            refused = [key for key in paths[number] if key in timing_set]
+            if tuple(added) not in states:
+                states[tuple(added)] = self._solution_for(self._networks_for(self.chosen + added))
+            record.proof_v = self._group_worst(states[tuple(added)], members, None)[0]
+            if record.proof_v > settings.budget_v and refused and self._elapsed() <= settings.seconds:
+                more = self._compatible(added + refused, benefit, pool)
+                if tuple(more) not in states:
+                    states[tuple(more)] = self._solution_for(self._networks_for(self.chosen + more))
+                record.with_timing_v = self._group_worst(states[tuple(more)], members, None)[0]
+            if record.proof_v > settings.budget_v:
+                record.verdict = "timing" if record.with_timing_v <= settings.budget_v else "unfixable"
 
-        fixable = [proof for proof in proofs if proof.verdict == "open"]
+        fixable = [proof for proof in proofs if proof.verdict == "open" and proof.state]
         if fixable:
-            wanted = {key for proof in fixable for key in paths[proof.group - 1] if key in union_set}
+            wanted = {key for proof in fixable for key in proof.state}
             columns = [proof.group - 1 for proof in fixable]
-            added = self._fix([proof.instances for proof in fixable], [key for key in union if key in wanted],
+            added = self._fix([proof.instances for proof in fixable], [key for key in pool if key in wanted],
                               benefit[:, columns].sum(axis=1), pool)
             for proof in fixable:
                 if self._group_worst(self.solution, proof.instances, None)[0] <= settings.budget_v:
                     proof.verdict = "fixed"
-                    proof.added = [key for key in added if key in set(paths[proof.group - 1])]
+                    proof.added = [key for key in added if key in set(proof.state)]
         for proof in proofs:
-            self.log(f"proof group {proof.group}: {len(proof.instances)} cells, {1e3 * proof.before_v:.2f} mV, proof "
+            self.log(f"proof {proof.group}: cell {int(proof.instances[0])}, {1e3 * proof.before_v:.2f} mV, proof "
                      f"{1e3 * proof.proof_v:.2f} mV with {proof.path} candidates: {proof.verdict}")
         return proofs
+
+    def _paths(self, groups, over, pool):
+        """For each group of cells, the pool candidates whose metal meets the grown current path of one of its
+        cells on the candidate's net."""
+        settings = self.settings
+        tech = next(iter(self.base.values())).tech
+        grow = int(settings.path_grow_um * tech.dbu)
+        tracers = [members[over[members].any(axis=1)] for members in groups]
+        boxes = {net: np.array([[0, *(self.candidates[key].region or _box_of(self.candidates[key]))] for key in pool
+                                if self.candidates[key].net == net], np.int64).reshape(-1, 5) for net in self.base}
+        keys = {net: [key for key in pool if self.candidates[key].net == net] for net in self.base}
+        result = [set() for _ in groups]
+        for net in self.solution.nets:
+            if not keys[net]:
+                continue
+            network = self.networks[net]
+            solver_ = self.solution.solvers[net]
+            cells = np.concatenate(tracers)
+            owner = np.concatenate([np.full(len(cells_), number) for number, cells_ in enumerate(tracers)])
+            nodes = network.inst_node[cells]
+            usable = nodes >= 0
+            for start in range(0, len(cells), 32):
+                chunk = np.flatnonzero(usable[start:start + 32]) + start
+                if len(chunk) == 0:
+                    continue
+                unit = np.zeros((network.nodes, len(chunk)))
+                unit[nodes[chunk], np.arange(len(chunk))] = 1.0
+                potential = np.nan_to_num(solver_.solve_nodes(unit))
+                flow = network.edge_g[:, None] * np.abs(potential[network.edge_a] - potential[network.edge_b])
+                for column, cell in enumerate(chunk):
+                    branches = np.flatnonzero(flow[:, column] >= settings.path_share)
+                    if len(branches) == 0:
+                        continue
+                    a, b = network.xy[network.edge_a[branches]], network.xy[network.edge_b[branches]]
+                    path = np.column_stack([np.zeros(len(branches), np.int64), np.minimum(a[:, 0], b[:, 0]) - grow,
+                                            np.minimum(a[:, 1], b[:, 1]) - grow, np.maximum(a[:, 0], b[:, 0]) + grow,
+                                            np.maximum(a[:, 1], b[:, 1]) + grow])
+                    met, _ = _RectIndex(path, max(grow, 1) * 4).overlapping(boxes[net])
+                    result[owner[cell]].update(keys[net][index] for index in np.unique(met))
+        return [[key for key in pool if key in found] for found in result]
 
     def _group_benefits(self, groups, over, pool):
         """First-order benefit [pool, groups] of each pool candidate to the summed drop of each group's cells
