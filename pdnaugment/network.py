@@ -279,10 +279,12 @@ class Network:
 
     @property
     def nodes(self):
+        """Node count, feed and instance nodes included."""
         return len(self.xy)
 
     @property
     def edges(self):
+        """Edge count; parallel edges are summed into one."""
         return len(self.edge_a)
 
     def laplacian(self):

@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from . import ranking, solver
-from .hotspots import Proof, Refusal, group_cells
+from .hotspots import Proof, Refusal
 from .network import _RectIndex
 
 

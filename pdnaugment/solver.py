@@ -113,6 +113,7 @@ class Solution:
 
     @property
     def drop(self):
+        """Instance drop [instances, S] in volts: power drop plus ground rise."""
         if getattr(self, "_drop", None) is None:
             self._drop = self.net_drop[self.power] + self.net_drop[self.ground]
         return self._drop
@@ -123,6 +124,7 @@ class Solution:
 
     @property
     def nets(self):
+        """(power net, ground net) names."""
         return (self.power, self.ground)
 
     def worst(self, net=None):
