@@ -238,6 +238,8 @@ module router_tb;
   int credit_percent = 70;
   int gap_percent = 10;
   int error_percent = 0;
+  int wrong_permille = 0;
+  int loop_limit = 8;
   int slow_dest = -1;
   int slow_latency = 0;
   int min_latency = 4, max_latency = 60;
@@ -306,6 +308,29 @@ module router_tb;
     serial_next = serial_next % ((1 << SERIAL_W) - 1) + 1;
     send_queue[port].push_back(item);
     transit_sent++;
+  endtask
+
+  // A packet that asks for a turn XY routing never takes must end at the
+  // local port, where the interface answers it like any request.
+  task automatic add_wrong_turn(int port);
+    packet item;
+    logic [5:0] source, dest;
+    logic [DATA_W-1:0] data;
+    do source = random_node(); while (arrival(source) != port);
+    case (port)
+      EAST: dest = {3'(NODE_X + 1 + $urandom_range(6 - NODE_X)), 3'($urandom_range(7))};
+      WEST: dest = {3'($urandom_range(NODE_X - 1)), 3'($urandom_range(7))};
+      default: dest = {3'($urandom_range(1) ? NODE_X + 1 : NODE_X - 1), 3'($urandom_range(7))};
+    endcase
+    item = new();
+    data = DATA_W'($urandom);
+    item.vc = $urandom_range(HALF - 1);
+    item.flits.push_back(make_head(HEAD, dest, source, SERIAL_W'(serial_next)));
+    item.flits.push_back(make_data(TAIL, data));
+    loop_expect[{source, SERIAL_W'(serial_next)}] = data;
+    serial_next = serial_next % ((1 << SERIAL_W) - 1) + 1;
+    send_queue[port].push_back(item);
+    loop_sent++;
   endtask
 
   task automatic add_loop_request(logic [5:0] source);
@@ -454,8 +479,10 @@ module router_tb;
         for (int port = 0; port < 4; port++) begin
           if (send_queue[port].size() < 4 && $urandom_range(99) < transit_percent)
             add_transit(port);
-          if ($urandom_range(99) < loop_percent && loop_expect.size() < 8)
+          if ($urandom_range(99) < loop_percent && loop_expect.size() < loop_limit)
             add_loop_request(random_node());
+          if ($urandom_range(999) < wrong_permille && loop_expect.size() < loop_limit)
+            add_wrong_turn(port);
         end
 
       // flits into the tile
@@ -653,20 +680,27 @@ module router_tb;
 
     case (test)
       "func": begin
-        // mesh traffic on clk_noc, with some host requests
+        // mesh traffic on clk_noc, with some host requests; in the middle the
+        // neighbours hold their credits until every buffer on the way is full
         transit_percent = 60;
         loop_percent = 2;
+        wrong_permille = 5;
         host_percent = 20;
         error_percent = 2;
         generate_on = 1'b1;
         host_on = 1'b1;
-        link_cycles(3000);
+        link_cycles(1500);
+        credit_percent = 1;
+        link_cycles(2000);
+        credit_percent = 70;
+        link_cycles(1500);
         drain("func");
       end
       "aux": begin
         // host and loopback traffic on clk_aux, little transit
         transit_percent = 3;
         loop_percent = 15;
+        loop_limit = 32;
         host_percent = 90;
         self_percent = 25;
         generate_on = 1'b1;
@@ -680,7 +714,11 @@ module router_tb;
         host_percent = 60;
         generate_on = 1'b1;
         host_on = 1'b1;
-        link_cycles(600);
+        link_cycles(400);
+        // buffers back up before the reset, so that it meets full FIFOs
+        credit_percent = 5;
+        link_cycles(300);
+        credit_percent = 70;
         reset_router();
         link_cycles(2);
         generate_on = 1'b1;
