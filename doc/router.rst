@@ -8,9 +8,9 @@ The block serves the project as a full-size test case of about 45,000 cells with
 Operation
 ---------
 
-Every input port writes arriving flits into one FIFO per virtual channel. A head flit at the front of its FIFO computes its output port from the destination and then claims a free output channel of its own traffic class. Only the turns of XY routing are built: a packet from north or south goes on south or north or to the local port, one from east or west goes anywhere but back, and one from the local port goes anywhere, itself included. Requests travel on the lower half of the channels and responses on the upper half, so that a response never waits behind a request, which keeps the request and response protocol free of deadlock on top of the deadlock-free XY routing. Each output port and class grants one channel a cycle. Every flit then competes for the switch, first among the channels of its input port and then among the input ports that want the same output, both round-robin. A flit leaves only with a credit for its output channel, and the tail flit frees the output channel again. When nothing blocks it, a body flit crosses the tile in three cycles (link register, buffer, output register) and a head flit in four, the extra one for the channel allocation.
+Every input port writes arriving flits into one FIFO per virtual channel. A head flit at the front of its FIFO computes its output port from the destination and then claims a free output channel of its own traffic class. Only the turns of XY routing are built. A packet that comes in from the north can go on south or to the local port (and from the south, north or local), one from the east or west can go anywhere but back, and one from the local port can go anywhere, itself included. Requests travel on the lower half of the channels and responses on the upper half, so that a response never waits behind a request, which keeps the request and response protocol free of deadlock on top of the deadlock-free XY routing. Each output port and class grants one channel a cycle. Every flit then competes for the switch, first among the channels of its input port and then among the input ports that want the same output, both round-robin. A flit leaves only with a credit for its output channel, and the tail flit frees the output channel again. When nothing blocks it, a body flit crosses the tile in three cycles (link register, buffer, output register) and a head flit in four, the extra one for the channel allocation.
 
-In the full configuration each input buffer is kept in two single-port SRAMs (``fakeram7_256x34``), one for the even entries of each channel and one for the odd ones. A write always gets the bank it needs. A read from the same bank waits a cycle, after which reads and writes alternate between the banks, so one channel can stream at one flit a cycle. The head of each channel is served from a six-entry prefetch FIFO in flip-flops, which covers the SRAM's cycle of read latency and a bank collision. An arriving flit goes straight into the prefetch FIFO when its channel has nothing in the SRAM. In the reduced configuration the buffers are two-entry FIFOs in flip-flops.
+In the full configuration each input buffer is kept in two single-port SRAMs (``fakeram7_256x34``), one for the even entries of each channel and one for the odd ones. A write always gets the bank it needs. A read that meets a write in the same bank waits a cycle, after which the two alternate between the banks. The head of each channel is served from a six-entry prefetch FIFO in flip-flops, which covers the SRAM's cycle of read latency and a bank collision. An arriving flit goes straight into the prefetch FIFO when its channel has nothing in the SRAM. In the reduced configuration the buffers are two-entry FIFOs in flip-flops.
 
 The network interface takes host requests from an asynchronous FIFO, gives each the next reorder tag and sends it as a two-flit packet. The tag's slot in the reorder SRAMs (``fakeram7_256x32``, banked by the tag's lowest bit) is reserved before the request leaves. A response is therefore always taken at once: its data is written into its slot, its receive credit goes straight back to the router, and the slots are read out in tag order into the response FIFO towards the host. Requests that other nodes send to this tile are answered by the interface itself with their own data (loopback), which the host can also use by addressing its own node.
 
