@@ -205,3 +205,22 @@ def test_snapshot_of_the_kit_has_the_lef_figures(gcd_snapshot):
             assert int(layer.spacing(wide)) == table[-1][1], (name, wide)
         assert layer.end_to_end == max(end_to_end, spacing), name
         assert layer.track_pitch == pitch, name
+
+
+def in_zone(zones, track, value, closed_low):
+    tracks, low, high = zones
+    mine = tracks == track
+    if closed_low:
+        return bool(((low[mine] <= value) & (value < high[mine])).any())
+    return bool(((low[mine] < value) & (value <= high[mine])).any())
+
+
+def test_end_zones_keep_strap_ends_off_the_corner_of_a_wire(occupancy):
+    # A narrow strap one track over keeps the 24 nm side spacing, but an end of it 10 nm short of the wire's end
+    # is 26 nm corner to corner, under the 40 nm corner spacing; 100 nm short is clear.
+    low_ends, high_ends = occupancy.end_zones(5, 24, VDD)
+    for track in (WIRE_TRACK - 1, WIRE_TRACK + 1):
+        assert in_zone(high_ends, track, WIRE[1] - 10, closed_low=False)
+        assert not in_zone(high_ends, track, WIRE[1] - 100, closed_low=False)
+        assert in_zone(low_ends, track, WIRE[3] + 10, closed_low=True)
+        assert not in_zone(low_ends, track, WIRE[3] + 100, closed_low=True)
