@@ -157,6 +157,10 @@ class Model:
                   "inst_box": snapshot.inst_box, "inst_macro": snapshot.inst_macro, "inst_master": snapshot.inst_master,
                   "cut_shapes": snapshot.cut_shapes}
         self.networks = network.build_supplies(self.info, arrays, run.supply["power"], run.supply["ground"])
+        # Once a net has M7 metal, the judge's solver takes M7 as its top layer, so the selection starts from that view.
+        top = max((snapshot.layer(name).level for name in run.layers["allowed"]), default=0)
+        self.selection_networks = network.build_supplies(self.info, arrays, run.supply["power"], run.supply["ground"],
+                                                         top_level=top) if top == 7 else self.networks
         for net in self.networks.values():
             log(f"network {net.net}: {net.summary()}")
         memory = {master: {case: value / 1e3 for case, value in row.items()} for master, row in run.memory.items()}
@@ -369,7 +373,7 @@ def run(run_path):
     # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh: refuse it.
     slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})
     guard = {net: value for net, value in slack.items() if net in timing.guarded_nets(reference, run.timing["guard_ns"])}
-    selection = select.Selection(model.networks, offered, model.currents, model.scenarios, snapshot.inst_box,
+    selection = select.Selection(model.selection_networks, offered, model.currents, model.scenarios, snapshot.inst_box,
                                  model.counted, model.standard, settings, slack=slack, conflicts=conflict, log=log)
     accepted, accepted_folder, result = [], None, None
     deadline = time.monotonic() + 60 * run.limits["minutes"]

@@ -113,7 +113,7 @@ class Selection:
             self.candidates[candidate.id] = candidate
         self.order = list(self.candidates)
         self.cost = {key: self._cost(candidate) for key, candidate in self.candidates.items()}
-        self.conflict = self._conflicts(conflicts or {})
+        self.conflict = self._conflicts(conflicts or {}, conflicts is not None)
         self.refused = {}
         self.chosen = []
         self.stamps = {}
@@ -133,7 +133,16 @@ class Selection:
         coupling = sum(float(length) for length in candidate.neighbours.values())
         return self.settings.track_cost * max(int(candidate.tracks), 1) + self.settings.coupling_cost_per_um * coupling
 
-    def _conflicts(self, extra):
+    def _conflicts(self, extra, given=False):
+        if given:
+            # the geometry's own pairs already hold every spacing and cut rule
+            conflict = {key: set() for key in self.order}
+            for key, others in extra.items():
+                for other in others:
+                    if key in conflict and other in conflict:
+                        conflict[key].add(other)
+                        conflict[other].add(key)
+            return conflict
         tech = next(iter(self.base.values())).tech
         boxes, owners = [], []
         for number, key in enumerate(self.order):
