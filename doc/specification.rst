@@ -379,7 +379,7 @@ The bars are judged by ``signoff`` in a fresh process, never inside the tool, on
      - none in any variant apart from listed unfixable cells, each with its judged proof, where an instance's drop is its VDD drop plus its VSS rise in the same variant
      - ``ir`` voltage files, four variants
    * - setup and hold, every mode and corner
-     - for each check, the worst slack no lower than the rerun's less 1 ps, the total negative slack no lower than the rerun's less 1 ps for each of the rerun's failing endpoints, and no more failing endpoints than the rerun, all read from the slack items of the two reports
+     - for each check, the worst slack no lower than the rerun's less 1 ps, the total negative slack no lower than the rerun's less 1 ps for each of the rerun's failing endpoints, and no more failing endpoints than the rerun, all read from the slack items of the two reports. An endpoint counts as newly failing only where its slack fell by more than the 1 ps resolution, so a hold endpoint that crosses zero by a tenth of a picosecond is unchanged
      - ``timing``
    * - placement and netlist unchanged
      - ``frozen`` against the start database with ``keep`` set to ``netlist``, ``placement``, ``base_layers``, ``clock_tree``, ``ports``, ``pins`` and ``outline``, and no cell added, removed or moved

@@ -1,6 +1,7 @@
 """Reading and checking the run file."""
 
 import glob
+import os
 import hashlib
 import tomllib
 from dataclasses import dataclass, field
@@ -90,7 +91,7 @@ def _section(data, name, table):
 
 
 def _existing(base, text, what):
-    path = (base / text).resolve()
+    path = (base / os.path.expandvars(text)).resolve()
     if not path.is_file():
         raise InputError(f"run file: {what} {text} does not exist")
     return path
@@ -99,7 +100,7 @@ def _existing(base, text, what):
 def _matches(base, patterns, what):
     found = []
     for pattern in patterns:
-        hits = sorted(glob.glob(str(base / pattern)))
+        hits = sorted(glob.glob(str(base / os.path.expandvars(pattern))))
         if not hits:
             raise InputError(f"run file: {what} {pattern} matches no file")
         found += [Path(hit).resolve() for hit in hits]
@@ -153,6 +154,7 @@ def load(path):
         for key in ("name", "sdc", "activity", "scope"):
             if key not in entry:
                 raise InputError(f"run file: a [[mode]] lacks {key}")
+        entry["activity"] = os.path.expandvars(entry["activity"])
         if not (base / entry["activity"]).is_file():
             raise InputError(f"run file: mode {entry['name']} has no activity file ({entry['activity']})")
         modes.append(Mode(entry["name"], _existing(base, entry["sdc"], "sdc"), (base / entry["activity"]).resolve(), entry["scope"]))
@@ -185,7 +187,7 @@ def load(path):
         protect=_section(data, "protect", data.get("protect", {})),
         timing=_section(data, "timing", data.get("timing", {})),
         limits=limits,
-        output=(base / output["folder"]).resolve(),
+        output=(base / os.path.expandvars(output["folder"])).resolve(),
     )
     run.memory = read_memory_currents(run.memory_currents)
     if run.block_budget_mv <= 0:
