@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Draw planted faults into tests/faults/table.csv: python3 tests/faults/draw.py [--tool N] [--constraints N].
-
-Lines are drawn at random from the committed tool sources and constraints, and each gets one fault from the
-fixed list of operators. Rows already in the table stay as they are, and new ones are added after them.
-"""
+"""Add planted faults to tests/faults/table.csv: python3 tests/faults/draw.py [--tool N] [--constraints N]."""
 
 import argparse
 import csv
@@ -185,7 +181,8 @@ def builds(path, text):
 
 
 def draw(rows, pool, count, rng, note=""):
-    """Add count rows drawn from pool (paths that HEAD holds)."""
+    """Add count rows drawn from pool (paths that HEAD holds). Rows already in the table are never changed, and
+    a fault that does not build is drawn again."""
     texts = {path: committed(path) for path in pool}
     texts = {path: text for path, text in texts.items() if text is not None}
     candidates = []

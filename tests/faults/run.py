@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Plant each fault of tests/faults/table.csv in its own copy of the committed project and run its check:
-python3 tests/faults/run.py [ID ...]. Fails unless every fault is caught.
-
-A fault is caught when a test that passes on a clean copy fails on an assertion with the fault in place. A
-check that crashes, errs in setup or runs out of time catches nothing.
-"""
+"""Run every planted fault of tests/faults/table.csv: python3 tests/faults/run.py [ID ...]."""
 
 import csv
 import difflib
@@ -116,6 +111,8 @@ def run_check(folder, check, report):
 
 
 def main(argv):
+    # A fault is caught when a test that passes on a clean copy fails on an assertion with the fault in place.
+    # A test that errs, or meets an exception of the tool, or runs out of time catches nothing.
     with open(TABLE, newline="") as stream:
         rows = list(csv.DictReader(stream))
     if not rows or list(rows[0].keys()) != COLUMNS:

@@ -1,5 +1,4 @@
-# tclsh sdc_record.tcl FILE.sdc: source the constraints with every SDC command replaced by one that prints it,
-# one command a line, its words separated by tabs. Object queries return their own command as text.
+# tclsh sdc_record.tcl FILE.sdc: print every SDC command of the file, one a line, its words tab-separated
 
 rename source tcl_source
 proc source {path} {
@@ -11,6 +10,7 @@ proc emit {name words} {
     puts [join [concat [list $name] $words] "\t"]
 }
 
+# object queries give back their own command as text
 foreach query {get_ports get_pins get_nets get_cells get_clocks get_lib_cells all_clocks all_inputs all_outputs
                all_registers} {
     proc $query {args} "return \[concat $query \$args\]"
