@@ -11,5 +11,6 @@ test:
 -include tests/cases/router/flow/flow.mk
 -include baseline/baseline.mk
 -include tests/e2e/e2e.mk
+-include tests/faults/faults.mk
 
-ci: test
+ci: test faults

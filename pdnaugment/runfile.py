@@ -65,8 +65,7 @@ class RunFile:
 
     @property
     def scenarios(self):
-        cases = sorted({case for row in self.memory.values() for case in row}) or ["zero"]
-        return [f"{mode.name}-{case}" for mode in self.modes for case in cases]
+        return [f"{mode.name}-{case}" for mode in self.modes for case in ("zero", "upper")]
 
     def sha256(self):
         return hashlib.sha256(self.path.read_bytes()).hexdigest()
