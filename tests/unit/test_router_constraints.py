@@ -1,3 +1,4 @@
+import json
 import re
 import shutil
 import subprocess
@@ -10,6 +11,8 @@ from conftest import ROOT
 
 FLOW = ROOT / "tests" / "cases" / "router" / "flow"
 LIMITS = sorted((ROOT / "signoff").glob("router*.limits.toml"))
+# both configurations take func.sdc, and sign-off runs each one's workload at its design file's periods
+DESIGNS = [ROOT / "designs" / "router.json", ROOT / "designs" / "router_ci.json"]
 MODES = {"func": FLOW / "func.sdc", "aux": FLOW / "aux.sdc"}
 # the router clock comes from the mux, whose select (clk_sel) picks clk_aux when it is 1
 ROUTER_CLOCK = {"func": ("clk_noc", "0"), "aux": ("clk_aux", "1")}
@@ -51,8 +54,42 @@ def limits(request):
     return tomllib.loads((ROOT / "signoff" / request.param).read_text())
 
 
+@pytest.fixture(scope="module", params=[path.name for path in DESIGNS])
+def design(request):
+    path = ROOT / "designs" / request.param
+    if not path.is_file():
+        pytest.fail(f"no design file {path.relative_to(ROOT)}")
+    return json.loads(path.read_text())
+
+
 def periods(commands):
     return {option(words, "-name"): float(option(words, "-period")) for words in commands if words[0] == "create_clock"}
+
+
+def port_periods(commands):
+    """The period of each clock created on a port, by port name."""
+    found = {}
+    for words in commands:
+        if words[0] == "create_clock":
+            source = words[-1].split()
+            assert source[0] == "get_ports" and len(source) == 2, words
+            found[source[1]] = float(option(words, "-period"))
+    return found
+
+
+def delay_clocks(commands):
+    """Periods of the clocks that port delays count from, the router clock taking its master's."""
+    clocks = periods(commands)
+    for words in commands:
+        if words[0] == "create_generated_clock":
+            clocks[option(words, "-name")] = clocks[option(words, "-master_clock")]
+    return clocks
+
+
+def test_clock_periods_are_the_design_files(mode, design):
+    _, commands = mode
+    stated = {clock["port"]: 1000 * clock["period_ns"] for clock in design["clocks"]}
+    assert port_periods(commands) == pytest.approx(stated, abs=1e-6), f"{design['top']}: SDC in ps, design file in ns"
 
 
 def test_clock_periods_are_within_the_limits(mode, limits):
@@ -84,20 +121,28 @@ def test_derates_are_five_percent_and_ten_on_memories(mode):
     assert early and max(early) <= 0.90 and late and min(late) >= 1.10, memory
 
 
-def test_port_budgets_drivers_and_loads_meet_the_limits(mode, limits):
+def test_port_budgets_are_the_limits(mode, limits):
     _, commands = mode
     port = next(entry for entry in limits["timing"]["port"] if entry["name"] == "*")
-    clocks = periods(commands)
-    clocks["clk_router"] = clocks[ROUTER_CLOCK[mode[0]][0]]
+    clocks = delay_clocks(commands)
     delays = [words for words in commands if words[0] in ("set_input_delay", "set_output_delay")]
-    assert delays
+    given = {(words[0], option(words, "-clock"), side) for words in delays for side in ("-max", "-min") if side in words}
+    # mesh ports on the router clock, host ports on clk_host, each with both bounds
+    wanted = {(command, clock, side) for command in ("set_input_delay", "set_output_delay")
+              for clock in ("clk_router", "clk_host") for side in ("-max", "-min")}
+    assert given == wanted, sorted(given ^ wanted)
     for words in delays:
         share = port["input_pct"] if words[0] == "set_input_delay" else port["output_pct"]
         period = clocks[option(words, "-clock")]
         if "-max" in words:
-            assert float(option(words, "-max")) >= share[1] / 100 * period, words
+            assert float(option(words, "-max")) == pytest.approx(share[1] / 100 * period, abs=1e-6), words
         if "-min" in words:
-            assert float(option(words, "-min")) <= share[0] / 100 * period, words
+            assert float(option(words, "-min")) == pytest.approx(share[0] / 100 * period, abs=1e-6), words
+
+
+def test_drivers_and_loads_meet_the_limits(mode, limits):
+    _, commands = mode
+    port = next(entry for entry in limits["timing"]["port"] if entry["name"] == "*")
     drivers = [option(words, "-lib_cell") for words in commands if words[0] == "set_driving_cell"]
     strength = int(re.search(r"x(\d+)", port["driver"]).group(1))
     assert drivers and all(int(re.search(r"x(\d+)", cell).group(1)) <= strength for cell in drivers), drivers
