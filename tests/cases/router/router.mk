@@ -38,7 +38,7 @@ router-sim: router-sim-full router-sim-ci
 
 router-sim-full router-sim-ci: router-sim-%: $(ROUTER_RTL) $(ROUTER_TB)
 	mkdir -p $(ROUTER_BUILD)/sim
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 6 --top-module router_tb \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 6 --top-module router_tb \
 	  $(if $(filter ci,$*),-DROUTER_CI) -Mdir $(ROUTER_BUILD)/sim/$* -o router_tb \
 	  $(ROUTER_RTL) $(ROUTER_TB) > $(ROUTER_BUILD)/sim/$*.build.log 2>&1 \
 	  || (tail -20 $(ROUTER_BUILD)/sim/$*.build.log; false)

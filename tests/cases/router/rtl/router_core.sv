@@ -205,7 +205,7 @@ module router_core #(
     for (int source = 0; source < PORTS; source++) begin
       input_won[source] = 1'b0;
       for (int port = 0; port < PORTS; port++)
-        input_won[source] = input_won[source] | output_grant[port][source];
+        input_won[source] = input_won[source] | (turn_allowed(source, port) && output_grant[port][source]);
       pop[source] = input_won[source] ? switch_pick[source] : '0;
     end
   end
@@ -225,7 +225,7 @@ module router_core #(
       for (int port = 0; port < PORTS; port++)
         for (int class_index = 0; class_index < 2; class_index++)
           for (int member = 0; member < CLASS_CHANNELS; member++)
-            if (allocate_grant[port][class_index][member]) begin
+            if (turn_allowed(member / HALF, port) && allocate_grant[port][class_index][member]) begin
               active[class_channel(class_index, member)] <= 1'b1;
               active_port[class_channel(class_index, member)] <= 3'(port);
               active_vc[class_channel(class_index, member)] <= allocate_vc[port][class_index];
@@ -235,7 +235,7 @@ module router_core #(
       for (int port = 0; port < PORTS; port++) begin
         out_valid[port] <= 1'b0;
         for (int source = 0; source < PORTS; source++)
-          if (output_grant[port][source]) begin
+          if (turn_allowed(source, port) && output_grant[port][source]) begin
             logic [WIDTH-1:0] flit;
             int channel;
             channel = source * NUM_VC + pick_vc[source];
@@ -270,7 +270,8 @@ module router_core #(
           logic sent;
           sent = 1'b0;
           for (int source = 0; source < PORTS; source++)
-            if (output_grant[port][source] && active_vc[source * NUM_VC + pick_vc[source]] == VC_W'(vc))
+            if (turn_allowed(source, port) && output_grant[port][source]
+                && active_vc[source * NUM_VC + pick_vc[source]] == VC_W'(vc))
               sent = 1'b1;
           if (sent && !credit_return[port][vc])
             credit[port][vc] <= credit[port][vc] - 1'b1;

@@ -237,8 +237,7 @@ module router_ni #(
   logic [TAG_W-1:0]     write_tag;
   logic [ROB_W-1:0]     write_offset;
   logic                 write, write_expected;
-  logic [NUM_VC-1:0]    credit_now, credit_later;
-  logic [NUM_VC-1:0][1:0] credit_owed;
+  logic [NUM_VC-1:0]    credit_now;
 
   assign eject_request = eject_vc < VC_W'(HALF);
   assign eject_head = eject_valid && eject_flit[HEAD_BIT];
@@ -251,33 +250,32 @@ module router_ni #(
   assign write = !eject_request && eject_tail && write_expected;
 
   // On a request channel the head's credit returns with its data flit, and
-  // the data flit's credit once the loopback answer has left.
+  // the data flit's credit once the loopback answer has left. The data flit
+  // of a channel's next request can only come after that, so the two never
+  // fall into one cycle.
+  logic [NUM_VC-1:0] arrived, answered;
+
   always_comb begin
     for (int vc = 0; vc < NUM_VC; vc++) begin
-      logic arrived, answered;
-      arrived = eject_valid && eject_vc == VC_W'(vc) && !(eject_request && eject_head && !eject_flit[TAIL_BIT]);
-      answered = loop_pop && loop_request_vc == VC_W'(vc);
-      credit_now[vc] = arrived || answered;
-      credit_later[vc] = arrived && answered;
+      arrived[vc] = eject_valid && eject_vc == VC_W'(vc) && !(eject_request && eject_head && !eject_flit[TAIL_BIT]);
+      answered[vc] = loop_pop && loop_request_vc == VC_W'(vc);
     end
   end
+
+  assign credit_now = arrived | answered;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_head <= '0;
       response_tag <= '0;
       eject_credit <= '0;
-      credit_owed <= '0;
     end else begin
       if (eject_head && eject_request)
         loop_head[eject_vc] <= eject_flit[HEAD_W-1:0];
       if (eject_head && !eject_request)
         response_tag[eject_vc] <= eject_flit[ADDR_W +: TAG_W];
-      // two returns on one channel in a cycle: one now, one owed
-      for (int vc = 0; vc < NUM_VC; vc++) begin
-        eject_credit[vc] <= credit_now[vc] || credit_owed[vc] != '0;
-        credit_owed[vc] <= credit_owed[vc] + credit_later[vc] - (!credit_now[vc] && credit_owed[vc] != '0);
-      end
+      eject_credit <= credit_now;
+      assert ((arrived & answered) == '0);
     end
   end
 
