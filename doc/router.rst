@@ -321,7 +321,7 @@ The reduced configuration has only the two reorder SRAMs. All SRAMs are clocked 
 Reorder and credit protocol
 ---------------------------
 
-The interface reserves a tag and its reorder slot together with the injection credits for the whole packet. A request leaves only if the next tag's slot is free and one request channel has two credits. The tag is the slot's index, tags are given out in order, and a slot is freed only when its response has been read out (or dropped) in order. The response's receive credit goes back to the router as soon as its data is written, because its slot is already reserved. On a request channel of the local output, the head flit's credit returns with its data flit, and the data flit's credit once the loopback answer has left, so the loopback queue holds at most one request per channel. Two credit returns on one channel in a cycle are spread over two cycles.
+The interface reserves a tag and its reorder slot together with the injection credits for the whole packet. A request leaves only if the next tag's slot is free and one request channel has two credits. The tag is the slot's index, tags are given out in order, and a slot is freed only when its response has been read out (or dropped) in order. The response's receive credit goes back to the router as soon as its data is written, because its slot is already reserved. On a request channel of the local output, the head flit's credit returns with its data flit, and the data flit's credit once the loopback answer has left, so the loopback queue holds at most one request per channel. The data flit of a channel's next request needs that last credit, so a channel never returns two credits in one cycle (an assertion in the RTL checks it).
 
 The protocol was model-checked before the RTL was written (``make model``, model ``tests/cases/router/model/ni.m``, run with rumur). The model has two tags, two destinations that return responses in any order, one injection credit, one receive credit, and one-word request and response queues towards the host. It sends messages between the host, the interface, the router and the targets, and a message that its receiver does not expect (a response for a tag that is not pending) is an error. It checks that credits are conserved on both paths, that every pending tag has exactly one message in the network and no other tag has any, that the tags in use lie between the head and the tail, that the host waits for exactly the requests that are still live, that every response reaches the host in request order with its request's data, and that from every state the traffic can drain once no more resets come (a liveness property, with deadlock detection on). Each reset may come at any time. The design's model has 29,040 states and passes in under a second. A larger size (three tags, two credits of each kind, a two-word request queue) has 4,036,914 states and passed in 66 s on 6 threads, and is not part of ``make model``.
 
