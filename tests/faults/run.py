@@ -7,6 +7,7 @@ import io
 import os
 import py_compile
 import random
+import re
 import shlex
 import shutil
 import subprocess
@@ -24,6 +25,15 @@ WORK = ROOT / "build" / "tests" / "faults"
 # fixtures that the unit tests read from the build folder, shared read-only by every copy
 SHARED = ["tests/gcd"]
 TIMEOUT_S = 600
+# Tests written after a row was drawn that also cover its file. They run after the row's own check.
+MORE_CHECKS = {
+    "pdnaugment/network.py": "tests/unit/test_grid_solver.py",
+    "pdnaugment/solver.py": "tests/unit/test_grid_solver.py",
+}
+# pytest exits 0 or 1 when every test ran; 2 to 5 mean an interrupt, a collection error or a broken harness
+RAN = (0, 1)
+TIMED_OUT = re.compile(r"ran past \d+ s|TimeoutExpired")
+HARNESS = re.compile(r"is not on PATH")
 
 
 def two_cores():
@@ -75,7 +85,7 @@ def locate(lines, row):
 
 
 def junit(path):
-    """{test id: (outcome, text)} from a JUnit file; outcome passed, assertion, error or skipped."""
+    """{test id: (outcome, text)} from a JUnit file; outcome passed, failed, timeout, harness, error or skipped."""
     results = {}
     if not path.is_file():
         return results
@@ -83,12 +93,12 @@ def junit(path):
         name = f"{case.get('classname')}::{case.get('name')}"
         failure, error, skipped = case.find("failure"), case.find("error"), case.find("skipped")
         if failure is not None:
-            # pytest gives an assert statement's failure as "assert ..." or "AssertionError: ...", and any other
-            # exception (pytest.fail on a time-out too) by its own name
-            message = (failure.get("message") or "").lstrip()
-            asserted = message.startswith(("assert ", "AssertionError"))
-            results[name] = ("assertion" if asserted else "error", message)
+            # a failure in the test's call: an assertion, or an exception of the code under test
+            message = (failure.get("message") or "").strip()
+            outcome = "timeout" if TIMED_OUT.search(message) else "harness" if HARNESS.search(message) else "failed"
+            results[name] = (outcome, message)
         elif error is not None:
+            # an error in a fixture's setup or teardown
             results[name] = ("error", error.get("message") or "")
         elif skipped is not None:
             results[name] = ("skipped", "")
@@ -97,9 +107,16 @@ def junit(path):
     return results
 
 
+def check_of(row):
+    """The row's check with the tests added since it was drawn."""
+    more = MORE_CHECKS.get(row["file"])
+    return row["check"] if not more or more in row["check"].split() else f"{row['check']} {more}"
+
+
 def run_check(folder, check, report):
     command = [*two_cores(), *shlex.split(check), f"--junitxml={report}"]
     environment = dict(os.environ, PYTHONPATH=str(folder), PYTHONDONTWRITEBYTECODE="1")
+    report.unlink(missing_ok=True)
     started = time.monotonic()
     try:
         completed = subprocess.run(command, cwd=folder, env=environment, capture_output=True, text=True,
@@ -111,8 +128,9 @@ def run_check(folder, check, report):
 
 
 def main(argv):
-    # A fault is caught when a test that passes on a clean copy fails on an assertion with the fault in place.
-    # A test that errs, or meets an exception of the tool, or runs out of time catches nothing.
+    # A fault is caught when a test that passes on a clean copy fails with the fault in place: on an assertion,
+    # or because the code under test raised, since pytest reports both as the test's failure. A collection
+    # error, a fixture's error, a time-out and a failure of the harness itself (a missing tool) catch nothing.
     with open(TABLE, newline="") as stream:
         rows = list(csv.DictReader(stream))
     if not rows or list(rows[0].keys()) != COLUMNS:
@@ -124,14 +142,18 @@ def main(argv):
     # every check on a clean copy first: only the tests that pass there can catch a fault
     baseline = {}
     clean = fresh_copy(WORK / "clean")
-    for check in sorted({row["check"] for row in chosen}):
+    for check in sorted({check_of(row) for row in chosen}):
         report = WORK / f"clean_{len(baseline)}.xml"
         code, results, seconds = run_check(clean, check, report)
-        passing = {name for name, (outcome, _) in results.items() if outcome == "passed"}
+        passing = {name for name, (outcome, _) in results.items() if outcome == "passed"} if code in RAN else set()
         baseline[check] = passing
         print(f"clean: {check}: {len(passing)} of {len(results)} tests pass ({seconds:.0f} s)")
+        idle = sorted(name for name in results if name not in passing)
+        if idle:
+            print(f"  these catch nothing, since they fail on the clean copy: {', '.join(idle[:4])}"
+                  + (f" and {len(idle) - 4} more" if len(idle) > 4 else ""))
         if not passing:
-            print(f"run.py: the check '{check}' passes no test on a clean copy", file=sys.stderr)
+            print(f"run.py: the check '{check}' passes no test on a clean copy (exit {code})", file=sys.stderr)
 
     outcome_rows = []
     for row in chosen:
@@ -156,18 +178,23 @@ def main(argv):
             except py_compile.PyCompileError:
                 outcome_rows.append((row["id"], "no build", how))
                 continue
-        code, results, seconds = run_check(folder, row["check"], WORK / f"{row['id']}.xml")
+        check = check_of(row)
+        code, results, seconds = run_check(folder, check, WORK / f"{row['id']}.xml")
         if code == "timeout":
             outcome_rows.append((row["id"], "timeout", f"{how}; the check ran past {TIMEOUT_S} s"))
             continue
-        caught = sorted(name for name, (outcome, _) in results.items()
-                        if outcome == "assertion" and name in baseline[row["check"]])
-        crashed = sorted(name for name, (outcome, _) in results.items()
-                         if outcome == "error" and name in baseline[row["check"]])
+        if code not in RAN:
+            outcome_rows.append((row["id"], "harness", f"{how}; pytest stopped with exit {code} ({seconds:.0f} s)"))
+            print(f"{row['id']} {row['file']}:{number} {row['operator']}: harness, exit {code}", flush=True)
+            continue
+        outcomes = {name: outcome for name, (outcome, _) in results.items() if name in baseline[check]}
+        caught = sorted(name for name, outcome in outcomes.items() if outcome == "failed")
+        other = sorted(name for name, outcome in outcomes.items() if outcome not in ("passed", "failed"))
         if caught:
             status, detail = "caught", f"{how}; {len(caught)} tests, such as {caught[0]} ({seconds:.0f} s)"
-        elif crashed:
-            status, detail = "crash", f"{how}; {len(crashed)} tests crashed, such as {crashed[0]}, none asserted"
+        elif other:
+            status = outcomes[other[0]]
+            detail = f"{how}; {len(other)} tests gave {status} (such as {other[0]}), none failed ({seconds:.0f} s)"
         else:
             status, detail = "missed", f"{how}; every test that passed on the clean copy passes ({seconds:.0f} s)"
         outcome_rows.append((row["id"], status, detail))
