@@ -17,8 +17,8 @@ KIT_OHMS = {"M1": 1.268, "M2": 0.832, "M3": 0.654, "M4": 0.487, "M5": 0.463, "M6
             "M8": 0.401, "M9": 0.401, "Pad": 0.401, "V1": 17.2, "V2": 17.2, "V3": 17.2, "V4": 11.8, "V5": 11.8,
             "V6": 8.2, "V7": 8.2, "V8": 6.3, "V9": 6.3}
 
-# Sign-off's static drop run on one net. The block pins become plain wires and the net is fed over the pin
-# shapes of its highest pin layer, as in sign-off.
+# Sign-off's static drop run on one net. The solver feeds a net over all of its pins, so the block pins become
+# plain wires and the pin shapes of the highest pin layer become the only pins.
 SOLVE = r"""
 read_db $odb
 set block [ord::get_db_block]
