@@ -25,15 +25,17 @@ export SYNTH_HDL_FRONTEND = slang
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n "s/^set noc_period //p" $(ROUTER_FLOW)/func.sdc)
 
 # floorplan
 export CORE_UTILIZATION = 60
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 1
-export MACRO_PLACE_HALO = 6 2
+export MACRO_PLACE_HALO = 2 1
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export POST_MACRO_PLACE_TCL = $(ROUTER_FLOW)/macros.tcl
+export MACRO_PLACEMENT_TCL = $(ROUTER_FLOW)/macros.tcl
+export ROUTER_MACRO_GAP = 1
 export ROUTER_HOLD_ROOM = 2
 export POST_PDN_TCL = $(ROUTER_FLOW)/feed.tcl
 export ROUTER_BUMP_PITCH = 50

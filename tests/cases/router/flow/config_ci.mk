@@ -4,4 +4,3 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # floorplan
 export ROUTER_BUMP_PITCH = 20
 export ROUTER_BUMP_PAD = 6
-export MACRO_PLACE_HALO = 4 1

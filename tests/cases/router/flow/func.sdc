@@ -1,9 +1,9 @@
 # router_tile constraints in ps and fF; aux.sdc reads this file in mode aux
 set mode func
 if {[info exists ::router_mode]} { set mode $::router_mode }
-set noc_period 350
-set aux_period 350
-set host_period 350
+set noc_period 850
+set aux_period 850
+set host_period 900
 
 # clocks
 create_clock -name clk_noc -period $noc_period [get_ports clk_noc]
@@ -15,10 +15,11 @@ set_case_analysis [expr {$mode eq "aux" ? 1 : 0}] [get_ports clk_sel]
 
 # router clock
 # The mux output (an AO22 that synthesis makes of the clock mux) gets a clock of its own, taken from the selected
-# input, so that the router's registers see one clock and the other input stops at the mux.
+# input, so that the router's registers see one clock and the other input stops at the mux. Its net is found by name,
+# since the gate's is synthesis's own; the reduced block wraps the tile in an instance named tile.
 set router_master [expr {$mode eq "aux" ? "clk_aux" : "clk_noc"}]
 set router_period [expr {$mode eq "aux" ? $aux_period : $noc_period}]
-set mux_out [get_pins -of_objects [get_nets -regexp {(.*\.)?clk_router}] -filter "direction == output"]
+set mux_out [get_pins -of_objects [get_nets -regexp {(tile\.)?clk_router}] -filter "direction == output"]
 create_generated_clock -name clk_router -source [get_ports $router_master] -master_clock $router_master -combinational $mux_out
 
 set_clock_uncertainty -setup 20 [all_clocks]

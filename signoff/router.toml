@@ -1,0 +1,43 @@
+include = ["signoff/router.limits.toml", "signoff/router.$memory.toml"]
+design = "designs/router.json"
+
+[vars]
+results = "build/router/results/asap7/router/base"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+start = "$results/6_final.odb"
+mode = "func"
+memory = "zero"
+workload = "+test=$mode +aux_ns=0.85 +host_ns=0.9"
+
+[files]
+synth = "$synth"
+odb = "$odb"
+gds = "$gds"
+
+[[mode]]
+name = "func"
+sdc = ["tests/cases/router/flow/func.sdc"]
+
+[[mode]]
+name = "aux"
+sdc = ["tests/cases/router/flow/aux.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+lib = "build/router/memory/fakeram7_256x34.lib"
+model = ["tests/cases/router/tb/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lib = "build/router/memory/fakeram7_256x32.lib"
+model = ["tests/cases/router/tb/fakeram7_256x32.sv"]
+
+[power]
+mode = "$mode"
+workload = "$workload"
+
+[frozen]
+start = "$start"
+keep = ["logic", "placement", "pins", "outline", "netlist"]
