@@ -213,28 +213,51 @@ class Generator:
 
     # candidates
 
-    def generate(self, nets=None, layers=LAYERS, widths=None, region=None, spans=("pitch", "run"), stride=1,
-                 max_taken=7):
+    def generate(self, nets=None, layers=LAYERS, widths=None, region=None, spans=("pitch", "run"), stride=None,
+                 max_taken=7, limit=50000):
         """Candidates of every supply net (or those named) on the given layers.
 
         widths maps a layer name to the strap widths to try (default: width-table values over an odd number of
-        tracks that take at most max_taken tracks); region (x0, y0, x1, y1) keeps only straps on tracks inside it; stride keeps one
-        track in so many. spans picks the lengths: 'pitch' for one grid pitch between ties to the grid (or one
-        pitch window of stacks), 'run' for all legal ties of a whole free run.
+        tracks that take at most max_taken tracks). region (x0, y0, x1, y1) keeps only straps on tracks inside
+        it. spans picks the lengths: 'pitch' for one grid pitch between ties to the grid (or one pitch window of
+        stacks), 'run' for all legal ties of a whole free run. stride keeps one track in so many; by default it is
+        chosen for each layer so that the estimated count stays near limit, each layer getting an equal share
+        of what the others leave.
         """
-        candidates = []
+        combos = []
         for net in nets or self.snapshot.supplies():
             pitch = self.grid_pitch(net)
             for name in layers:
                 layer = self.snapshot.layer(name)
                 for width in (widths or {}).get(name, layer.strap_widths(max_taken)):
-                    candidates.extend(self._layer(net, layer, width, region, spans, pitch, stride))
+                    combos.append((net, layer, width, pitch))
+        strides = {name: stride or 1 for name in layers}
+        if stride is None and limit:
+            estimate = {name: 0 for name in layers}
+            for net, layer, width, pitch in combos:
+                estimate[layer.name] += self._estimate(net, layer, width, region, spans, pitch)
+            strides = _shares(estimate, limit)
+        candidates = []
+        for net, layer, width, pitch in combos:
+            candidates.extend(self._layer(net, layer, width, region, spans, pitch, strides[layer.name]))
         return candidates
 
-    def _layer(self, net, layer, width, region, spans, pitch, stride):
-        level = layer.level
-        net_id = self.snapshot.net_id[net]
-        run_track, run_low, run_high = self.occupancy.free_runs(level, width, net_id)
+    def _estimate(self, net, layer, width, region, spans, pitch):
+        """About how many candidates a net, layer and width give on every track."""
+        run_track, run_low, run_high = self._runs(self.snapshot.net_id[net], layer, width, region, 1)
+        steps = []
+        for other in (layer.level - 1, layer.level + 1):
+            if RAIL_LEVEL <= other <= 7 and (other != RAIL_LEVEL or layer.level == RAIL_LEVEL + 1):
+                wires = self.wires(net, other)
+                axis = 1 if self.snapshot.layer(other).horizontal else 0
+                centres = np.unique((wires[:, axis] + wires[:, axis + 2]) // 2)
+                steps.extend(np.diff(centres).tolist())
+        step = min(pitch, int(np.median(steps))) if steps else pitch
+        windows = (run_high - run_low) // max(step, 1)
+        return int((windows.sum() if "pitch" in spans else 0) + (len(run_track) if "run" in spans else 0))
+
+    def _runs(self, net_id, layer, width, region, stride):
+        run_track, run_low, run_high = self.occupancy.free_runs(layer.level, width, net_id)
         keep = run_track % max(stride, 1) == 0
         if region is not None:
             cross = layer.tracks[run_track]
@@ -242,7 +265,12 @@ class Generator:
                 keep &= (cross >= region[1]) & (cross <= region[3]) & (run_high > region[0]) & (run_low < region[2])
             else:
                 keep &= (cross >= region[0]) & (cross <= region[2]) & (run_high > region[1]) & (run_low < region[3])
-        run_track, run_low, run_high = run_track[keep], run_low[keep], run_high[keep]
+        return run_track[keep], run_low[keep], run_high[keep]
+
+    def _layer(self, net, layer, width, region, spans, pitch, stride):
+        level = layer.level
+        net_id = self.snapshot.net_id[net]
+        run_track, run_low, run_high = self._runs(net_id, layer, width, region, stride)
         if len(run_track) == 0:
             return []
         ties = self.ties(net, level, width, np.unique(run_track))
@@ -345,10 +373,25 @@ class Generator:
 
 
 def generate(snapshot, nets=None, layers=LAYERS, widths=None, region=None, spans=("pitch", "run"), protect=(),
-             guard_um=0.1, keep_clear_over_pins=True, occupancy=None, stride=1, max_taken=7):
+             guard_um=0.1, keep_clear_over_pins=True, occupancy=None, stride=None, max_taken=7, limit=50000):
     """Candidates of a snapshot's supply nets; see Generator.generate."""
     generator = Generator(snapshot, occupancy, protect, guard_um, keep_clear_over_pins)
-    return generator.generate(nets, layers, widths, region, spans, stride, max_taken)
+    return generator.generate(nets, layers, widths, region, spans, stride, max_taken, limit)
+
+
+def _shares(estimate, limit):
+    """Strides per layer that bring the estimated counts near limit, sharing it equally between layers."""
+    strides = {name: 1 for name in estimate}
+    left, open_layers = float(limit), sorted(estimate, key=lambda name: estimate[name])
+    while open_layers:
+        share = left / len(open_layers)
+        name = open_layers.pop(0)
+        if estimate[name] <= share:
+            left -= estimate[name]
+            continue
+        strides[name] = int(np.ceil(estimate[name] / max(share, 1.0)))
+        left -= estimate[name] / strides[name]
+    return strides
 
 
 def conflicts(snapshot, candidates):
