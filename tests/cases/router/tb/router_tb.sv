@@ -252,6 +252,10 @@ module router_tb;
   int host_sent = 0, host_done = 0, corrected = 0;
   int serial_next = 1;
 
+  // Outputs are judged only once the first reset has reached every register,
+  // because the netlist starts from random states.
+  bit reset_acted = 1'b0;
+
   // bench copies of the tile's reset synchronisers
   logic [1:0] link_sync = '0, host_sync = '0;
   wire link_up = link_sync[1];
@@ -423,7 +427,7 @@ module router_tb;
 
     if (!link_up) begin
       for (int port = 0; port < 4; port++) begin
-        if (in_credit[port] != '0 || out_valid[port])
+        if (reset_acted && (in_credit[port] != '0 || out_valid[port]))
           fail($sformatf("port %0d is active while the router is in reset", port));
         in_valid[port] <= 1'b0;
         out_credit[port] <= '0;
@@ -545,7 +549,7 @@ module router_tb;
   end
 
   always @(negedge clk_host) begin
-    if (!host_up && (host_req_ready || host_rsp_valid))
+    if (reset_acted && !host_up && (host_req_ready || host_rsp_valid))
       fail("host port is active while the interface is in reset");
     if (offer == null && host_on && $urandom_range(99) < host_percent) begin
       offer = new();
@@ -610,8 +614,11 @@ module router_tb;
     end
     rst_rtr_n = 1'b0;
     rst_host_n = 1'b0;
-    link_cycles(8);
-    host_cycles(8);
+    link_cycles(4);
+    host_cycles(4);
+    reset_acted = 1'b1;
+    link_cycles(4);
+    host_cycles(4);
     rst_rtr_n = 1'b1;
     rst_host_n = 1'b1;
     link_cycles(4);
