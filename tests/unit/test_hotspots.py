@@ -121,3 +121,16 @@ def test_analyse_writes_figures_of_every_scenario(analysed):
         assert scenario in text, f"figures.json has no {scenario}"
     for word in ("VDD", "VSS"):
         assert word in text
+
+
+def test_candidates_refused_for_slack_give_the_timing_reason():
+    # X's rail drop would read "rail", but every candidate around it was refused under the timing guard and no
+    # proof ran: the specification's reason is then timing, candidates refused or reverted for slack.
+    networks, solution, arrays = start()
+    only_x = np.array([name == "x" for name in NAMES])
+    solution = dataclasses.replace(solution, standard=only_x)
+    box = tuple(int(value) for value in arrays["inst_box"][NAMES.index("x")])
+    refused = [hotspots.Refusal("timing", box, "M3", f"c{number}", ("slow_net",)) for number in range(3)]
+    found = hotspots.find(solution, networks, arrays["inst_box"], arrays["inst_name"], BUDGET, BUDGET, 1000,
+                          refusals=refused)
+    assert [spot.reason for spot in found] == ["timing"]
