@@ -13,4 +13,4 @@ test:
 -include tests/e2e/e2e.mk
 -include tests/faults/faults.mk
 
-ci: test faults
+ci: test faults ci-e2e

@@ -19,6 +19,9 @@ def main(argv=None):
         command.add_argument("runfile")
         if name in ("replay", "reapply"):
             command.add_argument("--changes", required=True)
+        if name == "analyse":
+            command.add_argument("--judge", action="append", default=[], metavar="SCENARIO=FOLDER",
+                                 help="a signoff output folder of the same database, for the model margin")
         if name == "replay":
             command.add_argument("--out", required=True)
     arguments = parser.parse_args(argv)
@@ -26,7 +29,10 @@ def main(argv=None):
     from . import driver, session
     try:
         if arguments.command == "analyse":
-            return driver.analyse(arguments.runfile)
+            judged = dict(entry.split("=", 1) for entry in arguments.judge if "=" in entry)
+            if len(judged) != len(arguments.judge):
+                raise InputError("--judge takes SCENARIO=FOLDER")
+            return driver.analyse(arguments.runfile, judged)
         if arguments.command == "run":
             return driver.run(arguments.runfile)
         if arguments.command == "replay":

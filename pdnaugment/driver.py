@@ -1,5 +1,6 @@
 """The commands: input checks, the rounds of selection and re-timing, and the outputs."""
 
+import csv
 import json
 import os
 import re
@@ -299,13 +300,68 @@ def _write_hotspots(run, model, solution, folder, refusals=(), proofs=()):
 
 # commands
 
-def analyse(run_path):
-    """Drops and hot spots of the input, with no edits."""
+def _correlate(model, solution, judged, log):
+    """The tool's currents and voltages against signoff's on the same database: {scenario: errors}, and the margin.
+
+    judged is {scenario: signoff output folder}. The current error is the sum over standard cells of the
+    difference in current over the sum of the judge's; the voltage error, per net, the largest difference at any
+    standard cell over the judge's worst drop on that net.
+    """
+    found, index = {}, {name: number for number, name in enumerate(model.names)}
+    nominal = model.run.supply["nominal_v"]
+    for scenario, folder in judged.items():
+        if scenario not in solution.scenarios:
+            raise InputError(f"--judge names {scenario}, which is not a scenario of the run")
+        column = solution.scenarios.index(scenario)
+        folder = Path(folder)
+        table = folder / "power" / "instances.tsv"
+        if not table.is_file():
+            raise InputError(f"no power/instances.tsv in {folder}")
+        theirs, ours = 0.0, 0.0
+        for line in table.read_text().splitlines()[1:]:
+            words = line.split("\t")
+            name = words[0].replace("\\", "")
+            number = index.get(name)
+            if number is None or not model.standard[number]:
+                continue
+            amps = float(words[5]) / nominal
+            theirs += amps
+            ours += abs(model.currents[number, column] - amps)
+        entry = {"current_error": ours / theirs if theirs else float("inf")}
+        for net, drops in solution.net_drop.items():
+            path = folder / "ir" / f"{net}.voltage.csv"
+            if not path.is_file():
+                raise InputError(f"no ir/{net}.voltage.csv in {folder}")
+            power = net == model.run.supply["power"]
+            worst, error = 0.0, 0.0
+            with open(path) as stream:
+                rows = list(csv.DictReader(stream))
+            for row in rows:
+                number = index.get(row["Instance"].replace("\\", ""))
+                if number is None or not model.standard[number]:
+                    continue
+                drop = nominal - float(row["Voltage"]) if power else float(row["Voltage"])
+                worst = max(worst, drop)
+                error = max(error, abs(drops[number, column] - drop))
+            entry[f"{net}_worst_mv"] = round(1e3 * worst, 3)
+            entry[f"{net}_voltage_error"] = error / worst if worst else float("inf")
+        found[scenario] = entry
+        log(f"correlation {scenario}: {entry}")
+    share = max((value for entry in found.values() for key, value in entry.items() if key.endswith("_error")), default=0.0)
+    margin_mv = max(1.0, share * model.run.block_budget_mv)
+    return found, round(margin_mv, 2)
+
+
+def analyse(run_path, judged=None):
+    """Drops and hot spots of the input, with no edits; with judged runs, the model margin as well."""
     log = Log()
     run, work, snapshot, (_, timings, powers) = _start(run_path, log)
     model = Model(run, snapshot, powers, log)
     solution = model.solve()
     figures = {"input": _figures(solution, run.block_budget_mv / 1e3)}
+    if judged:
+        figures["correlation"], figures["margin_mv"] = _correlate(model, solution, judged, log)
+        log(f"model margin {figures['margin_mv']} mV")
     found = _write_hotspots(run, model, solution, run.output)
     (run.output / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
     log(f"{len(found)} hot spots; figures in {run.output / 'figures.json'}")
