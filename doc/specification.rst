@@ -18,8 +18,8 @@ The tool is started as ``bin/pdnaugment COMMAND RUNFILE [options]``. The driver 
 
    * - command
      - job
-   * - ``analyse RUNFILE``
-     - drops and hot spots of the input, no edits
+   * - ``analyse RUNFILE [--judge SCENARIO=FOLDER ...]``
+     - drops and hot spots of the input, no edits; with signoff's output folders of the same database, the per-instance current and voltage errors and the model margin
    * - ``run RUNFILE``
      - the whole method, writing the outputs below
    * - ``replay RUNFILE --changes FILE --out DIR``
@@ -64,6 +64,7 @@ The run file is TOML. Paths are relative to the run file's folder.
    nominal_v = 0.70
    budget_mv = 35.0             # per instance, VDD drop plus VSS rise, bump to cell
    level_above_mv = 1.1         # share of the level above; the block budget is the difference
+   margin_mv = 1.0              # model margin from "analyse --judge", at least 1 mV
 
    [layers]
    allowed = ["M3", "M4", "M5", "M6", "M7"]

@@ -421,7 +421,7 @@ def run(run_path):
     log(f"{len(offered)} candidates, {len(pairs)} conflicting pairs")
     by_id = {candidate.id: candidate for candidate in offered}
 
-    margin_v = max(1e-3, float(os.environ.get("PDNAUGMENT_MARGIN_MV", "1.0")) / 1e3)
+    margin_v = run.supply["margin_mv"] / 1e3
     settings = select.Settings(budget_v=budget_v, target_v=budget_v - margin_v, guard_ns=run.timing["guard_ns"],
                                floor_v=run.limits["benefit_floor_mv"] / 1e3,
                                seconds=max(60.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])))

@@ -16,7 +16,8 @@ SCHEMA = {
     "design": {"odb": str, "spef": str, "liberty_typical": list, "liberty_slow": list, "liberty_fast": list},
     "mode": {"name": str, "sdc": str, "activity": str, "scope": str},
     "memory": {"currents": str},
-    "supply": {"power": str, "ground": str, "nominal_v": float, "budget_mv": float, "level_above_mv": float},
+    "supply": {"power": str, "ground": str, "nominal_v": float, "budget_mv": float, "level_above_mv": float,
+               "margin_mv": float},
     "layers": {"allowed": list, "keep_clear_over_pins": bool},
     "protect": {"nets": list, "guard_um": float},
     "timing": {"corners": list, "derate_pct": float, "guard_ns": float},
@@ -25,7 +26,8 @@ SCHEMA = {
 }
 
 DEFAULTS = {
-    "supply": {"power": "VDD", "ground": "VSS", "nominal_v": 0.70, "budget_mv": 35.0, "level_above_mv": 0.0},
+    "supply": {"power": "VDD", "ground": "VSS", "nominal_v": 0.70, "budget_mv": 35.0, "level_above_mv": 0.0,
+               "margin_mv": 1.0},
     "layers": {"allowed": ["M3", "M4", "M5", "M6", "M7"], "keep_clear_over_pins": True},
     "protect": {"nets": [], "guard_um": 0.1},
     "timing": {"corners": ["slow", "fast"], "derate_pct": 5.0, "guard_ns": 0.010},
@@ -189,6 +191,8 @@ def load(path):
         output=(base / os.path.expandvars(output["folder"])).resolve(),
     )
     run.memory = read_memory_currents(run.memory_currents)
+    if run.supply["margin_mv"] < 1.0:
+        raise InputError("run file: [supply] margin_mv is at least 1 mV")
     if run.block_budget_mv <= 0:
         raise InputError("run file: the level-above share leaves no block budget")
     if run.output == run.odb.parent and run.odb.name == "augmented.odb":
