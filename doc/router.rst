@@ -343,9 +343,9 @@ Testbench
    * - run
      - what it does
    * - ``+test=func``
-     - mode ``func`` on ``clk_noc``: transit traffic on all four inputs, some host requests and loopback, single-bit errors on 2% of the link flits, and a few packets that ask for a turn XY routing never takes; for 2,000 of its cycles the neighbours hold their credits, so that every buffer fills, the SRAM indices wrap and every credit counter reaches zero
+     - mode ``func`` on ``clk_noc``: transit traffic on all four inputs, some host requests and loopback, single-bit errors on 10% of the link flits, and a few packets that ask for a turn XY routing never takes; for 2,000 of its cycles the neighbours hold their credits, so that every buffer fills, the SRAM indices wrap and every credit counter reaches zero
    * - ``+test=aux``
-     - mode ``aux`` on ``clk_aux``: host requests every cycle it can, a quarter of them to its own node, loopback from other nodes, little transit
+     - mode ``aux`` on ``clk_aux``: host requests nearly every cycle, a quarter of them to its own node, loopback from other nodes, little transit; for 1,500 of its cycles the neighbours hold their credits until the interface has used all of its own
    * - ``+test=reset_router``
      - ``rst_rtr_n`` alone in mid-traffic while the buffers are backed up, then a packet on every input and a loopback request in the first cycle after the reset ends, and more traffic
    * - ``+test=reset_host``

@@ -693,7 +693,7 @@ module router_tb;
         loop_percent = 2;
         wrong_permille = 5;
         host_percent = 20;
-        error_percent = 2;
+        error_percent = 10;
         generate_on = 1'b1;
         host_on = 1'b1;
         link_cycles(1500);
@@ -704,7 +704,9 @@ module router_tb;
         drain("func");
       end
       "aux": begin
-        // host and loopback traffic on clk_aux, little transit
+        // host and loopback traffic on clk_aux, little transit; in the middle
+        // the neighbours hold their credits until the interface's own
+        // injection credits run out
         transit_percent = 3;
         loop_percent = 15;
         loop_limit = 32;
@@ -712,7 +714,13 @@ module router_tb;
         self_percent = 25;
         generate_on = 1'b1;
         host_on = 1'b1;
-        link_cycles(3000);
+        link_cycles(1500);
+        loop_limit = 160;
+        credit_percent = 1;
+        link_cycles(1500);
+        loop_limit = 32;
+        credit_percent = 70;
+        link_cycles(1000);
         drain("aux");
       end
       "reset_router": begin
