@@ -362,4 +362,4 @@ Each run takes ``+period_ns`` for ``clk_noc`` and ``+aux_ns`` and ``+host_ns`` f
 Size
 ----
 
-Synthesis by the flow's own step (ASAP7, slang front end, flat, ``ABC_AREA = 0``, an empty ``ADDER_MAP_FILE``, ``CORNER = WC``) gives 45,475 cells for ``router_tile``, of which 3,417 are buffers and 7,680 flip-flops, and 10,599 um2 of cell area with the 12 macros. ``router_tile_ci`` gives 6,479 cells, of which 464 are buffers and 1,257 flip-flops. The full configuration's flip-flops sit mainly in the prefetch FIFOs (5 ports x 4 channels x 6 entries x 34 bits) and the crossing FIFOs. The reduced one is larger than the planned 5,000 cells, because five ports of 22-bit flits with two channels each need that much.
+Synthesis by the flow's own step (ASAP7, slang front end, flat, ``ABC_AREA = 0``, an empty ``ADDER_MAP_FILE``, ``CORNER = WC``) gives 45,515 cells for ``router_tile``, of which 3,517 are buffers and 7,672 flip-flops, and 10,613 um2 of cell area with the 12 macros. ``router_tile_ci`` gives 6,443 cells, of which 477 are buffers and 1,253 flip-flops, and 1,622 um2. The full configuration's flip-flops sit mainly in the prefetch FIFOs (5 ports x 4 channels x 6 entries x 34 bits) and the crossing FIFOs. The reduced one is larger than the planned 5,000 cells, because five ports of 22-bit flits with two channels each need that much.
