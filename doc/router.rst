@@ -234,9 +234,9 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - ``rst_rtr_n & rst_host_n``
      - host side of both crossing FIFOs and the host's ready flag
 
-**``rst_rtr_n`` alone** is the network reset, shared with every router of the mesh. All routers synchronise it in the same way on the same clock, so neighbours leave reset on the same edge with full credit counters, and a neighbour may send from the first rising edge after its own synchroniser has released. Everything in flight in the mesh is lost. The host side is reset with it, because both ends of each crossing FIFO must start together: requests that the host had handed over are never answered, and the host must drop what it was waiting for. While the reset or its synchroniser holds, ``d_in_credit``, ``d_out_valid``, ``host_req_ready`` and ``host_rsp_valid`` are low, and link inputs are not taken.
+``rst_rtr_n`` alone is the network reset, shared with every router of the mesh. All routers synchronise it in the same way on the same clock, so neighbours leave reset on the same edge with full credit counters, and a neighbour may send from the first rising edge after its own synchroniser has released. Everything in flight in the mesh is lost. The host side is reset with it, because both ends of each crossing FIFO must start together: requests that the host had handed over are never answered, and the host must drop what it was waiting for. While the reset or its synchroniser holds, ``d_in_credit``, ``d_out_valid``, ``host_req_ready`` and ``host_rsp_valid`` are low, and link inputs are not taken.
 
-**``rst_host_n`` alone** resets both crossing FIFOs and the host side. The router keeps routing and keeps its credits, and the loopback keeps answering other nodes. Requests still in the request FIFO are discarded before they get a tag. Requests that already have a tag stay outstanding: when the host reset is seen, the interface counts them (``drop_count``), and their responses are taken into the reorder buffer as usual but freed without being delivered. The host's next request gets the next tag, so a late response can never land in a new request's slot. ``host_req_ready`` rises one cycle after the host synchroniser releases.
+``rst_host_n`` alone resets both crossing FIFOs and the host side. The router keeps routing and keeps its credits, and the loopback keeps answering other nodes. Requests still in the request FIFO are discarded before they get a tag. Requests that already have a tag stay outstanding: when the host reset is seen, the interface counts them (``drop_count``), and their responses are taken into the reorder buffer as usual but freed without being delivered. The host's next request gets the next tag, so a late response can never land in a new request's slot. ``host_req_ready`` rises one cycle after the host synchroniser releases.
 
 Clock crossings
 ---------------
