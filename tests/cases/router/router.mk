@@ -28,13 +28,16 @@ router-model: $(ROUTER_DIR)/model/ni.m
 	done
 	@echo "router model: design passes, rejected variants fail"
 
-# Both configurations, every test, as the bench rules run them
+# Both configurations, every run of their design file, as the bench rules run them
 ROUTER_RTL := $(sort $(wildcard $(ROUTER_DIR)/rtl/*.sv))
 ROUTER_TB := $(ROUTER_DIR)/tb/router_tb.sv $(ROUTER_DIR)/tb/fakeram7_256x32.sv $(ROUTER_DIR)/tb/fakeram7_256x34.sv
-ROUTER_TESTS := func aux reset_router reset_host stale reorder
-ROUTER_CLOCKS := +aux_ns=0.5 +host_ns=0.5 +period_ns=0.5
+ROUTER_RUNS = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  [print(p + " +period_ns=" + str(d["clocks"][0]["period_ns"])) for p in d["bench"]["plusargs"]]' $(1)
 
 router-sim: router-sim-full router-sim-ci
+
+router-sim-full: ROUTER_DESIGN = designs/router.json
+router-sim-ci: ROUTER_DESIGN = designs/router_ci.json
 
 router-sim-full router-sim-ci: router-sim-%: $(ROUTER_RTL) $(ROUTER_TB)
 	mkdir -p $(ROUTER_BUILD)/sim
@@ -42,10 +45,13 @@ router-sim-full router-sim-ci: router-sim-%: $(ROUTER_RTL) $(ROUTER_TB)
 	  $(if $(filter ci,$*),-DROUTER_CI) -Mdir $(ROUTER_BUILD)/sim/$* -o router_tb \
 	  $(ROUTER_RTL) $(ROUTER_TB) > $(ROUTER_BUILD)/sim/$*.build.log 2>&1 \
 	  || (tail -20 $(ROUTER_BUILD)/sim/$*.build.log; false)
-	@status=0; for test in $(ROUTER_TESTS); do \
-	  $(ROUTER_BUILD)/sim/$*/router_tb +test=$$test $(ROUTER_CLOCKS) > $(ROUTER_BUILD)/sim/$*.$$test.log 2>&1; \
-	  if grep -v '^- ' $(ROUTER_BUILD)/sim/$*.$$test.log | tail -n 1 | grep -qx "BENCH PASS" \
-	     && ! grep -q "BENCH FAIL" $(ROUTER_BUILD)/sim/$*.$$test.log; then \
-	    echo "$* $$test: pass, $$(grep '^FIGURE' $(ROUTER_BUILD)/sim/$*.$$test.log)"; \
-	  else echo "$* $$test: FAIL"; grep "BENCH FAIL" $(ROUTER_BUILD)/sim/$*.$$test.log | head -5; status=1; fi; \
-	done; exit $$status
+	@status=0; $(call ROUTER_RUNS,$(ROUTER_DESIGN)) > $(ROUTER_BUILD)/sim/$*.runs; \
+	while read -r args; do \
+	  name=$$(echo $$args | cut -d' ' -f1 | sed 's/^+test=//'); \
+	  $(ROUTER_BUILD)/sim/$*/router_tb $$args > $(ROUTER_BUILD)/sim/$*.$$name.log 2>&1; \
+	  if grep -v '^- ' $(ROUTER_BUILD)/sim/$*.$$name.log | tail -n 1 | grep -qx "BENCH PASS" \
+	     && ! grep -q "BENCH FAIL" $(ROUTER_BUILD)/sim/$*.$$name.log; then \
+	    echo "$* $$args: pass, $$(grep '^FIGURE' $(ROUTER_BUILD)/sim/$*.$$name.log)"; \
+	  else echo "$* $$args: FAIL"; grep "BENCH FAIL" $(ROUTER_BUILD)/sim/$*.$$name.log | head -5; status=1; fi; \
+	done < $(ROUTER_BUILD)/sim/$*.runs; \
+	test $$(wc -l < $(ROUTER_BUILD)/sim/$*.runs) -gt 0 || status=1; exit $$status
