@@ -248,7 +248,7 @@ class Occupancy:
             return self._blocked[key]
         layer = self.snapshot.layer(level)
         half = width // 2
-        corner = max((layer.corner or {}).get("spacing") or 0, layer.min_spacing)
+        corner = corner_reach(layer)
         data = self.layers[level]
         along0, along1, cross0, cross1 = self._axes(level)
         boxes = data["box"]
@@ -266,8 +266,10 @@ class Occupancy:
         held = same & (b[:, cross0] >= centre - half) & (b[:, cross1] <= centre + half)
         band = (gap >= spacing[rows]) & (gap < corner) & ~held
         margin = layer.corner_margin
+        run = DECK_PARALLEL_RUN.get(level, 0)
         track, b = track[band], b[band]
-        zones = (merge(track, b[:, along1], b[:, along1] + margin), merge(track, b[:, along0] - margin, b[:, along0]))
+        zones = (merge(track, b[:, along1] - run, b[:, along1] + margin),
+                 merge(track, b[:, along0] - margin, b[:, along0] + run))
         self._blocked[key] = zones
         return zones
 
@@ -348,6 +350,17 @@ class Occupancy:
         return found
 
 
+# The deck flags two lines on adjacent tracks that run side by side for less than this (M4.S.5 to M7.S.5).
+DECK_PARALLEL_RUN = {4: 44, 5: 44, 6: 44, 7: 44}
+
+
+def corner_reach(layer):
+    """Distance across within which a line end beside another shape's end breaks the corner rules: the corner
+    spacing, or its CORNERONLY reach (the deck's tip-to-tip window on adjacent tracks) when that is larger."""
+    corner = layer.corner or {}
+    return max(corner.get("spacing") or 0, corner.get("within") or 0, layer.min_spacing)
+
+
 def breaks(layer, a, b):
     """Whether new boxes a [K, 4] and existing boxes b [K, 4] on one layer break a spacing rule pairwise.
 
@@ -360,7 +373,7 @@ def breaks(layer, a, b):
     gap_cross = np.maximum(b[:, cross0] - a[:, cross1], a[:, cross0] - b[:, cross1])
     width = np.maximum(np.minimum(a[:, 2] - a[:, 0], a[:, 3] - a[:, 1]), np.minimum(b[:, 2] - b[:, 0], b[:, 3] - b[:, 1]))
     spacing = layer.spacing(width)
-    corner = max((layer.corner or {}).get("spacing") or 0, layer.min_spacing)
+    corner = corner_reach(layer)
     side = (gap_along < 0) & (gap_cross < spacing)
     in_line = (gap_cross < 0) & (gap_along < np.maximum(spacing, layer.end_to_end))
     diagonal = (gap_along >= 0) & (gap_cross >= 0) & (
@@ -371,7 +384,7 @@ def breaks(layer, a, b):
 
 def diagonal_margin(layer, gap_cross, spacing):
     """Distance along that a strap end needs from a shape's end at this distance across (0 <= gap < spacing)."""
-    corner = max((layer.corner or {}).get("spacing") or 0, layer.min_spacing)
+    corner = corner_reach(layer)
     euclid = np.ceil(np.sqrt(np.maximum(spacing * spacing - gap_cross * gap_cross, 0))).astype(np.int64)
     return np.maximum(euclid, np.where(gap_cross < corner, layer.corner_margin, 0))
 
