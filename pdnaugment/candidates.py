@@ -5,7 +5,7 @@ from dataclasses import dataclass
 import numpy as np
 
 from .model import Candidate, Strap, Via
-from .occupancy import SHIFT, BoxIndex, Occupancy, breaks, ragged
+from .occupancy import SHIFT, BoxIndex, Occupancy, breaks, ragged, rule_reach
 from .snapshot import SUPPLY_WIRE
 from .vias import ViaBuilder
 
@@ -418,7 +418,7 @@ def conflicts(snapshot, candidates):
                 reach = builder.clearance(snapshot.cut(level))
             else:
                 layer = snapshot.layer(level)
-                reach = int(max(layer.spacing_values.max(), layer.end_to_end, layer.corner_margin))
+                reach = rule_reach(layer) + 1
             first, second = BoxIndex(unique).near(unique, reach)
             if not is_cut:
                 first, second = _breaks(snapshot.layer(level), unique, first, second)
@@ -464,7 +464,7 @@ class Claims:
                     reach = self.builder.clearance(self.snapshot.cut(level))
                 else:
                     layer = self.snapshot.layer(level)
-                    reach = int(max(layer.spacing_values.max(), layer.end_to_end, layer.corner_margin))
+                    reach = rule_reach(layer) + 1
                 first, second = BoxIndex(theirs).near(mine, reach)
                 if is_cut:
                     a, b = mine[first], theirs[second]

@@ -163,7 +163,7 @@ class Occupancy:
         boxes = np.asarray(boxes, np.int64).reshape(-1, 4)
         data = self.layers[level]
         layer = self.snapshot.layer(level)
-        reach = int(max(layer.spacing_values.max(), layer.end_to_end, layer.corner_margin)) + 1
+        reach = rule_reach(layer) + 1
         queries, others = data["index"].near(boxes, reach)
         conflict = self._conflicts(level, boxes, net, queries, others)
         queries, others = queries[conflict], others[conflict]
@@ -359,6 +359,11 @@ def corner_reach(layer):
     spacing, or its CORNERONLY reach (the deck's tip-to-tip window on adjacent tracks) when that is larger."""
     corner = layer.corner or {}
     return max(corner.get("spacing") or 0, corner.get("within") or 0, layer.min_spacing)
+
+
+def rule_reach(layer):
+    """The farthest a rule of the layer looks from a shape's edge."""
+    return int(max(layer.spacing_values.max(), layer.end_to_end, layer.corner_margin, corner_reach(layer)))
 
 
 def breaks(layer, a, b):

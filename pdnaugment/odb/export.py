@@ -2,6 +2,7 @@
 
 import argparse
 import json
+from array import array
 import re
 import sys
 import tempfile
@@ -293,6 +294,51 @@ class Vias:
         return next(name for name, each in self.levels.items() if each == level)
 
 
+class Placed:
+    """Placed vias, kept as (definition, net, x, y, kind) and expanded into boxes one definition at a time."""
+
+    def __init__(self, vias):
+        self.vias = vias
+        self.names = []
+        self.rows = array("q")
+        self.number = {}
+
+    def add(self, via, tech_via, net, x, y, kind):
+        name = via.getName()
+        if name not in self.number:
+            if self.vias.add(via, tech_via) < 0:
+                self.number[name] = -1
+            else:
+                self.number[name] = len(self.names)
+                self.names.append(name)
+        if self.number[name] >= 0:
+            self.rows.extend((self.number[name], net, x, y, kind))
+
+    def arrays(self):
+        """(metal rows [N, 7], cut rows [C, 6], supply vias [M, 6]) of every placed via."""
+        placed = np.frombuffer(self.rows, np.int64).reshape(-1, 5)
+        metal, cuts, supply = [np.zeros((0, 7), np.int64)], [np.zeros((0, 6), np.int64)], [np.zeros((0, 6), np.int64)]
+        for number, name in enumerate(self.names):
+            mine = placed[placed[:, 0] == number]
+            if not len(mine):
+                continue
+            boxes, cut_boxes, cut_level, count = self.vias.parts[name]
+            offset = np.stack([np.zeros(len(mine), np.int64), mine[:, 2], mine[:, 3], mine[:, 2], mine[:, 3]], 1)
+            moved = (offset[:, None, :] + boxes[None, :, :]).reshape(-1, 5)
+            repeat = len(boxes)
+            metal.append(np.column_stack([np.repeat(mine[:, 1], repeat), moved, np.repeat(mine[:, 4], repeat)]))
+            moved = (offset[:, None, :] + cut_boxes[None, :, :]).reshape(-1, 5)
+            cuts.append(np.column_stack([np.repeat(mine[:, 1], len(cut_boxes)), moved]))
+            supplies = mine[mine[:, 4] == SUPPLY_VIA]
+            if len(supplies):
+                centre_x = (cut_boxes[:, 1].min() + cut_boxes[:, 3].max()) // 2
+                centre_y = (cut_boxes[:, 2].min() + cut_boxes[:, 4].max()) // 2
+                supply.append(np.column_stack([supplies[:, 1], np.full(len(supplies), cut_level), supplies[:, 2] + centre_x,
+                                               supplies[:, 3] + centre_y, np.full(len(supplies), count),
+                                               np.full(len(supplies), self.vias.index[name])]))
+        return np.concatenate(metal), np.concatenate(cuts), np.concatenate(supply)
+
+
 # clock nets
 
 def clock_nets(block):
@@ -409,12 +455,12 @@ def export(path, folder, protect=(), halo_um=2.0):
         entries.append({"id": index, "name": name, "type": kind, "dont_touch": dont_touch,
                         "protected": kind == "CLOCK" or dont_touch or name in protect})
 
-    shapes, cut_shapes, supply_vias = [], [], []
+    shapes, cut_shapes = [], []
 
-    # routed wiring
+    # routed wiring, streamed into flat integer buffers
     path_iterator = odb.dbWirePathItr()
     wire_path, path_shape = odb.dbWirePath(), odb.dbWirePathShape()
-    signal_rows, signal_cuts = [], []
+    rows, placed = array("q"), Placed(vias)
     for index, net in enumerate(nets):
         wire = net.getWire()
         if wire is None:
@@ -426,57 +472,33 @@ def export(path, folder, protect=(), halo_um=2.0):
                 shape = path_shape.shape
                 if shape.isVia():
                     via = shape.getVia() or shape.getTechVia()
-                    vias.add(via, shape.getVia() is None)
-                    metal, cut_boxes, _, _ = vias.parts.get(via.getName(), (None, None, 0, 0))
-                    if metal is None:
-                        continue
-                    x, y = shape.getViaXY()
-                    offset = np.array([0, x, y, x, y])
-                    for row in metal + offset:
-                        signal_rows.append([index, *row, kind_via])
-                    for row in cut_boxes + offset:
-                        signal_cuts.append([index, *row])
+                    placed.add(via, shape.getVia() is None, index, *shape.getViaXY(), kind_via)
                 else:
-                    layer = shape.getTechLayer()
-                    level = levels.get(layer.getName(), 0)
+                    level = levels.get(shape.getTechLayer().getName(), 0)
                     if 1 <= level <= TOP_LEVEL:
-                        signal_rows.append([index, level, *box_of(shape), kind_wire])
+                        rows.extend((index, level, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), kind_wire))
         for level, box in wire_patches(wire, levels):
             if 1 <= level <= TOP_LEVEL:
-                signal_rows.append([index, level, *box, kind_wire])
-    shapes.append(np.array(signal_rows, np.int64).reshape(-1, 7))
-    cut_shapes.append(np.array(signal_cuts, np.int64).reshape(-1, 6))
+                rows.extend((index, level, *box, kind_wire))
 
     # special wiring
-    special_rows, special_cuts = [], []
     for index, net in enumerate(nets):
         is_supply = net.getName() in supply
         for swire in net.getSWires():
             for sbox in swire.getWires():
                 if sbox.isVia():
                     via = sbox.getBlockVia() or sbox.getTechVia()
-                    definition = vias.add(via, sbox.getBlockVia() is None)
-                    metal, cut_boxes, cut_level, count = vias.parts.get(via.getName(), (None, None, 0, 0))
-                    if metal is None:
-                        continue
-                    x, y = sbox.getViaXY()
-                    offset = np.array([0, x, y, x, y])
-                    for row in metal + offset:
-                        special_rows.append([index, *row, SUPPLY_VIA if is_supply else SIGNAL_WIRE])
-                    placed = cut_boxes + offset
-                    for row in placed:
-                        special_cuts.append([index, *row])
-                    if is_supply:
-                        centre_x = (placed[:, 1].min() + placed[:, 3].max()) // 2
-                        centre_y = (placed[:, 2].min() + placed[:, 4].max()) // 2
-                        supply_vias.append([index, cut_level, centre_x, centre_y, count, definition])
+                    placed.add(via, sbox.getBlockVia() is None, index, *sbox.getViaXY(),
+                               SUPPLY_VIA if is_supply else SIGNAL_WIRE)
                 else:
-                    layer = sbox.getTechLayer()
-                    level = levels.get(layer.getName(), 0)
+                    level = levels.get(sbox.getTechLayer().getName(), 0)
                     if 1 <= level <= TOP_LEVEL:
-                        special_rows.append([index, level, *box_of(sbox), SUPPLY_WIRE if is_supply else SIGNAL_WIRE])
-    shapes.append(np.array(special_rows, np.int64).reshape(-1, 7))
-    cut_shapes.append(np.array(special_cuts, np.int64).reshape(-1, 6))
+                        rows.extend((index, level, sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax(),
+                                     SUPPLY_WIRE if is_supply else SIGNAL_WIRE))
+    shapes.append(np.frombuffer(rows, np.int64).reshape(-1, 7))
+    via_metal, via_cuts, supply_vias = placed.arrays()
+    shapes.append(via_metal)
+    cut_shapes.append(via_cuts)
 
     # block pins
     pins, pin_rows = [], []
@@ -572,7 +594,6 @@ def export(path, folder, protect=(), halo_um=2.0):
     order = np.lexsort((shapes[:, 6], shapes[:, 3], shapes[:, 2], shapes[:, 1]))
     shapes = shapes[order]
     cut_shapes = np.concatenate(cut_shapes).astype(np.int64)
-    supply_vias = np.array(supply_vias, np.int64).reshape(-1, 6)
 
     die, core = block.getDieArea(), block.getCoreArea()
     info = {
