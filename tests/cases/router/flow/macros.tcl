@@ -8,6 +8,17 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set gap [expr {round($::env(ROUTER_MACRO_GAP) * $units)}]
 
+# Pins on the M4 tracks: a memory's rows go where its first pin's centre falls on a track.
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$tracks getGridPatternY 0] track_origin track_count track_step
+proc on_track {inst y} {
+  upvar track_origin origin track_step step
+  set term [lindex [[$inst getMaster] getMTerms] 0]
+  set box [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
+  set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {$y + (($origin - $y - $offset) % $step + $step) % $step}]
+}
+
 set macros [lsort -dictionary -command {apply {{a b} { string compare -nocase [$a getName] [$b getName] }}} \
   [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
 set width 0
@@ -38,7 +49,8 @@ for {set column 0} {$column < [llength $places]} {incr column} {
   set step [expr {$here > 1 ? ([$core dy] - $height) / ($here - 1) : 0}]
   for {set index 0} {$index < $here} {incr index} {
     set inst [lindex $members $index]
-    set y [expr {[$core yMin] + ($index * $step) / $row_height * $row_height}]
+    set y [on_track $inst [expr {[$core yMin] + ($index * $step) / $row_height * $row_height}]]
+    if {$y + $height > [$core yMax]} { set y [on_track $inst [expr {$y - $track_step}]] }
     set left [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
     $inst setOrient $orient
     $inst setLocation $left $y
