@@ -275,6 +275,11 @@ def _rows(session, name):
     return rows
 
 
+def _least(*values):
+    known = [value for value in values if value is not None]
+    return min(known) if known else None
+
+
 def _slack(text):
     value = float(text)
     return None if not math.isfinite(value) or abs(value) > 1e6 else value
@@ -299,7 +304,8 @@ def read_timing(session, mode, corner):
             worst[side] = _slack(value)
         nets = {}
         for net, late, early in rows.get("net", []):
-            nets[net] = (_slack(late), _slack(early))
+            # A net with several drivers keeps the worst of them.
+            nets[net] = tuple(_least(*pair) for pair in zip(nets.get(net, (None, None)), (_slack(late), _slack(early))))
         limits = {kind: {} for kind, _ in rows.get("limit", [])}
         for kind, pin, slack in rows.get("violator", []):
             limits[kind][pin] = float(slack)
