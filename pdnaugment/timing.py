@@ -54,6 +54,7 @@ class Timing:
     nets: dict  # net: (setup slack, hold slack) at its driver, in ns; None where no path passes
     limits: dict  # max_slew, max_capacitance, max_fanout: {violating pin: slack}
     derates: dict  # (cell_delay or net_delay, early or late): factor on the whole design
+    unannotated: set = field(default_factory=set)  # loaded nets with no or partial parasitics
 
     def figures(self, kinds):
         """(WNS, TNS, failing endpoints) in ns over one kind, a list of kinds or a side; WNS is None where nothing is timed."""
@@ -313,14 +314,15 @@ def read_timing(session, mode, corner):
             raise ValueError("the violators do not add up")
     except (ValueError, TypeError) as error:
         raise session.fail(f"unreadable result ({error})") from error
-    if set(worst) != set(SIDES) or set(limits) != {"max_slew", "max_capacitance", "max_fanout"}:
-        raise session.fail("the result lacks the worst slack or the limit checks")
+    if set(worst) != set(SIDES) or set(limits) != {"max_slew", "max_capacitance", "max_fanout"} or not rows.get("loaded"):
+        raise session.fail("the result lacks the worst slack, the limit checks or the parasitics count")
     for side in SIDES:
         found = [end.slack_ns for end in endpoints.values() if KINDS[end.kind] == side]
         # The timer keeps single-precision numbers.
         if worst[side] is not None and found and worst[side] < min(0.0, min(found)) - 1e-5:
             raise session.fail(f"the worst {SIDES[side]} slack, {worst[side]} ns, is on no reported path")
-    return Timing(mode, corner, endpoints, worst, paths, nets, limits, read_derates(session.result(session.results[1])))
+    return Timing(mode, corner, endpoints, worst, paths, nets, limits, read_derates(session.result(session.results[1])),
+                  {net for net, in rows.get("unannotated", [])})
 
 
 def read_derates(path):
@@ -366,7 +368,7 @@ def compare(state, reference, guard_ns, resolution_ns=RESOLUTION_NS):
     check's worst reference slack (over zero where that is negative). The figures are the judge's: for each
     check, the worst slack no lower than the reference's less the resolution, the total negative slack no lower
     than the reference's less the resolution for each failing reference endpoint, no more failing endpoints,
-    and for each electrical limit no pin that newly violates it.
+    and for each electrical limit no pin that newly violates it. A loaded net that newly lacks parasitics is worse too.
     """
     worse, figures = [], []
     for key, timing in state.items():
@@ -388,6 +390,7 @@ def compare(state, reference, guard_ns, resolution_ns=RESOLUTION_NS):
                     worse.append(Worse(*key, kind, pin, before.slack_ns if before else None, end.slack_ns, timing.paths.get((side, pin), [])))
         for kind, pins in timing.limits.items():
             figures.append((*key, f"{kind}_violators", len(known.limits[kind]), len(pins), bool(pins.keys() - known.limits[kind].keys())))
+        figures.append((*key, "unannotated_nets", len(known.unannotated), len(timing.unannotated), bool(timing.unannotated - known.unannotated)))
     if untraced := [one for one in worse if not one.nets]:
         raise ValueError(f"{len(untraced)} worse endpoints have no traced path, such as {untraced[0].pin}: time the state with its reference")
     return Comparison(sorted(worse, key=lambda one: one.slack_ns), figures)

@@ -69,6 +69,31 @@ proc ::pdnaugment::net_name {pin} {
     return [expr {$net eq "NULL" ? "" : [[sta::sta_to_db_net $net] getName]}]
 }
 
+# Loaded nets whose pins lack parasitics, counted as the judge counts them
+proc ::pdnaugment::parasitics {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if {[regexp -all {Found \d+} $text] != 2} { error "cannot read report_parasitic_annotation" }
+    set bare {}
+    foreach line [split $text \n] { dict set bare [string map {\\ {}} [string trim $line]] 1 }
+    set loaded 0
+    foreach net [[ord::get_db_block] getNets] {
+        set pins [concat [$net getITerms] [$net getBTerms]]
+        if {[llength $pins] < 2 || [$net getSigType] in {POWER GROUND}} continue
+        set inside [lmap pin [$net getITerms] {
+            if {[regexp {^(PAD|COVER)} [[[$pin getMTerm] getMaster] getType]]} continue
+            set pin
+        }]
+        if {[$net getWire] eq "NULL" && ![llength $inside]} continue
+        incr loaded
+        foreach pin $pins {
+            if {[dict exists $bare [string map {\\ {}} [$pin getName]]]} { ::pdnaugment::emit unannotated [$net getName]; break }
+        }
+    }
+    ::pdnaugment::emit loaded $loaded
+}
+
 # Results go to a part file first, so that a cut-off session never leaves a whole-looking one.
 proc ::pdnaugment::open_result {path} {
     set ::pdnaugment::result $path

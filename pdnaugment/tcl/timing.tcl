@@ -31,6 +31,8 @@ foreach pin [concat [get_pins -hierarchical * -filter "direction == output"] [lm
     ::pdnaugment::emit net $net [get_property $pin slack_max] [get_property $pin slack_min]
 }
 
+::pdnaugment::parasitics
+
 # Electrical limits
 foreach kind {max_slew max_capacitance max_fanout} {
     sta::redirect_string_begin
