@@ -5,8 +5,8 @@ foreach corner {slow fast} {
 set report [open $::env(REPORTS_DIR)/6_corners.rpt w]
 foreach corner {slow fast} {
   foreach {side name} {max setup min hold} {
-    set path [lindex [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] 0]
-    set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    set slacks [lmap path [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] { get_property $path slack }]
+    set slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
     puts $report "$corner $name $slack"
     puts "corners: $corner $name slack $slack"
   }
