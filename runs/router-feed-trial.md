@@ -28,7 +28,10 @@ netlist (its register names sit in nested scopes, the netlist's in one), so its 
 | 70 um | 4 (2 x 2) | 12 | 15.64 mV | 9.10 mV | 22.68 mV | 0 |
 
 Power in the trial was 7.39 mW in all (5.68 mW as the grid solver counts it), on a 131 um square core, about
-0.43 W/mm2. The drop does not grow with the pitch past 50 um, because the core holds two by two sites per net from
+0.43 W/mm2. The same estimate on the reduced block's placed database gave 1.35 mW and a worst sum of 10.9 mV,
+where the judged reduced start, with its clock tree and workload, gave 4.06 mW and 18.5 mV (router_ci, mode func,
+memories at zero). Scaled the same way, the full start should show about 1.7 times the trial's drop, some 43 mV at
+a 50 um pitch and 25 mV at 40 um. The drop does not grow with the pitch past 50 um, because the core holds two by two sites per net from
 50 to 76 um, and the centred array then moves its sites outward towards the core's corners. At 50 um the VDD sites
 sit furthest from the opposite corner of the core.
 
@@ -36,9 +39,9 @@ sit furthest from the opposite corner of the core.
 
 The per-net pitch is 50 um (neighbouring bumps 35.4 um apart), with 16 um footprints, which gave the largest drop
 of the pitches tried. The array is centred on the core. Each net then has four sites of three pins each on the full
-block. The trial's 25.4 mV stays under the 33.9 mV block budget with the memories at zero, so the start's cells over
-budget are expected from the clock tree, the workload's own activity and above all the upper memory case, whose
-twelve memories add several milliwatts beside the datapath. The judged start records whether that holds
+block. By the reduced block's calibration the start should exceed the 33.9 mV block budget by about a quarter with the
+memories at zero, and by more in the upper case, whose twelve memories add several milliwatts beside the datapath.
+A 40 um pitch would leave the zero case under the budget. The judged start records whether that holds
 (router-start.md).
 
 The reduced block, 53 um across, has its own per-net pitch of 20 um with 6 um footprints, chosen only to give each
