@@ -227,7 +227,7 @@ class Occupancy:
         same = data["net"][rows] == net
         held = same & (b[:, cross0] >= centre - half) & (b[:, cross1] <= centre + half)
         gap = np.maximum(b[:, cross0] - (centre + half), (centre - half) - b[:, cross1])
-        margin = np.where(in_line, np.maximum(spacing[rows], layer.end_to_end),
+        margin = np.where(in_line, np.maximum(spacing[rows], layer.line_end),
                           diagonal_margin(layer, np.maximum(gap, 0), spacing[rows]))
         margin = np.where(hard[rows], 0, margin)
         keep = ~held
@@ -363,14 +363,14 @@ def corner_reach(layer):
 
 def rule_reach(layer):
     """The farthest a rule of the layer looks from a shape's edge."""
-    return int(max(layer.spacing_values.max(), layer.end_to_end, layer.corner_margin, corner_reach(layer)))
+    return int(max(layer.spacing_values.max(), layer.line_end, layer.corner_margin, corner_reach(layer)))
 
 
 def breaks(layer, a, b):
     """Whether new boxes a [K, 4] and existing boxes b [K, 4] on one layer break a spacing rule pairwise.
 
     Side by side the spacing table binds at the wider of the two, with the parallel run ignored. In line the
-    end-to-end spacing binds as well. Diagonally the clearance is Euclidean, as the technology measures it, and
+    end-to-end spacing and the end-of-line keep-out bind as well. Diagonally the clearance is Euclidean, as the technology measures it, and
     an end within the corner spacing across and the corner margin along breaks the corner rules.
     """
     along0, along1, cross0, cross1 = (0, 2, 1, 3) if layer.horizontal else (1, 3, 0, 2)
@@ -380,7 +380,7 @@ def breaks(layer, a, b):
     spacing = layer.spacing(width)
     corner = corner_reach(layer)
     side = (gap_along < 0) & (gap_cross < spacing)
-    in_line = (gap_cross < 0) & (gap_along < np.maximum(spacing, layer.end_to_end))
+    in_line = (gap_cross < 0) & (gap_along < np.maximum(spacing, layer.line_end))
     diagonal = (gap_along >= 0) & (gap_cross >= 0) & (
         (gap_along * gap_along + gap_cross * gap_cross < spacing * spacing)
         | ((gap_cross < corner) & (gap_along < layer.corner_margin)))

@@ -52,6 +52,12 @@ class Layer:
         return max(self.min_spacing, eol.get("spacing") or 0, eol.get("end_to_end") or 0)
 
     @property
+    def line_end(self):
+        """Spacing that a line end needs in line with another shape: the end-to-end rule, or the end-of-line
+        keep-out ahead of it, which the router's checker applies in line as well."""
+        return max(self.end_to_end, (self.eol_keepout or {}).get("forward") or 0)
+
+    @property
     def corner_margin(self):
         """Distance along the preferred direction that keeps a strap end clear of corner and keep-out rules."""
         corner = (self.corner or {}).get("spacing") or 0
