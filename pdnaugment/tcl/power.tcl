@@ -16,15 +16,15 @@ set pins 0
 set annotated 0
 set shown 0
 foreach inst [sta::network_leaf_instances] {
-    set db [sta::sta_to_db_inst $inst]
-    set master [$db getMaster]
+    set placed [sta::sta_to_db_inst $inst]
+    set master [$placed getMaster]
     set cell [$master getName]
     if {[$inst liberty_cell] eq "NULL"} {
         foreach term [$master getMTerms] {
             if {[$term getSigType] ni {POWER GROUND} && [$term getIoType] eq "OUTPUT"} { ::pdnaugment::emit no_liberty $cell; break }
         }
     }
-    ::pdnaugment::emit power [$db getName] $cell [$master isBlock] {*}[lrange [sta::instance_power $inst [sta::cmd_scene]] 0 3]
+    ::pdnaugment::emit power [$placed getName] $cell [$master isBlock] {*}[lrange [sta::instance_power $inst [sta::cmd_scene]] 0 3]
     if {[$inst liberty_cell] eq "NULL"} continue
     foreach pin [get_pins -quiet -of_objects $inst] {
         if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
