@@ -5,7 +5,7 @@ import re
 from dataclasses import dataclass
 from pathlib import Path
 
-from .session import InputError, Session, run, run_all
+from .session import InputError, Session, run_all
 from .timing import CORNERS, timer_libraries
 
 ANNOTATED_PCT = 95.0  # the judge's least share of pins with activity from the workload
