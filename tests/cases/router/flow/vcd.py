@@ -82,16 +82,14 @@ def main():
     if top_file is None:
         sys.exit(f"vcd.py: no bench file holds module {bench['top']}")
     files = [dumping_bench(name, bench["top"], folder) if name == top_file else name for name in files]
-    # Verilator 5.046 stops with an internal error when it traces this bench's own signals, so only the design is traced.
-    config = folder / "trace.vlt"
-    config.write_text("`verilator_config\n" + "".join(f'tracing_off -file "*{name.name}"\n' for name in files))
     includes = [f"-I{name}" for name in bench.get("inc") or []]
     given = bench.get("defines") or {}
     pairs = given.items() if isinstance(given, dict) else ((name, None) for name in given)
     defines = [f"+define+{key}" if value is None else f"+define+{key}={value}" for key, value in pairs]
     timescale = [f"--timescale", bench["timescale"]] if bench.get("timescale") else ["--timescale", "1ns/1ps"]
-    run(["verilator", "--binary", "--timing", "--trace", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", bench["top"],
-         "-Mdir", str(folder / "obj"), "-j", "4", *timescale, *includes, *defines, str(config), str(cells), str(netlist), *arguments.model, *map(str, files)],
+    # Debian's Verilator: 5.046 stops with an internal error (V3Localize) when it traces this bench.
+    run([os.environ.get("ROUTER_VERILATOR", "/usr/bin/verilator"), "--binary", "--timing", "--trace", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", bench["top"],
+         "-Mdir", str(folder / "obj"), "-j", "4", *timescale, *includes, *defines, str(cells), str(netlist), *arguments.model, *map(str, files)],
         folder / "build.log")
 
     period = design["clocks"][0]["period_ns"]
@@ -106,7 +104,12 @@ def main():
         lines = [line for line in log.read_text().splitlines() if line.strip() and not line.startswith("- ")]
         if not lines or lines[-1].strip() != "BENCH PASS" or "BENCH FAIL" in log.read_text():
             sys.exit(f"vcd.py: the {mode} run on the netlist did not pass; see {log}")
-        print(f"vcd.py: {vcd} ({vcd.stat().st_size // 1024} KiB)")
+        with open(vcd) as stream:
+            header = "".join(iter(lambda: stream.readline(), "$enddefinitions $end\n"))
+        traced = header.count("$var")
+        if traced < 100:
+            sys.exit(f"vcd.py: {vcd} traces only {traced} signals")
+        print(f"vcd.py: {vcd} ({vcd.stat().st_size // 1024} KiB, {traced} signals)")
 
 
 if __name__ == "__main__":
