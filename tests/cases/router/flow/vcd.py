@@ -88,7 +88,7 @@ def main():
     defines = [f"+define+{key}" if value is None else f"+define+{key}={value}" for key, value in pairs]
     timescale = [f"--timescale", bench["timescale"]] if bench.get("timescale") else ["--timescale", "1ns/1ps"]
     # Debian's Verilator: 5.046 stops with an internal error (V3Localize) when it traces this bench.
-    run([os.environ.get("ROUTER_VERILATOR", "/usr/bin/verilator"), "--binary", "--timing", "--trace", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", bench["top"],
+    run([os.environ.get("ROUTER_VERILATOR", "/usr/bin/verilator"), "--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", bench["top"],
          "-Mdir", str(folder / "obj"), "-j", "4", *timescale, *includes, *defines, str(cells), str(netlist), *arguments.model, *map(str, files)],
         folder / "build.log")
 
