@@ -410,7 +410,8 @@ def run(run_path):
     log("input: " + json.dumps(figures["input"]))
 
     offered = candidates.generate(snapshot, layers=run.layers["allowed"], protect=_protected(run),
-                                  guard_um=run.protect["guard_um"], keep_clear_over_pins=run.layers["keep_clear_over_pins"])
+                                  guard_um=run.protect["guard_um"], keep_clear_over_pins=run.layers["keep_clear_over_pins"],
+                                  limit=run.limits["candidates"])
     if not offered:
         log("no legal candidate on the allowed layers")
     _couple(snapshot, offered)
@@ -424,7 +425,7 @@ def run(run_path):
     margin_v = run.supply["margin_mv"] / 1e3
     settings = select.Settings(budget_v=budget_v, target_v=budget_v - margin_v, guard_ns=run.timing["guard_ns"],
                                floor_v=run.limits["benefit_floor_mv"] / 1e3,
-                               seconds=max(60.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])))
+                               seconds=max(120.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])))
     slack = _slack(reference)
     # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh: refuse it.
     slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})
