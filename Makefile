@@ -11,6 +11,7 @@ test:
 -include tests/cases/router/flow/flow.mk
 -include baseline/baseline.mk
 -include tests/e2e/e2e.mk
+-include tests/e2e/full.mk
 -include tests/faults/faults.mk
 
 ci: test faults ci-e2e

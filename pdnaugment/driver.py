@@ -412,6 +412,10 @@ def run(run_path):
     offered = candidates.generate(snapshot, layers=run.layers["allowed"], protect=_protected(run),
                                   guard_um=run.protect["guard_um"], keep_clear_over_pins=run.layers["keep_clear_over_pins"],
                                   limit=run.limits["candidates"])
+    # A candidate whose stack needs a signal's track stands only with that net rerouted, and reroutes are not built.
+    ripping = [candidate for candidate in offered if candidate.rips]
+    offered = [candidate for candidate in offered if not candidate.rips]
+    log(f"{len(ripping)} candidates need a reroute and are left out")
     if not offered:
         log("no legal candidate on the allowed layers")
     _couple(snapshot, offered)
