@@ -16,84 +16,84 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A 0.12 um M5 strap on three free tracks, with a signal wire on the next track, is 0.024 um from it, while the spacing table asks 0.072 um beside any shape wider than 0.025 um. A strap of two tracks (0.072 um) is not in the width table at all. Either gives a router-checker or deck marker.
      - high
      - Widths only from the width table, whose values all span an odd number of tracks. Spacing at the rule for the wider shape, with end-of-line and corner rules at strap ends, so a wide strap keeps an empty track on each side.
-     - unit test of occupancy with a wide strap beside a wire (not yet written), and ``routing`` and ``drc`` on every judged run
+     - ``tests/unit/test_occupancy.py``, and ``routing`` on the reduced router's output (run record "Tool on the reduced router")
    * - R2
      - Re-timing in the tool's own session runs extraction, which drops the router's patches on signal nets from the block in memory. The next round sees those areas as free, the saved database fails the router's checker on nets that were never touched, and a replay, which keeps the patches, differs.
      - high
      - Extraction, timing and power run only in child processes on a database already written. A session that has extracted never saves.
-     - test that every untouched net's wiring in the output equals the input's, not yet written
+     - ``tests/unit/test_changes.py``: untouched nets' wiring equals the input's after apply and after replay
    * - R3
      - The tool took currents from the full SDC and the input SPEF, while the judge takes activity from the workload alone and extracts afresh. A half-rate host clock or a gated idle port then draws twice the judge's current in the tool, and a 1 mV margin covers only about 3% of current error. Memory current set per instance could not be matched by the judge's figure per master.
      - high
      - Power computed the judge's way and re-extracted every round. Currents and voltages compared with the judge's on the start, which sets the model margin. Memory current given per master.
-     - correlation run on the router start, not yet run
+     - timing and power of the tool's children equal signoff's on the reduced router; the correlation run on the full router start is not yet run
    * - R4
      - The LEF's generate rules fit only exact widths, so a narrow M6 strap has no tie to a stock 0.12 um M5 strap, and a stack to the rails needs 0.234 um M3 and 0.216 um M4 landings. Most horizontal candidates would be dropped for want of a landing.
      - high
      - Ties built from the fixed vias and cut classes as well, held to the deck's cut spacing and enclosures.
-     - unit test of a tie for every layer pair at the stock strap widths (not yet written), and ``drc`` on every judged run
+     - ``tests/unit/test_ties.py``, a tie for every layer pair and width and every stack, and ``drc`` on judged runs (not yet run on the tool's output)
    * - R5
      - Selection stopped at 0.75 times the start less the margin. With a start of 30 mV and a baseline that reaches 19 mV, the tool stops near 21.5 mV and fails the baseline bar while candidates still help.
      - medium
      - Selection drives the drop as low as legal candidates allow, and ends only by the stop rule or the caps.
-     - judged router run against the judged baseline, not yet run
+     - the reduced router's output judged against its judged baseline (run record "Tool on the reduced router"); the full router run is not yet run
    * - R6
      - A cell in a 2 um channel between memory halos stays at 38 mV. Any strap anywhere lowers it by microvolts, so no stop test fires, and the tool fills tracks across the block for hours.
      - medium
      - A benefit floor, caps on rounds and minutes, and the run ending on the best accepted state. The cell's proof follows once selection ends (R13).
-     - unit test on a small case with a boxed-in cell (not yet written), and the run time of the full router run
+     - ``tests/unit/test_selection.py`` with a boxed-in worst cell; the run time of the full router run is not yet measured
    * - R7
      - Nets a and b are ripped in one session. Net a takes b's old M4 track, b fails, and restoring b's old wiring shorts it to a. A DRT-1231 on a net that nobody touched sinks the whole round while every other net is held.
      - high
      - A failed net's candidate is dropped and the other nets are routed again. Restored wiring is checked against the current occupancy first (R15). The checker runs over the touched windows before the splice. Session errors are retried in smaller groups, ripping the nets that the error names.
-     - test with two reroutes that compete for one track (not yet written), and ``routing`` on the full router run
+     - reroutes are not built yet; no test
    * - R8
      - A ripped net detours 6 um and loses 10 ps, inside the guard but worse than the no-edit rerun. Re-timing removes the straps beside the slow path, but the stack that caused the detour stands elsewhere, so nothing changes and the loop never ends.
      - high
      - Each reroute is recorded against its candidate. Worse paths are traced to straps and to reroutes, which are reverted together. Rounds are capped and the run ends on the last state whose timing is no worse.
-     - test that plants a slow reroute and sees it reverted (not yet written), and ``timing`` on the full router run
+     - strap reverts are built and traced to coupled nets on the same and the next layers; reroutes are not built yet, so the planted slow reroute has no test
    * - R9
      - Each supply net had 35 mV of its own and the level above had none. A cell with 34 mV of VDD drop and 33 mV of VSS rise passed while it lost 9.6% of its supply.
      - high
      - A cell's drop is its VDD drop plus its VSS rise, held to 35 mV less the level-above share.
-     - count of cells over the block budget from the voltage files of every judged ``ir`` variant, not yet written
+     - ``tests/unit/test_solver.py`` (34 mV plus 33 mV counted over the budget) and the bars script's count of cells over the block budget in every judged ``ir`` variant
    * - R10
      - The start's drop grows with the square of the bump pitch. A pitch of the coarse solder-bump class leaves a block of about 117 um with one site per net or none, so the judge cannot feed it, or nothing can reach the budget.
      - high
      - The pitch lies in the range of fine-pitch flip-chip attach, with at least two by two sites of each net on each block, chosen by a trial and recorded before the freeze.
-     - the router feed trial and the start run, not yet recorded
+     - the router feed trial (run record "Router feed trial"); the full start is not yet judged, and the reduced start has no cell over the budget
    * - R11
      - A round cost a router call over the whole block (about 9 minutes at 45,000 cells), an extraction, four timing runs and two power runs. Three rounds and the setup came to about 55 minutes, one DRT-1231 restart passed the hour, and rounds had no cap.
      - medium
      - One router call a round over the ripped nets only, in a session with the other nets held. Independent runs side by side. Caps of three rounds and 55 minutes, with the time budget derived in the specification.
-     - run time of the full router run, not yet run
+     - the run time of the full router run, not yet run; the reduced router's run took 501 s
    * - R12
      - A CI block of about 5,000 cells is about 40 um across. Under the full blocks' array it gets one site per net or none, and a larger CI block cannot go through the stock flow in about 20 minutes.
      - medium
      - The CI block has its own stated pitch with two by two sites per net. The planted constraint fault sits in the SDC or the run file, so that only re-timing and the checks run again.
-     - CI, not yet built
+     - CI, which runs the tool end to end on the reduced router with its 20 um feed pitch
    * - R13
      - A cell in a region fed through a busy neighbour is declared unfixable once the free tracks near it are used up, and leaves the objective. Straps along its current path nearer the feed pins would still bring it under the budget, so a fixable cell is listed.
      - high
      - Cells stay in the objective until selection ends. The proof then adds every legal candidate along the cell's whole current path from the feed pins, reroutes included, and the cell is listed only if the judged proof state still leaves it over the budget.
-     - unit test on a cell fed through a neighbour's region (not yet written), and the proof runs of the full router run
+     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; the proof runs of the full router run are not yet run
    * - R14
      - The worst cell of every scenario is boxed in, so no batch lowers any worst drop by more than the floor. Selection stops while hundreds of cells elsewhere are still over the budget and straps would fix them.
      - high
      - Selection ends only when the best batch improves neither any scenario's worst drop nor the total excess over the target of the cells still in the objective by more than the floor, or at the caps.
-     - unit test with one boxed-in worst cell and a second region that can be fixed, not yet written
+     - ``tests/unit/test_selection.py``, a boxed-in worst cell beside a fixable region
    * - R15
      - A timing revert restores a ripped net's old wiring, but a later strap now lies on its old track, which makes a short. A strap that tied to the grid through the reverted stack is left with one tie and floats.
      - high
      - Restored wiring is checked against the current occupancy and the ties of dependent straps are counted again. Whatever conflicts or lost its ties is rerouted or reverted before the router's checker runs and the state is accepted.
-     - test that reverts a stack under a dependent strap (not yet written), and ``routing``, ``grid`` and ``lvs`` on the full router run
+     - for straps, every candidate ties to the input's own grid at two points or more, so a revert cannot leave another added strap with fewer ties; reroutes are not built yet, so restored wiring has no test
    * - R16
      - The reroute of net a moves onto a track beside net b on a slow path and slows it. Tracing finds no strap beside b and no reroute of b, so nothing is reverted, and the next reroute session can again put wires beside nets with little slack.
      - medium
      - Worse paths are traced also to rerouted wires of other nets beside their nets. Tracks beside nets under the slack guard are blocked in the reroute session.
-     - test with a reroute that runs beside a critical net (not yet written), and ``timing`` on the full router run
+     - reroutes are not built yet; no test
    * - R17
      - With nothing reserved over the feed pins, the router puts a signal wire on M7 over a pin, or the tool or the baseline puts a strap there. The level above then cannot land its stack, while the judge, which feeds the pins directly, shows nothing wrong.
      - high
      - The M7 landing and V6 cuts over every feed pin are reserved from floorplan onward, and the router, the baseline and the tool all keep other shapes clear of them.
-     - check that no other shape lies on M7 or V6 over a feed pin in the start, the baseline and the output, not yet written
+     - the flow's routing obstructions over every feed pin, and the candidates' keep-out over them; the check of the judged databases is not yet written

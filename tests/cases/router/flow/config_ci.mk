@@ -2,8 +2,9 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # synthesis
-# One threshold flavour: each stage then reads a third of the Liberty, and the reduced block has slack to spare.
-export ASAP7_USE_VT = LVT
+# Two threshold flavours: each stage then reads two thirds of the Liberty, and the reduced block has slack to spare.
+# RVT stays for the ports' driving cell.
+export ASAP7_USE_VT = LVT RVT
 
 # floorplan
 export ROUTER_BUMP_PITCH = 20

@@ -1,5 +1,7 @@
 # router through the stock flow, from the project's root
 ROUTER_FLOW_DIR := tests/cases/router/flow
+# CI has the machine to itself
+ROUTER_CI_CORES ?= $(shell nproc)
 ROUTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 # The platform sets DONT_USE_CELLS itself, so the flow only takes it from the command line. DFFHQx4 has no scan twin.
 ROUTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -20,7 +22,7 @@ endef
 
 .PHONY: router-ci-start router-start router-stream router-vcd router-ci-vcd
 router-ci-start:
-	$(call router_start,build/router_ci,designs/router_ci.json,$(ROUTER_FLOW_DIR)/config.mk $(ROUTER_FLOW_DIR)/config_ci.mk,4)
+	$(call router_start,build/router_ci,designs/router_ci.json,$(ROUTER_FLOW_DIR)/config.mk $(ROUTER_FLOW_DIR)/config_ci.mk,$(ROUTER_CI_CORES))
 
 router-start:
 	$(call router_start,build/router,designs/router.json,$(ROUTER_FLOW_DIR)/config.mk,10)
