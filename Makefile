@@ -4,7 +4,12 @@ OPENROAD_PYTHON ?= /usr/bin/python3
 export PYTHONPATH := $(CURDIR)
 
 .PHONY: test ci full
-test:
+# the routed gcd block that the database tests read
+UNIT_BLOCK := build/tests/gcd/foreign.odb
+$(UNIT_BLOCK):
+	sh tests/unit/routed_gcd.sh
+
+test: $(UNIT_BLOCK)
 	$(PYTHON) -m pytest -q tests/unit
 
 -include tests/cases/router/router.mk
