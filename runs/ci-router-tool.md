@@ -34,3 +34,7 @@ Before that, the selection had not finished one batch in 40 minutes with 41,924 
 ## Not checked
 
 `drc` and `lvs` on the output were started after this record was written and are not part of it. Nothing here is at full size: the full router start was still in the stock flow. The reduced start shows no cell over the budget, so the plan's wish that the start show cells beyond the budget (design review R10) does not hold on this block.
+
+## Picture
+
+`runs/pictures/router_ci_added.png`, drawn by `runs/pictures/draw.py` from the output's DEF and change list, shows the two memories (grey), the stock M5 (blue) and M6 (green) straps and the added straps (red, widened to be seen). Most added metal is vertical M7 and M5 between the memories, where the logic draws its current.
