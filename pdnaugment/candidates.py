@@ -182,7 +182,7 @@ class Generator:
                 rows, track = ragged(low, high)
                 keep = np.isin(track, tracks)
                 add(chosen[rows[keep]], track[keep], rails, pattern)
-        return Ties(parts, {index: built for index, built in self._patterns.values() if built is not None})
+        return Ties(parts, {entry[0]: entry[1] for entry in self._patterns.values() if entry is not None})
 
     def judge(self, net, ties):
         """Mark each tie legal, or list the signal nets that block its pads, or drop it (cuts, pads that
