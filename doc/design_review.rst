@@ -96,4 +96,4 @@ Before any design work, the method was worked through on concrete inputs on whic
      - With nothing reserved over the feed pins, the router puts a signal wire on M7 over a pin, or the tool or the baseline puts a strap there. The level above then cannot land its stack, while the judge, which feeds the pins directly, shows nothing wrong.
      - high
      - The M7 landing and V6 cuts over every feed pin are reserved from floorplan onward, and the router, the baseline and the tool all keep other shapes clear of them.
-     - the flow's routing obstructions over every feed pin, and the candidates' keep-out over them; the check of the judged databases is not yet written
+     - ``tests/unit/test_feed_keepout.py`` (no strap or V6 cut of the other net over a feed pin), and the flow's routing obstructions over every feed pin; a check of the judged databases themselves is not yet written
