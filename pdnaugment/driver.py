@@ -238,6 +238,41 @@ def _couple(snapshot, offered):
                 candidate.neighbours[name] = candidate.neighbours.get(name, 0.0) + max(length, 0) / snapshot.dbu
 
 
+def _own_cuts_apart(candidate):
+    """The candidate with every stack removed whose cuts come closer than the deck allows to another of its vias'
+    cuts on the same cut layer (a stack to the rails under a strap crossing lands beside that crossing's own tie),
+    or None when fewer than two tie points are left."""
+    from . import vias as via_rules
+
+    defs = {record["name"]: via_rules.from_record(record) for record in candidate.via_defs}
+    boxes = []
+    for number, via in enumerate(candidate.vias):
+        definition = defs.get(via.via)
+        if definition is not None:
+            boxes += [(definition.cut, number, box) for box in definition.cut_boxes(via.at)]
+    stacked = {}
+    for via in candidate.vias:
+        stacked[tuple(via.at)] = stacked.get(tuple(via.at), 0) + 1
+    dropped = set()
+    for first in range(len(boxes)):
+        cut, one, a = boxes[first]
+        for second in range(first + 1, len(boxes)):
+            other_cut, two, b = boxes[second]
+            if other_cut != cut or one == two:
+                continue
+            gap = np.hypot(max(0, b[0] - a[2], a[0] - b[2]), max(0, b[1] - a[3], a[1] - b[3]))
+            if gap < via_rules.DECK_CLEARANCE.get(cut, 0):
+                at_one, at_two = tuple(candidate.vias[one].at), tuple(candidate.vias[two].at)
+                dropped.add(at_one if stacked[at_one] >= stacked[at_two] else at_two)
+    if not dropped:
+        return candidate
+    kept = [via for via in candidate.vias if tuple(via.at) not in dropped]
+    if len({tuple(via.at) for via in kept}) < 2:
+        return None
+    candidate.vias = kept
+    return candidate
+
+
 def _slack(timings):
     """{net: worst setup slack in ns over every mode and corner}."""
     worst = {}
@@ -418,6 +453,9 @@ def run(run_path):
     log(f"{len(ripping)} candidates need a reroute and are left out")
     if not offered:
         log("no legal candidate on the allowed layers")
+    spaced = [_own_cuts_apart(candidate) for candidate in offered]
+    log(f"{sum(one is None for one in spaced)} candidates left with fewer than two ties once their own cuts are spaced")
+    offered = [candidate for candidate in spaced if candidate is not None]
     _couple(snapshot, offered)
     pairs = candidates.conflicts(snapshot, offered)
     conflict = {}
