@@ -1,39 +1,43 @@
 # Tool on the reduced router
 
-The reduced router (`router_tile_ci`, 6,443 cells after synthesis, two `fakeram7_256x32`, 20 um feed pitch) went through the stock flow with the sources and settings that commit d8accd2 holds (two threshold flavours), on 4 cores. Its routed database was judged by signoff as the start, the owner's baseline was run on it, and `pdnaugment run` of commit 31b1318 with the CI run file (typical corner added, 8,000 candidates, 12 minutes) made the output. Every figure below is signoff's, from a fresh process, one `--out` folder per variant. The bars table is `python3 -m pdnaugment.bars` over those folders.
+The reduced router (`router_tile_ci`, 6,443 cells after synthesis, two `fakeram7_256x32`, 20 um feed pitch) went through the stock flow with the sources and settings that commit d8accd2 holds (two threshold flavours), on 4 cores. Its routed database was judged by signoff as the start, the owner's baseline was run on it, and `pdnaugment run` of commit 8abb502 with the CI run file (typical corner added, 8,000 candidates, 12 minutes) made the output. Every figure below is signoff's, from a fresh process, one `--out` folder per variant. The bars table is `python3 -m pdnaugment.bars` over those folders.
 
 ## Result
 
 | variant | net | start | baseline | tool | cut |
 | --- | --- | --- | --- | --- | --- |
-| func-zero | VDD | 13.2 mV | 11.2 mV | 9.3 mV | 29.4% |
-| func-zero | VSS | 7.5 mV | 7.4 mV | 5.4 mV | 28.4% |
-| func-upper | VDD | 15.3 mV | 13.4 mV | 11.0 mV | 28.1% |
-| func-upper | VSS | 10.0 mV | 9.8 mV | 7.2 mV | 28.4% |
-| aux-zero | VDD | 11.8 mV | 10.0 mV | 8.3 mV | 29.4% |
-| aux-zero | VSS | 7.4 mV | 7.3 mV | 5.3 mV | 28.4% |
-| aux-upper | VDD | 13.9 mV | 12.2 mV | 10.0 mV | 28.1% |
-| aux-upper | VSS | 9.9 mV | 9.7 mV | 7.1 mV | 28.7% |
+| func-zero | VDD | 13.2 mV | 11.2 mV | 9.5 mV | 28.1% |
+| func-zero | VSS | 7.5 mV | 7.4 mV | 5.4 mV | 28.0% |
+| func-upper | VDD | 15.3 mV | 13.4 mV | 11.3 mV | 26.1% |
+| func-upper | VSS | 10.0 mV | 9.8 mV | 7.2 mV | 28.5% |
+| aux-zero | VDD | 11.8 mV | 10.0 mV | 8.5 mV | 28.1% |
+| aux-zero | VSS | 7.4 mV | 7.3 mV | 5.2 mV | 28.8% |
+| aux-upper | VDD | 13.9 mV | 12.2 mV | 10.3 mV | 25.9% |
+| aux-upper | VSS | 9.9 mV | 9.7 mV | 7.1 mV | 28.9% |
 
-The worst standard cell (VDD drop plus VSS rise) went from 21.0 to 16.3 mV in func-upper. No cell was over the 33.9 mV block budget at the start, so that bar says nothing on this block. Every slack item of signoff's timing check (setup, hold, output setup and hold, recovery, removal, pulse width, minimum period, at SS, TT and FF in both modes) stayed within 1 ps of the start, with no failing endpoint in either. The worst change was 0.9 ps of output hold at SS. `grid`, `frozen` and `routing` passed on the output:
+The worst standard cell (VDD drop plus VSS rise) went from 21.0 to 16.7 mV in func-upper. No cell was over the 33.9 mV block budget at the start, so that bar says nothing on this block. Every slack item of signoff's timing check (setup, hold, output setup and hold, recovery, removal, pulse width, minimum period, at SS, TT and FF in both modes) stayed within 1 ps of the start, with no failing endpoint in either. The worst change was 0.9 ps of output hold at SS. `grid`, `frozen`, `routing`, `drc` and `lvs` passed on the output, whose GDS was streamed again from its database:
 
     PASS  grid         7 of 7 items passed
-    PASS  frozen       5 of 5 items passed
     PASS  slack        48 of 48 items passed
     PASS  routing      4 of 4 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
     bars: 68 met, 0 missed
 
-The tool added 115 straps (62 on M7, 43 on M5, 12 on M6, 2 on M3) and 4,798 vias in 501 s. Its own model read 13.28 and 7.52 mV for the start's func-zero VDD and VSS, against signoff's 13.2 and 7.5 mV, and 9.36 and 5.39 mV for the output, against 9.3 and 5.4 mV. The selection stopped on the benefit floor after seven batches, and one re-timing round found no endpoint worse.
+The deck's markers in rules that stock blocks also break rose from 12,395 on the start to 13,281 on the output. Nearly all are V5.M6.AUX.2, which the deck counts at every V5 cut that is not at an M6 line end, pdngen's own cuts included. The specification's bar of no more markers than the start is therefore missed by 886 markers, and stays listed in the README.
+
+The tool added 107 straps (56 on M7, 43 on M5, 7 on M6, 1 on M3) and 4,395 vias in 659 s. Its own model read 13.28 and 7.52 mV for the start's func-zero VDD and VSS, against signoff's 13.2 and 7.5 mV, and 9.53 and 5.42 mV for the output, against 9.5 and 5.4 mV. The selection stopped on its time cap after eight batches, and one re-timing round found no endpoint worse.
 
 ## What failed first
 
-The first output of this block failed `routing` with 235 shorts, nearly all on M3 at 0.54 um steps along added M3 and M5 straps. Those candidates carried via stacks through signal wires and were meant to be legal only once their signal nets were rerouted. Reroutes are not built, so the driver now leaves every such candidate out (2,107 of 7,199 here). The rerun above is the one recorded.
+The first output of this block failed `routing` with 235 shorts, nearly all on M3 at 0.54 um steps along added M3 and M5 straps. Those candidates carried via stacks through signal wires and were meant to be legal only once their signal nets were rerouted. Reroutes are not built, so the driver now leaves every such candidate out (2,107 of 7,199 here). The second output then passed `routing` but failed `drc` with three V6 spacing markers. A strap's stack down to the rails sat beside its own tie to the M6 strap it crossed, and their V6 cuts stood under the deck's 45 nm. The driver now drops such a stack from its candidate. The third run, recorded above, is clean.
 
 Before that, the selection had not finished one batch in 40 minutes with 41,924 candidates. The profile put 85% of the time in small dense solves that the BLAS ran on many threads under a loaded machine. One BLAS thread made them nine times faster, and the run file now caps the candidates.
 
 ## Not checked
 
-`drc` and `lvs` on the output were started after this record was written and are not part of it. Nothing here is at full size: the full router start was still in the stock flow. The reduced start shows no cell over the budget, so the plan's wish that the start show cells beyond the budget (design review R10) does not hold on this block.
+Nothing here is at full size: the full router start was still in the stock flow. The reduced start shows no cell over the budget, so the plan's wish that the start show cells beyond the budget (design review R10) does not hold on this block.
 
 ## Picture
 
