@@ -32,20 +32,29 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Status
 
-Figures below come from commit recorded in each run record under `runs/`.
+The figures below come from the run record "Tool on the reduced router" (the tool at commit 8abb502).
 
-Met on the reduced router (run record `runs/ci-router-tool.md`): the tool's output is judged by signoff in a fresh process in all four `ir` variants, and timing, grid, frozen and routing on the output.
+| bar | reduced router |
+| --- | --- |
+| worst drop per net at least 25% below the start, four variants | met, 25.9% to 28.9% |
+| worst drop below the owner's baseline, four variants | met, by 1.9 to 2.6 mV |
+| no standard cell over the 33.9 mV block budget | met, but the start had none either |
+| setup and hold no worse than the start, every mode and corner | met, worst change 0.9 ps |
+| placement and netlist unchanged (`frozen`) | met |
+| no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules, missed for the stock-rule marker count (known issue 4) |
+| replay gives the same shapes | met in CI, shape by shape |
 
-Open: the full-size router start is still going through the stock flow, so the start, the baseline and the tool have no full-size figures yet, and the correlation margin has not been measured on the full block.
+Nothing has been judged at full size: the router's start was still in the stock flow when these figures were taken. The first release's bars are therefore open.
 
 ## Known issues
 
-1. The full-size router has not been judged. Its stock flow spent over an hour in the global-route repair at the chosen 850 ps period. The first release's bars are therefore unmet and unmeasured at full size.
-2. Reroutes are not built. Candidates whose via stack needs a signal's track are left out, which costs the tool the stacks that would land under M3 and M4 signal wiring. The second-review cases on restoring rerouted wiring and on tracing rerouted neighbours apply once reroutes exist.
-3. `reapply` (the netlist-drop command of the second release) is not built and refuses to run.
-4. The stock start of the reduced router has no standard cell over the block budget of 33.9 mV. The feed trial on the full block's placed database (runs/router-feed-trial.md) also showed none at 50 um per net, so the start may not show cells beyond the budget as the plan asks (design review R10).
-5. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) for every V5 cut that is not at an M6 line end, pdngen's own cuts included. Every added V5 tie raises that count, so the specification's "no more markers than the start" cannot hold for added V5 ties as written. Judged rules are unchanged.
+1. The full-size router has not been judged, so the start, the baseline, the tool and the model margin have no full-size figures. Its stock flow spent over an hour in global-route repair at the chosen 850 ps.
+2. Reroutes are not built. Candidates whose via stack needs a signal's track are left out (2,107 of 7,199 on the reduced router). The review cases on restoring rerouted wiring and on tracing rerouted neighbours wait for them.
+3. `reapply`, the netlist-drop command of the second release, is not built and refuses to run.
+4. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. On the reduced router the output has 886 more such markers than the start (13,281 against 12,395), so the specification's "no more markers than the start" is missed. No judged rule is broken.
+5. The reduced router's start has no standard cell over the block budget, and the feed trial on the full block's placed database showed none at 50 um per net either, so the start may not show cells beyond the budget as the plan asks (design review R10).
 6. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500.
-7. The memory-current upper bound is a placeholder of 1.0 mA for each memory, pending its derivation from the Liberty pin loads.
-8. The tool times the slow, typical and fast corners as the judge does, but not pulse width, minimum period or clock skew, since straps stay off clock nets.
-9. CI's end-to-end part takes the reduced router through the whole stock flow, which took 40 minutes on a loaded machine during development; CI therefore runs past its 20-minute aim.
+7. The memory-current upper bound (1.0 mA a memory in the CI run file) is a placeholder until its derivation from the Liberty pin loads is recorded.
+8. The tool times the slow, typical and fast corners as the judge does, but does not mirror pulse width, minimum period or clock skew, since straps stay off clock nets.
+9. The selection's candidate stamps take most of a run (about four minutes for 5,000 candidates on a loaded machine), so the run file caps the candidates and the selection often stops on its time cap rather than on the benefit floor.
+10. CI's end-to-end part takes the reduced router through the whole stock flow, which runs past CI's 20-minute aim.
