@@ -57,4 +57,5 @@ Nothing has been judged at full size: the router's start was still in the stock 
 7. The memory-current upper bound (1.0 mA a memory in the CI run file) is a placeholder until its derivation from the Liberty pin loads is recorded.
 8. The tool times the slow, typical and fast corners as the judge does, but does not mirror pulse width, minimum period or clock skew, since straps stay off clock nets.
 9. The selection's candidate stamps take most of a run (about four minutes for 5,000 candidates on a loaded machine), so the run file caps the candidates and the selection often stops on its time cap rather than on the benefit floor.
-10. CI's end-to-end part takes the reduced router through the whole stock flow, which runs past CI's 20-minute aim.
+10. An unfixable proof is decided in the tool's model only. Writing each proof state as its own database and having signoff judge it, as the specification asks before a cell is listed, is not built. No run so far has listed a cell.
+11. CI's end-to-end part takes the reduced router through the whole stock flow, which runs past CI's 20-minute aim.
