@@ -54,7 +54,7 @@ Nothing has been judged at full size: the router's start was still in the stock 
 4. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. On the reduced router the output has 886 more such markers than the start (13,281 against 12,395), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 5. The reduced router's start has no standard cell over the block budget, and the feed trial on the full block's placed database showed none at 50 um per net either, so the start may not show cells beyond the budget as the plan asks (design review R10).
 6. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500.
-7. The memory-current upper bound (1.0 mA a memory in the CI run file) is a placeholder until its derivation from the Liberty pin loads is recorded.
+7. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
 8. The tool times the slow, typical and fast corners as the judge does, but does not mirror pulse width, minimum period or clock skew, since straps stay off clock nets.
 9. The selection's candidate stamps take most of a run (about four minutes for 5,000 candidates on a loaded machine), so the run file caps the candidates and the selection often stops on its time cap rather than on the benefit floor.
 10. An unfixable proof is decided in the tool's model only. Writing each proof state as its own database and having signoff judge it, as the specification asks before a cell is listed, is not built. No run so far has listed a cell.
