@@ -61,7 +61,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - The start's drop grows with the square of the bump pitch. A pitch of the coarse solder-bump class leaves a block of about 117 um with one site per net or none, so the judge cannot feed it, or nothing can reach the budget.
      - high
      - The pitch lies in the range of fine-pitch flip-chip attach, with at least two by two sites of each net on each block, chosen by a trial and recorded before the freeze.
-     - the router feed trial (run record "Router feed trial"); the full start is not yet judged, and the reduced start has no cell over the budget
+     - the router feed trial (run record "Router feed trial") and the judged full start, with 16,000 to 37,000 cells over the block budget by variant (run record "Router start at full size"); the reduced start has none
    * - R11
      - A round cost a router call over the whole block (about 9 minutes at 45,000 cells), an extraction, four timing runs and two power runs. Three rounds and the setup came to about 55 minutes, one DRT-1231 restart passed the hour, and rounds had no cap.
      - medium

@@ -56,6 +56,6 @@ At full size only the start has been judged (run record "Router start at full si
 6. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500.
 7. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
 8. The tool times the slow, typical and fast corners as the judge does, but does not mirror pulse width, minimum period or clock skew, since straps stay off clock nets.
-9. The selection's candidate stamps take most of a run (about four minutes for 5,000 candidates on a loaded machine), so the run file caps the candidates and the selection often stops on its time cap rather than on the benefit floor.
+9. The selection's candidate stamps take most of a run: about four minutes for 5,000 candidates on the reduced router and over a quarter of an hour for 3,700 on the full one, on a loaded machine. The run file caps the candidates, and the selection often stops on its time cap rather than on the benefit floor.
 10. An unfixable proof is decided in the tool's model only. Writing each proof state as its own database and having signoff judge it, as the specification asks before a cell is listed, is not built. No run so far has listed a cell.
 11. CI's end-to-end part takes the reduced router through the whole stock flow, which runs past CI's 20-minute aim.
