@@ -13,6 +13,19 @@ The worst VDD drop sits at a leaf clock buffer in the top right corner (106.9, 1
 
 The tool's own model read the same database at 34.48 and 38.19 mV (func-zero) and 47.69 and 53.06 mV (func-upper), within 0.3% of signoff's worst figures.
 
+## Owner's baseline
+
+The owner's script ran on this start with its region taken from the func-upper voltage files. Cells over the budget cover nearly the whole core, so it added 65 M5 and 40 M6 straps a net at the grid's pitch, half a pitch off the stock ones, with 838 and 752 stacks to the rails. Judged the same way:
+
+| variant | VDD drop | VSS rise | worst cell | cells over 33.9 mV |
+| --- | --- | --- | --- | --- |
+| func-zero | 22.3 mV | 28.7 mV | 35.4 mV | 6 |
+| func-upper | 30.7 mV | 39.8 mV | 48.3 mV | 20,475 |
+| aux-zero | 22.4 mV | 24.8 mV | 31.0 mV | 0 |
+| aux-upper | 30.9 mV | 36.0 mV | 43.9 mV | 14,081 |
+
+The baseline cuts each net's worst drop by 25% to 36%, because on this block the worst region is the whole core and the script fills it. The tool must therefore beat a strong baseline, and its candidate cap (known issue 9 of the README) matters here.
+
 ## Not yet done
 
-The owner's baseline ran on this start (65 M5 and 40 M6 straps a net over a region that covers nearly the whole core), but its four `ir` variants had not finished when this record was written. The tool's first run on this start was still in its selection, and neither its output nor timing, routing, drc and lvs of the start were judged. The first release's bars are therefore unmeasured.
+The tool's first run on this start was still in its selection when this record was written, and neither its output nor timing, routing, drc and lvs of the start and the baseline were judged. The first release's bars are therefore unmeasured.
