@@ -44,11 +44,11 @@ The figures below come from the run record "Tool on the reduced router" (the too
 | no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules, missed for the stock-rule marker count (known issue 4) |
 | replay gives the same shapes | met in CI, shape by shape |
 
-At full size only the start has been judged (run record "Router start at full size"): 34.6 to 53.2 mV per net and 16,000 to 37,000 cells over the block budget, depending on the variant. The baseline's and the tool's full-size runs had not finished, so the first release's bars are open.
+At full size only the start has been judged (run record "Router start at full size"): 34.6 to 53.2 mV per net and 16,000 to 37,000 cells over the block budget, depending on the variant. The owner's baseline, judged the same way, cuts each net's worst drop by 25% to 36%. The tool's full-size run had not finished, so the first release's bars are open.
 
 ## Known issues
 
-1. The tool and the baseline have no judged full-size figures yet, and the model margin has not been measured there. The full router's stock flow spent over an hour in global-route repair at the chosen 850 ps, and the judged start came late in the session.
+1. The tool has no judged full-size figures yet, and the model margin has not been measured there. The full router's stock flow spent over an hour in global-route repair at the chosen 850 ps, and the judged start came late in the session.
 2. Reroutes are not built. Candidates whose via stack needs a signal's track are left out (2,107 of 7,199 on the reduced router). The review cases on restoring rerouted wiring and on tracing rerouted neighbours wait for them.
 3. `reapply`, the netlist-drop command of the second release, is not built and refuses to run.
 4. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. On the reduced router the output has 886 more such markers than the start (13,281 against 12,395), so the specification's "no more markers than the start" is missed. No judged rule is broken.
