@@ -1,0 +1,95 @@
+# Router start
+
+The start is the full router tile (`router_tile`) taken through the stock ORFS flow for ASAP7 by `make router-start`,
+with the settings of tests/cases/router/flow/config.mk, and judged by `signoff` with signoff/router.toml. Every
+stage's database is kept in build/router/results/asap7/router/base/ (1_synth.odb to 6_final.odb, with 6_final.spef,
+6_final.v and 6_final.gds). The mode workloads on the final netlist are build/router/func.vcd and
+build/router/aux.vcd (`make router-vcd`).
+
+## Sources and settings
+
+The RTL was taken at commit c193014. The flow copies each input into build/router/inputs and redoes a stage only when
+the hash of its inputs changes (build/router/stamps).
+
+| file | sha256 (first 16) |
+| --- | --- |
+| tests/cases/router/rtl/router_arbiter.sv | b9f4aaf186be2831 |
+| tests/cases/router/rtl/router_reset_sync.sv | de676437e589d195 |
+| tests/cases/router/rtl/router_clock_mux.sv | c80966bdb0beda8d |
+| tests/cases/router/rtl/router_flop_fifo.sv | 193840f40aef7bd2 |
+| tests/cases/router/rtl/router_async_fifo.sv | e4a47b5dbe91d644 |
+| tests/cases/router/rtl/router_ecc.sv | e11ec5311fef1513 |
+| tests/cases/router/rtl/router_input_buffer.sv | 075f9b209241f71f |
+| tests/cases/router/rtl/router_core.sv | 7e6258357999efcb |
+| tests/cases/router/rtl/router_ni.sv | b3982705cbe59cf5 |
+| tests/cases/router/rtl/router_tile.sv | c7173f6b1405ba2b |
+| designs/router.json | 1d48760a93d0949c |
+| tests/cases/router/flow/config.mk | fb6975cb08880164 |
+| tests/cases/router/flow/func.sdc | 0440a7a2b349d7d5 |
+| tests/cases/router/flow/feed.tcl | 24604225964bf1a5 |
+| tests/cases/router/flow/macros.tcl | b048b47dfa0fbfc0 |
+| tests/cases/router/flow/cts_pre.tcl | 4d9c3313cecde6ad |
+| tests/cases/router/flow/cts_post.tcl | fb4635827cad256c |
+| tests/cases/router/flow/parasitics.tcl | a5e51c0c273586c5 |
+
+Tools: OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8, signoff 1.6d. The main settings: corners slow and fast (SS and FF
+Liberty, memories' views in both), synthesis at WC with slang, `-noabc`, no adder map, LVT RVT SLVT, DFFHQx4 barred;
+core utilisation 60% at floorplan, memories in fixed columns with their pins on the M4 tracks; hold margin 15 ps;
+tree repair after the constraints are read again with the tree built, memories' clocks on the register tree; clock
+wires estimated on M5; routing up to M7; the final report reads the SPEF for each corner. Periods: 850 ps on the
+router clocks, 900 ps on the host clock (router-clock-trial.md).
+
+## Feed and memory currents
+
+Each net has four bump sites of three M6 pins each, at a 50 um per-net pitch with 16 um footprints, centred on the
+131 um core, with M7 and V6 obstructions over every pin (router-feed-trial.md). VDD sites stand at x and y of 29.05 and
+79.06 um, VSS sites at 54.05 and 104.06 um. The upper memory case adds 0.9002 mW to each fakeram7_256x34 and 0.6797 mW to
+each fakeram7_256x32 (router-memory-current.md).
+
+## Flow
+
+| figure | value |
+| --- | --- |
+| standard cells (with signal pins) | 48,715, of which 1,089 hold buffers |
+| memories | 12 (10 fakeram7_256x34, 2 fakeram7_256x32) |
+| core | 131.1 x 131.0 um |
+| design area | 10,757 um2, 63% of the core |
+| run time on 10 cores, machine shared | 216 minutes: tree stage 51, global route 82, detailed route 61 |
+| flow's final slack, slow corner | setup -12.7 ps, hold +27.4 ps |
+| flow's final slack, fast corner | setup +202.1 ps, hold +11.1 ps |
+
+The tree stage's repair took setup from -146 ps to +0.2 ps at the placer's parasitics, and global route's repair from
+-40 ps to +0.2 ps. The extracted block then lost 13 ps.
+
+## Judged figures
+
+### Static drop
+
+Each variant was judged by `signoff run signoff/router.toml --only ir -D mode=MODE -D memory=CASE`, into
+build/signoff/router_start_ir_MODE_CASE/. The per-net figures are the judge's. The per-instance sum adds, for each of
+the 48,715 standard cells with signal pins, its worst VDD terminal's drop to its worst VSS terminal's rise, read from
+ir/VDD.voltage.csv and ir/VSS.voltage.csv. The block budget is 33.9 mV (35 mV less the specification's 1.1 mV share).
+
+| variant | logic power | memory power | worst VDD drop | worst VSS rise | worst VDD drop plus VSS rise | cells over 33.9 mV |
+| --- | --- | --- | --- | --- | --- | --- |
+| func-zero | 24.39 mW | 0 | 34.6 mV (4.94%) | 38.3 mV (5.47%) | 48.44 mV | 21,976 |
+| aux-zero | 22.66 mW | 0 | 34.7 mV (4.96%) | 33.2 mV (4.74%) | 44.37 mV | 16,355 |
+| func-upper | 24.39 mW | 10.36 mW | 47.8 mV (6.82%) | 53.2 mV (7.60%) | 67.81 mV | 37,463 |
+| aux-upper | 22.66 mW | 10.36 mW | 48.0 mV (6.85%) | 48.0 mV (6.86%) | 61.43 mV | 36,232 |
+
+The worst cells are leaf clock buffers and the logic around them: the worst VDD drop sits at
+`clkbuf_leaf_182_clk_router` (106.92, 119.61), in the top-right corner, furthest from the VDD sites, and the worst VSS
+rise at `clkbuf_5_0__f_clk_router` (25.164, 15.12), in the bottom-left corner, furthest from the VSS sites. The worst
+sum in every variant falls on `clkbuf_leaf_117_clk_router` or `clkbuf_leaf_187_clk_router`.
+
+From func-zero's report:
+
+    FAIL  ir           1 of 2 items passed, 724 s
+            fail drop/VSS: 5.4727 % (at most 5), 38.3 mV at clkbuf_5_0__f_clk_router (25.164, 15.12)
+            note: static, with ideal supplies: VDD over its 12 pin shapes on M6; VSS over its 12 pin shapes on M6
+
+FIGURES
+
+## What failed
+
+FAILED
