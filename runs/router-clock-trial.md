@@ -40,5 +40,8 @@ The reduced block uses the same constraint file and periods. It needs only about
 | clk_aux | 0.85 | 0.85 |
 | clk_host | 0.90 | 0.90 |
 
-Not checked by the trial: the clock tree's skew and the routed parasitics. The full start's judged slack shows whether
-the 2% was closed (runs/router-start.md).
+Not checked by the trial: the clock tree's skew and the routed parasitics. On the full start the tree stage's repair
+closed setup at the placer's parasitics (-146 ps to +0.2 ps) and global route's repair did the same (-40 ps to
++0.2 ps), but the extracted block misses by 12.7 ps at the slow corner on six endpoints, in both modes. The flow's
+limit on this block is therefore about 863 ps, and 850 ps stands 1.5% under it (router-start.md). The reduced block
+meets 850 ps with 22.9 ps to spare.

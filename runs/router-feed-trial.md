@@ -41,8 +41,11 @@ The per-net pitch is 50 um (neighbouring bumps 35.4 um apart), with 16 um footpr
 of the pitches tried. The array is centred on the core. Each net then has four sites of three pins each on the full
 block. By the reduced block's calibration the start should exceed the 33.9 mV block budget by about a quarter with the
 memories at zero, and by more in the upper case, whose twelve memories add several milliwatts beside the datapath.
-A 40 um pitch would leave the zero case under the budget. The judged start records whether that holds
-(router-start.md).
+A 40 um pitch would leave the zero case under the budget.
+
+The judged start bears this out. At 24.4 mW in mode func the worst sum is 48.4 mV with the memories at zero and
+67.8 mV in the upper case, and 22.0 and 37.5 thousand of the 48.7 thousand standard cells exceed 33.9 mV
+(router-start.md). The calibration from the reduced block had predicted about 43 mV for the zero case.
 
 The reduced block, 53 um across, has its own per-net pitch of 20 um with 6 um footprints, chosen only to give each
 net two by two sites on its core. It stands for no package.

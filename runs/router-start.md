@@ -88,8 +88,43 @@ From func-zero's report:
             fail drop/VSS: 5.4727 % (at most 5), 38.3 mV at clkbuf_5_0__f_clk_router (25.164, 15.12)
             note: static, with ideal supplies: VDD over its 12 pin shapes on M6; VSS over its 12 pin shapes on M6
 
-FIGURES
+### Other checks
+
+| check | verdict | figures |
+| --- | --- | --- |
+| slack, both modes, SS TT FF | fail at SS | setup -12.7 ps at SS in both modes, 6 of 8257 endpoints, 26.3 ps in all (`core.credit[23]` to `core.switch_input[2].arbiter.above_last[3]`); hold met |
+| electrical | fail at SS | 6 pins over the Liberty's 320 ps slew limit, worst 320.9 ps at `_61855_/A2` |
+| corners, parasitics | pass | one set of RC rules for both corners |
+| routing | pass | no router marker, open, short or pin outside the die |
+| grid | pass | both nets in one piece, each fed over its 12 pins |
+| drc | pass | 40 of 196 windows; 17,716 markers in the 16 rules that stock blocks break too |
+| lvs | pass | memories as black boxes by their LEF pins |
+
+CHECKS
 
 ## What failed
 
-FAILED
+The start fails three things, each as the flow left it.
+
+- `ir`: the per-net 5% bar fails on VSS in func-zero and on both nets in both upper variants. This is what the feed
+  was chosen to show. Every variant has standard cells over the 33.9 mV block budget, from 16,355 (aux-zero) to
+  37,463 (func-upper). The worst instance sum is 1.43 times the budget with the memories at zero and 2.0 times in
+  func-upper, so the upper case asks the tool to halve the worst drop.
+- `slack`: setup misses by 12.7 ps at the slow corner on six endpoints in both modes. The 850 ps period is about 1.5%
+  under what the stock flow closes on this block. The flow's own final report showed the same -12.7 ps.
+- `electrical`: six input pins see 320.9 ps of slew against the 320 ps limit at the slow corner, after extraction.
+  The flow's repair, which works on estimated parasitics, left them just under.
+
+Not run on the start: the function, logic, placement, power and project groups, and the crossings check, which
+passed on the reduced start. The `power` check's own items were not judged on the full block, though `ir` computed
+the same power for each variant (24.39 mW in func, 22.66 mW in aux).
+
+## Reduced start
+
+`make router-ci-start` took the reduced block (`router_tile_ci`, 6,493 cells after synthesis, two fakeram7_256x32)
+to 6_final in 27 minutes on 4 cores while the full flow ran beside it, 18 of them in detailed routing. That is over
+the 8 minutes asked of it. `signoff run signoff/router_ci.toml --only timing,routing,grid,power,ir --out
+build/signoff_ci_start` passed every item: setup +22.9 ps and hold +12.8 ps (FF), 4.06 mW on the func workload,
+worst VDD drop 13.2 mV and VSS rise 7.5 mV, a worst sum of 18.5 mV, no cell over 33.9 mV. Its drc, lvs and crossings
+passed as well (build/signoff_ci_decks, build/signoff_ci_crossings). Its feed is a 20 um per-net pitch with 6 um
+footprints, four sites per net.
