@@ -92,19 +92,28 @@ From func-zero's report:
 
 | check | verdict | figures |
 | --- | --- | --- |
-| slack, both modes, SS TT FF | fail at SS | setup -12.7 ps at SS in both modes, 6 of 8257 endpoints, 26.3 ps in all (`core.credit[23]` to `core.switch_input[2].arbiter.above_last[3]`); hold met |
+| slack, both modes | fail at SS | setup -12.7 ps (SS), +141.3 ps (TT), +203.1 ps (FF); hold +28.4, +17.6, +11.2 ps; the same in both modes. At SS 6 of 8,257 endpoints miss, 26.3 ps in all (`core.credit[23]` to `core.switch_input[2].arbiter.above_last[3]`) |
+| clocks | fail at TT | clock-pin slew 64.3 ps against 60 ps on 7 of 7,740 pins (`core.allocator[1].traffic_class[0].arbiter.above_last[6]`); latency 266 ps, skew 39.8 ps, port skew 25.1 ps, within limits |
 | electrical | fail at SS | 6 pins over the Liberty's 320 ps slew limit, worst 320.9 ps at `_61855_/A2` |
+| sdc, constrained, exceptions | pass | 21,174 timed endpoints, 20 exceptions covering 688 endpoints, longest bound 0.85 ns |
 | corners, parasitics | pass | one set of RC rules for both corners |
 | routing | pass | no router marker, open, short or pin outside the die |
 | grid | pass | both nets in one piece, each fed over its 12 pins |
 | drc | pass | 40 of 196 windows; 17,716 markers in the 16 rules that stock blocks break too |
 | lvs | pass | memories as black boxes by their LEF pins |
 
-CHECKS
+The checks above ran as `signoff run signoff/router.toml --only timing,routing,grid` into
+build/signoff/router_start_checks, and as `--only drc` and `--only lvs` into build/signoff/router_start_drc and
+build/signoff/router_start_lvs. From the first:
+
+    FAIL  slack        46 of 48 items passed, 820 s
+            fail setup/func/SS: -0.012657 ns (at least 0), core.credit[23]$_DFFE_PN0P_/QN to core.switch_input[2].arbiter.above_last[3]$_DFFE_PN1P_/D; 6 of 8257 endpoints miss, by 0.02628 ns in all
+    FAIL  clocks       14 of 16 items passed, 3690 s
+            fail slew/func/TT: 64.331 ps (at most 60), core.allocator[1].traffic_class[0].arbiter.above_last[6]$_DFFE_PN1P_/CLK; 7 of 7740 pins over
 
 ## What failed
 
-The start fails three things, each as the flow left it.
+The start fails four things, each as the flow left it.
 
 - `ir`: the per-net 5% bar fails on VSS in func-zero and on both nets in both upper variants. This is what the feed
   was chosen to show. Every variant has standard cells over the 33.9 mV block budget, from 16,355 (aux-zero) to
@@ -114,6 +123,9 @@ The start fails three things, each as the flow left it.
   under what the stock flow closes on this block. The flow's own final report showed the same -12.7 ps.
 - `electrical`: six input pins see 320.9 ps of slew against the 320 ps limit at the slow corner, after extraction.
   The flow's repair, which works on estimated parasitics, left them just under.
+- `clocks`: seven clock pins see up to 64.3 ps of slew at the typical corner, against the kit's 60 ps. The tree was
+  built with the clock wires estimated on M5 (19 ohm/um), and some leaf nets routed on the lower layers came out
+  slower than that estimate.
 
 Not run on the start: the function, logic, placement, power and project groups, and the crossings check, which
 passed on the reduced start. The `power` check's own items were not judged on the full block, though `ir` computed
