@@ -124,8 +124,8 @@ The start fails four things, each as the flow left it.
 - `electrical`: six input pins see 320.9 ps of slew against the 320 ps limit at the slow corner, after extraction.
   The flow's repair, which works on estimated parasitics, left them just under.
 - `clocks`: seven clock pins see up to 64.3 ps of slew at the typical corner, against the kit's 60 ps. The tree was
-  built with the clock wires estimated on M5 (19 ohm/um), and some leaf nets routed on the lower layers came out
-  slower than that estimate.
+  built with the clock wires estimated on M5 (19 ohm/um); whether the routed leaf nets' layers explain the excess
+  was not examined.
 
 Not run on the start: the function, logic, placement, power and project groups, and the crossings check, which
 passed on the reduced start. The `power` check's own items were not judged on the full block, though `ir` computed
