@@ -95,6 +95,7 @@ From func-zero's report:
 | slack, both modes | fail at SS | setup -12.7 ps (SS), +141.3 ps (TT), +203.1 ps (FF); hold +28.4, +17.6, +11.2 ps; the same in both modes. At SS 6 of 8,257 endpoints miss, 26.3 ps in all (`core.credit[23]` to `core.switch_input[2].arbiter.above_last[3]`) |
 | clocks | fail at TT | clock-pin slew 64.3 ps against 60 ps on 7 of 7,740 pins (`core.allocator[1].traffic_class[0].arbiter.above_last[6]`); latency 266 ps, skew 39.8 ps, port skew 25.1 ps, within limits |
 | electrical | fail at SS | 6 pins over the Liberty's 320 ps slew limit, worst 320.9 ps at `_61855_/A2` |
+| crossings | pass | every crossing listed in signoff/router.limits.toml, in both modes (build/signoff/router_start_crossings) |
 | sdc, constrained, exceptions | pass | 21,174 timed endpoints, 20 exceptions covering 688 endpoints, longest bound 0.85 ns |
 | corners, parasitics | pass | one set of RC rules for both corners |
 | routing | pass | no router marker, open, short or pin outside the die |
@@ -127,8 +128,8 @@ The start fails four things, each as the flow left it.
   built with the clock wires estimated on M5 (19 ohm/um); whether the routed leaf nets' layers explain the excess
   was not examined.
 
-Not run on the start: the function, logic, placement, power and project groups, and the crossings check, which
-passed on the reduced start. The `power` check's own items were not judged on the full block, though `ir` computed
+Not run on the start: the function and project groups, the logic group but for crossings, and the placement and
+power checks. The `power` check's own items were not judged on the full block, though `ir` computed
 the same power for each variant (24.39 mW in func, 22.66 mW in aux).
 
 ## Reduced start
