@@ -15,8 +15,8 @@ We assume a fine-pitch flip-chip attach of the kind that dies of this class of p
 The trial read the full block's placed database from the clock trial (router-clock-trial.md), replaced the pins for
 each pitch in the same session, and ran `analyze_power_grid` on VDD and VSS with the judge's sheet and cut
 resistances. Instance power came from the timer at the typical corner, with the constraints at the chosen periods
-(850 ps router, 900 ps host) and the timer's default activity. The RTL workload's dump did not annotate the flat
-netlist (its register names sit in nested scopes, the netlist's in one), so its toggle rate was counted instead:
+(850 ps router, 900 ps host) and the timer's default activity. The RTL workload's dump did not annotate the placed
+netlist (the timer annotates cell pins, and an RTL dump names only signals), so its toggle rate was counted instead:
 0.096 toggles per bit and cycle in mode func, close to the default, and 0.038 in mode aux. Memories drew nothing
 (zeroed Liberty). There was no clock tree yet.
 
