@@ -59,3 +59,4 @@ At full size only the start has been judged (run record "Router start at full si
 9. The selection's candidate stamps take most of a run: about four minutes for 5,000 candidates on the reduced router and over a quarter of an hour for 3,700 on the full one, on a loaded machine. The run file caps the candidates, and the selection often stops on its time cap rather than on the benefit floor.
 10. An unfixable proof is decided in the tool's model only. Writing each proof state as its own database and having signoff judge it, as the specification asks before a cell is listed, is not built. No run so far has listed a cell.
 11. CI's end-to-end part takes the reduced router through the whole stock flow, which runs past CI's 20-minute aim.
+12. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow, not to the tool.

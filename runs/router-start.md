@@ -1,4 +1,4 @@
-# Router start
+# Router start at full size
 
 The start is the full router tile (`router_tile`) taken through the stock ORFS flow for ASAP7 by `make router-start`,
 with the settings of tests/cases/router/flow/config.mk, and judged by `signoff` with signoff/router.toml. Every
@@ -131,6 +131,29 @@ The start fails four things, each as the flow left it.
 Not run on the start: the function and project groups, the logic group but for crossings, and the placement and
 power checks. The `power` check's own items were not judged on the full block, though `ir` computed
 the same power for each variant (24.39 mW in func, 22.66 mW in aux).
+
+## Owner's baseline
+
+The owner's script (`baseline/owner_straps.tcl`) ran on this start with its region taken from the func-upper voltage
+files. Cells over the budget cover nearly the whole core, so it added 65 M5 and 40 M6 straps a net at the grid's pitch,
+half a pitch off the stock ones, with 838 and 752 stacks to the rails. Each variant was judged the same way, into
+build/signoff/lead_full_base_MODE_CASE/.
+
+| variant | worst VDD drop | worst VSS rise | worst VDD drop plus VSS rise | cells over 33.9 mV |
+| --- | --- | --- | --- | --- |
+| func-zero | 22.3 mV | 28.7 mV | 35.4 mV | 6 |
+| func-upper | 30.7 mV | 39.8 mV | 48.3 mV | 20,475 |
+| aux-zero | 22.4 mV | 24.8 mV | 31.0 mV | 0 |
+| aux-upper | 30.9 mV | 36.0 mV | 43.9 mV | 14,081 |
+
+The baseline cuts each net's worst drop by 25% to 36%, because on this block the worst region is the whole core and
+the script fills it. The tool must therefore beat a strong baseline. Timing, routing, drc and lvs of the baseline were
+not judged.
+
+## Model against the judge
+
+The tool's own model read the start at 34.48 and 38.19 mV (func-zero) and 47.69 and 53.06 mV (func-upper) for VDD and
+VSS, within 0.3% of signoff's worst figures.
 
 ## Reduced start
 
