@@ -212,7 +212,9 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 3. **Rank.** One adjoint solve per scenario and net gives the sensitivity of the objective to every candidate's conductance. The objective is the sum, over all scenarios and over the standard cells still in the objective, of each instance drop above the internal target, plus a smooth maximum of each net's worst drop in each scenario. Metal near the feed pins, or on the path by which current reaches a busy region through its neighbour, therefore ranks high even when the worst cell lies elsewhere. A memory beside a busy datapath is the usual case (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2).
 
-4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is the tracks used plus the coupling added to neighbouring signal nets. No candidate is taken beside a net under the slack guard. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
+4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is the tracks used plus the coupling added to neighbouring signal nets. No candidate is taken beside a net under the slack guard: that is, running 1 um or more beside one of its wires on the same or the next layer. A strap that only crosses such a wire on the next layer adds a fraction of a femtofarad and is not refused. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
+
+   The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles while a batch realises at least half of its predicted gain and halves when a batch is not kept. Once it falls to 32, batches are chosen from exact single-candidate solves as above. Within the selection each batch is grafted onto the current networks. Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
 
 5. **Reroute.** A chosen stack whose landing is held by an ordinary signal net may rip that net. The nets ripped in a round are routed in one router call, in a scratch session read from the DEF. In that session every other net is held as special wiring, and the tracks beside nets under the slack guard are blocked. The router's checker then runs over the touched windows. A net that fails has its candidate dropped and its old wiring restored, and the others are routed again. A session error such as DRT-1231 on a pin that nobody touched is retried in smaller groups, which may also rip the nets that the error names. Every ripped net is recorded against the candidate that caused it, and new wiring is spliced into the database only after the checker is clean.
 

@@ -245,25 +245,34 @@ def _own_cuts_apart(candidate):
     from . import vias as via_rules
 
     defs = {record["name"]: via_rules.from_record(record) for record in candidate.via_defs}
-    boxes = []
+    cuts, owners, boxes = [], [], []
     for number, via in enumerate(candidate.vias):
         definition = defs.get(via.via)
         if definition is not None:
-            boxes += [(definition.cut, number, box) for box in definition.cut_boxes(via.at)]
+            for box in definition.cut_boxes(via.at):
+                cuts.append(definition.cut)
+                owners.append(number)
+                boxes.append(box)
     stacked = {}
     for via in candidate.vias:
         stacked[tuple(via.at)] = stacked.get(tuple(via.at), 0) + 1
     dropped = set()
-    for first in range(len(boxes)):
-        cut, one, a = boxes[first]
-        for second in range(first + 1, len(boxes)):
-            other_cut, two, b = boxes[second]
-            if other_cut != cut or one == two:
-                continue
-            gap = np.hypot(max(0, b[0] - a[2], a[0] - b[2]), max(0, b[1] - a[3], a[1] - b[3]))
-            if gap < via_rules.DECK_CLEARANCE.get(cut, 0):
-                at_one, at_two = tuple(candidate.vias[one].at), tuple(candidate.vias[two].at)
-                dropped.add(at_one if stacked[at_one] >= stacked[at_two] else at_two)
+    owners = np.array(owners, np.int64)
+    boxes = np.array(boxes, float).reshape(-1, 4)
+    cuts = np.array(cuts, object)
+    for cut in set(cuts.tolist()):
+        clearance = via_rules.DECK_CLEARANCE.get(cut, 0)
+        members = np.flatnonzero(cuts == cut)
+        if not clearance or len(members) < 2:
+            continue
+        a, b = np.triu_indices(len(members), 1)
+        a, b = members[a], members[b]
+        gap = np.hypot(np.maximum(0, np.maximum(boxes[b, 0] - boxes[a, 2], boxes[a, 0] - boxes[b, 2])),
+                       np.maximum(0, np.maximum(boxes[b, 1] - boxes[a, 3], boxes[a, 1] - boxes[b, 3])))
+        close = (gap < clearance) & (owners[a] != owners[b])
+        for one, two in zip(owners[a[close]].tolist(), owners[b[close]].tolist()):
+            at_one, at_two = tuple(candidate.vias[one].at), tuple(candidate.vias[two].at)
+            dropped.add(at_one if stacked[at_one] >= stacked[at_two] else at_two)
     if not dropped:
         return candidate
     kept = [via for via in candidate.vias if tuple(via.at) not in dropped]
@@ -467,7 +476,8 @@ def run(run_path):
     margin_v = run.supply["margin_mv"] / 1e3
     settings = select.Settings(budget_v=budget_v, target_v=budget_v - margin_v, guard_ns=run.timing["guard_ns"],
                                floor_v=run.limits["benefit_floor_mv"] / 1e3,
-                               seconds=max(120.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])))
+                               seconds=max(120.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])),
+                               bulk_batch=256, graft=True, workers=CORES)
     slack = _slack(reference)
     # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh: refuse it.
     slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})

@@ -1,5 +1,6 @@
 """Choice of candidates: batches by benefit over cost with exact re-solves, the stop rule and the unfixable proof."""
 
+import multiprocessing
 import time
 from dataclasses import dataclass, field
 
@@ -21,11 +22,19 @@ class Settings:
     the batch size (at most review_max) of the best candidates by first-order benefit over cost are evaluated
     exactly before a batch is chosen, and final_review of them before the selection stops. Cost is track_cost per track taken
     plus coupling_cost_per_um per um of length beside each signal net. Two candidates of one batch keep
-    separation_um between their regions, and straps closer than spacing_tracks pitches of their layer, or
+    separation_um between their regions. The slack guard refuses a candidate that runs beside_um or more beside
+    a net under the guard, or rips one. Straps closer than spacing_tracks pitches of their layer, or
     vias of one cut layer closer than one pitch, conflict. A candidate whose predicted or exact gain of the
     objective is under a thousandth of floor_v is never taken. A cell's current path in the proof is every
     branch carrying path_share of a unit current drawn at it, grown by path_grow_um, and only the proof_cells
     worst cells over budget are proved.
+
+    Before the batches above, a bulk phase takes up to bulk_batch candidates at a time by first-order benefit over
+    cost alone (none worth less than bulk_share of the best), doubling while a batch realises half its prediction
+    and halving when one is not kept, until the size falls to batch_max; 0 leaves it out. With graft, each
+    batch is grafted onto the networks (node numbers kept) instead of building them again from the snapshot, and
+    the networks of the state kept are built exactly once the selection ends. workers processes compute the
+    candidates' stamps. Only the first proof_log proofs are logged one by one.
     """
 
     budget_v: float
@@ -50,6 +59,13 @@ class Settings:
     max_weight: float = 10.0
     hinge_v: float = 0.2e-3
     softness_v: float = 0.5e-3
+    bulk_batch: int = 0
+    bulk_max: int = 1024
+    bulk_share: float = 0.02
+    graft: bool = False
+    workers: int = 1
+    proof_log: int = 10
+    beside_um: float = 1.0
 
 
 @dataclass
@@ -184,10 +200,16 @@ class Selection:
                 del self.refused[key]
         for key in self.order:
             candidate = self.candidates[key]
-            nets = list(candidate.neighbours) + list(candidate.rips)
+            nets = self._beside(candidate)
             if key not in self.chosen and any(slack.get(net, np.inf) < self.settings.guard_ns for net in nets):
                 self.refused[key] = "timing"
         self.slack = dict(slack)
+
+    def _beside(self, candidate):
+        """The nets that the slack guard weighs for a candidate: those it runs beside for beside_um or more (a
+        strap that only crosses a wire on the next layer adds a fraction of a femtofarad) and those it rips."""
+        return [net for net, length in candidate.neighbours.items() if length >= self.settings.beside_um] + \
+            list(candidate.rips)
 
     # state
 
@@ -197,6 +219,24 @@ class Selection:
             self.stamps[key] = self.base[candidate.net].stamp(candidate)
         return self.stamps[key]
 
+    def _stamp_all(self, keys):
+        """Stamps of every key, computed side by side in forked workers when there are many."""
+        missing = [key for key in keys if key not in self.stamps]
+        workers = self.settings.workers
+        if workers > 1 and len(missing) > 100 * workers and "fork" in multiprocessing.get_all_start_methods():
+            for network in self.base.values():
+                network._rect_index()
+            _SHARED.update(networks=self.base, candidates=self.candidates)
+            try:
+                chunks = [missing[start::4 * workers] for start in range(4 * workers)]
+                with multiprocessing.get_context("fork").Pool(workers) as pool:
+                    for part in pool.imap_unordered(_stamp_job, chunks):
+                        self.stamps.update(part)
+            finally:
+                _SHARED.clear()
+        for key in missing:
+            self._stamp(key)
+
     def _networks_for(self, keys):
         result = {}
         for net, base in self.base.items():
@@ -204,17 +244,38 @@ class Selection:
             result[net] = base.extend(mine) if mine else base
         return result
 
+    def _with(self, added):
+        """Solution of the chosen candidates with added as well, grafted when the settings graft."""
+        if not self.settings.graft:
+            return self._solution_for(self._networks_for(self.chosen + list(added)))
+        networks = {}
+        for net, current in self.networks.items():
+            mine = [self.candidates[key] for key in added if self.candidates[key].net == net]
+            networks[net] = current.graft(mine) if mine else current
+        return self._solution_for(networks)
+
     def _solution_for(self, networks):
         reuse = {}
         if self.solution is not None:
             reuse = {net: item for net, item in self.solution.solvers.items() if networks[net] is item.network}
         return solver.solve(networks, self.currents, self.scenarios, self.counted, self.standard, reuse)
 
-    def _solve(self):
-        self.networks = self._networks_for(self.chosen)
+    def _solve(self, added=None):
+        """Networks and solution of the chosen candidates: built exactly, or with added grafted onto the
+        current networks when the settings graft (their nodes, and so the maps onto the base, stay)."""
+        if added is not None and self.settings.graft:
+            grafted = {}
+            for net, current in self.networks.items():
+                mine = [self.candidates[key] for key in added if self.candidates[key].net == net]
+                grafted[net] = current.graft(mine) if mine else current
+            self.networks = grafted
+            self.exact = False
+        else:
+            self.networks = self._networks_for(self.chosen)
+            self.maps = {net: None if network is self.base[net] else network.node_map(self.base[net])
+                         for net, network in self.networks.items()}
+            self.exact = True
         self.solution = self._solution_for(self.networks)
-        self.maps = {net: None if network is self.base[net] else network.node_map(self.base[net])
-                     for net, network in self.networks.items()}
 
     def _figures(self, solution):
         active = self.counted & self.standard
@@ -246,6 +307,7 @@ class Selection:
             blocked |= self.conflict[key]
         keys = [key for key in self.order if key not in self.refused and key not in blocked
                 and key not in self.chosen]
+        self._stamp_all(keys)
         return [key for key in keys if self._stamp(key).attached > 0]
 
     def _separate(self, key, picked):
@@ -289,9 +351,9 @@ class Selection:
 
     def _apply(self, keys, note):
         before = self._figures(self.solution)
-        previous = list(self.chosen)
-        self.chosen = previous + list(keys)
-        self._solve()
+        previous = (list(self.chosen), self.networks, self.solution, self.maps, self.exact)
+        self.chosen = previous[0] + list(keys)
+        self._solve(list(keys))
         after = self._figures(self.solution)
         gain = self._gain(before, after)
         if self._passes(before, after):
@@ -303,15 +365,14 @@ class Selection:
                      f"floor gain {1e3 * gain:.3f} mV")
             self.best = list(self.chosen)
             return True, before["objective"] - after["objective"]
-        self.chosen = previous
-        self._solve()
+        self.chosen, self.networks, self.solution, self.maps, self.exact = previous
         return False, before["objective"] - after["objective"]
 
     def run(self):
         """Select batches until the stop rule or a cap ends it, then prove or fix the groups still over budget."""
         settings = self.settings
         stop = "rounds"
-        longest = 0.0
+        longest = self._bulk() if settings.bulk_batch else 0.0
         for _ in range(settings.rounds):
             if self._elapsed() + longest + settings.reserve_s > settings.seconds:
                 stop = "time"
@@ -352,10 +413,50 @@ class Selection:
             self.chosen = list(self.best)
             self._solve()
             self.log("went back to the best state")
+        elif not self.exact:
+            self._solve()
+            self.log(f"networks built exactly: worst {1e3 * float(np.max(self.solution.worst()[0])):.3f} mV")
         self.log(f"selection stopped ({stop}) after {len(self.rounds)} rounds with {len(self.chosen)} candidates")
         proofs = self.prove()
         return Result(list(self.chosen), self.solution, self.networks, list(self.rounds), stop, proofs,
                       dict(self.refused))
+
+    def _bulk(self):
+        """The bulk phase (see Settings); returns the longest batch in seconds."""
+        settings = self.settings
+        size, longest, least = settings.bulk_batch, 0.0, 1e-3 * settings.floor_v
+        while size > settings.batch_max and self._elapsed() + longest + settings.reserve_s <= settings.seconds:
+            begun = self._elapsed()
+            keys = self._available()
+            if not keys:
+                break
+            _, gradients, _ = self.objective.evaluate(self.solution)
+            adjoint = ranking.adjoints(self.solution, gradients)
+            benefit = ranking.first_order([self._stamp(key) for key in keys],
+                                          [self.candidates[key].net for key in keys], self.solution, adjoint, self.maps)
+            score = benefit / np.array([self.cost[key] for key in keys])
+            order = np.argsort(-score)
+            if not len(order) or benefit[order[0]] <= least:
+                break
+            picked, predicted, blocked = [], 0.0, set()
+            for number in order:
+                if len(picked) >= size or benefit[number] <= least or score[number] < settings.bulk_share * score[order[0]]:
+                    break
+                key = keys[number]
+                if key in blocked:
+                    continue
+                picked.append(key)
+                blocked |= self.conflict[key]
+                predicted += benefit[number]
+            accepted, realised = self._apply(picked, f"bulk batch of {len(picked)}")
+            longest = max(longest, self._elapsed() - begun)
+            if not accepted:
+                size //= 2
+            elif realised >= 0.5 * predicted:
+                size = min(2 * size, settings.bulk_max)
+            elif len(picked) < size:
+                break
+        return longest
 
     def _single(self, reviewed):
         """Apply the best single candidate whose exact outcome passes the floor; True when one was kept."""
@@ -389,8 +490,7 @@ class Selection:
             if reason != "timing" or key in blocked:
                 continue
             candidate = self.candidates[key]
-            nets = tuple(net for net in list(candidate.neighbours) + list(candidate.rips)
-                         if self.slack.get(net, np.inf) < self.settings.guard_ns)
+            nets = tuple(net for net in self._beside(candidate) if self.slack.get(net, np.inf) < self.settings.guard_ns)
             layer = candidate.straps[0].layer if candidate.straps else ""
             box = candidate.region or _box_of(candidate)
             records.append(Refusal("timing", tuple(box), layer, key, nets))
@@ -445,12 +545,12 @@ class Selection:
             record.path, record.state = len(added), added
             refused = [key for key in paths[number] if key in timing_set]
             if tuple(added) not in states:
-                states[tuple(added)] = self._solution_for(self._networks_for(self.chosen + added))
+                states[tuple(added)] = self._with(added)
             record.proof_v = self._group_worst(states[tuple(added)], members, None)[0]
             if record.proof_v > settings.budget_v and refused and self._elapsed() <= settings.seconds:
                 more = self._compatible(added + refused, benefit, pool)
                 if tuple(more) not in states:
-                    states[tuple(more)] = self._solution_for(self._networks_for(self.chosen + more))
+                    states[tuple(more)] = self._with(more)
                 record.with_timing_v = self._group_worst(states[tuple(more)], members, None)[0]
             if record.proof_v > settings.budget_v:
                 record.verdict = "timing" if record.with_timing_v <= settings.budget_v else "unfixable"
@@ -465,9 +565,13 @@ class Selection:
                 if self._group_worst(self.solution, proof.instances, None)[0] <= settings.budget_v:
                     proof.verdict = "fixed"
                     proof.added = [key for key in added if key in set(proof.state)]
-        for proof in proofs:
+        for proof in proofs[:settings.proof_log]:
             self.log(f"proof {proof.group}: cell {int(proof.instances[0])}, {1e3 * proof.before_v:.2f} mV, proof "
                      f"{1e3 * proof.proof_v:.2f} mV with {proof.path} candidates: {proof.verdict}")
+        verdicts = {}
+        for proof in proofs:
+            verdicts[proof.verdict] = verdicts.get(proof.verdict, 0) + 1
+        self.log("proof verdicts: " + ", ".join(f"{count} {verdict}" for verdict, count in sorted(verdicts.items())))
         return proofs
 
     def _paths(self, groups, over, pool):
@@ -561,7 +665,7 @@ class Selection:
         budget = self.settings.budget_v
 
         def fixed(count):
-            trial = self._solution_for(self._networks_for(self.chosen + ranked[:count]))
+            trial = self._with(ranked[:count])
             return all(self._group_worst(trial, members, None)[0] <= budget for members in groups)
 
         if not ranked or self._elapsed() > self.settings.seconds or not fixed(len(ranked)):
@@ -576,7 +680,16 @@ class Selection:
         added = ranked[:high]
         self.chosen = self.chosen + added
         self._solve()
+        self.best = list(self.chosen)
         return added
+
+
+_SHARED = {}
+
+
+def _stamp_job(keys):
+    networks, candidates = _SHARED["networks"], _SHARED["candidates"]
+    return [(key, networks[candidates[key].net].stamp(candidates[key])) for key in keys]
 
 
 def _box_of(candidate):
