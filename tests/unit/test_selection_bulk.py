@@ -1,0 +1,164 @@
+import dataclasses
+import os
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent / "numerics_smoke"))
+
+import synthetic  # noqa: E402
+from pdnaugment import network, select, solver  # noqa: E402
+
+SCENARIOS = ["func-zero", "func-upper"]
+GUARD_NS = 0.010
+SLACK = {"n_slow": 0.004, "n_fast": 0.5}
+
+
+@pytest.fixture(scope="module")
+def block():
+    info, arrays = synthetic.block(24, 24, bump_um=8, stack_every=3)
+    # M7 straps are among the candidates, so the networks spread their nodes on M7
+    nets = network.build_supplies(info, arrays, top_level=7)
+    amps = np.stack([synthetic.currents(arrays, seed=seed, hot=(14, 14, 22, 22), cell_amps=0.35e-6)
+                     for seed in (2, 3)], 1)
+    counted = solver.default_counted(amps, arrays["inst_macro"])
+    return {"info": info, "arrays": arrays, "nets": nets, "amps": amps, "counted": counted,
+            "standard": ~arrays["inst_macro"]}
+
+
+def pool(block, strap_step=1350):
+    info, arrays = block["info"], block["arrays"]
+    return (synthetic.stack_candidates(info, arrays, "VDD") + synthetic.stack_candidates(info, arrays, "VSS")
+            + synthetic.strap_candidates(info, "VDD", step=strap_step)
+            + synthetic.strap_candidates(info, "VSS", step=strap_step))
+
+
+def selection(block, candidates, slack=None, **changes):
+    settings = select.Settings(**{"budget_v": 0.1, "target_v": 0.02, "guard_ns": GUARD_NS, "seconds": 60.0, **changes})
+    return select.Selection(block["nets"], candidates, block["amps"], SCENARIOS, block["arrays"]["inst_box"],
+                            block["counted"], block["standard"], settings, slack=slack)
+
+
+def exact_solution(block, candidates):
+    nets = block["nets"]
+    built = {}
+    for net, base in nets.items():
+        mine = [candidate for candidate in candidates if candidate.net == net]
+        built[net] = base.extend(mine)
+    return built, solver.solve(built, block["amps"], SCENARIOS, block["counted"], block["standard"])
+
+
+def grafted_solution(block, candidates):
+    nets = block["nets"]
+    grafted = {net: base.graft([candidate for candidate in candidates if candidate.net == net])
+               for net, base in nets.items()}
+    return solver.solve(grafted, block["amps"], SCENARIOS, block["counted"], block["standard"])
+
+
+def largest_difference(first, second):
+    assert (np.isnan(first.drop) == np.isnan(second.drop)).all()
+    return float(np.nanmax(np.abs(first.drop - second.drop)))
+
+
+# slack guard
+
+def guard_case(block):
+    stacks = synthetic.stack_candidates(block["info"], block["arrays"], "VDD")
+    cases = {
+        "crossing": ({"n_slow": 0.1}, [], False),
+        "short_run": ({"n_slow": 0.99}, [], False),
+        "at_limit": ({"n_slow": 1.0}, [], True),
+        "long_run": ({"n_slow": 3.0}, [], True),
+        "rips": ({}, ["n_slow"], True),
+        "crosses_and_rips": ({"n_slow": 0.1}, ["n_slow"], True),
+        "fast_neighbour": ({"n_fast": 5.0}, [], False),
+        "fast_rip": ({}, ["n_fast"], False),
+        "fast_and_slow": ({"n_fast": 5.0, "n_slow": 1.5}, [], True),
+        "crosses_slow_beside_fast": ({"n_fast": 5.0, "n_slow": 0.2}, [], False),
+    }
+    candidates = [dataclasses.replace(stack, id=name, neighbours=dict(neighbours), rips=list(rips))
+                  for stack, (name, (neighbours, rips, _)) in zip(stacks, cases.items())]
+    expected = {name: "timing" for name, (_, _, refused) in cases.items() if refused}
+    return candidates, expected
+
+
+def test_slack_guard_counts_parallel_runs_and_rips_but_not_crossings(block):
+    candidates, expected = guard_case(block)
+    chooser = selection(block, candidates, slack=SLACK, rounds=0)
+    assert chooser.refused == expected
+
+    result = chooser.run()
+    assert result.refused == expected
+
+    records = {record.candidate: record for record in chooser.refusals()}
+    assert set(records) == set(expected)
+    assert all(record.reason == "timing" and record.nets == ("n_slow",) for record in records.values())
+
+    chooser.set_slack({"n_slow": 0.5, "n_fast": 0.5})
+    assert chooser.refused == {}
+
+
+# bulk phase with grafting
+
+def test_bulk_phase_keeps_large_batches_and_reports_the_exact_build(block):
+    candidates = pool(block)
+    settings = {"rounds": 2, "batch": 4, "batch_max": 8, "bulk_batch": 32, "bulk_max": 64, "graft": True}
+    chooser = selection(block, candidates, **settings)
+    result = chooser.run()
+
+    assert len(result.chosen) > settings["batch_max"]
+    assert max(len(record.added) for record in result.rounds) > settings["batch_max"]
+    assert len(set(result.chosen)) == len(result.chosen)
+
+    by_id = {candidate.id: candidate for candidate in candidates}
+    chosen = [by_id[key] for key in result.chosen]
+    built, exact = exact_solution(block, chosen)
+    assert largest_difference(result.solution, exact) <= 1e-9
+    for net, rebuilt in built.items():
+        assert np.allclose(result.solution.worst(net)[0], exact.worst(net)[0], rtol=0, atol=1e-9)
+        assert result.networks[net].nodes == rebuilt.nodes
+        assert set(result.networks[net].added) == set(rebuilt.added)
+        assert np.nanmax(np.abs(result.solution.node_drop[net] - exact.node_drop[net])) <= 1e-9
+
+    # the graft of the same metal is measurably off, so the check above tells the two builds apart
+    assert largest_difference(grafted_solution(block, chosen), exact) > 1e-6
+
+
+# stamps in workers
+
+def tagged_stamp(original):
+    def stamp(self, candidate):
+        result = original(self, candidate)
+        result.process = os.getpid()
+        return result
+    return stamp
+
+
+def test_stamps_from_workers_equal_serial_stamps(block, monkeypatch):
+    monkeypatch.setattr(network.Network, "stamp", tagged_stamp(network.Network.stamp))
+    candidates = pool(block)
+    assert len(candidates) > 200
+
+    stamps, chosen = {}, {}
+    for workers in (1, 2):
+        chooser = selection(block, candidates, rounds=1, workers=workers)
+        chosen[workers] = chooser.run().chosen
+        stamps[workers] = chooser.stamps
+        assert set(stamps[workers]) == {candidate.id for candidate in candidates}
+
+    parent = os.getpid()
+    assert {stamp.process for stamp in stamps[1].values()} == {parent}
+    processes = {stamp.process for stamp in stamps[2].values()}
+    assert parent not in processes and 1 <= len(processes) <= 2
+
+    for key, serial in stamps[1].items():
+        forked = stamps[2][key]
+        assert forked.candidate == serial.candidate == key
+        assert np.array_equal(forked.ports, serial.ports)
+        for name in ("weights", "first_order", "exact"):
+            np.testing.assert_allclose(getattr(forked, name), getattr(serial, name), rtol=1e-12, atol=0)
+        assert forked.attached == serial.attached
+        assert tuple(forked.splits) == tuple(serial.splits)
+    assert chosen[2] == chosen[1]
