@@ -136,7 +136,7 @@ class Selection:
         self.maps = {}
         self.rounds = []
         self.started = time.monotonic()
-        self.batch = settings.batch
+        self.batch = min(settings.batch, settings.batch_max)
         self.networks = dict(self.base)
         self.solution = None
         self.set_slack(slack or {})
