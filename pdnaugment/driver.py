@@ -479,9 +479,8 @@ def run(run_path):
                                seconds=max(120.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])),
                                bulk_batch=256, graft=True, workers=CORES)
     slack = _slack(reference)
-    # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh: refuse it.
+    # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh: refuse runs beside them.
     slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})
-    guard = {net: value for net, value in slack.items() if net in timing.guarded_nets(reference, run.timing["guard_ns"])}
     selection = select.Selection(model.selection_networks, offered, model.currents, model.scenarios, snapshot.inst_box,
                                  model.counted, model.standard, settings, slack=slack, conflicts=conflict, log=log)
     accepted, accepted_folder, result = [], None, None
