@@ -553,9 +553,6 @@ Each landing's CI aims at about 20 minutes.
 Open items
 ----------
 
-- The per-net pitch, the footprint, the array's offsets and the CI block's pitch wait for the router feed trial.
-- The memory-current bound of each master waits for the router memory-current run record.
 - The level-above share is worked at an assumed pitch and power density, and is worked again at the freeze.
-- The model margin is measured on each start by the correlation run, which has not been run.
-- The run file has no key yet for the judge's reports on the start, which Analyse compares with, or for the margin that they give.
+- The model margin is measured on the full router start (run record "Model against the judge on the full router start": 1.0 mV). It is measured again on each new start.
 - The run-time and CI shares are estimates until the first full run and the first CI run give their figures.
