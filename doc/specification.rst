@@ -210,9 +210,9 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 2. **Candidates.** A candidate is one strap on a run of free tracks of an allowed layer, together with every via that ties it to the same net's grid where the two cross. Ties are built from the LEF's fixed vias and cut classes as well as from its generate rules, so that a narrow strap can tie to a stock strap. A via stack down to the rails needs a legal landing on every layer that it passes. A candidate with fewer than two legal ties is discarded, so an added shape can never float.
 
-3. **Rank.** One adjoint solve per scenario and net gives the sensitivity of the objective to every candidate's conductance. The objective is the sum, over all scenarios and over the standard cells still in the objective, of each instance drop above the internal target, plus a smooth maximum of each net's worst drop in each scenario. Metal near the feed pins, or on the path by which current reaches a busy region through its neighbour, therefore ranks high even when the worst cell lies elsewhere. A memory beside a busy datapath is the usual case (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2).
+3. **Rank.** One adjoint solve per scenario and net gives the sensitivity of the objective to every candidate's conductance. The objective is the sum, over all scenarios and over the standard cells still in the objective, of each instance drop above the internal target, plus a smooth maximum of each net's worst drop in each scenario. Each maximum is weighed by the mean of all the start's worst drops over its own start value, so that a cut counts alike on both nets, as the bars count it. Without that weight, the net with the larger drop takes the free tracks around the other net's hot spot. Metal near the feed pins, or on the path by which current reaches a busy region through its neighbour, therefore ranks high even when the worst cell lies elsewhere. A memory beside a busy datapath is the usual case (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2).
 
-4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is the tracks used plus the coupling added to neighbouring signal nets. No candidate is taken beside a net under the slack guard: that is, running 1 um or more beside one of its wires on the same or the next layer. A strap that only crosses such a wire on the next layer adds a fraction of a femtofarad and is not refused. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
+4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is the tracks used plus the coupling added to neighbouring signal nets. Every clock net counts as under the slack guard. No candidate is taken that rips a net under the guard, and all the candidates taken together add less than 1 um of coupled length to any such net: a run beside one of its wires on the same layer counts its length, a crossing on the next layer its overlap. One crossing adds a fraction of a femtofarad, so a net under the guard can still be crossed a few times; fifty crossings of a clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router"). After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
 
    The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles while a batch realises at least half of its predicted gain and halves when a batch is not kept. Once it falls to 32, batches are chosen from exact single-candidate solves as above. Within the selection each batch is grafted onto the current networks. Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
 

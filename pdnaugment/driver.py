@@ -477,7 +477,7 @@ def run(run_path):
     settings = select.Settings(budget_v=budget_v, target_v=budget_v - margin_v, guard_ns=run.timing["guard_ns"],
                                floor_v=run.limits["benefit_floor_mv"] / 1e3,
                                seconds=max(120.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])),
-                               bulk_batch=256, graft=True, workers=CORES)
+                               bulk_batch=256, graft=True, workers=CORES, relative=True)
     slack = _slack(reference)
     # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh: refuse runs beside them.
     slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})

@@ -17,12 +17,15 @@ class Objective:
 
     where drop is the instance drop (power drop plus ground rise), hinge(x) = hinge_v * log(1 + exp(x / hinge_v))
     and softmax(d) = softness_v * log(sum exp(d / softness_v)). target, hinge_v and softness_v are in volts.
+    scales ({net: [S]}, optional) multiplies each net's softmax term in each scenario, so that the worst drops
+    can be weighed relative to their start.
     """
 
     target: float
     max_weight: float = 10.0
     hinge_v: float = 0.2e-3
     softness_v: float = 0.5e-3
+    scales: dict = None
 
     def evaluate(self, solution, active=None, gradient=True):
         """(J in volts, {net: dJ/d(instance drop on that net) [instances, S]}, parts {"excess", "maxima"});
@@ -55,11 +58,13 @@ class Objective:
             columns = close % drops.shape[1]
             weights = np.exp(ratio.ravel()[close] - peak[columns])
             sums = np.bincount(columns, weights, minlength=drops.shape[1])
-            value_max += float(np.sum(self.softness_v * (peak + np.log(np.maximum(sums, 1e-300)))))
+            scale = np.ones(drops.shape[1]) if not self.scales or net not in self.scales else \
+                np.asarray(self.scales[net], float)
+            value_max += float(np.sum(scale * self.softness_v * (peak + np.log(np.maximum(sums, 1e-300)))))
             value_max += FLOATING_V * float((solution.counted[:, None] & np.isinf(drops)).any(axis=0).sum())
             if gradient:
                 gradients[net] = slope.copy()
-                gradients[net].ravel()[close] += self.max_weight * weights / np.maximum(sums[columns], 1e-300)
+                gradients[net].ravel()[close] += self.max_weight * scale[columns] * weights / np.maximum(sums[columns], 1e-300)
         value = value_excess + self.max_weight * value_max
         return value, gradients, {"excess": value_excess, "maxima": value_max}
 

@@ -22,8 +22,9 @@ class Settings:
     the batch size (at most review_max) of the best candidates by first-order benefit over cost are evaluated
     exactly before a batch is chosen, and final_review of them before the selection stops. Cost is track_cost per track taken
     plus coupling_cost_per_um per um of length beside each signal net. Two candidates of one batch keep
-    separation_um between their regions. The slack guard refuses a candidate that runs beside_um or more beside
-    a net under the guard, or rips one. Straps closer than spacing_tracks pitches of their layer, or
+    separation_um between their regions. The slack guard refuses a candidate that rips a net under the guard,
+    and keeps the coupled length that all chosen candidates add to each such net under beside_um (a crossing on
+    the next layer counts its overlap, a run beside a wire its length). Straps closer than spacing_tracks pitches of their layer, or
     vias of one cut layer closer than one pitch, conflict. A candidate whose predicted or exact gain of the
     objective is under a thousandth of floor_v is never taken. A cell's current path in the proof is every
     branch carrying path_share of a unit current drawn at it, grown by path_grow_um, and only the proof_cells
@@ -34,7 +35,9 @@ class Settings:
     and halving when one is not kept, until the size falls to batch_max; 0 leaves it out. With graft, each
     batch is grafted onto the networks (node numbers kept) instead of building them again from the snapshot, and
     the networks of the state kept are built exactly once the selection ends. workers processes compute the
-    candidates' stamps. Only the first proof_log proofs are logged one by one.
+    candidates' stamps. Only the first proof_log proofs are logged one by one. With relative, the objective weighs
+    each net's worst drop in each scenario by the mean worst drop at the start over its own, so that the bars,
+    which are cuts relative to the start, weigh alike on both nets.
     """
 
     budget_v: float
@@ -66,6 +69,7 @@ class Settings:
     workers: int = 1
     proof_log: int = 10
     beside_um: float = 1.0
+    relative: bool = False
 
 
 @dataclass
@@ -141,6 +145,11 @@ class Selection:
         self.solution = None
         self.set_slack(slack or {})
         self._solve()
+        if settings.relative:
+            # each net's worst drop in each scenario weighs by its share of the mean worst at the start
+            worst = {net: np.maximum(self.solution.worst(net)[0], 1e-6) for net in self.solution.nets}
+            mean = float(np.mean(np.concatenate(list(worst.values()))))
+            self.objective.scales = {net: mean / values for net, values in worst.items()}
         self.best = []
 
     # setup
@@ -194,22 +203,45 @@ class Selection:
         return conflict
 
     def set_slack(self, slack):
-        """Refuse every candidate beside (or ripping) a signal net whose slack in ns is under the guard."""
+        """Guard the signal nets whose slack in ns is under the guard: refuse every candidate that rips one or
+        that alone couples beside_um or more to one, and keep the rest within the budget (see _fits)."""
         for key in self.order:
             if self.refused.get(key) == "timing" and key not in self.chosen:
                 del self.refused[key]
+        self.guarded = {net for net, value in slack.items() if value < self.settings.guard_ns}
         for key in self.order:
             candidate = self.candidates[key]
-            nets = self._beside(candidate)
-            if key not in self.chosen and any(slack.get(net, np.inf) < self.settings.guard_ns for net in nets):
+            if key not in self.chosen and self._beside(candidate):
                 self.refused[key] = "timing"
         self.slack = dict(slack)
+        self._count_coupling()
 
     def _beside(self, candidate):
-        """The nets that the slack guard weighs for a candidate: those it runs beside for beside_um or more (a
-        strap that only crosses a wire on the next layer adds a fraction of a femtofarad) and those it rips."""
-        return [net for net, length in candidate.neighbours.items() if length >= self.settings.beside_um] + \
-            list(candidate.rips)
+        """The guarded nets that a candidate rips or, alone, couples to for beside_um or more."""
+        return [net for net, length in candidate.neighbours.items()
+                if net in self.guarded and length >= self.settings.beside_um] + \
+            [net for net in candidate.rips if net in self.guarded]
+
+    def _count_coupling(self):
+        self.coupled = {}
+        for key in self.chosen:
+            for net, length in self.candidates[key].neighbours.items():
+                if net in self.guarded:
+                    self.coupled[net] = self.coupled.get(net, 0.0) + float(length)
+
+    def _fits(self, key, pending=None):
+        """True while the chosen candidates, those pending and this one add under beside_um of coupled length
+        to every guarded net (a crossing counts its overlap, a run beside a wire its length)."""
+        for net, length in self.candidates[key].neighbours.items():
+            if net in self.guarded and self.coupled.get(net, 0.0) + (pending or {}).get(net, 0.0) + length \
+                    >= self.settings.beside_um:
+                return False
+        return True
+
+    def _add_pending(self, key, pending):
+        for net, length in self.candidates[key].neighbours.items():
+            if net in self.guarded:
+                pending[net] = pending.get(net, 0.0) + float(length)
 
     # state
 
@@ -307,6 +339,7 @@ class Selection:
             blocked |= self.conflict[key]
         keys = [key for key in self.order if key not in self.refused and key not in blocked
                 and key not in self.chosen]
+        keys = [key for key in keys if self._fits(key)]
         self._stamp_all(keys)
         return [key for key in keys if self._stamp(key).attached > 0]
 
@@ -364,6 +397,7 @@ class Selection:
                      f"{1e3 * float(np.max(after['worst'])):.3f} mV, excess {1e3 * float(np.sum(after['excess'])):.3f} mV, "
                      f"floor gain {1e3 * gain:.3f} mV")
             self.best = list(self.chosen)
+            self._count_coupling()
             return True, before["objective"] - after["objective"]
         self.chosen, self.networks, self.solution, self.maps, self.exact = previous
         return False, before["objective"] - after["objective"]
@@ -387,13 +421,15 @@ class Selection:
                 stop = "exhausted"
                 break
             reviewed.sort(key=lambda item: -item[1] / self.cost[item[0]])
-            picked, predicted = [], 0.0
+            picked, predicted, pending = [], 0.0, {}
             for key, gain, _ in reviewed:
                 if gain <= 1e-3 * settings.floor_v or len(picked) >= self.batch:
                     continue
-                if any(other in self.conflict[key] for other in picked) or not self._separate(key, picked):
+                if any(other in self.conflict[key] for other in picked) or not self._separate(key, picked) \
+                        or not self._fits(key, pending):
                     continue
                 picked.append(key)
+                self._add_pending(key, pending)
                 predicted += gain
             accepted, realised = (self._apply(picked, f"batch of {len(picked)}") if picked else (False, 0.0))
             longest = max(longest, self._elapsed() - begun)
@@ -438,15 +474,16 @@ class Selection:
             order = np.argsort(-score)
             if not len(order) or benefit[order[0]] <= least:
                 break
-            picked, predicted, blocked = [], 0.0, set()
+            picked, predicted, blocked, pending = [], 0.0, set(), {}
             for number in order:
                 if len(picked) >= size or benefit[number] <= least or score[number] < settings.bulk_share * score[order[0]]:
                     break
                 key = keys[number]
-                if key in blocked:
+                if key in blocked or not self._fits(key, pending):
                     continue
                 picked.append(key)
                 blocked |= self.conflict[key]
+                self._add_pending(key, pending)
                 predicted += benefit[number]
             accepted, realised = self._apply(picked, f"bulk batch of {len(picked)}")
             longest = max(longest, self._elapsed() - begun)
@@ -476,6 +513,7 @@ class Selection:
             self.refused[key] = reason
         self._solve()
         self.best = list(self.chosen)
+        self._count_coupling()
         self.log(f"removed {len(keys)} candidates ({reason})")
         return self.solution
 
@@ -490,7 +528,7 @@ class Selection:
             if reason != "timing" or key in blocked:
                 continue
             candidate = self.candidates[key]
-            nets = tuple(net for net in self._beside(candidate) if self.slack.get(net, np.inf) < self.settings.guard_ns)
+            nets = tuple(self._beside(candidate))
             layer = candidate.straps[0].layer if candidate.straps else ""
             box = candidate.region or _box_of(candidate)
             records.append(Refusal("timing", tuple(box), layer, key, nets))
@@ -525,7 +563,7 @@ class Selection:
         for key in self.chosen:
             blocked |= self.conflict[key]
         open_keys = [key for key in self.order if key not in self.chosen and key not in blocked]
-        legal = [key for key in open_keys if key not in self.refused]
+        legal = [key for key in open_keys if key not in self.refused and self._fits(key)]
         timing = [key for key in open_keys if self.refused.get(key) == "timing"]
         pool = legal + timing
         benefit = self._group_benefits(traced, over, pool)
@@ -681,6 +719,7 @@ class Selection:
         self.chosen = self.chosen + added
         self._solve()
         self.best = list(self.chosen)
+        self._count_coupling()
         return added
 
 
