@@ -212,13 +212,13 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 3. **Rank.** One adjoint solve per scenario and net gives the sensitivity of the objective to every candidate's conductance. The objective is the sum, over all scenarios and over the standard cells still in the objective, of each instance drop above the internal target, plus a smooth maximum of each net's worst drop in each scenario. Each maximum is weighed by the mean of all the start's worst drops over its own start value, so that a cut counts alike on both nets, as the bars count it. Without that weight, the net with the larger drop takes the free tracks around the other net's hot spot. Metal near the feed pins, or on the path by which current reaches a busy region through its neighbour, therefore ranks high even when the worst cell lies elsewhere. A memory beside a busy datapath is the usual case (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2).
 
-4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is the tracks used plus the coupling added to neighbouring signal nets. Every clock net counts as under the slack guard. No candidate is taken that rips a net under the guard, and all the candidates taken together add less than 1 um of coupled length to any such net: a run beside one of its wires on the same layer counts its length, a crossing on the next layer its overlap. One crossing adds a fraction of a femtofarad, so a net under the guard can still be crossed a few times; fifty crossings of a clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router"). After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
+4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is the tracks used plus the coupling added to neighbouring signal nets. The guard covers every clock net, every net with less slack than the guard, the nets on the input's traced paths (the input's own timing traces the endpoints under the guard over zero; the paths of a check whose worst slack is large, such as recovery, are traced only once a re-timing finds them worse), and the nets of pins within 30 ps of their slew limit. No candidate is taken that rips a guarded net. All the candidates taken together add less than a budget of coupled length to any guarded net, 1 um at first: a run beside one of its wires on the same layer counts its length, and a crossing on the next layer counts its overlap. One crossing adds a fraction of a femtofarad, but crossings add up along a path. On the full router, about fifty crossings of each clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router"). After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
 
    The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles while a batch realises at least half of its predicted gain and halves when a batch is not kept. Once it falls to 32, batches are chosen from exact single-candidate solves as above. Within the selection each batch is grafted onto the current networks. Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
 
 5. **Reroute.** A chosen stack whose landing is held by an ordinary signal net may rip that net. The nets ripped in a round are routed in one router call, in a scratch session read from the DEF. In that session every other net is held as special wiring, and the tracks beside nets under the slack guard are blocked. The router's checker then runs over the touched windows. A net that fails has its candidate dropped and its old wiring restored, and the others are routed again. A session error such as DRT-1231 on a pin that nobody touched is retried in smaller groups, which may also rip the nets that the error names. Every ripped net is recorded against the candidate that caused it, and new wiring is spliced into the database only after the checker is clean.
 
-6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A path is worse when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected, and the method returns to step 4.
+6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A path is worse when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds or the time run out, the state after the last reverts is timed once more, with no new selection, and kept if no path is worse.
 
 7. **Write.** The last accepted state is saved with its change list, and the hot-spot report is written.
 

@@ -292,6 +292,20 @@ def _slack(timings):
     return worst
 
 
+def _compared_nets(reference, guard_ns):
+    """The nets on the traced paths of every reference endpoint under the guard over its check's worst slack (the
+    endpoints that re-timing would count as worse if they lost slack), and the nets of pins within 30 ps of their
+    slew limit."""
+    nets = set()
+    for timed in reference.values():
+        nets |= set(timed.near)
+        bars = {kind: timing.guard_bar(timed, kind, guard_ns) for kind in timing.KINDS}
+        for (kind, pin), end in timed.endpoints.items():
+            if end.slack_ns < bars[kind]:
+                nets |= set(timed.paths.get((timing.KINDS[kind], pin), []))
+    return nets
+
+
 def _acceptable(comparison, timings, reference, resolution_ns=timing.RESOLUTION_NS):
     """No endpoint worse, and every figure that moved did so only through endpoints that lost less than the
     resolution (a hold endpoint that crossed zero by a tenth of a picosecond counts as unchanged)."""
@@ -317,6 +331,10 @@ def _traced_nets(comparison, timings, reference, resolution_ns=timing.RESOLUTION
     nets = set(comparison.nets)
     for mode, corner, figure, _, _, bad in comparison.figures:
         if not bad:
+            continue
+        if figure == "max_slew_violators":
+            # the pins near the slew limit, new violators among them, come with their nets
+            nets |= set(timings[mode, corner].near) | set(reference[mode, corner].near)
             continue
         kind = re.sub(r"_(wns_ns|tns_ns|failing|violators)$", "", figure)
         if kind not in timing.KINDS:
@@ -479,14 +497,25 @@ def run(run_path):
                                seconds=max(120.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])),
                                bulk_batch=256, graft=True, workers=CORES, relative=True)
     slack = _slack(reference)
-    # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh: refuse runs beside them.
+    # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh, and the nets on the
+    # paths that re-timing compares (each check's endpoints under the guard over its own worst) need the same care.
     slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})
+    slack.update({net: -1.0 for net in _compared_nets(reference, run.timing["guard_ns"])})
     selection = select.Selection(model.selection_networks, offered, model.currents, model.scenarios, snapshot.inst_box,
                                  model.counted, model.standard, settings, slack=slack, conflicts=conflict, log=log)
     accepted, accepted_folder, result = [], None, None
     deadline = time.monotonic() + 60 * run.limits["minutes"]
-    for number in range(1, run.limits["rounds"] + 1):
-        result = selection.run()
+    out_of_time = False
+    for number in range(1, run.limits["rounds"] + 2):
+        if out_of_time and number <= run.limits["rounds"]:
+            continue
+        if number <= run.limits["rounds"]:
+            result = selection.run()
+        else:
+            # the last reverts are timed once more as they stand, without a new selection
+            result = select.Result(list(selection.chosen), selection.solution, selection.networks,
+                                   list(selection.rounds), "reverted", result.proofs, dict(selection.refused))
+            log(f"round {number}: the state after the last reverts, with no new selection")
         chosen = [by_id[key] for key in result.chosen]
         folder = work / f"round{number}"
         folder.mkdir(parents=True, exist_ok=True)
@@ -506,14 +535,17 @@ def run(run_path):
         nets = _traced_nets(comparison, timings, reference)
         culprits = [candidate.id for candidate in chosen
                     if nets & (set(candidate.neighbours) | set(candidate.rips))]
-        if not culprits:
-            log("no chosen candidate lies beside a worse path; the state is not accepted")
+        # Crossings within the budget can still add up along a path: the nets traced get half the budget.
+        selection.tighten(nets)
+        if not culprits or number > run.limits["rounds"]:
+            log("no chosen candidate lies beside a worse path; the state is not accepted" if not culprits else
+                "the state after the last reverts is not accepted either")
             break
         selection.remove(culprits, "timing")
         selection.set_slack({**slack, **{net: -1.0 for net in nets}})
         if time.monotonic() > deadline:
-            log("time limit reached")
-            break
+            log("time limit reached; the state after these reverts is timed with no new selection")
+            out_of_time = True
 
     if accepted_folder is None:
         log("no round kept timing; the output is the input with no edits")

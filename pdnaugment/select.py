@@ -18,7 +18,7 @@ class Settings:
     budget_v is the block budget per instance (power drop plus ground rise) and target_v the internal target
     that the objective works to. floor_v is the benefit floor, on any scenario's worst drop of either net or
     on the total excess over target_v of the standard cells, summed over cells and scenarios. A batch is
-    begun only while the time so far, the longest batch so far and reserve_s fit inside seconds. A batch starts at batch candidates and adapts between 1 and batch_max; review times
+    begun only while the time so far in this call of run, the longest batch so far and reserve_s fit inside seconds. A batch starts at batch candidates and adapts between 1 and batch_max; review times
     the batch size (at most review_max) of the best candidates by first-order benefit over cost are evaluated
     exactly before a batch is chosen, and final_review of them before the selection stops. Cost is track_cost per track taken
     plus coupling_cost_per_um per um of length beside each signal net. Two candidates of one batch keep
@@ -136,6 +136,7 @@ class Selection:
         self.conflict = self._conflicts(conflicts or {}, conflicts is not None)
         self.refused = {}
         self.chosen = []
+        self.budgets, self.tight = {}, set()
         self.stamps = {}
         self.maps = {}
         self.rounds = []
@@ -208,7 +209,7 @@ class Selection:
         for key in self.order:
             if self.refused.get(key) == "timing" and key not in self.chosen:
                 del self.refused[key]
-        self.guarded = {net for net, value in slack.items() if value < self.settings.guard_ns}
+        self.guarded = {net for net, value in slack.items() if value < self.settings.guard_ns} | self.tight
         for key in self.order:
             candidate = self.candidates[key]
             if key not in self.chosen and self._beside(candidate):
@@ -217,10 +218,20 @@ class Selection:
         self._count_coupling()
 
     def _beside(self, candidate):
-        """The guarded nets that a candidate rips or, alone, couples to for beside_um or more."""
+        """The guarded nets that a candidate rips or, alone, couples to for their whole budget or more."""
         return [net for net, length in candidate.neighbours.items()
-                if net in self.guarded and length >= self.settings.beside_um] + \
+                if net in self.guarded and length >= self._budget(net)] + \
             [net for net in candidate.rips if net in self.guarded]
+
+    def _budget(self, net):
+        return self.budgets.get(net, self.settings.beside_um)
+
+    def tighten(self, nets, factor=0.5):
+        """Multiply the coupling budget of each net by factor (the driver does so for the nets of paths that
+        re-timing found worse); the nets stay guarded from then on."""
+        for net in nets:
+            self.budgets[net] = self._budget(net) * factor
+        self.tight |= set(nets)
 
     def _count_coupling(self):
         self.coupled = {}
@@ -234,7 +245,7 @@ class Selection:
         to every guarded net (a crossing counts its overlap, a run beside a wire its length)."""
         for net, length in self.candidates[key].neighbours.items():
             if net in self.guarded and self.coupled.get(net, 0.0) + (pending or {}).get(net, 0.0) + length \
-                    >= self.settings.beside_um:
+                    >= self._budget(net):
                 return False
         return True
 
@@ -405,6 +416,8 @@ class Selection:
     def run(self):
         """Select batches until the stop rule or a cap ends it, then prove or fix the groups still over budget."""
         settings = self.settings
+        # each call (the driver calls again after a revert) has the whole time cap
+        self.started = time.monotonic()
         stop = "rounds"
         longest = self._bulk() if settings.bulk_batch else 0.0
         for _ in range(settings.rounds):

@@ -55,6 +55,7 @@ class Timing:
     limits: dict  # max_slew, max_capacitance, max_fanout: {violating pin: slack}
     derates: dict  # (cell_delay or net_delay, early or late): factor on the whole design
     unannotated: set = field(default_factory=set)  # loaded nets with no or partial parasitics
+    near: dict = field(default_factory=dict)  # net: slew slack in ns, for the pins within 30 ps of their limit
 
     def figures(self, kinds):
         """(WNS, TNS, failing endpoints) in ns over one kind, a list of kinds or a side; WNS is None where nothing is timed."""
@@ -321,8 +322,12 @@ def read_timing(session, mode, corner):
         # The timer keeps single-precision numbers.
         if worst[side] is not None and found and worst[side] < min(0.0, min(found)) - 1e-5:
             raise session.fail(f"the worst {SIDES[side]} slack, {worst[side]} ns, is on no reported path")
+    near = {}
+    for kind, net, slack in rows.get("near", []):
+        if net:
+            near[net] = min(float(slack), near.get(net, float(slack)))
     return Timing(mode, corner, endpoints, worst, paths, nets, limits, read_derates(session.result(session.results[1])),
-                  {net for net, in rows.get("unannotated", [])})
+                  {net for net, in rows.get("unannotated", [])}, near)
 
 
 def read_derates(path):

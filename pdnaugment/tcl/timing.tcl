@@ -48,4 +48,15 @@ foreach kind {max_slew max_capacitance max_fanout} {
     }
     ::pdnaugment::emit limit $kind $count
 }
+
+# Nets of the pins nearest their slew limit, which the selection guards
+sta::redirect_string_begin
+report_check_types -max_slew -max_count 2000 -no_line_splits -digits 6
+foreach line [split [sta::redirect_string_end] \n] {
+    if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)\s*\((MET|VIOLATED)\)} $line -> name slack]} continue
+    if {$slack >= 0.030} break
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { set pin [sta::get_port_pin [sta::find_port $name]] }
+    ::pdnaugment::emit near max_slew [::pdnaugment::net_name $pin] $slack
+}
 ::pdnaugment::close_result
