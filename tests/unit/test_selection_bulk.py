@@ -67,37 +67,120 @@ def largest_difference(first, second):
 def guard_case(block):
     stacks = synthetic.stack_candidates(block["info"], block["arrays"], "VDD")
     cases = {
-        "crossing": ({"n_slow": 0.1}, [], False),
-        "short_run": ({"n_slow": 0.99}, [], False),
-        "at_limit": ({"n_slow": 1.0}, [], True),
-        "long_run": ({"n_slow": 3.0}, [], True),
-        "rips": ({}, ["n_slow"], True),
-        "crosses_and_rips": ({"n_slow": 0.1}, ["n_slow"], True),
-        "fast_neighbour": ({"n_fast": 5.0}, [], False),
-        "fast_rip": ({}, ["n_fast"], False),
-        "fast_and_slow": ({"n_fast": 5.0, "n_slow": 1.5}, [], True),
-        "crosses_slow_beside_fast": ({"n_fast": 5.0, "n_slow": 0.2}, [], False),
+        "crossing": ({"n_slow": 0.1}, [], ()),
+        "short_run": ({"n_slow": 0.99}, [], ()),
+        "at_limit": ({"n_slow": 1.0}, [], ("n_slow",)),
+        "long_run": ({"n_slow": 3.0}, [], ("n_slow",)),
+        "rips": ({}, ["n_slow"], ("n_slow",)),
+        "crosses_and_rips": ({"n_slow": 0.1}, ["n_slow"], ("n_slow",)),
+        "fast_neighbour": ({"n_fast": 5.0}, [], ()),
+        "fast_rip": ({}, ["n_fast"], ()),
+        "fast_and_slow": ({"n_fast": 5.0, "n_slow": 1.5}, [], ("n_slow",)),
+        "crosses_slow_beside_fast": ({"n_fast": 5.0, "n_slow": 0.2}, [], ()),
+        "beside_edge": ({"n_edge": 5.0}, [], ()),
+        "crosses_clock": ({"clock": 0.3}, [], ()),
+        "beside_clock": ({"clock": 1.2}, [], ("clock",)),
+        "rips_clock": ({}, ["clock"], ("clock",)),
     }
     candidates = [dataclasses.replace(stack, id=name, neighbours=dict(neighbours), rips=list(rips))
                   for stack, (name, (neighbours, rips, _)) in zip(stacks, cases.items())]
-    expected = {name: "timing" for name, (_, _, refused) in cases.items() if refused}
+    expected = {name: nets for name, (_, _, nets) in cases.items() if nets}
     return candidates, expected
 
 
-def test_slack_guard_counts_parallel_runs_and_rips_but_not_crossings(block):
+# The driver guards a clock net by giving it a slack of -1 ns. The slack of n_edge equals the guard.
+GUARD_SLACK = {**SLACK, "n_edge": GUARD_NS, "clock": -1.0}
+
+
+def test_slack_guard_refuses_rips_and_long_coupling_but_not_short_crossings(block):
     candidates, expected = guard_case(block)
-    chooser = selection(block, candidates, slack=SLACK, rounds=0)
-    assert chooser.refused == expected
+    chooser = selection(block, candidates, slack=GUARD_SLACK, rounds=0)
+    assert chooser.refused == {name: "timing" for name in expected}
 
     result = chooser.run()
-    assert result.refused == expected
+    assert result.refused == {name: "timing" for name in expected}
+    assert not set(result.chosen) & set(expected)
 
     records = {record.candidate: record for record in chooser.refusals()}
     assert set(records) == set(expected)
-    assert all(record.reason == "timing" and record.nets == ("n_slow",) for record in records.values())
+    for name, record in records.items():
+        assert record.reason == "timing" and record.nets == expected[name]
 
-    chooser.set_slack({"n_slow": 0.5, "n_fast": 0.5})
+    chooser.set_slack({"n_slow": 0.5, "n_fast": 0.5, "clock": 0.5})
     assert chooser.refused == {}
+
+
+def crossing_pool(block):
+    """Straps over the whole block, every one crossing n_slow by a short overlap."""
+    info = block["info"]
+    straps = (synthetic.strap_candidates(info, "VDD", step=1350)
+              + synthetic.strap_candidates(info, "VSS", step=1350))
+    overlaps = (0.12, 0.2, 0.25, 0.31)
+    return [dataclasses.replace(strap, neighbours={"n_slow": overlaps[number % len(overlaps)]})
+            for number, strap in enumerate(straps)]
+
+
+def coupled(candidates, chosen, net="n_slow"):
+    by_id = {candidate.id: candidate for candidate in candidates}
+    return sum(by_id[key].neighbours.get(net, 0.0) for key in chosen)
+
+
+@pytest.mark.parametrize("phase", [{}, {"bulk_batch": 64, "batch_max": 8}], ids=["batches", "bulk"])
+def test_crossings_of_one_guarded_net_share_one_budget(block, phase):
+    candidates = crossing_pool(block)
+    result = selection(block, candidates, slack=SLACK, rounds=20, **phase).run()
+    total = coupled(candidates, result.chosen)
+    assert len(result.chosen) >= 2
+    assert total < 1.0
+    assert result.refused == {}
+
+    # selection ends because no further crossing fits
+    left = [candidate.neighbours["n_slow"] for candidate in candidates if candidate.id not in result.chosen]
+    assert result.stop == "exhausted"
+    assert total + min(left) >= 1.0
+
+    unlimited = selection(block, candidates, slack=SLACK, rounds=20, beside_um=1e9, **phase).run()
+    assert len(unlimited.chosen) > len(result.chosen)
+    assert coupled(candidates, unlimited.chosen) >= 1.0
+
+
+def test_fixing_cells_after_selection_keeps_the_coupling_budget(block):
+    # With no rounds, every candidate in the output comes from fixing the cells over the budget.
+    candidates = crossing_pool(block)
+    result = selection(block, candidates, slack=SLACK, rounds=0, budget_v=0.060).run()
+    assert any(proof.verdict == "fixed" for proof in result.proofs)
+    total = coupled(candidates, result.chosen)
+    assert total < 1.0
+
+
+def test_failed_retiming_halves_the_budget_of_its_nets(block):
+    candidates = crossing_pool(block)
+
+    # first round, then its revert as the driver does it
+    chooser = selection(block, candidates, slack=SLACK, rounds=20)
+    first = chooser.run().chosen
+    assert 0.5 <= coupled(candidates, first) < 1.0
+    chooser.tighten(["n_slow"])
+    chooser.remove([key for key in first if "n_slow" in chooser.candidates[key].neighbours])
+    chooser.set_slack(SLACK)
+    second = chooser.run().chosen
+    assert 0.0 < coupled(candidates, second) < 0.5
+
+    # the same revert without halving takes more
+    control = selection(block, candidates, slack=SLACK, rounds=20)
+    control_first = control.run().chosen
+    control.remove([key for key in control_first if "n_slow" in control.candidates[key].neighbours])
+    control.set_slack(SLACK)
+    assert coupled(candidates, control.run().chosen) >= 0.5
+
+    # two failed rounds quarter the budget
+    twice = selection(block, candidates, slack=SLACK, rounds=20)
+    twice.tighten(["n_slow"])
+    twice.tighten(["n_slow"])
+    twice.set_slack(SLACK)
+    assert twice.refused == {candidate.id: "timing" for candidate in candidates
+                             if candidate.neighbours["n_slow"] >= 0.25}
+    assert 0.0 < coupled(candidates, twice.run().chosen) < 0.25
 
 
 # bulk phase with grafting
