@@ -232,6 +232,7 @@ class Selection:
         for net in nets:
             self.budgets[net] = self._budget(net) * factor
         self.tight |= set(nets)
+        self.guarded |= set(nets)
 
     def _count_coupling(self):
         self.coupled = {}
@@ -691,13 +692,15 @@ class Selection:
         return result
 
     def _compatible(self, keys, benefit, pool):
-        """The keys without conflicts among themselves, best total benefit over cost first."""
+        """The keys without conflicts among themselves and within the coupling budgets, best total benefit over
+        cost first."""
         position = {key: row for row, key in enumerate(pool)}
         ranked = sorted(dict.fromkeys(keys), key=lambda key: -benefit[position[key]].sum() / self.cost[key])
-        taken = []
+        taken, pending = [], {}
         for key in ranked:
-            if not any(other in self.conflict[key] for other in taken):
+            if not any(other in self.conflict[key] for other in taken) and self._fits(key, pending):
                 taken.append(key)
+                self._add_pending(key, pending)
         return taken
 
     def _group_worst(self, solution, members, over):
