@@ -218,7 +218,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 5. **Reroute.** A chosen stack whose landing is held by an ordinary signal net may rip that net. The nets ripped in a round are routed in one router call, in a scratch session read from the DEF. In that session every other net is held as special wiring, and the tracks beside nets under the slack guard are blocked. The router's checker then runs over the touched windows. A net that fails has its candidate dropped and its old wiring restored, and the others are routed again. A session error such as DRT-1231 on a pin that nobody touched is retried in smaller groups, which may also rip the nets that the error names. Every ripped net is recorded against the candidate that caused it, and new wiring is spliced into the database only after the checker is clean.
 
-6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A path is worse when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds or the time run out, the state after the last reverts is timed once more, with no new selection, and kept if no path is worse.
+6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced: a path is worse when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path of a failing check is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds or the time run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
 
 7. **Write.** The last accepted state is saved with its change list, and the hot-spot report is written.
 

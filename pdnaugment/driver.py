@@ -212,8 +212,10 @@ def _reference(run, work, modes, log):
 
 
 def _couple(snapshot, offered):
-    """Add to each candidate's neighbours the signal nets that its straps pass over or under on the next layers,
-    or that run within two tracks on its own layer. Extraction couples all of them, not only the adjacent tracks."""
+    """Add to each candidate's neighbours the signal nets that its straps pass over or under on the three layers
+    above and below, weighed by one over the distance in layers, or that run within two tracks on its own layer.
+    Extraction couples all of them, not only the adjacent tracks: on the full router, M7 straps raised the
+    capacitance of M4 clock wires under them."""
     from .occupancy import BoxIndex
 
     signal = snapshot.shapes[(snapshot.shapes[:, 6] == 0) & (snapshot.shapes[:, 0] >= 0)]
@@ -223,10 +225,12 @@ def _couple(snapshot, offered):
             by_level.setdefault(snapshot.layer(strap.layer).level, []).append((candidate, strap.box))
     for level, entries in by_level.items():
         queries = np.array([box for _, box in entries], np.int64)
-        for other in (level - 1, level, level + 1):
+        for other in range(level - 3, level + 4):
             shapes = signal[signal[:, 1] == other]
             if not len(shapes):
                 continue
+            # extraction couples a wire to metal up to three layers away, less the further it lies
+            weight = 1.0 / max(1, abs(other - level))
             reach = 2 * snapshot.layer(level).pitch if other == level else max(1, snapshot.layer(level).pitch // 2)
             first, second = BoxIndex(shapes[:, 2:6]).near(queries, reach)
             a, b = queries[first], shapes[second, 2:6]
@@ -235,7 +239,7 @@ def _couple(snapshot, offered):
             for query, net, length in zip(first.tolist(), shapes[second, 0].tolist(), run.tolist()):
                 candidate = entries[query][0]
                 name = snapshot.net_name[net]
-                candidate.neighbours[name] = candidate.neighbours.get(name, 0.0) + max(length, 0) / snapshot.dbu
+                candidate.neighbours[name] = candidate.neighbours.get(name, 0.0) + weight * max(length, 0) / snapshot.dbu
 
 
 def _own_cuts_apart(candidate):
@@ -307,10 +311,9 @@ def _compared_nets(reference, guard_ns):
 
 
 def _acceptable(comparison, timings, reference, resolution_ns=timing.RESOLUTION_NS):
-    """No endpoint worse, and every figure that moved did so only through endpoints that lost less than the
-    resolution (a hold endpoint that crossed zero by a tenth of a picosecond counts as unchanged)."""
-    if comparison.worse:
-        return False
+    """Every figure of the timing bar holds: a figure that moved did so only through endpoints that lost less
+    than the resolution (a hold endpoint that crossed zero by a tenth of a picosecond counts as unchanged).
+    Endpoints that lost slack under the guard without moving a figure are traced only when a figure fails."""
     for mode, corner, figure, _, _, bad in comparison.figures:
         if not bad:
             continue
@@ -326,9 +329,12 @@ def _acceptable(comparison, timings, reference, resolution_ns=timing.RESOLUTION_
 
 
 def _traced_nets(comparison, timings, reference, resolution_ns=timing.RESOLUTION_NS):
-    """Nets on the paths of the endpoints that got worse, and of those behind a figure that got worse without a
-    single endpoint past the guard (such as a hold endpoint that crossed zero)."""
-    nets = set(comparison.nets)
+    """Nets on the paths of the endpoints that got worse in a check whose figure failed, of those behind a figure
+    that got worse without a single endpoint past the guard (such as a hold endpoint that crossed zero), and of
+    the pins near the slew limit when a slew figure failed."""
+    failing = {(mode, corner, re.sub(r"_(wns_ns|tns_ns|failing|violators)$", "", figure))
+               for mode, corner, figure, _, _, bad in comparison.figures if bad}
+    nets = {net for one in comparison.worse if (one.mode, one.corner, one.kind) in failing for net in one.nets}
     for mode, corner, figure, _, _, bad in comparison.figures:
         if not bad:
             continue
