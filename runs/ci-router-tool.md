@@ -29,6 +29,28 @@ The deck's markers in rules that stock blocks also break rose from 12,395 on the
 
 The tool added 107 straps (56 on M7, 43 on M5, 7 on M6, 1 on M3) and 4,395 vias in 659 s. Its own model read 13.28 and 7.52 mV for the start's func-zero VDD and VSS, against signoff's 13.2 and 7.5 mV, and 9.53 and 5.42 mV for the output, against 9.5 and 5.4 mV. The selection stopped on its time cap after eight batches, and one re-timing round found no endpoint worse.
 
+## Again with the selection of commit f96a636
+
+The same start was run again with the tool of commit f96a636 (relative weighting of each net's worst drop, the bulk
+phase and the coupling budget) and the committed memory-current file (0.971 mA), into build/lead/ci_augment4, and
+judged the same way. `python3 -m pdnaugment.bars` gave 68 bars met and none missed:
+
+| variant | VDD start, baseline, tool | cut | VSS start, baseline, tool | cut |
+| --- | --- | --- | --- | --- |
+| func-zero | 13.2, 11.2, 6.0 mV | 54.8% | 7.5, 7.4, 4.4 mV | 40.8% |
+| func-upper | 15.3, 13.4, 7.0 mV | 54.4% | 10.0, 9.8, 5.7 mV | 43.2% |
+| aux-zero | 11.8, 10.0, 5.4 mV | 54.2% | 7.4, 7.3, 4.2 mV | 42.9% |
+| aux-upper | 13.9, 12.2, 6.4 mV | 53.9% | 9.9, 9.7, 5.6 mV | 43.3% |
+
+The worst cell in func-upper went to 11.6 mV. Every slack, clocks and electrical item passed, as did `frozen`,
+`routing`, `grid`, `drc` and `lvs`. The tool added 136 straps (59 on M7, 47 on M5, 23 on M6, 5 on M3, 2 on M4) and
+4,862 vias in 205 s, with one re-timing round and no endpoint worse. The stock-kind markers rose from 12,395 to
+13,669, which is again more than the start (README known issues).
+
+Between the two runs, the tool's VSS cut on this block had fallen to 23.0% in func-zero (the tool's own model, CI
+run of the same day): a first bulk batch without the relative weights took the tracks around the VSS hot spot for
+VDD straps. The weights fixed it.
+
 ## What failed first
 
 The first output of this block failed `routing` with 235 shorts, nearly all on M3 at 0.54 um steps along added M3 and M5 straps. Those candidates carried via stacks through signal wires and were meant to be legal only once their signal nets were rerouted. Reroutes are not built, so the driver now leaves every such candidate out (2,107 of 7,199 here). The second output then passed `routing` but failed `drc` with three V6 spacing markers. A strap's stack down to the rails sat beside its own tie to the M6 strap it crossed, and their V6 cuts stood under the deck's 45 nm. The driver now drops such a stack from its candidate. The third run, recorded above, is clean.
