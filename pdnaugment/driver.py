@@ -286,6 +286,35 @@ def _own_cuts_apart(candidate):
     return candidate
 
 
+def _pads_inside(candidate):
+    """The candidate with every stack removed whose metal on one of its straps' layers overlaps that strap without
+    lying inside it (the merged shape would bend, which the deck forbids on M5, as a via's long pad past a strap's
+    end does), or None when fewer than two tie points are left."""
+    from . import vias as via_rules
+
+    defs = {record["name"]: via_rules.from_record(record) for record in candidate.via_defs}
+    dropped = set()
+    for via in candidate.vias:
+        definition = defs.get(via.via)
+        if definition is None:
+            continue
+        for which, layer in (("bottom", definition.bottom), ("top", definition.top)):
+            pad = definition.metal(via.at, which)
+            for strap in candidate.straps:
+                box = strap.box
+                if strap.layer != layer or not (pad[0] < box[2] and box[0] < pad[2] and pad[1] < box[3] and box[1] < pad[3]):
+                    continue
+                if not (box[0] <= pad[0] and pad[2] <= box[2] and box[1] <= pad[1] and pad[3] <= box[3]):
+                    dropped.add(tuple(via.at))
+    if not dropped:
+        return candidate
+    kept = [via for via in candidate.vias if tuple(via.at) not in dropped]
+    if len({tuple(via.at) for via in kept}) < 2:
+        return None
+    candidate.vias = kept
+    return candidate
+
+
 def _slack(timings):
     """{net: worst setup slack in ns over every mode and corner}."""
     worst = {}
@@ -487,7 +516,9 @@ def run(run_path):
     if not offered:
         log("no legal candidate on the allowed layers")
     spaced = [_own_cuts_apart(candidate) for candidate in offered]
-    log(f"{sum(one is None for one in spaced)} candidates left with fewer than two ties once their own cuts are spaced")
+    spaced = [candidate and _pads_inside(candidate) for candidate in spaced]
+    log(f"{sum(one is None for one in spaced)} candidates left with fewer than two ties once their own cuts are spaced "
+        f"and their pads kept inside their straps")
     offered = [candidate for candidate in spaced if candidate is not None]
     _couple(snapshot, offered)
     pairs = candidates.conflicts(snapshot, offered)

@@ -23,7 +23,8 @@ def main(def_path, changes_path, png, title=""):
 
     # macros and stock straps from the DEF
     for name, x, y in re.findall(r"- \S+ (fakeram7_\w+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text):
-        top.shapes(layers["macro"]).insert(kdb.Box(int(x), int(y), int(x) + 8360 * units // 1000, int(y) + 42000 * units // 1000))
+        width = {"fakeram7_256x34": 8930}.get(name, 8360)
+        top.shapes(layers["macro"]).insert(kdb.Box(int(x), int(y), int(x) + width * units // 1000, int(y) + 42000 * units // 1000))
     special = text[text.find("SPECIALNETS"):text.find("END SPECIALNETS")]
     for layer, width, x0, y0, x1, y1 in re.findall(r"(M[567]) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", special):
         x1 = x0 if x1 == "*" else x1
@@ -38,7 +39,8 @@ def main(def_path, changes_path, png, title=""):
         record = json.loads(line)
         if record.get("type") == "strap":
             x0, y0, x1, y1 = record["box"]
-            grow = units // 10
+            # about a pixel at 640 pixels a side, so that dense fills stay readable
+            grow = max(1, (die[2] - die[0]) // 1280)
             top.shapes(layers["added"]).insert(kdb.Box(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
 
     view = klay.LayoutView()

@@ -48,15 +48,16 @@ At full size only the start has been judged (run record "Router start at full si
 
 ## Known issues
 
-1. The tool has no judged full-size figures yet, and the model margin has not been measured there. The full router's stock flow spent over an hour in global-route repair at the chosen 850 ps, and the judged start came late in the session.
-2. Reroutes are not built. Candidates whose via stack needs a signal's track are left out (2,107 of 7,199 on the reduced router). The review cases on restoring rerouted wiring and on tracing rerouted neighbours wait for them.
-3. `reapply`, the netlist-drop command of the second release, is not built and refuses to run.
-4. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. On the reduced router the output has 886 more such markers than the start (13,281 against 12,395), so the specification's "no more markers than the start" is missed. No judged rule is broken.
-5. The reduced router's start has no standard cell over the block budget, so the cells-over-budget bar says nothing on the CI block. The full start has many (design review R10 holds there).
-6. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500.
-7. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
-8. The tool times the slow, typical and fast corners as the judge does, but does not mirror pulse width, minimum period or clock skew, since straps stay off clock nets.
-9. The selection's candidate stamps take most of a run: about four minutes for 5,000 candidates on the reduced router and over a quarter of an hour for 3,700 on the full one, on a loaded machine. The run file caps the candidates, and the selection often stops on its time cap rather than on the benefit floor.
-10. An unfixable proof is decided in the tool's model only. Writing each proof state as its own database and having signoff judge it, as the specification asks before a cell is listed, is not built. No run so far has listed a cell.
-11. CI's end-to-end part takes the reduced router through the whole stock flow, which runs past CI's 20-minute aim.
-12. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow, not to the tool.
+1. Reroutes are not built. Candidates whose via stack needs a signal's track are left out: 28,854 of 94,692 on the full router and 2,107 of 7,199 on the reduced one. The review cases on restoring rerouted wiring and on tracing rerouted neighbours wait for them.
+2. `reapply`, the netlist-drop command of the second release, is not built and refuses to run.
+3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
+4. The reduced router's start has no standard cell over the block budget, so the cells-over-budget bar says nothing on the CI block. The full start has many (design review R10 holds there).
+5. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its stock flow takes about 27 minutes on 4 cores, 18 of them in detailed routing, against the 8 asked. CI's end-to-end part therefore runs past CI's 20-minute aim (the last CI run took 37 minutes).
+6. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
+7. An unfixable proof is decided in the tool's model only. Writing each proof state as its own database and having signoff judge it, as the specification asks before a cell is listed, is not built.
+8. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow.
+9. Added metal raises the capacitance of signal and clock wires that the tool's coupling model counts as barely touched. On the full router a clock trunk net with 0.25 um of counted crossings gained 0.23 fF, and a path with 3 ps of slack lost 1.1 ps (run record "Tool on the full router"). The model now counts metal up to three layers away, weighed by distance, but it is still an estimate, and re-timing decides.
+10. The input's own timing traces only the endpoints under the guard over zero. The paths of a check whose worst slack is large, such as recovery at +276 ps on the full router, are guarded only once a re-timing round finds them worse.
+11. Within the selection, batches are grafted onto the networks rather than built as the judge's solver builds them. On the reduced router the grafted worst drop read up to 10% above the exact build, so the selection works on a slightly pessimistic model; every reported figure comes from the exact build at the end.
+12. `make full`, which rebuilds every full-size result from committed files, has not been run end to end. Its steps ran one by one, as the run records say.
+13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
