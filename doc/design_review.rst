@@ -26,22 +26,22 @@ Before any design work, the method was worked through on concrete inputs on whic
      - The tool took currents from the full SDC and the input SPEF, while the judge takes activity from the workload alone and extracts afresh. A half-rate host clock or a gated idle port then draws twice the judge's current in the tool, and a 1 mV margin covers only about 3% of current error. Memory current set per instance could not be matched by the judge's figure per master.
      - high
      - Power computed the judge's way and re-extracted every round. Currents and voltages compared with the judge's on the start, which sets the model margin. Memory current given per master.
-     - timing and power of the tool's children equal signoff's on the reduced router; the correlation run on the full router start is not yet run
+     - timing and power of the tool's children equal signoff's on the reduced router; on the full router start, currents within 2.2% and voltages within 0.6% of the judge's, margin 1.0 mV (run record "Model against the judge on the full router start")
    * - R4
      - The LEF's generate rules fit only exact widths, so a narrow M6 strap has no tie to a stock 0.12 um M5 strap, and a stack to the rails needs 0.234 um M3 and 0.216 um M4 landings. Most horizontal candidates would be dropped for want of a landing.
      - high
      - Ties built from the fixed vias and cut classes as well, held to the deck's cut spacing and enclosures.
-     - ``tests/unit/test_ties.py``, a tie for every layer pair and width and every stack, and ``drc`` on judged runs (not yet run on the tool's output)
+     - ``tests/unit/test_ties.py``, a tie for every layer pair and width and every stack; ``drc`` passed on the reduced router's output and failed on the full router's with six M5 bends where a V5 pad ran past a strap's end, since fixed (``tests/unit/test_pads_inside.py``) but not judged again at full size
    * - R5
      - Selection stopped at 0.75 times the start less the margin. With a start of 30 mV and a baseline that reaches 19 mV, the tool stops near 21.5 mV and fails the baseline bar while candidates still help.
      - medium
      - Selection drives the drop as low as legal candidates allow, and ends only by the stop rule or the caps.
-     - the reduced router's output judged against its judged baseline (run record "Tool on the reduced router"); the full router run is not yet run
+     - both routers' outputs judged against their judged baselines: below them in every variant, by 3.0 to 6.4 mV on the reduced router and 0.6 to 6.7 mV on the full one (run records "Tool on the reduced router" and "Tool on the full router")
    * - R6
      - A cell in a 2 um channel between memory halos stays at 38 mV. Any strap anywhere lowers it by microvolts, so no stop test fires, and the tool fills tracks across the block for hours.
      - medium
      - A benefit floor, caps on rounds and minutes, and the run ending on the best accepted state. The cell's proof follows once selection ends (R13).
-     - ``tests/unit/test_selection.py`` with a boxed-in worst cell; the run time of the full router run is not yet measured
+     - ``tests/unit/test_selection.py`` with a boxed-in worst cell; the full router's selection stopped on the benefit floor in each round, and the run took 36 minutes
    * - R7
      - Nets a and b are ripped in one session. Net a takes b's old M4 track, b fails, and restoring b's old wiring shorts it to a. A DRT-1231 on a net that nobody touched sinks the whole round while every other net is held.
      - high
@@ -51,7 +51,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A ripped net detours 6 um and loses 10 ps, inside the guard but worse than the no-edit rerun. Re-timing removes the straps beside the slow path, but the stack that caused the detour stands elsewhere, so nothing changes and the loop never ends.
      - high
      - Each reroute is recorded against its candidate. Worse paths are traced to straps and to reroutes, which are reverted together. Rounds are capped and the run ends on the last state whose timing is no worse.
-     - strap reverts are built and traced to coupled nets on the same and the next layers; reroutes are not built yet, so the planted slow reroute has no test
+     - strap reverts are built and traced to the nets of the failing checks, with the coupling budget halved on them; on the full router a recovery miss of 1.2 ps was reverted in one round (run record "Tool on the full router"); reroutes are not built yet, so the planted slow reroute has no test
    * - R9
      - Each supply net had 35 mV of its own and the level above had none. A cell with 34 mV of VDD drop and 33 mV of VSS rise passed while it lost 9.6% of its supply.
      - high
@@ -66,7 +66,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A round cost a router call over the whole block (about 9 minutes at 45,000 cells), an extraction, four timing runs and two power runs. Three rounds and the setup came to about 55 minutes, one DRT-1231 restart passed the hour, and rounds had no cap.
      - medium
      - One router call a round over the ripped nets only, in a session with the other nets held. Independent runs side by side. Caps of three rounds and 55 minutes, with the time budget derived in the specification.
-     - the run time of the full router run, not yet run; the reduced router's run took 501 s
+     - the full router's run took 2,163 s on 10 shared cores with two rounds; the reduced router's took 205 s
    * - R12
      - A CI block of about 5,000 cells is about 40 um across. Under the full blocks' array it gets one site per net or none, and a larger CI block cannot go through the stock flow in about 20 minutes.
      - medium
@@ -76,7 +76,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A cell in a region fed through a busy neighbour is declared unfixable once the free tracks near it are used up, and leaves the objective. Straps along its current path nearer the feed pins would still bring it under the budget, so a fixable cell is listed.
      - high
      - Cells stay in the objective until selection ends. The proof then adds every legal candidate along the cell's whole current path from the feed pins, reroutes included, and the cell is listed only if the judged proof state still leaves it over the budget.
-     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; the proof runs of the full router run are not yet run
+     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; on the full router the proofs of the 40 worst cells found no path candidate that the slack guard allows and stayed open, and the judged proof state is not built
    * - R14
      - The worst cell of every scenario is boxed in, so no batch lowers any worst drop by more than the floor. Selection stops while hundreds of cells elsewhere are still over the budget and straps would fix them.
      - high
