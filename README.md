@@ -32,19 +32,22 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Status
 
-The figures below come from the run record "Tool on the reduced router" (the tool at commit 8abb502).
+Figures of the full router come from the run record "Tool on the full router" (the tool at commit 13139b2), those of
+the reduced router from the run record "Tool on the reduced router" (commit f96a636). Both are signoff's.
 
-| bar | reduced router |
-| --- | --- |
-| worst drop per net at least 25% below the start, four variants | met, 25.9% to 28.9% |
-| worst drop below the owner's baseline, four variants | met, by 1.9 to 2.6 mV |
-| no standard cell over the 33.9 mV block budget | met, but the start had none either |
-| setup and hold no worse than the start, every mode and corner | met, worst change 0.9 ps |
-| placement and netlist unchanged (`frozen`) | met |
-| no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules, missed for the stock-rule marker count (known issue 4) |
-| replay gives the same shapes | met in CI, shape by shape |
+| bar | full router (about 49,000 cells) | reduced router (about 6,400 cells) |
+| --- | --- | --- |
+| worst drop per net at least 25% below the start, four variants | met, 36.8% to 39.1% | met, 40.8% to 54.8% |
+| worst drop below the owner's baseline, four variants | met, by 0.6 to 6.7 mV | met, by 3.0 to 6.4 mV |
+| no standard cell over the 33.9 mV block budget | met with the memories at zero; missed in the upper memory case, 2,863 and 943 cells (start: 37,463 and 36,232) | met, but the start had none either |
+| setup and hold no worse than the start, every mode and corner | met, all 48 items within 1 ps (setup at the slow corner -12.7 to -12.8 ps, the start's 6 failing endpoints) | met |
+| placement and netlist unchanged (`frozen`) | met | met |
+| no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | `grid`, `routing`, `lvs` met; `drc` missed, 6 M5 bends at strap ends, fixed since (known issue 14) | met for judged rules, missed for the stock-rule marker count (known issue 3) |
+| replay gives the same shapes | met, 125,226 shapes | met in CI, shape by shape |
 
-At full size only the start has been judged (run record "Router start at full size"): 34.6 to 53.2 mV per net and 16,000 to 37,000 cells over the block budget, depending on the variant. The owner's baseline, judged the same way, cuts each net's worst drop by 25% to 36%. The tool's full-size run had not finished, so the first release's bars are open.
+The tool's full-size run took 36 minutes on 10 shared cores, two rounds, 3,469 straps and 35,431 vias. Its model
+is within 2.2% of the judge's currents and 0.6% of its voltages on the full start (run record "Model against the
+judge on the full router start"), so the model margin is 1.0 mV.
 
 ## Known issues
 
@@ -61,3 +64,4 @@ At full size only the start has been judged (run record "Router start at full si
 11. Within the selection, batches are grafted onto the networks rather than built as the judge's solver builds them. On the reduced router the grafted worst drop read up to 10% above the exact build, so the selection works on a slightly pessimistic model; every reported figure comes from the exact build at the end.
 12. `make full`, which rebuilds every full-size result from committed files, has not been run end to end. Its steps ran one by one, as the run records say.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
+14. The judged full-size output (commit 13139b2) broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack; the output of the fixed tool has not been judged at full size yet. Technology vias from the LEF are not checked this way, since a tie that matches one carries no via definition of its own.
