@@ -65,3 +65,4 @@ judge on the full router start"), so the model margin is 1.0 mV.
 12. `make full`, which rebuilds every full-size result from committed files, has not been run end to end. Its steps ran one by one, as the run records say.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
 14. The judged full-size output (commit 13139b2) broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack; the output of the fixed tool has not been judged at full size yet. Technology vias from the LEF are not checked this way, since a tie that matches one carries no via definition of its own.
+15. The full router's upper memory case keeps cells over the block budget: 2,863 in func-upper and 943 in aux-upper (judged, commit 13139b2; the start had 37,463 and 36,232, the baseline 20,475 and 14,081). Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, which are not built, would free 28,854 more candidates.
