@@ -32,22 +32,23 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Status
 
-Figures of the full router come from the run record "Tool on the full router" (the tool at commit 13139b2), those of
+Figures of the full router come from the run record "Tool on the full router" (the tool at commit 47a44db), those of
 the reduced router from the run record "Tool on the reduced router" (commit f96a636). Both are signoff's.
 
 | bar | full router (about 49,000 cells) | reduced router (about 6,400 cells) |
 | --- | --- | --- |
 | worst drop per net at least 25% below the start, four variants | met, 36.8% to 39.1% | met, 40.8% to 54.8% |
 | worst drop below the owner's baseline, four variants | met, by 0.6 to 6.7 mV | met, by 3.0 to 6.4 mV |
-| no standard cell over the 33.9 mV block budget | met with the memories at zero; missed in the upper memory case, 2,863 and 943 cells (start: 37,463 and 36,232) | met, but the start had none either |
+| no standard cell over the 33.9 mV block budget | met with the memories at zero; missed in the upper memory case, 2,894 and 968 cells (start: 37,463 and 36,232; baseline: 20,475 and 14,081), known issue 15 | met, but the start had none either |
 | setup and hold no worse than the start, every mode and corner | met, all 48 items within 1 ps (setup at the slow corner -12.7 to -12.8 ps, the start's 6 failing endpoints) | met |
 | placement and netlist unchanged (`frozen`) | met | met |
-| no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | `grid`, `routing`, `lvs` met; `drc` missed, 6 M5 bends at strap ends, fixed since (known issue 14) | met for judged rules, missed for the stock-rule marker count (known issue 3) |
-| replay gives the same shapes | met, 125,226 shapes | met in CI, shape by shape |
+| no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules, missed for the stock-rule marker count (17,716 to 20,405 in the deck's sample, known issue 3) | met for judged rules, missed for the stock-rule marker count (known issue 3) |
+| replay gives the same shapes | met, 125,135 shapes | met in CI, shape by shape |
 
-The tool's full-size run took 36 minutes on 10 shared cores, two rounds, 3,469 straps and 35,431 vias. Its model
+The tool's full-size run took 36 minutes on 10 shared cores, two rounds, 3,454 straps and 35,355 vias. Its model
 is within 2.2% of the judge's currents and 0.6% of its voltages on the full start (run record "Model against the
-judge on the full router start"), so the model margin is 1.0 mV.
+judge on the full router start"), so the model margin is 1.0 mV. A clean clone passed `.ci/run` with an empty HOME
+in 39 minutes on a loaded machine.
 
 ## Known issues
 
@@ -64,5 +65,5 @@ judge on the full router start"), so the model margin is 1.0 mV.
 11. Within the selection, batches are grafted onto the networks rather than built as the judge's solver builds them. On the reduced router the grafted worst drop read up to 10% above the exact build, so the selection works on a slightly pessimistic model; every reported figure comes from the exact build at the end.
 12. `make full`, which rebuilds every full-size result from committed files, has not been run end to end. Its steps ran one by one, as the run records say.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
-14. The judged full-size output (commit 13139b2) broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack; the output of the fixed tool has not been judged at full size yet. Technology vias from the LEF are not checked this way, since a tie that matches one carries no via definition of its own.
-15. The full router's upper memory case keeps cells over the block budget: 2,863 in func-upper and 943 in aux-upper (judged, commit 13139b2; the start had 37,463 and 36,232, the baseline 20,475 and 14,081). Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, which are not built, would free 28,854 more candidates.
+14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Technology vias from the LEF are not checked this way, since a tie that matches one carries no via definition of its own. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
+15. The full router's upper memory case keeps cells over the block budget: 2,894 in func-upper and 968 in aux-upper (judged, commit 47a44db; the start had 37,463 and 36,232, the baseline 20,475 and 14,081). Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, which are not built, would free 28,854 more candidates.

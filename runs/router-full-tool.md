@@ -6,6 +6,29 @@ under build/lead. Every figure in the tables is signoff's, from fresh processes 
 `--only ir` for each variant, `--only timing,routing,grid,frozen`, `--only drc` and `--only lvs` on the output
 and its GDS streamed again from the database. The start's and the baseline's folders are those of the start record.
 
+## Run of commit 47a44db (build/lead/full_augment8)
+
+The same run with the fix for the M5 bends below. It took 2,173 s on 10 shared cores, in two rounds as before (the
+first failed recovery at the slow corner by 1.2 ps and reverted 228 candidates), and added 3,454 straps (1,000 on
+M3, 167 on M4, 803 on M5, 711 on M6, 773 on M7; 1,625 VDD and 1,829 VSS) and 35,355 vias. The replay gave the same
+125,135 shapes and wires. From `python3 -m pdnaugment.bars` over the eight `ir` folders and the two timing runs:
+
+    | drop 25% below start | func-upper VDD | 47.8 -> 29.1 mV (39.1%) | met |
+    | drop below baseline | func-upper VDD | 29.1 vs 30.7 mV | met |
+    | drop 25% below start | func-upper VSS | 53.2 -> 33.1 mV (37.8%) | met |
+    | drop below baseline | func-upper VSS | 33.1 vs 39.8 mV | met |
+    | cells over budget | func-upper | 2894 cells over 33.9 mV, worst 39.4 mV at clkbuf_5_0__f_clk_router | MISSED |
+    | cells over budget | aux-upper | 968 cells over 33.9 mV, worst 36.3 mV at clkbuf_leaf_187_clk_router | MISSED |
+    | timing | setup/func/SS | WNS -0.0127 -> -0.0128 ns, TNS -0.0263 -> -0.0271, failing 6 -> 6 | met |
+    bars: 66 met, 2 missed
+
+Every drop figure and cut is the same as in the run below to 0.1 mV; the cells over budget are 2,894 (func-upper) and
+968 (aux-upper), none in the zero-memory variants. `drc` now passes every judged rule (`PASS drc 3 of 3 items`), with
+20,405 stock-kind markers in the deck's 40 windows against 17,716 on the start. `lvs`, `grid`, `routing`, `frozen`
+and `parasitics` pass. `slack`, `electrical` and `clocks` fail as on the start and by the same items: setup at the
+slow corner on the start's 6 endpoints, the start's 6 pins over the slew limit, and the start's 7 clock pins over
+60 ps (64.355 against 64.331 ps).
+
 ## Run of commit 13139b2 (build/lead/full_augment7)
 
 The tool ran for 2,163 s on 10 cores while other runs shared the machine: 350 s of input checks and reference
@@ -77,6 +100,7 @@ stock-kind markers went from 17,716 on the start to 20,424.
 | 4 | f96a636, budget 1 um | round 2: 16 worse endpoints and 5 new slew violators, no culprit beside them; output left unedited | capacitance rose beyond the counted crossings; the nets near the slew limit joined the guard, failed rounds halve budgets, the reverted state is timed once more |
 | 5 | f96a636 with a 0.25 um budget and the slew guard | three rounds with 30, 18 and 16 worse endpoints, each under 1.2 ps; output left unedited | the endpoint rule was stricter than the timing bar; rounds are now kept when the bar's figures hold, and coupling counts metal up to three layers away |
 | 7 | 13139b2 | kept in round 2 (above) | drc: the bend at strap ends, fixed in 47a44db |
+| 8 | 47a44db | kept in round 2 (above), `drc` passes | |
 
 Runs 2 and 6 were stopped by hand once an earlier run had shown their fault.
 
@@ -88,6 +112,6 @@ the candidates near them are refused for slack. `make full` did not run end to e
 
 ## Picture
 
-`runs/pictures/router_full_added.png`, drawn by `runs/pictures/draw.py` from the output's DEF and change list: the
+`runs/pictures/router_full_added.png`, drawn by `runs/pictures/draw.py` from the DEF and change list of commit 13139b2's output: the
 twelve memories in their four columns (grey), the stock M5 and M6 straps, and the added straps (red). The added metal
 fills the two logic columns between the memories, where the cells draw their current, from edge to edge.
