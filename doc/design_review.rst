@@ -31,7 +31,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - The LEF's generate rules fit only exact widths, so a narrow M6 strap has no tie to a stock 0.12 um M5 strap, and a stack to the rails needs 0.234 um M3 and 0.216 um M4 landings. Most horizontal candidates would be dropped for want of a landing.
      - high
      - Ties built from the fixed vias and cut classes as well, held to the deck's cut spacing and enclosures.
-     - ``tests/unit/test_ties.py``, a tie for every layer pair and width and every stack; ``drc`` passed on the reduced router's output and failed on the full router's with six M5 bends where a V5 pad ran past a strap's end, since fixed (``tests/unit/test_pads_inside.py``) but not judged again at full size
+     - ``tests/unit/test_ties.py``, a tie for every layer pair and width and every stack; ``drc`` passed on the reduced router's output and failed on the full router's first judged output with six M5 bends where a V5 pad ran past a strap's end, and passed once fixed (``tests/unit/test_pads_inside.py``; run record "Tool on the full router")
    * - R5
      - Selection stopped at 0.75 times the start less the margin. With a start of 30 mV and a baseline that reaches 19 mV, the tool stops near 21.5 mV and fails the baseline bar while candidates still help.
      - medium
