@@ -32,7 +32,7 @@ The tool added 107 straps (56 on M7, 43 on M5, 7 on M6, 1 on M3) and 4,395 vias 
 ## Again with the selection of commit f96a636
 
 The same start was run again with the tool of commit f96a636 (relative weighting of each net's worst drop, the bulk
-phase and the coupling budget) and the committed memory-current file (0.971 mA), into build/lead/ci_augment4, and
+phase and the coupling budget) and the committed memory-current file (0.971 mA), into build/trials/ci_augment4, and
 judged the same way. `python3 -m pdnaugment.bars` gave 68 bars met and none missed:
 
 | variant | VDD start, baseline, tool | cut | VSS start, baseline, tool | cut |

@@ -2,11 +2,11 @@
 
 `pdnaugment run` on the frozen full router start (run record "Router start at full size"), with the committed
 `tests/cases/router/full.run.toml` (three rounds, 55 minutes, the whole free-track pool), its output folder moved
-under build/lead. Every figure in the tables is signoff's, from fresh processes with one `--out` folder each:
+under build/trials. Every figure in the tables is signoff's, from fresh processes with one `--out` folder each:
 `--only ir` for each variant, `--only timing,routing,grid,frozen`, `--only drc` and `--only lvs` on the output
 and its GDS streamed again from the database. The start's and the baseline's folders are those of the start record.
 
-## Run of commit 47a44db (build/lead/full_augment8)
+## Run of commit 47a44db (build/trials/full_augment8)
 
 The same run with the fix for the M5 bends below. It took 2,173 s on 10 shared cores, in two rounds as before (the
 first failed recovery at the slow corner by 1.2 ps and reverted 228 candidates), and added 3,454 straps (1,000 on
@@ -29,7 +29,7 @@ and `parasitics` pass. `slack`, `electrical` and `clocks` fail as on the start a
 slow corner on the start's 6 endpoints, the start's 6 pins over the slew limit, and the start's 7 clock pins over
 60 ps (64.355 against 64.331 ps).
 
-## Run of commit 13139b2 (build/lead/full_augment7)
+## Run of commit 13139b2 (build/trials/full_augment7)
 
 The tool ran for 2,163 s on 10 cores while other runs shared the machine: 350 s of input checks and reference
 timing, 340 s to generate, space, couple and pair 65,835 candidates, then two rounds of selection and re-timing. It
