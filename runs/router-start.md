@@ -137,7 +137,7 @@ the same power for each variant (24.39 mW in func, 22.66 mW in aux).
 The owner's script (`baseline/owner_straps.tcl`) ran on this start with its region taken from the func-upper voltage
 files. Cells over the budget cover nearly the whole core, so it added 65 M5 and 40 M6 straps a net at the grid's pitch,
 half a pitch off the stock ones, with 838 and 752 stacks to the rails. Each variant was judged the same way, into
-build/signoff/lead_full_base_MODE_CASE/.
+build/signoff/trial_full_base_MODE_CASE/.
 
 | variant | worst VDD drop | worst VSS rise | worst VDD drop plus VSS rise | cells over 33.9 mV |
 | --- | --- | --- | --- | --- |
