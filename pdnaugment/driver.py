@@ -277,6 +277,11 @@ def _own_cuts_apart(candidate):
         for one, two in zip(owners[a[close]].tolist(), owners[b[close]].tolist()):
             at_one, at_two = tuple(candidate.vias[one].at), tuple(candidate.vias[two].at)
             dropped.add(at_one if stacked[at_one] >= stacked[at_two] else at_two)
+    return _without(candidate, dropped)
+
+
+def _without(candidate, dropped):
+    """The candidate without its vias at the dropped points, or None when fewer than two tie points are left."""
     if not dropped:
         return candidate
     kept = [via for via in candidate.vias if tuple(via.at) not in dropped]
@@ -306,13 +311,7 @@ def _pads_inside(candidate):
                     continue
                 if not (box[0] <= pad[0] and pad[2] <= box[2] and box[1] <= pad[1] and pad[3] <= box[3]):
                     dropped.add(tuple(via.at))
-    if not dropped:
-        return candidate
-    kept = [via for via in candidate.vias if tuple(via.at) not in dropped]
-    if len({tuple(via.at) for via in kept}) < 2:
-        return None
-    candidate.vias = kept
-    return candidate
+    return _without(candidate, dropped)
 
 
 def _slack(timings):
