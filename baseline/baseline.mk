@@ -4,7 +4,6 @@
 # "x0 y0 x1 y1" in um, or a file of instance names.
 
 BASELINE_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/owner_straps.tcl
-BASELINE_BUDGET_MV ?= 33.9
 BASELINE_CORES ?= 3
 
 ifneq ($(wildcard $(BASELINE_REGION)/VDD.voltage.csv),)
@@ -14,7 +13,8 @@ BASELINE_REGION_FILES = $(BASELINE_REGION)
 endif
 
 %/baseline.odb %/baseline.def: $(BASELINE_ODB) $(BASELINE_REGION_FILES) $(BASELINE_SCRIPT)
-	@test -n "$(BASELINE_ODB)" -a -n "$(BASELINE_REGION)" || { echo "baseline: set BASELINE_ODB and BASELINE_REGION"; exit 2; }
+	@test -n "$(BASELINE_ODB)" -a -n "$(BASELINE_REGION)" -a -n "$(BASELINE_BUDGET_MV)" || \
+	  { echo "baseline: set BASELINE_ODB, BASELINE_REGION and BASELINE_BUDGET_MV"; exit 2; }
 	mkdir -p $*
 	BASELINE_ODB=$(BASELINE_ODB) BASELINE_REGION=$(BASELINE_REGION) BASELINE_OUT=$* \
 	BASELINE_BUDGET_MV=$(BASELINE_BUDGET_MV) \

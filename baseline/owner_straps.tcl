@@ -3,10 +3,8 @@
 set input_odb $::env(BASELINE_ODB)
 set region_source $::env(BASELINE_REGION)
 set output_folder $::env(BASELINE_OUT)
-set budget_mv 33.9
-if {[info exists ::env(BASELINE_BUDGET_MV)]} {
-  set budget_mv $::env(BASELINE_BUDGET_MV)
-}
+# the block budget: the supply budget less the level-above share
+set budget_mv $::env(BASELINE_BUDGET_MV)
 set supply_v 0.70
 set window_um 10.0
 

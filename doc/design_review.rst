@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again.
+Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, and R18 when the run records of the first full-size runs were read against the specification.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,8 @@ Before any design work, the method was worked through on concrete inputs on whic
      - high
      - The M7 landing and V6 cuts over every feed pin are reserved from floorplan onward, and the router, the baseline and the tool all keep other shapes clear of them.
      - ``tests/unit/test_feed_keepout.py`` (no strap or V6 cut of the other net over a feed pin), and the flow's routing obstructions over every feed pin; a check of the judged databases themselves is not yet written
+   * - R18
+     - The level-above share of 1.1 mV was worked for an endless bump array at 1.6 W/mm² and a 50 um pitch, and was not worked again at the freeze. On the full router four sites of each net feed the whole 131 um core at 34.75 mW (func-upper), so one site carries 12.4 mA, not 5.7 mA, and its stack drops 0.88 mV per net. The 33.9 mV block budget was too loose by 0.7 mV, and every count of cells over budget was too low.
+     - high
+     - The share is worked for each block from its own sites, pins per site and worst-variant current, rounded up to 0.1 mV: 1.8 mV and a block budget of 33.2 mV on the full router. ``level_above_mv`` is a required key of the run file.
+     - the recount of the judged start, baseline and output at 33.2 mV (run records "Router start at full size" and "Tool on the full router"); the run file's required key in ``tests/unit/test_input_errors.py``

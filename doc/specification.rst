@@ -63,7 +63,7 @@ The run file is TOML. Paths are relative to the run file's folder.
    ground = "VSS"
    nominal_v = 0.70
    budget_mv = 35.0             # per instance, VDD drop plus VSS rise, bump to cell
-   level_above_mv = 1.1         # share of the level above; the block budget is the difference
+   level_above_mv = 1.8         # share of the level above, required; the block budget is the difference
    margin_mv = 1.0              # model margin from "analyse --judge", at least 1 mV
 
    [layers]
@@ -344,9 +344,7 @@ The sites of each net form a square array of one per-net pitch, and the other ne
 
 Both full-size blocks use the same array. The CI block, about 40 um across, has its own pitch under the same two-by-two rule.
 
-.. note::
-
-   Open item. The per-net pitch, the footprint, the array's offset on each block and the CI block's pitch are chosen by the router feed trial, whose run record is not yet written. Until it is, the level-above share below is worked at a per-net pitch of 50 um and a 16 um footprint.
+The router feed trial (run record "Router feed trial") chose a per-net pitch of 50 um with 16 um footprints, and the array is centred on the core. That gives each net four sites of three M6 pins on the full router.
 
 Memory currents
 ---------------
@@ -359,9 +357,7 @@ The kit's memory models carry placeholder power tables, so the tool and the judg
 
 Here C_pin is each input pin's Liberty capacitance and each output's extracted load, every pin is taken as rising once per access with an access in every cycle, V_nom is 0.70 V, f_max is the fastest clock that any instance of the master runs on in any mode, and I_internal is a stated estimate of the array's own current per access at that rate. The bound leaves out leakage, which the zeroed copy drops with the rest of the placeholder tables, short-circuit current, and the peak within a cycle, which static analysis averages away. The judge's upper variants take ``power.macro_mw`` for each master as ``upper_ma`` times 0.70 V.
 
-.. note::
-
-   Open item. The figures for each master of the router, with their arithmetic and the internal estimate, come from the router memory-current run record, which is not yet written. They are recorded before the first start is measured.
+The figures for each master of the router, with their arithmetic and the internal estimate, are in the run record "Router memory currents".
 
 Targets
 -------
@@ -421,11 +417,11 @@ Supply
      - 35.0 mV
      - 5% of the nominal supply
    * - level-above share
-     - 1.1 mV
+     - worked for each block from its own feed and power, 1.8 mV on the full router
      - derived below, an assumption of the package
    * - block budget per instance
-     - 33.9 mV
-     - 35.0 mV less 1.1 mV
+     - 33.2 mV on the full router
+     - 35.0 mV less the share
    * - model margin
      - measured on each start, at least 1 mV
      - derived below
@@ -433,15 +429,15 @@ Supply
      - block budget less the model margin
      - 
 
-The level above is the bump and its stack down to the block's M6 pins. A block is analysed under a stated assumption about its supply where it joins the level above (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2), and the share is that assumption. It is worked out for one bump of one net with these assumptions:
+The level above is the bump and its stack down to the block's M6 pins. A block is analysed under a stated assumption about its supply where it joins the level above (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2), and the share is that assumption. It is worked out for one site of one net with these assumptions:
 
-- a power density of 1.6 W/mm² over the block in its worst variant, the density at which the kit's grid was measured in Tool traps between a stock flow and sign-off, section "asap7, at 20,000 cells and more",
-- a per-net pitch of 50 um and a 16 um footprint, pending the feed trial,
 - a flip-chip bump of 30 mΩ,
-- under the bump, a pad on four 1.6 um M9 straps, and two 1.6 um M8 straps, one over each of the net's M6 pins (two pins, the worst alignment),
+- under the bump, a pad on four 1.6 um M9 straps, and one 1.6 um M8 strap over each of the site's M6 pins,
 - each M8 strap dropping to its pin through seven M7 landings 2.16 um apart, each 0.544 by 0.288 um,
 - cut arrays at the generate rules' pitch of 0.078 um for V6, V7 and V9, and 0.114 um for V8, which the deck needs,
 - the judge's resistances: 0.401 ohm/sq on M7, M8 and M9, 8.2 ohm a cut on V6 and V7, and 6.3 ohm a cut on V8 and V9.
+
+For a site of two pins the stack adds up as follows.
 
 .. list-table::
    :header-rows: 1
@@ -465,12 +461,16 @@ The level above is the bump and its stack down to the block's M6 pins. A block i
      - 
      - 91.0
 
-One bump draws 1.6 W/mm² x (50 um)² / 0.70 V = 5.71 mA, which drops 5.71 mA x 91.0 mΩ = 0.52 mV on its net. A cell sees both its VDD and its VSS bump, so the share per instance is 1.04 mV, taken as 1.1 mV. The share grows with the power density and with the square of the pitch, to 0.67 mV at 40 um, 1.50 mV at 60 um and 4.16 mV at 100 um. At the freeze it is worked out again with the trial's pitch and footprint and with the larger of 1.6 W/mm² and the start's judged power over its core area in the worst variant, rounded up to 0.1 mV, and entered as ``level_above_mv``.
+The V8 crossings and the landings are in parallel for each pin, so a site of p pins has a stack of 30.4 + 121.2 / p mΩ, which is 70.8 mΩ for three pins. The whole block's current enters through the sites of each net, so one site carries the block's current in its worst variant divided by that net's sites. A cell sees both its VDD and its VSS site, so the share per instance is twice the drop of one site's stack, rounded up to 0.1 mV. It is worked for each block at its freeze and entered as ``level_above_mv``, which every run file must give.
+
+On the full router each net has four sites of three pins (run record "Router feed trial"). Its worst variant is func-upper, with a judged power of 34.75 mW (24.39 mW of logic and 10.36 mW of memories, run record "Router start at full size"), or 49.6 mA at 0.70 V. One site then carries 12.4 mA, which drops 12.4 mA x 70.8 mΩ = 0.88 mV, so the share is 1.76 mV, taken as 1.8 mV, and the block budget is 33.2 mV. The reduced router's share is worked the same way from its own feed and power in its start record.
+
+Before the freeze, the share was worked at an assumed 1.6 W/mm² and a 50 um pitch, which gave 1.1 mV and a block budget of 33.9 mV. That figure ignored that four sites feed the whole 131 um core, and the early counts of cells over budget in the run records were made against it.
 
 Model margin
 ~~~~~~~~~~~~
 
-The margin covers the difference between the tool's model and the judge, measured on each start in Analyse. The current error is, for each mode, the sum over standard cells of the difference between the tool's current and the current in the judge's per-instance power report, divided by the sum of the judge's currents. The voltage error is, for each variant and net, the largest difference between the tool's and the judge's voltage at any standard cell, divided by the judge's worst drop on that net. The margin is the larger of the two errors times the block budget, and at least 1 mV. For example, errors of 2% and 4% give 0.04 x 33.9 mV = 1.4 mV, and an internal target of 32.5 mV.
+The margin covers the difference between the tool's model and the judge, measured on each start in Analyse. The current error is, for each mode, the sum over standard cells of the difference between the tool's current and the current in the judge's per-instance power report, divided by the sum of the judge's currents. The voltage error is, for each variant and net, the largest difference between the tool's and the judge's voltage at any standard cell, divided by the judge's worst drop on that net. The margin is the larger of the two errors times the block budget, and at least 1 mV. For example, errors of 2% and 4% give 0.04 x 33.2 mV = 1.3 mV, and an internal target of 31.9 mV.
 
 Slack guard and benefit floor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,6 +553,5 @@ Each landing's CI aims at about 20 minutes.
 Open items
 ----------
 
-- The level-above share is worked at an assumed pitch and power density, and is worked again at the freeze.
 - The model margin is measured on the full router start (run record "Model against the judge on the full router start": 1.0 mV). It is measured again on each new start.
 - The run-time and CI shares are estimates until the first full run and the first CI run give their figures.

@@ -26,8 +26,7 @@ SCHEMA = {
 }
 
 DEFAULTS = {
-    "supply": {"power": "VDD", "ground": "VSS", "nominal_v": 0.70, "budget_mv": 35.0, "level_above_mv": 0.0,
-               "margin_mv": 1.0},
+    "supply": {"power": "VDD", "ground": "VSS", "nominal_v": 0.70, "budget_mv": 35.0, "margin_mv": 1.0},
     "layers": {"allowed": ["M3", "M4", "M5", "M6", "M7"], "keep_clear_over_pins": True},
     "protect": {"nets": [], "guard_um": 0.1},
     "timing": {"corners": ["slow", "fast"], "derate_pct": 5.0, "guard_ns": 0.010},
@@ -191,6 +190,9 @@ def load(path):
         output=(base / os.path.expandvars(output["folder"])).resolve(),
     )
     run.memory = read_memory_currents(run.memory_currents)
+    # The share differs with each block's feed and power, so no default would be right for any block.
+    if "level_above_mv" not in run.supply:
+        raise InputError("run file: [supply] level_above_mv is required (the level-above share of the block budget)")
     if run.supply["margin_mv"] < 1.0:
         raise InputError("run file: [supply] margin_mv is at least 1 mV")
     if run.block_budget_mv <= 0:

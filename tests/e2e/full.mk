@@ -10,7 +10,7 @@ FULL_OUT := build/router/augment
 FULL_BASE := build/router/baseline
 FULL_JUDGE := build/signoff/full
 FULL_VARIANTS := func-zero func-upper aux-zero aux-upper
-FULL_BUDGET_MV := 33.9
+FULL_BUDGET_MV := 33.2
 FULL_JOBS ?= 6
 
 # $(1) out folder, $(2) signoff arguments
@@ -41,7 +41,7 @@ $(FULL_JUDGE)/start-checks/report.json: $(FULL_START)
 	$(call full_signoff,$(FULL_JUDGE)/start-checks,--only timing,routing,grid,drc,lvs)
 
 $(FULL_BASE)/baseline.odb: $(FULL_JUDGE)/start-func-upper/report.json baseline/owner_straps.tcl
-	$(MAKE) -f baseline/baseline.mk $@ BASELINE_ODB=$(FULL_START) BASELINE_REGION=$(FULL_JUDGE)/start-func-upper/ir
+	$(MAKE) -f baseline/baseline.mk $@ BASELINE_ODB=$(FULL_START) BASELINE_BUDGET_MV=$(FULL_BUDGET_MV) BASELINE_REGION=$(FULL_JUDGE)/start-func-upper/ir
 
 $(FULL_BASE)/baseline.gds: $(FULL_BASE)/baseline.odb
 	$(MAKE) router-stream ODB=$< GDS=$@

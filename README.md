@@ -39,7 +39,7 @@ the reduced router from the run record "Tool on the reduced router" (commit f96a
 | --- | --- | --- |
 | worst drop per net at least 25% below the start, four variants | met, 36.8% to 39.1% | met, 40.8% to 54.8% |
 | worst drop below the owner's baseline, four variants | met, by 0.6 to 6.7 mV | met, by 3.0 to 6.4 mV |
-| no standard cell over the 33.9 mV block budget | met with the memories at zero; missed in the upper memory case, 2,894 and 968 cells (start: 37,463 and 36,232; baseline: 20,475 and 14,081), known issue 15 | met, but the start had none either |
+| no standard cell over the block budget (33.2 mV on the full router) | met with the memories at zero; missed in the upper memory case, 4,352 and 2,252 cells (start: 37,926 and 36,739; baseline: 21,575 and 15,932), known issue 15 | met, but the start had none either |
 | setup and hold no worse than the start, every mode and corner | met, all 48 items within 1 ps (setup at the slow corner -12.7 to -12.8 ps, the start's 6 failing endpoints) | met |
 | placement and netlist unchanged (`frozen`) | met | met |
 | no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules, missed for the stock-rule marker count (17,716 to 20,405 in the deck's sample, known issue 3) | met for judged rules, missed for the stock-rule marker count (known issue 3) |
@@ -66,4 +66,4 @@ in 39 minutes on a loaded machine.
 12. `make full`, which rebuilds every full-size result from committed files, has not been run end to end. Its steps ran one by one, as the run records say.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
 14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Technology vias from the LEF are not checked this way, since a tie that matches one carries no via definition of its own. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
-15. The full router's upper memory case keeps cells over the block budget: 2,894 in func-upper and 968 in aux-upper (judged, commit 47a44db; the start had 37,463 and 36,232, the baseline 20,475 and 14,081). Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, which are not built, would free 28,854 more candidates.
+15. The full router's upper memory case keeps cells over the 33.2 mV block budget: 4,352 in func-upper and 2,252 in aux-upper (judged output of commit 47a44db, counted again at the corrected budget; the start had 37,926 and 36,739, the baseline 21,575 and 15,932). Counted at the earlier 33.9 mV budget, whose level-above share had not been worked from the block's own feed (design review R18), they were 2,894 and 968. Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, which are not built, would free 28,854 more candidates.

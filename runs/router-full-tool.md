@@ -29,6 +29,21 @@ and `parasitics` pass. `slack`, `electrical` and `clocks` fail as on the start a
 slow corner on the start's 6 endpoints, the start's 6 pins over the slew limit, and the start's 7 clock pins over
 60 ps (64.355 against 64.331 ps).
 
+### Recount at the corrected block budget
+
+The block budget is 33.2 mV once the level-above share is worked from this block's own feed (the specification's
+"Supply", design review R18). Counted again from the same judged voltage files with `pdnaugment.bars.instance_drops`:
+
+| variant | start | baseline | tool, commit 47a44db |
+| --- | --- | --- | --- |
+| func-zero | 23,821 | 37 | 0 |
+| func-upper | 37,926 | 21,575 | 4,352 |
+| aux-zero | 18,223 | 0 | 0 |
+| aux-upper | 36,739 | 15,932 | 2,252 |
+
+The worst cells (39.4 mV in func-upper, 36.3 mV in aux-upper) are unchanged, so the output misses the bar by 6.2 mV
+and 3.1 mV at the worst cell.
+
 ## Run of commit 13139b2 (build/trials/full_augment7)
 
 The tool ran for 2,163 s on 10 cores while other runs shared the machine: 350 s of input checks and reference

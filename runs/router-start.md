@@ -77,6 +77,18 @@ ir/VDD.voltage.csv and ir/VSS.voltage.csv. The block budget is 33.9 mV (35 mV le
 | func-upper | 24.39 mW | 10.36 mW | 47.8 mV (6.82%) | 53.2 mV (7.60%) | 67.81 mV | 37,463 |
 | aux-upper | 22.66 mW | 10.36 mW | 48.0 mV (6.85%) | 48.0 mV (6.86%) | 61.43 mV | 36,232 |
 
+The share of 1.1 mV behind the 33.9 mV figure was worked before the freeze for an endless bump array. Worked again
+from this block's own feed and its func-upper power (the specification's "Supply", design review R18), it is 1.8 mV,
+and the block budget is 33.2 mV. The same voltage files, counted again by `pdnaugment.bars.instance_drops` at the
+corrected budget:
+
+| variant | cells over 33.9 mV | cells over 33.2 mV |
+| --- | --- | --- |
+| func-zero | 21,976 | 23,821 |
+| aux-zero | 16,355 | 18,223 |
+| func-upper | 37,463 | 37,926 |
+| aux-upper | 36,232 | 36,739 |
+
 The worst cells are leaf clock buffers and the logic around them: the worst VDD drop sits at
 `clkbuf_leaf_182_clk_router` (106.92, 119.61), in the top-right corner, furthest from the VDD sites, and the worst VSS
 rise at `clkbuf_5_0__f_clk_router` (25.164, 15.12), in the bottom-left corner, furthest from the VSS sites. The worst
@@ -145,6 +157,11 @@ build/signoff/trial_full_base_MODE_CASE/.
 | func-upper | 30.7 mV | 39.8 mV | 48.3 mV | 20,475 |
 | aux-zero | 22.4 mV | 24.8 mV | 31.0 mV | 0 |
 | aux-upper | 30.9 mV | 36.0 mV | 43.9 mV | 14,081 |
+
+At the corrected 33.2 mV block budget the baseline leaves 37 (func-zero), 21,575 (func-upper), 0 (aux-zero) and
+15,932 (aux-upper) cells over. Its region, the bounding box of the func-upper cells over budget grown to whole grid
+pitches, is the same at both budgets (12.1 to 121.0 um by 1.1 to 132.0 um before growing), so the corrected budget
+leaves the baseline's metal as it is.
 
 The baseline cuts each net's worst drop by 25% to 36%, because on this block the worst region is the whole core and
 the script fills it. The tool must therefore beat a strong baseline. Timing, routing, drc and lvs of the baseline were
