@@ -18,6 +18,12 @@ def set_key(section, key, value):
     return edit
 
 
+def without_key(section, key):
+    def edit(data):
+        del data[section][key]
+    return edit
+
+
 def mode_activity(name, value):
     def edit(data):
         for mode in data["mode"]:
@@ -116,6 +122,18 @@ def test_unknown_key_refused_by_every_command(gcd, scratch, command):
     before = tree_state(scratch / "out")
     result = pdnaugment(command, runfile, timeout=TIMEOUT)
     assert_refused(result, ["guard_ps"], scratch, before, sha256(scratch / "inputs" / "6_final.odb"))
+
+
+@pytest.mark.parametrize("command", ["run", "analyse"])
+def test_run_file_without_level_above_share_is_refused(gcd, scratch, command):
+    # the share has no default, as it is worked for each block from its own feed and power
+    runfile = prepare(gcd, scratch, without_key("supply", "level_above_mv"))
+    assert "level_above_mv" not in runfile.read_text()
+    before_folder, before_output = tree_state(scratch), tree_state(scratch / "out")
+    before_odb = sha256(scratch / "inputs" / "6_final.odb")
+    result = pdnaugment(command, runfile, timeout=TIMEOUT)
+    assert_refused(result, ["level_above_mv"], scratch, before_output, before_odb)
+    assert tree_state(scratch) == before_folder, "the run file's folder changed"
 
 
 def test_replay_refuses_a_change_list_of_another_input(gcd, scratch):
