@@ -208,7 +208,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 1. **Analyse.** We build a resistor network for each supply net from the snapshot and solve it in every scenario. Instance currents are computed the way the judge computes them. Activity comes from the mode's VCD alone, drivers and loads from the SDC, parasitics from the current layout, and the power at the typical corner is divided by the nominal supply. A macro draws its master's current from the memory-current file through its own supply pins. An instance's drop is its VDD drop plus its VSS rise, because the cell sees the difference.
 
-2. **Candidates.** A candidate is one strap on a run of free tracks of an allowed layer, together with every via that ties it to the same net's grid where the two cross. Ties are built from the LEF's fixed vias and cut classes as well as from its generate rules, so that a narrow strap can tie to a stock strap. A via stack down to the rails needs a legal landing on every layer that it passes. A via whose metal on one of the candidate's own strap layers overlaps that strap without lying inside it is dropped with its stack, since the merged shape would bend, which the deck forbids on M5 (a V5 cut's long pad past a strap's end did so on the full router). A candidate with fewer than two legal ties is discarded, so an added shape can never float.
+2. **Candidates.** A candidate is one strap on a run of free tracks of an allowed layer, together with every via that ties it to the same net's grid where the two cross. Ties are built from the LEF's fixed vias and cut classes as well as from its generate rules, so that a narrow strap can tie to a stock strap. A via stack down to the rails needs a legal landing on every layer that it passes. A via whose metal on one of the candidate's own strap layers overlaps that strap without lying inside it is dropped with its stack, since the merged shape would bend, which the deck forbids on M5 (a V5 cut's long pad past a strap's end did so on the full router). Technology vias are measured by their definitions in the snapshot, as the run's own vias are, for this rule and for cut spacing, and a via with no known definition is dropped with its stack. A candidate with fewer than two legal ties is discarded, so an added shape can never float.
 
 3. **Rank.** One adjoint solve per scenario and net gives the sensitivity of the objective to every candidate's conductance. The objective is the sum, over all scenarios and over the standard cells still in the objective, of each instance drop above the internal target, plus a smooth maximum of each net's worst drop in each scenario. Each maximum is weighed by the mean of all the start's worst drops over its own start value, so that a cut counts alike on both nets, as the bars count it. Without that weight, the net with the larger drop takes the free tracks around the other net's hot spot. Metal near the feed pins, or on the path by which current reaches a busy region through its neighbour, therefore ranks high even when the worst cell lies elsewhere. A memory beside a busy datapath is the usual case (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2).
 

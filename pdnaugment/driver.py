@@ -242,25 +242,53 @@ def _couple(snapshot, offered):
                 candidate.neighbours[name] = candidate.neighbours.get(name, 0.0) + weight * max(length, 0) / snapshot.dbu
 
 
-def _own_cuts_apart(candidate):
-    """The candidate with every stack removed whose cuts come closer than the deck allows to another of its vias'
-    cuts on the same cut layer (a stack to the rails under a strap crossing lands beside that crossing's own tie),
-    or None when fewer than two tie points are left."""
+def _via_shapes(candidate, technology=()):
+    """{via name: (cut layer, cut boxes, {"bottom": (layer, box), "top": (layer, box)})} with the origin at (0, 0),
+    from the candidate's own via definitions and the snapshot's (technology holds the snapshot's ``vias``)."""
     from . import vias as via_rules
 
-    defs = {record["name"]: via_rules.from_record(record) for record in candidate.via_defs}
+    used = {via.via for via in candidate.vias}
+    shapes = {}
+    for record in technology:
+        if record["name"] not in used:
+            continue
+        shapes[record["name"]] = (record["cut"], [tuple(box) for box in record["cuts"]],
+                                  {"bottom": (record["bottom"][0], tuple(record["bottom"][1])),
+                                   "top": (record["top"][0], tuple(record["top"][1]))})
+    for record in candidate.via_defs:
+        definition = via_rules.from_record(record)
+        shapes[definition.name] = (definition.cut, definition.cut_boxes((0, 0)),
+                                   {"bottom": (definition.bottom, definition.metal((0, 0), "bottom")),
+                                    "top": (definition.top, definition.metal((0, 0), "top"))})
+    return shapes
+
+
+def _moved_box(box, at):
+    return (box[0] + at[0], box[1] + at[1], box[2] + at[0], box[3] + at[1])
+
+
+def _own_cuts_apart(candidate, technology=()):
+    """The candidate with every stack removed whose cuts come closer than the deck allows to another of its vias'
+    cuts on the same cut layer (a stack to the rails under a strap crossing lands beside that crossing's own tie),
+    or None when fewer than two tie points are left. A via whose definition is unknown drops its stack."""
+    from . import vias as via_rules
+
+    shapes = _via_shapes(candidate, technology)
     cuts, owners, boxes = [], [], []
+    unknown = set()
     for number, via in enumerate(candidate.vias):
-        definition = defs.get(via.via)
-        if definition is not None:
-            for box in definition.cut_boxes(via.at):
-                cuts.append(definition.cut)
-                owners.append(number)
-                boxes.append(box)
+        if via.via not in shapes:
+            unknown.add(tuple(via.at))
+            continue
+        cut, cut_boxes, _ = shapes[via.via]
+        for box in cut_boxes:
+            cuts.append(cut)
+            owners.append(number)
+            boxes.append(_moved_box(box, via.at))
     stacked = {}
     for via in candidate.vias:
         stacked[tuple(via.at)] = stacked.get(tuple(via.at), 0) + 1
-    dropped = set()
+    dropped = set(unknown)
     owners = np.array(owners, np.int64)
     boxes = np.array(boxes, float).reshape(-1, 4)
     cuts = np.array(cuts, object)
@@ -291,20 +319,19 @@ def _without(candidate, dropped):
     return candidate
 
 
-def _pads_inside(candidate):
+def _pads_inside(candidate, technology=()):
     """The candidate with every stack removed whose metal on one of its straps' layers overlaps that strap without
     lying inside it (the merged shape would bend, which the deck forbids on M5, as a via's long pad past a strap's
-    end does), or None when fewer than two tie points are left."""
-    from . import vias as via_rules
-
-    defs = {record["name"]: via_rules.from_record(record) for record in candidate.via_defs}
+    end does), or None when fewer than two tie points are left. A technology via is measured from the snapshot's
+    definition (technology holds the snapshot's ``vias``), and a via whose definition is unknown drops its stack."""
+    shapes = _via_shapes(candidate, technology)
     dropped = set()
     for via in candidate.vias:
-        definition = defs.get(via.via)
-        if definition is None:
+        if via.via not in shapes:
+            dropped.add(tuple(via.at))
             continue
-        for which, layer in (("bottom", definition.bottom), ("top", definition.top)):
-            pad = definition.metal(via.at, which)
+        for layer, relative in shapes[via.via][2].values():
+            pad = _moved_box(relative, via.at)
             for strap in candidate.straps:
                 box = strap.box
                 if strap.layer != layer or not (pad[0] < box[2] and box[0] < pad[2] and pad[1] < box[3] and box[1] < pad[3]):
@@ -514,8 +541,8 @@ def run(run_path):
     log(f"{len(ripping)} candidates need a reroute and are left out")
     if not offered:
         log("no legal candidate on the allowed layers")
-    spaced = [_own_cuts_apart(candidate) for candidate in offered]
-    spaced = [candidate and _pads_inside(candidate) for candidate in spaced]
+    spaced = [_own_cuts_apart(candidate, snapshot.vias) for candidate in offered]
+    spaced = [candidate and _pads_inside(candidate, snapshot.vias) for candidate in spaced]
     log(f"{sum(one is None for one in spaced)} candidates left with fewer than two ties once their own cuts are spaced "
         f"and their pads kept inside their straps")
     offered = [candidate for candidate in spaced if candidate is not None]

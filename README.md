@@ -65,5 +65,5 @@ in 39 minutes on a loaded machine.
 11. Within the selection, batches are grafted onto the networks rather than built as the judge's solver builds them. On the reduced router the grafted worst drop read up to 10% above the exact build, so the selection works on a slightly pessimistic model; every reported figure comes from the exact build at the end.
 12. `make full`, which rebuilds every full-size result from committed files, has not been run end to end. Its steps ran one by one, as the run records say.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
-14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Technology vias from the LEF are not checked this way, since a tie that matches one carries no via definition of its own. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
+14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Ties that use a technology via from the LEF are now checked too, from the snapshot's via definitions. Among the 65,838 candidates without a reroute that the tool generates from the snapshot of the full router's run of commit 47a44db, these are 15,414 VIA23 ties of 5,782 one-track M3 straps. None runs past its strap (10,851 end flush with it), so the same 38 candidates are discarded and no more stacks are dropped. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
 15. The full router's upper memory case keeps cells over the block budget: 2,894 in func-upper and 968 in aux-upper (judged, commit 47a44db; the start had 37,463 and 36,232, the baseline 20,475 and 14,081). Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, which are not built, would free 28,854 more candidates.
