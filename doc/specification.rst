@@ -210,11 +210,11 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 2. **Candidates.** A candidate is one strap on a run of free tracks of an allowed layer, together with every via that ties it to the same net's grid where the two cross. Ties are built from the LEF's fixed vias and cut classes as well as from its generate rules, so that a narrow strap can tie to a stock strap. A via stack down to the rails needs a legal landing on every layer that it passes. A via whose metal on one of the candidate's own strap layers overlaps that strap without lying inside it is dropped with its stack, since the merged shape would bend, which the deck forbids on M5 (a V5 cut's long pad past a strap's end did so on the full router). Technology vias are measured by their definitions in the snapshot, as the run's own vias are, for this rule and for cut spacing, and a via with no known definition is dropped with its stack. A candidate with fewer than two legal ties is discarded, so an added shape can never float.
 
-3. **Rank.** One adjoint solve per scenario and net gives the sensitivity of the objective to every candidate's conductance. The objective is the sum, over all scenarios and over the standard cells still in the objective, of each instance drop above the internal target, plus a smooth maximum of each net's worst drop in each scenario. Each maximum is weighed by the mean of all the start's worst drops over its own start value, so that a cut counts alike on both nets, as the bars count it. Without that weight, the net with the larger drop takes the free tracks around the other net's hot spot. Metal near the feed pins, or on the path by which current reaches a busy region through its neighbour, therefore ranks high even when the worst cell lies elsewhere. A memory beside a busy datapath is the usual case (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2).
+3. **Rank.** One adjoint solve per scenario and net gives the sensitivity of the objective to every candidate's conductance. The objective is the sum, over all scenarios and over the standard cells still in the objective, of each instance drop above the internal target, plus a smooth maximum of each net's worst drop in each scenario. The excess is a softplus of the drop over the target with a width of 0.2 mV, the maximum is a log-sum-exp over the cells with a width of 0.5 mV, and the maxima count ten times the excess, so that the worst cells lead while every cell near the target still has a gradient. Each maximum is weighed by the mean of all the start's worst drops over its own start value, so that a cut counts alike on both nets, as the bars count it. Without that weight, the net with the larger drop takes the free tracks around the other net's hot spot. Metal near the feed pins, or on the path by which current reaches a busy region through its neighbour, therefore ranks high even when the worst cell lies elsewhere. A memory beside a busy datapath is the usual case (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2).
 
-4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is the tracks used plus the coupling added to neighbouring signal nets. The guard covers every clock net, every net with less slack than the guard, the nets on the input's traced paths (the input's own timing traces the endpoints under the guard over zero; the paths of a check whose worst slack is large, such as recovery, are traced only once a re-timing finds them worse), and the nets of pins within 30 ps of their slew limit. No candidate is taken that rips a guarded net. All the candidates taken together add less than a budget of coupled length to any guarded net, 1 um at first: a run beside one of its wires on the same layer counts its length, and a crossing on the next layer counts its overlap. One crossing adds a fraction of a femtofarad, but crossings add up along a path. On the full router, about fifty crossings of each clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router"). After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
+4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is one for each track taken plus 0.05 for each micron of coupled length beside signal nets, so that 20 um of coupling costs as much as a track. The guard covers every clock net, every net with less slack than the guard, the nets on the input's traced paths (the input's own timing traces the endpoints under the guard over zero; the paths of a check whose worst slack is large, such as recovery, are traced only once a re-timing finds them worse), and the nets of pins within 30 ps of their slew limit. No candidate is taken that rips a guarded net. All the candidates taken together add less than a budget of coupled length to any guarded net, 1 um at first: a run beside one of its wires on the same layer counts its length, and a crossing on the next layer counts its overlap. One crossing adds a fraction of a femtofarad, but crossings add up along a path. On the full router, about fifty crossings of each clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router"). After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
 
-   The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles while a batch realises at least half of its predicted gain and halves when a batch is not kept. Once it falls to 32, batches are chosen from exact single-candidate solves as above. Within the selection each batch is grafted onto the current networks. Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
+   The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles, up to 1,024, while a batch realises at least half of its predicted gain, and halves when a batch is not kept. Once it falls to 32, each batch is chosen from exact solves of single candidates. The best candidates by first-order benefit over cost, three times the batch size and at most 96, are each solved on their own, and the batch takes the best of them by exact gain over cost that neither conflict with one already taken nor lie within 2 um of it. These batches start at 8 candidates. The size doubles, up to 32, when a batch realises at least 70% of its predicted gain, and halves when it realises less than 30%. When a batch is not kept, the best single candidate whose exact gain passes the benefit floor is tried instead, from those reviewed or else from the 120 best, and when there is none, selection stops. A candidate that gains less than a thousandth of the benefit floor is never taken. One call of the selection makes at most 60 batches within its own time cap, the larger of 2 minutes and the run's minutes over twice its rounds (9 minutes 10 s at 55 minutes and three rounds). Within the selection each batch is grafted onto the current networks. Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
 
 5. **Reroute.** A chosen stack whose landing is held by an ordinary signal net may rip that net. The nets ripped in a round are routed in one router call, in a scratch session read from the DEF. In that session every other net is held as special wiring, and the tracks beside nets under the slack guard are blocked. The router's checker then runs over the touched windows. A net that fails has its candidate dropped and its old wiring restored, and the others are routed again. A session error such as DRT-1231 on a pin that nobody touched is retried in smaller groups, which may also rip the nets that the error names. Every ripped net is recorded against the candidate that caused it, and new wiring is spliced into the database only after the checker is clean.
 
@@ -237,7 +237,7 @@ Selection ends when the best available batch improves neither any scenario's wor
 Unfixable cells
 ~~~~~~~~~~~~~~~
 
-A cell stays in the objective until selection has ended, however little the metal near it helps. For each standard cell that is then still above the block budget in some scenario, the tool builds a proof state. It adds to the final state every candidate that the rules allow along the cell's whole current path from the feed pins, reroutes that the rules permit included. The current path is every branch of the network that carries at least 1% of a unit current drawn at the cell, taken from the adjoint solve, grown by one stock grid pitch (5.4 um). If the cell is still above the block budget in the solved proof state, that state is written as its own database and change list and judged by ``ir`` in all four variants. The cell is listed as unfixable only when the judged proof state also leaves it above the block budget. Its entry in ``hotspots.rpt`` names the proof run and the reason. A proof state is never the tool's output.
+A cell stays in the objective until selection has ended, however little the metal near it helps. For each of the 40 worst standard cells that are then still above the block budget in some scenario, worst first and within the selection's time cap, the tool builds a proof state. The rest stay open. A proof state adds to the final state every candidate that the rules allow along the cell's whole current path from the feed pins, reroutes that the rules permit included. The current path is every branch of the network that carries at least 1% of a unit current drawn at the cell, taken from the adjoint solve, grown by one stock grid pitch (5.4 um). If the cell is still above the block budget in the solved proof state, that state is written as its own database and change list and judged by ``ir`` in all four variants. The cell is listed as unfixable only when the judged proof state also leaves it above the block budget. Its entry in ``hotspots.rpt`` names the proof run and the reason. A proof state is never the tool's output.
 
 Hot spots
 ~~~~~~~~~

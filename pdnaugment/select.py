@@ -13,63 +13,52 @@ from .network import _RectIndex
 
 @dataclass
 class Settings:
-    """Figures of the selection: volts, seconds, ns of slack, um of distance.
-
-    budget_v is the block budget per instance (power drop plus ground rise) and target_v the internal target
-    that the objective works to. floor_v is the benefit floor, on any scenario's worst drop of either net or
-    on the total excess over target_v of the standard cells, summed over cells and scenarios. A batch is
-    begun only while the time so far in this call of run, the longest batch so far and reserve_s fit inside seconds. A batch starts at batch candidates and adapts between 1 and batch_max; review times
-    the batch size (at most review_max) of the best candidates by first-order benefit over cost are evaluated
-    exactly before a batch is chosen, and final_review of them before the selection stops. Cost is track_cost per track taken
-    plus coupling_cost_per_um per um of length beside each signal net. Two candidates of one batch keep
-    separation_um between their regions. The slack guard refuses a candidate that rips a net under the guard,
-    and keeps the coupled length that all chosen candidates add to each such net under beside_um (a crossing on
-    the next layer counts its overlap, a run beside a wire its length). Straps closer than spacing_tracks pitches of their layer, or
-    vias of one cut layer closer than one pitch, conflict. A candidate whose predicted or exact gain of the
-    objective is under a thousandth of floor_v is never taken. A cell's current path in the proof is every
-    branch carrying path_share of a unit current drawn at it, grown by path_grow_um, and only the proof_cells
-    worst cells over budget are proved.
-
-    Before the batches above, a bulk phase takes up to bulk_batch candidates at a time by first-order benefit over
-    cost alone (none worth less than bulk_share of the best), doubling while a batch realises half its prediction
-    and halving when one is not kept, until the size falls to batch_max; 0 leaves it out. With graft, each
-    batch is grafted onto the networks (node numbers kept) instead of building them again from the snapshot, and
-    the networks of the state kept are built exactly once the selection ends. workers processes compute the
-    candidates' stamps. Only the first proof_log proofs are logged one by one. With relative, the objective weighs
-    each net's worst drop in each scenario by the mean worst drop at the start over its own, so that the bars,
-    which are cuts relative to the start, weigh alike on both nets.
-    """
+    """Figures of the selection, in volts, seconds, ns of slack and um."""
 
     budget_v: float
     target_v: float
     guard_ns: float = 0.010
     floor_v: float = 0.05e-3
+
+    # caps of one call
     rounds: int = 60
     seconds: float = 1800.0
+    reserve_s: float = 0.0
+
+    # objective
+    max_weight: float = 10.0
+    hinge_v: float = 0.2e-3
+    softness_v: float = 0.5e-3
+    relative: bool = False
+
+    # bulk batches
+    bulk_batch: int = 0
+    bulk_max: int = 1024
+    bulk_share: float = 0.02
+
+    # reviewed batches
     batch: int = 8
     batch_max: int = 32
     review: int = 3
     review_max: int = 96
     final_review: int = 120
+
+    # cost and spacing
     track_cost: float = 1.0
     coupling_cost_per_um: float = 0.05
     separation_um: float = 2.0
     spacing_tracks: float = 1.0
+    beside_um: float = 1.0
+
+    # unfixable proofs
     path_share: float = 0.01
     path_grow_um: float = 5.4
     proof_cells: int = 40
-    reserve_s: float = 0.0
-    max_weight: float = 10.0
-    hinge_v: float = 0.2e-3
-    softness_v: float = 0.5e-3
-    bulk_batch: int = 0
-    bulk_max: int = 1024
-    bulk_share: float = 0.02
+    proof_log: int = 10
+
+    # execution
     graft: bool = False
     workers: int = 1
-    proof_log: int = 10
-    beside_um: float = 1.0
-    relative: bool = False
 
 
 @dataclass
@@ -472,7 +461,7 @@ class Selection:
                       dict(self.refused))
 
     def _bulk(self):
-        """The bulk phase (see Settings); returns the longest batch in seconds."""
+        """The bulk phase; returns the longest batch in seconds."""
         settings = self.settings
         size, longest, least = settings.bulk_batch, 0.0, 1e-3 * settings.floor_v
         while size > settings.batch_max and self._elapsed() + longest + settings.reserve_s <= settings.seconds:
