@@ -205,7 +205,8 @@ def _reference(run, work, modes, log):
                                 work / "power", root)
     started = time.monotonic()
     spef, timings, powers = timing.retime(run.odb, modes, _libraries(run), prepared, work / "reference", root,
-                                          jobs=6, cores=CORES)
+                                          guard_ns=run.timing["guard_ns"], jobs=6, cores=CORES,
+                                          per_check=timing.REFERENCE_TRACE)
     log(f"reference extraction, timing and power of the input in {time.monotonic() - started:.0f} s")
     timing.check_derates(timings, run.timing["derate_pct"])
     return prepared, timings, powers

@@ -15,6 +15,8 @@ RULES = KIT / "rcx_patterns.rules"
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 SIDES = {"max": "setup", "min": "hold"}
 RESOLUTION_NS = 0.001
+# endpoints of each check that the input's own timing traces, worst first
+REFERENCE_TRACE = 1000
 
 # The judge's slack items, each with its side: the timer's role, or setup and hold split at ports.
 KINDS = {"setup": "max", "output_setup": "max", "recovery": "max", "gating_setup": "max",
@@ -187,16 +189,19 @@ def timing_session(odb, spef, mode, corner, libs, folder, root, trace=None, time
     return Session(name, "timing.tcl", folder,
                    {"odb": Path(odb).resolve(), "spef": Path(spef).resolve(), "libs": [Path(lib) for lib in libs],
                     "sdc": [(Path(root) / sdc).resolve() for sdc in mode.sdc], "root": Path(root).resolve(), "vars": variables,
-                    "trace": trace or {"max": 0.0, "min": 0.0}, "out": f"{name}.tsv", "constraints": f"{name}.sdc"},
+                    "trace": trace or {"max": 0.0, "min": 0.0, "guard": 0.0, "count": 0}, "out": f"{name}.tsv",
+                    "constraints": f"{name}.sdc"},
                    [f"{name}.tsv", f"{name}.sdc"], timeout_s, threads)
 
 
-def timing_sessions(odb, spef, modes, libraries, folder, root, reference=None, guard_ns=0.0, threads=1, timeout_s=3600):
+def timing_sessions(odb, spef, modes, libraries, folder, root, reference=None, guard_ns=0.0, threads=1, timeout_s=3600,
+                    per_check=0):
     """The children that time every mode at every corner, as ((mode, corner), Session) pairs.
 
     libraries is {corner: Liberty files}. Each session traces the paths of every endpoint that could count as
     worse in compare(): under the guard over zero, and with a reference, under the guard over each check's worst
-    slack.
+    slack. With per_check, a session traces instead the endpoints of each check under the guard over that check's
+    own worst slack (over zero where it is negative), at most per_check of them, worst first.
     """
     folder = Path(folder).resolve()
     views = {corner: timer_libraries(libs, folder / "liberty" / corner) for corner, libs in libraries.items()}
@@ -204,8 +209,11 @@ def timing_sessions(odb, spef, modes, libraries, folder, root, reference=None, g
     for mode in modes:
         for corner in libraries:
             known = reference[mode.name, corner] if reference is not None else None
-            trace = {side: max(guard_bar(known, kind, guard_ns) for kind in KINDS if KINDS[kind] == side) + RESOLUTION_NS
-                     for side in SIDES}
+            if per_check:
+                trace = {"max": -1e9, "min": -1e9, "guard": guard_ns, "count": per_check}
+            else:
+                trace = {side: max(guard_bar(known, kind, guard_ns) for kind in KINDS if KINDS[kind] == side) + RESOLUTION_NS
+                         for side in SIDES} | {"guard": 0.0, "count": 0}
             pairs.append(((mode.name, corner), timing_session(odb, spef, mode, corner, views[corner], folder, root, trace,
                                                                timeout_s, threads)))
     return pairs
@@ -216,15 +224,18 @@ def read_timings(pairs):
     return {key: read_timing(session, *key) for key, session in pairs}
 
 
-def run_timing(odb, spef, modes, libraries, folder, root, reference=None, guard_ns=0.0, jobs=4, cores=4, timeout_s=3600):
+def run_timing(odb, spef, modes, libraries, folder, root, reference=None, guard_ns=0.0, jobs=4, cores=4, timeout_s=3600,
+               per_check=0):
     """Time every mode at every corner side by side; returns {(mode, corner): Timing}."""
     count = len(modes) * len(libraries)
-    pairs = timing_sessions(odb, spef, modes, libraries, folder, root, reference, guard_ns, _threads(cores, jobs, count), timeout_s)
+    pairs = timing_sessions(odb, spef, modes, libraries, folder, root, reference, guard_ns, _threads(cores, jobs, count),
+                            timeout_s, per_check)
     run_all([session for _, session in pairs], jobs)
     return read_timings(pairs)
 
 
-def retime(odb, modes, libraries, power, folder, root, reference=None, guard_ns=0.0, jobs=6, cores=6, timeout_s=3600):
+def retime(odb, modes, libraries, power, folder, root, reference=None, guard_ns=0.0, jobs=6, cores=6, timeout_s=3600,
+           per_check=0):
     """Extract a written database, then time every mode at every corner and find each mode's power, side by side.
 
     power is what currents.prepare() gave for the run. Returns (SPEF, {(mode, corner): Timing}, {mode: Power}).
@@ -235,7 +246,7 @@ def retime(odb, modes, libraries, power, folder, root, reference=None, guard_ns=
     spef = extract(odb, folder, timeout_s=timeout_s, threads=min(cores, 4))
     count = len(modes) * (len(libraries) + 1)
     threads = _threads(cores, jobs, count)
-    timed = timing_sessions(odb, spef, modes, libraries, folder, root, reference, guard_ns, threads, timeout_s)
+    timed = timing_sessions(odb, spef, modes, libraries, folder, root, reference, guard_ns, threads, timeout_s, per_check)
     powered = currents.power_sessions(odb, spef, modes, power, folder, threads, timeout_s)
     run_all([session for _, session in timed + powered], jobs)
     return spef, read_timings(timed), currents.read_powers(powered, modes)

@@ -5,21 +5,38 @@ set_cmd_units -time ns -capacitance fF -resistance kohm
 write_sdc -no_timestamp -digits 6 $::pdnaugment::constraints
 ::pdnaugment::open_result $::pdnaugment::out
 
-# Endpoints, and the nets of the worst path to each one under the trace limit
+# Endpoints, and the nets of the worst path to each one under the trace limits
+set guard [dict get $::pdnaugment::trace guard]
+set count [dict get $::pdnaugment::trace count]
 foreach side {max min} {
-    set limit [dict get $::pdnaugment::trace $side]
+    set floor [dict get $::pdnaugment::trace $side]
+    set checks {}
     foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000] {
         set pin [$end pin]
         set slack [::pdnaugment::ns [$end slack]]
-        ::pdnaugment::emit end $side [$end check_role] [$pin is_top_level_port] $slack [get_full_name $pin] \
-            [get_full_name [get_property $end startpoint]]
-        if {$slack >= $limit} continue
-        set nets {}
-        foreach step [[$end path] pins] {
-            set net [::pdnaugment::net_name $step]
-            if {$net ne "" && $net ni $nets} { lappend nets $net }
+        set role [$end check_role]
+        set port [$pin is_top_level_port]
+        ::pdnaugment::emit end $side $role $port $slack [get_full_name $pin] [get_full_name [get_property $end startpoint]]
+        set check [expr {$role in {recovery removal {clock gating setup} {clock gating hold}} ? $role : $port}]
+        dict lappend checks $check [list $slack $end]
+    }
+
+    # Every endpoint under the floor, and up to count endpoints of each check under the guard over its own worst
+    dict for {check ends} $checks {
+        set ends [lsort -real -index 0 $ends]
+        set bar [expr {$guard + max(0.0, [lindex $ends 0 0]) + 0.001}]
+        set number 0
+        foreach entry $ends {
+            lassign $entry slack end
+            incr number
+            if {$slack >= $floor && ($number > $count || $slack >= $bar)} break
+            set nets {}
+            foreach step [[$end path] pins] {
+                set net [::pdnaugment::net_name $step]
+                if {$net ne "" && $net ni $nets} { lappend nets $net }
+            }
+            ::pdnaugment::emit path $side [get_full_name [$end pin]] {*}$nets
         }
-        ::pdnaugment::emit path $side [get_full_name $pin] {*}$nets
     }
     ::pdnaugment::emit worst $side [::pdnaugment::ns [sta::worst_slack_cmd $side]]
 }
