@@ -96,4 +96,4 @@ Before any design work, the method was worked through on concrete inputs on whic
      - With nothing reserved over the feed pins, the router puts a signal wire on M7 over a pin, or the tool or the baseline puts a strap there. The level above then cannot land its stack, while the judge, which feeds the pins directly, shows nothing wrong.
      - high
      - The M7 landing and V6 cuts over every feed pin are reserved from floorplan onward, and the router, the baseline and the tool all keep other shapes clear of them.
-     - ``tests/unit/test_feed_keepout.py`` (no strap or V6 cut of the other net over a feed pin), and the flow's routing obstructions over every feed pin; a check of the judged databases themselves is not yet written
+     - ``tests/unit/test_feed_keepout.py`` (no strap or V6 cut of the other net over a feed pin), the flow's routing obstructions over every feed pin, and ``tests/e2e/feed_landings.py`` on each judged database against its start, which fails on a planted M7 wire, M7 strap and V6 cut (``tests/unit/test_feed_landings.py``). It passed on the full router's start, the baseline, the output of commit 47a44db and its replay (24 feed pins, 299 shapes on M7 or V6 in the start and baseline, 14,638 in the output and the replay), and on the reduced router's start and the output of commit f96a636 (10 feed pins, 1,722 shapes). The reduced router's replay, which CI checks, has not been checked, since CI has not run with the check

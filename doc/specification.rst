@@ -333,7 +333,7 @@ A protected net is never ripped. The guard is 0.1 um from the protected wire's e
 Reserved landings over feed pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The level above reaches each feed pin through M7 landings and V6 cuts directly over the pin. Both layers are therefore reserved over the whole box of every feed pin, from floorplan onward. The test blocks' flow places routing obstructions on M7 and V6 over each pin as soon as the pins are made, so the stock router keeps signal nets clear of them. The owner's baseline script and the tool treat the same boxes as blocked for every shape that they add, supply straps included.
+The level above reaches each feed pin through M7 landings and V6 cuts directly over the pin. Both layers are therefore reserved over the whole box of every feed pin, from floorplan onward. The test blocks' flow places routing obstructions on M7 and V6 over each pin as soon as the pins are made, so the stock router keeps signal nets clear of them. The owner's baseline script and the tool treat the same boxes as blocked for every shape that they add, supply straps included. Every judged database is checked against its start by ``tests/e2e/feed_landings.py``, in ``openroad -python``. It finds each supply net's block pins on their highest layer, and it fails with exit code 1, listing the shapes, when any shape that the start lacks or any signal wire lies on the cut or routing layer above them (V6 and M7 over M6 pins) within a pin's box. It exits with code 2 when it cannot run, for example when the two databases' feed pins differ.
 
 Feed
 ----

@@ -3,9 +3,10 @@ E2E_RUN := tests/cases/router/ci.run.toml
 E2E_OUT := build/router_ci/augment
 E2E_REPLAY := build/router_ci/replay
 E2E_JUDGE := build/signoff/ci_augment
+E2E_START := build/router_ci/results/asap7/router/base/6_final.odb
 
-.PHONY: ci-e2e e2e-tool e2e-judge
-ci-e2e: e2e-tool e2e-judge
+.PHONY: ci-e2e e2e-tool e2e-judge e2e-landings
+ci-e2e: e2e-tool e2e-judge e2e-landings
 
 e2e-tool: router-ci-start router-ci-vcd
 	bin/pdnaugment run $(E2E_RUN)
@@ -15,3 +16,9 @@ e2e-tool: router-ci-start router-ci-vcd
 # routing, grid and frozen bear on added metal; timing and ir are judged at full size
 e2e-judge:
 	signoff run signoff/router_ci.toml --only routing,grid,frozen -D odb=$(E2E_OUT)/augmented.odb --out $(E2E_JUDGE)
+
+# nothing added and no signal wire on the landing layers over a feed pin, on the start, the output and its replay
+e2e-landings: e2e-tool
+	openroad -python -no_init -no_splash -exit tests/e2e/feed_landings.py $(E2E_START) $(E2E_START)
+	openroad -python -no_init -no_splash -exit tests/e2e/feed_landings.py $(E2E_OUT)/augmented.odb $(E2E_START)
+	openroad -python -no_init -no_splash -exit tests/e2e/feed_landings.py $(E2E_REPLAY)/augmented.odb $(E2E_START)

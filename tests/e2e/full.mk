@@ -26,13 +26,35 @@ full_ir_arguments = --only ir -D odb=$(1) -D gds=$(2) -D mode=$(firstword $(subs
 
 FULL_REPORTS := $(foreach who,start baseline output,$(foreach variant,$(FULL_VARIANTS),$(FULL_JUDGE)/$(who)-$(variant)/report.json)) \
 	$(FULL_JUDGE)/start-checks/report.json $(FULL_JUDGE)/output-checks/report.json
+FULL_LANDINGS := $(foreach who,start baseline output replay,$(FULL_JUDGE)/landings-$(who).log)
 
-.PHONY: full full-results
+# $(1) database; the log is kept only when nothing lies on the landing layers over a feed pin
+define full_landings
+	mkdir -p $(dir $@)
+	openroad -python -no_init -no_splash -exit tests/e2e/feed_landings.py $(1) $(FULL_START) > $@.part 2>&1; \
+	  code=$$?; cat $@.part; test $$code -eq 0 && mv $@.part $@
+endef
+
+.PHONY: full full-results full-landings
 full:
 	$(MAKE) router-start router-vcd
 	$(MAKE) -j$(FULL_JOBS) full-results
 
-full-results: runs/router-bars.md
+full-results: runs/router-bars.md full-landings
+
+full-landings: $(FULL_LANDINGS)
+
+$(FULL_JUDGE)/landings-start.log: $(FULL_START) tests/e2e/feed_landings.py
+	$(call full_landings,$(FULL_START))
+
+$(FULL_JUDGE)/landings-baseline.log: $(FULL_BASE)/baseline.odb tests/e2e/feed_landings.py
+	$(call full_landings,$(FULL_BASE)/baseline.odb)
+
+$(FULL_JUDGE)/landings-output.log: $(FULL_OUT)/augmented.gds tests/e2e/feed_landings.py
+	$(call full_landings,$(FULL_OUT)/augmented.odb)
+
+$(FULL_JUDGE)/landings-replay.log: $(FULL_OUT)/augmented.gds tests/e2e/feed_landings.py
+	$(call full_landings,build/router/replay/augmented.odb)
 
 $(FULL_JUDGE)/start-%/report.json: $(FULL_START)
 	$(call full_signoff,$(FULL_JUDGE)/start-$*,$(call full_ir_arguments,$(FULL_START),$(FULL_START_GDS),$*))
