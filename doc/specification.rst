@@ -212,7 +212,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 3. **Rank.** One adjoint solve per scenario and net gives the sensitivity of the objective to every candidate's conductance. The objective is the sum, over all scenarios and over the standard cells still in the objective, of each instance drop above the internal target, plus a smooth maximum of each net's worst drop in each scenario. The excess is a softplus of the drop over the target with a width of 0.2 mV, the maximum is a log-sum-exp over the cells with a width of 0.5 mV, and the maxima count ten times the excess, so that the worst cells lead while every cell near the target still has a gradient. Each maximum is weighed by the mean of all the start's worst drops over its own start value, so that a cut counts alike on both nets, as the bars count it. Without that weight, the net with the larger drop takes the free tracks around the other net's hot spot. Metal near the feed pins, or on the path by which current reaches a busy region through its neighbour, therefore ranks high even when the worst cell lies elsewhere. A memory beside a busy datapath is the usual case (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2).
 
-4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is one for each track taken plus 0.05 for each micron of coupled length beside signal nets, so that 20 um of coupling costs as much as a track. The guard covers every clock net, every net with less slack than the guard, the nets on the worst paths of every check of the input, and the nets of pins within 30 ps of their slew limit. A check is one of setup, hold, recovery and removal, at registers or at ports, in one mode and corner. Its worst paths end at the endpoints whose slack lies under the guard over the check's own worst slack, or over zero where that slack is negative. The input's own timing traces at most 1,000 of these endpoints for each check, worst first, so that a check whose endpoints crowd near its worst cannot put the whole block under the guard. On the full router there are 104 such paths in each mode at the slow corner, 293 at the typical and 798 at the fast, and they bring 1,892 nets under the guard besides the 1,012 guarded otherwise, 1,581 of them through hold paths (the input of the run of commit 47a44db, timed again). No candidate is taken that rips a guarded net. All the candidates taken together add less than a budget of coupled length to any guarded net, 1 um at first: a run beside one of its wires on the same layer counts its length, and a crossing on the next layer counts its overlap. One crossing adds a fraction of a femtofarad, but crossings add up along a path. On the full router, about fifty crossings of each clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router"). After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
+4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is one for each track taken plus 0.05 for each micron of coupled length beside signal nets, so that 20 um of coupling costs as much as a track. The guard covers every clock net, every net with less slack than the guard, the nets on the worst paths of every late check of the input, and the nets of pins within 30 ps of their slew limit. A late check is setup or recovery, at registers or at ports, in one mode and corner. Hold and removal paths are traced too but not guarded, because added metal only slows a data net, which helps those checks, while the clock nets that could hurt them are guarded anyway. Its worst paths end at the endpoints whose slack lies under the guard over the check's own worst slack, or over zero where that slack is negative. The input's own timing traces at most 1,000 of these endpoints for each check, worst first, so that a check whose endpoints crowd near its worst cannot put the whole block under the guard. On the full router there are 104 such paths in each mode at the slow corner, 293 at the typical and 798 at the fast, and they bring 1,892 nets under the guard besides the 1,012 guarded otherwise, 1,581 of them through hold paths (the input of the run of commit 47a44db, timed again). No candidate is taken that rips a guarded net. All the candidates taken together add less than a budget of coupled length to any guarded net, 1 um at first: a run beside one of its wires on the same layer counts its length, and a crossing on the next layer counts its overlap. One crossing adds a fraction of a femtofarad, but crossings add up along a path. On the full router, about fifty crossings of each clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router"). After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
 
    The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles, up to 1,024, while a batch realises at least half of its predicted gain, and halves when a batch is not kept. Once it falls to 32, each batch is chosen from exact solves of single candidates. The best candidates by first-order benefit over cost, three times the batch size and at most 96, are each solved on their own, and the batch takes the best of them by exact gain over cost that neither conflict with one already taken nor lie within 2 um of it. These batches start at 8 candidates. The size doubles, up to 32, when a batch realises at least 70% of its predicted gain, and halves when it realises less than 30%. When a batch is not kept, the best single candidate whose exact gain passes the benefit floor is tried instead, from those reviewed or else from the 120 best, and when there is none, selection stops. A candidate that gains less than a thousandth of the benefit floor is never taken. One call of the selection makes at most 60 batches within its own time cap, the larger of 2 minutes and the run's minutes over twice its rounds (9 minutes 10 s at 55 minutes and three rounds). Within the selection each batch is grafted onto the current networks. Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
 

@@ -353,15 +353,16 @@ def _slack(timings):
 
 
 def _compared_nets(reference, guard_ns):
-    """The nets on the traced paths of every reference endpoint under the guard over its check's worst slack (the
-    endpoints that re-timing would count as worse if they lost slack), and the nets of pins within 30 ps of their
-    slew limit."""
+    """The nets on the traced paths of every late-check reference endpoint under the guard over its check's worst
+    slack (the endpoints that re-timing would count as worse if they lost slack), and the nets of pins within 30 ps
+    of their slew limit."""
     nets = set()
     for timed in reference.values():
         nets |= set(timed.near)
         bars = {kind: timing.guard_bar(timed, kind, guard_ns) for kind in timing.KINDS}
         for (kind, pin), end in timed.endpoints.items():
-            if end.slack_ns < bars[kind]:
+            # Added metal only slows a data net, which helps its hold and removal checks.
+            if timing.KINDS[kind] == "max" and end.slack_ns < bars[kind]:
                 nets |= set(timed.paths.get((timing.KINDS[kind], pin), []))
     return nets
 

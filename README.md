@@ -61,7 +61,7 @@ in 39 minutes on a loaded machine.
 7. An unfixable proof is decided in the tool's model only. Writing each proof state as its own database and having signoff judge it, as the specification asks before a cell is listed, is not built.
 8. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow.
 9. Added metal raises the capacitance of signal and clock wires that the tool's coupling model counts as barely touched. On the full router a clock trunk net with 0.25 um of counted crossings gained 0.23 fF, and a path with 3 ps of slack lost 1.1 ps (run record "Tool on the full router"). The model now counts metal up to three layers away, weighed by distance, but it is still an estimate, and re-timing decides.
-10. The input's own timing now traces the worst paths of every check, at most 1,000 endpoints of each, so that their nets are guarded from the first round (recovery at +276 ps on the full router was guarded only once a re-timing round found it worse). Before, the input was timed with no guard and traced only the endpoints under 1 ps, 7 paths in each mode at the slow corner and none at the others. On the input of the full router's run of commit 47a44db, timed again, the guard grows from 1,012 to 2,904 nets, and the candidates that alone reach a guarded net's coupling budget grow from 5,301 to 9,935 of 65,800. Hold paths bring 1,581 of the 1,892 added nets, although added capacitance only delays their data; with the late checks alone the guard would hold 1,314 nets and refuse 6,075 candidates. The tool has not been run on the full router with this guard, so its effect on the drops and on re-timing is not measured.
+10. The input's own timing now traces the worst paths of every check, at most 1,000 endpoints of each, so that their nets are guarded from the first round (recovery at +276 ps on the full router was guarded only once a re-timing round found it worse). Before, the input was timed with no guard and traced only the endpoints under 1 ps, 7 paths in each mode at the slow corner and none at the others. On the input of the full router's run of commit 47a44db, timed again, the guard grows from 1,012 to 2,904 nets, and the candidates that alone reach a guarded net's coupling budget grow from 5,301 to 9,935 of 65,800. Hold paths bring 1,581 of the 1,892 added nets, although added capacitance only delays their data, so only the late checks (setup and recovery) guard their nets: 1,314 nets, and 6,075 candidates refused by the same count.
 11. Within the selection, batches are grafted onto the networks rather than built as the judge's solver builds them. On the reduced router the grafted worst drop read up to 10% above the exact build, so the selection works on a slightly pessimistic model; every reported figure comes from the exact build at the end.
 12. `make full`, which rebuilds every full-size result from committed files, has not been run end to end. Its steps ran one by one, as the run records say.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
