@@ -1,5 +1,9 @@
+import shutil
+
 import pytest
 
+from conftest import BUILD, gcd_run, write_run
+from pdnaugment import driver, runfile, timing
 from pdnaugment.driver import _pads_inside
 from pdnaugment.model import Candidate, Strap, Via
 from pdnaugment.snapshot import Snapshot
@@ -88,3 +92,59 @@ def test_technology_pads_inside_and_off_the_strap_layer_are_kept(technology):
 def test_fewer_than_two_technology_ties_left_discards_the_candidate(technology):
     ties = [((0, 20), [VIA45]), ((0, 2160), [VIA56]), ((0, 4300), [VIA56])]
     assert _pads_inside(tech_candidate("M5", M5_STRAP, ties), technology) is None
+
+
+# the input's own timing
+
+@pytest.fixture(scope="module")
+def input_timing(gcd):
+    folder = BUILD / "unit" / "test_review_items"
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    run = runfile.load(write_run(folder, gcd_run(gcd, folder)))
+    _, timings, _ = driver._reference(run, folder / "work", driver._modes(run), driver.Log())
+    return run.timing["guard_ns"], timings
+
+
+def checks(timings):
+    """{(mode, corner, kind): [(slack, pin)], worst first} over every check that has endpoints."""
+    found = {}
+    for (mode, corner), timed in timings.items():
+        for (kind, pin), end in timed.endpoints.items():
+            found.setdefault((mode, corner, kind), []).append((end.slack_ns, pin))
+    return {key: sorted(ends) for key, ends in found.items()}
+
+
+def test_worst_path_of_every_check_is_traced(input_timing):
+    # Mutations caught: the driver timing its input without a trace per check, and a session that traces each
+    # check under the guard over zero instead of over that check's own worst slack.
+    guard, timings = input_timing
+    found = checks(timings)
+    assert {kind for _, _, kind in found} >= {"setup", "hold", "output_setup", "output_hold"}
+    # gcd's hold check at the fast corner has its worst slack above the guard, which the trace under the guard
+    # over zero left out
+    assert any(kind == "hold" and ends[0][0] > guard for (_, _, kind), ends in found.items())
+    missing = [(mode, corner, kind, ends[0][1]) for (mode, corner, kind), ends in found.items()
+               if not timings[(mode, corner)].paths.get((timing.KINDS[kind], ends[0][1]))]
+    assert missing == []
+
+
+def test_every_endpoint_under_the_guard_over_its_checks_worst_is_traced(input_timing):
+    guard, timings = input_timing
+    missing = []
+    for (mode, corner, kind), ends in checks(timings).items():
+        bar = max(ends[0][0], 0.0) + guard
+        for slack, pin in ends[:timing.REFERENCE_TRACE]:
+            if slack < bar and not timings[(mode, corner)].paths.get((timing.KINDS[kind], pin)):
+                missing.append((mode, corner, kind, pin, slack))
+    assert missing == []
+
+
+def test_nets_of_the_worst_paths_are_guarded_from_the_first_round(input_timing):
+    # Mutation caught: a guard that leaves out the nets of the input's traced paths.
+    guard, timings = input_timing
+    guarded = set(driver._compared_nets(timings, guard))
+    for (mode, corner, kind), ends in checks(timings).items():
+        nets = set(timings[(mode, corner)].paths.get((timing.KINDS[kind], ends[0][1]), ()))
+        assert nets <= guarded, f"{mode} {corner} {kind}: {sorted(nets - guarded)[:5]} not guarded"
