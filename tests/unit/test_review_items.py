@@ -145,6 +145,12 @@ def test_nets_of_the_worst_paths_are_guarded_from_the_first_round(input_timing):
     # Mutation caught: a guard that leaves out the nets of the input's traced paths.
     guard, timings = input_timing
     guarded = set(driver._compared_nets(timings, guard))
+    # Only the late checks guard their nets, since added metal only slows the data of hold and removal paths.
+    late = 0
     for (mode, corner, kind), ends in checks(timings).items():
+        if timing.KINDS[kind] != "max":
+            continue
+        late += 1
         nets = set(timings[(mode, corner)].paths.get((timing.KINDS[kind], ends[0][1]), ()))
         assert nets <= guarded, f"{mode} {corner} {kind}: {sorted(nets - guarded)[:5]} not guarded"
+    assert late
