@@ -352,6 +352,50 @@ def _slack(timings):
     return worst
 
 
+# Coupling raised a clock net's capacitance by 0.27 fF per counted um on the full router (judged extraction of the
+# output of commit 47a44db against the start), and a clock driver is taken to slow by at most 2 ps per fF at the
+# slow corner, so a counted um costs the clock net's sinks at most about 0.6 ps.
+CLOCK_NS_PER_UM = 0.0006
+CLOCK_BUDGET_CAP_UM = 20.0
+
+
+def _plain(name):
+    """An instance name as the timer prints it: the database escapes brackets, the timer's pin names do not."""
+    return name.replace("\\", "")
+
+
+def _clock_budgets(snapshot, reference, base_um, ns_per_um=CLOCK_NS_PER_UM, cap_um=CLOCK_BUDGET_CAP_UM,
+                   resolution_ns=timing.RESOLUTION_NS):
+    """{clock net: coupling budget in um} for the clock nets whose sinks have slack to spare.
+
+    Coupling on a clock net delays the clock of every cell that it reaches. That costs setup slack on the paths the
+    cells launch and hold or removal slack on the paths they capture, unless the other end of the path hangs on the
+    same net. A net's margin is the worst of these slacks over every mode and corner. What it has over the timing
+    bar's resolution buys coupled length at ns_per_um, up to cap_um, and a net with less keeps base_um."""
+    late = {}
+    for timed in reference.values():
+        for net, (slack, _) in timed.nets.items():
+            if slack is not None:
+                late[net] = min(slack, late.get(net, slack))
+    captured = {}
+    for timed in reference.values():
+        for (kind, pin), end in timed.endpoints.items():
+            if timing.KINDS[kind] == "min" and "/" in pin:
+                captured.setdefault(_plain(pin.rsplit("/", 1)[0]), []).append((end.slack_ns, _plain(end.start.rsplit("/", 1)[0])))
+    budgets = {}
+    for net in snapshot.nets:
+        sinks = net.get("sinks") or []
+        if net["type"] != "CLOCK" or not sinks:
+            continue
+        members = {_plain(inst) for inst, _ in sinks}
+        margin = min([late[output] for _, outputs in sinks for output in outputs if output in late]
+                     + [slack for inst in members for slack, start in captured.get(inst, ()) if start not in members],
+                     default=None)
+        if margin is not None and margin - resolution_ns > ns_per_um * base_um:
+            budgets[net["name"]] = min(cap_um, (margin - resolution_ns) / ns_per_um)
+    return budgets
+
+
 def _compared_nets(reference, guard_ns):
     """The nets on the traced paths of every late-check reference endpoint under the guard over its check's worst
     slack (the endpoints that re-timing would count as worse if they lost slack), and the nets of pins within 30 ps
@@ -568,6 +612,12 @@ def run(run_path):
     slack.update({net: -1.0 for net in _compared_nets(reference, run.timing["guard_ns"])})
     selection = select.Selection(model.selection_networks, offered, model.currents, model.scenarios, snapshot.inst_box,
                                  model.counted, model.standard, settings, slack=slack, conflicts=conflict, log=log)
+    clock_budgets = _clock_budgets(snapshot, reference, settings.beside_um)
+    selection.budgets.update(clock_budgets)
+    selection.set_slack(slack)
+    clocks = sum(net["type"] == "CLOCK" for net in snapshot.nets)
+    log(f"{len(clock_budgets)} of {clocks} clock nets have slack to spare at their sinks: coupling budgets of "
+        f"{min(clock_budgets.values(), default=0):.1f} to {max(clock_budgets.values(), default=0):.1f} um")
     accepted, accepted_folder, result = [], None, None
     deadline = time.monotonic() + 60 * run.limits["minutes"]
     out_of_time = False

@@ -364,6 +364,39 @@ def clock_nets(block):
     return found
 
 
+def clock_sinks(block, clocks):
+    """{clock net: [[instance, [its output nets]], ...]}: the cells whose clock pins each clock net reaches, directly
+    or through the cells of the tree, whose outputs drive clock nets themselves."""
+    direct, through = {}, {}
+    for name in clocks:
+        net = block.findNet(name)
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            outputs = [each.getNet().getName() for each in inst.getITerms()
+                       if each.isOutputSignal() and each.getNet() is not None]
+            if outputs and all(output in clocks for output in outputs):
+                # a clock gate's own checks sit on the tree's cells
+                through.setdefault(name, set()).update(outputs)
+                direct.setdefault(name, {})[inst.getName()] = []
+            elif iterm.getMTerm().getSigType() == "CLOCK":
+                direct.setdefault(name, {})[inst.getName()] = outputs
+    found = {}
+
+    def reach(name, visiting=()):
+        if name in found:
+            return found[name]
+        sinks = dict(direct.get(name, {}))
+        for output in through.get(name, ()):
+            if output != name and output not in visiting:
+                sinks.update(reach(output, (*visiting, name)))
+        found[name] = sinks
+        return sinks
+
+    return {name: [[inst, outputs] for inst, outputs in sorted(reach(name).items())] for name in sorted(clocks)}
+
+
 # shapes
 
 RAW_RECT = 14
@@ -446,14 +479,18 @@ def export(path, folder, protect=(), halo_um=2.0):
     supply = {net.getName() for net in nets if net.getSigType() in ("POWER", "GROUND")}
     if not supply:
         raise Refused("the design has no power or ground net")
+    sinks = clock_sinks(block, clocks)
     entries = []
     for index, net in enumerate(nets):
         name = net.getName()
         kind = net.getSigType()
         kind = kind if kind in ("POWER", "GROUND") else "CLOCK" if name in clocks else "SIGNAL"
         dont_touch = bool(net.isDoNotTouch())
-        entries.append({"id": index, "name": name, "type": kind, "dont_touch": dont_touch,
-                        "protected": kind == "CLOCK" or dont_touch or name in protect})
+        entry = {"id": index, "name": name, "type": kind, "dont_touch": dont_touch,
+                 "protected": kind == "CLOCK" or dont_touch or name in protect}
+        if kind == "CLOCK":
+            entry["sinks"] = sinks.get(name, [])
+        entries.append(entry)
 
     shapes, cut_shapes = [], []
 
