@@ -71,7 +71,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A CI block of about 5,000 cells is about 40 um across. Under the full blocks' array it gets one site per net or none, and a larger CI block cannot go through the stock flow in about 20 minutes.
      - medium
      - The CI block has its own stated pitch with two by two sites per net. The planted constraint fault sits in the SDC or the run file, so that only re-timing and the checks run again.
-     - CI, which runs the tool end to end on the reduced router with its 20 um feed pitch
+     - CI, which runs the tool end to end on the reduced router with its 20 um feed pitch; no pitch or footprint with two by two sites a net puts a cell of that block over its 34.6 mV budget (worst 23.4 mV, run record "Feed trial on the reduced router"), so the cells-over-budget bar is exercised only at full size
    * - R13
      - A cell in a region fed through a busy neighbour is declared unfixable once the free tracks near it are used up, and leaves the objective. Straps along its current path nearer the feed pins would still bring it under the budget, so a fixable cell is listed.
      - high

@@ -55,7 +55,7 @@ in 39 minutes on a loaded machine.
 1. Reroutes are not built. Candidates whose via stack needs a signal's track are left out: 28,854 of 94,692 on the full router and 2,107 of 7,199 on the reduced one. The review cases on restoring rerouted wiring and on tracing rerouted neighbours wait for them.
 2. `reapply`, the netlist-drop command of the second release, is not built and refuses to run.
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
-4. The reduced router's start has no standard cell over the block budget, so the cells-over-budget bar says nothing on the CI block. The full start has many (design review R10 holds there).
+4. The reduced router's start has no standard cell over its 34.6 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
 5. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its stock flow takes about 27 minutes on 4 cores, 18 of them in detailed routing, against the 8 asked. CI's end-to-end part therefore runs past CI's 20-minute aim (the last CI run took 37 minutes).
 6. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
 7. An unfixable proof is decided in the tool's model only. Writing each proof state as its own database and having signoff judge it, as the specification asks before a cell is listed, is not built.
