@@ -164,3 +164,17 @@ build/signoff_ci_start` passed every item: setup +22.9 ps and hold +12.8 ps (FF)
 worst VDD drop 13.2 mV and VSS rise 7.5 mV, a worst sum of 18.5 mV, no cell over 33.9 mV. Its drc, lvs and crossings
 passed as well (build/signoff_ci_decks, build/signoff_ci_crossings). Its feed is a 20 um per-net pitch with 6 um
 footprints, four sites per net.
+
+The same database (sha256 3a38628fb17cdbcd) was judged in all four variants by `signoff run signoff/router_ci.toml
+--only ir -D mode=MODE -D memory=CASE`, into build/signoff/trial_ci_start_MODE-CASE. Its block budget is 34.6 mV, with
+the level-above share of 0.4 mV worked out from its own feed (run record "Feed trial on the reduced router").
+
+| variant | power | worst VDD drop | worst VSS rise | worst VDD drop plus VSS rise | cells over 34.6 mV |
+| --- | --- | --- | --- | --- | --- |
+| func-zero | 4.06 mW | 13.2 mV | 7.5 mV | 18.5 mV | 0 of 7,865 |
+| func-upper | 5.46 mW | 15.3 mV | 10.0 mV | 21.0 mV | 0 |
+| aux-zero | 3.71 mW | 11.8 mV | 7.4 mV | 16.6 mV | 0 |
+| aux-upper | 5.11 mW | 13.9 mV | 9.9 mV | 19.0 mV | 0 |
+
+The worst sum falls on `clkbuf_0_clk_aux_regs` (48.0, 52.7) in the top-right corner in every variant. No feed with
+two by two sites per net brings a cell of this block over its budget, so it keeps this feed.
