@@ -342,7 +342,7 @@ Each block is fed from a flip-chip bump array over it. Every bump site becomes b
 
 The sites of each net form a square array of one per-net pitch, and the other net's array is offset from it by half a pitch in both directions, so that neighbouring bumps lie the per-net pitch divided by the square root of two apart. That spacing is taken from the range of fine-pitch flip-chip attach that dies of this class of process use, from about 25 um for micro-bumps to about 150 um for copper pillars. This range is an assumption, since no document of the project gives the package. The array is aligned so that each net has at least two by two sites on each block, with every footprint wholly on the core. Since the other net's columns lie half a pitch off, both nets keep two columns of footprints on a block of width W only while 1.5 times the per-net pitch plus the footprint b fits in W. That is a pitch of at most (W - b) / 1.5, for example about 67 um on a block of 117 um with a 16 um footprint. The start's drop grows about as the square of the pitch, and the pitch is chosen so that the stock start shows cells beyond the block budget, as the blocks that owners bring do. A 16 um footprint holds two or three M6 straps of one net at the stock 5.4 um pitch.
 
-Both full-size blocks use the same array, with a per-net pitch of 50 um and 16 um footprints centred on the core (run record "Router feed trial"). The CI block, 52 um across, has its own per-net pitch of 20 um with 6 um footprints, which gives each net four sites of one or two pins. It stands for no package. On a block this small the pitch cannot produce cells over the budget. With two by two sites the farthest cell lies half the width less a quarter of the pitch from its net's nearest column, about 21 um at most on the CI block, and its worst cell stays near 21 mV against a block budget of 34.6 mV at every pitch and footprint that keeps four sites a net (run record "Feed trial on the reduced router"). The CI block therefore does not exercise the bar on cells over the budget.
+Both full-size blocks use the same array, with a per-net pitch of 50 um and 16 um footprints centred on the core (run record "Router feed trial"). The CI block, 52 um across, has its own per-net pitch of 20 um with 6 um footprints, which gives each net four sites of one or two pins. It stands for no package. On a block this small the pitch cannot produce cells over the budget. With two by two sites the farthest cell lies half the width less a quarter of the pitch from its net's nearest column, about 21 um at most on the CI block, and its worst cell stays between 19.9 and 23.4 mV in func-upper, against a block budget of 34.6 mV, at every pitch and footprint that keeps four sites a net (run record "Feed trial on the reduced router"). The CI block therefore does not exercise the bar on cells over the budget.
 
 Memory currents
 ---------------
