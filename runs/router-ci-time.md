@@ -49,7 +49,37 @@ The adjusted run began with 16% fewer markers and stayed ahead through three ite
 stubborn-tiles pass of 7 processor minutes, so both took the same time. One run each cannot separate a gain of a few
 per cent from the router's own scatter. The reduced configuration was therefore left as it is.
 
+## CI from a clean clone
+
+A clean clone of commit 63709cb ran `.ci/run` with an empty HOME, under `taskset` on 5 of the machine's 15 cores, so
+that every step that sizes itself by `nproc` took 5. The machine ran 55 to 100 other jobs during the first half hour
+and 15 to 25 after. The run passed, in 58 minutes. Its reduced start came out bit for bit the same as the shared one
+(6_final.odb sha256 3a38628fb17cdbcd), and detailed routing left the same markers after each iteration.
+
+| step | minutes |
+| --- | --- |
+| packages | 0.1 |
+| routed gcd block and its workloads, for the unit tests | 5.5 |
+| unit tests (203) | 2.8 |
+| planted faults (6 of 6 caught) | 1.6 |
+| reduced router through the stock flow | 41.6 |
+| of which detailed routing | 26.9 |
+| memory views and the two workloads | 1.4 |
+| the tool | 4.0 |
+| replay and shape comparison | 0.25 |
+| `routing`, `grid` and `frozen` on the output | 0.8 |
+| all | 58.1 |
+
+Detailed routing took 67.8 processor minutes there, in 23.5 minutes on 5 threads. The other stages of the flow took
+14.7 minutes, most of it in global routing (4.4) and placement (3.9), and the rest of CI 16.5. The 20-minute aim
+cannot be met with this block and this flow. Detailed routing alone needs 56 to 68 processor minutes, which is 16 to
+19 minutes even at the 3.5 busy threads that 4 gave the shared start. The specification's 6 minutes for the whole
+flow is less than the other stages alone took on the shared start (8.3 minutes), however many threads routing gets.
+From the figures above, CI on an idle 15-core machine would take about 25 to 30 minutes, an estimate that was not
+run.
+
 ## Not checked
 
-Gcell size, other adjustments, a lower utilisation and a smaller block were not tried. The trial ran on a machine
-loaded several times over, so its elapsed times are not comparable with the flow's, only its processor times.
+Gcell size, other adjustments, a lower utilisation and a smaller block were not tried, and CI was not run on an idle
+machine. The adjustment trial ran on a machine loaded several times over, so only its processor times compare with
+the flow's.
