@@ -528,27 +528,44 @@ The setup takes 9 minutes, a round 14, and three rounds with the final write com
 CI
 ~~
 
-Each landing's CI aims at about 20 minutes.
+Each landing's CI aims at about 20 minutes. The aim below was set before the first CI run. The measured column is a clean clone's run of ``.ci/run`` on 5 cores of a loaded machine (run record "CI time of the reduced router").
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - minutes
+     - aim (minutes)
+     - measured (minutes)
+   * - routed gcd block for the unit tests, through the stock flow
+     - 
+     - 5.5
    * - unit tests
      - 1
-   * - CI block of about 5,000 cells through the stock flow, scaled from about 40 minutes for 21,000 to 35,000 cells
+     - 2.8
+   * - CI block through the stock flow, scaled from about 40 minutes for 21,000 to 35,000 cells
      - 6
+     - 41.6, of which 26.9 in detailed routing
+   * - the CI block's memory views and workloads
+     - 
+     - 1.4
    * - the tool on the CI block, scaled from the full run by cell count
      - 6
-   * - judging the start and the output
+     - 4.0
+   * - replay, and judging the output
      - 4
+     - 1.1
    * - planted faults, the constraint fault re-running only re-timing and the checks
      - 3
+     - 1.6
+   * - all
+     - 20
+     - 58.1
+
+The CI block has about 8,000 nets, and its detailed routing costs about 7 processor minutes per thousand nets, as the full block's does. That alone is 56 processor minutes. With the flow's other stages, about 8 minutes however many cores there are, and the rest of CI, about 12, the aim is missed even on an idle 15-core machine, by an estimated 5 to 10 minutes.
 
 Open items
 ----------
 
 - The level-above share is worked at an assumed pitch and power density, and is worked again at the freeze.
 - The model margin is measured on the full router start (run record "Model against the judge on the full router start": 1.0 mV). It is measured again on each new start.
-- The run-time and CI shares are estimates until the first full run and the first CI run give their figures.
+- The run-time shares are estimates until the first full run gives its figures. The CI aim is missed (README known issues).
