@@ -561,7 +561,7 @@ Each landing's CI aims at about 20 minutes. The aim below was set before the fir
      - 20
      - 58.1
 
-The CI block has about 8,000 nets, and its detailed routing costs about 7 processor minutes per thousand nets, as the full block's does. That alone is 56 processor minutes. With the flow's other stages, about 8 minutes however many cores there are, and the rest of CI, about 12, the aim is missed even on an idle 15-core machine, by an estimated 5 to 10 minutes.
+The CI block has about 8,000 nets, and its detailed routing costs about 7 processor minutes per thousand nets, as the full block's does. That alone is 56 processor minutes. With the flow's other stages, about 8 minutes however many cores there are, and the rest of CI, about 13, the aim is missed even on an idle 15-core machine, by an estimated 5 to 10 minutes.
 
 Open items
 ----------
