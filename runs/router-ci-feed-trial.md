@@ -11,7 +11,7 @@ upper memory case. None does.
 ## Trial
 
 Each feed was tried on the reduced start's routed database (run record "Router start at full size", section
-"Reduced start") in variant func-upper, the worst one. The 30 um feed went through signoff in full: its pins were
+"Reduced start") in variant func-upper, the worst one. The 30 um feed went through signoff's own steps: its pins were
 made on a copy of the database by feed.tcl, the copy was streamed with `make router-stream`, and
 `signoff run signoff/router_ci.toml --only ir -D mode=func -D memory=upper` judged it into build/feed/judge_p30_b6.
 For the other feeds, signoff's own grid scripts from that run (ir/VDD.tcl and ir/VSS.tcl, which carry every
@@ -74,5 +74,5 @@ cells-over-budget bar (README known issues). The start is unchanged and is not j
 
 ## Not checked
 
-Only func-upper was tried, and only two feeds through signoff in full. The stack for one short pin, and a larger
-reduced block, were not tried.
+Only func-upper was tried, and only two feeds were judged by signoff itself, the 20 um start and the 30 um trial. The
+stack for one short pin was estimated, not worked out, and a larger reduced block was not tried.
