@@ -342,11 +342,9 @@ Feed
 
 Each block is fed from a flip-chip bump array over it. Every bump site becomes block pins on the M6 straps of its own net inside the bump's footprint. The judge feeds each net over its block pins on their highest layer, and the tool reads the same pins from the snapshot, so both see the same feed. Note that the stock script makes every M6 strap a block pin along its whole length, which would feed the grid everywhere and hide the drop. The test blocks' flow keeps the grid's metal as built and replaces those pins with the pins inside the footprints.
 
-The sites of each net form a square array of one per-net pitch, and the other net's array is offset from it by half a pitch in both directions, so that neighbouring bumps lie the per-net pitch divided by the square root of two apart. That spacing is taken from the range of fine-pitch flip-chip attach that dies of this class of process use, from about 25 um for micro-bumps to about 150 um for copper pillars. This range is an assumption, since no document of the project gives the package. The array is aligned so that each net has at least two by two sites on each block, with every footprint wholly on the core. For a block of width W and a footprint b this needs a per-net pitch of at most W - b, for example about 100 um on a block of 117 um with a 16 um footprint. The start's drop grows about as the square of the pitch, and the pitch is chosen so that the stock start shows cells beyond the block budget, as the blocks that owners bring do. A 16 um footprint holds two or three M6 straps of one net at the stock 5.4 um pitch.
+The sites of each net form a square array of one per-net pitch, and the other net's array is offset from it by half a pitch in both directions, so that neighbouring bumps lie the per-net pitch divided by the square root of two apart. That spacing is taken from the range of fine-pitch flip-chip attach that dies of this class of process use, from about 25 um for micro-bumps to about 150 um for copper pillars. This range is an assumption, since no document of the project gives the package. The array is aligned so that each net has at least two by two sites on each block, with every footprint wholly on the core. Since the other net's columns lie half a pitch off, both nets keep two columns of footprints on a block of width W only while 1.5 times the per-net pitch plus the footprint b fits in W. That is a pitch of at most (W - b) / 1.5, for example about 67 um on a block of 117 um with a 16 um footprint. The start's drop grows about as the square of the pitch, and the pitch is chosen so that the stock start shows cells beyond the block budget, as the blocks that owners bring do. A 16 um footprint holds two or three M6 straps of one net at the stock 5.4 um pitch.
 
-Both full-size blocks use the same array. The CI block, about 40 um across, has its own pitch under the same two-by-two rule.
-
-The router feed trial (run record "Router feed trial") chose a per-net pitch of 50 um with 16 um footprints, and the array is centred on the core. That gives each net four sites of three M6 pins on the full router.
+Both full-size blocks use the same array, with a per-net pitch of 50 um and 16 um footprints centred on the core (run record "Router feed trial"), which gives each net four sites of three M6 pins on the full router. The CI block, 52 um across, has its own per-net pitch of 20 um with 6 um footprints, which gives each net four sites of one or two pins. It stands for no package. On a block this small the pitch cannot produce cells over the budget. With two by two sites the farthest cell lies half the width less a quarter of the pitch from its net's nearest column, about 21 um at most on the CI block, and its worst cell stays between 19.9 and 23.4 mV in func-upper, against a block budget of 33.9 mV, at every pitch and footprint that keeps four sites a net (run record "Feed trial on the reduced router"). The CI block therefore does not exercise the bar on cells over the budget.
 
 Memory currents
 ---------------
@@ -534,26 +532,43 @@ The setup takes 9 minutes, a round 14, and three rounds with the final write com
 CI
 ~~
 
-Each landing's CI aims at about 20 minutes.
+Each landing's CI aims at about 20 minutes. The aim below was set before the first CI run. The measured column is a clean clone's run of ``.ci/run`` on 5 cores of a loaded machine (run record "CI time of the reduced router").
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - minutes
+     - aim (minutes)
+     - measured (minutes)
+   * - routed gcd block for the unit tests, through the stock flow
+     - 
+     - 5.5
    * - unit tests
      - 1
-   * - CI block of about 5,000 cells through the stock flow, scaled from about 40 minutes for 21,000 to 35,000 cells
+     - 2.8
+   * - CI block through the stock flow, scaled from about 40 minutes for 21,000 to 35,000 cells
      - 6
+     - 41.6, of which 26.9 in detailed routing
+   * - the CI block's memory views and workloads
+     - 
+     - 1.4
    * - the tool on the CI block, scaled from the full run by cell count
      - 6
-   * - judging the start and the output
+     - 4.0
+   * - replay, and judging the output
      - 4
+     - 1.1
    * - planted faults, the constraint fault re-running only re-timing and the checks
      - 3
+     - 1.6
+   * - all
+     - 20
+     - 58.1
+
+The CI block has about 8,000 nets, and its detailed routing costs about 7 processor minutes per thousand nets, as the full block's does. That alone is 56 processor minutes. With the flow's other stages, about 8 minutes however many cores there are, and the rest of CI, about 13, the aim is missed even on an idle 15-core machine, by an estimated 5 to 10 minutes.
 
 Open items
 ----------
 
 - The model margin is measured on the full router start (run record "Model against the judge on the full router start": 1.0 mV). It is measured again on each new start.
-- The run-time and CI shares are estimates until the first full run and the first CI run give their figures.
+- The run-time shares are estimates until the first full run gives its figures. The CI aim is missed (README known issues).
