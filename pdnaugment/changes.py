@@ -115,10 +115,22 @@ def header_mismatches(head, input_odb, lefs, run_file=None):
 
 # records
 
-def candidate_records(candidates, first_id=1, known_vias=()):
+def candidate_records(candidates, first_id=1, known_vias=(), reroutes=(), reroute_vias=()):
     """via_def, strap and via records for candidates, in their order; known_vias names via definitions that an
-    earlier part of the list already holds. Returns (via_defs, records)."""
+    earlier part of the list already holds. reroutes are ``reroute`` records ({net, candidate, wiring}), each
+    written after the strap and via records of its candidate, in the order given; a record whose candidate is not
+    among candidates is an error. reroute_vias are via_def records of block vias that the router made for them.
+    Returns (via_defs, records)."""
     via_defs, records, seen = [], [], set(known_vias)
+    by_candidate = {}
+    for record in reroutes:
+        by_candidate.setdefault(record["candidate"], []).append(record)
+    if unknown := sorted(set(by_candidate) - {candidate.id for candidate in candidates}):
+        raise ChangeListError(f"reroutes of {', '.join(unknown)}, which are not among the candidates")
+    for definition in reroute_vias:
+        if definition["name"] not in seen:
+            seen.add(definition["name"])
+            via_defs.append({"type": "via_def", **{key: definition[key] for key in FIELDS["via_def"]}})
     number = first_id
     for candidate in candidates:
         for definition in candidate.via_defs:
@@ -133,6 +145,9 @@ def candidate_records(candidates, first_id=1, known_vias=()):
             records.append({"type": "via", "id": number, "candidate": candidate.id, "net": via.net, "via": via.via,
                             "at": [int(value) for value in via.at]})
             number += 1
+        for record in by_candidate.get(candidate.id, []):
+            records.append({"type": "reroute", "net": record["net"], "candidate": candidate.id,
+                            "wiring": record["wiring"]})
     return via_defs, records
 
 

@@ -34,6 +34,7 @@ class Candidate:
     tie_points: list = field(default_factory=list)  # (x, y) of each tie; a stack is one tie
     shapes: list = field(default_factory=list)  # (level, x0, y0, x1, y1) of added metal (strap, landings), for conflicts
     cuts: list = field(default_factory=list)  # (cut level, x0, y0, x1, y1) of all added cuts, for conflicts
+    beside: dict = field(default_factory=dict)  # signal net: um that its reroutes' new wiring runs beside
 
     @property
     def ties(self):
