@@ -7,11 +7,12 @@ import re
 import shutil
 import tempfile
 import time
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
 
-from . import __version__, candidates, changes, currents, hotspots, network, runfile, select, session, solver, timing
+from . import __version__, candidates, changes, currents, hotspots, network, reroute, runfile, select, session, solver, timing
 from . import odb as children
 from .runfile import InputError
 from .snapshot import Snapshot
@@ -478,11 +479,130 @@ def _apply(run, change_path, folder, log):
     return folder / "augmented.odb"
 
 
-def _change_list(run, snapshot, chosen, path):
+def _change_list(run, snapshot, chosen, path, wiring=None):
     head = changes.header(snapshot.dbu, run.odb, _lefs_of(run, snapshot), run.path, run.block_budget_mv)
-    via_defs, records = changes.candidate_records(chosen)
+    ids = {candidate.id for candidate in chosen}
+    records = wiring.records(ids) if wiring is not None else []
+    via_defs, records = changes.candidate_records(chosen, reroutes=records,
+                                                  reroute_vias=wiring.via_defs if wiring is not None else ())
     changes.write(path, head, via_defs, records)
     return path
+
+
+class Reroutes:
+    """The reroutes that stand: each rerouted net's owner, new wiring, metal and cuts, and what a revert leaves
+    to route again or to check."""
+
+    def __init__(self, snapshot):
+        self.snapshot = snapshot
+        self.kept = {}  # net: {"owner", "wiring", "shapes", "cuts"}
+        self.via_defs = []
+        self.check = []  # restored nets, for the next checker
+        self.input_metal = {}
+
+    def records(self, ids):
+        return [{"net": net, "candidate": entry["owner"], "wiring": entry["wiring"]}
+                for net, entry in self.kept.items() if entry["owner"] in ids]
+
+    def metal_of(self, net):
+        """The net's wiring in the input, as metal rows."""
+        if net not in self.input_metal:
+            shapes = self.snapshot.shapes
+            rows = shapes[(shapes[:, 0] == self.snapshot.net_id[net]) & (shapes[:, 6] == 0)][:, 1:6]
+            self.input_metal[net] = [tuple(int(value) for value in row) for row in rows]
+        return self.input_metal[net]
+
+    def keep(self, outcome):
+        for net, steps in outcome.wiring.items():
+            self.kept[net] = {"owner": outcome.owner[net], "wiring": steps, "shapes": outcome.shapes.get(net, []),
+                              "cuts": outcome.cuts.get(net, [])}
+        for record in outcome.via_defs:
+            if all(existing["name"] != record["name"] for existing in self.via_defs):
+                self.via_defs.append(record)
+
+    def revert(self, culprits, chosen, log):
+        """Take the reroutes of reverted candidates back and restore their nets' input wiring, as the
+        specification's "Restoring wiring after a revert" asks; returns the Restoration."""
+        ripped = {net for candidate in chosen if candidate.id in set(culprits) for net in candidate.rips}
+        restoration = reroute.restore(culprits, chosen, {net: (entry["owner"], entry["shapes"])
+                                                         for net, entry in self.kept.items()},
+                                      {net: self.metal_of(net) for net in ripped},
+                                      {candidate.id: candidate.shapes for candidate in chosen}, self.snapshot, log=log)
+        gone = set(culprits) | set(restoration.reverted)
+        for net in [net for net, entry in self.kept.items() if entry["owner"] in gone]:
+            del self.kept[net]
+        for net in restoration.reroute:
+            self.kept.pop(net, None)
+        self.check = sorted(set(self.check) | set(restoration.restored))
+        log(f"revert: {len(restoration.restored)} nets back on their input wiring, {len(restoration.reroute)} "
+            f"reroutes to route again, {len(restoration.reverted)} candidates reverted with them")
+        return restoration
+
+
+def guarded_nets(selection):
+    return set(selection.guarded)
+
+
+def _reroute(run, snapshot, selection, by_id, chosen, wiring, guarded, lefs, folder, log):
+    """Route the nets that the chosen candidates rip and no standing reroute covers yet, drop the candidates
+    whose nets fail, and keep the rest; returns the chosen candidates that stand and the round's figures (None
+    when nothing was routed or checked)."""
+    proxies = []
+    for candidate in chosen:
+        new = [net for net in candidate.rips if net not in wiring.kept]
+        if new:
+            proxies.append(replace(candidate, rips=new))
+    if not proxies and not wiring.check:
+        return chosen, None
+    change_path = _change_list(run, snapshot, chosen, folder / "unrouted.jsonl", wiring)
+    base = folder / "unrouted"
+    odb_path = _apply(run, change_path, base, log)
+    outcome = reroute.route(odb_path, proxies, guarded, folder / "reroute", threads=CORES, lefs=lefs, log=log,
+                            check=wiring.check)
+    figures = {"candidates": len(proxies), "nets": len(reroute.ripped_nets(proxies)), "calls": outcome.calls,
+               "seconds": outcome.seconds, "failed": dict(outcome.failed), "dropped": list(outcome.dropped),
+               "retries": len(outcome.retries), "rerouted": len(outcome.wiring), "checked": list(wiring.check)}
+    log(f"reroutes: {figures['nets']} nets of {len(proxies)} candidates, {len(outcome.wiring)} routed, "
+        f"{len(outcome.failed)} failed, {len(outcome.dropped)} candidates dropped, {outcome.calls} router sessions "
+        f"({len(outcome.retries)} retried) in {outcome.seconds:.0f} s")
+    drop = set(outcome.dropped)
+    if drop:
+        selection.remove(sorted(drop), "reroute")
+    wiring.check = []
+    chosen = [candidate for candidate in chosen if candidate.id not in drop]
+    wiring.keep(outcome)
+    # restored wiring with a marker: the candidates whose metal lies at the marker go as well, with their groups
+    blocking = set()
+    for rule, nets, layer, box in outcome.markers:
+        if set(nets) & set(outcome.checked):
+            for candidate in chosen:
+                region = candidate.region or ()
+                if region and region[0] <= box[2] and box[0] <= region[2] and region[1] <= box[3] and box[1] <= region[3]:
+                    blocking.add(candidate.id)
+    if blocking:
+        blocking = reroute.group_of(chosen, blocking)
+        restoration = wiring.revert(sorted(blocking), chosen, log)
+        blocking |= set(restoration.reverted)
+        selection.remove(sorted(blocking), "reroute")
+        chosen = [candidate for candidate in chosen if candidate.id not in blocking]
+        figures["dropped"] = sorted(drop | blocking)
+    for candidate in chosen:
+        if candidate.id in outcome.beside:
+            candidate.beside = dict(outcome.beside[candidate.id])
+    # candidates that would meet the new wiring conflict with its group
+    standing = {candidate.id for candidate in chosen}
+    members = {}
+    for group in reroute.groups(chosen):
+        for key in group:
+            members[key] = group
+    others = [candidate for key, candidate in by_id.items() if key not in standing]
+    owner = {net: entry["owner"] for net, entry in wiring.kept.items()}
+    pairs = reroute.conflicting(snapshot, others, {net: entry["shapes"] for net, entry in wiring.kept.items()},
+                                {net: entry["cuts"] for net, entry in wiring.kept.items()}, owner, members)
+    selection.add_conflicts(pairs)
+    figures["conflicting"] = len(pairs)
+    log(f"{len(pairs)} candidates meet the standing reroutes' wiring and now conflict with their groups")
+    return chosen, figures
 
 
 def _lefs_of(run, snapshot):
@@ -508,10 +628,12 @@ def run(run_path):
     offered = candidates.generate(snapshot, layers=run.layers["allowed"], protect=_protected(run),
                                   guard_um=run.protect["guard_um"], keep_clear_over_pins=run.layers["keep_clear_over_pins"],
                                   limit=run.limits["candidates"])
-    # A candidate whose stack needs a signal's track stands only with that net rerouted, and reroutes are not built.
     ripping = [candidate for candidate in offered if candidate.rips]
-    offered = [candidate for candidate in offered if not candidate.rips]
-    log(f"{len(ripping)} candidates need a reroute and are left out")
+    if run.limits["ripped_nets"] == 0:
+        offered = [candidate for candidate in offered if not candidate.rips]
+        log(f"{len(ripping)} candidates need a reroute and are left out, since [limits] ripped_nets is 0")
+    else:
+        log(f"{len(ripping)} candidates need a reroute of {len({net for one in ripping for net in one.rips})} signal nets")
     if not offered:
         log("no legal candidate on the allowed layers")
     spaced = [_own_cuts_apart(candidate) for candidate in offered]
@@ -531,7 +653,8 @@ def run(run_path):
     settings = select.Settings(budget_v=budget_v, target_v=budget_v - margin_v, guard_ns=run.timing["guard_ns"],
                                floor_v=run.limits["benefit_floor_mv"] / 1e3,
                                seconds=max(120.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])),
-                               bulk_batch=256, graft=True, workers=CORES, relative=True)
+                               bulk_batch=256, graft=True, workers=CORES, relative=True,
+                               ripped_nets=run.limits["ripped_nets"])
     slack = _slack(reference)
     # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh, and the nets on the
     # paths that re-timing compares (each check's endpoints under the guard over its own worst) need the same care.
@@ -542,6 +665,8 @@ def run(run_path):
     accepted, accepted_folder, result = [], None, None
     deadline = time.monotonic() + 60 * run.limits["minutes"]
     out_of_time = False
+    lefs = [str(path) for path in _lefs_of(run, snapshot).values()]
+    wiring = Reroutes(snapshot)
     for number in range(1, run.limits["rounds"] + 2):
         if out_of_time and number <= run.limits["rounds"]:
             continue
@@ -555,14 +680,20 @@ def run(run_path):
         chosen = [by_id[key] for key in result.chosen]
         folder = work / f"round{number}"
         folder.mkdir(parents=True, exist_ok=True)
-        change_path = _change_list(run, snapshot, chosen, folder / "changes.jsonl")
+        chosen, routed = _reroute(run, snapshot, selection, by_id, chosen, wiring, guarded_nets(selection), lefs,
+                                  folder, log)
+        if routed is not None:
+            result = select.Result(list(selection.chosen), selection.solution, selection.networks, list(selection.rounds),
+                                   result.stop, result.proofs, dict(selection.refused))
+        change_path = _change_list(run, snapshot, chosen, folder / "changes.jsonl", wiring)
         odb_path = _apply(run, change_path, folder, log)
         _, timings, _ = timing.retime(odb_path, modes, _libraries(run), prepared, folder / "retime", Path.cwd(),
                                       reference=reference, guard_ns=run.timing["guard_ns"], jobs=6, cores=CORES)
         comparison = timing.compare(timings, reference, run.timing["guard_ns"])
         entry = {"round": number, "candidates": len(chosen), "stop": result.stop,
                  "model": _figures(result.solution, budget_v), "worse_endpoints": len(comparison.worse),
-                 "worse_figures": [list(row) for row in comparison.figures if row[5]]}
+                 "worse_figures": [list(row) for row in comparison.figures if row[5]],
+                 "reroutes": routed or {}, "rerouted_nets": len(wiring.kept)}
         figures["rounds"].append(entry)
         log(f"round {number}: {len(chosen)} candidates, {len(comparison.worse)} worse endpoints")
         if comparison.no_worse or _acceptable(comparison, timings, reference):
@@ -570,7 +701,12 @@ def run(run_path):
             break
         nets = _traced_nets(comparison, timings, reference)
         culprits = [candidate.id for candidate in chosen
-                    if nets & (set(candidate.neighbours) | set(candidate.rips))]
+                    if nets & (set(candidate.neighbours) | set(candidate.rips) | set(candidate.beside))]
+        if culprits:
+            # a reroute goes back with its stack, and every candidate of its group with it
+            culprits = sorted(reroute.group_of(chosen, culprits))
+            restoration = wiring.revert(culprits, chosen, log)
+            culprits = sorted(set(culprits) | set(restoration.reverted))
         # Crossings within the budget can still add up along a path: the nets traced get half the budget.
         selection.tighten(nets)
         if not culprits or number > run.limits["rounds"]:

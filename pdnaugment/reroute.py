@@ -47,6 +47,7 @@ class Outcome:
     markers: list = field(default_factory=list)
     retries: list = field(default_factory=list)
     checked: list = field(default_factory=list)
+    beside_net: dict = field(default_factory=dict)
 
     def records(self):
         """The ``reroute`` records of the kept nets, grouped by owner in the order of owner's first net."""
@@ -118,45 +119,444 @@ def group_of(chosen, keys):
 
 
 def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=600.0, log=None, lefs=None, keep=None,
-          check=(), max_calls=8, smallest=1):
+          check=(), max_calls=64, margin_um=2.0):
     """Reroute every net that the chosen candidates rip, on the database at odb_path.
 
     odb_path is the round's database with the chosen straps and vias applied; its DEF must stand beside it
-    (apply.py writes both), since a router session read from the .odb crashes. Each call reads the DEF into a
-    scratch session (pdnaugment/odb/reroute.py) in which every net that is not routed is held as special wiring
-    and the tracks beside the guarded nets are blocked by routing obstructions, routes the nets globally and in
-    detail, and runs the router's checker over the windows that the new wiring touches. A net with a marker of
-    its own, or left unrouted, fails: the candidates that rip it are dropped, their straps and vias are taken out
-    of the scratch session, the net keeps its old wiring, and the remaining nets are routed again. A session
-    error such as DRT-1231 is retried in smaller groups, each group routed on top of the wiring of the groups
-    before it, and the nets whose pins the error names are ripped with the group. Nothing is written into
-    odb_path: the driver splices the outcome by adding its ``reroute`` records to the change list.
+    (apply.py writes both), since a router session read from the .odb crashes. The nets are parted into clusters
+    whose windows (each net's pins grown by margin_um) lie apart, and each cluster is routed in its own scratch
+    session (pdnaugment/odb/reroute.py), up to threads of them side by side. A session reads the DEF, shrinks the
+    die to its cluster's windows, holds every other net there as special wiring, blocks the tracks beside the
+    guarded nets with routing obstructions, routes the cluster's nets globally and in detail, and runs the
+    router's checker over its windows. A net with a marker of its own, or left unrouted, fails: the candidates
+    that rip it are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring,
+    and the other nets of its cluster are routed again. A session error such as DRT-1231 is retried in smaller
+    groups, and a net whose pin the error names is ripped with the group when it is neither guarded nor already
+    in it. Nothing is written into odb_path: the driver splices the outcome by adding its ``reroute`` records to
+    the change list and applying it again.
 
-    guarded is the set of net names whose neighbouring tracks are blocked. keep {net: steps} is wiring to set
-    before routing (reroutes of earlier rounds that stand). check lists extra windows (x0, y0, x1, y1) in
-    database units for the checker, such as those of restored wiring. lefs are the LEF files that the database
-    was read with, technology first. At most max_calls sessions are started. Returns an Outcome.
+    guarded is the set of net names whose neighbouring tracks are blocked and which are never ripped. keep
+    {net: steps} is wiring to set in every session before routing. check names nets whose present wiring the
+    checker also covers (restored wiring after a revert), in a session of their own when no net is routed
+    beside them. lefs are the LEF files that the database was read with, technology first; without them they are
+    found by the names that the database holds. At most max_calls sessions are started, and each may take
+    timeout_s. Returns an Outcome; a session that cannot run at all raises RerouteError.
     """
-    raise NotImplementedError
+    started = time.monotonic()
+    log = log or (lambda line: None)
+    folder = Path(folder).resolve()
+    folder.mkdir(parents=True, exist_ok=True)
+    def_path = Path(odb_path).with_suffix(".def")
+    if not def_path.is_file():
+        raise RerouteError(f"no DEF {def_path} beside the round's database")
+    guarded = set(guarded)
+    lefs = [str(path) for path in (lefs or _lefs(odb_path, folder))]
+    base = {"def": str(def_path), "lefs": lefs, "guarded": sorted(guarded), "margin_um": margin_um}
+    keep = dict(keep or {})
+    outcome = Outcome()
+    active = [candidate for candidate in chosen if candidate.rips]
+    extra, removed, done = {}, [], {}
+    counter = iter(range(1 << 30))
+    budget = {"left": max_calls}
+
+    def call(name, settings, wiring):
+        budget["left"] -= 1
+        where = folder / f"{name}{next(counter)}"
+        where.mkdir(parents=True, exist_ok=True)
+        settings = dict(base, **settings, wiring=dict(keep, **wiring), folder=str(where), out=str(where / "result.json"))
+        (where / "settings.json").write_text(json.dumps(settings))
+        code = _run(where, timeout_s, settings.get("threads", 1))
+        result = where / "result.json"
+        if not result.is_file():
+            return {"status": "failed", "error": f"no result (exit {code}); see {where / 'session.log'}"}
+        return json.loads(result.read_text())
+
+    def solve(part, wiring):
+        """Route nets in one session: (entries {net: entry}, via records, failures {net: reason}, named nets)."""
+        if budget["left"] <= 0:
+            return {}, {}, {net: "no router session left in this round" for net in part}, []
+        result = call("route", {"route": part, "remove": list(removed), "threads": 1}, wiring)
+        outcome.calls += 1
+        if result.get("status") == "ok":
+            nets, bad = result.get("nets", {}), {}
+            for net in part:
+                if not nets.get(net, {}).get("routed"):
+                    bad[net] = "left unrouted"
+            for rule, nets_of, layer, box in result.get("markers", []):
+                outcome.markers.append([rule, nets_of, layer, box])
+                for net in nets_of:
+                    if net in part:
+                        bad.setdefault(net, f"{rule} on {layer} at {box}")
+            made = {}
+            for record in result.get("via_defs", []):
+                if record is None:
+                    bad.update({net: "the router made a via without parameters" for net in part})
+                else:
+                    made[record["name"]] = record
+            dbu = result.get("dbu", 1000)
+            for entry in nets.values():
+                entry["beside_um"] = {other: value / dbu for other, value in entry.get("beside", {}).items()}
+            return ({} if bad else {net: nets[net] for net in part}), made, bad, []
+        error = str(result.get("error", ""))
+        named = [net for net in result.get("named", []) if net not in guarded and net not in part]
+        outcome.retries.append({"nets": list(part), "error": error[-300:], "named": named})
+        log(f"reroute session over {', '.join(part)} stopped: {error[-160:]}")
+        if named:
+            entries, made, bad, more = solve(part + named, wiring)
+            return entries, made, bad, named + more
+        if len(part) > 1:
+            half = len(part) // 2
+            first = solve(part[:half], wiring)
+            if first[2]:
+                return {}, first[1], first[2], first[3]
+            second = solve(part[half:], dict(wiring, **{net: entry["wiring"] for net, entry in first[0].items()}))
+            return ({**first[0], **second[0]} if not second[2] else {}, {**first[1], **second[1]}, second[2],
+                    first[3] + second[3])
+        return {}, {}, {part[0]: f"session error: {error[-160:]}"}, []
+
+    from concurrent.futures import ThreadPoolExecutor
+
+    while True:
+        rips = ripped_nets(active)
+        owner = {net: ids[0] for net, ids in rips.items()}
+        standing = {candidate.id for candidate in active}
+        for net, holder in extra.items():
+            if net not in owner and holder in standing:
+                owner[net] = holder
+        wanted = [net for net in owner if net not in outcome.failed]
+        if not wanted:
+            break
+        plan = call("plan", {"plan": True, "route": wanted}, {})
+        outcome.calls += 1
+        if plan.get("status") != "ok":
+            raise RerouteError(f"the reroute session could not read {def_path}: {plan.get('error')}")
+        dbu = plan.get("dbu", 1000)
+        boxes = {net: plan["boxes"].get(net) for net in wanted}
+        clusters = [sorted(cluster, key=wanted.index) for cluster in _clusters(boxes, int(2 * margin_um * dbu))]
+
+        # Each net is routed in a session of its own, shrunk to its window. Nets whose windows meet go in
+        # turns, each on the new wiring of those before it; the others go side by side.
+        results, failing = {}, {}
+        turns = {}
+        for cluster in clusters:
+            key = tuple(cluster)
+            if key in done:
+                results.update(done[key][0])
+                continue
+            placed = []
+            for net in cluster:
+                turn = 1 + max((turns[other] for other in placed if _meet(boxes[net], boxes[other], 2 * margin_um * dbu)),
+                               default=-1)
+                turns[net] = turn
+                placed.append(net)
+        made_all = {}
+        for turn in range(max(turns.values(), default=-1) + 1):
+            now = [net for net, value in turns.items() if value == turn and not (set(_cluster_of(clusters, net)) & set(failing))]
+            wiring_of = {net: {other: results[other]["wiring"] for other in _cluster_of(clusters, net)
+                               if other in results and turns.get(other, -1) < turn} for net in now}
+            with ThreadPoolExecutor(max_workers=max(1, min(threads, len(now) or 1))) as pool:
+                answers = list(pool.map(lambda net: solve([net], wiring_of[net]), now))
+            for net, (entries, made, bad, named) in zip(now, answers):
+                for other in named:
+                    extra.setdefault(other, owner[net])
+                failing.update(bad)
+                results.update(entries)
+                made_all.update(made)
+        if failing:
+            for net, reason in failing.items():
+                outcome.failed[net] = reason
+                log(f"reroute of {net} failed: {reason}")
+            for candidate in active:
+                if set(candidate.rips) & set(failing):
+                    removed.extend(_shape_records(candidate))
+            active = _drop(active, set(failing), outcome)
+            for net in [net for net in extra if net in failing]:
+                del extra[net]
+            for cluster in clusters:
+                if not set(cluster) & set(failing) and all(net in results for net in cluster):
+                    done[tuple(cluster)] = ({net: results[net] for net in cluster}, made_all)
+            continue
+        for net in wanted:
+            entry = results[net]
+            outcome.wiring[net] = entry["wiring"]
+            outcome.owner[net] = owner[net]
+            outcome.shapes[net] = [tuple(row) for row in entry.get("metal", [])]
+            outcome.cuts[net] = [tuple(row) for row in entry.get("cuts", [])]
+            outcome.beside_net[net] = entry.get("beside_um", {})
+        for net in results:
+            if net not in outcome.wiring and net in owner:
+                entry = results[net]
+                outcome.wiring[net] = entry["wiring"]
+                outcome.owner[net] = owner[net]
+                outcome.shapes[net] = [tuple(row) for row in entry.get("metal", [])]
+                outcome.cuts[net] = [tuple(row) for row in entry.get("cuts", [])]
+                outcome.beside_net[net] = entry.get("beside_um", {})
+        for name, record in made_all.items():
+            if all(existing["name"] != name for existing in outcome.via_defs):
+                outcome.via_defs.append(record)
+        break
+
+    # restored wiring, checked where no routed cluster covered it
+    if check:
+        result = call("check", {"route": [], "check_nets": list(check), "threads": max(1, threads)}, {})
+        outcome.calls += 1
+        outcome.checked = list(check)
+        if result.get("status") != "ok":
+            raise RerouteError(f"the checker could not run over restored wiring: {result.get('error')}")
+        for rule, nets_of, layer, box in result.get("markers", []):
+            outcome.markers.append([rule, nets_of, layer, box])
+            for net in nets_of:
+                if net in check:
+                    outcome.failed.setdefault(net, f"restored wiring: {rule} on {layer} at {box}")
+
+    # what the new wiring of each standing candidate runs beside
+    for candidate in active:
+        lengths = {}
+        for net in candidate.rips:
+            for other, value in outcome.beside_net.get(net, {}).items():
+                lengths[other] = lengths.get(other, 0.0) + value
+        if lengths:
+            outcome.beside[candidate.id] = lengths
+    outcome.seconds = round(time.monotonic() - started, 1)
+    return outcome
 
 
-def restore(reverted, chosen, kept, input_shapes, candidate_shapes, rules, *, log=None):
+def _drop(active, failing, outcome):
+    """The active candidates without those that rip a failing net, which the outcome lists as dropped."""
+    kept = []
+    for candidate in active:
+        if set(candidate.rips) & failing:
+            if candidate.id not in outcome.dropped:
+                outcome.dropped.append(candidate.id)
+        else:
+            kept.append(candidate)
+    return kept
+
+
+def _shape_records(candidate):
+    from .changes import candidate_records
+
+    return candidate_records([candidate])[1]
+
+
+def _meet(first, second, margin):
+    if first is None or second is None:
+        return False
+    return (first[0] - margin < second[2] and second[0] - margin < first[2] and first[1] - margin < second[3]
+            and second[1] - margin < first[3])
+
+
+def _cluster_of(clusters, net):
+    return next((cluster for cluster in clusters if net in cluster), [net])
+
+
+def _clusters(boxes, margin):
+    """Groups of nets whose boxes, grown by margin, touch one another (joined transitively)."""
+    names = [net for net in boxes]
+    parent = list(range(len(names)))
+
+    def root(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    grown = {}
+    for index, net in enumerate(names):
+        box = boxes[net]
+        if box is not None:
+            grown[index] = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+    keys = list(grown)
+    for first_at, first in enumerate(keys):
+        a = grown[first]
+        for second in keys[first_at + 1:]:
+            b = grown[second]
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                parent[root(second)] = root(first)
+    found = {}
+    for index, net in enumerate(names):
+        found.setdefault(root(index), []).append(net)
+    return list(found.values())
+
+
+def _run(folder, timeout_s, threads):
+    import os
+    import subprocess
+
+    command = [children.OPENROAD, "-python", "-no_init", "-no_splash", "-exit", "-threads", str(threads),
+               str(children.SCRIPTS / "reroute.py"), str(Path(folder) / "settings.json")]
+    environment = dict(os.environ, PYTHONPATH=str(children.ROOT))
+    with open(Path(folder) / "session.log", "w") as stream:
+        try:
+            return subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT, cwd=folder,
+                                  timeout=timeout_s).returncode
+        except subprocess.TimeoutExpired:
+            stream.write(f"timed out after {timeout_s:g} s\n")
+            return -1
+
+
+def _lefs(odb_path, folder):
+    """The LEF files of a database, found by the technology and library names that it holds."""
+    from .changes import default_lef_folders, find_lefs
+
+    where = Path(folder) / "names"
+    where.mkdir(parents=True, exist_ok=True)
+    settings = {"names_of": str(Path(odb_path).resolve()), "out": str(where / "result.json")}
+    (where / "settings.json").write_text(json.dumps(settings))
+    _run(where, 300, 1)
+    result = where / "result.json"
+    if not result.is_file():
+        raise RerouteError(f"cannot read the library names of {odb_path}; see {where / 'session.log'}")
+    names = json.loads(result.read_text()).get("names", [])
+    found = find_lefs(names, default_lef_folders(odb_path))
+    return [found[name] for name in names]
+
+
+def restore(reverted, chosen, kept, input_shapes, candidate_metal, snapshot, *, log=None):
     """Restore the wiring of a revert, as the specification's "Restoring wiring after a revert" asks.
 
-    reverted are the candidate ids taken out, chosen the candidates that stay, kept {net: (owner id, shapes)}
-    the new wiring of the reroutes that stood before the revert, input_shapes {net: [(level, x0, y0, x1, y1)]}
-    each ripped net's wiring in the input, candidate_shapes {candidate id: metal rows} the metal of the chosen
-    candidates, and rules the snapshot whose layers give the spacing rules. A net ripped only by reverted
-    candidates goes back to its input wiring, which is checked against the current occupancy: a kept reroute
-    whose new wiring breaks a rule against it is routed again, and a chosen candidate whose metal does is
-    reverted with its group. The ties of the candidates that stay need no recount, because each ties to the
-    input's own grid. Returns a Restoration, whose windows the next router session checks before the state is
-    accepted.
+    reverted are the candidate ids taken out, chosen the candidates that stay, kept {net: (owner id, metal rows)}
+    the new wiring of the reroutes that stood before the revert, input_shapes {net: metal rows} each ripped net's
+    wiring in the input, and candidate_metal {candidate id: metal rows} the added metal of the chosen candidates
+    (rows are (level, x0, y0, x1, y1) in database units). snapshot gives each level's spacing rules. A net ripped
+    only by reverted candidates goes back to its input wiring, which is checked against the current occupancy: a
+    kept reroute whose new wiring breaks a rule against it is routed again, and a chosen candidate whose metal does
+    is reverted with its group, until nothing conflicts. The ties of the candidates that stay need no recount,
+    because each ties to the input's own grid at two points or more. Returns a Restoration; the next router
+    session checks the restored nets before the state is accepted.
     """
-    raise NotImplementedError
+    log = log or (lambda line: None)
+    reverted = set(reverted)
+    standing = [candidate for candidate in chosen if candidate.id not in reverted]
+    outcome = Restoration()
+    while True:
+        still = ripped_nets(standing)
+        restored = sorted(net for net, (holder, _) in kept.items() if holder in reverted and net not in still)
+        restored += sorted(net for net in input_shapes if net not in still and net not in restored
+                           and net in {n for c in chosen if c.id in reverted for n in c.rips})
+        restored = sorted(set(restored))
+        reroute, extra = set(), set()
+        for net in restored:
+            rows = input_shapes.get(net, [])
+            for other, (holder, metal) in kept.items():
+                if other == net or holder in reverted or other in reroute:
+                    continue
+                if _conflict(snapshot, rows, metal):
+                    reroute.add(other)
+            for candidate in standing:
+                if _conflict(snapshot, rows, candidate_metal.get(candidate.id, [])):
+                    extra.add(candidate.id)
+        if extra:
+            more = group_of(standing, extra)
+            log(f"restored wiring meets {len(more)} more candidates, reverted as well")
+            reverted |= more
+            outcome.reverted += sorted(more)
+            standing = [candidate for candidate in standing if candidate.id not in more]
+            continue
+        outcome.restored = restored
+        outcome.reroute = sorted(reroute)
+        outcome.windows = [_box(input_shapes.get(net, [])) for net in restored if input_shapes.get(net)]
+        return outcome
+
+
+def _box(rows):
+    rows = np.asarray(rows, np.int64).reshape(-1, 5)
+    return (int(rows[:, 1].min()), int(rows[:, 2].min()), int(rows[:, 3].max()), int(rows[:, 4].max()))
+
+
+def _conflict(snapshot, first, second):
+    """Whether metal rows of one net and of another break a spacing rule on a shared level."""
+    from .occupancy import breaks, rule_reach
+
+    a_rows = np.asarray(first, np.int64).reshape(-1, 5)
+    b_rows = np.asarray(second, np.int64).reshape(-1, 5)
+    for level in set(a_rows[:, 0].tolist()) & set(b_rows[:, 0].tolist()):
+        try:
+            layer = snapshot.layer(level)
+        except (KeyError, IndexError, ValueError):
+            continue
+        a = a_rows[a_rows[:, 0] == level, 1:]
+        b = b_rows[b_rows[:, 0] == level, 1:]
+        reach = rule_reach(layer) + 1
+        near = ((b[None, :, 0] - a[:, None, 2] < reach) & (a[:, None, 0] - b[None, :, 2] < reach)
+                & (b[None, :, 1] - a[:, None, 3] < reach) & (a[:, None, 1] - b[None, :, 3] < reach))
+        first_index, second_index = np.nonzero(near)
+        if len(first_index) and breaks(layer, a[first_index], b[second_index]).any():
+            return True
+    return False
 
 
 def beside_lengths(net_shapes, neighbour_shapes, reach):
-    """{other net: parallel length in database units} of the wiring net_shapes [(level, box)] beside the shapes
-    of other nets on the same level within reach."""
-    raise NotImplementedError
+    """{other net: parallel length in database units} of a net's metal rows beside the metal of other nets on
+    the same level within reach (dbu, or {level: dbu}); neighbour_shapes is {net: metal rows}."""
+    lengths = {}
+    mine = np.asarray(net_shapes, np.int64).reshape(-1, 5)
+    for other, rows in neighbour_shapes.items():
+        theirs = np.asarray(rows, np.int64).reshape(-1, 5)
+        for level in set(mine[:, 0].tolist()) & set(theirs[:, 0].tolist()):
+            distance = reach.get(level, 0) if isinstance(reach, dict) else reach
+            a = mine[mine[:, 0] == level, 1:]
+            b = theirs[theirs[:, 0] == level, 1:]
+            gap_x = np.maximum(b[None, :, 0] - a[:, None, 2], a[:, None, 0] - b[None, :, 2])
+            gap_y = np.maximum(b[None, :, 1] - a[:, None, 3], a[:, None, 1] - b[None, :, 3])
+            run_x = np.minimum(b[None, :, 2], a[:, None, 2]) - np.maximum(b[None, :, 0], a[:, None, 0])
+            run_y = np.minimum(b[None, :, 3], a[:, None, 3]) - np.maximum(b[None, :, 1], a[:, None, 1])
+            side = ((gap_y >= 0) & (gap_y <= distance) & (run_x > 0)) | ((gap_x >= 0) & (gap_x <= distance) & (run_y > 0))
+            total = int(np.where(side, np.maximum(run_x, run_y), 0).sum())
+            if total:
+                lengths[other] = lengths.get(other, 0) + total
+    return lengths
+
+
+def conflicting(snapshot, candidates, shapes, cuts, owner, members):
+    """{candidate id: ids it conflicts with} for the candidates whose metal or cuts break a rule against the new
+    wiring of a kept reroute. shapes and cuts map each rerouted net to its metal and cut rows, owner maps it to
+    the candidate holding its record, and members maps a candidate to its group; each such candidate conflicts
+    with every member of the reroute's group. A candidate that rips the net itself is left alone."""
+    from .occupancy import BoxIndex, breaks, rule_reach
+    from .vias import ViaBuilder
+
+    found = {}
+    nets = [net for net in shapes if owner.get(net) is not None]
+    if not nets or not candidates:
+        return found
+    builder = ViaBuilder(snapshot)
+    for attribute, table in (("shapes", shapes), ("cuts", cuts)):
+        wiring, wiring_net = [], []
+        for number, net in enumerate(nets):
+            rows = np.asarray(table.get(net, []), np.int64).reshape(-1, 5)
+            wiring.append(rows)
+            wiring_net.append(np.full(len(rows), number))
+        wiring = np.concatenate(wiring) if wiring else np.zeros((0, 5), np.int64)
+        wiring_net = np.concatenate(wiring_net) if wiring_net else np.zeros(0, np.int64)
+        own, own_by = [], []
+        for number, candidate in enumerate(candidates):
+            rows = np.asarray(getattr(candidate, attribute), np.int64).reshape(-1, 5)
+            own.append(rows)
+            own_by.append(np.full(len(rows), number))
+        own = np.concatenate(own) if own else np.zeros((0, 5), np.int64)
+        own_by = np.concatenate(own_by) if own_by else np.zeros(0, np.int64)
+        for level in set(own[:, 0].tolist()) & set(wiring[:, 0].tolist()):
+            mine, theirs = own[:, 0] == level, wiring[:, 0] == level
+            a, a_by = own[mine, 1:], own_by[mine]
+            b, b_net = wiring[theirs, 1:], wiring_net[theirs]
+            if attribute == "cuts":
+                reach = builder.clearance(snapshot.cut(level))
+            else:
+                reach = rule_reach(snapshot.layer(level)) + 1
+            first, second = BoxIndex(b).near(a, reach)
+            if attribute == "cuts":
+                dx = np.maximum(np.maximum(b[second, 0] - a[first, 2], a[first, 0] - b[second, 2]), 0)
+                dy = np.maximum(np.maximum(b[second, 1] - a[first, 3], a[first, 1] - b[second, 3]), 0)
+                bad = dx * dx + dy * dy < reach * reach
+            else:
+                bad = breaks(snapshot.layer(level), a[first], b[second])
+            for candidate_index, net_index in set(zip(a_by[first[bad]].tolist(), b_net[second[bad]].tolist())):
+                candidate, net = candidates[candidate_index], nets[net_index]
+                if net in candidate.rips:
+                    continue
+                holders = members.get(owner[net], {owner[net]})
+                if candidate.id in holders:
+                    continue
+                found.setdefault(candidate.id, set()).update(holders)
+    return found

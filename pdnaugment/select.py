@@ -37,7 +37,9 @@ class Settings:
     the networks of the state kept are built exactly once the selection ends. workers processes compute the
     candidates' stamps. Only the first proof_log proofs are logged one by one. With relative, the objective weighs
     each net's worst drop in each scenario by the mean worst drop at the start over its own, so that the bars,
-    which are cuts relative to the start, weigh alike on both nets.
+    which are cuts relative to the start, weigh alike on both nets. A candidate whose stacks rip signal nets costs
+    rip_cost tracks more for each net, and one call of run rips at most ripped_nets nets that no chosen candidate
+    ripped before it, so that the round's router call stays small.
     """
 
     budget_v: float
@@ -70,6 +72,8 @@ class Settings:
     proof_log: int = 10
     beside_um: float = 1.0
     relative: bool = False
+    rip_cost: float = 1.0
+    ripped_nets: int = 40
 
 
 @dataclass
@@ -137,6 +141,7 @@ class Selection:
         self.refused = {}
         self.chosen = []
         self.budgets, self.tight = {}, set()
+        self.rip_base = set()
         self.stamps = {}
         self.maps = {}
         self.rounds = []
@@ -157,7 +162,8 @@ class Selection:
 
     def _cost(self, candidate):
         coupling = sum(float(length) for length in candidate.neighbours.values())
-        return self.settings.track_cost * max(int(candidate.tracks), 1) + self.settings.coupling_cost_per_um * coupling
+        return (self.settings.track_cost * max(int(candidate.tracks), 1) + self.settings.coupling_cost_per_um * coupling
+                + self.settings.rip_cost * len(candidate.rips))
 
     def _conflicts(self, extra, given=False):
         if given:
@@ -241,9 +247,18 @@ class Selection:
                 if net in self.guarded:
                     self.coupled[net] = self.coupled.get(net, 0.0) + float(length)
 
+    def _ripped(self):
+        return {net for key in self.chosen for net in self.candidates[key].rips}
+
     def _fits(self, key, pending=None):
         """True while the chosen candidates, those pending and this one add under beside_um of coupled length
-        to every guarded net (a crossing counts its overlap, a run beside a wire its length)."""
+        to every guarded net (a crossing counts its overlap, a run beside a wire its length), and rip no more than
+        ripped_nets nets that were not ripped when this call of run began."""
+        rips = set(self.candidates[key].rips) - self.rip_base
+        if rips:
+            new = (self._ripped() - self.rip_base) | (pending or {}).get(RIPS, set()) | rips
+            if len(new) > self.settings.ripped_nets:
+                return False
         for net, length in self.candidates[key].neighbours.items():
             if net in self.guarded and self.coupled.get(net, 0.0) + (pending or {}).get(net, 0.0) + length \
                     >= self._budget(net):
@@ -251,6 +266,8 @@ class Selection:
         return True
 
     def _add_pending(self, key, pending):
+        if self.candidates[key].rips:
+            pending[RIPS] = pending.get(RIPS, set()) | (set(self.candidates[key].rips) - self.rip_base)
         for net, length in self.candidates[key].neighbours.items():
             if net in self.guarded:
                 pending[net] = pending.get(net, 0.0) + float(length)
@@ -419,6 +436,7 @@ class Selection:
         settings = self.settings
         # each call (the driver calls again after a revert) has the whole time cap
         self.started = time.monotonic()
+        self.rip_base = self._ripped()
         stop = "rounds"
         longest = self._bulk() if settings.bulk_batch else 0.0
         for _ in range(settings.rounds):
@@ -518,6 +536,14 @@ class Selection:
             if accepted:
                 return True
         return False
+
+    def add_conflicts(self, pairs):
+        """Make candidates conflict: pairs is {id: ids it cannot stand with}."""
+        for key, others in pairs.items():
+            for other in others:
+                if key in self.conflict and other in self.conflict and key != other:
+                    self.conflict[key].add(other)
+                    self.conflict[other].add(key)
 
     def remove(self, keys, reason="timing"):
         """Take chosen candidates out again (a revert after re-timing) and refuse them for reason."""
@@ -740,6 +766,9 @@ class Selection:
 
 
 _SHARED = {}
+
+# key of the nets that pending candidates rip, beside the coupled lengths
+RIPS = "\0rips"
 
 
 def _stamp_job(keys):

@@ -10,7 +10,7 @@ ci-e2e: e2e-tool e2e-judge
 e2e-tool: router-ci-start router-ci-vcd
 	bin/pdnaugment run $(E2E_RUN)
 	bin/pdnaugment replay $(E2E_RUN) --changes $(E2E_OUT)/changes.jsonl --out $(E2E_REPLAY)
-	python3 tests/e2e/same_shapes.py $(E2E_OUT)/augmented.odb $(E2E_REPLAY)/augmented.odb
+	python3 tests/e2e/same_shapes.py $(E2E_OUT)/augmented.odb $(E2E_REPLAY)/augmented.odb --changes $(E2E_OUT)/changes.jsonl
 
 # routing, grid and frozen bear on added metal; timing and ir are judged at full size
 e2e-judge:
