@@ -175,7 +175,8 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=600.0, log=
         """Route nets in one session: (entries {net: entry}, via records, failures {net: reason}, named nets)."""
         if budget["left"] <= 0:
             return {}, {}, {net: "no router session left in this round" for net in part}, []
-        result = call("route", {"route": part, "remove": list(removed), "threads": 1}, wiring)
+        result = call("route", {"route": part, "remove": list(removed), "threads": 1,
+                                "near": near_of(part + [net for net in wiring if net not in part])}, wiring)
         outcome.calls += 1
         if result.get("status") == "ok":
             nets, bad = result.get("nets", {}), {}
@@ -232,6 +233,23 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=600.0, log=
             raise RerouteError(f"the reroute session could not read {def_path}: {plan.get('error')}")
         dbu = plan.get("dbu", 1000)
         boxes = {net: plan["boxes"].get(net) for net in wanted}
+        every = plan.get("every", {})
+        names = [net for net, box in every.items() if box is not None]
+        table = np.array([every[net] for net in names], np.int64).reshape(-1, 4)
+        reach = int(2 * margin_um * dbu)
+
+        def near_of(part):
+            """The nets whose pins, grown by the margin, meet the windows of the part's nets."""
+            found = {net for net, box in every.items() if box is None}
+            for net in part:
+                box = boxes.get(net) or every.get(net)
+                if box is None or not len(table):
+                    continue
+                hit = ((table[:, 0] - reach < box[2]) & (box[0] - reach < table[:, 2])
+                       & (table[:, 1] - reach < box[3]) & (box[1] - reach < table[:, 3]))
+                found.update(names[index] for index in np.flatnonzero(hit).tolist())
+            return sorted(found)
+
         clusters = [sorted(cluster, key=wanted.index) for cluster in _clusters(boxes, int(2 * margin_um * dbu))]
 
         # Each net is routed in a session of its own, shrunk to its window. Nets whose windows meet go in

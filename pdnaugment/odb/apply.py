@@ -72,10 +72,20 @@ def encode_wiring(block, net, steps):
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
-    ids, layer_of, current = {}, {}, None
+    ids, layer_of, current, branch, where = {}, {}, None, None, {}
     for index, step in enumerate(steps):
         kind = step[0]
         following = steps[index + 1] if index + 1 < len(steps) else None
+        # The decoder gives a junction's own point again as the first point of its branch; encoded once more, it
+        # would add a segment of no length.
+        if kind == "point" and branch is not None and list(step[1:3]) == list(where.get(branch, ())):
+            ids[index], layer_of[index], where[index], branch = ids[branch], current, where[branch], None
+            continue
+        branch = step[1] if kind == "junction" else None
+        if kind in ("point", "point_ext"):
+            where[index] = step[1:3]
+        elif kind in ("via", "tech_via") and index:
+            where[index] = where.get(max(key for key in where), ()) if where else ()
         rule = None
         if kind in ("path", "junction") and following and following[0] == "rule":
             rule = block.findNonDefaultRule(following[1])

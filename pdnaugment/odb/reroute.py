@@ -414,8 +414,12 @@ def session(settings, result):
 
     # the windows that the router may use and the checker covers
     if settings.get("plan"):
+        every = {}
+        for net in block.getNets():
+            if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None:
+                every[net.getName()] = pins_box(net)
         result.update(status="ok", boxes={name: pins_box(block.findNet(name)) for name in set(names) | checking},
-                      dbu=dbu, seconds=round(time.monotonic() - started, 1))
+                      every=every, dbu=dbu, seconds=round(time.monotonic() - started, 1))
         return
     windows = [grown(box, margin) for box in [pins_box(net) for net in routing]
                + [pins_box(block.findNet(name)) for name in checking] + [tuple(box) for box in settings.get("windows", [])]
@@ -427,6 +431,7 @@ def session(settings, result):
 
     # every other signal net is held as special wiring inside the windows
     guarded = set(settings.get("guarded", []))
+    near_nets = set(settings["near"]) if "near" in settings else None
     guarded_rows, others = [], {}
     held = 0
     for net in block.getNets():
@@ -438,8 +443,13 @@ def session(settings, result):
                 odb.dbWire_destroy(net.getWire())
             continue
         wire = net.getWire()
-        box = pins_box(net)
-        near = wire is not None and (box is None or any(overlaps(grown(box, margin), window) for window in windows))
+        if wire is None:
+            near = False
+        elif near_nets is not None:
+            near = name in near_nets
+        else:
+            box = pins_box(net)
+            near = box is None or any(overlaps(grown(box, margin), window) for window in windows)
         if not near:
             release(block, net)
             continue
