@@ -118,8 +118,8 @@ def group_of(chosen, keys):
     return result
 
 
-def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=600.0, log=None, lefs=None, keep=None,
-          check=(), max_calls=64, margin_um=2.0):
+def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=None, lefs=None, keep=None,
+          check=(), max_calls=64, margin_um=2.0, passes=10):
     """Reroute every net that the chosen candidates rip, on the database at odb_path.
 
     odb_path is the round's database with the chosen straps and vias applied; its DEF must stand beside it
@@ -139,8 +139,9 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=600.0, log=
     {net: steps} is wiring to set in every session before routing. check names nets whose present wiring the
     checker also covers (restored wiring after a revert), in a session of their own when no net is routed
     beside them. lefs are the LEF files that the database was read with, technology first; without them they are
-    found by the names that the database holds. At most max_calls sessions are started, and each may take
-    timeout_s. Returns an Outcome; a session that cannot run at all raises RerouteError.
+    found by the names that the database holds. At most max_calls sessions are started, each may take timeout_s,
+    and the detailed router makes at most passes passes. Returns an Outcome; a session that cannot run at all
+    raises RerouteError.
     """
     started = time.monotonic()
     log = log or (lambda line: None)
@@ -151,7 +152,7 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=600.0, log=
         raise RerouteError(f"no DEF {def_path} beside the round's database")
     guarded = set(guarded)
     lefs = [str(path) for path in (lefs or _lefs(odb_path, folder))]
-    base = {"def": str(def_path), "lefs": lefs, "guarded": sorted(guarded), "margin_um": margin_um}
+    base = {"def": str(def_path), "lefs": lefs, "guarded": sorted(guarded), "margin_um": margin_um, "passes": passes}
     keep = dict(keep or {})
     outcome = Outcome()
     active = [candidate for candidate in chosen if candidate.rips]
