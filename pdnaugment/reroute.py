@@ -147,7 +147,7 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
     log = log or (lambda line: None)
     folder = Path(folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    def_path = Path(odb_path).with_suffix(".def")
+    def_path = Path(odb_path).resolve().with_suffix(".def")
     if not def_path.is_file():
         raise RerouteError(f"no DEF {def_path} beside the round's database")
     guarded = set(guarded)
