@@ -1,0 +1,304 @@
+import json
+import os
+import re
+import shutil
+import stat
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+from conftest import BUILD, ROOT, openroad_python
+from pdnaugment import candidates, changes
+from pdnaugment import odb as children
+from pdnaugment import reroute
+from pdnaugment.snapshot import Snapshot
+
+HERE = Path(__file__).resolve().parent
+APPLY = ROOT / "pdnaugment" / "odb" / "apply.py"
+
+CHECK = """
+read_db {odb}
+drt::check_drc -output_file {report} -marker_name check
+"""
+
+
+def run_script(script, *arguments):
+    completed = openroad_python(script, *arguments)
+    assert completed.returncode == 0, f"{Path(script).name} failed:\n{completed.stdout[-3000:]}\n{completed.stderr[-3000:]}"
+    return completed
+
+
+def markers(odb, folder, name):
+    """The router checker's markers over the whole block, as (type, nets, layer, box) tuples."""
+    script = Path(folder) / f"{name}.tcl"
+    report = Path(folder) / f"{name}.rpt"
+    script.write_text(CHECK.format(odb=odb, report=report))
+    completed = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "2", str(script)],
+                               capture_output=True, text=True, timeout=300)
+    assert completed.returncode == 0 and report.is_file(), (completed.stdout + completed.stderr)[-2000:]
+    lines = report.read_text().splitlines()
+    found = []
+    for number, line in enumerate(lines):
+        if line.startswith("violation type:"):
+            nets = tuple(sorted(word.split(":", 1)[1] for word in lines[number + 1].split()[1:]))
+            box = re.search(r"bbox = (.*) on Layer (\S+)", lines[number + 2])
+            found.append((line.split(":", 1)[1].strip(), nets, box.group(2), box.group(1)))
+    return sorted(found)
+
+
+def def_pins(path):
+    """{net: [(instance, pin)]} from the NETS section of a DEF file."""
+    text = Path(path).read_text()
+    section = re.search(r"^NETS \d+ ;$(.*?)^END NETS$", text, re.M | re.S).group(1)
+    pins = {}
+    for entry in re.split(r"^\s*- ", section, flags=re.M)[1:]:
+        name = entry.split()[0]
+        head = entry.split("+")[0]
+        pins[name] = [(inst, pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if inst != "PIN"]
+    return pins
+
+
+@pytest.fixture(scope="module")
+def block(gcd, gcd_snapshot):
+    folder = BUILD / "unit" / "test_reroute_session"
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    odb = folder / "6_final.odb"
+    shutil.copy(gcd["odb"], odb)
+    shot = Snapshot.load(gcd_snapshot)
+    found = {candidate.id: candidate for candidate in candidates.generate(shot)}
+    names = [shot.info["tech"], *shot.info["libs"]]
+    lefs = changes.find_lefs(names, changes.default_lef_folders(odb))
+    run_script(HERE / "write_def.py", odb, folder / "input.def")
+    return {"folder": folder, "odb": odb, "snapshot": shot, "found": found, "lefs": lefs,
+            "lef_list": [lefs[name] for name in names], "pins": def_pins(folder / "input.def"),
+            "input_markers": markers(odb, folder, "input_check")}
+
+
+def write_changes(block, path, chosen, outcome=None):
+    kept = [candidate for candidate in chosen if outcome is None or candidate.id not in outcome.dropped]
+    reroutes = outcome.records() if outcome is not None else []
+    via_defs, records = changes.candidate_records(kept, reroutes=reroutes,
+                                                  reroute_vias=outcome.via_defs if outcome is not None else [])
+    head = changes.header(block["snapshot"].dbu, block["odb"], block["lefs"], None, 33.9)
+    return changes.write(path, head, via_defs, records)
+
+
+def round_database(block, folder, chosen):
+    """The round's database: the input with the chosen candidates' straps and vias, and its DEF beside it."""
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    path = write_changes(block, folder / "round.jsonl", chosen)
+    run_script(APPLY, block["odb"], path, folder / "round")
+    return folder / "round" / "augmented.odb"
+
+
+def spliced(block, folder, chosen, outcome):
+    """The input with the kept candidates and the outcome's reroute records applied, as the driver splices them."""
+    path = write_changes(block, Path(folder) / "spliced.jsonl", chosen, outcome)
+    run_script(APPLY, block["odb"], path, Path(folder) / "spliced")
+    return Path(folder) / "spliced" / "augmented.odb"
+
+
+def net_box(block, net):
+    shot = block["snapshot"]
+    rows = shot.shapes[(shot.shapes[:, 0] == shot.net_id[net]) & (shot.shapes[:, 6] == 0)]
+    return (int(rows[:, 2].min()), int(rows[:, 3].min()), int(rows[:, 4].max()), int(rows[:, 5].max()))
+
+
+def small(block, net, rows=40):
+    shot = block["snapshot"]
+    return int(((shot.shapes[:, 0] == shot.net_id[net]) & (shot.shapes[:, 6] == 0)).sum()) <= rows
+
+
+def near_pair(block, reach=1000):
+    """Two candidates, by id, that rip one small net each, fit together, and rip nets whose wiring lies within
+    reach, so that they can share a router session."""
+    single = sorted((each for each in block["found"].values() if len(each.rips) == 1 and small(block, each.rips[0])),
+                    key=lambda each: each.id)
+    for number, first in enumerate(single):
+        a = net_box(block, first.rips[0])
+        for second in single[number + 1:]:
+            if second.rips == first.rips:
+                continue
+            b = net_box(block, second.rips[0])
+            if a[0] - reach < b[2] and b[0] - reach < a[2] and a[1] - reach < b[3] and b[1] - reach < a[3]:
+                claims = candidates.Claims(block["snapshot"])
+                claims.take(first)
+                if claims.fits(second):
+                    return [first, second]
+    pytest.fail("gcd has no two candidates that rip nearby nets and fit together")
+
+
+def route(block, folder, chosen, guarded=(), odb=None, **options):
+    odb = odb or round_database(block, folder, chosen)
+    options.setdefault("threads", 2)
+    options.setdefault("timeout_s", 300.0)
+    return reroute.route(odb, chosen, set(guarded), Path(folder) / "route", lefs=block["lef_list"], **options)
+
+
+def fitting(block, wanted, count):
+    """The first count candidates, by id, that wanted() accepts, rip nets no other one rips, and fit together."""
+    claims = candidates.Claims(block["snapshot"])
+    chosen = []
+    for candidate in sorted(block["found"].values(), key=lambda each: each.id):
+        if wanted(candidate) and claims.fits(candidate) and all(
+                not set(candidate.rips) & set(other.rips) for other in chosen):
+            claims.take(candidate)
+            chosen.append(candidate)
+            if len(chosen) == count:
+                return chosen
+    pytest.fail(f"gcd has no {count} candidates that fit together")
+
+
+def new_markers(block, odb, folder, name):
+    return sorted(set(markers(odb, folder, name)) - set(block["input_markers"]))
+
+
+# a router error on a net that nobody touched
+
+# A detailed router that stops as it does when a pin has no access point: in the first session that routes nets,
+# or with a stop net, in every session that routes that net. The router sessions of the tool run through a
+# wrapper that starts them under this script, which raises the router's own error from detailed_route and notes
+# each routing session in the log, one JSON line each. A session's settings file names the nets it routes.
+FAILING_SESSION = """
+import json
+import os
+import runpy
+import sys
+
+import openroad
+import utl
+
+script, *arguments = sys.argv[1:]
+settings = next((argument for argument in arguments if argument.endswith(".json")), None)
+routed = json.load(open(settings)).get("route") or [] if settings else []
+log, pin, stop_net = {log!r}, {pin!r}, {stop_net!r}
+evaluate = openroad.Design.evalTclString
+
+
+def failing(design, command, *rest):
+    if command.split()[:1] == ["detailed_route"]:
+        stops = [json.loads(line) for line in open(log)] if os.path.exists(log) else []
+        stop = stop_net in routed if stop_net else not any(each["stopped"] for each in stops)
+        with open(log, "a") as stream:
+            stream.write(json.dumps({{"route": routed, "stopped": stop}}) + "\\n")
+        if stop:
+            utl.error(utl.DRT, 1231, f"Pin {{pin}} does not have access point")
+    return evaluate(design, command, *rest)
+
+
+openroad.Design.evalTclString = failing
+sys.argv = [script, *arguments]
+runpy.run_path(script, run_name="__main__")
+"""
+
+WRAPPER = """#!{python}
+import os
+import sys
+
+arguments = sys.argv[1:]
+sessions = [number for number, argument in enumerate(arguments) if argument.endswith("odb/reroute.py")]
+if sessions:
+    arguments.insert(sessions[0], {session!r})
+os.execv({openroad!r}, [{openroad!r}, *arguments])
+"""
+
+
+def failing_router(folder, monkeypatch, pin, stop_net=""):
+    """Put the wrapper first on the path; returns the log of the routing sessions."""
+    folder = Path(folder)
+    wrapper = folder / "bin" / "openroad"
+    wrapper.parent.mkdir(parents=True, exist_ok=True)
+    log = folder / "sessions.jsonl"
+    session = folder / "bin" / "failing_session.py"
+    session.write_text(FAILING_SESSION.format(log=str(log), pin=pin, stop_net=stop_net))
+    wrapper.write_text(WRAPPER.format(python=sys.executable, session=str(session), openroad=shutil.which("openroad")))
+    wrapper.chmod(wrapper.stat().st_mode | stat.S_IEXEC)
+    monkeypatch.setenv("PATH", f"{wrapper.parent}{os.pathsep}{os.environ['PATH']}")
+    monkeypatch.delenv("PDNAUGMENT_OPENROAD", raising=False)
+    monkeypatch.setattr(children, "OPENROAD", str(wrapper))
+    return log
+
+
+def test_session_error_on_an_untouched_pin_is_retried_in_smaller_groups(block, monkeypatch):
+    # Mutations caught: route() that gives up the round on a session error, and one that drops the candidates of a
+    # group whose session failed.
+    folder = block["folder"] / "session_error"
+    folder.mkdir(parents=True, exist_ok=True)
+    chosen = near_pair(block)
+    ripped = {candidate.rips[0] for candidate in chosen}
+    untouched, instance, pin = next((net, *pins[0]) for net, pins in sorted(block["pins"].items())
+                                    if net not in ripped and pins and re.fullmatch(r"\w+", pins[0][0])
+                                    and not net.startswith("clk"))
+
+    odb = round_database(block, folder, chosen)
+    log = failing_router(folder, monkeypatch, f"{instance}/{pin}")
+    outcome = route(block, folder, chosen, odb=odb)
+    monkeypatch.undo()
+
+    sessions = [json.loads(line) for line in log.read_text().splitlines()] if log.exists() else []
+    assert sessions and sessions[0]["stopped"], "no routing session ran through the failing router"
+    stopped = set(sessions[0]["route"]) & ripped
+    after = [set(each["route"]) for each in sessions[1:]]
+    assert stopped <= set().union(*after), f"the nets of the stopped session, {sorted(stopped)}, were not retried"
+    if len(stopped) > 1:
+        assert not any(stopped <= routed for routed in after), f"retried as {after}, not in smaller groups"
+    assert outcome.retries, "the session error was not recorded as retried"
+    assert outcome.failed == {} and outcome.dropped == []
+    assert ripped <= set(outcome.wiring)
+    assert {outcome.owner[net] for net in outcome.wiring} <= {candidate.id for candidate in chosen}
+    assert new_markers(block, spliced(block, folder, chosen, outcome), folder, "spliced_check") == []
+
+
+# two nets ripped in one round, one of which fails
+
+def input_metal(block, net):
+    shot = block["snapshot"]
+    rows = shot.shapes[(shot.shapes[:, 0] == shot.net_id[net]) & (shot.shapes[:, 6] == 0)]
+    return [tuple(int(value) for value in row[1:6]) for row in rows]
+
+
+def too_close(block, ours, theirs):
+    """Pairs of rows on one level that overlap or stand closer than the layer's minimum spacing."""
+    found = []
+    for level, *a in ours:
+        if level < 2:
+            continue
+        spacing = block["snapshot"].layer(int(level)).min_spacing
+        for other, *b in theirs:
+            if other == level and a[0] - spacing < b[2] and b[0] - spacing < a[2] and a[1] - spacing < b[3] and \
+                    b[1] - spacing < a[3]:
+                found.append(((level, *a), (other, *b)))
+    return found
+
+
+def test_failed_net_is_restored_and_the_other_net_routed_again(block, monkeypatch):
+    # Mutations caught: route() that keeps the other nets' first wiring after a net of their cluster fails, one
+    # that keeps the failed net's candidate, and one that records the failed net's partial wiring.
+    folder = block["folder"] / "failed_net"
+    folder.mkdir(parents=True, exist_ok=True)
+    chosen = near_pair(block)
+    (first, a), (second, b) = [(candidate.id, candidate.rips[0]) for candidate in chosen]
+    instance, pin = block["pins"][b][0]
+
+    odb = round_database(block, folder, chosen)
+    log = failing_router(folder, monkeypatch, f"{instance}/{pin}", stop_net=b)
+    outcome = route(block, folder, chosen, odb=odb)
+    monkeypatch.undo()
+
+    sessions = [json.loads(line) for line in log.read_text().splitlines()] if log.exists() else []
+    stops = [number for number, each in enumerate(sessions) if each["stopped"]]
+    assert stops, "no session routed the failing net"
+    assert b in outcome.failed and b not in outcome.wiring
+    assert outcome.dropped == [second]
+    assert a in outcome.wiring and outcome.owner[a] == first
+    together = any(a in each["route"] for each in sessions[:stops[-1]])
+    if together:
+        assert any(a in each["route"] for each in sessions[stops[-1] + 1:]), \
+            f"{a} was not routed again once {b} failed: {sessions}"
+    assert too_close(block, outcome.shapes[a], input_metal(block, b)) == []
+    assert new_markers(block, spliced(block, folder, chosen, outcome), folder, "spliced_check") == []
