@@ -732,12 +732,15 @@ def run(run_path):
         shutil.copyfile(accepted_folder / name, run.output / name)
     figures["output"] = _figures(final, budget_v)
     figures["shapes"] = sum(len(candidate.straps) for candidate in accepted)
+    figures["rerouted_nets"] = sum(1 for line in (run.output / "changes.jsonl").read_text().splitlines()
+                                   if '"type":"reroute"' in line)
     figures["vias"] = sum(len(candidate.vias) for candidate in accepted)
     figures["seconds"] = round(time.monotonic() - log.started, 1)
     found = _write_hotspots(run, model, final, run.output, selection.refusals(), result.proofs if result else ())
     (run.output / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
     log(f"output: {json.dumps(figures['output'])}")
-    log(f"{figures['shapes']} straps and {figures['vias']} vias added, {len(found)} hot spots left, "
+    log(f"{figures['shapes']} straps, {figures['vias']} vias and {figures['rerouted_nets']} rerouted nets, "
+        f"{len(found)} hot spots left, "
         f"{figures['seconds']:.0f} s")
     return 0
 

@@ -119,7 +119,7 @@ def group_of(chosen, keys):
 
 
 def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=None, lefs=None, keep=None,
-          check=(), max_calls=64, margin_um=2.0, passes=10):
+          check=(), max_calls=64, margin_um=2.0, passes=3):
     """Reroute every net that the chosen candidates rip, on the database at odb_path.
 
     odb_path is the round's database with the chosen straps and vias applied; its DEF must stand beside it
@@ -455,16 +455,12 @@ def restore(reverted, chosen, kept, input_shapes, candidate_metal, snapshot, *, 
                            and net in {n for c in chosen if c.id in reverted for n in c.rips})
         restored = sorted(set(restored))
         reroute, extra = set(), set()
+        others = [(other, metal) for other, (holder, metal) in kept.items() if holder not in reverted]
+        metal_of = [(candidate.id, candidate_metal.get(candidate.id, [])) for candidate in standing]
         for net in restored:
             rows = input_shapes.get(net, [])
-            for other, (holder, metal) in kept.items():
-                if other == net or holder in reverted or other in reroute:
-                    continue
-                if _conflict(snapshot, rows, metal):
-                    reroute.add(other)
-            for candidate in standing:
-                if _conflict(snapshot, rows, candidate_metal.get(candidate.id, [])):
-                    extra.add(candidate.id)
+            reroute |= _meeting(snapshot, rows, [(other, metal) for other, metal in others if other != net])
+            extra |= _meeting(snapshot, rows, metal_of)
         if extra:
             more = group_of(standing, extra)
             log(f"restored wiring meets {len(more)} more candidates, reverted as well")
@@ -481,6 +477,28 @@ def restore(reverted, chosen, kept, input_shapes, candidate_metal, snapshot, *, 
 def _box(rows):
     rows = np.asarray(rows, np.int64).reshape(-1, 5)
     return (int(rows[:, 1].min()), int(rows[:, 2].min()), int(rows[:, 3].max()), int(rows[:, 4].max()))
+
+
+def _meeting(snapshot, rows, owned):
+    """The owners in owned [(owner, metal rows)] whose metal breaks a spacing rule against rows."""
+    from .occupancy import BoxIndex, breaks, rule_reach
+
+    mine = np.asarray(rows, np.int64).reshape(-1, 5)
+    parts = [np.asarray(metal, np.int64).reshape(-1, 5) for _, metal in owned]
+    if not len(mine) or not parts or not sum(len(part) for part in parts):
+        return set()
+    theirs = np.concatenate(parts)
+    owner = np.repeat(np.arange(len(parts)), [len(part) for part in parts])
+    found = set()
+    for level in set(mine[:, 0].tolist()) & set(theirs[:, 0].tolist()):
+        layer = snapshot.layer(level)
+        a = mine[mine[:, 0] == level, 1:]
+        select = theirs[:, 0] == level
+        b, b_owner = theirs[select, 1:], owner[select]
+        first, second = BoxIndex(b).near(a, rule_reach(layer) + 1)
+        bad = breaks(layer, a[first], b[second])
+        found.update(owned[index][0] for index in set(b_owner[second[bad]].tolist()))
+    return found
 
 
 def _conflict(snapshot, first, second):

@@ -558,20 +558,21 @@ class Selection:
         return self.solution
 
     def refusals(self):
-        """Refusal records of the candidates refused for slack that chosen metal does not block, for the
-        hot-spot reasons."""
+        """Refusal records of the candidates refused for slack, or dropped because a reroute failed, that chosen
+        metal does not block, for the hot-spot reasons."""
         blocked = set()
         for key in self.chosen:
             blocked |= self.conflict[key]
         records = []
         for key, reason in self.refused.items():
-            if reason != "timing" or key in blocked:
+            if reason not in ("timing", "reroute") or key in blocked:
                 continue
             candidate = self.candidates[key]
-            nets = tuple(self._beside(candidate))
+            nets = tuple(self._beside(candidate)) if reason == "timing" else tuple(candidate.rips)
             layer = candidate.straps[0].layer if candidate.straps else ""
             box = candidate.region or _box_of(candidate)
-            records.append(Refusal("timing", tuple(box), layer, key, nets))
+            # a candidate dropped because its ripped nets could not be routed clean is a landing refusal
+            records.append(Refusal("timing" if reason == "timing" else "landing", tuple(box), layer, key, nets))
         return records
 
     # unfixable proof

@@ -478,9 +478,9 @@ def session(settings, result):
         route_started = time.monotonic()
         try:
             design.evalTclString(f"global_route -allow_congestion -guide_file {folder / 'route.guide'}")
-            # A net that cannot be routed clean keeps the router searching for all its passes; a few are enough
-            # to route one that can.
-            design.evalTclString(f"detailed_route -droute_end_iter {int(settings.get('passes', 10))} -verbose 1")
+            # A net that cannot be routed clean keeps the router searching for all its passes, and from the
+            # fourth on it works on large windows around each marker. Three were enough for every net that could be.
+            design.evalTclString(f"detailed_route -droute_end_iter {int(settings.get('passes', 3))} -verbose 1")
         except Exception as error:
             text = str(error)
             named = []
