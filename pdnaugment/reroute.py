@@ -164,7 +164,8 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         budget["left"] -= 1
         where = folder / f"{name}{next(counter)}"
         where.mkdir(parents=True, exist_ok=True)
-        settings = dict(base, **settings, wiring=dict(keep, **wiring), folder=str(where), out=str(where / "result.json"))
+        settings = dict(base, **settings, wiring=dict(keep, **wiring), folder=str(where), out=str(where / "result.json"),
+                        log=str(where / "session.log"))
         (where / "settings.json").write_text(json.dumps(settings))
         code = _run(where, timeout_s, settings.get("threads", 1))
         result = where / "result.json"

@@ -20,7 +20,9 @@ from pdnaugment.odb.apply import decode_wiring, encode_wiring  # noqa: E402
 
 MARKER = re.compile(r"violation type:\s*(.*?)\s*\n\s*srcs:(.*?)\n(?:.*\n)*?\s*bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)"
                     r" - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)")
-NAMED_PIN = re.compile(r"[Pp]in (\S+?)/(\S+?)[\s(]")
+NAMED_PIN = re.compile(r"[Pp]in (\S+/\S+)")
+# instance pins of the cells taken out of the session, with their nets
+GONE = {}
 
 
 # geometry of routed wiring
@@ -188,6 +190,19 @@ def guard_obstructions(block, geometry, guarded_rows, region):
     return made
 
 
+def net_of_pin(block, word):
+    """The net of an instance pin named as INSTANCE/PIN, where the instance's own name may hold slashes."""
+    word = word.replace("\\", "").rstrip(".,;:)")
+    if word in GONE:
+        return GONE[word]
+    for cut in [index for index, char in enumerate(word) if char == "/"][::-1]:
+        inst = block.findInst(word[:cut])
+        iterm = inst.findITerm(word[cut + 1:]) if inst is not None else None
+        if iterm is not None and iterm.getNet() is not None:
+            return iterm.getNet().getName()
+    return None
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -345,6 +360,9 @@ def crop(block, area):
     for inst in list(block.getInsts()):
         box = inst.getBBox()
         if not inside((box.xMin(), box.yMin(), box.xMax(), box.yMax()), area):
+            for iterm in inst.getITerms():
+                if iterm.getNet() is not None:
+                    GONE[f"{inst.getName()}/{iterm.getMTerm().getName()}"] = iterm.getNet().getName()
             odb.dbInst_destroy(inst)
             cells += 1
     for bterm in block.getBTerms():
@@ -482,15 +500,15 @@ def session(settings, result):
             # fourth on it works on large windows around each marker. Three were enough for every net that could be.
             design.evalTclString(f"detailed_route -droute_end_iter {int(settings.get('passes', 3))} -verbose 1")
         except Exception as error:
-            text = str(error)
-            named = []
-            for inst_name, pin in NAMED_PIN.findall(text + " "):
-                inst = block.findInst(inst_name.replace("\\", ""))
-                iterm = inst.findITerm(pin) if inst is not None else None
-                if iterm is not None and iterm.getNet() is not None:
-                    named.append(iterm.getNet().getName())
-            result.update(status="error", error=text[-2000:], named=sorted(set(named)),
-                          seconds=round(time.monotonic() - started, 1))
+            # The exception carries only the message's code; its text went to the session's log.
+            sys.stdout.flush()
+            log = Path(settings["log"]) if settings.get("log") else None
+            lines = [line for line in (log.read_text(errors="replace").splitlines() if log and log.is_file() else [])
+                     if line.startswith("[ERROR")]
+            text = "\n".join(lines[-5:] + [str(error)])
+            named = sorted({net for line in lines for word in NAMED_PIN.findall(line) for net in [net_of_pin(block, word)]
+                            if net is not None})
+            result.update(status="error", error=text[-2000:], named=named, seconds=round(time.monotonic() - started, 1))
             return
         result["route_s"] = round(time.monotonic() - route_started, 1)
 

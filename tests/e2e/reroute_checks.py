@@ -69,12 +69,13 @@ def main(run_path, output, work):
     started = time.monotonic()
     restoration = reroute.restore([owner], chosen, {net: (entry["owner"], entry["shapes"]) for net, entry in wiring.kept.items()},
                                   {net: wiring.metal_of(net) for net in nets}, standing, snapshot, log=log)
+    restored_s = time.monotonic() - started
     path = write(run, snapshot, change_list, lambda record: record["candidate"] != owner, work / "reverted.jsonl")
     reverted = driver._apply(run, path, work / "reverted", log)
     outcome = reroute.route(reverted, [], set(), work / "check_reverted", threads=6, log=log, check=restoration.restored)
     found["reverted"] = sorted(outcome.failed)
     print(f"case 2: {len(restoration.restored)} nets restored, {len(restoration.reroute)} to reroute, "
-          f"{len(restoration.reverted)} more reverted in {time.monotonic() - started:.1f} s; the checker failed "
+          f"{len(restoration.reverted)} more reverted in {restored_s:.2f} s; the checker failed "
           f"{len(outcome.failed)} of them")
 
     # 3. every net near the ripped ones guarded
