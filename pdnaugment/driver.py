@@ -539,10 +539,6 @@ class Reroutes:
         return restoration
 
 
-def guarded_nets(selection):
-    return set(selection.guarded)
-
-
 def _reroute(run, snapshot, selection, by_id, chosen, wiring, guarded, lefs, folder, log):
     """Route the nets that the chosen candidates rip and no standing reroute covers yet, drop the candidates
     whose nets fail, and keep the rest; returns the chosen candidates that stand and the round's figures (None
@@ -680,7 +676,7 @@ def run(run_path):
         chosen = [by_id[key] for key in result.chosen]
         folder = work / f"round{number}"
         folder.mkdir(parents=True, exist_ok=True)
-        chosen, routed = _reroute(run, snapshot, selection, by_id, chosen, wiring, guarded_nets(selection), lefs,
+        chosen, routed = _reroute(run, snapshot, selection, by_id, chosen, wiring, set(selection.guarded), lefs,
                                   folder, log)
         if routed is not None:
             result = select.Result(list(selection.chosen), selection.solution, selection.networks, list(selection.rounds),

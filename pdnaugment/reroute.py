@@ -1,7 +1,6 @@
 """Reroutes of the signal nets that chosen via stacks displace, and their restoration after a revert."""
 
 import json
-import re
 import time
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -9,10 +8,6 @@ from pathlib import Path
 import numpy as np
 
 from . import odb as children
-
-# change-list wiring of a net, as pdnaugment/odb/apply.py encodes and decodes it
-Wiring = list
-
 
 class RerouteError(RuntimeError):
     """A router session that could not run at all (no result, a crash, a time-out on every retry)."""
@@ -24,14 +19,15 @@ class Outcome:
 
     wiring maps each rerouted net to its whole new wiring as change-list steps, and owner maps it to the
     candidate that holds its ``reroute`` record (the first chosen candidate that rips it, or for a net that a
-    session error named, the first candidate of the group being routed). failed maps each net that could not be
+    session error named, the candidate of the net whose session stopped). failed maps each net that could not be
     routed clean to the reason, and dropped lists the candidates dropped for it, in the order chosen. beside maps
-    a candidate to the signal nets that its reroutes' new wiring runs beside, with the parallel length in um.
-    shapes and cuts map each rerouted net to its new metal [(level, x0, y0, x1, y1)] and cuts
-    [(cut level, x0, y0, x1, y1)] in database units, for the conflicts of later rounds. via_defs holds the
-    change-list via_def records of block vias that the router made. calls counts router sessions, retries
-    included, and seconds their wall time. markers lists the checker's markers that decided a failure, and
-    retries the session errors that were retried in smaller groups.
+    a candidate to the signal nets that its reroutes' new wiring runs beside, with the parallel length in um, and
+    beside_net holds the same for each rerouted net. shapes and cuts map each rerouted net to its new metal
+    [(level, x0, y0, x1, y1)] and cuts [(cut level, x0, y0, x1, y1)] in database units, for the conflicts of later
+    rounds. via_defs holds the change-list via_def records of block vias that the router made. calls counts the
+    router's sessions (plans, routes, retries and checks) and seconds the call's wall time. markers lists the
+    checker's markers on the nets it judged, retries the session errors that were retried, and checked the nets
+    whose restored wiring the checker covered.
     """
 
     wiring: dict = field(default_factory=dict)
@@ -50,7 +46,7 @@ class Outcome:
     beside_net: dict = field(default_factory=dict)
 
     def records(self):
-        """The ``reroute`` records of the kept nets, grouped by owner in the order of owner's first net."""
+        """The ``reroute`` records of the rerouted nets, in the order they were routed."""
         found = []
         for net in self.wiring:
             found.append({"type": "reroute", "net": net, "candidate": self.owner[net], "wiring": self.wiring[net]})
@@ -123,22 +119,22 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
     """Reroute every net that the chosen candidates rip, on the database at odb_path.
 
     odb_path is the round's database with the chosen straps and vias applied; its DEF must stand beside it
-    (apply.py writes both), since a router session read from the .odb crashes. The nets are parted into clusters
-    whose windows (each net's pins grown by margin_um) lie apart, and each cluster is routed in its own scratch
-    session (pdnaugment/odb/reroute.py), up to threads of them side by side. A session reads the DEF, shrinks the
-    die to its cluster's windows, holds every other net there as special wiring, blocks the tracks beside the
-    guarded nets with routing obstructions, routes the cluster's nets globally and in detail, and runs the
-    router's checker over its windows. A net with a marker of its own, or left unrouted, fails: the candidates
-    that rip it are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring,
-    and the other nets of its cluster are routed again. A session error such as DRT-1231 is retried in smaller
-    groups, and a net whose pin the error names is ripped with the group when it is neither guarded nor already
-    in it. Nothing is written into odb_path: the driver splices the outcome by adding its ``reroute`` records to
-    the change list and applying it again.
+    (apply.py writes both), since a router session read from the .odb crashes. A plan session first finds each
+    net's window (its pins grown by margin_um). Each net is then routed in a scratch session of its own
+    (pdnaugment/odb/reroute.py), which reads the DEF, shrinks the die to the net's window, holds every other net
+    there as special wiring, blocks the tracks beside the guarded nets with routing obstructions, routes the net
+    globally and in detail, and runs the router's checker over the window. Nets whose windows meet are routed in
+    turns, each on the new wiring of those before it, and the others side by side, up to threads sessions at a
+    time. A net with a marker of its own, or left unrouted, fails: the candidates that rip it are dropped, their
+    straps and vias are taken out of the later sessions, the net keeps its old wiring, and the nets whose windows
+    meet its own are routed again. A session error such as DRT-1231 is retried with the nets whose pins the error
+    names ripped as well, when they are neither guarded nor already routed there, and a group of nets is retried
+    in halves. Nothing is written into odb_path: the driver splices the outcome by adding its ``reroute``
+    records to the change list and applying it again.
 
     guarded is the set of net names whose neighbouring tracks are blocked and which are never ripped. keep
     {net: steps} is wiring to set in every session before routing. check names nets whose present wiring the
-    checker also covers (restored wiring after a revert), in a session of their own when no net is routed
-    beside them. lefs are the LEF files that the database was read with, technology first; without them they are
+    checker covers in a session of its own once the routing is done (restored wiring after a revert). lefs are the LEF files that the database was read with, technology first; without them they are
     found by the names that the database holds. At most max_calls sessions are started, each may take timeout_s,
     and the detailed router makes at most passes passes. Returns an Outcome; a session that cannot run at all
     raises RerouteError.
@@ -500,28 +496,6 @@ def _meeting(snapshot, rows, owned):
         bad = breaks(layer, a[first], b[second])
         found.update(owned[index][0] for index in set(b_owner[second[bad]].tolist()))
     return found
-
-
-def _conflict(snapshot, first, second):
-    """Whether metal rows of one net and of another break a spacing rule on a shared level."""
-    from .occupancy import breaks, rule_reach
-
-    a_rows = np.asarray(first, np.int64).reshape(-1, 5)
-    b_rows = np.asarray(second, np.int64).reshape(-1, 5)
-    for level in set(a_rows[:, 0].tolist()) & set(b_rows[:, 0].tolist()):
-        try:
-            layer = snapshot.layer(level)
-        except (KeyError, IndexError, ValueError):
-            continue
-        a = a_rows[a_rows[:, 0] == level, 1:]
-        b = b_rows[b_rows[:, 0] == level, 1:]
-        reach = rule_reach(layer) + 1
-        near = ((b[None, :, 0] - a[:, None, 2] < reach) & (a[:, None, 0] - b[None, :, 2] < reach)
-                & (b[None, :, 1] - a[:, None, 3] < reach) & (a[:, None, 1] - b[None, :, 3] < reach))
-        first_index, second_index = np.nonzero(near)
-        if len(first_index) and breaks(layer, a[first_index], b[second_index]).any():
-            return True
-    return False
 
 
 def beside_lengths(net_shapes, neighbour_shapes, reach):

@@ -141,7 +141,7 @@ def hold(block, net, geometry, steps):
         odb.dbSBox_create(swire, via, x, y, "STRIPE")
 
 
-def release(block, net):
+def release(net):
     """Drop a net's wiring from the session and keep it out of the router's work."""
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
@@ -244,8 +244,12 @@ def markers(design, block, window, folder, name):
     if not report.is_file():
         raise RuntimeError(f"the checker wrote no {report}")
     dbu = block.getDbUnitsPerMicron()
+    text = report.read_text()
+    parsed = MARKER.findall(text)
+    if len(parsed) != text.count("violation type:"):
+        raise RuntimeError(f"{report} holds {text.count('violation type:')} markers, of which {len(parsed)} were read")
     found = []
-    for rule, sources, x0, y0, x1, y1, layer in MARKER.findall(report.read_text()):
+    for rule, sources, x0, y0, x1, y1, layer in parsed:
         nets = sorted({word.split(":", 1)[1].replace("\\", "") for word in sources.split() if word.startswith("net:")})
         box = [int(round(float(value) * dbu)) for value in (x0, y0, x1, y1)]
         found.append((rule.strip(), nets, layer, box))
@@ -324,25 +328,6 @@ def via_record(via):
             "columns": params.getNumCutCols(),
             "enclosure_bottom": [params.getXBottomEnclosure(), params.getYBottomEnclosure()],
             "enclosure_top": [params.getXTopEnclosure(), params.getYTopEnclosure()]}
-
-
-def merge(boxes):
-    """Boxes joined until none overlaps another."""
-    boxes = [tuple(box) for box in boxes]
-    changed = True
-    while changed:
-        changed = False
-        merged = []
-        for box in boxes:
-            for index, other in enumerate(merged):
-                if overlaps(grown(box, 1), other):
-                    merged[index] = union([box, other])
-                    changed = True
-                    break
-            else:
-                merged.append(box)
-        boxes = merged
-    return boxes
 
 
 def inside(box, area):
@@ -469,7 +454,7 @@ def session(settings, result):
             box = pins_box(net)
             near = box is None or any(overlaps(grown(box, margin), window) for window in windows)
         if not near:
-            release(block, net)
+            release(net)
             continue
         steps = decode_wiring(wire)
         metal, _ = geometry.rows(steps)
