@@ -45,13 +45,13 @@ Before any design work, the method was worked through on concrete inputs on whic
    * - R7
      - Nets a and b are ripped in one session. Net a takes b's old M4 track, b fails, and restoring b's old wiring shorts it to a. A DRT-1231 on a net that nobody touched sinks the whole round while every other net is held.
      - high
-     - A failed net's candidate is dropped and the other nets are routed again. Restored wiring is checked against the current occupancy first (R15). The checker runs over the touched windows before the splice. Session errors are retried in smaller groups, ripping the nets that the error names.
-     - reroutes are not built yet; no test
+     - A failed net's candidate is dropped and the other nets are routed again. Restored wiring is checked against the current occupancy first (R15). The checker runs over the touched windows before the splice. Session errors are retried in smaller groups, ripping the nets that the error names. Each net is routed in a session of its own, and nets whose windows meet go in turns.
+     - ``tests/unit/test_reroute_session.py`` (a failing net restored and the other net routed again; a DRT-1231 on an untouched pin retried without dropping a candidate); on the reduced router, three nets of one candidate rerouted clean and judged by ``routing``, ``drc`` and ``lvs``, and ``tests/e2e/reroute_checks.py`` dropped the candidates whose nets were blocked (run record "Reroutes on the reduced router"). No session error came up on a block
    * - R8
      - A ripped net detours 6 um and loses 10 ps, inside the guard but worse than the no-edit rerun. Re-timing removes the straps beside the slow path, but the stack that caused the detour stands elsewhere, so nothing changes and the loop never ends.
      - high
      - Each reroute is recorded against its candidate. Worse paths are traced to straps and to reroutes, which are reverted together. Rounds are capped and the run ends on the last state whose timing is no worse.
-     - strap reverts are built and traced to the nets of the failing checks, with the coupling budget halved on them; on the full router a recovery miss of 1.2 ps was reverted in one round (run record "Tool on the full router"); reroutes are not built yet, so the planted slow reroute has no test
+     - strap reverts are built and traced to the nets of the failing checks, with the coupling budget halved on them; on the full router a recovery miss of 1.2 ps was reverted in one round (run record "Tool on the full router"). Reroutes are recorded against their candidates and traced with them, but no re-timing round has found a reroute worse, and the planted slow reroute has no test
    * - R9
      - Each supply net had 35 mV of its own and the level above had none. A cell with 34 mV of VDD drop and 33 mV of VSS rise passed while it lost 9.6% of its supply.
      - high
@@ -86,12 +86,12 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A timing revert restores a ripped net's old wiring, but a later strap now lies on its old track, which makes a short. A strap that tied to the grid through the reverted stack is left with one tie and floats.
      - high
      - Restored wiring is checked against the current occupancy and the ties of dependent straps are counted again. Whatever conflicts or lost its ties is rerouted or reverted before the router's checker runs and the state is accepted.
-     - for straps, every candidate ties to the input's own grid at two points or more, so a revert cannot leave another added strap with fewer ties; reroutes are not built yet, so restored wiring has no test
+     - for straps, every candidate ties to the input's own grid at two points or more, so a revert cannot leave another added strap with fewer ties; ``tests/unit/test_reroute_restore.py`` (a strap on the restored track reverted with its group, a kept reroute there routed again); on the reduced router's output the checker failed restored wiring under the standing stack and passed it once the candidate was reverted (``tests/e2e/reroute_checks.py``, run record "Reroutes on the reduced router"). No timing revert of a reroute has run in a tool run
    * - R16
      - The reroute of net a moves onto a track beside net b on a slow path and slows it. Tracing finds no strap beside b and no reroute of b, so nothing is reverted, and the next reroute session can again put wires beside nets with little slack.
      - medium
      - Worse paths are traced also to rerouted wires of other nets beside their nets. Tracks beside nets under the slack guard are blocked in the reroute session.
-     - reroutes are not built yet; no test
+     - on the reduced router the reroute sessions blocked the tracks beside the guarded nets with 180 to 1,283 obstructions each, and each kept reroute's neighbours were recorded against its candidate (run record "Reroutes on the reduced router"); no re-timing round found a worse path there, so the tracing to rerouted neighbours has not run, and no test plants one
    * - R17
      - With nothing reserved over the feed pins, the router puts a signal wire on M7 over a pin, or the tool or the baseline puts a strap there. The level above then cannot land its stack, while the judge, which feeds the pins directly, shows nothing wrong.
      - high

@@ -83,11 +83,12 @@ The run file is TOML. Paths are relative to the run file's folder.
    rounds = 3
    minutes = 55
    benefit_floor_mv = 0.05      # per scenario, on the worst drop or on the total excess
+   ripped_nets = 40             # most signal nets that one round's selection may newly rip, 0 for none
 
    [output]
    folder = "build/router/augment"
 
-Unknown keys are an error. The protected nets are always the clock networks found by the timer in every mode and every net marked dont-touch, whether or not the run file names them.
+Unknown keys are an error. ``ripped_nets`` keeps a round's router work small: each ripped net is routed in a session of its own (step 5), and the run-time table gives 40 of them 4 minutes. The protected nets are always the clock networks found by the timer in every mode and every net marked dont-touch, whether or not the run file names them.
 
 Memory-current file
 ~~~~~~~~~~~~~~~~~~~
@@ -184,9 +185,9 @@ Change list
    * - ``via``
      - ``id``, ``candidate``, ``net``, ``via`` (a via definition of the run or a technology via), ``at`` ``[x, y]``
    * - ``reroute``
-     - ``net``, ``candidate``, ``wiring`` (the net's whole new wiring, as the database's ``dbWire`` encoder orders it)
+     - ``net``, ``candidate``, ``wiring`` (the net's whole new wiring, as the database's ``dbWire`` encoder orders it); written after the strap and via records of its candidate, which is the first chosen candidate that rips the net
 
-Ids are unique within a file. A candidate's records stand together, so a revert removes them as one. Each record names its kind in ``type`` (``header``, ``via_def``, ``strap``, ``via`` or ``reroute``).
+Ids are unique within a file. A candidate's records stand together, so a revert removes them as one. A block via that the router made for a reroute gets a ``via_def`` record of its own, like the run's other via definitions. Each record names its kind in ``type`` (``header``, ``via_def``, ``strap``, ``via`` or ``reroute``).
 
 A reroute's ``wiring`` is a list of steps, each a JSON list: ``["path", layer, wire type]`` starts a path, and ``["junction", step, wire type]`` branches from the point or via of an earlier step, given by its index in the list. ``["short", step, layer, wire type]`` and ``["vwire", step, layer, wire type]`` start shorted and virtual paths. ``["point", x, y]``, ``["point_ext", x, y, extension]``, ``["via", name]`` and ``["tech_via", name]`` follow a path, ``["rect", dx0, dy0, dx1, dy1]`` is a patch on the last point, ``["iterm", instance, pin]`` and ``["bterm", pin]`` connect it, and ``["rule", name]`` after a path gives its non-default rule.
 
@@ -199,7 +200,7 @@ The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``
 
 ``hotspots.csv`` has the header ``hotspot,scenario,net,instances,worst_instance,x_um,y_um,drop_mv,budget_mv,reason,evidence``. ``drop_mv`` is the worst instance drop (VDD drop plus VSS rise) of the group. ``reason`` is one of ``feed``, ``no_track``, ``keep_out``, ``protected``, ``timing``, ``landing``, ``rail``, and ``evidence`` is a short free text of the figures behind it. ``hotspots.rpt`` gives the same in prose, worst first, and lists the instances that the run declared unfixable with their proof.
 
-``figures.json`` holds, for the input and for each round, every scenario's worst drop on each net and worst instance drop in millivolts, the count of standard cells over the block budget, the shapes and vias added, and the run time.
+``figures.json`` holds, for the input and for each round, every scenario's worst drop on each net and worst instance drop in millivolts, the count of standard cells over the block budget, the shapes and vias added, the nets rerouted, and the run time. Each round also gives its reroutes: the candidates and nets ripped, the router sessions and their seconds, the nets that failed, the candidates dropped and the candidates that now conflict with a kept reroute.
 
 Method
 ------
@@ -216,7 +217,11 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
    The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles while a batch realises at least half of its predicted gain and halves when a batch is not kept. Once it falls to 32, batches are chosen from exact single-candidate solves as above. Within the selection each batch is grafted onto the current networks. Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
 
-5. **Reroute.** A chosen stack whose landing is held by an ordinary signal net may rip that net. The nets ripped in a round are routed in one router call, in a scratch session read from the DEF. In that session every other net is held as special wiring, and the tracks beside nets under the slack guard are blocked. The router's checker then runs over the touched windows. A net that fails has its candidate dropped and its old wiring restored, and the others are routed again. A session error such as DRT-1231 on a pin that nobody touched is retried in smaller groups, which may also rip the nets that the error names. Every ripped net is recorded against the candidate that caused it, and new wiring is spliced into the database only after the checker is clean.
+5. **Reroute.** A chosen stack whose landing is held by an ordinary signal net may rip that net. Protected nets are never ripped, since the occupancy counts their wiring as firm, and the selection refuses a candidate that rips a net under the slack guard. Each ripped net costs the candidate one more track in the selection, and one round rips at most ``ripped_nets`` nets that no standing reroute covers yet. Candidates that rip a common net, directly or through others, form a group, which stands or goes as one.
+
+   The nets ripped in a round are routed in one router call over those nets only. The round's database, with the chosen straps and vias applied, is written with its DEF, and each net is routed in a scratch session read from that DEF, because a router session read from the ``.odb`` crashes. A session shrinks the die to the net's window (its pins grown by 2 um on each side) and takes out every cell and supply shape outside it. Every other signal net in the window is held as special wiring, and routing obstructions cover the tracks beside the nets under the slack guard, in the scratch database only. The net is then routed globally and in detail, and the router's checker runs over the window at three tile sizes, since it reports false markers where a tile's edge parts a via from its wire. Nets whose windows meet are routed in turns, each on the new wiring of those before it, and the others side by side, up to six sessions at a time. The router loads every tile of the die in its first two passes, so a session over the whole die costs minutes however few nets it routes (run record "Reroutes on the reduced router").
+
+   A net with a marker of its own, or left unrouted, fails. The candidates that rip it are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose windows meet its window are routed again. The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A session ends after five minutes. A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
 
 6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced: a path is worse when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path of a failing check is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds or the time run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
 
@@ -227,7 +232,7 @@ Added straps are special wires of type ROUTED and shape STRIPE, because FIXED wi
 Restoring wiring after a revert
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Wiring that a revert brings back is not legal by default, because later batches may have used its tracks, and a strap may have tied to the grid through a stack that has just gone. Before the reverted state is accepted, each restored wire is checked against the current occupancy, and the ties of every strap that tied through a reverted shape are counted again. A restored net that conflicts is rerouted, or its blocking candidate is reverted as well. A strap left with fewer than two ties is reverted. Only then does the router's checker run over the touched windows, and only a clean state is accepted.
+Wiring that a revert brings back is not legal by default, because later batches may have used its tracks, and a strap may have tied to the grid through a stack that has just gone. A reverted candidate takes its whole group along, and a net ripped only by reverted candidates goes back to its input wiring. Before the reverted state is accepted, each restored wire is checked against the current occupancy, under the same spacing rules as an added shape. A standing reroute whose new wiring breaks a rule against restored wiring is routed again in the next router call, and a standing candidate whose metal does so is reverted with its group, until nothing conflicts. The ties of the candidates that stay need no recount, because every candidate ties to the input's own grid at two points or more. The next router call then runs the checker over the restored nets' windows, and a marker there reverts the candidates whose metal lies at it, so only a clean state is accepted.
 
 Stop rule
 ~~~~~~~~~
@@ -482,7 +487,7 @@ The benefit floor is 0.05 mV, half the last digit of the judge's drop report, so
 Run time
 ~~~~~~~~
 
-The aim is under an hour per block, and the run file caps a run at three rounds and 55 minutes. The router call sets the size of a round. A plain ECO ``detailed_route`` costs about 2 minutes per 10,000 cells however small the change (Tool traps between a stock flow and sign-off, section "ECOs", measured on another kit and taken here as it stands), which is 9 minutes at 45,000 cells. Three such rounds come to 68 minutes with the other steps below. A DRT-1231 stop loses about 10 minutes and the rerun takes 15 (section "asap7, at 20,000 cells and more"), which adds another 16. The tool therefore routes only the ripped nets, in a scratch session in which every other net is held as special wiring. That way 20 changed gates of a 17,000-cell block routed in 22 s (section "ECOs"), about 1 minute when scaled to 45,000 cells. We budget 2 minutes for the call and 2 more for one retry in smaller groups.
+The aim is under an hour per block, and the run file caps a run at three rounds and 55 minutes. The router call sets the size of a round. A plain ECO ``detailed_route`` costs about 2 minutes per 10,000 cells however small the change (Tool traps between a stock flow and sign-off, section "ECOs", measured on another kit and taken here as it stands), which is 9 minutes at 45,000 cells. Three such rounds come to 68 minutes with the other steps below. A DRT-1231 stop loses about 10 minutes and the rerun takes 15 (section "asap7, at 20,000 cells and more"), which adds another 16. The tool therefore routes only the ripped nets, in a scratch session in which every other net is held as special wiring. That way 20 changed gates of a 17,000-cell block routed in 22 s (section "ECOs"), about 1 minute when scaled to 45,000 cells. A session over a whole die still costs minutes, since the router loads every tile in its first passes, so each ripped net gets a session of its own shrunk to its window. On the reduced router such a session took 5 to 13 s for a short net and 79 s for a net that spans a third of the die, and 20 nets took 64 s six at a time (run record "Reroutes on the reduced router"). At full size each session also reads a DEF about seven times as large. We budget 4 minutes for the call at the 40 nets that ``ripped_nets`` allows, retries included.
 
 .. list-table::
    :header-rows: 1
@@ -508,13 +513,10 @@ The aim is under an hour per block, and the run file caps a run at three rounds 
    * - database and DEF written
      - each round
      - 1
-   * - router call over the ripped nets
+   * - router call over the ripped nets, a session for each net, six side by side, retries included
      - each round
-     - 2
-   * - one retry in smaller groups
-     - each round
-     - 2
-   * - splice and checker over the touched windows
+     - 4
+   * - splice (the change list applied again)
      - each round
      - 1
    * - extraction

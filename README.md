@@ -2,7 +2,7 @@
 
 `pdnaugment` adds power-grid metal to a routed and extracted ASAP7 block. It fills free routing tracks of M3 to M7 with VDD and VSS straps and the vias that tie them to the existing grid, so that the worst static IR drop falls in every mode and memory-current case, while sign-off timing, placement and the netlist hold. It writes the augmented database, a replayable change list and a report that gives every remaining hot spot its reason.
 
-The tool reads the database once into a snapshot, builds the resistor network of each supply net the way the judge's grid solver builds it, and ranks candidate straps by one adjoint solve per scenario. It takes the best batches, solves again after each one, then writes the database, re-extracts and re-times it in child OpenROAD sessions, and takes out the straps beside any path that got worse.
+The tool reads the database once into a snapshot, builds the resistor network of each supply net the way the judge's grid solver builds it, and ranks candidate straps by one adjoint solve per scenario. It takes the best batches, solves again after each one, and reroutes the signal nets whose tracks a chosen via stack needs, each in a scratch router session of its own. It then writes the database, re-extracts and re-times it in child OpenROAD sessions, and takes out the straps and reroutes beside any path that got worse.
 
 | document | content |
 | --- | --- |
@@ -26,7 +26,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
     make faults      # planted faults, each must be caught
     make ci          # what CI runs: unit tests, planted faults, and the tool end to end on the reduced router
 
-`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape, and judges the output with `signoff run --only routing,grid,frozen`.
+`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape and every rerouted net with its record, and judges the output with `signoff run --only routing,grid,frozen`. `tests/e2e/reroute_checks.py RUNFILE OUTPUT WORK` works an output's reroutes through the failing and restoring cases, outside CI.
 
 `make full` rebuilds every full-size result from committed files: the router's start, its judged figures in four `ir` variants, the owner's baseline, the tool's output and the bars. It is not part of CI.
 
@@ -52,7 +52,7 @@ in 39 minutes on a loaded machine.
 
 ## Known issues
 
-1. Reroutes are not built. Candidates whose via stack needs a signal's track are left out: 28,854 of 94,692 on the full router and 2,107 of 7,199 on the reduced one. The review cases on restoring rerouted wiring and on tracing rerouted neighbours wait for them.
+1. Reroutes are built and ran on the reduced router only (run record "Reroutes on the reduced router"): 2,107 of its 7,199 candidates need one, the selection chose one of them, and its three nets were rerouted clean in 103 s and passed `routing`, `drc` and `lvs`. No re-timing round found a worse path there, so a reroute reverted for timing, and the tracing of a worse path to rerouted wiring beside it, have not run on a block. The full router (28,854 of 94,692 candidates with rips) has not been run with reroutes, and its router call is expected to take 3 to 5 minutes a round, over the specification's 4-minute share.
 2. `reapply`, the netlist-drop command of the second release, is not built and refuses to run.
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over the block budget, so the cells-over-budget bar says nothing on the CI block. The full start has many (design review R10 holds there).
@@ -66,4 +66,4 @@ in 39 minutes on a loaded machine.
 12. `make full`, which rebuilds every full-size result from committed files, has not been run end to end. Its steps ran one by one, as the run records say.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
 14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Technology vias from the LEF are not checked this way, since a tie that matches one carries no via definition of its own. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
-15. The full router's upper memory case keeps cells over the block budget: 2,894 in func-upper and 968 in aux-upper (judged, commit 47a44db; the start had 37,463 and 36,232, the baseline 20,475 and 14,081). Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, which are not built, would free 28,854 more candidates.
+15. The full router's upper memory case keeps cells over the block budget: 2,894 in func-upper and 968 in aux-upper (judged, commit 47a44db; the start had 37,463 and 36,232, the baseline 20,475 and 14,081). Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, built since but not run at full size, offer 28,854 more candidates.
