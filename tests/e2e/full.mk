@@ -54,7 +54,7 @@ $(FULL_OUT)/figures.json: $(FULL_START) $(FULL_RUN) $(wildcard pdnaugment/*.py p
 
 $(FULL_OUT)/augmented.gds: $(FULL_OUT)/figures.json
 	bin/pdnaugment replay $(FULL_RUN) --changes $(FULL_OUT)/changes.jsonl --out build/router/replay
-	python3 tests/e2e/same_shapes.py $(FULL_OUT)/augmented.odb build/router/replay/augmented.odb
+	python3 tests/e2e/same_shapes.py $(FULL_OUT)/augmented.odb build/router/replay/augmented.odb --changes $(FULL_OUT)/changes.jsonl
 	$(MAKE) router-stream ODB=$(FULL_OUT)/augmented.odb GDS=$@
 
 $(FULL_JUDGE)/output-%/report.json: $(FULL_OUT)/augmented.gds
