@@ -302,3 +302,41 @@ def test_failed_net_is_restored_and_the_other_net_routed_again(block, monkeypatc
             f"{a} was not routed again once {b} failed: {sessions}"
     assert too_close(block, outcome.shapes[a], input_metal(block, b)) == []
     assert new_markers(block, spliced(block, folder, chosen, outcome), folder, "spliced_check") == []
+
+
+# a reroute beside a net under the slack guard
+
+def beside_rows(block, ours, theirs, tracks=1):
+    """Pairs of rows on one level that run side by side over some length, at most tracks apart."""
+    found = []
+    for level, *a in ours:
+        if level < 2:
+            continue
+        layer = block["snapshot"].layer(int(level))
+        along, across = (0, 1) if layer.horizontal else (1, 0)
+        for other, *b in theirs:
+            if other != level:
+                continue
+            overlap = min(a[along + 2], b[along + 2]) - max(a[along], b[along])
+            gap = max(a[across], b[across]) - min(a[across + 2], b[across + 2])
+            if overlap > 0 and 0 <= gap < tracks * layer.track_pitch:
+                found.append(((level, *a), (other, *b)))
+    return found
+
+
+def test_tracks_beside_a_guarded_net_are_blocked(block):
+    # Mutation caught: route() that leaves the tracks beside guarded nets open in its sessions.
+    candidate = block["found"]["VDD:M5:100:1282-6992:w24:rip"]
+    net, guarded = candidate.rips[0], "_050_"
+    folder = block["folder"] / "guarded"
+    odb = round_database(block, folder, [candidate])
+
+    free = route(block, folder / "free", [candidate], odb=odb)
+    assert guarded in free.beside.get(candidate.id, {}), f"the case no longer runs {net} beside {guarded}"
+    # the router's own report counts wires two tracks apart, as on M4 here
+    assert beside_rows(block, free.shapes[net], input_metal(block, guarded), tracks=2)
+
+    kept = route(block, folder / "kept", [candidate], guarded=[guarded], odb=odb)
+    assert net in kept.wiring and kept.failed == {}
+    assert guarded not in kept.beside.get(candidate.id, {})
+    assert beside_rows(block, kept.shapes[net], input_metal(block, guarded), tracks=2) == []
