@@ -524,7 +524,8 @@ def conflicting(snapshot, candidates, shapes, cuts, owner, members):
     """{candidate id: ids it conflicts with} for the candidates whose metal or cuts break a rule against the new
     wiring of a kept reroute. shapes and cuts map each rerouted net to its metal and cut rows, owner maps it to
     the candidate holding its record, and members maps a candidate to its group; each such candidate conflicts
-    with every member of the reroute's group. A candidate that rips the net itself is left alone."""
+    with every member of the reroute's group. That holds for a candidate that rips the net as well, since the net
+    is not routed again for it."""
     from .occupancy import BoxIndex, breaks, rule_reach
     from .vias import ViaBuilder
 
@@ -565,8 +566,6 @@ def conflicting(snapshot, candidates, shapes, cuts, owner, members):
                 bad = breaks(snapshot.layer(level), a[first], b[second])
             for candidate_index, net_index in set(zip(a_by[first[bad]].tolist(), b_net[second[bad]].tolist())):
                 candidate, net = candidates[candidate_index], nets[net_index]
-                if net in candidate.rips:
-                    continue
                 holders = members.get(owner[net], {owner[net]})
                 if candidate.id in holders:
                     continue
