@@ -51,7 +51,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A ripped net detours 6 um and loses 10 ps, inside the guard but worse than the no-edit rerun. Re-timing removes the straps beside the slow path, but the stack that caused the detour stands elsewhere, so nothing changes and the loop never ends.
      - high
      - Each reroute is recorded against its candidate. Worse paths are traced to straps and to reroutes, which are reverted together. Rounds are capped and the run ends on the last state whose timing is no worse.
-     - strap reverts are built and traced to the nets of the failing checks, with the coupling budget halved on them; on the full router a recovery miss of 1.2 ps was reverted in one round (run record "Tool on the full router"). Reroutes are recorded against their candidates and traced with them, but no re-timing round has found a reroute worse, and the planted slow reroute has no test
+     - strap reverts are built and traced to the nets of the failing checks, with the coupling budget halved on them; on the full router a recovery miss of 1.2 ps was reverted in one round (run record "Tool on the full router"); ``tests/unit/test_reroute_loop.py`` plants a slow detour on a rerouted net of gcd, which is traced, reverted with its candidate's stack and not ripped again, and the loop ends. No re-timing round of a test block has found a reroute worse
    * - R9
      - Each supply net had 35 mV of its own and the level above had none. A cell with 34 mV of VDD drop and 33 mV of VSS rise passed while it lost 9.6% of its supply.
      - high
@@ -91,7 +91,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - The reroute of net a moves onto a track beside net b on a slow path and slows it. Tracing finds no strap beside b and no reroute of b, so nothing is reverted, and the next reroute session can again put wires beside nets with little slack.
      - medium
      - Worse paths are traced also to rerouted wires of other nets beside their nets. Tracks beside nets under the slack guard are blocked in the reroute session.
-     - on the reduced router the reroute sessions blocked the tracks beside the guarded nets with 180 to 1,283 obstructions each, and each kept reroute's neighbours were recorded against its candidate (run record "Reroutes on the reduced router"); no re-timing round found a worse path there, so the tracing to rerouted neighbours has not run, and no test plants one
+     - ``tests/unit/test_reroute_session.py`` (the tracks beside a guarded net stay free in the session) and ``tests/unit/test_reroute_loop.py`` (a net slowed beside a rerouted wire of another net is traced to that reroute, which is reverted with its stack); on the reduced router the sessions blocked the tracks beside the guarded nets with 180 to 1,283 obstructions each (run record "Reroutes on the reduced router"), where no re-timing round found a worse path
    * - R17
      - With nothing reserved over the feed pins, the router puts a signal wire on M7 over a pin, or the tool or the baseline puts a strap there. The level above then cannot land its stack, while the judge, which feeds the pins directly, shows nothing wrong.
      - high

@@ -22,7 +22,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Tests
 
-    make test        # unit tests (pytest), about 3 minutes
+    make test        # unit tests (pytest), about 5 minutes
     make faults      # planted faults, each must be caught
     make ci          # what CI runs: unit tests, planted faults, and the tool end to end on the reduced router
 
@@ -52,7 +52,7 @@ in 39 minutes on a loaded machine.
 
 ## Known issues
 
-1. Reroutes are built and ran on the reduced router only (run record "Reroutes on the reduced router"): 2,107 of its 7,199 candidates need one, the selection chose one of them, and its three nets were rerouted clean in 103 s and passed `routing`, `drc` and `lvs`. No re-timing round found a worse path there, so a reroute reverted for timing, and the tracing of a worse path to rerouted wiring beside it, have not run on a block. The full router (28,854 of 94,692 candidates with rips) has not been run with reroutes, and its router call is expected to take 3 to 5 minutes a round, over the specification's 4-minute share.
+1. Reroutes are built and ran on the reduced router only (run record "Reroutes on the reduced router"): 2,107 of its 7,199 candidates need one, the selection chose one of them, and its three nets were rerouted clean in 104 s and passed `routing`, `drc` and `lvs`. No re-timing round found a worse path there, so a reroute reverted for timing, and the tracing of a worse path to rerouted wiring beside it, ran only in the unit tests on gcd with planted slowdowns. The full router (28,854 of 94,692 candidates with rips) has not been run with reroutes, and its router call is estimated at 4 to 6 minutes a round, at or over the specification's 4-minute share.
 2. `reapply`, the netlist-drop command of the second release, is not built and refuses to run.
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over the block budget, so the cells-over-budget bar says nothing on the CI block. The full start has many (design review R10 holds there).
