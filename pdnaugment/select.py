@@ -60,6 +60,10 @@ class Settings:
     graft: bool = False
     workers: int = 1
 
+    # reroutes
+    rip_cost: float = 1.0
+    ripped_nets: int = 40
+
 
 @dataclass
 class Round:
@@ -126,6 +130,7 @@ class Selection:
         self.refused = {}
         self.chosen = []
         self.budgets, self.tight = {}, set()
+        self.rip_base = set()
         self.stamps = {}
         self.maps = {}
         self.rounds = []
@@ -146,7 +151,8 @@ class Selection:
 
     def _cost(self, candidate):
         coupling = sum(float(length) for length in candidate.neighbours.values())
-        return self.settings.track_cost * max(int(candidate.tracks), 1) + self.settings.coupling_cost_per_um * coupling
+        return (self.settings.track_cost * max(int(candidate.tracks), 1) + self.settings.coupling_cost_per_um * coupling
+                + self.settings.rip_cost * len(candidate.rips))
 
     def _conflicts(self, extra, given=False):
         if given:
@@ -230,9 +236,18 @@ class Selection:
                 if net in self.guarded:
                     self.coupled[net] = self.coupled.get(net, 0.0) + float(length)
 
+    def _ripped(self):
+        return {net for key in self.chosen for net in self.candidates[key].rips}
+
     def _fits(self, key, pending=None):
         """True while the chosen candidates, those pending and this one add under beside_um of coupled length
-        to every guarded net (a crossing counts its overlap, a run beside a wire its length)."""
+        to every guarded net (a crossing counts its overlap, a run beside a wire its length), and rip no more than
+        ripped_nets nets that were not ripped when this call of run began."""
+        rips = set(self.candidates[key].rips) - self.rip_base
+        if rips:
+            new = (self._ripped() - self.rip_base) | (pending or {}).get(RIPS, set()) | rips
+            if len(new) > self.settings.ripped_nets:
+                return False
         for net, length in self.candidates[key].neighbours.items():
             if net in self.guarded and self.coupled.get(net, 0.0) + (pending or {}).get(net, 0.0) + length \
                     >= self._budget(net):
@@ -240,6 +255,8 @@ class Selection:
         return True
 
     def _add_pending(self, key, pending):
+        if self.candidates[key].rips:
+            pending[RIPS] = pending.get(RIPS, set()) | (set(self.candidates[key].rips) - self.rip_base)
         for net, length in self.candidates[key].neighbours.items():
             if net in self.guarded:
                 pending[net] = pending.get(net, 0.0) + float(length)
@@ -408,6 +425,7 @@ class Selection:
         settings = self.settings
         # each call (the driver calls again after a revert) has the whole time cap
         self.started = time.monotonic()
+        self.rip_base = self._ripped()
         stop = "rounds"
         longest = self._bulk() if settings.bulk_batch else 0.0
         for _ in range(settings.rounds):
@@ -508,6 +526,14 @@ class Selection:
                 return True
         return False
 
+    def add_conflicts(self, pairs):
+        """Make candidates conflict: pairs is {id: ids it cannot stand with}."""
+        for key, others in pairs.items():
+            for other in others:
+                if key in self.conflict and other in self.conflict and key != other:
+                    self.conflict[key].add(other)
+                    self.conflict[other].add(key)
+
     def remove(self, keys, reason="timing"):
         """Take chosen candidates out again (a revert after re-timing) and refuse them for reason."""
         keys = set(keys)
@@ -521,20 +547,21 @@ class Selection:
         return self.solution
 
     def refusals(self):
-        """Refusal records of the candidates refused for slack that chosen metal does not block, for the
-        hot-spot reasons."""
+        """Refusal records of the candidates refused for slack, or dropped because a reroute failed, that chosen
+        metal does not block, for the hot-spot reasons."""
         blocked = set()
         for key in self.chosen:
             blocked |= self.conflict[key]
         records = []
         for key, reason in self.refused.items():
-            if reason != "timing" or key in blocked:
+            if reason not in ("timing", "reroute") or key in blocked:
                 continue
             candidate = self.candidates[key]
-            nets = tuple(self._beside(candidate))
+            nets = tuple(self._beside(candidate)) if reason == "timing" else tuple(candidate.rips)
             layer = candidate.straps[0].layer if candidate.straps else ""
             box = candidate.region or _box_of(candidate)
-            records.append(Refusal("timing", tuple(box), layer, key, nets))
+            # a candidate dropped because its ripped nets could not be routed clean is a landing refusal
+            records.append(Refusal("timing" if reason == "timing" else "landing", tuple(box), layer, key, nets))
         return records
 
     # unfixable proof
@@ -729,6 +756,9 @@ class Selection:
 
 
 _SHARED = {}
+
+# key of the nets that pending candidates rip, beside the coupled lengths
+RIPS = "\0rips"
 
 
 def _stamp_job(keys):

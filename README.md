@@ -2,7 +2,7 @@
 
 `pdnaugment` adds power-grid metal to a routed and extracted ASAP7 block. It fills free routing tracks of M3 to M7 with VDD and VSS straps and the vias that tie them to the existing grid, so that the worst static IR drop falls in every mode and memory-current case, while sign-off timing, placement and the netlist hold. It writes the augmented database, a replayable change list and a report that gives every remaining hot spot its reason.
 
-The tool reads the database once into a snapshot, builds the resistor network of each supply net the way the judge's grid solver builds it, and ranks candidate straps by one adjoint solve per scenario. It takes the best batches, solves again after each one, then writes the database, re-extracts and re-times it in child OpenROAD sessions, and takes out the straps beside any path that got worse.
+The tool reads the database once into a snapshot, builds the resistor network of each supply net the way the judge's grid solver builds it, and ranks candidate straps by one adjoint solve per scenario. It takes the best batches, solves again after each one, and reroutes the signal nets whose tracks a chosen via stack needs, each in a scratch router session of its own. It then writes the database, re-extracts and re-times it in child OpenROAD sessions, and takes out the straps and reroutes beside any path that got worse.
 
 | document | content |
 | --- | --- |
@@ -22,11 +22,11 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Tests
 
-    make test        # unit tests (pytest), about 3 minutes
+    make test        # unit tests (pytest), about 5 minutes
     make faults      # planted faults, each must be caught
     make ci          # what CI runs: unit tests, planted faults, and the tool end to end on the reduced router
 
-`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape, and judges the output with `signoff run --only routing,grid,frozen`. `tests/e2e/feed_landings.py` then checks the start, the output and the replay against the start: no added shape and no signal wire may lie on M7 or V6 over a feed pin.
+`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape and every rerouted net with its record, and judges the output with `signoff run --only routing,grid,frozen`. `tests/e2e/feed_landings.py` then checks the start, the output and the replay against the start: no added shape and no signal wire may lie on M7 or V6 over a feed pin. `tests/e2e/reroute_checks.py RUNFILE OUTPUT WORK` works an output's reroutes through the failing and restoring cases, outside CI.
 
 `make full` rebuilds every full-size result from committed files: the router's start, its judged figures in four `ir` variants, the owner's baseline, the tool's output and the bars, and it runs the same landing check on the start, the baseline, the output and the replay. It is not part of CI.
 
@@ -52,7 +52,7 @@ in 39 minutes on a loaded machine, and again in 58 minutes on 5 cores of a more 
 
 ## Known issues
 
-1. Reroutes are not built. Candidates whose via stack needs a signal's track are left out: 28,854 of 94,692 on the full router and 2,107 of 7,199 on the reduced one. The review cases on restoring rerouted wiring and on tracing rerouted neighbours wait for them.
+1. Reroutes are built and ran on the reduced router only (run record "Reroutes on the reduced router"): 2,107 of its 7,199 candidates need one, the selection chose one of them, and its three nets were rerouted clean in 104 s and passed `routing`, `drc` and `lvs`. No re-timing round found a worse path there, so a reroute reverted for timing, and the tracing of a worse path to rerouted wiring beside it, ran only in the unit tests on gcd with planted slowdowns. The full router (28,854 of 94,692 candidates with rips) has not been run with reroutes, and its router call is estimated at 4 to 6 minutes a round, at or over the specification's 4-minute share.
 2. `reapply`, the netlist-drop command of the second release, is not built and refuses to run.
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over its 33.9 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
@@ -66,4 +66,4 @@ in 39 minutes on a loaded machine, and again in 58 minutes on 5 cores of a more 
 12. `make full`, which rebuilds every full-size result from committed files, has not been run end to end. Its steps ran one by one, as the run records say.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
 14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Ties that use a technology via from the LEF are now checked too, from the snapshot's via definitions. Among the 65,838 candidates without a reroute that the tool generates from the snapshot of the full router's run of commit 47a44db, these are 15,414 VIA23 ties of 5,782 one-track M3 straps. None runs past its strap (10,851 end flush with it), so the same 38 candidates are discarded and no more stacks are dropped. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
-15. The full router's upper memory case keeps cells over the 33.2 mV block budget: 4,352 in func-upper and 2,252 in aux-upper (judged output of commit 47a44db, counted again at the corrected budget; the start had 37,926 and 36,739, the baseline 21,575 and 15,932). Counted at the earlier 33.9 mV budget, whose level-above share had not been worked from the block's own feed (design review R18), they were 2,894 and 968. Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, which are not built, would free 28,854 more candidates.
+15. The full router's upper memory case keeps cells over the 33.2 mV block budget: 4,352 in func-upper and 2,252 in aux-upper (judged output of commit 47a44db, counted again at the corrected budget; the start had 37,926 and 36,739, the baseline 21,575 and 15,932). Counted at the earlier 33.9 mV budget, whose level-above share had not been worked from the block's own feed (design review R18), they were 2,894 and 968. Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, built since, offer 28,854 more candidates.
