@@ -88,8 +88,66 @@ def slack_items(folder):
     return found
 
 
+def unfixable_limit(standard_cells):
+    """The specification's count of unfixable cells: at most five, and at most 0.01% of the standard cells."""
+    return min(5, int(standard_cells) // 10000)
+
+
+def judged_proofs(index, runs, variants, output_drops, budget_mv):
+    """The cells that judged proof states list as unfixable, and a table row for every proof of the index.
+
+    index is a run's proofs.json, runs the folder that holds each written proof state's judged ir runs as
+    NAME-VARIANT, variants the variant names and output_drops {variant: {cell: mV}} of the output. A proof
+    state is judged when every variant's run can be read. A cell is unfixable when it is over budget_mv in
+    some variant of the output and its judged proof state leaves it over budget_mv in some variant, unless
+    the state lacks candidates of the model's proof (left_out). At most the specification's count of cells is
+    listed, worst first. Returns (listed cells, [(proof, cells, status, figures)], limit).
+    """
+    worst = {}
+    for drops in output_drops.values():
+        for cell, value in drops.items():
+            if value > budget_mv:
+                worst[cell] = max(value, worst.get(cell, value))
+    standard = max(len(drops) for drops in output_drops.values())
+    limit = unfixable_limit(standard)
+    qualified, table = {}, []
+    for proof in index["proofs"]:
+        name = proof.get("name")
+        cells = [entry["instance"] for entry in proof.get("cells", [])]
+        label = name or f"group proof {proof['group']}"
+        if not proof.get("database"):
+            table.append((label, len(cells), f"{proof['verdict']} in the model, no database written",
+                          f"model {proof['model_mv']['output']:.1f} -> {proof['model_mv']['proof']:.1f} mV"))
+            continue
+        missing, judged = [], {}
+        for variant in variants:
+            folder = Path(runs) / f"{name}-{variant}"
+            try:
+                judged[variant] = instance_drops(folder)
+            except JudgeError as error:
+                missing.append(f"{variant} ({error})")
+        if missing:
+            table.append((label, len(cells), "not judged", "missing " + "; ".join(missing)))
+            continue
+        over = {cell for cell in cells if cell in worst
+                and any(judged[variant].get(cell, 0.0) > budget_mv for variant in variants)}
+        figures = ", ".join(f"{variant} {max((judged[variant].get(cell, 0.0) for cell in cells), default=0.0):.1f} mV"
+                            for variant in variants)
+        if proof.get("left_out"):
+            table.append((label, len(cells), f"judged, but not a proof: {proof['left_out']} candidates that need a "
+                          f"reroute are not in its database", f"worst of its cells {figures}"))
+            continue
+        table.append((label, len(cells), f"judged, {len(over)} of its cells still over {budget_mv} mV",
+                      f"worst of its cells {figures}"))
+        for cell in over:
+            qualified[cell] = worst[cell]
+    listed = [cell for cell, _ in sorted(qualified.items(), key=lambda item: (-item[1], item[0]))][:limit]
+    return listed, table, limit
+
+
 def judge(variants, budget_mv, unfixable=(), start_timing=None, output_timing=None, resolution_ns=0.001):
-    """Rows (bar, variant, figure, verdict) for every bar; variants is [(name, start, baseline, output)]."""
+    """Rows (bar, variant, figure, verdict) for every bar; variants is [(name, start, baseline, output)] and
+    unfixable the cells that judged proofs list."""
     rows = []
     for name, start, baseline, output in variants:
         before, owner, after = net_drops(start), net_drops(baseline), net_drops(output)
@@ -103,6 +161,8 @@ def judge(variants, budget_mv, unfixable=(), start_timing=None, output_timing=No
         over = sorted((value, cell) for cell, value in drops.items() if value > budget_mv and cell not in unfixable)
         worst = max(drops.values())
         text = f"{len(over)} cells over {budget_mv} mV, worst {worst:.1f} mV" + (f" at {over[-1][1]}" if over else "")
+        if aside := sum(value > budget_mv and cell in unfixable for cell, value in drops.items()):
+            text += f", besides {aside} listed unfixable"
         rows.append(("cells over budget", name, text, not over))
     if start_timing and output_timing:
         before, after = slack_items(start_timing), slack_items(output_timing)
@@ -120,7 +180,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="bars", description="The project's bars on three judged runs.")
     parser.add_argument("--variant", action="append", required=True, metavar="NAME:START:BASELINE:OUTPUT")
     parser.add_argument("--budget-mv", type=float, required=True)
-    parser.add_argument("--unfixable", default="", help="a file of listed unfixable cells, one a line")
+    parser.add_argument("--proofs", metavar="INDEX", help="the output's proofs.json")
+    parser.add_argument("--proof-runs", metavar="FOLDER", help="the judged ir runs of the proof states, as NAME-VARIANT")
     parser.add_argument("--timing", nargs=2, metavar=("START", "OUTPUT"))
     parser.add_argument("--out", help="write the table here as well")
     arguments = parser.parse_args(argv)
@@ -131,13 +192,29 @@ def main(argv=None):
             if len(parts) != 4:
                 raise JudgeError(f"--variant {text} is not NAME:START:BASELINE:OUTPUT")
             variants.append(tuple(parts))
-        unfixable = set(Path(arguments.unfixable).read_text().split()) if arguments.unfixable else set()
-        rows = judge(variants, arguments.budget_mv, unfixable, *(arguments.timing or (None, None)))
-    except (JudgeError, OSError) as error:
+        listed, table, limit = [], None, None
+        if arguments.proofs:
+            if not arguments.proof_runs:
+                raise JudgeError("--proofs needs --proof-runs")
+            index = json.loads(Path(arguments.proofs).read_text())
+            output = {name: instance_drops(folder) for name, _, _, folder in variants}
+            listed, table, limit = judged_proofs(index, arguments.proof_runs, [name for name, *_ in variants], output,
+                                                 arguments.budget_mv)
+        rows = judge(variants, arguments.budget_mv, set(listed), *(arguments.timing or (None, None)))
+    except (JudgeError, OSError, ValueError, KeyError) as error:
         print(f"bars: error: {error}", file=sys.stderr)
         return 2
     lines = ["| bar | where | figures | verdict |", "| --- | --- | --- | --- |"]
     lines += [f"| {bar} | {where} | {text} | {'met' if ok else 'MISSED'} |" for bar, where, text, ok in rows]
+    if table is not None:
+        lines += ["", "| proof | cells | status | figures |", "| --- | --- | --- | --- |"]
+        lines += [f"| {name} | {count} | {status} | {figures} |" for name, count, status, figures in table]
+        if not table:
+            lines.append("| none | 0 | no cell over the block budget in the tool's model | |")
+        lines.append(f"\nunfixable cells listed from judged proofs: {', '.join(listed) if listed else 'none'} "
+                     f"(at most {limit})")
+    else:
+        lines.append("\nno proof index given, so no cell is listed unfixable")
     missed = sum(not ok for *_, ok in rows)
     lines.append(f"\nbars: {len(rows) - missed} met, {missed} missed")
     print("\n".join(lines))

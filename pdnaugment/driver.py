@@ -11,7 +11,7 @@ from pathlib import Path
 
 import numpy as np
 
-from . import __version__, candidates, changes, currents, hotspots, network, runfile, select, session, solver, timing
+from . import __version__, candidates, changes, currents, hotspots, network, proofs, runfile, select, session, solver, timing
 from . import odb as children
 from .runfile import InputError
 from .snapshot import Snapshot
@@ -598,7 +598,9 @@ def run(run_path):
     figures["shapes"] = sum(len(candidate.straps) for candidate in accepted)
     figures["vias"] = sum(len(candidate.vias) for candidate in accepted)
     figures["seconds"] = round(time.monotonic() - log.started, 1)
-    found = _write_hotspots(run, model, final, run.output, selection.refusals(), result.proofs if result else ())
+    proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
+                          figures["rounds"], log)
+    found = _write_hotspots(run, model, final, run.output, selection.refusals(), proved)
     (run.output / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
     log(f"output: {json.dumps(figures['output'])}")
     log(f"{figures['shapes']} straps and {figures['vias']} vias added, {len(found)} hot spots left, "

@@ -38,18 +38,50 @@ class Refusal:
             raise ValueError(f"refusal reason {self.reason} is not one of {', '.join(REFUSED)}")
 
 
+KINDS = ("free", "reroute", "guard", "coupling", "reverted")
+VERDICTS = ("unfixable", "timing", "fixed", "fixable", "unproved")
+
+
+@dataclass
+class Trade:
+    """A guarded net beside metal that a proof state holds although it was refused for slack.
+
+    slack_ns is the net's worst setup slack (None where unknown) and clock marks a clock or protected net.
+    added_um is the coupled length that the refused metal would add beside it (a crossing counts its overlap),
+    ripped whether one of its stacks would rip the net, budget_um the net's coupling budget and used_um the
+    length that the chosen metal already takes from it.
+    """
+
+    net: str
+    slack_ns: float
+    added_um: float
+    ripped: bool
+    budget_um: float
+    used_um: float
+    clock: bool = False
+
+
 @dataclass
 class Proof:
-    """The unfixable proof of one group of cells over budget.
+    """The unfixable proof of one group of cells over the block budget.
 
-    verdict is unfixable (still over budget in its proof state, with every allowed candidate on its current
-    path added), timing (only candidates refused for slack would bring it under budget), fixed (the proof
-    state was under budget and the selection kept the candidates that fix it) or open (not settled within
-    the time cap). Drops are the group's worst instance drop in volts: before, in the proof state, and with
-    the slack-refused candidates too. path counts the candidates that the proof state added, state lists
-    their ids and added those that a fix kept. judged_v and run are for the driver: the judge's figure for
-    the proof state and the name of that run; a cell is listed unfixable only once its judged proof is over
-    the budget too.
+    instances are the group's standard cells over budget, worst first, and scenario the one in which the worst
+    of them is worst. verdict is one of VERDICTS: unfixable (the worst cell stays over budget in the proof
+    state, with every legal candidate on the group's current path added; only the judge's run of that state
+    can list the cells), timing (the proof state brings it under budget, but only with metal refused for
+    slack), fixed (the selection kept allowed path metal that brings it under budget), fixable (allowed metal
+    would, but the run kept none of it) or unproved (no proof state was built). Drops are the group's worst
+    instance drop in volts: before_v in the final state, proof_v in the proof state and allowed_v in the proof
+    state without the metal refused for slack. cell_before_v and cell_proof_v give each instance's drop in the
+    scenario in which it is worst in the final state, before and in the proof state. state lists the proof
+    state's candidates, path counts them and kinds counts them by kind (KINDS: free, reroute, guard, coupling,
+    reverted, a candidate refused for slack counting as guard, coupling or reverted even where it also rips a
+    net), and ripping counts those whose stacks rip a signal net. allowed lists the candidates that need no
+    slack refusal set aside, and added those that a fix kept. trade
+    holds a Trade for each guarded net that the refused metal touches, reverts the numbers of the re-timing
+    reverts that took some of it out, and losses the figures of those rounds. name and database are set once
+    the state is written as its own database, and left_out counts the candidates of the state that the
+    database lacks, because their stacks need a reroute that the run could not build.
     """
 
     group: int
@@ -57,14 +89,23 @@ class Proof:
     verdict: str
     before_v: float
     proof_v: float
-    with_timing_v: float
+    allowed_v: float
     budget_v: float
     path: int
     added: list = field(default_factory=list)
     scenario: str = ""
     state: list = field(default_factory=list)
-    judged_v: float = float("nan")
-    run: str = ""
+    allowed: list = field(default_factory=list)
+    kinds: dict = field(default_factory=dict)
+    cell_before_v: np.ndarray = None
+    cell_proof_v: np.ndarray = None
+    trade: list = field(default_factory=list)
+    reverts: list = field(default_factory=list)
+    losses: list = field(default_factory=list)
+    ripping: int = 0
+    name: str = ""
+    database: str = ""
+    left_out: int = 0
 
 
 def group_cells(inst_box, members, gap):
@@ -130,7 +171,7 @@ def find(solution, networks, inst_box, inst_names, threshold_v, budget_v, dbu, r
     at upper_level and above against the rest: feed or rail) and from the refusals whose box meets the group
     grown by reach_um on that side of the grid (upper layers for feed, lower layers and landings for rail). A
     proof with verdict timing makes the reason timing, and one with verdict unfixable sets the timing
-    refusals aside, since the proof ran without them to no avail. halos are macro keep-out boxes; layer_level maps
+    refusals aside, since its proof state holds that metal as well and still leaves the group over budget. halos are macro keep-out boxes; layer_level maps
     layer names to routing levels. Distances are in database units, except those named _um.
     """
     layer_level = layer_level or {}
@@ -188,7 +229,7 @@ def find(solution, networks, inst_box, inst_names, threshold_v, budget_v, dbu, r
         if under_halo:
             words.append("beside a macro halo")
         if proof is not None:
-            words.append(f"proof with {proof.path} path candidates: {1e3 * proof.proof_v:.1f} mV, {proof.verdict}")
+            words.append(_evidence(proof))
         result.append(Hotspot(0, members, rows, reason, "; ".join(words), top["drop"], proof))
     result.sort(key=lambda hotspot: -hotspot.worst_v)
     for number, hotspot in enumerate(result, 1):
@@ -225,8 +266,82 @@ EXPLAIN = {
 }
 
 
+def _evidence(proof):
+    if proof.verdict == "unproved":
+        return f"proof {proof.group} not built"
+    if not proof.state:
+        return f"proof {proof.group}: no legal candidate on the current path, {1e3 * proof.proof_v:.1f} mV"
+    return (f"proof {proof.group}: {1e3 * proof.proof_v:.1f} mV with {proof.path} path candidates, "
+            f"{1e3 * proof.allowed_v:.1f} mV without those refused for slack, {proof.verdict}")
+
+
+KIND_WORDS = {"free": "free", "reroute": "needing a reroute", "guard": "refused by the slack guard",
+              "coupling": "over a coupling budget", "reverted": "reverted after re-timing"}
+
+
+def _trade_words(proof):
+    """The guarded nets and re-timing losses behind a proof's metal refused for slack, as a sentence."""
+    parts = []
+    for entry in proof.trade[:6]:
+        slack = f"slack {1e3 * entry.slack_ns:.1f} ps" if entry.slack_ns is not None else "no timed path"
+        if entry.clock:
+            slack = f"clock or protected, {slack}"
+        if entry.ripped:
+            what = "a stack would rip it" + (f", and {entry.added_um:.2f} um coupled" if entry.added_um else "")
+        else:
+            what = f"{entry.added_um:.2f} um more coupled length"
+        parts.append(f"{entry.net} ({slack}; {what}, against a budget of {entry.budget_um:.2f} um of which the "
+                     f"output uses {entry.used_um:.2f} um)")
+    words = ""
+    if parts:
+        more = f" and {len(proof.trade) - 6} more nets" if len(proof.trade) > 6 else ""
+        words += f" That metal would touch {', '.join(parts)}{more}."
+    if proof.losses:
+        words += f" Part of it was reverted after re-timing: {'; '.join(proof.losses)}."
+    elif proof.reverts:
+        words += f" Part of it was reverted after re-timing (revert {', '.join(str(number + 1) for number in proof.reverts)})."
+    return words
+
+
+def _proof_text(proof, where, cells, budget_v):
+    head = (f"Proof {proof.group}{where}: {len(proof.instances)} cells, the worst {cells} at "
+            f"{1e3 * proof.before_v:.1f} mV in {proof.scenario}.")
+    if proof.verdict == "unproved":
+        return f"{head} No proof state was built, since only the worst groups are proved."
+    if not proof.state:
+        body = (f" No legal candidate lies on their current path from the feed pins, so the proof state is the "
+                f"output itself and the drop stays {1e3 * proof.proof_v:.1f} mV.")
+    else:
+        kinds = ", ".join(f"{count} {KIND_WORDS[kind]}" for kind, count in proof.kinds.items() if count)
+        ripping = f", {proof.ripping} of them ripping a signal net" if proof.ripping else ""
+        body = (f" The proof state adds {proof.path} candidates along their current path from the feed pins "
+                f"({kinds}{ripping}) and reaches {1e3 * proof.proof_v:.2f} mV against the {1e3 * budget_v:.2f} mV "
+                f"budget.")
+    if proof.verdict == "timing":
+        body += (f" This is a timing trade-off, not an unfixable cell: with the metal refused for slack the worst "
+                 f"cell reaches {1e3 * proof.proof_v:.2f} mV, without it {1e3 * proof.allowed_v:.2f} mV."
+                 + _trade_words(proof))
+    elif proof.verdict == "fixed":
+        body += f" The run kept {len(proof.added)} of its allowed candidates, which bring the group under the budget."
+    elif proof.verdict == "fixable":
+        body += (f" Allowed metal alone reaches {1e3 * proof.allowed_v:.2f} mV, but the run kept none of it"
+                 + (", since some of it needs a reroute." if proof.kinds.get("reroute") else "."))
+    elif proof.verdict == "unfixable":
+        if proof.allowed_v != proof.proof_v:
+            body += f" Without the metal refused for slack it reaches {1e3 * proof.allowed_v:.2f} mV."
+        if proof.database:
+            body += f" The state is written as {proof.database} for signoff to judge in every variant."
+            if proof.left_out:
+                body += (f" That database lacks {proof.left_out} candidates of the state whose stacks need a reroute, "
+                         f"so it is not a complete proof and cannot list a cell as unfixable.")
+        else:
+            body += " No database of the state was written, so none of its cells can be listed unfixable."
+        body += " Its cells are listed unfixable only where the judged proof state leaves them over the budget."
+    return head + body
+
+
 def write_report(path, hotspots, inst_box, inst_names, budget_v, threshold_v, dbu, proofs=()):
-    """hotspots.rpt: the hot spots worst first in prose, then the unfixable instances with their proof."""
+    """hotspots.rpt: the hot spots worst first in prose, then the proof of every group still over the budget."""
     lines = ["Hot spots", "", f"{len(hotspots)} hot spots remain above the report threshold of "
              f"{1e3 * threshold_v:.1f} mV. The block budget per instance is {1e3 * budget_v:.1f} mV.", ""]
     for hotspot in hotspots:
@@ -238,23 +353,14 @@ def write_report(path, hotspots, inst_box, inst_names, budget_v, threshold_v, db
                      f"{1e3 * top['drop']:.1f} mV in {top['scenario']} ({parts}).")
         lines.append(f"    Reason: {hotspot.reason}, since {EXPLAIN[hotspot.reason]}. Evidence: {hotspot.evidence}.")
         lines.append("")
-    unfixable = [proof for proof in proofs if proof.verdict != "fixed"]
-    lines += ["Unfixable instances", ""]
-    if not unfixable:
-        lines.append("No instance was declared unfixable.")
+    lines += ["Proofs", ""]
+    if not proofs:
+        lines.append("No standard cell is over the block budget, so no proof was built.")
     owner = {int(member): hotspot.number for hotspot in hotspots for member in hotspot.instances}
-    for proof in unfixable:
+    for proof in proofs:
         spots = sorted({owner[int(member)] for member in proof.instances if int(member) in owner})
-        where = f" in {', '.join(f'H{number}' for number in spots)}" if spots else ""
-        cells = ", ".join(str(inst_names[index]) for index in proof.instances[:20])
-        more = f" and {len(proof.instances) - 20} more" if len(proof.instances) > 20 else ""
-        timing = (f" With the candidates refused for slack it would reach {1e3 * proof.with_timing_v:.1f} mV."
-                  if np.isfinite(proof.with_timing_v) else "")
-        judged = (f" The judge's run {proof.run} of the proof state gave {1e3 * proof.judged_v:.1f} mV."
-                  if proof.run and np.isfinite(proof.judged_v) else " The proof state is not yet judged.")
-        lines.append(f"Proof {proof.group}{where} ({proof.verdict}): {cells}{more}. Worst drop {1e3 * proof.before_v:.1f} mV "
-                     f"in {proof.scenario}. The proof state added {proof.path} allowed candidates along its current path "
-                     f"from the feed pins, reroutes included, and reached {1e3 * proof.proof_v:.1f} mV against the "
-                     f"{1e3 * proof.budget_v:.1f} mV budget.{timing}{judged}")
+        where = f" ({', '.join(f'H{number}' for number in spots)}, {proof.verdict})" if spots else f" ({proof.verdict})"
+        lines.append(_proof_text(proof, where, inst_names[int(proof.instances[0])], budget_v))
+        lines.append("")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")

@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from . import ranking, solver
-from .hotspots import Proof, Refusal
+from .hotspots import KINDS, Proof, Refusal, Trade, group_cells
 from .network import _RectIndex
 
 
@@ -26,9 +26,10 @@ class Settings:
     and keeps the coupled length that all chosen candidates add to each such net under beside_um (a crossing on
     the next layer counts its overlap, a run beside a wire its length). Straps closer than spacing_tracks pitches of their layer, or
     vias of one cut layer closer than one pitch, conflict. A candidate whose predicted or exact gain of the
-    objective is under a thousandth of floor_v is never taken. A cell's current path in the proof is every
-    branch carrying path_share of a unit current drawn at it, grown by path_grow_um, and only the proof_cells
-    worst cells over budget are proved.
+    objective is under a thousandth of floor_v is never taken. In the proof, cells over budget within group_um
+    of each other form one group, a cell's current path is every branch carrying path_share of a unit current
+    drawn at it, grown by path_grow_um, a group's path is traced from at most trace_cells of its cells, and
+    only the proof_groups worst groups are proved.
 
     Before the batches above, a bulk phase takes up to bulk_batch candidates at a time by first-order benefit over
     cost alone (none worth less than bulk_share of the best), doubling while a batch realises half its prediction
@@ -57,7 +58,9 @@ class Settings:
     spacing_tracks: float = 1.0
     path_share: float = 0.01
     path_grow_um: float = 5.4
-    proof_cells: int = 40
+    group_um: float = 5.4
+    trace_cells: int = 128
+    proof_groups: int = 12
     reserve_s: float = 0.0
     max_weight: float = 10.0
     hinge_v: float = 0.2e-3
@@ -135,6 +138,8 @@ class Selection:
         self.cost = {key: self._cost(candidate) for key, candidate in self.candidates.items()}
         self.conflict = self._conflicts(conflicts or {}, conflicts is not None)
         self.refused = {}
+        self.reverted, self.removals = {}, 0
+        self.admitted = set()
         self.chosen = []
         self.budgets, self.tight = {}, set()
         self.stamps = {}
@@ -350,7 +355,7 @@ class Selection:
         for key in self.chosen:
             blocked |= self.conflict[key]
         keys = [key for key in self.order if key not in self.refused and key not in blocked
-                and key not in self.chosen]
+                and key not in self.chosen and key not in self.admitted]
         keys = [key for key in keys if self._fits(key)]
         self._stamp_all(keys)
         return [key for key in keys if self._stamp(key).attached > 0]
@@ -520,11 +525,15 @@ class Selection:
         return False
 
     def remove(self, keys, reason="timing"):
-        """Take chosen candidates out again (a revert after re-timing) and refuse them for reason."""
+        """Take chosen candidates out again (a revert after re-timing) and refuse them for reason. Reverts for
+        timing are numbered from 0 in order, and reverted maps each reverted id to its number."""
         keys = set(keys)
         self.chosen = [key for key in self.chosen if key not in keys]
         for key in keys:
             self.refused[key] = reason
+            if reason == "timing":
+                self.reverted[key] = self.removals
+        self.removals += reason == "timing"
         self._solve()
         self.best = list(self.chosen)
         self._count_coupling()
@@ -550,81 +559,232 @@ class Selection:
 
     # unfixable proof
 
-    def prove(self):
-        """Proof states for the standard cells still over the block budget in some scenario, one per cell.
+    def prove(self, extra=(), pairs=None, fix=True, exact=False):
+        """Proofs of the groups of standard cells still over the block budget in some scenario, worst first.
 
-        A cell's current path is every branch of either net that carries at least path_share of a unit
-        current drawn at the cell (the transfer solve of the adjoint), grown by path_grow_um. The proof state
-        adds to the final state every candidate of the path's net that the rules allow and whose metal meets
-        the grown path, slack-refused ones left out, without conflicts; cells with the same such set share one
-        solve. A cell still over budget there gets verdict unfixable, and Proof.state lists that state's added
-        candidates, for the judge to confirm; a proof state is never the output. If the slack-refused
-        candidates on the path would bring it under budget, the verdict is timing. Cells under budget in their
-        proof state are fixed for real with the shortest prefix of their path candidates, by benefit over cost,
-        that does it (verdict fixed, or open when the time cap ends that first). Only the proof_cells worst
-        cells are proved; the others stay open.
+        Cells over the budget within group_um of each other form a group. A cell's current path is every branch
+        of either net that carries at least path_share of a unit current drawn at the cell (one transfer solve),
+        grown by path_grow_um, and a group's path is the union of the paths of up to trace_cells of its cells,
+        taken worst first and group_um apart. The proof state adds to the current state every candidate whose
+        metal meets the group's path on its own net and that the geometry allows beside the chosen metal. The
+        allowed ones go first (no more than a reroute of nets outside the slack guard, and every coupling budget
+        kept), then those refused by the slack guard, those over a coupling budget and those reverted after
+        re-timing. Where two conflict, the one with more first-order benefit to the group over cost is taken.
+        extra candidates, whose stacks rip signal nets, take part in proofs and never in the selection;
+        pairs(candidates) returns the conflicting index pairs of a list of candidates, for the conflicts of the
+        extra ones (without it, their boxes give them).
+
+        A group's cells are split by verdict, and each part is one Proof with the group's state, numbered in
+        order. unfixable cells stay over budget in some scenario in the proof state, which the judge must
+        confirm; timing cells come under budget in the proof state but not in its allowed part alone; fixable
+        cells come under budget with allowed metal. When fix is set, the shortest prefix, by benefit over cost,
+        of the allowed candidates that need no reroute and that brings every fixable part under budget is kept
+        by the selection, and those parts become fixed; otherwise (fix unset, the time cap, or reroutes needed)
+        they stay fixable. Groups beyond the proof_groups worst are one unproved Proof each. With exact, proof
+        states are built as the judge's solver builds them, otherwise as the selection builds its states. A
+        proof state is never the output.
         """
         settings = self.settings
-        over = self.solution.over(settings.budget_v)
-        drops = np.where(np.isfinite(self.solution.drop), self.solution.drop, np.inf)
+        budget = settings.budget_v
+        over = self.solution.over(budget)
         cells = np.flatnonzero(over.any(axis=1))
         if len(cells) == 0:
             return []
-        cells = cells[np.argsort(-np.where(over[cells], drops[cells], -np.inf).max(axis=1), kind="stable")]
-        self.log(f"proof: {len(cells)} cells over budget")
-        traced = [np.array([cell]) for cell in cells[:settings.proof_cells]]
-        blocked = set()
-        for key in self.chosen:
-            blocked |= self.conflict[key]
-        open_keys = [key for key in self.order if key not in self.chosen and key not in blocked]
-        legal = [key for key in open_keys if key not in self.refused and self._fits(key)]
-        timing = [key for key in open_keys if self.refused.get(key) == "timing"]
-        pool = legal + timing
-        benefit = self._group_benefits(traced, over, pool)
-        paths = self._paths(traced, over, pool)
+        drops = np.where(np.isfinite(self.solution.drop), self.solution.drop, np.inf)
+        masked = np.where(over, drops, -np.inf)
+        worst, column_of = masked.max(axis=1), masked.argmax(axis=1)
+        tech = next(iter(self.base.values())).tech
+        groups = group_cells(self.inst_box, cells, int(settings.group_um * tech.dbu))
+        groups = [members[np.argsort(-worst[members], kind="stable")] for members in groups]
+        groups.sort(key=lambda members: -worst[members[0]])
+        self.log(f"proof: {len(cells)} cells over budget in {len(groups)} groups")
+        self._admit(extra, pairs)
 
-        proofs, states = [], {}
-        legal_set, timing_set = set(legal), set(timing)
-        for number, cell in enumerate(cells):
-            members = np.array([cell])
-            before, column = self._group_worst(self.solution, members, over)
-            record = Proof(number + 1, members, "open", before, np.nan, np.inf, settings.budget_v, 0,
-                           scenario=self.scenarios[column])
-            proofs.append(record)
-            if number >= len(traced) or self._elapsed() > settings.seconds:
+        # candidates on the paths of the groups proved
+        proved = groups[:settings.proof_groups]
+        chosen = set(self.chosen)
+        blocked = self._blocked()
+        pool = [key for key in self.order if key not in chosen and key not in blocked]
+        paths = self._paths([self._thin(members) for members in proved], over, pool)
+        on_path = list(dict.fromkeys(key for path in paths for key in path))
+        if pairs is not None and self.admitted.intersection(on_path):
+            self._pair(on_path, pairs)
+            blocked = self._blocked()
+        on_path = [key for key in on_path if key not in blocked]
+        self._stamp_all(on_path)
+        on_path = [key for key in on_path if self._stamp(key).attached > 0]
+        usable = set(on_path)
+        benefit = self._group_benefits(proved, over, on_path)
+        row = {key: number for number, key in enumerate(on_path)}
+
+        # proof states, one for each group; its cells split by verdict
+        proofs, states, column = [], {}, {}
+        for number, members in enumerate(groups):
+            if number >= len(proved):
+                before, at = self._worst_of(self.solution.drop, members, over)
+                proofs.append(Proof(len(proofs) + 1, members, "unproved", before, before, before, budget, 0,
+                                    scenario=self.scenarios[at], cell_before_v=worst[members],
+                                    cell_proof_v=worst[members].copy()))
                 continue
-            added = self._compatible([key for key in paths[number] if key in legal_set], benefit, pool)
-            record.path, record.state = len(added), added
-            refused = [key for key in paths[number] if key in timing_set]
-            if tuple(added) not in states:
-                states[tuple(added)] = self._with(added)
-            record.proof_v = self._group_worst(states[tuple(added)], members, None)[0]
-            if record.proof_v > settings.budget_v and refused and self._elapsed() <= settings.seconds:
-                more = self._compatible(added + refused, benefit, pool)
-                if tuple(more) not in states:
-                    states[tuple(more)] = self._with(more)
-                record.with_timing_v = self._group_worst(states[tuple(more)], members, None)[0]
-            if record.proof_v > settings.budget_v:
-                record.verdict = "timing" if record.with_timing_v <= settings.budget_v else "unfixable"
+            path = [key for key in paths[number] if key in usable]
+            score = {key: benefit[row[key], number] / self.cost[key] for key in path}
+            kinds = {key: self._kind(key) for key in path}
+            allowed = self._state([key for key in path if kinds[key] in ("free", "reroute")], score)
+            taken = set(allowed)
+            state = allowed + self._state([key for key in path if key not in taken], score, allowed, budgets=False)
+            # allowed alone, but over a coupling budget once the allowed ones before it count
+            kinds.update({key: "coupling" for key in state if key not in taken and kinds[key] in ("free", "reroute")})
+            drop = self._proof_drop(state, states, exact)
+            allowed_drop = drop if len(allowed) == len(state) else self._proof_drop(allowed, states, exact)
+            in_proof = self._cell_worst(drop, members)
+            in_allowed = self._cell_worst(allowed_drop, members)
+            verdicts = np.where(in_proof > budget, "unfixable", np.where(in_allowed > budget, "timing", "fixable"))
+            trade, reverts = self._trade([key for key in state if key not in taken])
+            for verdict in ("unfixable", "timing", "fixable"):
+                mine = members[verdicts == verdict]
+                if not len(mine):
+                    continue
+                before, at = self._worst_of(self.solution.drop, mine, over)
+                proof = Proof(len(proofs) + 1, mine, verdict, before, float(in_proof[verdicts == verdict].max()),
+                              float(in_allowed[verdicts == verdict].max()), budget, len(state),
+                              scenario=self.scenarios[at], state=state, allowed=allowed,
+                              kinds={kind: sum(kinds[key] == kind for key in state) for kind in KINDS},
+                              ripping=sum(bool(self.candidates[key].rips) for key in state),
+                              cell_before_v=worst[mine], cell_proof_v=drop[mine, column_of[mine]],
+                              trade=trade if verdict == "timing" else [], reverts=reverts if verdict == "timing" else [])
+                column[proof.group] = number
+                proofs.append(proof)
 
-        fixable = [proof for proof in proofs if proof.verdict == "open" and proof.state]
-        if fixable:
-            wanted = {key for proof in fixable for key in proof.state}
-            columns = [proof.group - 1 for proof in fixable]
-            added = self._fix([proof.instances for proof in fixable], [key for key in pool if key in wanted],
-                              benefit[:, columns].sum(axis=1), pool)
+        # allowed metal that fixes cells is kept for real
+        fixable = [proof for proof in proofs if proof.verdict == "fixable"
+                   and not any(self.candidates[key].rips for key in proof.allowed)]
+        if fix and fixable:
+            wanted = list(dict.fromkeys(key for proof in fixable for key in proof.allowed))
+            columns = [column[proof.group] for proof in fixable]
+            score = {key: benefit[row[key], columns].sum() / self.cost[key] for key in wanted}
+            added = self._fix([proof.instances for proof in fixable], wanted, score)
             for proof in fixable:
-                if self._group_worst(self.solution, proof.instances, None)[0] <= settings.budget_v:
+                if added and self._worst_of(self.solution.drop, proof.instances, None)[0] <= budget:
                     proof.verdict = "fixed"
-                    proof.added = [key for key in added if key in set(proof.state)]
+                    proof.added = [key for key in added if key in set(proof.allowed)]
         for proof in proofs[:settings.proof_log]:
-            self.log(f"proof {proof.group}: cell {int(proof.instances[0])}, {1e3 * proof.before_v:.2f} mV, proof "
-                     f"{1e3 * proof.proof_v:.2f} mV with {proof.path} candidates: {proof.verdict}")
+            self.log(self._proof_line(proof))
         verdicts = {}
         for proof in proofs:
             verdicts[proof.verdict] = verdicts.get(proof.verdict, 0) + 1
         self.log("proof verdicts: " + ", ".join(f"{count} {verdict}" for verdict, count in sorted(verdicts.items())))
         return proofs
+
+    def _proof_line(self, proof):
+        head = (f"proof {proof.group}: {len(proof.instances)} cells, worst {1e3 * proof.before_v:.2f} mV in "
+                f"{proof.scenario} at cell {int(proof.instances[0])}")
+        if proof.verdict == "unproved":
+            return f"{head}; not proved, beyond the {self.settings.proof_groups} worst groups"
+        if not proof.state:
+            return (f"{head}; no legal candidate lies on their current path, so the drop stays "
+                    f"{1e3 * proof.proof_v:.2f} mV: {proof.verdict}")
+        kinds = ", ".join(f"{count} {kind}" for kind, count in proof.kinds.items() if count)
+        return (f"{head}; proof state {1e3 * proof.proof_v:.2f} mV with {proof.path} candidates ({kinds}), "
+                f"{1e3 * proof.allowed_v:.2f} mV with the {len(proof.allowed)} allowed ones: {proof.verdict}")
+
+    def _admit(self, extra, pairs):
+        fresh = [candidate for candidate in extra if candidate.id not in self.candidates and candidate.net in self.base]
+        for candidate in fresh:
+            self.candidates[candidate.id] = candidate
+            self.order.append(candidate.id)
+            self.cost[candidate.id] = self._cost(candidate)
+            self.conflict[candidate.id] = set()
+            self.admitted.add(candidate.id)
+        if fresh and pairs is None:
+            boxed = self._conflicts({})
+            for candidate in fresh:
+                for other in boxed[candidate.id]:
+                    self.conflict[candidate.id].add(other)
+                    self.conflict[other].add(candidate.id)
+
+    def _pair(self, keys, pairs):
+        members = list(dict.fromkeys(list(self.chosen) + list(keys)))
+        for first, second in pairs([self.candidates[key] for key in members]):
+            self.conflict[members[first]].add(members[second])
+            self.conflict[members[second]].add(members[first])
+
+    def _blocked(self):
+        blocked = set()
+        for key in self.chosen:
+            blocked |= self.conflict[key]
+        return blocked
+
+    def _thin(self, members):
+        """The members whose paths are traced: worst first, each group_um from those before it on either axis,
+        at most trace_cells."""
+        boxes = self.inst_box[members]
+        centre = (boxes[:, :2] + boxes[:, 2:]) / 2
+        reach = self.settings.group_um * next(iter(self.base.values())).tech.dbu
+        taken = []
+        for index in range(len(members)):
+            if taken and (np.abs(centre[taken] - centre[index]).max(axis=1) < reach).any():
+                continue
+            taken.append(index)
+            if len(taken) >= self.settings.trace_cells:
+                break
+        return members[taken]
+
+    def _kind(self, key):
+        """free, reroute (its stacks rip nets outside the slack guard), guard (refused by the slack guard),
+        coupling (over a coupling budget beside the chosen metal) or reverted (taken out after re-timing)."""
+        candidate = self.candidates[key]
+        if key in self.reverted:
+            return "reverted"
+        if self.refused.get(key) == "timing" or self._beside(candidate):
+            return "guard"
+        if not self._fits(key):
+            return "coupling"
+        return "reroute" if candidate.rips else "free"
+
+    def _state(self, keys, score, start=(), budgets=True):
+        """The keys, best score first, that conflict with none taken before them or in start and, with
+        budgets, keep every coupling budget together with start."""
+        blocked, pending = set(), {}
+        for key in start:
+            blocked |= self.conflict[key]
+            if budgets:
+                self._add_pending(key, pending)
+        taken = []
+        for key in sorted(dict.fromkeys(keys), key=lambda key: -score[key]):
+            if key in blocked or (budgets and not self._fits(key, pending)):
+                continue
+            taken.append(key)
+            blocked |= self.conflict[key]
+            if budgets:
+                self._add_pending(key, pending)
+        return taken
+
+    def _proof_drop(self, keys, states, exact):
+        """Instance drops [instances, S] of the current state with keys added (cached by the set of keys)."""
+        if not keys:
+            return self.solution.drop
+        found = tuple(sorted(keys))
+        if found not in states:
+            solution = self._solution_for(self._networks_for(self.chosen + list(keys))) if exact else self._with(keys)
+            states[found] = solution.drop.copy()
+        return states[found]
+
+    def _trade(self, keys):
+        """The guarded nets that the metal of keys touches, as Trade records, most coupled length first, and
+        the numbers of the reverts that took any of it out."""
+        found = {}
+        for key in keys:
+            candidate = self.candidates[key]
+            for net, length in candidate.neighbours.items():
+                if net in self.guarded:
+                    found.setdefault(net, [0.0, False])[0] += float(length)
+            for net in candidate.rips:
+                if net in self.guarded:
+                    found.setdefault(net, [0.0, False])[1] = True
+        trade = [Trade(net, self.slack.get(net), added, ripped, self._budget(net), self.coupled.get(net, 0.0))
+                 for net, (added, ripped) in found.items()]
+        trade.sort(key=lambda entry: (-entry.added_um, entry.net))
+        return trade, sorted({self.reverted[key] for key in keys if key in self.reverted})
 
     def _paths(self, groups, over, pool):
         """For each group of cells, the pool candidates whose metal meets the grown current path of one of its
@@ -666,8 +826,8 @@ class Selection:
                     result[owner[cell]].update(keys[net][index] for index in np.unique(met))
         return [[key for key in pool if key in found] for found in result]
 
-    def _group_benefits(self, groups, over, pool):
-        """First-order benefit [pool, groups] of each pool candidate to the summed drop of each group's cells
+    def _group_benefits(self, groups, over, keys):
+        """First-order benefit [keys, groups] of each candidate to the summed drop of each group's cells
         in the scenarios where they are over budget."""
         solution = self.solution
         width = len(groups) * len(self.scenarios)
@@ -676,8 +836,8 @@ class Selection:
             for column in range(len(self.scenarios)):
                 gradient[members, number * len(self.scenarios) + column] = over[members, column]
         adjoint = ranking.adjoints(solution, {net: gradient for net in solution.nets})
-        result = np.zeros((len(pool), len(groups)))
-        for row, key in enumerate(pool):
+        result = np.zeros((len(keys), len(groups)))
+        for row, key in enumerate(keys):
             stamp = self._stamp(key)
             net = self.candidates[key].net
             if stamp.attached == 0 or len(stamp.ports) == 0:
@@ -691,36 +851,28 @@ class Selection:
                 result[row, number] = float(np.sum(adjoint_at[:, columns] * changes))
         return result
 
-    def _compatible(self, keys, benefit, pool):
-        """The keys without conflicts among themselves and within the coupling budgets, best total benefit over
-        cost first."""
-        position = {key: row for row, key in enumerate(pool)}
-        ranked = sorted(dict.fromkeys(keys), key=lambda key: -benefit[position[key]].sum() / self.cost[key])
-        taken, pending = [], {}
-        for key in ranked:
-            if not any(other in self.conflict[key] for other in taken) and self._fits(key, pending):
-                taken.append(key)
-                self._add_pending(key, pending)
-        return taken
+    def _cell_worst(self, drop, members):
+        """Each member's worst drop in volts over every scenario."""
+        return np.where(np.isfinite(drop[members]), drop[members], np.inf).max(axis=1)
 
-    def _group_worst(self, solution, members, over):
-        drops = np.where(np.isfinite(solution.drop[members]), solution.drop[members], np.inf)
+    def _worst_of(self, drop, members, over):
+        """(worst drop in volts, scenario column) of the members, over the scenarios in which each is over
+        budget when over is given."""
+        drops = np.where(np.isfinite(drop[members]), drop[members], np.inf)
         if over is not None:
             drops = np.where(over[members], drops, -np.inf)
         column = int(np.argmax(drops.max(axis=0)))
         return float(drops[:, column].max()), column
 
-    def _fix(self, groups, path, benefit, pool):
-        """Keep the shortest prefix of path, by benefit over cost, that brings every group under budget (found by
-        bisection with exact solves); returns the candidates kept, none if even the whole path fails."""
-        position = {key: row for row, key in enumerate(pool)}
-        ranked = sorted(path, key=lambda key: -benefit[position[key]] / self.cost[key])
-        ranked = self._compatible(ranked, benefit[:, None], pool)
+    def _fix(self, groups, keys, score):
+        """Keep the shortest prefix of keys, best score first and within the coupling budgets, that brings every
+        group under budget (found by bisection); returns the candidates kept, none if even all of them fail."""
+        ranked = self._state(keys, score)
         budget = self.settings.budget_v
 
         def fixed(count):
             trial = self._with(ranked[:count])
-            return all(self._group_worst(trial, members, None)[0] <= budget for members in groups)
+            return all(self._worst_of(trial.drop, members, None)[0] <= budget for members in groups)
 
         if not ranked or self._elapsed() > self.settings.seconds or not fixed(len(ranked)):
             return []

@@ -72,11 +72,13 @@ def test_report_lists_the_unfixable_cell_with_its_proof(scratch):
     path = scratch / "hotspots.rpt"
     hotspots.write_report(path, found, arrays["inst_box"], arrays["inst_name"], BUDGET, BUDGET, 1000, result.proofs)
     text = path.read_text()
-    assert "Unfixable instances" in text
-    tail = text.split("Unfixable instances", 1)[1]
+    assert "\nProofs\n" in text
+    tail = text.split("\nProofs\n", 1)[1]
     unfixable = [proof for proof in result.proofs if proof.verdict == "unfixable"]
     assert unfixable, "the boxed-in cell got no unfixable proof"
-    assert "(unfixable): x." in tail, tail
+    assert "Proof 1 (H1, unfixable): 2 cells, the worst x at 44.4 mV" in tail, tail
+    # no candidate reaches X's path: the report says so with its drop
+    assert "No legal candidate lies on their current path" in tail and "nan" not in text
 
 
 @pytest.fixture(scope="module")

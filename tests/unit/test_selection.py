@@ -133,7 +133,7 @@ def test_cell_fed_through_a_neighbour_is_not_unfixable_after_local_candidates():
     result = selection([C_BRIDGE] + C_RISERS, rounds=1, batch=1, batch_max=1).run()
     assert "y" not in unfixable(result)
     assert (drops(result.solution, "y") <= BUDGET).all() or any(
-        proof.verdict in ("fixed", "open") and NAMES.index("y") in set(int(m) for m in proof.instances)
+        proof.verdict in ("fixed", "fixable") and NAMES.index("y") in set(int(m) for m in proof.instances)
         for proof in result.proofs)
 
 

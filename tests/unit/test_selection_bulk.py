@@ -145,12 +145,29 @@ def test_crossings_of_one_guarded_net_share_one_budget(block, phase):
 
 
 def test_fixing_cells_after_selection_keeps_the_coupling_budget(block):
-    # With no rounds, every candidate in the output comes from fixing the cells over the budget.
+    # With no rounds, every candidate in the output comes from fixing the cells over the budget. Four crossings
+    # within n_slow's 1 um bring the hot group from 66.7 to 61.7 mV.
     candidates = crossing_pool(block)
-    result = selection(block, candidates, slack=SLACK, rounds=0, budget_v=0.060).run()
+    result = selection(block, candidates, slack=SLACK, rounds=0, budget_v=0.062).run()
     assert any(proof.verdict == "fixed" for proof in result.proofs)
     total = coupled(candidates, result.chosen)
     assert total < 1.0
+
+
+def test_group_fixed_only_over_a_coupling_budget_is_a_timing_trade_off(block):
+    # At 60 mV the group needs thirteen more crossings of n_slow, 2.6 um beyond its budget: the proof state
+    # holds them and reaches 55.7 mV, so the verdict is timing, with n_slow's figures, and nothing is kept.
+    candidates = crossing_pool(block)
+    result = selection(block, candidates, slack=SLACK, rounds=0, budget_v=0.060).run()
+    [proof] = result.proofs
+    assert proof.verdict == "timing"
+    assert proof.proof_v <= 0.060 < proof.allowed_v < proof.before_v
+    assert proof.kinds["coupling"] > 0 and proof.kinds["guard"] == 0
+    [trade] = proof.trade
+    assert trade.net == "n_slow" and trade.slack_ns == SLACK["n_slow"] and trade.budget_um == 1.0
+    assert trade.added_um + sum(candidate.neighbours["n_slow"] for candidate in candidates
+                                if candidate.id in proof.allowed) >= 1.0
+    assert result.chosen == []
 
 
 def test_failed_retiming_halves_the_budget_of_its_nets(block):

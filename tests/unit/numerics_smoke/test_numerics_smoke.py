@@ -140,7 +140,7 @@ def test_selection_fixes_the_rest_and_proves_a_boxed_in_cell():
     nets = network.build_supplies(info, arrays)
     counted = solver.default_counted(amps, arrays["inst_macro"])
     standard = ~arrays["inst_macro"]
-    settings = select.Settings(budget_v=0.035, target_v=0.033, rounds=40, seconds=120, proof_cells=100)
+    settings = select.Settings(budget_v=0.035, target_v=0.033, rounds=40, seconds=120, proof_groups=100)
     selection = select.Selection(nets, pool, amps, SCENARIOS, arrays["inst_box"], counted, standard, settings)
     start = selection.solution.over(0.035).any(axis=1)
     assert start[boxed] and start.sum() > 20

@@ -1,0 +1,228 @@
+"""Proof states of the groups of cells still over the block budget, each written as its own database."""
+
+import argparse
+import dataclasses
+import importlib.util
+import json
+import re
+import shutil
+import sys
+import time
+from pathlib import Path
+
+from . import candidates as candidate_rules
+from . import changes, session
+from . import odb as children
+from .runfile import InputError
+
+INDEX = "proofs.json"
+FOLDER = "proofs"
+
+
+def unfixable_limit(standard_cells):
+    """The specification's count of unfixable cells: at most five, and at most 0.01% of the standard cells."""
+    return min(5, int(standard_cells) // 10000)
+
+
+def _reroute_module():
+    # The reroute step stands in its own module; until it exists, stacks that rip a signal net stay out of
+    # every written proof state.
+    if importlib.util.find_spec(f"{__package__}.reroute") is None:
+        return None
+    from . import reroute
+    return reroute
+
+
+def build(run, model, selection, final_ids, extra, reference, rounds, log):
+    """Prove every group of standard cells over the block budget in the output and write the worst proof states.
+
+    final_ids are the candidates of the output. When they are not the selection's state (no round kept its
+    timing, so the output is the input), the selection's candidates are reverted first. extra are the
+    candidates whose stacks rip signal nets and so never reached the selection; they take part in the proofs
+    once spaced, kept inside their straps and coupled as the driver does for the others. reference is the
+    input's timing, for the slack of the guarded nets, and rounds the driver's round figures, for the losses of
+    the reverts. The proof states of the unfixable groups, worst first, are written as proofs/NAME/changes.jsonl
+    and augmented.odb in the run folder, as many as the specification's count of unfixable cells plus one, and
+    proofs.json indexes every proof. Returns the proofs (hotspots.Proof).
+    """
+    started = time.monotonic()
+    snapshot = model.snapshot
+    folder = run.output / FOLDER
+    if folder.exists():
+        shutil.rmtree(folder)
+    if set(final_ids) != set(selection.chosen):
+        if final_ids:
+            raise session.SessionError("the output's candidates are not the selection's state, so no proof can be built")
+        if selection.chosen:
+            selection.remove(list(selection.chosen), "timing")
+    prepared = _prepare(snapshot, extra)
+    proofs = selection.prove(extra=prepared, pairs=lambda found: candidate_rules.conflicts(snapshot, found), fix=False,
+                             exact=True)
+    _explain(proofs, snapshot, reference, rounds)
+
+    standard = int(model.standard.sum())
+    limit = unfixable_limit(standard)
+    written = [proof for proof in proofs if proof.verdict == "unfixable"][:limit + 1]
+    reroute = _reroute_module()
+    for number, proof in enumerate(written, 1):
+        proof.name = f"proof{number}"
+        _write(run, snapshot, selection, proof, folder / proof.name, reroute, log)
+    index = {"budget_mv": run.block_budget_mv, "standard_cells": standard, "unfixable_limit": limit,
+             "reroutes": reroute is not None, "proofs": [_entry(proof, model.names) for proof in proofs]}
+    (run.output / INDEX).write_text(json.dumps(index, indent=1) + "\n")
+    log(f"{len(proofs)} proofs, {len(written)} proof states written for the judge, in "
+        f"{time.monotonic() - started:.0f} s")
+    return proofs
+
+
+def _prepare(snapshot, extra):
+    """The extra candidates as the driver prepares its own: stacks too close to their own cuts or with pads past
+    their straps dropped, and the coupling to signal nets counted."""
+    if not extra:
+        return []
+    from .driver import _couple, _own_cuts_apart, _pads_inside
+
+    spaced = [_own_cuts_apart(candidate) for candidate in extra]
+    kept = [candidate for candidate in (one and _pads_inside(one) for one in spaced) if candidate is not None]
+    _couple(snapshot, kept)
+    return kept
+
+
+def _explain(proofs, snapshot, reference, rounds):
+    """Fill each trade-off's slack from the input's timing and each revert's loss from the round figures."""
+    from .driver import _slack
+
+    slack = _slack(reference) if reference else {}
+    protected = {net["name"] for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"}
+    for proof in proofs:
+        for entry in proof.trade:
+            entry.clock = entry.net in protected
+            entry.slack_ns = slack.get(entry.net)
+        proof.losses = [_loss(rounds[number]) for number in proof.reverts if number < len(rounds)]
+
+
+def _loss(entry):
+    parts = []
+    for mode, corner, figure, before, after, worse in entry.get("worse_figures", []):
+        if not worse:
+            continue
+        if figure.endswith("_ns"):
+            name = figure[:-3].replace("_", " ")
+            parts.append(f"{name} in {mode} at the {corner} corner went from {1e3 * before:.1f} to {1e3 * after:.1f} ps")
+        else:
+            parts.append(f"{figure.replace('_', ' ')} in {mode} at the {corner} corner went from {before} to {after}")
+    if not parts:
+        return f"round {entry['round']} found {entry.get('worse_endpoints', 0)} worse endpoints"
+    return f"in round {entry['round']}, " + " and ".join(parts)
+
+
+def _write(run, snapshot, selection, proof, folder, reroute, log):
+    """The output's change list with the proof state's candidates after it, applied to the input."""
+    folder.mkdir(parents=True, exist_ok=True)
+    output = changes.read(run.output / "changes.jsonl")
+    added = [selection.candidates[key] for key in proof.state]
+    plain = [candidate for candidate in added if not candidate.rips]
+    ripping = [candidate for candidate in added if candidate.rips]
+    path = folder / "changes.jsonl"
+    kept, outcome = [], None
+    if ripping and reroute is not None:
+        _write_list(path, output, plain)
+        staged = _apply(run, path, folder / "before_reroute", log)
+        outcome = reroute.route(staged, ripping, set(), folder / "reroute")
+        dropped = set(outcome.dropped)
+        kept = [candidate for candidate in ripping if candidate.id not in dropped]
+    _write_list(path, output, plain + kept, outcome)
+    _apply(run, path, folder, log)
+    proof.database = str(Path(FOLDER) / folder.name / "augmented.odb")
+    proof.left_out = len(ripping) - len(kept)
+    log(f"proof state {proof.name} of proof {proof.group}: {len(added) - proof.left_out} of its {len(added)} "
+        f"candidates added to the output, {proof.left_out} left out for want of a reroute")
+
+
+def _write_list(path, output, added, outcome=None):
+    known = [record["name"] for record in output.via_defs]
+    first = max((record["id"] for record in output.records if "id" in record), default=0) + 1
+    via_defs, records = changes.candidate_records(added, first, known)
+    if outcome is not None:
+        records = _with_reroutes(records, outcome)
+    changes.write(path, output.header, [*output.via_defs, *via_defs], [*output.records, *records])
+
+
+def _with_reroutes(records, outcome):
+    """The records with each rerouted net's wiring right after the records of the candidate that ripped it."""
+    by_candidate = {}
+    for net, wiring in outcome.wiring.items():
+        by_candidate.setdefault(outcome.owner[net], []).append(
+            {"type": "reroute", "net": net, "candidate": outcome.owner[net], "wiring": wiring})
+    result = []
+    for number, record in enumerate(records):
+        result.append(record)
+        last = number + 1 == len(records) or records[number + 1]["candidate"] != record["candidate"]
+        if last:
+            result += by_candidate.pop(record["candidate"], [])
+    return result
+
+
+def _apply(run, change_path, folder, log):
+    folder.mkdir(parents=True, exist_ok=True)
+    code = children.run("apply", run.odb, change_path, folder, "--run", run.path, log=folder / "apply.log")
+    text = (folder / "apply.log").read_text(errors="replace")
+    if refused := re.search(r"pdnaugment: error: (.*)", text):
+        raise InputError(refused[1])
+    if code != 0:
+        raise session.SessionError(f"applying {change_path} failed (exit {code}); see {folder / 'apply.log'}")
+    return folder / "augmented.odb"
+
+
+def _entry(proof, names):
+    entry = {"name": proof.name or None, "group": proof.group, "verdict": proof.verdict, "scenario": proof.scenario,
+             "worst_instance": str(names[int(proof.instances[0])]),
+             "model_mv": {"output": round(1e3 * proof.before_v, 3), "proof": round(1e3 * proof.proof_v, 3),
+                          "allowed": round(1e3 * proof.allowed_v, 3)},
+             "candidates": {"total": proof.path, **proof.kinds, "ripping": proof.ripping},
+             "database": proof.database or None,
+             "changes": str(Path(proof.database).with_name("changes.jsonl")) if proof.database else None,
+             "left_out": proof.left_out,
+             "complete": bool(proof.database) and proof.left_out == 0,
+             "trade": [dataclasses.asdict(entry) for entry in proof.trade], "losses": list(proof.losses),
+             "cells": [{"instance": str(names[int(index)]), "output_mv": round(1e3 * float(before), 3),
+                        "proof_mv": round(1e3 * float(after), 3)}
+                       for index, before, after in zip(proof.instances, proof.cell_before_v, proof.cell_proof_v)]}
+    if proof.database and proof.left_out:
+        entry["note"] = (f"{proof.left_out} candidates of the model's proof state need a reroute that this run could "
+                         f"not build; the database lacks them, so its judged figures do not prove a cell unfixable")
+    return entry
+
+
+def load(path):
+    """The proof index (proofs.json) of a run folder or file; raises InputError when it cannot be read."""
+    path = Path(path)
+    if path.is_dir():
+        path = path / INDEX
+    try:
+        index = json.loads(path.read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise InputError(f"cannot read the proof index {path}: {error}") from None
+    if not isinstance(index.get("proofs"), list):
+        raise InputError(f"{path} holds no list of proofs")
+    return index
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="proofs", description="The proof states that a run wrote for the judge.")
+    parser.add_argument("command", choices=["names"])
+    parser.add_argument("index", help="proofs.json or its run folder")
+    arguments = parser.parse_args(argv)
+    try:
+        index = load(arguments.index)
+    except InputError as error:
+        print(f"proofs: error: {error}", file=sys.stderr)
+        return 2
+    for proof in index["proofs"]:
+        if proof.get("database"):
+            print(proof["name"])
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
