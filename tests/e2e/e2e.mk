@@ -4,8 +4,11 @@ E2E_OUT := build/router_ci/augment
 E2E_REPLAY := build/router_ci/replay
 E2E_JUDGE := build/signoff/ci_augment
 
-.PHONY: ci-e2e e2e-tool e2e-judge
-ci-e2e: e2e-tool e2e-judge
+E2E_PROOF_RUNS := build/signoff/ci_proofs
+E2E_VARIANTS := func-zero func-upper aux-zero aux-upper
+
+.PHONY: ci-e2e e2e-tool e2e-judge e2e-proofs
+ci-e2e: e2e-tool e2e-judge e2e-proofs
 
 e2e-tool: router-ci-start router-ci-vcd
 	bin/pdnaugment run $(E2E_RUN)
@@ -15,3 +18,19 @@ e2e-tool: router-ci-start router-ci-vcd
 # routing, grid and frozen bear on added metal; timing and ir are judged at full size
 e2e-judge:
 	signoff run signoff/router_ci.toml --only routing,grid,frozen -D odb=$(E2E_OUT)/augmented.odb --out $(E2E_JUDGE)
+
+# each proof state that the tool wrote, judged by ir in every variant; the block's own budget leaves none
+e2e-proofs:
+	names=$$(python3 -m pdnaugment.proofs names $(E2E_OUT)) || exit 1; \
+	for proof in $$names; do \
+	  $(MAKE) router-stream ODB=$(E2E_OUT)/proofs/$$proof/augmented.odb GDS=$(E2E_OUT)/proofs/$$proof/augmented.gds || exit 1; \
+	done; \
+	if [ -n "$$names" ]; then \
+	  $(MAKE) -j4 $$(for proof in $$names; do for variant in $(E2E_VARIANTS); do \
+	    echo $(E2E_PROOF_RUNS)/$$proof-$$variant/report.json; done; done) || exit 1; \
+	fi
+
+$(E2E_PROOF_RUNS)/%/report.json: $(E2E_OUT)/proofs.json
+	mkdir -p $(dir $(E2E_PROOF_RUNS)/$*)
+	signoff run signoff/router_ci.toml $(call full_ir_arguments,$(E2E_OUT)/proofs/$(call proof_name,$*)/augmented.odb,$(E2E_OUT)/proofs/$(call proof_name,$*)/augmented.gds,$(call proof_variant,$*)) \
+	  --out $(E2E_PROOF_RUNS)/$* > $(E2E_PROOF_RUNS)/$*.log 2>&1; test -s $@ || { tail -5 $(E2E_PROOF_RUNS)/$*.log; exit 1; }

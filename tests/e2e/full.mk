@@ -1,4 +1,5 @@
-# Full-size results from committed files: the router's start, the owner's baseline, the tool's output and the bars.
+# Full-size results from committed files: the router's start, the owner's baseline, the tool's output, its proof
+# states and the bars.
 # Each judged run has its own --out folder and is a target of its own, so `make full` runs them side by side and
 # redoes only what is missing or older than its inputs. A judged run that fails a check still counts as made once
 # its report exists: the bars read the verdicts.
@@ -63,7 +64,32 @@ $(FULL_JUDGE)/output-%/report.json: $(FULL_OUT)/augmented.gds
 $(FULL_JUDGE)/output-checks/report.json: $(FULL_OUT)/augmented.gds
 	$(call full_signoff,$(FULL_JUDGE)/output-checks,--only timing,routing,grid,frozen,drc,lvs -D odb=$(FULL_OUT)/augmented.odb -D gds=$(FULL_OUT)/augmented.gds)
 
-runs/router-bars.md: $(FULL_REPORTS)
+# Proof states. The tool writes the worst unfixable groups' states under proofs/ in its run folder and names them in
+# proofs.json, so their names are known only once it has run: a second make call streams each one, a third judges it
+# by ir in every variant. A run that fails still counts as made once its report exists.
+FULL_PROOF_RUNS := $(FULL_JUDGE)/proofs
+proof_name = $(firstword $(subst -, ,$(1)))
+proof_variant = $(patsubst $(call proof_name,$(1))-%,%,$(1))
+
+$(FULL_OUT)/proofs.json: $(FULL_OUT)/figures.json ;
+
+$(FULL_OUT)/proofs/%/augmented.gds: $(FULL_OUT)/proofs.json
+	$(MAKE) router-stream ODB=$(FULL_OUT)/proofs/$*/augmented.odb GDS=$@
+
+$(FULL_PROOF_RUNS)/%/report.json: $(FULL_OUT)/proofs.json
+	$(call full_signoff,$(FULL_PROOF_RUNS)/$*,$(call full_ir_arguments,$(FULL_OUT)/proofs/$(call proof_name,$*)/augmented.odb,$(FULL_OUT)/proofs/$(call proof_name,$*)/augmented.gds,$(call proof_variant,$*)))
+
+$(FULL_PROOF_RUNS)/judged.stamp: $(FULL_OUT)/proofs.json
+	names=$$(python3 -m pdnaugment.proofs names $<) || exit 1; \
+	if [ -n "$$names" ]; then \
+	  $(MAKE) -j$(FULL_JOBS) $$(for proof in $$names; do echo $(FULL_OUT)/proofs/$$proof/augmented.gds; done) && \
+	  $(MAKE) -j$(FULL_JOBS) $$(for proof in $$names; do for variant in $(FULL_VARIANTS); do \
+	    echo $(FULL_PROOF_RUNS)/$$proof-$$variant/report.json; done; done) || exit 1; \
+	fi
+	mkdir -p $(dir $@) && touch $@
+
+runs/router-bars.md: $(FULL_REPORTS) $(FULL_PROOF_RUNS)/judged.stamp
 	python3 -m pdnaugment.bars --budget-mv $(FULL_BUDGET_MV) --out $@ \
 		$(foreach variant,$(FULL_VARIANTS),--variant $(variant):$(FULL_JUDGE)/start-$(variant):$(FULL_JUDGE)/baseline-$(variant):$(FULL_JUDGE)/output-$(variant)) \
-		--timing $(FULL_JUDGE)/start-checks $(FULL_JUDGE)/output-checks
+		--timing $(FULL_JUDGE)/start-checks $(FULL_JUDGE)/output-checks \
+		--proofs $(FULL_OUT)/proofs.json --proof-runs $(FULL_PROOF_RUNS)
