@@ -195,9 +195,9 @@ A reroute's ``wiring`` is a list of steps, each a JSON list: ``["path", layer, w
 Outputs
 ~~~~~~~
 
-The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``hotspots.rpt``, ``hotspots.csv``, ``figures.json`` and ``run.log``, and the work folder ``work/`` with the snapshots and the child sessions' scripts and logs.
+The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``hotspots.rpt``, ``hotspots.csv``, ``figures.json``, ``proofs.json`` and ``run.log``, the proof states in ``proofs/`` (see Unfixable cells), and the work folder ``work/`` with the snapshots and the child sessions' scripts and logs.
 
-``hotspots.csv`` has the header ``hotspot,scenario,net,instances,worst_instance,x_um,y_um,drop_mv,budget_mv,reason,evidence``. ``drop_mv`` is the worst instance drop (VDD drop plus VSS rise) of the group. ``reason`` is one of ``feed``, ``no_track``, ``keep_out``, ``protected``, ``timing``, ``landing``, ``rail``, and ``evidence`` is a short free text of the figures behind it. ``hotspots.rpt`` gives the same in prose, worst first, and lists the instances that the run declared unfixable with their proof.
+``hotspots.csv`` has the header ``hotspot,scenario,net,instances,worst_instance,x_um,y_um,drop_mv,budget_mv,reason,evidence``. ``drop_mv`` is the worst instance drop (VDD drop plus VSS rise) of the group. ``reason`` is one of ``feed``, ``no_track``, ``keep_out``, ``protected``, ``timing``, ``landing``, ``rail``, and ``evidence`` is a short free text of the figures behind it. ``hotspots.rpt`` gives the same in prose, worst first, and then the proof of every group of cells still over the block budget.
 
 ``figures.json`` holds, for the input and for each round, every scenario's worst drop on each net and worst instance drop in millivolts, the count of standard cells over the block budget, the shapes and vias added, and the run time.
 
@@ -237,12 +237,36 @@ Selection ends when the best available batch improves neither any scenario's wor
 Unfixable cells
 ~~~~~~~~~~~~~~~
 
-A cell stays in the objective until selection has ended, however little the metal near it helps. For each standard cell that is then still above the block budget in some scenario, the tool builds a proof state. It adds to the final state every candidate that the rules allow along the cell's whole current path from the feed pins, reroutes that the rules permit included. The current path is every branch of the network that carries at least 1% of a unit current drawn at the cell, taken from the adjoint solve, grown by one stock grid pitch (5.4 um). If the cell is still above the block budget in the solved proof state, that state is written as its own database and change list and judged by ``ir`` in all four variants. The cell is listed as unfixable only when the judged proof state also leaves it above the block budget. Its entry in ``hotspots.rpt`` names the proof run and the reason. A proof state is never the tool's output.
+A cell stays in the objective until selection has ended, however little the metal near it helps. The standard cells that are then still above the block budget in some scenario are grouped as hot spots are, and the tool builds a proof state for each group, worst groups first. A cell's current path is every branch of the network that carries at least 1% of a unit current drawn at the cell, taken from a transfer solve, grown by one stock grid pitch (5.4 um). A group's path is the union of its cells' paths, traced from one cell in each grid pitch, worst first. The proof state adds to the final state every candidate on that path that the rules allow beside the chosen metal, and where two of them conflict, the one with more benefit to the group over its cost. The rules are the geometry's, the keep-outs, the protected nets and the reserved landings. A candidate refused only by the slack guard, by a coupling budget or by a revert after re-timing is legal metal and is in the proof state, and so is a candidate whose via stack rips a signal net, with its reroute. Proof states are built as the judge's solver builds its network.
+
+Each cell of a group then has one of three outcomes in the tool's model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - in the tool's model
+     - what follows
+   * - unfixable
+     - still above the block budget in some scenario in the proof state
+     - the proof state is written for the judge
+   * - timing
+     - under the budget in the proof state, but not without the metal refused for slack
+     - the hot spot's reason is ``timing``, and ``hotspots.rpt`` calls it a timing trade-off
+   * - fixable
+     - under the budget with allowed metal alone
+     - each round's selection keeps that metal where it needs no reroute, before re-timing, and a fixable cell left in the output counts against the bar
+
+For a timing trade-off, ``hotspots.rpt`` gives the worst cell's drop with and without the refused metal, the guarded nets that the metal would touch with their slack, the coupled length that it would add and their budgets, and for metal that a revert took out, the re-timing figures that caused the revert. A group whose path holds no legal candidate at all is stated as such, with its drop.
+
+The proof states of the groups with unfixable cells are written worst first, one more than the count of unfixable cells under Targets allows (five on the router). Each is the output's change list followed by the proof's candidates, applied to the input, in ``proofs/NAME/changes.jsonl`` and ``augmented.odb`` of the run folder. ``proofs.json`` lists every proof: its cells with their drops in the output and in the proof state, its scenario, the group's worst drop without and with the proof metal and with its allowed part alone, its candidates by kind (free, needing a reroute, refused by the slack guard, over a coupling budget, reverted), and the database where one was written. A proof state is never the tool's output.
+
+Judging is outside the tool. Each written proof state is judged by ``ir`` in all four variants, each in a fresh process with its own output folder. The bars script reads those voltage files and lists a cell as unfixable only where it is above the block budget in the output and its judged proof state also leaves it above the budget in some variant. It lists at most the count under Targets, worst first, and every other cell above the budget in the output counts against the bar. The script's output says which proof states were judged and which were not. A proof state whose database lacks candidates of the model's proof state, because their reroutes could not be built, says so in ``proofs.json`` and lists no cell.
 
 Hot spots
 ~~~~~~~~~
 
-A hot spot is a group of standard cells above the internal target in some scenario. Cells that lie within one stock grid pitch of each other belong to the same group. Each group gets one main reason from the list under Outputs, with the figures behind it.
+A hot spot is a group of standard cells above the internal target in some scenario. Cells that lie within one stock grid pitch of each other belong to the same group. The cells of a group that its proof finds to be a timing trade-off (see Unfixable cells) form a hot spot of their own, whose reason is ``timing``. Each group gets one main reason from the list under Outputs, with the figures behind it.
 
 Grid and geometry
 -----------------

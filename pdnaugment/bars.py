@@ -114,7 +114,7 @@ def judged_proofs(index, runs, variants, output_drops, budget_mv):
     for proof in index["proofs"]:
         name = proof.get("name")
         cells = [entry["instance"] for entry in proof.get("cells", [])]
-        label = name or f"group proof {proof['group']}"
+        label = name or f"model proof {proof['group']}"
         if not proof.get("database"):
             table.append((label, len(cells), f"{proof['verdict']} in the model, no database written",
                           f"model {proof['model_mv']['output']:.1f} -> {proof['model_mv']['proof']:.1f} mV"))

@@ -167,7 +167,8 @@ def find(solution, networks, inst_box, inst_names, threshold_v, budget_v, dbu, r
     """Hot spots, worst first.
 
     A hot spot is a group of counted standard cells whose instance drop exceeds threshold_v (the internal
-    target) in some scenario, cells within gap_um (one stock grid pitch) of each other being one group. Its reason comes from where the drop of its worst instance lies (nearest node
+    target) in some scenario, cells within gap_um (one stock grid pitch) of each other being one group, and
+    the cells of a group whose proof has verdict timing a hot spot of their own. Its reason comes from where the drop of its worst instance lies (nearest node
     at upper_level and above against the rest: feed or rail) and from the refusals whose box meets the group
     grown by reach_um on that side of the grid (upper layers for feed, lower layers and landings for rail). A
     proof with verdict timing makes the reason timing, and one with verdict unfixable sets the timing
@@ -177,11 +178,15 @@ def find(solution, networks, inst_box, inst_names, threshold_v, budget_v, dbu, r
     layer_level = layer_level or {}
     over = solution.over(threshold_v)
     hot = over.any(axis=1)
-    groups = group_cells(inst_box, hot, int(gap_um * dbu))
     proof_of = {}
     for proof in proofs:
         for instance in proof.instances:
             proof_of[int(instance)] = proof
+    groups = []
+    for members in group_cells(inst_box, hot, int(gap_um * dbu)):
+        # cells that only metal refused for slack would fix are a timing trade-off, whatever their neighbours are
+        timing = np.array([int(member) in proof_of and proof_of[int(member)].verdict == "timing" for member in members])
+        groups += [members[timing], members[~timing]] if 0 < timing.sum() < len(members) else [members]
     reach = int(reach_um * dbu)
     trees = {}
     drops = np.where(np.isfinite(solution.drop), solution.drop, np.inf)

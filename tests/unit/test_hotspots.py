@@ -136,3 +136,20 @@ def test_candidates_refused_for_slack_give_the_timing_reason():
     found = hotspots.find(solution, networks, arrays["inst_box"], arrays["inst_name"], BUDGET, BUDGET, 1000,
                           refusals=refused)
     assert [spot.reason for spot in found] == ["timing"]
+
+
+def test_timing_part_of_a_group_is_its_own_hot_spot_with_the_timing_reason():
+    # The four A cells form one group. Its proof finds the two nearest the feed fixable only with metal refused
+    # for slack, and the other two still over budget: the first two are a timing trade-off of their own.
+    networks, solution, arrays = start()
+    only_a = np.array([name.startswith("a") for name in NAMES])
+    solution = dataclasses.replace(solution, standard=only_a)
+    index = {name: NAMES.index(name) for name in NAMES}
+    still = hotspots.Proof(1, np.array([index["a35000"], index["a30000"]]), "unfixable", 0.03, 0.025, 0.03, BUDGET, 3)
+    trade = hotspots.Proof(2, np.array([index["a25000"], index["a20000"]]), "timing", 0.03, 0.019, 0.025, BUDGET, 3)
+    found = hotspots.find(solution, networks, arrays["inst_box"], arrays["inst_name"], BUDGET, BUDGET, 1000,
+                          proofs=[still, trade])
+    assert len(found) == 2
+    reasons = {frozenset(NAMES[int(member)] for member in spot.instances): spot.reason for spot in found}
+    assert reasons[frozenset({"a20000", "a25000"})] == "timing"
+    assert reasons[frozenset({"a30000", "a35000"})] != "timing"
