@@ -155,19 +155,21 @@ def test_fixing_cells_after_selection_keeps_the_coupling_budget(block):
 
 
 def test_group_fixed_only_over_a_coupling_budget_is_a_timing_trade_off(block):
-    # At 60 mV the group needs thirteen more crossings of n_slow, 2.6 um beyond its budget: the proof state
-    # holds them and reaches 55.7 mV, so the verdict is timing, with n_slow's figures, and nothing is kept.
+    # At 60 mV the hot group needs thirteen more crossings of n_slow, 2.6 um beyond its budget: its proof state
+    # holds them and brings every cell under 60 mV. The cells that the four crossings within the budget already
+    # fix are kept fixed; the others, up to 66.7 mV, are a timing trade-off with n_slow's figures.
     candidates = crossing_pool(block)
     result = selection(block, candidates, slack=SLACK, rounds=0, budget_v=0.060).run()
-    [proof] = result.proofs
-    assert proof.verdict == "timing"
+    assert {proof.verdict for proof in result.proofs} == {"timing", "fixed"}
+    [proof] = [proof for proof in result.proofs if proof.verdict == "timing"]
     assert proof.proof_v <= 0.060 < proof.allowed_v < proof.before_v
     assert proof.kinds["coupling"] > 0 and proof.kinds["guard"] == 0
     [trade] = proof.trade
     assert trade.net == "n_slow" and trade.slack_ns == SLACK["n_slow"] and trade.budget_um == 1.0
     assert trade.added_um + sum(candidate.neighbours["n_slow"] for candidate in candidates
                                 if candidate.id in proof.allowed) >= 1.0
-    assert result.chosen == []
+    assert coupled(candidates, result.chosen) < 1.0
+    assert (result.solution.drop[proof.instances] > 0.060).any(axis=1).all()
 
 
 def test_failed_retiming_halves_the_budget_of_its_nets(block):
