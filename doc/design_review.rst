@@ -75,8 +75,8 @@ Before any design work, the method was worked through on concrete inputs on whic
    * - R13
      - A cell in a region fed through a busy neighbour is declared unfixable once the free tracks near it are used up, and leaves the objective. Straps along its current path nearer the feed pins would still bring it under the budget, so a fixable cell is listed.
      - high
-     - Cells stay in the objective until selection ends. The proof then adds every legal candidate along the cell's whole current path from the feed pins, reroutes included, and the cell is listed only if the judged proof state still leaves it over the budget.
-     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; on the full router the proofs of the 40 worst cells found no path candidate that the slack guard allows and stayed open, and the judged proof state is not built
+     - Cells stay in the objective until selection ends. The proof of each group of cells still over the budget then adds every legal candidate along the group's whole current path from the feed pins, including those refused by the slack guard, over a coupling budget or reverted after re-timing, and those that need a reroute. A cell that only the metal refused for slack brings under the budget is a timing trade-off, not unfixable. The worst proof states are written as their own databases, and a cell is listed only if signoff's run of its proof state still leaves it over the budget, at most the specification's count.
+     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; ``tests/unit/test_selection_bulk.py``, a group fixed only beyond a coupling budget reported as a timing trade-off; ``tests/unit/test_bars_proofs.py``, cells listed only from a complete judged proof state. On the reduced router at a lowered budget, one proof state was written and judged in four variants (run record "Proof states on the reduced router"), but it lacks the stacks that need a reroute, so it lists no cell. The full router's proof states are not yet judged
    * - R14
      - The worst cell of every scenario is boxed in, so no batch lowers any worst drop by more than the floor. Selection stops while hundreds of cells elsewhere are still over the budget and straps would fix them.
      - high

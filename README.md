@@ -26,7 +26,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
     make faults      # planted faults, each must be caught
     make ci          # what CI runs: unit tests, planted faults, and the tool end to end on the reduced router
 
-`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape, and judges the output with `signoff run --only routing,grid,frozen`.
+`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape, and judges the output with `signoff run --only routing,grid,frozen` and each proof state that the tool wrote with `--only ir` in four variants (at the block's own budget it writes none).
 
 `make full` rebuilds every full-size result from committed files: the router's start, its judged figures in four `ir` variants, the owner's baseline, the tool's output and the bars. It is not part of CI.
 
@@ -58,7 +58,7 @@ in 39 minutes on a loaded machine.
 4. The reduced router's start has no standard cell over the block budget, so the cells-over-budget bar says nothing on the CI block. The full start has many (design review R10 holds there).
 5. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its stock flow takes about 27 minutes on 4 cores, 18 of them in detailed routing, against the 8 asked. CI's end-to-end part therefore runs past CI's 20-minute aim (the last CI run took 37 minutes).
 6. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
-7. An unfixable proof is decided in the tool's model only. Writing each proof state as its own database and having signoff judge it, as the specification asks before a cell is listed, is not built.
+7. Unfixable proofs are written as their own databases and judged outside the tool (`make e2e-proofs`, and the proof runs of `make full`), and the bars script lists a cell only from its judged proof state. Reroutes are not built, so a proof state whose model proof holds stacks that rip a signal net is written without them, says so in `proofs.json` and lists no cell. The full router's proof states have not been built or judged with this code. On the reduced router, one proof state was judged in four variants at a lowered budget (run record "Proof states on the reduced router"), and it lacked 32 such stacks.
 8. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow.
 9. Added metal raises the capacitance of signal and clock wires that the tool's coupling model counts as barely touched. On the full router a clock trunk net with 0.25 um of counted crossings gained 0.23 fF, and a path with 3 ps of slack lost 1.1 ps (run record "Tool on the full router"). The model now counts metal up to three layers away, weighed by distance, but it is still an estimate, and re-timing decides.
 10. The input's own timing traces only the endpoints under the guard over zero. The paths of a check whose worst slack is large, such as recovery at +276 ps on the full router, are guarded only once a re-timing round finds them worse.
