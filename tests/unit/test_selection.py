@@ -141,3 +141,35 @@ def test_bridge_alone_does_not_fix_the_cell_behind_a_neighbour():
     result = selection([C_BRIDGE]).run()
     assert (drops(result.solution, "y") > BUDGET).all()
     assert "y" in unfixable(result)
+
+
+def test_metal_reverted_after_retiming_makes_a_timing_trade_off(tmp_path):
+    # Every candidate around Y and its neighbours goes back after a re-timing round. The proof puts them back:
+    # Y and the N cells come under the budget only with that metal, so they are a timing trade-off that names
+    # the round's loss, while X stays unfixable.
+    from pdnaugment import hotspots, proofs
+
+    chooser = selection(A_RISERS + C_RISERS + [C_BRIDGE] + DEAD)
+    chooser.run()
+    chooser.remove([candidate.id for candidate in C_RISERS] + [C_BRIDGE.id])
+    found = chooser.prove(fix=False, exact=True)
+    verdicts = {NAMES[int(member)]: proof.verdict for proof in found for member in proof.instances}
+    assert verdicts["x"] == "unfixable"
+    assert {verdicts[name] for name in ("y", "n8000", "n16000")} == {"timing"}
+    trade = [proof for proof in found if proof.verdict == "timing"]
+    assert all(proof.reverts == [0] and proof.kinds["reverted"] > 0 for proof in trade)
+    assert all(proof.proof_v <= BUDGET < proof.allowed_v for proof in trade)
+
+    round_one = {"round": 1, "worse_endpoints": 2,
+                 "worse_figures": [["func", "slow", "recovery_wns_ns", 0.276304, 0.275085, True]]}
+    for proof in trade:
+        proof.losses = [proofs._loss(round_one)]
+    info, arrays = geometry()
+    spots = hotspots.find(chooser.solution, chooser.networks, arrays["inst_box"], arrays["inst_name"], BUDGET, BUDGET,
+                          1000, proofs=found)
+    assert {spot.reason for spot in spots if "y" in {NAMES[int(member)] for member in spot.instances}} == {"timing"}
+    hotspots.write_report(tmp_path / "hotspots.rpt", spots, arrays["inst_box"], arrays["inst_name"], BUDGET, BUDGET,
+                          1000, found)
+    text = (tmp_path / "hotspots.rpt").read_text()
+    assert "timing trade-off" in text
+    assert "reverted after re-timing: in round 1, recovery wns in func at the slow corner went from 276.3 to 275.1 ps" in text
