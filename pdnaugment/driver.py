@@ -594,12 +594,12 @@ def run(run_path):
         final = result.solution
     for name in ("augmented.odb", "augmented.def", "changes.jsonl"):
         shutil.copyfile(accepted_folder / name, run.output / name)
+    proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
+                          figures["rounds"], log)
     figures["output"] = _figures(final, budget_v)
     figures["shapes"] = sum(len(candidate.straps) for candidate in accepted)
     figures["vias"] = sum(len(candidate.vias) for candidate in accepted)
     figures["seconds"] = round(time.monotonic() - log.started, 1)
-    proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
-                          figures["rounds"], log)
     found = _write_hotspots(run, model, final, run.output, selection.refusals(), proved)
     (run.output / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
     log(f"output: {json.dumps(figures['output'])}")

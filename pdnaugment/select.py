@@ -814,16 +814,18 @@ class Selection:
                 unit[nodes[chunk], np.arange(len(chunk))] = 1.0
                 potential = np.nan_to_num(solver_.solve_nodes(unit))
                 flow = network.edge_g[:, None] * np.abs(potential[network.edge_a] - potential[network.edge_b])
-                for column, cell in enumerate(chunk):
-                    branches = np.flatnonzero(flow[:, column] >= settings.path_share)
-                    if len(branches) == 0:
-                        continue
-                    a, b = network.xy[network.edge_a[branches]], network.xy[network.edge_b[branches]]
-                    path = np.column_stack([np.zeros(len(branches), np.int64), np.minimum(a[:, 0], b[:, 0]) - grow,
-                                            np.minimum(a[:, 1], b[:, 1]) - grow, np.maximum(a[:, 0], b[:, 0]) + grow,
-                                            np.maximum(a[:, 1], b[:, 1]) + grow])
-                    met, _ = _RectIndex(path, max(grow, 1) * 4).overlapping(boxes[net])
-                    result[owner[cell]].update(keys[net][index] for index in np.unique(met))
+                # the grown branches of every traced cell of the chunk, in one index
+                branches, columns = np.nonzero(flow >= settings.path_share)
+                if len(branches) == 0:
+                    continue
+                a, b = network.xy[network.edge_a[branches]], network.xy[network.edge_b[branches]]
+                path = np.column_stack([np.zeros(len(branches), np.int64), np.minimum(a[:, 0], b[:, 0]) - grow,
+                                        np.minimum(a[:, 1], b[:, 1]) - grow, np.maximum(a[:, 0], b[:, 0]) + grow,
+                                        np.maximum(a[:, 1], b[:, 1]) + grow])
+                met, rect = _RectIndex(path, max(grow, 1) * 4).overlapping(boxes[net])
+                groups_met = owner[chunk[columns[rect]]]
+                for group in np.unique(groups_met).tolist():
+                    result[group].update(keys[net][index] for index in np.unique(met[groups_met == group]).tolist())
         return [[key for key in pool if key in found] for found in result]
 
     def _group_benefits(self, groups, over, keys):
