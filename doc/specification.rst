@@ -237,7 +237,7 @@ Selection ends when the best available batch improves neither any scenario's wor
 Unfixable cells
 ~~~~~~~~~~~~~~~
 
-A cell stays in the objective until selection has ended, however little the metal near it helps. The standard cells that are then still above the block budget in some scenario are grouped as hot spots are, and the tool builds a proof state for each group, worst groups first. A cell's current path is every branch of the network that carries at least 1% of a unit current drawn at the cell, taken from a transfer solve, grown by one stock grid pitch (5.4 um). A group's path is the union of its cells' paths, traced from one cell in each grid pitch, worst first. The proof state adds to the final state every candidate on that path that the rules allow beside the chosen metal, and where two of them conflict, the one with more benefit to the group over its cost. The rules are the geometry's, the keep-outs, the protected nets and the reserved landings. A candidate refused only by the slack guard, by a coupling budget or by a revert after re-timing is legal metal and is in the proof state, and so is a candidate whose via stack rips a signal net, with its reroute. Proof states are built as the judge's solver builds its network.
+A cell stays in the objective until selection has ended, however little the metal near it helps. The standard cells that are then still above the block budget in some scenario are grouped as hot spots are, and the tool builds a proof state for each group, worst groups first. A cell's current path is every branch of the network that carries at least 1% of a unit current drawn at the cell, taken from a transfer solve, grown by one stock grid pitch (5.4 um). A group's path is the union of its cells' paths, traced from one cell in each grid pitch, worst first, and from at most 128 cells. At most twelve groups are proved, and any further group is reported as not proved, so its cells count against the bar. The proof state adds to the final state every candidate on that path that the rules allow beside the chosen metal, and where two of them conflict, the one with more benefit to the group over its cost. The rules are the geometry's, the keep-outs, the protected nets and the reserved landings. A candidate refused only by the slack guard, by a coupling budget or by a revert after re-timing is legal metal and is in the proof state, and so is a candidate whose via stack rips a signal net, with its reroute. Proof states are built as the judge's solver builds its network.
 
 Each cell of a group then has one of three outcomes in the tool's model.
 
