@@ -80,8 +80,9 @@ class Proof:
     slack refusal set aside, and added those that a fix kept. trade
     holds a Trade for each guarded net that the refused metal touches, reverts the numbers of the re-timing
     reverts that took some of it out, and losses the figures of those rounds. name and database are set once
-    the state is written as its own database, and left_out counts the candidates of the state that the
-    database lacks, because their stacks need a reroute that the run could not build.
+    the state is written as its own database, left_out counts the candidates of the state that the database
+    lacks, because their stacks need a reroute that the run could not build, and written_v is then the group's
+    worst drop in the tool's model of the database as written.
     """
 
     group: int
@@ -106,6 +107,7 @@ class Proof:
     name: str = ""
     database: str = ""
     left_out: int = 0
+    written_v: float = None
 
 
 def group_cells(inst_box, members, gap):
@@ -339,6 +341,8 @@ def _proof_text(proof, where, cells, budget_v):
             if proof.left_out:
                 body += (f" That database lacks {proof.left_out} candidates of the state whose stacks need a reroute, "
                          f"so it is not a complete proof and cannot list a cell as unfixable.")
+                if proof.written_v is not None:
+                    body += f" Without them the model reaches {1e3 * proof.written_v:.2f} mV."
         else:
             body += " No database of the state was written, so none of its cells can be listed unfixable."
         body += " Its cells are listed unfixable only where the judged proof state leaves them over the budget."

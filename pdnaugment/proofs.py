@@ -135,6 +135,8 @@ def _write(run, snapshot, selection, proof, folder, reroute, log):
     _apply(run, path, folder, log)
     proof.database = str(Path(FOLDER) / folder.name / "augmented.odb")
     proof.left_out = len(ripping) - len(kept)
+    if proof.left_out:
+        proof.written_v = selection.worst_with([candidate.id for candidate in plain + kept], proof.instances)
     log(f"proof state {proof.name} of proof {proof.group}: {len(added) - proof.left_out} of its {len(added)} "
         f"candidates added to the output, {proof.left_out} left out for want of a reroute")
 
@@ -178,7 +180,8 @@ def _entry(proof, names):
     entry = {"name": proof.name or None, "group": proof.group, "verdict": proof.verdict, "scenario": proof.scenario,
              "worst_instance": str(names[int(proof.instances[0])]),
              "model_mv": {"output": round(1e3 * proof.before_v, 3), "proof": round(1e3 * proof.proof_v, 3),
-                          "allowed": round(1e3 * proof.allowed_v, 3)},
+                          "allowed": round(1e3 * proof.allowed_v, 3),
+                          "written": None if proof.written_v is None else round(1e3 * proof.written_v, 3)},
              "candidates": {"total": proof.path, **proof.kinds, "ripping": proof.ripping},
              "database": proof.database or None,
              "changes": str(Path(proof.database).with_name("changes.jsonl")) if proof.database else None,

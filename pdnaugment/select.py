@@ -675,6 +675,11 @@ class Selection:
         self.log("proof verdicts: " + ", ".join(f"{count} {verdict}" for verdict, count in sorted(verdicts.items())))
         return proofs
 
+    def worst_with(self, keys, members):
+        """The members' worst drop in volts over every scenario once keys are added to the current state, built as
+        the judge's solver builds it."""
+        return self._worst_of(self._proof_drop(list(keys), {}, True), members, None)[0]
+
     def _proof_line(self, proof):
         head = (f"proof {proof.group}: {len(proof.instances)} cells, worst {1e3 * proof.before_v:.2f} mV in "
                 f"{proof.scenario} at cell {int(proof.instances[0])}")
