@@ -35,8 +35,8 @@ an earlier run of the same code but for the report's wording, whose change lists
 | aux-upper | 11.9 mV | 11.4 mV | 702 |
 
 The model had put the proof state's worst cell at 11.48 mV. The judged 12.44 mV is higher because the database
-lacks the 32 candidates whose stacks rip signal nets: a later run of the same code (commit 9d6b7de with the written
-state's figure added), whose change lists are the same record for record, puts the database as written at 12.49 mV
+lacks the 32 candidates whose stacks rip signal nets: a later run with the code of commit 843b6df, whose change
+lists are the same record for record, puts the database as written at 12.49 mV
 in the model. The bars script does not count this state as a proof:
 
     | proof1 | 1181 | judged, but not a proof: 32 candidates that need a reroute are not in its database | worst of its cells func-zero 11.1 mV, func-upper 12.4 mV, aux-zero 10.0 mV, aux-upper 11.4 mV |
