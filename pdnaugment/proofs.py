@@ -128,7 +128,11 @@ def _write(run, snapshot, selection, proof, folder, reroute, log):
     if ripping and reroute is not None:
         _write_list(path, output, plain)
         staged = _apply(run, path, folder / "before_reroute", log)
-        outcome = reroute.route(staged, ripping, set(), folder / "reroute")
+        # The slack guard is no rule of the proof, but protected nets are never ripped, and the output's own
+        # reroutes stand in every session.
+        protected = {net["name"] for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"}
+        standing = {record["net"]: record["wiring"] for record in output.shapes("reroute")}
+        outcome = reroute.route(staged, ripping, protected, folder / "reroute", log=log, keep=standing)
         dropped = set(outcome.dropped)
         kept = [candidate for candidate in ripping if candidate.id not in dropped]
     _write_list(path, output, plain + kept, outcome)
@@ -147,6 +151,9 @@ def _write_list(path, output, added, outcome=None):
     via_defs, records = changes.candidate_records(added, first, known)
     if outcome is not None:
         records = _with_reroutes(records, outcome)
+        known += [record["name"] for record in via_defs]
+        via_defs += [{key: record[key] for key in changes.FIELDS["via_def"]} for record in outcome.via_defs
+                     if record["name"] not in known]
     changes.write(path, output.header, [*output.via_defs, *via_defs], [*output.records, *records])
 
 

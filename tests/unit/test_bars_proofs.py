@@ -89,3 +89,35 @@ def test_names_lists_the_written_proof_states(tmp_path, capsys):
     assert proofs.main(["names", str(tmp_path)]) == 0
     assert capsys.readouterr().out.split() == ["proof1"]
     assert proofs.main(["names", str(tmp_path / "missing")]) == 2
+
+
+def test_proof_change_list_puts_each_reroute_after_its_candidate(tmp_path):
+    # The output's list, then the proof's candidates; a reroute's wiring follows the records of the candidate
+    # that ripped its net, and the router's new via definition joins the list's.
+    from types import SimpleNamespace
+
+    from pdnaugment import changes
+    from pdnaugment.model import Candidate, Strap, Via
+
+    def candidate(name, x):
+        return Candidate(name, "VDD", [Strap("VDD", "M5", (x, 0, x + 24, 5400))],
+                         [Via("VDD", "VIA45", (x + 12, 100), "M4", "M5", 1), Via("VDD", "VIA45", (x + 12, 5300), "M4", "M5", 1)])
+
+    head = {"type": "header", "format": changes.FORMAT, "dbu": 1000, "input_sha256": "0", "lef_sha256": {},
+            "run_sha256": None, "budget_mv": 33.9, "tool": "test"}
+    output_path = tmp_path / "output.jsonl"
+    _, records = changes.candidate_records([candidate("out", 0)])
+    changes.write(output_path, head, [], records)
+    output = changes.read(output_path)
+
+    via = {"name": "router_via", "cut": "V2", "bottom": "M2", "top": "M3", "cut_size": [18, 18], "cut_spacing": [36, 36],
+           "rows": 1, "columns": 1, "enclosure_bottom": [0, 0], "enclosure_top": [0, 0]}
+    wiring = [["path", "M2", "ROUTED"], ["point", 0, 0], ["point", 500, 0]]
+    outcome = SimpleNamespace(wiring={"n1": wiring}, owner={"n1": "first"}, via_defs=[via])
+    path = tmp_path / "proof.jsonl"
+    proofs._write_list(path, output, [candidate("first", 1000), candidate("second", 2000)], outcome)
+    written = changes.read(path)
+    assert [record["candidate"] for record in written.records] == ["out"] * 3 + ["first"] * 4 + ["second"] * 3
+    assert written.records[6]["type"] == "reroute" and written.records[6]["net"] == "n1"
+    assert [record["name"] for record in written.via_defs] == ["router_via"]
+    assert [record["id"] for record in written.records if "id" in record] == list(range(1, 10))
