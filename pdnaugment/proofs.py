@@ -55,6 +55,8 @@ def build(run, model, selection, final_ids, extra, reference, rounds, log):
             raise session.SessionError("the output's candidates are not the selection's state, so no proof can be built")
         if selection.chosen:
             selection.remove(list(selection.chosen), "timing")
+    # candidates that the selection already holds were prepared with it
+    extra = [candidate for candidate in extra if candidate.id not in selection.candidates]
     prepared = _prepare(snapshot, extra) if selection.solution.over(selection.settings.budget_v).any() else []
     proofs = selection.prove(extra=prepared, pairs=lambda found: candidate_rules.conflicts(snapshot, found), fix=False,
                              exact=True)

@@ -604,7 +604,9 @@ class Selection:
         proved = groups[:settings.proof_groups]
         chosen = set(self.chosen)
         blocked = self._blocked()
-        pool = [key for key in self.order if key not in chosen and key not in blocked]
+        # a candidate refused for any reason but slack (a reroute that failed) is not legal metal
+        pool = [key for key in self.order if key not in chosen and key not in blocked
+                and self.refused.get(key, "timing") == "timing"]
         paths = self._paths([self._thin(members) for members in proved], over, pool)
         on_path = list(dict.fromkeys(key for path in paths for key in path))
         if pairs is not None and self.admitted.intersection(on_path):
@@ -742,7 +744,7 @@ class Selection:
             return "reverted"
         if self.refused.get(key) == "timing" or self._beside(candidate):
             return "guard"
-        if not self._fits(key):
+        if self._over_budget(key):
             return "coupling"
         return "reroute" if candidate.rips else "free"
 
@@ -756,13 +758,22 @@ class Selection:
                 self._add_pending(key, pending)
         taken = []
         for key in sorted(dict.fromkeys(keys), key=lambda key: -score[key]):
-            if key in blocked or (budgets and not self._fits(key, pending)):
+            if key in blocked or (budgets and self._over_budget(key, pending)):
                 continue
             taken.append(key)
             blocked |= self.conflict[key]
             if budgets:
                 self._add_pending(key, pending)
         return taken
+
+    def _over_budget(self, key, pending=None):
+        """True when the candidate, with the chosen ones and those pending, brings a guarded net to its coupling
+        budget or beyond."""
+        for net, length in self.candidates[key].neighbours.items():
+            if net in self.guarded and self.coupled.get(net, 0.0) + (pending or {}).get(net, 0.0) + length \
+                    >= self._budget(net):
+                return True
+        return False
 
     def _proof_drop(self, keys, states, exact):
         """Instance drops [instances, S] of the current state with keys added (cached by the set of keys)."""
