@@ -76,7 +76,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A cell in a region fed through a busy neighbour is declared unfixable once the free tracks near it are used up, and leaves the objective. Straps along its current path nearer the feed pins would still bring it under the budget, so a fixable cell is listed.
      - high
      - Cells stay in the objective until selection ends. The proof of each group of cells still over the budget then adds every legal candidate along the group's whole current path from the feed pins, including those refused by the slack guard, over a coupling budget or reverted after re-timing, and those that need a reroute. A cell that only the metal refused for slack brings under the budget is a timing trade-off, not unfixable. The worst proof states are written as their own databases, and a cell is listed only if signoff's run of its proof state still leaves it over the budget, at most the specification's count.
-     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; ``tests/unit/test_selection_bulk.py``, a group fixed only beyond a coupling budget reported as a timing trade-off; ``tests/unit/test_bars_proofs.py``, cells listed only from a complete judged proof state. On the reduced router at a lowered budget, one proof state was written and judged in four variants (run record "Proof states on the reduced router"), but it lacks the stacks that need a reroute, so it lists no cell. The full router's proof states are not yet judged
+     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; ``tests/unit/test_selection_bulk.py``, a group fixed only beyond a coupling budget reported as a timing trade-off; ``tests/unit/test_bars_proofs.py``, cells listed only from a complete judged proof state. On the reduced router at a lowered budget, one proof state was written and judged in four variants (run record "Proof states on the reduced router"), but it lacks the stacks that need a reroute, so it lists no cell. On the full router, every cell over the budget proved to be a timing trade-off in the model, so no proof state there was written or judged (run record "Proofs on the full router")
    * - R14
      - The worst cell of every scenario is boxed in, so no batch lowers any worst drop by more than the floor. Selection stops while hundreds of cells elsewhere are still over the budget and straps would fix them.
      - high
