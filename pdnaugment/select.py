@@ -92,7 +92,8 @@ class Round:
 @dataclass
 class Result:
     """Outcome of a selection: chosen candidate ids in order, the final solution and networks, the rounds,
-    why it stopped, the proofs of the groups still over budget and every refusal (id: reason)."""
+    why it stopped, the proofs of the groups still over budget (none once the time cap had passed) and every
+    refusal (id: reason)."""
 
     chosen: list
     solution: object
@@ -420,7 +421,8 @@ class Selection:
         return False, before["objective"] - after["objective"]
 
     def run(self):
-        """Select batches until the stop rule or a cap ends it, then prove or fix the groups still over budget."""
+        """Select batches until the stop rule or a cap ends it, then prove or fix the groups still over budget
+        while the time cap allows a fix (otherwise the result holds no proofs)."""
         settings = self.settings
         # each call (the driver calls again after a revert) has the whole time cap
         self.started = time.monotonic()
@@ -472,7 +474,12 @@ class Selection:
             self._solve()
             self.log(f"networks built exactly: worst {1e3 * float(np.max(self.solution.worst()[0])):.3f} mV")
         self.log(f"selection stopped ({stop}) after {len(self.rounds)} rounds with {len(self.chosen)} candidates")
-        proofs = self.prove()
+        # Proofs here serve the fix, which the time cap would refuse; the driver proves the final state anyway.
+        proofs = []
+        if self._elapsed() <= settings.seconds:
+            proofs = self.prove()
+        else:
+            self.log("proofs left out: the selection has used its time")
         return Result(list(self.chosen), self.solution, self.networks, list(self.rounds), stop, proofs,
                       dict(self.refused))
 
