@@ -58,7 +58,7 @@ in 39 minutes on a loaded machine.
 4. The reduced router's start has no standard cell over the block budget, so the cells-over-budget bar says nothing on the CI block. The full start has many (design review R10 holds there).
 5. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its stock flow takes about 27 minutes on 4 cores, 18 of them in detailed routing, against the 8 asked. CI's end-to-end part therefore runs past CI's 20-minute aim (the last CI run took 37 minutes).
 6. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
-7. Unfixable proofs are written as their own databases and judged outside the tool (`make e2e-proofs`, and the proof runs of `make full`), and the bars script lists a cell only from its judged proof state. Reroutes are not built, so a proof state whose model proof holds stacks that rip a signal net is written without them, says so in `proofs.json` and lists no cell. On the full router every cell left over the budget is a timing trade-off in the model: with the metal refused for slack its proof state reaches 24.9 to 32.4 mV, with the allowed metal alone 33.9 to 39.3 mV (run record "Proofs on the full router"), so no proof state was written there and none is judged. The proofs took 1,126 s at the end of that run and about 250 s in each round, outside the 55-minute cap, and the run took 72 minutes on 4 cores. On the reduced router, one proof state was judged in four variants at a lowered budget (run record "Proof states on the reduced router"), and it lacked 32 such stacks.
+7. Unfixable proofs are written as their own databases and judged outside the tool (`make e2e-proofs`, and the proof runs of `make full`), and the bars script lists a cell only from its judged proof state. Reroutes are not built, so a proof state whose model proof holds stacks that rip a signal net is written without them, says so in `proofs.json` and lists no cell. On the full router every cell left over the budget is a timing trade-off in the model: with the metal refused for slack its proof state reaches 24.9 to 32.4 mV, with the allowed metal alone 33.9 to 39.3 mV (run record "Proofs on the full router"), so no proof state was written there and none is judged. The proofs took 1,126 s at the end of that run and about 250 s in each round, outside the 55-minute cap, and the run took 72 minutes on 4 cores. A selection that has used its time now leaves its proofs to the end, as round 2 of that run had. On the reduced router, one proof state was judged in four variants at a lowered budget (run record "Proof states on the reduced router"), and it lacked 32 such stacks.
 8. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow.
 9. Added metal raises the capacitance of signal and clock wires that the tool's coupling model counts as barely touched. On the full router a clock trunk net with 0.25 um of counted crossings gained 0.23 fF, and a path with 3 ps of slack lost 1.1 ps (run record "Tool on the full router"). The model now counts metal up to three layers away, weighed by distance, but it is still an estimate, and re-timing decides.
 10. The input's own timing traces only the endpoints under the guard over zero. The paths of a check whose worst slack is large, such as recovery at +276 ps on the full router, are guarded only once a re-timing round finds them worse.
