@@ -12,7 +12,8 @@ from pathlib import Path
 
 import numpy as np
 
-from . import __version__, candidates, changes, currents, hotspots, network, reroute, runfile, select, session, solver, timing
+from . import __version__, candidates, changes, currents, hotspots, network, proofs, reroute, runfile, select, session, solver
+from . import timing
 from . import odb as children
 from .runfile import InputError
 from .snapshot import Snapshot
@@ -805,13 +806,15 @@ def run(run_path):
         final = result.solution
     for name in ("augmented.odb", "augmented.def", "changes.jsonl"):
         shutil.copyfile(accepted_folder / name, run.output / name)
+    proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
+                          figures["rounds"], log)
     figures["output"] = _figures(final, budget_v)
     figures["shapes"] = sum(len(candidate.straps) for candidate in accepted)
     figures["rerouted_nets"] = sum(1 for line in (run.output / "changes.jsonl").read_text().splitlines()
                                    if '"type":"reroute"' in line)
     figures["vias"] = sum(len(candidate.vias) for candidate in accepted)
     figures["seconds"] = round(time.monotonic() - log.started, 1)
-    found = _write_hotspots(run, model, final, run.output, selection.refusals(), result.proofs if result else ())
+    found = _write_hotspots(run, model, final, run.output, selection.refusals(), proved)
     (run.output / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
     log(f"output: {json.dumps(figures['output'])}")
     log(f"{figures['shapes']} straps, {figures['vias']} vias and {figures['rerouted_nets']} rerouted nets, "

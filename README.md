@@ -26,7 +26,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
     make faults      # planted faults, each must be caught
     make ci          # what CI runs: unit tests, planted faults, and the tool end to end on the reduced router
 
-`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape and every rerouted net with its record, and judges the output with `signoff run --only routing,grid,frozen`. `tests/e2e/feed_landings.py` then checks the start, the output and the replay against the start: no added shape and no signal wire may lie on M7 or V6 over a feed pin. `tests/e2e/reroute_checks.py RUNFILE OUTPUT WORK` works an output's reroutes through the failing and restoring cases, outside CI.
+`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape and every rerouted net with its record, and judges the output with `signoff run --only routing,grid,frozen` and each proof state that the tool wrote with `--only ir` in four variants (at the block's own budget it writes none). `tests/e2e/feed_landings.py` then checks the start, the output and the replay against the start: no added shape and no signal wire may lie on M7 or V6 over a feed pin. `tests/e2e/reroute_checks.py RUNFILE OUTPUT WORK` works an output's reroutes through the failing and restoring cases, outside CI.
 
 `make full` rebuilds every full-size result from committed files: the router's start, its judged figures in four `ir` variants, the owner's baseline, the tool's output and the bars, and it runs the same landing check on the start, the baseline, the output and the replay. It is not part of CI.
 
@@ -58,7 +58,7 @@ in 39 minutes on a loaded machine, and again in 58 minutes on 5 cores of a more 
 4. The reduced router's start has no standard cell over its 33.9 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
 5. CI runs past its 20-minute aim. A clean clone passed `.ci/run` in 58 minutes on 5 cores of a loaded machine, 42 of them in the reduced router's stock flow and 27 in its detailed routing (run record "CI time of the reduced router"). The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its detailed routing costs 56 processor minutes, 7.0 per thousand nets, no more than the full block's 7.6, so the reduced configuration holds no cause, and moving global routes off M2 saved nothing. The flow's other stages take about 8 minutes, more than the specification's 6 for the whole flow. On an idle 15-core machine CI would take an estimated 25 to 30 minutes.
 6. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
-7. An unfixable proof is decided in the tool's model only. Writing each proof state as its own database and having signoff judge it, as the specification asks before a cell is listed, is not built.
+7. Unfixable proofs are written as their own databases and judged outside the tool (`make e2e-proofs`, and the proof runs of `make full`), and the bars script lists a cell only from its judged proof state. On the full router every cell left over the budget is a timing trade-off in the model: with the metal refused for slack its proof state reaches 24.9 to 32.4 mV, with the allowed metal alone 33.9 to 39.3 mV (run record "Proofs on the full router"), so no proof state was written there and none is judged. The proofs took 1,126 s at the end of that run and about 250 s in each round, outside the 55-minute cap, and the run took 72 minutes on 4 cores. A selection that has used its time now leaves its proofs to the end, as round 2 of that run had. On the reduced router, one proof state was judged in four variants at a lowered budget (run record "Proof states on the reduced router"), and it lacked 32 such stacks.
 8. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow.
 9. Added metal raises the capacitance of signal and clock wires that the tool's coupling model counts as barely touched. On the full router a clock trunk net with 0.25 um of counted crossings gained 0.23 fF, and a path with 3 ps of slack lost 1.1 ps (run record "Tool on the full router"). The model now counts metal up to three layers away, weighed by distance, but it is still an estimate, and re-timing decides.
 10. The input's own timing now traces the worst paths of every check, at most 1,000 endpoints of each, so that their nets are guarded from the first round (recovery at +276 ps on the full router was guarded only once a re-timing round found it worse). Before, the input was timed with no guard and traced only the endpoints under 1 ps, 7 paths in each mode at the slow corner and none at the others. On the input of the full router's run of commit 47a44db, timed again, the guard grows from 1,012 to 2,904 nets, and the candidates that alone reach a guarded net's coupling budget grow from 5,301 to 9,935 of 65,800. Hold paths bring 1,581 of the 1,892 added nets, although added capacitance only delays their data, so only the late checks (setup and recovery) guard their nets: 1,314 nets, and 6,075 candidates refused by the same count.
