@@ -14,18 +14,26 @@ HERE = Path(__file__).resolve().parent
 # Candidates on gcd that rip one signal net each. The M7 strap of the first does not couple to the net it rips,
 # which only M1 to M3 carry, and its reroute is planted as a detour that slows that net. The reroute of the second
 # runs beside other nets, and is planted as a wire that slows one of them that its strap does not couple to.
-CANDIDATES = {"detour": "VSS:M7:117:2673-5967:w32:rip", "beside": "VDD:M5:12:787-7313:w24:rip"}
+CANDIDATES = {"detour": "VDD:M7:113:4023-5697:w32:rip", "beside": "VDD:M5:12:787-7313:w24:rip"}
 
-# The planted slowdown: extraction of every round's database gives each node of a planted net 1 pF more, which
-# makes its paths the worst of the block, as a long detour would, while the reroute that carries it stands.
-PLANT_PF = 1.0
+# The net slowed beside the second reroute: a buffered net whose paths do not pass the port net that the reroute
+# carries (the net beside it that the port's own input buffer drives would lead tracing to the reroute's own net).
+SLOWED = "net98"
+
+# A strap far from both that couples to no signal net and rips none: it must stand once the culprit is reverted.
+BYSTANDER = "VDD:M7:66:2403-3537:w160"
+
+# The planted slowdown: extraction of every round's database gives a planted net 100 fF more, spread over its
+# nodes, which makes its paths the worst of the block, as a long detour would, while the reroute that carries it
+# stands.
+PLANT_PF = 0.1
 
 # gcd's clock at 2 ns instead of 310 ps, so that its paths have slack and only those near the worst are guarded.
 RELAXED_PERIOD = 2000
 
 
 def planted(spef, nets):
-    """Add PLANT_PF to every capacitance of each named net, and to its total, so that its far pins see it too."""
+    """Add PLANT_PF to each named net, spread over all its capacitances, so that its far pins see it too."""
     text = Path(spef).read_text()
     names = dict(re.findall(r"^(\*\d+) (\S+)$", text.split("*PORTS")[0].split("*D_NET")[0], re.M))
     index = {name: key for key, name in names.items()}
@@ -36,8 +44,9 @@ def planted(spef, nets):
         start = text.index("*CAP\n", head.end()) + len("*CAP\n")
         end = text.index("*RES", start)
         lines = text[start:end].splitlines()
-        caps = [" ".join([*line.split()[:-1], f"{float(line.split()[-1]) + PLANT_PF:g}"]) for line in lines]
-        total = float(head.group(1)) + PLANT_PF * len(lines)
+        share = PLANT_PF / len(lines)
+        caps = [" ".join([*line.split()[:-1], f"{float(line.split()[-1]) + share:g}"]) for line in lines]
+        total = float(head.group(1)) + PLANT_PF
         text = text[:head.start(1)] + f"{total:g}" + text[head.end(1):start] + "\n".join(caps) + "\n" + text[end:]
     Path(spef).write_text(text)
 
@@ -66,18 +75,29 @@ def loop(gcd, plant):
     sdc.write_text(text.replace("set clk_period 310", f"set clk_period {RELAXED_PERIOD}"))
     odb = folder / "inputs" / "6_final.odb"
     openroad_python(HERE / "write_def.py", odb, folder / "input.def")
-    seen = {"offered": None, "calls": [], "plants": [], "extracted": []}
+    seen = {"offered": None, "calls": [], "plants": [], "extracted": [], "margin": {}}
     generate = candidates.generate
+    reference = driver._reference
     route = reroute.route
     extract = timing.extract
 
     def offer(snapshot, *arguments, **options):
         found = {candidate.id: candidate for candidate in generate(snapshot, *arguments, **options)}
-        assert name in found, f"gcd no longer offers {name}"
-        coupled = copy.deepcopy(found[name])
-        driver._couple(snapshot, [coupled])
-        seen["offered"] = coupled
-        return [found[name]]
+        assert name in found and BYSTANDER in found, f"gcd no longer offers {name} and {BYSTANDER}"
+        coupled = copy.deepcopy([found[name], found[BYSTANDER]])
+        driver._couple(snapshot, coupled)
+        assert not coupled[1].neighbours and not coupled[1].rips, f"{BYSTANDER} now couples to {coupled[1].neighbours}"
+        seen["offered"] = coupled[0]
+        return [found[name], found[BYSTANDER]]
+
+    def timed(*arguments, **options):
+        found = reference(*arguments, **options)
+        for timed in found[1].values():
+            for net, (setup, _) in timed.nets.items():
+                if setup is not None:
+                    margin = setup - timed.worst_ns["max"]
+                    seen["margin"][net] = min(margin, seen["margin"].get(net, margin))
+        return found
 
     def routed(odb_path, chosen, guarded, out, **options):
         outcome = route(odb_path, chosen, guarded, out, **options)
@@ -89,10 +109,10 @@ def loop(gcd, plant):
                 plants.append(net)
             else:
                 others = {net} | set(seen["offered"].neighbours)
-                beside = sorted((length, other) for other, length in outcome.beside.get(name, {}).items()
-                                if other not in others)
-                if beside:
-                    plants.append(beside[-1][1])
+                beside = [other for other in outcome.beside.get(name, {}) if other not in others]
+                seen["beside"] = beside
+                if SLOWED in beside:
+                    plants.append(SLOWED)
         seen["plants"].append(plants)
         return outcome
 
@@ -107,6 +127,7 @@ def loop(gcd, plant):
         patch.setattr(candidates, "generate", offer)
         patch.setattr(reroute, "route", routed)
         patch.setattr(timing, "extract", extracted)
+        patch.setattr(driver, "_reference", timed)
         patch.setattr(driver, "CORES", 2)
         driver.run(runfile)
 
@@ -134,6 +155,8 @@ def check_planted(looped):
 
 
 def check_reverted(looped):
+    assert [record for record in looped["records"] if record.get("candidate") == BYSTANDER], \
+        f"{BYSTANDER} did not stand: the state after the revert was not accepted"
     net = looped["seen"]["offered"].rips[0]
     assert not [record for record in looped["records"] if record.get("candidate") == looped["name"]]
     assert not [record for record in looped["records"] if record["type"] == "reroute" and record["net"] == net]
@@ -147,19 +170,29 @@ def check_ended(looped):
 
 
 def test_planted_detour_is_traced_and_reverted_with_its_stack(detour):
-    # Mutations caught: tracing that leaves out the reroutes of a worse path's own nets, and a revert that takes
-    # the candidate's straps out but keeps its reroute record.
+    # Mutations caught: tracing that leaves out the reroutes of a worse path's own nets (nothing is traced then,
+    # and the run ends on the input), and a revert that neither removes the candidate nor guards the traced nets.
     check_planted(detour)
     check_reverted(detour)
 
 
 def test_loop_ends_once_the_detour_is_reverted(detour):
-    # Mutation caught: a revert that leaves the detoured net unprotected, so that the next round rips it again.
+    # Mutation caught: a revert that neither removes the candidate nor guards the traced nets, so that the next
+    # round rips the detoured net again.
     check_ended(detour)
 
 
 def test_reroute_beside_a_slowed_net_is_traced_and_reverted(beside):
-    # Mutation caught: tracing that leaves out rerouted wires of other nets beside a worse path's nets.
+    # Mutations caught: tracing that leaves out rerouted wires of other nets beside a worse path's nets, a revert
+    # that keeps the reverted candidate's reroute standing, and a driver that gives the router no guarded nets.
     check_planted(beside)
     check_reverted(beside)
-    check_ended(beside)
+    assert (beside["out"] / "figures.json").is_file()
+
+
+def test_slowed_net_is_guarded_in_later_reroute_sessions(beside):
+    # Mutation caught: a driver that gives the router no guarded nets. Dropping only the guard of the traced nets
+    # is not caught on this case.
+    slowed = beside["seen"]["plants"][0][0]
+    later = [call for call in beside["seen"]["calls"][1:] if call["chosen"]]
+    assert all(slowed in call["guarded"] for call in later), f"{slowed} not guarded in {later}"

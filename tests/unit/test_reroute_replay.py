@@ -238,9 +238,9 @@ def test_reroute_records_follow_their_candidates_shapes(replayed):
 
 @pytest.mark.parametrize("kind", ["router", "branched"])
 def test_replayed_net_reads_as_its_wiring_written_by_odb(replayed, kind):
-    # Mutations caught: a replay that skips reroute records, one that drops patches, and one that ignores a path's
-    # non-default rule. The branched case fails on the code as it stands: the replay encodes a junction's own point
-    # once more, which adds a zero-length segment to the net.
+    # Mutations caught: a replay that skips reroute records, one that drops patches, one that ignores a path's
+    # non-default rule, and (branched) one that encodes a junction's own point once more, which adds a segment of
+    # no length to the net.
     folder, net = replayed["folder"], replayed["nets"][kind]
     reference = def_nets(folder / "reference.def")
     replay = def_nets(folder / "replayed" / "augmented.def")
@@ -252,6 +252,7 @@ def test_replayed_net_reads_as_its_wiring_written_by_odb(replayed, kind):
 
 @pytest.mark.parametrize("kind", ["router", "branched"])
 def test_replayed_net_decodes_to_its_record(replayed, kind):
+    # Mutations caught: the same as the test above.
     folder, net = replayed["folder"], replayed["nets"][kind]
     lines = dump(folder, folder / "replayed" / "augmented.odb", f"replayed_{kind}.dump")
     assert [line for line in lines if line.startswith(f"{net} WIRE ")] == [wire_line(net, replayed["steps"][net])]

@@ -225,8 +225,8 @@ def failing_router(folder, monkeypatch, pin, stop_net=""):
 
 
 def test_session_error_on_an_untouched_pin_is_retried_in_smaller_groups(block, monkeypatch):
-    # Mutations caught: route() that gives up the round on a session error, and one that drops the candidates of a
-    # group whose session failed.
+    # Mutation caught: route() that ignores the pins that a session error names, so that the net fails and its
+    # candidate is dropped.
     folder = block["folder"] / "session_error"
     folder.mkdir(parents=True, exist_ok=True)
     chosen = near_pair(block)
@@ -277,8 +277,8 @@ def too_close(block, ours, theirs):
 
 
 def test_failed_net_is_restored_and_the_other_net_routed_again(block, monkeypatch):
-    # Mutations caught: route() that keeps the other nets' first wiring after a net of their cluster fails, one
-    # that keeps the failed net's candidate, and one that records the failed net's partial wiring.
+    # Mutations caught: route() that keeps the other net's first wiring after a net beside it fails, and one that
+    # does not list the failed net's candidate as dropped.
     folder = block["folder"] / "failed_net"
     folder.mkdir(parents=True, exist_ok=True)
     chosen = near_pair(block)
