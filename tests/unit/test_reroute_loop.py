@@ -75,9 +75,8 @@ def loop(gcd, plant):
     sdc.write_text(text.replace("set clk_period 310", f"set clk_period {RELAXED_PERIOD}"))
     odb = folder / "inputs" / "6_final.odb"
     openroad_python(HERE / "write_def.py", odb, folder / "input.def")
-    seen = {"offered": None, "calls": [], "plants": [], "extracted": [], "margin": {}}
+    seen = {"offered": None, "calls": [], "plants": [], "extracted": []}
     generate = candidates.generate
-    reference = driver._reference
     route = reroute.route
     extract = timing.extract
 
@@ -90,15 +89,6 @@ def loop(gcd, plant):
         seen["offered"] = coupled[0]
         return [found[name], found[BYSTANDER]]
 
-    def timed(*arguments, **options):
-        found = reference(*arguments, **options)
-        for timed in found[1].values():
-            for net, (setup, _) in timed.nets.items():
-                if setup is not None:
-                    margin = setup - timed.worst_ns["max"]
-                    seen["margin"][net] = min(margin, seen["margin"].get(net, margin))
-        return found
-
     def routed(odb_path, chosen, guarded, out, **options):
         outcome = route(odb_path, chosen, guarded, out, **options)
         ids = [candidate.id for candidate in chosen]
@@ -110,7 +100,6 @@ def loop(gcd, plant):
             else:
                 others = {net} | set(seen["offered"].neighbours)
                 beside = [other for other in outcome.beside.get(name, {}) if other not in others]
-                seen["beside"] = beside
                 if SLOWED in beside:
                     plants.append(SLOWED)
         seen["plants"].append(plants)
@@ -127,14 +116,13 @@ def loop(gcd, plant):
         patch.setattr(candidates, "generate", offer)
         patch.setattr(reroute, "route", routed)
         patch.setattr(timing, "extract", extracted)
-        patch.setattr(driver, "_reference", timed)
         patch.setattr(driver, "CORES", 2)
         driver.run(runfile)
 
     out = folder / "out"
     records = [json.loads(line) for line in (out / "changes.jsonl").read_text().splitlines()]
-    return {"name": name, "folder": folder, "out": out, "seen": seen, "records": records, "input": def_nets(folder / "input.def"),
-            "output": def_nets(out / "augmented.def")}
+    return {"name": name, "folder": folder, "out": out, "seen": seen, "records": records,
+            "input": def_nets(folder / "input.def"), "output": def_nets(out / "augmented.def")}
 
 
 @pytest.fixture(scope="module")
