@@ -475,6 +475,11 @@ class Selection:
         if self.best != self.chosen:
             self.chosen = list(self.best)
             self._solve()
+        if self._elapsed() + longest <= settings.seconds:
+            self._widen()
+        if self.best != self.chosen:
+            self.chosen = list(self.best)
+            self._solve()
             self.log("went back to the best state")
         elif not self.exact:
             self._solve()
@@ -544,6 +549,64 @@ class Selection:
                 if key in self.conflict and other in self.conflict and key != other:
                     self.conflict[key].add(other)
                     self.conflict[other].add(key)
+
+    def _widen(self):
+        """Swap chosen straps for the widest candidate on the same net, layer and track that conflicts with no other
+        chosen one and keeps every coupling budget, as one batch that is kept only if it passes like any other.
+
+        A greedy batch takes the strap with the best benefit over cost, which is often the narrowest, and its
+        wider siblings then conflict with it. Where current crowds, a wider strap on the same track gains more."""
+        chosen = set(self.chosen)
+        coupled = dict(self.coupled)
+        swaps, taken = {}, set()
+        for key in self.chosen:
+            narrow = self.candidates[key]
+            best = None
+            for other in self.conflict.get(key, ()):
+                if other in chosen or other in taken or other in self.refused:
+                    continue
+                wide = self.candidates[other]
+                if wide.net != narrow.net or _layer_of(wide) != _layer_of(narrow) or \
+                        _width_of(wide) <= _width_of(narrow) or not set(wide.rips) <= set(narrow.rips):
+                    continue
+                if (self.conflict[other] & (chosen | taken)) - {key}:
+                    continue
+                if best is None or _width_of(wide) > _width_of(self.candidates[best]):
+                    best = other
+            if best is None:
+                continue
+            change = {net: float(length) for net, length in self.candidates[best].neighbours.items() if net in self.guarded}
+            for net, length in narrow.neighbours.items():
+                if net in change:
+                    change[net] -= float(length)
+            if any(delta > 0 and coupled.get(net, 0.0) + delta >= self._budget(net) for net, delta in change.items()):
+                continue
+            for net, delta in change.items():
+                coupled[net] = coupled.get(net, 0.0) + delta
+            swaps[key] = best
+            taken.add(best)
+        if not swaps:
+            return 0
+        # a grafted state reads pessimistic, so both sides of the comparison are built exactly
+        if not self.exact:
+            self._solve()
+        before = self._figures(self.solution)
+        previous = (list(self.chosen), self.networks, self.solution, self.maps, self.exact)
+        self.chosen = [swaps.get(key, key) for key in self.chosen]
+        self._solve()
+        after = self._figures(self.solution)
+        if not self._passes(before, after):
+            self.chosen, self.networks, self.solution, self.maps, self.exact = previous
+            self.log(f"widening {len(swaps)} straps gained too little; kept as they were")
+            return 0
+        record = Round(len(self.rounds) + 1, sorted(taken), after["worst"], after["worst_net"], after["excess"],
+                       after["objective"], self._elapsed(), f"widened {len(swaps)}")
+        self.rounds.append(record)
+        self.best = list(self.chosen)
+        self._count_coupling()
+        self.log(f"round {record.number}: widened {len(swaps)} straps, worst {1e3 * float(np.max(after['worst'])):.3f} mV, "
+                 f"excess {1e3 * float(np.sum(after['excess'])):.3f} mV")
+        return len(swaps)
 
     def remove(self, keys, reason="timing"):
         """Take chosen candidates out again (a revert after re-timing) and refuse them for reason. Reverts for
@@ -949,3 +1012,14 @@ def _box_of(candidate):
         return (0, 0, 0, 0)
     boxes = np.array(boxes)
     return (int(boxes[:, 0].min()), int(boxes[:, 1].min()), int(boxes[:, 2].max()), int(boxes[:, 3].max()))
+
+
+def _layer_of(candidate):
+    return candidate.straps[0].layer if candidate.straps else None
+
+
+def _width_of(candidate):
+    if not candidate.straps:
+        return 0
+    x0, y0, x1, y1 = candidate.straps[0].box
+    return min(x1 - x0, y1 - y0)
