@@ -7,6 +7,7 @@ The tool reads the database once into a snapshot, builds the resistor network of
 | document | content |
 | --- | --- |
 | `doc/specification.rst` | interfaces, method, targets, budgets and their arithmetic |
+| `doc/user_guide.rst` | for a block owner: the inputs, the run file, a run on the reduced router, reading its report, judging the output, every error message |
 | `doc/design_review.rst` | faults found in the plan, their fixes and what covers them |
 | `doc/router.rst` | the router test block: ports, clocks, resets, crossings, protocol model |
 | `baseline/README.rst` | the owner's baseline script |
