@@ -17,7 +17,7 @@ Every input is named in the run file, with paths relative to the run file's fold
    * - input
      - what it is and how to make it
    * - routed database
-     - The stock flow's ``6_final.odb``, routed and filled, with the stock grid and your feed pins. It is read, never written. The change list records a hash of each LEF that the database was read with, found as ``NAME.lef`` (the technology's and each library's name) in the platform's ``lef`` folder or beside the database. A macro whose LEF lives elsewhere needs a copy of its LEF beside the database.
+     - The stock flow's ``6_final.odb``, routed and filled, with the stock grid and your feed pins. Both the tool and signoff feed each supply net from its block pins on their highest layer, so those pins must stand where the level above feeds the block. The stock grid script makes every M6 strap a pin along its whole length, which feeds the grid everywhere and hides the drop, so the router's flow replaces those pins with pins inside each bump's footprint at floorplan (``tests/cases/router/flow/feed.tcl``), with routing obstructions on M7 and V6 over them. The database is read, never written. The change list records a hash of each LEF that the database was read with, found as ``NAME.lef`` (the technology's and each library's name) in the platform's ``lef`` folder or beside the database. A macro whose LEF lives elsewhere needs a copy of its LEF beside the database.
    * - SPEF
      - The extraction of that same database, such as the flow's ``6_final.spef``. It may name no net or pin that the database lacks, and every routed signal net needs its parasitics.
    * - Liberty, three corners
@@ -184,22 +184,22 @@ If the routed block was built in another checkout, ``build/router_ci`` can inste
 
 .. code-block:: text
 
-   [    5.1 s] snapshot of 6_final.odb in 5 s
-   [   23.5 s] input checks passed
-   [  166.2 s] reference extraction, timing and power of the input in 121 s
-   [  180.0 s] input: {"func-zero": {"worst_VDD_mv": 13.275, "worst_VSS_mv": 7.524, "worst_instance_mv": 18.626, ...
-   [  192.1 s] 2107 candidates need a reroute of 1713 signal nets
-   [  204.7 s] 7199 candidates, 161624 conflicting pairs
-   [  216.8 s] round 1: added 136 (bulk batch of 136), worst 13.499 mV, excess 0.000 mV, floor gain 7.863 mV
+   [    4.5 s] snapshot of 6_final.odb in 4 s
+   [   16.6 s] input checks passed
+   [   85.0 s] reference extraction, timing and power of the input in 56 s
+   [   94.2 s] input: {"func-zero": {"worst_VDD_mv": 13.275, "worst_VSS_mv": 7.524, "worst_instance_mv": 18.626, ...
+   [  107.1 s] 2107 candidates need a reroute of 1713 signal nets
+   [  119.5 s] 7199 candidates, 161624 conflicting pairs
+   [  146.1 s] round 1: added 136 (bulk batch of 136), worst 13.499 mV, excess 0.000 mV, floor gain 7.863 mV
    ...
-   [  236.0 s] selection stopped (floor) after 5 rounds with 156 candidates
-   [  331.9 s] reroute of _02995_ failed: Short on M2 at [35545, 14922, 35627, 14940]
-   [  331.9 s] reroutes: 2 nets of 1 candidates, 0 routed, 1 failed, 1 candidates dropped, 2 router sessions (0 retried) in 94 s
-   [  403.6 s] round 1: 155 candidates, 0 worse endpoints
-   [  403.6 s] 0 proofs, 0 proof states written for the judge, in 0 s
-   [  403.7 s] 155 straps, 4442 vias and 0 rerouted nets, 0 hot spots left, 404 s
+   [  164.0 s] selection stopped (floor) after 5 rounds with 156 candidates
+   [  238.2 s] reroute of _02995_ failed: Short on M2 at [35545, 14922, 35627, 14940]
+   [  238.2 s] reroutes: 2 nets of 1 candidates, 0 routed, 1 failed, 1 candidates dropped, 2 router sessions (0 retried) in 72 s
+   [  302.3 s] round 1: 155 candidates, 0 worse endpoints
+   [  302.4 s] 0 proofs, 0 proof states written for the judge, in 0 s
+   [  302.4 s] 155 straps, 4442 vias and 0 rerouted nets, 0 hot spots left, 302 s
 
-Nothing is written into the output folder until the input checks and the reference timing have passed, which take two to three minutes here. The log's "round" lines within the selection are its batches, and each "round N: ... worse endpoints" line is one re-timing round. In this run, made by the tool of commit 9fb1ac2 merged with the reroutes of commit 9fa8048 and the proofs of commit 2451073 on four cores of a loaded machine, the selection chose one candidate that needed a reroute. Its net failed with a short, so the candidate was dropped and its net kept its wiring. One re-timing round then kept its timing with no endpoint worse, and the worst cell of func-upper fell from 21.0 to 12.5 mV in the tool's model. This block has no cell over its 33.9 mV budget, so its report lists no hot spot and no proof.
+Nothing is written into the output folder until the input checks and the reference timing have passed, which took under a minute and a half here. The log's "round" lines within the selection are its batches, and each "round N: ... worse endpoints" line is one re-timing round. In this run, made by the tool of commit 4668898 on four cores of a loaded machine, the selection chose one candidate that needed a reroute. Its net failed with a short, so the candidate was dropped and its net kept its wiring. One re-timing round then kept its timing with no endpoint worse, and the worst cell of func-upper fell from 21.0 to 12.5 mV in the tool's model. This block has no cell over its 33.9 mV budget, so its report lists no hot spot and no proof.
 
 .. list-table::
    :header-rows: 1
@@ -376,13 +376,13 @@ Judge the output with signoff, in a fresh process and with an ``--out`` folder o
        -D odb=build/router/augment/augmented.odb -D gds=build/router/augment/augmented.gds \
        --out build/signoff/full/output-checks
 
-A run with ``--only`` ends with ``SIGNOFF PARTIAL`` when the checks it ran passed, and ``SIGNOFF FAIL`` (exit 1) otherwise. The first command took 2.5 minutes on the reduced router's output and printed:
+A run with ``--only`` ends with ``SIGNOFF PARTIAL`` when the checks it ran passed, and ``SIGNOFF FAIL`` (exit 1) otherwise. The first command took under a minute on the reduced router's output above and printed:
 
 .. code-block:: text
 
-   PASS  grid         7 of 7 items passed, 65 s
-   PASS  frozen       5 of 5 items passed, 137 s
-   PASS  routing      4 of 4 items passed, 142 s
+   PASS  grid         7 of 7 items passed, 8 s
+   PASS  frozen       5 of 5 items passed, 44 s
+   PASS  routing      4 of 4 items passed, 47 s
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
    SIGNOFF PARTIAL router_ci (not signed off): 3 passed; not run: lock, design, bench, ...
 
@@ -393,7 +393,7 @@ Judge the start the same way, in the same four ``ir`` variants, and compare. ``p
 Run time and cores
 ------------------
 
-On four cores of a loaded machine, the reduced router took 3 to 4 minutes with the tool of commit 9fb1ac2, which offers no candidate that needs a reroute, and 7 minutes in the run above, of which 94 s went to its router sessions and 2.4 minutes to the reference timing. The full router took 36 minutes on 10 shared cores, in two rounds (run record "Tool on the full router"). ``[limits] minutes`` caps a run, and the rounds cap it too.
+On four cores of a loaded machine, the reduced router took 5 minutes in the run above, of which 72 s went to its router sessions, and 3 to 4 minutes with the tool of commit 9fb1ac2, which offered no candidate that needs a reroute. The full router took 36 minutes on 10 shared cores, in two rounds (run record "Tool on the full router"). ``[limits] minutes`` and ``rounds`` cap the selection and re-timing, but not the proofs at the end. With the proofs, the full router took 72 minutes on 4 cores, 19 of them in the proofs (run record "Proofs on the full router").
 
 ``PDNAUGMENT_CORES`` sets how many cores the run uses, by default the machine's count up to 12. It sets the selection's worker processes, the threads of extraction (at most four), the router sessions side by side, and the threads shared by the timing and power sessions. Those sessions run six at a time whatever it says, each on one thread below twelve cores, so a run briefly uses six cores while it times. ``bin/pdnaugment`` runs NumPy on one BLAS thread, which is faster for the tool's small dense solves. ``PDNAUGMENT_OPENROAD`` names the ``openroad`` to start.
 
@@ -606,7 +606,26 @@ A session error ends in a traceback whose last line is ``pdnaugment.session.Sess
    * - ``the output's candidates are not the selection's state, so no proof can be built``
      - an inconsistency of the tool's own state before the proofs, not a fault of the input
 
-Reroutes and proofs
-~~~~~~~~~~~~~~~~~~~
+Reroutes, proofs and bars
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reroute that cannot run stops the run with a traceback ending in ``pdnaugment.reroute.RerouteError``, such as ``no DEF PATH beside the round's database``, ``the reroute session could not read PATH: ...``, ``the checker could not run over restored wiring: ...`` or ``cannot read the library names of PATH; see LOG``. ``python3 -m pdnaugment.proofs names`` prints ``proofs: error: cannot read the proof index PATH: ...`` or ``PATH holds no list of proofs`` and exits with 2 when the run folder has no readable ``proofs.json``.
+
+``python3 -m pdnaugment.bars`` prints ``bars: error:`` and one of the following when a judged folder cannot be read, since a bar that cannot be read is never taken as met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - message
+     - meaning
+   * - ``--variant TEXT is not NAME:START:BASELINE:OUTPUT``, ``--proofs needs --proof-runs``
+     - the command line is incomplete
+   * - ``no report.json in FOLDER``, ``no power/instances.tsv in FOLDER``, ``no ir/NET.voltage.csv in FOLDER``
+     - the folder is not a finished signoff run of that kind
+   * - ``FOLDER has no ir check``, ``FOLDER has no slack check``
+     - a drop folder was judged without ``ir``, or a ``--timing`` folder without the timing checks
+   * - ``FOLDER: the ir check gives no drop item``, ``cannot read the drop of ITEM: TEXT``, ``the slack check gives no readable item``, ``no standard cell has a voltage on both nets``
+     - the report holds no figure that the script can read
+   * - ``VARIANT: NET is judged on the start but not on every run``
+     - a net with a drop item in the start's run has none in the baseline's or the output's
