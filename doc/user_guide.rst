@@ -100,7 +100,7 @@ The run file is TOML. An unknown section or key is an error. ``tests/cases/route
      - the same at the slow and fast corners, needed for every corner in ``[timing] corners``
    * - ``[[mode]] name``
      - required
-     - the mode's name, used in the scenario names; one ``[[mode]]`` table for each mode
+     - the mode's name, used in the scenario names, in one ``[[mode]]`` table for each mode
    * - ``[[mode]] sdc``
      - required
      - the mode's SDC
@@ -124,10 +124,10 @@ The run file is TOML. An unknown section or key is an error. ``tests/cases/route
      - supply budget per instance, VDD drop plus VSS rise, from bump to cell
    * - ``[supply] level_above_mv``
      - required
-     - the level-above share; the block budget is ``budget_mv`` less this
+     - the level-above share, taken off ``budget_mv`` to give the block budget
    * - ``[supply] margin_mv``
      - 1.0
-     - model margin, at least 1 mV; the tool works to the block budget less this
+     - model margin of at least 1 mV, by which the tool works below the block budget
    * - ``[layers] allowed``
      - M3 to M7
      - layers that may get added metal, from M3 to M7 only
@@ -142,7 +142,7 @@ The run file is TOML. An unknown section or key is an error. ``tests/cases/route
      - growth of every protected wire, inside which nothing is added
    * - ``[timing] corners``
      - slow, fast
-     - corners of the re-timing, from ``slow``, ``typical`` and ``fast`` only; another name is not caught by the checks and stops the run with a ``KeyError``
+     - corners of the re-timing, from ``slow``, ``typical`` and ``fast`` only. Another name is not caught by the checks and stops the run with a ``KeyError``.
    * - ``[timing] derate_pct``
      - 5.0
      - the least derate that each SDC must set on the whole design
@@ -154,16 +154,16 @@ The run file is TOML. An unknown section or key is an error. ``tests/cases/route
      - rounds of selection and re-timing
    * - ``[limits] minutes``
      - 55
-     - time cap of the run; no round is begun that would not fit
+     - time cap of the run, within which no round is begun that would not fit
    * - ``[limits] benefit_floor_mv``
      - 0.05
      - selection stops when no batch gains more than this on any worst drop or on the total excess
    * - ``[limits] candidates``
      - 20000
-     - about how many candidates are generated; tracks are thinned evenly per layer to stay near it
+     - about how many candidates are generated, with tracks thinned evenly per layer to stay near it
    * - ``[limits] ripped_nets``
      - 40
-     - most signal nets that one round may newly rip for reroutes; 0 leaves every candidate that needs a reroute out
+     - most signal nets that one round may newly rip for reroutes, where 0 leaves out every candidate that needs a reroute
    * - ``[output] folder``
      - required
      - the run folder, which must not be the input's own folder when that holds ``augmented.odb``
@@ -252,7 +252,7 @@ A hot spot is a group of standard cells over the block budget in some scenario, 
        mesh 9.3 of 10.3 mV (90%); refused nearby: landing 1; beside a macro halo; proof 3: 9.9 mV with 81 path
        candidates, 10.3 mV without those refused for slack, unfixable.
 
-This excerpt comes from the reduced router at a block budget of 8.0 mV, run as described above by the tool of commit 9fb1ac2 merged with the reroutes of commit 9fa8048 and the proofs of commit 2451073. The evidence gives the share of the worst cell's drop that lies in the upper mesh (M5 and above, towards the feed pins), the candidates refused nearby and why, whether the group lies beside a macro halo, and its proof. ``hotspots.csv`` has one row for each hot spot and scenario in which it is over, with the header ``hotspot,scenario,net,instances,worst_instance,x_um,y_um,drop_mv,budget_mv,reason,evidence``. ``net`` is the net with the larger share of the worst cell's drop, and ``x_um`` and ``y_um`` are that cell's centre.
+This excerpt comes from the reduced router at a block budget of 8.0 mV, run as described above by the tool of commit 4668898 in 11 minutes. The evidence gives the share of the worst cell's drop that lies in the upper mesh (M5 and above, towards the feed pins), the candidates refused nearby and why, whether the group lies beside a macro halo, and its proof. ``hotspots.csv`` has one row for each hot spot and scenario in which it is over, with the header ``hotspot,scenario,net,instances,worst_instance,x_um,y_um,drop_mv,budget_mv,reason,evidence``. ``net`` is the net with the larger share of the worst cell's drop, and ``x_um`` and ``y_um`` are that cell's centre.
 
 Each hot spot has one reason. The tool records refusals for slack and for failed reroutes. It tells feed from rail by where the worst cell's drop lies. ``no_track``, ``keep_out`` and ``protected`` are reasons of the format, but no run gives them yet.
 
@@ -265,7 +265,7 @@ Each hot spot has one reason. The tool records refusals for slack and for failed
      - what you can do
    * - ``feed``
      - most of the drop lies in the upper mesh between the feed pins and the group
-     - The tool cannot add M8 or M9 or pins. Allow M7 if it is not allowed, and check the feed: more or closer bump sites, or larger footprints, belong to the level above.
+     - The tool adds no M8, M9 or pins. Allow M7 if it is not allowed, and take the feed to the level above, since more or closer bump sites and larger footprints are its to give.
    * - ``rail``
      - the drop lies in the M1 and M2 rails between stacks
      - Allow M3 and M4, which carry the stacks down to the rails. The rails themselves are the floorplan's grid.
@@ -321,7 +321,7 @@ The same run's report gives the proof of its worst group as follows:
 
 Here one stack of the proof state ripped a net whose reroute failed with a short on M2, so the written state is incomplete (``"complete": false`` in ``proofs.json``). A timing trade-off instead names the guarded nets that the refused metal would touch, with their slack, the coupled length it would add and their budgets. The proof states of the unfixable groups are written worst first, one more than the allowed count of cells. ``proofs.json`` lists every proof with its cells, their drops in the output and in the proof state, its candidates by kind, and its database. A proof state whose reroutes could not all be built lacks those candidates, says so in its ``note``, and lists no cell. A proof state is never the tool's output.
 
-The judge decides. Each written proof state is judged by ``ir`` in all four variants, each in a fresh process with its own output folder. ``python3 -m pdnaugment.proofs names RUN_FOLDER`` prints the names of the written states, ``make e2e-proofs`` judges those of the reduced router's CI run (``make e2e-proofs E2E_OUT=build/router_ci/low_budget E2E_PROOF_RUNS=build/signoff/low_budget_proofs`` those of the run above), and ``make full`` those of the full router. The bars script then lists a cell as unfixable only where its judged proof state also leaves it over the budget, at most the allowed count, worst first:
+The judge decides. Each written proof state is judged by ``ir`` in all four variants, each in a fresh process with its own output folder. ``python3 -m pdnaugment.proofs names RUN_FOLDER`` prints the names of the written states, ``make e2e-proofs`` judges those of the reduced router's CI run (``make e2e-proofs E2E_OUT=build/router_ci/low_budget E2E_PROOF_RUNS=build/signoff/low_budget_proofs`` those of the run above), and ``make full`` those of the full router. Each ``ir`` run prints ``PASS`` against signoff's own limit of 5% on each net. The block budget, VDD drop plus VSS rise per cell, is read from its voltage files. Judged this way in 5 minutes on four cores, the proof state above left 426 of its 568 cells over 8.0 mV in func-upper, the worst at 10.5 mV against the model's 10.58 mV, and it still lists no cell, since it lacks one candidate. The bars script then lists a cell as unfixable only where its judged proof state also leaves it over the budget, at most the allowed count, worst first:
 
 .. code-block:: sh
 
@@ -367,7 +367,7 @@ Judge the output with signoff, in a fresh process and with an ``--out`` folder o
    openroad -python -no_init -no_splash -exit tests/e2e/feed_landings.py \
        build/router_ci/augment/augmented.odb build/router_ci/results/asap7/router/base/6_final.odb
 
-   # drops in one variant, and the full checks; both need the GDS
+   # drops in one variant and the full checks, both on the GDS
    make router-stream ODB=build/router/augment/augmented.odb GDS=build/router/augment/augmented.gds
    signoff run signoff/router.toml --only ir -D odb=build/router/augment/augmented.odb \
        -D gds=build/router/augment/augmented.gds -D mode=func -D memory=upper \
@@ -494,7 +494,7 @@ Database, SPEF, Liberty, SDC and activity
    * - ``the net NAME of the run file is not in PATH``, ``the protected net NAME is not in the design``
      - a supply or protected net of the run file does not exist
    * - ``the exporter refused PATH``
-     - the snapshot's exporter stopped without a reason; read ``work/snapshot/export.log``
+     - the snapshot's exporter stopped without a reason, and running it by hand (see above) shows its log
    * - ``the SPEF PATH does not fit the database PATH: ... not found, and N more``
      - the SPEF names nets or pins that the database lacks, so it belongs to another database
    * - ``the SPEF PATH gives no or partial parasitics for N routed nets of PATH, such as NET``
@@ -512,7 +512,7 @@ Database, SPEF, Liberty, SDC and activity
    * - ``cannot read the VCD PATH: ...``, ``the VCD PATH has no $enddefinitions``
      - the VCD cannot be read or has no complete header
    * - ``the VCD PATH of mode NAME has no scope SCOPE (it has ...)``
-     - ``scope`` is not the design's instance path in the dump; the message lists the scopes near the top
+     - ``scope`` is not the design's instance path in the dump, whose scopes near the top the message lists
    * - ``the VCD PATH gives activity to X% of the pins in mode NAME, under 95% (scope ...; such as ...)``
      - the dump covers too little of the netlist, usually because it was made on the RTL or a different netlist
 
@@ -584,7 +584,7 @@ A session error ends in a traceback whose last line is ``pdnaugment.session.Sess
    * - message or reason
      - meaning
    * - ``exit code N: FIRST ERROR LINE``
-     - the child stopped with an error; the first error line of its log is quoted
+     - the child stopped with an error, and the first error line of its log is quoted
    * - ``exit code 1: PDNAUGMENT-ERROR: SDC:LINE: MESSAGE``
      - a mode's SDC stopped the timer at that line, which is a fault of the SDC
    * - ``exit code 1: PDNAUGMENT-ERROR: cannot read the KIND report: LINE``, ``cannot read report_parasitic_annotation``
@@ -592,7 +592,7 @@ A session error ends in a traceback whose last line is ``pdnaugment.session.Sess
    * - ``timed out after N s``
      - the child outlived its time-out
    * - ``stopped, since a session beside it failed``
-     - another session of the same step failed first; its error is the one raised
+     - another session of the same step failed first, and its error is the one raised
    * - ``left no FILE``, ``FILE is cut off``, ``unreadable result (...)``, ``the result lacks ...``
      - the child ended without a complete result
    * - ``cannot start openroad: ...``, ``no script PATH``
