@@ -199,7 +199,7 @@ If the routed block was built in another checkout, ``build/router_ci`` can inste
    [  302.4 s] 0 proofs, 0 proof states written for the judge, in 0 s
    [  302.4 s] 155 straps, 4442 vias and 0 rerouted nets, 0 hot spots left, 302 s
 
-Nothing is written into the output folder until the input checks and the reference timing have passed, which took under a minute and a half here. The log's "round" lines within the selection are its batches, and each "round N: ... worse endpoints" line is one re-timing round. In this run, made by the tool of commit 4668898 on four cores of a loaded machine, the selection chose one candidate that needed a reroute. Its net failed with a short, so the candidate was dropped and its net kept its wiring. One re-timing round then kept its timing with no endpoint worse, and the worst cell of func-upper fell from 21.0 to 12.5 mV in the tool's model. This block has no cell over its 33.9 mV budget, so its report lists no hot spot and no proof.
+Nothing is written into the output folder until the input checks and the reference timing have passed, which took under a minute and a half here. The log's "round" lines within the selection are its batches, and each "round N: ... worse endpoints" line is one re-timing round. From commit e66d4f6 on, a "widened" line ends the batches, where each chosen strap is swapped for the widest free candidate on its track that keeps every coupling budget. In this run, made by the tool of commit 4668898 on four cores of a loaded machine, the selection chose one candidate that needed a reroute. Its net failed with a short, so the candidate was dropped and its net kept its wiring. One re-timing round then kept its timing with no endpoint worse, and the worst cell of func-upper fell from 21.0 to 12.5 mV in the tool's model. This block has no cell over its 33.9 mV budget, so its report lists no hot spot and no proof.
 
 .. list-table::
    :header-rows: 1
