@@ -142,7 +142,7 @@ The run file is TOML. An unknown section or key is an error. ``tests/cases/route
      - growth of every protected wire, inside which nothing is added
    * - ``[timing] corners``
      - slow, fast
-     - corners of the re-timing, from ``slow``, ``typical`` and ``fast`` only. Another name is not caught by the checks and stops the run with a ``KeyError``.
+     - corners of the re-timing, from ``slow``, ``typical`` and ``fast`` only; another name is refused with an input error
    * - ``[timing] derate_pct``
      - 5.0
      - the least derate that each SDC must set on the whole design

@@ -195,6 +195,9 @@ def load(path):
     # The share differs with each block's feed and power, so no default would be right for any block.
     if "level_above_mv" not in run.supply:
         raise InputError("run file: [supply] level_above_mv is required (the level-above share of the block budget)")
+    unknown = [corner for corner in run.timing["corners"] if corner not in ("slow", "typical", "fast")]
+    if unknown or not run.timing["corners"]:
+        raise InputError(f"run file: [timing] corners must be among slow, typical and fast, not {unknown or 'none'}")
     if run.supply["margin_mv"] < 1.0:
         raise InputError("run file: [supply] margin_mv is at least 1 mV")
     if run.block_budget_mv <= 0:
