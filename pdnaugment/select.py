@@ -561,7 +561,7 @@ class Selection:
         swaps, taken = {}, set()
         for key in self.chosen:
             narrow = self.candidates[key]
-            best = None
+            siblings = []
             for other in self.conflict.get(key, ()):
                 if other in chosen or other in taken or other in self.refused:
                     continue
@@ -571,20 +571,20 @@ class Selection:
                     continue
                 if (self.conflict[other] & (chosen | taken)) - {key}:
                     continue
-                if best is None or _width_of(wide) > _width_of(self.candidates[best]):
-                    best = other
-            if best is None:
-                continue
-            change = {net: float(length) for net, length in self.candidates[best].neighbours.items() if net in self.guarded}
-            for net, length in narrow.neighbours.items():
-                if net in change:
-                    change[net] -= float(length)
-            if any(delta > 0 and coupled.get(net, 0.0) + delta >= self._budget(net) for net, delta in change.items()):
-                continue
-            for net, delta in change.items():
-                coupled[net] = coupled.get(net, 0.0) + delta
-            swaps[key] = best
-            taken.add(best)
+                siblings.append(other)
+            for other in sorted(siblings, key=lambda one: (-_width_of(self.candidates[one]), one)):
+                change = {net: float(length) for net, length in self.candidates[other].neighbours.items()
+                          if net in self.guarded}
+                for net, length in narrow.neighbours.items():
+                    if net in change:
+                        change[net] -= float(length)
+                if any(delta > 0 and coupled.get(net, 0.0) + delta >= self._budget(net) for net, delta in change.items()):
+                    continue
+                for net, delta in change.items():
+                    coupled[net] = coupled.get(net, 0.0) + delta
+                swaps[key] = other
+                taken.add(other)
+                break
         if not swaps:
             return 0
         # a grafted state reads pessimistic, so both sides of the comparison are built exactly
