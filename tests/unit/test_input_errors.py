@@ -136,6 +136,18 @@ def test_run_file_without_level_above_share_is_refused(gcd, scratch, command):
     assert tree_state(scratch) == before_folder, "the run file's folder changed"
 
 
+@pytest.mark.parametrize("command", ["run", "analyse"])
+def test_unknown_timing_corner_is_refused(gcd, scratch, command):
+    # slow stays valid, so only the unknown name can be the cause
+    runfile = prepare(gcd, scratch, set_key("timing", "corners", ["slow", "worst"]))
+    assert 'corners = ["slow", "worst"]' in runfile.read_text()
+    before_folder, before_output = tree_state(scratch), tree_state(scratch / "out")
+    before_odb = sha256(scratch / "inputs" / "6_final.odb")
+    result = pdnaugment(command, runfile, timeout=TIMEOUT)
+    assert_refused(result, ["corners"], scratch, before_output, before_odb)
+    assert tree_state(scratch) == before_folder, "the run file's folder changed"
+
+
 def test_replay_refuses_a_change_list_of_another_input(gcd, scratch):
     runfile = prepare(gcd, scratch, lambda data: None)
     changes = scratch / "changes.jsonl"
