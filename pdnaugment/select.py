@@ -551,15 +551,27 @@ class Selection:
                     self.conflict[other].add(key)
 
     def _widen(self):
-        """Swap chosen straps for the widest candidate on the same net, layer and track that conflicts with no other
-        chosen one and keeps every coupling budget, as one batch that is kept only if it passes like any other.
+        """Swap chosen straps on the current paths of the cells over the target for the widest candidate on the same
+        net, layer and track that conflicts with no other chosen one and keeps every coupling budget, as one batch
+        that is kept only if it passes like any other.
 
         A greedy batch takes the strap with the best benefit over cost, which is often the narrowest, and its
         wider siblings then conflict with it. Where current crowds, a wider strap on the same track gains more."""
         chosen = set(self.chosen)
         coupled = dict(self.coupled)
         swaps, taken = {}, set()
+        # Only straps on the current paths of the cells over the target: elsewhere a swap gains nothing, and one
+        # that costs a little there would sink the whole batch.
+        over = self.solution.over(self.settings.target_v)
+        cells = np.flatnonzero(over.any(axis=1))
+        if len(cells) == 0:
+            return 0
+        worst = np.nan_to_num(self.solution.drop[cells], nan=-np.inf).max(axis=1)
+        tracers = cells[np.argsort(-worst, kind="stable")[:self.settings.trace_cells]]
+        on_path = set(self._paths([tracers], over, list(self.chosen))[0])
         for key in self.chosen:
+            if key not in on_path:
+                continue
             narrow = self.candidates[key]
             siblings = []
             for other in self.conflict.get(key, ()):
