@@ -217,7 +217,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
    A clock net gets a larger budget when the cells that it clocks have slack to spare. Coupling on a clock net delays the clock of every cell that the net reaches, directly or through the cells of the tree below it (the snapshot lists them as the net's ``sinks``). That costs setup slack on the paths that those cells launch, and hold or removal slack on the paths that they capture from a cell the net does not reach. The net's margin is the worst of these slacks in the input's timing, over every mode and corner, taken from the slack at each cell's outputs and from the capturing endpoints. On the full router, coupling raised the clock nets' capacitance by 0.27 fF per counted micron (the judged extraction of the output of commit 47a44db against the start's), and we take a clock driver to slow by at most 2 ps per fF at the slow corner, so one counted micron costs at most 0.6 ps. The margin less the timing bar's 1 ps resolution therefore buys coupled length at 0.6 ps per micron, up to 20 um, and a net whose margin buys less than 1 um keeps 1 um. On the full router 452 of the 476 clock nets get more than 1 um, 402 of them the whole 20 um, and the nets of the tree above the slow corner's failing paths keep 1 um. Re-timing still decides, and a clock net traced to a worse path has its budget halved like any other net. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
 
-   The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles, up to 1,024, while a batch realises at least half of its predicted gain, and halves when a batch is not kept. Once it falls to 32, each batch is chosen from exact solves of single candidates. The best candidates by first-order benefit over cost, three times the batch size and at most 96, are each solved on their own, and the batch takes the best of them by exact gain over cost that neither conflict with one already taken nor lie within 2 um of it. These batches start at 8 candidates. The size doubles, up to 32, when a batch realises at least 70% of its predicted gain, and halves when it realises less than 30%. When a batch is not kept, the best single candidate whose exact gain passes the benefit floor is tried instead, from those reviewed or else from the 120 best, and when there is none, selection stops. A candidate that gains less than a thousandth of the benefit floor is never taken. One call of the selection makes at most 60 batches within its own time cap, the larger of 2 minutes and the run's minutes over twice its rounds (9 minutes 10 s at 55 minutes and three rounds). Within the selection each batch is grafted onto the current networks. When the batches end, each chosen strap is swapped for the widest candidate on the same net, layer and track that conflicts with no other chosen candidate and keeps every coupling budget. The swaps form one batch, built exactly and kept only if it passes like any other. A batch takes the strap with the best benefit over cost, which is often the narrowest, and its wider siblings then conflict with it, while where current crowds along a long path the wider strap gains more. On the full router, swapping 270 chosen straps in the quarter that holds the last hot spot for their widest free siblings took the model's worst cell there from 34.9 to 33.6 mV (the kept state of the tool at commit 272b0e6). Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
+   The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles, up to 1,024, while a batch realises at least half of its predicted gain, and halves when a batch is not kept. Once it falls to 32, each batch is chosen from exact solves of single candidates. The best candidates by first-order benefit over cost, three times the batch size and at most 96, are each solved on their own, and the batch takes the best of them by exact gain over cost that neither conflict with one already taken nor lie within 2 um of it. These batches start at 8 candidates. The size doubles, up to 32, when a batch realises at least 70% of its predicted gain, and halves when it realises less than 30%. When a batch is not kept, the best single candidate whose exact gain passes the benefit floor is tried instead, from those reviewed or else from the 120 best, and when there is none, selection stops. A candidate that gains less than a thousandth of the benefit floor is never taken. One call of the selection makes at most 60 batches within its own time cap, the larger of 2 minutes and the run's minutes over twice its rounds (9 minutes 10 s at 55 minutes and three rounds). Within the selection each batch is grafted onto the current networks. When the batches end, each chosen strap is swapped for the widest candidate on the same net, layer and track that runs its whole length, conflicts with no other chosen candidate and keeps every coupling budget. The swaps form one batch, built exactly and kept only if it passes like any other. A batch takes the strap with the best benefit over cost, which is often the narrowest, and its wider siblings then conflict with it, while where current crowds along a long path the wider strap gains more. On the full router, swapping 270 chosen straps in the quarter that holds the last hot spot for their widest free siblings took the model's worst cell there from 34.9 to 33.6 mV (the kept state of the tool at commit 272b0e6). Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
 
 5. **Reroute.** A chosen stack whose landing is held by an ordinary signal net may rip that net. Protected nets are never ripped, since the occupancy counts their wiring as firm, and the selection refuses a candidate that rips a net under the slack guard. Each ripped net costs the candidate one more track in the selection, and one round rips at most ``ripped_nets`` nets that no standing reroute covers yet. Candidates that rip a common net, directly or through others, form a group, which stands or goes as one.
 

@@ -552,8 +552,8 @@ class Selection:
 
     def _widen(self):
         """Swap chosen straps on the current paths of the cells over the target for the widest candidate on the same
-        net, layer and track that conflicts with no other chosen one and keeps every coupling budget, as one batch
-        that is kept only if it passes like any other.
+        net, layer and track that runs their whole length, conflicts with no other chosen one and keeps every
+        coupling budget, as one batch that is kept only if it passes like any other.
 
         A greedy batch takes the strap with the best benefit over cost, which is often the narrowest, and its
         wider siblings then conflict with it. Where current crowds, a wider strap on the same track gains more."""
@@ -579,7 +579,8 @@ class Selection:
                     continue
                 wide = self.candidates[other]
                 if wide.net != narrow.net or _layer_of(wide) != _layer_of(narrow) or \
-                        _width_of(wide) <= _width_of(narrow) or not set(wide.rips) <= set(narrow.rips):
+                        _width_of(wide) <= _width_of(narrow) or not _covers(wide, narrow) or \
+                        not set(wide.rips) <= set(narrow.rips):
                     continue
                 if (self.conflict[other] & (chosen | taken)) - {key}:
                     continue
@@ -1035,3 +1036,13 @@ def _width_of(candidate):
         return 0
     x0, y0, x1, y1 = candidate.straps[0].box
     return min(x1 - x0, y1 - y0)
+
+
+def _covers(wide, narrow):
+    """True where the wide strap runs at least the whole length of the narrow one, so a swap loses no reach."""
+    if not wide.straps or not narrow.straps:
+        return False
+    (a0, b0, a1, b1), (c0, d0, c1, d1) = wide.straps[0].box, narrow.straps[0].box
+    if a1 - a0 > b1 - b0:
+        return a0 <= c0 and a1 >= c1
+    return b0 <= d0 and b1 >= d1
