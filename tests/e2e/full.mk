@@ -67,3 +67,5 @@ runs/router-bars.md: $(FULL_REPORTS)
 	python3 -m pdnaugment.bars --budget-mv $(FULL_BUDGET_MV) --out $@ \
 		$(foreach variant,$(FULL_VARIANTS),--variant $(variant):$(FULL_JUDGE)/start-$(variant):$(FULL_JUDGE)/baseline-$(variant):$(FULL_JUDGE)/output-$(variant)) \
 		--timing $(FULL_JUDGE)/start-checks $(FULL_JUDGE)/output-checks
+
+-include tests/e2e/die_drc.mk
