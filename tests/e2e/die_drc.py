@@ -1,8 +1,12 @@
 """The kit's KLayout DRC deck over a whole die, in tiles, with macros drawn as their pins as signoff draws them.
 
-    die_drc.py layout GDS PINS TOP OUT.gds     the deck's input: pins as metal, black boxes as their pins
-    die_drc.py deck OUT.drc TILE_UM THREADS    a run-time copy of the kit's deck, tiled
-    die_drc.py markers REPORT.lyrdb PINS TOP OUT.tsv
+    die_drc.py layout GDS PINS TOP OUT.gds          the deck's input: pins as metal, black boxes as their pins
+    die_drc.py deck OUT.drc TILE_UM THREADS PART    a run-time copy of the kit's deck, tiled; PART all or back
+    die_drc.py same-front REFERENCE.gds CHANGED.gds TOP
+    die_drc.py markers REPORT.lyrdb PINS TOP OUT.tsv    the markers, and the rules that ran in ran.txt beside them
+
+The back part holds the rules from M2 up. The front part (wells to M1) reads only the cells' layers, so on a layout
+whose front-end layers equal the reference's (same-front), its markers are the reference's and it is not run again.
 """
 
 import os
@@ -54,7 +58,9 @@ def layout(gds, pins, top_name, out):
     print(f"die_drc: {out} with {len(placed)} macro pin shapes")
 
 
-def deck(out, tile_um, threads):
+def deck(out, tile_um, threads, part):
+    if part not in ("all", "back"):
+        raise ValueError(f"the part is all or back, not {part}")
     text = ElementTree.parse(KIT_DECK).findtext("text")
     if not text or not re.search(r"^tiles\(", text, re.M):
         raise ValueError(f"{KIT_DECK} holds no deck with a tiles line")
@@ -63,7 +69,59 @@ def deck(out, tile_um, threads):
     text = re.sub(r"^tiles\(.*$", f"tiles({float(tile_um):g}.um)", text, flags=re.M)
     text = re.sub(r"^tile_borders\(.*$", f"tile_borders({BORDER_UM:g}.um)", text, flags=re.M)
     text = re.sub(r"^threads\(.*$", f"threads({int(threads)})", text, flags=re.M)
+    if part == "back":
+        rules = re.search(r'^info\("DRC section"\)$', text, re.M)
+        back = re.search(r"^###\s+M2\s*$", text, re.M)
+        if not rules or not back or back.start() < rules.end():
+            raise ValueError(f"{KIT_DECK} has no DRC section with an M2 heading to split at")
+        front = text[rules.end():back.start()]
+        if any(word in text[back.start():] for word in re.findall(r"^(\w+) = ", front, re.M)):
+            raise ValueError(f"the back part of {KIT_DECK} reads a layer that its front part derives")
+        if re.search(r"\b(m[2-9]|v[1-9]|pad)\b", front):
+            raise ValueError(f"the front part of {KIT_DECK} reads metal from M2 up, so it can't be left out")
+        text = text[:rules.end()] + "\n" + text[back.start():]
     Path(out).write_text(text + '\nputs "DECK FINISHED"\n')
+
+
+FRONT = (1, 2, 7, 8, 10, 11, 12, 13, 16, 17, 18, 19, 88, 97, 98, 99, 110)
+
+
+def front_content(layout, top):
+    """What the front part of the deck reads: each cell with front-end shapes, and where the top places it."""
+    layers = [index for index in layout.layer_indexes()
+              if layout.get_info(index).layer in FRONT and layout.get_info(index).datatype == DRAWN]
+    cells = {}
+    for cell in layout.each_cell():
+        shapes = sorted((layout.get_info(index).layer, str(shape.polygon)) for index in layers
+                        for shape in cell.shapes(index).each())
+        cells[cell.cell_index()] = shapes
+    holding = {index for index, shapes in cells.items() if shapes}
+    for index in layout.each_cell_bottom_up():
+        if any(child in holding for child in layout.cell(index).each_child_cell()):
+            holding.add(index)
+    placed = sorted((layout.cell(instance.cell_index).name, str(instance.cplx_trans))
+                    for instance in top.each_inst() if instance.cell_index in holding)
+    drawn = {layout.cell(index).name: shapes for index, shapes in cells.items() if index in holding}
+    return placed, drawn
+
+
+def same_front(reference, changed, top_name):
+    contents = []
+    for path in (reference, changed):
+        layout = db.Layout()
+        layout.read(path)
+        if not layout.has_cell(top_name):
+            raise ValueError(f"{path} has no cell {top_name}")
+        contents.append(front_content(layout, layout.cell(top_name)))
+    (placed0, drawn0), (placed1, drawn1) = contents
+    if placed0 != placed1:
+        raise ValueError(f"{changed} places {len(set(placed0) ^ set(placed1))} cells with front-end layers "
+                         f"other than {reference}")
+    differ = sorted(name for name in drawn0.keys() | drawn1.keys() if drawn0.get(name) != drawn1.get(name))
+    if differ:
+        raise ValueError(f"{changed} draws the front-end layers of {len(differ)} cells otherwise, such as {differ[:3]}")
+    print(f"die_drc: {changed} has the front-end layers of {reference}: {len(placed0)} placed cells, "
+          f"{len(drawn0)} cells drawn")
 
 
 def rule_name(name):
@@ -96,11 +154,12 @@ def markers(report, pins, top_name, out):
             continue
         lines.append(f"{rule}\t{box.left:.4f}\t{box.bottom:.4f}\t{box.right:.4f}\t{box.top:.4f}")
     Path(out).write_text("rule\tx0\ty0\tx1\ty1\n" + "".join(line + "\n" for line in sorted(set(lines))))
+    Path(out).with_name("ran.txt").write_text("".join(f"{rule}\n" for rule in sorted({rule_name(name) for name in rules})))
     print(f"die_drc: {len(set(lines))} markers in {len({line.split()[0] for line in lines})} rules, "
           f"{left_out} on macro pins left out; {len(rules)} rules ran")
 
 
-COMMANDS = {"layout": (layout, 4), "deck": (deck, 3), "markers": (markers, 4)}
+COMMANDS = {"layout": (layout, 4), "deck": (deck, 4), "same-front": (same_front, 3), "markers": (markers, 4)}
 
 if __name__ == "__main__":
     if len(sys.argv) < 2 or sys.argv[1] not in COMMANDS or len(sys.argv) != COMMANDS[sys.argv[1]][1] + 2:

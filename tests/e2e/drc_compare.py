@@ -2,9 +2,10 @@
 
     drc_compare.py REFERENCE.tsv CHANGED.tsv OUT.md [--layout CHANGED.gds --top CELL]
 
-Writes the count of each rule in both runs and every marker that the changed layout has and the reference has not.
-A new marker of a rule that signoff judges (any rule outside its list of rules that stock blocks break) is a defect,
-and the shapes near it are listed when the layout is given. Exit 1 on a defect, 2 on input that can't be read.
+Writes the count of each rule in both runs and every marker that the changed layout has and the reference has not,
+over the rules that ran in both (each run's ran.txt beside its markers). A new marker of a rule that signoff judges
+(any rule outside its list of rules that stock blocks break) is a defect, and the shapes near it are listed when the
+layout is given. Exit 1 on a defect, 2 on input that can't be read.
 """
 
 import argparse
@@ -57,6 +58,14 @@ def read_markers(path):
     return markers
 
 
+def read_ran(markers_path):
+    path = Path(markers_path).with_name("ran.txt")
+    rules = set(path.read_text().split()) if path.is_file() else set()
+    if not rules:
+        raise BadInput(f"{path} names no rule that ran")
+    return rules
+
+
 def nearby_shapes(layout, top, rule, box):
     """Shapes of the rule's layers that touch the marker, as (layer, box, cell) in um."""
     import klayout.db as db
@@ -89,6 +98,7 @@ def main(argv):
     try:
         stock = stock_rules()
         before, after = read_markers(arguments.reference), read_markers(arguments.changed)
+        ran_before, ran_after = read_ran(arguments.reference), read_ran(arguments.changed)
     except (BadInput, OSError) as error:
         print(f"drc_compare: {error}", file=sys.stderr)
         return 2
@@ -97,11 +107,18 @@ def main(argv):
               file=sys.stderr)
         return 2
 
+    for markers, ran, path in ((before, ran_before, arguments.reference), (after, ran_after, arguments.changed)):
+        if stray := sorted({rule for rule, _ in markers} - ran):
+            print(f"drc_compare: {path} has markers of rules that did not run, such as {stray[:3]}", file=sys.stderr)
+            return 2
+    both = ran_before & ran_after
     counts_before, counts_after = collections.Counter(), collections.Counter()
     for (rule, _), count in before.items():
         counts_before[rule] += count
     for (rule, _), count in after.items():
         counts_after[rule] += count
+    before = collections.Counter({key: count for key, count in before.items() if key[0] in both})
+    after = collections.Counter({key: count for key, count in after.items() if key[0] in both})
     new = sorted((after - before).elements())
     gone = sum((before - after).values())
     defects = [marker for marker in new if marker[0] not in stock]
@@ -110,9 +127,11 @@ def main(argv):
              "| rule | judged | reference | changed | new |", "| --- | --- | --- | --- | --- |"]
     new_by_rule = collections.Counter(rule for rule, _ in new)
     for rule in sorted(counts_before.keys() | counts_after.keys()):
-        lines.append(f"| {rule} | {'no' if rule in stock else 'yes'} | {counts_before[rule]} | {counts_after[rule]} | "
-                     f"{new_by_rule[rule]} |")
-    lines += ["", f"{len(new)} markers are new, {gone} are gone; {len(defects)} new markers lie in judged rules.", ""]
+        counts = [counts_before[rule] if rule in ran_before else "not run", counts_after[rule] if rule in ran_after else "not run"]
+        lines.append(f"| {rule} | {'no' if rule in stock else 'yes'} | {counts[0]} | {counts[1]} | "
+                     f"{new_by_rule[rule] if rule in both else '-'} |")
+    lines += ["", f"{len(both)} rules ran in both. {len(new)} markers are new, {gone} are gone; "
+              f"{len(defects)} new markers lie in judged rules.", ""]
 
     layout = top = None
     if arguments.layout and defects:

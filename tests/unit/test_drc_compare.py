@@ -8,11 +8,17 @@ HEADER = "rule\tx0\ty0\tx1\ty1\n"
 START = HEADER + "V4.M5.AUX.2\t10.0000\t20.0000\t10.1000\t20.0500\nM1.S.2\t1.0000\t1.0000\t1.0200\t1.0500\n"
 
 
-def compare(tmp_path, reference, changed):
-    (tmp_path / "reference.tsv").write_text(reference)
-    (tmp_path / "changed.tsv").write_text(changed)
-    done = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "reference.tsv"), str(tmp_path / "changed.tsv"),
-                           str(tmp_path / "out.md")], capture_output=True, text=True, timeout=120)
+RAN = "M1.S.2\nM5.AUX.3\nV4.M5.AUX.2\nV5.M6.AUX.2\n"
+
+
+def compare(tmp_path, reference, changed, ran_reference=RAN, ran_changed=RAN):
+    for name, markers, ran in (("reference", reference, ran_reference), ("changed", changed, ran_changed)):
+        (tmp_path / name).mkdir(exist_ok=True)
+        (tmp_path / name / "markers.tsv").write_text(markers)
+        (tmp_path / name / "ran.txt").write_text(ran)
+    done = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "reference" / "markers.tsv"),
+                           str(tmp_path / "changed" / "markers.tsv"), str(tmp_path / "out.md")],
+                          capture_output=True, text=True, timeout=120)
     report = (tmp_path / "out.md").read_text() if (tmp_path / "out.md").exists() else ""
     return done, report
 
@@ -55,4 +61,23 @@ def test_a_file_without_header_fails(tmp_path):
 
 def test_an_empty_reference_fails(tmp_path):
     done, _ = compare(tmp_path, HEADER, START)
+    assert done.returncode == 2
+
+
+def test_rules_that_ran_in_one_run_only_are_not_compared(tmp_path):
+    changed = HEADER + "V4.M5.AUX.2\t10.0000\t20.0000\t10.1000\t20.0500\n"
+    done, report = compare(tmp_path, START, changed, ran_changed="M5.AUX.3\nV4.M5.AUX.2\nV5.M6.AUX.2\n")
+    assert done.returncode == 0, done.stderr
+    assert "| M1.S.2 | no | 1 | not run | - |" in report
+    assert "0 markers are new, 0 are gone" in report
+
+
+def test_a_marker_of_a_rule_that_did_not_run_fails(tmp_path):
+    done, _ = compare(tmp_path, START, START, ran_changed="M5.AUX.3\nV4.M5.AUX.2\n")
+    assert done.returncode == 2
+    assert "did not run" in done.stderr
+
+
+def test_a_run_without_its_rules_fails(tmp_path):
+    done, _ = compare(tmp_path, START, START, ran_changed="")
     assert done.returncode == 2
