@@ -234,11 +234,18 @@ foreach name {M5 M6} {
 }
 
 # Signal wires as obstructions. pdngen sees only special wiring, so every signal
-# shape inside the fence goes in as a blockage. M5 and M6 shapes go in as drawn,
-# since pdngen keeps its straps a spacing away from them. M3 and M4 shapes are grown
-# in x and y, since pdngen tests the via stack only by the bare crossing of rail and
-# strap (0.12 by 0.018 um), while its landing pads and cuts need spacing beyond it.
-set clearance [dict create M3 [list [um 0.005] [um 0.03]] M4 [list [um 0.035] [um 0.035]] M5 {0 0} M6 {0 0}]
+# shape inside the fence goes in as a blockage. M3 and M4 shapes are grown in x and y,
+# since pdngen tests the via stack only by the bare crossing of rail and strap (0.12 by
+# 0.018 um), while its landing pads and cuts need spacing beyond it. On M3 that includes
+# the end-of-line keep-out of a signal wire that ends above a pad (31 nm ahead, and the
+# pad reaches 8 nm past the rail).
+# M5 and M6 shapes are grown along the straps only. pdngen keeps the straps' sides a
+# spacing away from them but may end a strap as close as 19 nm to a signal shape, while
+# a strap this wide needs 72 nm to anything (the spacing table's wide row). On M6 it
+# also keeps an M5 crossing that the cut clears only in part, and trims the strap to
+# that crossing's far edge, so the M6 growth adds the 0.12 um of an M5 strap.
+set clearance [dict create M3 [list [um 0.005] [um 0.039]] M4 [list [um 0.035] [um 0.035]] \
+  M5 [list 0 [um 0.072]] M6 [list [um 0.192] 0]]
 
 proc block_shape {layer_name x0 y0 x1 y1} {
   if {![dict exists $::clearance $layer_name]} {
