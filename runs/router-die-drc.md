@@ -1,0 +1,43 @@
+# Whole-die DRC of the full router
+
+signoff's `drc` runs the kit's KLayout deck (the platform's asap7.lydrc, with its tiling, hierarchy and thread
+settings taken out) on 40 of the full router's 196 windows of 10 um. `make die-drc` (tests/e2e/die_drc.mk) runs the
+same deck on the whole die in tiles of 20 um with 1 um borders, in KLayout's flat mode as signoff runs it. The memories
+have no layout, so their LEF pins are drawn as metal on their layer, and a marker of a pin's own layer that lies on
+the pin is left out, as signoff does. The markers of each layout are then compared with the start's by rule and place
+(tests/e2e/drc_compare.py), and a new marker of any rule outside signoff's list of rules that stock blocks break fails
+the target.
+
+The deck's rules from wells to M1 (its front part) read only what the cells draw. The baseline and the output add
+metal from M2 up, so for them only the rules from M2 up (the back part, 141 rules) run, once `die_drc.py same-front`
+has shown that they place the same cells, with the same front-end shapes, as the start (265,390 placed cells and via
+cells, 209 cells drawn).
+
+## Layouts
+
+| layout | database | GDS |
+| --- | --- | --- |
+| start | build/router/results/asap7/router/base/6_final.odb | 6_final.gds of the flow |
+| baseline | build/baseline/v4/baseline.odb, the script of commit 76487de (run record "Owner's baseline on the full router") | streamed by `make router-stream` |
+| output | build/trials/full_augment8/augmented.odb, the tool of commit 47a44db (run record "Tool on the full router") | augmented.gds of that run |
+
+## Results
+
+The output's back part took 57 minutes on 2 threads of the shared machine (1.5 CPU hours). It found 53,058 markers,
+all in rules that stock blocks break, after 1,300 on the memories' M4 pins were left out:
+
+| rule | output, whole die | output, signoff's 40 windows |
+| --- | --- | --- |
+| M4.S.3 | 43 | 11 |
+| M4.S.4 | 20 | 7 |
+| M4.S.5 | 858 | 349 |
+| M5.S.5 | 110 | 20 |
+| V1.S.4 | 9,927 | 3,195 |
+| V2.M3.AUX.2 | 7,792 | 2,235 |
+| V4.M5.AUX.2 | 19,512 | 4,520 |
+| V5.M6.AUX.2 | 14,796 | 3,554 |
+
+No rule that signoff judges has a marker anywhere on the output's die from M2 up. As a check of the tiled run
+against signoff's, 13,875 of the 13,891 markers that signoff found in these rules in its windows
+(build/signoff/full8_out_drc) lie in the whole-die run with the same box. The other 16 come out in two pieces each,
+15 of them cut by a tile line (x 16.204 and 116.204 um, y 76.132 um), so a marker on a tile line counts twice here.
