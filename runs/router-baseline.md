@@ -84,8 +84,8 @@ start's figures are those of build/signoff/router_start_checks, the tool's those
 | frozen | | | not run | pass | pass | pass |
 | routing | | | pass | fail, 8 markers | pass | pass |
 | grid | | | pass | pass | pass | pass |
-| drc, judged rules | | | pass | fail, M6.S.2 twice | DRC | pass |
-| drc, stock-kind markers in the 40 windows | | | 17,716 in 16 rules | 20,078 in 17 rules | STOCK | 20,405 in 16 rules |
+| drc, judged rules | | | pass | fail, M6.S.2 twice | not finished in this session | pass |
+| drc, stock-kind markers in the 40 windows | | | 17,716 in 16 rules | 20,078 in 17 rules | not finished in this session | 20,405 in 16 rules |
 | lvs | | | pass | pass | pass | pass |
 
 Against the start, the baseline's setup at the slow corner is 0.4 ps worse over the same 6 endpoints (total -26.7

@@ -26,18 +26,21 @@ cells, 209 cells drawn).
 The output's back part took 57 minutes on 2 threads of the shared machine (1.5 CPU hours). It found 53,058 markers,
 all in rules that stock blocks break, after 1,300 on the memories' M4 pins were left out:
 
-| rule | output, whole die | output, signoff's 40 windows |
-| --- | --- | --- |
-| M4.S.3 | 43 | 11 |
-| M4.S.4 | 20 | 7 |
-| M4.S.5 | 858 | 349 |
-| M5.S.5 | 110 | 20 |
-| V1.S.4 | 9,927 | 3,195 |
-| V2.M3.AUX.2 | 7,792 | 2,235 |
-| V4.M5.AUX.2 | 19,512 | 4,520 |
-| V5.M6.AUX.2 | 14,796 | 3,554 |
+| rule | output, whole die | output, signoff's 40 windows | baseline, whole die |
+| --- | --- | --- | --- |
+| M4.S.3 | 43 | 11 | 46 |
+| M4.S.4 | 20 | 7 | 22 |
+| M4.S.5 | 858 | 349 | 858 |
+| M5.S.5 | 110 | 20 | 110 |
+| V1.S.4 | 9,927 | 3,195 | 9,927 |
+| V2.M3.AUX.2 | 7,792 | 2,235 | 9,379 |
+| V4.M5.AUX.2 | 19,512 | 4,520 | 22,684 |
+| V5.M6.AUX.2 | 14,796 | 3,554 | 9,337 |
+| all | 53,058 | 13,891 | 52,363 |
 
-No rule that signoff judges has a marker anywhere on the output's die from M2 up. As a check of the tiled run
+No rule that signoff judges has a marker anywhere on the output's die from M2 up. The baseline's back part (the
+second fix of the run record "Owner's baseline on the full router") took 59 minutes on 2 threads and found none
+either. As a check of the tiled run
 against signoff's, 13,875 of the 13,891 markers that signoff found in these rules in its windows
 (build/signoff/full8_out_drc) lie in the whole-die run with the same box. The other 16 come out in two pieces each,
 15 of them cut by a tile line (x 16.204 and 116.204 um, y 76.132 um), so a marker on a tile line counts twice here.
