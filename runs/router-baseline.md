@@ -94,3 +94,11 @@ against -26.3 ps), recovery at the slow corner 1.3 ps worse (275.0 against 276.3
 `_61396_/A2`, `_61628_/B`, `_61629_/A2`, `_61393_/A1`), and the start's six rise from 320.9 to 321.7 ps at the worst.
 Added metal is the only difference between the two layouts. The script has no timing check, by design, so this is
 left as the baseline's own figure and not fixed.
+
+## Not run or not finished
+
+The second fix's `drc` (signoff's 40 windows) had not finished when this record was written. The whole-die run of
+the deck's rules from M2 up (run record "Whole-die DRC of the full router") found no marker of a judged rule on it.
+The second fix was not judged by `ir`, so the baseline's drops in the run records and in the README are still those
+of the first build, which has 2 more stacks and 6 more M5-M6 vias on each net and one more M5 piece on VDD. The first
+build was not rebuilt for a shape-by-shape comparison with the script that made it.

@@ -44,3 +44,10 @@ either. As a check of the tiled run
 against signoff's, 13,875 of the 13,891 markers that signoff found in these rules in its windows
 (build/signoff/full8_out_drc) lie in the whole-die run with the same box. The other 16 come out in two pieces each,
 15 of them cut by a tile line (x 16.204 and 116.204 um, y 76.132 um), so a marker on a tile line counts twice here.
+
+## Not run or not finished
+
+The whole deck on the start was stopped after 3 hours 20 minutes on 2 threads (5.1 CPU hours) without a result, to
+free its cores, so this session has no whole-die count of the front-end rules for any layout. The start's back part
+was started in its place. The steps of `make die-drc` ran by hand on 2 threads each, not through the target, since
+the start's whole deck did not finish.
