@@ -45,9 +45,32 @@ against signoff's, 13,875 of the 13,891 markers that signoff found in these rule
 (build/signoff/full8_out_drc) lie in the whole-die run with the same box. The other 16 come out in two pieces each,
 15 of them cut by a tile line (x 16.204 and 116.204 um, y 76.132 um), so a marker on a tile line counts twice here.
 
+## Against the start
+
+The start's back part (61 minutes on 2 threads) found 42,416 markers in the same 8 rules. `drc_compare.py` against
+it exits 0 for both layouts, since no new marker lies in a judged rule. The lists of every new marker are
+build/die_drc/output-vs-start.md and build/die_drc/baseline-vs-start.md.
+
+| rule | start | baseline | new in baseline | output | new in output |
+| --- | --- | --- | --- | --- | --- |
+| M4.S.3 | 42 | 46 | 4 | 43 | 2 |
+| M4.S.4 | 20 | 22 | 2 | 20 | 0 |
+| M4.S.5 | 858 | 858 | 0 | 858 | 0 |
+| M5.S.5 | 110 | 110 | 0 | 110 | 0 |
+| V1.S.4 | 9,927 | 9,927 | 0 | 9,927 | 0 |
+| V2.M3.AUX.2 | 7,792 | 9,379 | 1,587 | 7,792 | 0 |
+| V4.M5.AUX.2 | 19,512 | 22,684 | 3,172 | 19,512 | 0 |
+| V5.M6.AUX.2 | 4,155 | 9,337 | 5,182 | 14,796 | 10,641 |
+
+The output's new markers are its V5 cuts (known issue 3 of the README) and one M4.S.3 tip-to-tip marker at
+(33.866, 76.42), which the tile line at y 76.42 cuts in two; one start marker there is gone. The baseline's are the
+cuts of its stock-kind via arrays (V2, V4, V5), and four M4.S.3 and two M4.S.4 markers at (47.46, 110.98),
+(47.47, 111.03), (79.73, 57.03) and (79.75, 56.98), beside two of its stacks' M4 pads. M4.S.3 and M4.S.4 are in
+signoff's list of rules that stock blocks break, so none of these is judged.
+
 ## Not run or not finished
 
 The whole deck on the start was stopped after 3 hours 20 minutes on 2 threads (5.1 CPU hours) without a result, to
 free its cores, so this session has no whole-die count of the front-end rules for any layout. The start's back part
-was started in its place. The steps of `make die-drc` ran by hand on 2 threads each, not through the target, since
-the start's whole deck did not finish.
+ran in its place. The steps of `make die-drc` ran by hand on 2 threads each, not through the target, since the
+start's whole deck did not finish. The shapes at the baseline's M4 markers were not looked at beyond their places.
