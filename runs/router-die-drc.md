@@ -63,9 +63,9 @@ build/die_drc/output-vs-start.md and build/die_drc/baseline-vs-start.md.
 | V5.M6.AUX.2 | 4,155 | 9,337 | 5,182 | 14,796 | 10,641 |
 
 The output's new markers are its V5 cuts (known issue 3 of the README) and one M4.S.3 tip-to-tip marker at
-(33.866, 76.42), which the tile line at y 76.42 cuts in two; one start marker there is gone. The baseline's are the
-cuts of its stock-kind via arrays (V2, V4, V5), and four M4.S.3 and two M4.S.4 markers at (47.46, 110.98),
-(47.47, 111.03), (79.73, 57.03) and (79.75, 56.98), beside two of its stacks' M4 pads. M4.S.3 and M4.S.4 are in
+(33.866, 76.42) that the start has whole and the output in two pieces, which counts as two new and one gone. The
+baseline's are the cuts of its stock-kind via arrays (V2, V4, V5), and four M4.S.3 and two M4.S.4 markers at
+(47.46, 110.98), (47.47, 111.03), (79.73, 57.03) and (79.75, 56.98). M4.S.3 and M4.S.4 are in
 signoff's list of rules that stock blocks break, so none of these is judged.
 
 ## Not run or not finished
