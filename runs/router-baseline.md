@@ -84,8 +84,8 @@ start's figures are those of build/signoff/router_start_checks, the tool's those
 | frozen | | | not run | pass | pass | pass |
 | routing | | | pass | fail, 8 markers | pass | pass |
 | grid | | | pass | pass | pass | pass |
-| drc, judged rules | | | pass | fail, M6.S.2 twice | not finished in this session | pass |
-| drc, stock-kind markers in the 40 windows | | | 17,716 in 16 rules | 20,078 in 17 rules | not finished in this session | 20,405 in 16 rules |
+| drc, judged rules | | | pass | fail, M6.S.2 twice | stopped after 23 of 40 windows, no verdict | pass |
+| drc, stock-kind markers in the 40 windows | | | 17,716 in 16 rules | 20,078 in 17 rules | no verdict | 20,405 in 16 rules |
 | lvs | | | pass | pass | pass | pass |
 
 Against the start, the baseline's setup at the slow corner is 0.4 ps worse over the same 6 endpoints (total -26.7
@@ -97,7 +97,8 @@ left as the baseline's own figure and not fixed.
 
 ## Not run or not finished
 
-The second fix's `drc` (signoff's 40 windows) had not finished when this record was written. The whole-die run of
+The second fix's `drc` (signoff's 40 windows) stopped without a verdict after 23 windows, with no error in its log
+and no report.json; the cause was not found, so `drc` is not judged on it. The whole-die run of
 the deck's rules from M2 up (run record "Whole-die DRC of the full router") found no marker of a judged rule on it.
 The second fix was not judged by `ir`, so the baseline's drops in the run records and in the README are still those
 of the first build, which has 2 more stacks and 6 more M5-M6 vias on each net and one more M5 piece on VDD. The first
