@@ -115,3 +115,5 @@ runs/router-bars.md: $(FULL_REPORTS) $(FULL_PROOF_RUNS)/judged.stamp
 		$(foreach variant,$(FULL_VARIANTS),--variant $(variant):$(FULL_JUDGE)/start-$(variant):$(FULL_JUDGE)/baseline-$(variant):$(FULL_JUDGE)/output-$(variant)) \
 		--timing $(FULL_JUDGE)/start-checks $(FULL_JUDGE)/output-checks \
 		--proofs $(FULL_OUT)/proofs.json --proof-runs $(FULL_PROOF_RUNS)
+
+-include tests/e2e/die_drc.mk

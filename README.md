@@ -68,3 +68,4 @@ in 39 minutes on a loaded machine, and again in 58 minutes on 5 cores of a more 
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
 14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Ties that use a technology via from the LEF are now checked too, from the snapshot's via definitions. Among the 65,838 candidates without a reroute that the tool generates from the snapshot of the full router's run of commit 47a44db, these are 15,414 VIA23 ties of 5,782 one-track M3 straps. None runs past its strap (10,851 end flush with it), so the same 38 candidates are discarded and no more stacks are dropped. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
 15. The full router's upper memory case keeps cells over the 33.2 mV block budget: 4,352 in func-upper and 2,252 in aux-upper (judged output of commit 47a44db, counted again at the corrected budget; the start had 37,926 and 36,739, the baseline 21,575 and 15,932). Counted at the earlier 33.9 mV budget, whose level-above share had not been worked from the block's own feed (design review R18), they were 2,894 and 968. Three selections were tried. With no coupling limit the model reached 0 cells, but 2,560 straps crossing the clock trunks cost paths up to 20 ps. With a 1 um budget per guarded net the model still reached 0 cells, but re-timing kept finding endpoints that lost just over 1 ps, so no round was kept. The kept output uses a budget that also counts metal two and three layers away. Its remaining cells lie in three corners, where the candidates that would feed them cross clock and critical wires. Reroutes, built since, offer 28,854 more candidates.
+16. signoff's `drc` runs the kit's deck on 40 of the full router's 196 windows of 10 um, drawn by seed, so it does not judge a marker elsewhere on the die. `make die-drc` runs the same deck over the whole die in 20 um tiles on the start, the owner's baseline and the tool's output, lists every marker that the start does not have, and fails on one of a rule that signoff judges (run record "Whole-die DRC of the full router"). It is not part of CI and takes hours on a shared machine. The deck's front-end rules (wells to M1) run on the start only, after the other two layouts are checked to hold the start's cells and front-end layers.

@@ -1,0 +1,76 @@
+# Whole-die DRC of the full router
+
+signoff's `drc` runs the kit's KLayout deck (the platform's asap7.lydrc, with its tiling, hierarchy and thread
+settings taken out) on 40 of the full router's 196 windows of 10 um. `make die-drc` (tests/e2e/die_drc.mk) runs the
+same deck on the whole die in tiles of 20 um with 1 um borders, in KLayout's flat mode as signoff runs it. The memories
+have no layout, so their LEF pins are drawn as metal on their layer, and a marker of a pin's own layer that lies on
+the pin is left out, as signoff does. The markers of each layout are then compared with the start's by rule and place
+(tests/e2e/drc_compare.py), and a new marker of any rule outside signoff's list of rules that stock blocks break fails
+the target.
+
+The deck's rules from wells to M1 (its front part) read only what the cells draw. The baseline and the output add
+metal from M2 up, so for them only the rules from M2 up (the back part, 141 rules) run, once `die_drc.py same-front`
+has shown that they place the same cells, with the same front-end shapes, as the start (265,390 placed cells and via
+cells, 209 cells drawn).
+
+## Layouts
+
+| layout | database | GDS |
+| --- | --- | --- |
+| start | build/router/results/asap7/router/base/6_final.odb | 6_final.gds of the flow |
+| baseline | build/baseline/v4/baseline.odb, the script of commit 76487de (run record "Owner's baseline on the full router") | streamed by `make router-stream` |
+| output | build/trials/full_augment8/augmented.odb, the tool of commit 47a44db (run record "Tool on the full router") | augmented.gds of that run |
+
+## Results
+
+The output's back part took 57 minutes on 2 threads of the shared machine (1.5 CPU hours). It found 53,058 markers,
+all in rules that stock blocks break, after 1,300 on the memories' M4 pins were left out:
+
+| rule | output, whole die | output, signoff's 40 windows | baseline, whole die |
+| --- | --- | --- | --- |
+| M4.S.3 | 43 | 11 | 46 |
+| M4.S.4 | 20 | 7 | 22 |
+| M4.S.5 | 858 | 349 | 858 |
+| M5.S.5 | 110 | 20 | 110 |
+| V1.S.4 | 9,927 | 3,195 | 9,927 |
+| V2.M3.AUX.2 | 7,792 | 2,235 | 9,379 |
+| V4.M5.AUX.2 | 19,512 | 4,520 | 22,684 |
+| V5.M6.AUX.2 | 14,796 | 3,554 | 9,337 |
+| all | 53,058 | 13,891 | 52,363 |
+
+No rule that signoff judges has a marker anywhere on the output's die from M2 up. The baseline's back part (the
+second fix of the run record "Owner's baseline on the full router") took 59 minutes on 2 threads and found none
+either. As a check of the tiled run
+against signoff's, 13,875 of the 13,891 markers that signoff found in these rules in its windows
+(build/signoff/full8_out_drc) lie in the whole-die run with the same box. The other 16 come out in two pieces each,
+15 of them cut by a tile line (x 16.204 and 116.204 um, y 76.132 um), so a marker on a tile line counts twice here.
+
+## Against the start
+
+The start's back part (61 minutes on 2 threads) found 42,416 markers in the same 8 rules. `drc_compare.py` against
+it exits 0 for both layouts, since no new marker lies in a judged rule. The lists of every new marker are
+build/die_drc/output-vs-start.md and build/die_drc/baseline-vs-start.md.
+
+| rule | start | baseline | new in baseline | output | new in output |
+| --- | --- | --- | --- | --- | --- |
+| M4.S.3 | 42 | 46 | 4 | 43 | 2 |
+| M4.S.4 | 20 | 22 | 2 | 20 | 0 |
+| M4.S.5 | 858 | 858 | 0 | 858 | 0 |
+| M5.S.5 | 110 | 110 | 0 | 110 | 0 |
+| V1.S.4 | 9,927 | 9,927 | 0 | 9,927 | 0 |
+| V2.M3.AUX.2 | 7,792 | 9,379 | 1,587 | 7,792 | 0 |
+| V4.M5.AUX.2 | 19,512 | 22,684 | 3,172 | 19,512 | 0 |
+| V5.M6.AUX.2 | 4,155 | 9,337 | 5,182 | 14,796 | 10,641 |
+
+The output's new markers are its V5 cuts (known issue 3 of the README) and one M4.S.3 tip-to-tip marker at
+(33.866, 76.42) that the start has whole and the output in two pieces, which counts as two new and one gone. The
+baseline's are the cuts of its stock-kind via arrays (V2, V4, V5), and four M4.S.3 and two M4.S.4 markers at
+(47.46, 110.98), (47.47, 111.03), (79.73, 57.03) and (79.75, 56.98). M4.S.3 and M4.S.4 are in
+signoff's list of rules that stock blocks break, so none of these is judged.
+
+## Not run or not finished
+
+The whole deck on the start was stopped after 3 hours 20 minutes on 2 threads (5.1 CPU hours) without a result, to
+free its cores, so this session has no whole-die count of the front-end rules for any layout. The start's back part
+ran in its place. The steps of `make die-drc` ran by hand on 2 threads each, not through the target, since the
+start's whole deck did not finish. The shapes at the baseline's M4 markers were not looked at beyond their places.
