@@ -141,6 +141,10 @@ nets under the guard. No cell is unfixable, so no proof state was written or jud
 | final proofs, database, change list and report | 2 min | 1.8 min |
 | whole run, one round | 53 min for three rounds | 34.1 min |
 
+`runs/pictures/router_full_added.png`, drawn by `runs/pictures/draw.py` from the start's DEF and this output's change
+list, shows the twelve memories (grey), the stock M5 (blue) and M6 (green) straps and the added straps (red, widened to
+be seen), which fill the two logic bands between the memory columns.
+
 ## What failed or went unchecked
 
 - Attempt 1's `routing` was not judged (its checker was killed when the machine ran out of memory).

@@ -127,6 +127,5 @@ the candidates near them are refused for slack. `make full` did not run end to e
 
 ## Picture
 
-`runs/pictures/router_full_added.png`, drawn by `runs/pictures/draw.py` from the DEF and change list of commit 13139b2's output: the
-twelve memories in their four columns (grey), the stock M5 and M6 straps, and the added straps (red). The added metal
-fills the two logic columns between the memories, where the cells draw their current, from edge to edge.
+The picture `runs/pictures/router_full_added.png` now shows the later output of commit 87e939d (run record "Cells
+over the budget on the full router: three attempts").
