@@ -36,12 +36,12 @@ Before any design work, the method was worked through on concrete inputs on whic
      - Selection stopped at 0.75 times the start less the margin. With a start of 30 mV and a baseline that reaches 19 mV, the tool stops near 21.5 mV and fails the baseline bar while candidates still help.
      - medium
      - Selection drives the drop as low as legal candidates allow, and ends only by the stop rule or the caps.
-     - both routers' outputs judged against their judged baselines: below them in every variant, by 3.0 to 6.4 mV on the reduced router and 0.6 to 6.7 mV on the full one (run records "Tool on the reduced router" and "Tool on the full router")
+     - both routers' outputs judged against their judged baselines: below them in every variant, by 3.0 to 6.4 mV on the reduced router and 2.3 to 9.6 mV on the full one at commit 87e939d (run records "Tool on the reduced router" and "Cells over the budget on the full router: three attempts")
    * - R6
      - A cell in a 2 um channel between memory halos stays at 38 mV. Any strap anywhere lowers it by microvolts, so no stop test fires, and the tool fills tracks across the block for hours.
      - medium
      - A benefit floor, caps on rounds and minutes, and the run ending on the best accepted state. The cell's proof follows once selection ends (R13).
-     - ``tests/unit/test_selection.py`` with a boxed-in worst cell; the full router's selection stopped on the benefit floor in each round, and the run took 36 minutes
+     - ``tests/unit/test_selection.py`` with a boxed-in worst cell; the full router's selection stopped on the benefit floor in each round, and the run of commit 87e939d took 34 minutes
    * - R7
      - Nets a and b are ripped in one session. Net a takes b's old M4 track, b fails, and restoring b's old wiring shorts it to a. A DRT-1231 on a net that nobody touched sinks the whole round while every other net is held.
      - high
@@ -66,7 +66,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A round cost a router call over the whole block (about 9 minutes at 45,000 cells), an extraction, four timing runs and two power runs. Three rounds and the setup came to about 55 minutes, one DRT-1231 restart passed the hour, and rounds had no cap.
      - medium
      - One router call a round over the ripped nets only, in a session with the other nets held. Independent runs side by side. Caps of three rounds and 55 minutes, with the time budget derived in the specification.
-     - the full router's run took 2,163 s on 10 shared cores with two rounds; the reduced router's took 205 s
+     - the full router's run of commit 87e939d took 2,043 s on 10 shared cores in one round, 4.3 minutes of it in writing the database and the router call over six ripped nets; the reduced router's took 205 s. A round ripping 40 nets ran past 31 minutes in its router call at full size, which the specification's 4-minute share did not foresee, so the full router's run file rips six (run record "Cells over the budget on the full router: three attempts")
    * - R12
      - A CI block of about 5,000 cells is about 40 um across. Under the full blocks' array it gets one site per net or none, and a larger CI block cannot go through the stock flow in about 20 minutes.
      - medium
@@ -101,4 +101,4 @@ Before any design work, the method was worked through on concrete inputs on whic
      - The level-above share of 1.1 mV was worked for an endless bump array at 1.6 W/mm² and a 50 um pitch, and was not worked again at the freeze. On the full router four sites of each net feed the whole 131 um core at 34.75 mW (func-upper), so one site carries 12.4 mA, not 5.7 mA, and its stack drops 0.88 mV per net. The 33.9 mV block budget was too loose by 0.7 mV, and every count of cells over budget was too low.
      - high
      - The share is worked for each block from its own sites, pins per site and worst-variant current, rounded up to 0.1 mV: 1.8 mV and a block budget of 33.2 mV on the full router. ``level_above_mv`` is a required key of the run file.
-     - the recount of the judged start, baseline and output at 33.2 mV (run records "Router start at full size" and "Tool on the full router"); the run file's required key in ``tests/unit/test_input_errors.py``
+     - the recount of the judged start, baseline and output at 33.2 mV (run records "Router start at full size" and "Tool on the full router"); the reduced router's own share, 1.1 mV (run record "Feed trial on the reduced router"); the run file's required key in ``tests/unit/test_input_errors.py``
