@@ -511,7 +511,7 @@ The benefit floor is 0.05 mV, half the last digit of the judge's drop report, so
 Run time
 ~~~~~~~~
 
-The aim is under an hour per block, and the run file caps a run at three rounds and 55 minutes. The router call sets the size of a round. A plain ECO ``detailed_route`` costs about 2 minutes per 10,000 cells however small the change (Tool traps between a stock flow and sign-off, section "ECOs", measured on another kit and taken here as it stands), which is 9 minutes at 45,000 cells. Three such rounds come to 68 minutes with the other steps below. A DRT-1231 stop loses about 10 minutes and the rerun takes 15 (section "asap7, at 20,000 cells and more"), which adds another 16. The tool therefore routes only the ripped nets, in a scratch session in which every other net is held as special wiring. That way 20 changed gates of a 17,000-cell block routed in 22 s (section "ECOs"), about 1 minute when scaled to 45,000 cells. A session over a whole die still costs minutes, since the router loads every tile in its first passes, so each ripped net gets a session of its own shrunk to its window. On the reduced router such a session took 6 s for a short net and 84 s for a net that spans a third of the die, and 20 nets took 5 to 39 s a session and 64 to 96 s in all, six at a time (run record "Reroutes on the reduced router"). At full size each session also reads a DEF about seven times as large. We budget 4 minutes for the call at the 40 nets that ``ripped_nets`` allows, retries included.
+The aim is under an hour per block, and the run file caps a run at three rounds and 55 minutes. The router call sets the size of a round. A plain ECO ``detailed_route`` costs about 2 minutes per 10,000 cells however small the change (Tool traps between a stock flow and sign-off, section "ECOs", measured on another kit and taken here as it stands), which is 9 minutes at 45,000 cells. Three such rounds come to 68 minutes with the other steps below. A DRT-1231 stop loses about 10 minutes and the rerun takes 15 (section "asap7, at 20,000 cells and more"), which adds another 16. The tool therefore routes only the ripped nets, in a scratch session in which every other net is held as special wiring. That way 20 changed gates of a 17,000-cell block routed in 22 s (section "ECOs"), about 1 minute when scaled to 45,000 cells. A session over a whole die still costs minutes, since the router loads every tile in its first passes, so each ripped net gets a session of its own shrunk to its window. On the reduced router such a session took 6 s for a short net and 84 s for a net that spans a third of the die, and 20 nets took 5 to 39 s a session and 64 to 96 s in all, six at a time (run record "Reroutes on the reduced router"). At full size each session also reads a DEF about seven times as large. We budget 4 minutes for the call at the 40 nets that ``ripped_nets`` allows, retries included. On the full router the sessions took 2 to 10 minutes each, since each one reads the whole die's DEF and takes its pin access before it routes, and a round of 40 nets ran past 31 minutes, so the full router's run file rips at most six nets a round, one batch of sessions side by side (run record "Cells over the budget on the full router: three attempts", which also gives each step's measured share).
 
 .. list-table::
    :header-rows: 1
