@@ -56,7 +56,7 @@ with an empty HOME in 47 minutes on a loaded machine (known issue 5).
 
 ## Known issues
 
-1. Reroutes are built but none has been kept on the full router. At full size each router session reads the whole die's DEF of 51 MB and takes its pin access before it routes its window, so a session took 2 to 10 minutes, and 36 sessions of one round ran for more than 31 minutes. Of the nets tried, nine and then three were left unrouted inside their windows or shorted on M2 (run record "Cells over the budget on the full router: three attempts", attempts 2 and 3). The full router's run file therefore rips at most six nets a round. On the reduced router three nets were rerouted clean at commit 34d1cba (run record "Reroutes on the reduced router"), while at commit 87e939d its one reroute failed with a short on M2. A reroute reverted for timing, and a worse path traced to rerouted wiring beside it, ran only in the unit tests on gcd with planted slowdowns.
+1. Reroutes are built but none has been kept on the full router. At full size each router session reads the whole die's DEF of 51 MB and takes its pin access before it routes its window, so a session took 2 to 10 minutes, and 36 sessions of one round ran for more than 31 minutes. Of the nets tried, nine and then three were left unrouted inside their windows or shorted on M2 (run record "Cells over the budget on the full router: three attempts", attempts 2 and 3). The full router's run file therefore rips at most six nets a round. On the reduced router three nets were rerouted clean at commit 34d1cba (run record "Reroutes on the reduced router"), while at commit 87e939d its one reroute failed with a short on M2. A reroute reverted for timing, and a worse path traced to rerouted wiring beside it, ran only in the unit tests on gcd with planted slowdowns, and the first of those (`tests/unit/test_reroute_loop.py`, the planted detour) now fails and is marked as an expected failure: at commit f393729 its reroute of net39 leaves a Metal Spacing marker on M2, the same kind of marker that sank reroutes on both routers.
 2. `reapply`, the netlist-drop command of the second release, is not built and refuses to run.
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over its 33.9 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
