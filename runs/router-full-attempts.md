@@ -87,7 +87,9 @@ The widening batch was refused, so this run's metal is that of attempt 1 with ot
 it let a swap take a shorter wide piece of the same track. Requiring the sibling to run the narrow strap's whole length
 (commit 9f802c0) keeps every figure better in that what-if, and takes the corner to 34.1 mV and the model's cells over
 the budget in func-upper from 385 to 152, so even then the corner stays over. The run of commit 9f802c0
-(build/trials/att7) had not ended when this record was written.
+(build/trials/att7) widened 180 straps ("round 12: widened 180 straps, worst 34.910 mV, excess 589.224 mV"), and its
+kept state holds 259 cells over the budget in func-upper in the model, worst 34.6 mV, against 393 and 34.9 mV for the
+run of commit 87e939d. It took 2,173 s. Its judgement had not finished when this record was written.
 
 All five candidates that the round tried to reroute were M5 VSS straps (`VSS:M5:1122:1438-17948:w216:rip` among
 them). Three of their six nets were left unrouted inside their windows, and the five candidates were dropped.
@@ -116,6 +118,16 @@ stand over the slew limit at the slow corner (the start 6). `grid` (7 of 7), `ro
 whole die), `frozen` (5 of 5), `parasitics`, `drc` (3 of 3 judged rules in its 40 windows; 21,143 stock-kind markers
 not judged) and `lvs` (7 of 7) pass. The baseline figures are those of its first build, whose `routing` failed
 (run record "Owner's baseline on the full router"); its fixed build was not judged by `ir`.
+
+From `python3 -m pdnaugment.bars` over the eight `ir` folders, the two timing runs and the proof index:
+
+    | cells over budget | func-upper | 478 cells over 33.2 mV, worst 35.1 mV at clkbuf_leaf_364_clk_router | MISSED |
+    | model proof 1 | 380 | timing in the model, no database written | model 34.9 -> 28.4 mV |
+    unfixable cells listed from judged proofs: none (at most 4)
+    bars: 67 met, 1 missed
+
+`clocks` fails as on the start, on the same 7 clock pins over 60 ps at the typical corner (64.356 against 64.331 ps),
+and `constrained`, `sdc` and `exceptions` pass.
 
 The tool's proof of the one hot spot left (380 cells around (15.3, 6.9) um, 34.9 mV in func-upper) calls it a timing
 trade-off:
@@ -151,5 +163,3 @@ be seen), which fill the two logic bands between the memory columns.
 - Attempt 2 and the whole-die widening run were stopped before re-timing.
 - No reroute was kept on the full router: all nine and then three failed nets were left unrouted in their windows
   or shorted, so the tracing of worse paths to rerouted wiring has not run at full size.
-- The kept output's `clocks`, `constrained`, `sdc` and `exceptions` checks had not finished when this record was
-  written; the bars script's timing rows come from `slack`.
