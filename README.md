@@ -73,4 +73,4 @@ with an empty HOME in 47 minutes on a loaded machine (known issue 5).
 15. The full router's func-upper variant keeps 478 cells over the 33.2 mV block budget, worst 35.1 mV (judged output of commit 87e939d; the start had 37,926, the baseline 21,575). They lie in the bottom-left corner, about 60 um from the nearest VSS site, and 30 mV of the worst cell's drop is on VSS, spread evenly along the stock M5 and M6 straps of that path. Three attempts were made, each from the cause that the one before showed (run record "Cells over the budget on the full router: three attempts"). Clock coupling budgets from the sinks' slack took the count from 4,352 to 478 and aux-upper from 2,252 to none. Reroutes added little in the model (35.17 against 35.24 mV) and no reroute routed. Widening the straps on the corner's path was refused by the run; a what-if with the corrected widening takes the model's count to 152, still over. The tool's proof calls the corner a timing trade-off: it comes under the budget only with metal beside clock nets above the slow corner's failing setup paths and beside nets under the slack guard.
 16. signoff's `drc` runs the kit's deck on 40 of the full router's 196 windows of 10 um, drawn by seed, so it does not judge a marker elsewhere on the die. `make die-drc` runs the same deck over the whole die in 20 um tiles on the start, the owner's baseline and the tool's output, lists every marker that the start does not have, and fails on one of a rule that signoff judges (run record "Whole-die DRC of the full router"). It is not part of CI and takes hours on a shared machine. The deck's front-end rules (wells to M1) run on the start only, after the other two layouts are checked to hold the start's cells and front-end layers.
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing` (run record "Owner's baseline on the full router"). The fixed build was not judged by `ir`, so the baseline's drop figures in the bars are those of its first build, and its own `drc` sample did not finish.
-18. The model of the last run had reached its benefit floor with cells over the budget, and the selection's widening step was refused in the kept run. The corrected widening (commit 9f802c0) had not finished its full-size run when these figures were written.
+18. The model of the kept run had reached its benefit floor with cells over the budget, and the selection's widening step was refused in that run. The corrected widening (commit 9f802c0) ran on the full router, widened 180 straps and left 259 cells over the budget in func-upper in the model, worst 34.6 mV (393 and 34.9 mV for the kept run), so it cannot meet the bar either. Its judged figures had not come in when these were written.
