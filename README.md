@@ -34,22 +34,22 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 ## Status
 
 Figures of the full router come from the run record "Cells over the budget on the full router: three attempts", the
-kept output of the tool at commit 87e939d. Those of the reduced router come from the run record "Tool on the reduced
-router" (commit f96a636), and CI's end-to-end run at commit 87e939d passed `routing`, `grid` and `frozen` on it. All
-are signoff's. The block budget is 35 mV less the level-above share worked from each block's own feed (design review
-R18): 33.2 mV on the full router, 33.9 mV on the reduced one.
+output of the tool at commit 9f802c0, the latest tool. Those of the reduced router come from the run record "Tool on
+the reduced router" (commit f96a636), and CI's end-to-end run at commit 87e939d passed `routing`, `grid` and `frozen`
+on it. All are signoff's. The block budget is 35 mV less the level-above share worked from each block's own feed
+(design review R18): 33.2 mV on the full router, 33.9 mV on the reduced one.
 
 | bar | full router (about 49,000 cells) | reduced router (about 6,400 cells) |
 | --- | --- | --- |
 | worst drop per net at least 25% below the start, four variants | met, 42% to 44% | met, 40.8% to 54.8% |
-| worst drop below the owner's baseline, four variants | met, by 2.3 to 9.6 mV | met, by 3.0 to 6.4 mV |
-| no standard cell over the block budget | met in three variants; missed in func-upper, 478 cells, worst 35.1 mV (start 37,926, baseline 21,575), a timing trade-off, known issue 15 | met, but the start had none either (known issue 4) |
-| setup and hold no worse than the start, every mode and corner | met, all 48 items within 1 ps (setup at the slow corner -12.56 ps against the start's -12.66 ps, the same 6 endpoints) | met |
+| worst drop below the owner's baseline, four variants | met, by 2.4 to 9.6 mV | met, by 3.0 to 6.4 mV |
+| no standard cell over the block budget | met in three variants; missed in func-upper, 317 cells, worst 34.7 mV (start 37,926, baseline 21,575), a timing trade-off, known issue 15 | met, but the start had none either (known issue 4) |
+| setup and hold no worse than the start, every mode and corner | met (setup at the slow corner -12.57 ps against the start's -12.66 ps, the same 6 endpoints) | met |
 | placement and netlist unchanged (`frozen`) | met | met |
 | no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules, missed for the stock-rule marker count (known issue 3) | met for judged rules, missed for the stock-rule marker count (known issue 3) |
-| replay gives the same shapes | met, 127,553 shapes and wires | met in CI, shape by shape |
+| replay gives the same shapes | met, 126,436 shapes and wires | met in CI, shape by shape |
 
-The full run took 34 minutes on 10 shared cores in one round: 3,464 straps and 37,763 vias, no reroute kept. Its
+The full run took 36 minutes on 10 shared cores in one round: 3,466 straps and 36,644 vias, no reroute kept. Its
 model is within 2.2% of the judge's currents and 0.6% of its voltages on the full start (run record "Model against
 the judge on the full router start"), so the model margin is 1.0 mV. A clean clone of commit 4668898 passed `.ci/run`
 with an empty HOME in 47 minutes on a loaded machine (known issue 5).
@@ -70,7 +70,7 @@ with an empty HOME in 47 minutes on a loaded machine (known issue 5).
 12. `make full`, which rebuilds every full-size result from committed files, has not been run end to end. Its steps ran one by one, as the run records say. A rebuild of the full start from a clean clone was begun and stopped after an hour, when the machine was overloaded.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
 14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Ties that use a technology via from the LEF are now checked too, from the snapshot's via definitions. Among the 65,838 candidates without a reroute that the tool generates from the snapshot of the full router's run of commit 47a44db, these are 15,414 VIA23 ties of 5,782 one-track M3 straps. None runs past its strap (10,851 end flush with it), so the same 38 candidates are discarded and no more stacks are dropped. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
-15. The full router's func-upper variant keeps 478 cells over the 33.2 mV block budget, worst 35.1 mV (judged output of commit 87e939d; the start had 37,926, the baseline 21,575). They lie in the bottom-left corner, about 60 um from the nearest VSS site, and 30 mV of the worst cell's drop is on VSS, spread evenly along the stock M5 and M6 straps of that path. Three attempts were made, each from the cause that the one before showed (run record "Cells over the budget on the full router: three attempts"). Clock coupling budgets from the sinks' slack took the count from 4,352 to 478 and aux-upper from 2,252 to none. Reroutes added little in the model (35.17 against 35.24 mV) and no reroute routed. Widening the straps on the corner's path was refused by the run; a what-if with the corrected widening takes the model's count to 152, still over. The tool's proof calls the corner a timing trade-off: it comes under the budget only with metal beside clock nets above the slow corner's failing setup paths and beside nets under the slack guard.
+15. The full router's func-upper variant keeps 317 cells over the 33.2 mV block budget, worst 34.7 mV (judged output of commit 9f802c0; the start had 37,926, the baseline 21,575). They lie in the bottom-left corner, about 60 um from the nearest VSS site, and 30 mV of the worst cell's drop is on VSS, spread evenly along the stock M5 and M6 straps of that path. Three attempts were made, each from the cause that the one before showed (run record "Cells over the budget on the full router: three attempts"). Clock coupling budgets from the sinks' slack took the count from 4,352 to 478 and aux-upper from 2,252 to none. Reroutes added little in the model (35.17 against 35.24 mV) and no reroute routed. Widening the straps on the corner's path was refused in the run of commit 87e939d (478 cells judged); once a swap had to keep the narrow strap's whole length, the run of commit 9f802c0 widened 180 straps and left 317. The tool's proof calls the corner a timing trade-off: it comes under the budget only with metal beside clock nets above the slow corner's failing setup paths and beside nets under the slack guard.
 16. signoff's `drc` runs the kit's deck on 40 of the full router's 196 windows of 10 um, drawn by seed, so it does not judge a marker elsewhere on the die. `make die-drc` runs the same deck over the whole die in 20 um tiles on the start, the owner's baseline and the tool's output, lists every marker that the start does not have, and fails on one of a rule that signoff judges (run record "Whole-die DRC of the full router"). It is not part of CI and takes hours on a shared machine. The deck's front-end rules (wells to M1) run on the start only, after the other two layouts are checked to hold the start's cells and front-end layers.
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing` (run record "Owner's baseline on the full router"). The fixed build was not judged by `ir`, so the baseline's drop figures in the bars are those of its first build, and its own `drc` sample did not finish.
-18. The model of the kept run had reached its benefit floor with cells over the budget, and the selection's widening step was refused in that run. The corrected widening (commit 9f802c0) ran on the full router, widened 180 straps and left 259 cells over the budget in func-upper in the model, worst 34.6 mV (393 and 34.9 mV for the kept run), so it cannot meet the bar either. Its judged figures had not come in when these were written.
+18. The selection reaches its benefit floor with the full router's corner still over the budget: the kept state's proof finds 78 allowed candidates on the corner's current path, which leave it at 34.6 mV in the model.

@@ -89,10 +89,38 @@ it let a swap take a shorter wide piece of the same track. Requiring the sibling
 the budget in func-upper from 385 to 152, so even then the corner stays over. The run of commit 9f802c0
 (build/trials/att7) widened 180 straps ("round 12: widened 180 straps, worst 34.910 mV, excess 589.224 mV"), and its
 kept state holds 259 cells over the budget in func-upper in the model, worst 34.6 mV, against 393 and 34.9 mV for the
-run of commit 87e939d. It took 2,173 s. Its judgement had not finished when this record was written.
+run of commit 87e939d. Its judged figures are in the next section.
 
 All five candidates that the round tried to reroute were M5 VSS straps (`VSS:M5:1122:1438-17948:w216:rip` among
 them). Three of their six nets were left unrouted inside their windows, and the five candidates were dropped.
+
+## Latest tool: commit 9f802c0 (build/trials/att7)
+
+The run took 2,173 s on 10 shared cores, one round: 3,466 straps (938 on M5, 854 on M6, 720 on M7, 711 on M3, 243 on
+M4; 2,204 VSS and 1,262 VDD), 36,644 vias and no rerouted net (5 nets of 3 candidates tried, 2 left unrouted, the 3
+candidates dropped, 147 s). Re-timing found 8 endpoints that lost slack, none of them a bar figure. The replay gave
+the same 126,436 shapes and wires.
+
+| variant | net | start | baseline | output | cut |
+| --- | --- | --- | --- | --- | --- |
+| func-zero | VDD / VSS | 34.6 / 38.3 mV | 22.3 / 28.7 mV | 19.3 / 21.8 mV | 44% / 43% |
+| func-upper | VDD / VSS | 47.8 / 53.2 mV | 30.7 / 39.8 mV | 26.6 / 30.2 mV | 44% / 43% |
+| aux-zero | VDD / VSS | 34.8 / 33.2 mV | 22.4 / 24.8 mV | 20.0 / 18.8 mV | 43% / 43% |
+| aux-upper | VDD / VSS | 48.0 / 48.0 mV | 30.9 / 36.0 mV | 27.3 / 26.9 mV | 43% / 44% |
+
+| variant | cells over 33.2 mV: start, baseline, output of 47a44db, of 87e939d, of 9f802c0 | worst cell: start, this output |
+| --- | --- | --- |
+| func-zero | 23,821, 37, 0, 0, 0 | 48.4, 25.8 mV |
+| func-upper | 37,926, 21,575, 4,352, 478, 317 | 67.8, 34.7 mV |
+| aux-zero | 18,223, 0, 0, 0, 0 | 44.4, 23.5 mV |
+| aux-upper | 36,739, 15,932, 2,252, 0, 0 | 61.4, 31.9 mV |
+
+Setup at the slow corner is -12.57 ps on the start's 6 endpoints in both modes (the start -12.66 ps), and 5 input pins
+stand over the slew limit at the slow corner (the start 6). `grid` (7 of 7), `routing` (4 of 4), `frozen` (5 of 5),
+`parasitics`, `drc` (3 of 3) and `lvs` (7 of 7) pass. The proof of the hot spot left:
+
+    proof 1: 249 cells, worst 34.57 mV in func-upper at cell 49555; proof state 28.12 mV with 781 candidates
+    (62 free, 16 reroute, 116 guard, 587 coupling), 34.55 mV with the 78 allowed ones: timing
 
 ## Kept output: commit 87e939d (build/trials/att6)
 
