@@ -23,7 +23,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Tests
 
-    make test        # unit tests (pytest), about 5 minutes
+    make test        # unit tests (pytest), about 8 minutes
     make faults      # planted faults, each must be caught
     make ci          # what CI runs: unit tests, planted faults, and the tool end to end on the reduced router
 
