@@ -122,6 +122,10 @@ stand over the slew limit at the slow corner (the start 6). `grid` (7 of 7), `ro
     proof 1: 249 cells, worst 34.57 mV in func-upper at cell 49555; proof state 28.12 mV with 781 candidates
     (62 free, 16 reroute, 116 guard, 587 coupling), 34.55 mV with the 78 allowed ones: timing
 
+`runs/pictures/router_full_added.png`, drawn by `runs/pictures/draw.py` from the start's DEF and this output's change
+list, shows the twelve memories (grey), the stock M5 (blue) and M6 (green) straps and the added straps (red, widened to
+be seen), which fill the two logic bands between the memory columns.
+
 ## Kept output: commit 87e939d (build/trials/att6)
 
 The run took 2,043 s on 10 shared cores, one round: 3,464 straps (936 on M5, 854 on M6, 720 on M7, 711 on M3, 243 on
@@ -180,10 +184,6 @@ nets under the guard. No cell is unfixable, so no proof state was written or jud
 | extraction, timing and power of the round | 5 min | 4.9 min |
 | final proofs, database, change list and report | 2 min | 1.8 min |
 | whole run, one round | 53 min for three rounds | 34.1 min |
-
-`runs/pictures/router_full_added.png`, drawn by `runs/pictures/draw.py` from the start's DEF and this output's change
-list, shows the twelve memories (grey), the stock M5 (blue) and M6 (green) straps and the added straps (red, widened to
-be seen), which fill the two logic bands between the memory columns.
 
 ## What failed or went unchecked
 

@@ -127,5 +127,5 @@ the candidates near them are refused for slack. `make full` did not run end to e
 
 ## Picture
 
-The picture `runs/pictures/router_full_added.png` now shows the later output of commit 87e939d (run record "Cells
+The picture `runs/pictures/router_full_added.png` now shows the later output of commit 9f802c0 (run record "Cells
 over the budget on the full router: three attempts").
