@@ -126,7 +126,7 @@ stand over the slew limit at the slow corner (the start 6). `grid` (7 of 7), `ro
 list, shows the twelve memories (grey), the stock M5 (blue) and M6 (green) straps and the added straps (red, widened to
 be seen), which fill the two logic bands between the memory columns.
 
-## Kept output: commit 87e939d (build/trials/att6)
+## Output of commit 87e939d (build/trials/att6)
 
 The run took 2,043 s on 10 shared cores, one round: 3,464 straps (936 on M5, 854 on M6, 720 on M7, 711 on M3, 243 on
 M4; 2,202 VSS and 1,262 VDD), 37,763 vias and no rerouted net. The replay gave the same 127,553 shapes and wires.
