@@ -44,7 +44,7 @@ on it. All are signoff's. The block budget is 35 mV less the level-above share w
 | worst drop per net at least 25% below the start, four variants | met, 42% to 44% | met, 40.8% to 54.8% |
 | worst drop below the owner's baseline, four variants | met, by 2.4 to 9.6 mV | met, by 3.0 to 6.4 mV |
 | no standard cell over the block budget | met in three variants; missed in func-upper, 317 cells, worst 34.7 mV (start 37,926, baseline 21,575), a timing trade-off, known issue 15 | met, but the start had none either (known issue 4) |
-| setup and hold no worse than the start, every mode and corner | met (setup at the slow corner -12.57 ps against the start's -12.66 ps, the same 6 endpoints) | met |
+| setup and hold no worse than the start, every mode and corner | met, all 48 items within 1 ps (setup at the slow corner -12.57 ps against the start's -12.66 ps, the same 6 endpoints) | met |
 | placement and netlist unchanged (`frozen`) | met | met |
 | no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules, missed for the stock-rule marker count (known issue 3) | met for judged rules, missed for the stock-rule marker count (known issue 3) |
 | replay gives the same shapes | met, 126,436 shapes and wires | met in CI, shape by shape |

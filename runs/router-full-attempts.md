@@ -117,7 +117,16 @@ the same 126,436 shapes and wires.
 
 Setup at the slow corner is -12.57 ps on the start's 6 endpoints in both modes (the start -12.66 ps), and 5 input pins
 stand over the slew limit at the slow corner (the start 6). `grid` (7 of 7), `routing` (4 of 4), `frozen` (5 of 5),
-`parasitics`, `drc` (3 of 3) and `lvs` (7 of 7) pass. The proof of the hot spot left:
+`parasitics`, `drc` (3 of 3) and `lvs` (7 of 7) pass. `clocks` fails as on the start, on the same 7 clock pins
+(64.357 against 64.331 ps), and `constrained`, `sdc` and `exceptions` pass. From `python3 -m pdnaugment.bars`:
+
+    | cells over budget | func-upper | 317 cells over 33.2 mV, worst 34.7 mV at clkbuf_leaf_364_clk_router | MISSED |
+    | timing | setup/func/SS | WNS -0.0127 -> -0.0126 ns, TNS -0.0263 -> -0.0255, failing 6 -> 6 | met |
+    | model proof 1 | 249 | timing in the model, no database written | model 34.6 -> 28.1 mV |
+    unfixable cells listed from judged proofs: none (at most 4)
+    bars: 67 met, 1 missed
+
+The proof of the hot spot left:
 
     proof 1: 249 cells, worst 34.57 mV in func-upper at cell 49555; proof state 28.12 mV with 781 candidates
     (62 free, 16 reroute, 116 guard, 587 coupling), 34.55 mV with the 78 allowed ones: timing
