@@ -12,7 +12,8 @@ FULL_BASE := build/router/baseline
 FULL_JUDGE := build/signoff/full
 FULL_VARIANTS := func-zero func-upper aux-zero aux-upper
 FULL_BUDGET_MV := 33.2
-FULL_JOBS ?= 6
+FULL_REPLAY := build/router/replay
+FULL_JOBS ?= 8
 
 # $(1) out folder, $(2) signoff arguments
 define full_signoff
@@ -26,7 +27,8 @@ full_ir_arguments = --only ir -D odb=$(1) -D gds=$(2) -D mode=$(firstword $(subs
 	-D memory=$(lastword $(subst -, ,$(3))) -D "workload=+test=$(firstword $(subst -, ,$(3))) +aux_ns=0.85 +host_ns=0.9"
 
 FULL_REPORTS := $(foreach who,start baseline output,$(foreach variant,$(FULL_VARIANTS),$(FULL_JUDGE)/$(who)-$(variant)/report.json)) \
-	$(FULL_JUDGE)/start-checks/report.json $(FULL_JUDGE)/output-checks/report.json
+	$(foreach who,start baseline output,$(FULL_JUDGE)/$(who)-checks/report.json)
+FULL_LAYOUT_CHECKS := timing,routing,grid,frozen,drc,lvs
 FULL_LANDINGS := $(foreach who,start baseline output replay,$(FULL_JUDGE)/landings-$(who).log)
 
 # $(1) database; the log is kept only when nothing lies on the landing layers over a feed pin
@@ -41,7 +43,7 @@ full:
 	$(MAKE) router-start router-vcd
 	$(MAKE) -j$(FULL_JOBS) full-results
 
-full-results: runs/router-bars.md full-landings
+full-results: runs/router-bars.md full-landings $(FULL_JUDGE)/replay-same.log
 
 full-landings: $(FULL_LANDINGS)
 
@@ -55,7 +57,7 @@ $(FULL_JUDGE)/landings-output.log: $(FULL_OUT)/augmented.gds tests/e2e/feed_land
 	$(call full_landings,$(FULL_OUT)/augmented.odb)
 
 $(FULL_JUDGE)/landings-replay.log: $(FULL_OUT)/augmented.gds tests/e2e/feed_landings.py
-	$(call full_landings,build/router/replay/augmented.odb)
+	$(call full_landings,$(FULL_REPLAY)/augmented.odb)
 
 $(FULL_JUDGE)/start-%/report.json: $(FULL_START)
 	$(call full_signoff,$(FULL_JUDGE)/start-$*,$(call full_ir_arguments,$(FULL_START),$(FULL_START_GDS),$*))
@@ -69,6 +71,9 @@ $(FULL_BASE)/baseline.odb: $(FULL_JUDGE)/start-func-upper/report.json baseline/o
 $(FULL_BASE)/baseline.gds: $(FULL_BASE)/baseline.odb
 	$(MAKE) router-stream ODB=$< GDS=$@
 
+$(FULL_JUDGE)/baseline-checks/report.json: $(FULL_BASE)/baseline.gds
+	$(call full_signoff,$(FULL_JUDGE)/baseline-checks,--only $(FULL_LAYOUT_CHECKS) -D odb=$(FULL_BASE)/baseline.odb -D gds=$<)
+
 $(FULL_JUDGE)/baseline-%/report.json: $(FULL_BASE)/baseline.gds
 	$(call full_signoff,$(FULL_JUDGE)/baseline-$*,$(call full_ir_arguments,$(FULL_BASE)/baseline.odb,$(FULL_BASE)/baseline.gds,$*))
 
@@ -76,15 +81,29 @@ $(FULL_OUT)/figures.json: $(FULL_START) $(FULL_RUN) $(wildcard pdnaugment/*.py p
 	bin/pdnaugment run $(FULL_RUN)
 
 $(FULL_OUT)/augmented.gds: $(FULL_OUT)/figures.json
-	bin/pdnaugment replay $(FULL_RUN) --changes $(FULL_OUT)/changes.jsonl --out build/router/replay
-	python3 tests/e2e/same_shapes.py $(FULL_OUT)/augmented.odb build/router/replay/augmented.odb --changes $(FULL_OUT)/changes.jsonl
+	bin/pdnaugment replay $(FULL_RUN) --changes $(FULL_OUT)/changes.jsonl --out $(FULL_REPLAY)
+	python3 tests/e2e/same_shapes.py $(FULL_OUT)/augmented.odb $(FULL_REPLAY)/augmented.odb --changes $(FULL_OUT)/changes.jsonl
 	$(MAKE) router-stream ODB=$(FULL_OUT)/augmented.odb GDS=$@
 
 $(FULL_JUDGE)/output-%/report.json: $(FULL_OUT)/augmented.gds
 	$(call full_signoff,$(FULL_JUDGE)/output-$*,$(call full_ir_arguments,$(FULL_OUT)/augmented.odb,$(FULL_OUT)/augmented.gds,$*))
 
 $(FULL_JUDGE)/output-checks/report.json: $(FULL_OUT)/augmented.gds
-	$(call full_signoff,$(FULL_JUDGE)/output-checks,--only timing,routing,grid,frozen,drc,lvs -D odb=$(FULL_OUT)/augmented.odb -D gds=$(FULL_OUT)/augmented.gds)
+	$(call full_signoff,$(FULL_JUDGE)/output-checks,--only $(FULL_LAYOUT_CHECKS) -D odb=$(FULL_OUT)/augmented.odb -D gds=$(FULL_OUT)/augmented.gds)
+
+# The replayed copy is judged as the output is, and must come to the same result.
+$(FULL_REPLAY)/augmented.gds: $(FULL_OUT)/augmented.gds
+	$(MAKE) router-stream ODB=$(FULL_REPLAY)/augmented.odb GDS=$@
+
+$(FULL_JUDGE)/replay-%/report.json: $(FULL_REPLAY)/augmented.gds
+	$(call full_signoff,$(FULL_JUDGE)/replay-$*,$(call full_ir_arguments,$(FULL_REPLAY)/augmented.odb,$<,$*))
+
+$(FULL_JUDGE)/replay-checks/report.json: $(FULL_REPLAY)/augmented.gds
+	$(call full_signoff,$(FULL_JUDGE)/replay-checks,--only $(FULL_LAYOUT_CHECKS) -D odb=$(FULL_REPLAY)/augmented.odb -D gds=$<)
+
+FULL_SAME := $(foreach run,$(FULL_VARIANTS) checks,$(FULL_JUDGE)/output-$(run) $(FULL_JUDGE)/replay-$(run))
+$(FULL_JUDGE)/replay-same.log: $(foreach folder,$(FULL_SAME),$(folder)/report.json) tests/e2e/same_result.py
+	python3 tests/e2e/same_result.py $(FULL_SAME) > $@.part; code=$$?; cat $@.part; test $$code -eq 0 && mv $@.part $@
 
 # Proof states. The tool writes the worst unfixable groups' states under proofs/ in its run folder and names them in
 # proofs.json, so their names are known only once it has run: a second make call streams each one, a third judges it
