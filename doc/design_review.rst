@@ -16,89 +16,89 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A 0.12 um M5 strap on three free tracks, with a signal wire on the next track, is 0.024 um from it, while the spacing table asks 0.072 um beside any shape wider than 0.025 um. A strap of two tracks (0.072 um) is not in the width table at all. Either gives a router-checker or deck marker.
      - high
      - Widths only from the width table, whose values all span an odd number of tracks. Spacing at the rule for the wider shape, with end-of-line and corner rules at strap ends, so a wide strap keeps an empty track on each side.
-     - ``tests/unit/test_occupancy.py``, and ``routing`` on the reduced router's output (run record "Tool on the reduced router")
+     - ``tests/unit/test_occupancy.py`` (a 0.12 um strap refused two tracks from a wire and kept three tracks off, and no width of two tracks). ``routing`` passed on the reduced router's output (run record "Tool on the reduced router") and on the full router's output of commit 9f802c0 (run record "Cells over the budget on the full router: three attempts"), and the whole-die deck from M2 up found no judged marker on the output of commit 47a44db (run record "Whole-die DRC of the full router"). ``routing`` and ``drc`` of the release run (run record "Release 1.0 on the full router"), whose ``drc`` samples 40 of the die's 196 windows
    * - R2
      - Re-timing in the tool's own session runs extraction, which drops the router's patches on signal nets from the block in memory. The next round sees those areas as free, the saved database fails the router's checker on nets that were never touched, and a replay, which keeps the patches, differs.
      - high
      - Extraction, timing and power run only in child processes on a database already written. A session that has extracted never saves.
-     - ``tests/unit/test_changes.py``: untouched nets' wiring equals the input's after apply and after replay
+     - ``tests/unit/test_changes.py``, in which the wiring of every untouched net of gcd, its 507 router patches included, equals the input's after apply and after replay. ``routing`` of the release run on the output and the replay, and its comparison of the two shape by shape with every net's wiring (run record "Release 1.0 on the full router")
    * - R3
      - The tool took currents from the full SDC and the input SPEF, while the judge takes activity from the workload alone and extracts afresh. A half-rate host clock or a gated idle port then draws twice the judge's current in the tool, and a 1 mV margin covers only about 3% of current error. Memory current set per instance could not be matched by the judge's figure per master.
      - high
      - Power computed the judge's way and re-extracted every round. Currents and voltages compared with the judge's on the start, which sets the model margin. Memory current given per master.
-     - timing and power of the tool's children equal signoff's on the reduced router; on the full router start, currents within 2.2% and voltages within 0.6% of the judge's, margin 1.0 mV (run record "Model against the judge on the full router start")
+     - On the full router start the tool's currents lie within 2.2% and its voltages within 0.6% of the judge's, which sets the margin at 1.0 mV (run record "Model against the judge on the full router start"). The tool's drops lay within about 0.1 mV of signoff's on the reduced router's start and output (run record "Tool on the reduced router") and on the full router's output of commit 13139b2 (run record "Tool on the full router"). No record compares the tool's timing with signoff's, and the release run does not compare the model with the judge
    * - R4
      - The LEF's generate rules fit only exact widths, so a narrow M6 strap has no tie to a stock 0.12 um M5 strap, and a stack to the rails needs 0.234 um M3 and 0.216 um M4 landings. Most horizontal candidates would be dropped for want of a landing.
      - high
      - Ties built from the fixed vias and cut classes as well, held to the deck's cut spacing and enclosures.
-     - ``tests/unit/test_ties.py``, a tie for every layer pair and width and every stack; ``drc`` passed on the reduced router's output and failed on the full router's first judged output with six M5 bends where a V5 pad ran past a strap's end, and passed once fixed (``tests/unit/test_pads_inside.py``; run record "Tool on the full router")
+     - ``tests/unit/test_ties.py``, a tie at every crossing of the stock and added strap widths on every layer pair, and stacks to the rails from M3, M5 and M7 straps at six widths. ``drc`` passed on the reduced router's output (run record "Tool on the reduced router"). It failed on the full router's first judged output with six M5 bends where a V5 pad ran past a strap's end, and passed once fixed (``tests/unit/test_pads_inside.py``, run record "Tool on the full router"), and the whole-die deck from M2 up found no judged marker on the fixed output (run record "Whole-die DRC of the full router"). ``drc`` of the release run (run record "Release 1.0 on the full router"), on 40 of the die's 196 windows
    * - R5
      - Selection stopped at 0.75 times the start less the margin. With a start of 30 mV and a baseline that reaches 19 mV, the tool stops near 21.5 mV and fails the baseline bar while candidates still help.
      - medium
      - Selection drives the drop as low as legal candidates allow, and ends only by the stop rule or the caps.
-     - both routers' outputs judged against their judged baselines: below them in every variant, by 3.0 to 6.4 mV on the reduced router and 2.3 to 9.6 mV on the full one at commit 87e939d (run records "Tool on the reduced router" and "Cells over the budget on the full router: three attempts")
+     - Both routers' outputs were judged against their judged baselines and lie below them in every variant, by 3.0 to 6.4 mV on the reduced router (run record "Tool on the reduced router") and by 2.4 to 9.6 mV on the full one at commit 9f802c0 (run record "Cells over the budget on the full router: three attempts"). Its fixed build was not judged by ``ir``, so the full baseline's figures are those of its first build, whose ``routing`` failed. The release run judges the baseline as the script now builds it and the output in all four variants (run record "Release 1.0 on the full router")
    * - R6
      - A cell in a 2 um channel between memory halos stays at 38 mV. Any strap anywhere lowers it by microvolts, so no stop test fires, and the tool fills tracks across the block for hours.
      - medium
      - A benefit floor, caps on rounds and minutes, and the run ending on the best accepted state. The cell's proof follows once selection ends (R13).
-     - ``tests/unit/test_selection.py`` with a boxed-in worst cell; the full router's selection stopped on the benefit floor in each round, and the run of commit 87e939d took 34 minutes
+     - ``tests/unit/test_selection.py``, in which a selection with a boxed-in worst cell ends before its caps and chooses no strap that carries no current. The full router's runs of commits 87e939d and 9f802c0 stopped on the benefit floor in their one round with the corner still over the budget, and took 34 and 36 minutes (run record "Cells over the budget on the full router: three attempts"). The release run does not check run time
    * - R7
      - Nets a and b are ripped in one session. Net a takes b's old M4 track, b fails, and restoring b's old wiring shorts it to a. A DRT-1231 on a net that nobody touched sinks the whole round while every other net is held.
      - high
      - A failed net's candidate is dropped and the other nets are routed again. Restored wiring is checked against the current occupancy first (R15). The checker runs over the touched windows before the splice. Session errors are retried in smaller groups, ripping the nets that the error names. Each net is routed in a session of its own, and nets whose windows meet go in turns.
-     - ``tests/unit/test_reroute_session.py`` (a failing net restored and the other net routed again; a DRT-1231 on an untouched pin retried without dropping a candidate); on the reduced router, three nets of one candidate rerouted clean and judged by ``routing``, ``drc`` and ``lvs``, and ``tests/e2e/reroute_checks.py`` dropped the candidates whose nets were blocked (run record "Reroutes on the reduced router"). No session error came up on a block
+     - ``tests/unit/test_reroute_session.py`` (a failing net's candidate dropped and the other net routed again clear of the failed net's wiring; a planted DRT-1231 on an untouched pin retried in smaller groups without dropping a candidate). On the reduced router three nets of one candidate rerouted clean and passed ``routing``, ``drc`` and ``lvs``, and ``tests/e2e/reroute_checks.py`` dropped the candidates whose nets were blocked (run record "Reroutes on the reduced router"). On the full router at commit 9f802c0 two of five ripped nets were left unrouted, their three candidates were dropped, and the output passed ``routing`` (run record "Cells over the budget on the full router: three attempts"). ``routing`` of the release run (run record "Release 1.0 on the full router"). No session error has come up on a block, so the retry has run only on the planted one
    * - R8
      - A ripped net detours 6 um and loses 10 ps, inside the guard but worse than the no-edit rerun. Re-timing removes the straps beside the slow path, but the stack that caused the detour stands elsewhere, so nothing changes and the loop never ends.
      - high
      - Each reroute is recorded against its candidate. Worse paths are traced to straps and to reroutes, which are reverted together. Rounds are capped and the run ends on the last state whose timing is no worse.
-     - strap reverts are built and traced to the nets of the failing checks, with the coupling budget halved on them; on the full router a recovery miss of 1.2 ps was reverted in one round (run record "Tool on the full router"); ``tests/unit/test_reroute_loop.py`` plants a slow detour on a rerouted net of gcd, which is traced, reverted with its candidate's stack and not ripped again, and the loop ends. No re-timing round of a test block has found a reroute worse
+     - Strap reverts only. ``tests/unit/test_selection_bulk.py`` halves the coupling budget of a failed round's nets, and on the full router a recovery miss of 1.2 ps was traced, its 228 candidates were reverted and the next round was kept (run record "Tool on the full router"). The case itself, a slow reroute, has no cover. The planted detour of ``tests/unit/test_reroute_loop.py`` (test_planted_detour_is_traced_and_reverted_with_its_stack) is an expected failure, since the reroute of net39 leaves an M2 spacing marker and never stands, and test_loop_ends_once_the_detour_is_reverted passes only because that candidate is dropped. A reroute is reverted with its stack only in the test of R16, and no re-timing round of a test block has found a reroute worse. The release run judges the output's timing against the start's (run record "Release 1.0 on the full router")
    * - R9
      - Each supply net had 35 mV of its own and the level above had none. A cell with 34 mV of VDD drop and 33 mV of VSS rise passed while it lost 9.6% of its supply.
      - high
      - A cell's drop is its VDD drop plus its VSS rise, held to 35 mV less the level-above share.
-     - ``tests/unit/test_solver.py`` (34 mV plus 33 mV counted over the budget) and the bars script's count of cells over the block budget in every judged ``ir`` variant
+     - ``tests/unit/test_solver.py`` (34 mV plus 33 mV counted over the budget) and the bars script's count of cells over the block budget, from each cell's VDD drop plus VSS rise, in every judged ``ir`` variant, the release run's among them (run record "Release 1.0 on the full router")
    * - R10
      - The start's drop grows with the square of the bump pitch. A pitch of the coarse solder-bump class leaves a block of about 117 um with one site per net or none, so the judge cannot feed it, or nothing can reach the budget.
      - high
      - The pitch lies in the range of fine-pitch flip-chip attach, with at least two by two sites of each net on each block, chosen by a trial and recorded before the freeze.
-     - the router feed trial (run record "Router feed trial") and the judged full start, with 16,000 to 37,000 cells over the block budget by variant (run record "Router start at full size"); the reduced start has none
+     - The router feed trial (run record "Router feed trial") and the judged full start, with 18,223 to 37,926 cells over the 33.2 mV block budget by variant and both nets fed over their 12 pins (run record "Router start at full size"). The release run judges the start again by ``ir`` in all four variants and by ``grid`` (run record "Release 1.0 on the full router"). The reduced start has no cell over its budget (R12)
    * - R11
      - A round cost a router call over the whole block (about 9 minutes at 45,000 cells), an extraction, four timing runs and two power runs. Three rounds and the setup came to about 55 minutes, one DRT-1231 restart passed the hour, and rounds had no cap.
      - medium
      - One router call a round over the ripped nets only, in a session with the other nets held. Independent runs side by side. Caps of three rounds and 55 minutes, with the time budget derived in the specification.
-     - the full router's run of commit 87e939d took 2,043 s on 10 shared cores in one round, 4.3 minutes of it in writing the database and the router call over six ripped nets; the reduced router's took 205 s. A round ripping 40 nets ran past 31 minutes in its router call at full size, which the specification's 4-minute share did not foresee, so the full router's run file rips six (run record "Cells over the budget on the full router: three attempts")
+     - The full router's run of commit 87e939d took 2,043 s on 10 shared cores in one round, 4.3 minutes of it in writing the database and the router call over six ripped nets, and that of commit 9f802c0 took 2,173 s. A round ripping 40 nets ran past 31 minutes in its router call at full size, against the specification's 4 minutes, so the full router's run file rips six (run record "Cells over the budget on the full router: three attempts"). The reduced router's run of commit f96a636 took 205 s (run record "Tool on the reduced router"). The proofs are not held to the cap, and took a run of commit 2451073 on 4 cores of a loaded machine to 72 minutes (run record "Proofs on the full router"). The release run does not check run time
    * - R12
      - A CI block of about 5,000 cells is about 40 um across. Under the full blocks' array it gets one site per net or none, and a larger CI block cannot go through the stock flow in about 20 minutes.
      - medium
      - The CI block has its own stated pitch with two by two sites per net. The planted constraint fault sits in the SDC or the run file, so that only re-timing and the checks run again.
-     - CI, which runs the tool end to end on the reduced router with its 20 um feed pitch; no pitch or footprint with two by two sites a net puts a cell of that block over its 33.9 mV budget (worst 23.4 mV, run record "Feed trial on the reduced router"), so the cells-over-budget bar is exercised only at full size
+     - CI, which runs the tool end to end on the reduced router with its 20 um feed pitch, and which passed from a clean clone of commit 63709cb (run record "CI time of the reduced router"). No pitch or footprint with two by two sites a net puts a cell of that block over its 33.9 mV budget (worst 23.4 mV, run record "Feed trial on the reduced router"), so the cells-over-budget bar is exercised only at full size. The planted constraint faults F01 and F02 lie in the SDC and are caught by ``tests/unit/test_router_constraints.py`` in ``make faults`` without a flow run, not by re-timing
    * - R13
      - A cell in a region fed through a busy neighbour is declared unfixable once the free tracks near it are used up, and leaves the objective. Straps along its current path nearer the feed pins would still bring it under the budget, so a fixable cell is listed.
      - high
      - Cells stay in the objective until selection ends. The proof of each group of cells still over the budget then adds every legal candidate along the group's whole current path from the feed pins, including those refused by the slack guard, over a coupling budget or reverted after re-timing, and those that need a reroute. A cell that only the metal refused for slack brings under the budget is a timing trade-off, not unfixable. The worst proof states are written as their own databases, and a cell is listed only if signoff's run of its proof state still leaves it over the budget, at most the specification's count.
-     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; ``tests/unit/test_selection_bulk.py``, a group fixed only beyond a coupling budget reported as a timing trade-off; ``tests/unit/test_bars_proofs.py``, cells listed only from a complete judged proof state. On the reduced router at a lowered budget, one proof state was written and judged in four variants (run record "Proof states on the reduced router"), but it lacks the stacks that need a reroute, so it lists no cell. On the full router, every cell over the budget proved to be a timing trade-off in the model, so no proof state there was written or judged (run record "Proofs on the full router")
+     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; ``tests/unit/test_selection_bulk.py``, a group fixed only beyond a coupling budget reported as a timing trade-off; ``tests/unit/test_bars_proofs.py``, cells listed only from a complete judged proof state. On the reduced router at a lowered budget, one proof state was written and judged in four variants (run record "Proof states on the reduced router"), but it lacks the stacks that need a reroute, so it lists no cell. On the full router every cell over the budget came under it in its proof state, three groups as timing trade-offs and two single cells with allowed metal, so no proof state there was written or judged (run record "Proofs on the full router"). The release run judges every proof state that the tool writes (run record "Release 1.0 on the full router"). No complete proof state has been judged on any block yet
    * - R14
      - The worst cell of every scenario is boxed in, so no batch lowers any worst drop by more than the floor. Selection stops while hundreds of cells elsewhere are still over the budget and straps would fix them.
      - high
      - Selection ends only when the best batch improves neither any scenario's worst drop nor the total excess over the target of the cells still in the objective by more than the floor, or at the caps.
-     - ``tests/unit/test_selection.py``, a boxed-in worst cell beside a fixable region
+     - ``tests/unit/test_selection.py``, a boxed-in worst cell beside a fixable region, which ends with every other cell under the budget. Not checked on a block
    * - R15
      - A timing revert restores a ripped net's old wiring, but a later strap now lies on its old track, which makes a short. A strap that tied to the grid through the reverted stack is left with one tie and floats.
      - high
      - Restored wiring is checked against the current occupancy and the ties of dependent straps are counted again. Whatever conflicts or lost its ties is rerouted or reverted before the router's checker runs and the state is accepted.
-     - for straps, every candidate ties to the input's own grid at two points or more, so a revert cannot leave another added strap with fewer ties; ``tests/unit/test_reroute_restore.py`` (a strap on the restored track reverted with its group, a kept reroute there routed again); on the reduced router's output the checker failed restored wiring under the standing stack and passed it once the candidate was reverted (``tests/e2e/reroute_checks.py``, run record "Reroutes on the reduced router"). No timing revert of a reroute has run in a tool run
+     - For straps, every candidate ties to the input's own grid at two points or more, so a revert cannot leave another added strap with fewer ties. ``tests/unit/test_reroute_restore.py`` (a strap on the restored track reverted with its group, a kept reroute there routed again). On the reduced router's output the checker failed restored wiring under the standing stack and passed it once the candidate was reverted (``tests/e2e/reroute_checks.py``, run record "Reroutes on the reduced router"). A timing revert of a reroute has run only on gcd in ``tests/unit/test_reroute_loop.py``, where nothing stood on the restored track, and never in a tool run on a test block
    * - R16
      - The reroute of net a moves onto a track beside net b on a slow path and slows it. Tracing finds no strap beside b and no reroute of b, so nothing is reverted, and the next reroute session can again put wires beside nets with little slack.
      - medium
      - Worse paths are traced also to rerouted wires of other nets beside their nets. Tracks beside nets under the slack guard are blocked in the reroute session.
-     - ``tests/unit/test_reroute_session.py`` (the tracks beside a guarded net stay free in the session) and ``tests/unit/test_reroute_loop.py`` (a net slowed beside a rerouted wire of another net is traced to that reroute, which is reverted with its stack); on the reduced router the sessions blocked the tracks beside the guarded nets with 180 to 1,283 obstructions each (run record "Reroutes on the reduced router"), where no re-timing round found a worse path
+     - ``tests/unit/test_reroute_session.py`` (the tracks beside a guarded net stay free in the session) and ``tests/unit/test_reroute_loop.py`` (a net slowed beside a rerouted wire of another net is traced to that reroute, which is reverted with its stack, and the net is guarded in later sessions). On the reduced router the sessions blocked the tracks beside the guarded nets with 180 to 1,283 obstructions each (run record "Reroutes on the reduced router"), where no re-timing round found a worse path. The release run judges the output's timing against the start's (run record "Release 1.0 on the full router"), though no reroute has yet been kept at full size
    * - R17
      - With nothing reserved over the feed pins, the router puts a signal wire on M7 over a pin, or the tool or the baseline puts a strap there. The level above then cannot land its stack, while the judge, which feeds the pins directly, shows nothing wrong.
      - high
      - The M7 landing and V6 cuts over every feed pin are reserved from floorplan onward, and the router, the baseline and the tool all keep other shapes clear of them.
-     - ``tests/unit/test_feed_keepout.py`` (no strap or V6 cut of the other net over a feed pin), the flow's routing obstructions over every feed pin, and ``tests/e2e/feed_landings.py`` on each judged database against its start, which fails on a planted M7 wire, M7 strap and V6 cut (``tests/unit/test_feed_landings.py``). It passed on the full router's start, the baseline, the output of commit 47a44db and its replay (24 feed pins, 299 shapes on M7 or V6 in the start and baseline, 14,638 in the output and the replay), and on the reduced router's start and the output of commit f96a636 (10 feed pins, 1,722 shapes). The reduced router's replay, which CI checks, has not been checked, since CI has not run with the check
+     - ``tests/unit/test_feed_keepout.py`` (no strap or V6 cut of the other net over a feed pin), the flow's routing obstructions over every feed pin, and ``tests/e2e/feed_landings.py`` on each judged database against its start, which fails on a planted M7 wire, M7 strap and V6 cut (``tests/unit/test_feed_landings.py``). It passed on the full router's start, the baseline, the output of commit 47a44db and its replay (24 feed pins, 299 shapes on M7 or V6 in the start and baseline, 14,638 in the output and the replay), on the output of commit 9f802c0 and its replay (15,504 shapes), and on the reduced router's start and the output of commit f96a636 (10 feed pins, 1,722 shapes). CI checks the reduced router's start, output and replay, and passed with it from a clean clone of commit 78aca30. The release run checks the full router's start, baseline, output and replay (run record "Release 1.0 on the full router")
    * - R18
      - The level-above share of 1.1 mV was worked for an endless bump array at 1.6 W/mm² and a 50 um pitch, and was not worked again at the freeze. On the full router four sites of each net feed the whole 131 um core at 34.75 mW (func-upper), so one site carries 12.4 mA, not 5.7 mA, and its stack drops 0.88 mV per net. The 33.9 mV block budget was too loose by 0.7 mV, and every count of cells over budget was too low.
      - high
      - The share is worked for each block from its own sites, pins per site and worst-variant current, rounded up to 0.1 mV: 1.8 mV and a block budget of 33.2 mV on the full router. ``level_above_mv`` is a required key of the run file.
-     - the recount of the judged start, baseline and output at 33.2 mV (run records "Router start at full size" and "Tool on the full router"); the reduced router's own share, 1.1 mV (run record "Feed trial on the reduced router"); the run file's required key in ``tests/unit/test_input_errors.py``
+     - The recount of the judged start, baseline and output at 33.2 mV (run records "Router start at full size" and "Tool on the full router"), the reduced router's own share of 1.1 mV (run record "Feed trial on the reduced router"), and the run file's required key in ``tests/unit/test_input_errors.py``. The release run counts cells over 33.2 mV (run record "Release 1.0 on the full router")
