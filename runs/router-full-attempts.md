@@ -189,7 +189,7 @@ nets under the guard. No cell is unfixable, so no proof state was written or jud
 | network build and first solves | 2 min | 1.6 min |
 | candidates: generation, spacing, coupling, pairs (not in the table) | | 6.2 min |
 | selection, widening and the round's proofs | 3 min | 9.4 min |
-| database written, router call over the ripped nets, dropped candidates written again | 2 + 2 + 1 min | 4.3 min |
+| database written, router call over the ripped nets, dropped candidates written again | 1 + 4 + 1 min | 4.3 min |
 | extraction, timing and power of the round | 5 min | 4.9 min |
 | final proofs, database, change list and report | 2 min | 1.8 min |
 | whole run, one round | 53 min for three rounds | 34.1 min |
