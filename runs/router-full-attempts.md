@@ -135,6 +135,21 @@ The proof of the hot spot left:
 list, shows the twelve memories (grey), the stock M5 (blue) and M6 (green) straps and the added straps (red, widened to
 be seen), which fill the two logic bands between the memory columns.
 
+`runs/pictures/router_full_hotspots.png` sets the start beside this output in func-upper. Both panels show the
+memories, the stock grid, the feed pins of the four VDD sites (violet) and the four VSS sites (teal), drawn 1.5 um tall
+to be seen, and every standard cell over the 33.2 mV block budget as a black dot. The cells are counted by
+`pdnaugment.bars.instance_drops` from the judged voltage files, 37,926 at the start and 317 on the output, and placed
+from each DEF's components. The right panel adds the change list's 3,466 straps in red. At the start only the band
+between the upper VDD sites and the lower VSS sites stays within the budget, since a cell's figure adds the VDD drop
+and the VSS rise. The 317 cells left on the output lie at the lower left beside the first memory column, where the
+hot-spot report puts H1. The picture was drawn by
+
+    $PYTHON_EXE runs/pictures/draw.py build/trials/att7/augmented.def build/trials/att7/changes.jsonl \
+        runs/pictures/router_full_hotspots.png \
+        "Full router in func-upper: cells over the block budget at the start and on the tool's output" \
+        --before build/router/results/asap7/router/base/6_final.def build/signoff/att7/start-func-upper \
+        --after build/signoff/att7/output-func-upper --budget-mv 33.2
+
 ## Output of commit 87e939d (build/trials/att6)
 
 The run took 2,043 s on 10 shared cores, one round: 3,464 straps (936 on M5, 854 on M6, 720 on M7, 711 on M3, 243 on
