@@ -133,7 +133,11 @@ The proof of the hot spot left:
 
 `runs/pictures/router_full_added.png`, drawn by `runs/pictures/draw.py` from the start's DEF and this output's change
 list, shows the twelve memories (grey), the stock M5 (blue) and M6 (green) straps and the added straps (red, widened to
-be seen), which fill the two logic bands between the memory columns.
+be seen), which fill the two logic bands between the memory columns. It was redrawn from the same inputs after the
+generator stopped letting KLayout's default layer list paint over its own colours, which had left the memories pink:
+
+    $PYTHON_EXE runs/pictures/draw.py build/router/results/asap7/router/base/6_final.def \
+        build/trials/att7/changes.jsonl runs/pictures/router_full_added.png
 
 `runs/pictures/router_full_hotspots.png` sets the start beside this output in func-upper. Both panels show the
 memories, the stock grid, the feed pins of the four VDD sites (violet) and the four VSS sites (teal), drawn 1.5 um tall
