@@ -19,4 +19,11 @@ test: $(UNIT_BLOCK)
 -include tests/e2e/full.mk
 -include tests/faults/faults.mk
 
-ci: test faults ci-e2e
+# The unit tests and planted faults run beside the reduced router's flow, which takes most of CI's time; their log
+# is shown once both are done.
+ci:
+	mkdir -p build && rm -f build/ci-unit.status
+	{ $(MAKE) test faults > build/ci-unit.log 2>&1; echo $$? > build/ci-unit.status; } & \
+	$(MAKE) ci-e2e; e2e=$$?; wait; cat build/ci-unit.log; \
+	unit=$$(cat build/ci-unit.status 2>/dev/null || echo 1); \
+	echo "ci: unit tests and planted faults exit $$unit, end to end $$e2e"; test $$e2e -eq 0 -a $$unit -eq 0
