@@ -83,3 +83,23 @@ run.
 Gcell size, other adjustments, a lower utilisation and a smaller block were not tried, and CI was not run on an idle
 machine. The adjustment trial ran on a machine loaded several times over, so only its processor times compare with
 the flow's.
+
+## Unit tests beside the flow
+
+Until commit 706f6bd, `make ci` ran the routed gcd block, the unit tests and the planted faults before the reduced
+router's flow, about 10 minutes in a row. They share no build folder with the end-to-end part (build/tests against
+build/router_ci and build/signoff), so `make ci` now runs them in the background beside it and shows their log at the
+end. A clean clone of commit 706f6bd ran `.ci/run` with an empty HOME under `taskset` on 5 of the 15 cores, while the
+machine carried a full-size flow and two whole-die DRC runs (load 10 to 15). It passed in 1,916 s (32 minutes), against
+58 minutes for the same 5 cores before. The reduced start came out bit for bit the same (6_final.odb sha256
+3a38628fb17cdbcd).
+
+| step | minutes |
+| --- | --- |
+| gcd block, unit tests and planted faults (6 of 6 caught), beside the flow | 11.0 |
+| reduced router through the stock flow | 24.0 |
+| of which detailed routing | 15.5 |
+| the tool, replay, `routing`, `grid`, `frozen`, landings and proofs | 8.0 |
+| all | 31.9 |
+
+The 20-minute aim is still missed, by the flow alone.
