@@ -219,7 +219,9 @@ def main(argv=None):
     lines.append(f"\nbars: {len(rows) - missed} met, {missed} missed")
     print("\n".join(lines))
     if arguments.out:
-        Path(arguments.out).write_text("\n".join(lines) + "\n")
+        folders = sorted({str(Path(folder).parent) for _, *runs in variants for folder in runs})
+        heading = f"Written by `python3 -m pdnaugment.bars` from the judged runs under {', '.join(folders)}.\n\n"
+        Path(arguments.out).write_text(heading + "\n".join(lines) + "\n")
     return 1 if missed else 0
 
 
