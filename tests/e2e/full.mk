@@ -28,7 +28,9 @@ full_ir_arguments = --only ir -D odb=$(1) -D gds=$(2) -D mode=$(firstword $(subs
 
 FULL_REPORTS := $(foreach who,start baseline output,$(foreach variant,$(FULL_VARIANTS),$(FULL_JUDGE)/$(who)-$(variant)/report.json)) \
 	$(foreach who,start baseline output,$(FULL_JUDGE)/$(who)-checks/report.json)
+# A comma written inside $(call ...) parts its arguments, so the lists are passed as variables.
 FULL_LAYOUT_CHECKS := timing,routing,grid,frozen,drc,lvs
+FULL_START_CHECKS := timing,routing,grid,drc,lvs
 FULL_LANDINGS := $(foreach who,start baseline output replay,$(FULL_JUDGE)/landings-$(who).log)
 
 # $(1) database; the log is kept only when nothing lies on the landing layers over a feed pin
@@ -63,7 +65,7 @@ $(FULL_JUDGE)/start-%/report.json: $(FULL_START)
 	$(call full_signoff,$(FULL_JUDGE)/start-$*,$(call full_ir_arguments,$(FULL_START),$(FULL_START_GDS),$*))
 
 $(FULL_JUDGE)/start-checks/report.json: $(FULL_START)
-	$(call full_signoff,$(FULL_JUDGE)/start-checks,--only timing,routing,grid,drc,lvs)
+	$(call full_signoff,$(FULL_JUDGE)/start-checks,--only $(FULL_START_CHECKS))
 
 $(FULL_BASE)/baseline.odb: $(FULL_JUDGE)/start-func-upper/report.json baseline/owner_straps.tcl
 	$(MAKE) -f baseline/baseline.mk $@ BASELINE_ODB=$(FULL_START) BASELINE_BUDGET_MV=$(FULL_BUDGET_MV) BASELINE_REGION=$(FULL_JUDGE)/start-func-upper/ir
