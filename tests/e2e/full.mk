@@ -2,7 +2,8 @@
 # states and the bars.
 # Each judged run has its own --out folder and is a target of its own, so `make full` runs them side by side and
 # redoes only what is missing or older than its inputs. A judged run that fails a check still counts as made once
-# its report exists: the bars read the verdicts.
+# its report exists: the bars read the verdicts. A missed bar fails the bars target, and -k lets the replay's
+# comparison and the landing checks run all the same.
 FULL_RESULTS := build/router/results/asap7/router/base
 FULL_START := $(FULL_RESULTS)/6_final.odb
 FULL_START_GDS := $(FULL_RESULTS)/6_final.gds
@@ -43,7 +44,7 @@ endef
 .PHONY: full full-results full-landings
 full:
 	$(MAKE) router-start router-vcd
-	$(MAKE) -j$(FULL_JOBS) full-results
+	$(MAKE) -k -j$(FULL_JOBS) full-results
 
 full-results: runs/router-bars.md full-landings $(FULL_JUDGE)/replay-same.log
 

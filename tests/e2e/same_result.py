@@ -12,8 +12,16 @@ def verdicts(folder):
     checks = report.get("checks")
     if not checks:
         raise ValueError(f"{folder}/report.json has no checks")
-    return {name: (check["status"], [(item["name"], item["status"], item.get("text", ""))
-                                     for item in check.get("items", [])])
+    # texts name files inside the run's own folder
+    names = sorted({str(folder.resolve()), str(folder.absolute()), str(folder)}, key=len, reverse=True)
+
+    def text(item):
+        line = item.get("text", "")
+        for name in names:
+            line = line.replace(name, "RUN")
+        return line
+
+    return {name: (check["status"], [(item["name"], item["status"], text(item)) for item in check.get("items", [])])
             for name, check in checks.items()}
 
 
