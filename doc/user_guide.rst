@@ -3,7 +3,7 @@ pdnaugment user guide
 
 ``pdnaugment`` adds power-grid metal to your routed and extracted ASAP7 block. It fills free tracks of M3 to M7 with VDD and VSS straps and the vias that tie them to the grid you already have, so that the worst static drop falls in every mode and memory-current case. Placement and the netlist stay as they are, and any strap that slows a path in re-timing is taken out again. You get a new database, a change list that replays onto a fresh copy of your input, and a report that gives every hot spot left over its reason.
 
-The tool reads your database once, builds the resistor network of each supply net the way signoff's grid solver builds it, and ranks candidate straps by their effect on every scenario at once. A scenario is one mode with one memory case, so a block with two modes has four (``func-zero``, ``func-upper``, ``aux-zero``, ``aux-upper``). The tool never judges itself. You judge its output with ``signoff``, as for any block.
+The tool reads your database once, builds the resistor network of each supply net the way signoff's grid solver builds it, and ranks candidate straps by their effect on every scenario at once. A scenario is one mode with one memory case, so a block with two modes has four (``func-zero``, ``func-upper``, ``aux-zero``, ``aux-upper``). The tool never judges itself. You judge its output with ``signoff``, as for any block. This guide is for release 1.0, which ``bin/pdnaugment --version`` reports.
 
 What you need
 -------------

@@ -68,33 +68,37 @@ baseline's are the cuts of its stock-kind via arrays (V2, V4, V5), and four M4.S
 (47.46, 110.98), (47.47, 111.03), (79.73, 57.03) and (79.75, 56.98). M4.S.3 and M4.S.4 are in
 signoff's list of rules that stock blocks break, so none of these is judged.
 
-## The output of commit 9f802c0 and the fixed baseline
+## The latest layouts
 
 The layouts above are those of the tool at commit 47a44db and the baseline's second fix. The deck ran again on the
-output of commit 9f802c0 (build/trials/att7, the latest tool; run record "Cells over the budget on the full router:
-three attempts") and on the baseline script of that commit, rebuilt on the frozen start into build/baseline/release
-with its region from the judged start's voltage files. `make die-drc` now lets those two back parts begin once the
-start's layout is drawn, beside the start's whole deck. Each took 47 to 48 minutes on 2 threads of the shared machine.
-The start's back part ran once more on its own, in 48 minutes, so that the comparison did not wait for the whole
-deck, and found the same 42,416 markers as before.
+output of commit 9f802c0 (build/trials/att7; run record "Cells over the budget on the full router: three attempts"),
+on the output of the release run (run record "Release 1.0 on the full router") and on the baseline script of
+commit 9f802c0, rebuilt on the frozen start into build/baseline/release with its region from the judged start's
+voltage files. That baseline has the sha256 of the release run's own baseline. `make die-drc` now lets those back
+parts begin once the start's layout is drawn, beside the start's whole deck. Each took 46 to 48 minutes on 2 threads
+of the shared machine. The start's back part ran once more on its own, in 48 minutes, so that the comparison did not
+wait for the whole deck, and found the same 42,416 markers as before. The release output's steps ran through the
+target, with its database and GDS named on the command line. The comparisons ran by hand against the start's back
+part (build/die_drc/start_back), since the start's whole deck had not finished.
 
-| rule | start | baseline | new in baseline | output | new in output |
-| --- | --- | --- | --- | --- | --- |
-| M4.S.3 | 42 | 46 | 4 | 42 | 0 |
-| M4.S.4 | 20 | 22 | 2 | 22 | 2 |
-| M4.S.5 | 858 | 858 | 0 | 858 | 0 |
-| M5.S.5 | 110 | 110 | 0 | 110 | 0 |
-| V1.S.4 | 9,927 | 9,927 | 0 | 9,927 | 0 |
-| V2.M3.AUX.2 | 7,792 | 9,379 | 1,587 | 7,792 | 0 |
-| V4.M5.AUX.2 | 19,512 | 22,684 | 3,172 | 19,512 | 0 |
-| V5.M6.AUX.2 | 4,155 | 9,337 | 5,182 | 18,333 | 14,178 |
+| rule | start | baseline | new in baseline | output of 9f802c0 | new in it | release output | new in it |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| M4.S.3 | 42 | 46 | 4 | 42 | 0 | 42 | 0 |
+| M4.S.4 | 20 | 22 | 2 | 22 | 2 | 22 | 2 |
+| M4.S.5 | 858 | 858 | 0 | 858 | 0 | 858 | 0 |
+| M5.S.5 | 110 | 110 | 0 | 110 | 0 | 110 | 0 |
+| V1.S.4 | 9,927 | 9,927 | 0 | 9,927 | 0 | 9,927 | 0 |
+| V2.M3.AUX.2 | 7,792 | 9,379 | 1,587 | 7,792 | 0 | 7,792 | 0 |
+| V4.M5.AUX.2 | 19,512 | 22,684 | 3,172 | 19,512 | 0 | 19,512 | 0 |
+| V5.M6.AUX.2 | 4,155 | 9,337 | 5,182 | 18,333 | 14,178 | 17,946 | 13,791 |
 
-`drc_compare.py` exits 0 for both: no new marker lies in a rule that signoff judges, from M2 up, anywhere on the die.
-The baseline's markers are those of its second fix, place for place. The output's new markers are its V5 cuts (known
-issue 3 of the README, 3,537 more than at commit 47a44db, with more straps on M5 and M6) and two M4.S.4 markers at
-(28.570, 11.616) and (28.609, 11.664) in the bottom-left corner, at the ends of two signal wires on M4 that an added
-M4 strap (y 11.520 to 11.544 um, from x 28.255 to 39.197 um) now runs past on a nearby track. M4.S.4 is in signoff's list of rules that stock blocks break. The lists of every new marker are
-build/die_drc/output-vs-start.md and build/die_drc/baseline-vs-start.md.
+`drc_compare.py` exits 0 for all three: no new marker lies in a rule that signoff judges, from M2 up, anywhere on
+the die. The baseline's markers are those of its second fix, place for place. The outputs' new markers are their V5
+cuts (known issue 3 of the README) and, in both, two M4.S.4 markers at (28.570, 11.616) and (28.609, 11.664) in the
+bottom-left corner, at the ends of two signal wires on M4 that an added M4 strap (y 11.520 to 11.544 um, from x
+28.255 to 39.197 um in the output of 9f802c0) now runs past on a nearby track. M4.S.4 is in signoff's list of rules
+that stock blocks break. The lists of every new marker are build/die_drc/output-vs-start.md (release output),
+build/die_drc/output_att7/output-vs-start.md and build/die_drc/baseline-vs-start.md.
 
 ## Not run or not finished
 

@@ -146,7 +146,9 @@ to be seen, and every standard cell over the 33.2 mV block budget as a black dot
 from each DEF's components. The right panel adds the change list's 3,466 straps in red. At the start only the band
 between the upper VDD sites and the lower VSS sites stays within the budget, since a cell's figure adds the VDD drop
 and the VSS rise. The 317 cells left on the output lie at the lower left beside the first memory column, where the
-hot-spot report puts H1. The picture was drawn by
+hot-spot report puts H1. The picture was drawn by the command below at commit 8edefa0. It was later drawn again from
+the release run's output, 478 cells (run record "Release 1.0 on the full router"), so the committed file now shows
+that one.
 
     $PYTHON_EXE runs/pictures/draw.py build/trials/att7/augmented.def build/trials/att7/changes.jsonl \
         runs/pictures/router_full_hotspots.png \
