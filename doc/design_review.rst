@@ -61,7 +61,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - The start's drop grows with the square of the bump pitch. A pitch of the coarse solder-bump class leaves a block of about 117 um with one site per net or none, so the judge cannot feed it, or nothing can reach the budget.
      - high
      - The pitch lies in the range of fine-pitch flip-chip attach, with at least two by two sites of each net on each block, chosen by a trial and recorded before the freeze.
-     - The router feed trial (run record "Router feed trial") and the judged full start, with 18,223 to 37,926 cells over the 33.2 mV block budget by variant and both nets fed over their 12 pins (run record "Router start at full size"). The release run judges the start again by ``ir`` in all four variants and by ``grid`` (run record "Release 1.0 on the full router"). The reduced start has no cell over its budget (R12)
+     - The router feed trial (run record "Router feed trial") and the judged full start, with 18,223 to 37,926 cells over the 33.2 mV block budget by variant and both nets fed over their 12 pins (run record "Router start at full size"). The release run judges the start again by ``ir`` in all four variants, and by ``grid`` from the same checkout by hand (run record "Release 1.0 on the full router"). The reduced start has no cell over its budget (R12)
    * - R11
      - A round cost a router call over the whole block (about 9 minutes at 45,000 cells), an extraction, four timing runs and two power runs. Three rounds and the setup came to about 55 minutes, one DRT-1231 restart passed the hour, and rounds had no cap.
      - medium
@@ -76,7 +76,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A cell in a region fed through a busy neighbour is declared unfixable once the free tracks near it are used up, and leaves the objective. Straps along its current path nearer the feed pins would still bring it under the budget, so a fixable cell is listed.
      - high
      - Cells stay in the objective until selection ends. The proof of each group of cells still over the budget then adds every legal candidate along the group's whole current path from the feed pins, including those refused by the slack guard, over a coupling budget or reverted after re-timing, and those that need a reroute. A cell that only the metal refused for slack brings under the budget is a timing trade-off, not unfixable. The worst proof states are written as their own databases, and a cell is listed only if signoff's run of its proof state still leaves it over the budget, at most the specification's count.
-     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; ``tests/unit/test_selection_bulk.py``, a group fixed only beyond a coupling budget reported as a timing trade-off; ``tests/unit/test_bars_proofs.py``, cells listed only from a complete judged proof state. On the reduced router at a lowered budget, one proof state was written and judged in four variants (run record "Proof states on the reduced router"), but it lacks the stacks that need a reroute, so it lists no cell. On the full router every cell over the budget came under it in its proof state, three groups as timing trade-offs and two single cells with allowed metal, so no proof state there was written or judged (run record "Proofs on the full router"). The release run judges every proof state that the tool writes (run record "Release 1.0 on the full router"). No complete proof state has been judged on any block yet
+     - ``tests/unit/test_selection.py``, a cell fed through a busy neighbour; ``tests/unit/test_selection_bulk.py``, a group fixed only beyond a coupling budget reported as a timing trade-off; ``tests/unit/test_bars_proofs.py``, cells listed only from a complete judged proof state. On the reduced router at a lowered budget, one proof state was written and judged in four variants (run record "Proof states on the reduced router"), but it lacks the stacks that need a reroute, so it lists no cell. On the full router every cell over the budget came under it in its proof state, three groups as timing trade-offs and two single cells with allowed metal, so no proof state there was written or judged (run record "Proofs on the full router"). The release run would judge every proof state that the tool writes, but the tool wrote none there, since its one unfixed group is a timing trade-off (run record "Release 1.0 on the full router"). No complete proof state has been judged on any block yet
    * - R14
      - The worst cell of every scenario is boxed in, so no batch lowers any worst drop by more than the floor. Selection stops while hundreds of cells elsewhere are still over the budget and straps would fix them.
      - high
