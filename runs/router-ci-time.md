@@ -103,3 +103,6 @@ machine carried a full-size flow and two whole-die DRC runs (load 10 to 15). It 
 | all | 31.9 |
 
 The 20-minute aim is still missed, by the flow alone.
+
+A clean clone of commit d505108, with the same CI steps, then passed `.ci/run` with an empty HOME in 1,580 s
+(26 minutes) on all 15 cores, while a whole-die DRC run held 3 of them.
