@@ -103,7 +103,7 @@ build/die_drc/output_att7/output-vs-start.md and build/die_drc/baseline-vs-start
 ## Not run or not finished
 
 The whole deck on the start was stopped after 3 hours 20 minutes on 2 threads (5.1 CPU hours) without a result, to
-free its cores. Run again through `make die-drc`'s target on 3 threads, it had not finished after 5 hours (more than
-15 CPU hours) when the session ended, so no whole-die count of the front-end rules exists for any layout. The start's back part
+free its cores. Run again through `make die-drc`'s target on 3 threads, it had not finished after 4 hours 56 minutes (14.7
+CPU hours) when this record was written, so no whole-die count of the front-end rules exists for any layout. The start's back part
 ran in its place. The steps of `make die-drc` ran by hand on 2 threads each, not through the target, since the
 start's whole deck did not finish. The shapes at the baseline's M4 markers were not looked at beyond their places.
