@@ -172,22 +172,60 @@ def remove_shapes(block, records):
     return removed
 
 
-def guard_obstructions(block, geometry, guarded_rows, region):
-    """Routing obstructions over the tracks beside each guarded wire inside region, on M2 and above."""
+def guard_obstructions(block, guarded_rows, region, clear):
+    """Routing obstructions over the tracks beside each guarded wire inside region, on M2 and above, with the
+    boxes of clear cut out of them; returns the obstructions made."""
     tech = block.getDb().getTech()
-    made = 0
+    made = []
     for level, x0, y0, x1, y1 in guarded_rows:
         if level < 2 or not overlaps((x0, y0, x1, y1), region):
             continue
         layer = tech.findRoutingLayer(level)
         grow = layer.getPitch() + layer.getSpacing()
         if layer.getDirection() == "HORIZONTAL":
-            box = (x0 - layer.getSpacing(), y0 - grow, x1 + layer.getSpacing(), y1 + grow)
+            box = (x0, y0 - grow, x1, y1 + grow)
         else:
-            box = (x0 - grow, y0 - layer.getSpacing(), x1 + grow, y1 + layer.getSpacing())
-        odb.dbObstruction_create(block, layer, *box)
-        made += 1
+            box = (x0 - grow, y0, x1 + grow, y1)
+        for piece in subtract(box, [hole for hole in clear.get(level, []) if overlaps(hole, box)]):
+            made.append(odb.dbObstruction_create(block, layer, *piece))
     return made
+
+
+def subtract(box, holes):
+    """The parts of box that none of holes covers, as boxes."""
+    pieces = [box]
+    for hole in holes:
+        left = []
+        for x0, y0, x1, y1 in pieces:
+            if not overlaps((x0, y0, x1, y1), hole):
+                left.append((x0, y0, x1, y1))
+                continue
+            if y0 < hole[1]:
+                left.append((x0, y0, x1, hole[1]))
+            if hole[3] < y1:
+                left.append((x0, hole[3], x1, y1))
+            middle = (max(y0, hole[1]), min(y1, hole[3]))
+            if x0 < hole[0]:
+                left.append((x0, middle[0], hole[0], middle[1]))
+            if hole[2] < x1:
+                left.append((hole[2], middle[0], x1, middle[1]))
+        pieces = left
+    return [piece for piece in pieces if piece[2] > piece[0] and piece[3] > piece[1]]
+
+
+def pin_clearings(block, nets):
+    """{level: boxes} around the pins of the routed nets where no guard obstruction may stand: each pin's box
+    grown by two tracks and a spacing on every layer from M2 to M4."""
+    tech = block.getDb().getTech()
+    found = {}
+    for net in nets:
+        for iterm in net.getITerms():
+            box = iterm.getBBox()
+            for level in (2, 3, 4):
+                layer = tech.findRoutingLayer(level)
+                reach = 2 * layer.getPitch() + layer.getSpacing()
+                found.setdefault(level, []).append(grown((box.xMin(), box.yMin(), box.xMax(), box.yMax()), reach))
+    return found
 
 
 def net_of_pin(block, word):
@@ -472,8 +510,11 @@ def session(settings, result):
     result["area"] = list(area)
     placement = {inst.getName(): (inst.getLocation(), inst.getOrient()) for inst in block.getInsts()}
 
+    guards = []
     if routing:
-        result["obstructions"] = sum(guard_obstructions(block, geometry, guarded_rows, window) for window in windows)
+        clear = pin_clearings(block, routing)
+        guards = [made for window in windows for made in guard_obstructions(block, guarded_rows, window, clear)]
+        result["obstructions"] = len(guards)
         threads = int(settings.get("threads", 1))
         design.evalTclString(f"set_thread_count {threads}")
         design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
@@ -535,6 +576,10 @@ def session(settings, result):
     found = beside({name: entry["metal"] for name, entry in nets.items() if entry.get("metal")}, table, reach)
     for name, lengths in found.items():
         nets[name]["beside"] = lengths
+
+    # The guard obstructions only steer the router, so they go before the checker, which judges real metal.
+    for obstruction in guards:
+        odb.dbObstruction_destroy(obstruction)
 
     # the router's checker over the windows, on the routed nets and those to check
     touched = set(names) | checking

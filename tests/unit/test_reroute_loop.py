@@ -157,8 +157,6 @@ def check_ended(looped):
     assert (looped["out"] / "figures.json").is_file()
 
 
-# Listed miss (README known issue 1): the reroute of net39 leaves a Metal Spacing marker on M2, so it never stands.
-@pytest.mark.xfail(reason="the reroute of net39 fails with an M2 spacing marker", strict=False)
 def test_planted_detour_is_traced_and_reverted_with_its_stack(detour):
     # Mutations caught: tracing that leaves out the reroutes of a worse path's own nets (nothing is traced then,
     # and the run ends on the input), and a revert that neither removes the candidate nor guards the traced nets.
