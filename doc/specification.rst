@@ -177,7 +177,7 @@ Change list
    * - record
      - fields
    * - ``header``
-     - ``format`` (1), ``dbu``, ``input_sha256`` (the input database), ``lef_sha256`` (a map of each technology and cell LEF that the database was read with), ``run_sha256``, ``budget_mv``, ``tool`` (the version)
+     - ``format`` (1), ``dbu``, ``input_sha256`` (the input database), ``lef_sha256`` (a map of each technology and cell LEF that the database was read with), ``run_sha256``, ``budget_mv``, ``tool`` (the version), ``design`` (the block's name) and ``die`` ``[x0, y0, x1, y1]``, which lists written before version 2.0 lack
    * - ``via_def``
      - ``name``, ``cut`` (cut layer), ``bottom``, ``top`` (layers), ``cut_size`` ``[w, h]``, ``cut_spacing`` ``[x, y]``, ``rows``, ``columns``, ``enclosure_bottom`` ``[x, y]``, ``enclosure_top`` ``[x, y]``
    * - ``strap``
@@ -196,7 +196,7 @@ A reroute's ``wiring`` is a list of steps, each a JSON list: ``["path", layer, w
 Outputs
 ~~~~~~~
 
-The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``hotspots.rpt``, ``hotspots.csv``, ``figures.json``, ``proofs.json`` and ``run.log``, the proof states in ``proofs/`` (see Unfixable cells), and the work folder ``work/`` with the snapshots and the child sessions' scripts and logs.
+The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``hotspots.rpt``, ``hotspots.csv``, ``figures.json``, ``proofs.json`` and ``run.log`` (and ``reapply.rpt`` after ``reapply``), the proof states in ``proofs/`` (see Unfixable cells), and the work folder ``work/`` with the snapshots and the child sessions' scripts and logs.
 
 ``hotspots.csv`` has the header ``hotspot,scenario,net,instances,worst_instance,x_um,y_um,drop_mv,budget_mv,reason,evidence``. ``drop_mv`` is the worst instance drop (VDD drop plus VSS rise) of the group. ``reason`` is one of ``feed``, ``no_track``, ``keep_out``, ``protected``, ``timing``, ``landing``, ``rail``, and ``evidence`` is a short free text of the figures behind it. ``hotspots.rpt`` gives the same in prose, worst first, and then the proof of every group of cells still over the block budget.
 
@@ -274,6 +274,109 @@ Hot spots
 ~~~~~~~~~
 
 A hot spot is a group of standard cells above the internal target in some scenario. Cells that lie within one stock grid pitch of each other belong to the same group. The cells of a group that its proof finds to be a timing trade-off (see Unfixable cells) form a hot spot of their own, whose reason is ``timing``. Each group gets one main reason from the list under Outputs, with the figures behind it.
+
+Reapplying a change list
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a netlist drop the block comes back through the stock flow with the same floorplan, and most of what an earlier run added may still fit. ``reapply RUNFILE --changes FILE`` reads the earlier run's change list, checks every record against the run file's input (the revised start) by the rules that candidates meet, keeps the records that pass and drops the others with a reason. The method then runs from the kept state as ``run`` does.
+
+The list is refused with exit code 2 and one ``pdnaugment: error:`` line, before any output is written, when it cannot be read, when a record is broken or of a kind other than ``strap``, ``via`` and ``reroute`` after the via definitions (as ``replay`` refuses it), when its header lacks ``design`` or ``die``, or when the header's ``design``, ``die``, ``dbu`` or LEF names and hashes differ from the revised start's. The hashes of the input database and of the run file are not compared, since the database is expected to differ.
+
+A candidate's records are its strap, its vias and the reroutes that it owns. A tie point is the point ``at`` that a direct tie's via, or every via of a stack, shares. The checks run on the revised start's snapshot with the run file's layers, protected nets and guard, and the slack guard and coupling budgets come from the revised start's own reference timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - kinds
+     - the record is dropped when
+   * - ``net_gone``
+     - all
+     - its net is not in the revised start, or a strap's or via's net is not a supply net, or a reroute's net is one
+   * - ``off_track``
+     - strap
+     - its layer is not allowed by the run file, its width is not a strap width of the layer, its centreline is off the layer's tracks, or it leaves the core
+   * - ``candidate_dropped``
+     - via, reroute
+     - the strap of its candidate was dropped, or left with fewer than two tie points
+   * - ``keep_out``
+     - strap, via
+     - its metal lies over a macro outline with its halo
+   * - ``reserved_landing``
+     - strap, via
+     - its metal lies on the reserved layer over a feed pin, or one of its cuts on the reserved cut layer
+   * - ``protected``
+     - all
+     - its metal comes within the guard of a protected net's wire, or a reroute's net is now protected
+   * - ``guarded_net``
+     - reroute
+     - its net is under the slack guard, which no candidate may rip
+   * - ``net_changed``
+     - reroute
+     - the instance and block pins on the net differ from those that its wiring names, or its metal no longer touches one of their shapes
+   * - ``track_taken``
+     - strap
+     - the track is not free over the strap's length at its width and spacing, ends included, as ``free_runs`` and the end zones decide for a candidate
+   * - ``landing_blocked``
+     - via
+     - one of its landing pads breaks a spacing rule against another net's shape, or one of its cuts comes too close to a cut
+   * - ``wiring_blocked``
+     - reroute
+     - a metal shape of its wiring overlaps, or comes closer than the layer's minimum spacing to, another net's shape, or a cut closer than the cut layer's spacing to another net's cut
+   * - ``landing_gone``
+     - via
+     - the via's metal at the far end of its tie point, on the next layer for a direct tie and on M2 for a stack, does not lie inside one wire of its own net
+   * - ``stack_broken``
+     - via
+     - another via of the same tie point was dropped
+   * - ``too_few_ties``
+     - strap
+     - fewer than two of its candidate's tie points are left
+   * - ``coupling``
+     - strap
+     - taken in the order of the list, its candidate would alone couple its budget or more to a guarded net, or bring that net's coupled length with the candidates kept before it to the budget (step 4)
+
+A record that fails several checks gets the first reason in this order. When a strap is dropped, its candidate's vias and reroutes are dropped as ``candidate_dropped``.
+
+The checks run in passes. Each pass builds the occupancy of the revised start with the wiring of every kept reroute in place of its net's own wiring, so the vias that a reroute made room for land on it. A reroute dropped in a pass puts its net's revised wiring back, and the next pass checks every kept record again against it. Passes end when one drops nothing, and a dropped record stays dropped. For example, a reroute whose net was renamed is dropped as ``net_gone``, the stack that needed it then meets the net's new wiring and is dropped as ``landing_blocked``, and a strap left with one tie point is dropped as ``too_few_ties`` together with its vias. Each kept candidate rips the nets of the kept reroutes whose revised wiring its metal would meet, so it stands or goes with their group.
+
+The kept candidates enter the selection as already chosen, and the kept reroutes stand as if routed in an earlier round. Candidates are generated on the revised start as for ``run``, and those that conflict with kept metal are never taken. The router's checker runs over the kept reroutes' windows in the first router call, as it does over restored wiring (step 5). Re-timing may revert a kept candidate with its group like any other, and the selection may swap a kept strap for a wider one on the same track. The output's change list has the revised start's header and holds the kept records, renumbered, under their candidate ids, ahead of what the method added, so that it replays onto a fresh copy of the revised start.
+
+``reapply.rpt`` is written beside ``hotspots.rpt``. Its lines that begin with ``#`` give the change list, the revised start and the counts. Every other line stands for one record of the given list, in the list's order, with fields separated by single spaces::
+
+   LINE KIND ID NET CANDIDATE STATUS [REASON [DETAIL]]
+
+``LINE`` is the record's line number in the given list, ``KIND`` is ``strap``, ``via`` or ``reroute``, and ``ID`` is the record's id, or ``-`` for a reroute. ``STATUS`` is ``kept`` for a record that is in the output, ``dropped`` for one that failed a check, with its reason from the table above, and ``removed`` for one that passed the checks and was taken out by the method, with the reason ``timing`` (a revert after re-timing), ``reroute`` (a failed reroute or a checker marker) or ``widened`` (swapped for a wider strap). ``DETAIL`` is free text with the figures behind the reason, for example::
+
+   14 via 9 VDD VDD:M5:1208:2700-8100:w24 dropped landing_gone no VDD wire on M2 holds the via's metal at (6020, 3240)
+
+``figures.json`` gets the object ``reapply``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - content
+   * - ``changes``
+     - the given list's path
+   * - ``records``
+     - ``{"strap": n, "via": n, "reroute": n}``, the given list's records
+   * - ``passes``
+     - passes of the checks
+   * - ``checked``
+     - records that passed every check
+   * - ``dropped``
+     - ``{reason: count}`` for every reason of the table, zeros included
+   * - ``removed``
+     - ``{"timing": n, "reroute": n, "widened": n}``
+   * - ``kept``
+     - records of the given list in the output
+   * - ``by_kind``
+     - for each kind, ``{"kept": n, "dropped": n, "removed": n}``
+   * - ``added``
+     - ``{"candidates": n, "straps": n, "vias": n, "reroutes": n}`` that the method added beyond the kept records
+
+Reapplying a run's change list onto the very start that it was made on keeps every record and gives the first output's shapes, since the checks are those that the records' candidates passed and the reference timing is the same.
 
 Grid and geometry
 -----------------
