@@ -7,12 +7,24 @@ tool's output) variant by variant, so they are read here from the runs' report.j
 import argparse
 import csv
 import json
+import math
 import re
 import sys
+from dataclasses import dataclass, field
 from pathlib import Path
 
 NOT_LOADS = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)", re.I)
 ITEM = re.compile(r"^(\w+)/(\w+)/(\w+)$")
+WORST = re.compile(r"^(-?[\d.]+(?:e[+-]?\d+)?) ns \(at least")
+MISSING = re.compile(r"; (\d+) of (\d+) endpoints miss, by ([\d.]+(?:e[+-]?\d+)?) ns in all$")
+# The judge prints a check's worst slack to five significant digits and its total negative slack to four.
+TOTAL_DIGITS = 4
+# A positive worst slack may fall by this much, as the bar allowed before endpoints were compared.
+POSITIVE_FALL_NS = 0.001
+ROLES = {"recovery": "recovery", "removal": "removal", "clock gating setup": "gating_setup", "clock gating hold": "gating_hold"}
+LIMIT_CHECKS = ("min_period", "max_skew")
+LIMIT_ROW = re.compile(r"(\S+).*?\s(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*\((MET|VIOLATED)\)\s*")
+FANOUT_ROW = re.compile(r"(\S+)\s+([\d.]+)\s+([\d.]+)\s+\((MET|VIOLATED)\)\s*")
 
 
 class JudgeError(Exception):
@@ -70,22 +82,124 @@ def instance_drops(folder, power="VDD", ground="VSS", nominal_v=0.70):
     return found
 
 
+@dataclass
+class Check:
+    """One slack item of the judge's report, as printed, with the endpoints that fail it."""
+
+    text: str
+    worst_ns: float = None  # None where the text cannot be read
+    total_ns: float = 0.0  # total negative slack, zero or less
+    failing: int = 0
+    endpoints: int = 0
+    ends: dict = field(default_factory=dict)  # failing endpoint: slack in ns, from the judge's timer facts
+
+
 def slack_items(folder):
-    """{(kind, mode, corner): (WNS ns, TNS ns, failing endpoints)} from the slack check's items."""
+    """{(kind, mode, corner): Check} from the slack check's items and the judge's timer facts beside them.
+
+    report.json gives each item's worst slack, its path, and the count and sum of failing endpoints, but not the
+    endpoints. Those come from timing/MODE/CORNER/ of the same run, which the judge read to make the item, and
+    their count and sum must agree with the item's.
+    """
     checks = _report(folder).get("checks", {})
     if "slack" not in checks:
         raise JudgeError(f"{folder} has no slack check")
-    found = {}
+    found, facts = {}, {}
     for item in checks["slack"]["items"]:
         match = ITEM.match(item["name"])
-        value = re.match(r"(-?[\d.e+-]+) ns", item["text"])
-        if not match or not value:
+        if not match:
             continue
-        missing = re.search(r"; (\d+) of \d+ endpoints miss, by ([\d.e+-]+) ns", item["text"])
-        found[match.groups()] = (float(value[1]), -float(missing[2]) if missing else 0.0, int(missing[1]) if missing else 0)
+        kind, mode, corner = key = match.groups()
+        worst = WORST.match(item["text"])
+        if not worst:
+            found[key] = Check(item["text"])
+            continue
+        missing = MISSING.search(item["text"])
+        check = Check(item["text"], float(worst[1]), -float(missing[3]) if missing else 0.0,
+                      int(missing[1]) if missing else 0, int(missing[2]) if missing else 0)
+        if (mode, corner) not in facts:
+            facts[mode, corner] = failing_endpoints(folder, mode, corner)
+        check.ends = facts[mode, corner].get(kind, {})
+        _agree(folder, key, check, missing[3] if missing else None)
+        found[key] = check
     if not found:
-        raise JudgeError(f"{folder}: the slack check gives no readable item")
+        raise JudgeError(f"{folder}: the slack check gives no item")
     return found
+
+
+def _agree(folder, key, check, printed):
+    if len(check.ends) != check.failing:
+        raise JudgeError(f"{folder}: {'/'.join(key)} counts {check.failing} failing endpoints, and its timer facts "
+                         f"give {len(check.ends)}")
+    if printed is None:
+        return
+    total, shown = -sum(check.ends.values()), float(printed)
+    # half the last printed digit, and a little for the order of the judge's sum
+    allowed = 0.51 * 10 ** (math.floor(math.log10(shown)) - TOTAL_DIGITS + 1) if shown > 0 else 1e-9
+    if abs(total - shown) > allowed:
+        raise JudgeError(f"{folder}: {'/'.join(key)} misses by {printed} ns in all, and its failing endpoints "
+                         f"add up to {total:.6f} ns")
+
+
+def failing_endpoints(folder, mode, corner):
+    """{kind: {endpoint: slack ns}} of every endpoint with negative slack, read as the judge reads them."""
+    place = Path(folder) / "timing" / mode / corner
+    facts = place / "sta.tsv"
+    if not facts.is_file():
+        raise JudgeError(f"no timing/{mode}/{corner}/sta.tsv in {folder}")
+    lines = facts.read_text().splitlines()
+    if "end" not in lines:
+        raise JudgeError(f"{facts} is cut off")
+    ends = {}
+
+    def add(kind, pin, slack):
+        if slack < 0:
+            kept = ends.setdefault(kind, {})
+            kept[pin] = min(slack, kept.get(pin, slack))
+
+    for line in lines:
+        tag, *fields = line.split("\t")
+        if tag == "slack":
+            side, role, at_port, value, pin = fields[:5]
+            kind = ROLES.get(role) or ("output_" if at_port == "1" else "") + ("setup" if side == "max" else "hold")
+            add(kind, pin, float(value))
+        elif tag == "width":
+            add("pulse_width", fields[1], float(fields[0]))
+    for kind in LIMIT_CHECKS:
+        report = place / f"{kind}.rpt"
+        if not report.is_file():
+            raise JudgeError(f"no timing/{mode}/{corner}/{kind}.rpt in {folder}")
+        for line in report.read_text().splitlines():
+            if match := LIMIT_ROW.fullmatch(line):
+                # the judge counts a violation printed as zero slack as a miss of 1e-6 ns
+                slack = float(match[4])
+                add(kind, match[1], min(slack, -1e-6) if match[5] == "VIOLATED" else slack)
+            elif match := FANOUT_ROW.fullmatch(line):
+                add(kind, match[1], float(match[2]) - float(match[3]))
+            elif re.search(r"\d|MET|VIOLATED", line):
+                raise JudgeError(f"cannot read {report}: {line}")
+    return ends
+
+
+def timing_verdict(before, after):
+    """(figures, met, rule) of one check: no endpoint newly failing, WNS and TNS no worse as printed, no more failing
+    endpoints, and a positive worst slack lower by at most POSITIVE_FALL_NS. rule names what decided."""
+    if before.worst_ns is None or after.worst_ns is None:
+        return f"unreadable: {after.text if before.worst_ns is not None else before.text}", False, "unreadable item"
+    wns0, wns1 = min(0.0, before.worst_ns), min(0.0, after.worst_ns)
+    newly = sorted(set(after.ends) - set(before.ends), key=lambda pin: (after.ends[pin], pin))
+    broken = [rule for rule, fails in (
+        ("newly failing endpoint", bool(newly)),
+        ("WNS", wns1 < wns0),
+        ("TNS", after.total_ns < before.total_ns),
+        ("failing count", after.failing > before.failing),
+        ("worst slack less 1 ps", after.worst_ns < before.worst_ns - POSITIVE_FALL_NS)) if fails]
+    figures = (f"worst {before.worst_ns:.5g} -> {after.worst_ns:.5g} ns, TNS {before.total_ns:.4g} -> "
+               f"{after.total_ns:.4g} ns, failing {before.failing} -> {after.failing}")
+    if newly:
+        shown = ", ".join(f"{pin} {after.ends[pin]:.6f}" for pin in newly[:3])
+        figures += f", newly failing {shown}" + (f" and {len(newly) - 3} more" if len(newly) > 3 else "")
+    return figures, not broken, ", ".join(broken) if broken else "every rule holds"
 
 
 def unfixable_limit(standard_cells):
@@ -145,9 +259,9 @@ def judged_proofs(index, runs, variants, output_drops, budget_mv):
     return listed, table, limit
 
 
-def judge(variants, budget_mv, unfixable=(), start_timing=None, output_timing=None, resolution_ns=0.001):
-    """Rows (bar, variant, figure, verdict) for every bar; variants is [(name, start, baseline, output)] and
-    unfixable the cells that judged proofs list."""
+def judge(variants, budget_mv, unfixable=(), start_timing=None, output_timing=None):
+    """Rows (bar, variant, figure, verdict, rule) for every bar; variants is [(name, start, baseline, output)] and
+    unfixable the cells that judged proofs list. rule is what decided a timing item's verdict."""
     rows = []
     for name, start, baseline, output in variants:
         before, owner, after = net_drops(start), net_drops(baseline), net_drops(output)
@@ -155,24 +269,27 @@ def judge(variants, budget_mv, unfixable=(), start_timing=None, output_timing=No
             if net not in after or net not in owner:
                 raise JudgeError(f"{name}: {net} is judged on the start but not on every run")
             cut = 1 - after[net] / before[net]
-            rows.append(("drop 25% below start", f"{name} {net}", f"{before[net]:.1f} -> {after[net]:.1f} mV ({100 * cut:.1f}%)", cut >= 0.25))
-            rows.append(("drop below baseline", f"{name} {net}", f"{after[net]:.1f} vs {owner[net]:.1f} mV", after[net] <= owner[net] - 0.1))
+            rows.append(("drop 25% below start", f"{name} {net}", f"{before[net]:.1f} -> {after[net]:.1f} mV ({100 * cut:.1f}%)", cut >= 0.25, ""))
+            rows.append(("drop below baseline", f"{name} {net}", f"{after[net]:.1f} vs {owner[net]:.1f} mV", after[net] <= owner[net] - 0.1, ""))
         drops = instance_drops(output)
         over = sorted((value, cell) for cell, value in drops.items() if value > budget_mv and cell not in unfixable)
         worst = max(drops.values())
         text = f"{len(over)} cells over {budget_mv} mV, worst {worst:.1f} mV" + (f" at {over[-1][1]}" if over else "")
         if aside := sum(value > budget_mv and cell in unfixable for cell, value in drops.items()):
             text += f", besides {aside} listed unfixable"
-        rows.append(("cells over budget", name, text, not over))
+        rows.append(("cells over budget", name, text, not over, ""))
     if start_timing and output_timing:
         before, after = slack_items(start_timing), slack_items(output_timing)
         for key in sorted(before):
             if key not in after:
-                rows.append(("timing", "/".join(key), "not judged on the output", False))
+                rows.append(("timing", "/".join(key), "not judged on the output", False, "not judged"))
                 continue
-            (wns0, tns0, fail0), (wns1, tns1, fail1) = before[key], after[key]
-            ok = wns1 >= wns0 - resolution_ns and tns1 >= tns0 - resolution_ns * max(fail0, 1) and fail1 <= fail0
-            rows.append(("timing", "/".join(key), f"WNS {wns0:.4f} -> {wns1:.4f} ns, TNS {tns0:.4f} -> {tns1:.4f}, failing {fail0} -> {fail1}", ok))
+            rows.append(("timing", "/".join(key), *timing_verdict(before[key], after[key])))
+        for key in sorted(after.keys() - before.keys()):
+            check = after[key]
+            clean = check.worst_ns is not None and check.worst_ns >= 0
+            rows.append(("timing", "/".join(key), f"not judged on the start, {check.text}", clean,
+                         "only on the output" + ("" if clean else ", failing")))
     return rows
 
 
@@ -204,8 +321,8 @@ def main(argv=None):
     except (JudgeError, OSError, ValueError, KeyError) as error:
         print(f"bars: error: {error}", file=sys.stderr)
         return 2
-    lines = ["| bar | where | figures | verdict |", "| --- | --- | --- | --- |"]
-    lines += [f"| {bar} | {where} | {text} | {'met' if ok else 'MISSED'} |" for bar, where, text, ok in rows]
+    lines = ["| bar | where | figures | verdict | decided by |", "| --- | --- | --- | --- | --- |"]
+    lines += [f"| {bar} | {where} | {text} | {'met' if ok else 'MISSED'} | {rule} |" for bar, where, text, ok, rule in rows]
     if table is not None:
         lines += ["", "| proof | cells | status | figures |", "| --- | --- | --- | --- |"]
         lines += [f"| {name} | {count} | {status} | {figures} |" for name, count, status, figures in table]
@@ -215,7 +332,7 @@ def main(argv=None):
                      f"(at most {limit})")
     else:
         lines.append("\nno proof index given, so no cell is listed unfixable")
-    missed = sum(not ok for *_, ok in rows)
+    missed = sum(not ok for _, _, _, ok, _ in rows)
     lines.append(f"\nbars: {len(rows) - missed} met, {missed} missed")
     print("\n".join(lines))
     if arguments.out:
