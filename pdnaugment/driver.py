@@ -367,13 +367,13 @@ def _plain(name):
 
 
 def _clock_budgets(snapshot, reference, base_um, ns_per_um=CLOCK_NS_PER_UM, cap_um=CLOCK_BUDGET_CAP_UM,
-                   resolution_ns=timing.RESOLUTION_NS):
+                   fall_ns=timing.POSITIVE_FALL_NS):
     """{clock net: coupling budget in um} for the clock nets whose sinks have slack to spare.
 
     Coupling on a clock net delays the clock of every cell that it reaches. That costs setup slack on the paths the
     cells launch and hold or removal slack on the paths they capture, unless the other end of the path hangs on the
-    same net. A net's margin is the worst of these slacks over every mode and corner. What it has over the timing
-    bar's resolution buys coupled length at ns_per_um, up to cap_um, and a net with less keeps base_um."""
+    same net. A net's margin is the worst of these slacks over every mode and corner. What it has over fall_ns buys
+    coupled length at ns_per_um, up to cap_um, and a net with less keeps base_um."""
     late = {}
     for timed in reference.values():
         for net, (slack, _) in timed.nets.items():
@@ -393,8 +393,8 @@ def _clock_budgets(snapshot, reference, base_um, ns_per_um=CLOCK_NS_PER_UM, cap_
         margin = min([late[output] for _, outputs in sinks for output in outputs if output in late]
                      + [slack for inst in members for slack, start in captured.get(inst, ()) if start not in members],
                      default=None)
-        if margin is not None and margin - resolution_ns > ns_per_um * base_um:
-            budgets[net["name"]] = min(cap_um, (margin - resolution_ns) / ns_per_um)
+        if margin is not None and margin - fall_ns > ns_per_um * base_um:
+            budgets[net["name"]] = min(cap_um, (margin - fall_ns) / ns_per_um)
     return budgets
 
 
@@ -413,46 +413,25 @@ def _compared_nets(reference, guard_ns):
     return nets
 
 
-def _acceptable(comparison, timings, reference, resolution_ns=timing.RESOLUTION_NS):
-    """Every figure of the timing bar holds: a figure that moved did so only through endpoints that lost less
-    than the resolution (a hold endpoint that crossed zero by a tenth of a picosecond counts as unchanged).
-    Endpoints that lost slack under the guard without moving a figure are traced only when a figure fails."""
-    for mode, corner, figure, _, _, bad in comparison.figures:
-        if not bad:
-            continue
-        kind = re.sub(r"_(wns_ns|tns_ns|failing)$", "", figure)
-        if kind not in timing.KINDS or not figure.endswith("_failing"):
-            return False
-        state, known = timings[mode, corner], reference[mode, corner]
-        for (end_kind, pin), end in state.endpoints.items():
-            before = known.endpoints.get((end_kind, pin))
-            if end_kind == kind and end.slack_ns < 0 and (before is None or end.slack_ns < before.slack_ns - resolution_ns):
-                return False
-    return True
-
-
-def _traced_nets(comparison, timings, reference, resolution_ns=timing.RESOLUTION_NS):
-    """Nets on the paths of the endpoints that got worse in a check whose figure failed, of those behind a figure
-    that got worse without a single endpoint past the guard (such as a hold endpoint that crossed zero), and of
-    the pins near the slew limit when a slew figure failed."""
-    failing = {(mode, corner, re.sub(r"_(wns_ns|tns_ns|failing|violators)$", "", figure))
+def _traced_nets(comparison, timings, reference):
+    """Nets on the paths of the endpoints that got worse in a check whose figure failed, of every endpoint of such a
+    check that fails and newly fails or lost slack (such as a hold endpoint that crossed zero by a tenth of a
+    picosecond), and of the pins near the slew limit when a slew figure failed."""
+    failing = {(mode, corner, re.sub(r"_(new_failures|wns_ns|tns_ns|failing|worst_ns|violators)$", "", figure))
                for mode, corner, figure, _, _, bad in comparison.figures if bad}
     nets = {net for one in comparison.worse if (one.mode, one.corner, one.kind) in failing for net in one.nets}
-    for mode, corner, figure, _, _, bad in comparison.figures:
-        if not bad:
-            continue
-        if figure == "max_slew_violators":
+    for mode, corner, kind in failing:
+        if kind == "max_slew":
             # the pins near the slew limit, new violators among them, come with their nets
             nets |= set(timings[mode, corner].near) | set(reference[mode, corner].near)
             continue
-        kind = re.sub(r"_(wns_ns|tns_ns|failing|violators)$", "", figure)
         if kind not in timing.KINDS:
             continue
         side = timing.KINDS[kind]
         state, known = timings[mode, corner], reference[mode, corner]
         for (end_kind, pin), end in state.endpoints.items():
             before = known.endpoints.get((end_kind, pin))
-            if end_kind == kind and end.slack_ns < 0 and (before is None or end.slack_ns < before.slack_ns - resolution_ns / 10):
+            if end_kind == kind and end.slack_ns < 0 and (before is None or before.slack_ns >= 0 or end.slack_ns < before.slack_ns):
                 nets |= set(state.paths.get((side, pin), []))
     return nets
 
@@ -772,7 +751,7 @@ def run(run_path):
                  "reroutes": routed or {}, "rerouted_nets": len(wiring.kept)}
         figures["rounds"].append(entry)
         log(f"round {number}: {len(chosen)} candidates, {len(comparison.worse)} worse endpoints")
-        if comparison.no_worse or _acceptable(comparison, timings, reference):
+        if comparison.holds:
             accepted, accepted_folder = chosen, folder
             break
         nets = _traced_nets(comparison, timings, reference)

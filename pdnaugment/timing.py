@@ -14,7 +14,10 @@ RULES = KIT / "rcx_patterns.rules"
 # The kit's Liberty corners, by role, with the names that the judge gives them.
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 SIDES = {"max": "setup", "min": "hold"}
-RESOLUTION_NS = 0.001
+# A positive worst slack may fall by this much, and an endpoint that loses less is not traced.
+POSITIVE_FALL_NS = 0.001
+# The judge prints each check's worst slack to five significant digits and its total negative slack to four.
+WORST_DIGITS, TOTAL_DIGITS = 5, 4
 # endpoints of each check that the input's own timing traces, worst first
 REFERENCE_TRACE = 1000
 
@@ -91,13 +94,29 @@ class Comparison:
     figures: list  # (mode, corner, figure, reference, state, worse) for every figure compared
 
     @property
-    def no_worse(self):
-        return not self.worse and not any(row[5] for row in self.figures)
+    def holds(self):
+        """Every figure of the timing bar holds, so the state is kept."""
+        return not any(row[5] for row in self.figures)
 
     @property
     def nets(self):
         """Every net on the worst path of an endpoint that got worse."""
         return sorted({net for one in self.worse for net in one.nets})
+
+
+def printed(value, digits):
+    """A figure as the judge prints it."""
+    return float(f"{value:.{digits}g}")
+
+
+def newly_failing(timing, reference, kind):
+    """The endpoints of a check whose slack is negative in timing and was not in the reference."""
+    found = []
+    for (end_kind, pin), end in timing.endpoints.items():
+        before = reference.endpoints.get((kind, pin))
+        if end_kind == kind and end.slack_ns < 0 and (before is None or before.slack_ns >= 0):
+            found.append(pin)
+    return sorted(found)
 
 
 def kit_cut_resistance(path=KIT / "setRC.tcl"):
@@ -212,7 +231,7 @@ def timing_sessions(odb, spef, modes, libraries, folder, root, reference=None, g
             if per_check:
                 trace = {"max": -1e9, "min": -1e9, "guard": guard_ns, "count": per_check}
             else:
-                trace = {side: max(guard_bar(known, kind, guard_ns) for kind in KINDS if KINDS[kind] == side) + RESOLUTION_NS
+                trace = {side: max(guard_bar(known, kind, guard_ns) for kind in KINDS if KINDS[kind] == side) + POSITIVE_FALL_NS
                          for side in SIDES} | {"guard": 0.0, "count": 0}
             pairs.append(((mode.name, corner), timing_session(odb, spef, mode, corner, views[corner], folder, root, trace,
                                                                timeout_s, threads)))
@@ -377,14 +396,14 @@ def check_derates(timings, percent):
                                  f"on the whole design at {corner}, and the run asks {percent:g}%")
 
 
-def compare(state, reference, guard_ns, resolution_ns=RESOLUTION_NS):
+def compare(state, reference, guard_ns, fall_ns=POSITIVE_FALL_NS):
     """Compare a state's timing with the no-edit reference, mode by mode, corner by corner and check by check.
 
-    An endpoint is worse where its slack fell by more than the resolution and now lies under the guard over its
-    check's worst reference slack (over zero where that is negative). The figures are the judge's: for each
-    check, the worst slack no lower than the reference's less the resolution, the total negative slack no lower
-    than the reference's less the resolution for each failing reference endpoint, no more failing endpoints,
-    and for each electrical limit no pin that newly violates it. A loaded net that newly lacks parasitics is worse too.
+    The figures are the judge's: for each check, no endpoint newly failing, WNS (the worst slack, taken as zero
+    when positive) and TNS no worse than the reference's as the judge prints them, no more failing endpoints, and a
+    worst slack lower by at most fall_ns. For each electrical limit no pin may newly violate it, and no loaded net
+    may newly lack parasitics. An endpoint is worse, and its path traced, where its slack fell by more than fall_ns
+    and now lies under the guard over its check's worst reference slack (over zero where that is negative).
     """
     worse, figures = [], []
     for key, timing in state.items():
@@ -395,14 +414,18 @@ def compare(state, reference, guard_ns, resolution_ns=RESOLUTION_NS):
             old, new = known.figures(kind), timing.figures(kind)
             if old[0] is None and new[0] is None:
                 continue
-            checks = ((f"{kind}_wns_ns", old[0], new[0], new[0] is not None and (old[0] is None or new[0] < old[0] - resolution_ns)),
-                      (f"{kind}_tns_ns", old[1], new[1], new[1] < old[1] - resolution_ns * old[2]),
-                      (f"{kind}_failing", old[2], new[2], new[2] > old[2]))
+            old_wns, new_wns = (None if worst is None else printed(min(0.0, worst), WORST_DIGITS) for worst in (old[0], new[0]))
+            newly = newly_failing(timing, known, kind)
+            checks = ((f"{kind}_new_failures", 0, len(newly), bool(newly)),
+                      (f"{kind}_wns_ns", old_wns, new_wns, new_wns is not None and (old_wns is None or new_wns < old_wns)),
+                      (f"{kind}_tns_ns", old[1], new[1], printed(new[1], TOTAL_DIGITS) < printed(old[1], TOTAL_DIGITS)),
+                      (f"{kind}_failing", old[2], new[2], new[2] > old[2]),
+                      (f"{kind}_worst_ns", old[0], new[0], new[0] is not None and (old[0] is None or new[0] < old[0] - fall_ns)))
             figures += [(*key, *check) for check in checks]
             bar = guard_bar(known, kind, guard_ns)
             for (end_kind, pin), end in timing.endpoints.items():
                 before = known.endpoints.get((kind, pin))
-                if end_kind == kind and end.slack_ns < bar and (before is None or end.slack_ns < before.slack_ns - resolution_ns):
+                if end_kind == kind and end.slack_ns < bar and (before is None or end.slack_ns < before.slack_ns - fall_ns):
                     worse.append(Worse(*key, kind, pin, before.slack_ns if before else None, end.slack_ns, timing.paths.get((side, pin), [])))
         for kind, pins in timing.limits.items():
             figures.append((*key, f"{kind}_violators", len(known.limits[kind]), len(pins), bool(pins.keys() - known.limits[kind].keys())))
