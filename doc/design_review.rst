@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, and R18 when the run records of the first full-size runs were read against the specification.
+Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, and R19 when the first release's timing bar was read against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,8 @@ Before any design work, the method was worked through on concrete inputs on whic
      - high
      - The share is worked for each block from its own sites, pins per site and worst-variant current, rounded up to 0.1 mV: 1.8 mV and a block budget of 33.2 mV on the full router. ``level_above_mv`` is a required key of the run file.
      - The recount of the judged start, baseline and output at 33.2 mV (run records "Router start at full size" and "Tool on the full router"), the reduced router's own share of 1.1 mV (run record "Feed trial on the reduced router"), and the run file's required key in ``tests/unit/test_input_errors.py``. The release run counts cells over 33.2 mV (run record "Release 1.0 on the full router")
+   * - R19
+     - The timing bar let each check's worst slack fall by 1 ps, and its total by 1 ps for each failing endpoint, and re-timing counted an endpoint as newly failing only where it lost more than 1 ps. A hold endpoint that crosses zero by 0.1 ps while another recovers, or a setup WNS 0.5 ps worse, passed both the bars and re-timing, although the requirement asks for timing no worse than a rerun with no edits.
+     - high
+     - For every check, mode and corner, no endpoint newly failing, WNS (taken as zero when positive) and TNS no worse than the start's as the judge prints them, and no more failing endpoints. A positive worst slack may still fall by 1 ps. The judge's report does not list failing endpoints, so the bars script reads them from the judge's timer output in the same run folder and checks them against the report's count and sum. Re-timing keeps a round by the same rule and traces every endpoint that newly fails or lost slack.
+     - ``tests/unit/test_timing_bar.py`` and ``tests/unit/test_retime_rule.py``, each with a newly failing endpoint of -0.1 ps, a WNS and a TNS 0.5 ps worse and one more failing endpoint. The bars script read a judged ``timing`` run of the unit tests' gcd block, whose 15 items agreed with their failing endpoints. The release output, the baseline and later outputs have not been counted again under this rule

@@ -215,7 +215,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is one for each track taken plus 0.05 for each micron of coupled length beside signal nets, so that 20 um of coupling costs as much as a track. The guard covers every clock net, every net with less slack than the guard, the nets on the worst paths of every late check of the input, and the nets of pins within 30 ps of their slew limit. A late check is setup or recovery, at registers or at ports, in one mode and corner. Hold and removal paths are traced too but not guarded, because added metal only slows a data net, which helps those checks, while the clock nets that could hurt them are guarded anyway. Its worst paths end at the endpoints whose slack lies under the guard over the check's own worst slack, or over zero where that slack is negative. The input's own timing traces at most 1,000 of these endpoints for each check, worst first, so that a check whose endpoints crowd near its worst cannot put the whole block under the guard. On the full router there are 104 such paths in each mode at the slow corner, 293 at the typical and 798 at the fast, and the late checks among them bring 302 nets under the guard besides the 1,012 guarded otherwise (the input of the run of commit 47a44db, timed again). No candidate is taken that rips a guarded net. All the candidates taken together add less than a budget of coupled length to any guarded net, 1 um at first: a run beside one of its wires on the same layer counts its length, and a crossing on the next layer counts its overlap. One crossing adds a fraction of a femtofarad, but crossings add up along a path. On the full router, about fifty crossings of each clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router").
 
-   A clock net gets a larger budget when the cells that it clocks have slack to spare. Coupling on a clock net delays the clock of every cell that the net reaches, directly or through the cells of the tree below it (the snapshot lists them as the net's ``sinks``). That costs setup slack on the paths that those cells launch, and hold or removal slack on the paths that they capture from a cell the net does not reach. The net's margin is the worst of these slacks in the input's timing, over every mode and corner, taken from the slack at each cell's outputs and from the capturing endpoints. On the full router, coupling raised the clock nets' capacitance by 0.27 fF per counted micron (the judged extraction of the output of commit 47a44db against the start's), and we take a clock driver to slow by at most 2 ps per fF at the slow corner, so one counted micron costs at most 0.6 ps. The margin less the timing bar's 1 ps resolution therefore buys coupled length at 0.6 ps per micron, up to 20 um, and a net whose margin buys less than 1 um keeps 1 um. On the full router 452 of the 476 clock nets get more than 1 um, 402 of them the whole 20 um, and the nets of the tree above the slow corner's failing paths keep 1 um. Re-timing still decides, and a clock net traced to a worse path has its budget halved like any other net. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
+   A clock net gets a larger budget when the cells that it clocks have slack to spare. Coupling on a clock net delays the clock of every cell that the net reaches, directly or through the cells of the tree below it (the snapshot lists them as the net's ``sinks``). That costs setup slack on the paths that those cells launch, and hold or removal slack on the paths that they capture from a cell the net does not reach. The net's margin is the worst of these slacks in the input's timing, over every mode and corner, taken from the slack at each cell's outputs and from the capturing endpoints. On the full router, coupling raised the clock nets' capacitance by 0.27 fF per counted micron (the judged extraction of the output of commit 47a44db against the start's), and we take a clock driver to slow by at most 2 ps per fF at the slow corner, so one counted micron costs at most 0.6 ps. The margin less 1 ps therefore buys coupled length at 0.6 ps per micron, up to 20 um, and a net whose margin buys less than 1 um keeps 1 um. On the full router 452 of the 476 clock nets get more than 1 um, 402 of them the whole 20 um, and the nets of the tree above the slow corner's failing paths keep 1 um. Re-timing still decides, and a clock net traced to a worse path has its budget halved like any other net. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
 
    The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles, up to 1,024, while a batch realises at least half of its predicted gain, and halves when a batch is not kept. Once it falls to 32, each batch is chosen from exact solves of single candidates. The best candidates by first-order benefit over cost, three times the batch size and at most 96, are each solved on their own, and the batch takes the best of them by exact gain over cost that neither conflict with one already taken nor lie within 2 um of it. These batches start at 8 candidates. The size doubles, up to 32, when a batch realises at least 70% of its predicted gain, and halves when it realises less than 30%. When a batch is not kept, the best single candidate whose exact gain passes the benefit floor is tried instead, from those reviewed or else from the 120 best, and when there is none, selection stops. A candidate that gains less than a thousandth of the benefit floor is never taken. One call of the selection makes at most 60 batches within its own time cap, the larger of 2 minutes and the run's minutes over twice its rounds (9 minutes 10 s at 55 minutes and three rounds). Within the selection each batch is grafted onto the current networks. When the batches end, each chosen strap is swapped for the widest candidate on the same net, layer and track that runs its whole length, conflicts with no other chosen candidate and keeps every coupling budget. The swaps form one batch, built exactly and kept only if it passes like any other. A batch takes the strap with the best benefit over cost, which is often the narrowest, and its wider siblings then conflict with it, while where current crowds along a long path the wider strap gains more. On the full router, swapping 270 chosen straps in the quarter that holds the last hot spot for their widest free siblings took the model's worst cell there from 34.9 to 33.6 mV (the kept state of the tool at commit 272b0e6). Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
 
@@ -225,7 +225,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
    A net with a marker of its own, or left unrouted, fails. The candidates that rip it are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose windows meet its window are routed again. The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A session ends after five minutes. A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
 
-6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced: a path is worse when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path of a failing check is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds or the time run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
+6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced. In such a check, a path is worse when its endpoint now fails and did not before or lost slack, or when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds or the time run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
 
 7. **Write.** The last accepted state is saved with its change list, and the hot-spot report is written.
 
@@ -407,7 +407,7 @@ The bars are judged by ``signoff`` in a fresh process, never inside the tool, on
      - none in any variant apart from listed unfixable cells, each with its judged proof, where an instance's drop is its VDD drop plus its VSS rise in the same variant
      - ``ir`` voltage files, four variants
    * - setup and hold, every mode and corner
-     - for each check, the worst slack no lower than the rerun's less 1 ps, the total negative slack no lower than the rerun's less 1 ps for each of the rerun's failing endpoints, and no more failing endpoints than the rerun, all read from the slack items of the two reports. An endpoint counts as newly failing only where its slack fell by more than the 1 ps resolution, so a hold endpoint that crosses zero by a tenth of a picosecond is unchanged
+     - for each check, no endpoint with negative slack that was not negative on the rerun, WNS (the worst slack, taken as zero when positive) and TNS no worse than the rerun's as the judge prints them, and no more failing endpoints than the rerun. A positive worst slack may fall by at most 1 ps
      - ``timing``
    * - placement and netlist unchanged
      - ``frozen`` against the start database with ``keep`` set to ``netlist``, ``placement``, ``base_layers``, ``clock_tree``, ``ports``, ``pins`` and ``outline``, and no cell added, removed or moved
@@ -420,6 +420,10 @@ The bars are judged by ``signoff`` in a fresh process, never inside the tool, on
      - the replay test, then every check above on the replayed database
 
 The resolution of 0.1 mV is the last digit of the judge's drop report, which gives three significant figures, at drops from 10 to 99 mV.
+
+The timing bar follows the requirement that setup and hold be no worse than a rerun with no edits. An endpoint that newly fails is a new violation whatever its size, so a hold endpoint that crosses zero by a tenth of a picosecond fails the bar, even where another endpoint recovers and the count stays the same. The judge prints each check's worst slack to five significant figures and its total negative slack to four, and those printed figures are compared as they stand. A worst slack that stays positive may still fall by 1 ps, as the bar allowed before, so that the rule is only tightened.
+
+The judge's report gives, for each check in each mode and corner, the worst slack with its path and the count and sum of the failing endpoints, but it does not list them. The bars script therefore reads the failing endpoints from the judge's own timer output in the same run folder (``timing/MODE/CORNER/sta.tsv``, with ``min_period.rpt`` and ``max_skew.rpt`` for those checks), which is what the judge counted. Their count and sum must agree with the report's figures at its printed resolution, or the script stops with an error. Each timing row of its table names the rule that decided it. The tool's re-timing applies the same rule to its own timer's endpoints, for setup, hold, recovery, removal and clock gating at registers and ports. It does not time pulse width, least period or clock skew, which only the judge checks.
 
 A block may list at most five unfixable cells, and at most 0.01% of its standard cells, whichever is fewer. That is four on the router at about 45,000 cells and two on the scratchpad at about 25,000. A cell is unfixable only where no legal metal reaches its current path, as in a channel boxed in by macro halos, and a block has few such places. Every listed cell also carries a judged proof that is read one by one, so the count is kept small, and the share of cells ties it to the block's size.
 
