@@ -295,7 +295,7 @@ def judge(variants, budget_mv, unfixable=(), start_timing=None, output_timing=No
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="bars", description="The project's bars on three judged runs.")
-    parser.add_argument("--variant", action="append", required=True, metavar="NAME:START:BASELINE:OUTPUT")
+    parser.add_argument("--variant", action="append", default=[], metavar="NAME:START:BASELINE:OUTPUT")
     parser.add_argument("--budget-mv", type=float, required=True)
     parser.add_argument("--proofs", metavar="INDEX", help="the output's proofs.json")
     parser.add_argument("--proof-runs", metavar="FOLDER", help="the judged ir runs of the proof states, as NAME-VARIANT")
@@ -303,6 +303,8 @@ def main(argv=None):
     parser.add_argument("--out", help="write the table here as well")
     arguments = parser.parse_args(argv)
     try:
+        if not arguments.variant and not arguments.timing:
+            raise JudgeError("give --variant, --timing or both")
         variants = []
         for text in arguments.variant:
             parts = text.split(":")
@@ -336,7 +338,8 @@ def main(argv=None):
     lines.append(f"\nbars: {len(rows) - missed} met, {missed} missed")
     print("\n".join(lines))
     if arguments.out:
-        folders = sorted({str(Path(folder).parent) for _, *runs in variants for folder in runs})
+        folders = sorted({str(Path(folder).parent) for _, *runs in variants for folder in runs}
+                         | {str(Path(folder).parent) for folder in arguments.timing or ()})
         heading = f"Written by `python3 -m pdnaugment.bars` from the judged runs under {', '.join(folders)}.\n\n"
         Path(arguments.out).write_text(heading + "\n".join(lines) + "\n")
     return 1 if missed else 0

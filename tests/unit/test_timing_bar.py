@@ -138,3 +138,11 @@ def test_table_names_the_rule_that_decided(tmp_path, capsys):
     assert status == 1
     assert "| bar | where | figures | verdict | decided by |" in printed
     assert "| timing | setup/func/SS | worst -0.01 -> -0.0105 ns" in printed and "| MISSED | WNS |" in printed
+
+
+def test_timing_alone_can_be_judged_again(tmp_path, capsys):
+    start = judged_timing(tmp_path / "start", {"hold": {"a/D": -0.0002, "b/D": 0.00005}})
+    output = judged_timing(tmp_path / "output", {"hold": {"a/D": 0.0001, "b/D": -0.0001}})
+    assert bars.main(["--budget-mv", "33", "--timing", str(start), str(output)]) == 1
+    assert "| MISSED | newly failing endpoint |" in capsys.readouterr().out
+    assert bars.main(["--budget-mv", "33"]) == 2
