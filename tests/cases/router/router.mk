@@ -4,7 +4,7 @@ ROUTER_DIR := tests/cases/router
 ROUTER_BUILD := build/router_rtl
 ROUTER_CFLAGS := -O2 -mcx16
 
-.PHONY: model router-model router-sim router-sim-full router-sim-ci
+.PHONY: model router-model router-sim router-sim-full router-sim-ci router-sim-rev router-sim-rev-full router-sim-rev-ci
 
 model: router-model
 
@@ -34,15 +34,26 @@ ROUTER_TB := $(ROUTER_DIR)/tb/router_tb.sv $(ROUTER_DIR)/tb/fakeram7_256x32.sv $
 ROUTER_RUNS = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   [print(p + " +period_ns=" + str(d["clocks"][0]["period_ns"])) for p in d["bench"]["plusargs"]]' $(1)
 
+ROUTER_SIM_JOBS ?= 6
+
 router-sim: router-sim-full router-sim-ci
 
 router-sim-full: ROUTER_DESIGN = designs/router.json
 router-sim-ci: ROUTER_DESIGN = designs/router_ci.json
 
-router-sim-full router-sim-ci: router-sim-%: $(ROUTER_RTL) $(ROUTER_TB)
+# The revised router's own modules stand in for the first router's of the same name.
+ROUTER_REV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/router_rev_ci.json"))["files"]))')
+
+router-sim-rev: router-sim-rev-full router-sim-rev-ci
+
+router-sim-rev-full: ROUTER_DESIGN = designs/router_rev.json
+router-sim-rev-ci: ROUTER_DESIGN = designs/router_rev_ci.json
+router-sim-rev-full router-sim-rev-ci: ROUTER_RTL = $(ROUTER_REV_RTL)
+
+router-sim-full router-sim-ci router-sim-rev-full router-sim-rev-ci: router-sim-%: $(ROUTER_RTL) $(ROUTER_REV_RTL) $(ROUTER_TB)
 	mkdir -p $(ROUTER_BUILD)/sim
-	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 6 --top-module router_tb \
-	  $(if $(filter ci,$*),-DROUTER_CI) -Mdir $(ROUTER_BUILD)/sim/$* -o router_tb \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(ROUTER_SIM_JOBS) --top-module router_tb \
+	  $(if $(filter %ci,$*),-DROUTER_CI) -Mdir $(ROUTER_BUILD)/sim/$* -o router_tb \
 	  $(ROUTER_RTL) $(ROUTER_TB) > $(ROUTER_BUILD)/sim/$*.build.log 2>&1 \
 	  || (tail -20 $(ROUTER_BUILD)/sim/$*.build.log; false)
 	@status=0; $(call ROUTER_RUNS,$(ROUTER_DESIGN)) > $(ROUTER_BUILD)/sim/$*.runs; \

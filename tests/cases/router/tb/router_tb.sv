@@ -246,6 +246,13 @@ module router_tb;
   bit generate_on = 1'b0;
   bit host_on = 1'b0;
 
+  // A held port returns credits only when released, one per owed channel.
+  int held_port = -1;
+  bit release_credits = 1'b0;
+  int waiting [2];           // flits of each class sent for the held port and not yet out
+  int last_out_cycle = 0;    // last flit on the held port
+  bit seen_class [$];        // classes of its flits since the last release, 1 for a response
+
   // counts
   int cycle = 0;
   int transit_sent = 0, transit_done = 0, loop_sent = 0, loop_done = 0;
@@ -304,6 +311,23 @@ module router_tb;
       dest = {NODE_X, NODE_Y + 3'd1};
     length = 1 + $urandom_range(3);
     item.vc = $urandom_range(NUM_VC - 1);
+    item.port = route(dest);
+    item.flits.push_back(make_head(length == 1 ? SINGLE : HEAD, dest, random_node(), SERIAL_W'(serial_next)));
+    for (int index = 1; index < length; index++)
+      item.flits.push_back(make_data(index == length - 1 ? TAIL : BODY, DATA_W'($urandom)));
+    transit[serial_next] = item;
+    serial_next = serial_next % ((1 << SERIAL_W) - 1) + 1;
+    send_queue[port].push_back(item);
+    transit_sent++;
+  endtask
+
+  // transit packet of a given class for a given node
+  task automatic add_directed(int port, logic [5:0] dest, bit response);
+    packet item;
+    int length;
+    item = new();
+    length = 1 + $urandom_range(3);
+    item.vc = response ? HALF + $urandom_range(HALF - 1) : $urandom_range(HALF - 1);
     item.port = route(dest);
     item.flits.push_back(make_head(length == 1 ? SINGLE : HEAD, dest, random_node(), SERIAL_W'(serial_next)));
     for (int index = 1; index < length; index++)
@@ -447,6 +471,11 @@ module router_tb;
           if (owed[port][vc] > ENTRIES)
             fail($sformatf("port %0d overran channel %0d", port, vc));
           received[port][vc].push_back(flit);
+          if (port == held_port) begin
+            waiting[vc >= HALF]--;
+            last_out_cycle = cycle;
+            seen_class.push_back(vc >= HALF);
+          end
           if (kind(received[port][vc][0]) inside {BODY, TAIL}) begin
             fail($sformatf("port %0d channel %0d started a packet without a head", port, vc));
             received[port][vc].delete();
@@ -455,12 +484,18 @@ module router_tb;
         end
         for (int vc = 0; vc < NUM_VC; vc++) begin
           out_credit[port][vc] <= 1'b0;
-          if (owed[port][vc] > 0 && $urandom_range(99) < credit_percent) begin
+          if (port == held_port) begin
+            if (release_credits && owed[port][vc] > 0) begin
+              out_credit[port][vc] <= 1'b1;
+              owed[port][vc]--;
+            end
+          end else if (owed[port][vc] > 0 && $urandom_range(99) < credit_percent) begin
             out_credit[port][vc] <= 1'b1;
             owed[port][vc]--;
           end
         end
       end
+      release_credits = 1'b0;
 
       // credits back from the tile
       for (int port = 0; port < 4; port++)
@@ -508,6 +543,8 @@ module router_tb;
           in_vc[port] <= VC_W'(sending[port].vc);
           in_flit[port] <= code;
           credits[port][sending[port].vc]--;
+          if (sending[port].port == held_port)
+            waiting[sending[port].vc >= HALF]++;
           send_index[port]++;
           if (send_index[port] == sending[port].flits.size())
             sending[port] = null;
@@ -676,6 +713,18 @@ module router_tb;
     rst_host_n = 1'b1;
   endtask
 
+  // keep the south port's sources busy
+  task automatic feed_south();
+    logic [5:0] dest;
+    dest = {NODE_X, 3'($urandom_range(NODE_Y - 1))};
+    if (send_queue[EAST].size() < 2)
+      add_directed(EAST, dest, 1'b1);
+    if (send_queue[NORTH].size() < 2)
+      add_directed(NORTH, dest, 1'b0);
+    if (send_queue[WEST].size() < 2)
+      add_directed(WEST, dest, 1'b0);
+  endtask
+
   // tests
   int start_cycle;
   int watchdog_cycles = 60000;
@@ -790,6 +839,71 @@ module router_tb;
         link_cycles(300);
         host_on = 1'b0;
         drain("reorder");
+      end
+      "priority": begin
+        // Responses from the east and requests from the north and west, all
+        // for the south port. The south neighbour holds its credits until the
+        // port has stood still, then returns one on every channel at once.
+        int bursts, mixed, response_flits, request_flits, run, longest;
+        gap_percent = 0;
+        held_port = SOUTH;
+        bursts = 0;
+        mixed = 0;
+        while (bursts < 40) begin
+          while (cycle - last_out_cycle < 30) begin
+            feed_south();
+            link_cycles(1);
+          end
+          if (waiting[0] > 0 && waiting[1] > 0) begin
+            seen_class.delete();
+            release_credits = 1'b1;
+            link_cycles(30);
+            bursts++;
+            if (seen_class.size() > 0 && seen_class[0] == 1'b1 && seen_class[$] == 1'b0)
+              mixed++;
+            for (int index = 1; index < seen_class.size(); index++)
+              if (seen_class[index] && !seen_class[index - 1])
+                fail($sformatf("a response left the south port after a request in burst %0d", bursts));
+          end else
+            feed_south();
+        end
+        if (mixed < bursts / 2)
+          fail($sformatf("only %0d of %0d bursts sent both classes", mixed, bursts));
+        $display("FIGURE priority_bursts %0d", mixed);
+
+        // no credit held: responses lead, requests still get their turns
+        held_port = -1;
+        credit_percent = 100;
+        response_flits = 0;
+        request_flits = 0;
+        run = 0;
+        longest = 0;
+        repeat (1500) begin
+          feed_south();
+          link_cycles(1);
+          if (out_valid[SOUTH]) begin
+            if (out_vc[SOUTH] >= VC_W'(HALF)) begin
+              response_flits++;
+              run++;
+              longest = run > longest ? run : longest;
+            end else begin
+              request_flits++;
+              run = 0;
+            end
+          end
+        end
+        $display("FIGURE priority_share %0d responses %0d requests, longest run of responses %0d",
+                 response_flits, request_flits, longest);
+        if (request_flits * 10 < response_flits + request_flits)
+          fail("requests starved at the south port");
+`ifndef ROUTER_CI
+        // The reduced tile's two-entry channels cannot keep the port busy, so
+        // only the full tile is held to the share.
+        if (response_flits * 10 < (response_flits + request_flits) * 6)
+          fail("responses took less than 60% of a busy south port");
+`endif
+        credit_percent = 70;
+        drain("priority");
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
