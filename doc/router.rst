@@ -363,3 +363,103 @@ Size
 ----
 
 Synthesis by the flow's own step (ASAP7, slang front end, flat, ``ABC_AREA = 0``, an empty ``ADDER_MAP_FILE``, ``CORNER = WC``) gives 45,515 cells for ``router_tile``, of which 3,517 are buffers and 7,672 flip-flops, and 10,613 um2 of cell area with the 12 macros. ``router_tile_ci`` gives 6,443 cells, of which 477 are buffers and 1,253 flip-flops, and 1,622 um2. The full configuration's flip-flops sit mainly in the prefetch FIFOs (5 ports x 4 channels x 6 entries x 34 bits) and the crossing FIFOs. The reduced one is larger than the planned 5,000 cells, because five ports of 22-bit flits with two channels each need that much.
+
+Revision
+--------
+
+The revised router (``designs/router_rev.json`` and ``designs/router_rev_ci.json``) changes the switch arbitration. Under mesh load the first version served requests and responses alike, so a response that would complete a host's read often waited behind transit requests at every hop. The revision serves responses first at both switch stages, and a weight keeps requests from starving. Everything else is as described above: routing, channel allocation, buffers, credits, the interface and its protocol, clocks and resets.
+
+At the first stage, an input port picks among its response channels whenever one of them can send, and among its request channels otherwise. At the second stage, an output port grants among the input ports whose pick is a response, and among the rest otherwise. Round-robin order holds within a class at both stages. Each stage keeps, per port, a count of the response flits that went ahead while a request flit could have gone. When the count reaches ``RESPONSE_WEIGHT``, the next flit granted is a request. The count clears when a request flit goes or when no request flit is waiting. A waiting request flit is therefore passed by at most ``RESPONSE_WEIGHT`` response flits at each stage, so a busy port gives responses ``RESPONSE_WEIGHT`` of every ``RESPONSE_WEIGHT + 1`` cycles. A weight of 0 gives requests the priority instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - meaning
+     - ``router_tile``
+     - ``router_tile_ci``
+   * - ``RESPONSE_WEIGHT``
+     - response flits that may pass a waiting request flit at each switch stage
+     - 3
+     - 2
+
+The revision replaces three modules with files of the same module names in ``tests/cases/router/rtl_rev/`` (``router_core``, ``router_tile`` and ``router_tile_ci``), and the design files name them in place of the first version's. The first version's files are unchanged. The hierarchy is the same, so the 12 memories keep their masters and instance names, which the kept floorplan's macro places need.
+
+What changed at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port was added, removed or resized, and every port keeps its clock. The ports' timing is unchanged too: mesh inputs still go straight into registers, and ``d_out_*`` and ``d_in_credit`` still come from registers. Only the order of flits changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - first version
+     - revision
+   * - ``d_out_flit``, ``d_out_vc``
+     - flits of the channels that can send leave in round-robin order over the input ports
+     - a response flit leaves ahead of a request flit, which waits for at most ``RESPONSE_WEIGHT`` response flits
+   * - ``d_in_credit``
+     - credits follow the flits as they leave their input buffer
+     - the same, in the new order
+   * - host ports
+     - responses in tag order
+     - unchanged, and they come back sooner under transit load
+
+Within a channel the flits still leave in the order they came, and packets still never mix on a channel, so a neighbour sees nothing new beyond the order between channels.
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The interface's model treats the router as a network that may deliver messages in any order and after any delay, and the revision only narrows that order. Credits, tags and the reorder buffer are untouched, and the arbitration is work-conserving and bounded, so no new wait appears. The model was therefore left as it is. ``make model`` was run again and passes with 29,040 states, with both rejected variants failing.
+
+Testbench
+~~~~~~~~~
+
+The bench gains one run for the revision. It keeps every check of the first version's runs, and those runs take the same stimulus and give the same logs as before (``make router-sim``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``+test=priority``
+     - responses enter from the east and requests from the north and west, all for the south port. The south neighbour holds its credits until the port has stood still for 30 cycles, then returns one credit on every channel at once, 40 times; no response flit may leave after a request flit in any of these bursts, and at least half of them must send both classes. The neighbour then returns every credit for 1,500 cycles, and requests must still get at least 10% of the port's flits. In the full configuration responses must take at least 60% of them.
+
+The reduced tile's two-entry channels cannot keep the south port busy, so its share is printed and not checked. On the first version's RTL the run fails in both configurations, in its first burst. With the bursts left out and the full tile's weight set to 1, the share check fails (749 responses and 748 requests), and with the weight set to 100 the starvation check fails (1,442 responses and 55 requests, up to 100 responses in a row).
+
+``make router-sim-rev`` builds both configurations of the revision with Verilator and runs all seven tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``router_tile``
+     - ``router_tile_ci``
+   * - ``func``, ``aux``, ``reset_router``, ``reset_host``, ``stale``, ``reorder``
+     - pass
+     - pass
+   * - ``priority``, bursts with both classes
+     - 40 of 40
+     - 40 of 40
+   * - ``priority``, flits at the south port (responses, requests)
+     - 1,123 and 375 (75%), at most 3 responses in a row
+     - 837 and 600 (58%), at most 2 responses in a row
+
+Size
+~~~~
+
+The flow's synthesis step, with the same settings, gives 45,386 cells for the revised ``router_tile``, of which 3,430 are buffers and 7,760 flip-flops, and 10,238 um2 of cell area with the 12 macros. The arbitration adds 20 count bits and a little logic per port, and the whole block stays within 0.3% of the first version's 45,515 cells.
+
+Stock flow
+~~~~~~~~~~
+
+``make router-rev-start`` takes the revision through the stock flow in ``build/router_rev``, and ``make router-rev-ci-start`` does so for the reduced one in ``build/router_rev_ci``. A netlist drop keeps the block's floorplan, so both use the first version's settings, hooks and constraints with three changes in the floorplan step (``tests/cases/router/flow/config_rev.mk``):
+
+- The die and the core are read from the first version's final database (``build/router/results/asap7/router/base/6_final.odb``, or ``ROUTER_KEPT``) instead of being derived from the utilisation, which the new netlist would change.
+- The signal pins are placed where that database has them. The first version's pins were placed by the flow's pin placer after a placement without pins, so the new netlist would move them. ``kept.py export`` writes them out, and ``pins.tcl`` places them firm in the floorplan step, where the pin placer leaves them.
+- After the flow, ``kept.py compare`` checks the new final database against the kept one: die, core, rows, macro places and orientations, every pin (signal pins and the feed's supply pins), obstructions (the reserved landings), soft blockages and the whole supply grid must be identical.
+
+The macro places, the feed sites and the reserved landings are not copied. They follow from the same core and the same instance names through ``macros.tcl`` and ``feed.tcl``, as in the first version, and the comparison shows that they came out the same.
+
+So far only the reduced revision has been taken through the flow, on the first reduced router's database. Its floorplan compared equal and its timing closed at both corners (run record "Revised router start, reduced configuration"). The full revision waits for the first version's rebuilt database.

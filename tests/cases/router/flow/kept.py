@@ -34,8 +34,7 @@ def pin_lines(block, signals_only):
             continue
         for pin in term.getBPins():
             for box in pin.getBoxes():
-                lines.append(f"{term.getName()} {box.getTechLayer().getName()} "
-                             + " ".join(map(str, corners(box))) + f" {pin.getPlacementStatus()}")
+                lines.append(f"{term.getName()} {box.getTechLayer().getName()} " + " ".join(map(str, corners(box))))
     return sorted(lines)
 
 
