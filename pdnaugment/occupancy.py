@@ -86,7 +86,8 @@ class Occupancy:
     is harmless when the new shape's cross section holds it. Macro outlines with their halos and protected wiring
     grown by the guard are blocked outright on every layer. With ``keep_clear_over_pins`` the layer above the
     feed pins (M7) is reserved over each pin, grown by that layer's spacing, for every added shape, and no cut
-    may go on the cut layer between (V6).
+    may go on the cut layer between (V6). On M4 and M6 the places where added metal would change the deck's
+    tip-to-tip markers are blocked too (see ``tip_zones``).
     """
 
     def __init__(self, snapshot, protect=(), guard_um=0.1, keep_clear_over_pins=True):
@@ -118,6 +119,10 @@ class Occupancy:
                             grow = int(layer.spacing(max(box[2] - box[0], box[3] - box[1])))
                             hard_boxes.append(np.array([box], np.int64) + np.array([-1, -1, 1, 1]) * grow)
                             hard_owner.append(np.array([-1]))
+            if level in DECK_TIP_LEVELS:
+                zones = tip_zones(boxes[kind != OBSTRUCTION], snapshot.layer(level).horizontal)
+                hard_boxes.append(zones)
+                hard_owner.append(np.full(len(zones), -1))
             hard_boxes = np.concatenate(hard_boxes).reshape(-1, 4) if hard_boxes else np.zeros((0, 4), np.int64)
             hard_owner = np.concatenate(hard_owner).astype(np.int64) if hard_owner else np.zeros(0, np.int64)
             count = len(hard_boxes)
@@ -353,6 +358,12 @@ class Occupancy:
 # The deck flags two lines on adjacent tracks that run side by side for less than this (M4.S.5 to M7.S.5).
 DECK_PARALLEL_RUN = {4: 44, 5: 44, 6: 44, 7: 44}
 
+# Tip-to-tip rules of the deck (M4.S.3 and M4.S.4, M6.S.3 and M6.S.4). Every shape is grown across by the first
+# figure, and facing line ends closer than the second along are flagged, by S.4 when their grown shapes merge into
+# one polygon. M5 and M7 grow along the line in the same rules, which flags none of our shapes, and M3 has none.
+DECK_TIP_GROW, DECK_TIP_SPACING = 48, 40
+DECK_TIP_LEVELS = (4, 6)
+
 
 def corner_reach(layer):
     """Distance across within which a line end beside another shape's end breaks the corner rules: the corner
@@ -392,6 +403,92 @@ def diagonal_margin(layer, gap_cross, spacing):
     corner = corner_reach(layer)
     euclid = np.ceil(np.sqrt(np.maximum(spacing * spacing - gap_cross * gap_cross, 0))).astype(np.int64)
     return np.maximum(euclid, np.where(gap_cross < corner, layer.corner_margin, 0))
+
+
+def tip_pairs(boxes, horizontal):
+    """Pairs (i, j) of metal boxes [N, 4] whose facing line ends the deck's tip-to-tip rule flags: the high end of
+    box i lies less than DECK_TIP_SPACING before the low end of box j, and the two are less than DECK_TIP_GROW
+    apart across. An end that another box covers and runs past is no line end."""
+    boxes = np.asarray(boxes, np.int64).reshape(-1, 4)
+    along0, along1, cross0, cross1 = (0, 2, 1, 3) if horizontal else (1, 3, 0, 2)
+    index = BoxIndex(boxes)
+
+    # the space ahead of each high end
+    probes = boxes.copy()
+    probes[:, along0], probes[:, along1] = boxes[:, along1], boxes[:, along1] + DECK_TIP_SPACING
+    probes[:, cross0] -= DECK_TIP_GROW
+    probes[:, cross1] += DECK_TIP_GROW
+    first, second = index.near(probes, 1)
+    a, b = boxes[first], boxes[second]
+    gap_along = b[:, along0] - a[:, along1]
+    gap_cross = np.maximum(b[:, cross0] - a[:, cross1], a[:, cross0] - b[:, cross1])
+    facing = (gap_along > 0) & (gap_along < DECK_TIP_SPACING) & (gap_cross < DECK_TIP_GROW)
+    first, second = first[facing], second[facing]
+
+    # ends that another box holds across and runs past
+    ends = np.unique(np.concatenate([first, second]))
+    covered_high = np.zeros(len(boxes), bool)
+    covered_low = np.zeros(len(boxes), bool)
+    for side, covered in ((along1, covered_high), (along0, covered_low)):
+        segments = boxes[ends].copy()
+        segments[:, along0] = segments[:, along1] = boxes[ends, side]
+        rows, others = index.near(segments, 1)
+        a, b = boxes[ends[rows]], boxes[others]
+        spans = (b[:, cross0] <= a[:, cross0]) & (b[:, cross1] >= a[:, cross1]) & (ends[rows] != others)
+        if side == along1:
+            spans &= (b[:, along0] <= a[:, along1]) & (b[:, along1] > a[:, along1])
+        else:
+            spans &= (b[:, along0] < a[:, along0]) & (b[:, along1] >= a[:, along0])
+        covered[ends[rows[spans]]] = True
+    keep = ~covered_high[first] & ~covered_low[second]
+    return first[keep], second[keep]
+
+
+def tip_clusters(boxes, horizontal):
+    """Label of each box [N, 4]: boxes whose shapes grown across by DECK_TIP_GROW touch share a label, as they
+    share a polygon in the deck's tip-to-tip rules."""
+    from scipy.sparse import coo_matrix
+    from scipy.sparse.csgraph import connected_components
+
+    boxes = np.asarray(boxes, np.int64).reshape(-1, 4)
+    grow = np.array([0, -1, 0, 1] if horizontal else [-1, 0, 1, 0], np.int64) * DECK_TIP_GROW
+    first, second = BoxIndex(boxes + grow).near(boxes + grow, 1)
+    graph = coo_matrix((np.ones(len(first), bool), (first, second)), shape=(len(boxes), len(boxes)))
+    return connected_components(graph, directed=False)[1]
+
+
+def tip_zones(boxes, horizontal):
+    """Boxes that added metal on the layer must not overlap, so that the deck's tip-to-tip rules flag nothing new.
+
+    Grown, added metal would cover part of a flagged pair's grown ends (their markers move) or join the polygons
+    of two ends that the rule now flags only as separate ones (S.4 then flags them too). So the span between each
+    pair's ends is kept clear within twice the growth across either end, and so is one polygon of every pair whose
+    ends lie in two. Touching counts as joining, as the deck merges touching shapes.
+    """
+    boxes = np.asarray(boxes, np.int64).reshape(-1, 4)
+    along0, along1, cross0, cross1 = (0, 2, 1, 3) if horizontal else (1, 3, 0, 2)
+    first, second = tip_pairs(boxes, horizontal)
+    if not len(first):
+        return np.zeros((0, 4), np.int64)
+    reach = 2 * DECK_TIP_GROW + 1
+
+    def zone(low, high, ends):
+        found = np.zeros((len(ends), 4), np.int64)
+        found[:, along0], found[:, along1] = low - 1, high + 1
+        found[:, cross0], found[:, cross1] = boxes[ends, cross0] - reach, boxes[ends, cross1] + reach
+        return found
+
+    start, end = boxes[first, along1], boxes[second, along0]
+    spans = [zone(start, end, first), zone(start, end, second)]
+
+    # one polygon of each pair split over two, the one with fewer shapes
+    label = tip_clusters(boxes, horizontal)
+    size = np.bincount(label)
+    split = label[first] != label[second]
+    pick = np.where(size[label[first]] <= size[label[second]], label[first], label[second])[split]
+    members = np.flatnonzero(np.isin(label, np.unique(pick)))
+    spans.append(zone(boxes[members, along0], boxes[members, along1], members))
+    return np.concatenate(spans)
 
 
 def merge(track, lo, hi):
