@@ -349,6 +349,44 @@ The tool adds metal on M3 to M7. M1 and M2 carry the rails and get no added meta
 
 The tracks taken are those under the strap plus those that must stay empty beside it. For example, a 0.12 um M5 strap centred on a track has its edges 0.06 um from the centre. A minimum wire two tracks over has its near edge 0.084 um from the centre, which leaves 0.024 um where 0.072 um is needed. A wire three tracks over leaves exactly 0.072 um, so the strap takes five tracks. M3 has no wide-metal rule, so its straps take only the tracks under them.
 
+Line ends on M4 and M6
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's KLayout deck has a tip-to-tip rule on M4 and M6 that the LEF does not carry. It grows every shape of the layer by 0.048 um in y and merges the result. It then flags facing vertical edges of the grown shapes (the line ends) that are less than 0.040 um apart in x, measured in projection, keeps the parts that lie on drawn metal, and drops the ends that the plain in-line rule (M4.S.2, M6.S.2) already flags. M4.S.3 measures between any two grown edges and M4.S.4 only within one merged polygon, so a pair whose grown shapes belong to one polygon is flagged by both. Worked through, two line ends are flagged when they face each other less than 0.040 um apart along the track and less than 0.048 um apart across, edge to edge. On both layers that is a pair on adjacent tracks (0.024 um apart on M4, 0.032 um on M6), never two tracks apart. Two grown shapes that overlap or touch join one polygon, so added metal joins the polygon of any shape within 0.096 um across that it runs beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M4
+     - M6
+   * - growth across, each side (um)
+     - 0.048
+     - 0.048
+   * - line ends flagged, along (um)
+     - under 0.040
+     - under 0.040
+   * - line ends flagged, across, edge to edge (um)
+     - under 0.048
+     - under 0.048
+   * - grown shapes join, across, edge to edge (um)
+     - up to 0.096
+     - up to 0.096
+   * - tracks over which a minimum-width strap joins a minimum-width wire
+     - 2
+     - 2
+
+The two M4.S.4 markers that the full router's release output added lie at such a pair, the right end of a signal wire at x 28.570 um and the left end of another at x 28.609 um, two and three tracks above an added strap that ran from x 28.255 to 39.197 um in the output of commit 9f802c0 (run record "Whole-die DRC of the full router"). The strap's own ends were not involved. The pair is 0.039 um apart, so by the rule's geometry it is already an M4.S.3 pair of the start, whose count did not change. The strap's grown shape reached the first wire's 0.072 um away and, with the wiring around it, joined the two ends into one polygon, so M4.S.4 flagged them as well. The same joining can happen anywhere along the two wires, and grown metal that covers part of a grown end changes where a marker lies.
+
+The tool therefore finds every flagged pair of the start on M4 and M6, over all drawn metal (wires, vias and pins of every net). A box end that another box holds across and runs past is not a line end. For every pair, added metal of any net is kept off two places:
+
+- the span between the two ends along, within 0.096 um across of either end, touching included,
+- where the two ends lie in different polygons, every shape of the polygon with fewer shapes, within 0.096 um across and touching along, so that no added metal can join the two.
+
+Both are blocked like a macro halo, for straps and landing pads. A tie's via metal lies inside the strap or inside the stock wire that it ties to, so it changes no grown shape. The tool's own strap ends and pads make no new pair, since the corner rule above already keeps a strap end 0.040 um along from a line end within 0.048 um across. M5.S.3, M5.S.4, M7.S.3 and M7.S.4 grow the shapes in y as well, which on these vertical layers lengthens each line, so a grown end never lies on drawn metal and nothing is flagged. On M5 and M7 the corner rule is kept alone. M3 has no tip-to-tip rule. Its spacing rules go by edge length, with a 0.020 um corner spacing.
+
+The unit test ``tests/unit/test_line_ends.py`` runs the deck on the case of ``tests/cases/line_end``: the pair with a strap placed the old way, and every candidate of the case under the old checks and under these. The deck flags the old strap (M4.S.4 and M6.S.4) and 8 of the 109 old M4 candidates, and no candidate of the 81 on M4 and 40 on M6 that the tool now offers. The routed gcd block holds no flagged pair on M4 or M6, so there the rule changes nothing.
+
 Keep-outs and protected nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -78,7 +78,7 @@ the start and on the release output.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
 14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Ties that use a technology via from the LEF are now checked too, from the snapshot's via definitions. Among the 65,838 candidates without a reroute that the tool generates from the snapshot of the full router's run of commit 47a44db, these are 15,414 VIA23 ties of 5,782 one-track M3 straps. None runs past its strap (10,851 end flush with it), so the same 38 candidates are discarded and no more stacks are dropped. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
 15. The full router's func-upper variant keeps cells over the 33.2 mV block budget: 478 on the release output, worst 35.1 mV, and 317, worst 34.7 mV, on the best run, the output of commit 9f802c0 with the same code (the start had 37,926, the baseline 21,595). They lie in the bottom-left corner, about 60 um from the nearest VSS site, and 30 mV of the worst cell's drop is on VSS, spread evenly along the stock M5 and M6 straps of that path. Three attempts were made, each from the cause that the one before showed (run record "Cells over the budget on the full router: three attempts"). Clock coupling budgets from the sinks' slack took the count from 4,352 to 478 and aux-upper from 2,252 to none. Reroutes added little in the model (35.17 against 35.24 mV) and no reroute routed. Widening the straps on the corner's path was refused in the run of commit 87e939d (478 cells judged); once a swap had to keep the narrow strap's whole length, the run of commit 9f802c0 widened 180 straps and left 317. The release run skipped the widening (known issue 19). The tool's proof calls the corner a timing trade-off: it comes under the budget only with metal beside clock nets above the slow corner's failing setup paths and beside nets under the slack guard.
-16. signoff's `drc` runs the kit's deck on 40 of the full router's 196 windows of 10 um, drawn by seed, so it does not judge a marker elsewhere on the die. `make die-drc` runs the same deck over the whole die in 20 um tiles on the start, the owner's baseline and the tool's output, lists every marker that the start does not have, and fails on one of a rule that signoff judges (run record "Whole-die DRC of the full router"). It is not part of CI and takes hours on a shared machine. The deck's front-end rules (wells to M1) run on the start only, after the other two layouts are checked to hold the start's cells and front-end layers. From M2 up, the release output and the baseline have no new marker of a judged rule anywhere on the die, the output's new ones being its V5 cuts and two M4.S.4 line ends beside an added M4 strap. The whole deck on the start has not finished in any session (4 hours 56 minutes on 3 threads in this one), so no whole-die count of the front-end rules exists.
+16. signoff's `drc` runs the kit's deck on 40 of the full router's 196 windows of 10 um, drawn by seed, so it does not judge a marker elsewhere on the die. `make die-drc` runs the same deck over the whole die in 20 um tiles on the start, the owner's baseline and the tool's output, lists every marker that the start does not have, and fails on one of a rule that signoff judges (run record "Whole-die DRC of the full router"). It is not part of CI and takes hours on a shared machine. The deck's front-end rules (wells to M1) run on the start only, after the other two layouts are checked to hold the start's cells and front-end layers. From M2 up, the release output and the baseline have no new marker of a judged rule anywhere on the die, the output's new ones being its V5 cuts and two M4.S.4 line ends beside an added M4 strap. The tool now keeps added metal off the deck's tip-to-tip pairs on M4 and M6 (specification, "Line ends on M4 and M6"), and the kit's deck finds no new marker on a small case with it, but the full router has not been run again with this rule. The whole deck on the start has not finished in any session (4 hours 56 minutes on 3 threads in this one), so no whole-die count of the front-end rules exists.
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing`, `grid`, `frozen`, `drc` and `lvs` in the release run, where it was also judged by `ir` (21,595 cells over the budget in func-upper against its first build's 21,575). It costs 0.45 ps of setup at the slow corner against the start, and puts 11 input pins over the slew limit against the start's 6.
 18. The selection reaches its benefit floor, or in the release run its time cap, with the full router's corner still over the budget: the kept state's proof finds 79 allowed candidates on the corner's current path in the release run, which leave it at 34.9 mV in the model (78 and 34.6 mV at commit 9f802c0).
 19. The selection's time cap is counted on the wall clock, so a run's result depends on the machine's load. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). A cap counted in work rather than in seconds, or a widening pass that always runs once the batches end, would remove the dependence; neither is built.
