@@ -18,6 +18,8 @@ FIELDS = {
     "via": ("id", "candidate", "net", "via", "at"),
     "reroute": ("net", "candidate", "wiring"),
 }
+# lists written before version 2.0 lack these
+OPTIONAL = {"header": ("design", "die")}
 PAIRS = {"cut_size", "cut_spacing", "enclosure_bottom", "enclosure_top", "at"}
 WIRING = {"path": 2, "point": 2, "point_ext": 3, "via": 1, "tech_via": 1, "rect": 4, "iterm": 2, "bterm": 1,
           "junction": 2, "short": 3, "vwire": 3, "rule": 1}
@@ -84,11 +86,17 @@ def default_lef_folders(odb_path=None):
     return folders
 
 
-def header(dbu, input_odb, lefs, run_file=None, budget_mv=None):
-    """The header record: lefs maps each technology and library name to its LEF file."""
-    return {"type": "header", "format": FORMAT, "dbu": int(dbu), "input_sha256": sha256(input_odb),
+def header(dbu, input_odb, lefs, run_file=None, budget_mv=None, design=None, die=None):
+    """The header record: lefs maps each technology and library name to its LEF file, design names the block and
+    die is its die box."""
+    head = {"type": "header", "format": FORMAT, "dbu": int(dbu), "input_sha256": sha256(input_odb),
             "lef_sha256": {name: sha256(path) for name, path in sorted(lefs.items())},
             "run_sha256": sha256(run_file) if run_file else None, "budget_mv": budget_mv, "tool": __version__}
+    if design is not None:
+        head["design"] = design
+    if die is not None:
+        head["die"] = [int(value) for value in die]
+    return head
 
 
 def header_mismatches(head, input_odb, lefs, run_file=None):
@@ -212,6 +220,11 @@ def validate(changes, tech_vias=None):
         raise ChangeListError("the header's dbu is not a positive integer")
     if not isinstance(head["lef_sha256"], dict):
         raise ChangeListError("the header's lef_sha256 is not a map")
+    if "design" in head and not (isinstance(head["design"], str) and head["design"]):
+        raise ChangeListError("the header's design is not a name")
+    if "die" in head and not (isinstance(head["die"], list) and len(head["die"]) == 4
+                              and all(isinstance(value, int) for value in head["die"])):
+        raise ChangeListError("the header's die is not four integers")
     names = set()
     for record in changes.via_defs:
         _fields(record, "via_def")
@@ -253,7 +266,7 @@ def _fields(record, kind):
     missing = [name for name in FIELDS[kind] if name not in record]
     if missing:
         raise ChangeListError(f"a {kind} record lacks {', '.join(missing)}")
-    extra = sorted(set(record) - set(FIELDS[kind]) - {"type"})
+    extra = sorted(set(record) - set(FIELDS[kind]) - set(OPTIONAL.get(kind, ())) - {"type"})
     if extra:
         raise ChangeListError(f"a {kind} record has unknown fields {', '.join(extra)}")
     for name in FIELDS[kind]:

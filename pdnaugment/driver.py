@@ -12,7 +12,8 @@ from pathlib import Path
 
 import numpy as np
 
-from . import __version__, candidates, changes, currents, hotspots, network, proofs, reroute, runfile, select, session, solver
+from . import __version__, candidates, changes, currents, hotspots, keep, network, proofs, reroute, runfile, select
+from . import session, solver
 from . import timing
 from . import odb as children
 from .runfile import InputError
@@ -106,16 +107,19 @@ def _check_inputs(run, folder, log):
     return snapshot
 
 
-def _start(run_path, log, reference=True):
+def _start(run_path, log, reference=True, check=None):
     """Read the run file, check the input and time it in a scratch folder, then make the output folder.
 
-    The reference timing belongs to the checks, since a mode whose SDC lacks the derates is refused.
+    The reference timing belongs to the checks, since a mode whose SDC lacks the derates is refused. check(run,
+    snapshot, scratch), when given, checks further inputs before the reference timing.
     """
     run = runfile.load(run_path)
     scratch = Path(tempfile.mkdtemp(prefix="pdnaugment-"))
     try:
         try:
-            _check_inputs(run, scratch, log)
+            snapshot = _check_inputs(run, scratch, log)
+            if check is not None:
+                check(run, snapshot, scratch)
             found = _reference(run, scratch, _modes(run), log) if reference else None
         except (session.InputError, currents.InputError) as error:
             raise InputError(str(error)) from None
@@ -344,6 +348,17 @@ def _pads_inside(candidate, technology=()):
     return _without(candidate, dropped)
 
 
+def _guard_slack(run, snapshot, reference):
+    """{net: slack in ns} as the selection guards it: the input's worst setup slack, and -1 for every clock and
+    protected net and every net on the paths that re-timing compares."""
+    slack = _slack(reference)
+    # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh, and the nets on the
+    # paths that re-timing compares (each check's endpoints under the guard over its own worst) need the same care.
+    slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})
+    slack.update({net: -1.0 for net in _compared_nets(reference, run.timing["guard_ns"])})
+    return slack
+
+
 def _slack(timings):
     """{net: worst setup slack in ns over every mode and corner}."""
     worst = {}
@@ -533,7 +548,8 @@ def _apply(run, change_path, folder, log):
 
 
 def _change_list(run, snapshot, chosen, path, wiring=None):
-    head = changes.header(snapshot.dbu, run.odb, _lefs_of(run, snapshot), run.path, run.block_budget_mv)
+    head = changes.header(snapshot.dbu, run.odb, _lefs_of(run, snapshot), run.path, run.block_budget_mv,
+                          snapshot.info.get("design"), snapshot.die)
     ids = {candidate.id for candidate in chosen}
     records = wiring.records(ids) if wiring is not None else []
     via_defs, records = changes.candidate_records(chosen, reroutes=records,
@@ -667,6 +683,12 @@ def run(run_path):
     """The whole method: select, write, re-time, revert what slowed a path, and write the outputs."""
     log = Log()
     run, work, snapshot, (prepared, reference, powers) = _start(run_path, log)
+    return _method(run, work, snapshot, prepared, reference, powers, log)
+
+
+def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None):
+    """The rounds of selection and re-timing, and the outputs. earlier holds the kept records of an earlier change
+    list (pdnaugment.keep.Kept), which stand from the start."""
     budget_v = run.block_budget_mv / 1e3
     modes = _modes(run)
     model = Model(run, snapshot, powers, log)
@@ -691,6 +713,8 @@ def run(run_path):
         f"and their pads kept inside their straps")
     offered = [candidate for candidate in spaced if candidate is not None]
     _couple(snapshot, offered)
+    if earlier is not None:
+        offered = earlier.join(offered, log)
     pairs = candidates.conflicts(snapshot, offered)
     conflict = {}
     for first, second in pairs:
@@ -704,16 +728,14 @@ def run(run_path):
                                seconds=max(120.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])),
                                bulk_batch=256, graft=True, workers=CORES, relative=True,
                                ripped_nets=run.limits["ripped_nets"])
-    slack = _slack(reference)
-    # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh, and the nets on the
-    # paths that re-timing compares (each check's endpoints under the guard over its own worst) need the same care.
-    slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})
-    slack.update({net: -1.0 for net in _compared_nets(reference, run.timing["guard_ns"])})
+    slack = _guard_slack(run, snapshot, reference)
     selection = select.Selection(model.selection_networks, offered, model.currents, model.scenarios, snapshot.inst_box,
                                  model.counted, model.standard, settings, slack=slack, conflicts=conflict, log=log)
     clock_budgets = _clock_budgets(snapshot, reference, settings.beside_um)
     selection.budgets.update(clock_budgets)
     selection.set_slack(slack)
+    if earlier is not None:
+        selection.preset(earlier.ids)
     clocks = sum(net["type"] == "CLOCK" for net in snapshot.nets)
     log(f"{len(clock_budgets)} of {clocks} clock nets have slack to spare at their sinks: coupling budgets of "
         f"{min(clock_budgets.values(), default=0):.1f} to {max(clock_budgets.values(), default=0):.1f} um")
@@ -722,6 +744,8 @@ def run(run_path):
     out_of_time = False
     lefs = [str(path) for path in _lefs_of(run, snapshot).values()]
     wiring = Reroutes(snapshot)
+    if earlier is not None:
+        earlier.stand(wiring)
     for number in range(1, run.limits["rounds"] + 2):
         if out_of_time and number <= run.limits["rounds"]:
             continue
@@ -733,6 +757,8 @@ def run(run_path):
                                    list(selection.rounds), "reverted", result.proofs, dict(selection.refused))
             log(f"round {number}: the state after the last reverts, with no new selection")
         chosen = [by_id[key] for key in result.chosen]
+        if earlier is not None:
+            chosen = earlier.first(chosen)
         folder = work / f"round{number}"
         folder.mkdir(parents=True, exist_ok=True)
         chosen, routed = _reroute(run, snapshot, selection, by_id, chosen, wiring, set(selection.guarded), lefs,
@@ -794,6 +820,8 @@ def run(run_path):
     figures["vias"] = sum(len(candidate.vias) for candidate in accepted)
     figures["seconds"] = round(time.monotonic() - log.started, 1)
     found = _write_hotspots(run, model, final, run.output, selection.refusals(), proved)
+    if earlier is not None:
+        figures["reapply"] = earlier.report(run.output, [candidate.id for candidate in accepted], selection, log)
     (run.output / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
     log(f"output: {json.dumps(figures['output'])}")
     log(f"{figures['shapes']} straps, {figures['vias']} vias and {figures['rerouted_nets']} rerouted nets, "
@@ -820,4 +848,12 @@ def replay(run_path, change_path, out):
 
 
 def reapply(run_path, change_path):
-    raise InputError("reapply is not built yet")
+    """Keep what still fits from an earlier change list on the run file's input, then run the method from there."""
+    log = Log()
+    given = keep.Given(change_path)
+    run, work, snapshot, (prepared, reference, powers) = _start(
+        run_path, log, check=lambda run, snapshot, scratch: given.check(run, snapshot, _lefs_of(run, snapshot), scratch))
+    kept = keep.Kept(given, run, snapshot, _guard_slack(run, snapshot, reference),
+                     _clock_budgets(snapshot, reference, select.Settings.beside_um), select.Settings.beside_um, log)
+    kept.check()
+    return _method(run, work, snapshot, prepared, reference, powers, log, earlier=kept)

@@ -621,6 +621,17 @@ class Selection:
                  f"excess {1e3 * float(np.sum(after['excess'])):.3f} mV")
         return len(swaps)
 
+    def preset(self, keys):
+        """Take candidates as already chosen, ahead of any batch (the kept records of an earlier change list)."""
+        keys = [key for key in keys if key in self.candidates]
+        for key in keys:
+            self.refused.pop(key, None)
+        self.chosen = list(dict.fromkeys(self.chosen + keys))
+        self.best = list(self.chosen)
+        self._solve()
+        self._count_coupling()
+        self.log(f"{len(keys)} candidates stand as chosen from the start")
+
     def remove(self, keys, reason="timing"):
         """Take chosen candidates out again (a revert after re-timing) and refuse them for reason. Reverts for
         timing are numbered from 0 in order, and reverted maps each reverted id to its number."""

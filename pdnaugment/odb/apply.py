@@ -160,6 +160,12 @@ def check_records(block, change_list):
     if change_list.header["dbu"] != block.getDbUnitsPerMicron():
         problems.append(f"the change list's dbu {change_list.header['dbu']} is not the database's "
                         f"{block.getDbUnitsPerMicron()}")
+    box = [die.xMin(), die.yMin(), die.xMax(), die.yMax()]
+    if change_list.header.get("die", box) != box:
+        problems.append(f"the change list's die {change_list.header['die']} is not the database's {box}")
+    if change_list.header.get("design", block.getName()) != block.getName():
+        problems.append(f"the change list was made on the block {change_list.header['design']}, not on "
+                        f"{block.getName()}")
     defined = {}
     for record in change_list.via_defs:
         cut, bottom, top = (tech.findLayer(record[key]) for key in ("cut", "bottom", "top"))
