@@ -260,7 +260,10 @@ class Kept:
         """The occupancy of the revised start with the wiring of every standing reroute in place of its net's own,
         and that start's snapshot."""
         snapshot = self.snapshot
-        replaced = {id(entry): entry for entry in self.entries if id(entry) in standing}
+        # a reroute of a net that is gone or not a signal net has no wiring to put in place
+        replaced = {id(entry): entry for entry in self.entries if id(entry) in standing
+                    and self.measured.get(id(entry), {}).get("exists") and not self.measured[id(entry)]["supply"]
+                    and entry.record["net"] in snapshot.net_id}
         if not replaced:
             return self._plain_occupancy(), snapshot
         nets = [snapshot.net_id[entry.record["net"]] for entry in replaced.values()]

@@ -88,7 +88,7 @@ def main(argv):
                      metal=[list(map(int, row)) for row in metal], cuts=[list(map(int, row)) for row in cuts],
                      pins=sorted(pins), named=sorted([f"{inst}/{pin}" for inst, pin in iterms]
                                                      + [f"PIN:{name}" for name in bterms]),
-                     untouched=sorted(name for name, boxes in pins.items() if not touches(metal, boxes)))
+                     untouched=sorted(name for name, boxes in pins.items() if boxes and not touches(metal, boxes)))
     Path(out).write_text(json.dumps(result))
     print(f"records: {len(result)} reroute records measured on {source}")
     return 0

@@ -4,17 +4,25 @@ E2E_OUT := build/router_ci/augment
 E2E_REPLAY := build/router_ci/replay
 E2E_JUDGE := build/signoff/ci_augment
 E2E_START := build/router_ci/results/asap7/router/base/6_final.odb
+E2E_REAPPLY := build/router_ci/reapply
 
 E2E_PROOF_RUNS := build/signoff/ci_proofs
 E2E_VARIANTS := func-zero func-upper aux-zero aux-upper
 
-.PHONY: ci-e2e e2e-tool e2e-judge e2e-landings e2e-proofs
-ci-e2e: e2e-tool e2e-judge e2e-landings e2e-proofs
+.PHONY: ci-e2e e2e-tool e2e-judge e2e-landings e2e-proofs e2e-reapply
+ci-e2e: e2e-tool e2e-judge e2e-landings e2e-proofs e2e-reapply
 
 e2e-tool: router-ci-start router-ci-vcd
 	bin/pdnaugment run $(E2E_RUN)
 	bin/pdnaugment replay $(E2E_RUN) --changes $(E2E_OUT)/changes.jsonl --out $(E2E_REPLAY)
 	python3 tests/e2e/same_shapes.py $(E2E_OUT)/augmented.odb $(E2E_REPLAY)/augmented.odb --changes $(E2E_OUT)/changes.jsonl
+
+# The output's own change list, reapplied onto the start that it was made on, must keep every record. The run file's
+# copy differs only in its output folder.
+e2e-reapply: e2e-tool
+	python3 tests/e2e/moved_run.py $(E2E_RUN) $(E2E_REAPPLY) build/router_ci/reapply.toml
+	bin/pdnaugment reapply build/router_ci/reapply.toml --changes $(E2E_OUT)/changes.jsonl
+	python3 tests/e2e/reapply_check.py $(E2E_REAPPLY) $(E2E_OUT)/changes.jsonl
 
 # routing, grid and frozen bear on added metal; timing and ir are judged at full size
 e2e-judge:
