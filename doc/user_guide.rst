@@ -347,6 +347,29 @@ A change list replays onto a fresh copy of the same input:
 
 Replay refuses before writing anything when the input database, a LEF or the run file differs from the ones whose hashes the change list's header holds, or when a record does not fit the database. The run file's output folder is not touched. ``same_shapes.py`` exits with 0 when both databases hold the same supply shapes and vias, shape by shape, and every rerouted net carries its recorded wiring, and it prints ``same_shapes: N shapes and wires equal``.
 
+Reapplying after a netlist drop
+-------------------------------
+
+When the block comes back through the stock flow with revised RTL and the same floorplan, most of an earlier run's metal may still fit. Point a run file at the revised start, with its own output folder, and give it the earlier change list:
+
+.. code-block:: sh
+
+   bin/pdnaugment reapply REVISED.run.toml --changes build/router_ci/augment/changes.jsonl
+
+The list must come from the same block, die, database units and LEF files, and its header must name the block and its die, which lists written before version 2.0 do not. Every strap, via and reroute of the list is then checked against the revised start by the rules that candidates meet, and each record that fails is dropped with one reason from the specification's fixed list. A dropped reroute puts the revised wiring of its net back, so the checks run again until a pass drops nothing. The records that are left stand as chosen, their reroutes as routed, and the normal method runs from there. It may add metal, and it may revert a kept record after re-timing or swap a kept strap for a wider one, like any other.
+
+``reapply.rpt`` stands beside ``hotspots.rpt`` and gives one line for each record of the given list:
+
+.. code-block:: text
+
+   10 strap 1 VDD VDD:M3:214:4036-6224:w18 dropped off_track centreline 7714 is off the M3 tracks
+   11 via 2 VDD VDD:M3:214:4036-6224:w18 dropped candidate_dropped strap 1 of the candidate was dropped (off_track)
+   16 strap 7 VDD VDD:M5:12:787-7313:w24 kept
+
+These lines come from the gcd test block, reapplied onto its own start with one strap of an earlier list moved across by one database unit. The fields are the record's line in the given list, its kind, its id, its net and candidate, and ``kept``, ``dropped`` with the check that failed, or ``removed`` with ``timing``, ``reroute`` or ``widened`` for a record that the method took out. ``figures.json`` holds the same counts under ``reapply``. The output change list has the revised start's header and holds the kept records, numbered again, ahead of what the method added, so it replays onto a fresh copy of the revised start.
+
+Reapplied onto the start that it was made on, a list keeps every record, since its records passed the same checks when they were chosen. CI checks this on the reduced router with ``make e2e-reapply``, whose ``tests/e2e/reapply_check.py`` exits with 1 and lists the records when any is not kept. The method still runs afterwards, so where the earlier run stopped on a cap rather than on the benefit floor, or reverted metal for timing, it may add metal again and a re-timing revert may take a kept record out.
+
 What the tool never touches
 ---------------------------
 
@@ -553,8 +576,14 @@ Change lists and replay
      - a reroute does not fit this database's netlist
    * - ``the output PATH would overwrite the input``
      - the replay folder is the input's folder
-   * - ``reapply is not built yet``
-     - ``reapply`` refuses to run
+   * - ``the change list PATH has no design or die in its header (...)``
+     - ``reapply`` needs a list written by version 2.0 or later
+   * - ``the change list PATH was made on the block NAME, not on NAME``, ``... on the die [...], not on [...]``, ``... has N database units per micron, the input M``, ``... was made with the LEF files ..., the input was read with ...``
+     - ``reapply`` was given a list of another block, floorplan or technology
+   * - ``PATH line N: the wiring of NET names ..., which neither the list nor the input defines``
+     - a reroute record of the list names a via or layer that the revised start cannot read
+   * - ``the change list's die [...] is not the database's [...]``, ``the change list was made on the block NAME, not on NAME``
+     - ``replay`` was given a list of another block
 
 The analyse command
 ~~~~~~~~~~~~~~~~~~~

@@ -326,11 +326,7 @@ def test_a_signal_wire_over_a_landing_pad_breaks_its_stack(planted):
     # a wire of a signal net across the stack's M4 pad, as a netlist drop could route one
     net = next(net["id"] for net in snapshot.nets if net["type"] == "SIGNAL")
     wire = [net, 4, at[0] - 200, at[1] - 12, at[0] + 200, at[1] + 12, SIGNAL_WIRE]
-    arrays = {"shapes": np.vstack([snapshot.shapes, np.array([wire], np.int64)]), "cut_shapes": snapshot.cut_shapes,
-              "supply_vias": snapshot.supply_vias, "inst_name": snapshot.inst_name, "inst_box": snapshot.inst_box,
-              "inst_macro": snapshot.inst_macro, "inst_master": snapshot.inst_master}
-    revised = Snapshot(snapshot.info, arrays)
-    kept = check(planted, write_list(planted, "landing_blocked", [candidate]), revised)
+    kept = check(planted, write_list(planted, "landing_blocked", [candidate]), revised(snapshot, [wire]))
     found = outcome(kept)
     at_point = [(kind, status, reason) for entry, (kind, status, reason) in zip(kept.entries, found)
                 if entry.kind == "via" and tuple(entry.record["at"]) == at]
@@ -339,6 +335,41 @@ def test_a_signal_wire_over_a_landing_pad_breaks_its_stack(planted):
     assert ("via", "dropped", "landing_blocked") in at_point
     others = [item for entry, item in zip(kept.entries, found) if tuple(entry.record.get("at", ())) != at]
     assert {status for _, status, _ in others} == {"kept"}, "the strap keeps its other tie points"
+
+
+def revised(snapshot, shapes=(), macros=()):
+    """The snapshot with extra shape rows and macros, as a netlist drop could leave the start."""
+    arrays = {"shapes": np.vstack([snapshot.shapes, np.array(shapes, np.int64).reshape(-1, 7)]),
+              "cut_shapes": snapshot.cut_shapes, "supply_vias": snapshot.supply_vias, "inst_name": snapshot.inst_name,
+              "inst_box": snapshot.inst_box, "inst_macro": snapshot.inst_macro, "inst_master": snapshot.inst_master}
+    return Snapshot(dict(snapshot.info, macros=list(snapshot.macros) + list(macros)), arrays)
+
+
+def test_a_strap_under_a_new_halo_or_over_a_feed_pin_or_on_a_taken_track_is_dropped(planted):
+    snapshot = planted["snapshot"]
+    first, second, third = pick(planted, stacked, 3)
+    x0, y0, x1, y1 = first.straps[0].box
+    halo = [x0 - 500, y0, x1 + 500, (y0 + y1) // 2]
+    macro = {"name": "planted_ram", "master": "fakeram7_256x32", "box": [halo[0] + 100, halo[1] + 100, halo[2] - 100,
+             halo[3] - 100], "halo": halo, "pin_layers": ["M4"], "obstruction_layers": ["M4"]}
+    # a signal wire along the middle of the third strap's track
+    net = next(net["id"] for net in snapshot.nets if net["type"] == "SIGNAL" and not net.get("protected"))
+    box = third.straps[0].box
+    middle = (box[1] + box[3]) // 2
+    wire = [net, 7, box[0], middle - 100, box[2], middle + 100, SIGNAL_WIRE]
+    feed = next(box for level, box in snapshot.feed_boxes("VDD"))
+
+    def across_the_feed(records):
+        strap = [record for record in records if record["type"] == "strap"][1]
+        strap["box"] = [strap["box"][0], feed[1] - 600, strap["box"][2], feed[3] + 600]
+
+    path = write_list(planted, "fixed_places", [first, second, third], across_the_feed)
+    kept = check(planted, path, revised(snapshot, [wire], [macro]))
+    assert outcome(kept, first.id)[0] == ("strap", "dropped", "keep_out") and "planted_ram" in kept.entries[0].detail
+    assert outcome(kept, second.id)[0] == ("strap", "dropped", "reserved_landing")
+    assert outcome(kept, third.id)[0] == ("strap", "dropped", "track_taken")
+    for candidate in (first, second, third):
+        assert {reason for _, _, reason in outcome(kept, candidate.id)[1:]} == {"candidate_dropped"}
 
 
 def test_metal_within_the_guard_of_a_protected_net_is_dropped(planted):
