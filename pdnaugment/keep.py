@@ -151,7 +151,7 @@ class Kept:
         self.protected = snapshot.protected_ids(run.protect["nets"])
         self.guard = int(round(run.protect["guard_um"] * snapshot.dbu))
         self.passes = 0
-        self._plain, self._coupling = None, {}
+        self._plain, self._coupling, self._runs = None, None, {}
         self.candidates = []
         self.ids = []
         self.reroutes = {}
@@ -177,6 +177,7 @@ class Kept:
         snapshot = self.snapshot
         self.halos = _rows([macro["halo"] for macro in snapshot.macros], 4)
         self.halo_names = [macro["name"] for macro in snapshot.macros]
+        self.builder = via_rules.ViaBuilder(snapshot)
         self.reserved_metal, self.reserved_cuts = {}, {}
         if self.run.layers["keep_clear_over_pins"]:
             for net in snapshot.supplies():
@@ -189,9 +190,13 @@ class Kept:
                     self.reserved_cuts.setdefault(level, []).append(box)
         shapes = snapshot.shapes
         guarded = shapes[np.isin(shapes[:, 0], list(self.protected)) & (shapes[:, 0] >= 0)]
-        self.protected_rows = {level: (guarded[guarded[:, 1] == level, 2:6] + np.array([-1, -1, 1, 1]) * self.guard,
-                                       guarded[guarded[:, 1] == level, 0])
-                               for level in np.unique(guarded[:, 1]).tolist()}
+        self.protected_rows = {}
+        for level in np.unique(guarded[:, 1]).tolist():
+            mine = guarded[guarded[:, 1] == level]
+            self.protected_rows[level] = (BoxIndex(mine[:, 2:6] + np.array([-1, -1, 1, 1]) * self.guard), mine[:, 0])
+        wires = shapes[shapes[:, 6] == SUPPLY_WIRE]
+        self.supply_wires = {(int(net), int(level)): wires[(wires[:, 0] == net) & (wires[:, 1] == level), 2:6]
+                             for net, level in {(row[0], row[1]) for row in wires[:, :2].tolist()}}
 
     def _geometry(self):
         """Metal and cuts of every strap and via record, and the revised start's view of each reroute."""
@@ -241,7 +246,7 @@ class Kept:
                                     if entry.kind == "reroute" and entry.status == "kept"))
             if standing != previous:
                 occupancy, start = self._occupancy(standing)
-                previous = standing
+                previous, self._runs = standing, {}
             dropped = self._pass(occupancy, start)
             counts = {}
             for entry in dropped:
@@ -412,14 +417,15 @@ class Kept:
         return reasons
 
     def _near_protected(self, metal, net_id):
-        for row in metal:
-            boxes, owners = self.protected_rows.get(int(row[0]), (np.zeros((0, 4), np.int64), np.zeros(0, np.int64)))
-            mine = owners != net_id
-            hit = _hits(boxes[mine], row[None, 1:])
-            if hit[0] >= 0:
-                other = self.snapshot.net_name[int(owners[mine][hit[0]])]
-                return (f"{self.snapshot.layer(int(row[0])).name} metal at {_box_text(row[1:])} within "
-                        f"{self.guard} of the protected net {other}")
+        for level in sorted(set(metal[:, 0].tolist()) & set(self.protected_rows)):
+            index, owners = self.protected_rows[level]
+            mine = metal[metal[:, 0] == level]
+            first, second = index.near(mine[:, 1:], 0)
+            other = owners[second] != net_id
+            if other.any():
+                row, owner = mine[first[other][0]], int(owners[second[other][0]])
+                return (f"{self.snapshot.layer(level).name} metal at {_box_text(row[1:])} within {self.guard} of "
+                        f"the protected net {self.snapshot.net_name[owner]}")
         return ""
 
     def _strap_reasons(self, entry, occupancy):
@@ -448,7 +454,10 @@ class Kept:
         if reasons:
             return reasons
         net = snapshot.net_id[record["net"]]
-        tracks, run_low, run_high = occupancy.free_runs(layer.level, width, net)
+        key = (layer.level, width, net)
+        if key not in self._runs:
+            self._runs[key] = occupancy.free_runs(layer.level, width, net)
+        tracks, run_low, run_high = self._runs[key]
         free = np.any((tracks == track) & (run_low <= low) & (run_high >= high))
         if not free or occupancy.settle_ends(layer.level, width, net, track, low, high, low, high) != (low, high):
             where = "an end lies where the corner rules forbid it" if free else "another shape is in the way"
@@ -485,7 +494,7 @@ class Kept:
                 reasons.append(("landing_blocked", f"the landing pad on {snapshot.layer(level).name} at "
                                                    f"{_box_text(row[1:])} breaks a spacing rule against {what}"))
                 break
-        builder = via_rules.ViaBuilder(snapshot)
+        builder = self.builder
         for row in _rows(self.cut_rows[id(entry)], 5):
             cut = snapshot.cut(int(row[0]))
             if not occupancy.check_cuts(cut.level, row[None, 1:], builder.clearance(cut))[0]:
@@ -495,9 +504,8 @@ class Kept:
 
         # the far end must lie on one of the net's own wires
         if far is not None:
+            wires = self.supply_wires.get((net, far), np.zeros((0, 4), np.int64))
             for row in metal[metal[:, 0] == far]:
-                shapes = snapshot.shapes
-                wires = shapes[(shapes[:, 0] == net) & (shapes[:, 1] == far) & (shapes[:, 6] == SUPPLY_WIRE), 2:6]
                 if not _inside(row[1:], wires):
                     reasons.append(("landing_gone", f"no {record['net']} wire on {snapshot.layer(far).name} holds "
                                                     f"the via's metal at ({record['at'][0]}, {record['at'][1]})"))
@@ -563,23 +571,33 @@ class Kept:
         return ""
 
     def _neighbours(self, key):
-        """The signal nets beside the candidate's strap in um, as the candidates of a run count them."""
-        if key not in self._coupling:
+        """The signal nets beside the candidate's strap in um, as the candidates of a run count them: beside it on
+        its own layer (the generator's count), then near it on the layers around (the driver's)."""
+        if self._coupling is None:
             from .driver import _couple
 
-            candidate = self._candidate(key, [entry for entry in self.members[key] if entry.kind == "strap"], [])
-            level = self.snapshot.layer(candidate.straps[0].layer)
-            occupancy = self._plain_occupancy()
-            width = min(candidate.straps[0].box[2] - candidate.straps[0].box[0],
-                        candidate.straps[0].box[3] - candidate.straps[0].box[1])
-            reach = int(level.spacing(width)) + level.track_pitch
-            found = occupancy.neighbours(level.level, [candidate.straps[0].box], self.snapshot.net_id[candidate.net],
-                                         reach)[0]
-            candidate.neighbours = {self.snapshot.net_name[other]: length / self.snapshot.dbu
-                                    for other, length in sorted(found.items())}
-            _couple(self.snapshot, [candidate])
-            self._coupling[key] = candidate.neighbours
-        return self._coupling[key]
+            snapshot, occupancy = self.snapshot, self._plain_occupancy()
+            names = {layer.name for layer in snapshot.layers}
+            built = {}
+            for name in self.order:
+                straps = [entry for entry in self.members[name] if entry.kind == "strap"]
+                if straps and straps[0].record["layer"] in names and straps[0].record["net"] in snapshot.net_id:
+                    built[name] = self._candidate(name, straps[:1], [])
+            groups = {}
+            for candidate in built.values():
+                box = candidate.straps[0].box
+                groups.setdefault((candidate.straps[0].layer, min(box[2] - box[0], box[3] - box[1]), candidate.net),
+                                  []).append(candidate)
+            for (layer_name, width, net), members in groups.items():
+                layer = snapshot.layer(layer_name)
+                found = occupancy.neighbours(layer.level, [one.straps[0].box for one in members], snapshot.net_id[net],
+                                             int(layer.spacing(width)) + layer.track_pitch)
+                for candidate, lengths in zip(members, found):
+                    candidate.neighbours = {snapshot.net_name[other]: length / snapshot.dbu
+                                            for other, length in sorted(lengths.items())}
+            _couple(snapshot, list(built.values()))
+            self._coupling = {name: candidate.neighbours for name, candidate in built.items()}
+        return self._coupling.get(key, {})
 
     # the kept state
 

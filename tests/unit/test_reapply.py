@@ -280,6 +280,14 @@ def test_clean_candidates_are_kept(planted):
         assert new.tracks == old.tracks and new.region == old.region
 
 
+def test_every_candidate_that_gcd_offers_passes_on_its_own_start(planted):
+    # Those that rip a net have no reroute record here, so their stacks would not land.
+    chosen = [candidate for candidate in planted["offered"] if not candidate.rips]
+    kept = check(planted, write_list(planted, "everything", chosen))
+    lost = [entry.line_text() for entry in kept.entries if entry.status != "kept"]
+    assert not lost and len(kept.entries) > 10000, lost[:5]
+
+
 def test_a_strap_of_a_net_that_is_gone_takes_its_vias(planted):
     chosen = pick(planted, two_direct)
 
