@@ -745,7 +745,7 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
     lefs = [str(path) for path in _lefs_of(run, snapshot).values()]
     wiring = Reroutes(snapshot)
     if earlier is not None:
-        earlier.stand(wiring)
+        earlier.stand(wiring, selection, offered)
     for number in range(1, run.limits["rounds"] + 2):
         if out_of_time and number <= run.limits["rounds"]:
             continue

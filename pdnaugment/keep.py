@@ -675,14 +675,27 @@ class Kept:
             f"straps and give way)")
         return list(self.candidates) + [candidate for candidate in offered if candidate.id not in ids]
 
-    def stand(self, wiring):
-        """Put the kept reroutes into the round's standing reroutes, for the checker of the first router call."""
+    def stand(self, wiring, selection, offered):
+        """Put the kept reroutes into the standing reroutes, for the checker of the first router call, and make
+        every offered candidate whose metal or cuts would meet their wiring conflict with their groups."""
+        from .reroute import conflicting, groups
+
         used = set()
         for net, entry in self.reroutes.items():
             wiring.kept[net] = dict(entry)
             used |= {step[1] for step in entry["wiring"] if step[0] == "via"}
         wiring.via_defs.extend(self.definitions[name] for name in sorted(used) if name in self.definitions)
         wiring.check = sorted(set(wiring.check) | set(self.reroutes))
+        if not self.reroutes:
+            return
+        members = {key: group for group in groups(self.candidates) for key in group}
+        ids = set(self.ids)
+        pairs = conflicting(self.snapshot, [candidate for candidate in offered if candidate.id not in ids],
+                            {net: entry["shapes"] for net, entry in self.reroutes.items()},
+                            {net: entry["cuts"] for net, entry in self.reroutes.items()},
+                            {net: entry["owner"] for net, entry in self.reroutes.items()}, members)
+        selection.add_conflicts(pairs)
+        self.log(f"{len(pairs)} offered candidates meet the kept reroutes' wiring and conflict with their groups")
 
     def first(self, chosen):
         """The chosen candidates with the kept ones first, in the order of the given list."""
