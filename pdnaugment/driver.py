@@ -21,6 +21,8 @@ from .snapshot import Snapshot
 KIT_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"}
 NOT_LOADS = re.compile(r"^(TAPCELL|FILLER|FILLERxp|DECAP)", re.I)
 CORES = int(os.environ.get("PDNAUGMENT_CORES", min(12, os.cpu_count() or 4)))
+# exit status of a run that reached its safety stop on time
+STOPPED = 3
 
 
 class Log:
@@ -436,7 +438,7 @@ def _traced_nets(comparison, timings, reference):
     return nets
 
 
-def _write_hotspots(run, model, solution, folder, refusals=(), proofs=()):
+def _write_hotspots(run, model, solution, folder, refusals=(), proofs=(), stopped=None):
     budget_v = run.block_budget_mv / 1e3
     found = hotspots.find(solution, model.networks, model.snapshot.inst_box, model.names, budget_v, budget_v,
                           model.snapshot.dbu, refusals=refusals, proofs=proofs,
@@ -444,7 +446,7 @@ def _write_hotspots(run, model, solution, folder, refusals=(), proofs=()):
                           layer_level={layer.name: layer.level for layer in model.snapshot.layers})
     hotspots.write_csv(folder / "hotspots.csv", found, model.snapshot.inst_box, model.names, budget_v, model.snapshot.dbu)
     hotspots.write_report(folder / "hotspots.rpt", found, model.snapshot.inst_box, model.names, budget_v, budget_v,
-                          model.snapshot.dbu, proofs)
+                          model.snapshot.dbu, proofs, stopped=stopped and stopped["text"])
     return found
 
 
@@ -700,33 +702,41 @@ def run(run_path):
 
     margin_v = run.supply["margin_mv"] / 1e3
     settings = select.Settings(budget_v=budget_v, target_v=budget_v - margin_v, guard_ns=run.timing["guard_ns"],
-                               floor_v=run.limits["benefit_floor_mv"] / 1e3,
-                               seconds=max(120.0, 60.0 * run.limits["minutes"] / (2 * run.limits["rounds"])),
-                               bulk_batch=256, graft=True, workers=CORES, relative=True,
+                               floor_v=run.limits["benefit_floor_mv"] / 1e3, batches=run.limits["batches"],
+                               reviewed=run.limits["reviewed"], bulk_batch=256, graft=True, workers=CORES, relative=True,
                                ripped_nets=run.limits["ripped_nets"])
     slack = _slack(reference)
     # Coupling to a clock or protected net moves clock arrival, which the guard cannot weigh, and the nets on the
     # paths that re-timing compares (each check's endpoints under the guard over its own worst) need the same care.
     slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})
     slack.update({net: -1.0 for net in _compared_nets(reference, run.timing["guard_ns"])})
+    # The wall clock only ever stops the run, and says so: every limit that shapes the result counts work.
+    deadline = log.started + 60 * run.limits["minutes"]
+
+    def expired():
+        return time.monotonic() > deadline
+
     selection = select.Selection(model.selection_networks, offered, model.currents, model.scenarios, snapshot.inst_box,
-                                 model.counted, model.standard, settings, slack=slack, conflicts=conflict, log=log)
+                                 model.counted, model.standard, settings, slack=slack, conflicts=conflict, log=log,
+                                 expired=expired)
     clock_budgets = _clock_budgets(snapshot, reference, settings.beside_um)
     selection.budgets.update(clock_budgets)
     selection.set_slack(slack)
     clocks = sum(net["type"] == "CLOCK" for net in snapshot.nets)
     log(f"{len(clock_budgets)} of {clocks} clock nets have slack to spare at their sinks: coupling budgets of "
         f"{min(clock_budgets.values(), default=0):.1f} to {max(clock_budgets.values(), default=0):.1f} um")
-    accepted, accepted_folder, result = [], None, None
-    deadline = time.monotonic() + 60 * run.limits["minutes"]
-    out_of_time = False
+    accepted, accepted_folder, result, stopped = [], None, None, None
     lefs = [str(path) for path in _lefs_of(run, snapshot).values()]
     wiring = Reroutes(snapshot)
     for number in range(1, run.limits["rounds"] + 2):
-        if out_of_time and number <= run.limits["rounds"]:
-            continue
+        if expired():
+            stopped = _safety_stop(run, log, number, "start")
+            break
         if number <= run.limits["rounds"]:
             result = selection.run()
+            if result.stop == "minutes":
+                stopped = _safety_stop(run, log, number, "selection")
+                break
         else:
             # the last reverts are timed once more as they stand, without a new selection
             result = select.Result(list(selection.chosen), selection.solution, selection.networks,
@@ -737,6 +747,9 @@ def run(run_path):
         folder.mkdir(parents=True, exist_ok=True)
         chosen, routed = _reroute(run, snapshot, selection, by_id, chosen, wiring, set(selection.guarded), lefs,
                                   folder, log)
+        if expired():
+            stopped = _safety_stop(run, log, number, "reroutes")
+            break
         if routed is not None:
             result = select.Result(list(selection.chosen), selection.solution, selection.networks, list(selection.rounds),
                                    result.stop, result.proofs, dict(selection.refused))
@@ -770,9 +783,6 @@ def run(run_path):
             break
         selection.remove(culprits, "timing")
         selection.set_slack({**slack, **{net: -1.0 for net in nets}})
-        if time.monotonic() > deadline:
-            log("time limit reached; the state after these reverts is timed with no new selection")
-            out_of_time = True
 
     if accepted_folder is None:
         log("no round kept timing; the output is the input with no edits")
@@ -785,21 +795,43 @@ def run(run_path):
         final = result.solution
     for name in ("augmented.odb", "augmented.def", "changes.jsonl"):
         shutil.copyfile(accepted_folder / name, run.output / name)
-    proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
-                          figures["rounds"], log)
+    if stopped:
+        # no proof of an earlier run may stand beside a stopped run's output
+        shutil.rmtree(run.output / proofs.FOLDER, ignore_errors=True)
+        (run.output / proofs.INDEX).unlink(missing_ok=True)
+        proved = []
+    else:
+        proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
+                              figures["rounds"], log)
     figures["output"] = _figures(final, budget_v)
     figures["shapes"] = sum(len(candidate.straps) for candidate in accepted)
     figures["rerouted_nets"] = sum(1 for line in (run.output / "changes.jsonl").read_text().splitlines()
                                    if '"type":"reroute"' in line)
     figures["vias"] = sum(len(candidate.vias) for candidate in accepted)
     figures["seconds"] = round(time.monotonic() - log.started, 1)
-    found = _write_hotspots(run, model, final, run.output, selection.refusals(), proved)
+    figures["stopped"] = stopped
+    found = _write_hotspots(run, model, final, run.output, selection.refusals(), proved, stopped)
     (run.output / "figures.json").write_text(json.dumps(figures, indent=1) + "\n")
     log(f"output: {json.dumps(figures['output'])}")
     log(f"{figures['shapes']} straps, {figures['vias']} vias and {figures['rerouted_nets']} rerouted nets, "
         f"{len(found)} hot spots left, "
         f"{figures['seconds']:.0f} s")
+    if stopped:
+        log(f"stopped: {stopped['text']}")
+        return STOPPED
     return 0
+
+
+def _safety_stop(run, log, number, step):
+    """The record of a run that reached [limits] minutes at step (start, selection or reroutes) of a round, for
+    figures.json and hotspots.rpt."""
+    seconds = round(time.monotonic() - log.started, 1)
+    where = {"start": "before the selection", "selection": "during the selection", "reroutes": "after the reroutes"}
+    text = (f"the run reached its safety stop of {run.limits['minutes']:g} minutes after {seconds:.0f} s, "
+            f"{where[step]} of round {number}, so its output is the input with no edits and no proof was built")
+    log(f"safety stop: {text}")
+    return {"reason": "minutes", "minutes": run.limits["minutes"], "seconds": seconds, "round": number,
+            "step": step, "text": text}
 
 
 def replay(run_path, change_path, out):

@@ -349,10 +349,14 @@ def _proof_text(proof, where, cells, budget_v):
     return head + body
 
 
-def write_report(path, hotspots, inst_box, inst_names, budget_v, threshold_v, dbu, proofs=()):
-    """hotspots.rpt: the hot spots worst first in prose, then the proof of every group still over the budget."""
-    lines = ["Hot spots", "", f"{len(hotspots)} hot spots remain above the report threshold of "
-             f"{1e3 * threshold_v:.1f} mV. The block budget per instance is {1e3 * budget_v:.1f} mV.", ""]
+def write_report(path, hotspots, inst_box, inst_names, budget_v, threshold_v, dbu, proofs=(), stopped=None):
+    """hotspots.rpt: the hot spots worst first in prose, then the proof of every group still over the budget.
+    stopped is the text of the run's safety stop, which heads the report when the run reached it."""
+    lines = ["Hot spots", ""]
+    if stopped:
+        lines += [f"Stopped: {stopped}.", ""]
+    lines += [f"{len(hotspots)} hot spots remain above the report threshold of "
+              f"{1e3 * threshold_v:.1f} mV. The block budget per instance is {1e3 * budget_v:.1f} mV.", ""]
     for hotspot in hotspots:
         top = max(hotspot.rows, key=lambda row: row["drop"])
         box = inst_box[top["worst"]]
@@ -363,7 +367,9 @@ def write_report(path, hotspots, inst_box, inst_names, budget_v, threshold_v, db
         lines.append(f"    Reason: {hotspot.reason}, since {EXPLAIN[hotspot.reason]}. Evidence: {hotspot.evidence}.")
         lines.append("")
     lines += ["Proofs", ""]
-    if not proofs:
+    if stopped:
+        lines.append("The run stopped before its proofs, so no proof was built.")
+    elif not proofs:
         lines.append("No standard cell is over the block budget, so no proof was built.")
     owner = {int(member): hotspot.number for hotspot in hotspots for member in hotspot.instances}
     for proof in proofs:

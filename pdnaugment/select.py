@@ -13,17 +13,16 @@ from .network import _RectIndex
 
 @dataclass
 class Settings:
-    """Figures of the selection, in volts, seconds, ns of slack and um."""
+    """Figures of the selection, in volts, ns of slack and um."""
 
     budget_v: float
     target_v: float
     guard_ns: float = 0.010
     floor_v: float = 0.05e-3
 
-    # caps of one call
-    rounds: int = 60
-    seconds: float = 1800.0
-    reserve_s: float = 0.0
+    # work caps of one call
+    batches: int = 40
+    reviewed: int = 500
 
     # objective
     max_weight: float = 10.0
@@ -84,8 +83,8 @@ class Round:
 @dataclass
 class Result:
     """Outcome of a selection: chosen candidate ids in order, the final solution and networks, the rounds,
-    why it stopped, the proofs of the groups still over budget (none once the time cap had passed) and every
-    refusal (id: reason)."""
+    why it stopped, the proofs of the groups still over budget (none after the safety stop) and every refusal
+    (id: reason)."""
 
     chosen: list
     solution: object
@@ -105,11 +104,12 @@ class Selection:
     [instances, S] in amperes for the scenario names, inst_box [instances, 4] in database units. counted
     marks the instances that the worst figures cover and standard the standard cells (the budget applies to
     them). slack is {signal net: worst slack in ns}. conflicts optionally adds {candidate id: ids it cannot
-    stand with}. log receives one line for each decision.
+    stand with}. log receives one line for each decision. expired, when given, returns True once the run has
+    reached its safety stop on wall-clock time.
     """
 
     def __init__(self, networks, candidates, currents, scenarios, inst_box, counted, standard, settings,
-                 slack=None, conflicts=None, log=None):
+                 slack=None, conflicts=None, log=None, expired=None):
         self.base = dict(networks)
         self.settings = settings
         self.currents = np.asarray(currents, float)
@@ -118,6 +118,8 @@ class Selection:
         self.counted = np.asarray(counted, bool)
         self.standard = np.asarray(standard, bool)
         self.log = log or (lambda line: None)
+        self.expired = expired or (lambda: False)
+        self.solved, self.trials = 0, 0
         self.objective = ranking.Objective(settings.target_v, settings.max_weight, settings.hinge_v,
                                            settings.softness_v)
         self.candidates = {}
@@ -381,6 +383,17 @@ class Selection:
     def _elapsed(self):
         return time.monotonic() - self.started
 
+    def _cap(self):
+        """Why this call must stop now: the run's safety stop, or its cap on solved batches or on reviewed
+        candidates; None while it may go on."""
+        if self.expired():
+            return "minutes"
+        if self.solved >= self.settings.batches:
+            return "batches"
+        if self.trials >= self.settings.reviewed:
+            return "reviewed"
+        return None
+
     # selection
 
     def _review(self, keys, count):
@@ -393,9 +406,11 @@ class Selection:
         benefit = ranking.first_order(stamps, nets, self.solution, adjoint, self.maps)
         score = benefit / np.array([self.cost[key] for key in keys])
         least = 1e-3 * self.settings.floor_v
+        count = min(count, max(self.settings.reviewed - self.trials, 0))
         order = [number for number in np.argsort(-score) if benefit[number] > least][:count]
         if not order:
             return []
+        self.trials += len(order)
         before = self._figures(self.solution)
         trials = ranking.trials(self.solution, [stamps[number] for number in order], [nets[number] for number in order],
                                 self.maps)
@@ -406,6 +421,7 @@ class Selection:
         return reviewed
 
     def _apply(self, keys, note):
+        self.solved += 1
         before = self._figures(self.solution)
         previous = (list(self.chosen), self.networks, self.solution, self.maps, self.exact)
         self.chosen = previous[0] + list(keys)
@@ -426,19 +442,19 @@ class Selection:
         return False, before["objective"] - after["objective"]
 
     def run(self):
-        """Select batches until the stop rule or a cap ends it, then prove or fix the groups still over budget
-        while the time cap allows a fix (otherwise the result holds no proofs)."""
+        """Select batches until the stop rule or a work cap ends it, widen the chosen straps, then prove or fix the
+        groups still over budget. Only the run's safety stop cuts this short, and the result then says so."""
         settings = self.settings
-        # each call (the driver calls again after a revert) has the whole time cap
+        # each call (the driver calls again after a revert) has the whole of both work caps
         self.started = time.monotonic()
+        self.solved, self.trials = 0, 0
         self.rip_base = self._ripped()
-        stop = "rounds"
-        longest = self._bulk() if settings.bulk_batch else 0.0
-        for _ in range(settings.rounds):
-            if self._elapsed() + longest + settings.reserve_s > settings.seconds:
-                stop = "time"
+        if settings.bulk_batch:
+            self._bulk()
+        while True:
+            stop = self._cap()
+            if stop:
                 break
-            begun = self._elapsed()
             keys = self._available()
             if not keys:
                 stop = "exhausted"
@@ -459,7 +475,6 @@ class Selection:
                 self._add_pending(key, pending)
                 predicted += gain
             accepted, realised = (self._apply(picked, f"batch of {len(picked)}") if picked else (False, 0.0))
-            longest = max(longest, self._elapsed() - begun)
             if accepted:
                 if realised >= 0.7 * predicted:
                     self.batch = min(self.batch * 2, settings.batch_max)
@@ -467,15 +482,15 @@ class Selection:
                     self.batch = max(self.batch // 2, 1)
                 continue
             self.batch = 1
-            kept = self._single(reviewed) or self._single(self._review(keys, settings.final_review))
-            longest = max(longest, self._elapsed() - begun)
+            kept = self._single(reviewed) or (not self._cap() and self._single(self._review(keys, settings.final_review)))
             if not kept:
-                stop = "floor"
+                stop = self._cap() or "floor"
                 break
         if self.best != self.chosen:
             self.chosen = list(self.best)
             self._solve()
-        if self._elapsed() + longest <= settings.seconds:
+        widened = stop != "minutes" and not self.expired()
+        if widened:
             self._widen()
         if self.best != self.chosen:
             self.chosen = list(self.best)
@@ -484,22 +499,23 @@ class Selection:
         elif not self.exact:
             self._solve()
             self.log(f"networks built exactly: worst {1e3 * float(np.max(self.solution.worst()[0])):.3f} mV")
-        self.log(f"selection stopped ({stop}) after {len(self.rounds)} rounds with {len(self.chosen)} candidates")
-        # Proofs here serve the fix, which the time cap would refuse; the driver proves the final state anyway.
-        proofs = []
-        if self._elapsed() <= settings.seconds:
-            proofs = self.prove()
-        else:
-            self.log("proofs left out: the selection has used its time")
+        if not widened or self.expired():
+            self.log(f"selection stopped at the run's safety stop on time after {len(self.rounds)} rounds with "
+                     f"{len(self.chosen)} candidates, {'with' if widened else 'with no'} widening and no proofs")
+            return Result(list(self.chosen), self.solution, self.networks, list(self.rounds), "minutes", [],
+                          dict(self.refused))
+        self.log(f"selection stopped ({stop}) after {len(self.rounds)} rounds with {len(self.chosen)} candidates, "
+                 f"{self.solved} batches solved and {self.trials} candidates reviewed")
+        # Proofs here serve the fix; the driver proves the final state anyway.
+        proofs = self.prove()
         return Result(list(self.chosen), self.solution, self.networks, list(self.rounds), stop, proofs,
                       dict(self.refused))
 
     def _bulk(self):
-        """The bulk phase; returns the longest batch in seconds."""
+        """The bulk phase, which ends early at a work cap or the safety stop."""
         settings = self.settings
-        size, longest, least = settings.bulk_batch, 0.0, 1e-3 * settings.floor_v
-        while size > settings.batch_max and self._elapsed() + longest + settings.reserve_s <= settings.seconds:
-            begun = self._elapsed()
+        size, least = settings.bulk_batch, 1e-3 * settings.floor_v
+        while size > settings.batch_max and not self._cap():
             keys = self._available()
             if not keys:
                 break
@@ -523,20 +539,20 @@ class Selection:
                 self._add_pending(key, pending)
                 predicted += benefit[number]
             accepted, realised = self._apply(picked, f"bulk batch of {len(picked)}")
-            longest = max(longest, self._elapsed() - begun)
             if not accepted:
                 size //= 2
             elif realised >= 0.5 * predicted:
                 size = min(2 * size, settings.bulk_max)
             elif len(picked) < size:
                 break
-        return longest
 
     def _single(self, reviewed):
         """Apply the best single candidate whose exact outcome passes the floor; True when one was kept."""
         passing = sorted((item for item in reviewed if item[2] > self.settings.floor_v),
                          key=lambda item: -item[1] / self.cost[item[0]])
         for key, _, _ in passing[:3]:
+            if self._cap():
+                return False
             accepted, _ = self._apply([key], "single")
             if accepted:
                 return True
@@ -677,7 +693,7 @@ class Selection:
         confirm; timing cells come under budget in the proof state but not in its allowed part alone; fixable
         cells come under budget with allowed metal. When fix is set, the shortest prefix, by benefit over cost,
         of the allowed candidates that need no reroute and that brings every fixable part under budget is kept
-        by the selection, and those parts become fixed; otherwise (fix unset, the time cap, or reroutes needed)
+        by the selection, and those parts become fixed; otherwise (fix unset, or reroutes needed)
         they stay fixable. Groups beyond the proof_groups worst are one unproved Proof each. With exact, proof
         states are built as the judge's solver builds them, otherwise as the selection builds its states. A
         proof state is never the output.
@@ -990,10 +1006,10 @@ class Selection:
             trial = self._with(ranked[:count])
             return all(self._worst_of(trial.drop, members, None)[0] <= budget for members in groups)
 
-        if not ranked or self._elapsed() > self.settings.seconds or not fixed(len(ranked)):
+        if not ranked or not fixed(len(ranked)):
             return []
         low, high = 1, len(ranked)
-        while low < high and self._elapsed() <= self.settings.seconds:
+        while low < high:
             middle = (low + high) // 2
             if fixed(middle):
                 high = middle

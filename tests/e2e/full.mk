@@ -80,8 +80,10 @@ $(FULL_JUDGE)/baseline-checks/report.json: $(FULL_BASE)/baseline.gds
 $(FULL_JUDGE)/baseline-%/report.json: $(FULL_BASE)/baseline.gds
 	$(call full_signoff,$(FULL_JUDGE)/baseline-$*,$(call full_ir_arguments,$(FULL_BASE)/baseline.odb,$(FULL_BASE)/baseline.gds,$*))
 
+# A run that fails or reaches its safety stop keeps its figures to be read, but dated back so that the next make
+# runs the tool again instead of judging that output.
 $(FULL_OUT)/figures.json: $(FULL_START) $(FULL_RUN) $(wildcard pdnaugment/*.py pdnaugment/*/*.py pdnaugment/tcl/*.tcl)
-	bin/pdnaugment run $(FULL_RUN)
+	bin/pdnaugment run $(FULL_RUN) || { status=$$?; touch -c -d @0 $@; exit $$status; }
 
 $(FULL_OUT)/augmented.gds: $(FULL_OUT)/figures.json
 	bin/pdnaugment replay $(FULL_RUN) --changes $(FULL_OUT)/changes.jsonl --out $(FULL_REPLAY)

@@ -88,7 +88,7 @@ def selection(candidates, **changes):
     networks = network.build_supplies(info, arrays, "VDD", "VSS")
     base = np.array([amps for _, _, amps in CELLS.values()])
     currents = np.stack([base * scale for scale in SCALE], axis=1)
-    settings = select.Settings(budget_v=BUDGET, target_v=TARGET, floor_v=FLOOR, seconds=120.0, **changes)
+    settings = select.Settings(budget_v=BUDGET, target_v=TARGET, floor_v=FLOOR, **changes)
     counted = np.ones(len(CELLS), bool)
     return select.Selection(networks, candidates, currents, ["func-zero", "aux-zero"], arrays["inst_box"],
                             counted, counted, settings)
@@ -114,7 +114,7 @@ def test_start_is_as_worked_out():
 
 def test_boxed_in_worst_cell_does_not_stop_the_selection():
     result = selection(A_RISERS + C_RISERS + [C_BRIDGE] + DEAD).run()
-    assert result.stop not in ("rounds", "time"), f"selection ended on its cap ({result.stop})"
+    assert result.stop not in ("batches", "reviewed", "minutes"), f"selection ended on its cap ({result.stop})"
     final = result.solution
     # every cell that legal metal can reach ends under the budget in both scenarios
     for name in NAMES:
@@ -130,7 +130,7 @@ def test_boxed_in_worst_cell_does_not_stop_the_selection():
 def test_cell_fed_through_a_neighbour_is_not_unfixable_after_local_candidates():
     # One single-candidate round ends the selection on its cap while Y is still over the budget. The proof
     # must add the risers in the neighbour's region, on Y's path from the feed, and so find Y fixable.
-    result = selection([C_BRIDGE] + C_RISERS, rounds=1, batch=1, batch_max=1).run()
+    result = selection([C_BRIDGE] + C_RISERS, batches=1, batch=1, batch_max=1).run()
     assert "y" not in unfixable(result)
     assert (drops(result.solution, "y") <= BUDGET).all() or any(
         proof.verdict in ("fixed", "fixable") and NAMES.index("y") in set(int(m) for m in proof.instances)

@@ -36,7 +36,7 @@ def pool(block, strap_step=1350):
 
 
 def selection(block, candidates, slack=None, **changes):
-    settings = select.Settings(**{"budget_v": 0.1, "target_v": 0.02, "guard_ns": GUARD_NS, "seconds": 60.0, **changes})
+    settings = select.Settings(**{"budget_v": 0.1, "target_v": 0.02, "guard_ns": GUARD_NS, **changes})
     return select.Selection(block["nets"], candidates, block["amps"], SCENARIOS, block["arrays"]["inst_box"],
                             block["counted"], block["standard"], settings, slack=slack)
 
@@ -94,7 +94,7 @@ GUARD_SLACK = {**SLACK, "n_edge": GUARD_NS, "clock": -1.0}
 
 def test_slack_guard_refuses_rips_and_long_coupling_but_not_short_crossings(block):
     candidates, expected = guard_case(block)
-    chooser = selection(block, candidates, slack=GUARD_SLACK, rounds=0)
+    chooser = selection(block, candidates, slack=GUARD_SLACK, batches=0)
     assert chooser.refused == {name: "timing" for name in expected}
 
     result = chooser.run()
@@ -128,7 +128,7 @@ def coupled(candidates, chosen, net="n_slow"):
 @pytest.mark.parametrize("phase", [{}, {"bulk_batch": 64, "batch_max": 8}], ids=["batches", "bulk"])
 def test_crossings_of_one_guarded_net_share_one_budget(block, phase):
     candidates = crossing_pool(block)
-    result = selection(block, candidates, slack=SLACK, rounds=20, **phase).run()
+    result = selection(block, candidates, slack=SLACK, batches=20, **phase).run()
     total = coupled(candidates, result.chosen)
     assert len(result.chosen) >= 2
     assert total < 1.0
@@ -139,7 +139,7 @@ def test_crossings_of_one_guarded_net_share_one_budget(block, phase):
     assert result.stop == "exhausted"
     assert total + min(left) >= 1.0
 
-    unlimited = selection(block, candidates, slack=SLACK, rounds=20, beside_um=1e9, **phase).run()
+    unlimited = selection(block, candidates, slack=SLACK, batches=20, beside_um=1e9, **phase).run()
     assert len(unlimited.chosen) > len(result.chosen)
     assert coupled(candidates, unlimited.chosen) >= 1.0
 
@@ -148,7 +148,7 @@ def test_fixing_cells_after_selection_keeps_the_coupling_budget(block):
     # With no rounds, every candidate in the output comes from fixing the cells over the budget. Four crossings
     # within n_slow's 1 um bring the hot group from 66.7 to 61.7 mV.
     candidates = crossing_pool(block)
-    result = selection(block, candidates, slack=SLACK, rounds=0, budget_v=0.062).run()
+    result = selection(block, candidates, slack=SLACK, batches=0, budget_v=0.062).run()
     assert any(proof.verdict == "fixed" for proof in result.proofs)
     total = coupled(candidates, result.chosen)
     assert total < 1.0
@@ -159,7 +159,7 @@ def test_group_fixed_only_over_a_coupling_budget_is_a_timing_trade_off(block):
     # holds them and brings every cell under 60 mV. The cells that the four crossings within the budget already
     # fix are kept fixed; the others, up to 66.7 mV, are a timing trade-off with n_slow's figures.
     candidates = crossing_pool(block)
-    result = selection(block, candidates, slack=SLACK, rounds=0, budget_v=0.060).run()
+    result = selection(block, candidates, slack=SLACK, batches=0, budget_v=0.060).run()
     assert {proof.verdict for proof in result.proofs} == {"timing", "fixed"}
     [proof] = [proof for proof in result.proofs if proof.verdict == "timing"]
     assert proof.proof_v <= 0.060 < proof.allowed_v < proof.before_v
@@ -176,7 +176,7 @@ def test_failed_retiming_halves_the_budget_of_its_nets(block):
     candidates = crossing_pool(block)
 
     # first round, then its revert as the driver does it
-    chooser = selection(block, candidates, slack=SLACK, rounds=20)
+    chooser = selection(block, candidates, slack=SLACK, batches=20)
     first = chooser.run().chosen
     assert 0.5 <= coupled(candidates, first) < 1.0
     chooser.tighten(["n_slow"])
@@ -186,14 +186,14 @@ def test_failed_retiming_halves_the_budget_of_its_nets(block):
     assert 0.0 < coupled(candidates, second) < 0.5
 
     # the same revert without halving takes more
-    control = selection(block, candidates, slack=SLACK, rounds=20)
+    control = selection(block, candidates, slack=SLACK, batches=20)
     control_first = control.run().chosen
     control.remove([key for key in control_first if "n_slow" in control.candidates[key].neighbours])
     control.set_slack(SLACK)
     assert coupled(candidates, control.run().chosen) >= 0.5
 
     # two failed rounds quarter the budget
-    twice = selection(block, candidates, slack=SLACK, rounds=20)
+    twice = selection(block, candidates, slack=SLACK, batches=20)
     twice.tighten(["n_slow"])
     twice.tighten(["n_slow"])
     twice.set_slack(SLACK)
@@ -206,7 +206,7 @@ def test_failed_retiming_halves_the_budget_of_its_nets(block):
 
 def test_bulk_phase_keeps_large_batches_and_reports_the_exact_build(block):
     candidates = pool(block)
-    settings = {"rounds": 2, "batch": 4, "batch_max": 8, "bulk_batch": 32, "bulk_max": 64, "graft": True}
+    settings = {"batches": 8, "batch": 4, "batch_max": 8, "bulk_batch": 32, "bulk_max": 64, "graft": True}
     chooser = selection(block, candidates, **settings)
     result = chooser.run()
 
@@ -245,7 +245,7 @@ def test_stamps_from_workers_equal_serial_stamps(block, monkeypatch):
 
     stamps, chosen = {}, {}
     for workers in (1, 2):
-        chooser = selection(block, candidates, rounds=1, workers=workers)
+        chooser = selection(block, candidates, batches=1, workers=workers)
         chosen[workers] = chooser.run().chosen
         stamps[workers] = chooser.stamps
         assert set(stamps[workers]) == {candidate.id for candidate in candidates}

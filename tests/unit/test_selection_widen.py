@@ -62,8 +62,7 @@ def currents():
 def selection(candidates, conflicts, slack=None, **changes):
     info, arrays = geometry()
     networks = network.build_supplies(info, arrays, "VDD", "VSS")
-    settings = select.Settings(**{"budget_v": 0.1, "target_v": 0.001, "floor_v": 0.05e-3, "seconds": 60.0,
-                                  **changes})
+    settings = select.Settings(**{"budget_v": 0.1, "target_v": 0.001, "floor_v": 0.05e-3, **changes})
     counted = np.ones(len(CELLS), bool)
     return select.Selection(networks, candidates, currents(), SCENARIOS, arrays["inst_box"], counted, counted,
                             settings, slack=slack, conflicts=conflicts)

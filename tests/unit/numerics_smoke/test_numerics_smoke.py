@@ -140,7 +140,7 @@ def test_selection_fixes_the_rest_and_proves_a_boxed_in_cell():
     nets = network.build_supplies(info, arrays)
     counted = solver.default_counted(amps, arrays["inst_macro"])
     standard = ~arrays["inst_macro"]
-    settings = select.Settings(budget_v=0.035, target_v=0.033, rounds=40, seconds=120, proof_groups=100)
+    settings = select.Settings(budget_v=0.035, target_v=0.033, batches=40, proof_groups=100)
     selection = select.Selection(nets, pool, amps, SCENARIOS, arrays["inst_box"], counted, standard, settings)
     start = selection.solution.over(0.035).any(axis=1)
     assert start[boxed] and start.sum() > 20
@@ -159,7 +159,7 @@ def test_selection_fixes_the_rest_and_proves_a_boxed_in_cell():
 
 
 def test_removal_restores_the_start(block):
-    settings = select.Settings(budget_v=0.035, target_v=0.033, rounds=3, seconds=60)
+    settings = select.Settings(budget_v=0.035, target_v=0.033, batches=3)
     selection = select.Selection(block["nets"], candidates(block), block["amps"], SCENARIOS,
                                  block["arrays"]["inst_box"], block["counted"], block["standard"], settings)
     selection.run()
@@ -175,7 +175,7 @@ def test_removal_restores_the_start(block):
 def test_timing_guard_refuses_neighbours_of_slow_nets(block):
     pool = candidates(block)
     pool[0].neighbours = {"n_slow": 3.0}
-    settings = select.Settings(budget_v=0.035, target_v=0.033, rounds=1, seconds=60)
+    settings = select.Settings(budget_v=0.035, target_v=0.033, batches=1)
     selection = select.Selection(block["nets"], pool, block["amps"], SCENARIOS, block["arrays"]["inst_box"],
                                  block["counted"], block["standard"], settings, slack={"n_slow": 0.004})
     assert selection.refused == {pool[0].id: "timing"}
