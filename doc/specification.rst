@@ -29,6 +29,20 @@ The tool is started as ``bin/pdnaugment COMMAND RUNFILE [options]``. The driver 
 
 Every command checks its input before it writes anything. Bad or unsupported input (no routing, a technology other than ASAP7, a mode without activity, a SPEF that names unknown nets, a net of the run file that does not exist, a change list whose hashes do not match) stops the command with exit code 2 and one line on standard error that begins ``pdnaugment: error:``. The output folder is then left as it was, and the input database is never written.
 
+.. list-table::
+   :header-rows: 1
+
+   * - exit code
+     - meaning
+   * - 0
+     - the command finished its work
+   * - 1
+     - a child session or the tool failed, with a traceback that names the session's log
+   * - 2
+     - bad or unsupported input, refused before anything is written
+   * - 3
+     - ``run`` reached its safety stop on time and wrote the input with no edits (see Stop rule)
+
 Run file
 ~~~~~~~~
 
@@ -81,14 +95,16 @@ The run file is TOML. Paths are relative to the run file's folder.
 
    [limits]
    rounds = 3
-   minutes = 55
+   batches = 40                 # batches solved in one call of the selection
+   reviewed = 500               # candidates solved alone for review in one call of the selection
+   minutes = 120                # safety stop only, counted from the start of the run
    benefit_floor_mv = 0.05      # per scenario, on the worst drop or on the total excess
    ripped_nets = 40             # most signal nets that one round's selection may newly rip, 0 for none
 
    [output]
    folder = "build/router/augment"
 
-Unknown keys are an error. ``ripped_nets`` keeps a round's router work small: each ripped net is routed in a session of its own (step 5), and the run-time table gives 40 of them 4 minutes. The protected nets are always the clock networks found by the timer in every mode and every net marked dont-touch, whether or not the run file names them.
+Unknown keys are an error. ``rounds``, ``batches`` and ``reviewed`` must be positive integers and ``minutes`` a positive number. ``ripped_nets`` keeps a round's router work small: each ripped net is routed in a session of its own (step 5), and the run-time table gives 40 of them 4 minutes. The protected nets are always the clock networks found by the timer in every mode and every net marked dont-touch, whether or not the run file names them.
 
 Memory-current file
 ~~~~~~~~~~~~~~~~~~~
@@ -202,6 +218,24 @@ The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``
 
 ``figures.json`` holds, for the input and for each round, every scenario's worst drop on each net and worst instance drop in millivolts, the count of standard cells over the block budget, the shapes and vias added, the nets rerouted, and the run time. Each round also gives its reroutes: the candidates and nets ripped, the router sessions and their seconds, the nets that failed, the candidates dropped and the candidates that now conflict with a kept reroute.
 
+``stopped`` is null when the run finished its work. A run that reached its safety stop (see Stop rule) records it there instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - content
+   * - ``reason``
+     - ``minutes``
+   * - ``minutes``
+     - the run file's ``[limits] minutes``
+   * - ``seconds``
+     - the run's time when it stopped
+   * - ``round``, ``step``
+     - the round, and where in it the stop was found: ``start`` (before its selection), ``selection`` (between two batches, before the widening or before the proofs) or ``reroutes`` (after its router call)
+   * - ``text``
+     - the same in a sentence, which also heads ``hotspots.rpt`` after ``Stopped:``
+
 Method
 ------
 
@@ -217,7 +251,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
    A clock net gets a larger budget when the cells that it clocks have slack to spare. Coupling on a clock net delays the clock of every cell that the net reaches, directly or through the cells of the tree below it (the snapshot lists them as the net's ``sinks``). That costs setup slack on the paths that those cells launch, and hold or removal slack on the paths that they capture from a cell the net does not reach. The net's margin is the worst of these slacks in the input's timing, over every mode and corner, taken from the slack at each cell's outputs and from the capturing endpoints. On the full router, coupling raised the clock nets' capacitance by 0.27 fF per counted micron (the judged extraction of the output of commit 47a44db against the start's), and we take a clock driver to slow by at most 2 ps per fF at the slow corner, so one counted micron costs at most 0.6 ps. The margin less 1 ps therefore buys coupled length at 0.6 ps per micron, up to 20 um, and a net whose margin buys less than 1 um keeps 1 um. On the full router 452 of the 476 clock nets get more than 1 um, 402 of them the whole 20 um, and the nets of the tree above the slow corner's failing paths keep 1 um. Re-timing still decides, and a clock net traced to a worse path has its budget halved like any other net. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
 
-   The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles, up to 1,024, while a batch realises at least half of its predicted gain, and halves when a batch is not kept. Once it falls to 32, each batch is chosen from exact solves of single candidates. The best candidates by first-order benefit over cost, three times the batch size and at most 96, are each solved on their own, and the batch takes the best of them by exact gain over cost that neither conflict with one already taken nor lie within 2 um of it. These batches start at 8 candidates. The size doubles, up to 32, when a batch realises at least 70% of its predicted gain, and halves when it realises less than 30%. When a batch is not kept, the best single candidate whose exact gain passes the benefit floor is tried instead, from those reviewed or else from the 120 best, and when there is none, selection stops. A candidate that gains less than a thousandth of the benefit floor is never taken. One call of the selection makes at most 60 batches within its own time cap, the larger of 2 minutes and the run's minutes over twice its rounds (9 minutes 10 s at 55 minutes and three rounds). Within the selection each batch is grafted onto the current networks. When the batches end, each chosen strap is swapped for the widest candidate on the same net, layer and track that runs its whole length, conflicts with no other chosen candidate and keeps every coupling budget. The swaps form one batch, built exactly and kept only if it passes like any other. A batch takes the strap with the best benefit over cost, which is often the narrowest, and its wider siblings then conflict with it, while where current crowds along a long path the wider strap gains more. On the full router, swapping 270 chosen straps in the quarter that holds the last hot spot for their widest free siblings took the model's worst cell there from 34.9 to 33.6 mV (the kept state of the tool at commit 272b0e6). Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
+   The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles, up to 1,024, while a batch realises at least half of its predicted gain, and halves when a batch is not kept. Once it falls to 32, each batch is chosen from exact solves of single candidates. The best candidates by first-order benefit over cost, three times the batch size and at most 96, are each solved on their own, and the batch takes the best of them by exact gain over cost that neither conflict with one already taken nor lie within 2 um of it. These batches start at 8 candidates. The size doubles, up to 32, when a batch realises at least 70% of its predicted gain, and halves when it realises less than 30%. When a batch is not kept, the best single candidate whose exact gain passes the benefit floor is tried instead, from those reviewed or else from the 120 best, and when there is none, selection stops. A candidate that gains less than a thousandth of the benefit floor is never taken. One call of the selection solves at most ``batches`` batches, large ones and single candidates tried alone included, and solves at most ``reviewed`` candidates alone for review. Both caps count work and not time, so that a loaded machine gives the same change list as an idle one. A time cap did not. The full router's release run shared its machine with eight judged runs, took 368 s for the same eleven large batches that had taken 145 s, reached the cap before its widening pass and skipped it, and the judge then left 478 cells over the budget in func-upper instead of 317 (run record "Release 1.0 on the full router"). Within the selection each batch is grafted onto the current networks. Whenever the batches end, whichever cap or rule ended them, each chosen strap is swapped for the widest candidate on the same net, layer and track that runs its whole length, conflicts with no other chosen candidate and keeps every coupling budget. The swaps form one batch, built exactly and kept only if it passes like any other. A batch takes the strap with the best benefit over cost, which is often the narrowest, and its wider siblings then conflict with it, while where current crowds along a long path the wider strap gains more. On the full router, swapping 270 chosen straps in the quarter that holds the last hot spot for their widest free siblings took the model's worst cell there from 34.9 to 33.6 mV (the kept state of the tool at commit 272b0e6). Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
 
 5. **Reroute.** A chosen stack whose landing is held by an ordinary signal net may rip that net. Protected nets are never ripped, since the occupancy counts their wiring as firm, and the selection refuses a candidate that rips a net under the slack guard. Each ripped net costs the candidate one more track in the selection, and one round rips at most ``ripped_nets`` nets that no standing reroute covers yet. Candidates that rip a common net, directly or through others, form a group, which stands or goes as one.
 
@@ -225,7 +259,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
    A net with a marker of its own, or left unrouted, fails. The candidates that rip it are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose windows meet its window are routed again. The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A session ends after five minutes. A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
 
-6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced. In such a check, a path is worse when its endpoint now fails and did not before or lost slack, or when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds or the time run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
+6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced. In such a check, a path is worse when its endpoint now fails and did not before or lost slack, or when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
 
 7. **Write.** The last accepted state is saved with its change list, and the hot-spot report is written.
 
@@ -239,7 +273,9 @@ Wiring that a revert brings back is not legal by default, because later batches 
 Stop rule
 ~~~~~~~~~
 
-Selection ends when the best available batch improves neither any scenario's worst drop on either net, nor the total excess over the internal target of the cells still in the objective, by more than the benefit floor. A run also ends at its cap on rounds or on minutes. A new round is begun only if the elapsed time plus the longest round so far and the final write still fit inside the cap. The run always ends on the last accepted state, which is the last one whose timing is no worse than the input's.
+Selection ends when the best available batch improves neither any scenario's worst drop on either net, nor the total excess over the internal target of the cells still in the objective, by more than the benefit floor, or when a call reaches its cap on batches or on reviewed candidates. A run ends at its cap on rounds. The run always ends on the last accepted state, which is the last one whose timing is no worse than the input's. Every limit that shapes the result counts work, so the same inputs give the same change list however loaded the machine is.
+
+``[limits] minutes`` is only a safety stop, for a run that has gone wrong or a machine far slower than planned. It counts from the start of the run and is checked before each round's selection, between the selection's batches, before its widening and its proofs, and after each round's router call. Extraction, timing and the proofs of the final state are not interrupted. A run that reaches it takes no further step. It writes the input with no edits as its output, builds no proof (and removes those of an earlier run from the folder), records the stop under ``stopped`` in ``figures.json``, heads ``hotspots.rpt`` with a line that begins ``Stopped:``, and exits with code 3. Its output is therefore never a quietly smaller result. The stop is set well above a normal run's time, so that reaching it means the run must be looked at, not tuned.
 
 Unfixable cells
 ~~~~~~~~~~~~~~~
@@ -656,7 +692,7 @@ The benefit floor is 0.05 mV, half the last digit of the judge's drop report, so
 Run time
 ~~~~~~~~
 
-The aim is under an hour per block, and the run file caps a run at three rounds and 55 minutes. The router call sets the size of a round. A plain ECO ``detailed_route`` costs about 2 minutes per 10,000 cells however small the change (Tool traps between a stock flow and sign-off, section "ECOs", measured on another kit and taken here as it stands), which is 9 minutes at 45,000 cells. Three such rounds come to 68 minutes with the other steps below. A DRT-1231 stop loses about 10 minutes and the rerun takes 15 (section "asap7, at 20,000 cells and more"), which adds another 16. The tool therefore routes only the ripped nets, in a scratch session in which every other net is held as special wiring. That way 20 changed gates of a 17,000-cell block routed in 22 s (section "ECOs"), about 1 minute when scaled to 45,000 cells. A session over a whole die still costs minutes, since the router loads every tile in its first passes, so each ripped net gets a session of its own shrunk to its window. On the reduced router such a session took 6 s for a short net and 84 s for a net that spans a third of the die, and 20 nets took 5 to 39 s a session and 64 to 96 s in all, six at a time (run record "Reroutes on the reduced router"). At full size each session also reads a DEF about seven times as large. We budget 4 minutes for the call at the 40 nets that ``ripped_nets`` allows, retries included. On the full router the sessions took 2 to 10 minutes each, since each one reads the whole die's DEF and takes its pin access before it routes, and a round of 40 nets ran past 31 minutes, so the full router's run file rips at most six nets a round, one batch of sessions side by side (run record "Cells over the budget on the full router: three attempts", which also gives each step's measured share).
+The aim is under an hour per block. The run file caps a run at three rounds, each round's selection at 40 batches and 500 reviewed candidates, and stops a run that passes 120 minutes. The router call sets the size of a round. A plain ECO ``detailed_route`` costs about 2 minutes per 10,000 cells however small the change (Tool traps between a stock flow and sign-off, section "ECOs", measured on another kit and taken here as it stands), which is 9 minutes at 45,000 cells. Three such rounds come to 68 minutes with the other steps below. A DRT-1231 stop loses about 10 minutes and the rerun takes 15 (section "asap7, at 20,000 cells and more"), which adds another 16. The tool therefore routes only the ripped nets, in a scratch session in which every other net is held as special wiring. That way 20 changed gates of a 17,000-cell block routed in 22 s (section "ECOs"), about 1 minute when scaled to 45,000 cells. A session over a whole die still costs minutes, since the router loads every tile in its first passes, so each ripped net gets a session of its own shrunk to its window. On the reduced router such a session took 6 s for a short net and 84 s for a net that spans a third of the die, and 20 nets took 5 to 39 s a session and 64 to 96 s in all, six at a time (run record "Reroutes on the reduced router"). At full size each session also reads a DEF about seven times as large. We budget 4 minutes for the call at the 40 nets that ``ripped_nets`` allows, retries included. On the full router the sessions took 2 to 10 minutes each, since each one reads the whole die's DEF and takes its pin access before it routes, and a round of 40 nets ran past 31 minutes, so the full router's run file rips at most six nets a round, one batch of sessions side by side (run record "Cells over the budget on the full router: three attempts", which also gives each step's measured share).
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +734,7 @@ The aim is under an hour per block, and the run file caps a run at three rounds 
      - once
      - 2
 
-The setup takes 9 minutes, a round 14, and three rounds with the final write come to 53 minutes, inside the 55-minute cap and the hour. A run uses at most six cores, for the six child runs side by side. These shares are estimates, to be checked against the run time of the first full run.
+The setup takes 9 minutes, a round 14, and three rounds with the final write come to 53 minutes, inside the hour. The safety stop lies at twice the aim, since a full run on four shared cores took 72 minutes, 19 of them in the final proofs (run record "Proofs on the full router"), and a run that reaches the stop writes no edits. A run uses at most six cores, for the six child runs side by side. These shares are estimates, to be checked against the run time of the first full run.
 
 CI
 ~~

@@ -152,9 +152,15 @@ The run file is TOML. An unknown section or key is an error. ``tests/cases/route
    * - ``[limits] rounds``
      - 3
      - rounds of selection and re-timing
+   * - ``[limits] batches``
+     - 40
+     - batches that one round's selection solves at most, large ones and single candidates included
+   * - ``[limits] reviewed``
+     - 500
+     - candidates that one round's selection solves alone for review at most
    * - ``[limits] minutes``
-     - 55
-     - time cap of the run, within which no round is begun that would not fit
+     - 120
+     - safety stop, counted from the start of the run: a run that reaches it writes your input with no edits, says so and exits with code 3
    * - ``[limits] benefit_floor_mv``
      - 0.05
      - selection stops when no batch gains more than this on any worst drop or on the total excess
@@ -234,7 +240,7 @@ The run record "Proof states on the reduced router" follows such a run through t
 Reading the results
 -------------------
 
-``figures.json`` holds, under ``input``, each ``rounds`` entry and ``output``, one entry for each scenario with ``worst_VDD_mv``, ``worst_VSS_mv``, ``worst_instance_mv`` (VDD drop plus VSS rise) and ``cells_over_budget``. A round also gives its candidates, why its selection stopped (``floor`` when no batch passed the benefit floor, ``exhausted`` when no candidate was left to take, ``time`` or ``rounds`` at the selection's own caps, and ``reverted`` for the last timing of reverts with no new selection), its ``worse_endpoints`` and ``worse_figures`` against the input's timing, and its ``reroutes`` (nets ripped and routed, router sessions and seconds, failed nets, dropped candidates). At the top level stand ``shapes``, ``vias``, ``rerouted_nets`` and ``seconds``. Each figure is the tool's own model, built as signoff's solver builds it. The output's figures are those of the last round whose timing held.
+``figures.json`` holds, under ``input``, each ``rounds`` entry and ``output``, one entry for each scenario with ``worst_VDD_mv``, ``worst_VSS_mv``, ``worst_instance_mv`` (VDD drop plus VSS rise) and ``cells_over_budget``. A round also gives its candidates, why its selection stopped (``floor`` when no batch passed the benefit floor, ``exhausted`` when no candidate was left to take, ``batches`` or ``reviewed`` at the selection's caps on work, and ``reverted`` for the last timing of reverts with no new selection), its ``worse_endpoints`` and ``worse_figures`` against the input's timing, and its ``reroutes`` (nets ripped and routed, router sessions and seconds, failed nets, dropped candidates). At the top level stand ``shapes``, ``vias``, ``rerouted_nets``, ``seconds`` and ``stopped``, which is null unless the run reached its safety stop. Each figure is the tool's own model, built as signoff's solver builds it. The output's figures are those of the last round whose timing held.
 
 A hot spot is a group of standard cells over the block budget in some scenario, where cells within one stock grid pitch (5.4 um) of each other form one group. ``hotspots.rpt`` lists them worst first, then the proof of every group still over the budget:
 
@@ -393,14 +399,20 @@ Judge the start the same way, in the same four ``ir`` variants, and compare. ``p
 Run time and cores
 ------------------
 
-On four cores of a loaded machine, the reduced router took 5 minutes in the run above, of which 72 s went to its router sessions, and 3 to 4 minutes with the tool of commit 9fb1ac2, which offered no candidate that needs a reroute. The full router took 36 minutes on 10 shared cores, in two rounds (run record "Tool on the full router"). ``[limits] minutes`` and ``rounds`` cap the selection and re-timing, but not the proofs at the end. With the proofs, the full router took 72 minutes on 4 cores, 19 of them in the proofs (run record "Proofs on the full router").
+On four cores of a loaded machine, the reduced router took 5 minutes in the run above, of which 72 s went to its router sessions, and 3 to 4 minutes with the tool of commit 9fb1ac2, which offered no candidate that needs a reroute. The full router took 36 minutes on 10 shared cores, in two rounds (run record "Tool on the full router"). With the proofs, it took 72 minutes on 4 cores, 19 of them in the proofs (run record "Proofs on the full router").
+
+``[limits] rounds``, ``batches`` and ``reviewed`` bound the work of a run, and with them its time, so the same inputs give the same result on a loaded machine as on an idle one, only later. ``[limits] minutes`` is a safety stop, not a way to make a run shorter. It is checked before each round's selection, between the selection's batches and after each round's router call, but never during extraction, timing or the final proofs. A run that reaches it writes your input with no edits and no proofs, puts a ``stopped`` record into ``figures.json`` and a line that begins ``Stopped:`` at the head of ``hotspots.rpt``, and exits with code 3. The line reads as below, where the step is one of "before the selection", "during the selection" and "after the reroutes"::
+
+   Stopped: the run reached its safety stop of MINUTES minutes after SECONDS s, STEP of round N, so its output is the input with no edits and no proof was built.
+
+Such a run needs a look, since a machine far slower than usual or caps set far too high are the likely causes. To shorten a run, lower ``batches`` or ``reviewed``, which changes the result alike on every machine.
 
 ``PDNAUGMENT_CORES`` sets how many cores the run uses, by default the machine's count up to 12. It sets the selection's worker processes, the threads of extraction (at most four), the router sessions side by side, and the threads shared by the timing and power sessions. Those sessions run six at a time whatever it says, each on one thread below twelve cores, so a run briefly uses six cores while it times. ``bin/pdnaugment`` runs NumPy on one BLAS thread, which is faster for the tool's small dense solves. ``PDNAUGMENT_OPENROAD`` names the ``openroad`` to start.
 
 Error messages
 --------------
 
-Bad or unsupported input stops a command with exit code 2 and one line on standard error that begins ``pdnaugment: error:``. When the checks at the start refuse, the output folder is left as it was, and the input is never written. A child session that fails or times out stops the run with a ``SessionError`` and its traceback (exit code 1), naming the session and its log. That is no fault of your input, so read the log it names. Note that a session of the snapshot, the input checks or the reference timing runs in a scratch folder that is removed when the run stops, so the log that such an error names is gone. For the snapshot, ``openroad -python -no_init -no_splash -exit pdnaugment/odb/export.py INPUT.odb FOLDER`` runs the same export by hand and keeps its output. In the messages below, words in capitals stand for names and paths.
+Bad or unsupported input stops a command with exit code 2 and one line on standard error that begins ``pdnaugment: error:``. A run that reaches its safety stop exits with code 3 (see Run time and cores). When the checks at the start refuse, the output folder is left as it was, and the input is never written. A child session that fails or times out stops the run with a ``SessionError`` and its traceback (exit code 1), naming the session and its log. That is no fault of your input, so read the log it names. Note that a session of the snapshot, the input checks or the reference timing runs in a scratch folder that is removed when the run stops, so the log that such an error names is gone. For the snapshot, ``openroad -python -no_init -no_splash -exit pdnaugment/odb/export.py INPUT.odb FOLDER`` runs the same export by hand and keeps its output. In the messages below, words in capitals stand for names and paths.
 
 Run file
 ~~~~~~~~
@@ -433,7 +445,7 @@ Run file
      - no memory-current file is named
    * - ``run file: layers [...] are not allowed; the tool adds metal on M3 to M7 only``
      - ``[layers] allowed`` names M1, M2, M8, M9 or a layer that does not exist
-   * - ``run file: [limits] rounds and minutes must be positive``, ``[limits] ripped_nets must not be negative``
+   * - ``run file: [limits] rounds and minutes must be positive``, ``[limits] batches must be a positive count, not N``, ``[limits] reviewed must be a positive count, not N``, ``[limits] ripped_nets must not be negative``
      - a limit out of range
    * - ``run file: [output] folder is missing``
      - no run folder is named
