@@ -13,6 +13,7 @@ test: $(UNIT_BLOCK)
 	$(PYTHON) -m pytest -q tests/unit
 
 -include tests/cases/router/router.mk
+-include tests/cases/scratchpad/scratchpad.mk
 -include tests/cases/router/flow/flow.mk
 -include baseline/baseline.mk
 -include tests/e2e/e2e.mk
