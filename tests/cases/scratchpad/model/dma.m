@@ -1,5 +1,6 @@
 -- DMA beat queue of the scratchpad, one core clock cycle a step, with the
 -- DMA side on the rising edges of clk_dma and any grant pattern of the banks.
+-- The core side hands beats and room to the DMA side only at falling edges.
 -- VARIANT 0 is the design. 1 delivers read beats in the order they complete,
 -- 2 raises ready with one free entry, 3 keeps the answers to beats accepted
 -- before a DMA reset, 4 counts a read word done when it is granted.
@@ -49,6 +50,9 @@ var
   bank_stage: array [slot_t] of read_word_t;
   read_stage: array [slot_t] of read_word_t;
   phase: 0..1;
+  out_valid: boolean;
+  out_id: id_t;
+  space: boolean;
 
   -- DMA domain
   dma_in: dma_in_t;
@@ -87,8 +91,16 @@ begin
   undefine queue[e].id;
 end;
 
+procedure clear_out();
+begin
+  out_valid := false;
+  undefine out_id;
+end;
+
 procedure clear_core();
 begin
+  clear_out();
+  space := false;
   for e: entry_t do
     free_entry(e);
   end;
@@ -119,10 +131,10 @@ begin
   return queue[e].valid & forall s: slot_t do queue[e].done[s] endforall;
 end;
 
-procedure deliver(e: entry_t);
+procedure deliver(id: id_t);
 begin
   assert expected_count > 0 "read beat delivered that nobody waits for";
-  assert expected[0] = queue[e].id "read beats delivered out of order";
+  assert expected[0] = id "read beats delivered out of order";
   for i: 0..EXPMAX-1 do
     if i + 1 < expected_count then
       expected[i] := expected[i + 1];
@@ -137,6 +149,7 @@ var total: 0..EXPMAX;
 begin
   total := 0;
   if phase = 1 & dma_in.valid & !dma_in.write then total := total + 1; endif;
+  if out_valid then total := total + 1; endif;
   for e: entry_t do
     if queue[e].valid & !queue[e].write & !queue[e].drop then total := total + 1; endif;
   end;
@@ -226,13 +239,18 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
       end;
     endif;
 
-    -- read beats leave at a rising edge of clk_dma, the oldest beat is freed
+    -- the oldest beat is freed once complete, a read beat only into the
+    -- handoff register, which is loaded at every falling edge of clk_dma
+    if phase = 1 then
+      clear_out();
+    endif;
     if VARIANT = 1 then
       found := false;
       for e2: entry_t do
-        if !found & complete(e2) & !queue[e2].write & !queue[e2].drop & dma_edge & dma_up then
+        if !found & complete(e2) & !queue[e2].write & !queue[e2].drop & phase = 1 & dma_up then
           found := true;
-          deliver(e2);
+          out_valid := true;
+          out_id := queue[e2].id;
           free_entry(e2);
         endif;
       end;
@@ -246,8 +264,9 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
         if queue[e].write | queue[e].drop then
           free_entry(e);
           head := (head + 1) % (2*QUEUE);
-        elsif dma_edge & dma_up then
-          deliver(e);
+        elsif phase = 1 & dma_up & !out_valid then
+          out_valid := true;
+          out_id := queue[e].id;
           free_entry(e);
           head := (head + 1) % (2*QUEUE);
         endif;
@@ -268,9 +287,25 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
       tail := (tail + 1) % (2*QUEUE);
     endif;
 
+    -- room for a beat taken at the next rising edge and for the one that
+    -- ready then lets in
+    if phase = 1 then
+      if VARIANT = 2 then
+        space := core_up & count() < QUEUE;
+      else
+        space := core_up & count() + (ready ? 1 : 0) < QUEUE;
+      endif;
+    endif;
+    if dma_run_hold > 0 then
+      clear_out();
+    endif;
+
     -- DMA side at the rising edge of clk_dma
     if dma_edge then
       if dma_up then
+        if out_valid then
+          deliver(out_id);
+        endif;
         accept := ready & core_up & dma_op != 0;
         if accept then
           dma_in.valid := true;
@@ -285,12 +320,9 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
         else
           clear_dma_in();
         endif;
-        if VARIANT = 2 then
-          ready := core_up & count() < QUEUE;
-        else
-          ready := core_up & count() + (accept ? 1 : 0) < QUEUE;
-        endif;
+        ready := space;
       endif;
+      clear_out();
       if dma_side_hold > 0 then
         dma_side_hold := dma_side_hold - 1;
       endif;
@@ -356,4 +388,4 @@ invariant "wait list matches the live reads"
   core_hold > 0 | dma_run_hold > 0 | expected_count = live_reads();
 
 liveness "traffic drains"
-  !resets_allowed & count() = 0 & expected_count = 0;
+  !resets_allowed & count() = 0 & expected_count = 0 & !out_valid;
