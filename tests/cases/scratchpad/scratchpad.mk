@@ -31,3 +31,29 @@ scratchpad-model: $(SCRATCHPAD_DIR)/model/arbiter.m $(SCRATCHPAD_DIR)/model/dma.
 	  echo "$$name variant $$variant fails as expected: $$(grep -E 'failed|deadlock' $$base.log | head -1 | sed 's/^\s*//')"; \
 	done
 	@echo "scratchpad models: designs pass, rejected variants fail"
+
+# Every run of the design file's bench, as the bench rules run them
+SCRATCHPAD_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/scratchpad.json"))["files"]))')
+SCRATCHPAD_TB := $(SCRATCHPAD_DIR)/tb/scratchpad_tb.sv $(SCRATCHPAD_DIR)/tb/fakeram7_256x32.sv
+SCRATCHPAD_RUNS = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  [print(p + " +period_ns=" + str(d["clocks"][0]["period_ns"])) for p in d["bench"]["plusargs"]]' designs/scratchpad.json
+SCRATCHPAD_SIM_JOBS ?= 4
+
+# The SRAM model's unknown output after an idle edge becomes a random value,
+# and so do registers without a reset, so that neither can pass by luck.
+scratchpad-sim: $(SCRATCHPAD_RTL) $(SCRATCHPAD_TB)
+	mkdir -p $(SCRATCHPAD_BUILD)/sim
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(SCRATCHPAD_SIM_JOBS) --top-module scratchpad_tb \
+	  --x-assign unique --x-initial unique -Mdir $(SCRATCHPAD_BUILD)/sim/obj -o scratchpad_tb \
+	  $(SCRATCHPAD_RTL) $(SCRATCHPAD_TB) > $(SCRATCHPAD_BUILD)/sim/build.log 2>&1 \
+	  || (tail -20 $(SCRATCHPAD_BUILD)/sim/build.log; false)
+	@status=0; $(SCRATCHPAD_RUNS) > $(SCRATCHPAD_BUILD)/sim/runs; \
+	while read -r args; do \
+	  name=$$(echo $$args | cut -d' ' -f1 | sed 's/^+test=//'); \
+	  $(SCRATCHPAD_BUILD)/sim/obj/scratchpad_tb +verilator+rand+reset+2 $$args > $(SCRATCHPAD_BUILD)/sim/$$name.log 2>&1; \
+	  if grep -v '^- ' $(SCRATCHPAD_BUILD)/sim/$$name.log | tail -n 1 | grep -qx "BENCH PASS" \
+	     && ! grep -q "BENCH FAIL" $(SCRATCHPAD_BUILD)/sim/$$name.log; then \
+	    echo "$$args: pass, $$(grep '^FIGURE' $(SCRATCHPAD_BUILD)/sim/$$name.log), $$(grep '^checked' $(SCRATCHPAD_BUILD)/sim/$$name.log)"; \
+	  else echo "$$args: FAIL"; grep "BENCH FAIL" $(SCRATCHPAD_BUILD)/sim/$$name.log | head -5; status=1; fi; \
+	done < $(SCRATCHPAD_BUILD)/sim/runs; \
+	test $$(wc -l < $(SCRATCHPAD_BUILD)/sim/runs) -gt 0 || status=1; exit $$status
