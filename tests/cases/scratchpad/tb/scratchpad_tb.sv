@@ -19,8 +19,9 @@ module scratchpad_tb;
   localparam int SHARED = 5;
   localparam int OWNERS = 6;
 
-  // Two requests can be ahead of a lane's read at its bank queue, each
-  // served within six cycles by the age order, plus three edges to the answer.
+  // A lane's read waits behind at most one earlier request of its lane, each
+  // is served within six cycles of reaching its bank, and the answer takes
+  // three more edges.
   localparam int LATENCY_BOUND = 15;
   // writes accepted this many core cycles before a core reset may be lost
   localparam int RESET_WINDOW = 200;

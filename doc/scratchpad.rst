@@ -1,0 +1,447 @@
+Scratchpad test block
+=====================
+
+The scratchpad block is a 32 KiB banked memory shared by four requester lanes and a DMA port. The lanes issue one-word reads and writes on the core clock, and the DMA master moves four-word beats on ``clk_dma``, a clock at half the core rate that the block makes and gives out at its boundary. A crossbar takes every request to one of 32 single-port SRAM banks (``fakeram7_256x32``), and each bank serves one request a cycle.
+
+The block serves the project as the second full-size test case, with memories taking most of its core. Its second mode moves the hot spots: in mode ``func`` consecutive words are spread over all banks, and in mode ``aux`` they stay in one bank, so the same kind of traffic lands on a few banks only.
+
+Operation
+---------
+
+Each lane has a two-entry request queue. The request at its head goes to its bank and waits there until it is granted, so a lane's requests reach the banks in the order it sent them. Reads are answered on ``lane_rsp_valid`` and ``lane_rsp_data`` a fixed three cycles after the grant, in the order they were accepted, with no backpressure. Writes get no answer.
+
+The DMA unit queues up to four beats. Two slots send the words of the queued beats to the banks: slot 0 takes words 0 and 2 of every beat, slot 1 takes words 1 and 3, each in queue order. A slot may run ahead into later beats while the other waits at a busy bank. A write beat leaves the queue once all its words are granted, and a read beat once all its words are back, always from the head of the queue, so read beats are answered in the order they were accepted. The DMA port has no response backpressure either.
+
+Together the lanes and the two slots make six requesters. Each bank serves the request that reached it first. Requests that reached it in the same cycle are served in requester order: lane 0, 1, 2, 3, then slot 0 and slot 1. A request that waits at a bank is therefore passed by no later arrival, and it is served within six cycles of reaching it.
+
+Each bank has an input register (enable, write, row and data), so a request granted in one cycle is applied by the SRAM at the end of the next. The read data leaves the SRAM one edge later and is steered back to its requester by the bank index that travels with the grant. A lane's read is therefore answered three edges after its grant. When the lane is idle and the bank is free, the grant comes in the cycle after the read is accepted, and the answer is registered at the third edge after the one that accepted it.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - meaning
+     - value
+   * - ``LANES``
+     - requester lanes on the core clock
+     - 4
+   * - ``BANKS``
+     - SRAM banks
+     - 32
+   * - ``BEAT_WORDS``
+     - words in a DMA beat
+     - 4
+   * - ``DMA_QUEUE``
+     - DMA beats queued on the core side
+     - 4
+   * - ``DATA_W``, ``ROWS`` (fixed)
+     - word width and words per bank, set by the macro
+     - 32, 256
+   * - ``ADDR_W`` (derived)
+     - word address width, log2(``BANKS`` x ``ROWS``)
+     - 13
+   * - ``BEAT_ADDR_W`` (derived)
+     - beat address width, ``ADDR_W`` - log2(``BEAT_WORDS``)
+     - 11
+
+The number of DMA slots is fixed at two, which matches the DMA's rate of one beat per ``clk_dma`` cycle, or two words per core cycle. The RTL is read with the slang front end.
+
+Ports
+-----
+
+Lane ``n`` uses bit ``n`` of each one-bit lane port and the ``n``-th field of each wider one (``lane_req_addr[13n+12:13n]``, ``lane_req_data[32n+31:32n]``). Word ``w`` of a beat is bits ``32w+31:32w`` of the DMA data ports, and beat address ``b`` covers words ``4b`` to ``4b+3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``clk_main``
+     - in
+     - 1
+     -
+     - core clock of mode ``func``
+   * - ``clk_aux``
+     - in
+     - 1
+     -
+     - core clock of mode ``aux``
+   * - ``mode``
+     - in
+     - 1
+     - static
+     - 0 selects ``clk_main`` and the interleaved map, 1 selects ``clk_aux`` and the block map
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``rst_dma_n``
+     - in
+     - 1
+     - asynchronous
+     - DMA reset, active low
+   * - ``clk_dma``
+     - out
+     - 1
+     -
+     - the core clock divided by two, which clocks the DMA master
+   * - ``lane_req_valid``
+     - in
+     - 4
+     - core
+     - request offered, one bit per lane
+   * - ``lane_req_ready``
+     - out
+     - 4
+     - core
+     - request taken at this edge if valid
+   * - ``lane_req_write``
+     - in
+     - 4
+     - core
+     - 1 for a write, 0 for a read
+   * - ``lane_req_addr``
+     - in
+     - 4 x 13
+     - core
+     - word address
+   * - ``lane_req_data``
+     - in
+     - 4 x 32
+     - core
+     - write data
+   * - ``lane_rsp_valid``
+     - out
+     - 4
+     - core
+     - read data on ``lane_rsp_data`` for one cycle
+   * - ``lane_rsp_data``
+     - out
+     - 4 x 32
+     - core
+     - read data, in request order per lane
+   * - ``dma_req_valid``
+     - in
+     - 1
+     - ``clk_dma``
+     - beat offered
+   * - ``dma_req_ready``
+     - out
+     - 1
+     - ``clk_dma``
+     - beat taken at this edge if valid
+   * - ``dma_req_write``
+     - in
+     - 1
+     - ``clk_dma``
+     - 1 for a write beat, 0 for a read beat
+   * - ``dma_req_addr``
+     - in
+     - 11
+     - ``clk_dma``
+     - beat address
+   * - ``dma_req_data``
+     - in
+     - 128
+     - ``clk_dma``
+     - write data, word 0 in the low bits
+   * - ``dma_rsp_valid``
+     - out
+     - 1
+     - ``clk_dma``
+     - read beat on ``dma_rsp_data`` for one ``clk_dma`` cycle
+   * - ``dma_rsp_data``
+     - out
+     - 128
+     - ``clk_dma``
+     - read beat, in request order
+
+Lane inputs go into the lane queues' registers through a little logic. ``lane_req_ready`` is decoded from each queue's count register and gated by the core reset, and ``lane_rsp_*`` come straight from registers. DMA inputs go straight into registers on ``clk_dma``. ``dma_rsp_*`` come from registers on ``clk_dma``, and ``dma_req_ready`` is a ``clk_dma`` register gated by the core reset. No path runs from an input port to an output port. ``clk_dma`` is the output of the divider flop.
+
+Address map and bank traffic
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - bank
+     - row
+     - effect
+   * - ``func`` (``mode`` = 0)
+     - ``addr[4:0]``
+     - ``addr[12:5]``
+     - consecutive words in consecutive banks, a DMA beat over four banks
+   * - ``aux`` (``mode`` = 1)
+     - ``addr[12:8]``
+     - ``addr[7:0]``
+     - 256 consecutive words in one bank, a whole DMA beat in one bank
+
+The map is taken from ``mode`` while the core is in reset, because a change of mode needs a core reset for the clock as well. The contents are not carried across a change of mode.
+
+In mode ``aux`` the two slots meet at the same bank for every beat, so the DMA runs at half its rate (a beat every four core cycles). The bench's two workloads keep to the intent of each mode. In ``func`` every requester reads and writes at random over all 32 banks, with a final stretch on four banks. In ``aux`` each requester streams through its own block: lanes 0 and 1 in bank 9, lanes 2 and 3 in bank 22 and the DMA in bank 14, so three banks carry all the traffic.
+
+Ordering and collisions
+-----------------------
+
+The block gives these promises, and no others:
+
+- A lane's reads are answered in the order they were accepted, and every access of a lane sees that lane's earlier writes, since they pass through the lane's queue and its word's bank in order.
+- DMA read beats are answered in the order they were accepted. A DMA access sees the DMA's earlier writes to the same word, because the same word always falls on the same slot.
+- Requests of different requesters to one word take effect in the order the bank serves them: first arrival at the bank first, ties in requester order. For example, if all four lanes write one word in the same cycle from empty queues, lane 3's data stays. If lane 1 reads and lane 2 writes the word in the same cycle, lane 1 reads the old data. If lane 3's write waits at the bank behind lanes 0 and 1 and lane 2's write to the same word arrives a cycle later, lane 2's data stays.
+
+A request reaches its bank in the cycle after the lane accepts it if the lane's queue was empty, so requests accepted in the same cycle by idle lanes meet at the bank in the same cycle.
+
+Clocks and resets
+-----------------
+
+The core clock ``clk_core`` is the output of a glitch-free mux (``clock_mux``) of ``clk_main`` and ``clk_aux``, built like the router's: each side has a rising-edge flop that takes the select and the other side's enable, followed by a falling-edge enable flop. ``mode`` is static in each mode. The mux flops have no reset and settle within three cycles of the slower clock.
+
+``clk_dma`` comes from a flop on ``clk_core`` that toggles every cycle. Its rising edges fall on every other rising edge of ``clk_core``, so the two clocks are synchronous and every path between them is an ordinary one-period path. The core side takes a beat from the DMA side's input register, and loads the handoff registers that the DMA side reads (``out_valid``, ``out_data`` and ``space``), only in the cycle that ends on a falling edge of ``clk_dma``. No register on one side is therefore sampled by the other on the edge where it changes. We chose this because a derived clock's registers would otherwise see the core registers' new values in simulation and their old ones in silicon.
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchroniser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchroniser
+     - clock
+     - input
+     - resets
+   * - ``core_reset``
+     - ``clk_core``
+     - ``rst_core_n``
+     - lane queues, arbiter, bank input registers, read pipeline, DMA queue, handoff registers
+   * - ``dma_run``
+     - ``clk_core``
+     - ``rst_dma_n``
+     - the ``clk_dma`` divider, and it marks queued DMA beats to be dropped
+   * - ``dma_reset``
+     - ``clk_dma``
+     - ``rst_dma_n``
+     - DMA side: input register, ``dma_req_ready`` register, ``dma_rsp_valid``
+
+``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write accepted shortly before the reset may or may not reach its bank. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready`` and ``dma_req_ready`` fall as soon as the reset is asserted, ``lane_rsp_valid`` is low during the reset and ``dma_rsp_valid`` falls at the next rising edge of ``clk_dma``. A beat that the DMA side took just before the reset is dropped with the rest. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the next falling one, because the queue's room is handed over at falling edges.
+
+``rst_dma_n`` alone stops ``clk_dma`` low and clears the DMA side. The lanes carry on. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. A beat that the DMA side took at the last rising edge of ``clk_dma`` before the reset is lost, because the core side queues it only at the falling edge. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, the DMA side leaves reset at the second rising edge of ``clk_dma``, and ``dma_req_ready`` rises at the third (the bench sees it eight core cycles after the pin).
+
+While a reset or its synchroniser holds, the ports behind it take no transfer, since their ready is low.
+
+Clock crossings
+---------------
+
+Instance names are those of the RTL hierarchy under ``scratchpad``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - ``mode``
+     - static port
+     - ``clock_mux.a_sync``, ``clock_mux.b_sync``
+     - synchroniser, static
+   * - ``mode``
+     - static port
+     - ``spread`` (``clk_core``, loaded during the core reset)
+     - static
+   * - ``clock_mux.a_enable``, ``clock_mux.b_enable``
+     - ``clk_main``, ``clk_aux`` (falling edge)
+     - the other side's ``*_sync``
+     - synchroniser, gated by ``mode``
+   * - ``rst_core_n``
+     - port
+     - ``core_reset.stages`` (``clk_core``)
+     - reset
+   * - ``rst_dma_n``
+     - port
+     - ``dma_run.stages`` (``clk_core``), ``dma_reset.stages`` (``clk_dma``)
+     - reset
+   * - ``dma.in_valid``, ``dma.in_write``, ``dma.in_addr``, ``dma.in_data``
+     - ``clk_dma``
+     - ``clk_core`` (DMA queue)
+     - synchronous, taken at falling edges of ``clk_dma``
+   * - ``dma.ready``, ``dma_reset`` output
+     - ``clk_dma``
+     - ``clk_core`` (``dma.space``, delivery)
+     - synchronous, read at falling edges of ``clk_dma``
+   * - ``dma.out_valid``, ``dma.out_data``, ``dma.space``
+     - ``clk_core``, loaded at falling edges of ``clk_dma``
+     - ``clk_dma`` (``dma_rsp_*``, ``dma.ready``)
+     - synchronous
+   * - ``core_reset`` output
+     - ``clk_core``
+     - ``dma_req_ready`` port
+     - gate, asserted asynchronously with the reset
+
+No multicycle or false path is needed within or between ``clk_core`` and ``clk_dma``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - master
+     - use
+   * - ``banks[0].ram`` to ``banks[31].ram``
+     - ``fakeram7_256x32``
+     - one bank each, on ``clk_core``
+
+The 32 macros take 11,008 um2 (343.985 um2 each). The bench uses its own model of the macro (``tests/cases/scratchpad/tb/fakeram7_256x32.sv``), in which a write stores its word where the kit's model ORs it into the old one. As in the kit's model, the output is unknown after an edge with ``ce_in`` low. The bench is built with ``--x-assign unique``, so that a read taken in the wrong cycle returns a random word.
+
+Protocol models
+---------------
+
+The arbitration and the DMA queue were model-checked with rumur before their RTL was written (``make model``, models ``tests/cases/scratchpad/model/arbiter.m`` and ``dma.m``). Both step one core clock cycle at a time. A first model of both together, with data, ran past five minutes at two lanes, two slots and two banks, so it was split in two.
+
+The arbiter model has four requesters (two lanes, two slots) and two banks. Each requester may offer a request to either bank in any cycle in which its previous one is done. It keeps the design's per-pair age bits, and a ghost age counter for each waiting request. It checks that each bank grants exactly one of its requests, that no request is served while one that arrived earlier waits at its bank, or while one that arrived in the same cycle with a lower requester number waits, and that no request waits more than three cycles (the other requesters' count). The age bits are checked to agree with the ghost ages.
+
+The DMA model has a two-beat queue, two slots with one word each, the bank input register and the read cycle of each slot, the DMA side's input, ready and handoff registers, the ``clk_dma`` phase, and the three reset synchronisers. Any pattern of grants is allowed, and the DMA master may offer a read or write beat at any rising edge of ``clk_dma``. Either reset may come at any cycle. The master keeps a list of the read beats it waits for, by a ghost beat number, and clears it on either reset. The model checks that no beat enters a full queue, that every returning read word belongs to a live read beat of the same number and has not returned before, that read beats reach the master in its order, that once both domains run the master waits for exactly the read beats that are still live, and that from every state the traffic can drain once no more resets come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - time
+   * - ``arbiter.m``
+     - 2,373
+     - under 1 s
+   * - ``dma.m``
+     - 181,432
+     - 2 s on 4 threads
+
+Writing the models settled these choices:
+
+- Age order, not fixed order or round-robin. With a fixed order (``arbiter.m`` variant 1), requesters 2 and 3 reach bank 0 together, 2 is served, and its next request to bank 0 wins again over 3, which has waited a cycle. Round-robin (variant 2) fails in four cycles too: after the pointer moves, requester 1 arrives and is served ahead of requester 2, which was already waiting.
+- Read beats leave from the head of the queue only. Delivering any complete beat (``dma.m`` variant 1) answers out of order once the queue indices have wrapped and two complete beats wait for the same falling edge.
+- ``dma_req_ready`` must count the beat that may still be in the DMA side's input register. With ready raised on one free entry (variant 2), a beat taken at one rising edge and another admitted at the next overfill the queue.
+- A DMA reset must drop the answers to queued reads. In variant 3 they are delivered to the master after its reset, and the wait-list check fails.
+- A read word is done when its data is back, not when it is granted. In variant 4 a beat is freed early and its words return to an entry that a new beat owns.
+
+``make model`` runs both models and requires all six rejected variants to fail. The models leave out the data values (the ghost beat numbers stand in for them), the lanes' read path and queues, the map from addresses to banks, and the slots' second word of each beat. The DMA model takes any grant pattern, so the arbiter model's bound is what makes its drain property hold on the RTL.
+
+Testbench
+---------
+
+``tests/cases/scratchpad/tb/scratchpad_tb.sv`` plays the lanes and the DMA master. A reference memory takes every write as the port accepts it. Each read's expected data is taken from the reference when the read is accepted, and the answers are checked in order, per lane and for the DMA. Each requester works on its own words (address bits 7 to 5 name the owner in both maps), so that they all meet at every bank without racing on a word, and the collision run shares words on purpose. Lanes and the DMA offer requests with random gaps and keep an offer until it is taken, and their queues fill behind bank conflicts. Every lane read must be answered within 15 cycles of being accepted: it waits behind at most one earlier request of its lane, each of the two is served within six cycles of reaching its bank, and the answer takes three more edges. At the end of each run every word still known is read back by its owner. During each reset the bench checks that no port behind it is ready or answers. Words whose writes a reset leaves open are not checked until written again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``+test=func``
+     - mode ``func`` on ``clk_main``: the bank-map check, 2,500 cycles of random traffic from every requester over all banks, then 500 cycles on banks 0 to 3
+   * - ``+test=aux``
+     - mode ``aux`` on ``clk_aux``: the bank-map check, then every requester streams through its own block, writing 32 words and reading them back, lanes 0 and 1 in bank 9, lanes 2 and 3 in bank 22, the DMA in bank 14
+   * - ``+test=reset_core``
+     - ``rst_core_n`` alone in mid-traffic, every lane and the DMA offering a write and a read of the same word from the first cycle after the reset, then more traffic
+   * - ``+test=reset_dma``
+     - ``rst_dma_n`` alone while read beats wait at a bank that the lanes keep busy (the run fails if none is outstanding), the DMA offering a beat from the first cycle after, lanes running throughout
+   * - ``+test=collision``
+     - the three cases of the ordering section, each checked by reading the word back, then three lanes keeping one bank busy while the fourth reads from it (arbiter model variants 1 and 2)
+   * - ``+test=dma_order``
+     - DMA read beats held up at banks that the lanes keep busy, then completing together when the lanes stop, 20 times (DMA model variants 1 and 4)
+   * - ``+test=backpressure``
+     - mode ``aux``: the DMA offers a beat every cycle into bank 14 while all lanes hammer it, so the queue fills and ``dma_req_ready`` falls (DMA model variant 2)
+   * - (every run)
+     - prints ``FIGURE cycles N``, the core cycles of the run, and ends on ``BENCH PASS``; a watchdog stops it after 40,000 cycles
+
+The bank-map check offers four reads from idle lanes in one cycle, first to four words of one bank and then to four banks. The first set must come back over four cycles and the second in one, and each set is the other kind under the other map. ``reset_dma`` is the trace of DMA model variant 3.
+
+Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. ``make scratchpad-sim`` builds the bench with Verilator and runs every entry of the design file's ``plusargs``. All seven runs pass together in about 10 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - lane reads checked
+     - DMA words checked
+     - longest lane read
+   * - ``func``
+     - 3,704
+     - 4,090
+     - 2,560
+     - 7
+   * - ``aux``
+     - 3,102
+     - 2,948
+     - 1,536
+     - 7
+   * - ``reset_core``
+     - 2,166
+     - 2,082
+     - 1,300
+     - 7
+   * - ``reset_dma``
+     - 1,990
+     - 2,151
+     - 1,928
+     - 12
+   * - ``collision``
+     - 1,099
+     - 383
+     - 0
+     - 10
+   * - ``dma_order``
+     - 1,916
+     - 588
+     - 2,024
+     - 9
+   * - ``backpressure``
+     - 2,088
+     - 553
+     - 380
+     - 14
+
+We planted faults in copies of the RTL, one at a time, to see that the runs catch them. The rejected variants of the models that have a short form in the RTL were planted, along with faults of the ports' reset behaviour and the map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - result
+   * - fixed requester order without age (arbiter variant 1)
+     - ``collision``, ``backpressure``
+     - both fail (a wrong word read back, a lane read waiting 2,008 cycles)
+   * - ready on one free queue entry (DMA variant 2)
+     - ``backpressure``, ``func``
+     - both fail (an answer with nothing outstanding, wrong beat data)
+   * - no drop on a DMA reset (DMA variant 3)
+     - ``reset_dma``
+     - fails (an answer with nothing outstanding)
+   * - read word done at its grant (DMA variant 4)
+     - ``dma_order``, ``func``
+     - both fail (wrong beat data)
+   * - ``lane_req_ready`` not gated by the core reset
+     - ``reset_core``
+     - fails
+   * - ``dma_req_ready`` not gated by the core reset
+     - ``reset_core``
+     - fails
+   * - map fixed to interleaved, or to blocks
+     - ``aux``, or ``func``
+     - fails in the bank-map check
+
+Round-robin arbitration (arbiter variant 2) and delivery in completion order (DMA variant 1) were not planted, since each needs new state in the RTL. The fixed-order fault passes ``func``, whose random traffic seldom keeps one bank busy long enough, and the first version of ``reset_dma`` passed the no-drop fault because no read beat was outstanding at its reset. That run now holds reads at a busy bank first and fails if it finds none.
+
+Size
+----
+
+Synthesis by the flow's own step (ASAP7, slang front end, flat, ``SYNTH_ARGS = -noabc``, an empty ``ADDER_MAP_FILE``, ``CORNER = WC``, LVT, RVT and SLVT cells, the router's dont-use list) gives 32,493 cells, of which 32 are the macros, 4,035 buffers and 2,972 flip-flops. The standard cells take 3,602 um2 and the macros 11,008 um2. At 65% utilisation of the area left to standard cells the core is about 16,550 um2, of which the macros take 67%, before halos.
+
+Most of the logic is the crossbar. Each bank's input register selects among six requesters' row and data (32 x 41 bits), each requester's read data is a 32-way choice among the banks (6 x 32 bits), and the data inputs of all requesters fan out to all 32 banks, which is where most of the buffers are. The flip-flops sit mainly in the bank input registers (1,344), the DMA queue and its registers (about 1,000) and the lane queues (368). The block is above the planned 25,000 cells.
