@@ -47,7 +47,7 @@ Parameters
      - beat address width, ``ADDR_W`` - log2(``BEAT_WORDS``)
      - 11
 
-The number of DMA slots is fixed at two, which matches the DMA's rate of one beat per ``clk_dma`` cycle, or two words per core cycle. The RTL is read with the slang front end.
+The number of DMA slots is fixed at two, which matches the DMA's rate of one beat per ``clk_dma`` cycle, or two words per core cycle. Write beats flow at that rate. A read beat also holds its queue entry through the SRAM's read cycle and the handoff, so with four entries and every bank free the DMA side takes four read beats in five ``clk_dma`` cycles (the bench measures 20 refusals in 100 offers). A queue of eight would keep up. The RTL is read with the slang front end.
 
 Ports
 -----
@@ -335,7 +335,7 @@ Writing the models settled these choices:
 Testbench
 ---------
 
-``tests/cases/scratchpad/tb/scratchpad_tb.sv`` plays the lanes and the DMA master. A reference memory takes every write as the port accepts it. Each read's expected data is taken from the reference when the read is accepted, and the answers are checked in order, per lane and for the DMA. Each requester works on its own words (address bits 7 to 5 name the owner in both maps), so that they all meet at every bank without racing on a word, and the collision run shares words on purpose. Lanes and the DMA offer requests with random gaps and keep an offer until it is taken, and their queues fill behind bank conflicts. Every lane read must be answered within 15 cycles of being accepted: it waits behind at most one earlier request of its lane, each of the two is served within six cycles of reaching its bank, and the answer takes three more edges. At the end of each run every word still known is read back by its owner. During each reset the bench checks that no port behind it is ready or answers. Words whose writes a reset leaves open are not checked until written again.
+``tests/cases/scratchpad/tb/scratchpad_tb.sv`` plays the lanes and the DMA master. A reference memory takes every write as the port accepts it. Each read's expected data is taken from the reference when the read is accepted, and the answers are checked in order, per lane and for the DMA. Each requester works on its own words (address bits 7 to 5 name the owner in both maps: 0 to 3 for the lanes, 4, 6 and 7 for the DMA), so that they all meet at every bank without racing on a word, and the collision run shares words of owner 5 on purpose. Lanes and the DMA offer requests with random gaps and keep an offer until it is taken, and their queues fill behind bank conflicts. Every lane read must be answered within 15 cycles of being accepted: it waits behind at most one earlier request of its lane, each of the two is served within six cycles of reaching its bank, and the answer takes three more edges. At the end of each run every word still known is read back by its owner. During each reset the bench checks that no port behind it is ready or answers. Words whose writes a reset leaves open are not checked until written again.
 
 .. list-table::
    :header-rows: 1
@@ -343,13 +343,13 @@ Testbench
    * - run
      - what it does
    * - ``+test=func``
-     - mode ``func`` on ``clk_main``: the bank-map check, 2,500 cycles of random traffic from every requester over all banks, then 500 cycles on banks 0 to 3
+     - mode ``func`` on ``clk_main``: the bank-map check, the DMA alone at full rate (no write beat may be refused), 2,500 cycles of random traffic from every requester over all banks, then 500 cycles on banks 0 to 3
    * - ``+test=aux``
      - mode ``aux`` on ``clk_aux``: the bank-map check, then every requester streams through its own block, writing 32 words and reading them back, lanes 0 and 1 in bank 9, lanes 2 and 3 in bank 22, the DMA in bank 14
    * - ``+test=reset_core``
      - ``rst_core_n`` alone in mid-traffic, every lane and the DMA offering a write and a read of the same word from the first cycle after the reset, then more traffic
    * - ``+test=reset_dma``
-     - ``rst_dma_n`` alone while read beats wait at a bank that the lanes keep busy (the run fails if none is outstanding), the DMA offering a beat from the first cycle after, lanes running throughout
+     - mode ``aux`` on ``clk_aux``: random traffic over all banks, then ``rst_dma_n`` alone while read beats wait at a bank that the lanes keep busy (the run fails if none is outstanding), the DMA offering a beat from the first cycle after, lanes running throughout
    * - ``+test=collision``
      - the three cases of the ordering section, each checked by reading the word back, then three lanes keeping one bank busy while the fourth reads from it (arbiter model variants 1 and 2)
    * - ``+test=dma_order``
@@ -372,40 +372,42 @@ Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. 
      - DMA words checked
      - longest lane read
    * - ``func``
-     - 3,704
-     - 4,090
-     - 2,560
+     - 4,632
+     - 6,653
+     - 3,400
      - 7
    * - ``aux``
-     - 3,102
-     - 2,948
-     - 1,536
+     - 3,166
+     - 3,072
+     - 1,532
      - 7
    * - ``reset_core``
-     - 2,166
-     - 2,082
-     - 1,300
+     - 2,290
+     - 3,653
+     - 1,536
      - 7
    * - ``reset_dma``
-     - 1,990
-     - 2,151
-     - 1,928
-     - 12
+     - 2,300
+     - 4,012
+     - 1,692
+     - 14
    * - ``collision``
-     - 1,099
-     - 383
+     - 1,218
+     - 502
      - 0
      - 10
    * - ``dma_order``
-     - 1,916
-     - 588
-     - 2,024
-     - 9
+     - 2,010
+     - 1,234
+     - 2,092
+     - 12
    * - ``backpressure``
-     - 2,088
-     - 553
-     - 380
+     - 2,286
+     - 654
+     - 344
      - 14
+
+The project's sign-off tool was also run on the design file and the bench alone (groups ``design``, ``bench``, ``coverage`` and ``mutants``, with no flow results). All four pass. The runs reach 100% of the RTL's lines and branches. Of 30 mutants drawn over all modules 28 are caught, and of 20 in control logic all 20. The two survivors change only the arbiter's grant for one pair of requesters at different banks, which delays a request but breaks no rule that the bench checks, and one row bit of bank 19's input for one requester, which no run's words set.
 
 We planted faults in copies of the RTL, one at a time, to see that the runs catch them. The rejected variants of the models that have a short form in the RTL were planted, along with faults of the ports' reset behaviour and the map.
 

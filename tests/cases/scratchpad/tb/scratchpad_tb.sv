@@ -15,9 +15,10 @@ module scratchpad_tb;
   localparam int BEAT_ADDR_W = ADDR_W - 2;
   localparam int BEAT_W = BEAT_WORDS * DATA_W;
   localparam int WORDS = 1 << ADDR_W;
-  localparam int DMA = LANES;
   localparam int SHARED = 5;
-  localparam int OWNERS = 6;
+  // An array of queues whose size is not a power of two loses track of its
+  // queues in Verilator 5.046, so these arrays keep four or eight entries.
+  localparam int OWNERS = 8;
 
   // A lane's read waits behind at most one earlier request of its lane, each
   // is served within six cycles of reaching its bank, and the answer takes
@@ -35,7 +36,7 @@ module scratchpad_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("aux_ns=%f", aux_ns));
     void'($value$plusargs("period_ns=%f", main_ns));
-    mode = test == "aux" || test == "backpressure";
+    mode = test == "aux" || test == "backpressure" || test == "reset_dma";
     fork
       forever #(main_ns / 2.0) clk_main = ~clk_main;
       forever #(aux_ns / 2.0) clk_aux = ~clk_aux;
@@ -79,9 +80,13 @@ module scratchpad_tb;
     return mode ? {5'(bank), 3'(owner), 5'(offset)} : {5'(offset), 3'(owner), 5'(bank)};
   endfunction
 
-  // a DMA beat's first word lies in the given bank
+  // A DMA beat's first word lies in the given bank. The DMA owns the words of
+  // owners 4, 6 and 7, so that every beat address bit changes.
   function automatic logic [BEAT_ADDR_W-1:0] beat_address(int bank, int offset);
-    return mode ? {5'(bank), 3'(DMA), 3'(offset)} : {5'(offset), 3'(DMA), 3'(bank / BEAT_WORDS)};
+    int owner;
+    owner = 4 + 2 * $urandom_range(1) + $urandom_range(1);
+    owner = owner == SHARED ? 7 : owner;
+    return mode ? {5'(bank), 3'(owner), 3'(offset)} : {5'(offset), 3'(owner), 3'(bank / BEAT_WORDS)};
   endfunction
 
   // reference memory
@@ -253,6 +258,7 @@ module scratchpad_tb;
   int           dma_bank = 0, dma_step = 0, dma_percent = 70, dma_write_percent = 50;
   int           dma_reads = 0, dma_writes = 0, dma_checked = 0, dma_refused = 0;
   int           dma_written [$];
+  int           dma_write_percent_steps [2] = '{100, 0};
   bit           dma_listed [1 << BEAT_ADDR_W];
 
   function automatic beat_t next_beat();
@@ -271,7 +277,7 @@ module scratchpad_tb;
         if (!beat.write && dma_written.size() > 0 && $urandom_range(9) < 8)
           beat.address = BEAT_ADDR_W'(dma_written[$urandom_range(dma_written.size() - 1)]);
         else
-          beat.address = beat_address(BEAT_WORDS * $urandom_range(7), $urandom_range(31));
+          beat.address = beat_address(mode ? $urandom_range(31) : BEAT_WORDS * $urandom_range(7), $urandom_range(31));
       end
     endcase
     return beat;
@@ -404,6 +410,8 @@ module scratchpad_tb;
       beat.address = BEAT_ADDR_W'(dma_written[index]);
       dma_todo.push_back(beat);
     end
+    $display("read back: %0d lane words, %0d DMA beats", lane_todo[0].size() + lane_todo[1].size()
+             + lane_todo[2].size() + lane_todo[3].size(), dma_todo.size());
     drain("read back");
   endtask
 
@@ -596,6 +604,25 @@ module scratchpad_tb;
     end
   endtask
 
+  // The DMA alone at full rate over all banks: the queue must keep up with
+  // write beats, and read beats are counted.
+  task automatic dma_rate();
+    int refused;
+    dma_pattern = SPREAD;
+    dma_percent = 100;
+    foreach (dma_write_percent_steps[step]) begin
+      dma_write_percent = dma_write_percent_steps[step];
+      refused = dma_refused;
+      core_cycles(200);
+      $display("DMA at full rate, %0d%% writes: %0d of 100 offers refused", dma_write_percent, dma_refused - refused);
+      if (dma_write_percent == 100 && dma_refused != refused)
+        fail("the DMA port refused write beats with every bank free");
+    end
+    drain("dma rate");
+    dma_percent = 70;
+    dma_write_percent = 50;
+  endtask
+
   // tests
   int start_cycle;
   int watchdog_cycles = 40000;
@@ -612,6 +639,7 @@ module scratchpad_tb;
         // mode func on clk_main: every requester over every bank, then a
         // while on four banks only
         probe_banks();
+        dma_rate();
         spread_traffic();
         core_cycles(2500);
         for (int lane = 0; lane < LANES; lane++) begin
