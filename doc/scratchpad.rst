@@ -305,7 +305,7 @@ Protocol models
 
 The arbitration and the DMA queue were model-checked with rumur before their RTL was written (``make model``, models ``tests/cases/scratchpad/model/arbiter.m`` and ``dma.m``). Both step one core clock cycle at a time. A first model of both together, with data, ran past five minutes at two lanes, two slots and two banks, so it was split in two.
 
-The arbiter model has four requesters (two lanes, two slots) and two banks. Each requester may offer a request to either bank in any cycle in which its previous one is done. It keeps the design's per-pair age bits, and a ghost age counter for each waiting request. It checks that each bank grants exactly one of its requests, that no request is served while one that arrived earlier waits at its bank, or while one that arrived in the same cycle with a lower requester number waits, and that no request waits more than three cycles (the other requesters' count). The age bits are checked to agree with the ghost ages.
+The arbiter model has four requesters (two lanes, two slots) and two banks. Each requester may offer a request to either bank in any cycle in which its previous one is done. It keeps the design's per-pair age bits, and a ghost age counter for each waiting request. It checks that each bank grants exactly one of its requests, that no request is served while one that arrived earlier waits at its bank, or while one that arrived in the same cycle with a lower requester number waits, and that no request waits more than three cycles (the other requesters' count). The design's age bits are checked to order the waiting requests totally and to agree with the ghost ages.
 
 The DMA model has a two-beat queue, two slots with one word each, the bank input register and the read cycle of each slot, the DMA side's input, ready and handoff registers, the ``clk_dma`` phase, and the three reset synchronisers. Any pattern of grants is allowed, and the DMA master may offer a read or write beat at any rising edge of ``clk_dma``. Either reset may come at any cycle. The master keeps a list of the read beats it waits for, by a ghost beat number, and clears it on either reset. The model checks that no beat enters a full queue, that every returning read word belongs to a live read beat of the same number and has not returned before, that read beats reach the master in its order, that once both domains run the master waits for exactly the read beats that are still live, and that from every state the traffic can drain once no more resets come.
 
@@ -324,7 +324,7 @@ The DMA model has a two-beat queue, two slots with one word each, the bank input
 
 Writing the models settled these choices:
 
-- Age order, not fixed order or round-robin. With a fixed order (``arbiter.m`` variant 1), requesters 2 and 3 reach bank 0 together, 2 is served, and its next request to bank 0 wins again over 3, which has waited a cycle. Round-robin (variant 2) fails in four cycles too: after the pointer moves, requester 1 arrives and is served ahead of requester 2, which was already waiting.
+- Age order, not fixed order or round-robin. With a fixed order (``arbiter.m`` variant 1), requesters 2 and 3 reach bank 0 together, 2 is served, and its next request to bank 0 wins again over 3, which has waited a cycle. Round-robin (variant 2) fails in three cycles: requester 2 is served at bank 0 and offers there again in the cycle in which requester 3 arrives. The rule serves 2 first and round-robin serves 3, so the outcome of two writes that meet on one word would depend on what the bank served before.
 - Read beats leave from the head of the queue only. Delivering any complete beat (``dma.m`` variant 1) answers out of order once the queue indices have wrapped and two complete beats wait for the same falling edge.
 - ``dma_req_ready`` must count the beat that may still be in the DMA side's input register. With ready raised on one free entry (variant 2), a beat taken at one rising edge and another admitted at the next overfill the queue.
 - A DMA reset must drop the answers to queued reads. In variant 3 they are delivered to the master after its reset, and the wait-list check fails.

@@ -140,8 +140,9 @@ ruleset op0: 0..BANKS; op1: 0..BANKS; op2: 0..BANKS; op3: 0..BANKS do
   end;
 end;
 
--- the age order among waiting requests is total and fits their ages
+-- the design's pair bits order the waiting requests totally, by their ages
 invariant "waiting requests ordered by age"
+  VARIANT != 0 |
   forall i: req_t do forall j: req_t do
     (i != j & waiting[i] & waiting[j]) ->
       (before[i][j] = !before[j][i]
