@@ -268,6 +268,8 @@ For a timing trade-off, ``hotspots.rpt`` gives the worst cell's drop with and wi
 
 The proof states of the groups with unfixable cells are written worst first, one more than the count of unfixable cells under Targets allows (five on the router). Each is the output's change list followed by the proof's candidates, applied to the input, in ``proofs/NAME/changes.jsonl`` and ``augmented.odb`` of the run folder. ``proofs.json`` lists every proof: its cells with their drops in the output and in the proof state, its scenario, the group's worst drop without and with the proof metal and with its allowed part alone, its candidates by kind (free, needing a reroute, refused by the slack guard, over a coupling budget, reverted), and the database where one was written. A proof state is never the tool's output.
 
+The worst group whose cells are a timing trade-off gets its proof state written the same way, as ``proofs/trade1``, so that the judge can show what the refused metal would cost. It is judged by ``ir`` in all four variants like the other states, and also by ``timing`` in both modes, ``frozen`` and ``routing``, and its timing is counted against the start's by the rule under Targets. Where that timing is no worse than the start's, the slack guard and the coupling budgets refused more than they had to.
+
 Judging is outside the tool. Each written proof state is judged by ``ir`` in all four variants, each in a fresh process with its own output folder. The bars script reads those voltage files and lists a cell as unfixable only where it is above the block budget in the output and its judged proof state also leaves it above the budget in some variant. It lists at most the count under Targets, worst first, and every other cell above the budget in the output counts against the bar. The script's output says which proof states were judged and which were not. A proof state whose database lacks candidates of the model's proof state, because their reroutes could not be built, says so in ``proofs.json`` and lists no cell.
 
 Hot spots

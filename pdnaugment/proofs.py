@@ -17,6 +17,7 @@ from .runfile import InputError
 
 INDEX = "proofs.json"
 FOLDER = "proofs"
+TRADES = 1
 
 
 def unfixable_limit(standard_cells):
@@ -65,14 +66,20 @@ def build(run, model, selection, final_ids, extra, reference, rounds, log):
     standard = int(model.standard.sum())
     limit = unfixable_limit(standard)
     written = [proof for proof in proofs if proof.verdict == "unfixable"][:limit + 1]
-    reroute = _reroute_module()
     for number, proof in enumerate(written, 1):
         proof.name = f"proof{number}"
+
+    # The worst trade-off is written too, so that the judge shows what its refused metal costs in timing.
+    trades = [proof for proof in proofs if proof.verdict == "timing"][:TRADES]
+    for number, proof in enumerate(trades, 1):
+        proof.name = f"trade{number}"
+    reroute = _reroute_module()
+    for proof in written + trades:
         _write(run, snapshot, selection, proof, folder / proof.name, reroute, log)
     index = {"budget_mv": run.block_budget_mv, "standard_cells": standard, "unfixable_limit": limit,
              "reroutes": reroute is not None, "proofs": [_entry(proof, model.names) for proof in proofs]}
     (run.output / INDEX).write_text(json.dumps(index, indent=1) + "\n")
-    log(f"{len(proofs)} proofs, {len(written)} proof states written for the judge, in "
+    log(f"{len(proofs)} proofs, {len(written) + len(trades)} proof states written for the judge, in "
         f"{time.monotonic() - started:.0f} s")
     return proofs
 
@@ -224,6 +231,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="proofs", description="The proof states that a run wrote for the judge.")
     parser.add_argument("command", choices=["names"])
     parser.add_argument("index", help="proofs.json or its run folder")
+    parser.add_argument("--verdict", choices=["unfixable", "timing"], help="only the states of proofs with this verdict")
     arguments = parser.parse_args(argv)
     try:
         index = load(arguments.index)
@@ -231,7 +239,7 @@ def main(argv=None):
         print(f"proofs: error: {error}", file=sys.stderr)
         return 2
     for proof in index["proofs"]:
-        if proof.get("database"):
+        if proof.get("database") and arguments.verdict in (None, proof["verdict"]):
             print(proof["name"])
     return 0
 

@@ -123,12 +123,23 @@ $(FULL_OUT)/proofs/%/augmented.gds: $(FULL_OUT)/proofs.json
 $(FULL_PROOF_RUNS)/%/report.json: $(FULL_OUT)/proofs.json
 	$(call full_signoff,$(FULL_PROOF_RUNS)/$*,$(call full_ir_arguments,$(FULL_OUT)/proofs/$(call proof_name,$*)/augmented.odb,$(FULL_OUT)/proofs/$(call proof_name,$*)/augmented.gds,$(call proof_variant,$*)))
 
+# A trade-off state is also judged by timing, frozen and routing, and its timing is counted against the start's.
+$(FULL_PROOF_RUNS)/%-checks/report.json: $(FULL_OUT)/proofs.json
+	$(call full_signoff,$(FULL_PROOF_RUNS)/$*-checks,--only $(FULL_TRADE_CHECKS) -D odb=$(FULL_OUT)/proofs/$*/augmented.odb -D gds=$(FULL_OUT)/proofs/$*/augmented.gds)
+
+$(FULL_PROOF_RUNS)/%-timing.md: $(FULL_PROOF_RUNS)/%-checks/report.json $(FULL_JUDGE)/start-checks/report.json
+	python3 -m pdnaugment.bars --budget-mv $(FULL_BUDGET_MV) --timing $(FULL_JUDGE)/start-checks $(FULL_PROOF_RUNS)/$*-checks --out $@; \
+	  code=$$?; cat $@; test $$code -le 1
+
+FULL_TRADE_CHECKS := timing,frozen,routing
 $(FULL_PROOF_RUNS)/judged.stamp: $(FULL_OUT)/proofs.json
 	names=$$(python3 -m pdnaugment.proofs names $<) || exit 1; \
+	trades=$$(python3 -m pdnaugment.proofs names $< --verdict timing) || exit 1; \
 	if [ -n "$$names" ]; then \
 	  $(MAKE) -j$(FULL_JOBS) $$(for proof in $$names; do echo $(FULL_OUT)/proofs/$$proof/augmented.gds; done) && \
 	  $(MAKE) -j$(FULL_JOBS) $$(for proof in $$names; do for variant in $(FULL_VARIANTS); do \
-	    echo $(FULL_PROOF_RUNS)/$$proof-$$variant/report.json; done; done) || exit 1; \
+	    echo $(FULL_PROOF_RUNS)/$$proof-$$variant/report.json; done; done) \
+	    $$(for proof in $$trades; do echo $(FULL_PROOF_RUNS)/$$proof-timing.md; done) || exit 1; \
 	fi
 	mkdir -p $(dir $@) && touch $@
 

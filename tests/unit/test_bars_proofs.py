@@ -91,6 +91,18 @@ def test_names_lists_the_written_proof_states(tmp_path, capsys):
     assert proofs.main(["names", str(tmp_path / "missing")]) == 2
 
 
+def test_names_by_verdict_gives_the_trade_off_states(tmp_path, capsys):
+    written = index()
+    trade = dict(written["proofs"][0], name="trade1", group=2, verdict="timing",
+                 database="proofs/trade1/augmented.odb")
+    written["proofs"].append(trade)
+    (tmp_path / "proofs.json").write_text(json.dumps(written))
+    assert proofs.main(["names", str(tmp_path), "--verdict", "timing"]) == 0
+    assert capsys.readouterr().out.split() == ["trade1"]
+    assert proofs.main(["names", str(tmp_path)]) == 0
+    assert capsys.readouterr().out.split() == ["proof1", "trade1"]
+
+
 def test_proof_change_list_puts_each_reroute_after_its_candidate(tmp_path):
     # The output's list, then the proof's candidates; a reroute's wiring follows the records of the candidate
     # that ripped its net, and the router's new via definition joins the list's.
