@@ -455,47 +455,70 @@ def again(first):
             "changes": first["changes"], "input_hash": input_hash}
 
 
-@pytest.fixture(scope="module")
-def planted(gcd, first, start):
-    """The first run's list, with two reroute records added, reapplied onto a copy of gcd with plants aimed at
-    five of its candidates."""
-    folder = fresh(FOLDER / "planted")
-    data = block_start(gcd, folder, RELAXED_PERIOD)
-    given = first["given"]
-    candidates = candidates_of(given, start.info)
-    chosen = pick_plants(candidates, start)
-    aimed = {entry[0].name for entry in chosen.values()}
-    bystander = next(name for name in candidates if name not in aimed)
-    renamed, carried = spare_nets(start, 2)
-
-    # the reroutes: the renamed net's on a bystander, another net's on the strap of the taken track
-    odb = folder / "inputs" / "6_final.odb"
-    extra = {bystander: {"type": "reroute", "net": renamed, "candidate": bystander, "wiring": wiring_of(odb, renamed)},
-             chosen["track"][0].name: {"type": "reroute", "net": carried, "candidate": chosen["track"][0].name,
-                                       "wiring": wiring_of(odb, carried)}}
-    changes = write_list(folder / "given.jsonl", with_reroutes(given, extra))
-
-    revised = folder / "inputs" / "revised.odb"
-    plant(odb, revised, *[entry[1] for entry in chosen.values()], f"rename,{renamed},{renamed}_revised")
-    spef = (folder / "inputs" / "6_final.spef").read_text()
-    spef, count = re.subn(rf"^(\*\d+) {re.escape(renamed)}$", rf"\1 {renamed}_revised", spef, count=1, flags=re.M)
-    assert count == 1, f"the SPEF's name map lacks {renamed}"
-    (folder / "inputs" / "revised.spef").write_text(spef)
-    (folder / "inputs" / "memory_currents.csv").write_text("master,zero_ma,upper_ma\nplanted_block_macro,0.0,0.0\n")
+def revised_start(folder, data, plants, memory="", spef_names=()):
+    """Plant the edits on the folder's copy of gcd as the revised start, with the SPEF's names renamed to match;
+    returns the run file, the revised database and its snapshot's contents."""
+    inputs = Path(folder) / "inputs"
+    revised = inputs / "revised.odb"
+    plant(inputs / "6_final.odb", revised, *plants)
+    spef = (inputs / "6_final.spef").read_text()
+    for old, new in spef_names:
+        spef, count = re.subn(rf"^(\*\d+) {re.escape(old)}$", rf"\1 {new}", spef, count=1, flags=re.M)
+        assert count == 1, f"the SPEF's name map lacks {old}"
+    (inputs / "revised.spef").write_text(spef)
+    (inputs / "memory_currents.csv").write_text("master,zero_ma,upper_ma\n" + memory)
     data["design"]["odb"] = "inputs/revised.odb"
     data["design"]["spef"] = "inputs/revised.spef"
     runfile = write_run(folder, data)
-
-    revised_snapshot = fresh(folder / "snapshot")
-    completed = openroad_python(ROOT / "pdnaugment" / "odb" / "export.py", revised, revised_snapshot)
+    snapshot = fresh(Path(folder) / "snapshot")
+    completed = openroad_python(ROOT / "pdnaugment" / "odb" / "export.py", revised, snapshot)
     assert completed.returncode == 0, completed.stdout[-2000:] + completed.stderr[-2000:]
-    revised_info = json.loads((revised_snapshot / "snapshot.json").read_text())
+    return runfile, revised, json.loads((snapshot / "snapshot.json").read_text())
 
+
+@pytest.fixture(scope="module")
+def planted(gcd, first, start):
+    """The first run's list, with a reroute record added to one candidate, reapplied onto a copy of gcd with plants
+    aimed at four of its candidates."""
+    folder = fresh(FOLDER / "planted")
+    data = block_start(gcd, folder, RELAXED_PERIOD)
+    given = first["given"]
+    chosen = pick_plants(candidates_of(given, start.info), start)
+
+    # a reroute of another net on the candidate of the taken track
+    carried = spare_nets(start, 2)[1]
+    owner = chosen["track"][0].name
+    wiring = wiring_of(folder / "inputs" / "6_final.odb", carried)
+    changes = write_list(folder / "given.jsonl", with_reroutes(given, {owner: {
+        "type": "reroute", "net": carried, "candidate": owner, "wiring": wiring}}))
+
+    runfile, revised, info = revised_start(folder, data, [entry[1] for entry in chosen.values()],
+                                           memory="planted_block_macro,0.0,0.0\n")
     revised_hash = sha256(revised)
     result = reapply(runfile, changes)
     return {"result": result, "folder": folder, "runfile": runfile, "odb": revised, "odb_hash": revised_hash,
             "out": folder / "out", "changes": changes, "given": read_list(changes), "chosen": chosen,
-            "bystander": bystander, "renamed": renamed, "carried": carried, "info": revised_info}
+            "carried": carried, "info": info}
+
+
+@pytest.fixture(scope="module")
+def renamed(gcd, first, start):
+    """The first run's list, with a reroute record of a signal net added to one candidate, reapplied onto a copy of
+    gcd in which that net has another name. The first run on gcd reroutes no net: the one reroute that it tries
+    fails the router's checker."""
+    folder = fresh(FOLDER / "renamed")
+    data = block_start(gcd, folder, RELAXED_PERIOD)
+    given = first["given"]
+    net = spare_nets(start, 1)[0]
+    owner = next(iter(candidates_of(given, start.info)))
+    wiring = wiring_of(folder / "inputs" / "6_final.odb", net)
+    changes = write_list(folder / "given.jsonl", with_reroutes(given, {owner: {
+        "type": "reroute", "net": net, "candidate": owner, "wiring": wiring}}))
+    runfile, revised, info = revised_start(folder, data, [f"rename,{net},{net}_revised"],
+                                           spef_names=[(net, f"{net}_revised")])
+    result = reapply(runfile, changes)
+    return {"result": result, "folder": folder, "runfile": runfile, "odb": revised, "out": folder / "out",
+            "changes": changes, "given": read_list(changes), "owner": owner, "net": net, "info": info}
 
 
 @pytest.fixture(scope="module")
@@ -619,10 +642,10 @@ def test_strap_over_a_new_keep_out_is_dropped_with_its_vias(planted):
         assert found[("via", record["id"])] == ("dropped", "candidate_dropped"), found
 
 
-def test_reroute_of_a_renamed_net_is_dropped_and_leaves_its_candidate(planted):
-    rows = finished(planted)
-    found = statuses(rows, planted["bystander"])
-    assert found[("reroute", planted["renamed"])] == ("dropped", "net_gone"), found
+def test_reroute_of_a_renamed_net_is_dropped_and_leaves_its_candidate(renamed):
+    rows = finished(renamed)
+    found = statuses(rows, renamed["owner"])
+    assert found[("reroute", renamed["net"])] == ("dropped", "net_gone"), found
     # its candidate's own metal needs no reroute, so it passes the checks
     assert all(status != "dropped" for key, (status, _) in found.items() if key[0] != "reroute"), found
 
@@ -643,7 +666,7 @@ def test_revised_start_is_read_and_never_written(planted):
 
 # the report and the figures
 
-@pytest.mark.parametrize("case", ["again", "planted"])
+@pytest.mark.parametrize("case", ["again", "planted", "renamed", "tight"])
 def test_reapply_report_and_figures_agree(request, case):
     outcome = request.getfixturevalue(case)
     rows = finished(outcome)
@@ -696,7 +719,7 @@ def test_output_list_holds_the_kept_records_renumbered_ahead(planted):
     assert len(ids) == len(set(ids)), "ids repeat in the output list"
 
 
-@pytest.mark.parametrize("case", ["again", "planted"])
+@pytest.mark.parametrize("case", ["again", "planted", "tight"])
 def test_output_list_replays_onto_a_fresh_copy_with_the_same_shapes(request, case, scratch):
     outcome = request.getfixturevalue(case)
     assert outcome["result"].code == 0, outcome["result"]
