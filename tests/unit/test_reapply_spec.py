@@ -548,6 +548,7 @@ def reapply_figures(case):
 # the very start
 
 def test_reapply_on_its_own_start_keeps_every_record(again):
+    # Mutations caught: a strap that needs three tie points, and a pass more than the checks need.
     rows = finished(again)
     assert rows, "the first run's list has no records"
     assert [row["status"] for row, _ in rows if row["status"] != "kept"] == [], \
@@ -587,6 +588,7 @@ def test_output_list_on_its_own_start_holds_the_given_records(first, again):
 # records dropped by the plants
 
 def test_strap_on_a_taken_track_is_dropped_with_its_vias_and_reroute(planted):
+    # Mutations caught: no free-run check of a strap's track, and vias or reroutes of a dropped strap kept.
     rows = finished(planted)
     candidate = planted["chosen"]["track"][0]
     found = statuses(rows, candidate.name)
@@ -597,6 +599,7 @@ def test_strap_on_a_taken_track_is_dropped_with_its_vias_and_reroute(planted):
 
 
 def test_via_whose_landing_is_gone_is_dropped(planted):
+    # Mutation caught: no check of a direct tie's far end.
     rows = finished(planted)
     candidate = planted["chosen"]["gap"][0]
     found = statuses(rows, candidate.name)
@@ -605,6 +608,7 @@ def test_via_whose_landing_is_gone_is_dropped(planted):
 
 
 def test_strap_left_with_one_tie_is_dropped_with_its_other_via(planted):
+    # Mutations caught: no count of the tie points left, and no check of a direct tie's far end.
     rows = finished(planted)
     candidate = planted["chosen"]["gap"][0]
     found = statuses(rows, candidate.name)
@@ -614,6 +618,7 @@ def test_strap_left_with_one_tie_is_dropped_with_its_other_via(planted):
 
 
 def test_stack_with_a_blocked_landing_is_broken(planted):
+    # Mutations caught: no spacing check of landing pads, and the other vias of a broken stack kept.
     rows = finished(planted)
     candidate, _, at = planted["chosen"]["stack"]
     found = statuses(rows, candidate.name)
@@ -631,6 +636,7 @@ def test_stack_with_a_blocked_landing_is_broken(planted):
 
 
 def test_strap_over_a_new_keep_out_is_dropped_with_its_vias(planted):
+    # Mutations caught: no halo check, and the vias of a dropped strap kept.
     rows = finished(planted)
     macros = [macro for macro in planted["info"]["macros"] if macro["name"] == "planted_keepout"]
     assert macros, "the revised start's snapshot holds no planted block"
@@ -643,6 +649,7 @@ def test_strap_over_a_new_keep_out_is_dropped_with_its_vias(planted):
 
 
 def test_reroute_of_a_renamed_net_is_dropped_and_leaves_its_candidate(renamed):
+    # Mutation caught: a reroute whose net is gone checked as if it were there.
     rows = finished(renamed)
     found = statuses(rows, renamed["owner"])
     assert found[("reroute", renamed["net"])] == ("dropped", "net_gone"), found
@@ -651,6 +658,7 @@ def test_reroute_of_a_renamed_net_is_dropped_and_leaves_its_candidate(renamed):
 
 
 def test_records_that_no_plant_meets_pass_the_checks(planted):
+    # Mutation caught: a halo check that reaches 2 um past the halo.
     rows = finished(planted)
     aimed = {entry[0].name for entry in planted["chosen"].values()}
     wrongly = [(row["line"], row["candidate"], row["reason"]) for row, record in rows
@@ -659,6 +667,7 @@ def test_records_that_no_plant_meets_pass_the_checks(planted):
 
 
 def test_revised_start_is_read_and_never_written(planted):
+    # Mutation caught: a list refused because the input database's hash differs.
     # the revised start's database and run file both differ from the list's header hashes, which are not compared
     assert planted["result"].code == 0, planted["result"]
     assert sha256(planted["odb"]) == planted["odb_hash"], "reapply wrote the revised start"
@@ -668,6 +677,7 @@ def test_revised_start_is_read_and_never_written(planted):
 
 @pytest.mark.parametrize("case", ["again", "planted", "renamed", "tight"])
 def test_reapply_report_and_figures_agree(request, case):
+    # Mutations caught: checked counting the kept records alone, and a reroute's line without its dash.
     outcome = request.getfixturevalue(case)
     rows = finished(outcome)
     figures = reapply_figures(outcome)
@@ -700,6 +710,7 @@ def test_reapply_report_and_figures_agree(request, case):
 
 
 def test_report_heads_name_the_list_and_the_revised_start(planted):
+    # Mutation caught: head lines that name neither file.
     finished(planted)
     heads = [line for line in (planted["out"] / "reapply.rpt").read_text().splitlines() if line.startswith("#")]
     assert any(planted["changes"].name in line for line in heads), heads
@@ -707,6 +718,7 @@ def test_report_heads_name_the_list_and_the_revised_start(planted):
 
 
 def test_output_list_holds_the_kept_records_renumbered_ahead(planted):
+    # Mutation caught: the kept candidates written after those that the method added.
     rows = finished(planted)
     output = read_list(planted["out"] / "changes.jsonl")
     header = output[0][1]
@@ -721,6 +733,7 @@ def test_output_list_holds_the_kept_records_renumbered_ahead(planted):
 
 @pytest.mark.parametrize("case", ["again", "planted", "tight"])
 def test_output_list_replays_onto_a_fresh_copy_with_the_same_shapes(request, case, scratch):
+    # Mutation caught: an output list that lacks one via of the output database.
     outcome = request.getfixturevalue(case)
     assert outcome["result"].code == 0, outcome["result"]
     changes = outcome["out"] / "changes.jsonl"
@@ -733,6 +746,7 @@ def test_output_list_replays_onto_a_fresh_copy_with_the_same_shapes(request, cas
 # re-timing
 
 def test_kept_record_reverted_by_re_timing_shows_as_removed_timing(tight):
+    # Mutation caught: a revert after re-timing reported as a failed reroute.
     rows = finished(tight)
     removed = [(row, record) for row, record in rows if row["status"] == "removed" and row["reason"] == "timing"]
     summary = collections.Counter((row["status"], row["reason"]) for row, _ in rows)
@@ -827,6 +841,9 @@ def refusal_setup(gcd, folder):
 
 @pytest.mark.parametrize("case", sorted(REFUSED))
 def test_list_that_does_not_fit_is_refused_before_writing(gcd, first, scratch, case):
+    # Mutations caught: each case with its own check taken out (design, die, database units, header keys, LEF
+    # hashes, a record's fields, kinds, the order of via definitions). A LEF name that the list does not name is
+    # also caught by the hash check, and is seen to fail once both checks are out.
     runfile, before_output, before_odb = refusal_setup(gcd, scratch)
     records = REFUSED[case]([dict(record) for _, record in json.loads(json.dumps(first["given"]))])
     given = write_list(scratch / "given.jsonl", records)
@@ -837,6 +854,7 @@ def test_list_that_does_not_fit_is_refused_before_writing(gcd, first, scratch, c
 
 @pytest.mark.parametrize("case", ["missing", "not_json"])
 def test_list_that_cannot_be_read_is_refused_before_writing(gcd, first, scratch, case):
+    # Mutations caught: a line that is not JSON skipped, and a missing file left to raise.
     runfile, before_output, before_odb = refusal_setup(gcd, scratch)
     given = scratch / "given.jsonl"
     if case == "not_json":
