@@ -2,6 +2,7 @@
 
 import hashlib
 import json
+import math
 import os
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -18,8 +19,10 @@ FIELDS = {
     "via": ("id", "candidate", "net", "via", "at"),
     "reroute": ("net", "candidate", "wiring"),
 }
-# lists written before version 2.0 lack these
-OPTIONAL = {"header": ("design", "die")}
+# Lists written before version 2.0 lack these, and the list of an output with no edits has no decisions.
+OPTIONAL = {"header": ("design", "die", "decisions")}
+DECISIONS = ("round", "stop", "reverted", "reroute", "tightened", "scenarios", "worst_mv", "excess_mv")
+STOPS = ("floor", "exhausted", "batches", "reviewed", "reverted")
 PAIRS = {"cut_size", "cut_spacing", "enclosure_bottom", "enclosure_top", "at"}
 WIRING = {"path": 2, "point": 2, "point_ext": 3, "via": 1, "tech_via": 1, "rect": 4, "iterm": 2, "bterm": 1,
           "junction": 2, "short": 3, "vwire": 3, "rule": 1}
@@ -86,9 +89,9 @@ def default_lef_folders(odb_path=None):
     return folders
 
 
-def header(dbu, input_odb, lefs, run_file=None, budget_mv=None, design=None, die=None):
-    """The header record: lefs maps each technology and library name to its LEF file, design names the block and
-    die is its die box."""
+def header(dbu, input_odb, lefs, run_file=None, budget_mv=None, design=None, die=None, decisions=None):
+    """The header record: lefs maps each technology and library name to its LEF file, design names the block, die
+    is its die box and decisions holds what the run decided up to the state that the list holds."""
     head = {"type": "header", "format": FORMAT, "dbu": int(dbu), "input_sha256": sha256(input_odb),
             "lef_sha256": {name: sha256(path) for name, path in sorted(lefs.items())},
             "run_sha256": sha256(run_file) if run_file else None, "budget_mv": budget_mv, "tool": __version__}
@@ -96,6 +99,8 @@ def header(dbu, input_odb, lefs, run_file=None, budget_mv=None, design=None, die
         head["design"] = design
     if die is not None:
         head["die"] = [int(value) for value in die]
+    if decisions is not None:
+        head["decisions"] = decisions
     return head
 
 
@@ -225,6 +230,8 @@ def validate(changes, tech_vias=None):
     if "die" in head and not (isinstance(head["die"], list) and len(head["die"]) == 4
                               and all(isinstance(value, int) for value in head["die"])):
         raise ChangeListError("the header's die is not four integers")
+    if "decisions" in head:
+        _decisions(head["decisions"])
     names = set()
     for record in changes.via_defs:
         _fields(record, "via_def")
@@ -280,6 +287,44 @@ def _fields(record, kind):
         if name in ("name", "cut", "bottom", "top", "net", "layer", "via", "candidate") and not (
                 isinstance(value, str) and value):
             raise ChangeListError(f"a {kind} record's {name} is not a name")
+
+
+def _names(value):
+    return isinstance(value, list) and all(isinstance(name, str) and name for name in value)
+
+
+def _decisions(decisions):
+    if not isinstance(decisions, dict):
+        raise ChangeListError("the header's decisions are not a map")
+    if missing := [key for key in DECISIONS if key not in decisions]:
+        raise ChangeListError(f"the header's decisions lack {', '.join(missing)}")
+    if extra := sorted(set(decisions) - set(DECISIONS)):
+        raise ChangeListError(f"the header's decisions have unknown fields {', '.join(extra)}")
+    if not isinstance(decisions["round"], int) or isinstance(decisions["round"], bool) or decisions["round"] < 1:
+        raise ChangeListError("the header's decided round is not a positive integer")
+    if decisions["stop"] not in STOPS:
+        raise ChangeListError(f"the header's decided stop {decisions['stop']!r} is not one of {', '.join(STOPS)}")
+    for key in ("reverted", "reroute", "scenarios"):
+        if not _names(decisions[key]):
+            raise ChangeListError(f"the header's decided {key} is not a list of names")
+    tightened = decisions["tightened"]
+    if not isinstance(tightened, dict) or not all(_number(factor) and 0 < factor <= 1 for factor in tightened.values()):
+        raise ChangeListError("the header's decided tightened is not a map of nets to factors in (0, 1]")
+    count = len(decisions["scenarios"])
+    worst = decisions["worst_mv"]
+    if not isinstance(worst, dict) or not worst or not all(_figures(values, count) for values in worst.values()):
+        raise ChangeListError(f"the header's decided worst_mv is not a map of nets to {count} figures, one for each "
+                              f"scenario")
+    if not _figures(decisions["excess_mv"], count):
+        raise ChangeListError(f"the header's decided excess_mv is not {count} figures, one for each scenario")
+
+
+def _number(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool) and math.isfinite(value)
+
+
+def _figures(values, count):
+    return isinstance(values, list) and len(values) == count and all(_number(value) for value in values)
 
 
 def _wiring(record):
