@@ -549,9 +549,9 @@ def _apply(run, change_path, folder, log):
     return folder / "augmented.odb"
 
 
-def _change_list(run, snapshot, chosen, path, wiring=None):
+def _change_list(run, snapshot, chosen, path, wiring=None, decisions=None):
     head = changes.header(snapshot.dbu, run.odb, _lefs_of(run, snapshot), run.path, run.block_budget_mv,
-                          snapshot.info.get("design"), snapshot.die)
+                          snapshot.info.get("design"), snapshot.die, decisions)
     ids = {candidate.id for candidate in chosen}
     records = wiring.records(ids) if wiring is not None else []
     via_defs, records = changes.candidate_records(chosen, reroutes=records,
@@ -741,9 +741,14 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
                                  expired=expired)
     clock_budgets = _clock_budgets(snapshot, reference, settings.beside_um)
     selection.budgets.update(clock_budgets)
+    if earlier is not None:
+        log(f"reapply: {earlier.decided()}")
+        for net, factor in earlier.tightened().items():
+            selection.tighten([net], factor)
     selection.set_slack(slack)
     if earlier is not None:
-        selection.preset(earlier.ids)
+        selection.preset(earlier.ids, *earlier.refused())
+        log("reapply: " + earlier.judge(selection.short_of(earlier.decisions) if earlier.decisions else []))
     clocks = sum(net["type"] == "CLOCK" for net in snapshot.nets)
     log(f"{len(clock_budgets)} of {clocks} clock nets have slack to spare at their sinks: coupling budgets of "
         f"{min(clock_budgets.values(), default=0):.1f} to {max(clock_budgets.values(), default=0):.1f} um")
@@ -752,11 +757,17 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
     wiring = Reroutes(snapshot)
     if earlier is not None:
         earlier.stand(wiring, selection, offered)
-    for number in range(1, run.limits["rounds"] + 2):
+    last = run.limits["rounds"] + 1
+    for number in range(1, last + 1):
         if expired():
             stopped = _safety_stop(run, log, number, "start")
             break
-        if number <= run.limits["rounds"]:
+        if number == 1 and earlier is not None and earlier.stands:
+            # the earlier run's stop stands on a kept state that is no worse than the one it stopped on
+            result = select.Result(list(selection.chosen), selection.solution, selection.networks,
+                                   list(selection.rounds), earlier.decisions["stop"], [], dict(selection.refused))
+            log(f"round {number}: the kept state, on which the earlier run stopped, with no new selection")
+        elif number < last:
             result = selection.run()
             if result.stop == "minutes":
                 stopped = _safety_stop(run, log, number, "selection")
@@ -779,7 +790,8 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
         if routed is not None:
             result = select.Result(list(selection.chosen), selection.solution, selection.networks, list(selection.rounds),
                                    result.stop, result.proofs, dict(selection.refused))
-        change_path = _change_list(run, snapshot, chosen, folder / "changes.jsonl", wiring)
+        decisions = selection.decisions(number, result.stop, [candidate.id for candidate in chosen])
+        change_path = _change_list(run, snapshot, chosen, folder / "changes.jsonl", wiring, decisions)
         odb_path = _apply(run, change_path, folder, log)
         _, timings, _ = timing.retime(odb_path, modes, _libraries(run), prepared, folder / "retime", Path.cwd(),
                                       reference=reference, guard_ns=run.timing["guard_ns"], jobs=6, cores=CORES)
@@ -803,7 +815,7 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
             culprits = sorted(set(culprits) | set(restoration.reverted))
         # Crossings within the budget can still add up along a path: the nets traced get half the budget.
         selection.tighten(nets)
-        if not culprits or number > run.limits["rounds"]:
+        if not culprits or number == last:
             log("no chosen candidate lies beside a worse path; the state is not accepted" if not culprits else
                 "the state after the last reverts is not accepted either")
             break

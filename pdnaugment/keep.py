@@ -156,6 +156,8 @@ class Kept:
         self.ids = []
         self.reroutes = {}
         self.definitions = {record["name"]: record for record in given.changes.via_defs}
+        self.decisions = given.changes.header.get("decisions")
+        self.stands, self.standing = False, ""
 
         # records by candidate, in the order of the list
         self.order, self.members = [], {}
@@ -665,6 +667,49 @@ class Kept:
             self.candidates.append(candidate)
         self.ids = [candidate.id for candidate in self.candidates]
 
+    # the earlier run's decisions
+
+    def refused(self):
+        """(reverted, dropped for a failed reroute) candidate ids of the earlier run, empty without decisions."""
+        if self.decisions is None:
+            return [], []
+        return list(self.decisions["reverted"]), list(self.decisions["reroute"])
+
+    def tightened(self):
+        """{net: factor} of the coupling budgets that the earlier run's re-timing tightened, for the nets that the
+        revised start still has."""
+        if self.decisions is None:
+            return {}
+        return {net: factor for net, factor in self.decisions["tightened"].items() if net in self.snapshot.net_id}
+
+    def decided(self):
+        """The earlier run's decisions in a sentence, for run.log and reapply.rpt."""
+        decisions = self.decisions
+        if decisions is None:
+            return "the list records no decisions of its run"
+        if decisions["stop"] == "reverted":
+            state = f"is the one that its run timed in round {decisions['round']} after its last reverts"
+        else:
+            state = f"is from round {decisions['round']} of its run, whose selection call ended on {decisions['stop']}"
+        return (f"the list's state {state}; that run reverted {len(decisions['reverted'])} candidates after "
+                f"re-timing, dropped {len(decisions['reroute'])} for a failed reroute and tightened the coupling "
+                f"budgets of {len(decisions['tightened'])} nets ({len(self.tightened())} of them in the revised start)")
+
+    def judge(self, short):
+        """Record whether the earlier run's stop stands, given where the kept state is worse than the list's
+        figures (Selection.short_of), and return that in a sentence."""
+        self.stands = self.decisions is not None and not short
+        if self.decisions is None:
+            self.standing = "the method starts with a selection call, as run does"
+        elif self.stands:
+            self.standing = ("the kept state is nowhere worse than the list's figures by more than the benefit floor, "
+                             "so the earlier run's stop stands and the first round makes no selection")
+        else:
+            self.standing = (f"the kept state is worse than the list's figures ({'; '.join(short[:4])}"
+                             + (f"; {len(short) - 4} more" if len(short) > 4 else "")
+                             + "), so the first round makes a selection call")
+        return self.standing
+
     # the method's side
 
     def join(self, offered, log):
@@ -770,7 +815,8 @@ class Kept:
                  f"# records {records['strap']} straps, {records['via']} vias, {records['reroute']} reroutes; "
                  f"{figures['passes']} passes of the checks",
                  f"# kept {figures['kept']}, dropped {sum(figures['dropped'].values())}, removed "
-                 f"{sum(figures['removed'].values())}; added {figures['added']['candidates']} candidates"]
+                 f"{sum(figures['removed'].values())}; added {figures['added']['candidates']} candidates",
+                 f"# {self.decided()}", f"# {self.standing}"]
         lines += [entry.line_text() for entry in self.entries]
         (Path(folder) / "reapply.rpt").write_text("\n".join(lines) + "\n")
         log(f"reapply: {figures['kept']} records kept, {sum(figures['dropped'].values())} dropped, "

@@ -134,6 +134,8 @@ class Selection:
         self.conflict = self._conflicts(conflicts or {}, conflicts is not None)
         self.refused = {}
         self.reverted, self.removals = {}, 0
+        self.reverted_before = set()
+        self.factors = {}
         self.admitted = set()
         self.chosen = []
         self.budgets, self.tight = {}, set()
@@ -209,7 +211,7 @@ class Selection:
         """Guard the signal nets whose slack in ns is under the guard: refuse every candidate that rips one or
         that alone couples beside_um or more to one, and keep the rest within the budget (see _fits)."""
         for key in self.order:
-            if self.refused.get(key) == "timing" and key not in self.chosen:
+            if self.refused.get(key) == "timing" and key not in self.chosen and key not in self.reverted_before:
                 del self.refused[key]
         self.guarded = {net for net, value in slack.items() if value < self.settings.guard_ns} | self.tight
         for key in self.order:
@@ -233,6 +235,7 @@ class Selection:
         re-timing found worse); the nets stay guarded from then on."""
         for net in nets:
             self.budgets[net] = self._budget(net) * factor
+            self.factors[net] = self.factors.get(net, 1.0) * factor
         self.tight |= set(nets)
         self.guarded |= set(nets)
 
@@ -637,16 +640,62 @@ class Selection:
                  f"excess {1e3 * float(np.sum(after['excess'])):.3f} mV")
         return len(swaps)
 
-    def preset(self, keys):
-        """Take candidates as already chosen, ahead of any batch (the kept records of an earlier change list)."""
+    def preset(self, keys, reverted=(), reroute=()):
+        """Take candidates as already chosen, ahead of any batch (the kept records of an earlier change list), and
+        refuse the candidates that the earlier run reverted after re-timing (for timing) or dropped for a failed
+        reroute. Ids that name no candidate are passed over.
+
+        A revert of the earlier run stays refused for the whole run. Its traced nets come back tightened, but the
+        slack guard would otherwise let it return once the next revert updates the guard."""
         keys = [key for key in keys if key in self.candidates]
         for key in keys:
             self.refused.pop(key, None)
         self.chosen = list(dict.fromkeys(self.chosen + keys))
         self.best = list(self.chosen)
+        chosen = set(self.chosen)
+        reverted = [key for key in reverted if key in self.candidates and key not in chosen]
+        reroute = [key for key in reroute if key in self.candidates and key not in chosen]
+        for key in reverted:
+            self.refused[key] = "timing"
+        self.reverted_before |= set(reverted)
+        for key in reroute:
+            self.refused[key] = "reroute"
         self._solve()
         self._count_coupling()
-        self.log(f"{len(keys)} candidates stand as chosen from the start")
+        self.log(f"{len(keys)} candidates stand as chosen from the start; {len(reverted)} reverted and "
+                 f"{len(reroute)} dropped for a failed reroute by the earlier run are refused")
+
+    def decisions(self, number, stop, kept):
+        """What the run decided up to the current state, whose candidates are the kept ids, made in round number
+        whose selection ended on stop: for the header of that state's change list."""
+        kept = set(kept)
+        figures = self._figures(self.solution)
+        return {"round": number, "stop": stop,
+                "reverted": sorted((set(self.reverted) | self.reverted_before) - kept),
+                "reroute": sorted(key for key, reason in self.refused.items() if reason == "reroute" and key not in kept),
+                "tightened": {net: self.factors[net] for net in sorted(self.factors)},
+                "scenarios": list(self.scenarios),
+                "worst_mv": {net: _millivolts(values) for net, values in sorted(figures["worst_net"].items())},
+                "excess_mv": _millivolts(figures["excess"])}
+
+    def short_of(self, decisions):
+        """Where the current state is worse than the state that decisions record by more than the benefit floor,
+        in the figures that the stop rule weighs (each net's worst drop in each scenario, and the total excess
+        over the internal target), as phrases; empty when it is nowhere worse."""
+        figures = self._figures(self.solution)
+        if decisions["scenarios"] != self.scenarios or sorted(decisions["worst_mv"]) != sorted(figures["worst_net"]):
+            return [f"the scenarios and nets {', '.join(self.scenarios)} and {', '.join(sorted(figures['worst_net']))} "
+                    f"are not the earlier run's"]
+        floor_mv = 1e3 * self.settings.floor_v
+        found = []
+        for net, values in sorted(figures["worst_net"].items()):
+            for scenario, before, now in zip(self.scenarios, decisions["worst_mv"][net], _millivolts(values)):
+                if now - before > floor_mv:
+                    found.append(f"worst {net} drop in {scenario} {now:.3f} mV against {before:.3f} mV")
+        before, now = sum(decisions["excess_mv"]), sum(_millivolts(figures["excess"]))
+        if now - before > floor_mv:
+            found.append(f"excess over the internal target {now:.3f} mV against {before:.3f} mV")
+        return found
 
     def remove(self, keys, reason="timing"):
         """Take chosen candidates out again (a revert after re-timing) and refuse them for reason. Reverts for
@@ -865,7 +914,7 @@ class Selection:
         """free, reroute (its stacks rip nets outside the slack guard), guard (refused by the slack guard),
         coupling (over a coupling budget beside the chosen metal) or reverted (taken out after re-timing)."""
         candidate = self.candidates[key]
-        if key in self.reverted:
+        if key in self.reverted or key in self.reverted_before:
             return "reverted"
         if self.refused.get(key) == "timing" or self._beside(candidate):
             return "guard"
@@ -1038,6 +1087,11 @@ _SHARED = {}
 
 # key of the nets that pending candidates rip, beside the coupled lengths
 RIPS = "\0rips"
+
+
+def _millivolts(values):
+    return [round(1e3 * float(value), 6) for value in np.nan_to_num(np.asarray(values, float), nan=0.0, posinf=0.0,
+                                                                    neginf=0.0)]
 
 
 def _stamp_job(keys):
