@@ -193,7 +193,7 @@ Change list
    * - record
      - fields
    * - ``header``
-     - ``format`` (1), ``dbu``, ``input_sha256`` (the input database), ``lef_sha256`` (a map of each technology and cell LEF that the database was read with), ``run_sha256``, ``budget_mv``, ``tool`` (the version), ``design`` (the block's name) and ``die`` ``[x0, y0, x1, y1]``, which lists written before version 2.0 lack
+     - ``format`` (1), ``dbu``, ``input_sha256`` (the input database), ``lef_sha256`` (a map of each technology and cell LEF that the database was read with), ``run_sha256``, ``budget_mv``, ``tool`` (the version), ``design`` (the block's name) and ``die`` ``[x0, y0, x1, y1]``, which lists written before version 2.0 lack, and ``decisions`` (below), which the list of an output with no edits lacks
    * - ``via_def``
      - ``name``, ``cut`` (cut layer), ``bottom``, ``top`` (layers), ``cut_size`` ``[w, h]``, ``cut_spacing`` ``[x, y]``, ``rows``, ``columns``, ``enclosure_bottom`` ``[x, y]``, ``enclosure_top`` ``[x, y]``
    * - ``strap``
@@ -206,6 +206,30 @@ Change list
 Ids are unique within a file. A candidate's records stand together, so a revert removes them as one. A block via that the router made for a reroute gets a ``via_def`` record of its own, like the run's other via definitions. Each record names its kind in ``type`` (``header``, ``via_def``, ``strap``, ``via`` or ``reroute``).
 
 A reroute's ``wiring`` is a list of steps, each a JSON list: ``["path", layer, wire type]`` starts a path, and ``["junction", step, wire type]`` branches from the point or via of an earlier step, given by its index in the list. ``["short", step, layer, wire type]`` and ``["vwire", step, layer, wire type]`` start shorted and virtual paths. ``["point", x, y]``, ``["point_ext", x, y, extension]``, ``["via", name]`` and ``["tech_via", name]`` follow a path, ``["rect", dx0, dy0, dx1, dy1]`` is a patch on the last point, ``["iterm", instance, pin]`` and ``["bterm", pin]`` connect it, and ``["rule", name]`` after a path gives its non-default rule.
+
+The header's ``decisions`` record what the run decided up to the state that the list holds, so that ``reapply`` can honour them (see Reapplying a change list). They are written with the list of every round, so the output's list carries those of its accepted round. A candidate's id is built from its strap's net, layer, track, span and width, and marks a candidate that rips a net, so an id names the same metal on a revised start. The figures are the model's, built exactly, as the stop rule weighs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - ``round``
+     - the round whose state the list holds
+   * - ``stop``
+     - how that round's selection call ended: ``floor`` (the stop rule), ``exhausted`` (no available candidate gained a thousandth of the floor), ``batches`` or ``reviewed`` (its cap), or ``reverted`` for the state after the last reverts, which no selection followed
+   * - ``reverted``
+     - the candidates that re-timing took out and that are not in the state
+   * - ``reroute``
+     - the candidates dropped because a net that they ripped failed to route or the checker marked them
+   * - ``tightened``
+     - ``{net: factor}`` for each net whose coupling budget re-timing halved, with the product of its halvings
+   * - ``scenarios``
+     - the scenario names, in the order of the figures below
+   * - ``worst_mv``
+     - ``{net: [mV, ...]}``, each supply net's worst drop in each scenario in the state
+   * - ``excess_mv``
+     - the total excess over the internal target of the cells in the objective, in each scenario
 
 ``openroad -python pdnaugment/odb/apply.py INPUT.odb CHANGES FOLDER`` writes ``augmented.odb`` and ``augmented.def`` into the folder. It finds each LEF as ``NAME.lef`` in the platform's ``lef`` folder or beside the database (or takes ``--lef FILE``), checks the header's hashes against the database, the LEF files and the run file (``--run RUNFILE``) and every record against the database, and refuses with exit code 2 before writing anything if one does not fit.
 
@@ -378,7 +402,15 @@ The checks run in passes. Each pass builds the occupancy of the revised start wi
 
 The kept candidates enter the selection as already chosen, and the kept reroutes stand as if routed in an earlier round. Candidates are generated on the revised start as for ``run``, and those that conflict with kept metal are never taken. The router's checker runs over the kept reroutes' windows in the first router call, as it does over restored wiring (step 5). Re-timing may revert a kept candidate with its group like any other, and the selection may swap a kept strap for a wider one on the same track. The output's change list has the revised start's header and holds the kept records, renumbered, under their candidate ids, ahead of what the method added, so that it replays onto a fresh copy of the revised start.
 
-``reapply.rpt`` is written beside ``hotspots.rpt``. Its lines that begin with ``#`` give the change list, the revised start and the counts. Every other line stands for one record of the given list, in the list's order, with fields separated by single spaces::
+The earlier run's ``decisions`` stand in the reapply. The candidates that it reverted after re-timing are refused for the whole of the reapply, even when a later update of the slack guard would let them back, and those that it dropped for a failed reroute are refused as they were. An id whose metal is no longer a candidate on the revised start is passed over. Each net whose coupling budget re-timing tightened starts with that budget and stays under the guard, as it did in the earlier run.
+
+The earlier run's stop stands as well, as long as the kept state gives it no reason to go on. The kept state is solved on the revised start and compared with the header's figures, in the terms of the stop rule. When no scenario's worst drop on either net, and not the total excess over the internal target, is worse than the header's by more than the benefit floor, the first round makes no new selection and times the kept state as it stands. Otherwise the first round makes a selection call from the kept state, as ``run`` does. A list without ``decisions``, such as the list of an output with no edits, holds no state of its run, and the first round then makes a selection call too. The rounds after a revert select as ``run``'s do.
+
+The stop has to stand, because the state where a selection stopped is not a fixed point of the selection. After a cap the call has work left again. After a revert the candidates that conflicted with the reverted ones are free again. Even after the floor the call finds more, since it tests the floor on grafted networks, which read worse than the exact ones. On the synthetic block of ``tests/unit/test_selection_bulk.py``, a call that stopped on the floor at 201 candidates (worst 25.07 mV grafted, 23.98 mV exact) went on to 216 when called again. On the gcd start of ``tests/unit/test_reapply_spec.py``, whose run with one round reverted 91 of its 111 candidates, a selection call from the kept 20 left 10 more after re-timing.
+
+A revised start whose kept state is no worse than the earlier run's state therefore gets no new metal in the first round, even where records were dropped, and one that is worse gets a selection call with the whole of its caps. The output list's ``decisions`` hold the earlier run's refusals and tightened budgets together with the reapply's own, and the figures of the output's state, so that reapplying that list in turn resumes from its state.
+
+``reapply.rpt`` is written beside ``hotspots.rpt``. Its lines that begin with ``#`` give the change list, the revised start, the counts and the earlier run's decisions. Every other line stands for one record of the given list, in the list's order, with fields separated by single spaces::
 
    LINE KIND ID NET CANDIDATE STATUS [REASON [DETAIL]]
 
@@ -412,7 +444,7 @@ The kept candidates enter the selection as already chosen, and the kept reroutes
    * - ``added``
      - ``{"candidates": n, "straps": n, "vias": n, "reroutes": n}`` that the method added beyond the kept records
 
-Reapplying a run's change list onto the very start that it was made on keeps every record and gives the first output's shapes, since the checks are those that the records' candidates passed and the reference timing is the same.
+Reapplying a run's change list onto the very start that it was made on keeps every record and gives the first output's shapes. The checks are those that the records' candidates passed. The kept state's figures are the header's, so the earlier run's stop stands, and the first round times the kept state against the same reference timing as the first run did.
 
 Grid and geometry
 -----------------

@@ -364,6 +364,8 @@ When the block comes back through the stock flow with revised RTL and the same f
 
 The list must come from the same block, die, database units and LEF files, and its header must name the block and its die, which lists written before version 2.0 do not. Every strap, via and reroute of the list is then checked against the revised start by the rules that candidates meet, and each record that fails is dropped with one reason from the specification's fixed list. A dropped reroute puts the revised wiring of its net back, so the checks run again until a pass drops nothing. The records that are left stand as chosen, their reroutes as routed, and the normal method runs from there. It may add metal, and it may revert a kept record after re-timing or swap a kept strap for a wider one, like any other.
 
+The list's header also carries the earlier run's ``decisions``, and reapply honours them. The candidates that the earlier run reverted for timing or dropped for a failed reroute are not offered again, and the nets whose coupling budgets re-timing halved keep the halved budgets. The earlier run's stop stands too, as long as the kept state, solved on the revised start, is nowhere worse than the figures that the header records by more than the benefit floor. The first round then makes no new selection and only times the kept state. Where the kept state is worse, because records were dropped or the revised netlist draws more current, the first round makes a selection call from it, as ``run`` does. The log's two ``reapply: the list's state ...`` and ``reapply: the kept state ...`` lines, which ``reapply.rpt`` repeats among its ``#`` lines, say which. A list without decisions, which an output with no edits writes, always gets a selection call.
+
 ``reapply.rpt`` stands beside ``hotspots.rpt`` and gives one line for each record of the given list:
 
 .. code-block:: text
@@ -374,7 +376,7 @@ The list must come from the same block, die, database units and LEF files, and i
 
 These lines come from the gcd test block, reapplied onto its own start with one strap of an earlier list moved across by one database unit. The fields are the record's line in the given list, its kind, its id, its net and candidate, and ``kept``, ``dropped`` with the check that failed, or ``removed`` with ``timing``, ``reroute`` or ``widened`` for a record that the method took out. ``figures.json`` holds the same counts under ``reapply``. The output change list has the revised start's header and holds the kept records, numbered again, ahead of what the method added, so it replays onto a fresh copy of the revised start.
 
-Reapplied onto the start that it was made on, a list keeps every record, since its records passed the same checks when they were chosen. CI checks this on the reduced router with ``make e2e-reapply``, whose ``tests/e2e/reapply_check.py`` exits with 1 and lists the records when any is not kept. The method still runs afterwards, so where the earlier run stopped on a cap rather than on the benefit floor, or reverted metal for timing, it may add metal again and a re-timing revert may take a kept record out.
+Reapplied onto the start that it was made on, a list keeps every record, since its records passed the same checks when they were chosen, and the earlier run's stop stands, so the output has the first output's shapes. CI checks the records on the reduced router with ``make e2e-reapply``, whose ``tests/e2e/reapply_check.py`` exits with 1 and lists the records when any is not kept.
 
 What the tool never touches
 ---------------------------
@@ -588,6 +590,8 @@ Change lists and replay
      - a reroute does not fit this database's netlist
    * - ``the output PATH would overwrite the input``
      - the replay folder is the input's folder
+   * - ``the header's decisions are not a map``, ``lack ...``, ``have unknown fields ...``, ``the header's decided FIELD is not ...``
+     - the header's ``decisions`` are damaged
    * - ``the change list PATH has no design or die in its header (...)``
      - ``reapply`` needs a list written by version 2.0 or later
    * - ``the change list PATH was made on the block NAME, not on NAME``, ``... on the die [...], not on [...]``, ``... has N database units per micron, the input M``, ``... was made with the LEF files ..., the input was read with ...``

@@ -65,7 +65,7 @@ the start and on the release output.
 ## Known issues
 
 1. Reroutes are built but none has been kept on the full router. At full size each router session reads the whole die's DEF of 51 MB and takes its pin access before it routes its window, so a session took 2 to 10 minutes, and 36 sessions of one round ran for more than 31 minutes. Of the nets tried, nine and then three were left unrouted inside their windows or shorted on M2 (run record "Cells over the budget on the full router: three attempts", attempts 2 and 3). The full router's run file therefore rips at most six nets a round. In the release run, three of its six ripped nets were left unrouted and their five candidates dropped. On the reduced router three nets were rerouted clean at commit 34d1cba (run record "Reroutes on the reduced router"), while at commit 87e939d its one reroute failed with a short on M2. A reroute reverted for timing, and a worse path traced to rerouted wiring beside it, ran only in the unit tests on gcd with planted slowdowns, and the first of those (`tests/unit/test_reroute_loop.py`, the planted detour) failed at commit f393729 with a Metal Spacing marker on M2 from its reroute of net39, the same kind of marker that sank reroutes on both routers. At commit 90238fd the session's guard obstructions keep the routed nets' pins clear and are written before the checker, which now judges real metal only, and the planted detour passes without its expected-failure mark. That fix has run on gcd only. Neither router has been run with it, and a session still reads the whole die.
-2. `reapply`, the netlist-drop command of the second release, has run only on the gcd test block, in `tests/unit/test_reapply.py`: onto its own start it kept all 96 records of a list with one reroute and gave the same shapes, and planted faults (an edited list, or a snapshot of the start with a wire or a macro halo added) drew each of the fifteen drop reasons. It has not run on a revised router start, and CI's `make e2e-reapply` on the reduced router has not run yet. The method runs after the checks, so on a start whose earlier run stopped on a cap rather than on the benefit floor, or reverted metal for timing, it adds metal again, and a re-timing revert may then take a kept record out, which `make e2e-reapply` would report as a failure although every record passed its checks. `e2e-reapply` adds a second tool run to CI, about the first one's 4 minutes on the reduced router.
+2. `reapply`, the netlist-drop command of the second release, has run only on the gcd test block, in `tests/unit/test_reapply.py`: onto its own start it kept all 96 records of a list with one reroute and gave the same shapes, and planted faults (an edited list, or a snapshot of the start with a wire or a macro halo added) drew each of the fifteen drop reasons. It has not run on a revised router start, and CI's `make e2e-reapply` on the reduced router has not run yet. The list's header now records what its run decided, and reapply honours it (specification, "Reapplying a change list"): reverted and reroute-refused candidates stay refused, and the earlier run's stop stands while the kept state is no worse than the recorded figures by more than the benefit floor. Onto its own start a gcd list whose run reverted 91 of 111 candidates now gives the first output's shapes, where a new selection call had added 10 candidates (`tests/unit/test_reapply_spec.py`, 33 of 33). A revised start whose kept state is no worse therefore gets no new metal in its first round, even where records were dropped. `e2e-reapply` adds a second tool run to CI, about the first one's 4 minutes on the reduced router.
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over its 33.9 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
 5. CI runs past its 20-minute aim on a loaded machine. On an idle machine a clean clone of commit 0430550 passed `.ci/run` with an empty HOME in 13.5 minutes on all 15 cores (65.6 processor minutes), under the aim. The unit tests and planted faults now run beside the reduced router's flow. A clean clone of commit d505108 passed `.ci/run` with an empty HOME in 26 minutes on all 15 cores, while a whole-die DRC run held 3 of them, and one of commit 706f6bd in 32 minutes on 5 of the 15 cores of a loaded machine, 24 of them in the reduced router's stock flow and 15.5 in its detailed routing (run record "CI time of the reduced router"). Before, a clean clone of commit 78aca30 passed in 39 minutes, and one of 63709cb in 58 minutes on the same 5 cores. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its detailed routing costs 56 processor minutes, 7.0 per thousand nets, no more than the full block's 7.6, so the reduced configuration holds no cause, and moving global routes off M2 saved nothing. The flow's other stages take about 8 minutes, more than the specification's 6 for the whole flow, so the aim is missed by the flow alone.
