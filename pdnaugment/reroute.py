@@ -8,6 +8,7 @@ from pathlib import Path
 import numpy as np
 
 from . import odb as children
+from .odb import window
 
 class RerouteError(RuntimeError):
     """A router session that could not run at all (no result, a crash, a time-out on every retry)."""
@@ -27,7 +28,8 @@ class Outcome:
     rounds. via_defs holds the change-list via_def records of block vias that the router made. calls counts the
     router's sessions (plans, routes, retries and checks) and seconds the call's wall time. markers lists the
     checker's markers on the nets it judged, retries the session errors that were retried, and checked the nets
-    whose restored wiring the checker covered.
+    whose restored wiring the checker covered. sessions holds each session's figures (its nets, window, status
+    and times), and index_s the time taken to index the round's DEF.
     """
 
     wiring: dict = field(default_factory=dict)
@@ -44,6 +46,8 @@ class Outcome:
     retries: list = field(default_factory=list)
     checked: list = field(default_factory=list)
     beside_net: dict = field(default_factory=dict)
+    sessions: list = field(default_factory=list)
+    index_s: float = 0.0
 
     def records(self):
         """The ``reroute`` records of the rerouted nets, in the order they were routed."""
@@ -119,23 +123,26 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
     """Reroute every net that the chosen candidates rip, on the database at odb_path.
 
     odb_path is the round's database with the chosen straps and vias applied; its DEF must stand beside it
-    (apply.py writes both), since a router session read from the .odb crashes. A plan session first finds each
-    net's window (its pins grown by margin_um). Each net is then routed in a scratch session of its own
-    (pdnaugment/odb/reroute.py), which reads the DEF, shrinks the die to the net's window, holds every other net
-    there as special wiring, blocks the tracks beside the guarded nets with routing obstructions, routes the net
+    (apply.py writes both), since a router session read from the .odb crashes. A plan session reads the .odb
+    once and finds every net's pins box, whose growth by margin_um is the net's window, and the DEF is indexed
+    once (pdnaugment/odb/window.py). Each net is then routed in a scratch session of its own
+    (pdnaugment/odb/reroute.py), which reads a DEF cut to its window, shrinks the die to the window, holds every
+    other net there as special wiring, blocks the tracks beside the guarded nets with routing obstructions, routes the net
     globally and in detail, and runs the router's checker over the window. Nets whose windows meet are routed in
     turns, each on the new wiring of those before it, and the others side by side, up to threads sessions at a
     time. A net with a marker of its own, or left unrouted, fails: the candidates that rip it are dropped, their
     straps and vias are taken out of the later sessions, the net keeps its old wiring, and the nets whose windows
-    meet its own are routed again. A session error such as DRT-1231 is retried with the nets whose pins the error
+    meet its own are routed again. Each failed net's reason (left unrouted, a checker marker with its rule,
+    layer and place, a time-out, a crash or a router error) is logged on one line. A session error such as DRT-1231 is retried with the nets whose pins the error
     names ripped as well, when they are neither guarded nor already routed there, and a group of nets is retried
     in halves. Nothing is written into odb_path: the driver splices the outcome by adding its ``reroute``
     records to the change list and applying it again.
 
     guarded is the set of net names whose neighbouring tracks are blocked and which are never ripped. keep
     {net: steps} is wiring to set in every session before routing. check names nets whose present wiring the
-    checker covers in a session of its own once the routing is done (restored wiring after a revert). lefs are the LEF files that the database was read with, technology first; without them they are
-    found by the names that the database holds. At most max_calls sessions are started, each may take timeout_s,
+    checker covers in a session of its own once the routing is done (restored wiring after a revert). lefs are
+    the LEF files that the database was read with, technology first; without them they are found by the names
+    that the database holds. At most max_calls sessions are started, each may take timeout_s,
     and the detailed router makes at most passes passes. Returns an Outcome; a session that cannot run at all
     raises RerouteError.
     """
@@ -148,26 +155,95 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         raise RerouteError(f"no DEF {def_path} beside the round's database")
     guarded = set(guarded)
     lefs = [str(path) for path in (lefs or _lefs(odb_path, folder))]
-    base = {"def": str(def_path), "lefs": lefs, "guarded": sorted(guarded), "margin_um": margin_um, "passes": passes}
+    base = {"lefs": lefs, "guarded": sorted(guarded), "margin_um": margin_um, "passes": passes}
     keep = dict(keep or {})
     outcome = Outcome()
     active = [candidate for candidate in chosen if candidate.rips]
     extra, removed, done = {}, [], {}
     counter = iter(range(1 << 30))
     budget = {"left": max_calls}
+    plan = {}
+
+    def planned():
+        """Every net's pins box from the round's database, and the index of its DEF, made once for the call."""
+        if plan:
+            return plan
+        nets = sorted(set(ripped_nets(active)) | set(check))
+        result = call("plan", {"plan": True, "odb": str(Path(odb_path).resolve()), "route": nets}, {})
+        outcome.calls += 1
+        if result.get("status") != "ok":
+            raise RerouteError(f"the reroute plan could not read {odb_path}: {result.get('error')}")
+        indexing = time.monotonic()
+        try:
+            die = window.Die(def_path, lefs)
+        except window.WindowError as error:
+            raise RerouteError(str(error)) from error
+        every = result["every"]
+        names = [net for net, box in every.items() if box is not None]
+        plan.update(dbu=result["dbu"], every=every, names=names, die=die, index_s=round(time.monotonic() - indexing, 1),
+                    table=np.array([every[net] for net in names], np.int64).reshape(-1, 4))
+        return plan
+
+    def near_of(part):
+        """The nets whose pins, grown by the margin, meet the windows of the part's nets."""
+        every, names, table = plan["every"], plan["names"], plan["table"]
+        reach = int(2 * margin_um * plan["dbu"])
+        found = {net for net, box in every.items() if box is None}
+        for net in part:
+            box = every.get(net)
+            if box is None or not len(table):
+                continue
+            hit = ((table[:, 0] - reach < box[2]) & (box[0] - reach < table[:, 2])
+                   & (table[:, 1] - reach < box[3]) & (box[1] - reach < table[:, 3]))
+            found.update(names[index] for index in np.flatnonzero(hit).tolist())
+        return sorted(found)
+
+    def window_of(where, part, checking, near, wiring):
+        """Write the session's window DEF: the union of its nets' windows, grown by the margin the session crops
+        to and one micron more, with the held nets whole and the cells of the routed, checked and set nets."""
+        dbu, die = plan["dbu"], plan["die"]
+        found = [plan["every"].get(net) for net in [*part, *checking]]
+        found = np.array([box for box in found if box is not None], np.int64).reshape(-1, 4)
+        grow = int(2 * margin_um * dbu) + dbu
+        if len(found):
+            area = (max(die.die[0], int(found[:, 0].min()) - grow), max(die.die[1], int(found[:, 1].min()) - grow),
+                    min(die.die[2], int(found[:, 2].max()) + grow), min(die.die[3], int(found[:, 3].max()) + grow))
+        else:
+            area = (die.die[0], die.die[1], die.die[0], die.die[1])
+        path = where / "window.def"
+        try:
+            counts = die.write(path, area, whole={*near, *part, *checking}, cells_of={*part, *checking, *wiring})
+        except window.WindowError as error:
+            raise RerouteError(str(error)) from error
+        return path, dict(counts, area=list(area))
 
     def call(name, settings, wiring):
         budget["left"] -= 1
         where = folder / f"{name}{next(counter)}"
         where.mkdir(parents=True, exist_ok=True)
-        settings = dict(base, **settings, wiring=dict(keep, **wiring), folder=str(where), out=str(where / "result.json"),
+        wiring = dict(keep, **wiring)
+        settings = dict(base, **settings, wiring=wiring, folder=str(where), out=str(where / "result.json"),
                         log=str(where / "session.log"))
+        figures = {"session": where.name, "nets": list(settings.get("route", [])) + list(settings.get("check_nets", []))}
+        if not settings.get("plan"):
+            path, figures["window"] = window_of(where, settings.get("route", []), settings.get("check_nets", []),
+                                                settings["near"], wiring)
+            settings["def"] = str(path)
         (where / "settings.json").write_text(json.dumps(settings))
         code = _run(where, timeout_s, settings.get("threads", 1))
         result = where / "result.json"
-        if not result.is_file():
-            return {"status": "failed", "error": f"no result (exit {code}); see {where / 'session.log'}"}
-        return json.loads(result.read_text())
+        if code is None:
+            found = {"status": "timeout", "error": f"the session ran past its {timeout_s:g} s"}
+        elif not result.is_file():
+            found = {"status": "crash", "error": f"exit {code} with no result: {_last_error(where / 'session.log')}"}
+        else:
+            found = json.loads(result.read_text())
+            if found.get("status") == "failed":
+                found["status"] = "crash"
+        figures.update({key: found[key] for key in ("read_s", "route_s", "check_s", "seconds", "held") if key in found})
+        figures["status"] = found.get("status")
+        outcome.sessions.append(figures)
+        return found
 
     def solve(part, wiring):
         """Route nets in one session: (entries {net: entry}, via records, failures {net: reason}, named nets)."""
@@ -178,28 +254,27 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         outcome.calls += 1
         if result.get("status") == "ok":
             nets, bad = result.get("nets", {}), {}
+            dbu = result.get("dbu", 1000)
             for net in part:
                 if not nets.get(net, {}).get("routed"):
-                    bad[net] = "left unrouted"
-            for rule, nets_of, layer, box in result.get("markers", []):
-                outcome.markers.append([rule, nets_of, layer, box])
-                for net in nets_of:
-                    if net in part:
-                        bad.setdefault(net, f"{rule} on {layer} at {box}")
+                    bad[net] = f"left unrouted inside its window {_microns(plan['every'].get(net), dbu, margin_um)}"
+            for net, reason in _marker_reasons(result.get("markers", []), part, dbu).items():
+                bad.setdefault(net, reason)
+            outcome.markers.extend(list(marker) for marker in result.get("markers", []))
             made = {}
             for record in result.get("via_defs", []):
                 if record is None:
                     bad.update({net: "the router made a via without parameters" for net in part})
                 else:
                     made[record["name"]] = record
-            dbu = result.get("dbu", 1000)
             for entry in nets.values():
                 entry["beside_um"] = {other: value / dbu for other, value in entry.get("beside", {}).items()}
             return ({} if bad else {net: nets[net] for net in part}), made, bad, []
         error = str(result.get("error", ""))
-        named = [net for net in result.get("named", []) if net not in guarded and net not in part]
+        named = list(result.get("named", [])) + [plan["die"].pin_net(word) for word in result.get("pins", [])]
+        named = sorted({net for net in named if net is not None and net not in guarded and net not in part})
         outcome.retries.append({"nets": list(part), "error": error[-300:], "named": named})
-        log(f"reroute session over {', '.join(part)} stopped: {error[-160:]}")
+        log(f"reroute session over {', '.join(part)} stopped: {_one_line(error)[-160:]}")
         if named:
             entries, made, bad, more = solve(part + named, wiring)
             return entries, made, bad, named + more
@@ -211,7 +286,8 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
             second = solve(part[half:], dict(wiring, **{net: entry["wiring"] for net, entry in first[0].items()}))
             return ({**first[0], **second[0]} if not second[2] else {}, {**first[1], **second[1]}, second[2],
                     first[3] + second[3])
-        return {}, {}, {part[0]: f"session error: {error[-160:]}"}, []
+        kind = {"timeout": "time-out", "crash": "crash"}.get(result.get("status"), "router error")
+        return {}, {}, {part[0]: f"{kind}: {_one_line(error)[-200:]}"}, []
 
     from concurrent.futures import ThreadPoolExecutor
 
@@ -225,29 +301,9 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         wanted = [net for net in owner if net not in outcome.failed]
         if not wanted:
             break
-        plan = call("plan", {"plan": True, "route": wanted}, {})
-        outcome.calls += 1
-        if plan.get("status") != "ok":
-            raise RerouteError(f"the reroute session could not read {def_path}: {plan.get('error')}")
-        dbu = plan.get("dbu", 1000)
-        boxes = {net: plan["boxes"].get(net) for net in wanted}
-        every = plan.get("every", {})
-        names = [net for net, box in every.items() if box is not None]
-        table = np.array([every[net] for net in names], np.int64).reshape(-1, 4)
-        reach = int(2 * margin_um * dbu)
-
-        def near_of(part):
-            """The nets whose pins, grown by the margin, meet the windows of the part's nets."""
-            found = {net for net, box in every.items() if box is None}
-            for net in part:
-                box = boxes.get(net) or every.get(net)
-                if box is None or not len(table):
-                    continue
-                hit = ((table[:, 0] - reach < box[2]) & (box[0] - reach < table[:, 2])
-                       & (table[:, 1] - reach < box[3]) & (box[1] - reach < table[:, 3]))
-                found.update(names[index] for index in np.flatnonzero(hit).tolist())
-            return sorted(found)
-
+        planned()
+        dbu = plan["dbu"]
+        boxes = {net: plan["every"].get(net) for net in wanted}
         clusters = [sorted(cluster, key=wanted.index) for cluster in _clusters(boxes, int(2 * margin_um * dbu))]
 
         # Each net is routed in a session of its own, shrunk to its window. Nets whose windows meet go in
@@ -314,16 +370,18 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
 
     # restored wiring, checked where no routed cluster covered it
     if check:
-        result = call("check", {"route": [], "check_nets": list(check), "threads": max(1, threads)}, {})
+        planned()
+        result = call("check", {"route": [], "check_nets": list(check), "threads": max(1, threads),
+                                "near": near_of(list(check))}, {})
         outcome.calls += 1
         outcome.checked = list(check)
         if result.get("status") != "ok":
-            raise RerouteError(f"the checker could not run over restored wiring: {result.get('error')}")
-        for rule, nets_of, layer, box in result.get("markers", []):
-            outcome.markers.append([rule, nets_of, layer, box])
-            for net in nets_of:
-                if net in check:
-                    outcome.failed.setdefault(net, f"restored wiring: {rule} on {layer} at {box}")
+            raise RerouteError(f"the checker could not run over restored wiring: {_one_line(str(result.get('error')))}")
+        outcome.markers.extend(list(marker) for marker in result.get("markers", []))
+        for net, reason in _marker_reasons(result.get("markers", []), check, result.get("dbu", 1000)).items():
+            if net not in outcome.failed:
+                outcome.failed[net] = f"restored wiring: {reason}"
+                log(f"reroute check of {net} failed: {outcome.failed[net]}")
 
     # what the new wiring of each standing candidate runs beside
     for candidate in active:
@@ -333,8 +391,45 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
                 lengths[other] = lengths.get(other, 0.0) + value
         if lengths:
             outcome.beside[candidate.id] = lengths
+    outcome.index_s = plan.get("index_s", 0.0)
     outcome.seconds = round(time.monotonic() - started, 1)
     return outcome
+
+
+def _one_line(text):
+    return " ".join(str(text).split())
+
+
+def _microns(box, dbu, margin_um=0.0):
+    """A box in dbu as the text (x0, y0)-(x1, y1) um, grown by margin_um."""
+    if box is None:
+        return "(no pins)"
+    x0, y0, x1, y1 = (value / dbu for value in box)
+    return f"({x0 - margin_um:.3f}, {y0 - margin_um:.3f})-({x1 + margin_um:.3f}, {y1 + margin_um:.3f}) um"
+
+
+def _marker_reasons(markers, nets, dbu):
+    """{net: reason} for the nets among nets that the checker's markers name: the first marker's rule, layer,
+    place and other nets, and how many markers name the net."""
+    found, counts = {}, {}
+    for rule, names, layer, box in markers:
+        for net in names:
+            if net not in nets:
+                continue
+            counts[net] = counts.get(net, 0) + 1
+            if net not in found:
+                others = [other for other in names if other != net]
+                found[net] = f"checker marker {rule} on {layer} at {_microns(box, dbu)}" + (
+                    f" with {', '.join(others)}" if others else "")
+    return {net: reason + (f", {counts[net]} markers in all" if counts[net] > 1 else "") for net, reason in found.items()}
+
+
+def _last_error(log):
+    """The first error line of a session's log, or its last line."""
+    text = Path(log).read_text(errors="replace") if Path(log).is_file() else ""
+    lines = [line.strip() for line in text.splitlines() if line.strip()]
+    errors = [line for line in lines if line.startswith("[ERROR") or "Error:" in line]
+    return errors[0] if errors else lines[-1] if lines else "no output"
 
 
 def _drop(active, failing, outcome):
@@ -396,6 +491,7 @@ def _clusters(boxes, margin):
 
 
 def _run(folder, timeout_s, threads):
+    """Run one session in folder; returns its exit code, or None when it ran past timeout_s."""
     import os
     import subprocess
 
@@ -408,7 +504,7 @@ def _run(folder, timeout_s, threads):
                                   timeout=timeout_s).returncode
         except subprocess.TimeoutExpired:
             stream.write(f"timed out after {timeout_s:g} s\n")
-            return -1
+            return None
 
 
 def _lefs(odb_path, folder):

@@ -1,6 +1,6 @@
-"""Route or check signal nets in a scratch session read from a DEF:
-openroad -python reroute.py SETTINGS.json. The settings name the DEF, its LEF files and the result file; the
-session never writes a database."""
+"""Route or check signal nets in a scratch session read from a window DEF, or plan the sessions from the round's
+database: openroad -python reroute.py SETTINGS.json. The settings name the DEF, its LEF files and the result file;
+the session never writes a database."""
 
 import json
 import re
@@ -424,6 +424,23 @@ def crop(block, area):
     return cells, shapes
 
 
+def plan(settings, result):
+    """Each net's pins box from the round's database: the routed and checked nets', and every signal net's."""
+    started = time.monotonic()
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(settings["odb"]))
+    block = database.getChip().getBlock()
+    names = list(settings.get("route", [])) + list(settings.get("check_nets", []))
+    if missing := [name for name in names if block.findNet(name) is None]:
+        raise RuntimeError(f"no net {', '.join(missing)} in {settings['odb']}")
+    every = {}
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            every[net.getName()] = pins_box(net)
+    result.update(status="ok", boxes={name: pins_box(block.findNet(name)) for name in names}, every=every,
+                  dbu=block.getDbUnitsPerMicron(), seconds=round(time.monotonic() - started, 1))
+
+
 def session(settings, result):
     started = time.monotonic()
     folder = Path(settings["folder"])
@@ -454,14 +471,6 @@ def session(settings, result):
     margin = int(settings.get("margin_um", 2.0) * dbu)
 
     # the windows that the router may use and the checker covers
-    if settings.get("plan"):
-        every = {}
-        for net in block.getNets():
-            if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None:
-                every[net.getName()] = pins_box(net)
-        result.update(status="ok", boxes={name: pins_box(block.findNet(name)) for name in set(names) | checking},
-                      every=every, dbu=dbu, seconds=round(time.monotonic() - started, 1))
-        return
     windows = [grown(box, margin) for box in [pins_box(net) for net in routing]
                + [pins_box(block.findNet(name)) for name in checking] + [tuple(box) for box in settings.get("windows", [])]
                if box is not None]
@@ -532,9 +541,11 @@ def session(settings, result):
             lines = [line for line in (log.read_text(errors="replace").splitlines() if log and log.is_file() else [])
                      if line.startswith("[ERROR")]
             text = "\n".join(lines[-5:] + [str(error)])
-            named = sorted({net for line in lines for word in NAMED_PIN.findall(line) for net in [net_of_pin(block, word)]
-                            if net is not None})
-            result.update(status="error", error=text[-2000:], named=named, seconds=round(time.monotonic() - started, 1))
+            words = {word: net_of_pin(block, word) for line in lines for word in NAMED_PIN.findall(line)}
+            # A pin of a cell outside the window DEF is named back to its net by the driver.
+            result.update(status="error", error=text[-2000:], named=sorted({net for net in words.values() if net}),
+                          pins=sorted(word for word, net in words.items() if net is None),
+                          seconds=round(time.monotonic() - started, 1))
             return
         result["route_s"] = round(time.monotonic() - route_started, 1)
 
@@ -597,7 +608,9 @@ def main(argv):
     out = Path(settings["out"])
     result = {}
     try:
-        if settings.get("names_of"):
+        if settings.get("plan"):
+            plan(settings, result)
+        elif settings.get("names_of"):
             database = odb.dbDatabase.create()
             odb.read_db(database, str(settings["names_of"]))
             result.update(status="ok", names=[database.getTech().getName()] + [lib.getName() for lib in database.getLibs()])
