@@ -376,13 +376,19 @@ def clipped(box, area):
     return (max(box[0], area[0]), max(box[1], area[1]), min(box[2], area[2]), min(box[3], area[3]))
 
 
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
 def crop(block, area):
-    """Shrink the session to area: the die becomes area, and every cell, block pin, obstruction and supply shape
-    that does not lie inside it goes, or is cut to it, so that the router has nothing to load outside."""
+    """Shrink the session to area: the die becomes area, and every block pin, obstruction and supply shape that
+    does not lie inside it goes, or is cut to it, so that the router has nothing to load outside. A cell that
+    reaches area stays whole, since its pins at or across the edge must stand as the router's obstacles, and a
+    macro on a routed net keeps that net's pin."""
     cells = 0
     for inst in list(block.getInsts()):
         box = inst.getBBox()
-        if not inside((box.xMin(), box.yMin(), box.xMax(), box.yMax()), area):
+        if not touches((box.xMin(), box.yMin(), box.xMax(), box.yMax()), area):
             for iterm in inst.getITerms():
                 if iterm.getNet() is not None:
                     GONE[f"{inst.getName()}/{iterm.getMTerm().getName()}"] = iterm.getNet().getName()
