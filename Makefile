@@ -3,14 +3,18 @@ PYTHON ?= python3
 OPENROAD_PYTHON ?= /usr/bin/python3
 export PYTHONPATH := $(CURDIR)
 
-.PHONY: test ci full
+.PHONY: test test-slow ci full
 # the routed gcd block that the database tests read
 UNIT_BLOCK := build/tests/gcd/foreign.odb
 $(UNIT_BLOCK):
 	sh tests/unit/routed_gcd.sh
 
 test: $(UNIT_BLOCK)
-	$(PYTHON) -m pytest -q tests/unit
+	$(PYTHON) -m pytest -q -m "not slow" tests/unit
+
+# the unit tests that run for minutes
+test-slow: $(UNIT_BLOCK)
+	$(PYTHON) -m pytest -q -s -m slow tests/unit
 
 -include tests/cases/router/router.mk
 -include tests/cases/router/flow/flow.mk

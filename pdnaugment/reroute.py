@@ -1,7 +1,9 @@
 """Reroutes of the signal nets that chosen via stacks displace, and their restoration after a revert."""
 
 import json
+import re
 import time
+from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -169,18 +171,25 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         if plan:
             return plan
         nets = sorted(set(ripped_nets(active)) | set(check))
-        result = call("plan", {"plan": True, "odb": str(Path(odb_path).resolve()), "route": nets}, {})
+
+        # The DEF is indexed here while the plan session reads the database.
+        def index():
+            indexing = time.monotonic()
+            return window.Die(def_path, lefs), round(time.monotonic() - indexing, 1)
+
+        with ThreadPoolExecutor(max_workers=1) as pool:
+            indexed = pool.submit(index)
+            result = call("plan", {"plan": True, "odb": str(Path(odb_path).resolve()), "route": nets}, {})
+            try:
+                die, index_s = indexed.result()
+            except window.WindowError as error:
+                raise RerouteError(str(error)) from error
         outcome.calls += 1
         if result.get("status") != "ok":
             raise RerouteError(f"the reroute plan could not read {odb_path}: {result.get('error')}")
-        indexing = time.monotonic()
-        try:
-            die = window.Die(def_path, lefs)
-        except window.WindowError as error:
-            raise RerouteError(str(error)) from error
         every = result["every"]
         names = [net for net, box in every.items() if box is not None]
-        plan.update(dbu=result["dbu"], every=every, names=names, die=die, index_s=round(time.monotonic() - indexing, 1),
+        plan.update(dbu=result["dbu"], every=every, names=names, die=die, index_s=index_s,
                     table=np.array([every[net] for net in names], np.int64).reshape(-1, 4))
         return plan
 
@@ -230,10 +239,12 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
                                                 settings["near"], wiring)
             settings["def"] = str(path)
         (where / "settings.json").write_text(json.dumps(settings))
-        code = _run(where, timeout_s, settings.get("threads", 1))
+        running = time.monotonic()
+        code, fault = _run(where, timeout_s, settings.get("threads", 1))
+        figures["wall_s"] = round(time.monotonic() - running, 1)
         result = where / "result.json"
-        if code is None:
-            found = {"status": "timeout", "error": f"the session ran past its {timeout_s:g} s"}
+        if fault is not None:
+            found = {"status": "timeout" if fault[0] == "time-out" else "crash", "error": fault[1]}
         elif not result.is_file():
             found = {"status": "crash", "error": f"exit {code} with no result: {_last_error(where / 'session.log')}"}
         else:
@@ -288,8 +299,6 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
                     first[3] + second[3])
         kind = {"timeout": "time-out", "crash": "crash"}.get(result.get("status"), "router error")
         return {}, {}, {part[0]: f"{kind}: {_one_line(error)[-200:]}"}, []
-
-    from concurrent.futures import ThreadPoolExecutor
 
     while True:
         rips = ripped_nets(active)
@@ -490,21 +499,50 @@ def _clusters(boxes, margin):
     return list(found.values())
 
 
+FATAL = re.compile(r"^Signal (\d+) received$", re.M)
+
+
 def _run(folder, timeout_s, threads):
-    """Run one session in folder; returns its exit code, or None when it ran past timeout_s."""
+    """Run one session in folder; returns (exit code, fault), where fault is None, ("time-out", text) when the
+    session ran past timeout_s, or ("crash", text) when it received a fatal signal. OpenROAD's handler of such
+    a signal can hang while it prints its stack trace, so the session is stopped as soon as its log shows it."""
     import os
     import subprocess
 
     command = [children.OPENROAD, "-python", "-no_init", "-no_splash", "-exit", "-threads", str(threads),
                str(children.SCRIPTS / "reroute.py"), str(Path(folder) / "settings.json")]
     environment = dict(os.environ, PYTHONPATH=str(children.ROOT))
-    with open(Path(folder) / "session.log", "w") as stream:
+    log = Path(folder) / "session.log"
+    started, seen, tail = time.monotonic(), 0, ""
+    with open(log, "w") as stream:
+        process = subprocess.Popen(command, env=environment, stdout=stream, stderr=subprocess.STDOUT, cwd=folder)
         try:
-            return subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT, cwd=folder,
-                                  timeout=timeout_s).returncode
-        except subprocess.TimeoutExpired:
-            stream.write(f"timed out after {timeout_s:g} s\n")
-            return None
+            while True:
+                try:
+                    return process.wait(timeout=0.5), None
+                except subprocess.TimeoutExpired:
+                    pass
+                with open(log, errors="replace") as reader:
+                    reader.seek(seen)
+                    fresh = reader.read()
+                    seen = reader.tell()
+                tail = (tail + fresh)[-4000:]
+                signal = FATAL.search(tail)
+                if signal:
+                    lines = [line.strip() for line in tail[:signal.start()].splitlines() if line.strip()]
+                    process.kill()
+                    process.wait()
+                    stream.write("stopped after its fatal signal\n")
+                    return process.returncode, ("crash", f"signal {signal.group(1)}" + (f" after {lines[-1]}" if lines else ""))
+                if time.monotonic() - started > timeout_s:
+                    process.kill()
+                    process.wait()
+                    stream.write(f"timed out after {timeout_s:g} s\n")
+                    return process.returncode, ("time-out", f"the session ran past its {timeout_s:g} s")
+        finally:
+            if process.poll() is None:
+                process.kill()
+                process.wait()
 
 
 def _lefs(odb_path, folder):

@@ -24,6 +24,10 @@ if str(ROOT) not in sys.path:
 GCD_PLACES = [BUILD / "gcd", ROOT / "build" / "geometry"]
 
 
+def pytest_configure(config):
+    config.addinivalue_line("markers", "slow: runs for minutes, left out of make test (make test-slow runs it)")
+
+
 def sha256(path):
     return hashlib.sha256(Path(path).read_bytes()).hexdigest()
 

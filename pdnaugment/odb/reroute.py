@@ -381,19 +381,25 @@ def touches(a, b):
 
 
 def crop(block, area):
-    """Shrink the session to area: the die becomes area, and every block pin, obstruction and supply shape that
-    does not lie inside it goes, or is cut to it, so that the router has nothing to load outside. A cell that
-    reaches area stays whole, since its pins at or across the edge must stand as the router's obstacles, and a
-    macro on a routed net keeps that net's pin."""
+    """Shrink the session to area: every block pin, obstruction and supply shape that does not lie inside it
+    goes, or is cut to it, so that the router has nothing to load outside. A cell that reaches area stays whole,
+    since its pins at or across the edge must stand as the router's obstacles, and a macro on a routed net keeps
+    that net's pin. The die becomes area grown to hold those cells, and routing obstructions cover the growth,
+    so that nothing is routed outside area. Returns the counts of cells and shapes taken out and the
+    obstructions made."""
     cells = 0
+    die = list(area)
     for inst in list(block.getInsts()):
         box = inst.getBBox()
-        if not touches((box.xMin(), box.yMin(), box.xMax(), box.yMax()), area):
-            for iterm in inst.getITerms():
-                if iterm.getNet() is not None:
-                    GONE[f"{inst.getName()}/{iterm.getMTerm().getName()}"] = iterm.getNet().getName()
-            odb.dbInst_destroy(inst)
-            cells += 1
+        row = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if touches(row, area):
+            die = [min(die[0], row[0]), min(die[1], row[1]), max(die[2], row[2]), max(die[3], row[3])]
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None:
+                GONE[f"{inst.getName()}/{iterm.getMTerm().getName()}"] = iterm.getNet().getName()
+        odb.dbInst_destroy(inst)
+        cells += 1
     for bterm in block.getBTerms():
         for bpin in list(bterm.getBPins()):
             box = bpin.getBBox()
@@ -426,8 +432,13 @@ def crop(block, area):
                     x1 -= 1
                 if x1 > x0 and y1 > y0:
                     odb.dbSBox_create(swire, layer, x0, y0, x1, y1, kind)
-    block.setDieArea(odb.Rect(*area))
-    return cells, shapes
+    # Cells across the die's edge corrupted the router checker's heap now and then, so the die holds them.
+    block.setDieArea(odb.Rect(*die))
+    tech = block.getDb().getTech()
+    border = [odb.dbObstruction_create(block, layer, *piece) for layer in tech.getLayers()
+              if layer.getType() == "ROUTING" and 2 <= layer.getRoutingLevel() <= 7
+              for piece in subtract(tuple(die), [area])]
+    return cells, shapes, border
 
 
 def plan(settings, result):
@@ -521,7 +532,8 @@ def session(settings, result):
         held += 1
     result["held"] = held
     area = clipped(grown(union(windows), margin), (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
-    result["cropped"] = crop(block, area)
+    cells, shapes, border = crop(block, area)
+    result["cropped"] = [cells, shapes]
     result["area"] = list(area)
     placement = {inst.getName(): (inst.getLocation(), inst.getOrient()) for inst in block.getInsts()}
 
@@ -594,8 +606,9 @@ def session(settings, result):
     for name, lengths in found.items():
         nets[name]["beside"] = lengths
 
-    # The guard obstructions only steer the router, so they go before the checker, which judges real metal.
-    for obstruction in guards:
+    # The guard and border obstructions only steer the router, so they go before the checker, which judges
+    # real metal.
+    for obstruction in guards + border:
         odb.dbObstruction_destroy(obstruction)
 
     # the router's checker over the windows, on the routed nets and those to check

@@ -13,6 +13,7 @@ from conftest import BUILD, ROOT, openroad_python
 from pdnaugment import candidates, changes
 from pdnaugment import odb as children
 from pdnaugment import reroute
+from pdnaugment.odb import window
 from pdnaugment.snapshot import Snapshot
 
 HERE = Path(__file__).resolve().parent
@@ -340,3 +341,126 @@ def test_tracks_beside_a_guarded_net_are_blocked(block):
     assert net in kept.wiring and kept.failed == {}
     assert guarded not in kept.beside.get(candidate.id, {})
     assert beside_rows(block, kept.shapes[net], input_metal(block, guarded), tracks=2) == []
+
+
+# window sessions against the whole die
+
+def rerun(where, def_path, name):
+    """Run a routing session again from its settings, on another DEF; returns its result."""
+    settings = json.loads((Path(where) / "settings.json").read_text())
+    again = Path(where).parent / f"{Path(where).name}_{name}"
+    if again.exists():
+        shutil.rmtree(again)
+    again.mkdir()
+    settings.update({"def": str(def_path), "folder": str(again), "out": str(again / "result.json"),
+                     "log": str(again / "session.log")})
+    (again / "settings.json").write_text(json.dumps(settings))
+    code, fault = reroute._run(again, 300, 1)
+    assert code == 0 and fault is None and (again / "result.json").is_file(), f"the session in {again} failed: {fault or code}"
+    return json.loads((again / "result.json").read_text())
+
+
+def differences(first, second):
+    """What tells two sessions' results apart: status, held nets, obstructions, new wiring and markers."""
+    found = [key for key in ("status", "held", "obstructions", "markers") if first.get(key) != second.get(key)]
+    for net in sorted(set(first.get("nets", {})) | set(second.get("nets", {}))):
+        if first.get("nets", {}).get(net) != second.get("nets", {}).get(net):
+            found.append(f"wiring of {net}")
+    return found
+
+
+def test_window_session_routes_as_the_whole_die(block):
+    # The same sessions, read from the round's whole DEF, give the same wiring, markers and held nets. A window
+    # cut without the held nets' wiring is seen to differ. gcd is small enough that its windows keep nearly
+    # every cell; test_reroute_window cuts a tiled die.
+    folder = block["folder"] / "window"
+    chosen = fitting(block, lambda each: len(each.rips) == 1 and small(block, each.rips[0]), 3)
+    odb = round_database(block, folder, chosen)
+    outcome = route(block, folder, chosen, odb=odb)
+    routed = [each for each in outcome.sessions if each["session"].startswith("route")]
+    assert len(routed) >= 3 and all(each["status"] == "ok" for each in routed), outcome.sessions
+    assert set(outcome.wiring) == {candidate.rips[0] for candidate in chosen}, outcome.failed
+
+    for each in routed:
+        where = folder / "route" / each["session"]
+        cut = json.loads((where / "result.json").read_text())
+        assert cut["held"] > 0
+        whole = rerun(where, odb.with_suffix(".def"), "whole")
+        assert differences(cut, whole) == [], f"{each['session']} differs from the whole die"
+
+    # a bad window: no held wiring
+    where = folder / "route" / routed[0]["session"]
+    settings = json.loads((where / "settings.json").read_text())
+    die = window.Die(odb.with_suffix(".def"), block["lef_list"])
+    die.write(folder / "bare.def", routed[0]["window"]["area"], whole=settings["route"], cells_of=settings["route"])
+    bare = rerun(where, folder / "bare.def", "bare")
+    assert "held" in differences(json.loads((where / "result.json").read_text()), bare)
+
+
+# the reason of each failed net
+
+STALLED_SESSION = """
+import os
+import runpy
+import sys
+import time
+
+import openroad
+
+script, *arguments = sys.argv[1:]
+evaluate = openroad.Design.evalTclString
+
+
+def stalled(design, command, *rest):
+    if command.split()[:1] == ["detailed_route"]:
+        {action}
+    return evaluate(design, command, *rest)
+
+
+openroad.Design.evalTclString = stalled
+sys.argv = [script, *arguments]
+runpy.run_path(script, run_name="__main__")
+"""
+
+
+def stalled_router(folder, monkeypatch, action):
+    """Put a wrapper first on the path whose routing sessions run action in place of the detailed router."""
+    folder = Path(folder)
+    wrapper = folder / "bin" / "openroad"
+    wrapper.parent.mkdir(parents=True, exist_ok=True)
+    session = folder / "bin" / "stalled_session.py"
+    session.write_text(STALLED_SESSION.format(action=action))
+    wrapper.write_text(WRAPPER.format(python=sys.executable, session=str(session), openroad=shutil.which("openroad")))
+    wrapper.chmod(wrapper.stat().st_mode | stat.S_IEXEC)
+    monkeypatch.setenv("PATH", f"{wrapper.parent}{os.pathsep}{os.environ['PATH']}")
+    monkeypatch.delenv("PDNAUGMENT_OPENROAD", raising=False)
+    monkeypatch.setattr(children, "OPENROAD", str(wrapper))
+
+
+@pytest.mark.parametrize("kind, action, reason", [
+    ("timeout", "time.sleep(120)", r"time-out: the session ran past its 20 s"),
+    ("crash", "os.abort()", r"crash: (signal 6|exit -6 with no result)\b.*"),
+])
+def test_failed_net_reason_is_logged_on_one_line(block, monkeypatch, kind, action, reason):
+    folder = block["folder"] / f"reason_{kind}"
+    folder.mkdir(parents=True, exist_ok=True)
+    candidate = near_pair(block)[0]
+    net = candidate.rips[0]
+    odb = round_database(block, folder, [candidate])
+    stalled_router(folder, monkeypatch, action)
+    lines = []
+    outcome = route(block, folder, [candidate], odb=odb, timeout_s=20.0, log=lines.append)
+    monkeypatch.undo()
+
+    assert re.fullmatch(reason, outcome.failed.get(net, "")), outcome.failed
+    assert outcome.dropped == [candidate.id]
+    failed = [line for line in lines if line.startswith(f"reroute of {net} failed: ")]
+    assert len(failed) == 1 and "\n" not in failed[0] and re.fullmatch(reason, failed[0].split(": ", 1)[1]), lines
+
+
+def test_marker_reason_names_rule_layer_place_and_other_nets():
+    markers = [["Short", ["_050_", "_046_"], "M2", [1000, 2000, 1100, 2050]],
+               ["Metal Spacing", ["_046_"], "M3", [3000, 3000, 3040, 3020]],
+               ["Short", ["_050_", "_077_"], "M4", [0, 0, 10, 10]]]
+    found = reroute._marker_reasons(markers, ["_046_"], 1000)
+    assert found == {"_046_": "checker marker Short on M2 at (1.000, 2.000)-(1.100, 2.050) um with _050_, 2 markers in all"}
