@@ -331,7 +331,27 @@ The judge decides. Each written proof state is judged by ``ir`` in all four vari
 Reroutes
 --------
 
-A chosen via stack may need a track that an ordinary signal net holds. The tool then rips that net and routes it again, each net in a scratch router session of its own, shrunk to the net's window, with every other net held as it is and the tracks beside guarded nets blocked. A net that cannot be routed clean keeps its old wiring, and the candidates that ripped it are dropped. Clock, dont-touch and named nets, and nets under the slack guard, are never ripped. Each rerouted net's whole new wiring goes into the change list as a ``reroute`` record of the candidate that ripped it, and a revert after re-timing takes a reroute back with its stack. On the reduced router 2,107 of 7,199 candidates need a reroute. ``[limits] ripped_nets`` caps the nets ripped in one round, which keeps the router's share of a round small. The log's ``reroute of NET failed: ...`` and ``reroutes: ...`` lines and the round's ``reroutes`` figures say what happened, and each router session keeps its files in ``work/roundN/reroute/``.
+A chosen via stack may need a track that an ordinary signal net holds. The tool then rips that net and routes it again, each net in a scratch router session of its own, shrunk to the net's window, with every other net held as it is and the tracks beside guarded nets blocked. A net that cannot be routed clean keeps its old wiring, and the candidates that ripped it are dropped. Clock, dont-touch and named nets, and nets under the slack guard, are never ripped. Each rerouted net's whole new wiring goes into the change list as a ``reroute`` record of the candidate that ripped it, and a revert after re-timing takes a reroute back with its stack. On the reduced router 2,107 of 7,199 candidates need a reroute. ``[limits] ripped_nets`` caps the nets ripped in one round, which keeps the router's share of a round small. The log's ``reroute of NET failed: ...`` and ``reroutes: ...`` lines and the round's ``reroutes`` figures say what happened, and each router session keeps its files in ``work/roundN/reroute/``, among them the ``window.def`` that it read.
+
+Each failed net gets one line, and its reason is one of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - ``left unrouted inside its window (X0, Y0)-(X1, Y1) um``
+     - the router gave the net no wiring in its window
+   * - ``checker marker RULE on LAYER at (X0, Y0)-(X1, Y1) um with NETS, N markers in all``
+     - the router's checker found the first of N markers on the net's new wiring, against the nets named
+   * - ``time-out: the session ran past its 300 s``
+     - the session was stopped at its time limit
+   * - ``crash: signal N after LINE`` or ``crash: exit N with no result: LINE``
+     - OpenROAD died, and LINE is the last it printed
+   * - ``router error: MESSAGE``
+     - the router stopped with an error, such as DRT-1231, even once retried
+   * - ``restored wiring: ...``
+     - a net put back on its input wiring after a revert fails the checker (``reroute check of NET failed``)
 
 Replay
 ------
@@ -609,7 +629,7 @@ A session error ends in a traceback whose last line is ``pdnaugment.session.Sess
 Reroutes, proofs and bars
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reroute that cannot run stops the run with a traceback ending in ``pdnaugment.reroute.RerouteError``, such as ``no DEF PATH beside the round's database``, ``the reroute session could not read PATH: ...``, ``the checker could not run over restored wiring: ...`` or ``cannot read the library names of PATH; see LOG``. ``python3 -m pdnaugment.proofs names`` prints ``proofs: error: cannot read the proof index PATH: ...`` or ``PATH holds no list of proofs`` and exits with 2 when the run folder has no readable ``proofs.json``.
+A reroute that cannot run stops the run with a traceback ending in ``pdnaugment.reroute.RerouteError``, such as ``no DEF PATH beside the round's database``, ``the reroute plan could not read PATH: ...``, ``PATH: section NAME cannot be cut to a window`` (or another line on a DEF that the window cut cannot read), ``the checker could not run over restored wiring: ...`` or ``cannot read the library names of PATH; see LOG``. ``python3 -m pdnaugment.proofs names`` prints ``proofs: error: cannot read the proof index PATH: ...`` or ``PATH holds no list of proofs`` and exits with 2 when the run folder has no readable ``proofs.json``.
 
 ``python3 -m pdnaugment.bars`` prints ``bars: error:`` and one of the following when a judged folder cannot be read, since a bar that cannot be read is never taken as met.
 

@@ -111,11 +111,14 @@ def test_window_session_is_several_times_faster_on_a_large_die(gcd):
     outcome, rows = route_and_compare(odb, nets, FOLDER / "tiled16x16" / "route")
     for row in rows:
         assert differences(row["window"], row["whole"]) == [], row["session"]
-    window_s = sum(row["window_wall_s"] for row in rows)
-    whole_s = sum(row["whole_wall_s"] for row in rows)
+    # in-session times, from the start of the script to its result; the wall times add OpenROAD's start
+    window_s = round(sum(row["window_s"] for row in rows), 1)
+    whole_s = round(sum(row["whole_s"] for row in rows), 1)
     plan = next(each for each in outcome.sessions if each["session"].startswith("plan"))
     figures = {"cells": 177664, "nets": nets, "plan_s": plan["wall_s"], "index_s": outcome.index_s,
                "call_s": outcome.seconds, "window_s": window_s, "whole_s": whole_s,
+               "window_wall_s": round(sum(row["window_wall_s"] for row in rows), 1),
+               "whole_wall_s": round(sum(row["whole_wall_s"] for row in rows), 1),
                "sessions": [{key: value for key, value in row.items() if key not in ("window", "whole")} for row in rows],
                "test_s": round(time.monotonic() - started, 1)}
     (FOLDER / "tiled16x16" / "times.json").write_text(json.dumps(figures, indent=1))
