@@ -4,12 +4,12 @@ import subprocess
 import sys
 import time
 from pathlib import Path
-from types import SimpleNamespace
 
 import pytest
 
 from conftest import BUILD, CELL_LEF, TECH_LEF, openroad_python
 from pdnaugment import reroute
+from pdnaugment.model import Candidate
 from pdnaugment.odb import window
 
 HERE = Path(__file__).resolve().parent
@@ -70,7 +70,7 @@ def route_and_compare(odb, nets, folder):
     Returns the outcome and, for each routing session, its result and times from both DEFs."""
     if folder.exists():
         shutil.rmtree(folder)
-    chosen = [SimpleNamespace(id=f"rip{number}", rips=[net]) for number, net in enumerate(nets)]
+    chosen = [Candidate(id=f"rip{number}", net="VDD", straps=[], vias=[], rips=[net]) for number, net in enumerate(nets)]
     outcome = reroute.route(odb, chosen, set(), folder, threads=2, lefs=LEFS)
     assert outcome.failed == {}, outcome.failed
     assert sorted(outcome.wiring) == sorted(nets)
