@@ -1,10 +1,12 @@
 """Time the router sessions of a reroute on a routed block, from window DEFs and from the whole DEF.
 
 python3 tests/e2e/reroute_time.py DATABASE.odb FOLDER [--count 12] [--seed 1] [--jobs 4] [--nets NET ...]
-[--lef FILE ...]
+[--lef FILE ...] [--stacks X0 Y0 X1 Y1]
 
 The nets are ripped as if by candidates with no metal of their own and routed by pdnaugment.reroute.route, each
-in its window session, jobs side by side. Each routing session then runs again on the database's whole DEF, as
+in its window session, jobs side by side. With --stacks, the tool's own candidates in that region (um) are
+generated instead, the first of them by id that rip count nets and fit together are applied to a copy of the
+database, as a round applies its chosen metal, and their nets are routed around the stacks. Each routing session then runs again on the database's whole DEF, as
 sessions ran before windows were cut. The script prints both times of each session and writes them to
 FOLDER/times.json, and exits 1 if a session's wiring, markers or held nets differ between the two.
 """
@@ -21,9 +23,11 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
-from pdnaugment import reroute  # noqa: E402
+from pdnaugment import candidates, changes, reroute  # noqa: E402
+from pdnaugment import odb as children  # noqa: E402
 from pdnaugment.model import Candidate  # noqa: E402
 from pdnaugment.odb import window  # noqa: E402
+from pdnaugment.snapshot import Snapshot  # noqa: E402
 
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)")
 
@@ -46,6 +50,31 @@ def spans(die, smallest_um, largest_um):
         if smallest_um <= span <= largest_um:
             found.append(name)
     return sorted(found)
+
+
+def stacked(database, folder, region_um, count):
+    """A round's database: the first candidates by id in region_um that rip count nets, each net once, and fit
+    together, applied to a copy of database. Returns its path and the candidates."""
+    if children.run("export", database, folder / "snapshot", log=folder / "export.log") != 0:
+        raise SystemExit(f"reroute_time: the export of {database} failed; see {folder / 'export.log'}")
+    snapshot = Snapshot.load(folder / "snapshot")
+    region = tuple(int(value * snapshot.dbu) for value in region_um)
+    found = candidates.generate(snapshot, region=region)
+    claims, chosen, ripped = candidates.Claims(snapshot), [], set()
+    for candidate in sorted((each for each in found if each.rips), key=lambda each: each.id):
+        if not set(candidate.rips) & ripped and claims.fits(candidate):
+            claims.take(candidate)
+            chosen.append(candidate)
+            ripped.update(candidate.rips)
+            if len(ripped) >= count:
+                break
+    names = [snapshot.info["tech"], *snapshot.info["libs"]]
+    lefs = changes.find_lefs(names, changes.default_lef_folders(database))
+    via_defs, records = changes.candidate_records(chosen)
+    path = changes.write(folder / "round.jsonl", changes.header(snapshot.dbu, database, lefs), via_defs, records)
+    if children.run("apply", database, path, folder / "round", log=folder / "apply.log") != 0:
+        raise SystemExit(f"reroute_time: applying the stacks failed; see {folder / 'apply.log'}")
+    return folder / "round" / "augmented.odb", chosen
 
 
 def rerun(where, def_path):
@@ -83,6 +112,7 @@ def main(argv):
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--nets", nargs="*")
     parser.add_argument("--lef", nargs="*", help="the LEF files, technology first, when the database names none")
+    parser.add_argument("--stacks", nargs=4, type=float)
     options = parser.parse_args(argv)
     database = Path(options.database).resolve()
     folder = Path(options.folder).resolve()
@@ -91,7 +121,11 @@ def main(argv):
     folder.mkdir(parents=True)
     lefs = options.lef or reroute._lefs(database, folder)
     nets = options.nets
-    if not nets:
+    if options.stacks:
+        database, chosen = stacked(database, folder, options.stacks, options.count)
+        nets = sorted({net for candidate in chosen for net in candidate.rips})
+        print(f"{len(chosen)} candidates applied, ripping {len(nets)} nets")
+    elif not nets:
         indexed = time.monotonic()
         die = window.Die(database.with_suffix(".def"), lefs)
         print(f"indexed {database.with_suffix('.def').name} in {time.monotonic() - indexed:.1f} s: "
@@ -100,7 +134,8 @@ def main(argv):
         pick = random.Random(options.seed)
         nets = pick.sample(short, options.count - options.count // 4) + pick.sample(long, options.count // 4)
 
-    chosen = [Candidate(id=f"rip{number}", net="VDD", straps=[], vias=[], rips=[net]) for number, net in enumerate(nets)]
+    if not options.stacks:
+        chosen = [Candidate(id=f"rip{number}", net="VDD", straps=[], vias=[], rips=[net]) for number, net in enumerate(nets)]
     outcome = reroute.route(database, chosen, set(), folder / "route", threads=options.jobs, lefs=lefs, log=print)
     sessions = [each for each in outcome.sessions if each["session"].startswith("route") and each.get("status") == "ok"]
 
@@ -121,7 +156,7 @@ def main(argv):
                      "window_route_s": cut.get("route_s"), "whole_route_s": whole.get("route_s"),
                      "window_wall_s": each["wall_s"], "whole_wall_s": wall, "same": not found})
     plan = next(each for each in outcome.sessions if each["session"].startswith("plan"))
-    figures = {"database": str(database), "nets": nets, "failed": outcome.failed, "plan_s": plan["wall_s"],
+    figures = {"database": str(database), "nets": nets, "failed": outcome.failed, "candidates": [each.id for each in chosen], "plan_s": plan["wall_s"],
                "index_s": outcome.index_s, "call_s": outcome.seconds, "jobs": options.jobs, "sessions": rows}
     (folder / "times.json").write_text(json.dumps(figures, indent=1))
 
