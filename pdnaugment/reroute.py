@@ -132,7 +132,7 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
     other net there as special wiring, blocks the tracks beside the guarded nets with routing obstructions, routes the net
     globally and in detail, and runs the router's checker over the window. Nets whose windows meet are routed in
     turns, each on the new wiring of those before it, and the others side by side, up to threads sessions at a
-    time. A net with a marker of its own, or left unrouted, fails: the candidates that rip it are dropped, their
+    time; a turn of fewer nets shares the threads out among its sessions. A net with a marker of its own, or left unrouted, fails: the candidates that rip it are dropped, their
     straps and vias are taken out of the later sessions, the net keeps its old wiring, and the nets whose windows
     meet its own are routed again. Each failed net's reason (left unrouted, a checker marker with its rule,
     layer and place, a time-out, a crash or a router error) is logged on one line. A session error such as DRT-1231 is retried with the nets whose pins the error
@@ -233,7 +233,8 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         wiring = dict(keep, **wiring)
         settings = dict(base, **settings, wiring=wiring, folder=str(where), out=str(where / "result.json"),
                         log=str(where / "session.log"))
-        figures = {"session": where.name, "nets": list(settings.get("route", [])) + list(settings.get("check_nets", []))}
+        figures = {"session": where.name, "nets": list(settings.get("route", [])) + list(settings.get("check_nets", [])),
+                   "threads": settings.get("threads", 1)}
         if not settings.get("plan"):
             path, figures["window"] = window_of(where, settings.get("route", []), settings.get("check_nets", []),
                                                 settings["near"], wiring)
@@ -256,12 +257,15 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         outcome.sessions.append(figures)
         return found
 
-    def solve(part, wiring):
-        """Route nets in one session: (entries {net: entry}, via records, failures {net: reason}, named nets)."""
+    def solve(part, wiring, share=1):
+        """Route nets in one session on share threads: (entries {net: entry}, via records, failures {net: reason},
+        named nets)."""
         if budget["left"] <= 0:
             return {}, {}, {net: "no router session left in this round" for net in part}, []
-        result = call("route", {"route": part, "remove": list(removed), "threads": 1,
-                                "near": near_of(part + [net for net in wiring if net not in part])}, wiring)
+        # The nets routed in earlier turns are held whatever their place, but only their own neighbours that
+        # stand near this window, since the session crops the rest away.
+        result = call("route", {"route": part, "remove": list(removed), "threads": share,
+                                "near": sorted(set(near_of(part)) | set(wiring))}, wiring)
         outcome.calls += 1
         if result.get("status") == "ok":
             nets, bad = result.get("nets", {}), {}
@@ -287,14 +291,14 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         outcome.retries.append({"nets": list(part), "error": error[-300:], "named": named})
         log(f"reroute session over {', '.join(part)} stopped: {_one_line(error)[-160:]}")
         if named:
-            entries, made, bad, more = solve(part + named, wiring)
+            entries, made, bad, more = solve(part + named, wiring, share)
             return entries, made, bad, named + more
         if len(part) > 1:
             half = len(part) // 2
-            first = solve(part[:half], wiring)
+            first = solve(part[:half], wiring, share)
             if first[2]:
                 return {}, first[1], first[2], first[3]
-            second = solve(part[half:], dict(wiring, **{net: entry["wiring"] for net, entry in first[0].items()}))
+            second = solve(part[half:], dict(wiring, **{net: entry["wiring"] for net, entry in first[0].items()}), share)
             return ({**first[0], **second[0]} if not second[2] else {}, {**first[1], **second[1]}, second[2],
                     first[3] + second[3])
         kind = {"timeout": "time-out", "crash": "crash"}.get(result.get("status"), "router error")
@@ -335,8 +339,11 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
             now = [net for net, value in turns.items() if value == turn and not (set(_cluster_of(clusters, net)) & set(failing))]
             wiring_of = {net: {other: results[other]["wiring"] for other in _cluster_of(clusters, net)
                                if other in results and turns.get(other, -1) < turn} for net in now}
+            # A turn of fewer nets than threads gives each session the threads left idle, since a long net's
+            # detailed routing takes minutes on one thread and the same wiring on several.
+            share = max(1, threads // max(1, len(now)))
             with ThreadPoolExecutor(max_workers=max(1, min(threads, len(now) or 1))) as pool:
-                answers = list(pool.map(lambda net: solve([net], wiring_of[net]), now))
+                answers = list(pool.map(lambda net: solve([net], wiring_of[net], share), now))
             for net, (entries, made, bad, named) in zip(now, answers):
                 for other in named:
                     extra.setdefault(other, owner[net])

@@ -1,14 +1,15 @@
 """Time the router sessions of a reroute on a routed block, from window DEFs and from the whole DEF.
 
 python3 tests/e2e/reroute_time.py DATABASE.odb FOLDER [--count 12] [--seed 1] [--jobs 4] [--nets NET ...]
-[--lef FILE ...] [--stacks X0 Y0 X1 Y1]
+[--lef FILE ...] [--stacks X0 Y0 X1 Y1] [--window-only]
 
 The nets are ripped as if by candidates with no metal of their own and routed by pdnaugment.reroute.route, each
 in its window session, jobs side by side. With --stacks, the tool's own candidates in that region (um) are
 generated instead, the first of them by id that rip count nets and fit together are applied to a copy of the
 database, as a round applies its chosen metal, and their nets are routed around the stacks. Each routing session then runs again on the database's whole DEF, as
 sessions ran before windows were cut. The script prints both times of each session and writes them to
-FOLDER/times.json, and exits 1 if a session's wiring, markers or held nets differ between the two.
+FOLDER/times.json, and exits 1 if a session's wiring, markers or held nets differ between the two. With
+--window-only, the sessions are not run again on the whole DEF.
 """
 
 import argparse
@@ -113,6 +114,7 @@ def main(argv):
     parser.add_argument("--nets", nargs="*")
     parser.add_argument("--lef", nargs="*", help="the LEF files, technology first, when the database names none")
     parser.add_argument("--stacks", nargs=4, type=float)
+    parser.add_argument("--window-only", action="store_true")
     options = parser.parse_args(argv)
     database = Path(options.database).resolve()
     folder = Path(options.folder).resolve()
@@ -142,32 +144,36 @@ def main(argv):
     def again(each):
         return rerun(folder / "route" / each["session"], database.with_suffix(".def"))
 
-    with ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        wholes = list(pool.map(again, sessions))
+    if options.window_only:
+        wholes = [({}, None) for _ in sessions]
+    else:
+        with ThreadPoolExecutor(max_workers=options.jobs) as pool:
+            wholes = list(pool.map(again, sessions))
     rows, differ = [], []
     for each, (whole, wall) in zip(sessions, wholes):
         cut = json.loads((folder / "route" / each["session"] / "result.json").read_text())
-        found = differences(cut, whole)
+        found = differences(cut, whole) if whole else []
         if found:
             differ.append((each["session"], found))
         rows.append({"session": each["session"], "nets": each["nets"], "window_cells": each["window"]["cells"],
                      "held": cut.get("held"), "window_s": cut.get("seconds"), "whole_s": whole.get("seconds"),
                      "window_read_s": cut.get("read_s"), "whole_read_s": whole.get("read_s"),
                      "window_route_s": cut.get("route_s"), "whole_route_s": whole.get("route_s"),
-                     "window_wall_s": each["wall_s"], "whole_wall_s": wall, "same": not found})
+                     "window_wall_s": each["wall_s"], "whole_wall_s": wall, "same": not found if whole else None})
     plan = next(each for each in outcome.sessions if each["session"].startswith("plan"))
     figures = {"database": str(database), "nets": nets, "failed": outcome.failed, "candidates": [each.id for each in chosen], "plan_s": plan["wall_s"],
                "index_s": outcome.index_s, "call_s": outcome.seconds, "jobs": options.jobs, "sessions": rows}
     (folder / "times.json").write_text(json.dumps(figures, indent=1))
 
-    print(f"router call: {len(nets)} nets, {outcome.calls} sessions in {outcome.seconds:.1f} s (plan "
+    threads = sorted({each.get("threads") for each in outcome.sessions if each["session"].startswith("route")})
+    print(f"router call: {len(nets)} nets, {outcome.calls} sessions on {threads} threads in {outcome.seconds:.1f} s (plan "
           f"{plan['wall_s']:.1f} s, DEF indexed in {outcome.index_s:.1f} s beside it), {len(outcome.failed)} failed")
     print("| session | net | cells in window | held nets | window s | whole DEF s | read, window | read, whole | same |")
     print("| --- | --- | --- | --- | --- | --- | --- | --- | --- |")
     for row in rows:
         print(f"| {row['session']} | {', '.join(row['nets'])} | {row['window_cells']} | {row['held']} | "
               f"{row['window_s']} | {row['whole_s']} | {row['window_read_s']} | {row['whole_read_s']} | "
-              f"{'yes' if row['same'] else 'no'} |")
+              f"{ {True: 'yes', False: 'no', None: 'not run'}[row['same']] } |")
     for session, found in differ:
         print(f"reroute_time: {session} differs from the whole DEF in {', '.join(found)}", file=sys.stderr)
     return 1 if differ else 0
