@@ -442,7 +442,7 @@ def crop(block, area):
 
 
 def plan(settings, result):
-    """Each net's pins box from the round's database: the routed and checked nets', and every signal net's."""
+    """Every signal net's pins box from the round's database, once the routed and checked nets are found there."""
     started = time.monotonic()
     database = odb.dbDatabase.create()
     odb.read_db(database, str(settings["odb"]))
@@ -454,8 +454,7 @@ def plan(settings, result):
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
             every[net.getName()] = pins_box(net)
-    result.update(status="ok", boxes={name: pins_box(block.findNet(name)) for name in names}, every=every,
-                  dbu=block.getDbUnitsPerMicron(), seconds=round(time.monotonic() - started, 1))
+    result.update(status="ok", every=every, dbu=block.getDbUnitsPerMicron(), seconds=round(time.monotonic() - started, 1))
 
 
 def session(settings, result):

@@ -173,7 +173,10 @@ class Die:
                 x, y = int(placement.group(2)), int(placement.group(3))
                 shapes = port[:placement.start()] + port[placement.end():]
                 size = reach(NUMBERS.findall(" ".join(re.findall(r"\(([^)]*)\)", shapes))))
-                size += max((self.via_reach[name] for name in re.findall(r"\+\s*VIA\s+(\S+)", shapes)), default=0)
+                vias = re.findall(r"\+\s*VIA\s+(\S+)", shapes)
+                if unknown := [name for name in vias if name not in self.via_reach]:
+                    raise WindowError(f"{self.path}: pin via {unknown[0]} is not defined")
+                size += max((self.via_reach[name] for name in vias), default=0)
                 kept.append((port, (x - size, y - size, x + size, y + size)))
             self.pins.append((head, kept))
 

@@ -24,10 +24,11 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 ## Tests
 
     make test        # unit tests (pytest), about 8 minutes
+    make test-slow   # the unit tests that run for minutes, such as reroute sessions on a die of 177,664 cells
     make faults      # planted faults, each must be caught
     make ci          # what CI runs: unit tests and planted faults beside the tool end to end on the reduced router
 
-`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape and every rerouted net with its record, and judges the output with `signoff run --only routing,grid,frozen` and each proof state that the tool wrote with `--only ir` in four variants (at the block's own budget it writes none). `tests/e2e/feed_landings.py` then checks the start, the output and the replay against the start: no added shape and no signal wire may lie on M7 or V6 over a feed pin. `tests/e2e/reroute_checks.py RUNFILE OUTPUT WORK` works an output's reroutes through the failing and restoring cases, outside CI.
+`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape and every rerouted net with its record, and judges the output with `signoff run --only routing,grid,frozen` and each proof state that the tool wrote with `--only ir` in four variants (at the block's own budget it writes none). `tests/e2e/feed_landings.py` then checks the start, the output and the replay against the start: no added shape and no signal wire may lie on M7 or V6 over a feed pin. `tests/e2e/reroute_checks.py RUNFILE OUTPUT WORK` works an output's reroutes through the failing and restoring cases, outside CI, and `tests/e2e/reroute_time.py DATABASE FOLDER` times a reroute's sessions from window DEFs and from the whole DEF.
 
 `make full` rebuilds every full-size result from committed files: the router's start, its judged figures in four `ir` variants and its timing and layout checks, the owner's baseline judged the same way, the tool's output, the replay onto a fresh copy, both judged alike and compared (`tests/e2e/same_result.py`), the proof states and the bars, and it runs the same landing check on the start, the baseline, the output and the replay. It exits non-zero while a bar is missed. It is not part of CI. `make die-drc` runs the kit's deck over the whole die (known issue 16).
 
@@ -63,7 +64,7 @@ the start and on the release output.
 
 ## Known issues
 
-1. Reroutes are built but none has been kept on the full router. At full size each router session reads the whole die's DEF of 51 MB and takes its pin access before it routes its window, so a session took 2 to 10 minutes, and 36 sessions of one round ran for more than 31 minutes. Of the nets tried, nine and then three were left unrouted inside their windows or shorted on M2 (run record "Cells over the budget on the full router: three attempts", attempts 2 and 3). The full router's run file therefore rips at most six nets a round. In the release run, three of its six ripped nets were left unrouted and their five candidates dropped. On the reduced router three nets were rerouted clean at commit 34d1cba (run record "Reroutes on the reduced router"), while at commit 87e939d its one reroute failed with a short on M2. A reroute reverted for timing, and a worse path traced to rerouted wiring beside it, ran only in the unit tests on gcd with planted slowdowns, and the first of those (`tests/unit/test_reroute_loop.py`, the planted detour) failed at commit f393729 with a Metal Spacing marker on M2 from its reroute of net39, the same kind of marker that sank reroutes on both routers. At commit 90238fd the session's guard obstructions keep the routed nets' pins clear and are written before the checker, which now judges real metal only, and the planted detour passes without its expected-failure mark. That fix has run on gcd only. Neither router has been run with it, and a session still reads the whole die.
+1. Reroutes are built but none has been kept on the full router. At full size a router session took 2 to 10 minutes, and 36 sessions of one round ran for more than 31 minutes. Of the nets tried, nine and then three were left unrouted inside their windows or shorted on M2 (run record "Cells over the budget on the full router: three attempts", attempts 2 and 3). The full router's run file then ripped at most six nets a round. In the release run, three of its six ripped nets were left unrouted and their five candidates dropped. On the reduced router three nets were rerouted clean at commit 34d1cba (run record "Reroutes on the reduced router"), while at commit 87e939d its one reroute failed with a short on M2. A reroute reverted for timing, and a worse path traced to rerouted wiring beside it, ran only in the unit tests on gcd with planted slowdowns, and the first of those (`tests/unit/test_reroute_loop.py`, the planted detour) failed at commit f393729 with a Metal Spacing marker on M2 from its reroute of net39, the same kind of marker that sank reroutes on both routers. At commit 90238fd the session's guard obstructions keep the routed nets' pins clear and are written before the checker, which now judges real metal only, and the planted detour passes without its expected-failure mark. That fix has run on gcd only. Each session now reads a DEF cut to its window, and a turn of fewer nets than cores shares them. On the full router's start, the 27 nets that six of the tool's candidates rip in its worst corner were routed clean in 805 s on four cores, each session with the same wiring as from the whole DEF, and most of each session's time is detailed routing over its window (run record "Reroute sessions from window DEFs"). The full router's run file now rips at most 10 nets a round. Neither router has been run through the whole method with these changes.
 2. `reapply`, the netlist-drop command of the second release, is not built and refuses to run. Its checks, drop reasons, report line and figures are written in the specification (section on reapply), ahead of the code.
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over its 33.9 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
