@@ -8,7 +8,8 @@ router: three attempts", attempt 2). We now index the round's DEF once per route
 window. Each failed net gets one line in the run log with its reason.
 
 We measured the sessions with `tests/e2e/reroute_time.py`, which routes the nets of a round with window sessions and
-then runs each session again on the whole DEF. All runs below used 4 cores of the shared 15-core machine, whose load
+then runs each session again on the whole DEF. It fails when the two differ, and it did so on 3 by 3 tiled gcd with
+window DEFs cut without the held nets' wiring, where both sessions differed in held nets and in wiring. All runs below used 4 cores of the shared 15-core machine, whose load
 average stood between 10 and 28 from other work.
 
 ## Where a session's time goes
