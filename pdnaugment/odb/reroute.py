@@ -1,6 +1,6 @@
-"""Route or check signal nets in a scratch session read from a DEF:
-openroad -python reroute.py SETTINGS.json. The settings name the DEF, its LEF files and the result file; the
-session never writes a database."""
+"""Route or check signal nets in a scratch session read from a window DEF, or plan the sessions from the round's
+database: openroad -python reroute.py SETTINGS.json. The settings name the DEF, its LEF files and the result file;
+the session never writes a database."""
 
 import json
 import re
@@ -376,18 +376,30 @@ def clipped(box, area):
     return (max(box[0], area[0]), max(box[1], area[1]), min(box[2], area[2]), min(box[3], area[3]))
 
 
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
 def crop(block, area):
-    """Shrink the session to area: the die becomes area, and every cell, block pin, obstruction and supply shape
-    that does not lie inside it goes, or is cut to it, so that the router has nothing to load outside."""
+    """Shrink the session to area: every block pin, obstruction and supply shape that does not lie inside it
+    goes, or is cut to it, so that the router has nothing to load outside. A cell that reaches area stays whole,
+    since its pins at or across the edge must stand as the router's obstacles, and a macro on a routed net keeps
+    that net's pin. The die becomes area grown to hold those cells, and routing obstructions cover the growth,
+    so that nothing is routed outside area. Returns the counts of cells and shapes taken out and the
+    obstructions made."""
     cells = 0
+    die = list(area)
     for inst in list(block.getInsts()):
         box = inst.getBBox()
-        if not inside((box.xMin(), box.yMin(), box.xMax(), box.yMax()), area):
-            for iterm in inst.getITerms():
-                if iterm.getNet() is not None:
-                    GONE[f"{inst.getName()}/{iterm.getMTerm().getName()}"] = iterm.getNet().getName()
-            odb.dbInst_destroy(inst)
-            cells += 1
+        row = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if touches(row, area):
+            die = [min(die[0], row[0]), min(die[1], row[1]), max(die[2], row[2]), max(die[3], row[3])]
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None:
+                GONE[f"{inst.getName()}/{iterm.getMTerm().getName()}"] = iterm.getNet().getName()
+        odb.dbInst_destroy(inst)
+        cells += 1
     for bterm in block.getBTerms():
         for bpin in list(bterm.getBPins()):
             box = bpin.getBBox()
@@ -420,8 +432,29 @@ def crop(block, area):
                     x1 -= 1
                 if x1 > x0 and y1 > y0:
                     odb.dbSBox_create(swire, layer, x0, y0, x1, y1, kind)
-    block.setDieArea(odb.Rect(*area))
-    return cells, shapes
+    # Cells across the die's edge corrupted the router checker's heap now and then, so the die holds them.
+    block.setDieArea(odb.Rect(*die))
+    tech = block.getDb().getTech()
+    border = [odb.dbObstruction_create(block, layer, *piece) for layer in tech.getLayers()
+              if layer.getType() == "ROUTING" and 2 <= layer.getRoutingLevel() <= 7
+              for piece in subtract(tuple(die), [area])]
+    return cells, shapes, border
+
+
+def plan(settings, result):
+    """Every signal net's pins box from the round's database, once the routed and checked nets are found there."""
+    started = time.monotonic()
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(settings["odb"]))
+    block = database.getChip().getBlock()
+    names = list(settings.get("route", [])) + list(settings.get("check_nets", []))
+    if missing := [name for name in names if block.findNet(name) is None]:
+        raise RuntimeError(f"no net {', '.join(missing)} in {settings['odb']}")
+    every = {}
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            every[net.getName()] = pins_box(net)
+    result.update(status="ok", every=every, dbu=block.getDbUnitsPerMicron(), seconds=round(time.monotonic() - started, 1))
 
 
 def session(settings, result):
@@ -454,14 +487,6 @@ def session(settings, result):
     margin = int(settings.get("margin_um", 2.0) * dbu)
 
     # the windows that the router may use and the checker covers
-    if settings.get("plan"):
-        every = {}
-        for net in block.getNets():
-            if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None:
-                every[net.getName()] = pins_box(net)
-        result.update(status="ok", boxes={name: pins_box(block.findNet(name)) for name in set(names) | checking},
-                      every=every, dbu=dbu, seconds=round(time.monotonic() - started, 1))
-        return
     windows = [grown(box, margin) for box in [pins_box(net) for net in routing]
                + [pins_box(block.findNet(name)) for name in checking] + [tuple(box) for box in settings.get("windows", [])]
                if box is not None]
@@ -506,7 +531,8 @@ def session(settings, result):
         held += 1
     result["held"] = held
     area = clipped(grown(union(windows), margin), (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
-    result["cropped"] = crop(block, area)
+    cells, shapes, border = crop(block, area)
+    result["cropped"] = [cells, shapes]
     result["area"] = list(area)
     placement = {inst.getName(): (inst.getLocation(), inst.getOrient()) for inst in block.getInsts()}
 
@@ -532,9 +558,11 @@ def session(settings, result):
             lines = [line for line in (log.read_text(errors="replace").splitlines() if log and log.is_file() else [])
                      if line.startswith("[ERROR")]
             text = "\n".join(lines[-5:] + [str(error)])
-            named = sorted({net for line in lines for word in NAMED_PIN.findall(line) for net in [net_of_pin(block, word)]
-                            if net is not None})
-            result.update(status="error", error=text[-2000:], named=named, seconds=round(time.monotonic() - started, 1))
+            words = {word: net_of_pin(block, word) for line in lines for word in NAMED_PIN.findall(line)}
+            # A pin of a cell outside the window DEF is named back to its net by the driver.
+            result.update(status="error", error=text[-2000:], named=sorted({net for net in words.values() if net}),
+                          pins=sorted(word for word, net in words.items() if net is None),
+                          seconds=round(time.monotonic() - started, 1))
             return
         result["route_s"] = round(time.monotonic() - route_started, 1)
 
@@ -577,8 +605,9 @@ def session(settings, result):
     for name, lengths in found.items():
         nets[name]["beside"] = lengths
 
-    # The guard obstructions only steer the router, so they go before the checker, which judges real metal.
-    for obstruction in guards:
+    # The guard and border obstructions only steer the router, so they go before the checker, which judges
+    # real metal.
+    for obstruction in guards + border:
         odb.dbObstruction_destroy(obstruction)
 
     # the router's checker over the windows, on the routed nets and those to check
@@ -597,7 +626,9 @@ def main(argv):
     out = Path(settings["out"])
     result = {}
     try:
-        if settings.get("names_of"):
+        if settings.get("plan"):
+            plan(settings, result)
+        elif settings.get("names_of"):
             database = odb.dbDatabase.create()
             odb.read_db(database, str(settings["names_of"]))
             result.update(status="ok", names=[database.getTech().getName()] + [lib.getName() for lib in database.getLibs()])
