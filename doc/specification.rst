@@ -369,7 +369,7 @@ A candidate's records are its strap, its vias and the reroutes that it owns. A t
      - its metal lies on the reserved layer over a feed pin, or one of its cuts on the reserved cut layer
    * - ``protected``
      - all
-     - its metal comes within the guard of a protected net's wire, or a reroute's net is now protected
+     - a strap's or via's metal comes within the guard of a protected net's wire, or a reroute's net is now protected (a reroute's wiring keeps the router's spacing to protected wires, as its session left it, and is checked under ``wiring_blocked``)
    * - ``guarded_net``
      - reroute
      - its net is under the slack guard, which no candidate may rip

@@ -525,10 +525,10 @@ class Kept:
         reasons = []
         net_id = snapshot.net_id[net]
         metal = _rows(found["metal"], 5)
+        # Rerouted wiring meets other nets at the router's own spacing, as the run's sessions left it, so only the
+        # guard of added supply metal is kept off protected wires.
         if net_id in self.protected:
             reasons.append(("protected", f"{net} is protected in the revised start"))
-        elif text := self._near_protected(metal, net_id):
-            reasons.append(("protected", text))
         if net in self.guarded:
             reasons.append(("guarded_net", f"{net} has {self.slack[net]:.4f} ns of slack, under the guard of "
                                            f"{self.guard_ns:g} ns"))
