@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, and R19 when the first release's timing bar was read against the requirements.
+Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, and R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,23 @@ Before any design work, the method was worked through on concrete inputs on whic
      - high
      - For every check, mode and corner, no endpoint newly failing, WNS (taken as zero when positive) and TNS no worse than the start's as the judge prints them, and no more failing endpoints. A positive worst slack may still fall by 1 ps. The judge's report does not list failing endpoints, so the bars script reads them from the judge's timer output in the same run folder and checks them against the report's count and sum. Re-timing keeps a round by the same rule and traces every endpoint that newly fails or lost slack.
      - ``tests/unit/test_timing_bar.py`` and ``tests/unit/test_retime_rule.py``, each with a newly failing endpoint of -0.1 ps, a WNS and a TNS 0.5 ps worse and one more failing endpoint. The bars script read a judged ``timing`` run of the unit tests' gcd block, whose 15 items agreed with their failing endpoints. The release output, the baseline and later outputs have not been counted again under this rule
+   * - R20
+     - A session holds, and its window DEF keeps the wiring of, only the nets whose pins box lies within 4 um of the routed net's, while the router may use the net's pins box grown by 4 um. A net whose wiring leaves its own pins box is neither held nor read, so the router can route over it and the session's checker cannot see the short. On the full router's output the wiring of 2,063 of 48,976 signal nets leaves its pins box by more than 0.1 um (41 by more than 4 um), and for 129 of 300 nets drawn at random an unheld wire lies inside the area where their session may route. For example, ``n_out_flit[35]`` runs on M5 at x 18.348 um from y 51.79 to 62.70 um, 11 um below its pins, through the routing area of ``_08805_`` (pins y 57.81 to 58.29 um), whose pins box lies 4.9 um from its own. No check on the whole die follows the splice, and the checker over restored wiring and kept reroutes holds nets the same way.
+     - high
+     - Choose the held nets by their wiring, from the boxes of each net's wire segments in the DEF index, meeting the session's area, and keep those nets' wiring in the window DEF. Check each new reroute against every other net's wiring on the whole die before the splice, as ``reapply`` does for kept reroutes.
+     - no test yet. ``tests/unit/test_reroute_window.py`` and ``tests/e2e/reroute_time.py`` compare window sessions with whole-DEF sessions, which choose the held nets the same way
+   * - R21
+     - A reroute session ends after five minutes on the wall clock, and a net whose session runs out of time fails, so its candidate is dropped and the run ends with exit code 0. The change list then depends on the machine's load, which the work caps were meant to rule out. On the full router's start ``core.in_flit[59]`` ran past the 300 s at commit 3c0c4db on a machine loaded 20 to 28 and its candidate was dropped, while at commit acbf9c0 (load 10 to 18, with the idle threads of a turn given to its sessions) the same net routed in 146 s (run record "Reroute sessions from window DEFs"). The release run's selection ran 2.5 times slower under load (368 s against 145 s), which would take 146 s to about 370 s.
+     - medium
+     - A time-out is not a routing result. Bound a session by work (the window's size and the router's passes), and let only the run's safety stop end it, with exit code 3, or rerun a timed-out session once alone before its net fails and report the time-out under ``stopped``.
+     - no test yet
+   * - R22
+     - The run-time table comes to 53 minutes for three rounds, but the caps allow more. After three rounds that revert, the state after the last reverts is timed again with no selection (step 6), which adds the database write, the router call over the restored wiring, the splice, the extraction and the timing, 6 to 11 minutes by the table's own figures, or 59 to 64 minutes. The table also gives the selection 3 minutes a round, while the full router's eleven bulk batches took 145 s on an idle machine (run record "Release 1.0 on the full router"), so the cap of 40 batches allows about 9 minutes a round and 18 more over three rounds.
+     - medium
+     - Count the extra timing round in the table, and either derive the batch cap from the full router's measured time per batch or give the selection its measured share. The full router has not been run with the work caps.
+     - no test yet. The run-time figure of a full run with the work caps has not been measured
+   * - R23
+     - Each reset is asserted asynchronously, and the assertion reaches logic of the other domain, which keeps running. With ``rst_dma_n`` alone, ``dma_reset``'s output and ``clk_dma`` (cleared by ``dma_run``) fall at any time, and both feed ``deliver``, ``push`` and ``pop`` of the core-side DMA queue combinationally. A fall inside the setup window of a ``clk_core`` edge at which a complete read beat is at the head can leave the three bits of ``head`` resolved apart, so that ``head`` no longer agrees with ``tail`` and the slots' pointers. The core domain is not reset and keeps that state after the DMA leaves reset. With ``rst_core_n`` alone, ``out_valid`` is cleared asynchronously while ``dma_rsp_valid`` and ``dma_rsp_data`` sample it on ``clk_dma``, so a reset just before a rising edge of ``clk_dma`` can give a valid answer with mixed data. The crossing table calls both paths synchronous. The models step whole cycles, and the Verilator bench has no delays, so neither can show it.
+     - high
+     - Assert each reset synchronously wherever it reaches the other domain. Take the DMA reset into the core side only through ``dma_run``, asserted and released on ``clk_core``, stop the ``clk_dma`` divider on a ``clk_core`` edge, and use ``dma_run`` instead of ``dma_rst_n`` in ``deliver``. Clear ``dma_rsp_valid`` with the core reset too, or clear ``out_valid`` synchronously. List both reset crossings in the crossing table.
+     - no test yet
