@@ -1,24 +1,32 @@
-# router through the stock flow, from the project's root
+# test blocks through the stock flow, from the project's root
+STOCK_FLOW_DIR := tests/cases/router/flow
+STOCK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# The platform sets DONT_USE_CELLS itself, so the flow only takes it from the command line. DFFHQx4 has no scan twin.
+STOCK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# $(1) build folder, $(2) design file, $(3) configs (the last is the flow's), $(4) cores, $(5) hooks, $(6) constraint
+# files, $(7) the flow's design nickname, $(8) the variable of design.mk that lists the memories
+define stock_start
+	python3 $(STOCK_FLOW_DIR)/inputs.py --design $(2) $(foreach config,$(3),--config $(config)) \
+		--work $(1) --results $(1)/results/asap7/$(7)/base --settings '$(STOCK_DONT_USE)' \
+		$(foreach hook,$(5),--stage $(hook)) $(foreach sdc,$(6),--sdc $(sdc)) --macro-variable $(8)
+	$(STOCK_ORFS) DESIGN_CONFIG=$(abspath $(lastword $(3))) WORK_HOME=$(abspath $(1)) NUM_CORES=$(4) \
+		DONT_USE_CELLS='$(STOCK_DONT_USE)' finish
+	python3 $(STOCK_FLOW_DIR)/memory.py --out $(1)/memory \
+		$$(sed -n 's/^export $(8) = //p' $(1)/inputs/design.mk)
+endef
+
+# router
 ROUTER_FLOW_DIR := tests/cases/router/flow
 # CI has the machine to itself
 ROUTER_CI_CORES ?= $(shell nproc)
-ROUTER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
-# The platform sets DONT_USE_CELLS itself, so the flow only takes it from the command line. DFFHQx4 has no scan twin.
-ROUTER_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ROUTER_HOOKS = floorplan=$(ROUTER_FLOW_DIR)/macros.tcl floorplan=$(ROUTER_FLOW_DIR)/feed.tcl \
 	floorplan=$(ROUTER_FLOW_DIR)/parasitics.tcl cts=$(ROUTER_FLOW_DIR)/cts_pre.tcl \
 	cts=$(ROUTER_FLOW_DIR)/cts_post.tcl final=$(ROUTER_FLOW_DIR)/final.tcl
 
 # $(1) build folder, $(2) design file, $(3) configs (the last is the flow's), $(4) cores, $(5) more hooks
-define router_start
-	python3 $(ROUTER_FLOW_DIR)/inputs.py --design $(2) $(foreach config,$(3),--config $(config)) \
-		--work $(1) --results $(1)/results/asap7/router/base --settings '$(ROUTER_DONT_USE)' \
-		$(foreach hook,$(ROUTER_HOOKS) $(5),--stage $(hook)) --sdc $(ROUTER_FLOW_DIR)/func.sdc --sdc $(ROUTER_FLOW_DIR)/aux.sdc
-	$(ROUTER_ORFS) DESIGN_CONFIG=$(abspath $(lastword $(3))) WORK_HOME=$(abspath $(1)) NUM_CORES=$(4) \
-		DONT_USE_CELLS='$(ROUTER_DONT_USE)' finish
-	python3 $(ROUTER_FLOW_DIR)/memory.py --out $(1)/memory \
-		$$(sed -n 's/^export ROUTER_MACROS = //p' $(1)/inputs/design.mk)
-endef
+router_start = $(call stock_start,$(1),$(2),$(3),$(4),$(ROUTER_HOOKS) $(5),$(ROUTER_FLOW_DIR)/func.sdc \
+	$(ROUTER_FLOW_DIR)/aux.sdc,router,ROUTER_MACROS)
 
 .PHONY: router-ci-start router-start router-stream router-vcd router-ci-vcd
 .PHONY: router-rev-start router-rev-ci-start router-rev-vcd router-rev-ci-vcd

@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--stage", action="append", default=[], metavar="STAGE=FILE",
                         help="a script that a stage sources (its hook)")
     parser.add_argument("--sdc", action="append", default=[], help="constraint files, copied beside the RTL")
+    parser.add_argument("--macro-variable", required=True, help="the design.mk variable that lists the memories")
     arguments = parser.parse_args()
 
     root = Path.cwd()
@@ -97,7 +98,7 @@ def main():
             f"export VERILOG_FILES = {' '.join(str(name.resolve()) for name in copied)}\n"
             f"export VERILOG_INCLUDE_DIRS = {' '.join(str(name.resolve()) for name in folders)}\n"
             f"export VERILOG_DEFINES = {' '.join(defines)}\n"
-            f"export ROUTER_MACROS = {' '.join(macros)}\n")
+            f"export {arguments.macro_variable} = {' '.join(macros)}\n")
     copy_target = inputs / "design.mk"
     if not copy_target.exists() or copy_target.read_text() != made:
         copy_target.write_text(made)
