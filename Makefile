@@ -14,6 +14,7 @@ test: $(UNIT_BLOCK)
 
 -include tests/cases/router/router.mk
 -include tests/cases/router/flow/flow.mk
+-include tests/cases/scratchpad/flow/flow.mk
 -include baseline/baseline.mk
 -include tests/e2e/e2e.mk
 -include tests/e2e/full.mk

@@ -16,10 +16,10 @@ FULL_BUDGET_MV := 33.2
 FULL_REPLAY := build/router/replay
 FULL_JOBS ?= 8
 
-# $(1) out folder, $(2) signoff arguments
+# $(1) out folder, $(2) signoff arguments, $(3) configuration (the router's if empty)
 define full_signoff
 	mkdir -p $(dir $(1))
-	signoff run signoff/router.toml $(2) --out $(1) > $(1).log 2>&1; \
+	signoff run $(or $(3),signoff/router.toml) $(2) --out $(1) > $(1).log 2>&1; \
 	  test -s $(1)/report.json || { tail -5 $(1).log; exit 1; }
 endef
 
@@ -34,10 +34,11 @@ FULL_LAYOUT_CHECKS := timing,routing,grid,frozen,drc,lvs
 FULL_START_CHECKS := timing,routing,grid,drc,lvs
 FULL_LANDINGS := $(foreach who,start baseline output replay,$(FULL_JUDGE)/landings-$(who).log)
 
-# $(1) database; the log is kept only when nothing lies on the landing layers over a feed pin
+# $(1) database, $(2) its start (the router's if empty); the log is kept only when nothing lies on the landing layers
+# over a feed pin
 define full_landings
 	mkdir -p $(dir $@)
-	openroad -python -no_init -no_splash -exit tests/e2e/feed_landings.py $(1) $(FULL_START) > $@.part 2>&1; \
+	openroad -python -no_init -no_splash -exit tests/e2e/feed_landings.py $(1) $(or $(2),$(FULL_START)) > $@.part 2>&1; \
 	  code=$$?; cat $@.part; test $$code -eq 0 && mv $@.part $@
 endef
 
@@ -139,3 +140,4 @@ runs/router-bars.md: $(FULL_REPORTS) $(FULL_PROOF_RUNS)/judged.stamp
 		--proofs $(FULL_OUT)/proofs.json --proof-runs $(FULL_PROOF_RUNS)
 
 -include tests/e2e/die_drc.mk
+-include tests/e2e/scratchpad.mk

@@ -1,0 +1,1 @@
+# zero memory current: the zeroed Liberty alone

@@ -1,0 +1,60 @@
+# scratchpad on asap7, full configuration
+SCRATCHPAD_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export SCRATCHPAD_FLOW
+# The router's hooks serve this block too, and read their settings under the router's names.
+SCRATCHPAD_SHARED := $(abspath $(SCRATCHPAD_FLOW)/../../router/flow)
+
+export PLATFORM = asap7
+export DESIGN_NICKNAME ?= scratchpad
+include $(WORK_HOME)/inputs/design.mk
+
+export SDC_FILE = $(WORK_HOME)/inputs/sdc/func.sdc
+export ROUTER_SDC = $(SDC_FILE)
+
+SCRATCHPAD_MACRO_LIBS = $(foreach macro,$(SCRATCHPAD_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(SCRATCHPAD_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(SCRATCHPAD_MACRO_LIBS)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SCRATCHPAD_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SCRATCHPAD_MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(SCRATCHPAD_SHARED)/parasitics.tcl
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n "s/^set main_period //p" $(SCRATCHPAD_FLOW)/func.sdc)
+
+# floorplan
+export DIE_AREA = 0 0 98 182
+export CORE_AREA = 1 1 97 181
+export MACRO_PLACE_HALO = 2 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MACRO_PLACEMENT_TCL = $(SCRATCHPAD_FLOW)/macros.tcl
+export SCRATCHPAD_BANK_TIERS = 4
+export SCRATCHPAD_HOLD_ROOM = 1
+export POST_PDN_TCL = $(SCRATCHPAD_SHARED)/feed.tcl
+export ROUTER_BUMP_PITCH = 50
+export ROUTER_BUMP_PAD = 16
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export PRE_CTS_TCL = $(SCRATCHPAD_SHARED)/cts_pre.tcl
+export POST_CTS_TCL = $(SCRATCHPAD_SHARED)/cts_post.tcl
+
+# routing
+export MAX_ROUTING_LAYER = M7
+
+# finishing
+export POST_FINAL_REPORT_TCL = $(SCRATCHPAD_SHARED)/final.tcl

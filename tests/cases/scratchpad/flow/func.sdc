@@ -1,0 +1,68 @@
+# scratchpad constraints in ps and fF; aux.sdc reads this file in mode aux
+set mode func
+if {[info exists ::scratchpad_mode]} { set mode $::scratchpad_mode }
+set main_period 1000
+set aux_period 1000
+
+# clocks
+create_clock -name clk_main -period $main_period [get_ports clk_main]
+create_clock -name clk_aux -period $aux_period [get_ports clk_aux]
+
+# Mode select: mode is held, 0 runs the core on clk_main and 1 on clk_aux.
+set_case_analysis [expr {$mode eq "aux" ? 1 : 0}] [get_ports mode]
+
+# core clock
+# The mux output gets a clock of its own, taken from the selected input, so that the core's registers see one clock
+# and the other input stops at the mux. Its pin is found by its net's name, since the gate is synthesis's own.
+set core_master [expr {$mode eq "aux" ? "clk_aux" : "clk_main"}]
+set core_period [expr {$mode eq "aux" ? $aux_period : $main_period}]
+set mux_out [get_pins -of_objects [get_nets clk_core] -filter "direction == output"]
+create_generated_clock -name clk_core -source [get_ports $core_master] -master_clock $core_master -combinational $mux_out
+
+# DMA clock
+set divider_out [get_pins -of_objects [get_nets clk_dma_local] -filter "direction == output"]
+create_generated_clock -name clk_dma -source $mux_out -master_clock clk_core -divide_by 2 $divider_out
+set dma_period [expr {2 * $core_period}]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memories have one Liberty view for every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# lane ports
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set lane_in [get_ports lane_req_* -filter "direction == input"]
+set lane_out [get_ports {lane_req_ready* lane_rsp_*}]
+set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $lane_in
+set_input_delay {*}$outside -min 0 $lane_in
+set_output_delay {*}$outside -max [expr {0.4 * $core_period}] $lane_out
+set_output_delay {*}$outside -min 0 $lane_out
+
+# DMA ports
+set outside [at_mean_arrival clk_dma]
+set dma_in [get_ports dma_req_* -filter "direction == input"]
+set dma_out [get_ports {dma_req_ready dma_rsp_*}]
+set_input_delay {*}$outside -max [expr {0.4 * $dma_period}] $dma_in
+set_input_delay {*}$outside -min 0 $dma_in
+set_output_delay {*}$outside -max [expr {0.4 * $dma_period}] $dma_out
+set_output_delay {*}$outside -min 0 $dma_out
+
+# crossings
+# Each crossing is bounded to the core clock's period, skew aside, and has no hold check, since its first stage
+# samples asynchronously.
+set bound $core_period
+
+# Resets assert asynchronously and are released through each domain's synchroniser.
+set_max_delay -ignore_clock_latency $bound -from [get_ports {rst_core_n rst_dma_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_dma_n}]
