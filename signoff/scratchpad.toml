@@ -9,7 +9,7 @@ gds = "$results/6_final.gds"
 start = "$results/6_final.odb"
 mode = "func"
 memory = "zero"
-workload = "+test=$mode"
+workload = "+test=$mode +aux_ns=0.9"
 
 [files]
 synth = "$synth"
@@ -27,7 +27,7 @@ sdc = ["tests/cases/scratchpad/flow/aux.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 lib = "build/scratchpad/memory/fakeram7_256x32.lib"
-model = ["tests/cases/router/tb/fakeram7_256x32.sv"]
+model = ["tests/cases/scratchpad/tb/fakeram7_256x32.sv"]
 
 [power]
 mode = "$mode"

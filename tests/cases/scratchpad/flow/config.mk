@@ -30,8 +30,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n "s/^set main_period //p" $(SCRATCHPAD_FLOW)/func.sdc)
 
 # floorplan
-export DIE_AREA = 0 0 98 182
-export CORE_AREA = 1 1 97 181
+export DIE_AREA = 0 0 108.5 179.28
+export CORE_AREA = 1 1.08 107.5 178.2
 export MACRO_PLACE_HALO = 2 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -43,6 +43,9 @@ export ROUTER_BUMP_PITCH = 50
 export ROUTER_BUMP_PAD = 16
 
 # placement
+# Timing-driven global placement stops in the timer (an out-of-range index in its required times) once the divided
+# clock is defined; it did so twice in the clock trial, and never without that clock.
+export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY_LB_ADDON = 0.10
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -1,8 +1,8 @@
 # scratchpad constraints in ps and fF; aux.sdc reads this file in mode aux
 set mode func
 if {[info exists ::scratchpad_mode]} { set mode $::scratchpad_mode }
-set main_period 1000
-set aux_period 1000
+set main_period 900
+set aux_period 900
 
 # clocks
 create_clock -name clk_main -period $main_period [get_ports clk_main]
@@ -12,17 +12,30 @@ create_clock -name clk_aux -period $aux_period [get_ports clk_aux]
 set_case_analysis [expr {$mode eq "aux" ? 1 : 0}] [get_ports mode]
 
 # core clock
-# The mux output gets a clock of its own, taken from the selected input, so that the core's registers see one clock
-# and the other input stops at the mux. Its pin is found by its net's name, since the gate is synthesis's own.
+# The mux output (an AO22 that synthesis makes of the clock mux) gets a clock of its own, taken from the selected
+# input, so that the core's registers see one clock and the other input stops at the mux. Synthesis names its net
+# after some load, so the gate is found as the one cell that both enable registers feed.
 set core_master [expr {$mode eq "aux" ? "clk_aux" : "clk_main"}]
 set core_period [expr {$mode eq "aux" ? $aux_period : $main_period}]
-set mux_out [get_pins -of_objects [get_nets clk_core] -filter "direction == output"]
+set a_loads [lmap pin [get_pins -of_objects [get_nets clock_mux.a_enable] -filter "direction == input"] { get_full_name [get_cells -of_objects $pin] }]
+set b_loads [lmap pin [get_pins -of_objects [get_nets clock_mux.b_enable] -filter "direction == input"] { get_full_name [get_cells -of_objects $pin] }]
+set mux_gate [lmap name $a_loads { expr {$name in $b_loads ? $name : [continue]} }]
+set mux_out [get_pins -of_objects [get_cells $mux_gate] -filter "direction == output"]
 create_generated_clock -name clk_core -source [get_ports $core_master] -master_clock $core_master -combinational $mux_out
 
 # DMA clock
-set divider_out [get_pins -of_objects [get_nets clk_dma_local] -filter "direction == output"]
+# The divider's own output would stop the tree builder, so the clock starts at the gate that drives the clk_dma port.
+set divider_out [get_pins -of_objects [get_nets clk_dma] -filter "direction == output"]
 create_generated_clock -name clk_dma -source $mux_out -master_clock clk_core -divide_by 2 $divider_out
 set dma_period [expr {2 * $core_period}]
+# The port carries the divided clock out as a forwarded clock, so that it is no unconstrained data output.
+create_generated_clock -name clk_dma_port -source $divider_out -master_clock clk_dma -combinational [get_ports clk_dma]
+# clk_dma is data too: the DMA unit's core side samples its level. The clock stops at those gates, so their paths
+# are timed as data from the divider register on clk_core.
+set dma_level_pins [lmap pin [get_pins -of_objects [get_nets clk_dma] -filter "direction == input"] {
+  expr {[get_property $pin is_register_clock] || [string match BUF* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
+}]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_dma] $dma_level_pins
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -62,6 +75,12 @@ set_output_delay {*}$outside -min 0 $dma_out
 # Each crossing is bounded to the core clock's period, skew aside, and has no hold check, since its first stage
 # samples asynchronously.
 set bound $core_period
+
+# Clock mux: each side's enable into the other side's synchroniser. Both are static within a mode.
+set_max_delay -ignore_clock_latency $bound -from [get_clocks clk_aux] -to [get_pins {*clock_mux.a_sync*/D}]
+set_false_path -hold -from [get_clocks clk_aux] -to [get_pins {*clock_mux.a_sync*/D}]
+set_max_delay -ignore_clock_latency $bound -from [get_clocks clk_main] -to [get_pins {*clock_mux.b_sync*/D}]
+set_false_path -hold -from [get_clocks clk_main] -to [get_pins {*clock_mux.b_sync*/D}]
 
 # Resets assert asynchronously and are released through each domain's synchroniser.
 set_max_delay -ignore_clock_latency $bound -from [get_ports {rst_core_n rst_dma_n}]
