@@ -24,18 +24,34 @@ set mux_out [get_pins -of_objects [get_cells $mux_gate] -filter "direction == ou
 create_generated_clock -name clk_core -source [get_ports $core_master] -master_clock $core_master -combinational $mux_out
 
 # DMA clock
-# The divider's own output would stop the tree builder, so the clock starts at the gate that drives the clk_dma port.
-set divider_out [get_pins -of_objects [get_nets clk_dma] -filter "direction == output"]
-create_generated_clock -name clk_dma -source $mux_out -master_clock clk_core -divide_by 2 $divider_out
+# A clock on the divider register's own output stops the tree builder, and the inverter that drives the port is
+# cloned at every register before the tree is built. So the clock starts at the buffer that the divider register
+# drives, which carries its inverted output.
+set divider [get_pins -of_objects [get_cells {clk_dma$*}] -filter "direction == output"]
+set divider_loads [get_pins -of_objects [get_nets -of_objects $divider] -filter "direction == input"]
+set divider_buffer [lmap pin $divider_loads { expr {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]] ? [get_full_name [get_cells -of_objects $pin]] : [continue]} }]
+set divider_out [get_pins -of_objects [get_cells $divider_buffer] -filter "direction == output"]
+create_generated_clock -name clk_dma -source $mux_out -master_clock clk_core -divide_by 2 -invert $divider_out
 set dma_period [expr {2 * $core_period}]
-# The port carries the divided clock out as a forwarded clock, so that it is no unconstrained data output.
-create_generated_clock -name clk_dma_port -source $divider_out -master_clock clk_dma -combinational [get_ports clk_dma]
-# clk_dma is data too: the DMA unit's core side samples its level. The clock stops at those gates, so their paths
-# are timed as data from the divider register on clk_core.
-set dma_level_pins [lmap pin [get_pins -of_objects [get_nets clk_dma] -filter "direction == input"] {
-  expr {[get_property $pin is_register_clock] || [string match BUF* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
-}]
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_dma] $dma_level_pins
+
+# clk_dma is data too: the DMA unit's core side samples its level. The clock stops at every gate that takes it as data,
+# so those paths are timed as data from the divider register on clk_core. The walk goes through buffers and inverters
+# and ends at register clock pins.
+proc clock_data_pins {net} {
+  set found {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin is_register_clock]} continue
+    if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+      set next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {[llength $next]} { lappend found {*}[clock_data_pins $next] }
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_dma] [clock_data_pins [get_nets -of_objects $divider_out]]
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
