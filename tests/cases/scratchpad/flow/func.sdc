@@ -80,8 +80,9 @@ set_output_delay {*}$outside -min 0 $lane_out
 
 # DMA ports
 # The DMA registers take clk_dma through the inverter after the divider's buffer, so they act on its falling edge,
-# which at_mean_arrival does not serve. The reference is the register nearest the mean arrival of that edge, picked
-# as at_mean_arrival picks it.
+# which at_mean_arrival does not serve. Before the tree the delays count from that edge. Once the tree is built they
+# count from the rising arrival at the register nearest the mean, picked as at_mean_arrival picks it, which is the
+# same edge.
 lassign [::clock_arrival::measure clk_dma] name pins means
 set outside [list -clock clk_dma -clock_fall]
 if {[dict size $means]} {
@@ -91,7 +92,7 @@ if {[dict size $means]} {
     dict for {corner time} $corners { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
     lappend ranked [list $off [sta::get_full_name $pin] $pin]
   }
-  lappend outside -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  set outside [list -clock clk_dma -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
 }
 set dma_in [get_ports dma_req_* -filter "direction == input"]
 set dma_out [get_ports {dma_req_ready dma_rsp_*}]
