@@ -33,6 +33,8 @@ set divider_buffer [lmap pin $divider_loads { expr {[string match BUF* [get_prop
 set divider_out [get_pins -of_objects [get_cells $divider_buffer] -filter "direction == output"]
 create_generated_clock -name clk_dma -source $mux_out -master_clock clk_core -divide_by 2 -invert $divider_out
 set dma_period [expr {2 * $core_period}]
+# The port carries clk_dma out through an inverter, as a clock of its own, so that it is no unconstrained output.
+create_generated_clock -name clk_dma_port -source $divider_out -master_clock clk_dma -combinational -invert [get_ports clk_dma]
 
 # clk_dma is data too: the DMA unit's core side samples its level. The clock stops at every gate that takes it as data,
 # so those paths are timed as data from the divider register on clk_core. The walk goes through buffers and inverters
