@@ -154,3 +154,4 @@ runs/router-bars.md: $(FULL_REPORTS) $(FULL_PROOF_RUNS)/judged.stamp
 
 -include tests/e2e/die_drc.mk
 -include tests/e2e/rev.mk
+-include tests/e2e/scratchpad.mk
