@@ -135,6 +135,8 @@ $(FULL_PROOF_RUNS)/%-timing.md: $(FULL_PROOF_RUNS)/%-checks/report.json $(FULL_J
 	  code=$$?; cat $@; test $$code -le 1
 
 FULL_TRADE_CHECKS := timing,frozen,routing
+# the checks' report is read again by the bars, so make must not remove it as an intermediate file
+.PRECIOUS: $(FULL_PROOF_RUNS)/%-checks/report.json
 $(FULL_PROOF_RUNS)/judged.stamp: $(FULL_OUT)/proofs.json
 	names=$$(python3 -m pdnaugment.proofs names $<) || exit 1; \
 	trades=$$(python3 -m pdnaugment.proofs names $< --verdict timing) || exit 1; \

@@ -10,6 +10,7 @@ The tool reads the database once into a snapshot, builds the resistor network of
 | `doc/user_guide.rst` | for a block owner: the inputs, the run file, a run on the reduced router, reading its report, judging the output, every error message |
 | `doc/design_review.rst` | faults found in the plan, their fixes and what covers them |
 | `doc/router.rst` | the router test block: ports, clocks, resets, crossings, protocol model |
+| `doc/scratchpad.rst` | the scratchpad test block: ports, clocks, resets, banks, ordering, models and bench |
 | `baseline/README.rst` | the owner's baseline script |
 | `runs/` | records of the runs that decided something |
 
@@ -35,43 +36,43 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Status
 
-This is release 1.0 (`bin/pdnaugment --version`). It covers `run`, `analyse` and `replay`: straps and vias on free
-tracks of M3 to M7, reroutes of the signal nets that a via stack needs, re-timing with reverts, the hot-spot report and
-the unfixable proofs. `reapply`, of the second release, is built but has run only on the gcd test block (known issue 2).
+The tool still reports version 1.0 (`bin/pdnaugment --version`), and release 2.0 has not been made. Since 1.0 the
+selection's caps count work and the wall clock is only a safety stop (exit 3), each reroute session reads a DEF cut
+to its window, the timing bar counts every newly failing endpoint and compares WNS and TNS as printed, added metal on
+M4 and M6 keeps off the deck's tip-to-tip pairs, the worst timing trade-off's proof state is written for the judge,
+and `reapply` is built (known issue 2). Of the second release's blocks, the revised router is frozen with its judged
+start and baseline (run record "Revised router start at full size"), and the scratchpad is not (known issue 20).
 
-The full router's figures come from the release run, `make full` from a clean clone of commit 66fa016 with an empty
-build/ folder (run record "Release 1.0 on the full router"; the table is runs/router-bars.md). It rebuilt the start
-from committed RTL, bit for bit the frozen one. Later commits change the bars file's heading, the comparison of the
-replay's judged result, `make full`'s recipe and the order of CI's steps, not the tool. The reduced router's figures
-come from the run record "Tool on the reduced router" (commit f96a636). All are signoff's. The block budget is 35 mV
-less the level-above share worked from each block's own feed (design review R18), 33.2 mV on the full router and
-33.9 mV on the reduced one.
+The full router's figures come from the tool at commit 2b3b44f on the start rebuilt on this machine, bit for bit the
+frozen one, each output judged by signoff in a fresh process (run record "The full router with work-counted caps and
+window reroute sessions"; the table is runs/router-part1-bars.md). The reduced router's figures come from the run
+record "Tool on the reduced router" (commit f96a636). The block budget is 35 mV less the level-above share worked
+from each block's own feed (design review R18), 33.2 mV on the full router and 33.9 mV on the reduced one.
 
-| bar | full router (about 49,000 cells), release run | reduced router (about 6,400 cells) |
+| bar | full router (about 49,000 cells), commit 2b3b44f | reduced router (about 6,400 cells) |
 | --- | --- | --- |
-| worst drop per net at least 25% below the start, four variants | met, 42.2% to 44.4% | met, 40.8% to 54.8% |
-| worst drop below the owner's baseline, four variants | met, by 2.3 to 9.6 mV | met, by 3.0 to 6.4 mV |
-| no standard cell over the block budget | met in three variants; missed in func-upper, 478 cells, worst 35.1 mV (start 37,926, baseline 21,595; best run 317), a timing trade-off, known issues 15 and 19 | met, but the start had none either (known issue 4) |
-| setup and hold no worse than the start, every mode and corner | met, all 48 items within 1 ps (setup at the slow corner -12.56 ps against the start's -12.66 ps, the same 6 endpoints) | met |
+| worst drop per net at least 25% below the start, four variants | met, 42.5% to 44.8% | met, 40.8% to 54.8% |
+| worst drop below the owner's baseline, four variants | met, by 2.4 to 9.6 mV | met, by 3.0 to 6.4 mV |
+| no standard cell over the block budget | met in three variants; missed in func-upper, 301 cells, worst 34.7 mV (start 37,926, baseline 21,595), known issue 15 | met, but the start had none either (known issue 4) |
+| timing no worse than the start (no newly failing endpoint, WNS and TNS as printed, no more failing endpoints), every check, mode and corner | met, all 48 items (setup at the slow corner -12.22 ps against the start's -12.66 ps) | met under the earlier 1 ps rule, not recounted |
 | placement and netlist unchanged (`frozen`) | met | met |
-| no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules, also over the whole die from M2 up; missed for the stock-rule marker count (known issue 3) | met for judged rules, missed for the stock-rule marker count (known issue 3) |
-| replay gives the same result | met: 127,553 shapes and wires, and the replayed copy judged the same in every check and every instance's voltage | met in CI, shape by shape |
+| no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules; the whole die was not checked again (known issue 16); missed for the stock-rule marker count (known issue 3) | met for judged rules, missed for the stock-rule marker count (known issue 3) |
+| replay gives the same result | shapes met: 126,577 shapes and wires and the 8 rerouted nets as recorded; the replay was not judged by signoff | met in CI, shape by shape |
+| run time under the hour | missed, 68 minutes (known issue 21) | met |
 
-The tool took 33 minutes on 10 shared cores in one round: 3,464 straps and 37,763 vias, no reroute kept. Its model is
-within 2.2% of the judge's currents and 0.6% of its voltages on the full start (run record "Model against the judge
-on the full router start"), so the model margin is 1.0 mV. The whole `make full` took 4 hours 18 minutes. A clean
-clone of commit d505108 passed `.ci/run` with an empty HOME in 26 minutes (known issue 5). `runs/pictures/router_full_hotspots.png` shows the feed sites and the cells over the budget in func-upper at
-the start and on the release output.
+The tool added 3,463 straps and 36,788 vias and kept 8 rerouted nets, the first reroutes kept at full size. A clean
+clone of commit 0f880fc ran `.ci/run` with an empty HOME on a loaded machine (known issue 5). `runs/pictures/router_full_hotspots.png`
+shows the feed sites and the cells over the budget in func-upper at the start and on the output of commit 2b3b44f.
 
 ## Known issues
 
-1. Reroutes are built but none has been kept on the full router. At full size a router session took 2 to 10 minutes, and 36 sessions of one round ran for more than 31 minutes. Of the nets tried, nine and then three were left unrouted inside their windows or shorted on M2 (run record "Cells over the budget on the full router: three attempts", attempts 2 and 3). The full router's run file then ripped at most six nets a round. In the release run, three of its six ripped nets were left unrouted and their five candidates dropped. On the reduced router three nets were rerouted clean at commit 34d1cba (run record "Reroutes on the reduced router"), while at commit 87e939d its one reroute failed with a short on M2. A reroute reverted for timing, and a worse path traced to rerouted wiring beside it, ran only in the unit tests on gcd with planted slowdowns, and the first of those (`tests/unit/test_reroute_loop.py`, the planted detour) failed at commit f393729 with a Metal Spacing marker on M2 from its reroute of net39, the same kind of marker that sank reroutes on both routers. At commit 90238fd the session's guard obstructions keep the routed nets' pins clear and are written before the checker, which now judges real metal only, and the planted detour passes without its expected-failure mark. That fix has run on gcd only. Each session now reads a DEF cut to its window, and a turn of fewer nets than cores shares them. On the full router's start, the 27 nets that six of the tool's candidates rip in its worst corner were routed clean in 805 s on four cores, each session with the same wiring as from the whole DEF, and most of each session's time is detailed routing over its window (run record "Reroute sessions from window DEFs"). The full router's run file now rips at most 10 nets a round. Neither router has been run through the whole method with these changes.
-2. `reapply`, the netlist-drop command of the second release, has run only on the gcd test block, in `tests/unit/test_reapply.py`: onto its own start it kept all 96 records of a list with one reroute and gave the same shapes, and planted faults (an edited list, or a snapshot of the start with a wire or a macro halo added) drew each of the fifteen drop reasons. It has not run on a revised router start, and CI's `make e2e-reapply` on the reduced router has not run yet. The list's header now records what its run decided, and reapply honours it (specification, "Reapplying a change list"): reverted and reroute-refused candidates stay refused, and the earlier run's stop stands while the kept state is no worse than the recorded figures by more than the benefit floor. Onto its own start a gcd list whose run reverted 91 of 111 candidates now gives the first output's shapes, where a new selection call had added 10 candidates (`tests/unit/test_reapply_spec.py`, 33 of 33). A revised start whose kept state is no worse therefore gets no new metal in its first round, even where records were dropped. `e2e-reapply` adds a second tool run to CI, about the first one's 4 minutes on the reduced router.
+1. Reroutes are kept at full size, but few are asked for. Each router session now reads a DEF cut to its window (run record "Reroute sessions from window DEFs"). In the full router's run of commit 2b3b44f the selection chose 4 candidates that rip signal nets, and one router call of 262 s routed their 8 nets clean in 9 sessions. Re-timing kept them, the judged output passes `routing`, `grid`, `frozen`, `drc` and `lvs`, and the replay reproduces them wire by wire. The run of commit 37ffb76, with whole-die sessions, routed none of 5 nets in its first call and was stopped after 41 minutes. Writing the trade-off proof state asked for 44 more nets, and 43 of them were refused when the call ran out of sessions and one ran past five minutes, so that state lacks 47 of its 778 candidates. The planted detour of `tests/unit/test_reroute_loop.py` passes (R8). Two faults of the design review stand: a session holds the nets by their pins box and can miss wiring that leaves it (R20), and the five-minute session limit makes a reroute depend on the machine's load (R21). Neither is fixed.
+2. `reapply` has run on the gcd test block in the unit tests (`tests/unit/test_reapply.py`, and `tests/unit/test_reapply_spec.py`, written from the specification), and on the reduced router in CI, where it keeps all 4,617 records of the tool's own list. On the revised full router it has not finished. Its checks there kept 19,304 of the 40,259 records of the full router's list of commit 2b3b44f in 3 passes and dropped the others: 7,972 as `candidate_dropped`, 5,135 `stack_broken`, 4,879 `landing_blocked`, 1,814 `protected`, 624 `track_taken`, 465 `coupling`, 58 `too_few_ties` and all 8 reroutes as `net_changed`, so 2,059 of the 3,463 candidates stood. The rerouted standard cells moved their pins and signal wires, which the dropped vias met. The run was killed by the out-of-memory killer in its selection after 24 minutes, beside a CI rehearsal and four judged runs, and was started again; neither its output nor `run` from scratch on the same start has been judged, so the comparison of the two is not made. The list of commit 2b3b44f was written before the header recorded its run's decisions, so reapply treats it as recording none. Onto its own start a gcd list whose run reverted 91 of 111 candidates gives the first output's shapes. A revised start whose kept state is no worse than the recorded figures gets no new metal in its first round. Rerouted wiring was first held to the supply metal's guard from clock wires, which dropped both reroutes of the reduced router's own list. It is now held to the router's spacing only, as its session left it.
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over its 33.9 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
 5. CI runs past its 20-minute aim on a loaded machine. On an idle machine a clean clone of commit 0430550 passed `.ci/run` with an empty HOME in 13.5 minutes on all 15 cores (65.6 processor minutes), under the aim. The unit tests and planted faults now run beside the reduced router's flow. A clean clone of commit d505108 passed `.ci/run` with an empty HOME in 26 minutes on all 15 cores, while a whole-die DRC run held 3 of them, and one of commit 706f6bd in 32 minutes on 5 of the 15 cores of a loaded machine, 24 of them in the reduced router's stock flow and 15.5 in its detailed routing (run record "CI time of the reduced router"). Before, a clean clone of commit 78aca30 passed in 39 minutes, and one of 63709cb in 58 minutes on the same 5 cores. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its detailed routing costs 56 processor minutes, 7.0 per thousand nets, no more than the full block's 7.6, so the reduced configuration holds no cause, and moving global routes off M2 saved nothing. The flow's other stages take about 8 minutes, more than the specification's 6 for the whole flow, so the aim is missed by the flow alone.
 6. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
-7. Unfixable proofs are written as their own databases and judged outside the tool (`make e2e-proofs`, and the proof runs of `make full`), and the bars script lists a cell only from its judged proof state. On the full router's release output the main hot spot left is a timing trade-off in the model: with 585 candidates over a coupling budget and 115 refused by the slack guard its proof state reaches 28.4 mV, with the 79 allowed candidates alone 34.9 mV (run record "Release 1.0 on the full router"; 28.1 and 34.6 mV on the output of commit 9f802c0). No cell is unfixable there, so no proof state was written or judged at full size. On the reduced router, one proof state was judged in four variants at a lowered budget (run record "Proof states on the reduced router").
+7. Unfixable proofs are written as their own databases and judged outside the tool (`make e2e-proofs`, and the proof runs of `make full`), and the bars script lists a cell only from its judged proof state. On the full router's release output the main hot spot left is a timing trade-off in the model: with 585 candidates over a coupling budget and 115 refused by the slack guard its proof state reaches 28.4 mV, with the 79 allowed candidates alone 34.9 mV (run record "Release 1.0 on the full router"; 28.1 and 34.6 mV on the output of commit 9f802c0). No cell is unfixable there, so no proof state was written or judged at full size. On the reduced router, one proof state was judged in four variants at a lowered budget (run record "Proof states on the reduced router"). The output of commit 2b3b44f writes its trade-off state as `proofs/trade1` (known issue 15).
 8. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow.
 9. Added metal raises the capacitance of signal and clock wires beside it. Coupling is counted up to three layers away, weighed by distance, and a clock net's budget rests on the 0.27 fF per counted micron measured on the full router and an assumed bound of 2 ps per fF for a clock driver at the slow corner. Neither is measured net by net, and re-timing decides.
 10. The input's own timing now traces the worst paths of every check, at most 1,000 endpoints of each, so that their nets are guarded from the first round (recovery at +276 ps on the full router was guarded only once a re-timing round found it worse). Before, the input was timed with no guard and traced only the endpoints under 1 ps, 7 paths in each mode at the slow corner and none at the others. On the input of the full router's run of commit 47a44db, timed again, the guard grows from 1,012 to 2,904 nets, and the candidates that alone reach a guarded net's coupling budget grow from 5,301 to 9,935 of 65,800. Hold paths bring 1,581 of the 1,892 added nets, although added capacitance only delays their data, so only the late checks (setup and recovery) guard their nets: 1,314 nets, and 6,075 candidates refused by the same count.
@@ -79,8 +80,12 @@ the start and on the release output.
 12. `make full` ran end to end from a clean clone of commit 66fa016 with an empty build/ folder, in 4 hours 18 minutes (run record "Release 1.0 on the full router"). It exited with status 2, as it must while the cells-over-budget bar is missed, and two of its parts needed a hand: the start's layout checks were cut to its timing checks by commas inside a make `call`, so `routing`, `grid`, `drc` and `lvs` of the start ran by hand from the same checkout, and the comparison of the replay's judged result, which make had not started once the bars failed, ran by hand with the comparison script as fixed after that commit. Both are fixed in `make full`, which now runs with `-k`, and neither fix has run in a whole `make full`.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
 14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Ties that use a technology via from the LEF are now checked too, from the snapshot's via definitions. Among the 65,838 candidates without a reroute that the tool generates from the snapshot of the full router's run of commit 47a44db, these are 15,414 VIA23 ties of 5,782 one-track M3 straps. None runs past its strap (10,851 end flush with it), so the same 38 candidates are discarded and no more stacks are dropped. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
-15. The full router's func-upper variant keeps cells over the 33.2 mV block budget: 478 on the release output, worst 35.1 mV, and 317, worst 34.7 mV, on the best run, the output of commit 9f802c0 with the same code (the start had 37,926, the baseline 21,595). They lie in the bottom-left corner, about 60 um from the nearest VSS site, and 30 mV of the worst cell's drop is on VSS, spread evenly along the stock M5 and M6 straps of that path. Three attempts were made, each from the cause that the one before showed (run record "Cells over the budget on the full router: three attempts"). Clock coupling budgets from the sinks' slack took the count from 4,352 to 478 and aux-upper from 2,252 to none. Reroutes added little in the model (35.17 against 35.24 mV) and no reroute routed. Widening the straps on the corner's path was refused in the run of commit 87e939d (478 cells judged); once a swap had to keep the narrow strap's whole length, the run of commit 9f802c0 widened 180 straps and left 317. The release run skipped the widening (known issue 19). The tool's proof calls the corner a timing trade-off: it comes under the budget only with metal beside clock nets above the slow corner's failing setup paths and beside nets under the slack guard.
+15. The full router's func-upper variant keeps cells over the 33.2 mV block budget: 301 on the output of commit 2b3b44f, worst 34.7 mV, against 478 in the release run and 317 on the idle machine's run of commit 9f802c0 (the start had 37,926, the baseline 21,595). They lie in the bottom-left corner, about 60 um from the nearest VSS site. Four attempts have been made, each from the cause that the one before showed (run record "Cells over the budget on the full router: three attempts", and the work-counted caps, whose widening pass now always runs). The tool's proof calls 236 of its model's 238 cells a timing trade-off: with 589 candidates over a coupling budget and 117 refused by the slack guard its state reaches 28.1 mV in the model, and 34.5 mV with the 72 allowed ones. That state is written as `proofs/trade1` and judged by `make full` (`ir` in four variants, `timing`, `frozen` and `routing`, with its timing counted against the start's), although it lacks 47 of its candidates (known issue 1). Judged, it leaves no cell over the budget in any variant (func-upper worst 30.9 mV, from 34.7 mV on the output), passes `frozen` and `routing`, and misses the strict timing rule in 2 of 48 items, setup at the slow corner in both modes: the start's worst endpoint `core.switch_input[2].arbiter.above_last[3]` goes from -12.66 to -12.79 ps, while no endpoint newly fails, TNS improves from -26.28 to -25.32 ps and the failing endpoints go from 6 to 5 (run record "The full router with work-counted caps and window reroute sessions"). So the corner is a timing trade-off of 0.13 ps at one endpoint, and most of the 706 refused candidates were refused more cautiously than the judge needs. Letting re-timing decide for them (a trial batch, reverting what re-timing shows worse) is the next fix and has not been built. The hot-spot report of that run gives the model's figures only.
 16. signoff's `drc` runs the kit's deck on 40 of the full router's 196 windows of 10 um, drawn by seed, so it does not judge a marker elsewhere on the die. `make die-drc` runs the same deck over the whole die in 20 um tiles on the start, the owner's baseline and the tool's output, lists every marker that the start does not have, and fails on one of a rule that signoff judges (run record "Whole-die DRC of the full router"). It is not part of CI and takes hours on a shared machine. The deck's front-end rules (wells to M1) run on the start only, after the other two layouts are checked to hold the start's cells and front-end layers. From M2 up, the release output and the baseline have no new marker of a judged rule anywhere on the die, the output's new ones being its V5 cuts and two M4.S.4 line ends beside an added M4 strap. The tool now keeps added metal off the deck's tip-to-tip pairs on M4 and M6 (specification, "Line ends on M4 and M6"), and the kit's deck finds no new marker on a small case with it, but the full router has not been run again with this rule. The whole deck on the start has not finished in any session (4 hours 56 minutes on 3 threads in this one), so no whole-die count of the front-end rules exists.
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing`, `grid`, `frozen`, `drc` and `lvs` in the release run, where it was also judged by `ir` (21,595 cells over the budget in func-upper against its first build's 21,575). It costs 0.45 ps of setup at the slow corner against the start, and puts 11 input pins over the slew limit against the start's 6.
 18. The selection reaches its benefit floor, or in the release run its time cap, with the full router's corner still over the budget: the kept state's proof finds 79 allowed candidates on the corner's current path in the release run, which leave it at 34.9 mV in the model (78 and 34.6 mV at commit 9f802c0).
-19. The release output depends on the machine's load, since the selection of that code stopped on a cap counted on the wall clock. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). The selection's caps now count work (`[limits] batches` and `reviewed`), its widening pass and its fixes always follow the batches, and `[limits] minutes` is only a safety stop that writes no edits and exits with code 3. A slowed clock gives the same selection as a normal one in the unit tests, but the full router has not been run again with this code. One wall-clock limit still shapes a result: a reroute session that runs past five minutes fails its net, as a net that cannot be routed does, so on a loaded machine a reroute can be dropped that an idle one would keep.
+19. The release output depends on the machine's load, since the selection of that code stopped on a cap counted on the wall clock. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). The selection's caps now count work (`[limits] batches` and `reviewed`), its widening pass and its fixes always follow the batches, and `[limits] minutes` is only a safety stop that writes no edits and exits with code 3. A slowed clock gives the same selection as a normal one in the unit tests, and on the full router the run of commit 2b3b44f stopped on the benefit floor after 17 of its 40 batches and 144 of its 500 reviewed candidates, with the widening pass (187 straps). One wall-clock limit still shapes a result: a reroute session that runs past five minutes fails its net, as a net that cannot be routed does, so on a loaded machine a reroute can be dropped that an idle one would keep.
+20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (seven runs, both resets alone) and document are written (doc/scratchpad.rst). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its constraints, floorplan and signoff configuration are written, but its stock flow has not finished: clock-tree synthesis first stopped with signal 11, and the next run was still repairing timing after CTS when this README was written. Design review R23 finds that each reset's asynchronous assertion reaches the other clock domain, which keeps running; it is not fixed.
+21. The full router's run took 68 minutes, over the hour. The method took 20 of them and writing the trade-off proof state 47, in its reroutes (known issue 1). Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
+22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
+23. Release 2.0's `make full` has not been run, and `make full` does not yet build the scratchpad or the revised router's `reapply` (their targets are `scratchpad-full` and `rev-full`).

@@ -54,7 +54,24 @@ in the bottom-left corner (runs/pictures/router_full_hotspots.png), against 478 
 idle machine's run of commit 9f802c0. The tool's proof calls 236 of its model's 238 cells a timing trade-off: its
 state reaches 28.1 mV with 778 candidates, 589 of them over a coupling budget and 117 refused by the slack guard, and
 34.5 mV with the 72 allowed ones. The state was written as `proofs/trade1` with 731 of the 778 candidates, 47 left out
-for want of a reroute. Its judged `ir` and timing were not finished when this record was written.
+for want of a reroute. `make`'s proof rules judged it (`ir` in four variants, and `timing`, `frozen` and `routing`):
+
+| variant | output | trade-off state |
+| --- | --- | --- |
+| func-zero | 0 cells over, worst 25.8 mV | 0, worst 22.5 mV |
+| func-upper | 301 cells over, worst 34.7 mV | 0, worst 30.9 mV |
+| aux-zero | 0, worst 23.4 mV | 0, worst 23.4 mV |
+| aux-upper | 0, worst 31.8 mV | 0, worst 31.7 mV |
+
+`frozen` and `routing` pass. Against the start, timing misses the strict rule in 2 of 48 items, setup at the slow
+corner in both modes, and only by WNS:
+
+    timing | setup/func/SS | worst -0.012657 -> -0.012793 ns, TNS -0.02628 -> -0.02532 ns, failing 6 -> 5 | MISSED | WNS
+
+The worse endpoint is `core.switch_input[2].arbiter.above_last[3]$_DFFE_PN1P_/D`, -12.66 to -12.79 ps. The other four
+failing endpoints gained 0.2 to 0.4 ps, and no endpoint newly fails. The refused metal therefore costs 0.13 ps at one
+endpoint, and the slack guard and coupling budgets refused far more than the judge needs. The fix that follows is to
+let re-timing decide for refused candidates in a trial batch, reverting what it shows worse. It has not been built.
 
 The replay onto a fresh copy gave the same 126,577 shapes and wires and the 8 rerouted nets as recorded
 (`tests/e2e/same_shapes.py`), and the landing check finds no added shape over a feed pin on the output or the replay.
