@@ -430,6 +430,22 @@ def _compared_nets(reference, guard_ns):
     return nets
 
 
+def _port_clock_nets(comparison, timings, snapshot):
+    """Every clock net, where a failing check's worse endpoint is a port or starts at one, else none.
+
+    Port budgets count from the clock arrival at the register nearest the mean arrival. Coupling on any clock net
+    moves the mean, and with it every port path of the clock, which no traced path shows."""
+    failing = {(mode, corner, re.sub(r"_(new_failures|wns_ns|tns_ns|failing|worst_ns)$", "", figure))
+               for mode, corner, figure, _, _, bad in comparison.figures if bad}
+    for one in comparison.worse:
+        if (one.mode, one.corner, one.kind) not in failing:
+            continue
+        end = timings[one.mode, one.corner].endpoints.get((one.kind, one.pin))
+        if one.kind.startswith("output_") or (end is not None and "/" not in end.start):
+            return {net["name"] for net in snapshot.nets if net["type"] == "CLOCK"}
+    return set()
+
+
 def _traced_nets(comparison, timings, reference):
     """Nets on the paths of the endpoints that got worse in a check whose figure failed, of every endpoint of such a
     check that fails and newly fails or lost slack (such as a hold endpoint that crossed zero by a tenth of a
@@ -806,8 +822,16 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
             accepted, accepted_folder = chosen, folder
             break
         nets = _traced_nets(comparison, timings, reference)
+        ported = _port_clock_nets(comparison, timings, snapshot) - nets
         culprits = [candidate.id for candidate in chosen
                     if nets & (set(candidate.neighbours) | set(candidate.rips) | set(candidate.beside))]
+        if ported:
+            # the clock nets' budgets are halved, and the chosen metal is trimmed to them, most coupled first
+            selection.tighten(ported)
+            trimmed = selection.over_budget(ported, culprits)
+            log(f"port checks moved with the clock arrival that their budgets count from: {len(ported)} clock nets "
+                f"get half their coupling budgets, and {len(trimmed)} candidates go to meet them")
+            culprits += trimmed
         if culprits:
             # a reroute goes back with its stack, and every candidate of its group with it
             culprits = sorted(reroute.group_of(chosen, culprits))
@@ -820,7 +844,7 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
                 "the state after the last reverts is not accepted either")
             break
         selection.remove(culprits, "timing")
-        selection.set_slack({**slack, **{net: -1.0 for net in nets}})
+        selection.set_slack({**slack, **{net: -1.0 for net in nets | ported}})
 
     if accepted_folder is None:
         log("no round kept timing; the output is the input with no edits")

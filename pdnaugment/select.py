@@ -239,6 +239,32 @@ class Selection:
         self.tight |= set(nets)
         self.guarded |= set(nets)
 
+    def over_budget(self, nets, leaving=()):
+        """Chosen candidates to take out, besides those leaving, so that each guarded net of nets is back under its
+        budget, the most coupled to it first."""
+        leaving = set(leaving)
+        coupled, beside = {}, {}
+        for key in self.chosen:
+            if key in leaving:
+                continue
+            for net, length in self.candidates[key].neighbours.items():
+                if net in nets and net in self.guarded:
+                    coupled[net] = coupled.get(net, 0.0) + float(length)
+                    beside.setdefault(net, []).append(key)
+        out = set()
+        for net in sorted(coupled):
+            budget = self._budget(net)
+            for key in sorted(beside[net], key=lambda key: (-self.candidates[key].neighbours[net], key)):
+                if coupled[net] < budget:
+                    break
+                if key in out:
+                    continue
+                out.add(key)
+                for other, length in self.candidates[key].neighbours.items():
+                    if other in coupled:
+                        coupled[other] -= float(length)
+        return sorted(out)
+
     def _count_coupling(self):
         self.coupled = {}
         for key in self.chosen:
