@@ -47,4 +47,15 @@ The owner's script, unchanged, on the region of the revised start's cells over 3
 | aux-zero | 22.7 mV | 24.7 mV | 0 |
 | aux-upper | 31.4 mV | 35.8 mV | 15,596 |
 
-The baseline's layout and timing checks had not finished when this record was written.
+Its layout and timing checks (`signoff run --only` of the start's checks with frozen, build/signoff/rev/baseline-checks)
+fail in routing and in slack where the start passes or fails less:
+
+| check | start | baseline |
+| --- | --- | --- |
+| routing | 4 of 4 items | 3 of 4: three M4 corner-spacing markers between a new VSS strap and signal wires (net10318, net9338, net9452) |
+| setup, both modes, SS | -2.265 ps, 4 of 8,277 endpoints fail, 5.3 ps in all | -2.602 ps, 5 endpoints fail, 6.7 ps in all |
+| frozen | not run on the start | 5 of 5 items |
+| grid, lvs, drc, parasitics, corners, sdc, exceptions, constrained | pass | pass |
+| electrical, clocks | fail: data slew up to 0.337 ns against 0.32 at 24 pins, clock-pin slew 64.4 ps against 60 at TT at 6 pins, both left by the stock flow | fail alike (clock-pin slew 64.5 ps) |
+
+So the baseline misses the timing bar and the routing bar on the revised router.
