@@ -283,7 +283,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
    A net with a marker of its own, or left unrouted, fails, and so does a net whose session runs out of time or crashes. The run log gives each failed net one line with its reason: left unrouted with its window, the checker's first marker on it with its rule, layer, place and other nets, a time-out, a crash with OpenROAD's last line, or the router's error. A session that receives a fatal signal is stopped at once, since OpenROAD's handler can hang while it prints the stack. The candidates that rip a failed net are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose windows meet its window are routed again. The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A session ends after five minutes. A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
 
-6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced. In such a check, a path is worse when its endpoint now fails and did not before or lost slack, or when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
+6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced. In such a check, a path is worse when its endpoint now fails and did not before or lost slack, or when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. A failing check at a port, or on a path from one, is also traced to every clock net, since port budgets count from the clock arrival at the register nearest the mean arrival: coupling on any clock net moves the mean, and with it every port path of the clock. Each clock net's budget is then halved, and the chosen candidates that exceed the halved budgets are reverted, the most coupled first. On the revised router this moved the worst output hold slack by 1.0 to 1.4 ps in every round of the first ``reapply`` run, with no chosen candidate beside any traced path (run record "Reapply on the revised router"). Once the rounds run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
 
 7. **Write.** The last accepted state is saved with its change list, and the hot-spot report is written.
 
