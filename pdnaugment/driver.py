@@ -446,6 +446,111 @@ def _port_clock_nets(comparison, timings, snapshot):
     return set()
 
 
+def _culprits(comparison, timings, reference, snapshot, selection, chosen, log, among=None):
+    """(culprits, traced nets, port clock nets) of a state whose timing failed: the chosen candidates beside the
+    traced nets, by their straps, reroutes or rerouted wiring, and where a port check failed, the candidates that
+    go so that the clock nets meet their halved budgets. With among, only those candidate ids may be culprits."""
+    nets = _traced_nets(comparison, timings, reference)
+    ported = _port_clock_nets(comparison, timings, snapshot) - nets
+    culprits = [candidate.id for candidate in chosen if among is None or candidate.id in among
+                if nets & (set(candidate.neighbours) | set(candidate.rips) | set(candidate.beside))]
+    if ported:
+        # the clock nets' budgets are halved, and the chosen metal is trimmed to them, most coupled first
+        selection.tighten(ported)
+        trimmed = selection.over_budget(ported, culprits, among)
+        log(f"port checks moved with the clock arrival that their budgets count from: {len(ported)} clock nets "
+            f"get half their coupling budgets, and {len(trimmed)} candidates go to meet them")
+        culprits += trimmed
+    return culprits, nets, ported
+
+
+def _trial(run, work, snapshot, selection, accepted, wiring, prepared, reference, slack, proved, causes,
+           accepted_round, log, expired):
+    """Try the candidates that the slack guard or a coupling budget refused on the timing trade-offs' proof states,
+    on top of the accepted state, and let re-timing decide.
+
+    accepted are the accepted state's candidates and accepted_round its (round, stop). A trial round writes and
+    times the state, which is kept if its timing holds; otherwise the trial candidates beside the worse paths are
+    reverted and the rest timed again, for at most [limits] trial_rounds rounds. A trial that is not kept leaves
+    the selection on the accepted state. The reverts join causes. Returns (figures entry, (candidates, folder) of
+    a kept trial state or None, the safety stop's record or None)."""
+    entry = _trial_entry()
+    if not run.timing["trial"]:
+        entry["outcome"] = "off"
+        log("trial: [timing] trial is false, so no refused candidate is tried")
+        return entry, None, None
+    groups = [proof.group for proof in proved if proof.verdict == "timing"]
+    keys = selection.trial_candidates(proved)
+    entry.update(groups=groups, offered=len(keys))
+    if not keys:
+        log(f"trial: no candidate to try, with {len(groups)} timing trade-offs")
+        return entry, None, None
+    kind = {}
+    for proof in proved:
+        for key, value in proof.kind_of.items():
+            kind.setdefault(key, value)
+    entry.update(guard=sum(kind[key] == "guard" for key in keys), coupling=sum(kind[key] == "coupling" for key in keys))
+    log(f"trial: {len(keys)} candidates of {len(groups)} timing trade-offs, {entry['guard']} refused by the slack "
+        f"guard and {entry['coupling']} over a coupling budget, are tried on the accepted state")
+    held = selection.try_refused(keys)
+    trying = list(keys)
+    budget_v = run.block_budget_mv / 1e3
+    for number in range(1, run.limits["trial_rounds"] + 1):
+        if expired():
+            selection.withdraw(trying, held)
+            entry["outcome"] = "stopped"
+            return entry, None, _safety_stop(run, log, number, "trial")
+        folder = work / f"trial{number}"
+        folder.mkdir(parents=True, exist_ok=True)
+        chosen = list(accepted) + [selection.candidates[key] for key in trying]
+        decisions = selection.decisions(*accepted_round, [candidate.id for candidate in chosen])
+        change_path = _change_list(run, snapshot, chosen, folder / "changes.jsonl", wiring, decisions)
+        odb_path = _apply(run, change_path, folder, log)
+        _, timings, _ = timing.retime(odb_path, _modes(run), _libraries(run), prepared, folder / "retime", Path.cwd(),
+                                      reference=reference, guard_ns=run.timing["guard_ns"], jobs=6, cores=CORES)
+        comparison = timing.compare(timings, reference, run.timing["guard_ns"])
+        record = {"trial": True, "round": number, "candidates": len(trying),
+                  "model": _figures(selection.solution, budget_v), "worse_endpoints": len(comparison.worse),
+                  "worse_figures": [list(row) for row in comparison.figures if row[5]], "reverted": []}
+        entry["rounds"].append(record)
+        head = f"trial round {number}: {len(trying)} candidates, {len(comparison.worse)} worse endpoints"
+        if comparison.holds:
+            entry.update(outcome="kept", kept=len(trying))
+            log(f"{head}; timing holds, so the trial state is kept")
+            return entry, (chosen, folder), None
+        culprits, nets, ported = _culprits(comparison, timings, reference, snapshot, selection, chosen, log,
+                                           among=set(trying))
+        selection.tighten(nets)
+        if not culprits:
+            log(f"{head}; no trial candidate lies beside a worse path, so the accepted state stands")
+            break
+        record["reverted"] = sorted(culprits)
+        causes.append(record)
+        selection.remove(culprits, "timing")
+        selection.set_slack({**slack, **{net: -1.0 for net in nets | ported}})
+        trying = [key for key in trying if key not in set(culprits)]
+        if number == run.limits["trial_rounds"] or not trying:
+            log(f"{head}; {len(culprits)} beside the worse paths are reverted, and the accepted state stands")
+            break
+        log(f"{head}; {len(culprits)} beside the worse paths are reverted, and the rest is timed again")
+    selection.withdraw(trying, held)
+    entry["outcome"] = "not_kept"
+    return entry, None, None
+
+
+def _trial_entry():
+    return {"outcome": "none", "groups": [], "offered": 0, "guard": 0, "coupling": 0, "kept": 0, "rounds": []}
+
+
+def _record_decisions(path, selection, kept):
+    """Write the trial's reverts and halved budgets into the decisions of a change list whose state (kept) stands."""
+    listed = changes.read(path)
+    decisions = dict(listed.header["decisions"])
+    now = selection.decisions(decisions["round"], decisions["stop"], kept)
+    decisions.update(reverted=now["reverted"], tightened=now["tightened"])
+    changes.write(path, dict(listed.header, decisions=decisions), listed.via_defs, listed.records)
+
+
 def _traced_nets(comparison, timings, reference):
     """Nets on the paths of the endpoints that got worse in a check whose figure failed, of every endpoint of such a
     check that fails and newly fails or lost slack (such as a hold endpoint that crossed zero by a tenth of a
@@ -768,7 +873,9 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
     clocks = sum(net["type"] == "CLOCK" for net in snapshot.nets)
     log(f"{len(clock_budgets)} of {clocks} clock nets have slack to spare at their sinks: coupling budgets of "
         f"{min(clock_budgets.values(), default=0):.1f} to {max(clock_budgets.values(), default=0):.1f} um")
-    accepted, accepted_folder, result, stopped = [], None, None, None
+    accepted, accepted_folder, accepted_round, result, stopped = [], None, None, None, None
+    # the round figures behind each revert for timing, in the order of the reverts
+    causes = []
     lefs = [str(path) for path in _lefs_of(run, snapshot).values()]
     wiring = Reroutes(snapshot)
     if earlier is not None:
@@ -819,19 +926,9 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
         figures["rounds"].append(entry)
         log(f"round {number}: {len(chosen)} candidates, {len(comparison.worse)} worse endpoints")
         if comparison.holds:
-            accepted, accepted_folder = chosen, folder
+            accepted, accepted_folder, accepted_round = chosen, folder, (number, result.stop)
             break
-        nets = _traced_nets(comparison, timings, reference)
-        ported = _port_clock_nets(comparison, timings, snapshot) - nets
-        culprits = [candidate.id for candidate in chosen
-                    if nets & (set(candidate.neighbours) | set(candidate.rips) | set(candidate.beside))]
-        if ported:
-            # the clock nets' budgets are halved, and the chosen metal is trimmed to them, most coupled first
-            selection.tighten(ported)
-            trimmed = selection.over_budget(ported, culprits)
-            log(f"port checks moved with the clock arrival that their budgets count from: {len(ported)} clock nets "
-                f"get half their coupling budgets, and {len(trimmed)} candidates go to meet them")
-            culprits += trimmed
+        culprits, nets, ported = _culprits(comparison, timings, reference, snapshot, selection, chosen, log)
         if culprits:
             # a reroute goes back with its stack, and every candidate of its group with it
             culprits = sorted(reroute.group_of(chosen, culprits))
@@ -843,11 +940,24 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
             log("no chosen candidate lies beside a worse path; the state is not accepted" if not culprits else
                 "the state after the last reverts is not accepted either")
             break
+        causes.append(entry)
         selection.remove(culprits, "timing")
         selection.set_slack({**slack, **{net: -1.0 for net in nets | ported}})
 
+    figures["trial"] = _trial_entry()
+    if accepted_folder is not None and not stopped:
+        proved = proofs.prove(model, selection, ripping, reference, causes) if run.timing["trial"] else []
+        figures["trial"], tried, stopped = _trial(run, work, snapshot, selection, accepted, wiring, prepared,
+                                                  reference, slack, proved, causes, accepted_round, log, expired)
+        if stopped:
+            accepted, accepted_folder = [], None
+        elif tried is not None:
+            accepted, accepted_folder = tried
+            result = replace(result, chosen=list(selection.chosen), solution=selection.solution)
+
     if accepted_folder is None:
-        log("no round kept timing; the output is the input with no edits")
+        log("the run stopped; the output is the input with no edits" if stopped else
+            "no round kept timing; the output is the input with no edits")
         accepted_folder = work / "unchanged"
         accepted_folder.mkdir(parents=True, exist_ok=True)
         change_path = _change_list(run, snapshot, [], accepted_folder / "changes.jsonl")
@@ -857,6 +967,8 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
         final = result.solution
     for name in ("augmented.odb", "augmented.def", "changes.jsonl"):
         shutil.copyfile(accepted_folder / name, run.output / name)
+    if figures["trial"]["outcome"] == "not_kept":
+        _record_decisions(run.output / "changes.jsonl", selection, [candidate.id for candidate in accepted])
     if stopped:
         # no proof of an earlier run may stand beside a stopped run's output
         shutil.rmtree(run.output / proofs.FOLDER, ignore_errors=True)
@@ -864,7 +976,7 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
         proved = []
     else:
         proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
-                              figures["rounds"], log)
+                              causes, log)
     figures["output"] = _figures(final, budget_v)
     figures["shapes"] = sum(len(candidate.straps) for candidate in accepted)
     figures["rerouted_nets"] = sum(1 for line in (run.output / "changes.jsonl").read_text().splitlines()
@@ -887,12 +999,13 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
 
 
 def _safety_stop(run, log, number, step):
-    """The record of a run that reached [limits] minutes at step (start, selection or reroutes) of a round, for
-    figures.json and hotspots.rpt."""
+    """The record of a run that reached [limits] minutes at step (start, selection or reroutes) of a round, or
+    before a trial round (trial), for figures.json and hotspots.rpt."""
     seconds = round(time.monotonic() - log.started, 1)
-    where = {"start": "before the selection", "selection": "during the selection", "reroutes": "after the reroutes"}
+    where = {"start": "before the selection of round", "selection": "during the selection of round",
+             "reroutes": "after the reroutes of round", "trial": "before trial round"}
     text = (f"the run reached its safety stop of {run.limits['minutes']:g} minutes after {seconds:.0f} s, "
-            f"{where[step]} of round {number}, so its output is the input with no edits and no proof was built")
+            f"{where[step]} {number}, so its output is the input with no edits and no proof was built")
     log(f"safety stop: {text}")
     return {"reason": "minutes", "minutes": run.limits["minutes"], "seconds": seconds, "round": number,
             "step": step, "text": text}

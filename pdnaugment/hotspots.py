@@ -74,15 +74,15 @@ class Proof:
     instance drop in volts: before_v in the final state, proof_v in the proof state and allowed_v in the proof
     state without the metal refused for slack. cell_before_v and cell_proof_v give each instance's drop in the
     scenario in which it is worst in the final state, before and in the proof state. state lists the proof
-    state's candidates, path counts them and kinds counts them by kind (KINDS: free, reroute, guard, coupling,
+    state's candidates, path counts them, kind_of gives each one's kind (KINDS: free, reroute, guard, coupling,
     reverted, a candidate refused for slack counting as guard, coupling or reverted even where it also rips a
-    net), and ripping counts those whose stacks rip a signal net. allowed lists the candidates that need no
-    slack refusal set aside, and added those that a fix kept. trade
-    holds a Trade for each guarded net that the refused metal touches, reverts the numbers of the re-timing
-    reverts that took some of it out, and losses the figures of those rounds. name and database are set once
-    the state is written as its own database, left_out counts the candidates of the state that the database
-    lacks, because their stacks need a reroute that the run could not build, and written_v is then the group's
-    worst drop in the tool's model of the database as written.
+    net), kinds counts them by kind, and ripping counts those whose stacks rip a signal net. allowed lists the
+    candidates that need no slack refusal set aside, and added those that a fix kept. trade holds a Trade for each
+    guarded net that the refused metal touches, reverts the numbers of the re-timing reverts that took some of it
+    out, and losses the figures of those rounds. name and database are set once the state is written as its own
+    database, left_out counts the candidates of the state that the database lacks, because their stacks need a
+    reroute that the run could not build, and written_v is then the group's worst drop in the tool's model of the
+    database as written.
     """
 
     group: int
@@ -98,6 +98,7 @@ class Proof:
     state: list = field(default_factory=list)
     allowed: list = field(default_factory=list)
     kinds: dict = field(default_factory=dict)
+    kind_of: dict = field(default_factory=dict)
     cell_before_v: np.ndarray = None
     cell_proof_v: np.ndarray = None
     trade: list = field(default_factory=list)

@@ -34,17 +34,33 @@ def _reroute_module():
     return reroute
 
 
-def build(run, model, selection, final_ids, extra, reference, rounds, log):
+def prove(model, selection, extra, reference, causes):
+    """Prove every group of standard cells over the block budget in the selection's current state, as the judge's
+    solver builds it, and explain each trade-off (hotspots.Proof, worst first).
+
+    extra are the candidates whose stacks rip signal nets and so never reached the selection; they take part in
+    the proofs once spaced, kept inside their straps and coupled as the driver does for the others. reference is
+    the input's timing, for the slack of the guarded nets, and causes holds, for each re-timing revert in order,
+    the figures of the round whose timing caused it (a round of the method or of the trial), for its losses.
+    """
+    snapshot = model.snapshot
+    # candidates that the selection already holds were prepared with it
+    extra = [candidate for candidate in extra if candidate.id not in selection.candidates]
+    prepared = _prepare(snapshot, extra) if selection.solution.over(selection.settings.budget_v).any() else []
+    proofs = selection.prove(extra=prepared, pairs=lambda found: candidate_rules.conflicts(snapshot, found), fix=False,
+                             exact=True)
+    _explain(proofs, snapshot, reference, causes)
+    return proofs
+
+
+def build(run, model, selection, final_ids, extra, reference, causes, log):
     """Prove every group of standard cells over the block budget in the output and write the worst proof states.
 
     final_ids are the candidates of the output. When they are not the selection's state (no round kept its
-    timing, so the output is the input), the selection's candidates are reverted first. extra are the
-    candidates whose stacks rip signal nets and so never reached the selection; they take part in the proofs
-    once spaced, kept inside their straps and coupled as the driver does for the others. reference is the
-    input's timing, for the slack of the guarded nets, and rounds the driver's round figures, for the losses of
-    the reverts. The proof states of the unfixable groups, worst first, are written as proofs/NAME/changes.jsonl
-    and augmented.odb in the run folder, as many as the specification's count of unfixable cells plus one, and
-    proofs.json indexes every proof. Returns the proofs (hotspots.Proof).
+    timing, so the output is the input), the selection's candidates are reverted first. extra, reference and
+    causes are as prove takes them. The proof states of the unfixable groups, worst first, are written as
+    proofs/NAME/changes.jsonl and augmented.odb in the run folder, as many as the specification's count of
+    unfixable cells plus one, and proofs.json indexes every proof. Returns the proofs (hotspots.Proof).
     """
     started = time.monotonic()
     snapshot = model.snapshot
@@ -56,12 +72,7 @@ def build(run, model, selection, final_ids, extra, reference, rounds, log):
             raise session.SessionError("the output's candidates are not the selection's state, so no proof can be built")
         if selection.chosen:
             selection.remove(list(selection.chosen), "timing")
-    # candidates that the selection already holds were prepared with it
-    extra = [candidate for candidate in extra if candidate.id not in selection.candidates]
-    prepared = _prepare(snapshot, extra) if selection.solution.over(selection.settings.budget_v).any() else []
-    proofs = selection.prove(extra=prepared, pairs=lambda found: candidate_rules.conflicts(snapshot, found), fix=False,
-                             exact=True)
-    _explain(proofs, snapshot, reference, rounds)
+    proofs = prove(model, selection, extra, reference, causes)
 
     standard = int(model.standard.sum())
     limit = unfixable_limit(standard)
@@ -97,8 +108,9 @@ def _prepare(snapshot, extra):
     return kept
 
 
-def _explain(proofs, snapshot, reference, rounds):
-    """Fill each trade-off's slack from the input's timing and each revert's loss from the round figures."""
+def _explain(proofs, snapshot, reference, causes):
+    """Fill each trade-off's slack from the input's timing and each revert's loss from the figures of the round
+    that caused it."""
     from .driver import _slack
 
     slack = _slack(reference) if reference else {}
@@ -107,10 +119,11 @@ def _explain(proofs, snapshot, reference, rounds):
         for entry in proof.trade:
             entry.clock = entry.net in protected
             entry.slack_ns = slack.get(entry.net)
-        proof.losses = [_loss(rounds[number]) for number in proof.reverts if number < len(rounds)]
+        proof.losses = [_loss(causes[number]) for number in proof.reverts if number < len(causes)]
 
 
 def _loss(entry):
+    round_ = f"trial round {entry['round']}" if entry.get("trial") else f"round {entry['round']}"
     parts = []
     for mode, corner, figure, before, after, worse in entry.get("worse_figures", []):
         if not worse:
@@ -121,8 +134,8 @@ def _loss(entry):
         else:
             parts.append(f"{figure.replace('_', ' ')} in {mode} at the {corner} corner went from {before} to {after}")
     if not parts:
-        return f"round {entry['round']} found {entry.get('worse_endpoints', 0)} worse endpoints"
-    return f"in round {entry['round']}, " + " and ".join(parts)
+        return f"{round_} found {entry.get('worse_endpoints', 0)} worse endpoints"
+    return f"in {round_}, " + " and ".join(parts)
 
 
 def _write(run, snapshot, selection, proof, folder, reroute, log):

@@ -20,9 +20,9 @@ SCHEMA = {
                "margin_mv": float},
     "layers": {"allowed": list, "keep_clear_over_pins": bool},
     "protect": {"nets": list, "guard_um": float},
-    "timing": {"corners": list, "derate_pct": float, "guard_ns": float},
+    "timing": {"corners": list, "derate_pct": float, "guard_ns": float, "trial": bool},
     "limits": {"rounds": int, "batches": int, "reviewed": int, "minutes": float, "benefit_floor_mv": float,
-               "candidates": int, "ripped_nets": int},
+               "candidates": int, "ripped_nets": int, "trial_rounds": int},
     "output": {"folder": str},
 }
 
@@ -30,9 +30,9 @@ DEFAULTS = {
     "supply": {"power": "VDD", "ground": "VSS", "nominal_v": 0.70, "budget_mv": 35.0, "margin_mv": 1.0},
     "layers": {"allowed": ["M3", "M4", "M5", "M6", "M7"], "keep_clear_over_pins": True},
     "protect": {"nets": [], "guard_um": 0.1},
-    "timing": {"corners": ["slow", "fast"], "derate_pct": 5.0, "guard_ns": 0.010},
+    "timing": {"corners": ["slow", "fast"], "derate_pct": 5.0, "guard_ns": 0.010, "trial": True},
     "limits": {"rounds": 3, "batches": 40, "reviewed": 500, "minutes": 120.0, "benefit_floor_mv": 0.05,
-               "candidates": 20000, "ripped_nets": 40},
+               "candidates": 20000, "ripped_nets": 40, "trial_rounds": 2},
 }
 
 ROUTING_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
@@ -172,7 +172,7 @@ def load(path):
     limits = _section(data, "limits", data.get("limits", {}))
     if limits["rounds"] < 1 or limits["minutes"] <= 0:
         raise InputError("run file: [limits] rounds and minutes must be positive")
-    for key in ("batches", "reviewed"):
+    for key in ("batches", "reviewed", "trial_rounds"):
         if limits[key] < 1:
             raise InputError(f"run file: [limits] {key} must be a positive count, not {limits[key]}")
     if limits["ripped_nets"] < 0:

@@ -239,9 +239,10 @@ class Selection:
         self.tight |= set(nets)
         self.guarded |= set(nets)
 
-    def over_budget(self, nets, leaving=()):
+    def over_budget(self, nets, leaving=(), among=None):
         """Chosen candidates to take out, besides those leaving, so that each guarded net of nets is back under its
-        budget, the most coupled to it first."""
+        budget, the most coupled to it first. With among, only those candidates may go, while the others still
+        count against the budgets."""
         leaving = set(leaving)
         coupled, beside = {}, {}
         for key in self.chosen:
@@ -250,11 +251,12 @@ class Selection:
             for net, length in self.candidates[key].neighbours.items():
                 if net in nets and net in self.guarded:
                     coupled[net] = coupled.get(net, 0.0) + float(length)
-                    beside.setdefault(net, []).append(key)
+                    if among is None or key in among:
+                        beside.setdefault(net, []).append(key)
         out = set()
         for net in sorted(coupled):
             budget = self._budget(net)
-            for key in sorted(beside[net], key=lambda key: (-self.candidates[key].neighbours[net], key)):
+            for key in sorted(beside.get(net, ()), key=lambda key: (-self.candidates[key].neighbours[net], key)):
                 if coupled[net] < budget:
                     break
                 if key in out:
@@ -739,6 +741,46 @@ class Selection:
         self.log(f"removed {len(keys)} candidates ({reason})")
         return self.solution
 
+    def trial_candidates(self, proofs, kinds=("guard", "coupling")):
+        """The candidates of the timing trade-offs' proof states whose kind is one of kinds and that rip no net,
+        worst group first and in each state's order, without those that conflict with a chosen candidate or with
+        one taken before them."""
+        blocked, taken = self._blocked(), []
+        for proof in proofs:
+            if proof.verdict != "timing":
+                continue
+            for key in proof.state:
+                if proof.kind_of.get(key) not in kinds or self.candidates[key].rips or key in self.chosen \
+                        or key in blocked or key in taken:
+                    continue
+                taken.append(key)
+                blocked |= self.conflict[key]
+        return taken
+
+    def try_refused(self, keys):
+        """Take refused candidates into the chosen state for a trial by re-timing; returns their refusals, which
+        withdraw gives back."""
+        keys = [key for key in dict.fromkeys(keys) if key not in self.chosen]
+        held = {key: self.refused.pop(key) for key in keys if key in self.refused}
+        self.chosen = self.chosen + keys
+        self._solve()
+        self.best = list(self.chosen)
+        self._count_coupling()
+        return held
+
+    def withdraw(self, keys, held):
+        """Take trial candidates out again, with the refusals that they had before the trial (held), as if they had
+        never been tried."""
+        keys = set(keys)
+        self.chosen = [key for key in self.chosen if key not in keys]
+        for key in keys:
+            if key in held:
+                self.refused[key] = held[key]
+        self._solve()
+        self.best = list(self.chosen)
+        self._count_coupling()
+        self.log(f"{len(keys)} trial candidates withdrawn")
+
     def refusals(self):
         """Refusal records of the candidates refused for slack, or dropped because a reroute failed, that chosen
         metal does not block, for the hot-spot reasons."""
@@ -851,6 +893,7 @@ class Selection:
                               float(in_allowed[verdicts == verdict].max()), budget, len(state),
                               scenario=self.scenarios[at], state=state, allowed=allowed,
                               kinds={kind: sum(kinds[key] == kind for key in state) for kind in KINDS},
+                              kind_of={key: kinds[key] for key in state},
                               ripping=sum(bool(self.candidates[key].rips) for key in state),
                               cell_before_v=worst[mine], cell_proof_v=drop[mine, column_of[mine]],
                               trade=trade if verdict == "timing" else [], reverts=reverts if verdict == "timing" else [])
