@@ -81,8 +81,10 @@ class Proof:
     guarded net that the refused metal touches, reverts the numbers of the re-timing reverts that took some of it
     out, and losses the figures of those rounds. name and database are set once the state is written as its own
     database, left_out counts the candidates of the state that the database lacks, because their stacks need a
-    reroute that the run could not build, and written_v is then the group's worst drop in the tool's model of the
-    database as written.
+    reroute that the run could not build or that lies beyond the bound on a proof state's ripped nets, and
+    written_v is then the group's worst drop in the tool's model of the database as written. cut then gives the
+    bound and the ids left out ({"ripped_nets_bound", "routed_nets", "beyond_bound", "reroute_failed"}), and is
+    None for a state whose stacks rip no net.
     """
 
     group: int
@@ -109,6 +111,7 @@ class Proof:
     database: str = ""
     left_out: int = 0
     written_v: float = None
+    cut: dict = None
 
 
 def group_cells(inst_box, members, gap):
@@ -311,6 +314,19 @@ def _trade_words(proof):
     return words
 
 
+def cut_words(proof):
+    """The candidates that a written proof state lacks, and why, as a phrase."""
+    cut = proof.cut or {}
+    parts = []
+    if cut.get("beyond_bound"):
+        parts.append(f"{len(cut['beyond_bound'])} beyond the bound of {cut['ripped_nets_bound']} ripped nets of a "
+                     f"proof state")
+    if cut.get("reroute_failed"):
+        parts.append(f"{len(cut['reroute_failed'])} whose reroutes failed")
+    return (f"{proof.left_out} candidates of the state whose stacks need a reroute"
+            + (f" ({' and '.join(parts)})" if parts else ""))
+
+
 def _proof_text(proof, where, cells, budget_v):
     head = (f"Proof {proof.group}{where}: {len(proof.instances)} cells, the worst {cells} at "
             f"{1e3 * proof.before_v:.1f} mV in {proof.scenario}.")
@@ -329,6 +345,12 @@ def _proof_text(proof, where, cells, budget_v):
         body += (f" This is a timing trade-off, not an unfixable cell: with the metal refused for slack the worst "
                  f"cell reaches {1e3 * proof.proof_v:.2f} mV, without it {1e3 * proof.allowed_v:.2f} mV."
                  + _trade_words(proof))
+        if proof.database:
+            body += f" The state is written as {proof.database} for signoff to judge, its timing included."
+            if proof.left_out:
+                body += f" That database lacks {cut_words(proof)}, so it is not the whole state."
+                if proof.written_v is not None:
+                    body += f" Without them the model reaches {1e3 * proof.written_v:.2f} mV."
     elif proof.verdict == "fixed":
         body += f" The run kept {len(proof.added)} of its allowed candidates, which bring the group under the budget."
     elif proof.verdict == "fixable":
@@ -340,8 +362,8 @@ def _proof_text(proof, where, cells, budget_v):
         if proof.database:
             body += f" The state is written as {proof.database} for signoff to judge in every variant."
             if proof.left_out:
-                body += (f" That database lacks {proof.left_out} candidates of the state whose stacks need a reroute, "
-                         f"so it is not a complete proof and cannot list a cell as unfixable.")
+                body += (f" That database lacks {cut_words(proof)}, so it is not a complete proof and cannot list a "
+                         f"cell as unfixable.")
                 if proof.written_v is not None:
                     body += f" Without them the model reaches {1e3 * proof.written_v:.2f} mV."
         else:

@@ -13,6 +13,7 @@ from pathlib import Path
 from . import candidates as candidate_rules
 from . import changes, session
 from . import odb as children
+from .hotspots import cut_words
 from .runfile import InputError
 
 INDEX = "proofs.json"
@@ -84,11 +85,10 @@ def build(run, model, selection, final_ids, extra, reference, causes, log):
     trades = [proof for proof in proofs if proof.verdict == "timing"][:TRADES]
     for number, proof in enumerate(trades, 1):
         proof.name = f"trade{number}"
-    reroute = _reroute_module()
-    for proof in written + trades:
-        _write(run, snapshot, selection, proof, folder / proof.name, reroute, log)
+    _write_all(run, snapshot, selection, written + trades, folder, _reroute_module(), log)
     index = {"budget_mv": run.block_budget_mv, "standard_cells": standard, "unfixable_limit": limit,
-             "reroutes": reroute is not None, "proofs": [_entry(proof, model.names) for proof in proofs]}
+             "reroutes": _reroute_module() is not None, "ripped_nets_bound": run.limits["proof_ripped_nets"],
+             "proofs": [_entry(proof, model.names) for proof in proofs]}
     (run.output / INDEX).write_text(json.dumps(index, indent=1) + "\n")
     log(f"{len(proofs)} proofs, {len(written) + len(trades)} proof states written for the judge, in "
         f"{time.monotonic() - started:.0f} s")
@@ -138,33 +138,83 @@ def _loss(entry):
     return f"in {round_}, " + " and ".join(parts)
 
 
+def routed_part(ripping, bound):
+    """The ripping candidates, in the proof state's order, whose nets together stay within bound ripped nets, and
+    the others: (routed, beyond). A candidate whose nets the earlier ones already rip adds none."""
+    nets, routed, beyond = set(), [], []
+    for candidate in ripping:
+        more = set(candidate.rips) - nets
+        if len(nets) + len(more) <= bound:
+            nets |= more
+            routed.append(candidate)
+        else:
+            beyond.append(candidate)
+    return routed, beyond
+
+
+def _write_all(run, snapshot, selection, proofs, folder, reroute, log):
+    """Write each proof's state into folder/NAME. The parts of one group share its state, which is routed once and
+    copied for the others."""
+    done = {}
+    for proof in proofs:
+        first = done.get(tuple(proof.state))
+        if first is None:
+            _write(run, snapshot, selection, proof, folder / proof.name, reroute, log)
+            done[tuple(proof.state)] = proof
+            continue
+        (folder / proof.name).mkdir(parents=True, exist_ok=True)
+        for name in ("changes.jsonl", "augmented.odb", "augmented.def"):
+            shutil.copyfile(folder / first.name / name, folder / proof.name / name)
+        proof.database = str(Path(FOLDER) / proof.name / "augmented.odb")
+        proof.left_out, proof.cut = first.left_out, first.cut
+        if proof.left_out:
+            left = set(first.cut["beyond_bound"]) | set(first.cut["reroute_failed"])
+            proof.written_v = selection.worst_with([key for key in proof.state if key not in left], proof.instances)
+        log(f"proof state {proof.name} of proof {proof.group}: the state of {first.name}, copied")
+
+
 def _write(run, snapshot, selection, proof, folder, reroute, log):
-    """The output's change list with the proof state's candidates after it, applied to the input."""
+    """The output's change list with the proof state's candidates after it, applied to the input.
+
+    Each ripped net costs a router session, and the nets of one hot spot are routed in turns, so a state's
+    reroutes are bounded by [limits] proof_ripped_nets and its router call by two sessions a net."""
+    from .driver import CORES
+
     folder.mkdir(parents=True, exist_ok=True)
     output = changes.read(run.output / "changes.jsonl")
     added = [selection.candidates[key] for key in proof.state]
     plain = [candidate for candidate in added if not candidate.rips]
     ripping = [candidate for candidate in added if candidate.rips]
+    bound = run.limits["proof_ripped_nets"]
+    routing, beyond = routed_part(ripping, bound)
     path = folder / "changes.jsonl"
     kept, outcome = [], None
-    if ripping and reroute is not None:
+    if routing and reroute is not None:
         _write_list(path, output, plain)
         staged = _apply(run, path, folder / "before_reroute", log)
         # The slack guard is no rule of the proof, but protected nets are never ripped, and the output's own
         # reroutes stand in every session.
         protected = {net["name"] for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"}
         standing = {record["net"]: record["wiring"] for record in output.shapes("reroute")}
-        outcome = reroute.route(staged, ripping, protected, folder / "reroute", log=log, keep=standing)
+        nets = {net for candidate in routing for net in candidate.rips}
+        outcome = reroute.route(staged, routing, protected, folder / "reroute", log=log, keep=standing,
+                                threads=CORES, max_calls=1 + 2 * len(nets))
         dropped = set(outcome.dropped)
-        kept = [candidate for candidate in ripping if candidate.id not in dropped]
+        kept = [candidate for candidate in routing if candidate.id not in dropped]
     _write_list(path, output, plain + kept, outcome)
     _apply(run, path, folder, log)
     proof.database = str(Path(FOLDER) / folder.name / "augmented.odb")
+    routed = {candidate.id for candidate in kept}
+    failed = [candidate.id for candidate in routing if candidate.id not in routed]
     proof.left_out = len(ripping) - len(kept)
+    if ripping:
+        proof.cut = {"ripped_nets_bound": bound, "routed_nets": len({net for one in kept for net in one.rips}),
+                     "beyond_bound": [candidate.id for candidate in beyond], "reroute_failed": failed}
     if proof.left_out:
         proof.written_v = selection.worst_with([candidate.id for candidate in plain + kept], proof.instances)
+    cut = f" ({len(beyond)} beyond the bound of {bound} ripped nets, {len(failed)} whose reroutes failed)"
     log(f"proof state {proof.name} of proof {proof.group}: {len(added) - proof.left_out} of its {len(added)} "
-        f"candidates added to the output, {proof.left_out} left out for want of a reroute")
+        f"candidates added to the output, {proof.left_out} left out" + (cut if proof.left_out else ""))
 
 
 def _write_list(path, output, added, outcome=None):
@@ -214,15 +264,15 @@ def _entry(proof, names):
              "candidates": {"total": proof.path, **proof.kinds, "ripping": proof.ripping},
              "database": proof.database or None,
              "changes": str(Path(proof.database).with_name("changes.jsonl")) if proof.database else None,
-             "left_out": proof.left_out,
+             "left_out": proof.left_out, "cut": proof.cut,
              "complete": bool(proof.database) and proof.left_out == 0,
              "trade": [dataclasses.asdict(entry) for entry in proof.trade], "losses": list(proof.losses),
              "cells": [{"instance": str(names[int(index)]), "output_mv": round(1e3 * float(before), 3),
                         "proof_mv": round(1e3 * float(after), 3)}
                        for index, before, after in zip(proof.instances, proof.cell_before_v, proof.cell_proof_v)]}
     if proof.database and proof.left_out:
-        entry["note"] = (f"{proof.left_out} candidates of the model's proof state need a reroute that this run could "
-                         f"not build; the database lacks them, so its judged figures do not prove a cell unfixable")
+        entry["note"] = (f"the database lacks {cut_words(proof)}, so its judged figures do not prove a cell "
+                         f"unfixable")
     return entry
 
 

@@ -22,7 +22,7 @@ SCHEMA = {
     "protect": {"nets": list, "guard_um": float},
     "timing": {"corners": list, "derate_pct": float, "guard_ns": float, "trial": bool},
     "limits": {"rounds": int, "batches": int, "reviewed": int, "minutes": float, "benefit_floor_mv": float,
-               "candidates": int, "ripped_nets": int, "trial_rounds": int},
+               "candidates": int, "ripped_nets": int, "trial_rounds": int, "proof_ripped_nets": int},
     "output": {"folder": str},
 }
 
@@ -32,7 +32,7 @@ DEFAULTS = {
     "protect": {"nets": [], "guard_um": 0.1},
     "timing": {"corners": ["slow", "fast"], "derate_pct": 5.0, "guard_ns": 0.010, "trial": True},
     "limits": {"rounds": 3, "batches": 40, "reviewed": 500, "minutes": 120.0, "benefit_floor_mv": 0.05,
-               "candidates": 20000, "ripped_nets": 40, "trial_rounds": 2},
+               "candidates": 20000, "ripped_nets": 40, "trial_rounds": 2, "proof_ripped_nets": 10},
 }
 
 ROUTING_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
@@ -175,8 +175,9 @@ def load(path):
     for key in ("batches", "reviewed", "trial_rounds"):
         if limits[key] < 1:
             raise InputError(f"run file: [limits] {key} must be a positive count, not {limits[key]}")
-    if limits["ripped_nets"] < 0:
-        raise InputError("run file: [limits] ripped_nets must not be negative")
+    for key in ("ripped_nets", "proof_ripped_nets"):
+        if limits[key] < 0:
+            raise InputError(f"run file: [limits] {key} must not be negative")
     output = data.get("output", {})
     if "folder" not in output:
         raise InputError("run file: [output] folder is missing")

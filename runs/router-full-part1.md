@@ -76,3 +76,19 @@ let re-timing decide for refused candidates in a trial batch, reverting what it 
 The replay onto a fresh copy gave the same 126,577 shapes and wires and the 8 rerouted nets as recorded
 (`tests/e2e/same_shapes.py`), and the landing check finds no added shape over a feed pin on the output or the replay.
 Not run: the replay judged by signoff, and the whole-die DRC.
+
+## Why the trade-off state took 47 minutes
+
+We read the cause from attempt 2's run log and the sessions in `proofs/trade1/reroute/`. The 47 candidates of the
+state that rip nets ripped 173 nets, all near the bottom-left corner, so their windows met and the router call put
+them in one cluster of turns. The first pass ran 57 sessions in 25 turns, one turn after another, and the longest
+session of each turn added up to 2,359 s. The 57th session, over `net9946`, ran past its 300 s. The call then routed
+the cluster again from its first turn, and after 10 more sessions it ran out of its 64 sessions and refused the 43 nets
+left (the log's "no router session left in this round"). The call ran from 00:35 to 01:20, and its 67 sessions took
+4,296 s, 1.7 side by side on average. None of the 47 candidates reached the database, which in the model reaches
+28.15 mV without them against 28.10 mV with them.
+
+The fix bounds a written proof state's reroutes by work: at most `[limits] proof_ripped_nets` nets (10 by default,
+the size of one round's router call), taken in the state's order, in a call of at most two sessions a net. The other
+candidates that rip nets are left out and named under `cut` in `proofs.json`, and `hotspots.rpt` counts them. It has
+run on the reduced router only, and the full router has not been run with it.
