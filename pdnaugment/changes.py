@@ -22,6 +22,8 @@ FIELDS = {
 # Lists written before version 2.0 lack these, and the list of an output with no edits has no decisions.
 OPTIONAL = {"header": ("design", "die", "decisions")}
 DECISIONS = ("round", "stop", "reverted", "reroute", "tightened", "scenarios", "worst_mv", "excess_mv")
+# Lists written before the trial of refused metal lack these.
+OPTIONAL_DECISIONS = ("tried",)
 STOPS = ("floor", "exhausted", "batches", "reviewed", "reverted")
 PAIRS = {"cut_size", "cut_spacing", "enclosure_bottom", "enclosure_top", "at"}
 WIRING = {"path": 2, "point": 2, "point_ext": 3, "via": 1, "tech_via": 1, "rect": 4, "iterm": 2, "bterm": 1,
@@ -298,14 +300,14 @@ def _decisions(decisions):
         raise ChangeListError("the header's decisions are not a map")
     if missing := [key for key in DECISIONS if key not in decisions]:
         raise ChangeListError(f"the header's decisions lack {', '.join(missing)}")
-    if extra := sorted(set(decisions) - set(DECISIONS)):
+    if extra := sorted(set(decisions) - set(DECISIONS) - set(OPTIONAL_DECISIONS)):
         raise ChangeListError(f"the header's decisions have unknown fields {', '.join(extra)}")
     if not isinstance(decisions["round"], int) or isinstance(decisions["round"], bool) or decisions["round"] < 1:
         raise ChangeListError("the header's decided round is not a positive integer")
     if decisions["stop"] not in STOPS:
         raise ChangeListError(f"the header's decided stop {decisions['stop']!r} is not one of {', '.join(STOPS)}")
-    for key in ("reverted", "reroute", "scenarios"):
-        if not _names(decisions[key]):
+    for key in ("reverted", "reroute", "scenarios", "tried"):
+        if key in decisions and not _names(decisions[key]):
             raise ChangeListError(f"the header's decided {key} is not a list of names")
     tightened = decisions["tightened"]
     if not isinstance(tightened, dict) or not all(_number(factor) and 0 < factor <= 1 for factor in tightened.values()):

@@ -868,7 +868,7 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
             selection.tighten([net], factor)
     selection.set_slack(slack)
     if earlier is not None:
-        selection.preset(earlier.ids, *earlier.refused())
+        selection.preset(earlier.ids, *earlier.refused(), tried=earlier.tried)
         log("reapply: " + earlier.judge(selection.short_of(earlier.decisions) if earlier.decisions else []))
     clocks = sum(net["type"] == "CLOCK" for net in snapshot.nets)
     log(f"{len(clock_budgets)} of {clocks} clock nets have slack to spare at their sinks: coupling budgets of "

@@ -157,6 +157,8 @@ class Kept:
         self.reroutes = {}
         self.definitions = {record["name"]: record for record in given.changes.via_defs}
         self.decisions = given.changes.header.get("decisions")
+        # re-timing, not the coupling budgets, kept the earlier trial's metal
+        self.tried = set((self.decisions or {}).get("tried", []))
         self.stands, self.standing = False, ""
 
         # records by candidate, in the order of the list
@@ -356,7 +358,7 @@ class Kept:
         coupled = {}
         for key in self.order:
             straps = [entry for entry in self.members[key] if entry.kind == "strap"]
-            if not straps or any(entry.status != "kept" for entry in straps):
+            if not straps or any(entry.status != "kept" for entry in straps) or key in self.tried:
                 continue
             neighbours = self._neighbours(key)
             found = None

@@ -135,6 +135,7 @@ class Selection:
         self.refused = {}
         self.reverted, self.removals = {}, 0
         self.reverted_before = set()
+        self.tried = set()
         self.factors = {}
         self.admitted = set()
         self.chosen = []
@@ -668,10 +669,11 @@ class Selection:
                  f"excess {1e3 * float(np.sum(after['excess'])):.3f} mV")
         return len(swaps)
 
-    def preset(self, keys, reverted=(), reroute=()):
+    def preset(self, keys, reverted=(), reroute=(), tried=()):
         """Take candidates as already chosen, ahead of any batch (the kept records of an earlier change list), and
         refuse the candidates that the earlier run reverted after re-timing (for timing) or dropped for a failed
-        reroute. Ids that name no candidate are passed over.
+        reroute. tried are those of the chosen that the earlier run's trial kept. Ids that name no candidate are
+        passed over.
 
         A revert of the earlier run stays refused for the whole run. Its traced nets come back tightened, but the
         slack guard would otherwise let it return once the next revert updates the guard."""
@@ -681,6 +683,7 @@ class Selection:
         self.chosen = list(dict.fromkeys(self.chosen + keys))
         self.best = list(self.chosen)
         chosen = set(self.chosen)
+        self.tried |= set(tried) & chosen
         reverted = [key for key in reverted if key in self.candidates and key not in chosen]
         reroute = [key for key in reroute if key in self.candidates and key not in chosen]
         for key in reverted:
@@ -702,6 +705,7 @@ class Selection:
                 "reverted": sorted((set(self.reverted) | self.reverted_before) - kept),
                 "reroute": sorted(key for key, reason in self.refused.items() if reason == "reroute" and key not in kept),
                 "tightened": {net: self.factors[net] for net in sorted(self.factors)},
+                "tried": sorted(self.tried & kept),
                 "scenarios": list(self.scenarios),
                 "worst_mv": {net: _millivolts(values) for net, values in sorted(figures["worst_net"].items())},
                 "excess_mv": _millivolts(figures["excess"])}
@@ -762,6 +766,7 @@ class Selection:
         withdraw gives back."""
         keys = [key for key in dict.fromkeys(keys) if key not in self.chosen]
         held = {key: self.refused.pop(key) for key in keys if key in self.refused}
+        self.tried |= set(keys)
         self.chosen = self.chosen + keys
         self._solve()
         self.best = list(self.chosen)
@@ -772,6 +777,7 @@ class Selection:
         """Take trial candidates out again, with the refusals that they had before the trial (held), as if they had
         never been tried."""
         keys = set(keys)
+        self.tried -= keys
         self.chosen = [key for key in self.chosen if key not in keys]
         for key in keys:
             if key in held:

@@ -426,6 +426,29 @@ def test_coupling_counts_in_the_order_of_the_list(planted):
     assert outcome(kept, first.id)[0] == ("strap", "dropped", "coupling") and "alone" in kept.entries[0].detail
 
 
+def test_coupling_spares_the_metal_that_an_earlier_trial_kept(planted):
+    # The same pair as above, in a list whose run's trial kept the second by re-timing: no budget drops it.
+    pairs = {}
+    for candidate in planted["offered"]:
+        if candidate.rips:
+            continue
+        for net, length in candidate.neighbours.items():
+            if length > 0.2:
+                pairs.setdefault(net, []).append((candidate, length))
+    net, members = next((net, members) for net, members in sorted(pairs.items()) if len(members) >= 2)
+    (first, one), (second, two) = members[:2]
+    path = write_list(planted, "coupling_tried", [first, second])
+    lines = path.read_text().splitlines()
+    head = json.loads(lines[0])
+    head["decisions"] = {"round": 1, "stop": "floor", "reverted": [], "reroute": [], "tightened": {},
+                         "tried": [second.id], "scenarios": ["func-zero"], "worst_mv": {"VDD": [1.0]},
+                         "excess_mv": [0.0]}
+    path.write_text("\n".join([json.dumps(head), *lines[1:]]) + "\n")
+    kept = check(planted, path, slack={net: -1.0}, budgets={net: min(one, two) / 2})
+    assert outcome(kept, first.id)[0] == ("strap", "dropped", "coupling")
+    assert {status for _, status, _ in outcome(kept, second.id)} == {"kept"}
+
+
 # reroutes, planted on the identity run's list
 
 def reroute_list(identity, name, edit):

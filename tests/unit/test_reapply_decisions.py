@@ -27,6 +27,10 @@ def case(block, **changes):
 def test_decisions_round_trip_and_a_list_without_them_still_reads(tmp_path):
     written = changes.write(tmp_path / "decided.jsonl", dict(HEADER, decisions=DECISIONS), [], [STRAP])
     assert changes.read(written).header["decisions"] == DECISIONS
+    # the trial's kept candidates, which lists written before the trial lack
+    tried = dict(DECISIONS, tried=[STRAP["candidate"]])
+    written = changes.write(tmp_path / "tried.jsonl", dict(HEADER, decisions=tried), [], [STRAP])
+    assert changes.read(written).header["decisions"]["tried"] == [STRAP["candidate"]]
     # replay reads the lists of this release that were written before the header carried decisions
     older = changes.write(tmp_path / "older.jsonl", dict(HEADER), [], [STRAP])
     assert "decisions" not in changes.read(older).header
@@ -50,6 +54,7 @@ DAMAGED = {
     "factor": (spoil(lambda decisions: decisions["tightened"].update(clk=2.0)), "factors in (0, 1]"),
     "worst": (spoil(lambda decisions: decisions["worst_mv"]["VSS"].pop()), "worst_mv is not a map of nets to 2"),
     "excess": (spoil(lambda decisions: decisions.update(excess_mv=[0.0, float("nan")])), "excess_mv is not 2"),
+    "tried": (spoil(lambda decisions: decisions.update(tried="VDD:M5")), "tried is not a list of names"),
 }
 
 

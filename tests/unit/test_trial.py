@@ -143,6 +143,8 @@ def test_trial_state_whose_timing_holds_is_kept(monkeypatch, tmp_path):
     assert sorted(chooser.chosen) == ids(states[0])
     assert not set(TRIAL) & set(chooser.refused)
     assert entry["rounds"][0]["worse_endpoints"] == 0 and causes == []
+    # reapply keeps what re-timing kept here, so the list names it
+    assert decisions[0]["tried"] == TRIAL
     assert [line for line in lines if line.startswith("trial round")] == [
         "trial round 1: 5 candidates, 0 worse endpoints; timing holds, so the trial state is kept"]
 
@@ -159,6 +161,7 @@ def test_candidates_beside_the_worse_path_are_reverted_and_the_rest_kept(monkeyp
     # the reverts are the re-timing's, which reapply refuses, and the second state's list says so
     assert all(chooser.refused[key] == "timing" and key in chooser.reverted for key in RISERS)
     assert decisions[1]["reverted"] == sorted(RISERS) and decisions[0]["reverted"] == []
+    assert decisions[1]["tried"] == [BRIDGE]
     assert causes == [entry["rounds"][0]] and causes[0]["trial"]
     assert chooser.factors.get("slow_net") == 0.5
     assert len([line for line in lines if line.startswith("trial round")]) == 2
@@ -177,6 +180,7 @@ def test_trial_that_never_holds_leaves_the_accepted_state(monkeypatch, tmp_path)
     assert np.allclose(chooser.solution.drop, before, equal_nan=True)
     assert set(TRIAL) <= set(chooser.reverted)
     assert chooser.decisions(1, "exhausted", ids(accepted))["reverted"] == TRIAL
+    assert chooser.decisions(1, "exhausted", ids(accepted))["tried"] == []
     assert [key for key in refused if refused[key] == "timing"] == [key for key in RISERS]
     assert lines[-1].endswith("5 beside the worse paths are reverted, and the accepted state stands")
 
@@ -226,6 +230,12 @@ def test_port_check_trims_only_trial_candidates(monkeypatch, tmp_path):
     assert set(ids(accepted)) <= set(chooser.chosen)
     assert chooser.factors.get("clk") == 0.5
     assert any(line.startswith("port checks moved") for line in lines)
+
+
+def test_metal_that_an_earlier_trial_kept_stays_tried():
+    chooser, accepted, found = case()
+    chooser.preset([BRIDGE], tried=[BRIDGE, "VDD:M5:1:0-10:w24"])
+    assert chooser.decisions(1, "exhausted", [*ids(accepted), BRIDGE])["tried"] == [BRIDGE]
 
 
 def test_trial_off_times_nothing(monkeypatch, tmp_path):
