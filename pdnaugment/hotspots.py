@@ -81,10 +81,10 @@ class Proof:
     guarded net that the refused metal touches, reverts the numbers of the re-timing reverts that took some of it
     out, and losses the figures of those rounds. name and database are set once the state is written as its own
     database, left_out counts the candidates of the state that the database lacks, because their stacks need a
-    reroute that the run could not build or that lies beyond the bound on a proof state's ripped nets, and
+    reroute that the run could not build or that lies beyond the bound on the proof states' ripped nets, and
     written_v is then the group's worst drop in the tool's model of the database as written. cut then gives the
-    bound and the ids left out ({"ripped_nets_bound", "routed_nets", "beyond_bound", "reroute_failed"}), and is
-    None for a state whose stacks rip no net.
+    bound, the nets of it left for this state and the ids left out ({"ripped_nets_bound", "ripped_nets_left",
+    "routed_nets", "beyond_bound", "reroute_failed"}), and is None for a state whose stacks rip no net.
     """
 
     group: int
@@ -319,8 +319,10 @@ def cut_words(proof):
     cut = proof.cut or {}
     parts = []
     if cut.get("beyond_bound"):
-        parts.append(f"{len(cut['beyond_bound'])} beyond the bound of {cut['ripped_nets_bound']} ripped nets of a "
-                     f"proof state")
+        share = cut.get("ripped_nets_left", cut["ripped_nets_bound"])
+        parts.append(f"{len(cut['beyond_bound'])} beyond the bound of {cut['ripped_nets_bound']} ripped nets for "
+                     f"the written proof states together" + (f", {share} of them left for this one"
+                                                              if share != cut["ripped_nets_bound"] else ""))
     if cut.get("reroute_failed"):
         parts.append(f"{len(cut['reroute_failed'])} whose reroutes failed")
     return (f"{proof.left_out} candidates of the state whose stacks need a reroute"

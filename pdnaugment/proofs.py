@@ -153,13 +153,14 @@ def routed_part(ripping, bound):
 
 
 def _write_all(run, snapshot, selection, proofs, folder, reroute, log):
-    """Write each proof's state into folder/NAME. The parts of one group share its state, which is routed once and
-    copied for the others."""
-    done = {}
+    """Write each proof's state into folder/NAME, in order, the reroutes of all of them together ripping at most
+    [limits] proof_ripped_nets nets. The parts of one group share its state, which is routed once and copied for the
+    others."""
+    done, left = {}, run.limits["proof_ripped_nets"]
     for proof in proofs:
         first = done.get(tuple(proof.state))
         if first is None:
-            _write(run, snapshot, selection, proof, folder / proof.name, reroute, log)
+            left -= _write(run, snapshot, selection, proof, folder / proof.name, reroute, log, left)
             done[tuple(proof.state)] = proof
             continue
         (folder / proof.name).mkdir(parents=True, exist_ok=True)
@@ -173,11 +174,12 @@ def _write_all(run, snapshot, selection, proofs, folder, reroute, log):
         log(f"proof state {proof.name} of proof {proof.group}: the state of {first.name}, copied")
 
 
-def _write(run, snapshot, selection, proof, folder, reroute, log):
-    """The output's change list with the proof state's candidates after it, applied to the input.
+def _write(run, snapshot, selection, proof, folder, reroute, log, left):
+    """The output's change list with the proof state's candidates after it, applied to the input, its reroutes
+    ripping at most left nets; returns the nets ripped.
 
-    Each ripped net costs a router session, and the nets of one hot spot are routed in turns, so a state's
-    reroutes are bounded by [limits] proof_ripped_nets and its router call by two sessions a net."""
+    Each ripped net costs a router session, and the nets of one hot spot are routed in turns, so the reroutes are
+    bounded and the router call takes at most two sessions a net."""
     from .driver import CORES
 
     folder.mkdir(parents=True, exist_ok=True)
@@ -185,8 +187,8 @@ def _write(run, snapshot, selection, proof, folder, reroute, log):
     added = [selection.candidates[key] for key in proof.state]
     plain = [candidate for candidate in added if not candidate.rips]
     ripping = [candidate for candidate in added if candidate.rips]
-    bound = run.limits["proof_ripped_nets"]
-    routing, beyond = routed_part(ripping, bound)
+    routing, beyond = routed_part(ripping, left)
+    nets = {net for candidate in routing for net in candidate.rips}
     path = folder / "changes.jsonl"
     kept, outcome = [], None
     if routing and reroute is not None:
@@ -196,7 +198,6 @@ def _write(run, snapshot, selection, proof, folder, reroute, log):
         # reroutes stand in every session.
         protected = {net["name"] for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"}
         standing = {record["net"]: record["wiring"] for record in output.shapes("reroute")}
-        nets = {net for candidate in routing for net in candidate.rips}
         outcome = reroute.route(staged, routing, protected, folder / "reroute", log=log, keep=standing,
                                 threads=CORES, max_calls=1 + 2 * len(nets))
         dropped = set(outcome.dropped)
@@ -208,13 +209,15 @@ def _write(run, snapshot, selection, proof, folder, reroute, log):
     failed = [candidate.id for candidate in routing if candidate.id not in routed]
     proof.left_out = len(ripping) - len(kept)
     if ripping:
-        proof.cut = {"ripped_nets_bound": bound, "routed_nets": len({net for one in kept for net in one.rips}),
+        proof.cut = {"ripped_nets_bound": run.limits["proof_ripped_nets"], "ripped_nets_left": left,
+                     "routed_nets": len({net for one in kept for net in one.rips}),
                      "beyond_bound": [candidate.id for candidate in beyond], "reroute_failed": failed}
     if proof.left_out:
         proof.written_v = selection.worst_with([candidate.id for candidate in plain + kept], proof.instances)
-    cut = f" ({len(beyond)} beyond the bound of {bound} ripped nets, {len(failed)} whose reroutes failed)"
+    cut = f" ({len(beyond)} beyond the {left} ripped nets left to it, {len(failed)} whose reroutes failed)"
     log(f"proof state {proof.name} of proof {proof.group}: {len(added) - proof.left_out} of its {len(added)} "
         f"candidates added to the output, {proof.left_out} left out" + (cut if proof.left_out else ""))
+    return len(nets) if reroute is not None else 0
 
 
 def _write_list(path, output, added, outcome=None):

@@ -69,9 +69,10 @@ def test_reroutes_beyond_the_bound_are_left_out_and_named(monkeypatch, tmp_path)
     assert calls[0]["max_calls"] == 7
     assert written[-1] == ["plain1", "plain2", "a", "b"]
     assert proof.left_out == 2 and proof.written_v == 0.0345
-    assert proof.cut == {"ripped_nets_bound": 3, "routed_nets": 2, "beyond_bound": ["c"], "reroute_failed": ["d"]}
-    assert lines[-1].endswith("4 of its 6 candidates added to the output, 2 left out (1 beyond the bound of 3 ripped "
-                              "nets, 1 whose reroutes failed)")
+    assert proof.cut == {"ripped_nets_bound": 3, "ripped_nets_left": 3, "routed_nets": 2, "beyond_bound": ["c"],
+                         "reroute_failed": ["d"]}
+    assert lines[-1].endswith("4 of its 6 candidates added to the output, 2 left out (1 beyond the 3 ripped nets left "
+                              "to it, 1 whose reroutes failed)")
 
 
 def test_parts_of_one_group_share_one_written_state(monkeypatch, tmp_path):
@@ -87,6 +88,19 @@ def test_parts_of_one_group_share_one_written_state(monkeypatch, tmp_path):
     assert lines[-1] == "proof state trade1 of proof 1: the state of proof1, copied"
 
 
+def test_states_share_the_bound_in_the_order_written(monkeypatch, tmp_path):
+    # Two groups' states under a bound of three nets: the first rips n1 and n2, which leaves one net to the second,
+    # where d (n3) fits and c (n3 and n4) does not.
+    first, second = proof_of("unfixable", "proof1"), proof_of("timing", "trade1")
+    first.state, second.state = ["plain1", "a", "b"], ["plain2", "c", "d"]
+    _, calls, written, lines = write(monkeypatch, tmp_path, 3, proofs_=[first, second])
+    assert [call["ids"] for call in calls] == [["a", "b"], ["d"]]
+    assert first.cut["ripped_nets_left"] == 3 and first.left_out == 0
+    assert second.cut["ripped_nets_left"] == 1 and second.cut["beyond_bound"] == ["c"] and second.left_out == 1
+    assert ("1 beyond the bound of 3 ripped nets for the written proof states together, 1 of them left for this one"
+            in hotspots.cut_words(second))
+
+
 def test_bound_of_none_routes_nothing(monkeypatch, tmp_path):
     proof, calls, written, lines = write(monkeypatch, tmp_path, 0)
     assert calls == [] and written[-1] == ["plain1", "plain2"]
@@ -97,7 +111,8 @@ def test_state_within_the_bound_is_whole(monkeypatch, tmp_path):
     proof, calls, written, lines = write(monkeypatch, tmp_path, 4)
     assert calls[0]["ids"] == ["a", "b", "c", "d"] and calls[0]["max_calls"] == 9
     assert proof.left_out == 0 and proof.written_v is None
-    assert proof.cut == {"ripped_nets_bound": 4, "routed_nets": 4, "beyond_bound": [], "reroute_failed": []}
+    assert proof.cut == {"ripped_nets_bound": 4, "ripped_nets_left": 4, "routed_nets": 4, "beyond_bound": [],
+                         "reroute_failed": []}
     assert lines[-1].endswith("6 of its 6 candidates added to the output, 0 left out")
 
 
@@ -107,16 +122,17 @@ def test_cut_state_says_so_in_its_entry_and_the_report(monkeypatch, tmp_path):
     assert entry["database"] == "proofs/trade1/augmented.odb"
     assert entry["cut"]["beyond_bound"] == ["c"] and entry["cut"]["reroute_failed"] == ["d"]
     assert entry["left_out"] == 2 and entry["complete"] is False
-    assert "1 beyond the bound of 3 ripped nets of a proof state and 1 whose reroutes failed" in entry["note"]
+    assert ("1 beyond the bound of 3 ripped nets for the written proof states together and 1 whose reroutes "
+            "failed") in entry["note"]
     text = hotspots._proof_text(proof, " (H1, timing)", "cell0", 0.0332)
     assert "The state is written as proofs/trade1/augmented.odb for signoff to judge, its timing included." in text
     assert ("That database lacks 2 candidates of the state whose stacks need a reroute (1 beyond the bound of 3 "
-            "ripped nets of a proof state and 1 whose reroutes failed), so it is not the whole state.") in text
+            "ripped nets for the written proof states together and 1 whose reroutes failed), so it is not the whole "
+            "state.") in text
     assert "Without them the model reaches 34.50 mV." in text
     proof.verdict = "unfixable"
     text = hotspots._proof_text(proof, " (H1, unfixable)", "cell0", 0.0332)
-    assert "(1 beyond the bound of 3 ripped nets of a proof state and 1 whose reroutes failed), so it is not a " \
-           "complete proof" in text
+    assert "and 1 whose reroutes failed), so it is not a complete proof" in text
 
 
 def test_bound_key_defaults_to_ten(gcd, scratch):

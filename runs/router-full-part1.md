@@ -88,7 +88,7 @@ left (the log's "no router session left in this round"). The call ran from 00:35
 4,296 s, 1.7 side by side on average. None of the 47 candidates reached the database, which in the model reaches
 28.15 mV without them against 28.10 mV with them.
 
-The fix bounds a written proof state's reroutes by work: at most `[limits] proof_ripped_nets` nets (10 by default,
-the size of one round's router call), taken in the state's order, in a call of at most two sessions a net. The other
+The fix bounds the written proof states' reroutes by work: at most `[limits] proof_ripped_nets` nets together (10 by default,
+the size of one round's router call), taken state by state in the order written, each call of at most two sessions a net. The other
 candidates that rip nets are left out and named under `cut` in `proofs.json`, and `hotspots.rpt` counts them. It has
 run on the reduced router only, and the full router has not been run with it.
