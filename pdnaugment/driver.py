@@ -465,19 +465,24 @@ def _culprits(comparison, timings, reference, snapshot, selection, chosen, log, 
 
 
 def _trial(run, work, snapshot, selection, accepted, wiring, prepared, reference, slack, proved, causes,
-           accepted_round, log, expired):
+           accepted_round, log, expired, stands=False):
     """Try the candidates that the slack guard or a coupling budget refused on the timing trade-offs' proof states,
     on top of the accepted state, and let re-timing decide.
 
     accepted are the accepted state's candidates and accepted_round its (round, stop). A trial round writes and
     times the state, which is kept if its timing holds; otherwise the trial candidates beside the worse paths are
     reverted and the rest timed again, for at most [limits] trial_rounds rounds. A trial that is not kept leaves
-    the selection on the accepted state. The reverts join causes. Returns (figures entry, (candidates, folder) of
+    the selection on the accepted state. The reverts join causes. With stands, the accepted state is an earlier
+    run's kept state on which its stop stands, and no trial is made. Returns (figures entry, (candidates, folder) of
     a kept trial state or None, the safety stop's record or None)."""
     entry = _trial_entry()
     if not run.timing["trial"]:
         entry["outcome"] = "off"
         log("trial: [timing] trial is false, so no refused candidate is tried")
+        return entry, None, None
+    if stands:
+        entry["outcome"] = "stands"
+        log("trial: the earlier run's stop and trial stand on its kept state, so no refused candidate is tried")
         return entry, None, None
     groups = [proof.group for proof in proved if proof.verdict == "timing"]
     keys = selection.trial_candidates(proved)
@@ -946,9 +951,13 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
 
     figures["trial"] = _trial_entry()
     if accepted_folder is not None and not stopped:
-        proved = proofs.prove(model, selection, ripping, reference, causes) if run.timing["trial"] else []
+        # the earlier run's trial belongs to its stop, which stands when its kept state is accepted unchanged
+        stands = earlier is not None and earlier.stands and accepted_round[0] == 1
+        trying = run.timing["trial"] and not stands
+        proved = proofs.prove(model, selection, ripping, reference, causes) if trying else []
         figures["trial"], tried, stopped = _trial(run, work, snapshot, selection, accepted, wiring, prepared,
-                                                  reference, slack, proved, causes, accepted_round, log, expired)
+                                                  reference, slack, proved, causes, accepted_round, log, expired,
+                                                  stands)
         if stopped:
             accepted, accepted_folder = [], None
         elif tried is not None:

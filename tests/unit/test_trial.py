@@ -78,7 +78,8 @@ class Lines(list):
         self.append(line)
 
 
-def trial(monkeypatch, tmp_path, chooser, accepted, found, rates=None, rounds=2, on=True, expired=lambda: False):
+def trial(monkeypatch, tmp_path, chooser, accepted, found, rates=None, rounds=2, on=True, expired=lambda: False,
+          stands=False):
     """driver._trial on the case with the timer above; returns (figures entry, kept, stop, states timed, causes,
     decisions written with each trial state, log)."""
     states, decisions, lines, causes = [], [], Lines(), []
@@ -97,7 +98,7 @@ def trial(monkeypatch, tmp_path, chooser, accepted, found, rates=None, rounds=2,
     run = SimpleNamespace(timing={"trial": on, "guard_ns": 0.010}, limits={"trial_rounds": rounds, "minutes": 120.0},
                           block_budget_mv=20.0)
     entry, kept, stop = driver._trial(run, tmp_path, SNAPSHOT, chooser, accepted, None, None, reference, SLACK, found,
-                                      causes, (1, "exhausted"), lines, expired)
+                                      causes, (1, "exhausted"), lines, expired, stands)
     return entry, kept, stop, states, causes, decisions, lines
 
 
@@ -240,8 +241,19 @@ def test_metal_that_an_earlier_trial_kept_stays_tried():
 
 def test_trial_off_times_nothing(monkeypatch, tmp_path):
     chooser, accepted, found = case()
-    entry, kept, stop, states, causes, decisions, lines = trial(monkeypatch, tmp_path, chooser, accepted, found, on=False)
+    entry, kept, stop, states, causes, decisions, lines = trial(monkeypatch, tmp_path, chooser, accepted, found,
+                                                                on=False)
     assert entry["outcome"] == "off" and states == [] and kept is None
+    assert sorted(chooser.chosen) == ids(accepted)
+
+
+def test_no_trial_where_an_earlier_stop_stands(monkeypatch, tmp_path):
+    # Reapplied onto its own start, a list whose stop stands gives its run's output, trial included, and a second
+    # trial would add what the first one's final proofs offer.
+    chooser, accepted, found = case()
+    entry, kept, stop, states, causes, decisions, lines = trial(monkeypatch, tmp_path, chooser, accepted, found,
+                                                                stands=True)
+    assert entry["outcome"] == "stands" and states == [] and kept is None
     assert sorted(chooser.chosen) == ids(accepted)
 
 
