@@ -92,6 +92,7 @@ The run file is TOML. Paths are relative to the run file's folder.
    corners = ["slow", "fast"]
    derate_pct = 5.0
    guard_ns = 0.010             # no strap beside a net with less slack than this
+   trial = true                 # let re-timing decide on the metal refused for the timing trade-offs (step 7)
 
    [limits]
    rounds = 3
@@ -100,11 +101,13 @@ The run file is TOML. Paths are relative to the run file's folder.
    minutes = 120                # safety stop only, counted from the start of the run
    benefit_floor_mv = 0.05      # per scenario, on the worst drop or on the total excess
    ripped_nets = 40             # most signal nets that one round's selection may newly rip, 0 for none
+   trial_rounds = 2             # re-timings of the trial state at most
+   proof_ripped_nets = 10       # most signal nets that the reroutes of the written proof states rip together
 
    [output]
    folder = "build/router/augment"
 
-Unknown keys are an error. ``rounds``, ``batches`` and ``reviewed`` must be positive integers and ``minutes`` a positive number. ``ripped_nets`` keeps a round's router work small: each ripped net is routed in a session of its own (step 5), and the run-time table gives 40 of them 4 minutes. The protected nets are always the clock networks found by the timer in every mode and every net marked dont-touch, whether or not the run file names them.
+Unknown keys are an error. ``rounds``, ``batches``, ``reviewed`` and ``trial_rounds`` must be positive integers and ``minutes`` a positive number, and ``ripped_nets`` and ``proof_ripped_nets`` must not be negative. ``ripped_nets`` keeps a round's router work small: each ripped net is routed in a session of its own (step 5), and the run-time table gives 40 of them 4 minutes. ``proof_ripped_nets`` does the same for the proof states that are written (see Unfixable cells). The protected nets are always the clock networks found by the timer in every mode and every net marked dont-touch, whether or not the run file names them.
 
 Memory-current file
 ~~~~~~~~~~~~~~~~~~~
@@ -224,6 +227,8 @@ The header's ``decisions`` record what the run decided up to the state that the 
      - the candidates dropped because a net that they ripped failed to route or the checker marked them
    * - ``tightened``
      - ``{net: factor}`` for each net whose coupling budget re-timing halved, with the product of its halvings
+   * - ``tried``
+     - the candidates of the state that a trial kept over the slack guard or a coupling budget (step 7), and that ``reapply`` therefore does not hold to the budgets. Lists written before the trial lack it.
    * - ``scenarios``
      - the scenario names, in the order of the figures below
    * - ``worst_mv``
@@ -240,7 +245,23 @@ The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``
 
 ``hotspots.csv`` has the header ``hotspot,scenario,net,instances,worst_instance,x_um,y_um,drop_mv,budget_mv,reason,evidence``. ``drop_mv`` is the worst instance drop (VDD drop plus VSS rise) of the group. ``reason`` is one of ``feed``, ``no_track``, ``keep_out``, ``protected``, ``timing``, ``landing``, ``rail``, and ``evidence`` is a short free text of the figures behind it. ``hotspots.rpt`` gives the same in prose, worst first, and then the proof of every group of cells still over the block budget.
 
-``figures.json`` holds, for the input and for each round, every scenario's worst drop on each net and worst instance drop in millivolts, the count of standard cells over the block budget, the shapes and vias added, the nets rerouted, and the run time. Each round also gives its reroutes: the candidates and nets ripped, the router sessions and their seconds, the nets that failed, the candidates dropped and the candidates that now conflict with a kept reroute.
+``figures.json`` holds, for the input and for each round, every scenario's worst drop on each net and worst instance drop in millivolts, the count of standard cells over the block budget, the shapes and vias added, the nets rerouted, and the run time. Each round also gives its reroutes: the candidates and nets ripped, the router sessions and their seconds, the nets that failed, the candidates dropped and the candidates that now conflict with a kept reroute. ``trial`` describes the trial of step 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - content
+   * - ``outcome``
+     - ``kept`` (a trial state's timing held and it is the output), ``not_kept`` (the accepted state stands), ``none`` (no state was accepted, or the timing trade-offs offered nothing to try), ``off`` (``[timing] trial`` is false), ``stands`` (``reapply`` accepted the earlier run's kept state, whose stop stands) or ``stopped`` (the safety stop came first)
+   * - ``groups``
+     - the numbers of the proofs with verdict timing, in the accepted state
+   * - ``offered``, ``guard``, ``coupling``
+     - the candidates tried, and how many of them the slack guard and a coupling budget had refused
+   * - ``kept``
+     - the candidates of the kept trial state, 0 unless it was kept
+   * - ``rounds``
+     - one entry for each trial round: ``round``, ``candidates`` tried, ``model`` figures as for a round, ``worse_endpoints``, ``worse_figures`` and the ids ``reverted`` after it
 
 ``stopped`` is null when the run finished its work. A run that reached its safety stop (see Stop rule) records it there instead:
 
@@ -256,7 +277,7 @@ The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``
    * - ``seconds``
      - the run's time when it stopped
    * - ``round``, ``step``
-     - the round, and where in it the stop was found: ``start`` (before its selection), ``selection`` (between two batches, before the widening or before the proofs) or ``reroutes`` (after its router call)
+     - the round, and where in it the stop was found: ``start`` (before its selection), ``selection`` (between two batches, before the widening or before the proofs), ``reroutes`` (after its router call) or ``trial`` (before that trial round, which ``round`` then numbers)
    * - ``text``
      - the same in a sentence, which also heads ``hotspots.rpt`` after ``Stopped:``
 
@@ -285,7 +306,9 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced. In such a check, a path is worse when its endpoint now fails and did not before or lost slack, or when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
 
-7. **Write.** The last accepted state is saved with its change list, and the hot-spot report is written.
+7. **Trial.** The slack guard and the coupling budgets weigh coupling in a model, and on the full router they refused far more than the judge needed. Its trade-off state, which added every refused candidate on the worst corner's current path, left no cell over the budget and lost 0.13 ps at one endpoint (run record "The full router with work-counted caps and window reroute sessions"). So once a state is accepted, its proofs are built (see Unfixable cells), and the candidates that the slack guard or a coupling budget refused in the proof states of the timing trade-offs are added to it, worst group first. Candidates reverted after re-timing are left out, because re-timing has already shown them worse, and so are candidates whose stacks rip a net and any that conflict with chosen metal or with a trial candidate taken before them. The trial state is written and timed as in step 6, and it is kept when the timing bar holds. Otherwise the trial candidates beside the worse paths are traced as in step 6, with the clock nets of a failing port check and their halved budgets, and reverted, and the rest is timed again. The candidates of the accepted state are never reverted by the trial. After ``[limits] trial_rounds`` re-timings, or when no trial candidate lies beside a worse path, the accepted state stands as it was, so the trial cannot make the output worse. Reverted trial candidates join the decisions' ``reverted`` list of the output's change list like any other revert, so ``reapply`` refuses them, and the nets traced keep their halved budgets. ``[timing] trial = false`` turns the trial off, and ``reapply`` makes no trial on a kept state whose stop stands (see Reapplying a change list).
+
+8. **Write.** The last accepted state, or the kept trial state, is saved with its change list. Its proofs are built again and the hot-spot report is written.
 
 Added straps are special wires of type ROUTED and shape STRIPE, because FIXED wires stall the router. Extraction, timing and power never run in a session that saves a database, because ``extract_parasitics`` drops the router's patches from the block in memory.
 
@@ -299,7 +322,7 @@ Stop rule
 
 Selection ends when the best available batch improves neither any scenario's worst drop on either net, nor the total excess over the internal target of the cells still in the objective, by more than the benefit floor, or when a call reaches its cap on batches or on reviewed candidates. A run ends at its cap on rounds. The run always ends on the last accepted state, which is the last one whose timing is no worse than the input's. Every limit that shapes the result counts work, so the same inputs give the same change list however loaded the machine is.
 
-``[limits] minutes`` is only a safety stop, for a run that has gone wrong or a machine far slower than planned. It counts from the start of the run and is checked before each round's selection, between the selection's batches, before its widening and its proofs, and after each round's router call. Extraction, timing and the proofs of the final state are not interrupted. A run that reaches it takes no further step. It writes the input with no edits as its output, builds no proof (and removes those of an earlier run from the folder), records the stop under ``stopped`` in ``figures.json``, heads ``hotspots.rpt`` with a line that begins ``Stopped:``, and exits with code 3. Its output is therefore never a quietly smaller result. The stop is set well above a normal run's time, so that reaching it means the run must be looked at, not tuned.
+``[limits] minutes`` is only a safety stop, for a run that has gone wrong or a machine far slower than planned. It counts from the start of the run and is checked before each round's selection, between the selection's batches, before its widening and its proofs, after each round's router call and before each trial round. Extraction, timing and the proofs of the final state are not interrupted. A run that reaches it takes no further step. It writes the input with no edits as its output, builds no proof (and removes those of an earlier run from the folder), records the stop under ``stopped`` in ``figures.json``, heads ``hotspots.rpt`` with a line that begins ``Stopped:``, and exits with code 3. Its output is therefore never a quietly smaller result. The stop is set well above a normal run's time, so that reaching it means the run must be looked at, not tuned.
 
 Unfixable cells
 ~~~~~~~~~~~~~~~
@@ -326,9 +349,9 @@ Each cell of a group then has one of three outcomes in the tool's model.
 
 For a timing trade-off, ``hotspots.rpt`` gives the worst cell's drop with and without the refused metal, the guarded nets that the metal would touch with their slack, the coupled length that it would add and their budgets, and for metal that a revert took out, the re-timing figures that caused the revert. A group whose path holds no legal candidate at all is stated as such, with its drop.
 
-The proof states of the groups with unfixable cells are written worst first, one more than the count of unfixable cells under Targets allows (five on the router). Each is the output's change list followed by the proof's candidates, applied to the input, in ``proofs/NAME/changes.jsonl`` and ``augmented.odb`` of the run folder. ``proofs.json`` lists every proof: its cells with their drops in the output and in the proof state, its scenario, the group's worst drop without and with the proof metal and with its allowed part alone, its candidates by kind (free, needing a reroute, refused by the slack guard, over a coupling budget, reverted), and the database where one was written. A proof state is never the tool's output.
+The proof states of the groups with unfixable cells are written worst first, one more than the count of unfixable cells under Targets allows (five on the router). Each is the output's change list followed by the proof's candidates, applied to the input, in ``proofs/NAME/changes.jsonl`` and ``augmented.odb`` of the run folder. The reroutes of the written states rip at most ``[limits] proof_ripped_nets`` nets together, taken state by state in the order written and in each state's own order, and each state's router call takes at most two sessions a net. A state's other candidates that rip a net are left out of its database. The nets of one hot spot lie close together, so their windows meet and their sessions go in turns. The full router's trade-off state of commit 2b3b44f ripped 173 nets for 47 candidates. Its call routed 56 of them in 25 turns, one after another, until a session timed out after 300 s. The nets whose windows meet that one's were then routed again, and the call ran out of sessions with 43 nets not routed, after 45 minutes. All 47 candidates were left out, and in the model the state reached 28.15 mV without them and 28.10 mV with them. The default of 10 nets keeps the proof states' router calls together to the size of one round's call, about 4 minutes at full size. The parts of one group with different verdicts share its state, which is written once and copied for the others. ``proofs.json`` lists every proof: its cells with their drops in the output and in the proof state, its scenario, the group's worst drop without and with the proof metal and with its allowed part alone, its candidates by kind (free, needing a reroute, refused by the slack guard, over a coupling budget, reverted), and the database where one was written. A written state whose candidates rip nets gives ``cut``, with the bound (``ripped_nets_bound``), the part of it left for that state (``ripped_nets_left``), the nets routed, and the ids of the candidates left out beyond the bound (``beyond_bound``) and because their reroutes failed (``reroute_failed``). Its ``left_out`` counts both, and ``hotspots.rpt`` says how many were left out and why. A proof state is never the tool's output.
 
-The worst group whose cells are a timing trade-off gets its proof state written the same way, as ``proofs/trade1``, so that the judge can show what the refused metal would cost. It is judged by ``ir`` in all four variants like the other states, and also by ``timing`` in both modes, ``frozen`` and ``routing``, and its timing is counted against the start's by the rule under Targets. Where that timing is no worse than the start's, the slack guard and the coupling budgets refused more than they had to.
+The worst group whose cells are a timing trade-off in the output gets its proof state written the same way, as ``proofs/trade1``, so that the judge can show what the refused metal would cost. It is judged by ``ir`` in all four variants like the other states, and also by ``timing`` in both modes, ``frozen`` and ``routing``, and its timing is counted against the start's by the rule under Targets. The trial (step 7) has already timed the refused metal that needs no reroute, so a trade-off left in the output is one whose trial was not kept, or whose metal rips nets.
 
 Judging is outside the tool. Each written proof state is judged by ``ir`` in all four variants, each in a fresh process with its own output folder. The bars script reads those voltage files and lists a cell as unfixable only where it is above the block budget in the output and its judged proof state also leaves it above the budget in some variant. It lists at most the count under Targets, worst first, and every other cell above the budget in the output counts against the bar. The script's output says which proof states were judged and which were not. A proof state whose database lacks candidates of the model's proof state, because their reroutes could not be built, says so in ``proofs.json`` and lists no cell.
 
@@ -396,7 +419,7 @@ A candidate's records are its strap, its vias and the reroutes that it owns. A t
      - fewer than two of its candidate's tie points are left
    * - ``coupling``
      - strap
-     - taken in the order of the list, its candidate would alone couple its budget or more to a guarded net, or bring that net's coupled length with the candidates kept before it to the budget (step 4)
+     - taken in the order of the list, its candidate would alone couple its budget or more to a guarded net, or bring that net's coupled length with the candidates kept before it to the budget (step 4), unless the earlier run's trial kept it (the decisions' ``tried``), since re-timing and not the budgets decided for it
 
 A record that fails several checks gets the first reason in this order. When a strap is dropped, its candidate's vias and reroutes are dropped as ``candidate_dropped``.
 
@@ -406,7 +429,7 @@ The kept candidates enter the selection as already chosen, and the kept reroutes
 
 The earlier run's ``decisions`` stand in the reapply. The candidates that it reverted after re-timing are refused for the whole of the reapply, even when a later update of the slack guard would let them back, and those that it dropped for a failed reroute are refused as they were. An id whose metal is no longer a candidate on the revised start is passed over. Each net whose coupling budget re-timing tightened starts with that budget and stays under the guard, as it did in the earlier run.
 
-The earlier run's stop stands as well, as long as the kept state gives it no reason to go on. The kept state is solved on the revised start and compared with the header's figures, in the terms of the stop rule. When no scenario's worst drop on either net, and not the total excess over the internal target, is worse than the header's by more than the benefit floor, the first round makes no new selection and times the kept state as it stands. Otherwise the first round makes a selection call from the kept state, as ``run`` does. A list without ``decisions``, such as the list of an output with no edits, holds no state of its run, and the first round then makes a selection call too. The rounds after a revert select as ``run``'s do.
+The earlier run's stop stands as well, as long as the kept state gives it no reason to go on. The kept state is solved on the revised start and compared with the header's figures, in the terms of the stop rule. When no scenario's worst drop on either net, and not the total excess over the internal target, is worse than the header's by more than the benefit floor, the first round makes no new selection and times the kept state as it stands. When that state is accepted, no trial follows either (step 7), because the earlier run's trial belongs to its stop, and a second trial would add what the first trial's final proofs offer. Otherwise the first round makes a selection call from the kept state, as ``run`` does. A list without ``decisions``, such as the list of an output with no edits, holds no state of its run, and the first round then makes a selection call too. The rounds after a revert select as ``run``'s do.
 
 The stop has to stand, because the state where a selection stopped is not a fixed point of the selection. After a cap the call has work left again. After a revert the candidates that conflicted with the reverted ones are free again. Even after the floor the call finds more, since it tests the floor on grafted networks, which read worse than the exact ones. On the synthetic block of ``tests/unit/test_selection_bulk.py``, a call that stopped on the floor at 201 candidates (worst 25.07 mV grafted, 23.98 mV exact) went on to 216 when called again. On the gcd start of ``tests/unit/test_reapply_spec.py``, whose run with one round reverted 91 of its 111 candidates, a selection call from the kept 20 left 10 more after re-timing.
 
@@ -764,11 +787,20 @@ The aim is under an hour per block. The run file caps a run at three rounds, eac
    * - timing (four runs) and power (two runs), side by side
      - each round
      - 3
+   * - proofs of the accepted state, for the trial
+     - once
+     - 1
+   * - trial: database, DEF, extraction, timing and power
+     - each trial round, two at most
+     - 6
+   * - proof states written, their router calls over at most 10 ripped nets in all
+     - once
+     - 5
    * - final database, DEF, change list and report
      - once
      - 2
 
-The setup takes 9 minutes, a round 14, and three rounds with the final write come to 53 minutes, inside the hour. The safety stop lies at twice the aim, since a full run on four shared cores took 72 minutes, 19 of them in the final proofs (run record "Proofs on the full router"), and a run that reaches the stop writes no edits. A run uses at most six cores, for the six child runs side by side. These shares are estimates, to be checked against the run time of the first full run.
+The setup takes 9 minutes, a round 14, and three rounds with the final write come to 53 minutes, inside the hour. The trial and the proof states add 18 minutes by the table, which brings the caps to 71 minutes, over the hour. The table's shares are high against what the full router measured. There one round's database, extraction, timing and power took 163 s, the proofs 75 s and the selection 7 minutes, so two trial rounds come to about 7 minutes and the whole run to about 35 minutes with one round (run record "The full router with work-counted caps and window reroute sessions"). The full router has not been run with the trial. The safety stop lies at twice the aim, since a full run on four shared cores took 72 minutes, 19 of them in the final proofs (run record "Proofs on the full router"), and a run that reaches the stop writes no edits. A run uses at most six cores, for the six child runs side by side. These shares are estimates, to be checked against the run time of the first full run.
 
 CI
 ~~

@@ -149,6 +149,9 @@ The run file is TOML. An unknown section or key is an error. ``tests/cases/route
    * - ``[timing] guard_ns``
      - 0.010
      - no strap beside a net with less slack than this
+   * - ``[timing] trial``
+     - true
+     - once a state is accepted, try the metal that the slack guard and the coupling budgets refused for the timing trade-offs, and keep it if re-timing holds
    * - ``[limits] rounds``
      - 3
      - rounds of selection and re-timing
@@ -170,6 +173,12 @@ The run file is TOML. An unknown section or key is an error. ``tests/cases/route
    * - ``[limits] ripped_nets``
      - 40
      - most signal nets that one round may newly rip for reroutes, where 0 leaves out every candidate that needs a reroute
+   * - ``[limits] trial_rounds``
+     - 2
+     - re-timings of the trial state at most, each after reverting the trial metal beside the worse paths
+   * - ``[limits] proof_ripped_nets``
+     - 10
+     - most signal nets that the reroutes of the written proof states may rip together, in the order they are written, where 0 writes every proof state without its ripping candidates
    * - ``[output] folder``
      - required
      - the run folder, which must not be the input's own folder when that holds ``augmented.odb``
@@ -240,7 +249,7 @@ The run record "Proof states on the reduced router" follows such a run through t
 Reading the results
 -------------------
 
-``figures.json`` holds, under ``input``, each ``rounds`` entry and ``output``, one entry for each scenario with ``worst_VDD_mv``, ``worst_VSS_mv``, ``worst_instance_mv`` (VDD drop plus VSS rise) and ``cells_over_budget``. A round also gives its candidates, why its selection stopped (``floor`` when no batch passed the benefit floor, ``exhausted`` when no candidate was left to take, ``batches`` or ``reviewed`` at the selection's caps on work, and ``reverted`` for the last timing of reverts with no new selection), its ``worse_endpoints`` and ``worse_figures`` against the input's timing, and its ``reroutes`` (nets ripped and routed, router sessions and seconds, failed nets, dropped candidates). At the top level stand ``shapes``, ``vias``, ``rerouted_nets``, ``seconds`` and ``stopped``, which is null unless the run reached its safety stop. Each figure is the tool's own model, built as signoff's solver builds it. The output's figures are those of the last round whose timing held.
+``figures.json`` holds, under ``input``, each ``rounds`` entry and ``output``, one entry for each scenario with ``worst_VDD_mv``, ``worst_VSS_mv``, ``worst_instance_mv`` (VDD drop plus VSS rise) and ``cells_over_budget``. A round also gives its candidates, why its selection stopped (``floor`` when no batch passed the benefit floor, ``exhausted`` when no candidate was left to take, ``batches`` or ``reviewed`` at the selection's caps on work, and ``reverted`` for the last timing of reverts with no new selection), its ``worse_endpoints`` and ``worse_figures`` against the input's timing, and its ``reroutes`` (nets ripped and routed, router sessions and seconds, failed nets, dropped candidates). At the top level stand ``shapes``, ``vias``, ``rerouted_nets``, ``seconds``, ``trial`` (see Trial of refused metal) and ``stopped``, which is null unless the run reached its safety stop. Each figure is the tool's own model, built as signoff's solver builds it. The output's figures are those of the last round whose timing held, or of the kept trial state.
 
 A hot spot is a group of standard cells over the block budget in some scenario, where cells within one stock grid pitch (5.4 um) of each other form one group. ``hotspots.rpt`` lists them worst first, then the proof of every group still over the budget:
 
@@ -277,7 +286,7 @@ Each hot spot has one reason. The tool records refusals for slack and for failed
      - Allow M3 and M4, which carry the stacks down to the rails. The rails themselves are the floorplan's grid.
    * - ``timing``
      - the metal that would help was refused for slack, or reverted after re-timing
-     - Read the proof, which names the guarded nets, their slack and coupling budgets, and the re-timing figures behind a revert. Close those paths with margin in the flow, then run again. Lowering ``guard_ns`` only moves the failure to re-timing.
+     - Read the proof, which names the guarded nets, their slack and coupling budgets, and the re-timing figures behind a revert. The run has already tried the refused metal that needs no reroute (see Trial of refused metal), so what is left was reverted by re-timing or rips nets. Close those paths with margin in the flow, then run again. Lowering ``guard_ns`` only moves the failure to re-timing.
    * - ``landing``
      - via stacks could not land, and no reroute was allowed or it failed
      - Set ``ripped_nets`` above 0, and read the failed nets in the round's ``reroutes`` figures and in ``work/roundN/reroute/``.
@@ -325,7 +334,7 @@ The same run's report gives the proof of its worst group as follows:
    is written as proofs/proof1/augmented.odb for signoff to judge in every variant. That database lacks 1 candidates
    of the state whose stacks need a reroute, so it is not a complete proof and cannot list a cell as unfixable.
 
-Here one stack of the proof state ripped a net whose reroute failed with a short on M2, so the written state is incomplete (``"complete": false`` in ``proofs.json``). A timing trade-off instead names the guarded nets that the refused metal would touch, with their slack, the coupled length it would add and their budgets. The proof states of the unfixable groups are written worst first, one more than the allowed count of cells. ``proofs.json`` lists every proof with its cells, their drops in the output and in the proof state, its candidates by kind, and its database. A proof state whose reroutes could not all be built lacks those candidates, says so in its ``note``, and lists no cell. A proof state is never the tool's output.
+Here one stack of the proof state ripped a net whose reroute failed with a short on M2, so the written state is incomplete (``"complete": false`` in ``proofs.json``). A timing trade-off instead names the guarded nets that the refused metal would touch, with their slack, the coupled length it would add and their budgets. The proof states of the unfixable groups are written worst first, one more than the allowed count of cells. ``proofs.json`` lists every proof with its cells, their drops in the output and in the proof state, its candidates by kind, and its database. A proof state whose reroutes could not all be built lacks those candidates, says so in its ``note``, and lists no cell. The reroutes of the written proof states rip at most ``[limits] proof_ripped_nets`` nets together, state by state in the order written and in each state's order. The nets around one hot spot are routed in turns, and the 173 nets of the full router's trade-off state ran for 45 minutes before its router call gave up. The candidates beyond the bound are left out of the database, ``cut`` in ``proofs.json`` names them and those whose reroutes failed, and ``hotspots.rpt`` says how many were left out and why. The parts of one group with different verdicts share the group's state, which is routed once and copied. A proof state is never the tool's output.
 
 The judge decides. Each written proof state is judged by ``ir`` in all four variants, each in a fresh process with its own output folder. ``python3 -m pdnaugment.proofs names RUN_FOLDER`` prints the names of the written states, ``make e2e-proofs`` judges those of the reduced router's CI run (``make e2e-proofs E2E_OUT=build/router_ci/low_budget E2E_PROOF_RUNS=build/signoff/low_budget_proofs`` those of the run above), and ``make full`` those of the full router. Each ``ir`` run prints ``PASS`` against signoff's own limit of 5% on each net. The block budget, VDD drop plus VSS rise per cell, is read from its voltage files. Judged this way in 5 minutes on four cores, the proof state above left 426 of its 568 cells over 8.0 mV in func-upper, the worst at 10.5 mV against the model's 10.58 mV, and it still lists no cell, since it lacks one candidate. The bars script then lists a cell as unfixable only where its judged proof state also leaves it over the budget, at most the allowed count, worst first:
 
@@ -333,6 +342,21 @@ The judge decides. Each written proof state is judged by ``ir`` in all four vari
 
    python3 -m pdnaugment.bars --budget-mv 33.2 --variant func-upper:START:BASELINE:OUTPUT ... \
        --timing START_CHECKS OUTPUT_CHECKS --proofs RUN_FOLDER/proofs.json --proof-runs PROOF_JUDGE_FOLDER
+
+Trial of refused metal
+----------------------
+
+The slack guard and the coupling budgets refuse metal by a model of coupling, which errs on the safe side. On the full router the refused metal of the worst corner, judged as a proof state, left no cell over the budget and cost 0.13 ps at one endpoint. So once re-timing has accepted a state, the run builds its proofs and lets re-timing decide for the timing trade-offs. It adds to the accepted state the candidates of their proof states that the slack guard or a coupling budget refused. Candidates that re-timing reverted before are left out, and so are those whose stacks rip a net and any that conflict with chosen metal. The trial state is written and timed like a round. If its timing holds, it becomes the output. If not, the trial candidates beside the worse paths are reverted as a round's are, and the rest is timed again, up to ``[limits] trial_rounds`` times. The trial never takes out metal of the accepted state, and when no trial round holds, the accepted state is the output as it was. Reverted trial candidates go into the change list's decisions, so that ``reapply`` does not offer them again. The proofs and ``hotspots.rpt`` describe the final state, so a timing trade-off left there is metal that the trial reverted, or metal that rips nets.
+
+The reduced router at the lowered block budget of 8.0 mV (see A run on the reduced router) logged these lines, on four cores:
+
+.. code-block:: text
+
+   [  269.8 s] trial: 81 candidates of 3 timing trade-offs, 9 refused by the slack guard and 72 over a coupling
+   budget, are tried on the accepted state
+   [  315.8 s] trial round 1: 81 candidates, 0 worse endpoints; timing holds, so the trial state is kept
+
+The trial state became the output, and in the model the cells over the budget in func-upper fell from 1,165 to 737, and the cells of timing trade-offs from 450 to one. A round that is not kept ends with "N beside the worse paths are reverted, and the rest is timed again", and a trial that is not kept ends with "... and the accepted state stands" or "no trial candidate lies beside a worse path, so the accepted state stands". ``figures.json`` gives the trial under ``trial``: its ``outcome`` (``kept``, ``not_kept``, ``none``, ``off``, ``stands`` in a reapply whose earlier stop stands, or ``stopped``), the candidates ``offered`` and ``kept``, and for each trial round its candidates, model figures, worse endpoints and the candidates ``reverted``. Each trial round costs one database write and one re-timing, 46 s here and about 3 minutes on the full router. ``[timing] trial = false`` turns the trial off.
 
 Reroutes
 --------
@@ -384,7 +408,7 @@ When the block comes back through the stock flow with revised RTL and the same f
 
 The list must come from the same block, die, database units and LEF files, and its header must name the block and its die, which lists written before version 2.0 do not. Every strap, via and reroute of the list is then checked against the revised start by the rules that candidates meet, and each record that fails is dropped with one reason from the specification's fixed list. A dropped reroute puts the revised wiring of its net back, so the checks run again until a pass drops nothing. The records that are left stand as chosen, their reroutes as routed, and the normal method runs from there. It may add metal, and it may revert a kept record after re-timing or swap a kept strap for a wider one, like any other.
 
-The list's header also carries the earlier run's ``decisions``, and reapply honours them. The candidates that the earlier run reverted for timing or dropped for a failed reroute are not offered again, and the nets whose coupling budgets re-timing halved keep the halved budgets. The earlier run's stop stands too, as long as the kept state, solved on the revised start, is nowhere worse than the figures that the header records by more than the benefit floor. The first round then makes no new selection and only times the kept state. Where the kept state is worse, because records were dropped or the revised netlist draws more current, the first round makes a selection call from it, as ``run`` does. The log's two ``reapply: the list's state ...`` and ``reapply: the kept state ...`` lines, which ``reapply.rpt`` repeats among its ``#`` lines, say which. A list without decisions, which an output with no edits writes, always gets a selection call.
+The list's header also carries the earlier run's ``decisions``, and reapply honours them. The candidates that the earlier run reverted for timing or dropped for a failed reroute are not offered again, and the nets whose coupling budgets re-timing halved keep the halved budgets. The candidates that its trial kept are not held to the coupling budgets, since re-timing decided for them. The earlier run's stop stands too, as long as the kept state, solved on the revised start, is nowhere worse than the figures that the header records by more than the benefit floor. The first round then makes no new selection and only times the kept state, and no trial follows. Where the kept state is worse, because records were dropped or the revised netlist draws more current, the first round makes a selection call from it, as ``run`` does. The log's two ``reapply: the list's state ...`` and ``reapply: the kept state ...`` lines, which ``reapply.rpt`` repeats among its ``#`` lines, say which. A list without decisions, which an output with no edits writes, always gets a selection call.
 
 ``reapply.rpt`` stands beside ``hotspots.rpt`` and gives one line for each record of the given list:
 
@@ -446,9 +470,9 @@ Run time and cores
 
 On four cores of a loaded machine, the reduced router took 5 minutes in the run above, of which 72 s went to its router sessions, and 3 to 4 minutes with the tool of commit 9fb1ac2, which offered no candidate that needs a reroute. The full router took 36 minutes on 10 shared cores, in two rounds (run record "Tool on the full router"). With the proofs, it took 72 minutes on 4 cores, 19 of them in the proofs (run record "Proofs on the full router").
 
-``[limits] rounds``, ``batches`` and ``reviewed`` bound the work of a run, and with them its time, so the same inputs give the same result on a loaded machine as on an idle one, only later. ``[limits] minutes`` is a safety stop, not a way to make a run shorter. It is checked before each round's selection, between the selection's batches and after each round's router call, but never during extraction, timing or the final proofs. A run that reaches it writes your input with no edits and no proofs, puts a ``stopped`` record into ``figures.json`` and a line that begins ``Stopped:`` at the head of ``hotspots.rpt``, and exits with code 3. The line reads as below, where the step is one of "before the selection", "during the selection" and "after the reroutes"::
+``[limits] rounds``, ``batches`` and ``reviewed`` bound the work of a run, and with them its time, so the same inputs give the same result on a loaded machine as on an idle one, only later. ``[limits] minutes`` is a safety stop, not a way to make a run shorter. It is checked before each round's selection, between the selection's batches, after each round's router call and before each trial round, but never during extraction, timing or the final proofs. A run that reaches it writes your input with no edits and no proofs, puts a ``stopped`` record into ``figures.json`` and a line that begins ``Stopped:`` at the head of ``hotspots.rpt``, and exits with code 3. The line reads as below, where the step is one of "before the selection of round", "during the selection of round", "after the reroutes of round" and "before trial round"::
 
-   Stopped: the run reached its safety stop of MINUTES minutes after SECONDS s, STEP of round N, so its output is the input with no edits and no proof was built.
+   Stopped: the run reached its safety stop of MINUTES minutes after SECONDS s, STEP N, so its output is the input with no edits and no proof was built.
 
 Such a run needs a look, since a machine far slower than usual or caps set far too high are the likely causes. To shorten a run, lower ``batches`` or ``reviewed``, which changes the result alike on every machine.
 
@@ -490,7 +514,7 @@ Run file
      - no memory-current file is named
    * - ``run file: layers [...] are not allowed; the tool adds metal on M3 to M7 only``
      - ``[layers] allowed`` names M1, M2, M8, M9 or a layer that does not exist
-   * - ``run file: [limits] rounds and minutes must be positive``, ``[limits] batches must be a positive count, not N``, ``[limits] reviewed must be a positive count, not N``, ``[limits] ripped_nets must not be negative``
+   * - ``run file: [limits] rounds and minutes must be positive``, ``[limits] batches must be a positive count, not N``, ``[limits] reviewed must be a positive count, not N``, ``[limits] trial_rounds must be a positive count, not N``, ``[limits] ripped_nets must not be negative``, ``[limits] proof_ripped_nets must not be negative``
      - a limit out of range
    * - ``run file: [output] folder is missing``
      - no run folder is named
