@@ -356,7 +356,7 @@ The reduced router at the lowered block budget of 8.0 mV (see A run on the reduc
    budget, are tried on the accepted state
    [  315.8 s] trial round 1: 81 candidates, 0 worse endpoints; timing holds, so the trial state is kept
 
-The trial state became the output, and in the model the cells over the budget in func-upper fell from 1,165 to 737, and the cells of timing trade-offs from 450 to one. A round that is not kept ends with "N beside the worse paths are reverted, and the rest is timed again", and a trial that is not kept ends with "... and the accepted state stands" or "no trial candidate lies beside a worse path, so the accepted state stands". ``figures.json`` gives the trial under ``trial``: its ``outcome`` (``kept``, ``not_kept``, ``none``, ``off``, ``stands`` in a reapply whose earlier stop stands, or ``stopped``), the candidates ``offered`` and ``kept``, and for each trial round its candidates, model figures, worse endpoints and the candidates ``reverted``. Each trial round costs one database write and one re-timing, 46 s here and about 3 minutes on the full router. ``[timing] trial = false`` turns the trial off.
+The trial state became the output, and in the model the cells over the budget in func-upper fell from 1,165 to 737, and the cells of timing trade-offs from 450 to one. Signoff's timing of the output meets all 48 items against the start (run record "Trial of refused metal on the reduced router"). A round that is not kept ends with "N beside the worse paths are reverted, and the rest is timed again", and a trial that is not kept ends with "... and the accepted state stands" or "no trial candidate lies beside a worse path, so the accepted state stands". ``figures.json`` gives the trial under ``trial``: its ``outcome`` (``kept``, ``not_kept``, ``none``, ``off``, ``stands`` in a reapply whose earlier stop stands, or ``stopped``), the candidates ``offered`` and ``kept``, and for each trial round its candidates, model figures, worse endpoints and the candidates ``reverted``. Each trial round costs one database write and one re-timing, 46 s here and about 3 minutes on the full router. ``[timing] trial = false`` turns the trial off.
 
 Reroutes
 --------

@@ -81,7 +81,7 @@ shows the feed sites and the cells over the budget in func-upper at the start an
 12. `make full` ran end to end from a clean clone of commit 66fa016 with an empty build/ folder, in 4 hours 18 minutes (run record "Release 1.0 on the full router"). It exited with status 2, as it must while the cells-over-budget bar is missed, and two of its parts needed a hand: the start's layout checks were cut to its timing checks by commas inside a make `call`, so `routing`, `grid`, `drc` and `lvs` of the start ran by hand from the same checkout, and the comparison of the replay's judged result, which make had not started once the bars failed, ran by hand with the comparison script as fixed after that commit. Both are fixed in `make full`, which now runs with `-k`, and neither fix has run in a whole `make full`.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
 14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Ties that use a technology via from the LEF are now checked too, from the snapshot's via definitions. Among the 65,838 candidates without a reroute that the tool generates from the snapshot of the full router's run of commit 47a44db, these are 15,414 VIA23 ties of 5,782 one-track M3 straps. None runs past its strap (10,851 end flush with it), so the same 38 candidates are discarded and no more stacks are dropped. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
-15. The full router's func-upper variant keeps cells over the 33.2 mV block budget: 301 on the output of commit 2b3b44f, worst 34.7 mV, against 478 in the release run and 317 on the idle machine's run of commit 9f802c0 (the start had 37,926, the baseline 21,595). They lie in the bottom-left corner, about 60 um from the nearest VSS site. Four attempts have been made, each from the cause that the one before showed (run record "Cells over the budget on the full router: three attempts", and the work-counted caps, whose widening pass now always runs). The tool's proof calls 236 of its model's 238 cells a timing trade-off: with 589 candidates over a coupling budget and 117 refused by the slack guard its state reaches 28.1 mV in the model, and 34.5 mV with the 72 allowed ones. That state is written as `proofs/trade1` and judged by `make full` (`ir` in four variants, `timing`, `frozen` and `routing`, with its timing counted against the start's), although it lacks 47 of its candidates (known issue 1). Judged, it leaves no cell over the budget in any variant (func-upper worst 30.9 mV, from 34.7 mV on the output), passes `frozen` and `routing`, and misses the strict timing rule in 2 of 48 items, setup at the slow corner in both modes: the start's worst endpoint `core.switch_input[2].arbiter.above_last[3]` goes from -12.66 to -12.79 ps, while no endpoint newly fails, TNS improves from -26.28 to -25.32 ps and the failing endpoints go from 6 to 5 (run record "The full router with work-counted caps and window reroute sessions"). So the corner is a timing trade-off of 0.13 ps at one endpoint, and most of the 706 refused candidates were refused more cautiously than the judge needs. The trial of refused metal now lets re-timing decide for them (user guide, "Trial of refused metal"). It has run on the reduced router at a lowered block budget of 8.0 mV, where it kept all 81 candidates that it tried and signoff's timing met all 48 items against the start, but it has not run on the full router. The hot-spot report of that run gives the model's figures only.
+15. The full router's func-upper variant keeps cells over the 33.2 mV block budget: 301 on the output of commit 2b3b44f, worst 34.7 mV, against 478 in the release run and 317 on the idle machine's run of commit 9f802c0 (the start had 37,926, the baseline 21,595). They lie in the bottom-left corner, about 60 um from the nearest VSS site. Four attempts have been made, each from the cause that the one before showed (run record "Cells over the budget on the full router: three attempts", and the work-counted caps, whose widening pass now always runs). The tool's proof calls 236 of its model's 238 cells a timing trade-off: with 589 candidates over a coupling budget and 117 refused by the slack guard its state reaches 28.1 mV in the model, and 34.5 mV with the 72 allowed ones. That state is written as `proofs/trade1` and judged by `make full` (`ir` in four variants, `timing`, `frozen` and `routing`, with its timing counted against the start's), although it lacks 47 of its candidates (known issue 1). Judged, it leaves no cell over the budget in any variant (func-upper worst 30.9 mV, from 34.7 mV on the output), passes `frozen` and `routing`, and misses the strict timing rule in 2 of 48 items, setup at the slow corner in both modes: the start's worst endpoint `core.switch_input[2].arbiter.above_last[3]` goes from -12.66 to -12.79 ps, while no endpoint newly fails, TNS improves from -26.28 to -25.32 ps and the failing endpoints go from 6 to 5 (run record "The full router with work-counted caps and window reroute sessions"). So the corner is a timing trade-off of 0.13 ps at one endpoint, and most of the 706 refused candidates were refused more cautiously than the judge needs. The trial of refused metal now lets re-timing decide for them (user guide, "Trial of refused metal"). It has run on the reduced router at a lowered block budget of 8.0 mV, where it kept all 81 candidates that it tried and signoff's timing met all 48 items against the start (run record "Trial of refused metal on the reduced router"), but it has not run on the full router. The hot-spot report of that run gives the model's figures only.
 16. signoff's `drc` runs the kit's deck on 40 of the full router's 196 windows of 10 um, drawn by seed, so it does not judge a marker elsewhere on the die. `make die-drc` runs the same deck over the whole die in 20 um tiles on the start, the owner's baseline and the tool's output, lists every marker that the start does not have, and fails on one of a rule that signoff judges (run record "Whole-die DRC of the full router"). It is not part of CI and takes hours on a shared machine. The deck's front-end rules (wells to M1) run on the start only, after the other two layouts are checked to hold the start's cells and front-end layers. From M2 up, the release output and the baseline have no new marker of a judged rule anywhere on the die, the output's new ones being its V5 cuts and two M4.S.4 line ends beside an added M4 strap. The tool now keeps added metal off the deck's tip-to-tip pairs on M4 and M6 (specification, "Line ends on M4 and M6"), and the kit's deck finds no new marker on a small case with it, but the full router has not been run again with this rule. The whole deck on the start has not finished in any session (4 hours 56 minutes on 3 threads in this one), so no whole-die count of the front-end rules exists.
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing`, `grid`, `frozen`, `drc` and `lvs` in the release run, where it was also judged by `ir` (21,595 cells over the budget in func-upper against its first build's 21,575). It costs 0.45 ps of setup at the slow corner against the start, and puts 11 input pins over the slew limit against the start's 6.
 18. The selection reaches its benefit floor, or in the release run its time cap, with the full router's corner still over the budget: the kept state's proof finds 79 allowed candidates on the corner's current path in the release run, which leave it at 34.9 mV in the model (78 and 34.6 mV at commit 9f802c0).
