@@ -74,15 +74,17 @@ class Proof:
     instance drop in volts: before_v in the final state, proof_v in the proof state and allowed_v in the proof
     state without the metal refused for slack. cell_before_v and cell_proof_v give each instance's drop in the
     scenario in which it is worst in the final state, before and in the proof state. state lists the proof
-    state's candidates, path counts them and kinds counts them by kind (KINDS: free, reroute, guard, coupling,
+    state's candidates, path counts them, kind_of gives each one's kind (KINDS: free, reroute, guard, coupling,
     reverted, a candidate refused for slack counting as guard, coupling or reverted even where it also rips a
-    net), and ripping counts those whose stacks rip a signal net. allowed lists the candidates that need no
-    slack refusal set aside, and added those that a fix kept. trade
-    holds a Trade for each guarded net that the refused metal touches, reverts the numbers of the re-timing
-    reverts that took some of it out, and losses the figures of those rounds. name and database are set once
-    the state is written as its own database, left_out counts the candidates of the state that the database
-    lacks, because their stacks need a reroute that the run could not build, and written_v is then the group's
-    worst drop in the tool's model of the database as written.
+    net), kinds counts them by kind, and ripping counts those whose stacks rip a signal net. allowed lists the
+    candidates that need no slack refusal set aside, and added those that a fix kept. trade holds a Trade for each
+    guarded net that the refused metal touches, reverts the numbers of the re-timing reverts that took some of it
+    out, and losses the figures of those rounds. name and database are set once the state is written as its own
+    database, left_out counts the candidates of the state that the database lacks, because their stacks need a
+    reroute that the run could not build or that lies beyond the bound on the proof states' ripped nets, and
+    written_v is then the group's worst drop in the tool's model of the database as written. cut then gives the
+    bound, the nets of it left for this state and the ids left out ({"ripped_nets_bound", "ripped_nets_left",
+    "routed_nets", "beyond_bound", "reroute_failed"}), and is None for a state whose stacks rip no net.
     """
 
     group: int
@@ -98,6 +100,7 @@ class Proof:
     state: list = field(default_factory=list)
     allowed: list = field(default_factory=list)
     kinds: dict = field(default_factory=dict)
+    kind_of: dict = field(default_factory=dict)
     cell_before_v: np.ndarray = None
     cell_proof_v: np.ndarray = None
     trade: list = field(default_factory=list)
@@ -108,6 +111,7 @@ class Proof:
     database: str = ""
     left_out: int = 0
     written_v: float = None
+    cut: dict = None
 
 
 def group_cells(inst_box, members, gap):
@@ -310,6 +314,21 @@ def _trade_words(proof):
     return words
 
 
+def cut_words(proof):
+    """The candidates that a written proof state lacks, and why, as a phrase."""
+    cut = proof.cut or {}
+    parts = []
+    if cut.get("beyond_bound"):
+        share = cut.get("ripped_nets_left", cut["ripped_nets_bound"])
+        parts.append(f"{len(cut['beyond_bound'])} beyond the bound of {cut['ripped_nets_bound']} ripped nets for "
+                     f"the written proof states together" + (f", {share} of them left for this one"
+                                                              if share != cut["ripped_nets_bound"] else ""))
+    if cut.get("reroute_failed"):
+        parts.append(f"{len(cut['reroute_failed'])} whose reroutes failed")
+    return (f"{proof.left_out} candidates of the state whose stacks need a reroute"
+            + (f" ({' and '.join(parts)})" if parts else ""))
+
+
 def _proof_text(proof, where, cells, budget_v):
     head = (f"Proof {proof.group}{where}: {len(proof.instances)} cells, the worst {cells} at "
             f"{1e3 * proof.before_v:.1f} mV in {proof.scenario}.")
@@ -328,6 +347,12 @@ def _proof_text(proof, where, cells, budget_v):
         body += (f" This is a timing trade-off, not an unfixable cell: with the metal refused for slack the worst "
                  f"cell reaches {1e3 * proof.proof_v:.2f} mV, without it {1e3 * proof.allowed_v:.2f} mV."
                  + _trade_words(proof))
+        if proof.database:
+            body += f" The state is written as {proof.database} for signoff to judge, its timing included."
+            if proof.left_out:
+                body += f" That database lacks {cut_words(proof)}, so it is not the whole state."
+                if proof.written_v is not None:
+                    body += f" Without them the model reaches {1e3 * proof.written_v:.2f} mV."
     elif proof.verdict == "fixed":
         body += f" The run kept {len(proof.added)} of its allowed candidates, which bring the group under the budget."
     elif proof.verdict == "fixable":
@@ -339,8 +364,8 @@ def _proof_text(proof, where, cells, budget_v):
         if proof.database:
             body += f" The state is written as {proof.database} for signoff to judge in every variant."
             if proof.left_out:
-                body += (f" That database lacks {proof.left_out} candidates of the state whose stacks need a reroute, "
-                         f"so it is not a complete proof and cannot list a cell as unfixable.")
+                body += (f" That database lacks {cut_words(proof)}, so it is not a complete proof and cannot list a "
+                         f"cell as unfixable.")
                 if proof.written_v is not None:
                     body += f" Without them the model reaches {1e3 * proof.written_v:.2f} mV."
         else:

@@ -13,6 +13,7 @@ from pathlib import Path
 from . import candidates as candidate_rules
 from . import changes, session
 from . import odb as children
+from .hotspots import cut_words
 from .runfile import InputError
 
 INDEX = "proofs.json"
@@ -34,17 +35,33 @@ def _reroute_module():
     return reroute
 
 
-def build(run, model, selection, final_ids, extra, reference, rounds, log):
+def prove(model, selection, extra, reference, causes):
+    """Prove every group of standard cells over the block budget in the selection's current state, as the judge's
+    solver builds it, and explain each trade-off (hotspots.Proof, worst first).
+
+    extra are the candidates whose stacks rip signal nets and so never reached the selection; they take part in
+    the proofs once spaced, kept inside their straps and coupled as the driver does for the others. reference is
+    the input's timing, for the slack of the guarded nets, and causes holds, for each re-timing revert in order,
+    the figures of the round whose timing caused it (a round of the method or of the trial), for its losses.
+    """
+    snapshot = model.snapshot
+    # candidates that the selection already holds were prepared with it
+    extra = [candidate for candidate in extra if candidate.id not in selection.candidates]
+    prepared = _prepare(snapshot, extra) if selection.solution.over(selection.settings.budget_v).any() else []
+    proofs = selection.prove(extra=prepared, pairs=lambda found: candidate_rules.conflicts(snapshot, found), fix=False,
+                             exact=True)
+    _explain(proofs, snapshot, reference, causes)
+    return proofs
+
+
+def build(run, model, selection, final_ids, extra, reference, causes, log):
     """Prove every group of standard cells over the block budget in the output and write the worst proof states.
 
     final_ids are the candidates of the output. When they are not the selection's state (no round kept its
-    timing, so the output is the input), the selection's candidates are reverted first. extra are the
-    candidates whose stacks rip signal nets and so never reached the selection; they take part in the proofs
-    once spaced, kept inside their straps and coupled as the driver does for the others. reference is the
-    input's timing, for the slack of the guarded nets, and rounds the driver's round figures, for the losses of
-    the reverts. The proof states of the unfixable groups, worst first, are written as proofs/NAME/changes.jsonl
-    and augmented.odb in the run folder, as many as the specification's count of unfixable cells plus one, and
-    proofs.json indexes every proof. Returns the proofs (hotspots.Proof).
+    timing, so the output is the input), the selection's candidates are reverted first. extra, reference and
+    causes are as prove takes them. The proof states of the unfixable groups, worst first, are written as
+    proofs/NAME/changes.jsonl and augmented.odb in the run folder, as many as the specification's count of
+    unfixable cells plus one, and proofs.json indexes every proof. Returns the proofs (hotspots.Proof).
     """
     started = time.monotonic()
     snapshot = model.snapshot
@@ -56,12 +73,7 @@ def build(run, model, selection, final_ids, extra, reference, rounds, log):
             raise session.SessionError("the output's candidates are not the selection's state, so no proof can be built")
         if selection.chosen:
             selection.remove(list(selection.chosen), "timing")
-    # candidates that the selection already holds were prepared with it
-    extra = [candidate for candidate in extra if candidate.id not in selection.candidates]
-    prepared = _prepare(snapshot, extra) if selection.solution.over(selection.settings.budget_v).any() else []
-    proofs = selection.prove(extra=prepared, pairs=lambda found: candidate_rules.conflicts(snapshot, found), fix=False,
-                             exact=True)
-    _explain(proofs, snapshot, reference, rounds)
+    proofs = prove(model, selection, extra, reference, causes)
 
     standard = int(model.standard.sum())
     limit = unfixable_limit(standard)
@@ -73,11 +85,10 @@ def build(run, model, selection, final_ids, extra, reference, rounds, log):
     trades = [proof for proof in proofs if proof.verdict == "timing"][:TRADES]
     for number, proof in enumerate(trades, 1):
         proof.name = f"trade{number}"
-    reroute = _reroute_module()
-    for proof in written + trades:
-        _write(run, snapshot, selection, proof, folder / proof.name, reroute, log)
+    _write_all(run, snapshot, selection, written + trades, folder, _reroute_module(), log)
     index = {"budget_mv": run.block_budget_mv, "standard_cells": standard, "unfixable_limit": limit,
-             "reroutes": reroute is not None, "proofs": [_entry(proof, model.names) for proof in proofs]}
+             "reroutes": _reroute_module() is not None, "ripped_nets_bound": run.limits["proof_ripped_nets"],
+             "proofs": [_entry(proof, model.names) for proof in proofs]}
     (run.output / INDEX).write_text(json.dumps(index, indent=1) + "\n")
     log(f"{len(proofs)} proofs, {len(written) + len(trades)} proof states written for the judge, in "
         f"{time.monotonic() - started:.0f} s")
@@ -97,8 +108,9 @@ def _prepare(snapshot, extra):
     return kept
 
 
-def _explain(proofs, snapshot, reference, rounds):
-    """Fill each trade-off's slack from the input's timing and each revert's loss from the round figures."""
+def _explain(proofs, snapshot, reference, causes):
+    """Fill each trade-off's slack from the input's timing and each revert's loss from the figures of the round
+    that caused it."""
     from .driver import _slack
 
     slack = _slack(reference) if reference else {}
@@ -107,10 +119,11 @@ def _explain(proofs, snapshot, reference, rounds):
         for entry in proof.trade:
             entry.clock = entry.net in protected
             entry.slack_ns = slack.get(entry.net)
-        proof.losses = [_loss(rounds[number]) for number in proof.reverts if number < len(rounds)]
+        proof.losses = [_loss(causes[number]) for number in proof.reverts if number < len(causes)]
 
 
 def _loss(entry):
+    round_ = f"trial round {entry['round']}" if entry.get("trial") else f"round {entry['round']}"
     parts = []
     for mode, corner, figure, before, after, worse in entry.get("worse_figures", []):
         if not worse:
@@ -121,37 +134,90 @@ def _loss(entry):
         else:
             parts.append(f"{figure.replace('_', ' ')} in {mode} at the {corner} corner went from {before} to {after}")
     if not parts:
-        return f"round {entry['round']} found {entry.get('worse_endpoints', 0)} worse endpoints"
-    return f"in round {entry['round']}, " + " and ".join(parts)
+        return f"{round_} found {entry.get('worse_endpoints', 0)} worse endpoints"
+    return f"in {round_}, " + " and ".join(parts)
 
 
-def _write(run, snapshot, selection, proof, folder, reroute, log):
-    """The output's change list with the proof state's candidates after it, applied to the input."""
+def routed_part(ripping, bound):
+    """The ripping candidates, in the proof state's order, whose nets together stay within bound ripped nets, and
+    the others: (routed, beyond). A candidate whose nets the earlier ones already rip adds none."""
+    nets, routed, beyond = set(), [], []
+    for candidate in ripping:
+        more = set(candidate.rips) - nets
+        if len(nets) + len(more) <= bound:
+            nets |= more
+            routed.append(candidate)
+        else:
+            beyond.append(candidate)
+    return routed, beyond
+
+
+def _write_all(run, snapshot, selection, proofs, folder, reroute, log):
+    """Write each proof's state into folder/NAME, in order, the reroutes of all of them together ripping at most
+    [limits] proof_ripped_nets nets. The parts of one group share its state, which is routed once and copied for the
+    others."""
+    done, left = {}, run.limits["proof_ripped_nets"]
+    for proof in proofs:
+        first = done.get(tuple(proof.state))
+        if first is None:
+            left -= _write(run, snapshot, selection, proof, folder / proof.name, reroute, log, left)
+            done[tuple(proof.state)] = proof
+            continue
+        (folder / proof.name).mkdir(parents=True, exist_ok=True)
+        for name in ("changes.jsonl", "augmented.odb", "augmented.def"):
+            shutil.copyfile(folder / first.name / name, folder / proof.name / name)
+        proof.database = str(Path(FOLDER) / proof.name / "augmented.odb")
+        proof.left_out, proof.cut = first.left_out, first.cut
+        if proof.left_out:
+            left = set(first.cut["beyond_bound"]) | set(first.cut["reroute_failed"])
+            proof.written_v = selection.worst_with([key for key in proof.state if key not in left], proof.instances)
+        log(f"proof state {proof.name} of proof {proof.group}: the state of {first.name}, copied")
+
+
+def _write(run, snapshot, selection, proof, folder, reroute, log, left):
+    """The output's change list with the proof state's candidates after it, applied to the input, its reroutes
+    ripping at most left nets; returns the nets ripped.
+
+    Each ripped net costs a router session, and the nets of one hot spot are routed in turns, so the reroutes are
+    bounded and the router call takes at most two sessions a net."""
+    from .driver import CORES
+
     folder.mkdir(parents=True, exist_ok=True)
     output = changes.read(run.output / "changes.jsonl")
     added = [selection.candidates[key] for key in proof.state]
     plain = [candidate for candidate in added if not candidate.rips]
     ripping = [candidate for candidate in added if candidate.rips]
+    routing, beyond = routed_part(ripping, left)
+    nets = {net for candidate in routing for net in candidate.rips}
     path = folder / "changes.jsonl"
     kept, outcome = [], None
-    if ripping and reroute is not None:
+    if routing and reroute is not None:
         _write_list(path, output, plain)
         staged = _apply(run, path, folder / "before_reroute", log)
         # The slack guard is no rule of the proof, but protected nets are never ripped, and the output's own
         # reroutes stand in every session.
         protected = {net["name"] for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"}
         standing = {record["net"]: record["wiring"] for record in output.shapes("reroute")}
-        outcome = reroute.route(staged, ripping, protected, folder / "reroute", log=log, keep=standing)
+        outcome = reroute.route(staged, routing, protected, folder / "reroute", log=log, keep=standing,
+                                threads=CORES, max_calls=1 + 2 * len(nets))
         dropped = set(outcome.dropped)
-        kept = [candidate for candidate in ripping if candidate.id not in dropped]
+        kept = [candidate for candidate in routing if candidate.id not in dropped]
     _write_list(path, output, plain + kept, outcome)
     _apply(run, path, folder, log)
     proof.database = str(Path(FOLDER) / folder.name / "augmented.odb")
+    routed = {candidate.id for candidate in kept}
+    failed = [candidate.id for candidate in routing if candidate.id not in routed]
     proof.left_out = len(ripping) - len(kept)
+    if ripping:
+        proof.cut = {"ripped_nets_bound": run.limits["proof_ripped_nets"], "ripped_nets_left": left,
+                     "routed_nets": len({net for one in kept for net in one.rips}),
+                     "beyond_bound": [candidate.id for candidate in beyond], "reroute_failed": failed}
     if proof.left_out:
         proof.written_v = selection.worst_with([candidate.id for candidate in plain + kept], proof.instances)
+    cut = f" ({len(beyond)} beyond the {left} ripped nets left to it, {len(failed)} whose reroutes failed)"
     log(f"proof state {proof.name} of proof {proof.group}: {len(added) - proof.left_out} of its {len(added)} "
-        f"candidates added to the output, {proof.left_out} left out for want of a reroute")
+        f"candidates added to the output, {proof.left_out} left out" + (cut if proof.left_out else ""))
+    return len(nets) if reroute is not None else 0
 
 
 def _write_list(path, output, added, outcome=None):
@@ -201,15 +267,15 @@ def _entry(proof, names):
              "candidates": {"total": proof.path, **proof.kinds, "ripping": proof.ripping},
              "database": proof.database or None,
              "changes": str(Path(proof.database).with_name("changes.jsonl")) if proof.database else None,
-             "left_out": proof.left_out,
+             "left_out": proof.left_out, "cut": proof.cut,
              "complete": bool(proof.database) and proof.left_out == 0,
              "trade": [dataclasses.asdict(entry) for entry in proof.trade], "losses": list(proof.losses),
              "cells": [{"instance": str(names[int(index)]), "output_mv": round(1e3 * float(before), 3),
                         "proof_mv": round(1e3 * float(after), 3)}
                        for index, before, after in zip(proof.instances, proof.cell_before_v, proof.cell_proof_v)]}
     if proof.database and proof.left_out:
-        entry["note"] = (f"{proof.left_out} candidates of the model's proof state need a reroute that this run could "
-                         f"not build; the database lacks them, so its judged figures do not prove a cell unfixable")
+        entry["note"] = (f"the database lacks {cut_words(proof)}, so its judged figures do not prove a cell "
+                         f"unfixable")
     return entry
 
 
