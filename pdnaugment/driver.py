@@ -798,8 +798,12 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
             chosen = earlier.first(chosen)
         folder = work / f"round{number}"
         folder.mkdir(parents=True, exist_ok=True)
-        chosen, routed = _reroute(run, snapshot, selection, by_id, chosen, wiring, set(selection.guarded), lefs,
-                                  folder, log)
+        try:
+            chosen, routed = _reroute(run, snapshot, selection, by_id, chosen, wiring, set(selection.guarded), lefs,
+                                      folder, log)
+        except reroute.RerouteTimeout as error:
+            stopped = _safety_stop(run, log, number, "reroutes", str(error))
+            break
         if expired():
             stopped = _safety_stop(run, log, number, "reroutes")
             break
@@ -848,23 +852,27 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
 
     if accepted_folder is None:
         log("no round kept timing; the output is the input with no edits")
-        accepted_folder = work / "unchanged"
-        accepted_folder.mkdir(parents=True, exist_ok=True)
-        change_path = _change_list(run, snapshot, [], accepted_folder / "changes.jsonl")
-        _apply(run, change_path, accepted_folder, log)
+        accepted_folder = _unchanged(run, snapshot, work, log)
         final = start
     else:
         final = result.solution
     for name in ("augmented.odb", "augmented.def", "changes.jsonl"):
         shutil.copyfile(accepted_folder / name, run.output / name)
+    proved = []
+    if not stopped:
+        try:
+            proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
+                                  figures["rounds"], log)
+        except reroute.RerouteTimeout as error:
+            stopped = _safety_stop(run, log, number, "proofs", str(error))
+            accepted, final, proved = [], start, []
+            accepted_folder = _unchanged(run, snapshot, work, log)
+            for name in ("augmented.odb", "augmented.def", "changes.jsonl"):
+                shutil.copyfile(accepted_folder / name, run.output / name)
     if stopped:
         # no proof of an earlier run may stand beside a stopped run's output
         shutil.rmtree(run.output / proofs.FOLDER, ignore_errors=True)
         (run.output / proofs.INDEX).unlink(missing_ok=True)
-        proved = []
-    else:
-        proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
-                              figures["rounds"], log)
     figures["output"] = _figures(final, budget_v)
     figures["shapes"] = sum(len(candidate.straps) for candidate in accepted)
     figures["rerouted_nets"] = sum(1 for line in (run.output / "changes.jsonl").read_text().splitlines()
@@ -886,16 +894,30 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
     return 0
 
 
-def _safety_stop(run, log, number, step):
-    """The record of a run that reached [limits] minutes at step (start, selection or reroutes) of a round, for
-    figures.json and hotspots.rpt."""
+def _safety_stop(run, log, number, step, timeout=None):
+    """The record of a run that reached [limits] minutes at step (start, selection or reroutes) of a round, or
+    whose reroute session ran past its time limit twice at step (reroutes or proofs), with timeout saying which,
+    for figures.json and hotspots.rpt."""
     seconds = round(time.monotonic() - log.started, 1)
-    where = {"start": "before the selection", "selection": "during the selection", "reroutes": "after the reroutes"}
-    text = (f"the run reached its safety stop of {run.limits['minutes']:g} minutes after {seconds:.0f} s, "
-            f"{where[step]} of round {number}, so its output is the input with no edits and no proof was built")
+    if timeout is None:
+        where = {"start": "before the selection", "selection": "during the selection", "reroutes": "after the reroutes"}
+        cause = (f"the run reached its safety stop of {run.limits['minutes']:g} minutes after {seconds:.0f} s, "
+                 f"{where[step]} of round {number}")
+    else:
+        where = {"reroutes": "in the reroutes", "proofs": "in the proofs after"}
+        cause = f"the run reached its safety stop after {seconds:.0f} s, {where[step]} of round {number}, because {timeout}"
+    text = f"{cause}, so its output is the input with no edits and no proof was built"
     log(f"safety stop: {text}")
-    return {"reason": "minutes", "minutes": run.limits["minutes"], "seconds": seconds, "round": number,
-            "step": step, "text": text}
+    return {"reason": "minutes" if timeout is None else "time-out", "minutes": run.limits["minutes"],
+            "seconds": seconds, "round": number, "step": step, "text": text}
+
+
+def _unchanged(run, snapshot, work, log):
+    """The input with no edits, written into work/unchanged."""
+    folder = work / "unchanged"
+    folder.mkdir(parents=True, exist_ok=True)
+    _apply(run, _change_list(run, snapshot, [], folder / "changes.jsonl"), folder, log)
+    return folder
 
 
 def replay(run_path, change_path, out):

@@ -12,8 +12,21 @@ import numpy as np
 from . import odb as children
 from .odb import window
 
+# A session's work is bounded by its window and the router's passes, so this limit only catches a session that
+# hangs. The longest session of the full router took 193 s on a loaded machine.
+SESSION_LIMIT_S = 900.0
+
+
 class RerouteError(RuntimeError):
-    """A router session that could not run at all (no result, a crash, a time-out on every retry)."""
+    """A router session that could not run at all (no result, a crash)."""
+
+
+class RerouteTimeout(RerouteError):
+    """A router session that ran past its time limit twice, the second time alone; the run stops on it."""
+
+
+class _Late(Exception):
+    """A session of a turn ran past its time limit and is to run again alone."""
 
 
 @dataclass
@@ -120,7 +133,7 @@ def group_of(chosen, keys):
     return result
 
 
-def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=None, lefs=None, keep=None,
+def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=None, log=None, lefs=None, keep=None,
           check=(), max_calls=64, margin_um=2.0, passes=3):
     """Reroute every net that the chosen candidates rip, on the database at odb_path.
 
@@ -128,27 +141,33 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
     (apply.py writes both), since a router session read from the .odb crashes. A plan session reads the .odb
     once and finds every net's pins box, whose growth by margin_um is the net's window, and the DEF is indexed
     once (pdnaugment/odb/window.py). Each net is then routed in a scratch session of its own
-    (pdnaugment/odb/reroute.py), which reads a DEF cut to its window, shrinks the die to the window, holds every
-    other net there as special wiring, blocks the tracks beside the guarded nets with routing obstructions, routes the net
-    globally and in detail, and runs the router's checker over the window. Nets whose windows meet are routed in
-    turns, each on the new wiring of those before it, and the others side by side, up to threads sessions at a
-    time; a turn of fewer nets shares the threads out among its sessions. A net with a marker of its own, or left unrouted, fails: the candidates that rip it are dropped, their
-    straps and vias are taken out of the later sessions, the net keeps its old wiring, and the nets whose windows
-    meet its own are routed again. Each failed net's reason (left unrouted, a checker marker with its rule,
-    layer and place, a time-out, a crash or a router error) is logged on one line. A session error such as DRT-1231 is retried with the nets whose pins the error
-    names ripped as well, when they are neither guarded nor already routed there, and a group of nets is retried
-    in halves. Nothing is written into odb_path: the driver splices the outcome by adding its ``reroute``
-    records to the change list and applying it again.
+    (pdnaugment/odb/reroute.py), which reads a DEF cut to its window, shrinks the die to the window grown by
+    margin_um once more (the area the router may use), holds there as special wiring every other net whose wiring
+    the index finds within a micron of that area, blocks the tracks beside the guarded nets with routing
+    obstructions, routes the net globally and in detail, and runs the router's checker over the window. Nets whose
+    areas meet are routed in turns, each on the new wiring of those before it, and the others side by side, up to
+    threads sessions at a time; a turn of fewer nets shares the threads out among its sessions. Each new wiring
+    is then checked against every other signal net's wiring on the whole die (DieWiring, from a snapshot of
+    odb_path exported while the sessions run). A net with a marker of its own, left unrouted, or whose new wiring
+    fails that check, fails: the candidates that rip it are dropped, their straps and vias are taken out of the
+    later sessions, the net keeps its old wiring, and the nets whose areas meet its own are routed again. Each
+    failed net's reason (left unrouted, a checker marker or a wire of the whole die with its rule, layer and place,
+    a crash or a router error) is logged on one line. A session error such as DRT-1231 is retried with the nets
+    whose pins the error names ripped as well, when they are neither guarded nor already routed there, and a
+    group of nets is retried in halves. A session that runs past timeout_s (SESSION_LIMIT_S unless given) runs
+    once more alone, on every thread, once its turn is done, and a second time-out raises RerouteTimeout, since a
+    time-out is no routing result. Nothing is written into odb_path: the driver splices the outcome by adding its
+    ``reroute`` records to the change list and applying it again.
 
     guarded is the set of net names whose neighbouring tracks are blocked and which are never ripped. keep
     {net: steps} is wiring to set in every session before routing. check names nets whose present wiring the
     checker covers in a session of its own once the routing is done (restored wiring after a revert). lefs are
     the LEF files that the database was read with, technology first; without them they are found by the names
-    that the database holds. At most max_calls sessions are started, each may take timeout_s,
-    and the detailed router makes at most passes passes. Returns an Outcome; a session that cannot run at all
-    raises RerouteError.
+    that the database holds. At most max_calls sessions are started, and the detailed router makes at most passes
+    passes. Returns an Outcome; a session that cannot run at all raises RerouteError.
     """
     started = time.monotonic()
+    timeout_s = SESSION_LIMIT_S if timeout_s is None else timeout_s
     log = log or (lambda line: None)
     folder = Path(folder).resolve()
     folder.mkdir(parents=True, exist_ok=True)
@@ -165,6 +184,7 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
     counter = iter(range(1 << 30))
     budget = {"left": max_calls}
     plan = {}
+    whole = {}
 
     def planned():
         """Every net's pins box from the round's database, and the index of its DEF, made once for the call."""
@@ -177,9 +197,14 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
             indexing = time.monotonic()
             return window.Die(def_path, lefs), round(time.monotonic() - indexing, 1)
 
+        if active:
+            # The whole die's wiring is needed only once the first sessions are done.
+            exporter = ThreadPoolExecutor(max_workers=1)
+            whole["future"] = exporter.submit(_die_snapshot, odb_path, folder / "die")
+            exporter.shutdown(wait=False)
         with ThreadPoolExecutor(max_workers=1) as pool:
             indexed = pool.submit(index)
-            result = call("plan", {"plan": True, "odb": str(Path(odb_path).resolve()), "route": nets}, {})
+            result = alone("plan", {"plan": True, "odb": str(Path(odb_path).resolve()), "route": nets}, {})
             try:
                 die, index_s = indexed.result()
             except window.WindowError as error:
@@ -187,25 +212,27 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         outcome.calls += 1
         if result.get("status") != "ok":
             raise RerouteError(f"the reroute plan could not read {odb_path}: {result.get('error')}")
-        every = result["every"]
-        names = [net for net, box in every.items() if box is not None]
-        plan.update(dbu=result["dbu"], every=every, names=names, die=die, index_s=index_s,
-                    table=np.array([every[net] for net in names], np.int64).reshape(-1, 4))
+        plan.update(dbu=result["dbu"], every=result["every"], die=die, index_s=index_s)
         return plan
 
     def near_of(part):
-        """The nets whose pins, grown by the margin, meet the windows of the part's nets."""
-        every, names, table = plan["every"], plan["names"], plan["table"]
-        reach = int(2 * margin_um * plan["dbu"])
-        found = {net for net, box in every.items() if box is None}
-        for net in part:
-            box = every.get(net)
-            if box is None or not len(table):
-                continue
-            hit = ((table[:, 0] - reach < box[2]) & (box[0] - reach < table[:, 2])
-                   & (table[:, 1] - reach < box[3]) & (box[1] - reach < table[:, 3]))
-            found.update(names[index] for index in np.flatnonzero(hit).tolist())
-        return sorted(found)
+        """The nets whose wiring meets, or comes within a micron of, the area in which a session over the part's
+        nets may route: the union of their pins boxes grown by twice the margin. Another net's pins box would miss
+        its wiring where that leaves the box."""
+        found = np.array([box for box in (plan["every"].get(net) for net in part) if box is not None],
+                         np.int64).reshape(-1, 4)
+        if not len(found):
+            return []
+        reach = int(2 * margin_um * plan["dbu"]) + plan["dbu"]
+        area = (int(found[:, 0].min()) - reach, int(found[:, 1].min()) - reach, int(found[:, 2].max()) + reach,
+                int(found[:, 3].max()) + reach)
+        return sorted(plan["die"].wired(area))
+
+    def die_wiring():
+        """The whole die's signal wiring, once its snapshot is written."""
+        if "wiring" not in whole:
+            whole["wiring"] = DieWiring(whole["future"].result())
+        return whole["wiring"]
 
     def window_of(where, part, checking, near, wiring):
         """Write the session's window DEF: the union of its nets' windows, grown by the margin the session crops
@@ -257,9 +284,19 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         outcome.sessions.append(figures)
         return found
 
-    def solve(part, wiring, share=1):
+    def alone(name, settings, wiring):
+        """A session that runs by itself, run once more if it times out; a second time-out stops the call."""
+        found = call(name, settings, wiring)
+        if found.get("status") == "timeout":
+            log(f"reroute {name} session ran past its {timeout_s:g} s; it runs once more")
+            found = call(name, settings, wiring)
+            if found.get("status") == "timeout":
+                raise RerouteTimeout(f"the reroute {name} session ran past its {timeout_s:g} s twice")
+        return found
+
+    def solve(part, wiring, share=1, last=False):
         """Route nets in one session on share threads: (entries {net: entry}, via records, failures {net: reason},
-        named nets)."""
+        named nets). A time-out raises _Late, or RerouteTimeout when the session was the last try (last)."""
         if budget["left"] <= 0:
             return {}, {}, {net: "no router session left in this round" for net in part}, []
         # The nets routed in earlier turns are held whatever their place, but only their own neighbours that
@@ -267,6 +304,11 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         result = call("route", {"route": part, "remove": list(removed), "threads": share,
                                 "near": sorted(set(near_of(part)) | set(wiring))}, wiring)
         outcome.calls += 1
+        if result.get("status") == "timeout":
+            if last:
+                raise RerouteTimeout(f"the reroute session over {', '.join(part)} ran past its {timeout_s:g} s twice, "
+                                     f"the second time alone on {share} threads")
+            raise _Late()
         if result.get("status") == "ok":
             nets, bad = result.get("nets", {}), {}
             dbu = result.get("dbu", 1000)
@@ -291,17 +333,18 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
         outcome.retries.append({"nets": list(part), "error": error[-300:], "named": named})
         log(f"reroute session over {', '.join(part)} stopped: {_one_line(error)[-160:]}")
         if named:
-            entries, made, bad, more = solve(part + named, wiring, share)
+            entries, made, bad, more = solve(part + named, wiring, share, last)
             return entries, made, bad, named + more
         if len(part) > 1:
             half = len(part) // 2
-            first = solve(part[:half], wiring, share)
+            first = solve(part[:half], wiring, share, last)
             if first[2]:
                 return {}, first[1], first[2], first[3]
-            second = solve(part[half:], dict(wiring, **{net: entry["wiring"] for net, entry in first[0].items()}), share)
+            second = solve(part[half:], dict(wiring, **{net: entry["wiring"] for net, entry in first[0].items()}), share,
+                           last)
             return ({**first[0], **second[0]} if not second[2] else {}, {**first[1], **second[1]}, second[2],
                     first[3] + second[3])
-        kind = {"timeout": "time-out", "crash": "crash"}.get(result.get("status"), "router error")
+        kind = "crash" if result.get("status") == "crash" else "router error"
         return {}, {}, {part[0]: f"{kind}: {_one_line(error)[-200:]}"}, []
 
     while True:
@@ -330,7 +373,7 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
                 continue
             placed = []
             for net in cluster:
-                turn = 1 + max((turns[other] for other in placed if _meet(boxes[net], boxes[other], 2 * margin_um * dbu)),
+                turn = 1 + max((turns[other] for other in placed if _meet(boxes[net], boxes[other], 4 * margin_um * dbu)),
                                default=-1)
                 turns[net] = turn
                 placed.append(net)
@@ -343,13 +386,34 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
             # detailed routing takes minutes on one thread and the same wiring on several.
             share = max(1, threads // max(1, len(now)))
             with ThreadPoolExecutor(max_workers=max(1, min(threads, len(now) or 1))) as pool:
-                answers = list(pool.map(lambda net: solve([net], wiring_of[net], share), now))
-            for net, (entries, made, bad, named) in zip(now, answers):
+                futures = [pool.submit(solve, [net], wiring_of[net], share) for net in now]
+            answers, late = [], []
+            for net, future in zip(now, futures):
+                try:
+                    answers.append((net, future.result()))
+                except _Late:
+                    late.append(net)
+            # A time-out says nothing of the net, so its session runs once more, alone on every thread.
+            for net in late:
+                log(f"reroute session over {net} ran past its {timeout_s:g} s; it runs once more, alone on {threads} "
+                    f"threads")
+                answers.append((net, solve([net], wiring_of[net], threads, last=True)))
+            for net, (entries, made, bad, named) in answers:
                 for other in named:
                     extra.setdefault(other, owner[net])
                 failing.update(bad)
                 results.update(entries)
                 made_all.update(made)
+
+        # No session sees the whole die, so every new wiring of a clean area is checked against the rest of it.
+        spliced = {net: entry for net, entry in results.items() if not set(_cluster_of(clusters, net)) & set(failing)}
+        if spliced:
+            wiring_now = die_wiring()
+            new = {net: (entry.get("metal", []), entry.get("cuts", [])) for net, entry in spliced.items()}
+            for net in spliced:
+                reason = wiring_now.blocked(net, *new[net], new)
+                if reason:
+                    failing[net] = f"whole-die check: {reason}"
         if failing:
             for net, reason in failing.items():
                 outcome.failed[net] = reason
@@ -372,10 +436,11 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
             outcome.cuts[net] = [tuple(row) for row in entry.get("cuts", [])]
             outcome.beside_net[net] = entry.get("beside_um", {})
         for net in results:
-            if net not in outcome.wiring and net in owner:
+            holder = owner.get(net, extra.get(net))
+            if net not in outcome.wiring and holder is not None:
                 entry = results[net]
                 outcome.wiring[net] = entry["wiring"]
-                outcome.owner[net] = owner[net]
+                outcome.owner[net] = holder
                 outcome.shapes[net] = [tuple(row) for row in entry.get("metal", [])]
                 outcome.cuts[net] = [tuple(row) for row in entry.get("cuts", [])]
                 outcome.beside_net[net] = entry.get("beside_um", {})
@@ -387,8 +452,8 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
     # restored wiring, checked where no routed cluster covered it
     if check:
         planned()
-        result = call("check", {"route": [], "check_nets": list(check), "threads": max(1, threads),
-                                "near": near_of(list(check))}, {})
+        result = alone("check", {"route": [], "check_nets": list(check), "threads": max(1, threads),
+                                 "near": near_of(list(check))}, {})
         outcome.calls += 1
         outcome.checked = list(check)
         if result.get("status") != "ok":
@@ -410,6 +475,89 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=300.0, log=
     outcome.index_s = plan.get("index_s", 0.0)
     outcome.seconds = round(time.monotonic() - started, 1)
     return outcome
+
+
+def _die_snapshot(odb_path, folder):
+    """The snapshot of a round's database, exported into folder."""
+    from .snapshot import Snapshot
+
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    code = children.run("export", Path(odb_path).resolve(), folder, log=folder / "export.log")
+    if code != 0:
+        raise RerouteError(f"the snapshot of {odb_path} for the whole-die check failed (exit {code}); see "
+                           f"{folder / 'export.log'}")
+    return Snapshot.load(folder)
+
+
+class DieWiring:
+    """Every signal net's wiring, pins and cuts on the whole die, from a snapshot of the round's database.
+
+    blocked() checks a new reroute against it by the rule that ``reapply`` holds kept reroutes to: no metal from
+    M2 up that overlaps or comes closer than the layer's minimum spacing to another net's, and no cut closer than
+    the cut layer's spacing to another net's cut. Supply metal is left to the session's own checker, since every
+    supply shape inside a session's area stands there and the router cannot leave the area.
+    """
+
+    def __init__(self, snapshot):
+        from .occupancy import BoxIndex
+
+        self.snapshot = snapshot
+        supplies = [snapshot.net_id[name] for name in snapshot.supplies()]
+        shapes = snapshot.shapes
+        signal = shapes[(shapes[:, 0] >= 0) & ~np.isin(shapes[:, 0], supplies) & (shapes[:, 1] >= 2)
+                        & (shapes[:, 1] <= len(snapshot.layers))]
+        self.metal = {}
+        for level in np.unique(signal[:, 1]).tolist():
+            rows = signal[signal[:, 1] == level]
+            self.metal[level] = (BoxIndex(rows[:, 2:6]), rows[:, 2:6], rows[:, 0])
+        cuts = snapshot.cut_shapes
+        cuts = cuts[(cuts[:, 0] >= 0) & ~np.isin(cuts[:, 0], supplies)]
+        self.cuts = {}
+        for level in np.unique(cuts[:, 1]).tolist():
+            rows = cuts[cuts[:, 1] == level]
+            self.cuts[level] = (BoxIndex(rows[:, 2:6]), rows[:, 2:6], rows[:, 0])
+
+    def blocked(self, net, metal, cuts, new=None):
+        """Where a net's new metal and cut rows break the rule against another net, or "" where nowhere. new
+        {net: (metal rows, cut rows)} is the new wiring of the nets rerouted with it, which stands in place of
+        their own wiring on the die."""
+        from .keep import _closer
+
+        snapshot = self.snapshot
+        new = {other: rows for other, rows in (new or {}).items() if other != net}
+        own = snapshot.net_id.get(net, -1)
+        gone = np.array([snapshot.net_id[other] for other in new if other in snapshot.net_id], np.int64)
+        for kind, rows, table in (("metal", metal, self.metal), ("cut", cuts, self.cuts)):
+            rows = np.asarray(rows, np.int64).reshape(-1, 5)
+            for level in sorted(set(rows[:, 0].tolist())):
+                if kind == "metal" and (level < 2 or level > len(snapshot.layers)):
+                    continue
+                spacing = snapshot.layer(level).min_spacing if kind == "metal" else snapshot.cut(level).spacing
+                name = snapshot.layer(level).name if kind == "metal" else snapshot.cut(level).name
+                mine = rows[rows[:, 0] == level, 1:]
+                theirs = []
+                if level in table:
+                    index, boxes, nets = table[level]
+                    first, second = index.near(mine, spacing)
+                    other = (nets[second] != own) & ~np.isin(nets[second], gone)
+                    theirs.append((mine[first[other]], boxes[second[other]], nets[second[other]]))
+                for other, found in new.items():
+                    other_rows = np.asarray(found[0 if kind == "metal" else 1], np.int64).reshape(-1, 5)
+                    other_rows = other_rows[other_rows[:, 0] == level, 1:]
+                    if len(other_rows) and len(mine):
+                        a, b = np.repeat(mine, len(other_rows), 0), np.tile(other_rows, (len(mine), 1))
+                        theirs.append((a, b, np.full(len(a), snapshot.net_id.get(other, -1))))
+                for a, b, owner in theirs:
+                    close = _closer(a, b, spacing)
+                    if close.any():
+                        row = int(np.flatnonzero(close)[0])
+                        other = snapshot.net_name.get(int(owner[row]), "a net rerouted with it")
+                        how = ("overlaps" if _meet(a[row], b[row], 0) else
+                               f"comes closer than {spacing / snapshot.dbu:g} um to")
+                        return (f"{name} {kind} at {_microns(a[row], snapshot.dbu)} {how} {other} at "
+                                f"{_microns(b[row], snapshot.dbu)}")
+        return ""
 
 
 def _one_line(text):
@@ -560,7 +708,7 @@ def _lefs(odb_path, folder):
     where.mkdir(parents=True, exist_ok=True)
     settings = {"names_of": str(Path(odb_path).resolve()), "out": str(where / "result.json")}
     (where / "settings.json").write_text(json.dumps(settings))
-    _run(where, 300, 1)
+    _run(where, SESSION_LIMIT_S, 1)
     result = where / "result.json"
     if not result.is_file():
         raise RerouteError(f"cannot read the library names of {odb_path}; see {where / 'session.log'}")

@@ -495,9 +495,9 @@ def session(settings, result):
         result.update(status="ok", nets={}, markers=[], seconds=round(time.monotonic() - started, 1))
         return
 
-    # every other signal net is held as special wiring inside the windows
+    # The nets whose wiring meets the area are held as special wiring; the driver chose them from its index.
     guarded = set(settings.get("guarded", []))
-    near_nets = set(settings["near"]) if "near" in settings else None
+    near_nets = set(settings["near"])
     guarded_rows, others = [], {}
     held = 0
     for net in block.getNets():
@@ -509,14 +509,7 @@ def session(settings, result):
                 odb.dbWire_destroy(net.getWire())
             continue
         wire = net.getWire()
-        if wire is None:
-            near = False
-        elif near_nets is not None:
-            near = name in near_nets
-        else:
-            box = pins_box(net)
-            near = box is None or any(overlaps(grown(box, margin), window) for window in windows)
-        if not near:
+        if wire is None or name not in near_nets:
             release(net)
             continue
         steps = decode_wiring(wire)

@@ -15,6 +15,9 @@ NUMBERS = re.compile(r"-?\d+(?:\.\d+)?")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s*SYNTHESIZED)?\s*\)")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 ROUTING = re.compile(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b")
+PATHS = re.compile(r"(?:\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW)\s+")
+TOKEN = re.compile(r"\([^)]*\)|[^\s()]+")
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 SHAPES = ("ROUTED", "FIXED", "COVER", "SHIELD")
 
 # Sections taken as they stand, and those that a window cuts. Any other section stops the cut, since its
@@ -44,13 +47,14 @@ class Die:
     reach the window, and so are the cells on the named nets, whatever their place. A signal net is kept whole
     with its wiring when it is named, and without wiring when it only connects a kept cell, with its connections
     to dropped cells left out. The kept parts stand in the die's order. The session then crops the window as it
-    cropped the whole die, so that it starts from the same state.
+    cropped the whole die, so that it starts from the same state. The index also keeps a box for each wire
+    segment, via and patch of every signal net, from which wired() finds the nets whose wiring meets an area.
     """
 
     def __init__(self, def_path, lefs):
         self.path = Path(def_path)
         text = self.path.read_text()
-        self.sizes, self.via_reach = self._lef(lefs)
+        self.sizes, self.via_reach, self.wire_reach = self._lef(lefs)
         self._pin_nets = None
 
         # sections, and the text between them as it stands
@@ -80,6 +84,7 @@ class Die:
         die = [int(value) for value in NUMBERS.findall(area.group(1))]
         self.die = (min(die[0::2]), min(die[1::2]), max(die[0::2]), max(die[1::2]))
         self.via_reach.update(self._def_vias(self.body("VIAS")))
+        self.wire_reach = max([self.wire_reach, *map(int, re.findall(r"\bWIDTH\s+(\d+)", self.body("NONDEFAULTRULES")))])
 
         self._components(statements(self.body("COMPONENTS")))
         self._pins(statements(self.body("PINS")))
@@ -93,12 +98,17 @@ class Die:
     # library
 
     def _lef(self, lefs):
-        """{master: (width, height) in dbu} and {technology via: reach in dbu} of the LEF files."""
-        sizes, vias = {}, {}
+        """{master: (width, height) in dbu}, {technology via: reach in dbu} and the widest routing layer's width in
+        dbu, of the LEF files."""
+        sizes, vias, width = {}, {}, 0
         for lef in lefs:
             text = Path(lef).read_text()
             units = re.search(r"DATABASE\s+MICRONS\s+(\d+)", text)
             scale = int(units.group(1)) if units else 1000
+            for layer in re.finditer(r"(?ms)^\s*LAYER\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text):
+                found = re.search(r"^\s*WIDTH\s+(\S+)\s*;", layer.group(2), re.M)
+                if found and re.search(r"\bTYPE\s+ROUTING\b", layer.group(2)):
+                    width = max(width, round(float(found.group(1)) * scale))
             for macro in re.finditer(r"(?ms)^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text):
                 size = re.search(r"\bSIZE\s+(\S+)\s+BY\s+(\S+)\s*;", macro.group(2))
                 if size:
@@ -107,7 +117,7 @@ class Die:
                 rects = re.findall(r"\bRECT\s+([^;]*);", via.group(2))
                 if rects:
                     vias[via.group(1)] = int(max(abs(float(value)) for rect in rects for value in rect.split()) * scale) + 1
-        return sizes, vias
+        return sizes, vias, width
 
     def _def_vias(self, body):
         """{via: reach in dbu} of the VIAS section, from its shapes or its rule's cut array."""
@@ -242,9 +252,10 @@ class Die:
         return (min(xs) - grow, min(ys) - grow, max(xs) + grow, max(ys) + grow)
 
     def _nets(self, parts):
-        """Each signal net as its name, connections, properties and wiring."""
+        """Each signal net as its name, connections, properties and wiring, and the boxes of its wiring."""
         self.nets, self.net_index = [], {}
         self.nets_of_component = [[] for _ in self.components]
+        boxes, owners = [], []
         for number, part in enumerate(parts):
             name, rest = (re.split(r"\s+", part, maxsplit=1) + [""])[:2]
             split = re.search(r"(?:^|\s)\+\s", rest)
@@ -255,14 +266,69 @@ class Die:
             connections = CONNECTION.findall(head)
             self.nets.append((name, connections, properties.rstrip(), wiring.rstrip()))
             self.net_index[name] = number
+            found = self._wire_boxes(name, wiring)
+            boxes += found
+            owners += [number] * len(found)
             for component, _ in connections:
                 if component != "PIN":
                     index = self.component_index.get(component)
                     if index is None:
                         raise WindowError(f"{self.path}: net {name} connects unknown cell {component}")
                     self.nets_of_component[index].append(number)
+        self.wire_boxes = np.array(boxes, np.int64).reshape(-1, 4)
+        self.wire_net = np.array(owners, np.int64)
+
+    def _wire_boxes(self, name, wiring):
+        """Boxes that hold a signal net's wiring in dbu: one for each wire segment, grown by the widest wire or its
+        extension, one for each via, grown by the via's reach, and one for each patch."""
+        boxes = []
+        for path in PATHS.split(wiring)[1:]:
+            tokens = TOKEN.findall(path)
+            last, jump, at = None, True, 1
+            while at < len(tokens):
+                token = tokens[at]
+                if token.startswith("("):
+                    values = token[1:-1].split()
+                    if len(values) < 2 or (last is None and "*" in values[:2]):
+                        raise WindowError(f"{self.path}: cannot read the wiring of {name} at {token}")
+                    x = last[0] if values[0] == "*" else int(values[0])
+                    y = last[1] if values[1] == "*" else int(values[1])
+                    grow = max(self.wire_reach, int(values[2]) if len(values) > 2 else 0)
+                    start = (x, y) if jump else last
+                    boxes.append((min(x, start[0]) - grow, min(y, start[1]) - grow, max(x, start[0]) + grow,
+                                  max(y, start[1]) + grow))
+                    last, jump = (x, y), False
+                elif token == "RECT":
+                    values = tokens[at + 1][1:-1].split() if at + 1 < len(tokens) else []
+                    if last is None or len(values) != 4:
+                        raise WindowError(f"{self.path}: cannot read a patch of {name}")
+                    dx0, dy0, dx1, dy1 = map(int, values)
+                    boxes.append((last[0] + min(dx0, dx1), last[1] + min(dy0, dy1), last[0] + max(dx0, dx1),
+                                  last[1] + max(dy0, dy1)))
+                    at += 1
+                elif token == "VIRTUAL":
+                    jump = True
+                elif token in ("MASK", "STYLE", "TAPERRULE"):
+                    at += 1
+                elif token == "+":
+                    break
+                elif token != "TAPER" and token not in ORIENTS:
+                    if token not in self.via_reach:
+                        raise WindowError(f"{self.path}: via {token} of net {name} is not defined")
+                    if last is None:
+                        raise WindowError(f"{self.path}: via {token} of net {name} has no point")
+                    grow = self.via_reach[token]
+                    boxes.append((last[0] - grow, last[1] - grow, last[0] + grow, last[1] + grow))
+                at += 1
+        return boxes
 
     # queries
+
+    def wired(self, area):
+        """The signal nets whose wiring meets area (dbu), as the boxes of their segments, vias and patches find them."""
+        boxes = self.wire_boxes
+        hit = ((boxes[:, 0] <= area[2]) & (area[0] <= boxes[:, 2]) & (boxes[:, 1] <= area[3]) & (area[1] <= boxes[:, 3]))
+        return {self.nets[number][0] for number in np.unique(self.wire_net[hit]).tolist()}
 
     def pin_net(self, word):
         """The net of an instance pin named INSTANCE/PIN, or None."""

@@ -438,10 +438,10 @@ def stalled_router(folder, monkeypatch, action):
 
 
 @pytest.mark.parametrize("kind, action, reason", [
-    ("timeout", "time.sleep(120)", r"time-out: the session ran past its 20 s"),
     ("crash", "os.abort()", r"crash: (signal 6|exit -6 with no result)\b.*"),
 ])
 def test_failed_net_reason_is_logged_on_one_line(block, monkeypatch, kind, action, reason):
+    # A time-out is no routing result, so it fails no net (tests/unit/test_reroute_timeout.py).
     folder = block["folder"] / f"reason_{kind}"
     folder.mkdir(parents=True, exist_ok=True)
     candidate = near_pair(block)[0]
