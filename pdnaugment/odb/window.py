@@ -17,6 +17,8 @@ PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)
 ROUTING = re.compile(r"\+\s*(ROUTED|FIXED|COVER|NOSHIELD)\b")
 PATHS = re.compile(r"(?:\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW)\s+")
 TOKEN = re.compile(r"\([^)]*\)|[^\s()]+")
+SEGMENT = re.compile(r"\S+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)\s*$")
+VIA = re.compile(r"\S+ \( (-?\d+) (-?\d+) \) (\S+)\s*$")
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 SHAPES = ("ROUTED", "FIXED", "COVER", "SHIELD")
 
@@ -282,7 +284,21 @@ class Die:
         """Boxes that hold a signal net's wiring in dbu: one for each wire segment, grown by the widest wire or its
         extension, one for each via, grown by the via's reach, and one for each patch."""
         boxes = []
+        grow = self.wire_reach
         for path in PATHS.split(wiring)[1:]:
+            # the two forms of nearly every path
+            found = SEGMENT.match(path)
+            if found:
+                x, y = int(found[1]), int(found[2])
+                x1 = x if found[3] == "*" else int(found[3])
+                y1 = y if found[4] == "*" else int(found[4])
+                boxes.append((min(x, x1) - grow, min(y, y1) - grow, max(x, x1) + grow, max(y, y1) + grow))
+                continue
+            found = VIA.match(path)
+            if found and found[3] in self.via_reach:
+                x, y, reach = int(found[1]), int(found[2]), self.via_reach[found[3]]
+                boxes.append((x - reach, y - reach, x + reach, y + reach))
+                continue
             tokens = TOKEN.findall(path)
             last, jump, at = None, True, 1
             while at < len(tokens):

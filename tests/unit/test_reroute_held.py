@@ -253,3 +253,31 @@ def test_reroute_over_an_unseen_net_is_refused_by_the_whole_die_check(case, monk
     assert too_close(block, [tuple(row) for row in routed], case["rows"]), "the blind session did not run over the plant"
     assert net not in outcome.wiring and outcome.dropped == [candidate.id]
     assert outcome.failed[net].startswith("whole-die check: ") and far in outcome.failed[net], outcome.failed
+
+
+def test_nets_whose_areas_meet_are_routed_in_turns(case):
+    # Mutation caught: turns that part only nets whose pins lie within twice the margin of each other, so that
+    # two nets whose areas overlap are routed side by side, each blind to the other's new wiring.
+    block, every = case["block"], case["every"]
+    shot = block["snapshot"]
+    single = sorted((each for each in candidates.generate(shot) if len(each.rips) == 1 and every.get(each.rips[0])),
+                    key=lambda each: each.id)
+    pair = None
+    for number, first in enumerate(single):
+        for second in single[number + 1:]:
+            if 4500 < gap(every[first.rips[0]], every[second.rips[0]]) < 7500:
+                claims = candidates.Claims(shot)
+                claims.take(first)
+                if claims.fits(second):
+                    pair = [first, second]
+                    break
+        if pair:
+            break
+    assert pair, "gcd has no two fitting candidates whose nets' pins lie 4.5 to 7.5 um apart"
+    folder = block["folder"] / "turns"
+    database = round_database(block, folder, pair)
+    outcome = reroute.route(database, pair, set(), folder / "route", threads=2, lefs=block["lef_list"])
+    sessions = [json.loads((folder / "route" / each["session"] / "settings.json").read_text())
+                for each in outcome.sessions if each["session"].startswith("route")]
+    assert [settings["route"] for settings in sessions] == [[pair[0].rips[0]], [pair[1].rips[0]]], sessions
+    assert pair[0].rips[0] in sessions[1]["wiring"], "the second net was not routed on the first one's new wiring"
