@@ -110,13 +110,13 @@ Before any design work, the method was worked through on concrete inputs on whic
    * - R20
      - A session holds, and its window DEF keeps the wiring of, only the nets whose pins box lies within 4 um of the routed net's, while the router may use the net's pins box grown by 4 um. A net whose wiring leaves its own pins box is neither held nor read, so the router can route over it and the session's checker cannot see the short. On the full router's output the wiring of 2,063 of 48,976 signal nets leaves its pins box by more than 0.1 um (41 by more than 4 um), and for 129 of 300 nets drawn at random an unheld wire lies inside the area where their session may route. For example, ``n_out_flit[35]`` runs on M5 at x 18.348 um from y 51.79 to 62.70 um, 11 um below its pins, through the routing area of ``_08805_`` (pins y 57.81 to 58.29 um), whose pins box lies 4.9 um from its own. No check on the whole die follows the splice, and the checker over restored wiring and kept reroutes holds nets the same way.
      - high
-     - Choose the held nets by their wiring, from the boxes of each net's wire segments in the DEF index, meeting the session's area, and keep those nets' wiring in the window DEF. Check each new reroute against every other net's wiring on the whole die before the splice, as ``reapply`` does for kept reroutes.
-     - no test yet. ``tests/unit/test_reroute_window.py`` and ``tests/e2e/reroute_time.py`` compare window sessions with whole-DEF sessions, which choose the held nets the same way
+     - A session holds every other signal net whose wiring meets, or comes within 1 um of, the area in which its router may route (the net's pins grown by 4 um), and its window DEF keeps their wiring. The DEF index keeps a box for each wire segment, via and patch of every net to find them. On the full router's round database of commit 2b3b44f the session of ``_08805_`` now holds 1,440 nets, ``n_out_flit[35]`` among them, where the pins rule held 1,259 without it. Once the sessions are done, each new reroute is checked against the wiring, pins and cuts of every other signal net on the whole die, from a snapshot of the round's database exported while the sessions run, by the rule that ``reapply`` holds kept reroutes to, and a net that fails it fails as a net with a marker does. Nets whose areas meet, not only their windows, are routed in turns. The checker over restored wiring and kept reroutes holds its nets the same way.
+     - ``tests/unit/test_reroute_held.py``. A wire planted into ``_028_`` of gcd along the new wiring of ``req_msg[21]``, whose pins lie more than 5 um from ``_028_``'s, is held and written into the session's window DEF, and the reroute goes around it (the test fails with the pins rule). With the session made blind to it, the reroute runs over it and the whole-die check refuses it as ``whole-die check: M3 metal at (0.108, 5.667)-(0.126, 5.781) um overlaps _028_ ...`` (fails without the check). Further tests cover the index against the exported metal of 60 areas, the check's rule (overlap, spacing, cuts, the net's own and the rerouted nets' wiring) and the turns, each seen to fail on a mutated copy. The check found nothing on the 8 reroutes of the full router's run of commit 2b3b44f nor on the 58 nets of its trade-off proof state, whose databases pass ``routing``. The full router has not been run with the fix
    * - R21
      - A reroute session ends after five minutes on the wall clock, and a net whose session runs out of time fails, so its candidate is dropped and the run ends with exit code 0. The change list then depends on the machine's load, which the work caps were meant to rule out. On the full router's start ``core.in_flit[59]`` ran past the 300 s at commit 3c0c4db on a machine loaded 20 to 28 and its candidate was dropped, while at commit acbf9c0 (load 10 to 18, with the idle threads of a turn given to its sessions) the same net routed in 146 s (run record "Reroute sessions from window DEFs"). The release run's selection ran 2.5 times slower under load (368 s against 145 s), which would take 146 s to about 370 s.
      - medium
-     - A time-out is not a routing result. Bound a session by work (the window's size and the router's passes), and let only the run's safety stop end it, with exit code 3, or rerun a timed-out session once alone before its net fails and report the time-out under ``stopped``.
-     - no test yet
+     - A time-out fails no net. A session is bounded by its window and the router's three passes, and its wall-clock limit is only a guard against a hang, at 900 s, about five times the full router's longest session (193 s). A session that runs past it runs once more, alone on every thread, once the sessions beside it are done. A second time-out takes the run to its safety stop: the input is written with no edits, ``stopped`` gives the reason ``time-out`` in ``figures.json`` and ``hotspots.rpt``, and the run exits with code 3. The plan and check sessions and the reroutes of the proof states follow the same rule.
+     - ``tests/unit/test_reroute_timeout.py``. A detailed router stalled past a 15 s limit runs twice, the second time alone, and then stops the call (fails when the first time-out fails the net, and when no second run follows). A run of gcd with that router reaches its safety stop with exit code 3, a change list of its header only and the ``Stopped:`` line (fails when the time-out fails the net, and when the driver lets the time-out through). The time-out case of ``tests/unit/test_reroute_session.py``, which asked for the rule before, was taken out. The full router has not been run with the rule
    * - R22
      - The run-time table comes to 53 minutes for three rounds, but the caps allow more. After three rounds that revert, the state after the last reverts is timed again with no selection (step 6), which adds the database write, the router call over the restored wiring, the splice, the extraction and the timing, 6 to 11 minutes by the table's own figures, or 59 to 64 minutes. The table also gives the selection 3 minutes a round, while the full router's eleven bulk batches took 145 s on an idle machine (run record "Release 1.0 on the full router"), so the cap of 40 batches allows about 9 minutes a round and 18 more over three rounds.
      - medium

@@ -337,7 +337,7 @@ The judge decides. Each written proof state is judged by ``ir`` in all four vari
 Reroutes
 --------
 
-A chosen via stack may need a track that an ordinary signal net holds. The tool then rips that net and routes it again, each net in a scratch router session of its own, shrunk to the net's window, with every other net held as it is and the tracks beside guarded nets blocked. A net that cannot be routed clean keeps its old wiring, and the candidates that ripped it are dropped. Clock, dont-touch and named nets, and nets under the slack guard, are never ripped. Each rerouted net's whole new wiring goes into the change list as a ``reroute`` record of the candidate that ripped it, and a revert after re-timing takes a reroute back with its stack. On the reduced router 2,107 of 7,199 candidates need a reroute. ``[limits] ripped_nets`` caps the nets ripped in one round, which keeps the router's share of a round small. The log's ``reroute of NET failed: ...`` and ``reroutes: ...`` lines and the round's ``reroutes`` figures say what happened, and each router session keeps its files in ``work/roundN/reroute/``, among them the ``window.def`` that it read.
+A chosen via stack may need a track that an ordinary signal net holds. The tool then rips that net and routes it again, each net in a scratch router session of its own, shrunk to the net's window, with every other net whose wiring runs there held as it is and the tracks beside guarded nets blocked. Each new wiring is then checked against every other signal net's wiring on the whole die before it is spliced in. A net that cannot be routed clean keeps its old wiring, and the candidates that ripped it are dropped. Clock, dont-touch and named nets, and nets under the slack guard, are never ripped. Each rerouted net's whole new wiring goes into the change list as a ``reroute`` record of the candidate that ripped it, and a revert after re-timing takes a reroute back with its stack. On the reduced router 2,107 of 7,199 candidates need a reroute. ``[limits] ripped_nets`` caps the nets ripped in one round, which keeps the router's share of a round small. The log's ``reroute of NET failed: ...`` and ``reroutes: ...`` lines and the round's ``reroutes`` figures say what happened, and each router session keeps its files in ``work/roundN/reroute/``, among them the ``window.def`` that it read.
 
 Each failed net gets one line, and its reason is one of these:
 
@@ -350,14 +350,16 @@ Each failed net gets one line, and its reason is one of these:
      - the router gave the net no wiring in its window
    * - ``checker marker RULE on LAYER at (X0, Y0)-(X1, Y1) um with NETS, N markers in all``
      - the router's checker found the first of N markers on the net's new wiring, against the nets named
-   * - ``time-out: the session ran past its 300 s``
-     - the session was stopped at its time limit
+   * - ``whole-die check: LAYER metal at (X0, Y0)-(X1, Y1) um overlaps NET at (X0, Y0)-(X1, Y1) um``
+     - the new wiring overlaps wiring that its session did not see, or reads ``comes closer than S um to`` where it breaks the minimum spacing, or ``cut`` for a via's cut
    * - ``crash: signal N after LINE`` or ``crash: exit N with no result: LINE``
      - OpenROAD died, and LINE is the last it printed
    * - ``router error: MESSAGE``
      - the router stopped with an error, such as DRT-1231, even once retried
    * - ``restored wiring: ...``
      - a net put back on its input wiring after a revert fails the checker (``reroute check of NET failed``)
+
+A time-out fails no net. A session that runs past 15 minutes is stopped and run once more, alone, and the log says ``reroute session over NET ran past its 900 s; it runs once more, alone on N threads``. A second time-out stops the run at its safety stop (see Run time and cores).
 
 Replay
 ------
@@ -449,6 +451,10 @@ On four cores of a loaded machine, the reduced router took 5 minutes in the run 
 ``[limits] rounds``, ``batches`` and ``reviewed`` bound the work of a run, and with them its time, so the same inputs give the same result on a loaded machine as on an idle one, only later. ``[limits] minutes`` is a safety stop, not a way to make a run shorter. It is checked before each round's selection, between the selection's batches and after each round's router call, but never during extraction, timing or the final proofs. A run that reaches it writes your input with no edits and no proofs, puts a ``stopped`` record into ``figures.json`` and a line that begins ``Stopped:`` at the head of ``hotspots.rpt``, and exits with code 3. The line reads as below, where the step is one of "before the selection", "during the selection" and "after the reroutes"::
 
    Stopped: the run reached its safety stop of MINUTES minutes after SECONDS s, STEP of round N, so its output is the input with no edits and no proof was built.
+
+A reroute session that runs past its 15 minutes twice stops the run in the same way, whenever it happens, the proofs included, with the reason ``time-out`` and a line such as::
+
+   Stopped: the run reached its safety stop after SECONDS s, in the reroutes of round N, because the reroute session over NET ran past its 900 s twice, the second time alone on N threads, so its output is the input with no edits and no proof was built.
 
 Such a run needs a look, since a machine far slower than usual or caps set far too high are the likely causes. To shorten a run, lower ``batches`` or ``reviewed``, which changes the result alike on every machine.
 

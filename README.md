@@ -66,7 +66,7 @@ shows the feed sites and the cells over the budget in func-upper at the start an
 
 ## Known issues
 
-1. Reroutes are kept at full size, but few are asked for. Each router session now reads a DEF cut to its window (run record "Reroute sessions from window DEFs"). In the full router's run of commit 2b3b44f the selection chose 4 candidates that rip signal nets, and one router call of 262 s routed their 8 nets clean in 9 sessions. Re-timing kept them, the judged output passes `routing`, `grid`, `frozen`, `drc` and `lvs`, and the replay reproduces them wire by wire. The run of commit 37ffb76, with whole-die sessions, routed none of 5 nets in its first call and was stopped after 41 minutes. Writing the trade-off proof state asked for 44 more nets, and 43 of them were refused when the call ran out of sessions and one ran past five minutes, so that state lacks 47 of its 778 candidates. The planted detour of `tests/unit/test_reroute_loop.py` passes (R8). Two faults of the design review stand: a session holds the nets by their pins box and can miss wiring that leaves it (R20), and the five-minute session limit makes a reroute depend on the machine's load (R21). Neither is fixed.
+1. Reroutes are kept at full size, but few are asked for. Each router session now reads a DEF cut to its window (run record "Reroute sessions from window DEFs"). In the full router's run of commit 2b3b44f the selection chose 4 candidates that rip signal nets, and one router call of 262 s routed their 8 nets clean in 9 sessions. Re-timing kept them, the judged output passes `routing`, `grid`, `frozen`, `drc` and `lvs`, and the replay reproduces them wire by wire. The run of commit 37ffb76, with whole-die sessions, routed none of 5 nets in its first call and was stopped after 41 minutes. Writing the trade-off proof state asked for 44 more nets, and 43 of them were refused when the call ran out of sessions and one ran past five minutes, so that state lacks 47 of its 778 candidates. The planted detour of `tests/unit/test_reroute_loop.py` passes (R8). Two faults of the design review are fixed but not yet run at full size: a session now holds the nets whose wiring meets its area, and each reroute is checked against the whole die's wiring before the splice (R20), and a session that times out runs once more alone and then stops the run with exit code 3 instead of failing its net (R21). Both are covered by unit tests on gcd only.
 2. `reapply` has run on the gcd test block in the unit tests (`tests/unit/test_reapply.py`, and `tests/unit/test_reapply_spec.py`, written from the specification), and on the reduced router in CI, where it keeps all 4,617 records of the tool's own list. On the revised full router it has not finished. Its checks there kept 19,304 of the 40,259 records of the full router's list of commit 2b3b44f in 3 passes and dropped the others: 7,972 as `candidate_dropped`, 5,135 `stack_broken`, 4,879 `landing_blocked`, 1,814 `protected`, 624 `track_taken`, 465 `coupling`, 58 `too_few_ties` and all 8 reroutes as `net_changed`, so 2,059 of the 3,463 candidates stood. The rerouted standard cells moved their pins and signal wires, which the dropped vias met. The run was killed by the out-of-memory killer in its selection after 24 minutes, beside a CI rehearsal and four judged runs, and was started again; neither its output nor `run` from scratch on the same start has been judged, so the comparison of the two is not made. The list of commit 2b3b44f was written before the header recorded its run's decisions, so reapply treats it as recording none. Onto its own start a gcd list whose run reverted 91 of 111 candidates gives the first output's shapes. A revised start whose kept state is no worse than the recorded figures gets no new metal in its first round. Rerouted wiring was first held to the supply metal's guard from clock wires, which dropped both reroutes of the reduced router's own list. It is now held to the router's spacing only, as its session left it.
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over its 33.9 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
@@ -84,7 +84,7 @@ shows the feed sites and the cells over the budget in func-upper at the start an
 16. signoff's `drc` runs the kit's deck on 40 of the full router's 196 windows of 10 um, drawn by seed, so it does not judge a marker elsewhere on the die. `make die-drc` runs the same deck over the whole die in 20 um tiles on the start, the owner's baseline and the tool's output, lists every marker that the start does not have, and fails on one of a rule that signoff judges (run record "Whole-die DRC of the full router"). It is not part of CI and takes hours on a shared machine. The deck's front-end rules (wells to M1) run on the start only, after the other two layouts are checked to hold the start's cells and front-end layers. From M2 up, the release output and the baseline have no new marker of a judged rule anywhere on the die, the output's new ones being its V5 cuts and two M4.S.4 line ends beside an added M4 strap. The tool now keeps added metal off the deck's tip-to-tip pairs on M4 and M6 (specification, "Line ends on M4 and M6"), and the kit's deck finds no new marker on a small case with it, but the full router has not been run again with this rule. The whole deck on the start has not finished in any session (4 hours 56 minutes on 3 threads in this one), so no whole-die count of the front-end rules exists.
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing`, `grid`, `frozen`, `drc` and `lvs` in the release run, where it was also judged by `ir` (21,595 cells over the budget in func-upper against its first build's 21,575). It costs 0.45 ps of setup at the slow corner against the start, and puts 11 input pins over the slew limit against the start's 6.
 18. The selection reaches its benefit floor, or in the release run its time cap, with the full router's corner still over the budget: the kept state's proof finds 79 allowed candidates on the corner's current path in the release run, which leave it at 34.9 mV in the model (78 and 34.6 mV at commit 9f802c0).
-19. The release output depends on the machine's load, since the selection of that code stopped on a cap counted on the wall clock. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). The selection's caps now count work (`[limits] batches` and `reviewed`), its widening pass and its fixes always follow the batches, and `[limits] minutes` is only a safety stop that writes no edits and exits with code 3. A slowed clock gives the same selection as a normal one in the unit tests, and on the full router the run of commit 2b3b44f stopped on the benefit floor after 17 of its 40 batches and 144 of its 500 reviewed candidates, with the widening pass (187 straps). One wall-clock limit still shapes a result: a reroute session that runs past five minutes fails its net, as a net that cannot be routed does, so on a loaded machine a reroute can be dropped that an idle one would keep.
+19. The release output depends on the machine's load, since the selection of that code stopped on a cap counted on the wall clock. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). The selection's caps now count work (`[limits] batches` and `reviewed`), its widening pass and its fixes always follow the batches, and `[limits] minutes` is only a safety stop that writes no edits and exits with code 3. A slowed clock gives the same selection as a normal one in the unit tests, and on the full router the run of commit 2b3b44f stopped on the benefit floor after 17 of its 40 batches and 144 of its 500 reviewed candidates, with the widening pass (187 straps). A reroute session that runs past its time limit no longer fails its net: it runs once more alone, and a second time-out stops the run (exit 3), so no wall-clock limit shapes a change list. The full router has not been run with this rule.
 20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (seven runs, both resets alone) and document are written (doc/scratchpad.rst). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its constraints, floorplan and signoff configuration are written, but its stock flow has not finished: clock-tree synthesis first stopped with signal 11, and the next run was still repairing timing after CTS when this README was written. Design review R23 finds that each reset's asynchronous assertion reaches the other clock domain, which keeps running; it is not fixed.
 21. The full router's run took 68 minutes, over the hour. The method took 20 of them and writing the trade-off proof state 47, in its reroutes (known issue 1). Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
