@@ -226,8 +226,8 @@ def failing_router(folder, monkeypatch, pin, stop_net=""):
 
 
 def test_session_error_on_an_untouched_pin_is_retried_in_smaller_groups(block, monkeypatch):
-    # Mutation caught: route() that ignores the pins that a session error names, so that the net fails and its
-    # candidate is dropped.
+    # Mutations caught: route() that ignores the pins that a session error names, so that the net fails and its
+    # candidate is dropped, and one that keeps no record of the named net's new wiring when no net fails.
     folder = block["folder"] / "session_error"
     folder.mkdir(parents=True, exist_ok=True)
     chosen = near_pair(block)
@@ -252,6 +252,9 @@ def test_session_error_on_an_untouched_pin_is_retried_in_smaller_groups(block, m
     assert outcome.failed == {} and outcome.dropped == []
     assert ripped <= set(outcome.wiring)
     assert {outcome.owner[net] for net in outcome.wiring} <= {candidate.id for candidate in chosen}
+    # the named net was ripped and routed again in the retried session, so its new wiring is spliced too
+    named = {net for retry in outcome.retries for net in retry["named"]}
+    assert untouched in named and named <= set(outcome.wiring), (named, sorted(outcome.wiring))
     assert new_markers(block, spliced(block, folder, chosen, outcome), folder, "spliced_check") == []
 
 
