@@ -115,7 +115,7 @@ Before any design work, the method was worked through on concrete inputs on whic
    * - R21
      - A reroute session ends after five minutes on the wall clock, and a net whose session runs out of time fails, so its candidate is dropped and the run ends with exit code 0. The change list then depends on the machine's load, which the work caps were meant to rule out. On the full router's start ``core.in_flit[59]`` ran past the 300 s at commit 3c0c4db on a machine loaded 20 to 28 and its candidate was dropped, while at commit acbf9c0 (load 10 to 18, with the idle threads of a turn given to its sessions) the same net routed in 146 s (run record "Reroute sessions from window DEFs"). The release run's selection ran 2.5 times slower under load (368 s against 145 s), which would take 146 s to about 370 s.
      - medium
-     - A time-out fails no net. A session is bounded by its window and the router's three passes, and its wall-clock limit is only a guard against a hang, at 900 s, about five times the full router's longest session (193 s). A session that runs past it runs once more, alone on every thread, once the sessions beside it are done. A second time-out takes the run to its safety stop: the input is written with no edits, ``stopped`` gives the reason ``time-out`` in ``figures.json`` and ``hotspots.rpt``, and the run exits with code 3. The plan and check sessions and the reroutes of the proof states follow the same rule.
+     - A time-out fails no net. A session is bounded by its window and the router's three passes, and its wall-clock limit is only a guard against a hang, at 1,200 s. The full router's longest session that finished took 193 s, and ``net9946``, which ran past 300 s on two threads, was in the second of its three passes, so at that pace it would have taken about 9 minutes. A session that runs past it runs once more, alone on every thread, once the sessions beside it are done. A second time-out takes the run to its safety stop: the input is written with no edits, ``stopped`` gives the reason ``time-out`` in ``figures.json`` and ``hotspots.rpt``, and the run exits with code 3. The plan and check sessions and the reroutes of the proof states follow the same rule.
      - ``tests/unit/test_reroute_timeout.py``. A detailed router stalled past a 15 s limit runs twice, the second time alone, and then stops the call (fails when the first time-out fails the net, and when no second run follows). A run of gcd with that router reaches its safety stop with exit code 3, a change list of its header only and the ``Stopped:`` line (fails when the time-out fails the net, and when the driver lets the time-out through). The time-out case of ``tests/unit/test_reroute_session.py``, which asked for the rule before, was taken out. The full router has not been run with the rule
    * - R22
      - The run-time table comes to 53 minutes for three rounds, but the caps allow more. After three rounds that revert, the state after the last reverts is timed again with no selection (step 6), which adds the database write, the router call over the restored wiring, the splice, the extraction and the timing, 6 to 11 minutes by the table's own figures, or 59 to 64 minutes. The table also gives the selection 3 minutes a round, while the full router's eleven bulk batches took 145 s on an idle machine (run record "Release 1.0 on the full router"), so the cap of 40 batches allows about 9 minutes a round and 18 more over three rounds.

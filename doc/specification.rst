@@ -283,7 +283,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
    No session sees the whole die, so once the sessions are done each new wiring is checked against the wiring, pins and cuts of every other signal net on the whole die, with the new wiring of the nets rerouted with it in place of their old. The rule is the one that ``reapply`` holds kept reroutes to: no metal from M2 up that overlaps another net's or comes closer to it than the layer's minimum spacing, and no cut closer than the cut layer's spacing to another net's cut. The die's wiring comes from a snapshot of the round's database, which is exported while the sessions run. Supply metal is left to the session's checker, since a session holds every supply shape inside its area and the router cannot leave the area.
 
-   A net with a marker of its own, left unrouted, or refused by the whole-die check, fails, and so does a net whose session crashes. The run log gives each failed net one line with its reason: left unrouted with its window, the checker's first marker on it with its rule, layer, place and other nets, the whole-die check's first finding with the other net, a crash with OpenROAD's last line, or the router's error. A session that receives a fatal signal is stopped at once, since OpenROAD's handler can hang while it prints the stack. The candidates that rip a failed net are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose areas meet its area are routed again. The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A time-out is not a routing result. A session's work is bounded by its window and those three passes, and its wall clock only guards against a hang, at 15 minutes, about five times the longest session of the full router (193 s on a loaded machine). A session that runs past it runs once more, alone on every thread once the sessions beside it are done, and a second time-out takes the run to its safety stop (Stop rule). The plan and check sessions, and the sessions of a proof state's reroutes, follow the same rule. When sessions ended after five minutes and failed their nets, the change list depended on the machine's load (design review, R21). A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
+   A net with a marker of its own, left unrouted, or refused by the whole-die check, fails, and so does a net whose session crashes. The run log gives each failed net one line with its reason: left unrouted with its window, the checker's first marker on it with its rule, layer, place and other nets, the whole-die check's first finding with the other net, a crash with OpenROAD's last line, or the router's error. A session that receives a fatal signal is stopped at once, since OpenROAD's handler can hang while it prints the stack. The candidates that rip a failed net are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose areas meet its area are routed again. The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A time-out is not a routing result. A session's work is bounded by its window and those three passes, and its wall clock only guards against a hang, at 20 minutes. On the full router the longest session that finished took 193 s, and one on two threads was stopped at 300 s in the second of its three passes, so at that pace it would have taken about 9 minutes (the trade-off state of the run of commit 2b3b44f). A session that runs past it runs once more, alone on every thread once the sessions beside it are done, and a second time-out takes the run to its safety stop (Stop rule). The plan and check sessions, and the sessions of a proof state's reroutes, follow the same rule. When sessions ended after five minutes and failed their nets, the change list depended on the machine's load (design review, R21). A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
 
 6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced. In such a check, a path is worse when its endpoint now fails and did not before or lost slack, or when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. Once the rounds run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
 

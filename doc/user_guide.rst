@@ -359,7 +359,7 @@ Each failed net gets one line, and its reason is one of these:
    * - ``restored wiring: ...``
      - a net put back on its input wiring after a revert fails the checker (``reroute check of NET failed``)
 
-A time-out fails no net. A session that runs past 15 minutes is stopped and run once more, alone, and the log says ``reroute session over NET ran past its 900 s; it runs once more, alone on N threads``. A second time-out stops the run at its safety stop (see Run time and cores).
+A time-out fails no net. A session that runs past 20 minutes is stopped and run once more, alone, and the log says ``reroute session over NET ran past its 1200 s; it runs once more, alone on N threads``. A second time-out stops the run at its safety stop (see Run time and cores).
 
 Replay
 ------
@@ -452,9 +452,9 @@ On four cores of a loaded machine, the reduced router took 5 minutes in the run 
 
    Stopped: the run reached its safety stop of MINUTES minutes after SECONDS s, STEP of round N, so its output is the input with no edits and no proof was built.
 
-A reroute session that runs past its 15 minutes twice stops the run in the same way, whenever it happens, the proofs included, with the reason ``time-out`` and a line such as::
+A reroute session that runs past its 20 minutes twice stops the run in the same way, whenever it happens, the proofs included, with the reason ``time-out`` and a line such as::
 
-   Stopped: the run reached its safety stop after SECONDS s, in the reroutes of round N, because the reroute session over NET ran past its 900 s twice, the second time alone on N threads, so its output is the input with no edits and no proof was built.
+   Stopped: the run reached its safety stop after SECONDS s, in the reroutes of round N, because the reroute session over NET ran past its 1200 s twice, the second time alone on N threads, so its output is the input with no edits and no proof was built.
 
 Such a run needs a look, since a machine far slower than usual or caps set far too high are the likely causes. To shorten a run, lower ``batches`` or ``reviewed``, which changes the result alike on every machine.
 

@@ -13,8 +13,9 @@ from . import odb as children
 from .odb import window
 
 # A session's work is bounded by its window and the router's passes, so this limit only catches a session that
-# hangs. The longest session of the full router took 193 s on a loaded machine.
-SESSION_LIMIT_S = 900.0
+# hangs. On the full router the longest session that finished took 193 s, and one on two threads was stopped at
+# 300 s in the second of its three passes, and at that pace would have taken about 9 minutes.
+SESSION_LIMIT_S = 1200.0
 
 
 class RerouteError(RuntimeError):
