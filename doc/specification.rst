@@ -728,7 +728,7 @@ The benefit floor is 0.05 mV, half the last digit of the judge's drop report, so
 Run time
 ~~~~~~~~
 
-The aim is under an hour per block. The run file caps a run at three rounds, each round's selection at 40 batches and 500 reviewed candidates, and stops a run that passes 120 minutes. The router call sets the size of a round. A plain ECO ``detailed_route`` costs about 2 minutes per 10,000 cells however small the change (Tool traps between a stock flow and sign-off, section "ECOs", measured on another kit and taken here as it stands), which is 9 minutes at 45,000 cells. Three such rounds come to 68 minutes with the other steps below. A DRT-1231 stop loses about 10 minutes and the rerun takes 15 (section "asap7, at 20,000 cells and more"), which adds another 16. The tool therefore routes only the ripped nets, in a scratch session in which every other net is held as special wiring. That way 20 changed gates of a 17,000-cell block routed in 22 s (section "ECOs"), about 1 minute when scaled to 45,000 cells. A session over a whole die still costs minutes, since the router loads every tile in its first passes, so each ripped net gets a session of its own shrunk to its window. On the reduced router such a session took 6 s for a short net and 84 s for a net that spans a third of the die, and 20 nets took 5 to 39 s a session and 64 to 96 s in all, six at a time (run record "Reroutes on the reduced router"). We budget 4 minutes for the call at the 40 nets that ``ripped_nets`` allows, retries included. On the full router a round of 40 nets ran past 31 minutes, at 2 to 10 minutes a session (run record "Cells over the budget on the full router: three attempts", which also gives each step's measured share). Each session then read the whole die's DEF of 51 MB. On twelve nets of the full router's start, reading it and holding and cropping the die took 7 to 29 s a session, against 0.4 to 2.1 s from a window DEF (run record "Reroute sessions from window DEFs"). The rest is detailed routing, which works over the whole window in each pass, so a long net's session takes minutes. A turn of fewer nets than cores therefore shares the cores among its sessions. The 27 nets that six of the tool's candidates rip in the full router's worst corner took 805 s on four cores, about 120 core-seconds a net, so the call's 4 minutes on six cores hold about 11 such nets, and 40 would take about 13 minutes. The full router's run file therefore rips at most 10 nets a round, and the default of 40 suits the reduced router, whose nets are shorter.
+The aim is under an hour per block. The run file caps a run at three rounds, each round's selection at 40 batches and 500 reviewed candidates, and stops a run that passes 120 minutes. The router call sets the size of a round. A plain ECO ``detailed_route`` costs about 2 minutes per 10,000 cells however small the change (Tool traps between a stock flow and sign-off, section "ECOs", measured on another kit and taken here as it stands), which is 9 minutes at 45,000 cells. Three such rounds come to 68 minutes with the other steps below. A DRT-1231 stop loses about 10 minutes and the rerun takes 15 (section "asap7, at 20,000 cells and more"), which adds another 16. The tool therefore routes only the ripped nets, in a scratch session in which every other net is held as special wiring. That way 20 changed gates of a 17,000-cell block routed in 22 s (section "ECOs"), about 1 minute when scaled to 45,000 cells. A session over a whole die still costs minutes, since the router loads every tile in its first passes, so each ripped net gets a session of its own shrunk to its window. On the reduced router such a session took 6 s for a short net and 84 s for a net that spans a third of the die, and 20 nets took 5 to 39 s a session and 64 to 96 s in all, six at a time (run record "Reroutes on the reduced router"). We budget 4 minutes for the call at the 40 nets that ``ripped_nets`` allows, retries included. On the full router a round of 40 nets ran past 31 minutes, at 2 to 10 minutes a session (run record "Cells over the budget on the full router: three attempts", which also gives each step's measured share). Each session then read the whole die's DEF of 51 MB. On twelve nets of the full router's start, reading it and holding and cropping the die took 7 to 29 s a session, against 0.4 to 2.1 s from a window DEF (run record "Reroute sessions from window DEFs"). The rest is detailed routing, which works over the whole window in each pass, so a long net's session takes minutes. A turn of fewer nets than cores therefore shares the cores among its sessions. The 27 nets that six of the tool's candidates rip in the full router's worst corner took 805 s on four cores, about 120 core-seconds a net, so the call's 4 minutes on six cores hold about 11 such nets, and 40 would take about 13 minutes. The full router's run file therefore rips at most 10 nets a round, and the default of 40 suits the reduced router, whose nets are shorter. Two steps of the call run beside others. The DEF index, which keeps a box for every wire segment of every net, took 7 to 9 s on the full router's round database of commit 2b3b44f, against 2.5 s without those boxes, while the plan session reads the database. The snapshot for the whole-die check took 30 s and 0.9 GB on one core while the sessions route.
 
 .. list-table::
    :header-rows: 1
