@@ -148,8 +148,8 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=None, log=N
     obstructions, routes the net globally and in detail, and runs the router's checker over the window. Nets whose
     areas meet are routed in turns, each on the new wiring of those before it, and the others side by side, up to
     threads sessions at a time; a turn of fewer nets shares the threads out among its sessions. Each new wiring
-    is then checked against every other signal net's wiring on the whole die (DieWiring, from a snapshot of
-    odb_path exported while the sessions run). A net with a marker of its own, left unrouted, or whose new wiring
+    is then checked against every other net's wiring on the whole die (DieWiring, from a snapshot of odb_path
+    exported while the sessions run). A net with a marker of its own, left unrouted, or whose new wiring
     fails that check, fails: the candidates that rip it are dropped, their straps and vias are taken out of the
     later sessions, the net keeps its old wiring, and the nets whose areas meet its own are routed again. Each
     failed net's reason (left unrouted, a checker marker or a wire of the whole die with its rule, layer and place,
@@ -230,9 +230,11 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=None, log=N
         return sorted(plan["die"].wired(area))
 
     def die_wiring():
-        """The whole die's signal wiring, once its snapshot is written."""
+        """The whole die's wiring, once its snapshot is written, without the candidates dropped so far."""
         if "wiring" not in whole:
             whole["wiring"] = DieWiring(whole["future"].result())
+        for candidate in whole.pop("dropped", []):
+            whole["wiring"].forget(candidate)
         return whole["wiring"]
 
     def window_of(where, part, checking, near, wiring):
@@ -406,7 +408,8 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=None, log=N
                 results.update(entries)
                 made_all.update(made)
 
-        # No session sees the whole die, so every new wiring of a clean area is checked against the rest of it.
+        # No session sees the whole die, and one holds only the shapes inside its area, so every new wiring of a
+        # clean area is checked against the rest of the die.
         spliced = {net: entry for net, entry in results.items() if not set(_cluster_of(clusters, net)) & set(failing)}
         if spliced:
             wiring_now = die_wiring()
@@ -422,6 +425,7 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=None, log=N
             for candidate in active:
                 if set(candidate.rips) & set(failing):
                     removed.extend(_shape_records(candidate))
+                    whole.setdefault("dropped", []).append(candidate)
             active = _drop(active, set(failing), outcome)
             for net in [net for net in extra if net in failing]:
                 del extra[net]
@@ -492,32 +496,55 @@ def _die_snapshot(odb_path, folder):
 
 
 class DieWiring:
-    """Every signal net's wiring, pins and cuts on the whole die, from a snapshot of the round's database.
+    """Every net's wiring, pins and cuts on the whole die, from a snapshot of the round's database.
 
     blocked() checks a new reroute against it by the rule that ``reapply`` holds kept reroutes to: no metal from
-    M2 up that overlaps or comes closer than the layer's minimum spacing to another net's, and no cut closer than
-    the cut layer's spacing to another net's cut. Supply metal is left to the session's own checker, since every
-    supply shape inside a session's area stands there and the router cannot leave the area.
+    M2 up that overlaps or comes closer than the layer's minimum spacing to another net's metal, and no cut closer
+    than the cut layer's spacing to another net's cut. forget() takes out the straps and vias of
+    a candidate dropped during the call, as the later sessions no longer hold them.
     """
 
     def __init__(self, snapshot):
         from .occupancy import BoxIndex
 
         self.snapshot = snapshot
-        supplies = [snapshot.net_id[name] for name in snapshot.supplies()]
+        # Obstructions are left out: a macro's pins lie inside its own obstructions, where the router lands on them.
         shapes = snapshot.shapes
-        signal = shapes[(shapes[:, 0] >= 0) & ~np.isin(shapes[:, 0], supplies) & (shapes[:, 1] >= 2)
-                        & (shapes[:, 1] <= len(snapshot.layers))]
-        self.metal = {}
-        for level in np.unique(signal[:, 1]).tolist():
-            rows = signal[signal[:, 1] == level]
-            self.metal[level] = (BoxIndex(rows[:, 2:6]), rows[:, 2:6], rows[:, 0])
-        cuts = snapshot.cut_shapes
-        cuts = cuts[(cuts[:, 0] >= 0) & ~np.isin(cuts[:, 0], supplies)]
-        self.cuts = {}
-        for level in np.unique(cuts[:, 1]).tolist():
-            rows = cuts[cuts[:, 1] == level]
-            self.cuts[level] = (BoxIndex(rows[:, 2:6]), rows[:, 2:6], rows[:, 0])
+        shapes = shapes[(shapes[:, 0] >= 0) & (shapes[:, 1] >= 2) & (shapes[:, 1] <= len(snapshot.layers))]
+        cuts = snapshot.cut_shapes[snapshot.cut_shapes[:, 0] >= 0]
+        self.tables = {"metal": {}, "cut": {}}
+        for kind, rows in (("metal", shapes[:, :6]), ("cut", cuts[:, :6])):
+            for level in np.unique(rows[:, 1]).tolist():
+                mine = rows[rows[:, 1] == level]
+                self.tables[kind][level] = {"index": BoxIndex(mine[:, 2:6]), "box": mine[:, 2:6], "net": mine[:, 0],
+                                            "alive": np.ones(len(mine), bool)}
+
+    def forget(self, candidate):
+        """Take a dropped candidate's straps, via pads and cuts out of the die's wiring."""
+        from .driver import _via_shapes
+
+        snapshot = self.snapshot
+        net = snapshot.net_id.get(candidate.net, -1)
+        metal = [(snapshot.layer(strap.layer).level, *strap.box) for strap in candidate.straps]
+        metal += [tuple(row) for row in candidate.shapes]
+        cuts = [tuple(row) for row in candidate.cuts]
+        shapes = _via_shapes(candidate, snapshot.vias)
+        for via in candidate.vias:
+            if via.via not in shapes:
+                continue
+            cut, boxes, pads = shapes[via.via]
+            x, y = via.at
+            metal += [(snapshot.layer(layer).level, box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+                      for layer, box in pads.values()]
+            cuts += [(snapshot.cut(cut).level, box[0] + x, box[1] + y, box[2] + x, box[3] + y) for box in boxes]
+        for kind, rows in (("metal", metal), ("cut", cuts)):
+            for level, x0, y0, x1, y1 in rows:
+                table = self.tables[kind].get(int(level))
+                if table is None:
+                    continue
+                box = table["box"]
+                table["alive"] &= ~((table["net"] == net) & (box[:, 0] >= x0) & (box[:, 1] >= y0) & (box[:, 2] <= x1)
+                                    & (box[:, 3] <= y1))
 
     def blocked(self, net, metal, cuts, new=None):
         """Where a net's new metal and cut rows break the rule against another net, or "" where nowhere. new
@@ -527,28 +554,29 @@ class DieWiring:
 
         snapshot = self.snapshot
         new = {other: rows for other, rows in (new or {}).items() if other != net}
-        own = snapshot.net_id.get(net, -1)
+        own = snapshot.net_id.get(net, -2)
         gone = np.array([snapshot.net_id[other] for other in new if other in snapshot.net_id], np.int64)
-        for kind, rows, table in (("metal", metal, self.metal), ("cut", cuts, self.cuts)):
+        for kind, rows in (("metal", metal), ("cut", cuts)):
             rows = np.asarray(rows, np.int64).reshape(-1, 5)
             for level in sorted(set(rows[:, 0].tolist())):
                 if kind == "metal" and (level < 2 or level > len(snapshot.layers)):
                     continue
-                spacing = snapshot.layer(level).min_spacing if kind == "metal" else snapshot.cut(level).spacing
-                name = snapshot.layer(level).name if kind == "metal" else snapshot.cut(level).name
+                layer = snapshot.layer(level) if kind == "metal" else snapshot.cut(level)
+                spacing = layer.min_spacing if kind == "metal" else layer.spacing
                 mine = rows[rows[:, 0] == level, 1:]
                 theirs = []
-                if level in table:
-                    index, boxes, nets = table[level]
-                    first, second = index.near(mine, spacing)
-                    other = (nets[second] != own) & ~np.isin(nets[second], gone)
-                    theirs.append((mine[first[other]], boxes[second[other]], nets[second[other]]))
+                table = self.tables[kind].get(level)
+                if table is not None:
+                    first, second = table["index"].near(mine, spacing)
+                    nets = table["net"][second]
+                    other = table["alive"][second] & (nets != own) & ~np.isin(nets, gone)
+                    theirs.append((mine[first[other]], table["box"][second[other]], nets[other]))
                 for other, found in new.items():
                     other_rows = np.asarray(found[0 if kind == "metal" else 1], np.int64).reshape(-1, 5)
                     other_rows = other_rows[other_rows[:, 0] == level, 1:]
                     if len(other_rows) and len(mine):
                         a, b = np.repeat(mine, len(other_rows), 0), np.tile(other_rows, (len(mine), 1))
-                        theirs.append((a, b, np.full(len(a), snapshot.net_id.get(other, -1))))
+                        theirs.append((a, b, np.full(len(a), snapshot.net_id.get(other, -2))))
                 for a, b, owner in theirs:
                     close = _closer(a, b, spacing)
                     if close.any():
@@ -556,7 +584,7 @@ class DieWiring:
                         other = snapshot.net_name.get(int(owner[row]), "a net rerouted with it")
                         how = ("overlaps" if _meet(a[row], b[row], 0) else
                                f"comes closer than {spacing / snapshot.dbu:g} um to")
-                        return (f"{name} {kind} at {_microns(a[row], snapshot.dbu)} {how} {other} at "
+                        return (f"{layer.name} {kind} at {_microns(a[row], snapshot.dbu)} {how} {other} at "
                                 f"{_microns(b[row], snapshot.dbu)}")
         return ""
 

@@ -281,3 +281,17 @@ def test_nets_whose_areas_meet_are_routed_in_turns(case):
                 for each in outcome.sessions if each["session"].startswith("route")]
     assert [settings["route"] for settings in sessions] == [[pair[0].rips[0]], [pair[1].rips[0]]], sessions
     assert pair[0].rips[0] in sessions[1]["wiring"], "the second net was not routed on the first one's new wiring"
+
+
+def test_whole_die_check_sees_supply_metal_and_forgets_dropped_candidates(case):
+    # Mutations caught: a die's wiring without the supply nets, and forget() that keeps a dropped candidate's
+    # strap, on which a later session may route.
+    block, candidate = case["block"], case["candidate"]
+    folder = block["folder"] / "supply"
+    wiring = reroute.DieWiring(reroute._die_snapshot(round_database(block, folder, [candidate]), folder / "die"))
+    strap = candidate.straps[0]
+    row = [(block["snapshot"].layer(strap.layer).level, *strap.box)]
+    reason = wiring.blocked(case["net"], row, [])
+    assert f"overlaps {candidate.net} at" in reason, reason
+    wiring.forget(candidate)
+    assert wiring.blocked(case["net"], row, []) == ""
