@@ -281,7 +281,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
    The nets ripped in a round are routed in one router call over those nets only. The round's database, with the chosen straps and vias applied, is written with its DEF, and each net is routed in a scratch session read from a DEF, because a router session read from the ``.odb`` crashes. A plan session reads the ``.odb`` once for every net's pins box, while the DEF is indexed once beside it, and each session then reads a window DEF cut from that index. The window DEF holds the die's header, rows, tracks, vias and rules, every block pin with those of its ports that reach the window, and the cells, supply shapes and blockages that reach the window grown by 2 um and 1 um more. The nets held there keep their wiring, and every other net that connects a kept cell is written without wiring, with its connections to dropped cells left out. A session shrinks the die to the net's window (its pins grown by 2 um on each side), grown further to hold whole every cell that reaches it, and takes out every other cell and the supply shapes outside it. Routing obstructions cover that growth, so that the net is routed inside the window while the pins of cells on its edge stand as obstacles, and a macro on the net keeps its pin. The router's checker corrupted its heap now and then when cells crossed the die's edge, which is why the die grows. A session read from the window DEF therefore starts from the state that one read from the whole DEF reaches after its crop, and routes the same wiring (``tests/unit/test_reroute_window.py`` and ``tests/e2e/reroute_time.py``). The router may use the window grown by 2 um once more, so the net's pins grown by 4 um. Every other signal net whose wiring meets that area, or comes within 1 um of it, is held there as special wiring. The index finds these nets by the boxes of their wire segments, vias and patches, not by their pins, because a net's wiring can leave its pins box. On the full router's output the wiring of 2,063 of the 48,976 signal nets does so by more than 0.1 um and that of 41 by more than 4 um (design review, R20). Routing obstructions cover the tracks beside the nets under the slack guard, in the scratch database only. The net is then routed globally and in detail, and the router's checker runs over the window at three tile sizes, since it reports false markers where a tile's edge parts a via from its wire. Nets whose areas meet (pins boxes less than 8 um apart) are routed in turns, each on the new wiring of those before it, and the others side by side, up to six sessions at a time. The router loads every tile of the die in its first two passes, so a session over the whole die costs minutes however few nets it routes (run record "Reroutes on the reduced router").
 
-   No session sees the whole die, so once the sessions are done each new wiring is checked against the wiring, pins and cuts of every other signal net on the whole die, with the new wiring of the nets rerouted with it in place of their old. The rule is the one that ``reapply`` holds kept reroutes to: no metal from M2 up that overlaps another net's or comes closer to it than the layer's minimum spacing, and no cut closer than the cut layer's spacing to another net's cut. The die's wiring comes from a snapshot of the round's database, which is exported while the sessions run. Supply metal is left to the session's checker, since a session holds every supply shape inside its area and the router cannot leave the area.
+   No session sees the whole die, and a session keeps only the supply shapes that reach its area, so once the sessions are done each new wiring is checked against the wiring, pins and cuts of every other net on the whole die, supply nets included, with the new wiring of the nets rerouted with it in place of their old. The rule is the one that ``reapply`` holds kept reroutes to: no metal from M2 up that overlaps another net's or comes closer to it than the layer's minimum spacing, and no cut closer than the cut layer's spacing to another net's cut. The die's wiring comes from a snapshot of the round's database, which is exported while the sessions run, and the straps and vias of the candidates dropped during the call are taken out of it. Obstructions are left out, because a macro's pins lie inside its own obstructions and the router lands on them there. On the 66 reroutes of the full router's run of commit 2b3b44f and its trade-off state, whose databases pass ``routing``, the check finds nothing, while with the obstructions it found 15 of them on the memories' M4 pins.
 
    A net with a marker of its own, left unrouted, or refused by the whole-die check, fails, and so does a net whose session crashes. The run log gives each failed net one line with its reason: left unrouted with its window, the checker's first marker on it with its rule, layer, place and other nets, the whole-die check's first finding with the other net, a crash with OpenROAD's last line, or the router's error. A session that receives a fatal signal is stopped at once, since OpenROAD's handler can hang while it prints the stack. The candidates that rip a failed net are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose areas meet its area are routed again. The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A time-out is not a routing result. A session's work is bounded by its window and those three passes, and its wall clock only guards against a hang, at 20 minutes. On the full router the longest session that finished took 193 s, and one on two threads was stopped at 300 s in the second of its three passes, so at that pace it would have taken about 9 minutes (the trade-off state of the run of commit 2b3b44f). A session that runs past it runs once more, alone on every thread once the sessions beside it are done, and a second time-out takes the run to its safety stop (Stop rule). The plan and check sessions, and the sessions of a proof state's reroutes, follow the same rule. When sessions ended after five minutes and failed their nets, the change list depended on the machine's load (design review, R21). A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
 

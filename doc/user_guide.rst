@@ -337,7 +337,7 @@ The judge decides. Each written proof state is judged by ``ir`` in all four vari
 Reroutes
 --------
 
-A chosen via stack may need a track that an ordinary signal net holds. The tool then rips that net and routes it again, each net in a scratch router session of its own, shrunk to the net's window, with every other net whose wiring runs there held as it is and the tracks beside guarded nets blocked. Each new wiring is then checked against every other signal net's wiring on the whole die before it is spliced in. A net that cannot be routed clean keeps its old wiring, and the candidates that ripped it are dropped. Clock, dont-touch and named nets, and nets under the slack guard, are never ripped. Each rerouted net's whole new wiring goes into the change list as a ``reroute`` record of the candidate that ripped it, and a revert after re-timing takes a reroute back with its stack. On the reduced router 2,107 of 7,199 candidates need a reroute. ``[limits] ripped_nets`` caps the nets ripped in one round, which keeps the router's share of a round small. The log's ``reroute of NET failed: ...`` and ``reroutes: ...`` lines and the round's ``reroutes`` figures say what happened, and each router session keeps its files in ``work/roundN/reroute/``, among them the ``window.def`` that it read.
+A chosen via stack may need a track that an ordinary signal net holds. The tool then rips that net and routes it again, each net in a scratch router session of its own, shrunk to the net's window, with every other net whose wiring runs there held as it is and the tracks beside guarded nets blocked. Each new wiring is then checked against every other net's wiring on the whole die before it is spliced in. A net that cannot be routed clean keeps its old wiring, and the candidates that ripped it are dropped. Clock, dont-touch and named nets, and nets under the slack guard, are never ripped. Each rerouted net's whole new wiring goes into the change list as a ``reroute`` record of the candidate that ripped it, and a revert after re-timing takes a reroute back with its stack. On the reduced router 2,107 of 7,199 candidates need a reroute. ``[limits] ripped_nets`` caps the nets ripped in one round, which keeps the router's share of a round small. The log's ``reroute of NET failed: ...`` and ``reroutes: ...`` lines and the round's ``reroutes`` figures say what happened, and each router session keeps its files in ``work/roundN/reroute/``, among them the ``window.def`` that it read.
 
 Each failed net gets one line, and its reason is one of these:
 
