@@ -111,7 +111,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A session holds, and its window DEF keeps the wiring of, only the nets whose pins box lies within 4 um of the routed net's, while the router may use the net's pins box grown by 4 um. A net whose wiring leaves its own pins box is neither held nor read, so the router can route over it and the session's checker cannot see the short. On the full router's output the wiring of 2,063 of 48,976 signal nets leaves its pins box by more than 0.1 um (41 by more than 4 um), and for 129 of 300 nets drawn at random an unheld wire lies inside the area where their session may route. For example, ``n_out_flit[35]`` runs on M5 at x 18.348 um from y 51.79 to 62.70 um, 11 um below its pins, through the routing area of ``_08805_`` (pins y 57.81 to 58.29 um), whose pins box lies 4.9 um from its own. No check on the whole die follows the splice, and the checker over restored wiring and kept reroutes holds nets the same way.
      - high
      - A session holds every other signal net whose wiring meets, or comes within 1 um of, the area in which its router may route (the net's pins grown by 4 um), and its window DEF keeps their wiring. The DEF index keeps a box for each wire segment, via and patch of every net to find them. On the full router's round database of commit 2b3b44f the session of ``_08805_`` now holds 1,440 nets, ``n_out_flit[35]`` among them, where the pins rule held 1,259 without it. Once the sessions are done, each new reroute is checked against the wiring, pins and cuts of every other net on the whole die, supply nets included, from a snapshot of the round's database exported while the sessions run, by the rule that ``reapply`` holds kept reroutes to, and a net that fails it fails as a net with a marker does. Nets whose areas meet, not only their windows, are routed in turns. The checker over restored wiring and kept reroutes holds its nets the same way.
-     - ``tests/unit/test_reroute_held.py``. A wire planted into ``_028_`` of gcd along the new wiring of ``req_msg[21]``, whose pins lie more than 5 um from ``_028_``'s, is held and written into the session's window DEF, and the reroute goes around it (the test fails with the pins rule). With the session made blind to it, the reroute runs over it and the whole-die check refuses it as ``whole-die check: M3 metal at (0.108, 5.667)-(0.126, 5.781) um overlaps _028_ ...`` (fails without the check). Further tests cover the index against the exported metal of 60 areas, the check's rule (overlap, spacing, cuts, supply metal, the net's own and the rerouted nets' wiring, a dropped candidate's strap) and the turns, each seen to fail on a mutated copy. The check found nothing on the 8 reroutes of the full router's run of commit 2b3b44f nor on the 58 nets of its trade-off proof state, whose databases pass ``routing``. The full router has not been run with the fix
+     - ``tests/unit/test_reroute_held.py``. A wire planted into ``_028_`` of gcd along the new wiring of ``req_msg[21]``, whose pins lie more than 5 um from ``_028_``'s, is held and written into the session's window DEF, and the reroute goes around it (the test fails with the pins rule). With the session made blind to it, the reroute runs over it and the whole-die check refuses it as ``whole-die check: M3 metal at (0.108, 5.667)-(0.126, 5.781) um overlaps _028_ ...`` (fails without the check). Further tests cover the index against the exported metal of 60 areas, the check's rule (overlap, spacing, cuts, supply metal, the net's own and the rerouted nets' wiring, a dropped candidate's strap) and the turns, each seen to fail on a mutated copy. The check found nothing on the 8 reroutes of the full router's run of commit 2b3b44f nor on the 58 nets of its trade-off proof state, whose databases pass ``routing``. On the reduced router the tool routed 2 nets through the check in a call of 28 s, its output passed ``routing``, ``grid`` and ``frozen``, its replay gave the same shapes, and ``reapply`` kept all 4,617 records. The full router has not been run with the fix
    * - R21
      - A reroute session ends after five minutes on the wall clock, and a net whose session runs out of time fails, so its candidate is dropped and the run ends with exit code 0. The change list then depends on the machine's load, which the work caps were meant to rule out. On the full router's start ``core.in_flit[59]`` ran past the 300 s at commit 3c0c4db on a machine loaded 20 to 28 and its candidate was dropped, while at commit acbf9c0 (load 10 to 18, with the idle threads of a turn given to its sessions) the same net routed in 146 s (run record "Reroute sessions from window DEFs"). The release run's selection ran 2.5 times slower under load (368 s against 145 s), which would take 146 s to about 370 s.
      - medium
