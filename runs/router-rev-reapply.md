@@ -1,0 +1,54 @@
+# Reapply on the revised router
+
+`pdnaugment reapply tests/cases/router/rev.run.toml --changes LIST` on the frozen revised router (sha afed6497fad8ecc5,
+run record "Revised router start at full size"), with LIST the change list of the full router's run of commit
+2b3b44f (3,463 straps, 36,788 vias, 8 reroutes). Budget 33.2 mV. Each output was judged by `signoff` in fresh
+processes (`make` targets of tests/e2e/rev.mk, configuration signoff/router_rev.toml).
+
+## Attempt 1, commit 5a099d0: no round kept timing
+
+The checks kept 19,304 of the 40,259 records in 3 passes (drops by reason in known issue 2 of the README). Then every
+timing round failed one figure only, the worst output hold slack at the slow corner in both modes, 89.42 ps on the
+start:
+
+| round | candidates | output hold worst, SS | reference register of the port budgets (clk_router) |
+| --- | --- | --- | --- |
+| start | | 89.42 ps | `core.input_port[0]...prefetch.store[3][25]` |
+| 1 | 4,307 | 88.39 ps | `core.input_port[4]...channel[1].prefetch.store[2][0]` |
+| 2 | 4,291 | 88.07 ps | `core.input_port[4]...channel[0].prefetch.store[5][17]` |
+| 3 | 4,393 | 88.05 ps | `core.input_port[4].buffer.ram.read_index[22]` |
+| 4 | 4,262 | 88.15 ps | `core.input_port[2]...channel[1].prefetch.store[0][15]` |
+
+A positive worst slack may fall by 1 ps, and it fell by 1.03 to 1.37 ps. No chosen candidate lay beside the worse
+paths, so the run wrote the input with no edits after 57 minutes (and a peak of 47.8 GB resident, cause not found;
+no later run came near it). The port budgets count from the clock arrival at the register nearest the mean
+(`at_mean_arrival`), and the written constraints of each round name another register, so the metal that moved the
+mean was on clock nets anywhere on the die, not on the traced paths. Fix (commit a80bd83): a failing check at a port,
+or on a path from one, halves every clock net's coupling budget and trims the chosen metal to it, most coupled first
+(specification, step 6).
+
+## Attempt 2, commit a80bd83: 67 of 68 bars met
+
+Run time 81 minutes (peak 7.1 GB): start and checks 10, two selection calls 13, two router calls 9, two timing
+rounds 6, proofs 40 (the trade-off state's 65 router sessions). Round 1 had 18 worse endpoints, the port check among
+them; 91 candidates were trimmed for the clock budgets and 305 reverted beside traced paths. Round 2 kept timing
+with 0 worse endpoints. The output has 4,230 straps, 28,170 vias and 12 rerouted nets, all routed clean; 14,538
+records of the list were kept and 2,484 candidates added.
+
+| variant | start VDD / VSS | baseline VDD / VSS | output VDD / VSS | cells over 33.2 mV |
+| --- | --- | --- | --- | --- |
+| func-zero | 34.4 / 37.5 mV | 22.6 / 27.3 mV | 18.1 / 22.0 mV | 0 |
+| func-upper | 47.8 / 52.4 mV | 31.3 / 38.3 mV | 25.0 / 30.4 mV | 591, worst 35.6 mV |
+| aux-zero | 34.6 / 34.0 mV | 22.7 / 24.7 mV | 18.6 / 19.9 mV | 0 |
+| aux-upper | 48.1 / 48.9 mV | 31.4 / 35.8 mV | 25.5 / 28.3 mV | 0, worst 33.2 mV |
+
+Every drop is cut by 41.3 to 47.7% and lies 4.1 to 8.0 mV under the baseline's. Timing meets all 48 items by the
+strict rule (setup at SS -1.52 ps on 4 endpoints, TNS -2.39 ps, against the start's -2.27 ps and -5.30 ps). `routing`,
+`grid`, `frozen`, `drc` and `lvs` pass, and `electrical` and `clocks` fail as on the start. The replay gives the same
+119,211 shapes and wires and the same judged result in all five runs, and the landing check finds nothing over a feed
+pin on the output or the replay. Missed: 591 cells over the budget in func-upper, around `clkbuf_leaf_367_clk_router`
+beside a macro halo, whose proof finds 968 candidates on the path, 746 of them refused for slack or coupling (verdict
+timing). The bars table is written by `python3 -m pdnaugment.bars` (`make runs/router-rev-bars.md`).
+
+The selection call after the revert stopped on its cap of 500 reviewed candidates with a fixable group of 25 cells
+left. The trial of refused metal (specification, step 7) is the next fix for the timing group, in attempt 3.
