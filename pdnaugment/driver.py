@@ -430,36 +430,81 @@ def _compared_nets(reference, guard_ns):
     return nets
 
 
-def _port_clock_nets(comparison, timings, snapshot):
-    """Every clock net, where a failing check's worse endpoint is a port or starts at one, else none.
+def _moved_references(comparison, timings, reference):
+    """{clock: reference pins} of the clocks whose reference register moved under a failing port check.
 
-    Port budgets count from the clock arrival at the register nearest the mean arrival. Coupling on any clock net
-    moves the mean, and with it every port path of the clock, which no traced path shows."""
+    Port budgets count from the clock arrival at the register nearest the mean arrival (the delays' -reference_pin
+    in the timing sessions' written constraints). Coupling on a clock's tree moves the mean, and with it every port
+    path of that clock, which no traced path shows. A worse endpoint of a failing check that is a port, or whose
+    path starts at one, counts where its clock's reference pin in that mode and corner is not the reference's. The
+    pins are the reference's and the state's."""
     failing = {(mode, corner, re.sub(r"_(new_failures|wns_ns|tns_ns|failing|worst_ns)$", "", figure))
                for mode, corner, figure, _, _, bad in comparison.figures if bad}
+    moved = {}
     for one in comparison.worse:
         if (one.mode, one.corner, one.kind) not in failing:
             continue
         end = timings[one.mode, one.corner].endpoints.get((one.kind, one.pin))
-        if one.kind.startswith("output_") or (end is not None and "/" not in end.start):
-            return {net["name"] for net in snapshot.nets if net["type"] == "CLOCK"}
-    return set()
+        if one.kind.startswith("output_"):
+            port = one.pin
+        elif end is not None and "/" not in end.start:
+            port = end.start
+        else:
+            continue
+        before = reference[one.mode, one.corner].references.get(port, {})
+        for clock, pin in timings[one.mode, one.corner].references.get(port, {}).items():
+            if pin != before.get(clock):
+                moved.setdefault(clock, set()).update(each for each in (pin, before.get(clock)) if each)
+    return moved
+
+
+def _clock_tree(snapshot, pins):
+    """The clock nets of the tree that clocks the instances of pins: the net that reaches the most registers
+    among those that reach one of the instances, and every clock net that reaches one of its registers. None
+    where no clock net reaches them."""
+    instances = {_plain(pin.rsplit("/", 1)[0]) for pin in pins}
+    reached = {net["name"]: {_plain(inst) for inst, _ in net.get("sinks") or []}
+               for net in snapshot.nets if net["type"] == "CLOCK"}
+    above = [name for name, members in reached.items() if members & instances]
+    if not above:
+        return None
+    root = reached[max(above, key=lambda name: (len(reached[name]), name))]
+    return {name for name, members in reached.items() if members & root}
+
+
+def _port_clock_nets(comparison, timings, reference, snapshot, log=None):
+    """{clock: the nets of its tree} for each clock whose reference register moved under a failing port check
+    (see _moved_references). A clock whose reference register no clock net of the snapshot reaches takes every
+    clock net."""
+    found = {}
+    for clock, pins in sorted(_moved_references(comparison, timings, reference).items()):
+        tree = _clock_tree(snapshot, pins)
+        if tree is None:
+            tree = {net["name"] for net in snapshot.nets if net["type"] == "CLOCK"}
+            if log:
+                log(f"no clock net of the snapshot reaches {', '.join(sorted(pins))}, the reference of {clock}, so "
+                    f"every clock net counts as its tree")
+        found[clock] = tree
+    return found
 
 
 def _culprits(comparison, timings, reference, snapshot, selection, chosen, log, among=None):
     """(culprits, traced nets, port clock nets) of a state whose timing failed: the chosen candidates beside the
-    traced nets, by their straps, reroutes or rerouted wiring, and where a port check failed, the candidates that
-    go so that the clock nets meet their halved budgets. With among, only those candidate ids may be culprits."""
+    traced nets, by their straps, reroutes or rerouted wiring, and where a port check failed because a clock's
+    reference register moved, the candidates that go so that the nets of that clock's tree meet their halved
+    budgets. With among, only those candidate ids may be culprits."""
     nets = _traced_nets(comparison, timings, reference)
-    ported = _port_clock_nets(comparison, timings, snapshot) - nets
+    trees = _port_clock_nets(comparison, timings, reference, snapshot, log)
+    ported = set().union(*trees.values()) - nets
     culprits = [candidate.id for candidate in chosen if among is None or candidate.id in among
                 if nets & (set(candidate.neighbours) | set(candidate.rips) | set(candidate.beside))]
     if ported:
         # the clock nets' budgets are halved, and the chosen metal is trimmed to them, most coupled first
         selection.tighten(ported)
         trimmed = selection.over_budget(ported, culprits, among)
-        log(f"port checks moved with the clock arrival that their budgets count from: {len(ported)} clock nets "
-            f"get half their coupling budgets, and {len(trimmed)} candidates go to meet them")
+        log(f"port checks moved with the clock arrival that their budgets count from, at the reference register of "
+            f"{', '.join(sorted(trees))}: {len(ported)} clock nets of their trees get half their coupling budgets, "
+            f"and {len(trimmed)} candidates go to meet them")
         culprits += trimmed
     return culprits, nets, ported
 

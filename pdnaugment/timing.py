@@ -61,6 +61,7 @@ class Timing:
     derates: dict  # (cell_delay or net_delay, early or late): factor on the whole design
     unannotated: set = field(default_factory=set)  # loaded nets with no or partial parasitics
     near: dict = field(default_factory=dict)  # net: slew slack in ns, for the pins within 30 ps of their limit
+    references: dict = field(default_factory=dict)  # port: {clock: reference pin or None} of its input or output delays
 
     def figures(self, kinds):
         """(WNS, TNS, failing endpoints) in ns over one kind, a list of kinds or a side; WNS is None where nothing is timed."""
@@ -356,8 +357,13 @@ def read_timing(session, mode, corner):
     for kind, net, slack in rows.get("near", []):
         if net:
             near[net] = min(float(slack), near.get(net, float(slack)))
-    return Timing(mode, corner, endpoints, worst, paths, nets, limits, read_derates(session.result(session.results[1])),
-                  {net for net, in rows.get("unannotated", [])}, near)
+    constraints = session.result(session.results[1])
+    try:
+        references = read_references(constraints)
+    except ValueError as error:
+        raise session.fail(str(error)) from error
+    return Timing(mode, corner, endpoints, worst, paths, nets, limits, read_derates(constraints),
+                  {net for net, in rows.get("unannotated", [])}, near, references)
 
 
 def read_derates(path):
@@ -383,6 +389,36 @@ def read_derates(path):
         for side in ("early", "late"):
             factors = [cases.get((what, kind, edge, side), 1.0) for kind in ("clock", "data") for edge in ("rise", "fall")]
             found[what, side] = min(factors) if side == "late" else max(factors)
+    return found
+
+
+# an object argument of a written SDC line, braced or bare, with what precedes it
+SDC_OBJECT = re.compile(r"(-\w+\s+)?\[get_(\w+)\s+(?:\{([^}]*)\}|((?:\\.|[^\s\]\\])+))\]")
+
+
+def read_references(path):
+    """{port: {clock: reference pin or None}} of the input and output delays in write_sdc's output.
+
+    A delay with -reference_pin counts from the clock's arrival at that pin, which the block's constraints may
+    choose from the layout itself (the register nearest the mean arrival). A delay set on an internal pin names no
+    port and is passed over."""
+    found = {}
+    for line in Path(path).read_text().replace("\\\n", " ").splitlines():
+        words = line.split()
+        if not words or words[0] not in ("set_input_delay", "set_output_delay"):
+            continue
+        objects = [(flag.strip(), kind, (braced or bare).replace("\\", "").split())
+                   for flag, kind, braced, bare in SDC_OBJECT.findall(line)]
+        clocks = [names for flag, kind, names in objects if flag == "-clock" and kind == "clocks" and names]
+        pins = [names for flag, kind, names in objects if flag == "-reference_pin" and kind == "pins" and names]
+        targets = [(kind, names) for flag, kind, names in objects if flag not in ("-clock", "-reference_pin") and names]
+        if not targets or ("-clock" in words) != bool(clocks) or ("-reference_pin" in words) != bool(pins):
+            raise ValueError(f"cannot read the clock, reference pin and ports of {line.strip()[:200]} in {path}")
+        kind, names = targets[-1]
+        if kind != "ports":
+            continue
+        for port in names:
+            found.setdefault(port, {})[clocks[0][0] if clocks else None] = pins[0][0] if pins else None
     return found
 
 

@@ -18,8 +18,9 @@ RISERS = [candidate.id for candidate in C_RISERS]
 BRIDGE = C_BRIDGE.id
 TRIAL = sorted([*RISERS, BRIDGE])
 SLACK = {"slow_net": 0.002, "tight_net": 0.004, "clk": -1.0, "port_net": 0.3}
-SNAPSHOT = SimpleNamespace(nets=[{"name": "clk", "type": "CLOCK"}, {"name": "slow_net", "type": "SIGNAL"},
-                                 {"name": "tight_net", "type": "SIGNAL"}, {"name": "port_net", "type": "SIGNAL"}])
+SNAPSHOT = SimpleNamespace(nets=[{"name": "clk", "type": "CLOCK", "sinks": [["reg", ["q"]], ["launch", ["q2"]]]},
+                                 {"name": "slow_net", "type": "SIGNAL"}, {"name": "tight_net", "type": "SIGNAL"},
+                                 {"name": "port_net", "type": "SIGNAL"}])
 
 
 def case(**clock):
@@ -42,7 +43,8 @@ def case(**clock):
 
 
 # The timer: each endpoint loses rate ns for each um that the state's candidates couple to its sensitive nets, and
-# its path holds path nets. An output port's budget counts from the clock, which its path does not show.
+# its path holds path nets. An output port's budget counts from the clock arrival at a reference register, which
+# its path does not show, and which moves from reg to launch once any metal couples to the clock.
 ENDPOINTS = {
     "slow": ("setup", "r1/D", 0.004, ["slow_net"], {"slow_net"}),
     "tight": ("recovery", "r2/RN", 0.010, ["tight_net"], {"tight_net"}),
@@ -59,7 +61,10 @@ def timer(rates, states):
             start = "reg/CLK" if kind.startswith("output_") else "launch/CLK"
             endpoints[(kind, pin)] = timing.Endpoint(kind, kind.replace("_", " "), pin, round(slack - loss, 6), start)
             paths[(timing.KINDS[kind], pin)] = list(path)
-        return {("func", "slow"): timing.Timing("func", "slow", endpoints, {}, paths, {}, {}, {})}
+        coupled = any(net == "clk" for candidate in state_candidates for net in candidate.neighbours)
+        references = {"out[1]": {"clk": "launch/CLK" if coupled else "reg/CLK"}}
+        return {("func", "slow"): timing.Timing("func", "slow", endpoints, {}, paths, {}, {}, {},
+                                                references=references)}
 
     reference = timed([])
 
