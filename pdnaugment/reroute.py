@@ -164,8 +164,9 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=None, log=N
     {net: steps} is wiring to set in every session before routing. check names nets whose present wiring the
     checker covers in a session of its own once the routing is done (restored wiring after a revert). lefs are
     the LEF files that the database was read with, technology first; without them they are found by the names
-    that the database holds. At most max_calls sessions are started, and the detailed router makes at most passes
-    passes. Returns an Outcome; a session that cannot run at all raises RerouteError.
+    that the database holds. At most max_calls sessions are started, besides the second run of a timed-out
+    session, and the detailed router makes at most passes passes. Returns an Outcome; a session that cannot run at
+    all raises RerouteError.
     """
     started = time.monotonic()
     timeout_s = SESSION_LIMIT_S if timeout_s is None else timeout_s
@@ -256,8 +257,8 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=None, log=N
             raise RerouteError(str(error)) from error
         return path, dict(counts, area=list(area))
 
-    def call(name, settings, wiring):
-        budget["left"] -= 1
+    def call(name, settings, wiring, charged=True):
+        budget["left"] -= charged
         where = folder / f"{name}{next(counter)}"
         where.mkdir(parents=True, exist_ok=True)
         wiring = dict(keep, **wiring)
@@ -292,20 +293,23 @@ def route(odb_path, chosen, guarded, folder, *, threads=6, timeout_s=None, log=N
         found = call(name, settings, wiring)
         if found.get("status") == "timeout":
             log(f"reroute {name} session ran past its {timeout_s:g} s; it runs once more")
-            found = call(name, settings, wiring)
+            found = call(name, settings, wiring, charged=False)
             if found.get("status") == "timeout":
                 raise RerouteTimeout(f"the reroute {name} session ran past its {timeout_s:g} s twice")
         return found
 
     def solve(part, wiring, share=1, last=False):
         """Route nets in one session on share threads: (entries {net: entry}, via records, failures {net: reason},
-        named nets). A time-out raises _Late, or RerouteTimeout when the session was the last try (last)."""
-        if budget["left"] <= 0:
+        named nets). A time-out raises _Late, or RerouteTimeout when the session was the last try (last).
+
+        The last try of a timed-out session, with its retries, is neither charged to max_calls nor held to it, since
+        a net failed for want of a session after a time-out would make the result depend on the machine's load."""
+        if budget["left"] <= 0 and not last:
             return {}, {}, {net: "no router session left in this round" for net in part}, []
         # The nets routed in earlier turns are held whatever their place, but only their own neighbours that
         # stand near this window, since the session crops the rest away.
         result = call("route", {"route": part, "remove": list(removed), "threads": share,
-                                "near": sorted(set(near_of(part)) | set(wiring))}, wiring)
+                                "near": sorted(set(near_of(part)) | set(wiring))}, wiring, charged=not last)
         outcome.calls += 1
         if result.get("status") == "timeout":
             if last:

@@ -8,7 +8,7 @@ import pytest
 from conftest import BUILD, gcd_run, write_run
 from pdnaugment import candidates, changes, cli, driver, reroute
 from pdnaugment.snapshot import Snapshot
-from test_reroute_session import round_database, stalled_router
+from test_reroute_session import near_pair, round_database, stalled_router
 
 # A candidate that rips one short net of gcd, which the selection takes when it is the only one offered.
 CANDIDATE = "VDD:M5:12:787-7313:w24:rip"
@@ -113,3 +113,48 @@ def test_run_whose_reroute_times_out_twice_reaches_its_safety_stop(gcd, block, m
     assert not (out / "proofs.json").exists()
     log = (out / "run.log").read_text()
     assert "safety stop" in log and f"reroute of {net} failed" not in log
+
+
+def test_timed_out_session_runs_once_more_with_the_sessions_spent(block, monkeypatch):
+    # Two nets whose areas meet, routed in turns, in a call that may start three sessions: the plan and one for each
+    # net. The first net's session stalls once. Mutations caught: a second run that is held to the sessions or
+    # charged to them (the second net, or the first, then failed with "no router session left in this round").
+    folder = block["folder"] / "spent"
+    found = {candidate.id: candidate for candidate in candidates.generate(block["snapshot"])}
+    chosen = near_pair({"found": found, "snapshot": block["snapshot"]})
+    first, second = (candidate.rips[0] for candidate in chosen)
+    odb = round_database(block, folder, chosen)
+    mark = folder / "stalled_once"
+    stalled_router(folder, monkeypatch, f'time.sleep(120) if not os.path.exists({str(mark)!r}) and '
+                                        f'open({str(mark)!r}, "w").close() is None else None')
+    lines = []
+    outcome = reroute.route(odb, chosen, set(), folder / "route", threads=2, lefs=block["lef_list"],
+                            timeout_s=LIMIT_S, log=lines.append, max_calls=3)
+    monkeypatch.undo()
+
+    assert mark.exists(), "no session stalled"
+    assert route_sessions(folder / "route") == [([first], 2), ([first], 2), ([second], 2)]
+    assert outcome.failed == {} and outcome.dropped == [], outcome.failed
+    assert {first, second} <= set(outcome.wiring)
+    assert not [line for line in lines if "no router session left" in line], lines
+
+
+def test_timed_out_session_runs_once_more_with_no_session_left(block, monkeypatch):
+    # The call may start two sessions, the plan and the net's, and the net's stalls once. Mutation caught: a second
+    # run held to the sessions, which failed the net with "no router session left in this round" (design review R26).
+    folder = block["folder"] / "none_left"
+    candidate = block["candidate"]
+    net = candidate.rips[0]
+    odb = round_database(block, folder, [candidate])
+    mark = folder / "stalled_once"
+    stalled_router(folder, monkeypatch, f'time.sleep(120) if not os.path.exists({str(mark)!r}) and '
+                                        f'open({str(mark)!r}, "w").close() is None else None')
+    lines = []
+    outcome = reroute.route(odb, [candidate], set(), folder / "route", threads=2, lefs=block["lef_list"],
+                            timeout_s=LIMIT_S, log=lines.append, max_calls=2)
+    monkeypatch.undo()
+
+    assert mark.exists(), "the session did not stall"
+    assert route_sessions(folder / "route") == [([net], 2), ([net], 2)]
+    assert outcome.failed == {} and outcome.dropped == [] and net in outcome.wiring, outcome.failed
+    assert not [line for line in lines if "no router session left" in line], lines
