@@ -1026,16 +1026,11 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
         _record_decisions(run.output / "changes.jsonl", selection, [candidate.id for candidate in accepted])
     proved = []
     if not stopped:
-        try:
-            proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
-                                  causes, log)
-        except reroute.RerouteTimeout as error:
-            stopped = _safety_stop(run, log, number, "proofs", str(error))
-            accepted, final, proved = [], start, []
-            accepted_folder = _unchanged(run, snapshot, work, log)
-            for name in ("augmented.odb", "augmented.def", "changes.jsonl"):
-                shutil.copyfile(accepted_folder / name, run.output / name)
+        # A second time-out in a proof state's reroutes leaves that state incomplete, and the output stands.
+        proved = proofs.build(run, model, selection, [candidate.id for candidate in accepted], ripping, reference,
+                              causes, log)
     if stopped:
+        figures["trial"]["outcome"] = "stopped"
         # no proof of an earlier run may stand beside a stopped run's output
         shutil.rmtree(run.output / proofs.FOLDER, ignore_errors=True)
         (run.output / proofs.INDEX).unlink(missing_ok=True)
@@ -1062,7 +1057,7 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
 
 def _safety_stop(run, log, number, step, timeout=None):
     """The record of a run that reached [limits] minutes at step (start, selection or reroutes) of a round or before
-    a trial round (trial), or whose reroute session ran past its time limit twice at step (reroutes or proofs), with
+    a trial round (trial), or whose reroute session ran past its time limit twice in the reroutes of a round, with
     timeout saying which, for figures.json and hotspots.rpt."""
     seconds = round(time.monotonic() - log.started, 1)
     if timeout is None:
@@ -1071,8 +1066,8 @@ def _safety_stop(run, log, number, step, timeout=None):
         cause = (f"the run reached its safety stop of {run.limits['minutes']:g} minutes after {seconds:.0f} s, "
                  f"{where[step]} {number}")
     else:
-        where = {"reroutes": "in the reroutes of round", "proofs": "in the proofs after round"}
-        cause = f"the run reached its safety stop after {seconds:.0f} s, {where[step]} {number}, because {timeout}"
+        cause = (f"the run reached its safety stop after {seconds:.0f} s, in the reroutes of round {number}, because "
+                 f"{timeout}")
     text = f"{cause}, so its output is the input with no edits and no proof was built"
     log(f"safety stop: {text}")
     return {"reason": "minutes" if timeout is None else "time-out", "minutes": run.limits["minutes"],

@@ -84,7 +84,8 @@ class Proof:
     reroute that the run could not build or that lies beyond the bound on the proof states' ripped nets, and
     written_v is then the group's worst drop in the tool's model of the database as written. cut then gives the
     bound, the nets of it left for this state and the ids left out ({"ripped_nets_bound", "ripped_nets_left",
-    "routed_nets", "beyond_bound", "reroute_failed"}), and is None for a state whose stacks rip no net.
+    "routed_nets", "beyond_bound", "reroute_failed"}, and "time_out" where the state's router call stopped on a
+    second time-out), and is None for a state whose stacks rip no net.
     """
 
     group: int
@@ -325,6 +326,8 @@ def cut_words(proof):
                                                               if share != cut["ripped_nets_bound"] else ""))
     if cut.get("reroute_failed"):
         parts.append(f"{len(cut['reroute_failed'])} whose reroutes failed")
+    if cut.get("time_out"):
+        parts.append(f"{len(cut['time_out'])} whose router call stopped when a session ran past its time limit twice")
     return (f"{proof.left_out} candidates of the state whose stacks need a reroute"
             + (f" ({' and '.join(parts)})" if parts else ""))
 

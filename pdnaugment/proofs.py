@@ -169,7 +169,7 @@ def _write_all(run, snapshot, selection, proofs, folder, reroute, log):
         proof.database = str(Path(FOLDER) / proof.name / "augmented.odb")
         proof.left_out, proof.cut = first.left_out, first.cut
         if proof.left_out:
-            left = set(first.cut["beyond_bound"]) | set(first.cut["reroute_failed"])
+            left = {*first.cut["beyond_bound"], *first.cut["reroute_failed"], *first.cut.get("time_out", [])}
             proof.written_v = selection.worst_with([key for key in proof.state if key not in left], proof.instances)
         log(f"proof state {proof.name} of proof {proof.group}: the state of {first.name}, copied")
 
@@ -179,7 +179,8 @@ def _write(run, snapshot, selection, proof, folder, reroute, log, left):
     ripping at most left nets; returns the nets ripped.
 
     Each ripped net costs a router session, and the nets of one hot spot are routed in turns, so the reroutes are
-    bounded and the router call takes at most two sessions a net."""
+    bounded and the router call takes at most two sessions a net. A router call that stops on a second time-out
+    leaves all of its candidates out of the state, which is then incomplete, while the output stands."""
     from .driver import CORES
 
     folder.mkdir(parents=True, exist_ok=True)
@@ -190,7 +191,7 @@ def _write(run, snapshot, selection, proof, folder, reroute, log, left):
     routing, beyond = routed_part(ripping, left)
     nets = {net for candidate in routing for net in candidate.rips}
     path = folder / "changes.jsonl"
-    kept, outcome = [], None
+    kept, outcome, timed_out = [], None, []
     if routing and reroute is not None:
         _write_list(path, output, plain)
         staged = _apply(run, path, folder / "before_reroute", log)
@@ -198,23 +199,32 @@ def _write(run, snapshot, selection, proof, folder, reroute, log, left):
         # reroutes stand in every session.
         protected = {net["name"] for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"}
         standing = {record["net"]: record["wiring"] for record in output.shapes("reroute")}
-        outcome = reroute.route(staged, routing, protected, folder / "reroute", log=log, keep=standing,
-                                threads=CORES, max_calls=1 + 2 * len(nets))
-        dropped = set(outcome.dropped)
-        kept = [candidate for candidate in routing if candidate.id not in dropped]
+        try:
+            outcome = reroute.route(staged, routing, protected, folder / "reroute", log=log, keep=standing,
+                                    threads=CORES, max_calls=1 + 2 * len(nets))
+        except reroute.RerouteTimeout as error:
+            timed_out = [candidate.id for candidate in routing]
+            log(f"proof state {proof.name} of proof {proof.group}: {error}, so its {len(routing)} candidates that "
+                f"rip nets are left out")
+        else:
+            dropped = set(outcome.dropped)
+            kept = [candidate for candidate in routing if candidate.id not in dropped]
     _write_list(path, output, plain + kept, outcome)
     _apply(run, path, folder, log)
     proof.database = str(Path(FOLDER) / folder.name / "augmented.odb")
     routed = {candidate.id for candidate in kept}
-    failed = [candidate.id for candidate in routing if candidate.id not in routed]
+    failed = [candidate.id for candidate in routing if candidate.id not in routed and candidate.id not in timed_out]
     proof.left_out = len(ripping) - len(kept)
     if ripping:
         proof.cut = {"ripped_nets_bound": run.limits["proof_ripped_nets"], "ripped_nets_left": left,
                      "routed_nets": len({net for one in kept for net in one.rips}),
                      "beyond_bound": [candidate.id for candidate in beyond], "reroute_failed": failed}
+        if timed_out:
+            proof.cut["time_out"] = timed_out
     if proof.left_out:
         proof.written_v = selection.worst_with([candidate.id for candidate in plain + kept], proof.instances)
-    cut = f" ({len(beyond)} beyond the {left} ripped nets left to it, {len(failed)} whose reroutes failed)"
+    cut = (f" ({len(beyond)} beyond the {left} ripped nets left to it, {len(failed)} whose reroutes failed"
+           + (f", {len(timed_out)} whose router call timed out twice)" if timed_out else ")"))
     log(f"proof state {proof.name} of proof {proof.group}: {len(added) - proof.left_out} of its {len(added)} "
         f"candidates added to the output, {proof.left_out} left out" + (cut if proof.left_out else ""))
     return len(nets) if reroute is not None else 0

@@ -29,13 +29,16 @@ def proof_of(verdict="timing", name="trade1", cells=(0,)):
                  cell_before_v=np.full(len(cells), 0.0345), cell_proof_v=np.full(len(cells), 0.028))
 
 
-def write(monkeypatch, tmp_path, bound, fail=(), proofs_=None):
-    """proofs._write_all of the state above with its router call faked; returns (first proof, route calls, written
-    ids, log)."""
+def write(monkeypatch, tmp_path, bound, fail=(), proofs_=None, stall=False):
+    """proofs._write_all of the state above with its router call faked, which with stall stops on a second time-out;
+    returns (first proof, route calls, written ids, log)."""
     calls, written, lines = [], [], []
 
     def route(staged, chosen, protected, folder, **options):
         calls.append({"ids": [one.id for one in chosen], **options})
+        if stall:
+            raise reroute.RerouteTimeout("the reroute session over n1 ran past its 1200 s twice, the second time "
+                                         "alone on 6 threads")
         failing = {net for one in chosen if one.id in fail for net in one.rips}
         return reroute.Outcome(failed={net: "left unrouted" for net in failing},
                                dropped=[one.id for one in chosen if set(one.rips) & failing])
@@ -58,7 +61,7 @@ def write(monkeypatch, tmp_path, bound, fail=(), proofs_=None):
                                 worst_with=lambda keys, members: 0.0345 if len(members) == 1 else 0.0351)
     found = proofs_ or [proof_of()]
     proofs._write_all(run, SimpleNamespace(nets=[]), selection, found, tmp_path / "proofs",
-                      SimpleNamespace(route=route), lines.append)
+                      SimpleNamespace(route=route, RerouteTimeout=reroute.RerouteTimeout), lines.append)
     return found[0], calls, written, lines
 
 
@@ -133,6 +136,26 @@ def test_cut_state_says_so_in_its_entry_and_the_report(monkeypatch, tmp_path):
     proof.verdict = "unfixable"
     text = hotspots._proof_text(proof, " (H1, unfixable)", "cell0", 0.0332)
     assert "and 1 whose reroutes failed), so it is not a complete proof" in text
+
+
+def test_second_time_out_leaves_the_state_incomplete(monkeypatch, tmp_path):
+    # Mutation caught: a time-out that leaves the proofs (the rule before, after which the driver wrote the input
+    # with no edits and stopped, although a proof state is never the output).
+    unfixable, trade = proof_of("unfixable", "proof1", (0, 1)), proof_of()
+    proof, calls, written, lines = write(monkeypatch, tmp_path, 3, proofs_=[unfixable, trade], stall=True)
+    assert len(calls) == 1 and written[-1] == ["plain1", "plain2"]
+    assert unfixable.database == "proofs/proof1/augmented.odb" and unfixable.left_out == 4
+    assert unfixable.cut == {"ripped_nets_bound": 3, "ripped_nets_left": 3, "routed_nets": 0, "beyond_bound": ["c"],
+                             "reroute_failed": [], "time_out": ["a", "b", "d"]}
+    assert trade.cut == unfixable.cut and trade.left_out == 4 and trade.written_v == 0.0345
+    assert any("ran past its 1200 s twice" in line and "3 candidates that rip nets are left out" in line
+               for line in lines), lines
+    entry = proofs._entry(unfixable, np.array(["cell0", "cell1"]))
+    assert entry["complete"] is False and entry["cut"]["time_out"] == ["a", "b", "d"]
+    text = hotspots._proof_text(unfixable, " (H1, unfixable)", "cell0", 0.0332)
+    assert ("That database lacks 4 candidates of the state whose stacks need a reroute (1 beyond the bound of 3 "
+            "ripped nets for the written proof states together and 3 whose router call stopped when a session ran "
+            "past its time limit twice), so it is not a complete proof and cannot list a cell as unfixable.") in text
 
 
 def test_bound_key_defaults_to_ten(gcd, scratch):

@@ -66,8 +66,9 @@ def test_timed_out_session_runs_once_more_alone_then_stops_the_call(block, monke
 
 
 def test_run_whose_reroute_times_out_twice_reaches_its_safety_stop(gcd, block, monkeypatch):
-    # Mutations caught: a driver that lets the time-out end the run with a traceback (exit 1), and route() that
-    # drops the candidate on its time-out, after which the run ends with exit 0 and the candidate silently gone.
+    # Mutations caught: a driver that lets the time-out end the run with a traceback (exit 1), route() that drops
+    # the candidate on its time-out, after which the run ends with exit 0 and the candidate silently gone, and a
+    # trial outcome of none for a run that was stopped.
     folder = block["folder"] / "run"
     data = gcd_run(gcd, folder)
     data["limits"]["benefit_floor_mv"] = 0.001
@@ -106,6 +107,7 @@ def test_run_whose_reroute_times_out_twice_reaches_its_safety_stop(gcd, block, m
     assert (stopped["reason"], stopped["round"], stopped["step"]) == ("time-out", 1, "reroutes"), stopped
     assert f"the reroute session over {net} ran past its {LIMIT_S:g} s twice" in stopped["text"]
     assert figures["rounds"] == [] and figures["shapes"] == 0 and figures["output"] == figures["input"]
+    assert figures["trial"]["outcome"] == "stopped"
     records = [json.loads(line) for line in (out / "changes.jsonl").read_text().splitlines()]
     assert [record["type"] for record in records] == ["header"]
     report = (out / "hotspots.rpt").read_text().splitlines()
