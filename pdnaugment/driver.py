@@ -517,7 +517,8 @@ def _trial(run, work, snapshot, selection, accepted, wiring, prepared, reference
     accepted are the accepted state's candidates and accepted_round its (round, stop). A trial round writes and
     times the state, which is kept if its timing holds; otherwise the trial candidates beside the worse paths are
     reverted and the rest timed again, for at most [limits] trial_rounds rounds. A trial that is not kept leaves
-    the selection on the accepted state. The reverts join causes. With stands, the accepted state is an earlier
+    the selection on the accepted state, with the coupling budgets that it had there, and only its reverts stay.
+    The reverts join causes. With stands, the accepted state is an earlier
     run's kept state on which its stop stands, and no trial is made. Returns (figures entry, (candidates, folder) of
     a kept trial state or None, the safety stop's record or None)."""
     entry = _trial_entry()
@@ -542,12 +543,14 @@ def _trial(run, work, snapshot, selection, accepted, wiring, prepared, reference
     entry.update(guard=sum(kind[key] == "guard" for key in keys), coupling=sum(kind[key] == "coupling" for key in keys))
     log(f"trial: {len(keys)} candidates of {len(groups)} timing trade-offs, {entry['guard']} refused by the slack "
         f"guard and {entry['coupling']} over a coupling budget, are tried on the accepted state")
+    budgets = selection.hold_budgets()
     held = selection.try_refused(keys)
     trying = list(keys)
     budget_v = run.block_budget_mv / 1e3
     for number in range(1, run.limits["trial_rounds"] + 1):
         if expired():
             selection.withdraw(trying, held)
+            selection.restore_budgets(budgets)
             entry["outcome"] = "stopped"
             return entry, None, _safety_stop(run, log, number, "trial")
         folder = work / f"trial{number}"
@@ -584,6 +587,7 @@ def _trial(run, work, snapshot, selection, accepted, wiring, prepared, reference
             break
         log(f"{head}; {len(culprits)} beside the worse paths are reverted, and the rest is timed again")
     selection.withdraw(trying, held)
+    selection.restore_budgets(budgets)
     entry["outcome"] = "not_kept"
     return entry, None, None
 
@@ -593,11 +597,11 @@ def _trial_entry():
 
 
 def _record_decisions(path, selection, kept):
-    """Write the trial's reverts and halved budgets into the decisions of a change list whose state (kept) stands."""
+    """Write the reverts of a trial that was not kept into the decisions of a change list whose state (kept) stands.
+    The budgets that the trial halved are not written, since reapply would select with them."""
     listed = changes.read(path)
     decisions = dict(listed.header["decisions"])
-    now = selection.decisions(decisions["round"], decisions["stop"], kept)
-    decisions.update(reverted=now["reverted"], tightened=now["tightened"])
+    decisions["reverted"] = selection.decisions(decisions["round"], decisions["stop"], kept)["reverted"]
     changes.write(path, dict(listed.header, decisions=decisions), listed.via_defs, listed.records)
 
 

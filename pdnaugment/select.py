@@ -240,6 +240,17 @@ class Selection:
         self.tight |= set(nets)
         self.guarded |= set(nets)
 
+    def hold_budgets(self):
+        """The coupling budgets and the guard as they stand, for restore_budgets."""
+        return dict(self.factors), dict(self.budgets), set(self.tight), set(self.guarded), dict(self.slack)
+
+    def restore_budgets(self, held):
+        """Put back the coupling budgets and the guard that hold_budgets gave, leaving the refusals as they are."""
+        factors, budgets, tight, guarded, slack = held
+        self.factors, self.budgets, self.tight, self.guarded, self.slack = (dict(factors), dict(budgets), set(tight),
+                                                                            set(guarded), dict(slack))
+        self._count_coupling()
+
     def over_budget(self, nets, leaving=(), among=None):
         """Chosen candidates to take out, besides those leaving, so that each guarded net of nets is back under its
         budget, the most coupled to it first. With among, only those candidates may go, while the others still

@@ -238,6 +238,31 @@ def test_port_check_trims_only_trial_candidates(monkeypatch, tmp_path):
     assert any(line.startswith("port checks moved") for line in lines)
 
 
+def test_trial_not_kept_leaves_the_budgets_of_the_accepted_state(monkeypatch, tmp_path):
+    # The accepted round had halved the clock's budget once. The trial round fails its port check, halves it again
+    # and reverts the bridge, and with one trial round the accepted state stands. Mutation caught: a trial that
+    # keeps its halved budgets (0.25 on the clock in the output's decisions, which reapply selects with).
+    chooser, accepted, found = case(um=0.9)
+    chooser.tighten(["clk"])
+    before = chooser.hold_budgets()
+    head = {"type": "header", "format": changes.FORMAT, "dbu": 1000, "input_sha256": "0" * 64, "lef_sha256": {},
+            "run_sha256": None, "budget_mv": 20.0, "tool": "test",
+            "decisions": chooser.decisions(1, "exhausted", ids(accepted))}
+    via_defs, records = changes.candidate_records(accepted)
+    path = changes.write(tmp_path / "changes.jsonl", head, via_defs, records)
+    entry, kept, stop, states, causes, decisions, lines = trial(monkeypatch, tmp_path, chooser, accepted, found,
+                                                                {"port": 0.001, "slow": 0.001}, rounds=1)
+    assert entry["outcome"] == "not_kept" and entry["rounds"][0]["reverted"] == sorted([*RISERS, BRIDGE])
+    assert decisions[0]["tightened"] == {"clk": 0.5}
+    assert any(line.startswith("port checks moved") for line in lines)
+    assert chooser.hold_budgets() == before
+    assert (chooser.factors, chooser.budgets["clk"]) == ({"clk": 0.5}, 0.5)
+    driver._record_decisions(path, chooser, ids(accepted))
+    decided = changes.read(path).header["decisions"]
+    assert decided["tightened"] == {"clk": 0.5}
+    assert decided["reverted"] == sorted([*RISERS, BRIDGE])
+
+
 def test_metal_that_an_earlier_trial_kept_stays_tried():
     chooser, accepted, found = case()
     chooser.preset([BRIDGE], tried=[BRIDGE, "VDD:M5:1:0-10:w24"])
@@ -282,7 +307,8 @@ def test_reverted_trial_candidates_reach_the_output_decisions(monkeypatch, tmp_p
     driver._record_decisions(path, chooser, ids(accepted))
     listed = changes.read(path)
     assert listed.header["decisions"]["reverted"] == TRIAL
-    assert listed.header["decisions"]["tightened"] == {"slow_net": 0.5, "tight_net": 0.5}
+    # the budgets that the trial halved went back with it
+    assert listed.header["decisions"]["tightened"] == head["decisions"]["tightened"] == {}
     assert listed.header["decisions"]["worst_mv"] == head["decisions"]["worst_mv"]
     assert listed.records == records
     assert json.loads(path.read_text().splitlines()[0])["decisions"]["round"] == 1
