@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, and R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through.
+Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through, and R24 to R28 when the port-check clock trim, the trial of refused metal, the proof states' bound and the fixes of R20 and R21 were worked through.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,28 @@ Before any design work, the method was worked through on concrete inputs on whic
      - high
      - Assert each reset synchronously wherever it reaches the other domain. Take the DMA reset into the core side only through ``dma_run``, asserted and released on ``clk_core``, stop the ``clk_dma`` divider on a ``clk_core`` edge, and use ``dma_run`` instead of ``dma_rst_n`` in ``deliver``. Clear ``dma_rsp_valid`` with the core reset too, or clear ``out_valid`` synchronously. List both reset crossings in the crossing table.
      - no test yet
+   * - R24
+     - A failed port check halves the coupling budget of every clock net, whatever made the check fail. Once one worse endpoint of a failing check is a port or starts at one, every clock net is taken, even where a traced strap explains the loss or the clock arrival that the port's budget counts from did not move. In round 1 of the revised router's ``reapply`` run (run record "Reapply on the revised router"), output hold failed at the slow corner in both modes on mesh ports (``s_in_credit[1]`` from 89.4 to 88.4 ps), and the trim halved the 460 clock nets that no path traced and took 91 candidates on top of the 305 traced ones.
+     - medium
+     - Port budgets count from the clock arrival at the register nearest the mean arrival, which the timing sessions' written constraints give as each delay's ``-reference_pin``. A failing port check takes a clock's tree only where that clock's reference register in the state's constraints is not the one in the reference's, for the mode and corner of the failing check. In that run the register moved in every round, so this fix alone trims the same there.
+     - ``tests/unit/test_port_clock.py``, in which a port check whose reference register stood takes no clock net, nor does one whose register moved only in another mode (both fail when every clock of a failing port counts, as before). The reader of the written constraints is tested on write_sdc's lines with and without ``-reference_pin`` and refuses a line it cannot read. On the files of that round the reader finds the moved registers of ``clk_router`` (``core.input_port[0]...store[3][25]`` to ``core.input_port[4]...store[2][0]``) and ``clk_host`` at the slow corner. No run has been made with the fix
+   * - R25
+     - The trim also halves clock trees that cannot move the failing reference. In that round the 48 nets of ``clk_host`` were halved too, although the failing ports count from ``clk_router`` and the 42 host output hold endpoints had all gained slack, and 13 candidates went only for the budgets of ``clk_host``.
+     - low
+     - Only the tree of the clock whose reference register moved is halved. It is found from that register's instance in the snapshot's clock nets, whose ``sinks`` list the cells that each net reaches directly or through the tree below it. The tree is the net that reaches the most registers among those that reach the instance, and every clock net that reaches one of its registers.
+     - ``tests/unit/test_port_clock.py``, with two trees whose reference registers both moved while the failing port counts from one clock, and a test in which each of two moved clocks takes its own tree (both fail when a tree is every clock net, and when every clock net is taken as before). On the files and snapshot of that round the rule takes the 426 nets of the tree of ``clk_router``, 408 of them untraced, and leaves the 48 of ``clk_host`` and the 4 of ``clk_noc_regs``. The trimmed candidates were not counted again, and no run has been made with the fix
+   * - R26
+     - A timed-out session's second run is charged to the call's sessions (``max_calls``), and a second run that finds no session left fails its net with "no router session left in this round". That is R21's fault again, since whether the net fails then depends on the machine's load. In a call that may start two sessions (the plan and one net), the net's session times out, its second run is refused, the net fails and its candidate is dropped. A proof state's call is allowed two sessions a net, so one time-out there can fail the last nets of the state.
+     - medium
+     - The second run of a timed-out session, with the retries of a session error within it, is neither charged to the sessions nor held to them.
+     - ``tests/unit/test_reroute_timeout.py``. A router stalled once past a 15 s limit in a call of two sessions routes the net on its second run (fails when the second run is held to the sessions), and two nets in turns in a call of three sessions both route after the first one's time-out (fails when the second run is charged). On the unfixed code the second net got no session. Not run on a test block
+   * - R27
+     - A second time-out in a proof state's reroutes throws away the accepted output. The proofs are built after the output is chosen, and a ``RerouteTimeout`` there made the driver write the input with no edits and exit with code 3, although a proof state never enters the change list. ``trial.outcome`` in ``figures.json`` also stayed ``none`` for a run stopped in its rounds.
+     - medium
+     - A second time-out in a proof state's reroutes leaves that state's candidates that rip nets out of its database, with their ids under ``time_out`` in the proof's ``cut`` entry. The state is then incomplete, so no cell is listed unfixable from it, the output stands, and ``hotspots.rpt`` says how many were left out and why. ``trial.outcome`` is ``stopped`` whenever the run is stopped.
+     - ``tests/unit/test_proof_bound.py``, in which a router call that stops on a second time-out leaves three candidates out of an unfixable state and its copied trade-off part, the entry is not complete, and the report says that the state cannot list a cell as unfixable (fails on the unfixed code, where the time-out leaves the proofs, and without the report's words). The gcd run of ``tests/unit/test_reroute_timeout.py`` that stops on a time-out in its first round gives ``trial.outcome`` ``stopped`` (fails without the fix). No run has reached a time-out in a proof state
+   * - R28
+     - A trial that is not kept still writes its halved budgets into the decisions (``tightened``) of the output's change list. After a trial round that fails a port check, every clock net reads 0.25 while the output was accepted at 0.5, so a later ``reapply`` selects with the tighter budgets, and the proofs' verdicts shift.
+     - low
+     - The selection's budgets, their factors and the guard are saved before the trial and restored when the trial is not kept. Only the trial's reverts are added to the decisions, under ``reverted``.
+     - ``tests/unit/test_trial.py``, in which a trial round fails a port check on a clock already halved once, reverts its candidates and is not kept, and the selection and the output's decisions keep the factor 0.5 (fails when the budgets are not restored, and when the decisions take the trial's budgets). Not run on a test block

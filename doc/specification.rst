@@ -226,7 +226,7 @@ The header's ``decisions`` record what the run decided up to the state that the 
    * - ``reroute``
      - the candidates dropped because a net that they ripped failed to route or the checker marked them
    * - ``tightened``
-     - ``{net: factor}`` for each net whose coupling budget re-timing halved, with the product of its halvings
+     - ``{net: factor}`` for each net whose coupling budget re-timing halved up to that state, with the product of its halvings. A trial that was not kept adds none.
    * - ``tried``
      - the candidates of the state that a trial kept over the slack guard or a coupling budget (step 7), and that ``reapply`` therefore does not hold to the budgets. Lists written before the trial lack it.
    * - ``scenarios``
@@ -253,7 +253,7 @@ The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``
    * - key
      - content
    * - ``outcome``
-     - ``kept`` (a trial state's timing held and it is the output), ``not_kept`` (the accepted state stands), ``none`` (no state was accepted, or the timing trade-offs offered nothing to try), ``off`` (``[timing] trial`` is false), ``stands`` (``reapply`` accepted the earlier run's kept state, whose stop stands) or ``stopped`` (the safety stop came first)
+     - ``kept`` (a trial state's timing held and it is the output), ``not_kept`` (the accepted state stands), ``none`` (no state was accepted, or the timing trade-offs offered nothing to try), ``off`` (``[timing] trial`` is false), ``stands`` (``reapply`` accepted the earlier run's kept state, whose stop stands) or ``stopped`` (the run reached its safety stop, in a round or before a trial round)
    * - ``groups``
      - the numbers of the proofs with verdict timing, in the accepted state
    * - ``offered``, ``guard``, ``coupling``
@@ -277,7 +277,7 @@ The run folder holds ``augmented.odb``, ``augmented.def``, ``changes.jsonl``, ``
    * - ``seconds``
      - the run's time when it stopped
    * - ``round``, ``step``
-     - the round, and where in it the stop was found: ``start`` (before its selection), ``selection`` (between two batches, before the widening or before the proofs), ``reroutes`` (after its router call, or in it for a time-out), ``trial`` (before that trial round, which ``round`` then numbers) or ``proofs`` (a time-out in the reroutes of a proof state)
+     - the round, and where in it the stop was found: ``start`` (before its selection), ``selection`` (between two batches, before the widening or before the proofs), ``reroutes`` (after its router call, or in it for a time-out) or ``trial`` (before that trial round, which ``round`` then numbers)
    * - ``text``
      - the same in a sentence, which also heads ``hotspots.rpt`` after ``Stopped:``
 
@@ -304,11 +304,11 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
    No session sees the whole die, and a session keeps only the supply shapes that reach its area, so once the sessions are done each new wiring is checked against the wiring, pins and cuts of every other net on the whole die, supply nets included, with the new wiring of the nets rerouted with it in place of their old. The rule is the one that ``reapply`` holds kept reroutes to: no metal from M2 up that overlaps another net's or comes closer to it than the layer's minimum spacing, and no cut closer than the cut layer's spacing to another net's cut. The die's wiring comes from a snapshot of the round's database, which is exported while the sessions run, and the straps and vias of the candidates dropped during the call are taken out of it. Obstructions are left out, because a macro's pins lie inside its own obstructions and the router lands on them there. On the 66 reroutes of the full router's run of commit 2b3b44f and its trade-off state, whose databases pass ``routing``, the check finds nothing, while with the obstructions it found 15 of them on the memories' M4 pins.
 
-   A net with a marker of its own, left unrouted, or refused by the whole-die check, fails, and so does a net whose session crashes. The run log gives each failed net one line with its reason: left unrouted with its window, the checker's first marker on it with its rule, layer, place and other nets, the whole-die check's first finding with the other net, a crash with OpenROAD's last line, or the router's error. A session that receives a fatal signal is stopped at once, since OpenROAD's handler can hang while it prints the stack. The candidates that rip a failed net are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose areas meet its area are routed again. The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A time-out is not a routing result. A session's work is bounded by its window and those three passes, and its wall clock only guards against a hang, at 20 minutes. On the full router the longest session that finished took 193 s, and one on two threads was stopped at 300 s in the second of its three passes, so at that pace it would have taken about 9 minutes (the trade-off state of the run of commit 2b3b44f). A session that runs past it runs once more, alone on every thread once the sessions beside it are done, and a second time-out takes the run to its safety stop (Stop rule). The plan and check sessions, and the sessions of a proof state's reroutes, follow the same rule. When sessions ended after five minutes and failed their nets, the change list depended on the machine's load (design review, R21). A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
+   A net with a marker of its own, left unrouted, or refused by the whole-die check, fails, and so does a net whose session crashes. The run log gives each failed net one line with its reason: left unrouted with its window, the checker's first marker on it with its rule, layer, place and other nets, the whole-die check's first finding with the other net, a crash with OpenROAD's last line, or the router's error. A session that receives a fatal signal is stopped at once, since OpenROAD's handler can hang while it prints the stack. The candidates that rip a failed net are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose areas meet its area are routed again. The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A time-out is not a routing result. A session's work is bounded by its window and those three passes, and its wall clock only guards against a hang, at 20 minutes. On the full router the longest session that finished took 193 s, and one on two threads was stopped at 300 s in the second of its three passes, so at that pace it would have taken about 9 minutes (the trade-off state of the run of commit 2b3b44f). A session that runs past it runs once more, alone on every thread once the sessions beside it are done, and a second time-out takes the run to its safety stop (Stop rule). The second run, and the retries of a session error within it, are not counted against the call's sessions, so they never fail a net for want of a session. The plan and check sessions follow the same rule. In a proof state's reroutes a second time-out leaves that state incomplete instead (see Unfixable cells). When sessions ended after five minutes and failed their nets, the change list depended on the machine's load (design review, R21). A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
 
-6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced. In such a check, a path is worse when its endpoint now fails and did not before or lost slack, or when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. A failing check at a port, or on a path from one, is also traced to every clock net, since port budgets count from the clock arrival at the register nearest the mean arrival: coupling on any clock net moves the mean, and with it every port path of the clock. Each clock net's budget is then halved, and the chosen candidates that exceed the halved budgets are reverted, the most coupled first. On the revised router this moved the worst output hold slack by 1.0 to 1.4 ps in every round of the first ``reapply`` run, with no chosen candidate beside any traced path (run record "Reapply on the revised router"). Once the rounds run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
+6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced. In such a check, a path is worse when its endpoint now fails and did not before or lost slack, or when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets of the pins near that limit. A failing check at a port, or on a path from one, can also move with the clock. The block's port budgets count from the clock arrival at the register nearest the mean arrival, which the timing sessions' written constraints give as the ``-reference_pin`` of each input and output delay. Coupling anywhere on a clock's tree moves the mean, so the register can change, and with it every port path of that clock, which no traced path shows. Where the reference register of a worse port's clock in the state's constraints is not the one in the input's, for the mode and corner of the failing check, the nets of that clock's tree are traced too. The tree is found from the register's instance. It is the clock net that reaches the most registers among those that reach the instance (the ``sinks`` of the snapshot), and every clock net that reaches one of its registers. Each of these nets' budgets is then halved, and the chosen candidates that exceed the halved budgets are reverted, the most coupled first. A port check whose reference register stood, and the trees of other clocks, are left alone. On the revised router the worst output hold slack moved by 1.0 to 1.4 ps in every round of the first ``reapply`` run, with no chosen candidate beside any traced path (run record "Reapply on the revised router"). In its first round, where output hold failed at the slow corner on mesh ports, the reference register of ``clk_router`` had moved there, and so had that of ``clk_host``. The run halved all 460 clock nets that no path traced. This rule halves the 408 of them in the tree of ``clk_router`` and leaves the 48 nets of ``clk_host`` alone, since no failing port counts from that clock, and its 42 host output hold endpoints had all gained slack (design review, R24 and R25). Once the rounds run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
 
-7. **Trial.** The slack guard and the coupling budgets weigh coupling in a model, and on the full router they refused far more than the judge needed. Its trade-off state, which added every refused candidate on the worst corner's current path, left no cell over the budget and lost 0.13 ps at one endpoint (run record "The full router with work-counted caps and window reroute sessions"). So once a state is accepted, its proofs are built (see Unfixable cells), and the candidates that the slack guard or a coupling budget refused in the proof states of the timing trade-offs are added to it, worst group first. Candidates reverted after re-timing are left out, because re-timing has already shown them worse, and so are candidates whose stacks rip a net and any that conflict with chosen metal or with a trial candidate taken before them. The trial state is written and timed as in step 6, and it is kept when the timing bar holds. Otherwise the trial candidates beside the worse paths are traced as in step 6, with the clock nets of a failing port check and their halved budgets, and reverted, and the rest is timed again. The candidates of the accepted state are never reverted by the trial. After ``[limits] trial_rounds`` re-timings, or when no trial candidate lies beside a worse path, the accepted state stands as it was, so the trial cannot make the output worse. Reverted trial candidates join the decisions' ``reverted`` list of the output's change list like any other revert, so ``reapply`` refuses them, and the nets traced keep their halved budgets. ``[timing] trial = false`` turns the trial off, and ``reapply`` makes no trial on a kept state whose stop stands (see Reapplying a change list).
+7. **Trial.** The slack guard and the coupling budgets weigh coupling in a model, and on the full router they refused far more than the judge needed. Its trade-off state, which added every refused candidate on the worst corner's current path, left no cell over the budget and lost 0.13 ps at one endpoint (run record "The full router with work-counted caps and window reroute sessions"). So once a state is accepted, its proofs are built (see Unfixable cells), and the candidates that the slack guard or a coupling budget refused in the proof states of the timing trade-offs are added to it, worst group first. Candidates reverted after re-timing are left out, because re-timing has already shown them worse, and so are candidates whose stacks rip a net and any that conflict with chosen metal or with a trial candidate taken before them. The trial state is written and timed as in step 6, and it is kept when the timing bar holds. Otherwise the trial candidates beside the worse paths are traced as in step 6, with the tree of a clock whose reference register moved under a failing port check and its halved budgets, and reverted, and the rest is timed again. The candidates of the accepted state are never reverted by the trial. After ``[limits] trial_rounds`` re-timings, or when no trial candidate lies beside a worse path, the accepted state stands as it was, so the trial cannot make the output worse. Reverted trial candidates join the decisions' ``reverted`` list of the output's change list like any other revert, so ``reapply`` refuses them. When the trial is not kept, the budgets that it halved go back to those of the accepted state, and the decisions' ``tightened`` are that state's, because ``reapply`` selects with them. ``[timing] trial = false`` turns the trial off, and ``reapply`` makes no trial on a kept state whose stop stands (see Reapplying a change list).
 
 8. **Write.** The last accepted state, or the kept trial state, is saved with its change list. Its proofs are built again and the hot-spot report is written.
 
@@ -324,7 +324,7 @@ Stop rule
 
 Selection ends when the best available batch improves neither any scenario's worst drop on either net, nor the total excess over the internal target of the cells still in the objective, by more than the benefit floor, or when a call reaches its cap on batches or on reviewed candidates. A run ends at its cap on rounds. The run always ends on the last accepted state, which is the last one whose timing is no worse than the input's. Every limit that shapes the result counts work, so the same inputs give the same change list however loaded the machine is.
 
-``[limits] minutes`` is only a safety stop, for a run that has gone wrong or a machine far slower than planned. It counts from the start of the run and is checked before each round's selection, between the selection's batches, before its widening and its proofs, after each round's router call and before each trial round. Extraction, timing and the proofs of the final state are not interrupted. A run that reaches it takes no further step. It writes the input with no edits as its output, builds no proof (and removes those of an earlier run from the folder), records the stop under ``stopped`` in ``figures.json``, heads ``hotspots.rpt`` with a line that begins ``Stopped:``, and exits with code 3. Its output is therefore never a quietly smaller result. The stop is set well above a normal run's time, so that reaching it means the run must be looked at, not tuned. A reroute session that runs past its time limit twice (step 5) stops the run the same way, with the reason ``time-out``, wherever it happens, the reroutes of the final proof states included.
+``[limits] minutes`` is only a safety stop, for a run that has gone wrong or a machine far slower than planned. It counts from the start of the run and is checked before each round's selection, between the selection's batches, before its widening and its proofs, after each round's router call and before each trial round. Extraction, timing and the proofs of the final state are not interrupted. A run that reaches it takes no further step. It writes the input with no edits as its output, builds no proof (and removes those of an earlier run from the folder), records the stop under ``stopped`` in ``figures.json``, heads ``hotspots.rpt`` with a line that begins ``Stopped:``, and exits with code 3. Its output is therefore never a quietly smaller result. The stop is set well above a normal run's time, so that reaching it means the run must be looked at, not tuned. A reroute session of a round that runs past its time limit twice (step 5) stops the run the same way, with the reason ``time-out``. In the reroutes of a proof state it does not, because a proof state is never the output (see Unfixable cells).
 
 Unfixable cells
 ~~~~~~~~~~~~~~~
@@ -351,7 +351,7 @@ Each cell of a group then has one of three outcomes in the tool's model.
 
 For a timing trade-off, ``hotspots.rpt`` gives the worst cell's drop with and without the refused metal, the guarded nets that the metal would touch with their slack, the coupled length that it would add and their budgets, and for metal that a revert took out, the re-timing figures that caused the revert. A group whose path holds no legal candidate at all is stated as such, with its drop.
 
-The proof states of the groups with unfixable cells are written worst first, one more than the count of unfixable cells under Targets allows (five on the router). Each is the output's change list followed by the proof's candidates, applied to the input, in ``proofs/NAME/changes.jsonl`` and ``augmented.odb`` of the run folder. The reroutes of the written states rip at most ``[limits] proof_ripped_nets`` nets together, taken state by state in the order written and in each state's own order, and each state's router call takes at most two sessions a net. A state's other candidates that rip a net are left out of its database. The nets of one hot spot lie close together, so their windows meet and their sessions go in turns. The full router's trade-off state of commit 2b3b44f ripped 173 nets for 47 candidates. Its call routed 56 of them in 25 turns, one after another, until a session timed out after 300 s. The nets whose windows meet that one's were then routed again, and the call ran out of sessions with 43 nets not routed, after 45 minutes. All 47 candidates were left out, and in the model the state reached 28.15 mV without them and 28.10 mV with them. The default of 10 nets keeps the proof states' router calls together to the size of one round's call, about 4 minutes at full size. The parts of one group with different verdicts share its state, which is written once and copied for the others. ``proofs.json`` lists every proof: its cells with their drops in the output and in the proof state, its scenario, the group's worst drop without and with the proof metal and with its allowed part alone, its candidates by kind (free, needing a reroute, refused by the slack guard, over a coupling budget, reverted), and the database where one was written. A written state whose candidates rip nets gives ``cut``, with the bound (``ripped_nets_bound``), the part of it left for that state (``ripped_nets_left``), the nets routed, and the ids of the candidates left out beyond the bound (``beyond_bound``) and because their reroutes failed (``reroute_failed``). Its ``left_out`` counts both, and ``hotspots.rpt`` says how many were left out and why. A proof state is never the tool's output.
+The proof states of the groups with unfixable cells are written worst first, one more than the count of unfixable cells under Targets allows (five on the router). Each is the output's change list followed by the proof's candidates, applied to the input, in ``proofs/NAME/changes.jsonl`` and ``augmented.odb`` of the run folder. The reroutes of the written states rip at most ``[limits] proof_ripped_nets`` nets together, taken state by state in the order written and in each state's own order, and each state's router call takes at most two sessions a net, besides the second runs of timed-out sessions. A state's other candidates that rip a net are left out of its database. The nets of one hot spot lie close together, so their windows meet and their sessions go in turns. The full router's trade-off state of commit 2b3b44f ripped 173 nets for 47 candidates. Its call routed 56 of them in 25 turns, one after another, until a session timed out after 300 s. The nets whose windows meet that one's were then routed again, and the call ran out of sessions with 43 nets not routed, after 45 minutes. All 47 candidates were left out, and in the model the state reached 28.15 mV without them and 28.10 mV with them. The default of 10 nets keeps the proof states' router calls together to the size of one round's call, about 4 minutes at full size. The parts of one group with different verdicts share its state, which is written once and copied for the others. ``proofs.json`` lists every proof: its cells with their drops in the output and in the proof state, its scenario, the group's worst drop without and with the proof metal and with its allowed part alone, its candidates by kind (free, needing a reroute, refused by the slack guard, over a coupling budget, reverted), and the database where one was written. A written state whose candidates rip nets gives ``cut``, with the bound (``ripped_nets_bound``), the part of it left for that state (``ripped_nets_left``), the nets routed, and the ids of the candidates left out beyond the bound (``beyond_bound``) and because their reroutes failed (``reroute_failed``). A state's router call that stops on a second time-out (step 5) leaves all of its candidates out, under ``time_out``. The state is then incomplete, so none of its cells can be listed unfixable, and the output stands. Its ``left_out`` counts them all, and ``hotspots.rpt`` says how many were left out and why. A proof state is never the tool's output.
 
 The worst group whose cells are a timing trade-off in the output gets its proof state written the same way, as ``proofs/trade1``, so that the judge can show what the refused metal would cost. It is judged by ``ir`` in all four variants like the other states, and also by ``timing`` in both modes, ``frozen`` and ``routing``, and its timing is counted against the start's by the rule under Targets. The trial (step 7) has already timed the refused metal that needs no reroute, so a trade-off left in the output is one whose trial was not kept, or whose metal rips nets.
 

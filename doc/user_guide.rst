@@ -383,7 +383,7 @@ Each failed net gets one line, and its reason is one of these:
    * - ``restored wiring: ...``
      - a net put back on its input wiring after a revert fails the checker (``reroute check of NET failed``)
 
-A time-out fails no net. A session that runs past 20 minutes is stopped and run once more, alone, and the log says ``reroute session over NET ran past its 1200 s; it runs once more, alone on N threads``. A second time-out stops the run at its safety stop (see Run time and cores).
+A time-out fails no net. A session that runs past 20 minutes is stopped and run once more, alone, and the log says ``reroute session over NET ran past its 1200 s; it runs once more, alone on N threads``. A second time-out stops the run at its safety stop (see Run time and cores). The second run does not count against the call's sessions. In the reroutes of a proof state, a second time-out leaves the state's candidates that rip nets out of its database instead, so the state cannot list a cell as unfixable, and ``hotspots.rpt`` says so.
 
 Replay
 ------
@@ -476,7 +476,7 @@ On four cores of a loaded machine, the reduced router took 5 minutes in the run 
 
    Stopped: the run reached its safety stop of MINUTES minutes after SECONDS s, STEP N, so its output is the input with no edits and no proof was built.
 
-A reroute session that runs past its 20 minutes twice stops the run in the same way, whenever it happens, the proofs included, with the reason ``time-out`` and a line such as::
+A reroute session of a round that runs past its 20 minutes twice stops the run in the same way, with the reason ``time-out`` and a line such as::
 
    Stopped: the run reached its safety stop after SECONDS s, in the reroutes of round N, because the reroute session over NET ran past its 1200 s twice, the second time alone on N threads, so its output is the input with no edits and no proof was built.
 
