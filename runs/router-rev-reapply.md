@@ -52,3 +52,28 @@ timing). The bars table is written by `python3 -m pdnaugment.bars` (`make runs/r
 
 The selection call after the revert stopped on its cap of 500 reviewed candidates with a fixable group of 25 cells
 left. The trial of refused metal (specification, step 7) is the next fix for the timing group, in attempt 3.
+
+## `run` from scratch on the same start, commit eccea15: 68 of 68 bars met
+
+`pdnaugment run tests/cases/router/rev_scratch.run.toml` on the same revised start, with the trial of refused metal
+and the bounded proof states, on a machine loaded 17 to 32 by three tool runs, judging and a stock flow. Run time 29
+minutes (peak 5.5 GB): start 8.5, one selection call 6, one router call of 690 s for 10 nets in 11 sessions, all
+routed clean, one timing round 3. Round 1 kept timing (14 endpoints lost slack, no figure failed), so no revert, no
+trial and no proof state was needed. The output has 3,628 straps, 36,618 vias and 10 rerouted nets.
+
+| variant | output VDD / VSS | cut against the start | cells over 33.2 mV |
+| --- | --- | --- | --- |
+| func-zero | 16.9 / 20.4 mV | 50.9 / 45.6% | 0, worst 23.6 mV |
+| func-upper | 23.2 / 28.3 mV | 51.5 / 46.0% | 0, worst 33.1 mV |
+| aux-zero | 17.4 / 18.4 mV | 49.7 / 45.9% | 0, worst 21.7 mV |
+| aux-upper | 23.7 / 26.3 mV | 50.7 / 46.2% | 0, worst 30.7 mV |
+
+Timing meets all 48 items by the strict rule (setup at SS -1.36 ps on 3 endpoints, TNS -1.84 ps; output hold at SS
+88.77 ps against 89.42 ps). `routing`, `grid`, `frozen`, `drc` and `lvs` pass, `electrical` and `clocks` fail as on
+the start, and the landing check finds nothing over a feed pin. Table: runs/router-rev-scratch-bars.md. Attempt 2's table is runs/router-rev-bars.md.
+
+So on this drop `reapply` saves nothing: from scratch the tool is faster (29 against 81 minutes) and meets the bar
+that `reapply` misses. The 2,059 candidates that `reapply` keeps from the old list stand as chosen, so the selection
+builds around metal placed for the old netlist, and with them round 1 moves the port budgets' reference register and
+must revert 396 candidates, after which one selection call, capped at 500 reviewed candidates, does not win back the
+func-upper corner.
