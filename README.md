@@ -38,37 +38,43 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 The tool still reports version 1.0 (`bin/pdnaugment --version`), and release 2.0 has not been made. Since 1.0 the
 selection's caps count work and the wall clock is only a safety stop (exit 3), each reroute session reads a DEF cut
-to its window, the timing bar counts every newly failing endpoint and compares WNS and TNS as printed, added metal on
-M4 and M6 keeps off the deck's tip-to-tip pairs, the worst timing trade-off's proof state is written for the judge,
-the refused metal of the timing trade-offs is tried by re-timing, the written proof states' reroutes are bounded by
-work, and `reapply` is built (known issue 2). Of the second release's blocks, the revised router is frozen with its judged
-start and baseline (run record "Revised router start at full size"), and the scratchpad is not (known issue 20).
+to its window and holds the nets whose wiring meets its area, every reroute is checked against the whole die before
+the splice, a timed-out session runs once more and then stops the run, the timing bar counts every newly failing
+endpoint and compares WNS and TNS as printed, a failing port check halves the coupling budgets of the clock tree whose
+reference register moved, the refused metal of the timing trade-offs is tried by re-timing, the written proof states'
+reroutes are bounded by work, and `reapply` is built. Of the second release's blocks, the revised router is frozen
+with its judged start and baseline (run record "Revised router start at full size"), and the scratchpad is not
+(known issue 20).
 
-The full router's figures come from the tool at commit 2b3b44f on the start rebuilt on this machine, bit for bit the
-frozen one, each output judged by signoff in a fresh process (run record "The full router with work-counted caps and
-window reroute sessions"; the table is runs/router-part1-bars.md). The reduced router's figures come from the run
-record "Tool on the reduced router" (commit f96a636). The block budget is 35 mV less the level-above share worked
-from each block's own feed (design review R18), 33.2 mV on the full router and 33.9 mV on the reduced one.
+The full router's figures come from the tool at commit eccea15 on the start rebuilt on this machine, bit for bit the
+frozen one, the output and its replay judged by signoff in fresh processes (run record "The full router with the trial
+of refused metal"; the table is runs/router-bars.md). The revised router's come from `reapply` at commit a80bd83 and
+`run` from scratch at commit eccea15 (run record "Reapply on the revised router"; runs/router-rev-bars.md and
+runs/router-rev-scratch-bars.md). The reduced router's come from the run record "Tool on the reduced router" (commit
+f96a636). Commit 98831d6 changed the port-check trim, the time-out's rerun, a proof state's time-out and a trial that
+is not kept (design review R24 to R28) and has not run at full size (known issue 25). The block budget is 35 mV less
+the level-above share worked from each block's own feed (design review R18), 33.2 mV on both full routers and 33.9 mV
+on the reduced one.
 
-| bar | full router (about 49,000 cells), commit 2b3b44f | reduced router (about 6,400 cells) |
-| --- | --- | --- |
-| worst drop per net at least 25% below the start, four variants | met, 42.5% to 44.8% | met, 40.8% to 54.8% |
-| worst drop below the owner's baseline, four variants | met, by 2.4 to 9.6 mV | met, by 3.0 to 6.4 mV |
-| no standard cell over the block budget | met in three variants; missed in func-upper, 301 cells, worst 34.7 mV (start 37,926, baseline 21,595), known issue 15 | met, but the start had none either (known issue 4) |
-| timing no worse than the start (no newly failing endpoint, WNS and TNS as printed, no more failing endpoints), every check, mode and corner | met, all 48 items (setup at the slow corner -12.22 ps against the start's -12.66 ps) | met under the earlier 1 ps rule, not recounted |
-| placement and netlist unchanged (`frozen`) | met | met |
-| no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules; the whole die was not checked again (known issue 16); missed for the stock-rule marker count (known issue 3) | met for judged rules, missed for the stock-rule marker count (known issue 3) |
-| replay gives the same result | shapes met: 126,577 shapes and wires and the 8 rerouted nets as recorded; the replay was not judged by signoff | met in CI, shape by shape |
-| run time under the hour | missed, 68 minutes (known issue 21) | met |
+| bar | full router (about 49,000 cells), commit eccea15 | revised router, `reapply` at a80bd83 / `run` at eccea15 | reduced router (about 6,400 cells) |
+| --- | --- | --- | --- |
+| worst drop per net at least 25% below the start, four variants | met, 42.8% to 48.7% | met, 41.3% to 47.7% / met, 45.6% to 51.5% | met, 40.8% to 54.8% |
+| worst drop below the owner's baseline, four variants | met, by 2.5 to 12.4 mV | met, by 4.1 to 7.9 mV / met, by 5.3 to 10.0 mV | met, by 3.0 to 6.4 mV |
+| no standard cell over the block budget | met in every variant, worst 32.0 mV in func-upper (start 37,926 cells, baseline 21,595) | missed in func-upper, 591 cells, worst 35.6 mV (known issue 24) / met, worst 33.1 mV | met, but the start had none either (known issue 4) |
+| timing no worse than the start (no newly failing endpoint, WNS and TNS as printed, no more failing endpoints), every check, mode and corner | met, all 48 items (setup at SS -12.15 ps against -12.66 ps) | met / met, all 48 items | met under the earlier 1 ps rule, not recounted |
+| placement and netlist unchanged (`frozen`) | met | met / met | met |
+| no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules; the whole die was not checked again (known issue 16); missed for the stock-rule marker count (known issue 3) | met for judged rules / met for judged rules | met for judged rules, missed for the stock-rule marker count (known issue 3) |
+| replay gives the same result | met: 128,358 shapes and wires, 8 rerouted nets, replay judged alike | met: 119,211 shapes and wires, judged the same in all five runs / not replayed | met in CI, shape by shape |
+| run time under the hour | met, 36 minutes on a loaded machine | missed, 81 minutes (known issue 21) / met, 29 minutes | met |
 
-The tool added 3,463 straps and 36,788 vias and kept 8 rerouted nets, the first reroutes kept at full size. A clean
-clone of commit 0f880fc passed `.ci/run` with an empty HOME in 27.5 minutes on a machine loaded by full-size runs (known issue 5); later commits change only records, documents and a `make full` rule. `runs/pictures/router_full_hotspots.png`
-shows the feed sites and the cells over the budget in func-upper at the start and on the output of commit 2b3b44f.
+The full router's output has 3,844 straps, 38,188 vias and 8 rerouted nets; the trial kept 381 of the 672 refused
+candidates that it tried. `runs/pictures/router_full_hotspots.png` shows the feed sites and the cells over the budget
+in func-upper at the start and on this output. A clean clone of commit 98831d6 passed `.ci/run` with an empty HOME in 28.5 minutes on a machine loaded by full-size runs (known issue 5).
 
 ## Known issues
 
 1. Reroutes are kept at full size, but few are asked for. Each router session now reads a DEF cut to its window (run record "Reroute sessions from window DEFs"). In the full router's run of commit 2b3b44f the selection chose 4 candidates that rip signal nets, and one router call of 262 s routed their 8 nets clean in 9 sessions. Re-timing kept them, the judged output passes `routing`, `grid`, `frozen`, `drc` and `lvs`, and the replay reproduces them wire by wire. The run of commit 37ffb76, with whole-die sessions, routed none of 5 nets in its first call and was stopped after 41 minutes. Writing the trade-off proof state ripped 173 nets for 47 candidates, whose sessions went in turns for 45 minutes until the call ran out of sessions, so that state lacks all 47 of them (run record "The full router with work-counted caps and window reroute sessions", section "Why the trade-off state took 47 minutes"). The written proof states now rip at most `[limits] proof_ripped_nets` nets together, 10 by default, which has run on the reduced router only. The planted detour of `tests/unit/test_reroute_loop.py` passes (R8). Two faults of the design review are fixed but not yet run at full size: a session now holds the nets whose wiring meets its area, and each reroute is checked against the whole die's wiring before the splice (R20), and a session that times out runs once more alone and then stops the run with exit code 3 instead of failing its net (R21). Both are covered by unit tests on gcd only.
-2. `reapply` has run on the gcd test block in the unit tests (`tests/unit/test_reapply.py`, and `tests/unit/test_reapply_spec.py`, written from the specification), and on the reduced router in CI, where it keeps all 4,617 records of the tool's own list. On the revised full router it has not finished. Its checks there kept 19,304 of the 40,259 records of the full router's list of commit 2b3b44f in 3 passes and dropped the others: 7,972 as `candidate_dropped`, 5,135 `stack_broken`, 4,879 `landing_blocked`, 1,814 `protected`, 624 `track_taken`, 465 `coupling`, 58 `too_few_ties` and all 8 reroutes as `net_changed`, so 2,059 of the 3,463 candidates stood. The rerouted standard cells moved their pins and signal wires, which the dropped vias met. The run was killed by the out-of-memory killer in its selection after 24 minutes, beside a CI rehearsal and four judged runs, and was started again; neither its output nor `run` from scratch on the same start has been judged, so the comparison of the two is not made. The list of commit 2b3b44f was written before the header recorded its run's decisions, so reapply treats it as recording none. Onto its own start a gcd list whose run reverted 91 of 111 candidates gives the first output's shapes. A revised start whose kept state is no worse than the recorded figures gets no new metal in its first round. Rerouted wiring was first held to the supply metal's guard from clock wires, which dropped both reroutes of the reduced router's own list. It is now held to the router's spacing only, as its session left it.
+2. `reapply` has run on the gcd test block in the unit tests (`tests/unit/test_reapply.py`, and `tests/unit/test_reapply_spec.py`, written from the specification), on the reduced router in CI, where it keeps every record of the tool's own list, and on the revised full router (run record "Reapply on the revised router"). There its checks kept 19,304 of the 40,259 records of the full router's list of commit 2b3b44f in 3 passes and dropped the others: 7,972 as `candidate_dropped`, 5,135 `stack_broken`, 4,879 `landing_blocked`, 1,814 `protected`, 624 `track_taken`, 465 `coupling`, 58 `too_few_ties` and all 8 reroutes as `net_changed`, so 2,059 of the 3,463 candidates stood. The rerouted standard cells moved their pins and signal wires, which the dropped vias met. Its first run kept no timing round, because the port budgets' reference register moved with the clock arrival (fixed at commit a80bd83); its second is judged and misses one bar (known issue 24). A run at commit eccea15 with the trial (build/router_rev/reapply) tried 694 refused candidates, kept none after two trial rounds, and took 90 minutes; its output is the same state in the model (588 cells over the budget in func-upper) and was not judged. The list of commit 2b3b44f was written before the header recorded its run's decisions, so reapply treats it as recording none. Reapply's wiring check counts obstructions, so it would likely refuse a kept reroute that lands on a memory's M4 pin as `wiring_blocked` (found by reading, not run).
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over its 33.9 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
 5. CI runs past its 20-minute aim on a loaded machine. On an idle machine a clean clone of commit 0430550 passed `.ci/run` with an empty HOME in 13.5 minutes on all 15 cores (65.6 processor minutes), under the aim. The unit tests and planted faults now run beside the reduced router's flow. A clean clone of commit d505108 passed `.ci/run` with an empty HOME in 26 minutes on all 15 cores, while a whole-die DRC run held 3 of them, and one of commit 706f6bd in 32 minutes on 5 of the 15 cores of a loaded machine, 24 of them in the reduced router's stock flow and 15.5 in its detailed routing (run record "CI time of the reduced router"). Before, a clean clone of commit 78aca30 passed in 39 minutes, and one of 63709cb in 58 minutes on the same 5 cores. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its detailed routing costs 56 processor minutes, 7.0 per thousand nets, no more than the full block's 7.6, so the reduced configuration holds no cause, and moving global routes off M2 saved nothing. The flow's other stages take about 8 minutes, more than the specification's 6 for the whole flow, so the aim is missed by the flow alone. CI now also runs `reapply` on the reduced router and the reapply tests, and a clean clone of commit 0f880fc passed in 27.5 minutes beside full-size runs and flows; it has not been timed on an idle machine.
@@ -81,12 +87,15 @@ shows the feed sites and the cells over the budget in func-upper at the start an
 12. `make full` ran end to end from a clean clone of commit 66fa016 with an empty build/ folder, in 4 hours 18 minutes (run record "Release 1.0 on the full router"). It exited with status 2, as it must while the cells-over-budget bar is missed, and two of its parts needed a hand: the start's layout checks were cut to its timing checks by commas inside a make `call`, so `routing`, `grid`, `drc` and `lvs` of the start ran by hand from the same checkout, and the comparison of the replay's judged result, which make had not started once the bars failed, ran by hand with the comparison script as fixed after that commit. Both are fixed in `make full`, which now runs with `-k`, and neither fix has run in a whole `make full`.
 13. The tool's re-timing compares setup, hold, recovery, removal and the electrical limits, but not pulse width, minimum period or clock skew. Straps may cross clock wires within the coupling budget, so only the judge's `clocks` check sees a change in skew.
 14. The judged full-size output of commit 13139b2 broke the deck's M5.AUX.3 ('M5 may not bend') 6 times in the 40 windows that signoff samples: a V5 tie's long M5 pad ran past a strap's end. The tool now drops such a stack, and the output of commit 47a44db passes `drc`. Ties that use a technology via from the LEF are now checked too, from the snapshot's via definitions. Among the 65,838 candidates without a reroute that the tool generates from the snapshot of the full router's run of commit 47a44db, these are 15,414 VIA23 ties of 5,782 one-track M3 straps. None runs past its strap (10,851 end flush with it), so the same 38 candidates are discarded and no more stacks are dropped. signoff's `drc` samples 40 of the full die's 196 windows, so markers elsewhere are not seen.
-15. The full router's func-upper variant keeps cells over the 33.2 mV block budget: 301 on the output of commit 2b3b44f, worst 34.7 mV, against 478 in the release run and 317 on the idle machine's run of commit 9f802c0 (the start had 37,926, the baseline 21,595). They lie in the bottom-left corner, about 60 um from the nearest VSS site. Four attempts have been made, each from the cause that the one before showed (run record "Cells over the budget on the full router: three attempts", and the work-counted caps, whose widening pass now always runs). The tool's proof calls 236 of its model's 238 cells a timing trade-off: with 589 candidates over a coupling budget and 117 refused by the slack guard its state reaches 28.1 mV in the model, and 34.5 mV with the 72 allowed ones. That state is written as `proofs/trade1` and judged by `make full` (`ir` in four variants, `timing`, `frozen` and `routing`, with its timing counted against the start's), although it lacks 47 of its candidates (known issue 1). Judged, it leaves no cell over the budget in any variant (func-upper worst 30.9 mV, from 34.7 mV on the output), passes `frozen` and `routing`, and misses the strict timing rule in 2 of 48 items, setup at the slow corner in both modes: the start's worst endpoint `core.switch_input[2].arbiter.above_last[3]` goes from -12.66 to -12.79 ps, while no endpoint newly fails, TNS improves from -26.28 to -25.32 ps and the failing endpoints go from 6 to 5 (run record "The full router with work-counted caps and window reroute sessions"). So the corner is a timing trade-off of 0.13 ps at one endpoint, and most of the 706 refused candidates were refused more cautiously than the judge needs. The trial of refused metal now lets re-timing decide for them (user guide, "Trial of refused metal"). It has run on the reduced router at a lowered block budget of 8.0 mV, where it kept all 81 candidates that it tried and signoff's timing met all 48 items against the start (run record "Trial of refused metal on the reduced router"), but it has not run on the full router. The hot-spot report of that run gives the model's figures only.
+15. The full router's func-upper corner kept cells over the 33.2 mV block budget through release 1.0 and the run of commit 2b3b44f (478 and 301 cells, in the bottom-left corner, about 60 um from the nearest VSS site). Four attempts were made, each from the cause that the one before showed (run records "Cells over the budget on the full router: three attempts" and "The full router with work-counted caps and window reroute sessions"). The fifth, the trial of refused metal, meets the bar: the judged trade-off state of commit 2b3b44f had left no cell over the budget while missing the strict timing rule by 0.13 ps at one endpoint, so most refusals for slack and coupling were more cautious than the judge needs. At commit eccea15 re-timing kept 381 of the 672 refused candidates that the trial tried, and the judged output has no cell over the budget in any variant (run record "The full router with the trial of refused metal").
 16. signoff's `drc` runs the kit's deck on 40 of the full router's 196 windows of 10 um, drawn by seed, so it does not judge a marker elsewhere on the die. `make die-drc` runs the same deck over the whole die in 20 um tiles on the start, the owner's baseline and the tool's output, lists every marker that the start does not have, and fails on one of a rule that signoff judges (run record "Whole-die DRC of the full router"). It is not part of CI and takes hours on a shared machine. The deck's front-end rules (wells to M1) run on the start only, after the other two layouts are checked to hold the start's cells and front-end layers. From M2 up, the release output and the baseline have no new marker of a judged rule anywhere on the die, the output's new ones being its V5 cuts and two M4.S.4 line ends beside an added M4 strap. The tool now keeps added metal off the deck's tip-to-tip pairs on M4 and M6 (specification, "Line ends on M4 and M6"), and the kit's deck finds no new marker on a small case with it, but the full router has not been run again with this rule. The whole deck on the start has not finished in any session (4 hours 56 minutes on 3 threads in this one), so no whole-die count of the front-end rules exists.
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing`, `grid`, `frozen`, `drc` and `lvs` in the release run, where it was also judged by `ir` (21,595 cells over the budget in func-upper against its first build's 21,575). It costs 0.45 ps of setup at the slow corner against the start, and puts 11 input pins over the slew limit against the start's 6.
-18. The selection reaches its benefit floor, or in the release run its time cap, with the full router's corner still over the budget: the kept state's proof finds 79 allowed candidates on the corner's current path in the release run, which leave it at 34.9 mV in the model (78 and 34.6 mV at commit 9f802c0).
+18. The selection call that follows a revert stops on its cap of 500 reviewed candidates: in the revised router's `reapply` run it stopped there with a group of 25 cells that the allowed candidates would fix in the model. The cap was set for the first call, which on both full routers stops on the benefit floor after 119 to 144 reviewed candidates.
 19. The release output depends on the machine's load, since the selection of that code stopped on a cap counted on the wall clock. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). The selection's caps now count work (`[limits] batches` and `reviewed`), its widening pass and its fixes always follow the batches, and `[limits] minutes` is only a safety stop that writes no edits and exits with code 3. A slowed clock gives the same selection as a normal one in the unit tests, and on the full router the run of commit 2b3b44f stopped on the benefit floor after 17 of its 40 batches and 144 of its 500 reviewed candidates, with the widening pass (187 straps). A reroute session that runs past its time limit no longer fails its net: it runs once more alone, and a second time-out stops the run (exit 3), so no wall-clock limit shapes a change list. The full router has not been run with this rule.
-20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (seven runs, both resets alone) and document are written (doc/scratchpad.rst). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its constraints, floorplan and signoff configuration are written, but its stock flow has not finished: clock-tree synthesis first stopped with signal 11, and the next run was still repairing timing after CTS when this README was written. Design review R23 finds that each reset's asynchronous assertion reaches the other clock domain, which keeps running; it is not fixed.
-21. The full router's run took 68 minutes, over the hour. The method took 20 of them and writing the trade-off proof state 47, in its reroutes (known issue 1). The written proof states now rip at most 10 nets together, the size of one round's router call, and the trial adds a proof pass and up to two re-timings (specification, "Run time"). Neither has run at full size. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
+20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench and document are written (doc/scratchpad.rst), and design review R23 (each reset's asynchronous assertion reaching the other clock domain) is fixed in the RTL on a branch that has not landed. Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its stock flow has not finished: after the clock tree the repair of setup stalled in every attempt so far, at -136.7 ps at the `dma_req_ready` port in the seventh, and earlier hold repair stalled for hours at -231 ps in the DMA domain before the two clock trees' latencies were balanced.
+21. Run time against the hour. The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 (40 of them in the proof state's 65 router sessions, before the bound) and 90 at commit eccea15, where two timing rounds, two trial rounds and the proofs (20 minutes for one bounded state) each took longer than the run-time table allows. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
-23. Release 2.0's `make full` has not been run, and `make full` does not yet build the scratchpad or the revised router's `reapply` (their targets are `scratchpad-full` and `rev-full`).
+23. Release 2.0's `make full` has not been run, and `make full` does not yet build the scratchpad or the revised router's `reapply` (their targets are `scratchpad-full` and `rev-full`). The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
+24. On the revised router `reapply` misses the cells-over-budget bar in func-upper, 591 cells, worst 35.6 mV at `clkbuf_leaf_367_clk_router` beside a macro halo (commit a80bd83, judged), where `run` from scratch on the same start at commit eccea15 meets every bar in 29 minutes. So on this drop `reapply` saves nothing. Its 2,059 kept candidates stand as chosen, round 1 moves the port budgets' reference register and reverts 396 candidates, and the selection call after the revert stops on its review cap (known issue 18). The trial at commit eccea15 reverted 376 and then 232 of its 694 candidates and kept none. Not yet tried: a third trial round, a cap that lets the call after a revert win back the corner, and dropping kept records that couple to clock nets before the first round.
+25. Commit 98831d6 (design review R24 to R28) has not run at full size. In the runs of commit eccea15 no port check failed on the full router and no session timed out, so the fixes would not have changed them; on the revised router's `reapply` R25 would have kept the budgets of 48 `clk_host` and 4 `clk_noc_regs` nets that the port trim halved.
+26. The first `reapply` run on the revised router peaked at 47.8 GB resident, beside other work, and an earlier one was killed by the out-of-memory killer. The cause was not found; later runs of the same code path peaked at 7.1 GB, and a memory log (every 15 s, the five largest processes) kept beside the later runs showed no such peak.

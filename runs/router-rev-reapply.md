@@ -42,7 +42,7 @@ records of the list were kept and 2,484 candidates added.
 | aux-zero | 34.6 / 34.0 mV | 22.7 / 24.7 mV | 18.6 / 19.9 mV | 0 |
 | aux-upper | 48.1 / 48.9 mV | 31.4 / 35.8 mV | 25.5 / 28.3 mV | 0, worst 33.2 mV |
 
-Every drop is cut by 41.3 to 47.7% and lies 4.1 to 8.0 mV under the baseline's. Timing meets all 48 items by the
+Every drop is cut by 41.3 to 47.7% and lies 4.1 to 7.9 mV under the baseline's. Timing meets all 48 items by the
 strict rule (setup at SS -1.52 ps on 4 endpoints, TNS -2.39 ps, against the start's -2.27 ps and -5.30 ps). `routing`,
 `grid`, `frozen`, `drc` and `lvs` pass, and `electrical` and `clocks` fail as on the start. The replay gives the same
 119,211 shapes and wires and the same judged result in all five runs, and the landing check finds nothing over a feed
@@ -77,3 +77,12 @@ that `reapply` misses. The 2,059 candidates that `reapply` keeps from the old li
 builds around metal placed for the old netlist, and with them round 1 moves the port budgets' reference register and
 must revert 396 candidates, after which one selection call, capped at 500 reviewed candidates, does not win back the
 func-upper corner.
+
+## Attempt 3, commit eccea15: the trial kept nothing
+
+The same list with the trial of refused metal and the bounded proof states, on the loaded machine. Rounds 1 and 2
+went as in attempt 2 (round 2 kept timing with 4,230 candidates). The trial tried 694 refused candidates (85 by the
+slack guard, 609 by a coupling budget): round 1 found 22 worse endpoints and reverted 376, round 2 found 18 and
+reverted 232, and with its two rounds spent the accepted state stood. The trade-off state was written with 893 of its
+955 candidates in 20 minutes. Run time 90 minutes (peak 7.3 GB), and the output is the same state as attempt 2's in
+the model, 588 cells over the budget in func-upper. It was not judged.
