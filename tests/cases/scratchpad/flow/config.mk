@@ -2,7 +2,7 @@
 SCRATCHPAD_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export SCRATCHPAD_FLOW
 # The router's hooks serve this block too, and read their settings under the router's names.
-SCRATCHPAD_SHARED := $(abspath $(SCRATCHPAD_FLOW)/../../router/flow)
+export SCRATCHPAD_SHARED := $(abspath $(SCRATCHPAD_FLOW)/../../router/flow)
 
 export PLATFORM = asap7
 export DESIGN_NICKNAME ?= scratchpad
@@ -30,13 +30,17 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n "s/^set main_period //p" $(SCRATCHPAD_FLOW)/func.sdc)
 
 # floorplan
-export DIE_AREA = 0 0 108.5 179.28
-export CORE_AREA = 1 1.08 107.5 178.2
+export DIE_AREA = 0 0 108.5 185.76
+export CORE_AREA = 1 1.08 107.5 184.68
 export MACRO_PLACE_HALO = 2 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACEMENT_TCL = $(SCRATCHPAD_FLOW)/macros.tcl
 export SCRATCHPAD_BANK_TIERS = 4
+# Rows along the top and bottom edges hold the port buffers and their hold buffers, so the pins stay off the left
+# and right edges, where the bank columns stand flush.
+export SCRATCHPAD_BANK_MARGIN = 3.24
+export PLACE_PINS_ARGS = -exclude left:* -exclude right:*
 export SCRATCHPAD_HOLD_ROOM = 1
 export POST_PDN_TCL = $(SCRATCHPAD_SHARED)/feed.tcl
 export ROUTER_BUMP_PITCH = 50
@@ -53,8 +57,8 @@ export SETUP_SLACK_MARGIN = 0
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export PRE_CTS_TCL = $(SCRATCHPAD_SHARED)/cts_pre.tcl
-export POST_CTS_TCL = $(SCRATCHPAD_SHARED)/cts_post.tcl
+export PRE_CTS_TCL = $(SCRATCHPAD_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(SCRATCHPAD_FLOW)/cts_post.tcl
 
 # routing
 export MAX_ROUTING_LAYER = M7

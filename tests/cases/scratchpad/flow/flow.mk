@@ -1,9 +1,11 @@
-# scratchpad through the stock flow, from the project's root, with the router's hooks but for its bank floorplan
+# scratchpad through the stock flow, from the project's root, with the router's hooks, its own bank floorplan and
+# the divider's place on the clock tree
 SCRATCHPAD_FLOW_DIR := tests/cases/scratchpad/flow
 SCRATCHPAD_CORES ?= 5
 SCRATCHPAD_HOOKS = floorplan=$(SCRATCHPAD_FLOW_DIR)/macros.tcl floorplan=$(ROUTER_FLOW_DIR)/feed.tcl \
 	floorplan=$(ROUTER_FLOW_DIR)/parasitics.tcl cts=$(ROUTER_FLOW_DIR)/cts_pre.tcl \
-	cts=$(ROUTER_FLOW_DIR)/cts_post.tcl final=$(ROUTER_FLOW_DIR)/final.tcl
+	cts=$(ROUTER_FLOW_DIR)/cts_post.tcl cts=$(SCRATCHPAD_FLOW_DIR)/cts_pre.tcl cts=$(SCRATCHPAD_FLOW_DIR)/cts_post.tcl \
+	final=$(ROUTER_FLOW_DIR)/final.tcl
 SCRATCHPAD_SDC = $(SCRATCHPAD_FLOW_DIR)/func.sdc $(SCRATCHPAD_FLOW_DIR)/aux.sdc
 SCRATCHPAD_RESULTS := build/scratchpad/results/asap7/scratchpad/base
 

@@ -1,8 +1,8 @@
 # scratchpad constraints in ps and fF; aux.sdc reads this file in mode aux
 set mode func
 if {[info exists ::scratchpad_mode]} { set mode $::scratchpad_mode }
-set main_period 900
-set aux_period 900
+set main_period 950
+set aux_period 950
 
 # clocks
 create_clock -name clk_main -period $main_period [get_ports clk_main]

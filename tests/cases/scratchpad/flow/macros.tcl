@@ -1,13 +1,14 @@
 # Bank floorplan. The banks stand in tiers of columns across the core. The two edge columns face inward, and the
 # columns between them stand back to back in pairs, so each logic channel has a column's pin edge on either side.
-# Tiers are spread from the core's bottom to its top, leaving routing gaps between them. A fixed macro leaves the
-# macro placer nothing to do.
+# Tiers are spread between margins at the core's bottom and top, leaving routing gaps between them. A fixed macro
+# leaves the macro placer nothing to do.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set tiers $::env(SCRATCHPAD_BANK_TIERS)
+set margin [expr {round($::env(SCRATCHPAD_BANK_MARGIN) * $units)}]
 
 # Pins on the M4 tracks: a bank's rows go where its first pin's centre falls on a track.
 set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
@@ -31,7 +32,7 @@ foreach inst $banks {
 set columns [expr {([llength $banks] + $tiers - 1) / $tiers}]
 if {$columns % 2 || $columns < 2} { error "macros: [llength $banks] banks in $tiers tiers give $columns columns, not an even count" }
 set channel [expr {([$core dx] - $columns * $width) / ($columns / 2)}]
-set gap [expr {$tiers > 1 ? ([$core dy] - $tiers * $height) / ($tiers - 1) : 0}]
+set gap [expr {$tiers > 1 ? ([$core dy] - 2 * $margin - $tiers * $height) / ($tiers - 1) : 0}]
 if {$channel < 0 || $gap < 0} { error "macros: $columns columns of $tiers banks do not fit the core" }
 puts [format "macros: %d columns of %d banks, channels %.2f um, tier gaps %.2f um" $columns $tiers \
   [expr {double($channel) / $units}] [expr {double($gap) / $units}]]
@@ -44,7 +45,7 @@ for {set column 0} {$column < $columns} {incr column} {
     set index [expr {$column * $tiers + $tier}]
     if {$index >= [llength $banks]} break
     set inst [lindex $banks $index]
-    set y [on_track $inst [expr {[$core yMin] + ($tier * ($height + $gap)) / $row_height * $row_height}]]
+    set y [on_track $inst [expr {[$core yMin] + ($margin + $tier * ($height + $gap)) / $row_height * $row_height}]]
     if {$y + $height > [$core yMax]} { set y [on_track $inst [expr {$y - $track_step}]] }
     set left [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
     $inst setOrient $orient
