@@ -26,15 +26,18 @@ driving 27 fF costs 121 ps on the worst path).
 
 ## Decision
 
-The core clocks get 900 ps, about 3% under the placement figure, and `clk_dma` twice that. Post-tree repair is left
-to close the gap, which is the flow's own repair with its full endpoint share. Both modes use the same period, since
-the mux gives the core either clock. The crossing bound (the mux synchronisers and the resets) is the core period.
+The core clocks first got 900 ps, about 3% under the placement figure, with post-tree repair left to close the gap
+as on the router. On the full flow that repair ran 2 hours 20 minutes over 2,249 failing endpoints and stopped at
+-47.6 ps with 772 endpoints still failing (fifth run of the start record). The flow's limit on this block is
+therefore about 948 ps, and the core clocks now get 950 ps, with `clk_dma` at twice that. Both modes use the same
+period, since the mux gives the core either clock. The crossing bound (the mux synchronisers and the resets) is the
+core period.
 
 | clock | period_ns | target_ns |
 | --- | --- | --- |
-| clk_main | 0.90 | 0.90 |
-| clk_aux | 0.90 | 0.90 |
-| clk_dma (generated, divide by 2) | 1.80 | |
+| clk_main | 0.95 | 0.95 |
+| clk_aux | 0.95 | 0.95 |
+| clk_dma (generated, divide by 2) | 1.90 | |
 
 ## Failures on the way
 
@@ -48,4 +51,4 @@ constraints, built the tree in both of two runs, and in four more on the timing-
 `clk_dma` with that clock added, so that stop was not reproduced.
 
 Not checked by the trial: the clock tree's skew, hold, and the routed parasitics. The start record gives the figures
-that the full flow reached at 900 ps.
+that the full flow reached at 950 ps.
