@@ -7,3 +7,7 @@ set term [[sta::sta_to_db_inst $divider] findITerm CLK]
 set ::scratchpad_divider [list [get_full_name $divider] [[$term getNet] getName]]
 $term disconnect
 puts "cts: [lindex $::scratchpad_divider 0] taken off the tree builder"
+
+# clk_dma starts at the inverter after the divider, which the flow's inverter cloning would remove.
+set ::scratchpad_dma_root [get_cells -of_objects [get_property [get_clocks clk_dma] sources]]
+set_dont_touch $::scratchpad_dma_root

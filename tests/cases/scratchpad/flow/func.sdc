@@ -24,36 +24,17 @@ set mux_out [get_pins -of_objects [get_cells $mux_gate] -filter "direction == ou
 create_generated_clock -name clk_core -source [get_ports $core_master] -master_clock $core_master -combinational $mux_out
 
 # DMA clock
-# A clock on the divider register's own output stops the tree builder, and the inverter that drives the port is
-# cloned at every register before the tree is built. So the clock starts at the buffer that the divider register
-# drives, which carries its inverted output.
+# A clock on the divider register's own output stops the tree builder, so clk_dma starts at the inverter that the
+# register drives, which gives the port and the DMA registers the upright clock. The flow must not clone that
+# inverter (cts_pre.tcl holds it).
 set divider [get_pins -of_objects [get_cells {clk_dma$*}] -filter "direction == output"]
 set divider_loads [get_pins -of_objects [get_nets -of_objects $divider] -filter "direction == input"]
-set divider_buffer [lmap pin $divider_loads { expr {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]] ? [get_full_name [get_cells -of_objects $pin]] : [continue]} }]
-set divider_out [get_pins -of_objects [get_cells $divider_buffer] -filter "direction == output"]
-create_generated_clock -name clk_dma -source $mux_out -master_clock clk_core -divide_by 2 -invert $divider_out
+set dma_root_cell [lmap pin $divider_loads { expr {[string match INV* [get_property [get_cells -of_objects $pin] ref_name]] ? [get_full_name [get_cells -of_objects $pin]] : [continue]} }]
+set dma_root [get_pins -of_objects [get_cells $dma_root_cell] -filter "direction == output"]
+create_generated_clock -name clk_dma -source $mux_out -master_clock clk_core -divide_by 2 $dma_root
 set dma_period [expr {2 * $core_period}]
-# The port carries clk_dma out through an inverter, as a clock of its own, so that it is no unconstrained output.
-create_generated_clock -name clk_dma_port -source $divider_out -master_clock clk_dma -combinational -invert [get_ports clk_dma]
-
-# clk_dma is data too: the DMA unit's core side samples its level. The clock stops at every gate that takes it as data,
-# so those paths are timed as data from the divider register on clk_core. The walk goes through buffers and inverters
-# and ends at register clock pins.
-proc clock_data_pins {net} {
-  set found {}
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $pin is_register_clock]} continue
-    if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
-      set next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      if {[llength $next]} { lappend found {*}[clock_data_pins $next] }
-    } else {
-      lappend found $pin
-    }
-  }
-  return $found
-}
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_dma] [clock_data_pins [get_nets -of_objects $divider_out]]
+# The port carries clk_dma out as a clock of its own, so that it is no unconstrained output.
+create_generated_clock -name clk_dma_port -source $dma_root -master_clock clk_dma -combinational [get_ports clk_dma]
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -81,21 +62,7 @@ set_output_delay {*}$outside -max [expr {0.4 * $core_period}] $lane_out
 set_output_delay {*}$outside -min 0 $lane_out
 
 # DMA ports
-# The DMA registers take clk_dma through the inverter after the divider's buffer, so they act on its falling edge,
-# which at_mean_arrival does not serve. Before the tree the delays count from that edge. Once the tree is built they
-# count from the rising arrival at the register nearest the mean, picked as at_mean_arrival picks it, which is the
-# same edge.
-lassign [::clock_arrival::measure clk_dma] name pins means
-set outside [list -clock clk_dma -clock_fall]
-if {[dict size $means]} {
-  set ranked {}
-  dict for {pin corners} $pins {
-    set off 0
-    dict for {corner time} $corners { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
-    lappend ranked [list $off [sta::get_full_name $pin] $pin]
-  }
-  set outside [list -clock clk_dma -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
-}
+set outside [at_mean_arrival clk_dma]
 set dma_in [get_ports dma_req_* -filter "direction == input"]
 set dma_out [get_ports {dma_req_ready dma_rsp_*}]
 set_input_delay {*}$outside -max [expr {0.4 * $dma_period}] $dma_in

@@ -46,7 +46,7 @@ module scratchpad #(
   localparam int TAG_W = $clog2(DMA_QUEUE) + (BEAT_WORDS / SLOTS > 1 ? $clog2(BEAT_WORDS / SLOTS) : 1);
 
   // clocks and resets
-  logic clk_core, core_rst_n, dma_run_n, dma_rst_n;
+  logic clk_core, core_rst_n, dma_run_n, dma_rst_n, dma_phase;
 
   scratchpad_clock_mux clock_mux (
     .clk_a(clk_main),
@@ -55,16 +55,17 @@ module scratchpad #(
     .clk_out(clk_core)
   );
 
+  // The DMA reset reaches the core side only through dma_run, which asserts
+  // and releases on clk_core.
   scratchpad_reset_sync core_reset (.clk(clk_core), .async_rst_n(rst_core_n), .rst_n(core_rst_n));
-  scratchpad_reset_sync dma_run (.clk(clk_core), .async_rst_n(rst_dma_n), .rst_n(dma_run_n));
+  scratchpad_reset_sync #(.ASYNC_ASSERT(1'b0)) dma_run (.clk(clk_core), .async_rst_n(rst_dma_n), .rst_n(dma_run_n));
   scratchpad_reset_sync dma_reset (.clk(clk_dma), .async_rst_n(rst_dma_n), .rst_n(dma_rst_n));
 
-  // clk_dma stops low while the DMA domain is in reset
-  always_ff @(posedge clk_core or negedge dma_run_n) begin
-    if (!dma_run_n)
-      clk_dma <= 1'b0;
-    else
-      clk_dma <= ~clk_dma;
+  // clk_dma stops low while dma_run holds. The core side reads the phase
+  // from a copy of the divider, so that clk_dma drives clock pins only.
+  always_ff @(posedge clk_core) begin
+    clk_dma <= dma_run_n && !clk_dma;
+    dma_phase <= dma_run_n && !dma_phase;
   end
 
   // The address map follows mode, taken while the core is in reset, since
@@ -101,7 +102,7 @@ module scratchpad #(
     .ADDR_W(ADDR_W), .BEAT_ADDR_W(BEAT_ADDR_W), .DATA_W(DATA_W), .BEAT_WORDS(BEAT_WORDS), .SLOTS(SLOTS),
     .QUEUE(DMA_QUEUE), .TAG_W(TAG_W)
   ) dma (
-    .clk(clk_core), .rst_n(core_rst_n), .run_n(dma_run_n), .clk_dma, .dma_rst_n,
+    .clk(clk_core), .rst_n(core_rst_n), .run_n(dma_run_n), .phase(dma_phase), .clk_dma, .dma_rst_n,
     .dma_req_valid, .dma_req_ready, .dma_req_write, .dma_req_addr, .dma_req_data, .dma_rsp_valid, .dma_rsp_data,
     .slot_valid(head_valid[REQS-1:LANES]), .slot_write(head_write[REQS-1:LANES]), .slot_addr(head_addr[REQS-1:LANES]),
     .slot_data(head_data[REQS-1:LANES]), .slot_tag, .slot_grant(grant[REQS-1:LANES]),

@@ -4,7 +4,8 @@
 // order, so a slot may run ahead into later beats while the other waits at a
 // busy bank. Beats leave the queue in order: a read beat once all its words
 // are back, through a handoff register that the core side loads at each
-// falling edge of clk_dma and the DMA side reads at the rising one.
+// falling edge of clk_dma and the DMA side reads at the rising one. The core
+// side knows the edges from phase, a copy of clk_dma on its own clock.
 module scratchpad_dma #(
   parameter int ADDR_W = 13,
   parameter int BEAT_ADDR_W = 11,
@@ -21,6 +22,7 @@ module scratchpad_dma #(
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         run_n,
+  input  logic                         phase,
   input  logic                         clk_dma,
   input  logic                         dma_rst_n,
 
@@ -54,21 +56,27 @@ module scratchpad_dma #(
   logic                   out_valid;
   logic [BEAT_W-1:0]      out_data;
 
-  assign dma_req_ready = ready && rst_n;
+  assign dma_req_ready = ready && rst_n && dma_rst_n;
 
-  always_ff @(posedge clk_dma or negedge dma_rst_n) begin
-    if (!dma_rst_n) begin
-      in_valid <= 1'b0;
-      ready <= 1'b0;
+  // Either reset clears the answer at once, since the core reset clears
+  // out_valid at any time.
+  logic answer_rst_n;
+
+  assign answer_rst_n = dma_rst_n && rst_n;
+
+  always_ff @(posedge clk_dma or negedge answer_rst_n) begin
+    if (!answer_rst_n)
       dma_rsp_valid <= 1'b0;
-    end else begin
-      in_valid <= dma_req_valid && dma_req_ready;
-      ready <= space;
+    else
       dma_rsp_valid <= out_valid;
-    end
   end
 
+  // The core side reads in_valid and ready, so neither takes the DMA reset
+  // at once. in_valid clears at the first rising edge of clk_dma in the reset,
+  // and ready only follows space.
   always_ff @(posedge clk_dma) begin
+    in_valid <= dma_req_valid && dma_req_ready;
+    ready <= space;
     if (dma_req_valid && dma_req_ready) begin
       in_write <= dma_req_write;
       in_addr <= dma_req_addr;
@@ -94,8 +102,8 @@ module scratchpad_dma #(
   assign head_complete = count != '0 && &entry_done[head_entry];
 
   // beats change hands in the cycle before the falling edge of clk_dma
-  assign push = clk_dma && in_valid;
-  assign deliver = clk_dma && dma_rst_n && head_complete && !entry_write[head_entry] && !entry_drop[head_entry];
+  assign push = phase && in_valid;
+  assign deliver = phase && run_n && head_complete && !entry_write[head_entry] && !entry_drop[head_entry];
   assign pop = head_complete && (entry_write[head_entry] || entry_drop[head_entry]) || deliver;
   assign count_after = count + POINTER_W'(push) - POINTER_W'(pop);
 
@@ -154,12 +162,12 @@ module scratchpad_dma #(
 
       // room for the beat that may come at the next rising edge and the one
       // that ready then lets in
-      if (clk_dma)
+      if (phase)
         space <= 32'(count_after) + 32'(ready) < QUEUE;
 
       if (!run_n)
         out_valid <= 1'b0;
-      else if (clk_dma)
+      else if (phase)
         out_valid <= deliver;
     end
   end

@@ -211,8 +211,8 @@ module scratchpad_tb;
     if (!rst_core_n && reset_acted) begin
       if (lane_req_ready != '0 || lane_rsp_valid != '0)
         fail("a lane is active while the core is in reset");
-      if (dma_req_ready)
-        fail("the DMA port is ready while the core is in reset");
+      if (dma_req_ready || dma_rsp_valid)
+        fail("the DMA port is active while the core is in reset");
     end
     if (!rst_dma_n && reset_acted && (dma_req_ready || dma_rsp_valid))
       fail("the DMA port is active while the DMA domain is in reset");
@@ -252,8 +252,7 @@ module scratchpad_tb;
 
   beat_t        dma_todo [$];
   beat_expect_t dma_expect [$];
-  bit           dma_holding = 1'b0, dma_pending = 1'b0, dma_pushed = 1'b1;
-  beat_t        dma_last;
+  bit           dma_holding = 1'b0, dma_pending = 1'b0;
   pattern_t     dma_pattern = IDLE;
   int           dma_bank = 0, dma_step = 0, dma_percent = 70, dma_write_percent = 50;
   int           dma_reads = 0, dma_writes = 0, dma_checked = 0, dma_refused = 0;
@@ -326,7 +325,6 @@ module scratchpad_tb;
   // comes first, so it is booked there.
   always @(negedge clk_dma) begin
     bit offer;
-    dma_pushed = 1'b1;
     if (dma_rsp_valid)
       dma_response();
     if (dma_todo.size() < 2 && dma_pattern != IDLE)
@@ -346,12 +344,20 @@ module scratchpad_tb;
 
   always @(posedge clk_dma) begin
     if (dma_pending) begin
-      dma_last = dma_todo.pop_front();
-      accept_beat(dma_last);
+      accept_beat(dma_todo.pop_front());
       dma_pending = 1'b0;
-      dma_pushed = 1'b0;
     end
   end
+
+  // clk_dma changes only at rising edges of the core clock, resets included
+  realtime core_rise_at = 0.0;
+
+  always @(posedge clk_core)
+    core_rise_at = $realtime;
+
+  always @(clk_dma)
+    if (reset_acted && $realtime != core_rise_at)
+      fail("clk_dma changed between rising edges of the core clock");
 
   // helpers for the tests
   task automatic core_cycles(int count);
@@ -438,6 +444,32 @@ module scratchpad_tb;
     #((mode ? aux_ns : main_ns) / 4.0);
   endtask
 
+  // The same, at a chosen point: after a rising or falling edge of clk_dma,
+  // or while the DMA port gives an answer.
+  task automatic reset_moment(string moment);
+    int waited;
+    case (moment)
+      "dma_high": @(posedge clk_dma);
+      "dma_low": @(negedge clk_dma);
+      "answer": begin
+        waited = 0;
+        do begin
+          @(posedge clk_dma);
+          #((mode ? aux_ns : main_ns) / 4.0);
+          waited++;
+        end while (!dma_rsp_valid && waited < 1000);
+        if (!dma_rsp_valid)
+          fail("no DMA answer came to reset on");
+        return;
+      end
+      default: begin
+        between_core_edges();
+        return;
+      end
+    endcase
+    #((mode ? aux_ns : main_ns) / 4.0);
+  endtask
+
   // a write and a read of the same word, offered until taken
   task automatic first_access(int lane);
     request_t request;
@@ -476,8 +508,8 @@ module scratchpad_tb;
   endtask
 
   // core reset alone, in the middle of traffic
-  task automatic reset_core();
-    between_core_edges();
+  task automatic reset_core(string moment = "");
+    reset_moment(moment);
     rst_core_n = 1'b0;
     dma_pending = 1'b0;
     forget_recent_writes();
@@ -494,21 +526,16 @@ module scratchpad_tb;
     wait_ready("DMA", 6);
   endtask
 
-  // DMA reset alone: the lanes carry on, the DMA master drops its reads
-  task automatic reset_dma();
-    int address;
-    between_core_edges();
+  // DMA reset alone: the lanes carry on, the DMA master drops its reads. A
+  // beat taken at the last rising edge of clk_dma is still queued at the
+  // falling one, so its write is done.
+  task automatic reset_dma(string moment = "", bit need_reads = 1'b1);
+    reset_moment(moment);
     rst_dma_n = 1'b0;
     dma_pending = 1'b0;
     $display("DMA reset with %0d read beats outstanding", dma_expect.size());
-    if (dma_expect.size() == 0)
+    if (need_reads && dma_expect.size() == 0)
       fail("the DMA reset found no read beat outstanding");
-    // a beat taken at the last rising edge of clk_dma had not yet been queued
-    if (!dma_pushed && dma_last.write)
-      for (int word = 0; word < BEAT_WORDS; word++) begin
-        address = {dma_last.address, 2'(word)};
-        known[address] = 1'b0;
-      end
     dma_expect.delete();
     core_cycles(5);
     first_beat();
@@ -697,6 +724,28 @@ module scratchpad_tb;
         dma_write_percent = 30;
         core_cycles(800);
         drain("reset_dma");
+        read_back();
+      end
+      "reset_edges": begin
+        // each reset alone in mid-traffic, after a rising and a falling edge
+        // of clk_dma, and the core reset while the DMA port gives an answer
+        spread_traffic();
+        core_cycles(400);
+        for (int round = 0; round < 3; round++) begin
+          reset_dma("dma_high", 1'b0);
+          core_cycles(200);
+          reset_dma("dma_low", 1'b0);
+          core_cycles(200);
+          reset_core("dma_high");
+          core_cycles(200);
+          reset_core("dma_low");
+          core_cycles(200);
+          dma_write_percent = 0;
+          reset_core("answer");
+          dma_write_percent = 50;
+          core_cycles(200);
+        end
+        drain("reset_edges");
         read_back();
       end
       "collision": begin
