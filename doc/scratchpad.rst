@@ -163,7 +163,7 @@ Lane ``n`` uses bit ``n`` of each one-bit lane port and the ``n``-th field of ea
      - ``clk_dma``
      - read beat, in request order
 
-Lane inputs go into the lane queues' registers through a little logic. ``lane_req_ready`` is decoded from each queue's count register and gated by the core reset, and ``lane_rsp_*`` come straight from registers. DMA inputs go straight into registers on ``clk_dma``. ``dma_rsp_*`` come from registers on ``clk_dma``, and ``dma_req_ready`` is a ``clk_dma`` register gated by the core reset. No path runs from an input port to an output port. ``clk_dma`` is the output of the divider flop.
+Lane inputs go into the lane queues' registers through a little logic. ``lane_req_ready`` is decoded from each queue's count register and gated by the core reset, and ``lane_rsp_*`` come straight from registers. DMA inputs go straight into registers on ``clk_dma``. ``dma_rsp_*`` come from registers on ``clk_dma``, and ``dma_req_ready`` is a ``clk_dma`` register gated by both resets. No path runs from an input port to an output port. ``clk_dma`` is the divider flop's output through an inverter.
 
 Address map and bank traffic
 ----------------------------
@@ -204,9 +204,11 @@ Clocks and resets
 
 The core clock ``clk_core`` is the output of a glitch-free mux (``clock_mux``) of ``clk_main`` and ``clk_aux``, built like the router's: each side has a rising-edge flop that takes the select and the other side's enable, followed by a falling-edge enable flop. ``mode`` is static in each mode. The mux flops have no reset and settle within three cycles of the slower clock.
 
-``clk_dma`` comes from a flop on ``clk_core`` that toggles every cycle. Its rising edges fall on every other rising edge of ``clk_core``, so the two clocks are synchronous and every path between them is an ordinary one-period path. The core side takes a beat from the DMA side's input register, and loads the handoff registers that the DMA side reads (``out_valid``, ``out_data`` and ``space``), only in the cycle that ends on a falling edge of ``clk_dma``. No register on one side is therefore sampled by the other on the edge where it changes. We chose this because a derived clock's registers would otherwise see the core registers' new values in simulation and their old ones in silicon.
+``clk_dma`` comes from a flop on ``clk_core`` that toggles every cycle while the DMA domain runs, and reaches the port and the DMA registers through an inverter. Its rising edges fall on every other rising edge of ``clk_core``, so the two clocks are synchronous and every path between them is an ordinary one-period path. The core side takes a beat from the DMA side's input register, and loads the handoff registers that the DMA side reads (``out_valid``, ``out_data`` and ``space``), only in the cycle that ends on a falling edge of ``clk_dma``. No register on one side is therefore sampled by the other on the edge where it changes. We chose this because a derived clock's registers would otherwise see the core registers' new values in simulation and their old ones in silicon.
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchroniser.
+The core side knows those cycles from ``dma_phase``, a second flop with the divider's next state, and never reads ``clk_dma`` itself. The tree builder takes every gate on a clock net for a sink, and on the gates that once sampled ``clk_dma`` it put 71 delay buffers (1.3 ns) to match them to the DMA registers (run record "Scratchpad start at full size").
+
+Each domain has its own reset, released through a two-flop synchroniser. Where a reset reaches logic of the other domain it is asserted on a clock edge too: the DMA reset reaches the core side only through ``dma_run``, which asserts and releases on ``clk_core``.
 
 .. list-table::
    :header-rows: 1
@@ -214,23 +216,27 @@ Each domain has its own reset, asserted asynchronously and released through a tw
    * - synchroniser
      - clock
      - input
+     - asserts
      - resets
    * - ``core_reset``
      - ``clk_core``
      - ``rst_core_n``
-     - lane queues, arbiter, bank input registers, read pipeline, DMA queue, handoff registers
+     - at once
+     - lane queues, arbiter, bank input registers, read pipeline, DMA queue, handoff registers, and ``dma_rsp_valid`` at once
    * - ``dma_run``
      - ``clk_core``
      - ``rst_dma_n``
-     - the ``clk_dma`` divider, and it marks queued DMA beats to be dropped
+     - at the second edge
+     - stops the ``clk_dma`` divider and its copy, holds back delivery, and marks queued DMA beats to be dropped
    * - ``dma_reset``
      - ``clk_dma``
      - ``rst_dma_n``
-     - DMA side: input register, ``dma_req_ready`` register, ``dma_rsp_valid``
+     - at once
+     - DMA side: ``dma_rsp_valid`` and the gate of ``dma_req_ready`` at once, the input register at the next rising edge of ``clk_dma``
 
-``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write accepted shortly before the reset may or may not reach its bank. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready`` and ``dma_req_ready`` fall as soon as the reset is asserted, ``lane_rsp_valid`` is low during the reset and ``dma_rsp_valid`` falls at the next rising edge of ``clk_dma``. A beat that the DMA side took just before the reset is dropped with the rest. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the next falling one, because the queue's room is handed over at falling edges.
+``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write accepted shortly before the reset may or may not reach its bank. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall as soon as the reset is asserted, and ``lane_rsp_valid`` is low during the reset. A beat that the DMA side took just before the reset is dropped with the rest. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the next falling one, because the queue's room is handed over at falling edges.
 
-``rst_dma_n`` alone stops ``clk_dma`` low and clears the DMA side. The lanes carry on. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. A beat that the DMA side took at the last rising edge of ``clk_dma`` before the reset is lost, because the core side queues it only at the falling edge. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, the DMA side leaves reset at the second rising edge of ``clk_dma``, and ``dma_req_ready`` rises at the third (the bench sees it eight core cycles after the pin).
+``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_req_ready`` and ``dma_rsp_valid`` fall at once. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and ``clk_dma`` stops at the third, so it changes only at rising edges of ``clk_core`` and keeps whole phases. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the reset, since the core side still queues it at the falling edge. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at the second rising edge of ``clk_dma``, when ``dma_req_ready`` rises if the queue has room (the bench sees it six core cycles after the pin).
 
 While a reset or its synchroniser holds, the ports behind it take no transfer, since their ready is low.
 
@@ -264,24 +270,28 @@ Instance names are those of the RTL hierarchy under ``scratchpad``.
      - reset
    * - ``rst_dma_n``
      - port
-     - ``dma_run.stages`` (``clk_core``), ``dma_reset.stages`` (``clk_dma``)
+     - ``dma_run.stages`` (``clk_core``)
+     - synchroniser, asserted and released on ``clk_core``
+   * - ``rst_dma_n``
+     - port
+     - ``dma_reset.stages`` (``clk_dma``)
      - reset
    * - ``dma.in_valid``, ``dma.in_write``, ``dma.in_addr``, ``dma.in_data``
      - ``clk_dma``
      - ``clk_core`` (DMA queue)
-     - synchronous, taken at falling edges of ``clk_dma``
-   * - ``dma.ready``, ``dma_reset`` output
+     - synchronous, taken at falling edges of ``clk_dma``. ``dma.in_valid`` takes the DMA reset only at a rising edge of ``clk_dma``
+   * - ``dma.ready``
      - ``clk_dma``
-     - ``clk_core`` (``dma.space``, delivery)
-     - synchronous, read at falling edges of ``clk_dma``
+     - ``clk_core`` (``dma.space``)
+     - synchronous, read at falling edges of ``clk_dma``. It takes no reset
    * - ``dma.out_valid``, ``dma.out_data``, ``dma.space``
      - ``clk_core``, loaded at falling edges of ``clk_dma``
      - ``clk_dma`` (``dma_rsp_*``, ``dma.ready``)
      - synchronous
    * - ``core_reset`` output
      - ``clk_core``
-     - ``dma_req_ready`` port
-     - gate, asserted asynchronously with the reset
+     - ``dma_rsp_valid`` (``clk_dma``), ``dma_req_ready`` port and ``dma.in_valid``
+     - reset: asserted at once, released on ``clk_core`` and timed as a synchronous path. While it holds, ``dma_rsp_valid`` is cleared and the port's ready is low, so the DMA side neither answers nor takes a beat from what the core reset clears
 
 No multicycle or false path is needed within or between ``clk_core`` and ``clk_dma``.
 
@@ -307,7 +317,7 @@ The arbitration and the DMA queue were model-checked with rumur before their RTL
 
 The arbiter model has four requesters (two lanes, two slots) and two banks. Each requester may offer a request to either bank in any cycle in which its previous one is done. It keeps the design's per-pair age bits, and a ghost age counter for each waiting request. It checks that each bank grants exactly one of its requests, that no request is served while one that arrived earlier waits at its bank, or while one that arrived in the same cycle with a lower requester number waits, and that no request waits more than three cycles (the other requesters' count). The design's age bits are checked to order the waiting requests totally and to agree with the ghost ages.
 
-The DMA model has a two-beat queue, two slots with one word each, the bank input register and the read cycle of each slot, the DMA side's input, ready and handoff registers, the ``clk_dma`` phase, and the three reset synchronisers. Any pattern of grants is allowed, and the DMA master may offer a read or write beat at any rising edge of ``clk_dma``. Either reset may come at any cycle. The master keeps a list of the read beats it waits for, by a ghost beat number, and clears it on either reset. The model checks that no beat enters a full queue, that every returning read word belongs to a live read beat of the same number and has not returned before, that read beats reach the master in its order, that once both domains run the master waits for exactly the read beats that are still live, and that from every state the traffic can drain once no more resets come.
+The DMA model has a two-beat queue, two slots with one word each, the bank input register and the read cycle of each slot, the DMA side's input, ready and handoff registers, the ``clk_dma`` phase, and the three reset synchronisers. Any pattern of grants is allowed, and the DMA master may offer a read or write beat at any rising edge of ``clk_dma``. Either reset may come at any cycle. The master keeps a list of the read beats it waits for, by a ghost beat number, and clears it on either reset. The model checks that no beat enters a full queue, that every returning read word belongs to a live read beat of the same number and has not returned before, that read beats reach the master in its order, that once both domains run the master waits for exactly the read beats that are still live, and that from every state the traffic can drain once no more resets come. It takes each reset at the pin, so it leaves out the two edges before ``dma_run`` asserts, in which the last beat taken is still queued and its answer then dropped. The bench's ``reset_dma`` and ``reset_edges`` runs cover that.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +360,8 @@ Testbench
      - ``rst_core_n`` alone in mid-traffic, every lane and the DMA offering a write and a read of the same word from the first cycle after the reset, then more traffic
    * - ``+test=reset_dma``
      - mode ``aux`` on ``clk_aux``: random traffic over all banks, then ``rst_dma_n`` alone while read beats wait at a bank that the lanes keep busy (the run fails if none is outstanding), the DMA offering a beat from the first cycle after, lanes running throughout
+   * - ``+test=reset_edges``
+     - each reset alone in mid-traffic three times after a rising and three times after a falling edge of ``clk_dma``, the core reset three times while the DMA port gives an answer, and the first access after each
    * - ``+test=collision``
      - the three cases of the ordering section, each checked by reading the word back, then three lanes keeping one bank busy while the fourth reads from it (arbiter model variants 1 and 2)
    * - ``+test=dma_order``
@@ -357,11 +369,11 @@ Testbench
    * - ``+test=backpressure``
      - mode ``aux``: the DMA offers a beat every cycle into bank 14 while all lanes hammer it, so the queue fills and ``dma_req_ready`` falls (DMA model variant 2)
    * - (every run)
-     - prints ``FIGURE cycles N``, the core cycles of the run, and ends on ``BENCH PASS``; a watchdog stops it after 40,000 cycles
+     - checks that ``clk_dma`` changes only at rising edges of the core clock, prints ``FIGURE cycles N``, the core cycles of the run, and ends on ``BENCH PASS``; a watchdog stops it after 40,000 cycles
 
 The bank-map check offers four reads from idle lanes in one cycle, first to four words of one bank and then to four banks. The first set must come back over four cycles and the second in one, and each set is the other kind under the other map. ``reset_dma`` is the trace of DMA model variant 3.
 
-Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. ``make scratchpad-sim`` builds the bench with Verilator and runs every entry of the design file's ``plusargs``. All seven runs pass together in about 10 s.
+Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. ``make scratchpad-sim`` builds the bench with Verilator and runs every entry of the design file's ``plusargs``. All eight runs pass together in about 10 s.
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +403,11 @@ Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. 
      - 4,012
      - 1,692
      - 14
+   * - ``reset_edges``
+     - 4,863
+     - 4,597
+     - 1,800
+     - 7
    * - ``collision``
      - 1,218
      - 502
@@ -407,7 +424,7 @@ Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. 
      - 344
      - 14
 
-The project's sign-off tool was also run on the design file and the bench alone (groups ``design``, ``bench``, ``coverage`` and ``mutants``, with no flow results). All four pass. The runs reach 100% of the RTL's lines and branches. Of 30 mutants drawn over all modules 28 are caught, and of 20 in control logic all 20. The two survivors are the arbiter's same-bank condition held true for one unrolled pair of requesters, which makes a request wait behind one at another bank without breaking a rule that the bench checks, and bit 2 of the row that one requester gives bank 19 held at 0, which no run shows.
+Before the fix of design review R23, the project's sign-off tool was also run on the design file and the bench alone (groups ``design``, ``bench``, ``coverage`` and ``mutants``, with no flow results). All four pass. The runs reach 100% of the RTL's lines and branches. Of 30 mutants drawn over all modules 28 are caught, and of 20 in control logic all 20. The two survivors are the arbiter's same-bank condition held true for one unrolled pair of requesters, which makes a request wait behind one at another bank without breaking a rule that the bench checks, and bit 2 of the row that one requester gives bank 19 held at 0, which no run shows.
 
 We planted faults in copies of the RTL, one at a time, to see that the runs catch them. The rejected variants of the models that have a short form in the RTL were planted, along with faults of the ports' reset behaviour and the map.
 
@@ -438,12 +455,15 @@ We planted faults in copies of the RTL, one at a time, to see that the runs catc
    * - map fixed to interleaved, or to blocks
      - ``aux``, or ``func``
      - fails in the bank-map check
+   * - the resets before design review R23 (``dma_run`` and the divider cleared at the pin, delivery gated by ``dma_reset``, ``dma_rsp_valid`` cleared by the DMA reset only)
+     - ``reset_edges``, ``reset_dma``
+     - both fail (``clk_dma`` cut short between core clock edges, and in ``reset_edges`` an answer on the DMA port during the core reset)
 
 Round-robin arbitration (arbiter variant 2) and delivery in completion order (DMA variant 1) were not planted, since each needs new state in the RTL. The fixed-order fault passes ``func``, whose random traffic seldom keeps one bank busy long enough, and the first version of ``reset_dma`` passed the no-drop fault because no read beat was outstanding at its reset. That run now holds reads at a busy bank first and fails if it finds none.
 
 Size
 ----
 
-Synthesis by the flow's own step (ASAP7, slang front end, flat, ``SYNTH_ARGS = -noabc``, an empty ``ADDER_MAP_FILE``, ``CORNER = WC``, LVT, RVT and SLVT cells, the router's dont-use list) gives 32,493 cells, of which 32 are the macros, 4,035 buffers and 2,972 flip-flops. The standard cells take 3,602 um2 and the macros 11,008 um2. At 65% utilisation of the area left to standard cells the core is about 16,550 um2, of which the macros take 67%, before halos.
+Synthesis by the flow's own step (ASAP7, slang front end, flat, ``SYNTH_ARGS = -noabc``, an empty ``ADDER_MAP_FILE``, ``CORNER = WC``, LVT, RVT and SLVT cells, the router's dont-use list) gives 32,252 cells, of which 32 are the macros, 3,969 buffers and 2,973 flip-flops. The standard cells take 3,602 um2 and the macros 11,008 um2. At 65% utilisation of the area left to standard cells the core is about 16,550 um2, of which the macros take 67%, before halos.
 
 Most of the logic is the crossbar. Each bank's input register selects among six requesters' row and data (32 x 41 bits), each requester's read data is a 32-way choice among the banks (6 x 32 bits), and the data inputs of all requesters fan out to all 32 banks, which is where most of the buffers are. The flip-flops sit mainly in the bank input registers (1,344), the DMA queue and its registers (about 1,000) and the lane queues (368). The block is above the planned 25,000 cells.

@@ -26,7 +26,7 @@ load_ff = 4
 scheme = "reset"
 from = ["rst_core_n", "rst_dma_n"]
 to = ["*core_reset.stages", "*dma_run.stages", "*dma_reset.stages"]
-reason = "resets assert asynchronously and are released by each domain's synchroniser"
+reason = "each reset is released by its domain's synchronisers; rst_core_n and, into dma_reset, rst_dma_n assert at once, and dma_run takes rst_dma_n as a plain synchroniser on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
