@@ -1,0 +1,129 @@
+# Scratchpad start at full size
+
+The start is the full scratchpad (`scratchpad`) taken through the stock ORFS flow for ASAP7 by `make scratchpad-start`,
+with the settings of tests/cases/scratchpad/flow/config.mk, the router's feed, parasitics and final hooks, and the
+scratchpad's own clock-tree hooks, and judged by `signoff` with signoff/scratchpad.toml. Every stage's database is kept
+in build/scratchpad/results/asap7/scratchpad/base/ (1_synth.odb to 6_final.odb, with 6_final.spef, 6_final.v and
+6_final.gds). The mode workloads on the final netlist are build/scratchpad/func.vcd and build/scratchpad/aux.vcd
+(`make scratchpad-vcd`).
+
+## Sources and settings
+
+The seventh run took the RTL, constraints and hooks of commit bef9723. The flow copies each input into
+build/scratchpad/inputs and redoes a stage only when the hash of its inputs changes (build/scratchpad/stamps).
+
+| file | sha256 (first 16) |
+| --- | --- |
+| tests/cases/scratchpad/rtl/scratchpad_clock_mux.sv | 405ac65fe6d1bc30 |
+| tests/cases/scratchpad/rtl/scratchpad_reset_sync.sv | c8623beacfff2698 |
+| tests/cases/scratchpad/rtl/scratchpad_lane.sv | 12b2628e705bd282 |
+| tests/cases/scratchpad/rtl/scratchpad_arbiter.sv | c1f4df46d80973b6 |
+| tests/cases/scratchpad/rtl/scratchpad_dma.sv | 7cad1f5b4db7a4e4 |
+| tests/cases/scratchpad/rtl/scratchpad.sv | 30a8303b7df68f3f |
+| designs/scratchpad.json | 01d817a6fc8a81c6 |
+| tests/cases/scratchpad/flow/config.mk | 27ac8253e719d49f |
+| tests/cases/scratchpad/flow/func.sdc | e867a7d526a6b9e8 |
+| tests/cases/scratchpad/flow/aux.sdc | 09b5ef0a1e2af31e |
+| tests/cases/scratchpad/flow/macros.tcl | eeca41eaefd13835 |
+| tests/cases/scratchpad/flow/cts_pre.tcl | 427183d1281d9b54 |
+| tests/cases/scratchpad/flow/cts_post.tcl | 4fe62e371f660d72 |
+| tests/cases/scratchpad/flow/flow.mk | ad5ab4d57fe9c3cc |
+| tests/cases/router/flow/feed.tcl | 24604225964bf1a5 |
+| tests/cases/router/flow/parasitics.tcl | a5e51c0c273586c5 |
+| tests/cases/router/flow/cts_pre.tcl | 4d9c3313cecde6ad |
+| tests/cases/router/flow/cts_post.tcl | fb4635827cad256c |
+| tests/cases/router/flow/final.tcl | b0286e5e2a199050 |
+| tests/cases/router/flow/inputs.py | 992db2c3d6329313 |
+| tests/cases/router/flow/flow.mk | 1e01000fce998ad5 |
+
+The five router files are byte for byte the ones of the router's start (run record "Router start at full size").
+Tools: OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8, signoff 1.6d. The settings are the router's but for the floorplan
+and the clock tree: corners slow and fast (SS and FF Liberty, the banks' view in both), synthesis at WC with slang,
+`-noabc`, no adder map, LVT RVT SLVT, DFFHQx4 barred; a fixed core of 106.5 by 183.6 um with the 32 banks in four tiers
+of eight columns, pins facing 9.89 um logic channels, tier gaps of 3.04 um, 1 um row halos, 1 um of hold room in front
+of each pin edge, and rows of 3.24 um along the top and bottom edges for the port buffers, with no pins on the left and
+right edges; global placement without timing (run record "Scratchpad clock trial"); hold margin 15 ps; tree repair after
+the constraints are read again with the tree built, the banks' clocks on the register tree, the `clk_dma` divider on
+the core tree's root; clock wires estimated on M5; routing up to M7; the final report reads the SPEF for each corner.
+Periods: 950 ps on `clk_main` and `clk_aux`, so on `clk_core` behind the mux, and 1900 ps on the divided `clk_dma`.
+The flow ran on 8 cores of the shared machine.
+
+## Feed
+
+The feed is the router's array: a 50 um per-net pitch, 16 um footprints and the array centred on the core, with M7
+and V6 obstructions over every pin.
+
+## Clock tree
+
+The sixth run (commit 7f0fb33, RTL before the fix of design review R23) built its tree, and the tree stage's hold
+repair then ran for over two hours at -231.5 ps on `dma.dma_rsp_data[114]$_DFFE_PP_/D` with 1,966 failing endpoints,
+and was stopped. To find the cause, the tree stage was run by hand on its 3_place.odb with the same hooks but without
+the router's repair, and the result kept as build/scratchpad/measure/4_cts_norepair_sixth.odb (scripts and reports in
+build/scratchpad/measure/). Clock arrivals are the mean of early and late at each register's active edge, as
+`at_mean_arrival` takes them, read once with both corners loaded, as the flow's repair sees them, and once in a
+session of each corner alone, as `signoff` times.
+
+| sixth run, no repair | core registers | banks | DMA registers | worst hold, core to DMA | worst hold, DMA to core |
+| --- | --- | --- | --- | --- | --- |
+| both corners loaded, fast | 302.5 ps | 309.0 ps | 427.5 ps | -290.0 ps (272 endpoints) | -86.4 ps (189) |
+| both corners loaded, slow | 398.7 ps | 409.6 ps | 486.9 ps | -232.4 ps (131) | -125.9 ps (127) |
+| fast alone | 253.0 ps | 259.5 ps | 331.8 ps | -82.8 ps (129) | none |
+| slow alone | 441.8 ps | 452.6 ps | 570.8 ps | -117.7 ps (128) | none |
+
+Three faults came out of it.
+
+- The tree builder had put 71 delay buffers (`delaybuf_0_clk_dma` to `delaybuf_70_clk_dma`, 1.3 ns at the slow corner)
+  on the net that carried `clk_dma` to the gates that sampled its level, to match those gates to the DMA registers. It
+  takes every gate on a clock net for a sink and does not heed `set_sense`. The DMA queue's paths from there read
+  -1,052 ps of setup at the slow corner before repair, and the sixth run's setup repair had to rebuild them. The RTL now
+  gives the core side `dma_phase`, a register with the divider's next state, and `clk_dma` drives only the DMA
+  registers' clocks and the port (design review R24).
+- With both corners loaded, OpenSTA takes a generated clock's source latency from the fast corner when early and from
+  the slow corner when late, at either corner, and gives no reconvergence credit between `clk_core` and `clk_dma`. The
+  segment from the `clk_main` port through the clock mux, the divider and its output gate then counts about 110 ps
+  (AO22 part) plus the divider's own slow-fast difference against every crossing, in both directions. That explains
+  most of the -290 ps, and all of the misses from the DMA side to the core, which the single-corner sessions don't
+  show ('signoff help closing' notes both). The flow's repair runs in such a session, so it repairs these misses
+  too. Sign-off does not see them.
+- At each corner alone the DMA registers still came 79 ps (fast) and 129 ps (slow) after the core's, from the divider
+  flop (`DFFASRHQNx1`), the synthesis buffer behind it and the DMA tree.
+
+The seventh run has the RTL of R23's fix, with `dma_phase` and a divider without reset, which synthesis maps to
+`DFFHQNx1` followed by an `INVx1` that drives the port and the DMA registers. `clk_dma` now starts at that inverter
+(the flow's inverter cloning would remove it, so cts_pre.tcl holds it with `set_dont_touch` until the tree is built).
+On the seventh run's placement (build/scratchpad/measure/3_place_r23.odb, the flow's own 3_place.odb) the tree was
+built again without repair (4_cts_norepair_r23.odb) and measured at each corner alone. The tree has no delay buffer on
+`clk_dma`. Each change below was tried on that database in a session of its own before it went into cts_post.tcl.
+
+| seventh run, each corner alone | core registers, fast / slow | banks | DMA registers | DMA after core | worst hold, core to DMA | worst hold, DMA to core |
+| --- | --- | --- | --- | --- | --- | --- |
+| as built | 233.1 / 402.5 ps | 236.5 / 410.0 ps | 327.3 / 618.2 ps | 94 / 216 ps | -110.0 / -226.5 ps (130 / 142) | none |
+| divider DFFHQNx3, its inverter INVx6, mux gate AO22x2 | 217.5 / 368.9 ps | 220.9 / 376.5 ps | 264.8 / 461.6 ps | 47 / 93 ps | -59.9 / -94.1 ps (122 / 119) | none |
+| the same and 2 BUFx4 ahead of the core tree | 246.5 / 420.2 ps | 249.9 / 427.7 ps | 262.0 / 457.0 ps | 16 / 37 ps | -30.1 / -41.8 ps (40 / 34) | none |
+| the same and 3 BUFx4 ahead of the core tree | 260.6 / 444.3 ps | 264.0 / 451.9 ps | 262.0 / 457.0 ps | 1 / 13 ps | -16.8 / -19.1 ps (4 / 4) | -6.2 ps (15) / none |
+
+In the as-built tree the divider's clock-to-output took 49 and 103 ps and the `INVx1` 69 and 164 ps (fast and slow),
+so those two cells made most of the lag, and upsizing them halved it. The rest is the DMA tree's own latency, and
+three buffers between the core clock's root net and the core tree's first buffer, with the divider left on the root,
+bring the core registers and the banks to the DMA registers at both corners. cts_post.tcl does exactly that, and a hand run of the
+tree stage with the committed hooks (build/scratchpad/measure/4_cts_flowpost.odb) gave the last row's figures again. The
+hold left between the domains at each corner alone is under 20 ps. With both corners loaded, as the flow's repair sees
+it, the same tree still reads -178.0 ps (fast) and -105.9 ps (slow) from the core to the DMA side and -93.0 and
+-126.8 ps back, on 192 to 541 endpoints. That is the source-latency effect above, and the repair will add hold
+buffers for it that sign-off does not need.
+
+## Attempts
+
+Each run before the seventh stopped, or was stopped, for a fault that was fixed before the next. The logs of runs 1,
+2, 4, 5 and 6 are kept (build/scratchpad/logs-attempt1 to logs-attempt3, logs-attempt5 and logs-attempt6, with
+start-attempt1.log to start-attempt6.log). Run 3 was stopped during synthesis and its log was overwritten.
+
+| run | commit | result | cause | fix |
+| --- | --- | --- | --- | --- |
+| 1 | bc0773d | tree stage stopped at once, signal 11 in `sta::Sta::checkFanoutPreamble` | `clk_dma` was defined on the inverter that drives the port, and the flow's `repair_clock_inverters` clones that inverter at every DMA register before it builds the tree. A hand run of the same commands on the same database stopped the same way, and without that step built the tree. | start `clk_dma` at the buffer that the divider register drives, inverted; a clock on the register's own output also stopped the tree builder in a hand run |
+| 2 | 140d96c | tree stage stopped after the tree, in the constraints read again | `at_mean_arrival clk_dma` refuses a clock that reaches every register inverted, which the DMA registers now are | reference the DMA ports to the register nearest the mean arrival of the edge they act on |
+| 3 | a072a15 | stopped by hand during synthesis | a hand run of the tree stage on run 2's placement showed that `-clock_fall` together with the reference pin made the timer take the other edge, so DMA inputs got half a DMA period (launched at 900 ps, captured at 1800 ps) | after the tree, the reference pin alone; the same hand run then launched at 0 and captured at 1800 ps |
+| 4 | 2a40415 | stopped by hand during the tree stage's repair | an early sign-off run (`signoff run --early`) on its placed database failed `constrained`: the `clk_dma` port was an unconstrained output in both modes | declare the port a clock forwarded from the divider's buffer through the inverter; the early run then passed `sdc`, `constrained` and `exceptions` in both modes, and a hand run built the tree with it |
+| 5 | ca644b6 | tree stage stopped after 2 h 21 min, when legalisation after repair failed on 117 cells | setup repair at 900 ps ended at -47.6 ps with 772 endpoints failing (run record "Scratchpad clock trial"), and the port and hold buffers found no room along the die's left and right edges | 950 ps; rows along the top and bottom edges, pins off the left and right edges |
+| 6 | 7f0fb33 | stopped by hand in the tree stage's hold repair, after over two hours at -231.5 ps | delay buffers on the gates that sampled `clk_dma`, the divider's x1 cells, and hold misses that only a session with both corners loaded sees (section "Clock tree") | RTL of R23's fix with `dma_phase`; `clk_dma` at the divider's inverter, held from cloning; divider, inverter and mux gate upsized and three buffers ahead of the core tree |
+| 7 | bef9723 | running | | |
