@@ -424,7 +424,7 @@ Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. 
      - 344
      - 14
 
-Before the fix of design review R23, the project's sign-off tool was also run on the design file and the bench alone (groups ``design``, ``bench``, ``coverage`` and ``mutants``, with no flow results). All four pass. The runs reach 100% of the RTL's lines and branches. Of 30 mutants drawn over all modules 28 are caught, and of 20 in control logic all 20. The two survivors are the arbiter's same-bank condition held true for one unrolled pair of requesters, which makes a request wait behind one at another bank without breaking a rule that the bench checks, and bit 2 of the row that one requester gives bank 19 held at 0, which no run shows.
+The project's sign-off tool was also run on the design file and the bench alone (groups ``design``, ``bench``, ``coverage`` and ``mutants``, with no flow results), on the RTL with the fix of design review R23. All four pass. The runs reach 100% of the RTL's lines (162) and branches (77). Of 30 mutants drawn over all modules 28 are caught, and of 20 in control logic all 20. The two survivors are the arbiter's same-bank condition held true for one unrolled pair of requesters, which makes a request wait behind one at another bank without breaking a rule that the bench checks, and bit 2 of the row that one requester gives bank 19 held at 0, which no run shows.
 
 We planted faults in copies of the RTL, one at a time, to see that the runs catch them. The rejected variants of the models that have a short form in the RTL were planted, along with faults of the ports' reset behaviour and the map.
 
