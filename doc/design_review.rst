@@ -126,7 +126,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - Each reset is asserted asynchronously, and the assertion reaches logic of the other domain, which keeps running. With ``rst_dma_n`` alone, ``dma_reset``'s output and ``clk_dma`` (cleared by ``dma_run``) fall at any time, and both feed ``deliver``, ``push`` and ``pop`` of the core-side DMA queue combinationally. A fall inside the setup window of a ``clk_core`` edge at which a complete read beat is at the head can leave the three bits of ``head`` resolved apart, so that ``head`` no longer agrees with ``tail`` and the slots' pointers. The core domain is not reset and keeps that state after the DMA leaves reset. With ``rst_core_n`` alone, ``out_valid`` is cleared asynchronously while ``dma_rsp_valid`` and ``dma_rsp_data`` sample it on ``clk_dma``, so a reset just before a rising edge of ``clk_dma`` can give a valid answer with mixed data. The crossing table calls both paths synchronous. The models step whole cycles, and the Verilator bench has no delays, so neither can show it.
      - high
      - Assert each reset synchronously wherever it reaches the other domain. Take the DMA reset into the core side only through ``dma_run``, asserted and released on ``clk_core``, stop the ``clk_dma`` divider on a ``clk_core`` edge, and use ``dma_run`` instead of ``dma_rst_n`` in ``deliver``. Clear ``dma_rsp_valid`` with the core reset too, or clear ``out_valid`` synchronously. List both reset crossings in the crossing table.
-     - The bench run ``reset_edges`` (each reset alone in mid-traffic after a rising and after a falling edge of ``clk_dma``, the core reset while the DMA port gives an answer, and an access in the first cycle after each), the bench's check in every run that ``clk_dma`` changes only at rising edges of the core clock, and its check that the DMA port neither is ready nor answers through a core reset. On the RTL before the fix ``reset_edges`` fails on both checks and ``reset_dma`` on the first (``doc/scratchpad.rst``, planted faults). Neither the bench nor the models show metastability itself, and the DMA model still takes each reset at the pin
+     - The bench run ``reset_edges`` (each reset alone in mid-traffic after a rising and after a falling edge of ``clk_dma``, the core reset while the DMA port gives an answer, and an access in the first cycle after each), the bench's check in every run that ``clk_dma`` changes only at rising edges of the core clock, and its check that the DMA port neither is ready nor answers through a core reset. On the RTL before the fix ``reset_edges`` fails on both checks and ``reset_dma`` on the first (``doc/scratchpad.rst``, planted faults). The DMA model takes the DMA reset pin through ``dma_run``'s two stages on the core clock and passes, and its variant 5, a pulse that no core clock edge sees, fails (the specification's minimum pulse). Neither the bench nor the models show metastability itself
    * - R24
      - The DMA unit's core side sampled the level of ``clk_dma`` to find the cycles before its falling edges. The tree builder takes every gate on a clock net for a sink and does not heed ``set_sense``, so on the sixth start's placement it matched those gates to the DMA registers with 71 delay buffers (1.3 ns). Setup at the slow corner read -1,052 ps on the DMA queue before repair, and the tree stage's repair ran for over two hours without closing hold.
      - high

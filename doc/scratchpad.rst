@@ -236,7 +236,7 @@ Each domain has its own reset, released through a two-flop synchroniser. Where a
 
 ``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write accepted shortly before the reset may or may not reach its bank. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall as soon as the reset is asserted, and ``lane_rsp_valid`` is low during the reset. A beat that the DMA side took just before the reset is dropped with the rest. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the next falling one, because the queue's room is handed over at falling edges.
 
-``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_req_ready`` and ``dma_rsp_valid`` fall at once. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and ``clk_dma`` stops at the third, so it changes only at rising edges of ``clk_core`` and keeps whole phases. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the reset, since the core side still queues it at the falling edge. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at the second rising edge of ``clk_dma``, when ``dma_req_ready`` rises if the queue has room (the bench sees it six core cycles after the pin).
+``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_req_ready`` and ``dma_rsp_valid`` fall at once. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and ``clk_dma`` stops at the third, so it changes only at rising edges of ``clk_core`` and keeps whole phases. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the reset, since the core side still queues it at the falling edge. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at the second rising edge of ``clk_dma``, when ``dma_req_ready`` rises if the queue has room (the bench sees it six core cycles after the pin). Because ``dma_run`` samples the pin, ``rst_dma_n`` must stay low for at least one whole cycle of ``clk_core``. A shorter pulse could clear the DMA side while the core side goes on, and the answers to beats queued before it would then reach the DMA master after its reset. The bench holds each reset for five cycles.
 
 While a reset or its synchroniser holds, the ports behind it take no transfer, since their ready is low.
 
@@ -317,7 +317,7 @@ The arbitration and the DMA queue were model-checked with rumur before their RTL
 
 The arbiter model has four requesters (two lanes, two slots) and two banks. Each requester may offer a request to either bank in any cycle in which its previous one is done. It keeps the design's per-pair age bits, and a ghost age counter for each waiting request. It checks that each bank grants exactly one of its requests, that no request is served while one that arrived earlier waits at its bank, or while one that arrived in the same cycle with a lower requester number waits, and that no request waits more than three cycles (the other requesters' count). The design's age bits are checked to order the waiting requests totally and to agree with the ghost ages.
 
-The DMA model has a two-beat queue, two slots with one word each, the bank input register and the read cycle of each slot, the DMA side's input, ready and handoff registers, the ``clk_dma`` phase, and the three reset synchronisers. Any pattern of grants is allowed, and the DMA master may offer a read or write beat at any rising edge of ``clk_dma``. Either reset may come at any cycle. The master keeps a list of the read beats it waits for, by a ghost beat number, and clears it on either reset. The model checks that no beat enters a full queue, that every returning read word belongs to a live read beat of the same number and has not returned before, that read beats reach the master in its order, that once both domains run the master waits for exactly the read beats that are still live, and that from every state the traffic can drain once no more resets come. It takes each reset at the pin, so it leaves out the two edges before ``dma_run`` asserts, in which the last beat taken is still queued and its answer then dropped. The bench's ``reset_dma`` and ``reset_edges`` runs cover that.
+The DMA model has a two-beat queue, two slots with one word each, the bank input register and the read cycle of each slot, the DMA side's input, ready and handoff registers, the ``clk_dma`` phase, and the three reset synchronisers. The DMA reset pin is a state of its own, which ``dma_run``'s two stages sample at core clock edges while the DMA side clears at once, and it stays low over one core edge at least. Any pattern of grants is allowed, and the DMA master may offer a read or write beat at any rising edge of ``clk_dma``. Either reset may come at any cycle. The master keeps a list of the read beats it waits for, by a ghost beat number, and clears it on either reset. The model checks that no beat enters a full queue, that every returning read word belongs to a live read beat of the same number and has not returned before, that read beats reach the master in its order, that once both domains run the master waits for exactly the read beats that are still live, and that from every state the traffic can drain once no more resets come.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +329,8 @@ The DMA model has a two-beat queue, two slots with one word each, the bank input
      - 2,373
      - under 1 s
    * - ``dma.m``
-     - 181,432
-     - 2 s on 4 threads
+     - 281,176
+     - 5 s on 4 threads
 
 Writing the models settled these choices:
 
@@ -339,8 +339,9 @@ Writing the models settled these choices:
 - ``dma_req_ready`` must count the beat that may still be in the DMA side's input register. With ready raised on one free entry (variant 2), a beat taken at one rising edge and another admitted at the next overfill the queue.
 - A DMA reset must drop the answers to queued reads. In variant 3 they are delivered to the master after its reset, and the wait-list check fails.
 - A read word is done when its data is back, not when it is granted. In variant 4 a beat is freed early and its words return to an entry that a new beat owns.
+- ``rst_dma_n`` must stay low over a core clock edge. In variant 5 the pin rises before ``dma_run`` has seen it, the DMA side clears alone, and the answer to a read queued before the reset reaches the master after it.
 
-``make model`` runs both models and requires all six rejected variants to fail. The models leave out the data values (the ghost beat numbers stand in for them), the lanes' read path and queues, the map from addresses to banks, and the slots' second word of each beat. The DMA model takes any grant pattern, so the arbiter model's bound is what makes its drain property hold on the RTL.
+``make model`` runs both models and requires all seven rejected variants to fail. The models leave out the data values (the ghost beat numbers stand in for them), the lanes' read path and queues, the map from addresses to banks, and the slots' second word of each beat. The DMA model takes any grant pattern, so the arbiter model's bound is what makes its drain property hold on the RTL.
 
 Testbench
 ---------

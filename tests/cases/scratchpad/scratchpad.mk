@@ -10,7 +10,7 @@ model: scratchpad-model
 
 # Each model's design variant must pass and its rejected variants must fail,
 # which shows that the checks can catch them.
-SCRATCHPAD_MODELS := arbiter:1 arbiter:2 dma:1 dma:2 dma:3 dma:4
+SCRATCHPAD_MODELS := arbiter:1 arbiter:2 dma:1 dma:2 dma:3 dma:4 dma:5
 
 scratchpad-model: $(SCRATCHPAD_DIR)/model/arbiter.m $(SCRATCHPAD_DIR)/model/dma.m
 	mkdir -p $(SCRATCHPAD_BUILD)/model

@@ -3,7 +3,8 @@
 -- The core side hands beats and room to the DMA side only at falling edges.
 -- VARIANT 0 is the design. 1 delivers read beats in the order they complete,
 -- 2 raises ready with one free entry, 3 keeps the answers to beats accepted
--- before a DMA reset, 4 counts a read word done when it is granted.
+-- before a DMA reset, 4 counts a read word done when it is granted, 5 lets the
+-- DMA reset pin rise before a core clock edge has seen it.
 
 const
   VARIANT: 0;
@@ -58,9 +59,13 @@ var
   dma_in: dma_in_t;
   ready: boolean;
 
-  -- reset synchronisers, edges left until release
+  -- reset synchronisers: the core's and the DMA side's count edges left until
+  -- release, dma_run's stages sample the DMA reset pin on the core clock
   core_hold: hold_t;
-  dma_run_hold: hold_t;
+  dma_pin: boolean;
+  dma_pin_seen: boolean;
+  dma_run_first: boolean;
+  dma_run: boolean;
   dma_side_hold: hold_t;
 
   -- ghost: the read beats that the DMA master waits for, in order
@@ -158,7 +163,7 @@ end;
 
 function dma_takes(): boolean;
 begin
-  return dma_run_hold = 0 & phase = 0 & dma_side_hold = 0 & ready & core_hold = 0;
+  return dma_run & phase = 0 & dma_side_hold = 0 & ready & core_hold = 0;
 end;
 
 startstate
@@ -169,7 +174,10 @@ begin
   phase := 0;
   ready := false;
   core_hold := 0;
-  dma_run_hold := 0;
+  dma_pin := false;
+  dma_pin_seen := false;
+  dma_run_first := true;
+  dma_run := true;
   dma_side_hold := 0;
   next_id := 0;
   resets_allowed := true;
@@ -196,7 +204,7 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
   begin
     core_up := core_hold = 0;
     dma_up := dma_side_hold = 0;
-    dma_edge := dma_run_hold = 0 & phase = 0;
+    dma_edge := dma_run & phase = 0;
     grant[0] := grant0 = 1;
     grant[1] := grant1 = 1;
 
@@ -231,7 +239,7 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
     bank_stage := next_bank_stage;
 
     -- a DMA reset drops the answers to what was accepted before it
-    if dma_run_hold > 0 & VARIANT != 3 then
+    if !dma_run & VARIANT != 3 then
       for e2: entry_t do
         if queue[e2].valid then
           queue[e2].drop := true;
@@ -247,7 +255,7 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
     if VARIANT = 1 then
       found := false;
       for e2: entry_t do
-        if !found & complete(e2) & !queue[e2].write & !queue[e2].drop & phase = 1 & dma_up then
+        if !found & complete(e2) & !queue[e2].write & !queue[e2].drop & phase = 1 & dma_run then
           found := true;
           out_valid := true;
           out_id := queue[e2].id;
@@ -264,7 +272,7 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
         if queue[e].write | queue[e].drop then
           free_entry(e);
           head := (head + 1) % (2*QUEUE);
-        elsif phase = 1 & dma_up & !out_valid then
+        elsif phase = 1 & dma_run & !out_valid then
           out_valid := true;
           out_id := queue[e].id;
           free_entry(e);
@@ -296,11 +304,12 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
         space := core_up & count() + (ready ? 1 : 0) < QUEUE;
       endif;
     endif;
-    if dma_run_hold > 0 then
+    if !dma_run then
       clear_out();
     endif;
 
-    -- DMA side at the rising edge of clk_dma
+    -- DMA side at the rising edge of clk_dma; in reset it takes no beat and
+    -- gives no answer, and its ready still follows space
     if dma_edge then
       if dma_up then
         if out_valid then
@@ -320,20 +329,26 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
         else
           clear_dma_in();
         endif;
-        ready := space;
+      else
+        clear_dma_in();
       endif;
+      ready := space;
       clear_out();
-      if dma_side_hold > 0 then
+      if dma_side_hold > 0 & !dma_pin then
         dma_side_hold := dma_side_hold - 1;
       endif;
     endif;
 
-    -- clock divider
-    if dma_run_hold = 0 then
+    -- clock divider and dma_run, which takes the pin at this edge
+    if dma_run then
       phase := 1 - phase;
     else
       phase := 0;
-      dma_run_hold := dma_run_hold - 1;
+    endif;
+    dma_run := dma_run_first;
+    dma_run_first := !dma_pin;
+    if dma_pin then
+      dma_pin_seen := true;
     endif;
 
     if core_hold > 0 then
@@ -352,17 +367,24 @@ begin
   clear_expected();
 end;
 
--- DMA reset alone: clk_dma stops and the DMA side clears
+-- DMA reset alone: the DMA side clears at once, and dma_run stops clk_dma two
+-- core edges later. The pin stays low over one core edge at least.
 rule "dma reset"
-  resets_allowed
+  resets_allowed & !dma_pin
 ==>
 begin
-  dma_run_hold := SYNC;
+  dma_pin := true;
+  dma_pin_seen := false;
   dma_side_hold := SYNC;
-  phase := 0;
-  ready := false;
-  clear_dma_in();
   clear_expected();
+end;
+
+rule "dma reset ends"
+  dma_pin & (dma_pin_seen | VARIANT = 5)
+==>
+begin
+  dma_pin := false;
+  dma_pin_seen := false;
 end;
 
 rule "no more resets"
@@ -385,7 +407,7 @@ invariant "entries valid exactly between head and tail"
 
 -- once both domains run, the DMA master waits for exactly the live read beats
 invariant "wait list matches the live reads"
-  core_hold > 0 | dma_run_hold > 0 | expected_count = live_reads();
+  core_hold > 0 | dma_pin | !dma_run_first | !dma_run | expected_count = live_reads();
 
 liveness "traffic drains"
-  !resets_allowed & count() = 0 & expected_count = 0 & !out_valid;
+  !resets_allowed & !dma_pin & count() = 0 & expected_count = 0 & !out_valid;
