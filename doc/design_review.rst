@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through, and R24 to R28 when the port-check clock trim, the trial of refused metal, the proof states' bound and the fixes of R20 and R21 were worked through.
+Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through, and R24 to R28 when the port-check clock trim, the trial of refused metal, the proof states' bound and the fixes of R20 and R21 were worked through, and R29 when the scratchpad's clock tree was measured after its sixth start.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - Each reset is asserted asynchronously, and the assertion reaches logic of the other domain, which keeps running. With ``rst_dma_n`` alone, ``dma_reset``'s output and ``clk_dma`` (cleared by ``dma_run``) fall at any time, and both feed ``deliver``, ``push`` and ``pop`` of the core-side DMA queue combinationally. A fall inside the setup window of a ``clk_core`` edge at which a complete read beat is at the head can leave the three bits of ``head`` resolved apart, so that ``head`` no longer agrees with ``tail`` and the slots' pointers. The core domain is not reset and keeps that state after the DMA leaves reset. With ``rst_core_n`` alone, ``out_valid`` is cleared asynchronously while ``dma_rsp_valid`` and ``dma_rsp_data`` sample it on ``clk_dma``, so a reset just before a rising edge of ``clk_dma`` can give a valid answer with mixed data. The crossing table calls both paths synchronous. The models step whole cycles, and the Verilator bench has no delays, so neither can show it.
      - high
      - Assert each reset synchronously wherever it reaches the other domain. Take the DMA reset into the core side only through ``dma_run``, asserted and released on ``clk_core``, stop the ``clk_dma`` divider on a ``clk_core`` edge, and use ``dma_run`` instead of ``dma_rst_n`` in ``deliver``. Clear ``dma_rsp_valid`` with the core reset too, or clear ``out_valid`` synchronously. List both reset crossings in the crossing table.
-     - no test yet
+     - The bench run ``reset_edges`` (each reset alone in mid-traffic after a rising and after a falling edge of ``clk_dma``, the core reset while the DMA port gives an answer, and an access in the first cycle after each), the bench's check in every run that ``clk_dma`` changes only at rising edges of the core clock, and its check that the DMA port neither is ready nor answers through a core reset. On the RTL before the fix ``reset_edges`` fails on both checks and ``reset_dma`` on the first (``doc/scratchpad.rst``, planted faults). The DMA model takes the DMA reset pin through ``dma_run``'s two stages on the core clock and passes, and its variant 5, a pulse that no core clock edge sees, fails (the specification's minimum pulse). Neither the bench nor the models show metastability itself
    * - R24
      - A failed port check halves the coupling budget of every clock net, whatever made the check fail. Once one worse endpoint of a failing check is a port or starts at one, every clock net is taken, even where a traced strap explains the loss or the clock arrival that the port's budget counts from did not move. In round 1 of the revised router's ``reapply`` run (run record "Reapply on the revised router"), output hold failed at the slow corner in both modes on mesh ports (``s_in_credit[1]`` from 89.4 to 88.4 ps), and the trim halved the 460 clock nets that no path traced and took 91 candidates on top of the 305 traced ones.
      - medium
@@ -152,3 +152,8 @@ Before any design work, the method was worked through on concrete inputs on whic
      - low
      - The selection's budgets, their factors and the guard are saved before the trial and restored when the trial is not kept. Only the trial's reverts are added to the decisions, under ``reverted``.
      - ``tests/unit/test_trial.py``, in which a trial round fails a port check on a clock already halved once, reverts its candidates and is not kept, and the selection and the output's decisions keep the factor 0.5 (fails when the budgets are not restored, and when the decisions take the trial's budgets). Not run on a test block
+   * - R29
+     - The DMA unit's core side sampled the level of ``clk_dma`` to find the cycles before its falling edges. The tree builder takes every gate on a clock net for a sink and does not heed ``set_sense``, so on the sixth start's placement it matched those gates to the DMA registers with 71 delay buffers (1.3 ns). Setup at the slow corner read -1,052 ps on the DMA queue before repair, and the tree stage's repair ran for over two hours without closing hold.
+     - high
+     - The core side reads ``dma_phase``, a register with the divider's next state, so that ``clk_dma`` drives only clock pins and the port.
+     - The tree built without repair on the seventh start's placement puts no delay buffer on ``clk_dma``, and its clock arrivals were measured at each corner (run record "Scratchpad start at full size")
