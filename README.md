@@ -25,7 +25,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Tests
 
-    make test        # unit tests (pytest), about 8 minutes
+    make test        # unit tests (pytest), about 17 minutes on four cores
     make test-slow   # the unit tests that run for minutes, such as reroute sessions on a die of 177,664 cells
     make faults      # planted faults, each must be caught
     make ci          # what CI runs: unit tests and planted faults beside the tool end to end on the reduced router
@@ -92,7 +92,7 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing`, `grid`, `frozen`, `drc` and `lvs` in the release run, where it was also judged by `ir` (21,595 cells over the budget in func-upper against its first build's 21,575). It costs 0.45 ps of setup at the slow corner against the start, and puts 11 input pins over the slew limit against the start's 6.
 18. The selection call that follows a revert stops on its cap of 500 reviewed candidates: in the revised router's `reapply` run it stopped there with a group of 25 cells that the allowed candidates would fix in the model. The cap was set for the first call, which on both full routers stops on the benefit floor after 119 to 144 reviewed candidates.
 19. The release output depends on the machine's load, since the selection of that code stopped on a cap counted on the wall clock. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). The selection's caps now count work (`[limits] batches` and `reviewed`), its widening pass and its fixes always follow the batches, and `[limits] minutes` is only a safety stop that writes no edits and exits with code 3. A slowed clock gives the same selection as a normal one in the unit tests, and on the full router the run of commit 2b3b44f stopped on the benefit floor after 17 of its 40 batches and 144 of its 500 reviewed candidates, with the widening pass (187 straps). A reroute session that runs past its time limit no longer fails its net: it runs once more alone, and a second time-out stops the run (exit 3), so no wall-clock limit shapes a change list. The full router has not been run with this rule.
-20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench and document are written (doc/scratchpad.rst), and design review R23 (each reset's asynchronous assertion reaching the other clock domain) is fixed in the RTL on a branch that has not landed. Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its stock flow has not finished: after the clock tree the repair of setup stalled in every attempt so far, at -136.7 ps at the `dma_req_ready` port in the seventh, and earlier hold repair stalled for hours at -231 ps in the DMA domain before the two clock trees' latencies were balanced.
+20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench and document are written (doc/scratchpad.rst), and design review R23 (each reset's asynchronous assertion reaching the other clock domain) and R29 (the DMA side sampling `clk_dma`, which the tree builder took for a clock sink) are fixed in the RTL (run record "Scratchpad start at full size"). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its stock flow has not finished: after the clock tree the repair of setup stalled in every attempt so far, at -136.7 ps at the `dma_req_ready` port in the seventh, and earlier hold repair stalled for hours at -231 ps in the DMA domain before the two clock trees' latencies were balanced.
 21. Run time against the hour. The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 (40 of them in the proof state's 65 router sessions, before the bound) and 90 at commit eccea15, where two timing rounds, two trial rounds and the proofs (20 minutes for one bounded state) each took longer than the run-time table allows. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
 23. Release 2.0's `make full` has not been run, and `make full` does not yet build the scratchpad or the revised router's `reapply` (their targets are `scratchpad-full` and `rev-full`). The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
