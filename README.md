@@ -51,8 +51,7 @@ frozen one, the output and its replay judged by signoff in fresh processes (run 
 of refused metal"; the table is runs/router-bars.md). The revised router's come from `reapply` at commit a80bd83 and
 `run` from scratch at commit eccea15 (run record "Reapply on the revised router"; runs/router-rev-bars.md and
 runs/router-rev-scratch-bars.md). The reduced router's come from the run record "Tool on the reduced router" (commit
-f96a636). Commit 98831d6 changed the port-check trim, the time-out's rerun, a proof state's time-out and a trial that
-is not kept (design review R24 to R28) and has not run at full size (known issue 25). The block budget is 35 mV less
+f96a636). The tool at commit 98831d6, which changed the port-check trim, the time-out's rerun, a proof state's time-out and a trial that is not kept (design review R24 to R28), wrote the full router's change list again byte for byte in 22 minutes on a less loaded machine (36 at commit eccea15), so the full router's figures stand for it; it has not run on the revised router (known issue 25). The block budget is 35 mV less
 the level-above share worked from each block's own feed (design review R18), 33.2 mV on both full routers and 33.9 mV
 on the reduced one.
 
@@ -65,7 +64,7 @@ on the reduced one.
 | placement and netlist unchanged (`frozen`) | met | met / met | met |
 | no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules; the whole die was not checked again (known issue 16); missed for the stock-rule marker count (known issue 3) | met for judged rules / met for judged rules | met for judged rules, missed for the stock-rule marker count (known issue 3) |
 | replay gives the same result | met: 128,358 shapes and wires, 8 rerouted nets, replay judged alike | met: 119,211 shapes and wires, judged the same in all five runs / not replayed | met in CI, shape by shape |
-| run time under the hour | met, 36 minutes on a loaded machine | missed, 81 minutes (known issue 21) / met, 29 minutes | met |
+| run time under the hour | met, 36 minutes on a loaded machine, 22 at commit 98831d6 | missed, 81 minutes (known issue 21) / met, 29 minutes | met |
 
 The full router's output has 3,844 straps, 38,188 vias and 8 rerouted nets; the trial kept 381 of the 672 refused
 candidates that it tried. `runs/pictures/router_full_hotspots.png` shows the feed sites and the cells over the budget
@@ -97,5 +96,5 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
 23. Release 2.0's `make full` has not been run, and `make full` does not yet build the scratchpad or the revised router's `reapply` (their targets are `scratchpad-full` and `rev-full`). The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
 24. On the revised router `reapply` misses the cells-over-budget bar in func-upper, 591 cells, worst 35.6 mV at `clkbuf_leaf_367_clk_router` beside a macro halo (commit a80bd83, judged), where `run` from scratch on the same start at commit eccea15 meets every bar in 29 minutes. So on this drop `reapply` saves nothing. Its 2,059 kept candidates stand as chosen, round 1 moves the port budgets' reference register and reverts 396 candidates, and the selection call after the revert stops on its review cap (known issue 18). The trial at commit eccea15 reverted 376 and then 232 of its 694 candidates and kept none. Not yet tried: a third trial round, a cap that lets the call after a revert win back the corner, and dropping kept records that couple to clock nets before the first round.
-25. Commit 98831d6 (design review R24 to R28) has not run at full size. In the runs of commit eccea15 no port check failed on the full router and no session timed out, so the fixes would not have changed them; on the revised router's `reapply` R25 would have kept the budgets of 48 `clk_host` and 4 `clk_noc_regs` nets that the port trim halved.
+25. Commit 98831d6 (design review R24 to R28) has not run on the revised router. On the full router it wrote the same change list as commit eccea15, byte for byte, since no port check failed there and no session timed out; on the revised router's `reapply` R25 would have kept the budgets of 48 `clk_host` and 4 `clk_noc_regs` nets that the port trim halved.
 26. The first `reapply` run on the revised router peaked at 47.8 GB resident, beside other work, and an earlier one was killed by the out-of-memory killer. The cause was not found; later runs of the same code path peaked at 7.1 GB, and a memory log (every 15 s, the five largest processes) kept beside the later runs showed no such peak.

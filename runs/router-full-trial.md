@@ -56,7 +56,11 @@ budget at the start, none on the output, with the 3,844 straps in red. Drawn by
 
 The trade-off state of commit 2b3b44f had shown the refusals for slack and coupling far too cautious. Here re-timing
 decided for them: of the 672 refused candidates on the corner's current path, 381 stand, and the corner's 301 cells
-over the budget (commit 2b3b44f) are gone. The proof states' bound kept the run under the hour. This run predates the
-fixes of design review R24 to R28 (commit 98831d6), which change the port-check trim, the time-out's rerun, a proof
-state's time-out and a trial that is not kept; no port check failed and no session timed out in this run, so none of
-them would have changed it, but the run has not been made again with them.
+over the budget (commit 2b3b44f) are gone. The proof states' bound kept the run under the hour. The fixes of design review R24 to R28 (commit 98831d6) change the port-check trim, the time-out's rerun, a proof
+state's time-out and a trial that is not kept. No port check failed and no session timed out in this run.
+
+## Commit 98831d6 on a less loaded machine
+
+The same run at commit 98831d6, with two judged runs and no other tool run beside it, took 22 minutes and wrote the
+same change list byte for byte (`cmp`), with the same rounds, trial and figures. Its replay again gives the 128,358
+shapes and wires and the 8 rerouted nets as recorded.
