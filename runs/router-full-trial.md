@@ -61,6 +61,6 @@ state's time-out and a trial that is not kept. No port check failed and no sessi
 
 ## Commit 98831d6 on a less loaded machine
 
-The same run at commit 98831d6, with two judged runs and no other tool run beside it, took 22 minutes and wrote the
+The same run at commit 98831d6, with no other full-size run beside it, took 22 minutes and wrote the
 same change list byte for byte (`cmp`), with the same rounds, trial and figures. Its replay again gives the 128,358
 shapes and wires and the 8 rerouted nets as recorded.
