@@ -51,7 +51,7 @@ frozen one, the output and its replay judged by signoff in fresh processes (run 
 of refused metal"; the table is runs/router-bars.md). The revised router's come from `reapply` at commit a80bd83 and
 `run` from scratch at commit eccea15 (run record "Reapply on the revised router"; runs/router-rev-bars.md and
 runs/router-rev-scratch-bars.md). The reduced router's come from the run record "Tool on the reduced router" (commit
-f96a636). The tool at commit 98831d6, which changed the port-check trim, the time-out's rerun, a proof state's time-out and a trial that is not kept (design review R24 to R28), wrote the full router's change list again byte for byte in 22 minutes on a less loaded machine (36 at commit eccea15), so the full router's figures stand for it; it has not run on the revised router (known issue 25). The block budget is 35 mV less
+f96a636). The tool at commit 98831d6, which changed the port-check trim, the time-out's rerun, a proof state's time-out and a trial that is not kept (design review R24 to R28), wrote the full router's change list again byte for byte in 22 minutes on a less loaded machine (36 at commit eccea15), and its output and replay, judged again, give the same bars table; it has not run on the revised router (known issue 25). The block budget is 35 mV less
 the level-above share worked from each block's own feed (design review R18), 33.2 mV on both full routers and 33.9 mV
 on the reduced one.
 

@@ -63,4 +63,6 @@ state's time-out and a trial that is not kept. No port check failed and no sessi
 
 The same run at commit 98831d6, with no other full-size run beside it, took 22 minutes and wrote the
 same change list byte for byte (`cmp`), with the same rounds, trial and figures. Its replay again gives the 128,358
-shapes and wires and the 8 rerouted nets as recorded.
+shapes and wires and the 8 rerouted nets as recorded. The output and the replay were judged again in fresh
+processes: 68 of 68 bars met, the same table as runs/router-bars.md, the replay judged the same in all five runs,
+and the landing check clean on both.
