@@ -2,6 +2,7 @@
 
 import csv
 import json
+import math
 import os
 import re
 import shutil
@@ -498,6 +499,18 @@ def _culprits(comparison, timings, reference, snapshot, selection, chosen, log, 
     ported = set().union(*trees.values()) - nets
     culprits = [candidate.id for candidate in chosen if among is None or candidate.id in among
                 if nets & (set(candidate.neighbours) | set(candidate.rips) | set(candidate.beside))]
+    if slewed := _slewed_nets(comparison, timings, reference) - nets:
+        # A slew comes from the net's load, not from a path's slack: the nets' budgets are halved and the chosen
+        # metal trimmed to them, most coupled first, or where none is over, every candidate beside them goes.
+        selection.tighten(slewed)
+        trimmed = selection.over_budget(slewed, culprits, among)
+        if not trimmed:
+            trimmed = sorted(candidate.id for candidate in chosen if among is None or candidate.id in among
+                             if candidate.id not in set(culprits)
+                             if slewed & (set(candidate.neighbours) | set(candidate.rips) | set(candidate.beside)))
+        log(f"slew limits: {len(slewed)} nets near the limit lost slew slack and get half their coupling budgets, "
+            f"and {len(trimmed)} candidates go")
+        culprits += trimmed
     if ported:
         # the clock nets' budgets are halved, and the chosen metal is trimmed to them, most coupled first
         selection.tighten(ported)
@@ -605,18 +618,18 @@ def _record_decisions(path, selection, kept):
     changes.write(path, dict(listed.header, decisions=decisions), listed.via_defs, listed.records)
 
 
+def _failing_checks(comparison):
+    return {(mode, corner, re.sub(r"_(new_failures|wns_ns|tns_ns|failing|worst_ns|violators)$", "", figure))
+            for mode, corner, figure, _, _, bad in comparison.figures if bad}
+
+
 def _traced_nets(comparison, timings, reference):
-    """Nets on the paths of the endpoints that got worse in a check whose figure failed, of every endpoint of such a
-    check that fails and newly fails or lost slack (such as a hold endpoint that crossed zero by a tenth of a
-    picosecond), and of the pins near the slew limit when a slew figure failed."""
-    failing = {(mode, corner, re.sub(r"_(new_failures|wns_ns|tns_ns|failing|worst_ns|violators)$", "", figure))
-               for mode, corner, figure, _, _, bad in comparison.figures if bad}
+    """Nets on the paths of the endpoints that got worse in a check whose figure failed, and of every endpoint of
+    such a check that fails and newly fails or lost slack (such as a hold endpoint that crossed zero by a tenth of a
+    picosecond)."""
+    failing = _failing_checks(comparison)
     nets = {net for one in comparison.worse if (one.mode, one.corner, one.kind) in failing for net in one.nets}
     for mode, corner, kind in failing:
-        if kind == "max_slew":
-            # the pins near the slew limit, new violators among them, come with their nets
-            nets |= set(timings[mode, corner].near) | set(reference[mode, corner].near)
-            continue
         if kind not in timing.KINDS:
             continue
         side = timing.KINDS[kind]
@@ -625,6 +638,17 @@ def _traced_nets(comparison, timings, reference):
             before = known.endpoints.get((end_kind, pin))
             if end_kind == kind and end.slack_ns < 0 and (before is None or before.slack_ns >= 0 or end.slack_ns < before.slack_ns):
                 nets |= set(state.paths.get((side, pin), []))
+    return nets
+
+
+def _slewed_nets(comparison, timings, reference):
+    """Nets near the slew limit whose slew slack fell, in a mode and corner whose slew figure failed; a new
+    violator's net is among them."""
+    nets = set()
+    for mode, corner, kind in _failing_checks(comparison):
+        if kind == "max_slew":
+            known = reference[mode, corner].near
+            nets |= {net for net, slack in timings[mode, corner].near.items() if slack < known.get(net, math.inf)}
     return nets
 
 
