@@ -647,8 +647,11 @@ def _slewed_nets(comparison, timings, reference):
     nets = set()
     for mode, corner, kind in _failing_checks(comparison):
         if kind == "max_slew":
-            known = reference[mode, corner].near
-            nets |= {net for net, slack in timings[mode, corner].near.items() if slack < known.get(net, math.inf)}
+            state, known = timings[mode, corner], reference[mode, corner]
+            nets |= {net for net, slack in state.near.items() if slack < known.near.get(net, math.inf)}
+            # a net whose worst pin stood can still have a pin that newly violates
+            new = state.limits.get("max_slew", {}).keys() - known.limits.get("max_slew", {}).keys()
+            nets |= {state.near_pins[pin] for pin in new if pin in state.near_pins}
     return nets
 
 

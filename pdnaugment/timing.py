@@ -62,6 +62,7 @@ class Timing:
     unannotated: set = field(default_factory=set)  # loaded nets with no or partial parasitics
     near: dict = field(default_factory=dict)  # net: slew slack in ns, for the pins within 30 ps of their limit
     references: dict = field(default_factory=dict)  # port: {clock: reference pin or None} of its input or output delays
+    near_pins: dict = field(default_factory=dict)  # pin: its net, for the pins within 30 ps of their slew limit
 
     def figures(self, kinds):
         """(WNS, TNS, failing endpoints) in ns over one kind, a list of kinds or a side; WNS is None where nothing is timed."""
@@ -353,17 +354,18 @@ def read_timing(session, mode, corner):
         # The timer keeps single-precision numbers.
         if worst[side] is not None and found and worst[side] < min(0.0, min(found)) - 1e-5:
             raise session.fail(f"the worst {SIDES[side]} slack, {worst[side]} ns, is on no reported path")
-    near = {}
-    for kind, net, slack in rows.get("near", []):
+    near, near_pins = {}, {}
+    for kind, net, slack, pin in rows.get("near", []):
         if net:
             near[net] = min(float(slack), near.get(net, float(slack)))
+            near_pins[pin] = net
     constraints = session.result(session.results[1])
     try:
         references = read_references(constraints)
     except ValueError as error:
         raise session.fail(str(error)) from error
     return Timing(mode, corner, endpoints, worst, paths, nets, limits, read_derates(constraints),
-                  {net for net, in rows.get("unannotated", [])}, near, references)
+                  {net for net, in rows.get("unannotated", [])}, near, references, near_pins)
 
 
 def read_derates(path):

@@ -74,6 +74,6 @@ foreach line [split [sta::redirect_string_end] \n] {
     if {$slack >= 0.030} break
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} { set pin [sta::get_port_pin [sta::find_port $name]] }
-    ::pdnaugment::emit near max_slew [::pdnaugment::net_name $pin] $slack
+    ::pdnaugment::emit near max_slew [::pdnaugment::net_name $pin] $slack $name
 }
 ::pdnaugment::close_result

@@ -13,7 +13,9 @@ NEAR = {"n_slow": 0.010, "n_a": 0.020, "n_b": 0.025}
 def timed(near, violators=(), mode="func", corner="slow"):
     """One mode at one corner with no timed endpoint, the given nets near the slew limit and the given pins over it."""
     limits = {"max_slew": dict(violators), "max_capacitance": {}, "max_fanout": {}}
-    return timing.Timing(mode, corner, {}, {"max": None, "min": None}, {}, {}, limits, {}, set(), dict(near), {})
+    # the pins of u_NAME lie on n_NAME
+    pins = {pin: "n_" + pin.split("/")[0].removeprefix("u_") for pin in limits["max_slew"]}
+    return timing.Timing(mode, corner, {}, {"max": None, "min": None}, {}, {}, limits, {}, set(), dict(near), {}, pins)
 
 
 def candidate(key, neighbours=None, rips=(), beside=None):
