@@ -158,7 +158,7 @@ Before any design work, the method was worked through on concrete inputs on whic
      - The core side reads ``dma_phase``, a register with the divider's next state, so that ``clk_dma`` drives only clock pins and the port.
      - The tree built without repair on the seventh start's placement puts no delay buffer on ``clk_dma``, and its clock arrivals were measured at each corner (run record "Scratchpad start at full size")
    * - R32
-     - Re-timing traced a failing slew limit to every net near the limit, in the state and in the input, reverted every candidate beside them and protected them with the slack guard. On the revised router's ``reapply`` at commit 98831d6, round 1 held every endpoint and lost only 0.05 ps of slew at one pin at the typical corner. The rule took out 64 candidates and barred three nets through the func-upper hot spot, the next selection call started at 36.0 mV against 34.2 mV, and the output kept 201 cells over the budget in the model.
+     - Re-timing traced a failing slew limit to every net near the limit, in the state and in the input, reverted every candidate beside them and protected them with the slack guard. On the revised router's ``reapply`` at commit 98831d6, round 1 held every endpoint and lost only 0.05 ps of slew at one pin at the typical corner. The rule took out 64 candidates and put three nets under the slack guard for the rest of the run, for a fault of a twentieth of a picosecond.
      - high
      - Only the near nets whose slew slack fell, and the net of each pin that newly violates the limit, are traced. Their coupling budgets are halved and the chosen metal is trimmed to them, most coupled first, and only where none of them is over its halved budget does every candidate beside them go. They are not protected, since a slew comes from the net's load.
-     - ``tests/unit/test_retime_slew.py``, eight cases written from the specification: the trim to the halved budget, a net absent from the input's near list, a fallen net that does not violate, the fallback, a trial round's own candidates, a figure that held in another mode and corner, and a new violator on a net whose worst pin stood. All eight fail on the rule before. The revised router's ``reapply`` at commit a0a87d4 (run record "Reapply on the revised router")
+     - ``tests/unit/test_retime_slew.py``, eight cases written from the specification: the trim to the halved budget, a net absent from the input's near list, a fallen net that does not violate, the fallback, a trial round's own candidates, a figure that held in another mode and corner, and a new violator on a net whose worst pin stood. All eight fail on the rule before. The revised router's ``reapply`` at commit a0a87d4 took out 26 candidates for the same fault (run record "Reapply on the revised router")
