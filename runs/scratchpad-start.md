@@ -9,7 +9,7 @@ in build/scratchpad/results/asap7/scratchpad/base/ (1_synth.odb to 6_final.odb, 
 
 ## Sources and settings
 
-The seventh run took the RTL, constraints and hooks of commit bef9723. The flow copies each input into
+The seventh and eighth runs took the RTL, constraints and hooks of commit bef9723. The flow copies each input into
 build/scratchpad/inputs and redoes a stage only when the hash of its inputs changes (build/scratchpad/stamps).
 
 | file | sha256 (first 16) |
@@ -115,8 +115,8 @@ buffers for it that sign-off does not need.
 ## Attempts
 
 Each run before the seventh stopped, or was stopped, for a fault that was fixed before the next. The logs of runs 1,
-2, 4, 5 and 6 are kept (build/scratchpad/logs-attempt1 to logs-attempt3, logs-attempt5 and logs-attempt6, with
-start-attempt1.log to start-attempt6.log). Run 3 was stopped during synthesis and its log was overwritten.
+2, 4, 5, 6 and 7 are kept (build/scratchpad/logs-attempt1 to logs-attempt3 and logs-attempt5 to logs-attempt7, with
+start-attempt1.log to start-attempt7.log). Run 3 was stopped during synthesis and its log was overwritten.
 
 | run | commit | result | cause | fix |
 | --- | --- | --- | --- | --- |
@@ -126,4 +126,5 @@ start-attempt1.log to start-attempt6.log). Run 3 was stopped during synthesis an
 | 4 | 2a40415 | stopped by hand during the tree stage's repair | an early sign-off run (`signoff run --early`) on its placed database failed `constrained`: the `clk_dma` port was an unconstrained output in both modes | declare the port a clock forwarded from the divider's buffer through the inverter; the early run then passed `sdc`, `constrained` and `exceptions` in both modes, and a hand run built the tree with it |
 | 5 | ca644b6 | tree stage stopped after 2 h 21 min, when legalisation after repair failed on 117 cells | setup repair at 900 ps ended at -47.6 ps with 772 endpoints failing (run record "Scratchpad clock trial"), and the port and hold buffers found no room along the die's left and right edges | 950 ps; rows along the top and bottom edges, pins off the left and right edges |
 | 6 | 7f0fb33 | stopped by hand in the tree stage's hold repair, after over two hours at -231.5 ps | delay buffers on the gates that sampled `clk_dma`, the divider's x1 cells, and hold misses that only a session with both corners loaded sees (section "Clock tree") | RTL of R23's fix with `dma_phase`; `clk_dma` at the divider's inverter, held from cloning; divider, inverter and mux gate upsized and three buffers ahead of the core tree |
-| 7 | bef9723 | running | | |
+| 7 | bef9723 | ended after 3 h 25 min in the tree stage's setup repair, at iteration 1,520 with -136.7 ps at `dma_req_ready` (down from -371.9 ps), when its openroad process got SIGTERM from outside the flow | no fault of the flow; the log (build/scratchpad/logs-attempt7, start-attempt7.log) shows `Terminated` and nothing before it | the same commit run again |
+| 8 | bef9723 | running | | |
