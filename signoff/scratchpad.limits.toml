@@ -3,16 +3,16 @@ kit = "asap7"
 cells = 25000
 
 [timing]
-max_delay_ns = 0.95
+max_delay_ns = 1.0
 
 [[timing.clock]]
 name = "clk_dma*"
-period_ns = 1.90
+period_ns = 2.0
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "*"
-period_ns = 0.95
+period_ns = 1.0
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]

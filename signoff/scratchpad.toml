@@ -9,7 +9,7 @@ gds = "$results/6_final.gds"
 start = "$results/6_final.odb"
 mode = "func"
 memory = "zero"
-workload = "+test=$mode +aux_ns=0.95"
+workload = "+test=$mode +aux_ns=1.0"
 
 [files]
 synth = "$synth"

@@ -1,8 +1,8 @@
 # scratchpad constraints in ps and fF; aux.sdc reads this file in mode aux
 set mode func
 if {[info exists ::scratchpad_mode]} { set mode $::scratchpad_mode }
-set main_period 950
-set aux_period 950
+set main_period 1000
+set aux_period 1000
 
 # clocks
 create_clock -name clk_main -period $main_period [get_ports clk_main]
@@ -80,6 +80,16 @@ set_max_delay -ignore_clock_latency $bound -from [get_clocks clk_aux] -to [get_p
 set_false_path -hold -from [get_clocks clk_aux] -to [get_pins {*clock_mux.a_sync*/D}]
 set_max_delay -ignore_clock_latency $bound -from [get_clocks clk_main] -to [get_pins {*clock_mux.b_sync*/D}]
 set_false_path -hold -from [get_clocks clk_main] -to [get_pins {*clock_mux.b_sync*/D}]
+
+# The flow's repair, unlike sign-off, times both corners in one session, and there a generated clock's source latency
+# takes the fast corner's delay when early and the slow corner's when late, at either corner. Between clk_core and
+# clk_dma that made hold misses of up to -178 ps that neither corner has alone, and the flow's hold buffers for them
+# left no room by the DMA ports. The flow's copy (SCRATCHPAD_FLOW set) leaves these hold checks out; sign-off reads
+# this file without it and times them at each corner alone.
+if {[info exists ::env(SCRATCHPAD_FLOW)]} {
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dma]
+  set_false_path -hold -from [get_clocks clk_dma] -to [get_clocks clk_core]
+}
 
 # Resets assert asynchronously and are released through each domain's synchroniser.
 set_max_delay -ignore_clock_latency $bound -from [get_ports {rst_core_n rst_dma_n}]

@@ -56,7 +56,21 @@ module scratchpad_dma #(
   logic                   out_valid;
   logic [BEAT_W-1:0]      out_data;
 
-  assign dma_req_ready = ready && rst_n && dma_rst_n;
+  // The core reset reaches the port through a register on clk_dma, which
+  // it clears at once. Its release reaches the port at a rising edge of
+  // clk_dma, so the port's ready comes from clk_dma registers alone, with a
+  // whole DMA period, and not from the core reset's synchroniser, which a
+  // core clock edge in the middle of a DMA cycle releases.
+  logic core_up;
+
+  always_ff @(posedge clk_dma or negedge rst_n) begin
+    if (!rst_n)
+      core_up <= 1'b0;
+    else
+      core_up <= 1'b1;
+  end
+
+  assign dma_req_ready = ready && core_up && dma_rst_n;
 
   // Either reset clears the answer at once, since the core reset clears
   // out_valid at any time.
