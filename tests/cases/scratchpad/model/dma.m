@@ -58,6 +58,9 @@ var
   -- DMA domain
   dma_in: dma_in_t;
   ready: boolean;
+  -- the core reset as the port's ready sees it, set at a rising edge of
+  -- clk_dma once the core's synchroniser is released, cleared at once
+  core_up: boolean;
 
   -- reset synchronisers: the core's and the DMA side's count edges left until
   -- release, dma_run's stages sample the DMA reset pin on the core clock
@@ -163,7 +166,7 @@ end;
 
 function dma_takes(): boolean;
 begin
-  return dma_run & phase = 0 & dma_side_hold = 0 & ready & core_hold = 0;
+  return dma_run & phase = 0 & dma_side_hold = 0 & ready & core_up;
 end;
 
 startstate
@@ -173,6 +176,7 @@ begin
   clear_expected();
   phase := 0;
   ready := false;
+  core_up := true;
   core_hold := 0;
   dma_pin := false;
   dma_pin_seen := false;
@@ -195,14 +199,14 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
   var
     grant: array [slot_t] of boolean;
     next_bank_stage: array [slot_t] of read_word_t;
-    core_up: boolean;
+    core_running: boolean;
     dma_edge: boolean;
     dma_up: boolean;
     accept: boolean;
     found: boolean;
     e: entry_t;
   begin
-    core_up := core_hold = 0;
+    core_running := core_hold = 0;
     dma_up := dma_side_hold = 0;
     dma_edge := dma_run & phase = 0;
     grant[0] := grant0 = 1;
@@ -282,7 +286,7 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
     endif;
 
     -- a beat taken at the last rising edge of clk_dma enters at the falling one
-    if phase = 1 & dma_in.valid & core_up then
+    if phase = 1 & dma_in.valid & core_running then
       assert count() < QUEUE "DMA queue overflow";
       e := tail % QUEUE;
       queue[e].valid := true;
@@ -299,9 +303,9 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
     -- ready then lets in
     if phase = 1 then
       if VARIANT = 2 then
-        space := core_up & count() < QUEUE;
+        space := core_running & count() < QUEUE;
       else
-        space := core_up & count() + (ready ? 1 : 0) < QUEUE;
+        space := core_running & count() + (ready ? 1 : 0) < QUEUE;
       endif;
     endif;
     if !dma_run then
@@ -333,6 +337,7 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
         clear_dma_in();
       endif;
       ready := space;
+      core_up := core_running;
       clear_out();
       if dma_side_hold > 0 & !dma_pin then
         dma_side_hold := dma_side_hold - 1;
@@ -363,6 +368,7 @@ rule "core reset"
 ==>
 begin
   core_hold := SYNC;
+  core_up := false;
   clear_core();
   clear_expected();
 end;
