@@ -163,7 +163,7 @@ Lane ``n`` uses bit ``n`` of each one-bit lane port and the ``n``-th field of ea
      - ``clk_dma``
      - read beat, in request order
 
-Lane inputs go into the lane queues' registers through a little logic. ``lane_req_ready`` is decoded from each queue's count register and gated by the core reset, and ``lane_rsp_*`` come straight from registers. DMA inputs go straight into registers on ``clk_dma``. ``dma_rsp_*`` come from registers on ``clk_dma``, and ``dma_req_ready`` is a ``clk_dma`` register gated by both resets. No path runs from an input port to an output port. ``clk_dma`` is the divider flop's output through an inverter.
+Lane inputs go into the lane queues' registers through a little logic. ``lane_req_ready`` is decoded from each queue's count register and gated by the core reset, and ``lane_rsp_*`` come straight from registers. DMA inputs go straight into registers on ``clk_dma``. ``dma_rsp_*`` come from registers on ``clk_dma``, and ``dma_req_ready`` is the queue's ``ready`` register gated by two more, ``core_up`` for the core reset and the DMA reset's synchroniser, so it too comes from ``clk_dma`` registers alone. No path runs from an input port to an output port. ``clk_dma`` is the divider flop's output through an inverter.
 
 Address map and bank traffic
 ----------------------------
@@ -202,13 +202,15 @@ A request reaches its bank in the cycle after the lane accepts it if the lane's 
 Clocks and resets
 -----------------
 
-The core clock ``clk_core`` is the output of a glitch-free mux (``clock_mux``) of ``clk_main`` and ``clk_aux``, built like the router's: each side has a rising-edge flop that takes the select and the other side's enable, followed by a falling-edge enable flop. ``mode`` is static in each mode. The mux flops have no reset and settle within three cycles of the slower clock.
+The core clock ``clk_core`` is the output of a glitch-free mux (``clock_mux``) of ``clk_main`` and ``clk_aux``, built like the router's: each side has a rising-edge flop that takes the select and the other side's enable, followed by a falling-edge enable flop. ``mode`` is static in each mode. The mux flops have no reset and settle within three cycles of the slower clock. Both input clocks run at 1000 ps, so the core clock does too in either mode.
 
-``clk_dma`` comes from a flop on ``clk_core`` that toggles every cycle while the DMA domain runs, and reaches the port and the DMA registers through an inverter. Its rising edges fall on every other rising edge of ``clk_core``, so the two clocks are synchronous and every path between them is an ordinary one-period path. The core side takes a beat from the DMA side's input register, and loads the handoff registers that the DMA side reads (``out_valid``, ``out_data`` and ``space``), only in the cycle that ends on a falling edge of ``clk_dma``. No register on one side is therefore sampled by the other on the edge where it changes. We chose this because a derived clock's registers would otherwise see the core registers' new values in simulation and their old ones in silicon.
+``clk_dma`` (2000 ps) comes from a flop on ``clk_core`` that toggles every cycle while the DMA domain runs, and reaches the port and the DMA registers through an inverter. Its rising edges fall on every other rising edge of ``clk_core``, so the two clocks are synchronous and every path between them is an ordinary one-period path. The core side takes a beat from the DMA side's input register, and loads the handoff registers that the DMA side reads (``out_valid``, ``out_data`` and ``space``), only in the cycle that ends on a falling edge of ``clk_dma``. No register on one side is therefore sampled by the other on the edge where it changes. We chose this because a derived clock's registers would otherwise see the core registers' new values in simulation and their old ones in silicon.
 
 The core side knows those cycles from ``dma_phase``, a second flop with the divider's next state, and never reads ``clk_dma`` itself. The tree builder takes every gate on a clock net for a sink, and on the gates that once sampled ``clk_dma`` it put 71 delay buffers (1.3 ns) to match them to the DMA registers (run record "Scratchpad start at full size").
 
-Each domain has its own reset, released through a two-flop synchroniser. Where a reset reaches logic of the other domain it is asserted on a clock edge too: the DMA reset reaches the core side only through ``dma_run``, which asserts and releases on ``clk_core``.
+Each domain has its own reset, released through a two-flop synchroniser. The DMA reset reaches the core side only through ``dma_run``, which asserts and releases on ``clk_core``. The core reset reaches the DMA side at once, through the asynchronous clears of ``dma_rsp_valid`` and ``core_up``, and its release is timed there as recovery against the next rising edge of ``clk_dma``.
+
+``dma_req_ready`` takes the core reset through ``core_up``, a ``clk_dma`` register that the core reset clears at once and that is set at the next rising edge of ``clk_dma``. With the synchroniser's output in the gate itself, a release at the core clock edge in the middle of a DMA cycle had half a DMA period to reach the port, against an output delay of 0.4 DMA periods, and the eighth start's setup repair stopped at -136.7 ps on that path (run record "Scratchpad start at full size").
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +224,7 @@ Each domain has its own reset, released through a two-flop synchroniser. Where a
      - ``clk_core``
      - ``rst_core_n``
      - at once
-     - lane queues, arbiter, bank input registers, read pipeline, DMA queue, handoff registers, and ``dma_rsp_valid`` at once
+     - lane queues, arbiter, bank input registers, read pipeline, DMA queue, handoff registers, and on the DMA side ``dma_rsp_valid`` and ``core_up`` at once
    * - ``dma_run``
      - ``clk_core``
      - ``rst_dma_n``
@@ -234,7 +236,7 @@ Each domain has its own reset, released through a two-flop synchroniser. Where a
      - at once
      - DMA side: ``dma_rsp_valid`` and the gate of ``dma_req_ready`` at once, the input register at the next rising edge of ``clk_dma``
 
-``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write accepted shortly before the reset may or may not reach its bank. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall as soon as the reset is asserted, and ``lane_rsp_valid`` is low during the reset. A beat that the DMA side took just before the reset is dropped with the rest. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the next falling one, because the queue's room is handed over at falling edges.
+``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write accepted shortly before the reset may or may not reach its bank. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall as soon as the reset is asserted, and ``lane_rsp_valid`` is low during the reset. A beat that the DMA side took just before the reset is dropped with the rest. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the next falling one, because the queue's room is handed over at falling edges. ``core_up`` is set at the first rising edge of ``clk_dma`` after the release, which is never later, so the room sets the time.
 
 ``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_req_ready`` and ``dma_rsp_valid`` fall at once. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and ``clk_dma`` stops at the third, so it changes only at rising edges of ``clk_core`` and keeps whole phases. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the reset, since the core side still queues it at the falling edge. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at the second rising edge of ``clk_dma``, when ``dma_req_ready`` rises if the queue has room (the bench sees it six core cycles after the pin). Because ``dma_run`` samples the pin, ``rst_dma_n`` must stay low for at least one whole cycle of ``clk_core``. A shorter pulse could clear the DMA side while the core side goes on, and the answers to beats queued before it would then reach the DMA master after its reset. The bench holds each reset for five cycles.
 
@@ -290,10 +292,38 @@ Instance names are those of the RTL hierarchy under ``scratchpad``.
      - synchronous
    * - ``core_reset`` output
      - ``clk_core``
-     - ``dma_rsp_valid`` (``clk_dma``), ``dma_req_ready`` port and ``dma.in_valid``
-     - reset: asserted at once, released on ``clk_core`` and timed as a synchronous path. While it holds, ``dma_rsp_valid`` is cleared and the port's ready is low, so the DMA side neither answers nor takes a beat from what the core reset clears
+     - ``dma_rsp_valid`` and ``dma.core_up`` (``clk_dma``)
+     - reset: asserted at once, released on ``clk_core`` and timed as recovery at the next rising edge of ``clk_dma``. While it holds, ``dma_rsp_valid`` is cleared and ``core_up`` holds the port's ready low, so the DMA side neither answers nor takes a beat from what the core reset clears
 
-No multicycle or false path is needed within or between ``clk_core`` and ``clk_dma``.
+Sign-off needs no multicycle or false path within or between ``clk_core`` and ``clk_dma``. The flow's copy of the constraints leaves out the hold checks between the two, for the reason given under Constraints.
+
+Constraints
+-----------
+
+The constraints are in ps and arranged by clock and interface (``tests/cases/scratchpad/flow/func.sdc``, which ``aux.sdc`` reads in mode ``aux``). The flow and sign-off read the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - defined at
+     - period
+   * - ``clk_main``, ``clk_aux``
+     - their ports
+     - 1000 ps
+   * - ``clk_core``
+     - the clock mux's output gate, from the input that ``mode`` selects
+     - 1000 ps
+   * - ``clk_dma``
+     - the divider's inverter, ``clk_core`` divided by two
+     - 2000 ps
+   * - ``clk_dma_port``
+     - the ``clk_dma`` port, forwarded from ``clk_dma``
+     - 2000 ps
+
+The lane and DMA ports' input and output delays are 0.4 of their clock's period (400 ps for the lanes on ``clk_core``, 800 ps for the DMA port on ``clk_dma``), with minimum delays of zero. Inputs are driven by a ``BUFx4`` and outputs load 4 fF. The mux synchronisers' inputs and the reset pins are bounded to one core period and have no hold check. Clock uncertainty is 20 ps for setup and 10 ps for hold, and the derate is 5% on the whole design and 10% on the memories, which have one Liberty view for every corner.
+
+When the environment sets ``SCRATCHPAD_FLOW``, as the flow's configuration does, the hold checks from ``clk_core`` to ``clk_dma`` and back become false paths. The flow repairs timing in one session with both corners loaded, and there OpenSTA takes a generated clock's source latency from the fast corner on the early side and from the slow corner on the late side, at either corner. Between the two clocks that gives hold misses of up to 178 ps that neither corner has alone. The eighth start's hold repair found 2,351 failing endpoints, the worst at ``dma.dma_rsp_data[29]``, and inserted 7,619 buffers before detailed placement failed (run record "Scratchpad start at full size"). Sign-off reads the files without the variable and times these hold checks at each corner alone. The flow therefore repairs no hold between the two clocks. On the seventh start's placement, the tree built by hand with the committed hooks and no repair showed misses at each corner alone of up to 19.1 ps from the core to the DMA side and 6.2 ps back, and such misses now reach sign-off as they are.
 
 Memories
 --------
@@ -317,7 +347,7 @@ The arbitration and the DMA queue were model-checked with rumur before their RTL
 
 The arbiter model has four requesters (two lanes, two slots) and two banks. Each requester may offer a request to either bank in any cycle in which its previous one is done. It keeps the design's per-pair age bits, and a ghost age counter for each waiting request. It checks that each bank grants exactly one of its requests, that no request is served while one that arrived earlier waits at its bank, or while one that arrived in the same cycle with a lower requester number waits, and that no request waits more than three cycles (the other requesters' count). The design's age bits are checked to order the waiting requests totally and to agree with the ghost ages.
 
-The DMA model has a two-beat queue, two slots with one word each, the bank input register and the read cycle of each slot, the DMA side's input, ready and handoff registers, the ``clk_dma`` phase, and the three reset synchronisers. The DMA reset pin is a state of its own, which ``dma_run``'s two stages sample at core clock edges while the DMA side clears at once, and it stays low over one core edge at least. Any pattern of grants is allowed, and the DMA master may offer a read or write beat at any rising edge of ``clk_dma``. Either reset may come at any cycle. The master keeps a list of the read beats it waits for, by a ghost beat number, and clears it on either reset. The model checks that no beat enters a full queue, that every returning read word belongs to a live read beat of the same number and has not returned before, that read beats reach the master in its order, that once both domains run the master waits for exactly the read beats that are still live, and that from every state the traffic can drain once no more resets come.
+The DMA model has a two-beat queue, two slots with one word each, the bank input register and the read cycle of each slot, the DMA side's input, ready and handoff registers, ``core_up``, the ``clk_dma`` phase, and the three reset synchronisers. The DMA reset pin is a state of its own, which ``dma_run``'s two stages sample at core clock edges while the DMA side clears at once, and it stays low over one core edge at least. Any pattern of grants is allowed, and the DMA master may offer a read or write beat at any rising edge of ``clk_dma``. Either reset may come at any cycle. The master keeps a list of the read beats it waits for, by a ghost beat number, and clears it on either reset. The model checks that no beat enters a full queue, that every returning read word belongs to a live read beat of the same number and has not returned before, that read beats reach the master in its order, that once both domains run the master waits for exactly the read beats that are still live, and that from every state the traffic can drain once no more resets come.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +359,7 @@ The DMA model has a two-beat queue, two slots with one word each, the bank input
      - 2,373
      - under 1 s
    * - ``dma.m``
-     - 281,176
+     - 281,522
      - 5 s on 4 threads
 
 Writing the models settled these choices:
@@ -374,7 +404,7 @@ Testbench
 
 The bank-map check offers four reads from idle lanes in one cycle, first to four words of one bank and then to four banks. The first set must come back over four cycles and the second in one, and each set is the other kind under the other map. ``reset_dma`` is the trace of DMA model variant 3.
 
-Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. ``make scratchpad-sim`` builds the bench with Verilator and runs every entry of the design file's ``plusargs``. All eight runs pass together in about 10 s.
+Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. ``make scratchpad-sim`` builds the bench with Verilator and runs every entry of the design file's ``plusargs``, both clocks at 1000 ps. All eight runs pass together in about 10 s. The bench counts core cycles, so its figures are the same as at the earlier 950 ps.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +455,7 @@ Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. 
      - 344
      - 14
 
-The project's sign-off tool was also run on the design file and the bench alone (groups ``design``, ``bench``, ``coverage`` and ``mutants``, with no flow results), on the RTL with the fix of design review R23. All four pass. The runs reach 100% of the RTL's lines (162) and branches (77). Of 30 mutants drawn over all modules 28 are caught, and of 20 in control logic all 20. The two survivors are the arbiter's same-bank condition held true for one unrolled pair of requesters, which makes a request wait behind one at another bank without breaking a rule that the bench checks, and bit 2 of the row that one requester gives bank 19 held at 0, which no run shows.
+The project's sign-off tool was also run on the design file and the bench alone (groups ``design``, ``bench``, ``coverage`` and ``mutants``, with no flow results), on the RTL with the fix of design review R23, before ``core_up`` was added. All four passed, and they have not been run on the present RTL. The runs reach 100% of the RTL's lines (162) and branches (77). Of 30 mutants drawn over all modules 28 are caught, and of 20 in control logic all 20. The two survivors are the arbiter's same-bank condition held true for one unrolled pair of requesters, which makes a request wait behind one at another bank without breaking a rule that the bench checks, and bit 2 of the row that one requester gives bank 19 held at 0, which no run shows.
 
 We planted faults in copies of the RTL, one at a time, to see that the runs catch them. The rejected variants of the models that have a short form in the RTL were planted, along with faults of the ports' reset behaviour and the map.
 
@@ -450,9 +480,12 @@ We planted faults in copies of the RTL, one at a time, to see that the runs catc
    * - ``lane_req_ready`` not gated by the core reset
      - ``reset_core``
      - fails
-   * - ``dma_req_ready`` not gated by the core reset
-     - ``reset_core``
-     - fails
+   * - ``dma_req_ready`` not gated by the core reset (``core_up`` left out of the gate)
+     - ``reset_core``, ``reset_edges``
+     - both fail (the DMA port ready during the core reset)
+   * - ``core_up`` cleared at a rising edge of ``clk_dma`` and not at once
+     - ``reset_core``, ``reset_edges``
+     - both fail (the DMA port ready during the core reset)
    * - map fixed to interleaved, or to blocks
      - ``aux``, or ``func``
      - fails in the bank-map check
