@@ -9,44 +9,47 @@ in build/scratchpad/results/asap7/scratchpad/base/ (1_synth.odb to 6_final.odb, 
 
 ## Sources and settings
 
-The seventh and eighth runs took the RTL, constraints and hooks of commit bef9723. The flow copies each input into
-build/scratchpad/inputs and redoes a stage only when the hash of its inputs changes (build/scratchpad/stamps).
+The seventh and eighth runs took the RTL, constraints and hooks of commit bef9723, and the ninth takes those of commit
+206709e, which changes three of them. The flow copies each input into build/scratchpad/inputs and redoes a stage only
+when the hash of its inputs changes (build/scratchpad/stamps).
 
-| file | sha256 (first 16) |
-| --- | --- |
-| tests/cases/scratchpad/rtl/scratchpad_clock_mux.sv | 405ac65fe6d1bc30 |
-| tests/cases/scratchpad/rtl/scratchpad_reset_sync.sv | c8623beacfff2698 |
-| tests/cases/scratchpad/rtl/scratchpad_lane.sv | 12b2628e705bd282 |
-| tests/cases/scratchpad/rtl/scratchpad_arbiter.sv | c1f4df46d80973b6 |
-| tests/cases/scratchpad/rtl/scratchpad_dma.sv | 7cad1f5b4db7a4e4 |
-| tests/cases/scratchpad/rtl/scratchpad.sv | 30a8303b7df68f3f |
-| designs/scratchpad.json | 01d817a6fc8a81c6 |
-| tests/cases/scratchpad/flow/config.mk | 27ac8253e719d49f |
-| tests/cases/scratchpad/flow/func.sdc | e867a7d526a6b9e8 |
-| tests/cases/scratchpad/flow/aux.sdc | 09b5ef0a1e2af31e |
-| tests/cases/scratchpad/flow/macros.tcl | eeca41eaefd13835 |
-| tests/cases/scratchpad/flow/cts_pre.tcl | 427183d1281d9b54 |
-| tests/cases/scratchpad/flow/cts_post.tcl | 4fe62e371f660d72 |
-| tests/cases/scratchpad/flow/flow.mk | ad5ab4d57fe9c3cc |
-| tests/cases/router/flow/feed.tcl | 24604225964bf1a5 |
-| tests/cases/router/flow/parasitics.tcl | a5e51c0c273586c5 |
-| tests/cases/router/flow/cts_pre.tcl | 4d9c3313cecde6ad |
-| tests/cases/router/flow/cts_post.tcl | fb4635827cad256c |
-| tests/cases/router/flow/final.tcl | b0286e5e2a199050 |
-| tests/cases/router/flow/inputs.py | 992db2c3d6329313 |
-| tests/cases/router/flow/flow.mk | 1e01000fce998ad5 |
+| file | sha256 (first 16), bef9723 | 206709e |
+| --- | --- | --- |
+| tests/cases/scratchpad/rtl/scratchpad_clock_mux.sv | 405ac65fe6d1bc30 | 405ac65fe6d1bc30 |
+| tests/cases/scratchpad/rtl/scratchpad_reset_sync.sv | c8623beacfff2698 | c8623beacfff2698 |
+| tests/cases/scratchpad/rtl/scratchpad_lane.sv | 12b2628e705bd282 | 12b2628e705bd282 |
+| tests/cases/scratchpad/rtl/scratchpad_arbiter.sv | c1f4df46d80973b6 | c1f4df46d80973b6 |
+| tests/cases/scratchpad/rtl/scratchpad_dma.sv | 7cad1f5b4db7a4e4 | 14f3071d47cf29c5 |
+| tests/cases/scratchpad/rtl/scratchpad.sv | 30a8303b7df68f3f | 30a8303b7df68f3f |
+| designs/scratchpad.json | 01d817a6fc8a81c6 | dbe833db59169a38 |
+| tests/cases/scratchpad/flow/config.mk | 27ac8253e719d49f | 27ac8253e719d49f |
+| tests/cases/scratchpad/flow/func.sdc | e867a7d526a6b9e8 | f7303713ad958cb9 |
+| tests/cases/scratchpad/flow/aux.sdc | 09b5ef0a1e2af31e | 09b5ef0a1e2af31e |
+| tests/cases/scratchpad/flow/macros.tcl | eeca41eaefd13835 | eeca41eaefd13835 |
+| tests/cases/scratchpad/flow/cts_pre.tcl | 427183d1281d9b54 | 427183d1281d9b54 |
+| tests/cases/scratchpad/flow/cts_post.tcl | 4fe62e371f660d72 | 4fe62e371f660d72 |
+| tests/cases/scratchpad/flow/flow.mk | ad5ab4d57fe9c3cc | ad5ab4d57fe9c3cc |
+| tests/cases/router/flow/feed.tcl | 24604225964bf1a5 | 24604225964bf1a5 |
+| tests/cases/router/flow/parasitics.tcl | a5e51c0c273586c5 | a5e51c0c273586c5 |
+| tests/cases/router/flow/cts_pre.tcl | 4d9c3313cecde6ad | 4d9c3313cecde6ad |
+| tests/cases/router/flow/cts_post.tcl | fb4635827cad256c | fb4635827cad256c |
+| tests/cases/router/flow/final.tcl | b0286e5e2a199050 | b0286e5e2a199050 |
+| tests/cases/router/flow/inputs.py | 992db2c3d6329313 | 992db2c3d6329313 |
+| tests/cases/router/flow/flow.mk | 1e01000fce998ad5 | 1e01000fce998ad5 |
 
 The five router files are byte for byte the ones of the router's start (run record "Router start at full size").
 Tools: OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8, signoff 1.6d. The settings are the router's but for the floorplan
 and the clock tree: corners slow and fast (SS and FF Liberty, the banks' view in both), synthesis at WC with slang,
-`-noabc`, no adder map, LVT RVT SLVT, DFFHQx4 barred; a fixed core of 106.5 by 183.6 um with the 32 banks in four tiers
-of eight columns, pins facing 9.89 um logic channels, tier gaps of 3.04 um, 1 um row halos, 1 um of hold room in front
-of each pin edge, and rows of 3.24 um along the top and bottom edges for the port buffers, with no pins on the left and
-right edges; global placement without timing (run record "Scratchpad clock trial"); hold margin 15 ps; tree repair after
-the constraints are read again with the tree built, the banks' clocks on the register tree, the `clk_dma` divider on
-the core tree's root; clock wires estimated on M5; routing up to M7; the final report reads the SPEF for each corner.
-Periods: 950 ps on `clk_main` and `clk_aux`, so on `clk_core` behind the mux, and 1900 ps on the divided `clk_dma`.
-The flow ran on 8 cores of the shared machine.
+`-noabc`, no adder map, LVT RVT SLVT, DFFHQx4 barred; a fixed core of 106.5 by 183.6 um with the 32 banks in four
+tiers of eight columns, pins facing 9.89 um logic channels, tier gaps of 3.04 um, 1 um row halos, 1 um of hold room in
+front of each pin edge, and rows of 3.24 um along the top and bottom edges for the port buffers, with no pins on the
+left and right edges; global placement without timing (run record "Scratchpad clock trial"); hold margin 15 ps, and
+from the ninth run no hold check between `clk_core` and `clk_dma` in the flow's copy of the constraints (section
+"Clock tree"); tree repair after the constraints are read again with the tree built, the banks' clocks on the register
+tree, the `clk_dma` divider on the core tree's root; clock wires estimated on M5; routing up to M7; the final report
+reads the SPEF for each corner. Periods: 1000 ps on `clk_main` and `clk_aux`, so on `clk_core` behind the mux, and
+2000 ps on the divided `clk_dma`. Runs 1 to 5 ran at 900 ps and runs 6 to 8 at 950 ps, with `clk_dma` at twice that.
+Runs 1 to 6 ran on 5 cores of the shared machine, runs 7 and 8 on 8 and run 9 on 10.
 
 ## Feed
 
@@ -110,13 +113,16 @@ tree stage with the committed hooks (build/scratchpad/measure/4_cts_flowpost.odb
 hold left between the domains at each corner alone is under 20 ps. With both corners loaded, as the flow's repair sees
 it, the same tree still reads -178.0 ps (fast) and -105.9 ps (slow) from the core to the DMA side and -93.0 and
 -126.8 ps back, on 192 to 541 endpoints. That is the source-latency effect above, and the repair will add hold
-buffers for it that sign-off does not need.
+buffers for it that sign-off does not need. The eighth run's repair did so until detailed placement failed, and from
+the ninth run the flow's copy of the constraints (environment variable `SCRATCHPAD_FLOW`, which the flow's
+configuration sets) makes hold between `clk_core` and `clk_dma` a false path both ways. Sign-off reads the same file
+without it and times those checks at each corner alone.
 
 ## Attempts
 
-Each run before the seventh stopped, or was stopped, for a fault that was fixed before the next. The logs of runs 1,
-2, 4, 5, 6 and 7 are kept (build/scratchpad/logs-attempt1 to logs-attempt3 and logs-attempt5 to logs-attempt7, with
-start-attempt1.log to start-attempt7.log). Run 3 was stopped during synthesis and its log was overwritten.
+Each run but the seventh stopped, or was stopped, for a fault that was fixed before the next. The logs of runs 1, 2
+and 4 to 8 are kept (build/scratchpad/logs-attempt1 to logs-attempt3 and logs-attempt5 to logs-attempt8, with
+start-attempt1.log to start-attempt8.log). Run 3 was stopped during synthesis and its log was overwritten.
 
 | run | commit | result | cause | fix |
 | --- | --- | --- | --- | --- |
@@ -127,4 +133,5 @@ start-attempt1.log to start-attempt7.log). Run 3 was stopped during synthesis an
 | 5 | ca644b6 | tree stage stopped after 2 h 21 min, when legalisation after repair failed on 117 cells | setup repair at 900 ps ended at -47.6 ps with 772 endpoints failing (run record "Scratchpad clock trial"), and the port and hold buffers found no room along the die's left and right edges | 950 ps; rows along the top and bottom edges, pins off the left and right edges |
 | 6 | 7f0fb33 | stopped by hand in the tree stage's hold repair, after over two hours at -231.5 ps | delay buffers on the gates that sampled `clk_dma`, the divider's x1 cells, and hold misses that only a session with both corners loaded sees (section "Clock tree") | RTL of R23's fix with `dma_phase`; `clk_dma` at the divider's inverter, held from cloning; divider, inverter and mux gate upsized and three buffers ahead of the core tree |
 | 7 | bef9723 | ended after 3 h 25 min in the tree stage's setup repair, at iteration 1,520 with -136.7 ps at `dma_req_ready` (down from -371.9 ps), when its openroad process got SIGTERM from outside the flow | no fault of the flow; the log (build/scratchpad/logs-attempt7, start-attempt7.log) shows `Terminated` and nothing before it | the same commit run again |
-| 8 | bef9723 | running | | |
+| 8 | bef9723 | tree stage failed after 3 h 2 min (10:29 to 13:31 on 2026-12-23), when detailed placement after repair failed on 603 cells (DPL-0036) | Setup repair ran to its end, about 5,200 iterations: from -371.9 ps on 1,465 endpoints it reached -136.7 ps on `dma_req_ready` at iteration 208 and stayed there, with 106 endpoints still failing (TNS -1.77 ns). That path ran from the core reset synchroniser, which a core clock edge in mid DMA cycle releases, so it had half a DMA period against an output delay of 0.4 DMA periods (design review R25). Hold repair then found 2,351 failing endpoints, worst -178.0 ps on `dma.dma_rsp_data[29]`, a crossing from `clk_core` and the figure that a session with both corners loaded read on the hand-built tree (section "Clock tree", design review R26). It inserted 7,619 hold buffers and left -111.3 ps on `dma_req_ready`, and detailed placement then could not place 603 cells, hold and port buffers among them. | `dma_req_ready` takes the core reset through `core_up`, a `clk_dma` register that the core reset clears at once and that is set at the next rising edge of `clk_dma`; the flow's copy of the constraints has no hold check between `clk_core` and `clk_dma`; periods 1000 ps |
+| 9 | 206709e | running, started 15:14 on 2026-12-23 | | |
