@@ -33,3 +33,14 @@ ci:
 	$(MAKE) ci-e2e; e2e=$$?; wait; cat build/ci-unit.log; \
 	unit=$$(cat build/ci-unit.status 2>/dev/null || echo 1); \
 	echo "ci: unit tests and planted faults exit $$unit, end to end $$e2e"; test $$e2e -eq 0 -a $$unit -eq 0
+
+# Every full-size result, one block after another. The revised router reapplies the full router's change list, so it
+# runs only once that list is up to date. A block that fails or misses a bar does not stop the next one.
+full:
+	router=0; rev=0; scratchpad=0; \
+	$(MAKE) router-full || router=$$?; \
+	if $(MAKE) -q $(FULL_OUT)/figures.json; then $(MAKE) rev-full || rev=$$?; \
+	else echo "full: the full router's change list is not up to date, so the revised router is not run"; rev=1; fi; \
+	$(MAKE) scratchpad-full || scratchpad=$$?; \
+	echo "full: router exit $$router, revised router $$rev, scratchpad $$scratchpad"; \
+	test $$router -eq 0 -a $$rev -eq 0 -a $$scratchpad -eq 0

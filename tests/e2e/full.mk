@@ -1,7 +1,7 @@
 # Full-size results from committed files: the router's start, the owner's baseline, the tool's output, its proof
 # states and the bars.
-# Each judged run has its own --out folder and is a target of its own, so `make full` runs them side by side and
-# redoes only what is missing or older than its inputs. A judged run that fails a check still counts as made once
+# Each judged run has its own --out folder and is a target of its own, so `make router-full` runs them side by side
+# and redoes only what is missing or older than its inputs. A judged run that fails a check still counts as made once
 # its report exists: the bars read the verdicts. A missed bar fails the bars target, and -k lets the replay's
 # comparison and the landing checks run all the same.
 FULL_RESULTS := build/router/results/asap7/router/base
@@ -12,9 +12,14 @@ FULL_OUT := build/router/augment
 FULL_BASE := build/router/baseline
 FULL_JUDGE := build/signoff/full
 FULL_VARIANTS := func-zero func-upper aux-zero aux-upper
-FULL_BUDGET_MV := 33.2
+FULL_BUDGET_MV = $(call run_budget_mv,$(FULL_RUN))
 FULL_REPLAY := build/router/replay
 FULL_JOBS ?= 8
+FULL_TOOL := $(wildcard pdnaugment/*.py pdnaugment/*/*.py pdnaugment/tcl/*.tcl)
+
+# block budget of a run file, [supply] budget_mv less level_above_mv
+run_budget_mv = $(shell python3 -c 'import sys, tomllib; supply = tomllib.load(open(sys.argv[1], "rb"))["supply"]; \
+	print("%g" % (supply["budget_mv"] - supply["level_above_mv"]))' $(1))
 
 # $(1) out folder, $(2) signoff arguments, $(3) configuration (the router's if empty)
 define full_signoff
@@ -42,8 +47,8 @@ define full_landings
 	  code=$$?; cat $@.part; test $$code -eq 0 && mv $@.part $@
 endef
 
-.PHONY: full full-results full-landings
-full:
+.PHONY: router-full full-results full-landings
+router-full:
 	$(MAKE) router-start router-vcd
 	$(MAKE) -k -j$(FULL_JOBS) full-results
 
@@ -83,7 +88,7 @@ $(FULL_JUDGE)/baseline-%/report.json: $(FULL_BASE)/baseline.gds
 
 # A run that fails or reaches its safety stop keeps its figures to be read, but dated back so that the next make
 # runs the tool again instead of judging that output.
-$(FULL_OUT)/figures.json: $(FULL_START) $(FULL_RUN) $(wildcard pdnaugment/*.py pdnaugment/*/*.py pdnaugment/tcl/*.tcl)
+$(FULL_OUT)/figures.json: $(FULL_START) $(FULL_RUN) $(FULL_TOOL)
 	bin/pdnaugment run $(FULL_RUN) || { status=$$?; touch -c -d @0 $@; exit $$status; }
 
 $(FULL_OUT)/augmented.gds: $(FULL_OUT)/figures.json
