@@ -16,6 +16,12 @@ FULL_BUDGET_MV = $(call run_budget_mv,$(FULL_RUN))
 FULL_REPLAY := build/router/replay
 FULL_JOBS ?= 8
 FULL_TOOL := $(wildcard pdnaugment/*.py pdnaugment/*/*.py pdnaugment/tcl/*.tcl)
+# The tool's inputs besides its run file and the kit. The VCDs are left out, because `router-vcd` writes them again
+# on every `router-full`, so each call would run the tool again.
+FULL_INPUTS := $(FULL_START) $(FULL_RESULTS)/6_final.spef tests/cases/router/memory_currents.csv \
+	tests/cases/router/flow/func.sdc tests/cases/router/flow/aux.sdc
+# signoff configuration with its includes
+FULL_SIGNOFF := signoff/router.toml signoff/router.limits.toml signoff/router.zero.toml signoff/router.upper.toml
 
 # block budget of a run file, [supply] budget_mv less level_above_mv
 run_budget_mv = $(shell python3 -c 'import sys, tomllib; supply = tomllib.load(open(sys.argv[1], "rb"))["supply"]; \
@@ -68,10 +74,10 @@ $(FULL_JUDGE)/landings-output.log: $(FULL_OUT)/augmented.gds tests/e2e/feed_land
 $(FULL_JUDGE)/landings-replay.log: $(FULL_OUT)/augmented.gds tests/e2e/feed_landings.py
 	$(call full_landings,$(FULL_REPLAY)/augmented.odb)
 
-$(FULL_JUDGE)/start-%/report.json: $(FULL_START)
+$(FULL_JUDGE)/start-%/report.json: $(FULL_START) $(FULL_SIGNOFF)
 	$(call full_signoff,$(FULL_JUDGE)/start-$*,$(call full_ir_arguments,$(FULL_START),$(FULL_START_GDS),$*))
 
-$(FULL_JUDGE)/start-checks/report.json: $(FULL_START)
+$(FULL_JUDGE)/start-checks/report.json: $(FULL_START) $(FULL_SIGNOFF)
 	$(call full_signoff,$(FULL_JUDGE)/start-checks,--only $(FULL_START_CHECKS))
 
 $(FULL_BASE)/baseline.odb: $(FULL_JUDGE)/start-func-upper/report.json baseline/owner_straps.tcl
@@ -80,15 +86,15 @@ $(FULL_BASE)/baseline.odb: $(FULL_JUDGE)/start-func-upper/report.json baseline/o
 $(FULL_BASE)/baseline.gds: $(FULL_BASE)/baseline.odb
 	$(MAKE) router-stream ODB=$< GDS=$@
 
-$(FULL_JUDGE)/baseline-checks/report.json: $(FULL_BASE)/baseline.gds
+$(FULL_JUDGE)/baseline-checks/report.json: $(FULL_BASE)/baseline.gds $(FULL_SIGNOFF)
 	$(call full_signoff,$(FULL_JUDGE)/baseline-checks,--only $(FULL_LAYOUT_CHECKS) -D odb=$(FULL_BASE)/baseline.odb -D gds=$<)
 
-$(FULL_JUDGE)/baseline-%/report.json: $(FULL_BASE)/baseline.gds
+$(FULL_JUDGE)/baseline-%/report.json: $(FULL_BASE)/baseline.gds $(FULL_SIGNOFF)
 	$(call full_signoff,$(FULL_JUDGE)/baseline-$*,$(call full_ir_arguments,$(FULL_BASE)/baseline.odb,$(FULL_BASE)/baseline.gds,$*))
 
 # A run that fails or reaches its safety stop keeps its figures to be read, but dated back so that the next make
 # runs the tool again instead of judging that output.
-$(FULL_OUT)/figures.json: $(FULL_START) $(FULL_RUN) $(FULL_TOOL)
+$(FULL_OUT)/figures.json: $(FULL_RUN) $(FULL_INPUTS) $(FULL_TOOL)
 	bin/pdnaugment run $(FULL_RUN) || { status=$$?; touch -c -d @0 $@; exit $$status; }
 
 $(FULL_OUT)/augmented.gds: $(FULL_OUT)/figures.json
@@ -96,20 +102,20 @@ $(FULL_OUT)/augmented.gds: $(FULL_OUT)/figures.json
 	python3 tests/e2e/same_shapes.py $(FULL_OUT)/augmented.odb $(FULL_REPLAY)/augmented.odb --changes $(FULL_OUT)/changes.jsonl
 	$(MAKE) router-stream ODB=$(FULL_OUT)/augmented.odb GDS=$@
 
-$(FULL_JUDGE)/output-%/report.json: $(FULL_OUT)/augmented.gds
+$(FULL_JUDGE)/output-%/report.json: $(FULL_OUT)/augmented.gds $(FULL_SIGNOFF)
 	$(call full_signoff,$(FULL_JUDGE)/output-$*,$(call full_ir_arguments,$(FULL_OUT)/augmented.odb,$(FULL_OUT)/augmented.gds,$*))
 
-$(FULL_JUDGE)/output-checks/report.json: $(FULL_OUT)/augmented.gds
+$(FULL_JUDGE)/output-checks/report.json: $(FULL_OUT)/augmented.gds $(FULL_SIGNOFF)
 	$(call full_signoff,$(FULL_JUDGE)/output-checks,--only $(FULL_LAYOUT_CHECKS) -D odb=$(FULL_OUT)/augmented.odb -D gds=$(FULL_OUT)/augmented.gds)
 
 # The replayed copy is judged as the output is, and must come to the same result.
 $(FULL_REPLAY)/augmented.gds: $(FULL_OUT)/augmented.gds
 	$(MAKE) router-stream ODB=$(FULL_REPLAY)/augmented.odb GDS=$@
 
-$(FULL_JUDGE)/replay-%/report.json: $(FULL_REPLAY)/augmented.gds
+$(FULL_JUDGE)/replay-%/report.json: $(FULL_REPLAY)/augmented.gds $(FULL_SIGNOFF)
 	$(call full_signoff,$(FULL_JUDGE)/replay-$*,$(call full_ir_arguments,$(FULL_REPLAY)/augmented.odb,$<,$*))
 
-$(FULL_JUDGE)/replay-checks/report.json: $(FULL_REPLAY)/augmented.gds
+$(FULL_JUDGE)/replay-checks/report.json: $(FULL_REPLAY)/augmented.gds $(FULL_SIGNOFF)
 	$(call full_signoff,$(FULL_JUDGE)/replay-checks,--only $(FULL_LAYOUT_CHECKS) -D odb=$(FULL_REPLAY)/augmented.odb -D gds=$<)
 
 FULL_SAME := $(foreach run,$(FULL_VARIANTS) checks,$(FULL_JUDGE)/output-$(run) $(FULL_JUDGE)/replay-$(run))
@@ -128,11 +134,11 @@ $(FULL_OUT)/proofs.json: $(FULL_OUT)/figures.json ;
 $(FULL_OUT)/proofs/%/augmented.gds: $(FULL_OUT)/proofs.json
 	$(MAKE) router-stream ODB=$(FULL_OUT)/proofs/$*/augmented.odb GDS=$@
 
-$(FULL_PROOF_RUNS)/%/report.json: $(FULL_OUT)/proofs.json
+$(FULL_PROOF_RUNS)/%/report.json: $(FULL_OUT)/proofs.json $(FULL_SIGNOFF)
 	$(call full_signoff,$(FULL_PROOF_RUNS)/$*,$(call full_ir_arguments,$(FULL_OUT)/proofs/$(call proof_name,$*)/augmented.odb,$(FULL_OUT)/proofs/$(call proof_name,$*)/augmented.gds,$(call proof_variant,$*)))
 
 # A trade-off state is also judged by timing, frozen and routing, and its timing is counted against the start's.
-$(FULL_PROOF_RUNS)/%-checks/report.json: $(FULL_OUT)/proofs.json
+$(FULL_PROOF_RUNS)/%-checks/report.json: $(FULL_OUT)/proofs.json $(FULL_SIGNOFF)
 	$(call full_signoff,$(FULL_PROOF_RUNS)/$*-checks,--only $(FULL_TRADE_CHECKS) -D odb=$(FULL_OUT)/proofs/$*/augmented.odb -D gds=$(FULL_OUT)/proofs/$*/augmented.gds)
 
 $(FULL_PROOF_RUNS)/%-timing.md: $(FULL_PROOF_RUNS)/%-checks/report.json $(FULL_JUDGE)/start-checks/report.json
@@ -142,7 +148,9 @@ $(FULL_PROOF_RUNS)/%-timing.md: $(FULL_PROOF_RUNS)/%-checks/report.json $(FULL_J
 FULL_TRADE_CHECKS := timing,frozen,routing
 # the checks' report is read again by the bars, so make must not remove it as an intermediate file
 .PRECIOUS: $(FULL_PROOF_RUNS)/%-checks/report.json
-$(FULL_PROOF_RUNS)/judged.stamp: $(FULL_OUT)/proofs.json
+# The start's checks come first, because the timing counts of the second make call read them and would
+# otherwise judge the start again beside this call.
+$(FULL_PROOF_RUNS)/judged.stamp: $(FULL_OUT)/proofs.json $(FULL_JUDGE)/start-checks/report.json $(FULL_SIGNOFF)
 	names=$$(python3 -m pdnaugment.proofs names $<) || exit 1; \
 	trades=$$(python3 -m pdnaugment.proofs names $< --verdict timing) || exit 1; \
 	if [ -n "$$names" ]; then \

@@ -3,7 +3,12 @@
 SCRATCHPAD_START := $(SCRATCHPAD_RESULTS)/6_final.odb
 SCRATCHPAD_START_GDS := $(SCRATCHPAD_RESULTS)/6_final.gds
 SCRATCHPAD_CONFIG := signoff/scratchpad.toml
+SCRATCHPAD_SIGNOFF := $(SCRATCHPAD_CONFIG) signoff/scratchpad.limits.toml signoff/scratchpad.zero.toml \
+	signoff/scratchpad.upper.toml
 SCRATCHPAD_RUN := tests/cases/scratchpad/full.run.toml
+# the tool's inputs, the VCDs left out as the router's are
+SCRATCHPAD_INPUTS := $(SCRATCHPAD_START) $(SCRATCHPAD_RESULTS)/6_final.spef tests/cases/scratchpad/memory_currents.csv \
+	tests/cases/scratchpad/flow/func.sdc tests/cases/scratchpad/flow/aux.sdc
 SCRATCHPAD_OUT := build/scratchpad/augment
 SCRATCHPAD_REPLAY := build/scratchpad/replay
 SCRATCHPAD_BASE := build/scratchpad/baseline
@@ -35,10 +40,10 @@ scratchpad-judged: $(call scratchpad_reports,start baseline) $(SCRATCHPAD_JUDGE)
 scratchpad-baseline: $(SCRATCHPAD_BASE)/baseline.gds
 
 # start
-$(SCRATCHPAD_JUDGE)/start-%/report.json: $(SCRATCHPAD_START)
+$(SCRATCHPAD_JUDGE)/start-%/report.json: $(SCRATCHPAD_START) $(SCRATCHPAD_SIGNOFF)
 	$(call full_signoff,$(SCRATCHPAD_JUDGE)/start-$*,$(call scratchpad_ir_arguments,$(SCRATCHPAD_START),$(SCRATCHPAD_START_GDS),$*),$(SCRATCHPAD_CONFIG))
 
-$(SCRATCHPAD_JUDGE)/start-checks/report.json: $(SCRATCHPAD_START)
+$(SCRATCHPAD_JUDGE)/start-checks/report.json: $(SCRATCHPAD_START) $(SCRATCHPAD_SIGNOFF)
 	$(call full_signoff,$(SCRATCHPAD_JUDGE)/start-checks,--only $(FULL_START_CHECKS),$(SCRATCHPAD_CONFIG))
 
 $(SCRATCHPAD_JUDGE)/landings-start.log: $(SCRATCHPAD_START) tests/e2e/feed_landings.py
@@ -52,10 +57,10 @@ $(SCRATCHPAD_BASE)/baseline.odb: $(SCRATCHPAD_JUDGE)/start-$(SCRATCHPAD_REGION_V
 $(SCRATCHPAD_BASE)/baseline.gds: $(SCRATCHPAD_BASE)/baseline.odb
 	$(MAKE) router-stream ODB=$< GDS=$@
 
-$(SCRATCHPAD_JUDGE)/baseline-%/report.json: $(SCRATCHPAD_BASE)/baseline.gds
+$(SCRATCHPAD_JUDGE)/baseline-%/report.json: $(SCRATCHPAD_BASE)/baseline.gds $(SCRATCHPAD_SIGNOFF)
 	$(call full_signoff,$(SCRATCHPAD_JUDGE)/baseline-$*,$(call scratchpad_ir_arguments,$(SCRATCHPAD_BASE)/baseline.odb,$<,$*),$(SCRATCHPAD_CONFIG))
 
-$(SCRATCHPAD_JUDGE)/baseline-checks/report.json: $(SCRATCHPAD_BASE)/baseline.gds
+$(SCRATCHPAD_JUDGE)/baseline-checks/report.json: $(SCRATCHPAD_BASE)/baseline.gds $(SCRATCHPAD_SIGNOFF)
 	$(call full_signoff,$(SCRATCHPAD_JUDGE)/baseline-checks,--only $(FULL_LAYOUT_CHECKS) -D odb=$(SCRATCHPAD_BASE)/baseline.odb -D gds=$<,$(SCRATCHPAD_CONFIG))
 
 $(SCRATCHPAD_JUDGE)/landings-baseline.log: $(SCRATCHPAD_BASE)/baseline.odb tests/e2e/feed_landings.py
@@ -64,7 +69,7 @@ $(SCRATCHPAD_JUDGE)/landings-baseline.log: $(SCRATCHPAD_BASE)/baseline.odb tests
 # tool output, and its replay onto a fresh copy of the start
 # A run that fails or reaches its safety stop is dated back, as the router's is, so that the next make runs the tool
 # again instead of judging that output.
-$(SCRATCHPAD_OUT)/figures.json: $(SCRATCHPAD_START) $(SCRATCHPAD_RUN) $(FULL_TOOL)
+$(SCRATCHPAD_OUT)/figures.json: $(SCRATCHPAD_RUN) $(SCRATCHPAD_INPUTS) $(FULL_TOOL)
 	bin/pdnaugment run $(SCRATCHPAD_RUN) || { status=$$?; touch -c -d @0 $@; exit $$status; }
 
 $(SCRATCHPAD_OUT)/augmented.gds: $(SCRATCHPAD_OUT)/figures.json
@@ -76,19 +81,19 @@ $(SCRATCHPAD_OUT)/augmented.gds: $(SCRATCHPAD_OUT)/figures.json
 $(SCRATCHPAD_REPLAY)/augmented.gds: $(SCRATCHPAD_OUT)/augmented.gds
 	$(MAKE) router-stream ODB=$(SCRATCHPAD_REPLAY)/augmented.odb GDS=$@
 
-$(SCRATCHPAD_JUDGE)/output-%/report.json: $(SCRATCHPAD_OUT)/augmented.gds
+$(SCRATCHPAD_JUDGE)/output-%/report.json: $(SCRATCHPAD_OUT)/augmented.gds $(SCRATCHPAD_SIGNOFF)
 	$(call full_signoff,$(SCRATCHPAD_JUDGE)/output-$*,$(call scratchpad_ir_arguments,$(SCRATCHPAD_OUT)/augmented.odb,$<,$*),$(SCRATCHPAD_CONFIG))
 
-$(SCRATCHPAD_JUDGE)/output-checks/report.json: $(SCRATCHPAD_OUT)/augmented.gds
+$(SCRATCHPAD_JUDGE)/output-checks/report.json: $(SCRATCHPAD_OUT)/augmented.gds $(SCRATCHPAD_SIGNOFF)
 	$(call full_signoff,$(SCRATCHPAD_JUDGE)/output-checks,--only $(FULL_LAYOUT_CHECKS) -D odb=$(SCRATCHPAD_OUT)/augmented.odb -D gds=$<,$(SCRATCHPAD_CONFIG))
 
 $(SCRATCHPAD_JUDGE)/landings-output.log: $(SCRATCHPAD_OUT)/augmented.gds tests/e2e/feed_landings.py
 	$(call full_landings,$(SCRATCHPAD_OUT)/augmented.odb,$(SCRATCHPAD_START))
 
-$(SCRATCHPAD_JUDGE)/replay-%/report.json: $(SCRATCHPAD_REPLAY)/augmented.gds
+$(SCRATCHPAD_JUDGE)/replay-%/report.json: $(SCRATCHPAD_REPLAY)/augmented.gds $(SCRATCHPAD_SIGNOFF)
 	$(call full_signoff,$(SCRATCHPAD_JUDGE)/replay-$*,$(call scratchpad_ir_arguments,$(SCRATCHPAD_REPLAY)/augmented.odb,$<,$*),$(SCRATCHPAD_CONFIG))
 
-$(SCRATCHPAD_JUDGE)/replay-checks/report.json: $(SCRATCHPAD_REPLAY)/augmented.gds
+$(SCRATCHPAD_JUDGE)/replay-checks/report.json: $(SCRATCHPAD_REPLAY)/augmented.gds $(SCRATCHPAD_SIGNOFF)
 	$(call full_signoff,$(SCRATCHPAD_JUDGE)/replay-checks,--only $(FULL_LAYOUT_CHECKS) -D odb=$(SCRATCHPAD_REPLAY)/augmented.odb -D gds=$<,$(SCRATCHPAD_CONFIG))
 
 $(SCRATCHPAD_JUDGE)/landings-replay.log: $(SCRATCHPAD_OUT)/augmented.gds tests/e2e/feed_landings.py
@@ -104,10 +109,10 @@ $(SCRATCHPAD_OUT)/proofs.json: $(SCRATCHPAD_OUT)/figures.json ;
 $(SCRATCHPAD_OUT)/proofs/%/augmented.gds: $(SCRATCHPAD_OUT)/proofs.json
 	$(MAKE) router-stream ODB=$(SCRATCHPAD_OUT)/proofs/$*/augmented.odb GDS=$@
 
-$(SCRATCHPAD_PROOF_RUNS)/%/report.json: $(SCRATCHPAD_OUT)/proofs.json
+$(SCRATCHPAD_PROOF_RUNS)/%/report.json: $(SCRATCHPAD_OUT)/proofs.json $(SCRATCHPAD_SIGNOFF)
 	$(call full_signoff,$(SCRATCHPAD_PROOF_RUNS)/$*,$(call scratchpad_ir_arguments,$(SCRATCHPAD_OUT)/proofs/$(call proof_name,$*)/augmented.odb,$(SCRATCHPAD_OUT)/proofs/$(call proof_name,$*)/augmented.gds,$(call proof_variant,$*)),$(SCRATCHPAD_CONFIG))
 
-$(SCRATCHPAD_PROOF_RUNS)/%-checks/report.json: $(SCRATCHPAD_OUT)/proofs.json
+$(SCRATCHPAD_PROOF_RUNS)/%-checks/report.json: $(SCRATCHPAD_OUT)/proofs.json $(SCRATCHPAD_SIGNOFF)
 	$(call full_signoff,$(SCRATCHPAD_PROOF_RUNS)/$*-checks,--only $(FULL_TRADE_CHECKS) -D odb=$(SCRATCHPAD_OUT)/proofs/$*/augmented.odb -D gds=$(SCRATCHPAD_OUT)/proofs/$*/augmented.gds,$(SCRATCHPAD_CONFIG))
 
 $(SCRATCHPAD_PROOF_RUNS)/%-timing.md: $(SCRATCHPAD_PROOF_RUNS)/%-checks/report.json $(SCRATCHPAD_JUDGE)/start-checks/report.json
@@ -115,7 +120,10 @@ $(SCRATCHPAD_PROOF_RUNS)/%-timing.md: $(SCRATCHPAD_PROOF_RUNS)/%-checks/report.j
 	  code=$$?; cat $@; test $$code -le 1
 
 .PRECIOUS: $(SCRATCHPAD_PROOF_RUNS)/%-checks/report.json
-$(SCRATCHPAD_PROOF_RUNS)/judged.stamp: $(SCRATCHPAD_OUT)/proofs.json
+# The start's checks come first, because the timing counts of the second make call read them and would
+# otherwise judge the start again beside this call.
+$(SCRATCHPAD_PROOF_RUNS)/judged.stamp: $(SCRATCHPAD_OUT)/proofs.json $(SCRATCHPAD_JUDGE)/start-checks/report.json \
+	$(SCRATCHPAD_SIGNOFF)
 	names=$$(python3 -m pdnaugment.proofs names $<) || exit 1; \
 	trades=$$(python3 -m pdnaugment.proofs names $< --verdict timing) || exit 1; \
 	if [ -n "$$names" ]; then \
