@@ -32,7 +32,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 `.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape and every rerouted net with its record, and judges the output with `signoff run --only routing,grid,frozen` and each proof state that the tool wrote with `--only ir` in four variants (at the block's own budget it writes none). `tests/e2e/feed_landings.py` then checks the start, the output and the replay against the start: no added shape and no signal wire may lie on M7 or V6 over a feed pin. `make e2e-reapply` reapplies the output's own change list onto the same start and `tests/e2e/reapply_check.py` fails unless every record is kept. `tests/e2e/reroute_checks.py RUNFILE OUTPUT WORK` works an output's reroutes through the failing and restoring cases, outside CI, and `tests/e2e/reroute_time.py DATABASE FOLDER` times a reroute's sessions from window DEFs and from the whole DEF.
 
-`make full` rebuilds every full-size result from committed files: the router's start, its judged figures in four `ir` variants and its timing and layout checks, the owner's baseline judged the same way, the tool's output, the replay onto a fresh copy, both judged alike and compared (`tests/e2e/same_result.py`), the proof states and the bars, and it runs the same landing check on the start, the baseline, the output and the replay. It exits non-zero while a bar is missed. It is not part of CI. `make die-drc` runs the kit's deck over the whole die (known issue 16).
+`make full` rebuilds every full-size result from committed files, one block after another: the full router (`make router-full`), the revised router (`make rev-full`) and the scratchpad (`make scratchpad-full`). Each block's target takes it through the stock flow, makes each mode's VCD on its routed netlist, and judges the start and the owner's baseline in four `ir` variants and by the timing and layout checks. It then runs the tool, replays the change list onto a fresh copy, judges both alike and compares them (`tests/e2e/same_result.py`), and writes the bars to `runs/`. The same landing check runs on the start, the baseline, the output and the replay. The proof states are judged on the full router and the scratchpad, but not on the revised router, whose bars therefore list no cell as unfixable. On the revised router the tool is `reapply` of the full router's change list, and `run` from scratch on the same start is judged beside it with bars of its own, so the revised router runs only once the full router's change list is up to date. A tool run that fails or reaches its safety stop keeps its files but is dated back, so that the next call runs the tool again instead of judging that output. A block that fails or misses a bar does not stop the next one, and `make full` exits non-zero if any block did. It is not part of CI, and it has not been run over the three blocks (known issue 23). `make die-drc` runs the kit's deck over the whole die (known issue 16).
 
 ## Status
 
@@ -88,4 +88,4 @@ shows the feed sites and the cells over the budget in func-upper at the start an
 20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (seven runs, both resets alone) and document are written (doc/scratchpad.rst). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its constraints, floorplan and signoff configuration are written, but its stock flow has not finished: clock-tree synthesis first stopped with signal 11, and the next run was still repairing timing after CTS when this README was written. Design review R23 finds that each reset's asynchronous assertion reaches the other clock domain, which keeps running; it is not fixed.
 21. The full router's run took 68 minutes, over the hour. The method took 20 of them and writing the trade-off proof state 47, in its reroutes (known issue 1). Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
-23. Release 2.0's `make full` has not been run, and `make full` does not yet build the scratchpad or the revised router's `reapply` (their targets are `scratchpad-full` and `rev-full`).
+23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. Its rules for the three blocks were checked by dry runs (`make -n`) on empty files only. The scratchpad has no memory-current file and no signoff configuration for the upper memory case yet, so make stops its tool run and its judged runs at once and names the missing file. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand.
