@@ -2,7 +2,8 @@
 
 `pdnaugment reapply tests/cases/router/rev.run.toml --changes LIST` on the frozen revised router (sha afed6497fad8ecc5,
 run record "Revised router start at full size"), with LIST the change list of the full router's run of commit
-2b3b44f (3,463 straps, 36,788 vias, 8 reroutes). Budget 33.2 mV. Each output was judged by `signoff` in fresh
+2b3b44f (3,463 straps, 36,788 vias, 8 reroutes) in attempts 1 to 3, and of commit 98831d6 (3,844 straps, 38,188 vias,
+8 reroutes, with the run's decisions in its header) from attempt 4. Budget 33.2 mV. Each output was judged by `signoff` in fresh
 processes (`make` targets of tests/e2e/rev.mk, configuration signoff/router_rev.toml).
 
 ## Attempt 1, commit 5a099d0: no round kept timing
@@ -86,3 +87,59 @@ slack guard, 609 by a coupling budget): round 1 found 22 worse endpoints and rev
 reverted 232, and with its two rounds spent the accepted state stood. The trade-off state was written with 893 of its
 955 candidates in 20 minutes. Run time 90 minutes (peak 7.3 GB), and the output is the same state as attempt 2's in
 the model, 588 cells over the budget in func-upper. It was not judged.
+
+## Attempt 4, commit 98831d6: 201 cells over the budget in the model
+
+The list of commit 98831d6 (build/router/augment-98831d6). The checks kept 20,286 of its 42,040 records in 3 passes,
+so 2,334 candidates stood. The kept state was worse than the list's own figures (func-upper 31.3 against 26.4 mV of
+worst VDD drop), so the run made a selection call: 4,375 candidates, stopped on the floor, worst 34.2 mV in the model
+with 27 cells over the budget. Round 1 held every endpoint but put one pin, `_62669_/B`, over the slew limit at the
+typical corner in both modes by 0.05 ps. The slew rule of the time reverted the 64 candidates beside the three nets
+near the limit and protected those nets. Round 2 held timing, with 845 cells over the budget in the model (worst
+36.0 mV). The trial tried 650 refused candidates, reverted 324 after its first round and kept the other 326 after its
+second. Output in the model: 4,895 straps, 31,032 vias, 5 rerouted nets, 201 cells over the budget in func-upper
+(worst 34.7 mV). Run time 48 minutes, peak 7.3 GB. Not judged.
+
+## Attempt 5, commit a0a87d4: the slew rule of design review R32, 66 of 68 bars
+
+The same list. Round 1 failed on the same slew pin, and the new rule halved the budgets of the three nets whose slew
+slack fell and reverted 26 candidates, without protecting the nets. The next call still ended at 36.0 mV in the
+model, so the 64 candidates of attempt 4 had not caused that rise. The trial reverted 546 of its 656 candidates
+(49 for the slew nets, 192 for the clock tree of `clk_router`, whose reference register had moved) and kept 110.
+Run time 46 minutes. Judged in fresh processes (tests/e2e/rev.mk, folders build/signoff/rev-a0a87d4):
+
+| variant | output VDD / VSS | cells over 33.2 mV |
+| --- | --- | --- |
+| func-zero | 18.0 / 22.7 mV | 0, worst 26.3 mV |
+| func-upper | 24.7 / 31.3 mV | 627, worst 35.8 mV at `clkbuf_5_0__f_clk_router` |
+| aux-zero | 18.5 / 20.6 mV | 0, worst 24.0 mV |
+| aux-upper | 25.2 / 29.1 mV | 1, worst 33.4 mV |
+
+Every drop is cut by 39.4 to 48.3% against the start and lies under the baseline's. Timing meets all 48 items by the
+strict rule. `routing`, `grid`, `frozen`, `drc` and `lvs` pass, `electrical`, `clocks` and `slack` fail as on the
+start, the replay is judged the same in all five runs, and the landing check finds nothing over a feed pin.
+
+## Where the corner goes
+
+Each round's `model` in figures.json is the selection call's solution before the reroutes. In attempts 4 and 5 the
+call before round 1 chose `VSS:M7:825:1449-28737:w288:rip`, a wide VSS strap on M7 near the corner that rips
+`_16524_`. That net's reroute broke the V5 cut spacing table at (57.408, 17.504) and (61.416, 17.504) um, the strap
+was dropped, and the next call took the same track's 160 nm strap, whose reroute failed the same way. `run` from
+scratch fed the corner with `VSS:M7:858:1438-44948:w32`, which rips nothing. Design review R33 now bars every
+candidate that rips a failed net.
+
+## Attempt 6, commit c84c6a8: R33, the corner still over the budget
+
+The same list. Round 1's reroute of `_16524_` failed as before, and 70 candidates that rip it were barred; round 2's
+10 nets all routed clean. The corner did not come back: after round 1 the call ended at 35.95 mV with 771 cells over
+the budget in the model, and the trial kept 117 of its 663 candidates. Output in the model: 4,546 straps, 29,973 vias,
+12 rerouted nets, 586 cells over the budget in func-upper (worst 35.7 mV), the proof's verdict for the group
+`timing`, with 598 of its 741 candidates reverted after re-timing. Run time 57 minutes on a machine loaded by the
+full router's run and a stock flow, peak 7.3 GB. Not judged. The output went to build/router_rev/reapply-c84c6a8
+through a copy of the run file with that folder, not committed. The bar had a fault found by its tests afterwards (a
+slack-guard refusal hid it); the fixed code has not run here.
+
+So three different fixes (the port trim by tree, the slew rule, the bar on failed nets) have not brought this corner
+under the budget in `reapply`, while `run` from scratch does. The cause is not found: each call after round 1 ends
+on the benefit floor with the corner's group refused for timing, and the strap that `run` from scratch uses there is
+not taken.
