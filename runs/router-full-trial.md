@@ -66,3 +66,12 @@ same change list byte for byte (`cmp`), with the same rounds, trial and figures.
 shapes and wires and the 8 rerouted nets as recorded. The output and the replay were judged again in fresh
 processes: 68 of 68 bars met, the same table as runs/router-bars.md, the replay judged the same in all five runs,
 and the landing check clean on both.
+
+## Commits a0a87d4 and c84c6a8
+
+The tool with the slew rule of design review R32 (commit a0a87d4) and then with the bar on failed nets of R33
+(commit c84c6a8) ran again on the full router, beside other full-size work: 26 and 35 minutes, peak 6.2 GB. Both
+wrote the change list of commit 98831d6 byte for byte (`cmp`), since no slew figure failed and no reroute failed in
+this run, and `tests/e2e/same_shapes.py` found the output of commit a0a87d4 equal to that of commit 98831d6 in all
+128,358 shapes and wires and the 8 rerouted nets. So the judged table of commit 98831d6 stands for both; neither
+output was judged again. The precedence fix of R33 that followed commit c84c6a8 has not run here.
