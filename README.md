@@ -41,30 +41,31 @@ selection's caps count work and the wall clock is only a safety stop (exit 3), e
 to its window and holds the nets whose wiring meets its area, every reroute is checked against the whole die before
 the splice, a timed-out session runs once more and then stops the run, the timing bar counts every newly failing
 endpoint and compares WNS and TNS as printed, a failing port check halves the coupling budgets of the clock tree whose
-reference register moved, the refused metal of the timing trade-offs is tried by re-timing, the written proof states'
-reroutes are bounded by work, and `reapply` is built. Of the second release's blocks, the revised router is frozen
-with its judged start and baseline (run record "Revised router start at full size"), and the scratchpad is not
-(known issue 20).
+reference register moved, a failing slew limit trims the chosen metal to the halved budgets of the nets whose slew
+fell (design review R32), a net whose reroute failed bars every candidate that rips it (R33), the refused metal of the
+timing trade-offs is tried by re-timing, the written proof states' reroutes are bounded by work, and `reapply` is
+built. Of the second release's blocks, the revised router is frozen with its judged start and baseline (run record
+"Revised router start at full size"), and the scratchpad is not (known issue 20).
 
 The full router's figures come from the tool at commit eccea15 on the start rebuilt on this machine, bit for bit the
 frozen one, the output and its replay judged by signoff in fresh processes (run record "The full router with the trial
-of refused metal"; the table is runs/router-bars.md). The revised router's come from `reapply` at commit a80bd83 and
-`run` from scratch at commit eccea15 (run record "Reapply on the revised router"; runs/router-rev-bars.md and
-runs/router-rev-scratch-bars.md). The reduced router's come from the run record "Tool on the reduced router" (commit
-f96a636). The tool at commit 98831d6, which changed the port-check trim, the time-out's rerun, a proof state's time-out and a trial that is not kept (design review R24 to R28), wrote the full router's change list again byte for byte in 22 minutes on a less loaded machine (36 at commit eccea15), and its output and replay, judged again, give the same bars table; it has not run on the revised router (known issue 25). The block budget is 35 mV less
-the level-above share worked from each block's own feed (design review R18), 33.2 mV on both full routers and 33.9 mV
-on the reduced one.
+of refused metal"; the table is runs/router-bars.md). Commits 98831d6, a0a87d4 and c84c6a8 wrote the same change list
+byte for byte (22, 26 and 35 minutes), and the output of 98831d6, judged again, gives the same table. The revised
+router's come from `reapply` at commit a0a87d4 and `run` from scratch at commit eccea15 (run record "Reapply on the
+revised router"; runs/router-rev-bars.md and runs/router-rev-scratch-bars.md). The reduced router's come from the run
+record "Tool on the reduced router" (commit f96a636). The block budget is 35 mV less the level-above share worked from
+each block's own feed (design review R18), 33.2 mV on both full routers and 33.9 mV on the reduced one.
 
-| bar | full router (about 49,000 cells), commit eccea15 | revised router, `reapply` at a80bd83 / `run` at eccea15 | reduced router (about 6,400 cells) |
+| bar | full router (about 49,000 cells), commit eccea15 | revised router, `reapply` at a0a87d4 / `run` at eccea15 | reduced router (about 6,400 cells) |
 | --- | --- | --- | --- |
-| worst drop per net at least 25% below the start, four variants | met, 42.8% to 48.7% | met, 41.3% to 47.7% / met, 45.6% to 51.5% | met, 40.8% to 54.8% |
-| worst drop below the owner's baseline, four variants | met, by 2.5 to 12.4 mV | met, by 4.1 to 7.9 mV / met, by 5.3 to 10.0 mV | met, by 3.0 to 6.4 mV |
-| no standard cell over the block budget | met in every variant, worst 32.0 mV in func-upper (start 37,926 cells, baseline 21,595) | missed in func-upper, 591 cells, worst 35.6 mV (known issue 24) / met, worst 33.1 mV | met, but the start had none either (known issue 4) |
+| worst drop per net at least 25% below the start, four variants | met, 42.8% to 48.7% | met, 39.4% to 48.3% / met, 45.6% to 51.5% | met, 40.8% to 54.8% |
+| worst drop below the owner's baseline, four variants | met, by 2.5 to 12.4 mV | met, by 4.1 to 7.0 mV / met, by 5.3 to 10.0 mV | met, by 3.0 to 6.4 mV |
+| no standard cell over the block budget | met in every variant, worst 32.0 mV in func-upper (start 37,926 cells, baseline 21,595) | missed in func-upper, 627 cells, worst 35.8 mV, and in aux-upper, 1 cell, 33.4 mV (known issue 24) / met, worst 33.1 mV | met, but the start had none either (known issue 4) |
 | timing no worse than the start (no newly failing endpoint, WNS and TNS as printed, no more failing endpoints), every check, mode and corner | met, all 48 items (setup at SS -12.15 ps against -12.66 ps) | met / met, all 48 items | met under the earlier 1 ps rule, not recounted |
 | placement and netlist unchanged (`frozen`) | met | met / met | met |
 | no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules; the whole die was not checked again (known issue 16); missed for the stock-rule marker count (known issue 3) | met for judged rules / met for judged rules | met for judged rules, missed for the stock-rule marker count (known issue 3) |
-| replay gives the same result | met: 128,358 shapes and wires, 8 rerouted nets, replay judged alike | met: 119,211 shapes and wires, judged the same in all five runs / not replayed | met in CI, shape by shape |
-| run time under the hour | met, 36 minutes on a loaded machine, 22 at commit 98831d6 | missed, 81 minutes (known issue 21) / met, 29 minutes | met |
+| replay gives the same result | met: 128,358 shapes and wires, 8 rerouted nets, replay judged alike | met: judged the same in all five runs / not replayed | met in CI, shape by shape |
+| run time under the hour | met, 36 minutes on a loaded machine, 22 at commit 98831d6 | met, 46 minutes / met, 29 minutes | met |
 
 The full router's output has 3,844 straps, 38,188 vias and 8 rerouted nets; the trial kept 381 of the 672 refused
 candidates that it tried. `runs/pictures/router_full_hotspots.png` shows the feed sites and the cells over the budget
@@ -73,7 +74,7 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 ## Known issues
 
 1. Reroutes are kept at full size, but few are asked for. Each router session now reads a DEF cut to its window (run record "Reroute sessions from window DEFs"). In the full router's run of commit 2b3b44f the selection chose 4 candidates that rip signal nets, and one router call of 262 s routed their 8 nets clean in 9 sessions. Re-timing kept them, the judged output passes `routing`, `grid`, `frozen`, `drc` and `lvs`, and the replay reproduces them wire by wire. The run of commit 37ffb76, with whole-die sessions, routed none of 5 nets in its first call and was stopped after 41 minutes. Writing the trade-off proof state ripped 173 nets for 47 candidates, whose sessions went in turns for 45 minutes until the call ran out of sessions, so that state lacks all 47 of them (run record "The full router with work-counted caps and window reroute sessions", section "Why the trade-off state took 47 minutes"). The written proof states now rip at most `[limits] proof_ripped_nets` nets together, 10 by default, which has run on the reduced router only. The planted detour of `tests/unit/test_reroute_loop.py` passes (R8). Two faults of the design review are fixed but not yet run at full size: a session now holds the nets whose wiring meets its area, and each reroute is checked against the whole die's wiring before the splice (R20), and a session that times out runs once more alone and then stops the run with exit code 3 instead of failing its net (R21). Both are covered by unit tests on gcd only.
-2. `reapply` has run on the gcd test block in the unit tests (`tests/unit/test_reapply.py`, and `tests/unit/test_reapply_spec.py`, written from the specification), on the reduced router in CI, where it keeps every record of the tool's own list, and on the revised full router (run record "Reapply on the revised router"). There its checks kept 19,304 of the 40,259 records of the full router's list of commit 2b3b44f in 3 passes and dropped the others: 7,972 as `candidate_dropped`, 5,135 `stack_broken`, 4,879 `landing_blocked`, 1,814 `protected`, 624 `track_taken`, 465 `coupling`, 58 `too_few_ties` and all 8 reroutes as `net_changed`, so 2,059 of the 3,463 candidates stood. The rerouted standard cells moved their pins and signal wires, which the dropped vias met. Its first run kept no timing round, because the port budgets' reference register moved with the clock arrival (fixed at commit a80bd83); its second is judged and misses one bar (known issue 24). A run at commit eccea15 with the trial (build/router_rev/reapply) tried 694 refused candidates, kept none after two trial rounds, and took 90 minutes; its output is the same state in the model (588 cells over the budget in func-upper) and was not judged. The list of commit 2b3b44f was written before the header recorded its run's decisions, so reapply treats it as recording none. Reapply's wiring check counts obstructions, so it would likely refuse a kept reroute that lands on a memory's M4 pin as `wiring_blocked` (found by reading, not run).
+2. `reapply` has run on the gcd test block in the unit tests (`tests/unit/test_reapply.py`, and `tests/unit/test_reapply_spec.py`, written from the specification), on the reduced router in CI, where it keeps every record of the tool's own list, and on the revised full router (run record "Reapply on the revised router"). There its checks kept 19,304 of the 40,259 records of the full router's list of commit 2b3b44f in 3 passes and dropped the others: 7,972 as `candidate_dropped`, 5,135 `stack_broken`, 4,879 `landing_blocked`, 1,814 `protected`, 624 `track_taken`, 465 `coupling`, 58 `too_few_ties` and all 8 reroutes as `net_changed`, so 2,059 of the 3,463 candidates stood. The rerouted standard cells moved their pins and signal wires, which the dropped vias met. Its first run kept no timing round, because the port budgets' reference register moved with the clock arrival (fixed at commit a80bd83); its second is judged and misses one bar (known issue 24). A run at commit eccea15 with the trial (build/router_rev/reapply) tried 694 refused candidates, kept none after two trial rounds, and took 90 minutes; its output is the same state in the model (588 cells over the budget in func-upper) and was not judged. The list of commit 2b3b44f was written before the header recorded its run's decisions, so reapply treats it as recording none. From the list of commit 98831d6, with its decisions, the checks kept 20,286 of 42,040 records and 2,334 candidates stood; the kept state was worse than the list's figures, so a selection call followed (runs of commits 98831d6, a0a87d4 and c84c6a8). Reapply's wiring check counts obstructions, so it would likely refuse a kept reroute that lands on a memory's M4 pin as `wiring_blocked` (found by reading, not run).
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over its 33.9 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
 5. CI runs past its 20-minute aim on a loaded machine. On an idle machine a clean clone of commit 0430550 passed `.ci/run` with an empty HOME in 13.5 minutes on all 15 cores (65.6 processor minutes), under the aim. The unit tests and planted faults now run beside the reduced router's flow. A clean clone of commit d505108 passed `.ci/run` with an empty HOME in 26 minutes on all 15 cores, while a whole-die DRC run held 3 of them, and one of commit 706f6bd in 32 minutes on 5 of the 15 cores of a loaded machine, 24 of them in the reduced router's stock flow and 15.5 in its detailed routing (run record "CI time of the reduced router"). Before, a clean clone of commit 78aca30 passed in 39 minutes, and one of 63709cb in 58 minutes on the same 5 cores. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its detailed routing costs 56 processor minutes, 7.0 per thousand nets, no more than the full block's 7.6, so the reduced configuration holds no cause, and moving global routes off M2 saved nothing. The flow's other stages take about 8 minutes, more than the specification's 6 for the whole flow, so the aim is missed by the flow alone. CI now also runs `reapply` on the reduced router and the reapply tests, and a clean clone of commit 0f880fc passed in 27.5 minutes beside full-size runs and flows; it has not been timed on an idle machine.
@@ -89,12 +90,12 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 15. The full router's func-upper corner kept cells over the 33.2 mV block budget through release 1.0 and the run of commit 2b3b44f (478 and 301 cells, in the bottom-left corner, about 60 um from the nearest VSS site). Four attempts were made, each from the cause that the one before showed (run records "Cells over the budget on the full router: three attempts" and "The full router with work-counted caps and window reroute sessions"). The fifth, the trial of refused metal, meets the bar: the judged trade-off state of commit 2b3b44f had left no cell over the budget while missing the strict timing rule by 0.13 ps at one endpoint, so most refusals for slack and coupling were more cautious than the judge needs. At commit eccea15 re-timing kept 381 of the 672 refused candidates that the trial tried, and the judged output has no cell over the budget in any variant (run record "The full router with the trial of refused metal").
 16. signoff's `drc` runs the kit's deck on 40 of the full router's 196 windows of 10 um, drawn by seed, so it does not judge a marker elsewhere on the die. `make die-drc` runs the same deck over the whole die in 20 um tiles on the start, the owner's baseline and the tool's output, lists every marker that the start does not have, and fails on one of a rule that signoff judges (run record "Whole-die DRC of the full router"). It is not part of CI and takes hours on a shared machine. The deck's front-end rules (wells to M1) run on the start only, after the other two layouts are checked to hold the start's cells and front-end layers. From M2 up, the release output and the baseline have no new marker of a judged rule anywhere on the die, the output's new ones being its V5 cuts and two M4.S.4 line ends beside an added M4 strap. The tool now keeps added metal off the deck's tip-to-tip pairs on M4 and M6 (specification, "Line ends on M4 and M6"), and the kit's deck finds no new marker on a small case with it, but the full router has not been run again with this rule. The whole deck on the start has not finished in any session (4 hours 56 minutes on 3 threads in this one), so no whole-die count of the front-end rules exists.
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing`, `grid`, `frozen`, `drc` and `lvs` in the release run, where it was also judged by `ir` (21,595 cells over the budget in func-upper against its first build's 21,575). It costs 0.45 ps of setup at the slow corner against the start, and puts 11 input pins over the slew limit against the start's 6.
-18. The selection call that follows a revert stops on its cap of 500 reviewed candidates: in the revised router's `reapply` run it stopped there with a group of 25 cells that the allowed candidates would fix in the model. The cap was set for the first call, which on both full routers stops on the benefit floor after 119 to 144 reviewed candidates.
+18. The selection call that follows a revert can stop on its cap of 500 reviewed candidates: in the revised router's `reapply` run of commit a80bd83 it stopped there with a group of 25 cells that the allowed candidates would fix in the model. In the runs of commits 98831d6 to c84c6a8 the calls after round 1 stopped on the benefit floor after 123 to 144. The cap was set for the first call, which on both full routers stops on the benefit floor after 119 to 144 reviewed candidates.
 19. The release output depends on the machine's load, since the selection of that code stopped on a cap counted on the wall clock. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). The selection's caps now count work (`[limits] batches` and `reviewed`), its widening pass and its fixes always follow the batches, and `[limits] minutes` is only a safety stop that writes no edits and exits with code 3. A slowed clock gives the same selection as a normal one in the unit tests, and on the full router the run of commit 2b3b44f stopped on the benefit floor after 17 of its 40 batches and 144 of its 500 reviewed candidates, with the widening pass (187 straps). A reroute session that runs past its time limit no longer fails its net: it runs once more alone, and a second time-out stops the run (exit 3), so no wall-clock limit shapes a change list. The full router has not been run with this rule.
-20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench and document are written (doc/scratchpad.rst), and design review R23 (each reset's asynchronous assertion reaching the other clock domain) and R29 (the DMA side sampling `clk_dma`, which the tree builder took for a clock sink) are fixed in the RTL (run record "Scratchpad start at full size"). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its stock flow has not finished: after the clock tree the repair of setup stalled in every attempt so far, at -136.7 ps at the `dma_req_ready` port in the seventh, and earlier hold repair stalled for hours at -231 ps in the DMA domain before the two clock trees' latencies were balanced.
-21. Run time against the hour. The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 (40 of them in the proof state's 65 router sessions, before the bound) and 90 at commit eccea15, where two timing rounds, two trial rounds and the proofs (20 minutes for one bounded state) each took longer than the run-time table allows. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
+20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (eight runs, each reset alone) and document are written (doc/scratchpad.rst), and design review R23, R29, R30 and R31 are fixed (run record "Scratchpad start at full size"). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its stock flow has not finished. The eighth start stalled on the path from the core reset to `dma_req_ready` and buried the DMA ports under hold buffers for misses that only a two-corner session sees; with both fixed and the clocks at 1000 ps the ninth closed setup and hold after the tree but overflowed in global routing across the bank columns (32,299 in 12,461 gcells in a hand run), at 77% utilization in the floorplan. The core was made 24 um taller with tier gaps of 10.96 um (67%), and global placement then diverged (GPL-0305) at densities of 0.614 and 0.70 until an initial density penalty of 1e-4 at 0.60 converged in a hand run. The start of that setting (commit of the scratchpad's flow settings on main) was still running when this README was written. The 65% utilization that the block's plan asks of the area left to standard cells is not met: the routed core needs the wider tier gaps. The flow's copy of the constraints leaves out the hold checks between `clk_core` and `clk_dma` (design review R31), so the flow repairs none of the small real misses there (up to 19 ps at one corner on the hand-built tree), which sign-off will judge; the flag is the flow's `SCRATCHPAD_FLOW` path, which a shell that exports it would also hand to sign-off.
+21. Run time against the hour. The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 and 90 at commit eccea15, and 48, 46 and 57 minutes at commits 98831d6, a0a87d4 and c84c6a8 on a machine shared with a stock flow and other runs. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
 23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. Its rules for the three blocks were checked by dry runs (`make -n`) on empty files only. The scratchpad has no memory-current file and no signoff configuration for the upper memory case yet, so make stops its tool run and its judged runs at once and names the missing file. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
-24. On the revised router `reapply` misses the cells-over-budget bar in func-upper, 591 cells, worst 35.6 mV at `clkbuf_leaf_367_clk_router` beside a macro halo (commit a80bd83, judged), where `run` from scratch on the same start at commit eccea15 meets every bar in 29 minutes. So on this drop `reapply` saves nothing. Its 2,059 kept candidates stand as chosen, round 1 moves the port budgets' reference register and reverts 396 candidates, and the selection call after the revert stops on its review cap (known issue 18). The trial at commit eccea15 reverted 376 and then 232 of its 694 candidates and kept none. Not yet tried: a third trial round, a cap that lets the call after a revert win back the corner, and dropping kept records that couple to clock nets before the first round.
-25. Commit 98831d6 (design review R24 to R28) has not run on the revised router. On the full router it wrote the same change list as commit eccea15, byte for byte, since no port check failed there and no session timed out; on the revised router's `reapply` R25 would have kept the budgets of 48 `clk_host` and 4 `clk_noc_regs` nets that the port trim halved.
+24. On the revised router `reapply` misses the cells-over-budget bar: judged at commit a0a87d4, 627 cells in func-upper (worst 35.8 mV at `clkbuf_5_0__f_clk_router`) and 1 in aux-upper (33.4 mV), where `run` from scratch on the same start at commit eccea15 meets every bar in 29 minutes. So on this drop `reapply` saves nothing. Three different fixes have been run: the port trim limited to the moved reference register's clock tree (commit 98831d6, 201 cells in the model), the slew rule of design review R32 (a0a87d4) and the bar on failed nets of R33 (c84c6a8, 586 cells in the model). In every run the first call takes a wide VSS strap on M7 near the corner that rips `_16524_`, whose reroute breaks the V5 cut spacing table, so the strap is dropped; later calls end on the benefit floor with the corner's group refused for timing, and do not take the strap on track 858 that rips nothing and that `run` from scratch uses there. The cause of that is not found (run record "Reapply on the revised router"). R33's second fix, which keeps the bar ahead of a slack-guard refusal, has not run at full size.
+25. The bar on failed nets (design review R33) and the slew rule (R32) are covered by unit tests on synthetic grids with the router faked (`tests/unit/test_reroute_bar.py`, `tests/unit/test_retime_slew.py`); a failed reroute has not yet been met on the full router, whose runs at commits a0a87d4 and c84c6a8 wrote the same change list as before. The router's V5 cut spacing marker against the supply's cuts, which fails the reroute of `_16524_` on the revised router, is not fixed. `tests/unit/routed_gcd.sh` builds its block with `NUM_CORES=$(nproc)`, so `make test` uses every core on its first run.
 26. The first `reapply` run on the revised router peaked at 47.8 GB resident, beside other work, and an earlier one was killed by the out-of-memory killer. The cause was not found; later runs of the same code path peaked at 7.1 GB, and a memory log (every 15 s, the five largest processes) kept beside the later runs showed no such peak.
