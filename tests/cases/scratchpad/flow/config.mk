@@ -50,7 +50,7 @@ export ROUTER_BUMP_PAD = 16
 # Timing-driven global placement stops in the timer (an out-of-range index in its required times) once the divided
 # clock is defined; it did so twice in the clock trial, and never without that clock.
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY_LB_ADDON = 0.10
+export PLACE_DENSITY = 0.70
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
