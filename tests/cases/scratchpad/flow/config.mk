@@ -51,6 +51,9 @@ export ROUTER_BUMP_PAD = 16
 # clock is defined; it did so twice in the clock trial, and never without that clock.
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.70
+# From the default penalty, global placement diverged (GPL-0305) at densities of 0.614 and 0.70 on this core, at an
+# overflow near 0.6; a hand run with this start converged.
+export GLOBAL_PLACEMENT_ARGS = -init_density_penalty 0.0001
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
