@@ -50,9 +50,9 @@ export ROUTER_BUMP_PAD = 16
 # Timing-driven global placement stops in the timer (an out-of-range index in its required times) once the divided
 # clock is defined; it did so twice in the clock trial, and never without that clock.
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.60
 # From the default penalty, global placement diverged (GPL-0305) at densities of 0.614 and 0.70 on this core, at an
-# overflow near 0.6; a hand run with this start converged.
+# overflow near 0.6, and at 0.70 with this start too; a hand run at 0.60 with it converged.
 export GLOBAL_PLACEMENT_ARGS = -init_density_penalty 0.0001
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
