@@ -30,8 +30,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n "s/^set main_period //p" $(SCRATCHPAD_FLOW)/func.sdc)
 
 # floorplan
-export DIE_AREA = 0 0 108.5 185.76
-export CORE_AREA = 1 1.08 107.5 184.68
+export DIE_AREA = 0 0 108.5 209.52
+export CORE_AREA = 1 1.08 107.5 208.44
 export MACRO_PLACE_HALO = 2 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -50,7 +50,10 @@ export ROUTER_BUMP_PAD = 16
 # Timing-driven global placement stops in the timer (an out-of-range index in its required times) once the divided
 # clock is defined; it did so twice in the clock trial, and never without that clock.
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY_LB_ADDON = 0.10
+export PLACE_DENSITY = 0.60
+# From the default penalty, global placement diverged (GPL-0305) at densities of 0.614 and 0.70 on this core, at an
+# overflow near 0.6, and at 0.70 with this start too; a hand run at 0.60 with it converged.
+export GLOBAL_PLACEMENT_ARGS = -init_density_penalty 0.0001
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
