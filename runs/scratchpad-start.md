@@ -135,4 +135,7 @@ start-attempt1.log to start-attempt8.log). Run 3 was stopped during synthesis an
 | 7 | bef9723 | ended after 3 h 25 min in the tree stage's setup repair, at iteration 1,520 with -136.7 ps at `dma_req_ready` (down from -371.9 ps), when its openroad process got SIGTERM from outside the flow | no fault of the flow; the log (build/scratchpad/logs-attempt7, start-attempt7.log) shows `Terminated` and nothing before it | the same commit run again |
 | 8 | bef9723 | tree stage failed after 3 h 2 min (10:29 to 13:31 on 2026-12-23), when detailed placement after repair failed on 603 cells (DPL-0036) | Setup repair ran to its end, about 5,200 iterations: from -371.9 ps on 1,465 endpoints it reached -136.7 ps on `dma_req_ready` at iteration 208 and stayed there, with 106 endpoints still failing (TNS -1.77 ns). That path ran from the core reset synchroniser, which a core clock edge in mid DMA cycle releases, so it had half a DMA period against an output delay of 0.4 DMA periods (design review R30). Hold repair then found 2,351 failing endpoints, worst -178.0 ps on `dma.dma_rsp_data[29]`, a crossing from `clk_core` and the figure that a session with both corners loaded read on the hand-built tree (section "Clock tree", design review R31). It inserted 7,619 hold buffers and left -111.3 ps on `dma_req_ready`, and detailed placement then could not place 603 cells, hold and port buffers among them. | `dma_req_ready` takes the core reset through `core_up`, a `clk_dma` register that the core reset clears at once and that is set at the next rising edge of `clk_dma`; the flow's copy of the constraints has no hold check between `clk_core` and `clk_dma`; periods 1000 ps |
 | 9 | 206709e | stopped by hand after 2 h 37 min (15:14 to 17:51), two hours of it in global routing, whose third round of 30 extra iterations had not removed the overflow | The tree stage took 22 minutes and closed setup (+1.2 ps after repair from -88.9 ps on 819 endpoints) and hold (6,271 hold buffers, +3% area, mostly at the banks' inputs, from -53.4 ps on 1,796 endpoints), and detailed placement passed. Global routing then ran extra iterations and took the non-default rules off clock nets one at a time. A hand run of global routing on its tree-stage database (build/scratchpad/measure/grt_probe2.tcl, non-default rules off, congestion allowed) left 32,299 overflow in 12,461 gcells, four fifths of it horizontal, most between x = 30 and 60 um and y = 80 and 150 um. The floorplan had 77% utilization at the floorplan stage and 85% in global placement, and between the bank columns only M6 runs horizontally, since the banks block M1 to M4, while the tier gaps of 3.04 um gave M2 and M4 little room. A layer adjustment of 0.10 in place of 0.25 still overflowed. | core 24 um taller with tier gaps of 10.96 um; synthesis kept |
-| 10 | 21d8755 | running, started 17:54 on 2026-12-23 from the floorplan, with the ninth run's synthesis (67% utilization at the floorplan stage) | | |
+| 10 | 21d8755 | global placement without IOs failed after 5 minutes (GPL-0305, diverged), from the floorplan with the ninth run's synthesis (67% utilization at the floorplan stage) | the flow's density target of 0.614 (a lower bound of 0.56 and the add-on of 0.10); the overflow stayed near 0.63 while the density penalty grew to 1e32 | a fixed density of 0.70 |
+| 11 | 1bc5f99 | the same failure after 3 minutes | overflow near 0.61 at density 0.70. Hand runs of the same stage on its floorplan (build/scratchpad/measure/gpl_probe.tcl): density 0.60 with an initial density penalty of 1e-4 converged (overflow 0.099 at iteration 535), and 0.95 with the default penalty converged | an initial density penalty of 1e-4 |
+| 12 | 52b8ee9 | the same failure | density 0.70 with that penalty still diverged | density 0.60 with that penalty, as in the hand run |
+| 13 | 1cc8f20 | running, started 18:50 on 2026-12-23; global placement without IOs passed | | |
