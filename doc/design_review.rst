@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through, and R24 to R28 when the port-check clock trim, the trial of refused metal, the proof states' bound and the fixes of R20 and R21 were worked through, R29 when the scratchpad's clock tree was measured after its sixth start, R30 and R31 when the log of its eighth start was read, and R32 when the revised router's ``reapply`` log of commit 98831d6 was read.
+Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through, and R24 to R28 when the port-check clock trim, the trial of refused metal, the proof states' bound and the fixes of R20 and R21 were worked through, R29 when the scratchpad's clock tree was measured after its sixth start, R30 and R31 when the log of its eighth start was read, and R32 and R33 when the revised router's ``reapply`` logs of commits 98831d6 and a0a87d4 were read.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,8 @@ Before any design work, the method was worked through on concrete inputs on whic
      - high
      - Only the near nets whose slew slack fell, and the net of each pin that newly violates the limit, are traced. Their coupling budgets are halved and the chosen metal is trimmed to them, most coupled first, and only where none of them is over its halved budget does every candidate beside them go. They are not protected, since a slew comes from the net's load.
      - ``tests/unit/test_retime_slew.py``, eight cases written from the specification: the trim to the halved budget, a net absent from the input's near list, a fallen net that does not violate, the fallback, a trial round's own candidates, a figure that held in another mode and corner, and a new violator on a net whose worst pin stood. All eight fail on the rule before. The revised router's ``reapply`` at commit a0a87d4 took out 26 candidates for the same fault (run record "Reapply on the revised router")
+   * - R33
+     - A candidate dropped because the net that it ripped failed to route left every other candidate that rips that net open to the next selection call. On the revised router's ``reapply`` (commits 98831d6 and a0a87d4) the strap ``VSS:M7:825:1449-28737:w288:rip`` was dropped in round 1 when the reroute of ``_16524_`` broke the V5 cut spacing table at (57.408, 17.504) um, round 2 took ``VSS:M7:825:1438-28748:w160:rip`` on the same track, whose reroute failed on the same marker, and func-upper's model went from 34.2 mV with 32 cells over the budget after round 1 to 36.0 mV with 835 after round 2. ``run`` from scratch on the same start fed the corner with a VSS strap on track 858 that rips nothing.
+     - high
+     - A failed net stays failed for the rest of the run: the candidates that rip it and were not chosen are refused for ``reroute`` as well, and the change list's decisions list them, so that ``reapply`` refuses them too.
+     - ``tests/unit/test_reroute_bar.py``. The revised router's ``reapply`` at commit of this fix (run record "Reapply on the revised router")

@@ -837,6 +837,10 @@ def _reroute(run, snapshot, selection, by_id, chosen, wiring, guarded, lefs, fol
     drop = set(outcome.dropped)
     if drop:
         selection.remove(sorted(drop), "reroute")
+    # a failed net stays failed: no later call takes another strap that rips it
+    if failed := set(outcome.failed):
+        barred = sorted(key for key, candidate in by_id.items() if key not in drop and failed & set(candidate.rips))
+        selection.refuse(barred, "reroute")
     wiring.check = []
     chosen = [candidate for candidate in chosen if candidate.id not in drop]
     wiring.keep(outcome)

@@ -740,6 +740,15 @@ class Selection:
             found.append(f"excess over the internal target {now:.3f} mV against {before:.3f} mV")
         return found
 
+    def refuse(self, keys, reason):
+        """Refuse candidates that are not chosen, such as those that rip a net whose reroute failed."""
+        keys = [key for key in keys if key in self.candidates and key not in self.refused and key not in set(self.chosen)]
+        for key in keys:
+            self.refused[key] = reason
+        if keys:
+            self.log(f"refused {len(keys)} candidates ({reason})")
+        return keys
+
     def remove(self, keys, reason="timing"):
         """Take chosen candidates out again (a revert after re-timing) and refuse them for reason. Reverts for
         timing are numbered from 0 in order, and reverted maps each reverted id to its number."""
