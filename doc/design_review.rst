@@ -176,4 +176,4 @@ Before any design work, the method was worked through on concrete inputs on whic
      - A candidate dropped because the net that it ripped failed to route left every other candidate that rips that net open to the next selection call. On the revised router's ``reapply`` (commits 98831d6 and a0a87d4) the strap ``VSS:M7:825:1449-28737:w288:rip`` was dropped in round 1 when the reroute of ``_16524_`` broke the V5 cut spacing table at (57.408, 17.504) um, round 2 took ``VSS:M7:825:1438-28748:w160:rip`` on the same track, whose reroute failed on the same marker, and func-upper's model went from 34.2 mV with 32 cells over the budget after round 1 to 36.0 mV with 835 after round 2. ``run`` from scratch on the same start fed the corner with a VSS strap on track 858 that rips nothing.
      - high
      - A failed net stays failed for the rest of the run: the candidates that rip it and were not chosen are refused for ``reroute`` as well, and the change list's decisions list them, so that ``reapply`` refuses them too.
-     - ``tests/unit/test_reroute_bar.py``. The revised router's ``reapply`` at commit of this fix (run record "Reapply on the revised router")
+     - ``tests/unit/test_reroute_bar.py``, six cases written from the specification, three of which fail on the rule before, and two of which failed on the first version of the fix, where a refusal by the slack guard hid the bar. The revised router's ``reapply`` at commit c84c6a8, before that second fix, barred 70 candidates after round 1, and its round 2 routed all 10 of its nets clean, but the corner stayed over the budget (run record "Reapply on the revised router")

@@ -224,7 +224,7 @@ The header's ``decisions`` record what the run decided up to the state that the 
    * - ``reverted``
      - the candidates that re-timing took out and that are not in the state
    * - ``reroute``
-     - the candidates dropped because a net that they ripped failed to route or the checker marked them
+     - the candidates dropped because a net that they ripped failed to route or the checker marked them, and the candidates never chosen that rip such a net
    * - ``tightened``
      - ``{net: factor}`` for each net whose coupling budget re-timing halved up to that state, with the product of its halvings. A trial that was not kept adds none.
    * - ``tried``
@@ -304,7 +304,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
    No session sees the whole die, and a session keeps only the supply shapes that reach its area, so once the sessions are done each new wiring is checked against the wiring, pins and cuts of every other net on the whole die, supply nets included, with the new wiring of the nets rerouted with it in place of their old. The rule is the one that ``reapply`` holds kept reroutes to: no metal from M2 up that overlaps another net's or comes closer to it than the layer's minimum spacing, and no cut closer than the cut layer's spacing to another net's cut. The die's wiring comes from a snapshot of the round's database, which is exported while the sessions run, and the straps and vias of the candidates dropped during the call are taken out of it. Obstructions are left out, because a macro's pins lie inside its own obstructions and the router lands on them there. On the 66 reroutes of the full router's run of commit 2b3b44f and its trade-off state, whose databases pass ``routing``, the check finds nothing, while with the obstructions it found 15 of them on the memories' M4 pins.
 
-   A net with a marker of its own, left unrouted, or refused by the whole-die check, fails, and so does a net whose session crashes. The run log gives each failed net one line with its reason: left unrouted with its window, the checker's first marker on it with its rule, layer, place and other nets, the whole-die check's first finding with the other net, a crash with OpenROAD's last line, or the router's error. A session that receives a fatal signal is stopped at once, since OpenROAD's handler can hang while it prints the stack. The candidates that rip a failed net are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose areas meet its area are routed again. A failed net stays failed for the rest of the run: every other candidate that rips it is refused too, so that a later selection call cannot take a narrower strap on the same track that rips it again. On the revised router's ``reapply`` a VSS strap on M7 that ripped one net was dropped in round 1 when that net's reroute broke a V5 cut spacing rule, the next call took the same track's narrower strap, its reroute failed the same way, and func-upper's worst cell in the model rose from 34.2 to 36.0 mV (design review, R33). The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A time-out is not a routing result. A session's work is bounded by its window and those three passes, and its wall clock only guards against a hang, at 20 minutes. On the full router the longest session that finished took 193 s, and one on two threads was stopped at 300 s in the second of its three passes, so at that pace it would have taken about 9 minutes (the trade-off state of the run of commit 2b3b44f). A session that runs past it runs once more, alone on every thread once the sessions beside it are done, and a second time-out takes the run to its safety stop (Stop rule). The second run, and the retries of a session error within it, are not counted against the call's sessions, so they never fail a net for want of a session. The plan and check sessions follow the same rule. In a proof state's reroutes a second time-out leaves that state incomplete instead (see Unfixable cells). When sessions ended after five minutes and failed their nets, the change list depended on the machine's load (design review, R21). A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
+   A net with a marker of its own, left unrouted, or refused by the whole-die check, fails, and so does a net whose session crashes. The run log gives each failed net one line with its reason: left unrouted with its window, the checker's first marker on it with its rule, layer, place and other nets, the whole-die check's first finding with the other net, a crash with OpenROAD's last line, or the router's error. A session that receives a fatal signal is stopped at once, since OpenROAD's handler can hang while it prints the stack. The candidates that rip a failed net are dropped, their straps and vias are taken out of the sessions, the net keeps its old wiring, and the nets whose areas meet its area are routed again. A failed net stays failed for the rest of the run: every other candidate that rips it is refused too, ahead of any refusal by the slack guard but not of a revert, so that a later selection call cannot take a narrower strap on the same track that rips it again. On the revised router's ``reapply`` a VSS strap on M7 that ripped one net was dropped in round 1 when that net's reroute broke a V5 cut spacing rule, the next call took the same track's narrower strap, its reroute failed the same way, and func-upper's worst cell in the model rose from 34.2 to 36.0 mV (design review, R33). The detailed router stops after three passes, since a net that cannot be routed clean keeps it searching over ever larger windows, and every net of the reduced router that could be routed needed three at most. A time-out is not a routing result. A session's work is bounded by its window and those three passes, and its wall clock only guards against a hang, at 20 minutes. On the full router the longest session that finished took 193 s, and one on two threads was stopped at 300 s in the second of its three passes, so at that pace it would have taken about 9 minutes (the trade-off state of the run of commit 2b3b44f). A session that runs past it runs once more, alone on every thread once the sessions beside it are done, and a second time-out takes the run to its safety stop (Stop rule). The second run, and the retries of a session error within it, are not counted against the call's sessions, so they never fail a net for want of a session. The plan and check sessions follow the same rule. In a proof state's reroutes a second time-out leaves that state incomplete instead (see Unfixable cells). When sessions ended after five minutes and failed their nets, the change list depended on the machine's load (design review, R21). A session error such as DRT-1231 is retried with the nets whose pins the error names ripped as well, provided that they are not guarded, and a group of nets is retried in halves. No cell is added or moved, and a session in which one moved is refused. Once the checker is clean, the new wiring is spliced in: each net's wiring becomes a ``reroute`` record of the candidate that first rips it, and the change list is applied again to the input. Standing reroutes are carried from round to round, and a candidate of a later round whose metal or cuts would break a rule against a standing reroute's new wiring conflicts with that reroute's group.
 
 6. **Re-time.** The database is written, then extracted, timed and analysed for power in child processes, in both modes, at the slow and fast corners with the 5% derate. The result is compared with the same steps run once on the unedited input at the start of the run. A round is kept when every figure of the timing bar under Targets holds in every mode and corner, and no pin newly breaks an electrical limit. Otherwise the failing checks are traced. In such a check, a path is worse when its endpoint now fails and did not before or lost slack, or when its endpoint slack has fallen by more than 1 ps and now lies under the slack guard over that check's worst slack. Each worse path is traced to the straps beside its nets, to the reroutes of its own nets, and to rerouted wires of other nets that now run beside its nets. Those candidates are reverted together, a reroute going back with its stack, their nets are protected and their coupling budget is halved, and the method returns to step 4. A worse slew limit is traced to the nets near that limit whose slew slack fell, and to the net of each pin that newly violates it, since a net's slack is that of its worst pin. The timer reports every pin within 30 ps of the limit with its net. A slew comes from the net's load and not from a path's slack, so these nets are not protected. Their budgets are halved and the chosen candidates that exceed the halved budgets are reverted, the most coupled first, and where none exceeds them, every candidate beside them is reverted. On the revised router the first round of a ``reapply`` run lost only 0.05 ps of slew at one pin at the typical corner, and the old rule, which reverted every candidate beside every net near the limit and protected those nets, took out 64 candidates there, where this rule takes out 26 (design review, R32). A failing check at a port, or on a path from one, can also move with the clock. The block's port budgets count from the clock arrival at the register nearest the mean arrival, which the timing sessions' written constraints give as the ``-reference_pin`` of each input and output delay. Coupling anywhere on a clock's tree moves the mean, so the register can change, and with it every port path of that clock, which no traced path shows. Where the reference register of a worse port's clock in the state's constraints is not the one in the input's, for the mode and corner of the failing check, the nets of that clock's tree are traced too. The tree is found from the register's instance. It is the clock net that reaches the most registers among those that reach the instance (the ``sinks`` of the snapshot), and every clock net that reaches one of its registers. Each of these nets' budgets is then halved, and the chosen candidates that exceed the halved budgets are reverted, the most coupled first. A port check whose reference register stood, and the trees of other clocks, are left alone. On the revised router the worst output hold slack moved by 1.0 to 1.4 ps in every round of the first ``reapply`` run, with no chosen candidate beside any traced path (run record "Reapply on the revised router"). In its first round, where output hold failed at the slow corner on mesh ports, the reference register of ``clk_router`` had moved there, and so had that of ``clk_host``. The run halved all 460 clock nets that no path traced. This rule halves the 408 of them in the tree of ``clk_router`` and leaves the 48 nets of ``clk_host`` alone, since no failing port counts from that clock, and its 42 host output hold endpoints had all gained slack (design review, R24 and R25). Once the rounds run out, the state after the last reverts is timed once more, with no new selection, and kept if the timing bar holds.
 

@@ -217,7 +217,7 @@ class Selection:
         self.guarded = {net for net, value in slack.items() if value < self.settings.guard_ns} | self.tight
         for key in self.order:
             candidate = self.candidates[key]
-            if key not in self.chosen and self._beside(candidate):
+            if key not in self.chosen and self.refused.get(key) != "reroute" and self._beside(candidate):
                 self.refused[key] = "timing"
         self.slack = dict(slack)
         self._count_coupling()
@@ -742,7 +742,11 @@ class Selection:
 
     def refuse(self, keys, reason):
         """Refuse candidates that are not chosen, such as those that rip a net whose reroute failed."""
-        keys = [key for key in keys if key in self.candidates and key not in self.refused and key not in set(self.chosen)]
+        # a failed reroute outranks the slack guard, whose refusals come and go, but not a revert
+        chosen = set(self.chosen)
+        keys = [key for key in keys if key in self.candidates and key not in chosen and self.refused.get(key) != reason
+                and (key not in self.refused or self.refused[key] == "timing" and key not in self.reverted
+                     and key not in self.reverted_before)]
         for key in keys:
             self.refused[key] = reason
         if keys:
