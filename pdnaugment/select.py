@@ -217,7 +217,7 @@ class Selection:
         self.guarded = {net for net, value in slack.items() if value < self.settings.guard_ns} | self.tight
         for key in self.order:
             candidate = self.candidates[key]
-            if key not in self.chosen and self._beside(candidate):
+            if key not in self.chosen and self.refused.get(key) != "reroute" and self._beside(candidate):
                 self.refused[key] = "timing"
         self.slack = dict(slack)
         self._count_coupling()
@@ -739,6 +739,19 @@ class Selection:
         if now - before > floor_mv:
             found.append(f"excess over the internal target {now:.3f} mV against {before:.3f} mV")
         return found
+
+    def refuse(self, keys, reason):
+        """Refuse candidates that are not chosen, such as those that rip a net whose reroute failed."""
+        # a failed reroute outranks the slack guard, whose refusals come and go, but not a revert
+        chosen = set(self.chosen)
+        keys = [key for key in keys if key in self.candidates and key not in chosen and self.refused.get(key) != reason
+                and (key not in self.refused or self.refused[key] == "timing" and key not in self.reverted
+                     and key not in self.reverted_before)]
+        for key in keys:
+            self.refused[key] = reason
+        if keys:
+            self.log(f"refused {len(keys)} candidates ({reason})")
+        return keys
 
     def remove(self, keys, reason="timing"):
         """Take chosen candidates out again (a revert after re-timing) and refuse them for reason. Reverts for
