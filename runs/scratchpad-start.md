@@ -138,4 +138,4 @@ start-attempt1.log to start-attempt8.log). Run 3 was stopped during synthesis an
 | 10 | 21d8755 | global placement without IOs failed after 5 minutes (GPL-0305, diverged), from the floorplan with the ninth run's synthesis (67% utilization at the floorplan stage) | the flow's density target of 0.614 (a lower bound of 0.56 and the add-on of 0.10); the overflow stayed near 0.63 while the density penalty grew to 1e32 | a fixed density of 0.70 |
 | 11 | 1bc5f99 | the same failure after 3 minutes | overflow near 0.61 at density 0.70. Hand runs of the same stage on its floorplan (build/scratchpad/measure/gpl_probe.tcl): density 0.60 with an initial density penalty of 1e-4 converged (overflow 0.099 at iteration 535), and 0.95 with the default penalty converged | an initial density penalty of 1e-4 |
 | 12 | 52b8ee9 | the same failure | density 0.70 with that penalty still diverged | density 0.60 with that penalty, as in the hand run |
-| 13 | 1cc8f20 | running, started 18:50 on 2026-12-23; global placement without IOs passed | | |
+| 13 | 1cc8f20 | stopped by hand at 20:12 on 2026-12-23 in global routing, whose first 30 extra iterations had not removed the overflow, so that the session could end with nothing running | Placement passed. The tree stage took 49 minutes and closed setup (+0.02 ps from -120.5 ps on 1,295 endpoints) and hold (5,931 hold buffers from 1,684 endpoints). A hand run of global routing on its tree-stage database (build/scratchpad/measure/grt_probe13.tcl, as for run 9) left 7,495 overflow in 4,426 gcells (run 9: 32,299 in 12,461), three quarters horizontal, most between x = 30 and 60 um and y = 90 and 150 um, where the crossbar's logic lies between the middle bank columns | not yet chosen: wider middle channels, or the crossbar's logic kept in the tier gaps by placement |
