@@ -421,7 +421,7 @@ A candidate's records are its strap, its vias and the reroutes that it owns. A t
      - fewer than two of its candidate's tie points are left
    * - ``coupling``
      - strap
-     - taken in the order of the list, its candidate would alone couple its budget or more to a guarded net, or bring that net's coupled length with the candidates kept before it to the budget (step 4), unless the earlier run's trial kept it (the decisions' ``tried``), since re-timing and not the budgets decided for it
+     - taken in the order of the list, its candidate would alone couple its budget or more to a guarded net, or bring that net's coupled length with the candidates kept before it to the budget (step 4), unless the earlier run's trial kept it on the very start that the list was made on (the decisions' ``tried``), since re-timing and not the budgets decided for it
 
 A record that fails several checks gets the first reason in this order. When a strap is dropped, its candidate's vias and reroutes are dropped as ``candidate_dropped``.
 
@@ -429,13 +429,13 @@ The checks run in passes. Each pass builds the occupancy of the revised start wi
 
 The kept candidates enter the selection as already chosen, and the kept reroutes stand as if routed in an earlier round. Candidates are generated on the revised start as for ``run``, and those that conflict with kept metal are never taken. The router's checker runs over the kept reroutes' windows in the first router call, as it does over restored wiring (step 5). Re-timing may revert a kept candidate with its group like any other, and the selection may swap a kept strap for a wider one on the same track. The output's change list has the revised start's header and holds the kept records, renumbered, under their candidate ids, ahead of what the method added, so that it replays onto a fresh copy of the revised start.
 
-The earlier run's ``decisions`` stand in the reapply. The candidates that it reverted after re-timing are refused for the whole of the reapply, even when a later update of the slack guard would let them back, and those that it dropped for a failed reroute are refused as they were. An id whose metal is no longer a candidate on the revised start is passed over. Each net whose coupling budget re-timing tightened starts with that budget and stays under the guard, as it did in the earlier run.
+The earlier run's ``decisions`` stand in the reapply only when the header's ``input_sha256`` is that of the run file's input, that is, when the list is reapplied onto the very start that it was made on. They name the nets and paths of that start, and after a netlist drop the same names can stand for other nets (a synthesized ``_16524_`` or a clock buffer's net of a new tree), so on any other start the reapply carries none of them. The earlier run's reverts, its refusals for failed reroutes, its tightened budgets, the trial's ``tried`` and its stop then count for nothing, every kept strap meets the coupling budgets of the new nets beside it, the first round makes a selection call, and this run's own re-timing decides. ``reapply.rpt`` and ``run.log`` say which of the two cases applied. On the very start, the candidates that it reverted after re-timing are refused for the whole of the reapply, even when a later update of the slack guard would let them back, and those that it dropped for a failed reroute are refused as they were. An id whose metal is no longer a candidate on the revised start is passed over. Each net whose coupling budget re-timing tightened starts with that budget and stays under the guard, as it did in the earlier run.
 
-The earlier run's stop stands as well, as long as the kept state gives it no reason to go on. The kept state is solved on the revised start and compared with the header's figures, in the terms of the stop rule. When no scenario's worst drop on either net, and not the total excess over the internal target, is worse than the header's by more than the benefit floor, the first round makes no new selection and times the kept state as it stands. When that state is accepted, no trial follows either (step 7), because the earlier run's trial belongs to its stop, and a second trial would add what the first trial's final proofs offer. Otherwise the first round makes a selection call from the kept state, as ``run`` does. A list without ``decisions``, such as the list of an output with no edits, holds no state of its run, and the first round then makes a selection call too. The rounds after a revert select as ``run``'s do.
+On the very start, the earlier run's stop stands as well, as long as the kept state gives it no reason to go on. The kept state is solved on the revised start and compared with the header's figures, in the terms of the stop rule. When no scenario's worst drop on either net, and not the total excess over the internal target, is worse than the header's by more than the benefit floor, the first round makes no new selection and times the kept state as it stands. When that state is accepted, no trial follows either (step 7), because the earlier run's trial belongs to its stop, and a second trial would add what the first trial's final proofs offer. Otherwise the first round makes a selection call from the kept state, as ``run`` does. A list without ``decisions``, such as the list of an output with no edits, holds no state of its run, and the first round then makes a selection call too. The rounds after a revert select as ``run``'s do.
 
 The stop has to stand, because the state where a selection stopped is not a fixed point of the selection. After a cap the call has work left again. After a revert the candidates that conflicted with the reverted ones are free again. Even after the floor the call finds more, since it tests the floor on grafted networks, which read worse than the exact ones. On the synthetic block of ``tests/unit/test_selection_bulk.py``, a call that stopped on the floor at 201 candidates (worst 25.07 mV grafted, 23.98 mV exact) went on to 216 when called again. On the gcd start of ``tests/unit/test_reapply_spec.py``, whose run with one round reverted 91 of its 111 candidates, a selection call from the kept 20 left 10 more after re-timing.
 
-A revised start whose kept state is no worse than the earlier run's state therefore gets no new metal in the first round, even where records were dropped, and one that is worse gets a selection call with the whole of its caps. The output list's ``decisions`` hold the earlier run's refusals and tightened budgets together with the reapply's own, and the figures of the output's state, so that reapplying that list in turn resumes from its state.
+A list reapplied onto its own start whose kept state is no worse than the earlier run's state therefore gets no new metal in the first round, even where records were dropped, and one that is worse gets a selection call with the whole of its caps, as does every revised start. The output list's ``decisions`` hold the earlier run's refusals and tightened budgets, where they were carried, together with the reapply's own, and the figures of the output's state, so that reapplying that list in turn resumes from its state.
 
 ``reapply.rpt`` is written beside ``hotspots.rpt``. Its lines that begin with ``#`` give the change list, the revised start, the counts and the earlier run's decisions. Every other line stands for one record of the given list, in the list's order, with fields separated by single spaces::
 

@@ -156,7 +156,11 @@ class Kept:
         self.ids = []
         self.reroutes = {}
         self.definitions = {record["name"]: record for record in given.changes.via_defs}
-        self.decisions = given.changes.header.get("decisions")
+        # Reverts, refusals and tightened budgets name the nets and paths of the list's own start. After a netlist
+        # drop the same names can stand for other nets, so they are carried only onto that very start.
+        self.recorded = given.changes.header.get("decisions")
+        self.same_start = given.changes.header.get("input_sha256") == changes.sha256(run.odb)
+        self.decisions = self.recorded if self.same_start else None
         # re-timing, not the coupling budgets, kept the earlier trial's metal
         self.tried = set((self.decisions or {}).get("tried", []))
         self.stands, self.standing = False, ""
@@ -687,6 +691,9 @@ class Kept:
     def decided(self):
         """The earlier run's decisions in a sentence, for run.log and reapply.rpt."""
         decisions = self.decisions
+        if decisions is None and self.recorded is not None:
+            return ("the list's decisions were made on another start, so its reverts, its refusals for failed reroutes, "
+                    "its tightened budgets and its stop are not carried, and this run's own re-timing decides")
         if decisions is None:
             return "the list records no decisions of its run"
         if decisions["stop"] == "reverted":

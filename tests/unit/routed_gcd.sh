@@ -9,7 +9,7 @@ mkdir -p "$work/sim"
 # stock flow
 make -C "$FLOW_HOME" \
     DESIGN_CONFIG="$FLOW_HOME/designs/asap7/gcd/config.mk" \
-    WORK_HOME="$work" NUM_CORES=$(nproc) SKIP_REPORT_METRICS=1 \
+    WORK_HOME="$work" NUM_CORES=${GCD_CORES:-$(nproc)} SKIP_REPORT_METRICS=1 \
     finish > "$work/flow.log" 2>&1
 
 # cell models from the typical Liberty
