@@ -30,8 +30,8 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n "s/^set main_period //p" $(SCRATCHPAD_FLOW)/func.sdc)
 
 # floorplan
-export DIE_AREA = 0 0 108.5 209.52
-export CORE_AREA = 1 1.08 107.5 208.44
+export DIE_AREA = 0 0 108.5 230.58
+export CORE_AREA = 1 1.08 107.5 229.50
 export MACRO_PLACE_HALO = 2 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
