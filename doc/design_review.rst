@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through, and R24 to R28 when the port-check clock trim, the trial of refused metal, the proof states' bound and the fixes of R20 and R21 were worked through, R29 when the scratchpad's clock tree was measured after its sixth start, R30 and R31 when the log of its eighth start was read, and R32 and R33 when the revised router's ``reapply`` logs of commits 98831d6 and a0a87d4 were read.
+Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through, and R24 to R28 when the port-check clock trim, the trial of refused metal, the proof states' bound and the fixes of R20 and R21 were worked through, R29 when the scratchpad's clock tree was measured after its sixth start, R30 and R31 when the log of its eighth start was read, R32 and R33 when the revised router's ``reapply`` logs of commits 98831d6 and a0a87d4 were read, and R34 when the header's decisions were read against a netlist drop.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,8 @@ Before any design work, the method was worked through on concrete inputs on whic
      - high
      - A failed net stays failed for the rest of the run: the candidates that rip it and were not chosen are refused for ``reroute`` as well, and the change list's decisions list them, so that ``reapply`` refuses them too.
      - ``tests/unit/test_reroute_bar.py``, six cases written from the specification, three of which fail on the rule before, and two of which failed on the first version of the fix, where a refusal by the slack guard hid the bar. The revised router's ``reapply`` at commit c84c6a8, before that second fix, barred 70 candidates after round 1, and its round 2 routed all 10 of its nets clean, but the corner stayed over the budget (run record "Reapply on the revised router")
+   * - R34
+     - ``reapply`` carried the earlier run's decisions by candidate id and net name onto any start. After a netlist drop a synthesized name such as ``_16524_`` or a clock buffer's net of the new tree can stand for another net, so reverts, refusals and tightened budgets made for the first router's paths refused metal beside unrelated nets of the revised router, and the trial's ``tried`` spared kept straps from the new nets' coupling budgets. On the revised router every ``reapply`` call after round 1 ended with the corner's group refused for timing, where ``run`` from scratch took a VSS strap on track 858 there.
+     - high
+     - The decisions are carried only when the header's ``input_sha256`` is that of the run file's input. On another start the first round makes a selection call and the run's own re-timing decides.
+     - ``tests/unit/test_reapply_carried.py``, ten cases written from the specification, five of which fail on the rule before. Full-size run: see the run record "Reapply on the revised router"

@@ -75,3 +75,18 @@ wrote the change list of commit 98831d6 byte for byte (`cmp`), since no slew fig
 this run, and `tests/e2e/same_shapes.py` found the output of commit a0a87d4 equal to that of commit 98831d6 in all
 128,358 shapes and wires and the 8 rerouted nets. So the judged table of commit 98831d6 stands for both; neither
 output was judged again. The precedence fix of R33 that followed commit c84c6a8 has not run here.
+
+## Commit 83bfbd5 on a new machine
+
+The machine that held every earlier build was replaced, so `make router-start router-vcd` rebuilt the full router's
+start from committed files (21:10 to 22:56 on 2026-12-23, 106 minutes beside the scratchpad's flow and its probes).
+Its 6_final.odb has sha256 f8fe67b0c32941b8, the frozen start. `make -k -j4 full-results` at commit 83bfbd5 then
+judged the start and the owner's baseline again, ran the tool (31 minutes beside the revised router's stock flow,
+which was held for most of that time), replayed its change list and judged output and replay in fresh processes.
+
+The tool made the same rounds as before: round 1 with 3,463 candidates, 8 nets of 4 candidates rerouted clean in 9
+sessions, the trial kept 381 of 672 refused candidates after its second round, and the output has 3,844 straps,
+38,188 vias and 8 rerouted nets. `same_shapes.py` found the replay equal in all 128,358 shapes and wires, the
+replay was judged the same in all five runs, and the landing check found nothing over a feed pin. The regenerated
+runs/router-bars.md is byte for byte the committed table (68 of 68 bars met), so the figures of the README stand
+for the tool of this commit too.

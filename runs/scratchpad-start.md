@@ -139,3 +139,25 @@ start-attempt1.log to start-attempt8.log). Run 3 was stopped during synthesis an
 | 11 | 1bc5f99 | the same failure after 3 minutes | overflow near 0.61 at density 0.70. Hand runs of the same stage on its floorplan (build/scratchpad/measure/gpl_probe.tcl): density 0.60 with an initial density penalty of 1e-4 converged (overflow 0.099 at iteration 535), and 0.95 with the default penalty converged | an initial density penalty of 1e-4 |
 | 12 | 52b8ee9 | the same failure | density 0.70 with that penalty still diverged | density 0.60 with that penalty, as in the hand run |
 | 13 | 1cc8f20 | stopped by hand at 20:12 on 2026-12-23 in global routing, whose first 30 extra iterations had not removed the overflow, so that the session could end with nothing running | Placement passed. The tree stage took 49 minutes and closed setup (+0.02 ps from -120.5 ps on 1,295 endpoints) and hold (5,931 hold buffers from 1,684 endpoints). A hand run of global routing on its tree-stage database (build/scratchpad/measure/grt_probe13.tcl, as for run 9) left 7,495 overflow in 4,426 gcells (run 9: 32,299 in 12,461), three quarters horizontal, most between x = 30 and 60 um and y = 90 and 150 um, where the crossbar's logic lies between the middle bank columns | not yet chosen: wider middle channels, or the crossbar's logic kept in the tier gaps by placement |
+
+## Floorplan probes after the thirteenth run
+
+The build folder of runs 1 to 13, with the logs and measurements that this record names under build/scratchpad, was
+lost with the machine after the thirteenth run. Synthesis was run again at commit 94924d1 (build/sp_syn), and floorplan
+and placement were taken from it with three core heights, each in a work folder of its own, by the stock flow with
+`DIE_AREA` and `CORE_AREA` given on the command line. Global routing then ran on each 3_place.odb by hand
+(build/sp_probe/grt_probe.tcl: the stock layer adjustment of 0.25 on M2 to M7, congestion allowed, 30 extra
+iterations). These are placement-level figures, without the tree and its hold buffers, so they read lower than the
+thirteenth run's probe on its tree-stage database.
+
+| probe | core height | tier gaps | effective utilization | overflow after 30 extra iterations |
+| --- | --- | --- | --- | --- |
+| A (the thirteenth run's floorplan) | 207.36 um | 10.96 um | 67.2% | 2,571 (1,360 on M6, 435 on M7, 338 on M4) |
+| T1 | 228.42 um | 17.98 um | 61.0% | 15 (12 on M7) |
+| T2 | 246.51 um | 24.01 um | 56.5% | 43 (30 on M7) |
+
+The horizontal overflow of A is gone in T1, and what is left lies in single gcells along y = 126 um. T2 does not route
+better than T1, so the fourteenth run takes T1 (commit 62bcdbb: die 108.5 by 230.58 um, core 1 to 107.5 by 1.08 to
+229.50 um). A gap between back-to-back columns was considered and not probed, since it adds vertical room but no
+horizontal track across the banks, which block M1 to M4.
+
