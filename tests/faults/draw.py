@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Add planted faults to tests/faults/table.csv: python3 tests/faults/draw.py [--tool N] [--constraints N]."""
+"""Add planted faults to tests/faults/table.csv: python3 tests/faults/draw.py [--tool N] [--constraints N] [--files PATH ...]."""
 
 import argparse
 import csv
@@ -37,6 +37,7 @@ CHECKS = {
     "pdnaugment/changes.py": "tests/unit/test_changes.py",
     "pdnaugment/odb/apply.py": "tests/unit/test_changes.py",
     "pdnaugment/odb/dump.py": "tests/unit/test_changes.py",
+    "pdnaugment/keep.py": "tests/unit/test_reapply.py tests/unit/test_reapply_carried.py",
     "tests/cases/router/flow/func.sdc": "tests/unit/test_router_constraints.py",
     "tests/cases/router/ci.run.toml": "tests/unit/test_router_run_file.py",
 }
@@ -213,6 +214,7 @@ def main(argv):
     parser = argparse.ArgumentParser(prog="draw.py")
     parser.add_argument("--tool", type=int, default=4, help="faults to draw in the tool's sources")
     parser.add_argument("--constraints", type=int, default=2, help="faults to draw in the constraints and run file")
+    parser.add_argument("--files", nargs="+", metavar="PATH", help="draw the tool's faults from these sources only")
     arguments = parser.parse_args(argv)
 
     rows = []
@@ -221,7 +223,11 @@ def main(argv):
             rows = list(csv.DictReader(stream))
     rng = random.Random(SEED + len(rows))
 
-    tool = [path for path in CHECKS if path.startswith("pdnaugment/")]
+    tool = [path for path in CHECKS if path.startswith("pdnaugment/") and (not arguments.files or path in arguments.files)]
+    if arguments.files and sorted(tool) != sorted(set(arguments.files)):
+        print(f"draw.py: no covering tests are listed for {', '.join(sorted(set(arguments.files) - set(tool)))}",
+              file=sys.stderr)
+        return 1
     constraints = [path for path in CONSTRAINTS if committed(path) is not None]
     if arguments.constraints and not constraints:
         print("draw.py: HEAD holds none of the constraint files", file=sys.stderr)
