@@ -3,6 +3,7 @@ import json
 import shutil
 import subprocess
 import sys
+import types
 from pathlib import Path
 
 import numpy as np
@@ -278,6 +279,23 @@ def test_clean_candidates_are_kept(planted):
         assert sorted(new.shapes) == sorted(map(tuple, np.asarray(old.shapes).tolist()))
         assert sorted(new.cuts) == sorted(map(tuple, np.asarray(old.cuts).tolist()))
         assert new.tracks == old.tracks and new.region == old.region
+
+
+def test_report_counts_the_kept_records_that_the_output_holds(planted):
+    # The output list holds every kept record, so each stays kept and nothing counts as added or removed.
+    chosen = pick(planted, stacked) + pick(planted, two_direct)
+    path = write_list(planted, "reported", chosen)
+    kept = check(planted, path)
+    folder = planted["folder"] / "reported"
+    folder.mkdir(exist_ok=True)
+    shutil.copyfile(path, folder / "changes.jsonl")
+    selection = types.SimpleNamespace(reverted=set(), refused={})
+    figures = kept.report(folder, [candidate.id for candidate in chosen], selection, lambda line: None)
+    assert figures["kept"] == figures["checked"] == len(kept.entries)
+    assert not any(figures["removed"].values())
+    assert figures["added"] == {"candidates": 0, "straps": 0, "vias": 0, "reroutes": 0}
+    rows = [line.split(" ") for line in (folder / "reapply.rpt").read_text().splitlines() if not line.startswith("#")]
+    assert len(rows) == len(kept.entries) and all(row[5] == "kept" for row in rows)
 
 
 def test_every_candidate_that_gcd_offers_passes_on_its_own_start(planted):
