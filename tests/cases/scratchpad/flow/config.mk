@@ -68,6 +68,7 @@ export MAX_ROUTING_LAYER = M7
 # Global routing ends with a few dozen overflowing gcells on M7 along the edges of feed footprints, which detailed
 # routing can clear, so it may finish with congestion instead of failing the stage.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(SCRATCHPAD_FLOW)/grt_pre.tcl
 
 # finishing
 export POST_FINAL_REPORT_TCL = $(SCRATCHPAD_SHARED)/final.tcl

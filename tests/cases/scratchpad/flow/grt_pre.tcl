@@ -1,0 +1,9 @@
+# The tree's root nets lose their non-default rules before global routing. The feed's M7 bars over the banks leave a
+# few dozen gcells short of vertical tracks whatever is routed, and global routing would otherwise take those rules
+# off one net at a time, each after thirty more iterations, in every incremental pass.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts "grt_pre: [$net getName] routes without its rule [[$net getNonDefaultRule] getName]"
+    $net setNonDefaultRule NULL
+  }
+}
