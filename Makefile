@@ -34,13 +34,23 @@ ci:
 	unit=$$(cat build/ci-unit.status 2>/dev/null || echo 1); \
 	echo "ci: unit tests and planted faults exit $$unit, end to end $$e2e"; test $$e2e -eq 0 -a $$unit -eq 0
 
-# Every full-size result, one block after another. The revised router reapplies the full router's change list, so it
-# runs only once that list is up to date. A block that fails or misses a bar does not stop the next one.
+# Every full-size result. The scratchpad runs beside the two routers. The revised router keeps the full router's
+# floorplan, so its stock flow starts once the full router's start is built, beside that router's judged runs and tool
+# run, and its reapply takes the full router's change list once that list is up to date. A block that fails or misses
+# a bar does not stop the others; each background part's log is in build/full.
+FULL_PARALLEL_JOBS ?= 4
 full:
-	router=0; rev=0; scratchpad=0; \
-	$(MAKE) router-full || router=$$?; \
-	if $(MAKE) -q $(FULL_OUT)/figures.json; then $(MAKE) rev-full || rev=$$?; \
+	mkdir -p build/full
+	{ $(MAKE) scratchpad-full > build/full/scratchpad.log 2>&1; echo $$? > build/full/scratchpad.status; } & \
+	scratchpad_pid=$$!; router=0; rev=0; \
+	$(MAKE) router-start router-vcd || router=$$?; \
+	{ $(MAKE) router-rev-start router-rev-vcd > build/full/rev-start.log 2>&1; echo $$? > build/full/rev-start.status; } & \
+	rev_pid=$$!; \
+	test $$router -ne 0 || $(MAKE) -k -j$(FULL_PARALLEL_JOBS) full-results || router=$$?; \
+	wait $$rev_pid; rev=$$(cat build/full/rev-start.status); \
+	if test $$rev -ne 0; then echo "full: the revised router's start failed (build/full/rev-start.log)"; \
+	elif $(MAKE) -q $(FULL_OUT)/figures.json; then $(MAKE) -k -j$(FULL_PARALLEL_JOBS) rev-results || rev=$$?; \
 	else echo "full: the full router's change list is not up to date, so the revised router is not run"; rev=1; fi; \
-	$(MAKE) scratchpad-full || scratchpad=$$?; \
+	wait $$scratchpad_pid; scratchpad=$$(cat build/full/scratchpad.status); \
 	echo "full: router exit $$router, revised router $$rev, scratchpad $$scratchpad"; \
 	test $$router -eq 0 -a $$rev -eq 0 -a $$scratchpad -eq 0
