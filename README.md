@@ -95,7 +95,7 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (eight runs, each reset alone) and document are written (doc/scratchpad.rst), and design review R23, R29, R30 and R31 are fixed (run record "Scratchpad start at full size"). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its stock flow has not finished. The eighth start stalled on the path from the core reset to `dma_req_ready` and buried the DMA ports under hold buffers for misses that only a two-corner session sees; with both fixed and the clocks at 1000 ps the ninth closed setup and hold after the tree but overflowed in global routing across the bank columns (32,299 in 12,461 gcells in a hand run), at 77% utilization in the floorplan. The core was made 24 um taller with tier gaps of 10.96 um (67%), and global placement then diverged (GPL-0305) at densities of 0.614 and 0.70 until an initial density penalty of 1e-4 at 0.60 converged in a hand run. The start with those settings (commit 1cc8f20) closed setup and hold after the tree, and global routing still overflowed, a quarter as much (7,495 in 4,426 gcells in a hand run), in the middle channels; it was stopped there (run record "Scratchpad start at full size", runs 9 to 13). The 65% utilization that the block's plan asks of the area left to standard cells is not met: the routed core needs the wider tier gaps. The flow's copy of the constraints leaves out the hold checks between `clk_core` and `clk_dma` (design review R31), so the flow repairs none of the small real misses there (up to 19 ps at one corner on the hand-built tree), which sign-off will judge; the flag is the flow's `SCRATCHPAD_FLOW` path, which a shell that exports it would also hand to sign-off.
 21. Run time against the hour. The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 and 90 at commit eccea15, and 48, 46 and 57 minutes at commits 98831d6, a0a87d4 and c84c6a8 on a machine shared with a stock flow and other runs. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
-23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. Its rules for the three blocks were checked by dry runs (`make -n`) on empty files only. The scratchpad has no memory-current file and no signoff configuration for the upper memory case yet, so make stops its tool run and its judged runs at once and names the missing file. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
+23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. It now runs the scratchpad beside the routers and the revised router's stock flow beside the full router's judged runs, since one block after another would take longer than a working day (the full router's part alone took 4 hours 18 minutes in the release 1.0 run). Its rules were checked by dry runs, and the router's part ran as `make router-start router-vcd` and `make -k -j4 full-results` on a new machine (run record "The full router with the trial of refused metal", section "Commit 83bfbd5 on a new machine"). The scratchpad has no memory-current file and no signoff configuration for the upper memory case yet, so make stops its tool run and its judged runs at once and names the missing file. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
 24. On the revised router `reapply` misses the cells-over-budget bar: judged at commit a0a87d4, 627 cells in func-upper (worst 35.8 mV at `clkbuf_5_0__f_clk_router`) and 1 in aux-upper (33.4 mV), where `run` from scratch on the same start at commit eccea15 meets every bar in 29 minutes. So on this drop `reapply` saves nothing. Three different fixes have been run: the port trim limited to the moved reference register's clock tree (commit 98831d6, 201 cells in the model), the slew rule of design review R32 (a0a87d4) and the bar on failed nets of R33 (c84c6a8, 586 cells in the model). In every run the first call takes a wide VSS strap on M7 near the corner that rips `_16524_`, whose reroute breaks the V5 cut spacing table, so the strap is dropped; later calls end on the benefit floor with the corner's group refused for timing, and do not take the strap on track 858 that rips nothing and that `run` from scratch uses there. The cause of that is not found (run record "Reapply on the revised router"). R33's second fix, which keeps the bar ahead of a slack-guard refusal, has not run at full size.
-25. The bar on failed nets (design review R33) and the slew rule (R32) are covered by unit tests on synthetic grids with the router faked (`tests/unit/test_reroute_bar.py`, `tests/unit/test_retime_slew.py`); a failed reroute has not yet been met on the full router, whose runs at commits a0a87d4 and c84c6a8 wrote the same change list as before. The router's V5 cut spacing marker against the supply's cuts, which fails the reroute of `_16524_` on the revised router, is not fixed. `tests/unit/routed_gcd.sh` builds its block with `NUM_CORES=$(nproc)`, so `make test` uses every core on its first run.
+25. The bar on failed nets (design review R33) and the slew rule (R32) are covered by unit tests on synthetic grids with the router faked (`tests/unit/test_reroute_bar.py`, `tests/unit/test_retime_slew.py`); a failed reroute has not yet been met on the full router, whose runs at commits a0a87d4, c84c6a8 and 83bfbd5 wrote the same change list as before. The router's V5 cut spacing marker against the supply's cuts, which fails the reroute of `_16524_` on the revised router, is not fixed. `tests/unit/routed_gcd.sh` builds its block on `GCD_CORES` cores, every core when it is not set, so `make test` uses every core on its first run unless it is given.
 26. The first `reapply` run on the revised router peaked at 47.8 GB resident, beside other work, and an earlier one was killed by the out-of-memory killer. The cause was not found; later runs of the same code path peaked at 7.1 GB, and a memory log (every 15 s, the five largest processes) kept beside the later runs showed no such peak.
