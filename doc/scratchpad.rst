@@ -495,6 +495,15 @@ We planted faults in copies of the RTL, one at a time, to see that the runs catc
 
 Round-robin arbitration (arbiter variant 2) and delivery in completion order (DMA variant 1) were not planted, since each needs new state in the RTL. The fixed-order fault passes ``func``, whose random traffic seldom keeps one bank busy long enough, and the first version of ``reset_dma`` passed the no-drop fault because no read beat was outstanding at its reset. That run now holds reads at a busy bank first and fails if it finds none.
 
+Floorplan
+---------
+
+The die is 108.5 by 230.58 um and the core runs from 1 to 107.5 um across and from 1.08 to 229.50 um up. The 32 banks stand in eight columns of four tiers. The two edge columns face inward and the columns between them stand back to back in pairs, so each of the four logic channels, 9.89 um wide, has a column's pin edge on either side. The tiers are 17.98 um apart, with margins of 3.24 um at the core's bottom and top for the port buffers, and the pins sit on the top and bottom edges only.
+
+The banks block M1 to M4, so a wire that crosses a column runs on M6 over the banks or on M2, M4 and M6 in a tier gap, and most of the crossbar's wires cross columns. With tier gaps of 10.96 um global routing overflowed in the middle of the block, mostly on M6, and the taller core removed that (run record "Scratchpad start at full size"). The flow reports an effective utilisation of 61% at the floorplan stage.
+
+The feed gives each supply net eight sites in two columns and four rows. Every pin of a site gets an M7 obstruction across the 16 um footprint, where the level above lands, so over a bank only M5 carries vertical wires under a site. Global routing is left a few dozen overflowing gcells there, so it may end with that congestion, and the tree's root nets give up their non-default rules before it starts, since global routing would otherwise take them off one net at a time, each after another thirty iterations.
+
 Size
 ----
 
