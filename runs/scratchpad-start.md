@@ -139,9 +139,9 @@ start-attempt1.log to start-attempt8.log). Run 3 was stopped during synthesis an
 | 11 | 1bc5f99 | the same failure after 3 minutes | overflow near 0.61 at density 0.70. Hand runs of the same stage on its floorplan (build/scratchpad/measure/gpl_probe.tcl): density 0.60 with an initial density penalty of 1e-4 converged (overflow 0.099 at iteration 535), and 0.95 with the default penalty converged | an initial density penalty of 1e-4 |
 | 12 | 52b8ee9 | the same failure | density 0.70 with that penalty still diverged | density 0.60 with that penalty, as in the hand run |
 | 13 | 1cc8f20 | stopped by hand at 20:12 on 2026-12-23 in global routing, whose first 30 extra iterations had not removed the overflow, so that the session could end with nothing running | Placement passed. The tree stage took 49 minutes and closed setup (+0.02 ps from -120.5 ps on 1,295 endpoints) and hold (5,931 hold buffers from 1,684 endpoints). A hand run of global routing on its tree-stage database (build/scratchpad/measure/grt_probe13.tcl, as for run 9) left 7,495 overflow in 4,426 gcells (run 9: 32,299 in 12,461), three quarters horizontal, most between x = 30 and 60 um and y = 90 and 150 um, where the crossbar's logic lies between the middle bank columns | not yet chosen: wider middle channels, or the crossbar's logic kept in the tier gaps by placement |
-| 14 | 62bcdbb | global routing failed (GRT-0116) after 1 h 21 min in all, 23:15 on 2026-12-23 | Synthesis was kept from the probes. Placement passed, and the tree stage closed setup and hold with 6,696 hold buffers. Global routing's 30 extra iterations left 56 overflowing gcells (50 on M7), it then took the non-default rule off one clock net and ran 30 more, and the flow stopped on the overflow. The gcells lie in lines along the M6 pins of feed sites over the banks (for example y = 158 um from x = 88 to 100 um): each pin gets an M7 obstruction across the 16 um footprint, so vertical wires there can only use M5, since the banks block M3. | global routing may end with congestion (`-allow_congestion`), for detailed routing to clear |
+| 14 | 62bcdbb | global routing failed (GRT-0116) after 1 h 21 min in all, 23:15 on 2026-12-23 | Synthesis was kept from the probes. Placement passed, and the tree stage closed setup (+0.74 ps after repair) and hold (+15.0 ps with 6,696 hold buffers, +3.2% area). Global routing's 30 extra iterations left 56 overflowing gcells (50 on M7), it then took the non-default rule off one clock net and ran 30 more, and the flow stopped on the overflow. The gcells lie in lines along the M6 pins of feed sites over the banks (for example y = 158 um from x = 88 to 100 um): each pin gets an M7 obstruction across the 16 um footprint, so vertical wires there can only use M5, since the banks block M3. | global routing may end with congestion (`-allow_congestion`), for detailed routing to clear |
 | 15 | 2634c19 | stopped by hand at 01:15 on 2026-12-24, after 1 h 57 min in global routing, from the fourteenth run's tree | The first pass ended with the same 56 overflowing gcells, and repair inserted 841 buffers. Each incremental pass then again took the non-default rules off the tree's root nets one at a time, each after 30 more iterations. A hand count on the tree-stage database found 31 nets with the tree builder's rules, so up to 31 such rounds in each of three passes. | the tree's root nets lose their non-default rules before global routing (grt_pre.tcl) |
-| 16 | 9dcaf35 | global routing and detailed routing from the fourteenth run's tree (a copy of the work folder, build/scratchpad_b), started 00:46 on 2026-12-24 | The first pass left 21 overflowing gcells with no further rounds. | |
+| 16 | 9dcaf35 | stopped by hand at 02:12 on 2026-12-24, after 1 h 26 min in global routing from the fourteenth run's tree (a copy of its work folder, build/scratchpad_b), so that the session could end with nothing running | The first pass took 26 minutes and left 21 overflowing gcells with no further rounds. Repair then inserted 926 buffers, and the incremental pass after it had run for 40 minutes without a report when it was stopped. Detailed routing was not reached. | not yet chosen: the incremental passes repeat the 30 extra iterations around gcells that the feed's bars leave short, so fewer iterations would save most of the stage's time, but whether detailed routing then clears what is left has not been tried |
 
 ## Floorplan probes after the thirteenth run
 
