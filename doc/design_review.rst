@@ -181,4 +181,4 @@ Before any design work, the method was worked through on concrete inputs on whic
      - ``reapply`` carried the earlier run's decisions by candidate id and net name onto any start. After a netlist drop a synthesized name such as ``_16524_`` or a clock buffer's net of the new tree can stand for another net, so reverts, refusals and tightened budgets made for the first router's paths refused metal beside unrelated nets of the revised router, and the trial's ``tried`` spared kept straps from the new nets' coupling budgets. On the revised router every ``reapply`` call after round 1 ended with the corner's group refused for timing, where ``run`` from scratch took a VSS strap on track 858 there.
      - high
      - The decisions are carried only when the header's ``input_sha256`` is that of the run file's input. On another start the first round makes a selection call and the run's own re-timing decides.
-     - ``tests/unit/test_reapply_carried.py``, ten cases written from the specification, five of which fail on the rule before. Full-size run: see the run record "Reapply on the revised router"
+     - ``tests/unit/test_reapply_carried.py``, ten cases written from the specification, five of which fail on the rule before. On the revised router's ``reapply`` at commit 83bfbd5 the cells over the budget in func-upper fell from 586 (commit c84c6a8) to 100 in the model, not judged; the bar is still missed (run record "Reapply on the revised router", attempt 7)

@@ -96,6 +96,6 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 21. Run time against the hour. The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 and 90 at commit eccea15, and 48, 46 and 57 minutes at commits 98831d6, a0a87d4 and c84c6a8 on a machine shared with a stock flow and other runs. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
 23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. It now runs the scratchpad beside the routers and the revised router's stock flow beside the full router's judged runs, since one block after another would take longer than a working day (the full router's part alone took 4 hours 18 minutes in the release 1.0 run). Its rules were checked by dry runs, and the router's part ran as `make router-start router-vcd` and `make -k -j4 full-results` on a new machine (run record "The full router with the trial of refused metal", section "Commit 83bfbd5 on a new machine"). The scratchpad has no memory-current file and no signoff configuration for the upper memory case yet, so make stops its tool run and its judged runs at once and names the missing file. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
-24. On the revised router `reapply` misses the cells-over-budget bar: judged at commit a0a87d4, 627 cells in func-upper (worst 35.8 mV at `clkbuf_5_0__f_clk_router`) and 1 in aux-upper (33.4 mV), where `run` from scratch on the same start at commit eccea15 meets every bar in 29 minutes. So on this drop `reapply` saves nothing. Three different fixes have been run: the port trim limited to the moved reference register's clock tree (commit 98831d6, 201 cells in the model), the slew rule of design review R32 (a0a87d4) and the bar on failed nets of R33 (c84c6a8, 586 cells in the model). In every run the first call takes a wide VSS strap on M7 near the corner that rips `_16524_`, whose reroute breaks the V5 cut spacing table, so the strap is dropped; later calls end on the benefit floor with the corner's group refused for timing, and do not take the strap on track 858 that rips nothing and that `run` from scratch uses there. The cause of that is not found (run record "Reapply on the revised router"). R33's second fix, which keeps the bar ahead of a slack-guard refusal, has not run at full size.
+24. On the revised router `reapply` misses the cells-over-budget bar: judged at commit a0a87d4, 627 cells in func-upper (worst 35.8 mV at `clkbuf_5_0__f_clk_router`) and 1 in aux-upper (33.4 mV), where `run` from scratch on the same start meets every bar (judged at commit eccea15; at commit 83bfbd5 it left no cell over the budget in the model in 22 minutes). So on this drop `reapply` saves nothing. Four different fixes have been run: the port trim limited to the moved reference register's clock tree (commit 98831d6, 201 cells in the model), the slew rule of design review R32 (a0a87d4), the bar on failed nets of R33 (c84c6a8, 586 cells in the model), and R34, which leaves the earlier run's decisions on the start that they were made on, since after a netlist drop their net names stand for other nets (83bfbd5, 100 cells in the model, 91 of them in the corner group at cell 50155, worst 34.48 mV, proof verdict `timing`). The output of 83bfbd5 was not judged. What is left differs from `run` by the 2,194 kept candidates, which stand as chosen from the start and use coupling budgets in the corner ahead of the metal that `run` takes there (run record "Reapply on the revised router", attempt 7).
 25. The bar on failed nets (design review R33) and the slew rule (R32) are covered by unit tests on synthetic grids with the router faked (`tests/unit/test_reroute_bar.py`, `tests/unit/test_retime_slew.py`); a failed reroute has not yet been met on the full router, whose runs at commits a0a87d4, c84c6a8 and 83bfbd5 wrote the same change list as before. The router's V5 cut spacing marker against the supply's cuts, which fails the reroute of `_16524_` on the revised router, is not fixed. `tests/unit/routed_gcd.sh` builds its block on `GCD_CORES` cores, every core when it is not set, so `make test` uses every core on its first run unless it is given.
 26. The first `reapply` run on the revised router peaked at 47.8 GB resident, beside other work, and an earlier one was killed by the out-of-memory killer. The cause was not found; later runs of the same code path peaked at 7.1 GB, and a memory log (every 15 s, the five largest processes) kept beside the later runs showed no such peak.

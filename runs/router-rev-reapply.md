@@ -143,3 +143,25 @@ So three different fixes (the port trim by tree, the slew rule, the bar on faile
 under the budget in `reapply`, while `run` from scratch does. The cause is not found: each call after round 1 ends
 on the benefit floor with the corner's group refused for timing, and the strap that `run` from scratch uses there is
 not taken.
+
+## Attempt 7, commit 83bfbd5: the earlier run's decisions left on their own start (design review R34)
+
+The machine was replaced after attempt 6, and the revised start was rebuilt bit for bit (6_final.odb sha256
+afed6497fad8ecc5, judged again: func-upper 52.4 mV, as recorded). The full router's list is that of commit 83bfbd5,
+the same figures as before (run record "The full router with the trial of refused metal"). Its header's decisions
+were made on the first router, whose synthesized and clock-tree net names stand for other nets in the revised
+netlist, so `reapply` no longer carries them onto another start: no earlier revert or failed reroute is refused, no
+budget starts tightened, and the trial's kept metal meets the new nets' coupling budgets like the rest.
+
+The checks kept 19,816 of the 42,040 records in 3 passes (605 dropped for coupling, where the spared trial metal had
+kept more before), so 2,194 candidates stood. The first selection call ended on the floor at 34.67 mV in the model
+with 172 cells over the budget (attempt 6: 771 after round 1). The reroute of `_16524_` failed on the same V5 cut
+spacing marker and its 96 other candidates were barred; round 1 kept timing with 4,384 candidates and 186 cells over
+the budget in the model. The trial tried 697 refused candidates, reverted 577 beside 24 worse endpoints and kept the
+other 120 after its second round, leaving 100 cells over the budget in func-upper in the model (attempt 6: 586),
+91 of them in the corner group at cell 50155 (worst 34.48 mV), whose proof's verdict is still `timing`.
+
+`run` from scratch on the same start at the same commit (tests/cases/router/rev_scratch.run.toml) took 22 minutes
+and left no cell over the budget in the model in any variant (worst 33.09 mV in func-upper), with 3,628 straps,
+36,618 vias and 10 rerouted nets. So the fix cut the corner's cells over the budget by five sixths, and `reapply`
+still misses the bar where `run` meets it. Neither output was judged in this session; the session ended first.
