@@ -42,7 +42,7 @@ to its window and holds the nets whose wiring meets its area, every reroute is c
 the splice, a timed-out session runs once more and then stops the run, the timing bar counts every newly failing
 endpoint and compares WNS and TNS as printed, a failing port check halves the coupling budgets of the clock tree whose
 reference register moved, a failing slew limit trims the chosen metal to the halved budgets of the nets whose slew
-fell (design review R32), a net whose reroute failed bars every candidate that rips it (R33), the refused metal of the
+fell (design review R32), a net whose reroute failed bars every candidate that rips it (R33), `reapply` carries the earlier run's decisions only onto the start that they were made on (R34), the refused metal of the
 timing trade-offs is tried by re-timing, the written proof states' reroutes are bounded by work, and `reapply` is
 built. Of the second release's blocks, the revised router is frozen with its judged start and baseline (run record
 "Revised router start at full size"), and the scratchpad is not (known issue 20).
@@ -50,7 +50,7 @@ built. Of the second release's blocks, the revised router is frozen with its jud
 The full router's figures come from the tool at commit eccea15 on the start rebuilt on this machine, bit for bit the
 frozen one, the output and its replay judged by signoff in fresh processes (run record "The full router with the trial
 of refused metal"; the table is runs/router-bars.md). Commits 98831d6, a0a87d4 and c84c6a8 wrote the same change list
-byte for byte (22, 26 and 35 minutes), and the output of 98831d6, judged again, gives the same table. The revised
+byte for byte (22, 26 and 35 minutes), and the output of 98831d6, judged again, gives the same table, as does the output of commit 83bfbd5 on the rebuilt start of a new machine (31 minutes). The revised
 router's come from `reapply` at commit a0a87d4 and `run` from scratch at commit eccea15 (run record "Reapply on the
 revised router"; runs/router-rev-bars.md and runs/router-rev-scratch-bars.md). The reduced router's come from the run
 record "Tool on the reduced router" (commit f96a636). The block budget is 35 mV less the level-above share worked from
