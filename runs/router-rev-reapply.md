@@ -163,5 +163,8 @@ other 120 after its second round, leaving 100 cells over the budget in func-uppe
 
 `run` from scratch on the same start at the same commit (tests/cases/router/rev_scratch.run.toml) took 22 minutes
 and left no cell over the budget in the model in any variant (worst 33.09 mV in func-upper), with 3,628 straps,
-36,618 vias and 10 rerouted nets. So the fix cut the corner's cells over the budget by five sixths, and `reapply`
-still misses the bar where `run` meets it. Neither output was judged in this session; the session ended first.
+36,618 vias and 10 rerouted nets. The proof states were then written (1 state, 299 s), and the output has 4,504 straps, 30,215 vias and 2 rerouted
+nets, with 100 cells over the budget in func-upper in the model (worst 34.48 mV) and none in the other variants;
+19,174 records of the list are in it, and the method removed 642. Run time 35 minutes. So the fix cut the corner's
+cells over the budget by five sixths, and `reapply` still misses the bar where `run` meets it. Neither output was
+judged; the session ended first.
