@@ -51,21 +51,21 @@ The full router's figures come from the tool at commit eccea15 on the start rebu
 frozen one, the output and its replay judged by signoff in fresh processes (run record "The full router with the trial
 of refused metal"; the table is runs/router-bars.md). Commits 98831d6, a0a87d4 and c84c6a8 wrote the same change list
 byte for byte (22, 26 and 35 minutes), and the output of 98831d6, judged again, gives the same table, as does the output of commit 83bfbd5 on the rebuilt start of a new machine (31 minutes). The revised
-router's come from `reapply` at commit a0a87d4 and `run` from scratch at commit eccea15 (run record "Reapply on the
-revised router"; runs/router-rev-bars.md and runs/router-rev-scratch-bars.md). The reduced router's come from the run
+router's come from `reapply` and `run` from scratch at commit 83bfbd5, judged at afb056b (run record "Reapply on the
+revised router", attempt 7; runs/router-rev-bars.md and runs/router-rev-scratch-bars.md). The reduced router's come from the run
 record "Tool on the reduced router" (commit f96a636). The block budget is 35 mV less the level-above share worked from
 each block's own feed (design review R18), 33.2 mV on both full routers and 33.9 mV on the reduced one.
 
-| bar | full router (about 49,000 cells), commit eccea15 | revised router, `reapply` at a0a87d4 / `run` at eccea15 | reduced router (about 6,400 cells) |
+| bar | full router (about 49,000 cells), commit eccea15 | revised router, `reapply` / `run` at 83bfbd5 | reduced router (about 6,400 cells) |
 | --- | --- | --- | --- |
-| worst drop per net at least 25% below the start, four variants | met, 42.8% to 48.7% | met, 39.4% to 48.3% / met, 45.6% to 51.5% | met, 40.8% to 54.8% |
-| worst drop below the owner's baseline, four variants | met, by 2.5 to 12.4 mV | met, by 4.1 to 7.0 mV / met, by 5.3 to 10.0 mV | met, by 3.0 to 6.4 mV |
-| no standard cell over the block budget | met in every variant, worst 32.0 mV in func-upper (start 37,926 cells, baseline 21,595) | missed in func-upper, 627 cells, worst 35.8 mV, and in aux-upper, 1 cell, 33.4 mV (known issue 24) / met, worst 33.1 mV | met, but the start had none either (known issue 4) |
+| worst drop per net at least 25% below the start, four variants | met, 42.8% to 48.7% | met, 41.8% to 47.9% / met, 45.6% to 51.5% | met, 40.8% to 54.8% |
+| worst drop below the owner's baseline, four variants | met, by 2.5 to 12.4 mV | met, by 4.2 to 8.3 mV / met, by 5.3 to 10.0 mV | met, by 3.0 to 6.4 mV |
+| no standard cell over the block budget | met in every variant, worst 32.0 mV in func-upper (start 37,926 cells, baseline 21,595) | missed in func-upper, 107 cells, worst 34.5 mV (known issue 24) / met, worst 33.1 mV | met, but the start had none either (known issue 4) |
 | timing no worse than the start (no newly failing endpoint, WNS and TNS as printed, no more failing endpoints), every check, mode and corner | met, all 48 items (setup at SS -12.15 ps against -12.66 ps) | met / met, all 48 items | met under the earlier 1 ps rule, not recounted |
 | placement and netlist unchanged (`frozen`) | met | met / met | met |
 | no open, floating or illegal added shape (`grid`, `routing`, `drc`, `lvs`) | met for judged rules; the whole die was not checked again (known issue 16); missed for the stock-rule marker count (known issue 3) | met for judged rules / met for judged rules | met for judged rules, missed for the stock-rule marker count (known issue 3) |
 | replay gives the same result | met: 128,358 shapes and wires, 8 rerouted nets, replay judged alike | met: judged the same in all five runs / not replayed | met in CI, shape by shape |
-| run time under the hour | met, 36 minutes on a loaded machine, 22 at commit 98831d6 | met, 46 minutes / met, 29 minutes | met |
+| run time under the hour | met, 36 minutes on a loaded machine, 22 at commit 98831d6 | met, 35 minutes / met, 22 minutes | met |
 
 The full router's output has 3,844 straps, 38,188 vias and 8 rerouted nets; the trial kept 381 of the 672 refused
 candidates that it tried. `runs/pictures/router_full_hotspots.png` shows the feed sites and the cells over the budget
@@ -96,6 +96,6 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 21. Run time against the hour. The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 and 90 at commit eccea15, and 48, 46 and 57 minutes at commits 98831d6, a0a87d4 and c84c6a8 on a machine shared with a stock flow and other runs. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
 23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. It now runs the scratchpad beside the routers and the revised router's stock flow beside the full router's judged runs, since one block after another would take longer than a working day (the full router's part alone took 4 hours 18 minutes in the release 1.0 run). Its rules were checked by dry runs, and the router's part ran as `make router-start router-vcd` and `make -k -j4 full-results` on a new machine (run record "The full router with the trial of refused metal", section "Commit 83bfbd5 on a new machine"). The scratchpad has no memory-current file and no signoff configuration for the upper memory case yet, so make stops its tool run and its judged runs at once and names the missing file. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
-24. On the revised router `reapply` misses the cells-over-budget bar: judged at commit a0a87d4, 627 cells in func-upper (worst 35.8 mV at `clkbuf_5_0__f_clk_router`) and 1 in aux-upper (33.4 mV), where `run` from scratch on the same start meets every bar (judged at commit eccea15; at commit 83bfbd5 it left no cell over the budget in the model in 22 minutes). So on this drop `reapply` saves nothing. Four different fixes have been run: the port trim limited to the moved reference register's clock tree (commit 98831d6, 201 cells in the model), the slew rule of design review R32 (a0a87d4), the bar on failed nets of R33 (c84c6a8, 586 cells in the model), and R34, which leaves the earlier run's decisions on the start that they were made on, since after a netlist drop their net names stand for other nets (83bfbd5, 100 cells in the model, 91 of them in the corner group at cell 50155, worst 34.48 mV, proof verdict `timing`). The output of 83bfbd5 was not judged. What is left differs from `run` by the 2,194 kept candidates, which stand as chosen from the start and use coupling budgets in the corner ahead of the metal that `run` takes there (run record "Reapply on the revised router", attempt 7).
+24. On the revised router `reapply` misses the cells-over-budget bar: judged at commit 83bfbd5, 107 cells in func-upper (worst 34.5 mV at `clkbuf_5_0__f_clk_router`; at commit a0a87d4 627 cells and one in aux-upper), where `run` from scratch on the same start meets every bar (judged at commit eccea15; at commit 83bfbd5 it left no cell over the budget in the model in 22 minutes). So on this drop `reapply` saves nothing. Four different fixes have been run: the port trim limited to the moved reference register's clock tree (commit 98831d6, 201 cells in the model), the slew rule of design review R32 (a0a87d4), the bar on failed nets of R33 (c84c6a8, 586 cells in the model), and R34, which leaves the earlier run's decisions on the start that they were made on, since after a netlist drop their net names stand for other nets (83bfbd5, 100 cells in the model, 91 of them in the corner group at cell 50155, worst 34.48 mV, proof verdict `timing`; judged: 107 cells, the other 67 bars met, replay the same). What is left differs from `run` by the 2,194 kept candidates, which stand as chosen from the start and use coupling budgets in the corner ahead of the metal that `run` takes there (run record "Reapply on the revised router", attempt 7).
 25. The bar on failed nets (design review R33) and the slew rule (R32) are covered by unit tests on synthetic grids with the router faked (`tests/unit/test_reroute_bar.py`, `tests/unit/test_retime_slew.py`); a failed reroute has not yet been met on the full router, whose runs at commits a0a87d4, c84c6a8 and 83bfbd5 wrote the same change list as before. The router's V5 cut spacing marker against the supply's cuts, which fails the reroute of `_16524_` on the revised router, is not fixed. `tests/unit/routed_gcd.sh` builds its block on `GCD_CORES` cores, every core when it is not set, so `make test` uses every core on its first run unless it is given.
 26. The first `reapply` run on the revised router peaked at 47.8 GB resident, beside other work, and an earlier one was killed by the out-of-memory killer. The cause was not found; later runs of the same code path peaked at 7.1 GB, and a memory log (every 15 s, the five largest processes) kept beside the later runs showed no such peak.

@@ -166,5 +166,12 @@ and left no cell over the budget in the model in any variant (worst 33.09 mV in 
 36,618 vias and 10 rerouted nets. The proof states were then written (1 state, 299 s), and the output has 4,504 straps, 30,215 vias and 2 rerouted
 nets, with 100 cells over the budget in func-upper in the model (worst 34.48 mV) and none in the other variants;
 19,174 records of the list are in it, and the method removed 642. Run time 35 minutes. So the fix cut the corner's
-cells over the budget by five sixths, and `reapply` still misses the bar where `run` meets it. Neither output was
-judged; the session ended first.
+cells over the budget by five sixths, and `reapply` still misses the bar where `run` meets it.
+
+Both outputs were judged in the next session (build/signoff/rev, `make -k -j3 rev-results` at commit afb056b, whose
+tool is that of 83bfbd5). The reapply output meets 67 of 68 bars (runs/router-rev-bars.md): 107 cells over the
+budget in func-upper, worst 34.5 mV at `clkbuf_5_0__f_clk_router` (attempt 5: 627 and 35.8 mV), none in aux-upper
+(attempt 5: one), every timing item met, with setup in the slow corner at -1.308 ps on 3 endpoints against the
+start's -2.265 ps on 4. The replay is the same in all five judged runs, and the landing check finds none of the
+13,832 added M7 and V6 shapes over a feed pin. `run` from scratch meets 68 of 68, and its table came out byte for
+byte as that of commit eccea15 (runs/router-rev-scratch-bars.md).
