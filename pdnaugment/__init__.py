@@ -1,3 +1,3 @@
 """Post-route power-grid augmentation for ASAP7 blocks."""
 
-__version__ = "1.0"
+__version__ = "2.0"
