@@ -8,11 +8,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The layers' derating for global routing (set at floorplan from the platform's quarter), from the block's settings.
-foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCRATCHPAD_GRT_ADJUSTMENT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "grt_pre: $name is not set"
-  }
+# Each layer range's derating for global routing, in place of the platform's quarter on every layer
+if {![info exists ::env(SCRATCHPAD_GRT_ADJUSTMENT)] || $::env(SCRATCHPAD_GRT_ADJUSTMENT) eq ""} {
+  error "grt_pre: SCRATCHPAD_GRT_ADJUSTMENT is not set"
 }
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(SCRATCHPAD_GRT_ADJUSTMENT)
-puts "grt_pre: layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) derated by $::env(SCRATCHPAD_GRT_ADJUSTMENT)"
+foreach {layers adjustment} $::env(SCRATCHPAD_GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+puts "grt_pre: derating $::env(SCRATCHPAD_GRT_ADJUSTMENT)"
