@@ -70,9 +70,10 @@ export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(SCRATCHPAD_FLOW)/grt_pre.tcl
 # The platform derates every routing layer by a quarter. With it, global routing spent 22 min on its extra iterations
-# and kept 21 overflowing gcells (16 on M5 to M7 under the feed's M7 bars), and ran them again in each incremental
+# and kept 21 overflowing gcells (18 on M5 to M7, most under the feed's M7 bars), and ran them again in each incremental
 # pass. A tenth on every layer cleared them in 2 min, but detailed routing then met its shorts and end-of-line
-# markers on M2 to M4 in the tier gaps at the middle of the block; a quarter kept on those layers halved them.
+# markers on M2 to M4 in the tier gaps at the middle of the block; a quarter kept on those layers left 185 markers
+# after 13 iterations against 3,626.
 export SCRATCHPAD_GRT_ADJUSTMENT = M2-M4 0.25 M5-M7 0.10
 
 # finishing

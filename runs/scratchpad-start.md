@@ -142,6 +142,8 @@ start-attempt1.log to start-attempt8.log). Run 3 was stopped during synthesis an
 | 14 | 62bcdbb | global routing failed (GRT-0116) after 1 h 21 min in all, 23:15 on 2026-12-23 | Synthesis was kept from the probes. Placement passed, and the tree stage closed setup (+0.74 ps after repair) and hold (+15.0 ps with 6,696 hold buffers, +3.2% area). Global routing's 30 extra iterations left 56 overflowing gcells (50 on M7), it then took the non-default rule off one clock net and ran 30 more, and the flow stopped on the overflow. The gcells lie in lines along the M6 pins of feed sites over the banks (for example y = 158 um from x = 88 to 100 um): each pin gets an M7 obstruction across the 16 um footprint, so vertical wires there can only use M5, since the banks block M3. | global routing may end with congestion (`-allow_congestion`), for detailed routing to clear |
 | 15 | 2634c19 | stopped by hand at 01:15 on 2026-12-24, after 1 h 57 min in global routing, from the fourteenth run's tree | The first pass ended with the same 56 overflowing gcells, and repair inserted 841 buffers. Each incremental pass then again took the non-default rules off the tree's root nets one at a time, each after 30 more iterations. A hand count on the tree-stage database found 31 nets with the tree builder's rules, so up to 31 such rounds in each of three passes. | the tree's root nets lose their non-default rules before global routing (grt_pre.tcl) |
 | 16 | 9dcaf35 | stopped by hand at 02:12 on 2026-12-24, after 1 h 26 min in global routing from the fourteenth run's tree (a copy of its work folder, build/scratchpad_b), so that the session could end with nothing running | The first pass took 26 minutes and left 21 overflowing gcells with no further rounds. Repair then inserted 926 buffers, and the incremental pass after it had run for 40 minutes without a report when it was stopped. Detailed routing was not reached. | not yet chosen: the incremental passes repeat the 30 extra iterations around gcells that the feed's bars leave short, so fewer iterations would save most of the stage's time, but whether detailed routing then clears what is left has not been tried |
+| 17 | 92ca696 | stopped by hand at 07:48 on 2026-12-24 in detailed routing, after its thirteenth iteration (3 h 58 min in detailed routing), since it could not end before the session had to | From the fourteenth run's tree, in build/scratchpad. With every layer derated by a tenth in place of the platform's quarter (`SCRATCHPAD_GRT_ADJUSTMENT`), global routing ended its first pass after 7 extra iterations in 2 minutes with no overflow (33% of the derated capacity in use, 665 mm of wire against 788 mm), and each incremental pass took seconds. Repair after routing took 31 minutes and closed setup (+0.13 ps from -67.0 ps on 367 endpoints) and hold (+15.0 ps). Detailed routing then left 39,155 violations after its first iteration and 3,626 after its thirteenth, each of the later iterations taking 26 to 31 minutes on about two cores. The fifth iteration's report (5_route_drc.rpt-5.rpt, 8,941 markers) puts them in the tier gaps at the middle of the block, most between x = 30 and 80 um at y = 168 to 182 um and between x = 60 and 80 um at y = 110 to 120 um, as shorts and end-of-line markers on M2 to M4 between synthesized nets; the cell and pin density of those gcells is no higher than in the other gaps. A copy of the same run without repair after routing (build/scratchpad_b) reached detailed routing 30 minutes sooner and was stopped there. | M2 to M4 keep the platform's quarter and M5 to M7 a tenth (`M2-M4 0.25 M5-M7 0.10`), so that global routing spreads the gaps' low-layer traffic while the feed's bars on M7 are left their relief |
+| 18 | the settings of 3cf575e, given on the command line to the flow in a work folder of its own (build/sp18), with the hook's loop in a copy there (build/sp_probe/grt_pre18.tcl) | stopped by hand at 08:45 on 2026-12-24 in detailed routing, after its sixteenth iteration, with 64 markers left, so that the session could end with nothing running | From the same tree. Global routing ended its first pass with no overflow in 4 minutes (36% of the derated capacity in use), putting more of the demand on M5 to M7; repair after routing took about 30 minutes and left setup at -0.07 ps on one endpoint and hold at +15.0 ps. Detailed routing left 27,002 markers after its first iteration (run 17: 39,155), 3,651 after its fourth (12,632), 185 after its thirteenth (3,626) and 64 after its sixteenth, 1 h 50 min in, its later iterations taking 3 to 5 minutes each. | none needed so far: the next start runs `make scratchpad-start` with these settings from the fourteenth run's tree, in build/scratchpad |
 
 ## Floorplan probes after the thirteenth run
 
