@@ -75,6 +75,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SCRATCHPAD_FLOW)/grt_pre.tcl
 # markers on M2 to M4 in the tier gaps at the middle of the block; a quarter kept on those layers left 185 markers
 # after 13 iterations against 3,626.
 export SCRATCHPAD_GRT_ADJUSTMENT = M2-M4 0.25 M5-M7 0.10
+# Detailed routing kept 5 markers on M2 from its 30th iteration to its 52nd, in a cluster of abutting AND3x1 cells
+# in the top tier gap (x 69 to 74 um, y 174 to 176 um), and its 53rd, the first over stubborn tiles, ran 1 h 40 min
+# without ending. It stops after its 30th, which leaves the same markers.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # finishing
 export POST_FINAL_REPORT_TCL = $(SCRATCHPAD_SHARED)/final.tcl

@@ -77,7 +77,7 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 2. `reapply` has run on the gcd test block in the unit tests (`tests/unit/test_reapply.py`, and `tests/unit/test_reapply_spec.py`, written from the specification), on the reduced router in CI, where it keeps every record of the tool's own list, and on the revised full router (run record "Reapply on the revised router"). There its checks kept 19,304 of the 40,259 records of the full router's list of commit 2b3b44f in 3 passes and dropped the others: 7,972 as `candidate_dropped`, 5,135 `stack_broken`, 4,879 `landing_blocked`, 1,814 `protected`, 624 `track_taken`, 465 `coupling`, 58 `too_few_ties` and all 8 reroutes as `net_changed`, so 2,059 of the 3,463 candidates stood. The rerouted standard cells moved their pins and signal wires, which the dropped vias met. Its first run kept no timing round, because the port budgets' reference register moved with the clock arrival (fixed at commit a80bd83); its second is judged and misses one bar (known issue 24). A run at commit eccea15 with the trial (build/router_rev/reapply) tried 694 refused candidates, kept none after two trial rounds, and took 90 minutes; its output is the same state in the model (588 cells over the budget in func-upper) and was not judged. The list of commit 2b3b44f was written before the header recorded its run's decisions, so reapply treats it as recording none. From the list of commit 98831d6, with its decisions, the checks kept 20,286 of 42,040 records and 2,334 candidates stood; the kept state was worse than the list's figures, so a selection call followed (runs of commits 98831d6, a0a87d4 and c84c6a8). Reapply's wiring check counts obstructions, so it would likely refuse a kept reroute that lands on a memory's M4 pin as `wiring_blocked` (found by reading, not run).
 3. The kit's deck counts a stock-kind marker (V5.M6.AUX.2) at every V5 cut that is not at an M6 line end, pdngen's own cuts included. Added straps therefore raise the count (reduced router: 12,395 on the start, 13,669 on the output of commit f96a636), so the specification's "no more markers than the start" is missed. No judged rule is broken.
 4. The reduced router's start has no standard cell over its 33.9 mV block budget, so the cells-over-budget bar says nothing on the CI block. No feed can change that on a block this small. Pitches from 20 to 32.4 um and footprints from 3 to 6 um, all with two by two sites per net, gave worst cells of 19.9 to 23.4 mV in func-upper (run record "Feed trial on the reduced router"). With two by two sites, no cell of the 52 um core lies more than about 21 um from its net's nearest site, and the block would need roughly 2.7 times its cells for its drop to reach the budget. The full start has many cells over the budget (design review R10 holds there).
-5. CI runs past its 20-minute aim on a loaded machine. On an idle machine a clean clone of commit 0430550 passed `.ci/run` with an empty HOME in 13.5 minutes on all 15 cores (65.6 processor minutes), under the aim. The unit tests and planted faults now run beside the reduced router's flow. A clean clone of commit d505108 passed `.ci/run` with an empty HOME in 26 minutes on all 15 cores, while a whole-die DRC run held 3 of them, and one of commit 706f6bd in 32 minutes on 5 of the 15 cores of a loaded machine, 24 of them in the reduced router's stock flow and 15.5 in its detailed routing (run record "CI time of the reduced router"). Before, a clean clone of commit 78aca30 passed in 39 minutes, and one of 63709cb in 58 minutes on the same 5 cores. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its detailed routing costs 56 processor minutes, 7.0 per thousand nets, no more than the full block's 7.6, so the reduced configuration holds no cause, and moving global routes off M2 saved nothing. The flow's other stages take about 8 minutes, more than the specification's 6 for the whole flow, so the aim is missed by the flow alone. CI now also runs `reapply` on the reduced router and the reapply tests, and a clean clone of commit 0f880fc passed in 27.5 minutes beside full-size runs and flows; it has not been timed on an idle machine.
+5. CI runs past its 20-minute aim on a loaded machine. On an idle machine a clean clone of commit 0430550 passed `.ci/run` with an empty HOME in 13.5 minutes on all 15 cores (65.6 processor minutes), under the aim. The unit tests and planted faults now run beside the reduced router's flow. A clean clone of commit d505108 passed `.ci/run` with an empty HOME in 26 minutes on all 15 cores, while a whole-die DRC run held 3 of them, and one of commit 706f6bd in 32 minutes on 5 of the 15 cores of a loaded machine, 24 of them in the reduced router's stock flow and 15.5 in its detailed routing (run record "CI time of the reduced router"). Before, a clean clone of commit 78aca30 passed in 39 minutes, and one of 63709cb in 58 minutes on the same 5 cores. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its detailed routing costs 56 processor minutes, 7.0 per thousand nets, no more than the full block's 7.6, so the reduced configuration holds no cause, and moving global routes off M2 saved nothing. The flow's other stages take about 8 minutes, more than the specification's 6 for the whole flow, so the aim is missed by the flow alone. CI now also runs `reapply` on the reduced router and the reapply tests, and a clean clone of commit 0f880fc passed in 27.5 minutes beside full-size runs and flows; it has not been timed on an idle machine. CI of commit 716782a, with none of this project's runs beside it, passed in 1,664 s (27.7 minutes).
 6. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
 7. Unfixable proofs are written as their own databases and judged outside the tool (`make e2e-proofs`, and the proof runs of `make full`), and the bars script lists a cell only from its judged proof state. On the full router's release output the main hot spot left is a timing trade-off in the model: with 585 candidates over a coupling budget and 115 refused by the slack guard its proof state reaches 28.4 mV, with the 79 allowed candidates alone 34.9 mV (run record "Release 1.0 on the full router"; 28.1 and 34.6 mV on the output of commit 9f802c0). No cell is unfixable there, so no proof state was written or judged at full size. On the reduced router, one proof state was judged in four variants at a lowered budget (run record "Proof states on the reduced router"). The output of commit 2b3b44f writes its trade-off state as `proofs/trade1` (known issue 15).
 8. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow.
@@ -92,7 +92,7 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing`, `grid`, `frozen`, `drc` and `lvs` in the release run, where it was also judged by `ir` (21,595 cells over the budget in func-upper against its first build's 21,575). It costs 0.45 ps of setup at the slow corner against the start, and puts 11 input pins over the slew limit against the start's 6.
 18. The selection call that follows a revert can stop on its cap of 500 reviewed candidates: in the revised router's `reapply` run of commit a80bd83 it stopped there with a group of 25 cells that the allowed candidates would fix in the model. In the runs of commits 98831d6 to c84c6a8 the calls after round 1 stopped on the benefit floor after 123 to 144. The cap was set for the first call, which on both full routers stops on the benefit floor after 119 to 144 reviewed candidates.
 19. The release output depends on the machine's load, since the selection of that code stopped on a cap counted on the wall clock. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). The selection's caps now count work (`[limits] batches` and `reviewed`), its widening pass and its fixes always follow the batches, and `[limits] minutes` is only a safety stop that writes no edits and exits with code 3. A slowed clock gives the same selection as a normal one in the unit tests, and on the full router the run of commit 2b3b44f stopped on the benefit floor after 17 of its 40 batches and 144 of its 500 reviewed candidates, with the widening pass (187 straps). A reroute session that runs past its time limit no longer fails its net: it runs once more alone, and a second time-out stops the run (exit 3), so no wall-clock limit shapes a change list. The full router has not been run with this rule.
-20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (eight runs, each reset alone) and document are written (doc/scratchpad.rst), and design review R23, R29, R30 and R31 are fixed (run record "Scratchpad start at full size"). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its stock flow has not finished. The eighth start stalled on the path from the core reset to `dma_req_ready` and buried the DMA ports under hold buffers for misses that only a two-corner session sees; with both fixed and the clocks at 1000 ps the later starts close setup and hold after the tree. Global routing then overflowed across the bank columns, which block M1 to M4, until the core was made taller twice: placement-level probes left 2,571 overflowing gcells with tier gaps of 10.96 um and 15 with gaps of 17.98 um, which the floorplan now has (61% effective utilization). The fourteenth start failed in global routing on 56 gcells left under the feed's M7 bars over the banks, the fifteenth (congestion allowed) spent two hours taking the tree's non-default rules off one net at a time, and the sixteenth (no such rules) was stopped in its incremental pass after repair, before detailed routing, when the session ended. With every layer derated by a tenth instead of a quarter, the seventeenth run's global routing took 2 minutes with no overflow and repair after it closed setup and hold, but detailed routing met shorts and end-of-line markers on M2 to M4 in the middle tier gaps and still had 3,626 after 13 iterations and four hours, when it was stopped. The eighteenth run keeps the quarter on M2 to M4 (commit 3cf575e): detailed routing fell to 185 markers after 13 iterations and 64 after 16, in 1 h 50 min, when it was stopped at the session's end. The scratchpad's start is the next step: detailed routing with these settings, the final stage, and then its memory currents, judged start, level-above share, baseline and the tool run. Its flow now takes about 4 hours from synthesis, so `make full`, whose longest part it is, needs most of a working day. The 65% utilization that the block's plan asks of the area left to standard cells is not met: the routed core needs the wider tier gaps. The flow's copy of the constraints leaves out the hold checks between `clk_core` and `clk_dma` (design review R31), so the flow repairs none of the small real misses there (up to 19 ps at one corner on the hand-built tree), which sign-off will judge; the flag is the flow's `SCRATCHPAD_FLOW` path, which a shell that exports it would also hand to sign-off.
+20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (eight runs, each reset alone) and document are written (doc/scratchpad.rst), and design review R23, R29, R30 and R31 are fixed (run record "Scratchpad start at full size"). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its stock flow has not finished. The eighth start stalled on the path from the core reset to `dma_req_ready` and buried the DMA ports under hold buffers for misses that only a two-corner session sees; with both fixed and the clocks at 1000 ps the later starts close setup and hold after the tree. Global routing then overflowed across the bank columns, which block M1 to M4, until the core was made taller twice: placement-level probes left 2,571 overflowing gcells with tier gaps of 10.96 um and 15 with gaps of 17.98 um, which the floorplan now has (61% effective utilization). The fourteenth start failed in global routing on 56 gcells left under the feed's M7 bars over the banks, the fifteenth (congestion allowed) spent two hours taking the tree's non-default rules off one net at a time, and the sixteenth (no such rules) was stopped in its incremental pass after repair, before detailed routing, when the session ended. With every layer derated by a tenth instead of a quarter, the seventeenth run's global routing took 2 minutes with no overflow and repair after it closed setup and hold, but detailed routing met shorts and end-of-line markers on M2 to M4 in the middle tier gaps and still had 3,626 after 13 iterations and four hours, when it was stopped. The eighteenth run keeps the quarter on M2 to M4 (commit 3cf575e): detailed routing fell to 185 markers after 13 iterations and 64 after 16, in 1 h 50 min, when it was stopped at the session's end. The nineteenth run (commit 3cf575e, from the fourteenth run's tree) repeated those counts iteration for iteration and kept 5 markers on M2 from its 30th iteration to its 52nd, in a cluster of abutting AND3x1 cells in the top tier gap; its 53rd iteration, the first over stubborn tiles, printed nothing for 1 h 40 min and the run was stopped. Detailed routing now stops after its 30th iteration, so the start will keep those five markers and fail signoff's `routing` on them as the stock flow left them; spreading the cluster would mean placing and building the tree again. The scratchpad's start is the next step: the route and final stages with that bound, and then its memory currents, judged start, level-above share, baseline and the tool run. Its flow takes about 4 hours from synthesis (detailed routing about 2 hours of it), so `make full`, whose longest part it is, needs most of a working day. The 65% utilization that the block's plan asks of the area left to standard cells is not met: the routed core needs the wider tier gaps. The flow's copy of the constraints leaves out the hold checks between `clk_core` and `clk_dma` (design review R31), so the flow repairs none of the small real misses there (up to 19 ps at one corner on the hand-built tree), which sign-off will judge; the flag is the flow's `SCRATCHPAD_FLOW` path, which a shell that exports it would also hand to sign-off.
 21. Run time against the hour. The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 and 90 at commit eccea15, and 48, 46 and 57 minutes at commits 98831d6, a0a87d4 and c84c6a8 on a machine shared with a stock flow and other runs. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
 23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. It now runs the scratchpad beside the routers and the revised router's stock flow beside the full router's judged runs, since one block after another would take longer than a working day (the full router's part alone took 4 hours 18 minutes in the release 1.0 run). Its rules were checked by dry runs, and the router's part ran as `make router-start router-vcd` and `make -k -j4 full-results` on a new machine (run record "The full router with the trial of refused metal", section "Commit 83bfbd5 on a new machine"). The scratchpad has no memory-current file and no signoff configuration for the upper memory case yet, so make stops its tool run and its judged runs at once and names the missing file. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
