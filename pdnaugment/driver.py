@@ -391,7 +391,10 @@ def _clock_budgets(snapshot, reference, base_um, ns_per_um=CLOCK_NS_PER_UM, cap_
     Coupling on a clock net delays the clock of every cell that it reaches. That costs setup slack on the paths the
     cells launch and hold or removal slack on the paths they capture, unless the other end of the path hangs on the
     same net. A net's margin is the worst of these slacks over every mode and corner. What it has over fall_ns buys
-    coupled length at ns_per_um, up to cap_um, and a net with less keeps base_um."""
+    coupled length at ns_per_um, up to cap_um, and a net with less keeps base_um. A net whose margin is negative
+    gets none: a check at its sinks already fails, and any added delay makes that check's WNS or TNS worse, which
+    the timing bar counts however small (on the scratchpad, 1 um on the nets above failing hold endpoints cost
+    0.05 ps of hold WNS with no endpoint losing as much as a picosecond, so no revert found a culprit)."""
     late = {}
     for timed in reference.values():
         for net, (slack, _) in timed.nets.items():
@@ -411,7 +414,9 @@ def _clock_budgets(snapshot, reference, base_um, ns_per_um=CLOCK_NS_PER_UM, cap_
         margin = min([late[output] for _, outputs in sinks for output in outputs if output in late]
                      + [slack for inst in members for slack, start in captured.get(inst, ()) if start not in members],
                      default=None)
-        if margin is not None and margin - fall_ns > ns_per_um * base_um:
+        if margin is not None and margin < 0:
+            budgets[net["name"]] = 0.0
+        elif margin is not None and margin - fall_ns > ns_per_um * base_um:
             budgets[net["name"]] = min(cap_um, (margin - fall_ns) / ns_per_um)
     return budgets
 
@@ -956,8 +961,10 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
         selection.preset(earlier.ids, *earlier.refused(), tried=earlier.tried)
         log("reapply: " + earlier.judge(selection.short_of(earlier.decisions) if earlier.decisions else []))
     clocks = sum(net["type"] == "CLOCK" for net in snapshot.nets)
-    log(f"{len(clock_budgets)} of {clocks} clock nets have slack to spare at their sinks: coupling budgets of "
-        f"{min(clock_budgets.values(), default=0):.1f} to {max(clock_budgets.values(), default=0):.1f} um")
+    spare = [budget for budget in clock_budgets.values() if budget > 0]
+    log(f"{len(spare)} of {clocks} clock nets have slack to spare at their sinks: coupling budgets of "
+        f"{min(spare, default=0):.1f} to {max(spare, default=0):.1f} um; "
+        f"{len(clock_budgets) - len(spare)} have a failing check at their sinks and get none")
     accepted, accepted_folder, accepted_round, result, stopped = [], None, None, None, None
     # the round figures behind each revert for timing, in the order of the reverts
     causes = []

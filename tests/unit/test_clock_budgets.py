@@ -121,6 +121,17 @@ def test_hold_and_removal_from_cells_off_the_net():
     assert found["reset"] == pytest.approx(bought(0.0031))
 
 
+# caught: a net above a failing check kept the 1 um floor (the scratchpad's hold at the DMA outputs), a failing
+# check between cells of the same net counted
+def test_a_failing_check_at_the_sinks_leaves_no_budget():
+    nets = [clock("held", ("r1", ["q1"])), clock("launching", ("r2", ["q2"])), clock("inside", ("r3", ["q3"]), ("r4", ["q4"])),
+            clock("floor", ("r5", ["q5"]))]
+    slacks = {"q1": (WIDE, WIDE), "q2": (-0.0987, WIDE), "q3": (WIDE, WIDE), "q4": (WIDE, WIDE), "q5": (0.0004, WIDE)}
+    ends = [path("hold", "r1/D", -0.0330, "x7/CLK"), path("hold", "r4/D", -0.0200, "r3/CLK")]
+    found = budgets(nets, timed("func", "slow", slacks, ends))
+    assert found == pytest.approx({"held": 0.0, "launching": 0.0, "inside": 20.0, "floor": BASE_UM})
+
+
 # caught: database names compared with the timer's pin names as they are
 def test_escaped_instances_match_the_timer_pins():
     nets = [clock("bus", ("a\\[0\\]", ["q0"]), ("a\\[1\\]", ["q1"])),
