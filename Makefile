@@ -35,19 +35,26 @@ ci:
 	echo "ci: unit tests and planted faults exit $$unit, end to end $$e2e"; test $$e2e -eq 0 -a $$unit -eq 0
 
 # Every full-size result. The scratchpad runs beside the two routers. The revised router keeps the full router's
-# floorplan, so its stock flow starts once the full router's start is built, beside that router's judged runs and tool
-# run, and its reapply takes the full router's change list once that list is up to date. A block that fails or misses
-# a bar does not stop the others; each background part's log is in build/full.
+# floorplan, which is fixed once the router is placed, so its stock flow starts from the router's 3_place.odb beside
+# the rest of the router's flow and its judged runs and tool run, and its reapply takes the full router's change list
+# once that list is up to date. A block that fails or misses a bar does not stop the others; each background part's
+# log is in build/full.
 FULL_PARALLEL_JOBS ?= 4
+ROUTER_PLACED := build/router/results/asap7/router/base/3_place.odb
 full:
 	mkdir -p build/full
 	{ $(MAKE) scratchpad-full > build/full/scratchpad.log 2>&1; echo $$? > build/full/scratchpad.status; } & \
 	scratchpad_pid=$$!; router=0; rev=0; \
-	$(MAKE) router-start router-vcd || router=$$?; \
-	{ $(MAKE) router-rev-start router-rev-vcd > build/full/rev-start.log 2>&1; echo $$? > build/full/rev-start.status; } & \
-	rev_pid=$$!; \
+	$(MAKE) router-place || router=$$?; \
+	echo 1 > build/full/rev-start.status; rev_pid=; \
+	if test $$router -eq 0; then \
+	  { $(MAKE) router-rev-start router-rev-vcd ROUTER_KEPT=$(ROUTER_PLACED) > build/full/rev-start.log 2>&1; \
+	    echo $$? > build/full/rev-start.status; } & \
+	  rev_pid=$$!; \
+	fi; \
+	test $$router -ne 0 || $(MAKE) router-start router-vcd || router=$$?; \
 	test $$router -ne 0 || $(MAKE) -k -j$(FULL_PARALLEL_JOBS) full-results || router=$$?; \
-	wait $$rev_pid; rev=$$(cat build/full/rev-start.status); \
+	test -z "$$rev_pid" || wait $$rev_pid; rev=$$(cat build/full/rev-start.status); \
 	if test $$rev -ne 0; then echo "full: the revised router's start failed (build/full/rev-start.log)"; \
 	elif $(MAKE) -q $(FULL_OUT)/figures.json; then $(MAKE) -k -j$(FULL_PARALLEL_JOBS) rev-results || rev=$$?; \
 	else echo "full: the full router's change list is not up to date, so the revised router is not run"; rev=1; fi; \
