@@ -32,7 +32,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 `.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape and every rerouted net with its record, and judges the output with `signoff run --only routing,grid,frozen` and each proof state that the tool wrote with `--only ir` in four variants (at the block's own budget it writes none). `tests/e2e/feed_landings.py` then checks the start, the output and the replay against the start: no added shape and no signal wire may lie on M7 or V6 over a feed pin. `make e2e-reapply` reapplies the output's own change list onto the same start and `tests/e2e/reapply_check.py` fails unless every record is kept. `tests/e2e/reroute_checks.py RUNFILE OUTPUT WORK` works an output's reroutes through the failing and restoring cases, outside CI, and `tests/e2e/reroute_time.py DATABASE FOLDER` times a reroute's sessions from window DEFs and from the whole DEF.
 
-`make full` rebuilds every full-size result from committed files: the full router (`make router-full`), the revised router (`make rev-full`) and the scratchpad (`make scratchpad-full`). The scratchpad runs beside the two routers, and the revised router's stock flow starts once the full router's start is built, beside that router's judged runs and tool run, so that the three fit one working day. `FULL_PARALLEL_JOBS` (4) sets how many judged runs go side by side in each router part. Each block's target takes it through the stock flow, makes each mode's VCD on its routed netlist, and judges the start and the owner's baseline in four `ir` variants and by the timing and layout checks. It then runs the tool, replays the change list onto a fresh copy, judges both alike and compares them (`tests/e2e/same_result.py`), and writes the bars to `runs/`. The same landing check runs on the start, the baseline, the output and the replay. The proof states are judged on the full router and the scratchpad, but not on the revised router, whose bars therefore list no cell as unfixable. On the revised router the tool is `reapply` of the full router's change list, and `run` from scratch on the same start is judged beside it with bars of its own, so the revised router runs only once the full router's change list is up to date. A tool run that fails or reaches its safety stop keeps its files but is dated back, so that the next call runs the tool again instead of judging that output. A block that fails or misses a bar does not stop the next one, and `make full` exits non-zero if any block did. It is not part of CI, and it has not been run over the three blocks (known issue 23). `make die-drc` runs the kit's deck over the whole die (known issue 16).
+`make full` rebuilds every full-size result from committed files: the full router (`make router-full`), the revised router (`make rev-full`) and the scratchpad (`make scratchpad-full`). The scratchpad runs beside the two routers, and the revised router's stock flow starts from the full router's placement (`make router-place`), whose floorplan `kept.py compare` finds the same as the final database's, beside the rest of that router's flow, judged runs and tool run. `FULL_PARALLEL_JOBS` (4) sets how many judged runs go side by side in each router part. Each block's target takes it through the stock flow, makes each mode's VCD on its routed netlist, and judges the start and the owner's baseline in four `ir` variants and by the timing and layout checks. It then runs the tool, replays the change list onto a fresh copy, judges both alike and compares them (`tests/e2e/same_result.py`), and writes the bars to `runs/`. The same landing check runs on the start, the baseline, the output and the replay. The proof states are judged on the full router and the scratchpad, but not on the revised router, whose bars therefore list no cell as unfixable. On the revised router the tool is `reapply` of the full router's change list, and `run` from scratch on the same start is judged beside it with bars of its own, so the revised router runs only once the full router's change list is up to date. A tool run that fails or reaches its safety stop keeps its files but is dated back, so that the next call runs the tool again instead of judging that output. A block that fails or misses a bar does not stop the next one, and `make full` exits non-zero if any block did. It is not part of CI, and it has not been run over the three blocks (known issue 23). `make die-drc` runs the kit's deck over the whole die (known issue 16).
 
 ## Status
 
@@ -95,7 +95,7 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 20. The scratchpad test block is not frozen, and the tool has not run on it. Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (eight runs, each reset alone) and document are written (doc/scratchpad.rst), and design review R23, R29, R30 and R31 are fixed (run record "Scratchpad start at full size"). Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Its stock flow has not finished. The eighth start stalled on the path from the core reset to `dma_req_ready` and buried the DMA ports under hold buffers for misses that only a two-corner session sees; with both fixed and the clocks at 1000 ps the later starts close setup and hold after the tree. Global routing then overflowed across the bank columns, which block M1 to M4, until the core was made taller twice: placement-level probes left 2,571 overflowing gcells with tier gaps of 10.96 um and 15 with gaps of 17.98 um, which the floorplan now has (61% effective utilization). The fourteenth start failed in global routing on 56 gcells left under the feed's M7 bars over the banks, the fifteenth (congestion allowed) spent two hours taking the tree's non-default rules off one net at a time, and the sixteenth (no such rules) was stopped in its incremental pass after repair, before detailed routing, when the session ended. With every layer derated by a tenth instead of a quarter, the seventeenth run's global routing took 2 minutes with no overflow and repair after it closed setup and hold, but detailed routing met shorts and end-of-line markers on M2 to M4 in the middle tier gaps and still had 3,626 after 13 iterations and four hours, when it was stopped. The eighteenth run keeps the quarter on M2 to M4 (commit 3cf575e): detailed routing fell to 185 markers after 13 iterations and 64 after 16, in 1 h 50 min, when it was stopped at the session's end. The nineteenth run (commit 3cf575e, from the fourteenth run's tree) repeated those counts iteration for iteration and kept 5 markers on M2 from its 30th iteration to its 52nd, in a cluster of abutting AND3x1 cells in the top tier gap; its 53rd iteration, the first over stubborn tiles, printed nothing for 1 h 40 min and the run was stopped. Detailed routing now stops after its 30th iteration, so the start will keep those five markers and fail signoff's `routing` on them as the stock flow left them; spreading the cluster would mean placing and building the tree again. The scratchpad's start is the next step: the route and final stages with that bound, and then its memory currents, judged start, level-above share, baseline and the tool run. Its flow takes about 4 hours from synthesis (detailed routing about 2 hours of it), so `make full`, whose longest part it is, needs most of a working day. The 65% utilization that the block's plan asks of the area left to standard cells is not met: the routed core needs the wider tier gaps. The flow's copy of the constraints leaves out the hold checks between `clk_core` and `clk_dma` (design review R31), so the flow repairs none of the small real misses there (up to 19 ps at one corner on the hand-built tree), which sign-off will judge; the flag is the flow's `SCRATCHPAD_FLOW` path, which a shell that exports it would also hand to sign-off.
 21. Run time against the hour. The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 and 90 at commit eccea15, and 48, 46 and 57 minutes at commits 98831d6, a0a87d4 and c84c6a8 on a machine shared with a stock flow and other runs. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
-23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. It now runs the scratchpad beside the routers and the revised router's stock flow beside the full router's judged runs, since one block after another would take longer than a working day (the full router's part alone took 4 hours 18 minutes in the release 1.0 run). Its rules were checked by dry runs, and the router's part ran as `make router-start router-vcd` and `make -k -j4 full-results` on a new machine (run record "The full router with the trial of refused metal", section "Commit 83bfbd5 on a new machine"). The scratchpad has no memory-current file and no signoff configuration for the upper memory case yet, so make stops its tool run and its judged runs at once and names the missing file. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
+23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. It now runs the scratchpad beside the routers and the revised router's stock flow from the full router's placement, since one block after another would take longer than a working day (the full router's part alone took 4 hours 18 minutes in the release 1.0 run). Its longest part is the scratchpad's, about 4 hours of stock flow on 8 and then 12 threads and about 1.5 hours after it, so the whole run is likely to take more than 5.5 hours, the most that fits a session with its landing; this has not been timed. Its rules were checked by dry runs, and the router's part ran as `make router-start router-vcd` and `make -k -j4 full-results` on a new machine (run record "The full router with the trial of refused metal", section "Commit 83bfbd5 on a new machine"). The scratchpad has no memory-current file and no signoff configuration for the upper memory case yet, so make stops its tool run and its judged runs at once and names the missing file. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
 24. On the revised router `reapply` misses the cells-over-budget bar: judged at commit 83bfbd5, 107 cells in func-upper (worst 34.5 mV at `clkbuf_5_0__f_clk_router`; at commit a0a87d4 627 cells and one in aux-upper), where `run` from scratch on the same start meets every bar (judged at commit eccea15; at commit 83bfbd5 it left no cell over the budget in the model in 22 minutes). So on this drop `reapply` saves nothing. Four different fixes have been run: the port trim limited to the moved reference register's clock tree (commit 98831d6, 201 cells in the model), the slew rule of design review R32 (a0a87d4), the bar on failed nets of R33 (c84c6a8, 586 cells in the model), and R34, which leaves the earlier run's decisions on the start that they were made on, since after a netlist drop their net names stand for other nets (83bfbd5, 100 cells in the model, 91 of them in the corner group at cell 50155, worst 34.48 mV, proof verdict `timing`; judged: 107 cells, the other 67 bars met, replay the same). What is left differs from `run` by the 2,194 kept candidates, which stand as chosen from the start and use coupling budgets in the corner ahead of the metal that `run` takes there (run record "Reapply on the revised router", attempt 7).
 25. The bar on failed nets (design review R33) and the slew rule (R32) are covered by unit tests on synthetic grids with the router faked (`tests/unit/test_reroute_bar.py`, `tests/unit/test_retime_slew.py`); a failed reroute has not yet been met on the full router, whose runs at commits a0a87d4, c84c6a8 and 83bfbd5 wrote the same change list as before. On the revised router the bar on failed nets has run at full size: in `reapply` at commits c84c6a8 and 83bfbd5 the reroute of `_16524_` failed and the bar took out the net's 96 other candidates, and the judged output of 83bfbd5 passes `routing`, `grid`, `frozen`, `drc` and `lvs` (run record "Reapply on the revised router", attempt 7). The router's V5 cut spacing marker against the supply's cuts, which fails the reroute of `_16524_` on the revised router, is not fixed. `tests/unit/routed_gcd.sh` builds its block on `GCD_CORES` cores, every core when it is not set, so `make test` uses every core on its first run unless it is given.
 26. The first `reapply` run on the revised router peaked at 47.8 GB resident, beside other work, and an earlier one was killed by the out-of-memory killer. The cause was not found; later runs of the same code path peaked at 7.1 GB, and a memory log (every 15 s, the five largest processes) kept beside the later runs showed no such peak.
