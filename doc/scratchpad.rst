@@ -504,6 +504,11 @@ The banks block M1 to M4, so a wire that crosses a column runs on M6 over the ba
 
 The feed gives each supply net eight sites in two columns and four rows. Every pin of a site gets an M7 obstruction across the 16 um footprint, where the level above lands, so over a bank only M5 carries vertical wires under a site. Global routing is left a few dozen overflowing gcells there, so it may end with that congestion, and the tree's root nets give up their non-default rules before it starts, since global routing would otherwise take them off one net at a time, each after another thirty iterations. Global routing derates M2 to M4 by the platform's quarter and M5 to M7 by a tenth. At a quarter everywhere its first pass kept 21 overflowing gcells after 22 minutes of extra iterations, most of them on M7 under the feed's bars, and ran those iterations again in every incremental pass. At a tenth everywhere it cleared them in 2 minutes, but detailed routing then met shorts and end-of-line markers on M2 to M4 in the middle tier gaps and still had 3,626 after four hours. The quarter on the lower layers spreads the gaps' traffic in global routing, and detailed routing's markers fell much faster: 185 after 13 iterations against 3,626, and 64 after 16 (run record "Scratchpad start at full size", runs 17 and 18). With these settings detailed routing keeps five markers on M2 from its 30th iteration on, in a cluster of abutting AND3x1 cells in the top tier gap, and its first iteration over stubborn tiles, the 53rd, did not end in 1 h 40 min (run 19), so it stops after its 30th iteration and the start keeps those five markers as a miss of the stock flow.
 
+Supply and budget
+-----------------
+
+The feed is the router's array: a 50 um per-net pitch, 16 um footprints and the array centred on the core, eight sites a net. The VDD sites lie between y = 23 and 186 um and the VSS sites between 50 and 207 um, so the bottom of the core is 50 um from its nearest VSS site and the top 23 um from its nearest VDD site. The upper bound of a bank's current, from its pin loads, its bit and word lines and its internal capacitance at the 1000 ps clock, is 1.458 mA (tests/cases/scratchpad/memory_currents.csv). The worst variant of the frozen start, func-upper, draws 49.8 mW, 71.2 mA, of which one of eight sites carries 8.9 mA, so the level-above share of both nets is 1.3 mV and the block budget 33.7 mV (run record "Scratchpad frozen start").
+
 Size
 ----
 

@@ -294,7 +294,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is one for each track taken plus 0.05 for each micron of coupled length beside signal nets, so that 20 um of coupling costs as much as a track. The guard covers every clock net, every net with less slack than the guard, the nets on the worst paths of every late check of the input, and the nets of pins within 30 ps of their slew limit. A late check is setup or recovery, at registers or at ports, in one mode and corner. Hold and removal paths are traced too but not guarded, because added metal only slows a data net, which helps those checks, while the clock nets that could hurt them are guarded anyway. Its worst paths end at the endpoints whose slack lies under the guard over the check's own worst slack, or over zero where that slack is negative. The input's own timing traces at most 1,000 of these endpoints for each check, worst first, so that a check whose endpoints crowd near its worst cannot put the whole block under the guard. On the full router there are 104 such paths in each mode at the slow corner, 293 at the typical and 798 at the fast, and the late checks among them bring 302 nets under the guard besides the 1,012 guarded otherwise (the input of the run of commit 47a44db, timed again). No candidate is taken that rips a guarded net. All the candidates taken together add less than a budget of coupled length to any guarded net, 1 um at first: a run beside one of its wires on the same layer counts its length, and a crossing on the next layer counts its overlap. One crossing adds a fraction of a femtofarad, but crossings add up along a path. On the full router, about fifty crossings of each clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router").
 
-   A clock net gets a larger budget when the cells that it clocks have slack to spare. Coupling on a clock net delays the clock of every cell that the net reaches, directly or through the cells of the tree below it (the snapshot lists them as the net's ``sinks``). That costs setup slack on the paths that those cells launch, and hold or removal slack on the paths that they capture from a cell the net does not reach. The net's margin is the worst of these slacks in the input's timing, over every mode and corner, taken from the slack at each cell's outputs and from the capturing endpoints. On the full router, coupling raised the clock nets' capacitance by 0.27 fF per counted micron (the judged extraction of the output of commit 47a44db against the start's), and we take a clock driver to slow by at most 2 ps per fF at the slow corner, so one counted micron costs at most 0.6 ps. The margin less 1 ps therefore buys coupled length at 0.6 ps per micron, up to 20 um, and a net whose margin buys less than 1 um keeps 1 um. A net whose margin is negative gets no budget at all: a check at its sinks already fails, so any added delay makes that check's worst or total slack worse, which the timing bar counts however small, and a fall of a few hundredths of a picosecond traces no endpoint for a revert (run record "The tool on the scratchpad", attempt 1). On the full router 452 of the 476 clock nets get more than 1 um, 402 of them the whole 20 um, and the nets of the tree above the slow corner's failing paths keep 1 um. Re-timing still decides, and a clock net traced to a worse path has its budget halved like any other net. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
+   A clock net gets a larger budget when the cells that it clocks have slack to spare. Coupling on a clock net delays the clock of every cell that the net reaches, directly or through the cells of the tree below it (the snapshot lists them as the net's ``sinks``). That costs setup slack on the paths that those cells launch, and hold or removal slack on the paths that they capture from a cell the net does not reach. The net's margin is the worst of these slacks in the input's timing, over every mode and corner, taken from the slack at each cell's outputs and from the capturing endpoints. On the full router, coupling raised the clock nets' capacitance by 0.27 fF per counted micron (the judged extraction of the output of commit 47a44db against the start's), and we take a clock driver to slow by at most 2 ps per fF at the slow corner, so one counted micron costs at most 0.6 ps. The margin less 1 ps therefore buys coupled length at 0.6 ps per micron, up to 20 um, and a net whose margin is 1 ps or less, or negative, gets no budget at all: the timing bar counts an endpoint that newly fails and a worst or total slack that falls however small the fall, and a fall of a few hundredths of a picosecond traces no endpoint for a revert (run record "The tool on the scratchpad", attempts 1 and 2). On the full router 452 of the 476 clock nets get more than 1 um, 402 of them the whole 20 um, and the nets of the tree above the slow corner's failing paths kept 1 um, which they no longer get. Re-timing still decides, and a clock net traced to a worse path has its budget halved like any other net. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
 
    The first batches are large: up to 256 candidates, taken by first-order benefit over cost alone, none worth less than a fiftieth of the best one. The size doubles, up to 1,024, while a batch realises at least half of its predicted gain, and halves when a batch is not kept. Once it falls to 32, each batch is chosen from exact solves of single candidates. The best candidates by first-order benefit over cost, three times the batch size and at most 96, are each solved on their own, and the batch takes the best of them by exact gain over cost that neither conflict with one already taken nor lie within 2 um of it. These batches start at 8 candidates. The size doubles, up to 32, when a batch realises at least 70% of its predicted gain, and halves when it realises less than 30%. When a batch is not kept, the best single candidate whose exact gain passes the benefit floor is tried instead, from those reviewed or else from the 120 best, and when there is none, selection stops. A candidate that gains less than a thousandth of the benefit floor is never taken. One call of the selection solves at most ``batches`` batches, large ones and single candidates tried alone included, and solves at most ``reviewed`` candidates alone for review. Both caps count work and not time, so that a loaded machine gives the same change list as an idle one. A time cap did not. The full router's release run shared its machine with eight judged runs, took 368 s for the same eleven large batches that had taken 145 s, reached the cap before its widening pass and skipped it, and the judge then left 478 cells over the budget in func-upper instead of 317 (run record "Release 1.0 on the full router"). Within the selection each batch is grafted onto the current networks. Whenever the batches end, whichever cap or rule ended them, each chosen strap is swapped for the widest candidate on the same net, layer and track that runs its whole length, conflicts with no other chosen candidate and keeps every coupling budget. The swaps form one batch, built exactly and kept only if it passes like any other. A batch takes the strap with the best benefit over cost, which is often the narrowest, and its wider siblings then conflict with it, while where current crowds along a long path the wider strap gains more. On the full router, swapping 270 chosen straps in the quarter that holds the last hot spot for their widest free siblings took the model's worst cell there from 34.9 to 33.6 mV (the kept state of the tool at commit 272b0e6). Once the selection ends, the networks of the kept state are built again from the snapshot as the judge's solver builds them, and every figure that the run reports comes from that build.
 

@@ -391,10 +391,11 @@ def _clock_budgets(snapshot, reference, base_um, ns_per_um=CLOCK_NS_PER_UM, cap_
     Coupling on a clock net delays the clock of every cell that it reaches. That costs setup slack on the paths the
     cells launch and hold or removal slack on the paths they capture, unless the other end of the path hangs on the
     same net. A net's margin is the worst of these slacks over every mode and corner. What it has over fall_ns buys
-    coupled length at ns_per_um, up to cap_um, and a net with less keeps base_um. A net whose margin is negative
-    gets none: a check at its sinks already fails, and any added delay makes that check's WNS or TNS worse, which
-    the timing bar counts however small (on the scratchpad, 1 um on the nets above failing hold endpoints cost
-    0.05 ps of hold WNS with no endpoint losing as much as a picosecond, so no revert found a culprit)."""
+    coupled length at ns_per_um, up to cap_um, and a net with less gets none, since the timing bar counts an endpoint
+    that newly fails and a WNS or TNS that falls however small the fall. On the scratchpad, 1 um kept on the nets above
+    failing hold endpoints cost 0.05 ps of hold WNS, and on the tree of a bank whose read path had 0.01 ps of setup
+    slack it made that endpoint fail by 0.013 ps; neither lost the picosecond that traces a path, so no revert found a
+    culprit. base_um is the budget of the nets left out of the result."""
     late = {}
     for timed in reference.values():
         for net, (slack, _) in timed.nets.items():
@@ -414,10 +415,8 @@ def _clock_budgets(snapshot, reference, base_um, ns_per_um=CLOCK_NS_PER_UM, cap_
         margin = min([late[output] for _, outputs in sinks for output in outputs if output in late]
                      + [slack for inst in members for slack, start in captured.get(inst, ()) if start not in members],
                      default=None)
-        if margin is not None and margin < 0:
-            budgets[net["name"]] = 0.0
-        elif margin is not None and margin - fall_ns > ns_per_um * base_um:
-            budgets[net["name"]] = min(cap_um, (margin - fall_ns) / ns_per_um)
+        if margin is not None:
+            budgets[net["name"]] = max(0.0, min(cap_um, (margin - fall_ns) / ns_per_um))
     return budgets
 
 
@@ -964,7 +963,7 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
     spare = [budget for budget in clock_budgets.values() if budget > 0]
     log(f"{len(spare)} of {clocks} clock nets have slack to spare at their sinks: coupling budgets of "
         f"{min(spare, default=0):.1f} to {max(spare, default=0):.1f} um; "
-        f"{len(clock_budgets) - len(spare)} have a failing check at their sinks and get none")
+        f"{len(clock_budgets) - len(spare)} have no more than {timing.POSITIVE_FALL_NS * 1e3:g} ps and get none")
     accepted, accepted_folder, accepted_round, result, stopped = [], None, None, None, None
     # the round figures behind each revert for timing, in the order of the reverts
     causes = []

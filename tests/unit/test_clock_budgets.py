@@ -73,11 +73,11 @@ def budgets(nets, *timings):
 
 
 def bought(margin_ns):
-    """Coupled length at the specification's rate, cap and floor."""
-    return max(BASE_UM, min(20.0, (margin_ns - 0.001) / 0.0006))
+    """Coupled length at the specification's rate and cap, none for a margin of no more than a picosecond."""
+    return max(0.0, min(20.0, (margin_ns - 0.001) / 0.0006))
 
 
-# caught: resolution not subtracted, cap dropped, 1 um floor dropped, best output taken instead of worst
+# caught: resolution not subtracted, cap dropped, a floor kept beyond the margin, best output taken instead of worst
 def test_setup_margin_of_the_launching_sinks():
     nets = [clock("tight", ("r1", ["q1"])),
             clock("middle", ("r2", ["q2"])),
@@ -87,7 +87,7 @@ def test_setup_margin_of_the_launching_sinks():
     slacks = {"q1": (0.0012, WIDE), "q2": (0.0070, WIDE), "q3": (WIDE, WIDE), "q3b": (0.0200, WIDE),
               "q4": (WIDE, WIDE), "q4b": (0.0100, WIDE), "q5": (WIDE, WIDE), "q6": (0.0070, WIDE)}
     found = budgets(nets, timed("func", "slow", slacks))
-    assert found["tight"] == pytest.approx(BASE_UM)
+    assert found["tight"] == pytest.approx(0.2 / 0.6)
     assert found["middle"] == pytest.approx(10.0)
     assert found["wide"] == pytest.approx(20.0)
     assert found["outputs"] == pytest.approx(15.0)
@@ -121,15 +121,15 @@ def test_hold_and_removal_from_cells_off_the_net():
     assert found["reset"] == pytest.approx(bought(0.0031))
 
 
-# caught: a net above a failing check kept the 1 um floor (the scratchpad's hold at the DMA outputs), a failing
-# check between cells of the same net counted
+# caught: a net above a failing check, or with under a picosecond of margin, kept the 1 um floor (the scratchpad's
+# hold at the DMA outputs and a bank's read path at 0.01 ps), a failing check between cells of the same net counted
 def test_a_failing_check_at_the_sinks_leaves_no_budget():
     nets = [clock("held", ("r1", ["q1"])), clock("launching", ("r2", ["q2"])), clock("inside", ("r3", ["q3"]), ("r4", ["q4"])),
             clock("floor", ("r5", ["q5"]))]
     slacks = {"q1": (WIDE, WIDE), "q2": (-0.0987, WIDE), "q3": (WIDE, WIDE), "q4": (WIDE, WIDE), "q5": (0.0004, WIDE)}
     ends = [path("hold", "r1/D", -0.0330, "x7/CLK"), path("hold", "r4/D", -0.0200, "r3/CLK")]
     found = budgets(nets, timed("func", "slow", slacks, ends))
-    assert found == pytest.approx({"held": 0.0, "launching": 0.0, "inside": 20.0, "floor": BASE_UM})
+    assert found == pytest.approx({"held": 0.0, "launching": 0.0, "inside": 20.0, "floor": 0.0})
 
 
 # caught: database names compared with the timer's pin names as they are
