@@ -145,6 +145,7 @@ start-attempt1.log to start-attempt8.log). Run 3 was stopped during synthesis an
 | 17 | 92ca696 | stopped by hand at 07:48 on 2026-12-24 in detailed routing, after its thirteenth iteration (3 h 58 min in detailed routing), since it could not end before the session had to | From the fourteenth run's tree, in build/scratchpad. With every layer derated by a tenth in place of the platform's quarter (`SCRATCHPAD_GRT_ADJUSTMENT`), global routing ended its first pass after 7 extra iterations in 2 minutes with no overflow (33% of the derated capacity in use, 665 mm of wire against 788 mm), and each incremental pass took seconds. Repair after routing took 31 minutes and closed setup (+0.13 ps from -67.0 ps on 367 endpoints) and hold (+15.0 ps). Detailed routing then left 39,155 violations after its first iteration and 3,626 after its thirteenth, each of the later iterations taking 26 to 31 minutes on about two cores. The fifth iteration's report (5_route_drc.rpt-5.rpt, 8,941 markers) puts them in the tier gaps at the middle of the block, most between x = 30 and 80 um at y = 168 to 182 um and between x = 60 and 80 um at y = 110 to 120 um, as shorts and end-of-line markers on M2 to M4 between synthesized nets; the cell and pin density of those gcells is no higher than in the other gaps. A copy of the same run without repair after routing (build/scratchpad_b) reached detailed routing 30 minutes sooner and was stopped there. | M2 to M4 keep the platform's quarter and M5 to M7 a tenth (`M2-M4 0.25 M5-M7 0.10`), so that global routing spreads the gaps' low-layer traffic while the feed's bars on M7 are left their relief |
 | 18 | the settings of 3cf575e, given on the command line to the flow in a work folder of its own (build/sp18), with the hook's loop in a copy there (build/sp_probe/grt_pre18.tcl) | stopped by hand at 08:45 on 2026-12-24 in detailed routing, after its sixteenth iteration, with 64 markers left, so that the session could end with nothing running | From the same tree. Global routing ended its first pass with no overflow in 4 minutes (36% of the derated capacity in use), putting more of the demand on M5 to M7; repair after routing took about 30 minutes and left setup at -0.07 ps on one endpoint and hold at +15.0 ps. Detailed routing left 27,002 markers after its first iteration (run 17: 39,155), 3,651 after its fourth (12,632), 185 after its thirteenth (3,626) and 64 after its sixteenth, 1 h 50 min in, its later iterations taking 3 to 5 minutes each. | none needed so far: the next start runs `make scratchpad-start` with these settings from the fourteenth run's tree, in build/scratchpad |
 | 19 | 3cf575e, `make scratchpad-start SCRATCHPAD_CORES=12` in build/scratchpad from the fourteenth run's tree | stopped by hand at 14:30 on 2026-12-24 in detailed routing, in its 53rd iteration, which had printed nothing for 1 h 40 min, so that the session could end with nothing running | Only route and final were redone (inputs.py: the inputs of route changed). The global routing stage took 19 minutes with its repair (global routing itself 3.5 minutes, no overflow), and detailed routing started at 09:47. Its marker counts were run 18's, iteration for iteration (27,002, 11,779, 11,901, 3,651 ... 185, 116, 83, 64), then 51, 51, 24, 18, 17, 16, 14, 12, 12, 25, 12, 12 and 8, and 5 from the 30th iteration (11:50) to the 52nd. The five (report 5_route_drc.rpt-30.rpt to -50.rpt) are one short, one end-of-line and three end-of-line keep-out markers on M2 between nets _14815_ and _17685_ and between _17461_ and net1591, at x 70.5 to 71.5 um and y 174.8 to 175.4 um in the top tier gap. A query of 5_1_grt.odb there found about 40 cells abutting in rows, most of them AND3x1, with no free site between them. Iterations 30 to 50 took 1 to 3 minutes each; the 53rd, the first over stubborn tiles, reached 80% at 12:50 and printed nothing more while it held about five cores. | detailed routing stops after its 30th iteration (`DETAILED_ROUTE_END_ITERATION = 30`, commit of this row), which leaves the five markers of the 30th to 52nd iterations; the start is then frozen with them as a miss of the stock flow, since spreading that cluster means placing and building the tree again (about 1 h 15 min more) |
+| 20 | 990e8e0, `make scratchpad-start SCRATCHPAD_CORES=12` in build/scratchpad from the fourteenth run's tree | passed: the frozen start (run record "Scratchpad frozen start") | Route and final were redone, global routing with its repair from 15:07 to about 15:35. Detailed routing gave runs 18 and 19's marker counts, iteration for iteration, and stopped after its 30th iteration with the same five M2 markers, at about 17:45; final ended at 17:55. | none: frozen |
 
 ## Floorplan probes after the thirteenth run
 
