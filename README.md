@@ -93,9 +93,9 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 18. The selection call that follows a revert can stop on its cap of 500 reviewed candidates: in the revised router's `reapply` run of commit a80bd83 it stopped there with a group of 25 cells that the allowed candidates would fix in the model. In the runs of commits 98831d6 to c84c6a8 the calls after round 1 stopped on the benefit floor after 123 to 144. The cap was set for the first call, which on both full routers stops on the benefit floor after 119 to 144 reviewed candidates.
 19. The release output depends on the machine's load, since the selection of that code stopped on a cap counted on the wall clock. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). The selection's caps now count work (`[limits] batches` and `reviewed`), its widening pass and its fixes always follow the batches, and `[limits] minutes` is only a safety stop that writes no edits and exits with code 3. A slowed clock gives the same selection as a normal one in the unit tests, and on the full router the run of commit 2b3b44f stopped on the benefit floor after 17 of its 40 batches and 144 of its 500 reviewed candidates, with the widening pass (187 straps). A reroute session that runs past its time limit no longer fails its net: it runs once more alone, and a second time-out stops the run (exit 3), so no wall-clock limit shapes a change list. The full router has not been run with this rule.
 20. The scratchpad is frozen (run record "Scratchpad frozen start", the twentieth start at commit 990e8e0), and the tool's run on it misses bars (run record "The tool on the scratchpad"). Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (eight runs, each reset alone) and document are written (doc/scratchpad.rst), and design review R23, R29, R30 and R31 are fixed. Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Nineteen earlier starts stopped or were stopped, each for a cause that the next fixed (run record "Scratchpad start at full size"). The frozen start misses, as the stock flow left it: five M2 markers of detailed routing (stopped after its 30th iteration, since its first iteration over stubborn tiles did not end in 1 h 40 min), so `routing` and `lvs` fail on one short; setup at the slow corner by 98.7 ps on 944 of 4,314 endpoints; hold by 33.0 ps on 59 to 67 endpoints from the DMA's output registers; port skew of `clk_core`, clock-pin slew, data slew and capacitance limits. The flow's repair had closed setup and hold in its two-corner session, without the hold checks between `clk_core` and `clk_dma` that the flow's copy of the constraints leaves out (design review R31); the flag is the flow's `SCRATCHPAD_FLOW` path, which a shell that exports it would also hand to sign-off. The worst cell drop in func-upper is 56.4 mV against the 33.7 mV block budget, with 1,668 cells over it, most along the bottom of the core, which is 50 um or more from the nearest VSS site of the router's feed array. The tool's model reads the func workload's currents 7.0% apart from the judge's (2.2% on the full router), for a model margin of 2.4 mV; the cause was not found. The owner's baseline leaves 124 cells over the budget in func-upper but breaks `routing`, `drc` and the timing bar. The 65% utilization that the block's plan asks of the area left to standard cells is not met: the routed core needs the wider tier gaps. The flow takes about 4 hours from synthesis, about 2 of them in detailed routing. The tool has run on it twice and written no edits either time (run record "The tool on the scratchpad"): each time its last re-timing round had no worse endpoint but failed the strict timing rule by a few hundredths of a picosecond, which traced no culprit. The first time hold WNS and TNS fell by 0.05 to 0.07 ps at the DMA's failing hold endpoints, under clock nets that had kept the 1 um floor of coupling budget (fixed at commit 3c6f025: a net above a failing check gets none); the second time one setup endpoint launched by a bank went from +0.010 to -0.013 ps under a bank clock net that had kept the same floor (fixed at commit e84996c: a net with 1 ps of margin or less gets none), which has not run. In the model the group at the bottom of the core stays over the budget with every candidate that could reach it (51.8 mV), and four more groups likewise, where the scratchpad allows two unfixable cells, so its cells-over-budget bar is likely to be missed. Both runs took 55 minutes to their last proof, at the run's safety stop, before the trial of refused metal.
-21. Run time against the hour. The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 and 90 at commit eccea15, and 48, 46 and 57 minutes at commits 98831d6, a0a87d4 and c84c6a8 on a machine shared with a stock flow and other runs. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
+21. Run time against the hour. Both runs on the scratchpad reached their last proof after 55 minutes, at the run file's safety stop, with four re-timing rounds of 3 to 3.5 minutes and reroutes of up to 10 minutes a round (run record "The tool on the scratchpad"). The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 and 90 at commit eccea15, and 48, 46 and 57 minutes at commits 98831d6, a0a87d4 and c84c6a8 on a machine shared with a stock flow and other runs. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
-23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. It now runs the scratchpad beside the routers and the revised router's stock flow from the full router's placement, since one block after another would take longer than a working day (the full router's part alone took 4 hours 18 minutes in the release 1.0 run). Its longest part is the scratchpad's, about 4 hours of stock flow on 8 and then 12 threads and about 1.5 hours after it, so the whole run is likely to take more than 5.5 hours, the most that fits a session with its landing; this has not been timed. Its rules were checked by dry runs, and the router's part ran as `make router-start router-vcd` and `make -k -j4 full-results` on a new machine (run record "The full router with the trial of refused metal", section "Commit 83bfbd5 on a new machine"). The scratchpad has no memory-current file and no signoff configuration for the upper memory case yet, so make stops its tool run and its judged runs at once and names the missing file. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
+23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. It now runs the scratchpad beside the routers and the revised router's stock flow from the full router's placement, since one block after another would take longer than a working day (the full router's part alone took 4 hours 18 minutes in the release 1.0 run). Its longest part is the scratchpad's, about 4 hours of stock flow on 8 and then 12 threads and about 1.5 hours after it, so the whole run is likely to take more than 5.5 hours, the most that fits a session with its landing; this has not been timed. Its rules were checked by dry runs, and the router's part ran as `make router-start router-vcd` and `make -k -j4 full-results` on a new machine (run record "The full router with the trial of refused metal", section "Commit 83bfbd5 on a new machine"). The scratchpad's memory-current file, upper-case signoff configuration, level-above share and model margin are now committed (run record "Scratchpad frozen start"); its start, baseline and judged start ran through these make rules in this form, its tool run and the judging of an output have not. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
 24. On the revised router `reapply` misses the cells-over-budget bar: judged at commit 83bfbd5, 107 cells in func-upper (worst 34.5 mV at `clkbuf_5_0__f_clk_router`; at commit a0a87d4 627 cells and one in aux-upper), where `run` from scratch on the same start meets every bar (judged at commit eccea15; at commit 83bfbd5 it left no cell over the budget in the model in 22 minutes). So on this drop `reapply` saves nothing. Four different fixes have been run: the port trim limited to the moved reference register's clock tree (commit 98831d6, 201 cells in the model), the slew rule of design review R32 (a0a87d4), the bar on failed nets of R33 (c84c6a8, 586 cells in the model), and R34, which leaves the earlier run's decisions on the start that they were made on, since after a netlist drop their net names stand for other nets (83bfbd5, 100 cells in the model, 91 of them in the corner group at cell 50155, worst 34.48 mV, proof verdict `timing`; judged: 107 cells, the other 67 bars met, replay the same). What is left differs from `run` by the 2,194 kept candidates, which stand as chosen from the start and use coupling budgets in the corner ahead of the metal that `run` takes there (run record "Reapply on the revised router", attempt 7).
 25. The bar on failed nets (design review R33) and the slew rule (R32) are covered by unit tests on synthetic grids with the router faked (`tests/unit/test_reroute_bar.py`, `tests/unit/test_retime_slew.py`); a failed reroute has not yet been met on the full router, whose runs at commits a0a87d4, c84c6a8 and 83bfbd5 wrote the same change list as before. On the revised router the bar on failed nets has run at full size: in `reapply` at commits c84c6a8 and 83bfbd5 the reroute of `_16524_` failed and the bar took out the net's 96 other candidates, and the judged output of 83bfbd5 passes `routing`, `grid`, `frozen`, `drc` and `lvs` (run record "Reapply on the revised router", attempt 7). The router's V5 cut spacing marker against the supply's cuts, which fails the reroute of `_16524_` on the revised router, is not fixed. `tests/unit/routed_gcd.sh` builds its block on `GCD_CORES` cores, every core when it is not set, so `make test` uses every core on its first run unless it is given.
 26. The first `reapply` run on the revised router peaked at 47.8 GB resident, beside other work, and an earlier one was killed by the out-of-memory killer. The cause was not found; later runs of the same code path peaked at 7.1 GB, and a memory log (every 15 s, the five largest processes) kept beside the later runs showed no such peak.
