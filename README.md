@@ -36,7 +36,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Status
 
-The tool reports version 2.0 (`bin/pdnaugment --version`), whose method is that of commit 83bfbd5, but release 2.0's run of `make full` has not been made (known issue 23). Since 1.0 the
+The tool reports version 2.0 (`bin/pdnaugment --version`), but release 2.0's run of `make full` has not been made (known issue 23). The routers' figures below come from the method of commit 83bfbd5; commits 3c6f025 and e84996c then took the coupling budget from every clock net with 1 ps of margin or less, which the routers have not run with. Since 1.0 the
 selection's caps count work and the wall clock is only a safety stop (exit 3), each reroute session reads a DEF cut
 to its window and holds the nets whose wiring meets its area, every reroute is checked against the whole die before
 the splice, a timed-out session runs once more and then stops the run, the timing bar counts every newly failing
