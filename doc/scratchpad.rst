@@ -300,7 +300,7 @@ Sign-off needs no multicycle or false path within or between ``clk_core`` and ``
 Constraints
 -----------
 
-The constraints are in ps and arranged by clock and interface (``tests/cases/scratchpad/flow/func.sdc``, which ``aux.sdc`` reads in mode ``aux``). The flow and sign-off read the same files.
+The constraints are in ps and arranged by clock and interface (``tests/cases/scratchpad/flow/func.sdc``, which ``aux.sdc`` reads in mode ``aux``). The flow and sign-off read the same files. The target period of ``clk_main`` and ``clk_aux`` is 900 ps, but the stock flow did not meet it, so the block is constrained, laid out and simulated at 1000 ps, the periods below. The design file gives both figures (``period_ns`` and ``target_ns``).
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +404,7 @@ Testbench
 
 The bank-map check offers four reads from idle lanes in one cycle, first to four words of one bank and then to four banks. The first set must come back over four cycles and the second in one, and each set is the other kind under the other map. ``reset_dma`` is the trace of DMA model variant 3.
 
-Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. ``make scratchpad-sim`` builds the bench with Verilator and runs every entry of the design file's ``plusargs``, both clocks at 1000 ps. All eight runs pass together in about 10 s. The bench counts core cycles, so its figures are the same as at the earlier 950 ps.
+Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. ``make scratchpad-sim`` builds the bench with Verilator and runs every entry of the design file's ``plusargs``, both clocks at 1000 ps. All eight runs pass together in about 10 s.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +507,7 @@ The feed gives each supply net eight sites in two columns and four rows. Every p
 Supply and budget
 -----------------
 
-The feed is the router's array: a 50 um per-net pitch, 16 um footprints and the array centred on the core, eight sites a net. The VDD sites lie between y = 23 and 186 um and the VSS sites between 50 and 207 um, so the bottom of the core is 50 um from its nearest VSS site and the top 23 um from its nearest VDD site. The upper bound of a bank's current, from its pin loads, its bit and word lines and its internal capacitance at the 1000 ps clock, is 1.458 mA (tests/cases/scratchpad/memory_currents.csv). The worst variant of the frozen start, func-upper, draws 49.8 mW, 71.2 mA, of which one of eight sites carries 8.9 mA, so the level-above share of both nets is 1.3 mV and the block budget 33.7 mV (run record "Scratchpad frozen start").
+The feed is the router's array: a 50 um per-net pitch, 16 um footprints and the array centred on the core, eight sites a net. The VDD sites lie between y = 23 and 186 um and the VSS sites between 50 and 207 um, so the bottom of the core is 50 um from its nearest VSS site and the top 23 um from its nearest VDD site. The upper bound of a bank's current, from its pin loads, its bit and word lines and its internal capacitance at the 1000 ps clock, is 1.458 mA (tests/cases/scratchpad/memory_currents.csv). At the 900 ps target it would be a ninth higher, about 1.62 mA. The worst variant of the frozen start, func-upper, draws 49.8 mW, 71.2 mA, of which one of eight sites carries 8.9 mA, so the level-above share of both nets is 1.3 mV and the block budget 33.7 mV (run record "Scratchpad frozen start").
 
 Size
 ----

@@ -99,3 +99,4 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 24. On the revised router `reapply` misses the cells-over-budget bar: judged at commit 83bfbd5, 107 cells in func-upper (worst 34.5 mV at `clkbuf_5_0__f_clk_router`; at commit a0a87d4 627 cells and one in aux-upper), where `run` from scratch on the same start meets every bar (judged at commit eccea15; at commit 83bfbd5 it left no cell over the budget in the model in 22 minutes). So on this drop `reapply` saves nothing. Four different fixes have been run: the port trim limited to the moved reference register's clock tree (commit 98831d6, 201 cells in the model), the slew rule of design review R32 (a0a87d4), the bar on failed nets of R33 (c84c6a8, 586 cells in the model), and R34, which leaves the earlier run's decisions on the start that they were made on, since after a netlist drop their net names stand for other nets (83bfbd5, 100 cells in the model, 91 of them in the corner group at cell 50155, worst 34.48 mV, proof verdict `timing`; judged: 107 cells, the other 67 bars met, replay the same). What is left differs from `run` by the 2,194 kept candidates, which stand as chosen from the start and use coupling budgets in the corner ahead of the metal that `run` takes there (run record "Reapply on the revised router", attempt 7).
 25. The bar on failed nets (design review R33) and the slew rule (R32) are covered by unit tests on synthetic grids with the router faked (`tests/unit/test_reroute_bar.py`, `tests/unit/test_retime_slew.py`); a failed reroute has not yet been met on the full router, whose runs at commits a0a87d4, c84c6a8 and 83bfbd5 wrote the same change list as before. On the revised router the bar on failed nets has run at full size: in `reapply` at commits c84c6a8 and 83bfbd5 the reroute of `_16524_` failed and the bar took out the net's 96 other candidates, and the judged output of 83bfbd5 passes `routing`, `grid`, `frozen`, `drc` and `lvs` (run record "Reapply on the revised router", attempt 7). The router's V5 cut spacing marker against the supply's cuts, which fails the reroute of `_16524_` on the revised router, is not fixed. `tests/unit/routed_gcd.sh` builds its block on `GCD_CORES` cores, every core when it is not set, so `make test` uses every core on its first run unless it is given.
 26. The first `reapply` run on the revised router peaked at 47.8 GB resident, beside other work, and an earlier one was killed by the out-of-memory killer. The cause was not found; later runs of the same code path peaked at 7.1 GB, and a memory log (every 15 s, the five largest processes) kept beside the later runs showed no such peak.
+27. The scratchpad misses its clock target. The target of `clk_main` and `clk_aux` is 900 ps (1800 ps on `clk_dma`), set by the clock trial (run record "Scratchpad clock trial"). The block's constraints, bench, workload and layout use 1000 ps (2000 ps on `clk_dma`), and the design file gives both (`period_ns` 1.0, `target_ns` 0.9). The best figure at 900 ps is the fifth start's: post-tree repair stopped at -47.6 ps with 772 endpoints failing, and that start was not routed; it was the only start at 900 ps whose repair ran to its end, since the four before it stopped on flow faults (run record "Scratchpad start at full size"). The cause is wire length: the arbiter's grants and the requesters' data reach banks across the 177 um core, so that placement alone needed 924 ps in the trial. At 1000 ps the frozen start still misses setup by 98.7 ps at the slow corner. The memory-current upper bound, 1.458 mA a bank, was derived at 1000 ps; at 900 ps it would be about 1.62 mA, so the upper-case IR variants are judged at about a tenth less memory current than the target clock would draw.

@@ -26,18 +26,20 @@ driving 27 fF costs 121 ps on the worst path).
 
 ## Decision
 
-The core clocks first got 900 ps, about 3% under the placement figure, with post-tree repair left to close the gap
-as on the router. On the full flow that repair ran 2 hours 20 minutes over 2,249 failing endpoints and stopped at
--47.6 ps with 772 endpoints still failing (fifth run of the start record). The flow's limit on this block is
-therefore about 948 ps, and the core clocks now get 950 ps, with `clk_dma` at twice that. Both modes use the same
-period, since the mux gives the core either clock. The crossing bound (the mux synchronisers and the resets) is the
-core period.
+The target for the core clocks is 900 ps, about 3% under the placement figure, with post-tree repair left to close
+the gap as on the router, and 1800 ps for `clk_dma`. The stock flow missed it: the fifth start's post-tree repair ran
+2 hours 20 minutes over 2,249 failing endpoints and stopped at -47.6 ps with 772 endpoints still failing (run record
+"Scratchpad start at full size"), the best figure at 900 ps. The block was then laid out at 950 ps from the sixth
+start and at 1000 ps from the ninth, after the eighth start's repair stuck at -136.7 ps on `dma_req_ready`. It runs at
+1000 ps now, and its frozen start still misses setup at that period (run record "Scratchpad frozen start"). Both modes
+use the same period, since the mux gives the core either clock. The crossing bound (the mux synchronisers and the
+resets) is the core period.
 
-| clock | period_ns | target_ns |
+| clock | period_ns (constraints, bench, design file) | target_ns |
 | --- | --- | --- |
-| clk_main | 0.95 | 0.95 |
-| clk_aux | 0.95 | 0.95 |
-| clk_dma (generated, divide by 2) | 1.90 | |
+| clk_main | 1.00 | 0.90 |
+| clk_aux | 1.00 | 0.90 |
+| clk_dma (generated, divide by 2) | 2.00 | 1.80 |
 
 ## Failures on the way
 
@@ -51,4 +53,4 @@ constraints, built the tree in both of two runs, and in four more on the timing-
 `clk_dma` with that clock added, so that stop was not reproduced.
 
 Not checked by the trial: the clock tree's skew, hold, and the routed parasitics. The start record gives the figures
-that the full flow reached at 950 ps.
+that the full flow reached at each period.
