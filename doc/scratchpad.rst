@@ -163,7 +163,7 @@ Lane ``n`` uses bit ``n`` of each one-bit lane port and the ``n``-th field of ea
      - ``clk_dma``
      - read beat, in request order
 
-Lane inputs go into the lane queues' registers through a little logic. ``lane_req_ready`` is decoded from each queue's count register and gated by the core reset, and ``lane_rsp_*`` come straight from registers. DMA inputs go straight into registers on ``clk_dma``. ``dma_rsp_*`` come from registers on ``clk_dma``, and ``dma_req_ready`` is the queue's ``ready`` register gated by two more, ``core_up`` for the core reset and the DMA reset's synchroniser, so it too comes from ``clk_dma`` registers alone. No path runs from an input port to an output port. ``clk_dma`` is the divider flop's output through an inverter.
+Lane inputs go into the lane queues' registers through a little logic. ``lane_req_ready`` is decoded from each queue's count register and gated by the core reset, and ``lane_rsp_*`` come straight from registers. DMA inputs go straight into registers on ``clk_dma``. ``dma_rsp_*`` come from registers on ``clk_dma``, and ``dma_req_ready`` is the queue's ``ready`` register gated by ``core_up`` for the core reset, so it too comes from ``clk_dma`` registers alone. No path runs from an input port to an output port. ``clk_dma`` is the divider flop's output through an inverter.
 
 Address map and bank traffic
 ----------------------------
@@ -208,9 +208,9 @@ The core clock ``clk_core`` is the output of a glitch-free mux (``clock_mux``) o
 
 The core side knows those cycles from ``dma_phase``, a second flop with the divider's next state, and never reads ``clk_dma`` itself. The tree builder takes every gate on a clock net for a sink, and on the gates that once sampled ``clk_dma`` it put 71 delay buffers (1.3 ns) to match them to the DMA registers (run record "Scratchpad start at full size").
 
-Each domain has its own reset, released through a two-flop synchroniser. The DMA reset reaches the core side only through ``dma_run``, which asserts and releases on ``clk_core``. The core reset reaches the DMA side at once, through the asynchronous clears of ``dma_rsp_valid`` and ``core_up``, and its release is timed there as recovery against the next rising edge of ``clk_dma``.
+Each reset pin goes through a two-flop synchroniser on ``clk_core`` that asserts and releases at the second rising edge, so no register or SRAM pin whose clock a reset leaves running sees that reset change between clock edges. The DMA reset reaches both sides only through ``dma_run``. The DMA side takes it from ``dma_rst_n``, a register that follows ``dma_run`` one core edge later, where ``clk_dma`` has just fallen or stopped. It clears ``dma.ready`` and ``dma_rsp_valid`` and is released at the first rising edge of ``clk_dma`` after the stop, while the inputs of both are low. The core reset reaches the DMA side through the asynchronous clears of ``dma_rsp_valid`` and ``core_up``, and its release is timed there as recovery against the next rising edge of ``clk_dma``.
 
-``dma_req_ready`` takes the core reset through ``core_up``, a ``clk_dma`` register that the core reset clears at once and that is set at the next rising edge of ``clk_dma``. With the synchroniser's output in the gate itself, a release at the core clock edge in the middle of a DMA cycle had half a DMA period to reach the port, against an output delay of 0.4 DMA periods, and the eighth start's setup repair stopped at -136.7 ps on that path (run record "Scratchpad start at full size").
+``dma_req_ready`` takes the core reset through ``core_up``, a ``clk_dma`` register that ``core_reset`` clears as it asserts and that is set at the next rising edge of ``clk_dma``. With the synchroniser's output in the gate itself, a release at the core clock edge in the middle of a DMA cycle had half a DMA period to reach the port, against an output delay of 0.4 DMA periods, and the eighth start's setup repair stopped at -136.7 ps on that path (run record "Scratchpad start at full size").
 
 .. list-table::
    :header-rows: 1
@@ -223,24 +223,24 @@ Each domain has its own reset, released through a two-flop synchroniser. The DMA
    * - ``core_reset``
      - ``clk_core``
      - ``rst_core_n``
-     - at once
+     - at the second edge
      - lane queues, arbiter, bank input registers, read pipeline, DMA queue, handoff registers, and on the DMA side ``dma_rsp_valid`` and ``core_up`` at once
    * - ``dma_run``
      - ``clk_core``
      - ``rst_dma_n``
      - at the second edge
      - stops the ``clk_dma`` divider and its copy, holds back delivery, and marks queued DMA beats to be dropped
-   * - ``dma_reset``
-     - ``clk_dma``
-     - ``rst_dma_n``
-     - at once
-     - DMA side: ``dma_rsp_valid`` and the gate of ``dma_req_ready`` at once, the input register at the next rising edge of ``clk_dma``
+   * - ``dma_rst_n``
+     - ``clk_core``
+     - ``dma_run`` output
+     - at the third edge
+     - DMA side: ``dma.ready`` and ``dma_rsp_valid`` at once, the input register at the next rising edge of ``clk_dma``
 
-``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write accepted shortly before the reset may or may not reach its bank. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall as soon as the reset is asserted, and ``lane_rsp_valid`` is low during the reset. A beat that the DMA side took just before the reset is dropped with the rest. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the next falling one, because the queue's room is handed over at falling edges. ``core_up`` is set at the first rising edge of ``clk_dma`` after the release, which is never later, so the room sets the time.
+``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write accepted shortly before the reset may or may not reach its bank. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall at the second rising edge of ``clk_core`` after the pin falls, when ``core_reset`` asserts, and ``lane_rsp_valid`` is low from then until the release. Transfers taken before that edge are lost with the rest, and so is a beat that the DMA side took just before it. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the next falling one, because the queue's room is handed over at falling edges. ``core_up`` is set at the first rising edge of ``clk_dma`` after the release, which is never later, so the room sets the time. ``rst_core_n`` must stay low for at least one whole cycle of ``clk_core``, or the synchroniser may miss it.
 
-``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_req_ready`` and ``dma_rsp_valid`` fall at once. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and ``clk_dma`` stops at the third, so it changes only at rising edges of ``clk_core`` and keeps whole phases. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the reset, since the core side still queues it at the falling edge. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at the second rising edge of ``clk_dma``, when ``dma_req_ready`` rises if the queue has room (the bench sees it six core cycles after the pin). Because ``dma_run`` samples the pin, ``rst_dma_n`` must stay low for at least one whole cycle of ``clk_core``. A shorter pulse could clear the DMA side while the core side goes on, and the answers to beats queued before it would then reach the DMA master after its reset. The bench holds each reset for five cycles.
+``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and at the third ``clk_dma`` stops and ``dma_req_ready`` and ``dma_rsp_valid`` fall, so ``clk_dma`` changes only at rising edges of ``clk_core`` and keeps whole phases. One rising edge of ``clk_dma`` comes between the pin's fall and the stop, and the port may still take a beat or give an answer there. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the stop, since the core side still queues it at the falling edge. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at the first rising edge of ``clk_dma``. ``dma_req_ready`` rises at the second if the queue has room (the bench sees it six core cycles after the pin). ``rst_dma_n`` must stay low for at least one whole cycle of ``clk_core``. Because both sides take it from ``dma_run``, a shorter pulse is either seen by both or missed by both. The bench holds each reset for five cycles.
 
-While a reset or its synchroniser holds, the ports behind it take no transfer, since their ready is low.
+While a reset's synchroniser holds, the ports behind it take no transfer, since their ready is low.
 
 Clock crossings
 ---------------
@@ -269,15 +269,15 @@ Instance names are those of the RTL hierarchy under ``scratchpad``.
    * - ``rst_core_n``
      - port
      - ``core_reset.stages`` (``clk_core``)
-     - reset
+     - synchroniser, asserted and released on ``clk_core``
    * - ``rst_dma_n``
      - port
      - ``dma_run.stages`` (``clk_core``)
      - synchroniser, asserted and released on ``clk_core``
-   * - ``rst_dma_n``
-     - port
-     - ``dma_reset.stages`` (``clk_dma``)
-     - reset
+   * - ``dma_rst_n``
+     - ``clk_core``
+     - ``dma.ready`` and ``dma_rsp_valid`` (``clk_dma``)
+     - reset: asserted one core edge after ``dma_run``, where ``clk_dma`` has just fallen or stopped, and released at the first rising edge of ``clk_dma`` after the stop, while the inputs of both are low
    * - ``dma.in_valid``, ``dma.in_write``, ``dma.in_addr``, ``dma.in_data``
      - ``clk_dma``
      - ``clk_core`` (DMA queue)
@@ -285,7 +285,7 @@ Instance names are those of the RTL hierarchy under ``scratchpad``.
    * - ``dma.ready``
      - ``clk_dma``
      - ``clk_core`` (``dma.space``)
-     - synchronous, read at falling edges of ``clk_dma``. It takes no reset
+     - synchronous, read at falling edges of ``clk_dma``. ``dma_rst_n`` clears it at a core clock edge
    * - ``dma.out_valid``, ``dma.out_data``, ``dma.space``
      - ``clk_core``, loaded at falling edges of ``clk_dma``
      - ``clk_dma`` (``dma_rsp_*``, ``dma.ready``)
@@ -293,7 +293,7 @@ Instance names are those of the RTL hierarchy under ``scratchpad``.
    * - ``core_reset`` output
      - ``clk_core``
      - ``dma_rsp_valid`` and ``dma.core_up`` (``clk_dma``)
-     - reset: asserted at once, released on ``clk_core`` and timed as recovery at the next rising edge of ``clk_dma``. While it holds, ``dma_rsp_valid`` is cleared and ``core_up`` holds the port's ready low, so the DMA side neither answers nor takes a beat from what the core reset clears
+     - reset: asserted and released on ``clk_core`` and timed as recovery at the next rising edge of ``clk_dma``. While it holds, ``dma_rsp_valid`` is cleared and ``core_up`` holds the port's ready low, so the DMA side neither answers nor takes a beat from what the core reset clears
 
 Sign-off needs no multicycle or false path within or between ``clk_core`` and ``clk_dma``. The flow's copy of the constraints leaves out the hold checks between the two, for the reason given under Constraints.
 

@@ -25,8 +25,14 @@ load_ff = 4
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_dma_n"]
-to = ["*core_reset.stages", "*dma_run.stages", "*dma_reset.stages"]
-reason = "each reset is released by its domain's synchronisers; rst_core_n and, into dma_reset, rst_dma_n assert at once, and dma_run takes rst_dma_n as a plain synchroniser on clk_core"
+to = ["*core_reset.stages", "*dma_run.stages"]
+reason = "each reset pin goes through a two-flop synchroniser on clk_core that asserts and releases on that clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["*dma_rst_n"]
+to = ["*dma.ready", "*dma_rsp_valid"]
+reason = "the DMA side's reset follows dma_run one core edge later, where clk_dma has just fallen or stopped, and is released at the first rising edge of clk_dma with the inputs of both registers low"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -91,6 +91,6 @@ if {[info exists ::env(SCRATCHPAD_FLOW)]} {
   set_false_path -hold -from [get_clocks clk_dma] -to [get_clocks clk_core]
 }
 
-# Resets assert asynchronously and are released through each domain's synchroniser.
+# Each reset pin is taken by a two-flop synchroniser on clk_core, which asserts and releases it on that clock.
 set_max_delay -ignore_clock_latency $bound -from [get_ports {rst_core_n rst_dma_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_dma_n}]

@@ -55,11 +55,17 @@ module scratchpad #(
     .clk_out(clk_core)
   );
 
-  // The DMA reset reaches the core side only through dma_run, which asserts
-  // and releases on clk_core.
-  scratchpad_reset_sync core_reset (.clk(clk_core), .async_rst_n(rst_core_n), .rst_n(core_rst_n));
+  // Both resets assert and release on clk_core, so no register or SRAM pin
+  // that a reset leaves running sees it change between clock edges.
+  scratchpad_reset_sync #(.ASYNC_ASSERT(1'b0)) core_reset (.clk(clk_core), .async_rst_n(rst_core_n), .rst_n(core_rst_n));
   scratchpad_reset_sync #(.ASYNC_ASSERT(1'b0)) dma_run (.clk(clk_core), .async_rst_n(rst_dma_n), .rst_n(dma_run_n));
-  scratchpad_reset_sync dma_reset (.clk(clk_dma), .async_rst_n(rst_dma_n), .rst_n(dma_rst_n));
+
+  // The DMA side's reset follows dma_run one edge later, when clk_dma has
+  // just fallen or stopped. It is released at the first rising edge of
+  // clk_dma after the stop, while the inputs of the registers it clears are
+  // still low.
+  always_ff @(posedge clk_core)
+    dma_rst_n <= dma_run_n;
 
   // clk_dma stops low while dma_run holds. The core side reads the phase
   // from a copy of the divider, so that clk_dma drives clock pins only.
@@ -140,12 +146,8 @@ module scratchpad #(
       end
     end
 
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-      if (!core_rst_n)
-        enable <= 1'b0;
-      else
-        enable <= |select;
-    end
+    always_ff @(posedge clk_core)
+      enable <= core_rst_n && |select;
 
     always_ff @(posedge clk_core) begin
       if (|select) begin

@@ -70,10 +70,10 @@ module scratchpad_dma #(
       core_up <= 1'b1;
   end
 
-  assign dma_req_ready = ready && core_up && dma_rst_n;
+  assign dma_req_ready = ready && core_up;
 
-  // Either reset clears the answer at once, since the core reset clears
-  // out_valid at any time.
+  // Either reset clears the answer, since the core reset clears out_valid
+  // at any core clock edge.
   logic answer_rst_n;
 
   assign answer_rst_n = dma_rst_n && rst_n;
@@ -85,12 +85,17 @@ module scratchpad_dma #(
       dma_rsp_valid <= out_valid;
   end
 
-  // The core side reads in_valid and ready, so neither takes the DMA reset
-  // at once. in_valid clears at the first rising edge of clk_dma in the reset,
-  // and ready only follows space.
+  // dma_rst_n changes only while clk_dma is low, and space is low when it
+  // is released.
+  always_ff @(posedge clk_dma or negedge dma_rst_n) begin
+    if (!dma_rst_n)
+      ready <= 1'b0;
+    else
+      ready <= space;
+  end
+
   always_ff @(posedge clk_dma) begin
     in_valid <= dma_req_valid && dma_req_ready;
-    ready <= space;
     if (dma_req_valid && dma_req_ready) begin
       in_write <= dma_req_write;
       in_addr <= dma_req_addr;
@@ -176,7 +181,9 @@ module scratchpad_dma #(
 
       // room for the beat that may come at the next rising edge and the one
       // that ready then lets in
-      if (phase)
+      if (!run_n)
+        space <= 1'b0;
+      else if (phase)
         space <= 32'(count_after) + 32'(ready) < QUEUE;
 
       if (!run_n)

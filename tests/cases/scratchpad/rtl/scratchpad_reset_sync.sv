@@ -1,6 +1,6 @@
 // Reset synchroniser, released at the second edge of clk. With ASYNC_ASSERT
 // it asserts at once, and without it at the second edge too, for a reset that
-// logic of another domain reads.
+// reaches registers or macro pins whose clock keeps running.
 module scratchpad_reset_sync #(
   parameter bit ASYNC_ASSERT = 1'b1
 ) (

@@ -202,19 +202,28 @@ module scratchpad_tb;
       fail($sformatf("lane %0d read of word %h took %0d cycles", lane, expected.address, cycle - expected.cycle));
   endfunction
 
+  // Rising core edges since each reset pin fell. The core reset takes effect
+  // at the second, the DMA reset at the third.
+  int core_reset_edges = 0, dma_reset_edges = 0;
+
+  always @(posedge clk_core) begin
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
+    dma_reset_edges = rst_dma_n ? 0 : dma_reset_edges + 1;
+  end
+
   // core side, on the falling edge of the core clock: a request taken now is
   // transferred at the next rising edge
   always @(negedge clk_core) begin
     bit offer;
     cycle++;
 
-    if (!rst_core_n && reset_acted) begin
+    if (core_reset_edges >= 2 && reset_acted) begin
       if (lane_req_ready != '0 || lane_rsp_valid != '0)
         fail("a lane is active while the core is in reset");
       if (dma_req_ready || dma_rsp_valid)
         fail("the DMA port is active while the core is in reset");
     end
-    if (!rst_dma_n && reset_acted && (dma_req_ready || dma_rsp_valid))
+    if (dma_reset_edges >= 3 && reset_acted && (dma_req_ready || dma_rsp_valid))
       fail("the DMA port is active while the DMA domain is in reset");
 
     for (int lane = 0; lane < LANES; lane++) begin
@@ -511,12 +520,12 @@ module scratchpad_tb;
   task automatic reset_core(string moment = "");
     reset_moment(moment);
     rst_core_n = 1'b0;
+    core_cycles(5);
     dma_pending = 1'b0;
     forget_recent_writes();
     for (int lane = 0; lane < LANES; lane++)
       lane_expect[lane].delete();
     dma_expect.delete();
-    core_cycles(5);
     for (int lane = 0; lane < LANES; lane++)
       first_access(lane);
     first_beat();
@@ -527,17 +536,17 @@ module scratchpad_tb;
   endtask
 
   // DMA reset alone: the lanes carry on, the DMA master drops its reads. A
-  // beat taken at the last rising edge of clk_dma is still queued at the
-  // falling one, so its write is done.
+  // beat taken before the reset reaches the DMA side is still queued at the
+  // next falling edge of clk_dma, so its write is done.
   task automatic reset_dma(string moment = "", bit need_reads = 1'b1);
     reset_moment(moment);
     rst_dma_n = 1'b0;
-    dma_pending = 1'b0;
     $display("DMA reset with %0d read beats outstanding", dma_expect.size());
     if (need_reads && dma_expect.size() == 0)
       fail("the DMA reset found no read beat outstanding");
-    dma_expect.delete();
     core_cycles(5);
+    dma_pending = 1'b0;
+    dma_expect.delete();
     first_beat();
     between_core_edges();
     rst_dma_n = 1'b1;
