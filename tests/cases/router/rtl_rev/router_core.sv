@@ -7,8 +7,9 @@
 // channels of its input port, then among the input ports of its output port,
 // and leaves only with a credit for its output channel. Both switch stages
 // serve responses first: a port lets at most RESPONSE_WEIGHT response flits
-// pass a waiting request flit, then the request goes. The tail flit frees
-// the output channel again.
+// pass a waiting request flit, then the request goes. Each stage keeps a
+// round-robin pointer per class, which moves only when its class is granted.
+// The tail flit frees the output channel again.
 module router_core #(
   parameter int NUM_VC = 4,
   parameter int WIDTH = 34,
@@ -151,10 +152,8 @@ module router_core #(
   logic [CREDIT_W-1:0] credit [PORTS][NUM_VC];
   logic [PORTS-1:0][NUM_VC-1:0] has_credit;
   logic [PORTS-1:0][NUM_VC-1:0] switch_request, switch_pick;
-  logic [PORTS-1:0][NUM_VC-1:0] class_request;
   logic [PORTS-1:0][PASSED_W-1:0] input_passed, output_passed;
   logic [PORTS-1:0]             pick_response;
-  logic [PORTS-1:0][PORTS-1:0]  output_class_request;
   logic [PORTS-1:0][VC_W-1:0]   pick_vc;
   logic [PORTS-1:0]             port_request;
   logic [PORTS-1:0][2:0]        port_route;
@@ -179,28 +178,40 @@ module router_core #(
 
     // responses first, a request after RESPONSE_WEIGHT of them
     logic [NUM_VC-1:0] responses, requests;
+    logic [NUM_VC-1:0] response_pick, request_pick;
 
     always_comb begin
       responses = switch_request[port] & RESPONSE_CHANNELS;
       requests = switch_request[port] & ~RESPONSE_CHANNELS;
-      class_request[port] = (responses != '0 && 32'(input_passed[port]) < RESPONSE_WEIGHT) || requests == '0
-                            ? responses : requests;
+      pick_response[port] = (responses != '0 && 32'(input_passed[port]) < RESPONSE_WEIGHT) || requests == '0;
+      switch_pick[port] = pick_response[port] ? response_pick : request_pick;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         input_passed[port] <= '0;
-      else if (requests == '0 || (input_won[port] && (switch_pick[port] & RESPONSE_CHANNELS) == '0))
+      else if (requests == '0 || (input_won[port] && !pick_response[port]))
         input_passed[port] <= '0;
       else if (input_won[port])
         input_passed[port] <= input_passed[port] + 1'b1;
     end
 
-    router_arbiter #(.N(NUM_VC)) arbiter (
+    // one pointer per class
+    assign response_pick[HALF-1:0] = '0;
+    assign request_pick[NUM_VC-1:HALF] = '0;
+
+    router_arbiter #(.N(NUM_VC - HALF)) response_arbiter (
       .clk, .rst_n,
-      .request(class_request[port]),
-      .advance(input_won[port]),
-      .grant(switch_pick[port])
+      .request(switch_request[port][NUM_VC-1:HALF]),
+      .advance(input_won[port] && pick_response[port]),
+      .grant(response_pick[NUM_VC-1:HALF])
+    );
+
+    router_arbiter #(.N(HALF)) request_arbiter (
+      .clk, .rst_n,
+      .request(switch_request[port][HALF-1:0]),
+      .advance(input_won[port] && !pick_response[port]),
+      .grant(request_pick[HALF-1:0])
     );
 
     always_comb begin
@@ -209,7 +220,6 @@ module router_core #(
         if (switch_pick[port][vc])
           pick_vc[port] = VC_W'(vc);
       port_request[port] = switch_request[port] != '0;
-      pick_response[port] = (switch_pick[port] & RESPONSE_CHANNELS) != '0;
       port_route[port] = active_port[port * NUM_VC + pick_vc[port]];
     end
   end
@@ -223,12 +233,14 @@ module router_core #(
     end
 
     logic [PORTS-1:0] responses, requests;
+    logic [PORTS-1:0] response_grant, request_grant;
+    logic             grant_response;
 
     always_comb begin
       responses = output_request[port] & pick_response;
       requests = output_request[port] & ~pick_response;
-      output_class_request[port] = (responses != '0 && 32'(output_passed[port]) < RESPONSE_WEIGHT) || requests == '0
-                                   ? responses : requests;
+      grant_response = (responses != '0 && 32'(output_passed[port]) < RESPONSE_WEIGHT) || requests == '0;
+      output_grant[port] = grant_response ? response_grant : request_grant;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -240,11 +252,19 @@ module router_core #(
         output_passed[port] <= output_passed[port] + 1'b1;
     end
 
-    router_arbiter #(.N(PORTS)) arbiter (
+    // one pointer per class
+    router_arbiter #(.N(PORTS)) response_arbiter (
       .clk, .rst_n,
-      .request(output_class_request[port]),
-      .advance(1'b1),
-      .grant(output_grant[port])
+      .request(responses),
+      .advance(grant_response),
+      .grant(response_grant)
+    );
+
+    router_arbiter #(.N(PORTS)) request_arbiter (
+      .clk, .rst_n,
+      .request(requests),
+      .advance(!grant_response),
+      .grant(request_grant)
     );
   end
 
