@@ -14,6 +14,7 @@ module router_tb;
   localparam int ADDR_W = 4;
   localparam int DATA_W = 16;
   localparam int TAG_W = 4;
+  localparam int RESPONSE_WEIGHT = 2;
 `else
   localparam int NUM_VC = 4;
   localparam bit ECC = 1'b1;
@@ -22,6 +23,7 @@ module router_tb;
   localparam int ADDR_W = 12;
   localparam int DATA_W = 32;
   localparam int TAG_W = 8;
+  localparam int RESPONSE_WEIGHT = 3;
 `endif
 
   localparam int VC_W = $clog2(NUM_VC);
@@ -253,6 +255,25 @@ module router_tb;
   int last_out_cycle = 0;    // last flit on the held port
   bit seen_class [$];        // classes of its flits since the last release, 1 for a response
 
+  // Streams of long packets, one on each chosen input channel, that the
+  // neighbour sends as fast as its credits allow. A flit's source is its input
+  // port and channel, port * NUM_VC + vc, or HOST for the host's requests.
+  localparam int STREAM_LENGTH = 40;
+  localparam int HOST = 4 * NUM_VC;
+  int    stream_dest [4][NUM_VC] = '{default: '{default: -1}};
+  packet stream_packet [4][NUM_VC];
+  int    stream_index [4][NUM_VC] = '{default: '{default: 0}};
+  int    stream_turn [4] = '{default: 0};
+  int    stream_source [int];       // by serial
+
+  // host requests to one node, timed from handshake to their tail leaving the tile
+  int     host_dest = 0;
+  int     host_budget = -1;         // requests still to hand over for host_dest, -1 for free traffic
+  bit     host_timing = 1'b0;
+  longint timed_data [$];
+  int     timed_taken [$];
+  int     timed_left [longint];
+
   // counts
   int cycle = 0;
   int transit_sent = 0, transit_done = 0, loop_sent = 0, loop_done = 0;
@@ -263,18 +284,18 @@ module router_tb;
   // because the netlist starts from random states.
   bit reset_acted = 1'b0;
 
-  // bench copies of the tile's reset synchronisers
+  // Bench copies of the tile's reset synchronisers, which assert and release
+  // at the second rising edge of their clock. The tile's host side may leave
+  // reset later than this copy, never earlier.
   logic [1:0] link_sync = '0, host_sync = '0;
   wire link_up = link_sync[1];
   wire host_up = host_sync[1];
 
-  always @(posedge clk_link or negedge rst_rtr_n)
-    if (!rst_rtr_n) link_sync <= '0;
-    else link_sync <= {link_sync[0], 1'b1};
+  always @(posedge clk_link)
+    link_sync <= {link_sync[0], rst_rtr_n};
 
-  always @(posedge clk_host or negedge rst_rtr_n or negedge rst_host_n)
-    if (!rst_rtr_n || !rst_host_n) host_sync <= '0;
-    else host_sync <= {host_sync[0], 1'b1};
+  always @(posedge clk_host)
+    host_sync <= {host_sync[0], rst_rtr_n && rst_host_n};
 
   // a network reset empties the whole mesh, the host side included
   task automatic clear_network();
@@ -412,6 +433,8 @@ module router_tb;
       data = flits[1][DATA_W-1:0];
       tag = serial[ADDR_W +: TAG_W];
       host_tag[longint'(data)] = tag;
+      if (host_timing)
+        timed_left[longint'(data)] = cycle;
       pending = new();
       pending.answer = new();
       pending.answer.vc = HALF + $urandom_range(HALF - 1);
@@ -527,6 +550,10 @@ module router_tb;
       // flits into the tile
       for (int port = 0; port < 4; port++) begin
         in_valid[port] <= 1'b0;
+        if (streaming(port)) begin
+          send_stream(port);
+          continue;
+        end
         if (sending[port] == null && send_queue[port].size() > 0) begin
           sending[port] = send_queue[port].pop_front();
           send_index[port] = 0;
@@ -561,6 +588,12 @@ module router_tb;
   always @(posedge clk_host) begin
     if (host_req_valid && host_req_ready) begin
       host_queue.push_back(offer);
+      if (host_budget > 0)
+        host_budget--;
+      if (host_timing) begin
+        timed_data.push_back(longint'(offer.data));
+        timed_taken.push_back(cycle);
+      end
       host_sent++;
       offer = null;
     end
@@ -588,11 +621,13 @@ module router_tb;
   always @(negedge clk_host) begin
     if (reset_acted && !host_up && (host_req_ready || host_rsp_valid))
       fail("host port is active while the interface is in reset");
-    if (offer == null && host_on && $urandom_range(99) < host_percent) begin
+    if (offer == null && host_on && host_budget != 0 && $urandom_range(99) < host_percent) begin
       offer = new();
       offer.dest = $urandom_range(99) < self_percent ? NODE : random_node();
       if (slow_dest >= 0 && $urandom_range(99) < 50)
         offer.dest = 6'(slow_dest);
+      if (host_budget > 0)
+        offer.dest = 6'(host_dest);
       offer.address = ADDR_W'($urandom);
       offer.data = DATA_W'(host_serial * 32'h9e3779b1);
       host_serial++;
@@ -618,8 +653,11 @@ module router_tb;
   function automatic bit drained();
     int busy;
     busy = 0;
-    for (int port = 0; port < 4; port++)
+    for (int port = 0; port < 4; port++) begin
       busy += send_queue[port].size() + (sending[port] != null);
+      for (int vc = 0; vc < NUM_VC; vc++)
+        busy += stream_packet[port][vc] != null;
+    end
     return busy == 0 && transit.size() == 0 && loop_expect.size() == 0 && remote.size() == 0
            && host_queue.size() == 0 && offer == null;
   endfunction
@@ -673,10 +711,13 @@ module router_tb;
     #(host_ns / 4.0);
   endtask
 
+  // The ports stop at the second rising edge of each clock after the pin
+  // falls, and what they took before is lost with the rest.
   task automatic reset_router();
     between_link_edges();
     rst_rtr_n = 1'b0;
     generate_on = 1'b0;
+    link_cycles(5);
     clear_network();
     offer = null;
     for (int port = 0; port < 4; port++)
@@ -684,7 +725,6 @@ module router_tb;
         owed[port][vc] = 0;
         received[port][vc].delete();
       end
-    link_cycles(5);
     // a packet waits for the first cycle after the reset
     for (int port = 0; port < 4; port++)
       add_transit(port);
@@ -693,13 +733,14 @@ module router_tb;
     rst_rtr_n = 1'b1;
   endtask
 
-  // host reset alone: the answers to earlier requests must never arrive
+  // Host reset alone: the answers to earlier requests must never arrive, nor
+  // those to requests that the port took before the reset reached it.
   task automatic reset_host();
     between_host_edges();
     rst_host_n = 1'b0;
+    host_cycles(4);
     clear_host();
     offer = null;
-    host_cycles(4);
     // the host offers a request from the first cycle after the reset
     offer = new();
     offer.dest = random_node();
@@ -723,6 +764,351 @@ module router_tb;
       add_directed(NORTH, dest, 1'b0);
     if (send_queue[WEST].size() < 2)
       add_directed(WEST, dest, 1'b0);
+  endtask
+
+  // streams of long packets
+  function automatic bit streaming(int port);
+    for (int vc = 0; vc < NUM_VC; vc++)
+      if (stream_dest[port][vc] >= 0 || stream_packet[port][vc] != null)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic new_stream_packet(int port, int vc);
+    packet item;
+    logic [5:0] dest, source;
+    dest = 6'(stream_dest[port][vc]);
+    do source = random_node(); while (arrival(source) != port);
+    item = new();
+    item.vc = vc;
+    item.port = route(dest);
+    item.flits.push_back(make_head(HEAD, dest, source, SERIAL_W'(serial_next)));
+    for (int index = 1; index < STREAM_LENGTH; index++)
+      item.flits.push_back(make_data(index == STREAM_LENGTH - 1 ? TAIL : BODY, DATA_W'($urandom)));
+    transit[serial_next] = item;
+    stream_source[serial_next] = port * NUM_VC + vc;
+    serial_next = serial_next % ((1 << SERIAL_W) - 1) + 1;
+    stream_packet[port][vc] = item;
+    stream_index[port][vc] = 0;
+    transit_sent++;
+  endtask
+
+  // one flit a cycle, the channels that have credits in turn
+  task automatic send_stream(int port);
+    for (int step = 1; step <= NUM_VC; step++) begin
+      int vc;
+      vc = (stream_turn[port] + step) % NUM_VC;
+      if (stream_packet[port][vc] == null && stream_dest[port][vc] >= 0)
+        new_stream_packet(port, vc);
+      if (stream_packet[port][vc] != null && credits[port][vc] > 0) begin
+        in_valid[port] <= 1'b1;
+        in_vc[port] <= VC_W'(vc);
+        in_flit[port] <= encode(stream_packet[port][vc].flits[stream_index[port][vc]]);
+        credits[port][vc]--;
+        stream_index[port][vc]++;
+        if (stream_index[port][vc] == STREAM_LENGTH)
+          stream_packet[port][vc] = null;
+        stream_turn[port] = vc;
+        return;
+      end
+    end
+  endtask
+
+  // streams finish the packet they are in
+  task automatic stop_streams();
+    for (int port = 0; port < 4; port++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        stream_dest[port][vc] = -1;
+  endtask
+
+  function automatic bit streams_full(int slack);
+    for (int port = 0; port < 4; port++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        if (stream_dest[port][vc] >= 0 && credits[port][vc] > slack)
+          return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string source_name(int source);
+    if (source == HOST)
+      return "host";
+    if (source < 0)
+      return source == -1 ? "-" : "?";
+    case (source / NUM_VC)
+      NORTH: return $sformatf("N%0d", source % NUM_VC);
+      EAST: return $sformatf("E%0d", source % NUM_VC);
+      SOUTH: return $sformatf("S%0d", source % NUM_VC);
+      default: return $sformatf("W%0d", source % NUM_VC);
+    endcase
+  endfunction
+
+  // The watched output port: the source of the packet on each of its
+  // channels, and the cycle in which each source's last tail flit left.
+  int watch_source [NUM_VC];
+  int watch_tail [HOST + 1];
+  int watch_cycle = 0;
+
+  task automatic watch_start();
+    watch_cycle = 0;
+    foreach (watch_source[vc])
+      watch_source[vc] = -2;
+    foreach (watch_tail[source])
+      watch_tail[source] = -1000;
+  endtask
+
+  // source of the flit on the port in this cycle, -1 for none, -2 for another flit
+  function automatic int watch(int port);
+    bit clean;
+    flit_t flit;
+    int vc, source;
+    watch_cycle++;
+    if (!out_valid[port])
+      return -1;
+    flit = decode(out_flit[port], clean);
+    vc = int'(out_vc[port]);
+    if (kind(flit) inside {HEAD, SINGLE}) begin
+      int serial;
+      serial = int'(flit[SERIAL_W-1:0]);
+      if (flit[HEADER_W-7 -: 6] == NODE)
+        watch_source[vc] = HOST;
+      else if (stream_source.exists(serial))
+        watch_source[vc] = stream_source[serial];
+      else
+        watch_source[vc] = -2;
+    end
+    source = watch_source[vc];
+    if (source >= 0 && kind(flit) inside {TAIL, SINGLE})
+      watch_tail[source] = watch_cycle;
+    return source;
+  endfunction
+
+  task automatic watch_cycles(int port, int count);
+    repeat (count) begin
+      link_cycles(1);
+      void'(watch(port));
+    end
+  endtask
+
+  // A channel sends nothing in the cycle after its tail flit, while its next
+  // head flit claims an output channel, so there it rests.
+  localparam int HEAD_GAP = 1;
+
+  function automatic bit resting(int source);
+    return source < 0 || watch_cycle - watch_tail[source] <= HEAD_GAP;
+  endfunction
+
+  // Fill the buffer of every stream's input channel. One link cannot fill
+  // buffers that drain as fast as it feeds them, so the watched port's
+  // neighbour holds its credits meanwhile. It then pays them back, one a
+  // cycle on each channel, and counting may start once it owes none: from
+  // then on each credit returns in the cycle after its flit.
+  task automatic fill_streams(int port);
+    int waited;
+    bit owing;
+    credit_percent = 100;
+    gap_percent = 0;
+    watch_start();
+    held_port = port;
+    waited = 0;
+    while (!streams_full(0) && waited < 4000) begin
+      watch_cycles(port, 1);
+      waited++;
+    end
+    if (!streams_full(0))
+      fail($sformatf("input buffers still not full after %0d cycles", waited));
+    held_port = -1;
+    waited = 0;
+    do begin
+      watch_cycles(port, 1);
+      waited++;
+      owing = 1'b0;
+      for (int vc = 0; vc < NUM_VC; vc++)
+        owing |= owed[port][vc] > 0;
+    end while (owing && waited < 1000);
+    if (owing || !streams_full(1))
+      fail("input buffers not full, or credits still owed, when counting starts");
+  endtask
+
+  // Counts the flits that leave a port for a number of cycles while every
+  // stream's buffer is full, and checks their order against the arbitration
+  // rules. Each class has one or two sources (-1 for none). A competitor's
+  // flits (-1 for none) only share the port, so that the order checked is
+  // that of one input port's flits, which its first stage sets. The rules
+  // leave no freedom here: a request after exactly RESPONSE_WEIGHT responses,
+  // and strict turns within a class. A source misses a turn only while it
+  // rests after its tail flit, so every deviation must be explained by a
+  // rest, and the shares follow with no other slack.
+  task automatic count_flits(string name, int port, int cycles, int request_first, int request_second,
+                             int response_first, int response_second, int competitor);
+    int members [2][2];
+    int count [HOST + 1];
+    int last [2], repeats [2], rested [2];
+    int passed, idle, stray, long_runs, short_runs, early, cleared, requests, responses;
+    bit started;
+    string order, shares;
+    members = '{'{request_first, request_second}, '{response_first, response_second}};
+    foreach (count[source])
+      count[source] = 0;
+    last = '{-1, -1};
+    repeats = '{0, 0};
+    rested = '{0, 0};
+    started = 1'b0;
+    passed = 0;
+    idle = 0;
+    stray = 0;
+    long_runs = 0;
+    short_runs = 0;
+    early = 0;
+    cleared = 0;
+    order = "";
+    for (int step = 0; step < cycles; step++) begin
+      int source, class_index, other;
+      link_cycles(1);
+      source = watch(port);
+      if (step < 40)
+        order = {order, " ", source_name(source)};
+      if (source == -1) begin
+        if (!(resting(request_first) && resting(request_second) && resting(response_first)
+              && resting(response_second) && resting(competitor)))
+          idle++;
+        continue;
+      end
+      if (source >= 0 && source == competitor) begin
+        count[source]++;
+        continue;
+      end
+      class_index = -1;
+      for (int index = 0; index < 2; index++)
+        if (source >= 0 && (source == members[index][0] || source == members[index][1]))
+          class_index = index;
+      if (class_index < 0) begin
+        stray++;
+        continue;
+      end
+      count[source]++;
+
+      // Responses first, a request after RESPONSE_WEIGHT of them. The count
+      // clears while no request can wait.
+      if (class_index == 1) begin
+        if (resting(request_first) && resting(request_second)) begin
+          passed = 0;
+          started = 1'b1;
+          cleared++;
+        end else if (started) begin
+          passed++;
+          if (passed > RESPONSE_WEIGHT)
+            long_runs++;
+        end
+      end else begin
+        if (started && passed < RESPONSE_WEIGHT) begin
+          if (resting(response_first) && resting(response_second))
+            early++;
+          else
+            short_runs++;
+        end
+        passed = 0;
+        started = 1'b1;
+      end
+
+      // round-robin within the class
+      if (members[class_index][1] >= 0 && source == last[class_index]) begin
+        other = members[class_index][0] == source ? members[class_index][1] : members[class_index][0];
+        if (resting(other))
+          rested[class_index]++;
+        else
+          repeats[class_index]++;
+      end
+      last[class_index] = source;
+    end
+
+    requests = count[request_first] + (request_second >= 0 ? count[request_second] : 0);
+    responses = count[response_first] + (response_second >= 0 ? count[response_second] : 0);
+    shares = "";
+    for (int index = 0; index < 5; index++) begin
+      int source;
+      source = index < 4 ? members[index / 2][index % 2] : competitor;
+      if (source >= 0)
+        shares = {shares, $sformatf(" %s %0d", source_name(source), count[source])};
+    end
+    $display("%s: first flits at port %0d:%s", name, port, order);
+    $display("FIGURE %s%s in %0d cycles, %0d idle, %0d early requests, %0d responses while no request could wait, %0d and %0d turns taken while the other rested",
+             name, shares, cycles, idle, early, cleared, rested[0], rested[1]);
+
+    if (stray > 0)
+      fail($sformatf("%s: %0d flits at port %0d from no stream of this test", name, stray, port));
+    if (idle > 0)
+      fail($sformatf("%s: port %0d sent nothing in %0d cycles while a source could send", name, port, idle));
+    if (long_runs > 0)
+      fail($sformatf("%s: a waiting request was passed by more than %0d responses, %0d times", name,
+                     RESPONSE_WEIGHT, long_runs));
+    if (short_runs > 0)
+      fail($sformatf("%s: a request went after fewer than %0d responses while one could go, %0d times", name,
+                     RESPONSE_WEIGHT, short_runs));
+    if (repeats[0] > 0)
+      fail($sformatf("%s: %0d request turns went to the same source twice while the other could send", name,
+                     repeats[0]));
+    if (repeats[1] > 0)
+      fail($sformatf("%s: %0d response turns went to the same source twice while the other could send", name,
+                     repeats[1]));
+
+    // One request to RESPONSE_WEIGHT responses, give or take a partial run at
+    // each end of the window. An early request shortens a run, and responses
+    // while no request could wait lengthen one.
+    if (requests * (RESPONSE_WEIGHT + 1) < requests + responses - RESPONSE_WEIGHT - cleared
+        || requests * (RESPONSE_WEIGHT + 1) > requests + responses + RESPONSE_WEIGHT * (1 + early))
+      fail($sformatf("%s: %0d requests and %0d responses, not one request to %0d responses", name,
+                     requests, responses, RESPONSE_WEIGHT));
+
+    // Turns alternate, so the two sources of a class differ by at most one
+    // flit, and by one more for each turn taken while the other rested.
+    for (int index = 0; index < 2; index++)
+      if (members[index][1] >= 0) begin
+        int difference;
+        difference = count[members[index][0]] - count[members[index][1]];
+        if (difference < 0)
+          difference = -difference;
+        if (difference > 1 + rested[index])
+          fail($sformatf("%s: %s sent %0d flits and %s %0d, more than %0d apart", name,
+                         source_name(members[index][0]), count[members[index][0]],
+                         source_name(members[index][1]), count[members[index][1]], 1 + rested[index]));
+      end
+  endtask
+
+  function automatic string latencies(int latency [8]);
+    string text;
+    text = "";
+    foreach (latency[index])
+      text = {text, $sformatf(" %0d", latency[index])};
+    return text;
+  endfunction
+
+  // Offers 8 requests to node (3, 0) at once and waits until their tails have
+  // left or the limit has passed. Each one's latency counts the cycles from
+  // its handshake, -1 where it did not leave. Busy gives the cycles of the
+  // wait in which the south port sent a flit.
+  task automatic time_host(output int latency [8], output int busy, output int waited, input int limit);
+    timed_data.delete();
+    timed_taken.delete();
+    timed_left.delete();
+    host_timing = 1'b1;
+    host_dest = {NODE_X, 3'd0};
+    host_percent = 100;
+    host_budget = 8;
+    host_on = 1'b1;
+    waited = 0;
+    busy = 0;
+    while (timed_left.size() < 8 && waited < limit) begin
+      link_cycles(1);
+      if (watch(SOUTH) != -1)
+        busy++;
+      waited++;
+    end
+    host_on = 1'b0;
+    host_timing = 1'b0;
+    host_budget = -1;
+    for (int index = 0; index < 8; index++)
+      latency[index] = index < timed_data.size() && timed_left.exists(timed_data[index])
+                       ? timed_left[timed_data[index]] - timed_taken[index] : -1;
   endtask
 
   // tests
@@ -905,6 +1291,101 @@ module router_tb;
         credit_percent = 70;
         drain("priority");
       end
+`ifndef ROUTER_CI
+      "priority_ports": begin
+        // responses from the north, requests from the east and the west, all
+        // for node (3, 0), so the two request ports take the south port's
+        // request turns in turn
+        stream_dest[NORTH][HALF] = {NODE_X, 3'd0};
+        stream_dest[EAST][0] = {NODE_X, 3'd0};
+        stream_dest[WEST][1] = {NODE_X, 3'd0};
+        fill_streams(SOUTH);
+        count_flits("priority_ports", SOUTH, 1000, EAST * NUM_VC, WEST * NUM_VC + 1, NORTH * NUM_VC + HALF, -1, -1);
+        stop_streams();
+        drain("priority_ports");
+      end
+      "priority_channels": begin
+        // The east port's two request channels and a response channel, all
+        // for node (3, 0): its request channels take its request turns in
+        // turn. Responses from the north share the south port with it,
+        // because a port that has an output to itself drains its channels as
+        // fast as one link refills them, and then its SRAM reads, not the
+        // arbitration, decide which channel has a flit. A third request
+        // stream would wait for one of the output's two request channels.
+        for (int vc = 0; vc <= HALF; vc++)
+          stream_dest[EAST][vc] = {NODE_X, 3'd0};
+        stream_dest[NORTH][HALF] = {NODE_X, 3'd0};
+        fill_streams(SOUTH);
+        count_flits("priority_channels", SOUTH, 1000, EAST * NUM_VC, EAST * NUM_VC + 1, EAST * NUM_VC + HALF, -1,
+                    NORTH * NUM_VC + HALF);
+        stop_streams();
+        drain("priority_channels");
+      end
+      "priority_responses": begin
+        // Two responses and a request for node (3, 0), first at the second
+        // stage (north and west against the east), then at the first (the
+        // east port's channels, sharing the port with the west's requests as
+        // in priority_channels). The responses alternate, and every fourth
+        // flit is the request.
+        stream_dest[NORTH][HALF] = {NODE_X, 3'd0};
+        stream_dest[WEST][HALF + 1] = {NODE_X, 3'd0};
+        stream_dest[EAST][0] = {NODE_X, 3'd0};
+        fill_streams(SOUTH);
+        count_flits("priority_responses_ports", SOUTH, 1000, EAST * NUM_VC, -1, NORTH * NUM_VC + HALF,
+                    WEST * NUM_VC + HALF + 1, -1);
+        stop_streams();
+        drain("priority_responses, second stage");
+        stream_dest[EAST][0] = {NODE_X, 3'd0};
+        stream_dest[EAST][HALF] = {NODE_X, 3'd0};
+        stream_dest[EAST][HALF + 1] = {NODE_X, 3'd0};
+        stream_dest[WEST][1] = {NODE_X, 3'd0};
+        fill_streams(SOUTH);
+        count_flits("priority_responses_channels", SOUTH, 1000, EAST * NUM_VC, -1, EAST * NUM_VC + HALF,
+                    EAST * NUM_VC + HALF + 1, WEST * NUM_VC + 1);
+        stop_streams();
+        drain("priority_responses, first stage");
+      end
+      "priority_host": begin
+        // Transit requests from the east and responses from the north keep
+        // the south port busy, and the host sends 8 requests to node (3, 0).
+        // Each of the host's flits waits for at most RESPONSE_WEIGHT
+        // responses, the east's request and RESPONSE_WEIGHT responses again,
+        // and none at the local port's first stage, which carries no
+        // response. Request k's tail, the host's flit 2k + 1, therefore
+        // leaves at most 2 (RESPONSE_WEIGHT + 1) (2k + 2) cycles later than
+        // on an idle port, and 2 more cover the host clock crossing, whose
+        // synchronisers may take a cycle longer in either run.
+        int idle_latency [8], latency [8];
+        int busy, bound, limit, waited;
+        credit_percent = 100;
+        gap_percent = 0;
+        watch_start();
+        time_host(idle_latency, busy, waited, 1000);
+        $display("priority_host: latencies on an idle port:%s", latencies(idle_latency));
+        for (int index = 0; index < 8; index++)
+          if (idle_latency[index] < 0)
+            fail($sformatf("host request %0d did not leave the idle south port", index));
+        drain("priority_host, idle port");
+        stream_dest[EAST][0] = {NODE_X, 3'd0};
+        stream_dest[NORTH][HALF] = {NODE_X, 3'd0};
+        fill_streams(SOUTH);
+        limit = idle_latency[7] + 2 * (RESPONSE_WEIGHT + 1) * 16 + 2 + 1;
+        time_host(latency, busy, waited, limit);
+        $display("priority_host: latencies on a busy port:%s", latencies(latency));
+        $display("FIGURE priority_host %0d flits at the south port in %0d cycles", busy, waited);
+        if (busy < waited)
+          fail($sformatf("the south port sent nothing in %0d cycles while the streams could send", waited - busy));
+        for (int index = 0; index < 8; index++) begin
+          bound = idle_latency[index] + 2 * (RESPONSE_WEIGHT + 1) * (2 * index + 2) + 2;
+          if (latency[index] < 0 || latency[index] > bound)
+            fail($sformatf("host request %0d to node (3, 0) left after %0s cycles, bound %0d", index,
+                           latency[index] < 0 ? $sformatf("more than %0d", limit) : $sformatf("%0d", latency[index]),
+                           bound));
+        end
+        stop_streams();
+        drain("priority_host");
+      end
+`endif
       default: fail($sformatf("unknown test %s", test));
     endcase
 
