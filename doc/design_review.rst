@@ -160,7 +160,7 @@ Before any design work, the method was worked through on concrete inputs on whic
    * - R30
      - ``dma_req_ready`` was ``ready && rst_n && dma_rst_n``, with ``rst_n`` the output of the core reset's synchroniser on ``clk_core``. The synchroniser releases at any core clock edge, the one in the middle of a DMA cycle too, so at 950 ps the path to the port was launched at 950 ps and captured at the ``clk_dma`` edge at 1900 ps, less the port's output delay of 760 ps. That left 190 ps, less skew and uncertainty, for the synchroniser's clock-to-output, two gates and the output buffer. The eighth start's setup repair reached -136.7 ps on ``dma_req_ready`` in its first 208 iterations and ran about 5,000 more without moving it.
      - high
-     - The core reset reaches the port through ``core_up``, a ``clk_dma`` register that the core reset clears at once and that is set at the next rising edge of ``clk_dma``. The port's ready then comes from ``clk_dma`` registers alone, with a whole DMA period less the output delay, and the release is timed as recovery at ``core_up`` with one core period. The port still falls at once with the core reset, and rises as many cycles after its end as before, since the queue's room comes no sooner.
+     - The core reset reaches the port through ``core_up``, a ``clk_dma`` register that the core reset clears at once and that is set at the next rising edge of ``clk_dma``. The port's ready then comes from ``clk_dma`` registers alone, with a whole DMA period less the output delay, and the release is timed as recovery at ``core_up`` with one core period. The port falls with the core reset at the second rising edge of ``clk_core`` after the pin falls, where the synchroniser asserts, and rises as many cycles after the reset's end as before, since the queue's room comes no sooner.
      - The bench's eight runs pass on the RTL with ``core_up`` at 1000 ps, and ``reset_core`` and ``reset_edges`` fail when ``core_up`` is left out of the gate or is cleared only at a rising edge of ``clk_dma`` (document "Scratchpad test block", section "Testbench"). The DMA model gates the port's ready with ``core_up`` and passes. Open: the path's timing is to be covered by the judged start, which has not run yet
    * - R31
      - The flow repairs timing in one session with the slow and fast corners both loaded. There OpenSTA takes a generated clock's source latency from the fast corner on the early side and from the slow corner on the late side, at either corner, with no reconvergence credit between ``clk_core`` and ``clk_dma``. On the seventh start's tree, which leaves under 20 ps of hold between the domains at each corner alone, such a session read -178.0 ps from the core to the DMA side and -126.8 ps back. The eighth start's hold repair found 2,351 failing endpoints, the worst at -178.0 ps on ``dma.dma_rsp_data[29]``, inserted 7,619 hold buffers, and detailed placement then failed on 603 cells (DPL-0036). Sign-off times each corner in a session of its own and sees none of these misses.

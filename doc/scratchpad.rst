@@ -66,12 +66,12 @@ Lane ``n`` uses bit ``n`` of each one-bit lane port and the ``n``-th field of ea
      - in
      - 1
      -
-     - core clock of mode ``func``
+     - core clock of mode ``func``. In mode ``aux`` it must still run from power-up, and across a change of ``mode``, until the clock mux has settled
    * - ``clk_aux``
      - in
      - 1
      -
-     - core clock of mode ``aux``
+     - core clock of mode ``aux``. In mode ``func`` it must still run from power-up, and across a change of ``mode``, until the clock mux has settled
    * - ``mode``
      - in
      - 1
@@ -186,7 +186,7 @@ Address map and bank traffic
 
 The map is taken from ``mode`` while the core is in reset, because a change of mode needs a core reset for the clock as well. The contents are not carried across a change of mode.
 
-In mode ``aux`` the two slots meet at the same bank for every beat, so the DMA runs at half its rate (a beat every four core cycles). The bench's two workloads keep to the intent of each mode. In ``func`` every requester reads and writes at random over all 32 banks, with a final stretch on four banks. In ``aux`` each requester streams through its own block: lanes 0 and 1 in bank 9, lanes 2 and 3 in bank 22 and the DMA in bank 14, so three banks carry all the traffic.
+In mode ``aux`` the four words of a beat lie in one bank, so a stream of beats within one bank runs at half the DMA's rate (a beat every four core cycles). With consecutive beats in different banks, a slot that has sent its words runs ahead into the next beat's bank, and more beats go. The bench's two workloads keep to the intent of each mode. In ``func`` every requester reads and writes at random over all 32 banks, with a final stretch on four banks. In ``aux`` each requester streams through its own block: lanes 0 and 1 in bank 9, lanes 2 and 3 in bank 22 and the DMA in bank 14, so three banks carry all the traffic.
 
 Ordering and collisions
 -----------------------
@@ -197,12 +197,12 @@ The block gives these promises, and no others:
 - DMA read beats are answered in the order they were accepted. A DMA access sees the DMA's earlier writes to the same word, because the same word always falls on the same slot.
 - Requests of different requesters to one word take effect in the order the bank serves them: first arrival at the bank first, ties in requester order. For example, if all four lanes write one word in the same cycle from empty queues, lane 3's data stays. If lane 1 reads and lane 2 writes the word in the same cycle, lane 1 reads the old data. If lane 3's write waits at the bank behind lanes 0 and 1 and lane 2's write to the same word arrives a cycle later, lane 2's data stays.
 
-A request reaches its bank in the cycle after the lane accepts it if the lane's queue was empty, so requests accepted in the same cycle by idle lanes meet at the bank in the same cycle.
+A request reaches its bank in the cycle after the lane accepts it if the lane's queue was empty, so requests accepted in the same cycle by idle lanes meet at the bank in the same cycle. A DMA beat is queued at the falling edge of ``clk_dma`` after the rising edge that takes it, and if both slots are idle its words 0 and 1 reach their banks in the core cycle after that falling edge.
 
 Clocks and resets
 -----------------
 
-The core clock ``clk_core`` is the output of a glitch-free mux (``clock_mux``) of ``clk_main`` and ``clk_aux``, built like the router's: each side has a rising-edge flop that takes the select and the other side's enable, followed by a falling-edge enable flop. ``mode`` is static in each mode. The mux flops have no reset and settle within three cycles of the slower clock. Both input clocks run at 1000 ps, so the core clock does too in either mode.
+The core clock ``clk_core`` is the output of a glitch-free mux (``clock_mux``) of ``clk_main`` and ``clk_aux``, built like the router's: each side has a rising-edge flop that takes the select and the other side's enable, followed by a falling-edge enable flop. ``mode`` is static in each mode. The mux flops have no reset and settle within three cycles of the slower clock, but only while both input clocks run, because each side's synchroniser takes the other side's enable, which changes only on the other clock. With the unselected clock idle from power-up and its enable powered up high, the core clock never starts and no reset helps. Both input clocks must therefore run from power-up, and across a change of ``mode``, until the mux has settled, and the unselected one may stop after that. Both input clocks run at 1000 ps, so the core clock does too in either mode.
 
 ``clk_dma`` (2000 ps) comes from a flop on ``clk_core`` that toggles every cycle while the DMA domain runs, and reaches the port and the DMA registers through an inverter. Its rising edges fall on every other rising edge of ``clk_core``, so the two clocks are synchronous and every path between them is an ordinary one-period path. The core side takes a beat from the DMA side's input register, and loads the handoff registers that the DMA side reads (``out_valid``, ``out_data`` and ``space``), only in the cycle that ends on a falling edge of ``clk_dma``. No register on one side is therefore sampled by the other on the edge where it changes. We chose this because a derived clock's registers would otherwise see the core registers' new values in simulation and their old ones in silicon.
 
@@ -236,9 +236,9 @@ Each reset pin goes through a two-flop synchroniser on ``clk_core`` that asserts
      - at the third edge
      - DMA side: ``dma.ready`` and ``dma_rsp_valid`` at once, the input register at the next rising edge of ``clk_dma``
 
-``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write accepted shortly before the reset may or may not reach its bank. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall at the second rising edge of ``clk_core`` after the pin falls, when ``core_reset`` asserts, and ``lane_rsp_valid`` is low from then until the release. Transfers taken before that edge are lost with the rest, and so is a beat that the DMA side took just before it. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the next falling one, because the queue's room is handed over at falling edges. ``core_up`` is set at the first rising edge of ``clk_dma`` after the release, which is never later, so the room sets the time. ``rst_core_n`` must stay low for at least one whole cycle of ``clk_core``, or the synchroniser may miss it.
+``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write reaches its bank only if it is granted before the reset asserts. The bank's input register still takes a grant of the cycle that ends at that edge, and the SRAM writes it one edge later. A lane write accepted at the tenth rising edge of ``clk_core`` before the pin falls, or earlier, has therefore reached its bank. At most one earlier request of its lane is ahead of it, already at its bank in the cycle before the write is accepted, and with six cycles at most for each the write is granted within the eleven cycles that follow the accepting edge, the last of which ends where the reset asserts. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall at the second rising edge of ``clk_core`` after the pin falls, when ``core_reset`` asserts, and ``lane_rsp_valid`` is low from then until the release. Transfers taken before that edge are lost with the rest, and so is a beat that the DMA side took just before it. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the first falling edge that comes later than that core edge, the fourth or fifth rising edge of ``clk_core`` after the pin rises, because the queue's room is handed over at falling edges and the queue is still in reset at the releasing edge itself. ``core_up`` is set at the first rising edge of ``clk_dma`` after the release, which is never later, so the room sets the time. ``rst_core_n`` must stay low for at least one whole cycle of ``clk_core``, or the synchroniser may miss it.
 
-``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and at the third ``clk_dma`` stops and ``dma_req_ready`` and ``dma_rsp_valid`` fall, so ``clk_dma`` changes only at rising edges of ``clk_core`` and keeps whole phases. One rising edge of ``clk_dma`` comes between the pin's fall and the stop, and the port may still take a beat or give an answer there. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the stop, since the core side still queues it at the falling edge. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at the first rising edge of ``clk_dma``. ``dma_req_ready`` rises at the second if the queue has room (the bench sees it six core cycles after the pin). ``rst_dma_n`` must stay low for at least one whole cycle of ``clk_core``. Because both sides take it from ``dma_run``, a shorter pulse is either seen by both or missed by both. The bench holds each reset for five cycles.
+``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and at the third ``clk_dma`` stops and ``dma_req_ready`` and ``dma_rsp_valid`` fall, so ``clk_dma`` changes only at rising edges of ``clk_core`` and keeps whole phases. One rising edge of ``clk_dma`` comes between the pin's fall and the stop, and the port may still take a beat or give an answer there. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the stop, since the core side still queues it at the falling edge. After a pulse over one core edge only, that beat is queued at the edge at which ``dma_run`` releases, and it still gets its drop mark there. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at that edge, the first rising edge of ``clk_dma`` after the restart. After a pulse of one core cycle, ``clk_dma`` can rise once after the pin rises and before it stops, and that edge does not count. ``dma_req_ready`` rises at the second rising edge of ``clk_dma`` after the restart, the fifth of ``clk_core`` after the pin rises, if the queue has room (the bench, which samples at falling edges, sees it six core cycles after the pin). ``rst_dma_n`` must stay low for at least one whole cycle of ``clk_core``. Because both sides take it from ``dma_run``, a shorter pulse is either seen by both or missed by both. The bench holds each reset for five cycles.
 
 While a reset's synchroniser holds, the ports behind it take no transfer, since their ready is low.
 
@@ -347,7 +347,7 @@ The arbitration and the DMA queue were model-checked with rumur before their RTL
 
 The arbiter model has four requesters (two lanes, two slots) and two banks. Each requester may offer a request to either bank in any cycle in which its previous one is done. It keeps the design's per-pair age bits, and a ghost age counter for each waiting request. It checks that each bank grants exactly one of its requests, that no request is served while one that arrived earlier waits at its bank, or while one that arrived in the same cycle with a lower requester number waits, and that no request waits more than three cycles (the other requesters' count). The design's age bits are checked to order the waiting requests totally and to agree with the ghost ages.
 
-The DMA model has a two-beat queue, two slots with one word each, the bank input register and the read cycle of each slot, the DMA side's input, ready and handoff registers, ``core_up``, the ``clk_dma`` phase, and the three reset synchronisers. The DMA reset pin is a state of its own, which ``dma_run``'s two stages sample at core clock edges while the DMA side clears at once, and it stays low over one core edge at least. Any pattern of grants is allowed, and the DMA master may offer a read or write beat at any rising edge of ``clk_dma``. Either reset may come at any cycle. The master keeps a list of the read beats it waits for, by a ghost beat number, and clears it on either reset. The model checks that no beat enters a full queue, that every returning read word belongs to a live read beat of the same number and has not returned before, that read beats reach the master in its order, that once both domains run the master waits for exactly the read beats that are still live, and that from every state the traffic can drain once no more resets come.
+The DMA model has a two-beat queue, two slots with one word each, the bank input register and the read cycle of each slot, the DMA side's input, ready and handoff registers, ``core_up``, the ``clk_dma`` phase, and the resets. The core reset asserts at a core clock edge and holds over one more edge at least. The DMA reset pin is a state of its own, which ``dma_run``'s two stages sample at core clock edges, and it stays low over one core edge at least. The DMA side's reset follows ``dma_run`` one core edge later. Any pattern of grants is allowed, and the DMA master may offer a read or write beat at any rising edge of ``clk_dma``. Either reset may come at any cycle. The master keeps a list of the read beats it waits for, by a ghost beat number. It clears the list when the core reset asserts and when its DMA reset pin falls, and it drops the beat and the answer of the first rising edge of ``clk_dma`` after the pin falls. The model checks that no beat enters a full queue, that every returning read word belongs to a live read beat of the same number and has not returned before, that read beats reach the master in its order, that once both domains run the master waits for exactly the read beats that are still live, that the rising edge of ``clk_dma`` that releases the DMA side finds ``space`` and ``out_valid`` low, and that from every state the traffic can drain once no more resets come.
 
 .. list-table::
    :header-rows: 1
@@ -359,17 +359,17 @@ The DMA model has a two-beat queue, two slots with one word each, the bank input
      - 2,373
      - under 1 s
    * - ``dma.m``
-     - 281,522
-     - 5 s on 4 threads
+     - 427,572
+     - 7 s on 4 threads
 
 Writing the models settled these choices:
 
 - Age order, not fixed order or round-robin. With a fixed order (``arbiter.m`` variant 1), requesters 2 and 3 reach bank 0 together, 2 is served, and its next request to bank 0 wins again over 3, which has waited a cycle. Round-robin (variant 2) fails in three cycles: requester 2 is served at bank 0 and offers there again in the cycle in which requester 3 arrives. The rule serves 2 first and round-robin serves 3, so the outcome of two writes that meet on one word would depend on what the bank served before.
 - Read beats leave from the head of the queue only. Delivering any complete beat (``dma.m`` variant 1) answers out of order once the queue indices have wrapped and two complete beats wait for the same falling edge.
 - ``dma_req_ready`` must count the beat that may still be in the DMA side's input register. With ready raised on one free entry (variant 2), a beat taken at one rising edge and another admitted at the next overfill the queue.
-- A DMA reset must drop the answers to queued reads. In variant 3 they are delivered to the master after its reset, and the wait-list check fails.
+- A DMA reset must drop the answers to queued reads, including the beat that is queued at the edge at which ``dma_run`` releases after a pulse over one core edge. In variant 3 they are delivered to the master after its reset, and the wait-list check fails.
 - A read word is done when its data is back, not when it is granted. In variant 4 a beat is freed early and its words return to an entry that a new beat owns.
-- ``rst_dma_n`` must stay low over a core clock edge. In variant 5 the pin rises before ``dma_run`` has seen it, the DMA side clears alone, and the answer to a read queued before the reset reaches the master after it.
+- ``rst_dma_n`` must stay low over a core clock edge. In variant 5 the pin rises before ``dma_run`` has seen it, so the block misses a reset that the master has taken, and a read beat that the master counts as dropped is answered.
 
 ``make model`` runs both models and requires all seven rejected variants to fail. The models leave out the data values (the ghost beat numbers stand in for them), the lanes' read path and queues, the map from addresses to banks, and the slots' second word of each beat. The DMA model takes any grant pattern, so the arbiter model's bound is what makes its drain property hold on the RTL.
 
@@ -399,12 +399,14 @@ Testbench
      - DMA read beats held up at banks that the lanes keep busy, then completing together when the lanes stop, 20 times (DMA model variants 1 and 4)
    * - ``+test=backpressure``
      - mode ``aux``: the DMA offers a beat every cycle into bank 14 while all lanes hammer it, so the queue fills and ``dma_req_ready`` falls (DMA model variant 2)
+   * - ``+test=dma_short``
+     - 20 DMA resets of one core edge each, half after a rising and half after a falling edge of ``clk_dma``, while the DMA streams read beats over all banks (DMA model variant 3 at its shortest pulse)
    * - (every run)
      - checks that ``clk_dma`` changes only at rising edges of the core clock, prints ``FIGURE cycles N``, the core cycles of the run, and ends on ``BENCH PASS``; a watchdog stops it after 40,000 cycles
 
 The bank-map check offers four reads from idle lanes in one cycle, first to four words of one bank and then to four banks. The first set must come back over four cycles and the second in one, and each set is the other kind under the other map. ``reset_dma`` is the trace of DMA model variant 3.
 
-Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. ``make scratchpad-sim`` builds the bench with Verilator and runs every entry of the design file's ``plusargs``, both clocks at 1000 ps. All eight runs pass together in about 10 s.
+Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. ``make scratchpad-sim`` builds the bench with Verilator and runs every entry of the design file's ``plusargs``, both clocks at 1000 ps. All nine runs pass together in about 10 s.
 
 .. list-table::
    :header-rows: 1
@@ -425,19 +427,19 @@ Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. 
      - 1,532
      - 7
    * - ``reset_core``
-     - 2,290
-     - 3,653
-     - 1,536
+     - 2,306
+     - 3,595
+     - 1,632
      - 7
    * - ``reset_dma``
-     - 2,300
-     - 4,012
-     - 1,692
+     - 2,303
+     - 3,983
+     - 1,700
      - 14
    * - ``reset_edges``
-     - 4,863
-     - 4,597
-     - 1,800
+     - 4,803
+     - 4,773
+     - 2,068
      - 7
    * - ``collision``
      - 1,218
@@ -454,6 +456,11 @@ Each run takes ``+period_ns`` for ``clk_main`` and ``+aux_ns`` for ``clk_aux``. 
      - 654
      - 344
      - 14
+   * - ``dma_short``
+     - 2,420
+     - 4,198
+     - 1,968
+     - 7
 
 The project's sign-off tool was also run on the design file and the bench alone (groups ``design``, ``bench``, ``coverage`` and ``mutants``, with no flow results), on the RTL with the fix of design review R23, before ``core_up`` was added. All four passed, and they have not been run on the present RTL. The runs reach 100% of the RTL's lines (162) and branches (77). Of 30 mutants drawn over all modules 28 are caught, and of 20 in control logic all 20. The two survivors are the arbiter's same-bank condition held true for one unrolled pair of requesters, which makes a request wait behind one at another bank without breaking a rule that the bench checks, and bit 2 of the row that one requester gives bank 19 held at 0, which no run shows.
 

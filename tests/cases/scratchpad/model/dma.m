@@ -12,7 +12,7 @@ const
   QUEUE: 2;
   IDS: 4;
   EXPMAX: QUEUE + 1;
-  SYNC: 2;
+  SYNC: 1;
 
 type
   slot_t: 0..SLOTS-1;
@@ -62,19 +62,23 @@ var
   -- clk_dma once the core's synchroniser is released, cleared at once
   core_up: boolean;
 
-  -- reset synchronisers: the core's and the DMA side's count edges left until
-  -- release, dma_run's stages sample the DMA reset pin on the core clock
+  -- resets: the core's synchroniser counts edges left until release,
+  -- dma_run's stages sample the DMA reset pin on the core clock, and the
+  -- DMA side's reset follows dma_run one core edge later
   core_hold: hold_t;
   dma_pin: boolean;
   dma_pin_seen: boolean;
   dma_run_first: boolean;
   dma_run: boolean;
-  dma_side_hold: hold_t;
+  dma_side_reset: boolean;
 
   -- ghost: the read beats that the DMA master waits for, in order
   expected: array [0..EXPMAX-1] of id_t;
   expected_count: 0..EXPMAX;
   next_id: id_t;
+  -- ghost: the master's pin has fallen and the next rising edge of clk_dma
+  -- belongs to the old traffic
+  dma_dropping: boolean;
 
   resets_allowed: boolean;
 
@@ -166,7 +170,7 @@ end;
 
 function dma_takes(): boolean;
 begin
-  return dma_run & phase = 0 & dma_side_hold = 0 & ready & core_up;
+  return dma_run & phase = 0 & !dma_side_reset & ready & core_up;
 end;
 
 startstate
@@ -182,8 +186,9 @@ begin
   dma_pin_seen := false;
   dma_run_first := true;
   dma_run := true;
-  dma_side_hold := 0;
+  dma_side_reset := false;
   next_id := 0;
+  dma_dropping := false;
   resets_allowed := true;
 end;
 
@@ -207,7 +212,7 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
     e: entry_t;
   begin
     core_running := core_hold = 0;
-    dma_up := dma_side_hold = 0;
+    dma_up := !dma_side_reset;
     dma_edge := dma_run & phase = 0;
     grant[0] := grant0 = 1;
     grant[1] := grant1 = 1;
@@ -291,7 +296,7 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
       e := tail % QUEUE;
       queue[e].valid := true;
       queue[e].write := dma_in.write;
-      queue[e].drop := false;
+      queue[e].drop := !dma_run & VARIANT != 3;
       queue[e].id := dma_in.id;
       for s: slot_t do
         queue[e].done[s] := false;
@@ -301,7 +306,9 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
 
     -- room for a beat taken at the next rising edge and for the one that
     -- ready then lets in
-    if phase = 1 then
+    if !dma_run then
+      space := false;
+    elsif phase = 1 then
       if VARIANT = 2 then
         space := core_running & count() < QUEUE;
       else
@@ -312,11 +319,12 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
       clear_out();
     endif;
 
-    -- DMA side at the rising edge of clk_dma; in reset it takes no beat and
-    -- gives no answer, and its ready still follows space
+    -- DMA side at the rising edge of clk_dma. The only edge in its reset is
+    -- the one that releases it. The master drops the beat and the answer of
+    -- the first edge after its pin falls.
     if dma_edge then
       if dma_up then
-        if out_valid then
+        if out_valid & !dma_dropping then
           deliver(out_id);
         endif;
         accept := ready & core_up & dma_op != 0;
@@ -325,7 +333,7 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
           dma_in.write := dma_op = 2;
           dma_in.id := next_id;
           next_id := (next_id + 1) % IDS;
-          if dma_op = 1 then
+          if dma_op = 1 & !dma_dropping then
             assert expected_count < EXPMAX "DMA master waits for too many beats";
             expected[expected_count] := dma_in.id;
             expected_count := expected_count + 1;
@@ -334,14 +342,19 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
           clear_dma_in();
         endif;
       else
+        assert !space & !out_valid "DMA side released while its inputs are high";
         clear_dma_in();
       endif;
       ready := space;
       core_up := core_running;
       clear_out();
-      if dma_side_hold > 0 & !dma_pin then
-        dma_side_hold := dma_side_hold - 1;
-      endif;
+      dma_dropping := false;
+    endif;
+
+    -- the DMA side's reset, where clk_dma has just fallen or stopped
+    dma_side_reset := !dma_run;
+    if dma_side_reset then
+      ready := false;
     endif;
 
     -- clock divider and dma_run, which takes the pin at this edge
@@ -362,7 +375,8 @@ ruleset grant0: 0..1; grant1: 0..1; dma_op: 0..2 do
   end;
 end;
 
--- core reset alone, the synchroniser holding for two edges after the pin rises
+-- core reset alone, from the edge at which its synchroniser asserts, over one
+-- more edge at least
 rule "core reset"
   resets_allowed
 ==>
@@ -373,15 +387,16 @@ begin
   clear_expected();
 end;
 
--- DMA reset alone: the DMA side clears at once, and dma_run stops clk_dma two
--- core edges later. The pin stays low over one core edge at least.
+-- DMA reset alone: the master drops the reads it waits for, dma_run stops
+-- clk_dma two core edges later and the DMA side takes the reset at the third.
+-- The pin stays low over one core edge at least.
 rule "dma reset"
   resets_allowed & !dma_pin
 ==>
 begin
   dma_pin := true;
   dma_pin_seen := false;
-  dma_side_hold := SYNC;
+  dma_dropping := true;
   clear_expected();
 end;
 
@@ -413,7 +428,8 @@ invariant "entries valid exactly between head and tail"
 
 -- once both domains run, the DMA master waits for exactly the live read beats
 invariant "wait list matches the live reads"
-  core_hold > 0 | dma_pin | !dma_run_first | !dma_run | expected_count = live_reads();
+  core_hold > 0 | dma_pin | dma_dropping | !dma_run_first | !dma_run | dma_side_reset
+  | expected_count = live_reads();
 
 liveness "traffic drains"
   !resets_allowed & !dma_pin & count() = 0 & expected_count = 0 & !out_valid;

@@ -175,7 +175,7 @@ module scratchpad_dma #(
 
       if (push) begin
         entry_done[tail[ENTRY_W-1:0]] <= '0;
-        entry_drop[tail[ENTRY_W-1:0]] <= 1'b0;
+        entry_drop[tail[ENTRY_W-1:0]] <= !run_n;
         tail <= tail + 1'b1;
       end
 

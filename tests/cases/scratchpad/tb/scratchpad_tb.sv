@@ -808,6 +808,20 @@ module scratchpad_tb;
         if (dma_refused == 0)
           fail("the DMA port never refused a beat");
       end
+      "dma_short": begin
+        spread_traffic();
+        dma_percent = 100;
+        dma_write_percent = 100;
+        core_cycles(300);
+        dma_write_percent = 0;
+        core_cycles(50);
+        for (int round = 0; round < 20; round++) begin
+          reset_dma_short(round % 2 ? "dma_high" : "dma_low");
+          core_cycles(60);
+        end
+        drain("dma_short");
+        read_back();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -827,5 +841,18 @@ module scratchpad_tb;
       fail("watchdog: the test did not end");
       $finish;
     end
+
+  // DMA reset low over one core edge only
+  task automatic reset_dma_short(string moment);
+    reset_moment(moment);
+    rst_dma_n = 1'b0;
+    $display("short DMA reset with %0d read beats outstanding", dma_expect.size());
+    @(posedge clk_core);
+    #((mode ? aux_ns : main_ns) / 4.0);
+    rst_dma_n = 1'b1;
+    core_cycles(5);
+    dma_pending = 1'b0;
+    dma_expect.delete();
+  endtask
 
 endmodule
