@@ -8,11 +8,11 @@ The block serves the project as a full-size test case of about 45,000 cells with
 Operation
 ---------
 
-Every input port writes arriving flits into one FIFO per virtual channel. A head flit at the front of its FIFO computes its output port from the destination and then claims a free output channel of its own traffic class. Only the turns of XY routing are built. A packet that comes in from the north can go on south or to the local port (and from the south, north or local), one from the east or west can go anywhere but back, and one from the local port can go anywhere, itself included. Requests travel on the lower half of the channels and responses on the upper half, so that a response never waits behind a request, which keeps the request and response protocol free of deadlock on top of the deadlock-free XY routing. Each output port and class grants one channel a cycle. Every flit then competes for the switch, first among the channels of its input port and then among the input ports that want the same output, both round-robin. A flit leaves only with a credit for its output channel, and the tail flit frees the output channel again. When nothing blocks it, a body flit crosses the tile in three cycles (link register, buffer, output register) and a head flit in four, the extra one for the channel allocation.
+Every input port writes arriving flits into one FIFO per virtual channel. A head flit at the front of its FIFO computes its output port from the destination and then claims a free output channel of its own traffic class. In the mesh x grows to the east and y to the north, so a destination with a larger x than the tile's leaves east, and once x matches, one with a larger y leaves north. Only the turns of XY routing are built. A packet that comes in from the north can go on south or to the local port (and from the south, north or local), one from the east or west can go anywhere but back, and one from the local port can go anywhere, itself included. Requests travel on the lower half of the channels and responses on the upper half, so that a response never waits behind a request, which keeps the request and response protocol free of deadlock on top of the deadlock-free XY routing. Each output port and class grants one channel a cycle. Every flit then competes for the switch, first among the channels of its input port and then among the input ports that want the same output, both round-robin. A flit leaves only with a credit for its output channel, and the tail flit frees the output channel again. When nothing blocks it, a body flit crosses the tile in three cycles (link register, buffer, output register) and a head flit in four, the extra one for the channel allocation.
 
 In the full configuration each input buffer is kept in two single-port SRAMs (``fakeram7_256x34``), one for the even entries of each channel and one for the odd ones. A write always gets the bank it needs. A read that meets a write in the same bank waits a cycle, after which the two alternate between the banks. The head of each channel is served from a six-entry prefetch FIFO in flip-flops, which covers the SRAM's cycle of read latency and a bank collision. An arriving flit goes straight into the prefetch FIFO when its channel has nothing in the SRAM. In the reduced configuration the buffers are two-entry FIFOs in flip-flops.
 
-The network interface takes host requests from an asynchronous FIFO, gives each the next reorder tag and sends it as a two-flit packet. The tag's slot in the reorder SRAMs (``fakeram7_256x32``, banked by the tag's lowest bit) is reserved before the request leaves. A response is therefore always taken at once: its data is written into its slot, its receive credit goes straight back to the router, and the slots are read out in tag order into the response FIFO towards the host. Requests that other nodes send to this tile are answered by the interface itself with their own data (loopback), which the host can also use by addressing its own node.
+The network interface takes host requests from an asynchronous FIFO, gives each the next reorder tag and sends it as a two-flit packet. The tag's slot in the reorder SRAMs (``fakeram7_256x32``, banked by the tag's lowest bit) is reserved before the request leaves. A response is therefore always taken at once: its data is written into its slot, its receive credit goes straight back to the router, and the slots are read out in tag order into the response FIFO towards the host. Requests that other nodes send to this tile are answered by the interface itself (loopback), which the host can also use by addressing its own node. The answer's head carries the request's source as its destination, this tile as its source and the request's tag and address, and its tail carries the request's data.
 
 Parameters
 ----------
@@ -65,7 +65,7 @@ Parameters
      - 41
      - 22
 
-An SRAM buffer holds 2 x 256 / ``NUM_VC`` entries per channel (128 in the full configuration), and that is the number of credits that a neighbour starts with on each channel. The interface starts with the same number towards the router's local input, and the router starts with two credits on each channel of the local output.
+An SRAM buffer holds 2 x 256 / ``NUM_VC`` entries per channel (128 in the full configuration), and a flip-flop buffer holds ``DEPTH`` (2 in the reduced one). That is the number of credits that a neighbour starts with on each channel, and the interface starts with the same number towards the router's local input. The router starts with two credits on each channel of the local output.
 
 The RTL is read with the slang front end (``SYNTH_HDL_FRONTEND = slang`` in the flow). Yosys's own Verilog reader does not accept it.
 
@@ -198,12 +198,12 @@ All mesh ports are on the muxed router clock. ``d`` stands for ``n``, ``e``, ``s
      - host
      - reorder tag of the request, counting up by one per response
 
-Inputs of the mesh ports go straight into registers, and the check bits are decoded after them. ``d_out_valid``, ``d_out_vc`` and ``d_in_credit`` come straight from registers, and ``d_out_flit`` from a register through the encoder's XOR trees. On the host side ``host_req_ready``, ``host_rsp_valid``, ``host_rsp_data`` and ``host_rsp_tag`` are decoded from registers of the host clock domain (FIFO pointers and words), and ``host_req_*`` and ``host_rsp_ready`` feed registers of the host clock domain through a little logic. No path runs from an input port to an output port.
+Inputs of the mesh ports go straight into registers, and the check bits are decoded after them. ``d_out_valid``, ``d_out_vc`` and ``d_in_credit`` come straight from registers, and ``d_out_flit`` from a register through the encoder's XOR trees. On the host side ``host_req_ready`` and ``host_rsp_valid`` are decoded from registers of the host clock domain (FIFO pointers), and ``host_req_*`` and ``host_rsp_ready`` feed registers of the host clock domain through a little logic. ``host_rsp_data`` and ``host_rsp_tag`` are the response FIFO's word that the host's read pointer selects. That word is written on ``clk_router``, so the two ports can change at edges of ``clk_router`` while ``host_rsp_valid`` is low. While it is high they hold until the host takes the response. No path runs from an input port to an output port.
 
 Flits and packets
 -----------------
 
-The top two bits of a flit give its kind: ``01`` head, ``00`` body, ``10`` tail and ``11`` a packet of one flit. A head flit holds, from the top down, the destination (x in 3 bits, y in 3 bits), the source, the tag and the address. A data flit holds the data in its low bits. The interface sends and accepts two-flit packets (head, then a tail with the data). Transit packets of any length pass through the router unchanged. Packets must be well formed: a body or tail flit at the front of an idle channel is never served and blocks its channel. A packet whose destination needs a turn that XY routing never takes leaves on the local port, and the interface takes it as if it were addressed to this tile.
+The top two bits of a flit give its kind: ``01`` head, ``00`` body, ``10`` tail and ``11`` a packet of one flit. A head flit holds, from the top down, the destination (x in 3 bits, y in 3 bits), the source, the tag and the address. A data flit holds the data in its low bits. Any bits between the data and the kind (``WIDTH`` - 2 - ``DATA_W``, four in the reduced tile) are sent as zero by the interface and ignored when it receives. The interface sends and accepts two-flit packets (head, then a tail with the data). Transit packets of any length pass through the router unchanged. Packets must be well formed: a body or tail flit at the front of an idle channel is never served and blocks its channel. A packet whose destination needs a turn that XY routing never takes leaves on the local port, and the interface takes it as if it were addressed to this tile.
 
 With ``ECC`` set, a link flit is an extended Hamming code of the flit: bit 0 is the overall parity, and bits 1 to 40 are the Hamming positions with the check bits at the powers of two. The input port corrects a single error. A double error is left as it came and is not reported.
 
@@ -212,7 +212,7 @@ Clocks and resets
 
 The router and the network side of the interface run on ``clk_router``, the output of a glitch-free mux (``clock_mux``) of ``clk_noc`` and ``clk_aux``. Each side of the mux has a rising-edge flop that takes the select and the other side's enable, followed by a falling-edge enable flop, and the output is ``(clk_noc & a_enable) | (clk_aux & b_enable)``. ``clk_sel`` is static in each mode: mode ``func`` sets it to 0 and mode ``aux`` to 1. The mux flops have no reset and settle within three cycles of the slower clock from any state. The host side of the interface runs on ``clk_host``.
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchroniser on the domain's clock.
+Each reset pin goes through a synchroniser of two flops on the clock of the logic that it resets, which asserts and releases at the second rising edge of that clock. Every reset inside the tile therefore changes only at edges of its own clock, and no register or SRAM pin whose clock keeps running sees a reset change between two edges. A pin that changes within an edge's capture window may be taken one edge later than the counts below. The host reset, which the network reset includes, reaches the network side of the crossing FIFOs only through ``link_reset``, which takes ``host_rst_n`` on ``clk_router``. The host side leaves reset only once it has seen ``link_rst_n`` low while ``host_rst_n`` was low. So the host side never samples the network side's pointers on their way back to empty.
 
 .. list-table::
    :header-rows: 1
@@ -227,16 +227,18 @@ Each domain has its own reset, asserted asynchronously and released through a tw
      - router, link registers, interface state (tags, reorder buffer, credits, loopback)
    * - ``link_reset``
      - ``clk_router``
-     - ``rst_rtr_n & rst_host_n``
-     - network side of both crossing FIFOs
+     - ``host_rst_n``
+     - network side of both crossing FIFOs (``link_rst_n``)
    * - ``host_reset``
      - ``clk_host``
-     - ``rst_rtr_n & rst_host_n``
-     - host side of both crossing FIFOs and the host's ready flag
+     - ``rst_rtr_n & rst_host_n``, released once ``link_rst_n`` has been low while ``host_rst_n`` was low
+     - host side of both crossing FIFOs and the host's ready flag (``host_rst_n``)
 
-``rst_rtr_n`` alone is the network reset, shared with every router of the mesh. All routers synchronise it in the same way on the same clock, so neighbours leave reset on the same edge with full credit counters, and a neighbour may send from the first rising edge after its own synchroniser has released. Everything in flight in the mesh is lost. The host side is reset with it, because both ends of each crossing FIFO must start together: requests that the host had handed over are never answered, and the host must drop what it was waiting for. While the reset or its synchroniser holds, ``d_in_credit``, ``d_out_valid``, ``host_req_ready`` and ``host_rsp_valid`` are low, and link inputs are not taken.
+``rst_rtr_n`` alone is the network reset, shared with every router of the mesh. All routers synchronise it in the same way on the same clock, so neighbours enter and leave reset on the same edge with full credit counters, and a neighbour may send from the first rising edge after its own synchroniser has released. Everything in flight in the mesh is lost. The host side is reset with it, because both ends of each crossing FIFO must be reset together: requests that the host had handed over are never answered, and the host must drop what it was waiting for. ``d_in_credit`` and ``d_out_valid`` fall, and link inputs are no longer taken, at the second rising edge of ``clk_router`` after the pin falls. ``host_req_ready`` and ``host_rsp_valid`` fall at the second rising edge of ``clk_host``, and the network side of the FIFOs follows as after a host reset. Transfers taken before those edges are lost with the rest. The router leaves reset at the second rising edge of ``clk_router`` after the pin rises, and the two sides of the FIFOs leave it as after a host reset. ``rst_rtr_n`` must stay low for at least one whole cycle of ``clk_router`` and one of ``clk_host``, or one of its synchronisers may miss it. At power-up both pins must stay low until the clock mux has settled and every synchroniser has seen two rising edges of its clock.
 
-``rst_host_n`` alone resets both crossing FIFOs and the host side. The router keeps routing and keeps its credits, and the loopback keeps answering other nodes. Requests still in the request FIFO are discarded before they get a tag. Requests that already have a tag stay outstanding: when the host reset is seen, the interface counts them (``drop_count``), and their responses are taken into the reorder buffer as usual but freed without being delivered. The host's next request gets the next tag, so a late response can never land in a new request's slot. ``host_req_ready`` rises one cycle after the host synchroniser releases.
+``rst_host_n`` alone resets both crossing FIFOs and the host side. The router keeps routing and keeps its credits, and the loopback keeps answering other nodes. ``host_req_ready`` and ``host_rsp_valid`` fall at the second rising edge of ``clk_host`` after the pin falls, when the host side enters reset, and a request that the port took before that edge is never answered. The network side of the FIFOs enters reset at the second rising edge of ``clk_router`` after that. Requests still in the request FIFO then are discarded before they get a tag. Requests that already have a tag stay outstanding, including any that the interface took in the cycles between: when the host reset is seen, the interface counts them (``drop_count``), and their responses are taken into the reorder buffer as usual but freed without being delivered. Responses that the interface reads out towards the host in those cycles are lost with the response FIFO. The host's next request gets the next tag, so a late response can never land in a new request's slot. ``rst_host_n`` must stay low for at least one whole cycle of ``clk_host``. The host side leaves reset at the second rising edge of ``clk_host`` after the pin has risen and ``link_rst_n`` has been seen low, so a short pulse is stretched until the network side has taken it, and the host side stays in reset for at least two cycles. The network side of the FIFOs leaves reset at the second rising edge of ``clk_router`` after the host side has left it, after a network reset too. ``host_req_ready`` rises one cycle after the host side leaves reset.
+
+Because the host reset clears the request FIFO's write pointer two or three ``clk_router`` edges before the network side stops reading it, that pointer passes a third flop (``write_gray_hold``) before the interface uses it. A pointer that the synchroniser caught on its way back to zero is therefore never acted on. It costs a request one more ``clk_router`` cycle on its way in.
 
 Clock crossings
 ---------------
@@ -265,15 +267,23 @@ Every signal that crosses between clock domains is listed below. Instance names 
    * - ``rst_rtr_n``
      - port
      - ``clk_router`` (``router_reset.stages``)
-     - reset
+     - synchroniser, asserted and released on ``clk_router``
    * - ``rst_rtr_n & rst_host_n``
      - ports
-     - ``clk_router`` (``link_reset.stages``), ``clk_host`` (``host_reset.stages``)
-     - reset
+     - ``clk_host`` (``host_reset.stages``)
+     - synchroniser, asserted and released on ``clk_host``
+   * - ``host_reset.stages`` (``host_rst_n``)
+     - ``clk_host``
+     - ``clk_router`` (``link_reset.stages``)
+     - synchroniser, asserts and releases the link reset
+   * - ``link_reset.stages`` (``link_rst_n``)
+     - ``clk_router``
+     - ``clk_host`` (``host_reset.stages``)
+     - synchroniser, holds the host side's release
    * - ``ni.request_fifo.write_gray``
      - ``clk_host``
-     - ``clk_router`` (``write_gray_meta``, ``write_gray_sync``)
-     - synchroniser, Gray pointer
+     - ``clk_router`` (``write_gray_meta``, ``write_gray_sync``, ``write_gray_hold``)
+     - synchroniser of three stages, Gray pointer
    * - ``ni.request_fifo.read_gray``
      - ``clk_router``
      - ``clk_host`` (``read_gray_meta``, ``read_gray_sync``)
@@ -281,7 +291,7 @@ Every signal that crosses between clock domains is listed below. Instance names 
    * - ``ni.request_fifo.store``
      - ``clk_host``
      - ``clk_router`` (``read_data`` into the sender's registers)
-     - qualified by ``write_gray_sync``
+     - qualified by ``write_gray_hold``
    * - ``ni.response_fifo.write_gray``
      - ``clk_router``
      - ``clk_host`` (``write_gray_meta``, ``write_gray_sync``)
@@ -295,7 +305,7 @@ Every signal that crosses between clock domains is listed below. Instance names 
      - ``clk_host`` (``host_rsp_data``, ``host_rsp_tag`` ports)
      - qualified by ``write_gray_sync``
 
-The registers of the mux (``a_sync``, ``a_enable`` on ``clk_noc``, ``b_sync``, ``b_enable`` on ``clk_aux``) form their own domains. Everything else on the network side is behind the live mux. The host's response words leave through ports, so the host must take them with its own handshake (``host_rsp_valid``, from the synchronised pointer, qualifies them). No path between ``clk_host`` and ``clk_router`` needs a timing check beyond the usual bound on the Gray pointers' and FIFO words' delays (one ``clk_host`` or ``clk_router`` period, whichever is shorter).
+The registers of the mux (``a_sync``, ``a_enable`` on ``clk_noc``, ``b_sync``, ``b_enable`` on ``clk_aux``) form their own domains. Everything else on the network side is behind the live mux. The host's response words leave through ports, so the host must take them with its own handshake (``host_rsp_valid``, from the synchronised pointer, qualifies them). No path between ``clk_host`` and ``clk_router`` needs a timing check beyond the usual bound on the delays of the Gray pointers, the FIFO words and the two reset handshake signals (one ``clk_host`` or ``clk_router`` period, whichever is shorter).
 
 Memories
 --------
@@ -369,7 +379,9 @@ Revision
 
 The revised router (``designs/router_rev.json`` and ``designs/router_rev_ci.json``) changes the switch arbitration. Under mesh load the first version served requests and responses alike, so a response that would complete a host's read often waited behind transit requests at every hop. The revision serves responses first at both switch stages, and a weight keeps requests from starving. Everything else is as described above: routing, channel allocation, buffers, credits, the interface and its protocol, clocks and resets.
 
-At the first stage, an input port picks among its response channels whenever one of them can send, and among its request channels otherwise. At the second stage, an output port grants among the input ports whose pick is a response, and among the rest otherwise. Round-robin order holds within a class at both stages. Each stage keeps, per port, a count of the response flits that went ahead while a request flit could have gone. When the count reaches ``RESPONSE_WEIGHT``, the next flit granted is a request. The count clears when a request flit goes or when no request flit is waiting. A waiting request flit is therefore passed by at most ``RESPONSE_WEIGHT`` response flits at each stage, so a busy port gives responses ``RESPONSE_WEIGHT`` of every ``RESPONSE_WEIGHT + 1`` cycles. A weight of 0 gives requests the priority instead.
+At the first stage, an input port picks one of its response channels if one can send, and one of its request channels otherwise. At the second stage, an output port grants one of the input ports whose pick is a response if there is one, and one of the rest otherwise. Each stage keeps, per port, a count of the response flits that went ahead while a request flit could have gone. When the count reaches ``RESPONSE_WEIGHT``, the port's next pick or grant is a request. The count clears when a request flit goes or when no request flit can go. Each port also has a round-robin pointer per class at each stage, which moves only when its class is granted, so the channels of a class take turns at their input port and the input ports of a class take turns at an output port, however the two classes interleave.
+
+At each port and stage, therefore, at most ``RESPONSE_WEIGHT`` response flits go between two request grants while a request flit can go, and a busy port gives responses ``RESPONSE_WEIGHT`` of every ``RESPONSE_WEIGHT + 1`` cycles. A request flit that shares a port and stage with other sources of requests also waits for their turns. With n request sources it is passed there by at most n - 1 request flits and n x ``RESPONSE_WEIGHT`` response flits. For example, when the host's requests meet transit requests from the east and responses from the north at the south output, each host flit waits there for at most 2 x ``RESPONSE_WEIGHT`` + 1 flits, and with no loopback answers to send it meets no response at the local input. The two stages count separately, so a request flit whose own input port also has responses to send can be passed at the output by more response flits than either stage's bound. A weight of 0 gives requests the priority instead.
 
 .. list-table::
    :header-rows: 1
@@ -379,7 +391,7 @@ At the first stage, an input port picks among its response channels whenever one
      - ``router_tile``
      - ``router_tile_ci``
    * - ``RESPONSE_WEIGHT``
-     - response flits that may pass a waiting request flit at each switch stage
+     - response flits that a port may grant between two request grants at each switch stage while a request flit can go
      - 3
      - 2
 
@@ -398,7 +410,7 @@ No port was added, removed or resized, and every port keeps its clock. The ports
      - revision
    * - ``d_out_flit``, ``d_out_vc``
      - flits of the channels that can send leave in round-robin order over the input ports
-     - a response flit leaves ahead of a request flit, which waits for at most ``RESPONSE_WEIGHT`` response flits
+     - responses go first, with at most ``RESPONSE_WEIGHT`` response flits between two request grants at each switch stage while a request flit can go, and round-robin order within each class
    * - ``d_in_credit``
      - credits follow the flits as they leave their input buffer
      - the same, in the new order
@@ -416,7 +428,7 @@ The interface's model treats the router as a network that may deliver messages i
 Testbench
 ~~~~~~~~~
 
-The bench gains one run for the revision. It keeps every check of the first version's runs, and those runs take the same stimulus and give the same logs as before (``make router-sim``).
+The bench has five runs for the revision. The first version's runs are made on the revision too, with every check.
 
 .. list-table::
    :header-rows: 1
@@ -425,10 +437,20 @@ The bench gains one run for the revision. It keeps every check of the first vers
      - what it does
    * - ``+test=priority``
      - responses enter from the east and requests from the north and west, all for the south port. The south neighbour holds its credits until the port has stood still for 30 cycles, then returns one credit on every channel at once, 40 times; no response flit may leave after a request flit in any of these bursts, and at least half of them must send both classes. The neighbour then returns every credit for 1,500 cycles, and requests must still get at least 10% of the port's flits. In the full configuration responses must take at least 60% of them.
+   * - ``+test=priority_ports``
+     - responses on channel 2 from the north, requests on channel 0 from the east and on channel 1 from the west. The east and the west must take the south port's request turns in turn.
+   * - ``+test=priority_channels``
+     - requests on channels 0 and 1 and responses on channel 2 from the east, with responses from the north sharing the south port. The east's flits must follow its first stage, its two request channels taking its request turns in turn.
+   * - ``+test=priority_responses``
+     - first responses from the north and the west against requests from the east, then the east's two response channels and one request channel, with requests from the west sharing the south port. The two response sources must take turns, at the second stage and then at the east's first stage.
+   * - ``+test=priority_host``
+     - the host's eight requests to node (3, 0), first on an idle south port, then while transit requests from the east and responses from the north keep it busy. Request k (from 0) ends with the host's flit 2k + 1, so by the bound above its tail must leave at most 2 (``RESPONSE_WEIGHT`` + 1)(2k + 2) cycles later than on the idle port, and 2 more cover the host clock crossing. The port must not stand still while a stream can send.
 
-The reduced tile's two-entry channels cannot keep the south port busy, so its share is printed and not checked. On the first version's RTL the run fails in both configurations, in its first burst. With the bursts left out and the full tile's weight set to 1, the share check fails (749 responses and 748 requests), and with the weight set to 100 the starvation check fails (1,442 responses and 55 requests, up to 100 responses in a row).
+In ``priority`` the reduced tile's two-entry channels cannot keep the south port busy, so its share is printed and not checked. On the first version's RTL the run fails in both configurations, in its first burst. With the bursts left out and the full tile's weight set to 1, the share check fails (749 responses and 748 requests), and with the weight set to 100 the starvation check fails (1,458 responses and 39 requests, up to 100 responses in a row).
 
-``make router-sim-rev`` builds both configurations of the revision with Verilator and runs all seven tests.
+The four ``priority_*`` runs send packets of 40 flits from the neighbours, as fast as their credits allow, all for node (3, 0), so that they leave on the south port. Each run first fills the input buffers of its streams, and the south neighbour then returns every credit in the cycle after its flit. In the first three the bench watches the port for 1,000 cycles (twice in ``priority_responses``). It must send a flit in every cycle in which a stream can send. Among the flits of the stage that the run checks, exactly ``RESPONSE_WEIGHT`` response flits must go between two request flits while both classes can send, and the two sources of a class must alternate. The only slack is the cycle in which a channel rests after a tail flit while its next head claims an output channel.
+
+``make router-sim-rev`` builds both configurations of the revision with Verilator and makes every run of its design file. The first version's six runs and ``priority`` are made in both configurations, and ``priority_ports``, ``priority_channels``, ``priority_responses`` and ``priority_host`` in the full one only, so the full configuration has eleven runs and the reduced one seven.
 
 .. list-table::
    :header-rows: 1
@@ -443,13 +465,28 @@ The reduced tile's two-entry channels cannot keep the south port busy, so its sh
      - 40 of 40
      - 40 of 40
    * - ``priority``, flits at the south port (responses, requests)
-     - 1,123 and 375 (75%), at most 3 responses in a row
+     - 1,124 and 374 (75%), at most 3 responses in a row
      - 837 and 600 (58%), at most 2 responses in a row
+   * - ``priority_ports``, flits at the south port
+     - north 741, east 130, west 129
+     - (not run)
+   * - ``priority_channels``, flits at the south port
+     - east's request channels 55 and 56, its response channel 334, north 555
+     - (not run)
+   * - ``priority_responses``, flits at the south port, second stage
+     - north 375, west 376, east 249
+     - (not run)
+   * - ``priority_responses``, flits at the south port, first stage
+     - east's response channels 301 and 301, its request channel 199, west 199
+     - (not run)
+   * - ``priority_host``, cycles from handshake to tail on an idle and a busy port
+     - 9 to 22 and 19 to 119, against bounds of 27 to 152
+     - (not run)
 
 Size
 ~~~~
 
-The flow's synthesis step, with the same settings, gives 45,386 cells for the revised ``router_tile``, of which 3,430 are buffers and 7,760 flip-flops, and 10,238 um2 of cell area with the 12 macros. The arbitration adds 20 count bits and a little logic per port, and the whole block stays within 0.3% of the first version's 45,515 cells.
+The flow's synthesis step, with the same settings, gives 45,909 cells for the revised ``router_tile``, of which 3,427 are buffers and 7,782 flip-flops, and 10,288 um2 of cell area with the 12 macros. The arbitration adds 20 count bits, a second round-robin pointer at each output port and a little logic per port, and the whole block stays within 1% of the first version's cells.
 
 Stock flow
 ~~~~~~~~~~

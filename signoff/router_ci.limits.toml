@@ -35,8 +35,22 @@ reason = "FIFO words, read only where the synchronised write pointer shows them 
 [[crossing]]
 scheme = "reset"
 from = ["rst_rtr_n", "rst_host_n"]
-to = ["*router_reset.stages", "*link_reset.stages", "*host_reset.stages"]
-reason = "resets assert asynchronously and are released by each domain's synchroniser"
+to = ["*router_reset.stages", "*host_reset.stages"]
+gated_by = ["*link_reset.stages"]
+reason = "each reset pin goes through a two-flop synchroniser that asserts and releases it on its own clock; host_reset's first stage holds once it has seen the link reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*host_reset.stages"]
+to = ["*link_reset.stages"]
+reason = "the host reset reaches the network side only through link_reset, which asserts and releases it on clk_router"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*link_reset.stages"]
+to = ["*host_reset.stages"]
+gated_by = ["*link_reset.stages"]
+reason = "the host side leaves reset only once it has seen the link reset; its first stage holds that once seen"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -89,6 +89,11 @@ set_false_path -hold -from [get_clocks clk_aux] -to [get_pins {*clock_mux.a_sync
 set_max_delay -ignore_clock_latency $bound -from [get_clocks clk_noc] -to [get_pins {*clock_mux.b_sync*/D}]
 set_false_path -hold -from [get_clocks clk_noc] -to [get_pins {*clock_mux.b_sync*/D}]
 
-# Resets assert asynchronously and are released through each domain's synchroniser.
+# Each reset pin is taken by a two-flop synchroniser, which asserts and releases it on its own clock.
 set_max_delay -ignore_clock_latency $bound -from [get_ports {rst_rtr_n rst_host_n}]
 set_false_path -hold -from [get_ports {rst_rtr_n rst_host_n}]
+# Reset handshake: host_rst_n into link_reset's first stage, and link_rst_n back into host_reset's.
+set_max_delay -ignore_clock_latency $bound -from [get_clocks clk_host] -to [get_pins {*link_reset.stages*/D}]
+set_false_path -hold -from [get_clocks clk_host] -to [get_pins {*link_reset.stages*/D}]
+set_max_delay -ignore_clock_latency $bound -from [get_clocks clk_router] -to [get_pins {*host_reset.stages*/D}]
+set_false_path -hold -from [get_clocks clk_router] -to [get_pins {*host_reset.stages*/D}]

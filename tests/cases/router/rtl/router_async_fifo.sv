@@ -1,9 +1,11 @@
 // Dual-clock FIFO with Gray-coded pointers and two-flop synchronisers. The
 // read data is taken straight from the write side's registers, which hold
 // still while the synchronised write pointer says that the word is valid.
+// WRITE_HOLD adds a third stage to the write pointer's synchroniser.
 module router_async_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit WRITE_HOLD = 1'b0
 ) (
   input  logic                   write_clk,
   input  logic                   write_rst_n,
@@ -24,6 +26,7 @@ module router_async_fifo #(
   logic [WIDTH-1:0] store [DEPTH];
   logic [PTR_W:0] write_bin, write_gray, read_bin, read_gray;
   logic [PTR_W:0] read_gray_meta, read_gray_sync, write_gray_meta, write_gray_sync;
+  logic [PTR_W:0] write_gray_hold;
   logic [PTR_W:0] read_bin_sync;
   logic [PTR_W:0] write_bin_next, read_bin_next;
 
@@ -75,7 +78,18 @@ module router_async_fifo #(
     end
   end
 
-  assign empty = read_gray == write_gray_sync;
+  if (WRITE_HOLD) begin : hold
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n)
+        write_gray_hold <= '0;
+      else
+        write_gray_hold <= write_gray_sync;
+    end
+  end else begin : direct
+    assign write_gray_hold = write_gray_sync;
+  end
+
+  assign empty = read_gray == write_gray_hold;
   assign read_data = store[read_bin[PTR_W-1:0]];
 
 endmodule

@@ -89,7 +89,11 @@ module router_ni #(
       host_up <= 1'b1;
   end
 
-  router_async_fifo #(.WIDTH(REQUEST_W), .DEPTH(FIFO_DEPTH)) request_fifo (
+  // A host reset clears the write pointer at an edge of clk_host, and
+  // link_rst_n follows at the second or third edge of clk after. The third
+  // stage keeps the sender from acting on a pointer caught on its way back to
+  // zero in between.
+  router_async_fifo #(.WIDTH(REQUEST_W), .DEPTH(FIFO_DEPTH), .WRITE_HOLD(1'b1)) request_fifo (
     .write_clk(clk_host), .write_rst_n(host_rst_n),
     .push(host_req_valid && host_up), .write_data({host_req_dest, host_req_addr, host_req_data}),
     .full(request_full), .space(request_space),

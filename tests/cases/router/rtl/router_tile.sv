@@ -84,9 +84,17 @@ module router_tile #(
     .clk_out(clk_router)
   );
 
-  router_reset_sync router_reset (.clk(clk_router), .async_rst_n(rst_rtr_n), .rst_n(router_rst_n));
-  router_reset_sync link_reset (.clk(clk_router), .async_rst_n(rst_rtr_n && rst_host_n), .rst_n(link_rst_n));
-  router_reset_sync host_reset (.clk(clk_host), .async_rst_n(rst_rtr_n && rst_host_n), .rst_n(host_rst_n));
+  // Each reset changes only at edges of the clock of the logic that it
+  // clears. The host reset, which the network reset includes, reaches the
+  // network side of the crossing FIFOs only through link_reset, and the host
+  // side leaves reset only once link_rst_n has fallen while host_rst_n was low,
+  // so that it never samples the network side's pointers on their way back to
+  // empty.
+  router_reset_sync router_reset (.clk(clk_router), .async_rst_n(rst_rtr_n), .ready(1'b1), .rst_n(router_rst_n));
+  router_reset_sync link_reset (.clk(clk_router), .async_rst_n(host_rst_n), .ready(1'b1), .rst_n(link_rst_n));
+  router_reset_sync host_reset (
+    .clk(clk_host), .async_rst_n(rst_rtr_n && rst_host_n), .ready(!link_rst_n && !host_rst_n), .rst_n(host_rst_n)
+  );
 
   // mesh links, in port order north, east, south, west
   logic [3:0][FLIT_W-1:0] link_in_flit, link_out_flit;
