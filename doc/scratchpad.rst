@@ -206,11 +206,11 @@ The core clock ``clk_core`` is the output of a glitch-free mux (``clock_mux``) o
 
 ``clk_dma`` (2000 ps) comes from a flop on ``clk_core`` that toggles every cycle while the DMA domain runs, and reaches the port and the DMA registers through an inverter. Its rising edges fall on every other rising edge of ``clk_core``, so the two clocks are synchronous and every path between them is an ordinary one-period path. The core side takes a beat from the DMA side's input register, and loads the handoff registers that the DMA side reads (``out_valid``, ``out_data`` and ``space``), only in the cycle that ends on a falling edge of ``clk_dma``. No register on one side is therefore sampled by the other on the edge where it changes. We chose this because a derived clock's registers would otherwise see the core registers' new values in simulation and their old ones in silicon.
 
-The core side knows those cycles from ``dma_phase``, a second flop with the divider's next state, and never reads ``clk_dma`` itself. The tree builder takes every gate on a clock net for a sink, and on the gates that once sampled ``clk_dma`` it put 71 delay buffers (1.3 ns) to match them to the DMA registers (run record "Scratchpad start at full size").
+The core side knows those cycles from ``dma_phase``, a second flop with the divider's next state, and never reads ``clk_dma`` itself. We keep ``clk_dma`` off data pins because the tree builder takes every gate on a clock net for a sink and would delay such gates to match the DMA registers.
 
 Each reset pin goes through a two-flop synchroniser on ``clk_core`` that asserts and releases at the second rising edge, so no register or SRAM pin whose clock a reset leaves running sees that reset change between clock edges. The DMA reset reaches both sides only through ``dma_run``. The DMA side takes it from ``dma_rst_n``, a register that follows ``dma_run`` one core edge later, where ``clk_dma`` has just fallen or stopped. It clears ``dma.ready`` and ``dma_rsp_valid`` and is released at the first rising edge of ``clk_dma`` after the stop, while the inputs of both are low. The core reset reaches the DMA side through the asynchronous clears of ``dma_rsp_valid`` and ``core_up``, and its release is timed there as recovery against the next rising edge of ``clk_dma``.
 
-``dma_req_ready`` takes the core reset through ``core_up``, a ``clk_dma`` register that ``core_reset`` clears as it asserts and that is set at the next rising edge of ``clk_dma``. With the synchroniser's output in the gate itself, a release at the core clock edge in the middle of a DMA cycle had half a DMA period to reach the port, against an output delay of 0.4 DMA periods, and the eighth start's setup repair stopped at -136.7 ps on that path (run record "Scratchpad start at full size").
+``dma_req_ready`` takes the core reset through ``core_up``, a ``clk_dma`` register that ``core_reset`` clears as it asserts and that is set at the next rising edge of ``clk_dma``. The port's ready therefore comes from ``clk_dma`` registers alone and has a whole DMA period to reach the port. A release taken straight from the synchroniser would come at a core clock edge in the middle of a DMA cycle and leave half a DMA period, against an output delay of 0.4 DMA periods.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +236,9 @@ Each reset pin goes through a two-flop synchroniser on ``clk_core`` that asserts
      - at the third edge
      - DMA side: ``dma.ready`` and ``dma_rsp_valid`` at once, the input register at the next rising edge of ``clk_dma``
 
-``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write reaches its bank only if it is granted before the reset asserts. The bank's input register still takes a grant of the cycle that ends at that edge, and the SRAM writes it one edge later. A lane write accepted at the tenth rising edge of ``clk_core`` before the pin falls, or earlier, has therefore reached its bank. At most one earlier request of its lane is ahead of it, already at its bank in the cycle before the write is accepted, and with six cycles at most for each the write is granted within the eleven cycles that follow the accepting edge, the last of which ends where the reset asserts. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall at the second rising edge of ``clk_core`` after the pin falls, when ``core_reset`` asserts, and ``lane_rsp_valid`` is low from then until the release. Transfers taken before that edge are lost with the rest, and so is a beat that the DMA side took just before it. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the first falling edge that comes later than that core edge, the fourth or fifth rising edge of ``clk_core`` after the pin rises, because the queue's room is handed over at falling edges and the queue is still in reset at the releasing edge itself. ``core_up`` is set at the first rising edge of ``clk_dma`` after the release, which is never later, so the room sets the time. ``rst_core_n`` must stay low for at least one whole cycle of ``clk_core``, or the synchroniser may miss it.
+``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write reaches its bank only if it is granted before the reset asserts. The bank's input register still takes a grant of the cycle that ends at that edge, and the SRAM writes it one edge later. A lane write accepted at the tenth rising edge of ``clk_core`` before the pin falls, or earlier, has therefore reached its bank. At most one earlier request of its lane is ahead of it, already at its bank in the cycle before the write is accepted, and with six cycles at most for each the write is granted within the eleven cycles that follow the accepting edge, the last of which ends where the reset asserts. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall at the second rising edge of ``clk_core`` after the pin falls, when ``core_reset`` asserts, and ``lane_rsp_valid`` is low from then until the release. Transfers taken at or before that edge are lost with the rest, and so is a beat that the DMA side took just before it. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the first falling edge that comes later than that core edge, the fourth or fifth rising edge of ``clk_core`` after the pin rises, because the queue's room is handed over at falling edges and the queue is still in reset at the releasing edge itself. ``core_up`` is set at the first rising edge of ``clk_dma`` after the release, which is never later, so the room sets the time. ``rst_core_n`` must stay low for at least one whole cycle of ``clk_core``, or the synchroniser may miss it. At power-up both reset pins must stay low until the clock mux has settled and the synchronisers have seen two rising edges of ``clk_core``, since their flops have no reset.
 
-``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and at the third ``clk_dma`` stops and ``dma_req_ready`` and ``dma_rsp_valid`` fall, so ``clk_dma`` changes only at rising edges of ``clk_core`` and keeps whole phases. One rising edge of ``clk_dma`` comes between the pin's fall and the stop, and the port may still take a beat or give an answer there. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the stop, since the core side still queues it at the falling edge. After a pulse over one core edge only, that beat is queued at the edge at which ``dma_run`` releases, and it still gets its drop mark there. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at that edge, the first rising edge of ``clk_dma`` after the restart. After a pulse of one core cycle, ``clk_dma`` can rise once after the pin rises and before it stops, and that edge does not count. ``dma_req_ready`` rises at the second rising edge of ``clk_dma`` after the restart, the fifth of ``clk_core`` after the pin rises, if the queue has room (the bench, which samples at falling edges, sees it six core cycles after the pin). ``rst_dma_n`` must stay low for at least one whole cycle of ``clk_core``. Because both sides take it from ``dma_run``, a shorter pulse is either seen by both or missed by both. The bench holds each reset for five cycles.
+``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and at the third ``clk_dma`` stops and ``dma_req_ready`` and ``dma_rsp_valid`` fall, so ``clk_dma`` changes only at rising edges of ``clk_core`` and keeps whole phases. One rising edge of ``clk_dma`` comes between the pin's fall and the stop, and the port may still take a beat or give an answer there. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the stop, since the core side still queues it at the falling edge. After a pulse over one core edge only, that beat is queued at the edge at which ``dma_run`` releases, and it still gets its drop mark there. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at that edge, the first rising edge of ``clk_dma`` after the restart. After a pulse of one core cycle, ``clk_dma`` can rise once after the pin rises and before it stops, and that edge does not count. ``dma_req_ready`` rises at the second rising edge of ``clk_dma`` after the restart, the fifth of ``clk_core`` after the pin rises, if the queue has room (the bench, which samples at falling edges, sees it six core cycles after the pin). ``rst_dma_n`` must stay low for at least one whole cycle of ``clk_core``. Because both sides take it from ``dma_run``, a shorter pulse is either seen by both or missed by both. In mid-traffic the bench holds each reset for five cycles, apart from the one-edge DMA resets of ``dma_short``, and at the start both pins for eight.
 
 While a reset's synchroniser holds, the ports behind it take no transfer, since their ready is low.
 
