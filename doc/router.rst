@@ -234,7 +234,7 @@ Each reset pin goes through a synchroniser of two flops on the clock of the logi
      - ``rst_rtr_n & rst_host_n``, released once ``link_rst_n`` has been low while ``host_rst_n`` was low
      - host side of both crossing FIFOs and the host's ready flag (``host_rst_n``)
 
-``rst_rtr_n`` alone is the network reset, shared with every router of the mesh. All routers synchronise it in the same way on the same clock, so neighbours enter and leave reset on the same edge with full credit counters, and a neighbour may send from the first rising edge after its own synchroniser has released. The link registers take a flit from that edge on, the third rising edge of ``clk_router`` after the pin rises. Everything in flight in the mesh is lost, and the interface's next tag is set to 0. The host side is reset with it, because both ends of each crossing FIFO must be reset together: requests that the host had handed over are never answered, and the host must drop what it was waiting for. ``d_in_credit`` and ``d_out_valid`` fall, and link inputs are no longer taken, at the second rising edge of ``clk_router`` after the pin falls. ``host_req_ready`` and ``host_rsp_valid`` fall at the second rising edge of ``clk_host``, and the network side of the FIFOs follows as after a host reset. Transfers taken at or before those edges are lost with the rest. The router leaves reset at the second rising edge of ``clk_router`` after the pin rises, and the two sides of the FIFOs leave it as after a host reset. ``rst_rtr_n`` must stay low for at least one whole cycle of ``clk_router`` and one of ``clk_host``, or one of its synchronisers may miss it. At power-up both pins must stay low until the clock mux has settled and every synchroniser has seen two rising edges of its clock.
+``rst_rtr_n`` alone is the network reset, shared with every router of the mesh. All routers synchronise it in the same way on the same clock, so neighbours enter and leave reset on the same edge with full credit counters, and a neighbour may send from the first rising edge after its own synchroniser has released. The link registers take a flit from that edge on, the third rising edge of ``clk_router`` after the pin rises. Everything in flight in the mesh is lost, and the interface's next tag is set to 0. The host side is reset with it, because both ends of each crossing FIFO must be reset together: requests that the host had handed over are never answered, and the host must drop what it was waiting for. ``d_in_credit`` and ``d_out_valid`` fall, and link inputs are no longer taken, at the second rising edge of ``clk_router`` after the pin falls. ``host_req_ready`` and ``host_rsp_valid`` fall at the second rising edge of ``clk_host``, and the network side of the FIFOs follows as after a host reset. Transfers taken at or before those edges are lost with the rest. The router leaves reset at the second rising edge of ``clk_router`` after the pin rises, and the two sides of the FIFOs leave it as after a host reset. ``rst_rtr_n`` must stay low for at least one whole cycle of ``clk_router`` and one of ``clk_host``, or one of its synchronisers may miss it. At power-up both pins must stay low until the clock mux has settled and every synchroniser has seen two rising edges of its clock. Until then the ports' outputs are undefined, and the bench judges them only from then on.
 
 ``rst_host_n`` alone resets both crossing FIFOs and the host side. The router keeps routing and keeps its credits, and the loopback keeps answering other nodes. ``host_req_ready`` and ``host_rsp_valid`` fall at the second rising edge of ``clk_host`` after the pin falls, when the host side enters reset, and a request that the port took at or before that edge is never answered. The network side of the FIFOs enters reset at the second rising edge of ``clk_router`` after that. Requests still in the request FIFO then are discarded before they get a tag. Requests that already have a tag stay outstanding, including any that the interface took in the cycles between: when the host reset is seen, the interface counts them (``drop_count``), and their responses are taken into the reorder buffer as usual but freed without being delivered. Responses that the interface reads out towards the host in those cycles are lost with the response FIFO. The host's next request gets the next tag, so a late response can never land in a new request's slot. ``rst_host_n`` must stay low for at least one whole cycle of ``clk_host``. The host side leaves reset at the second rising edge of ``clk_host`` after the pin has risen and ``link_rst_n`` has been seen low, so a short pulse is stretched until the network side has taken it, and the host side stays in reset for at least two cycles. The network side of the FIFOs leaves reset at the second rising edge of ``clk_router`` after the host side has left it, after a network reset too. ``host_req_ready`` rises one cycle after the host side leaves reset.
 

@@ -236,7 +236,7 @@ Each reset pin goes through a two-flop synchroniser on ``clk_core`` that asserts
      - at the third edge
      - DMA side: ``dma.ready`` and ``dma_rsp_valid`` at once, the input register at the next rising edge of ``clk_dma``
 
-``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write reaches its bank only if it is granted before the reset asserts. The bank's input register still takes a grant of the cycle that ends at that edge, and the SRAM writes it one edge later. A lane write accepted at the tenth rising edge of ``clk_core`` before the pin falls, or earlier, has therefore reached its bank. At most one earlier request of its lane is ahead of it, already at its bank in the cycle before the write is accepted, and with six cycles at most for each the write is granted within the eleven cycles that follow the accepting edge, the last of which ends where the reset asserts. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall at the second rising edge of ``clk_core`` after the pin falls, when ``core_reset`` asserts, and ``lane_rsp_valid`` is low from then until the release. Transfers taken at or before that edge are lost with the rest, and so is a beat that the DMA side took just before it. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the first falling edge that comes later than that core edge, the fourth or fifth rising edge of ``clk_core`` after the pin rises, because the queue's room is handed over at falling edges and the queue is still in reset at the releasing edge itself. ``core_up`` is set at the first rising edge of ``clk_dma`` after the release, which is never later, so the room sets the time. ``rst_core_n`` must stay low for at least one whole cycle of ``clk_core``, or the synchroniser may miss it. At power-up both reset pins must stay low until the clock mux has settled and the synchronisers have seen two rising edges of ``clk_core``, since their flops have no reset.
+``rst_core_n`` alone resets the lanes, the crossbar and the DMA queue. Everything accepted and not yet done is lost: reads are never answered, and a write reaches its bank only if it is granted before the reset asserts. The bank's input register still takes a grant of the cycle that ends at that edge, and the SRAM writes it one edge later. A lane write accepted at the tenth rising edge of ``clk_core`` before the pin falls, or earlier, has therefore reached its bank. At most one earlier request of its lane is ahead of it, already at its bank in the cycle before the write is accepted, and with six cycles at most for each the write is granted within the eleven cycles that follow the accepting edge, the last of which ends where the reset asserts. The SRAM contents are kept. ``clk_dma`` keeps running. ``lane_req_ready``, ``dma_req_ready`` and ``dma_rsp_valid`` fall at the second rising edge of ``clk_core`` after the pin falls, when ``core_reset`` asserts, and ``lane_rsp_valid`` is low from then until the release. Transfers taken at or before that edge are lost with the rest, and so is a beat that the DMA side took just before it. The DMA master must drop the read beats it was waiting for. ``lane_req_ready`` rises at the second rising edge of ``clk_core`` after the pin rises. ``dma_req_ready`` follows at the first rising edge of ``clk_dma`` after the first falling edge that comes later than that core edge, the fourth or fifth rising edge of ``clk_core`` after the pin rises, because the queue's room is handed over at falling edges and the queue is still in reset at the releasing edge itself. ``core_up`` is set at the first rising edge of ``clk_dma`` after the release, which is never later, so the room sets the time. ``rst_core_n`` must stay low for at least one whole cycle of ``clk_core``, or the synchroniser may miss it. At power-up both reset pins must stay low until the clock mux has settled and the synchronisers have seen two rising edges of ``clk_core``, since their flops have no reset. Until then the ports' outputs are undefined, and the bench judges them only from then on.
 
 ``rst_dma_n`` alone clears the DMA side and stops ``clk_dma`` low. The lanes carry on. ``dma_run`` asserts at the second rising edge of ``clk_core`` after the pin falls, and at the third ``clk_dma`` stops and ``dma_req_ready`` and ``dma_rsp_valid`` fall, so ``clk_dma`` changes only at rising edges of ``clk_core`` and keeps whole phases. One rising edge of ``clk_dma`` comes between the pin's fall and the stop, and the port may still take a beat or give an answer there. Beats already in the DMA queue are finished: their writes are done, and their reads are done and their answers dropped. That includes a beat that the DMA side took at the last rising edge of ``clk_dma`` before the stop, since the core side still queues it at the falling edge. After a pulse over one core edge only, that beat is queued at the edge at which ``dma_run`` releases, and it still gets its drop mark there. ``clk_dma`` starts again at the third rising edge of ``clk_core`` after the pin rises, and the DMA side leaves reset at that edge, the first rising edge of ``clk_dma`` after the restart. After a pulse of one core cycle, ``clk_dma`` can rise once after the pin rises and before it stops, and that edge does not count. ``dma_req_ready`` rises at the second rising edge of ``clk_dma`` after the restart, the fifth of ``clk_core`` after the pin rises, if the queue has room (the bench, which samples at falling edges, sees it six core cycles after the pin). ``rst_dma_n`` must stay low for at least one whole cycle of ``clk_core``. Because both sides take it from ``dma_run``, a shorter pulse is either seen by both or missed by both. In mid-traffic the bench holds each reset for five cycles, apart from the one-edge DMA resets of ``dma_short``, and at the start both pins for eight.
 

@@ -597,7 +597,7 @@ module router_tb;
       host_sent++;
       offer = null;
     end
-    if (host_rsp_valid && host_rsp_ready) begin
+    if (reset_acted && host_rsp_valid && host_rsp_ready) begin
       if (host_queue.size() == 0)
         fail("host received a response that it never asked for");
       else begin

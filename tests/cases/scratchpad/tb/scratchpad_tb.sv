@@ -227,7 +227,7 @@ module scratchpad_tb;
       fail("the DMA port is active while the DMA domain is in reset");
 
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_rsp_valid[lane])
+      if (reset_acted && lane_rsp_valid[lane])
         lane_response(lane);
 
       if (lane_todo[lane].size() < 2 && lane_pattern[lane] != IDLE)
@@ -334,7 +334,7 @@ module scratchpad_tb;
   // comes first, so it is booked there.
   always @(negedge clk_dma) begin
     bit offer;
-    if (dma_rsp_valid)
+    if (reset_acted && dma_rsp_valid)
       dma_response();
     if (dma_todo.size() < 2 && dma_pattern != IDLE)
       dma_todo.push_back(next_beat());
