@@ -29,8 +29,10 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
     make test-slow   # the unit tests that run for minutes, such as reroute sessions on a die of 177,664 cells
     make faults      # planted faults, each must be caught
     make ci          # what CI runs: unit tests and planted faults beside the tool end to end on the reduced router
+    make model       # the test blocks' protocol models (rumur); each rejected variant must fail
+    make router-sim router-sim-rev scratchpad-sim   # the test blocks' self-checking testbenches (Verilator)
 
-`.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape and every rerouted net with its record, and judges the output with `signoff run --only routing,grid,frozen` and each proof state that the tool wrote with `--only ir` in four variants (at the block's own budget it writes none). `tests/e2e/feed_landings.py` then checks the start, the output and the replay against the start: no added shape and no signal wire may lie on M7 or V6 over a feed pin. `make e2e-reapply` reapplies the output's own change list onto the same start and `tests/e2e/reapply_check.py` fails unless every record is kept. `tests/e2e/reroute_checks.py RUNFILE OUTPUT WORK` works an output's reroutes through the failing and restoring cases, outside CI, and `tests/e2e/reroute_time.py DATABASE FOLDER` times a reroute's sessions from window DEFs and from the whole DEF.
+`make test` includes `tests/unit/test_reset_cones.py`, which elaborates every test block's RTL with yosys and fails where a reset, asserted at once, reaches the data or enable input of a register or SRAM pin that it leaves running. `.ci/run` installs the Python packages and runs `make ci`. The end-to-end part takes the reduced router through the stock flow, makes each mode's VCD on its routed netlist, runs the tool, replays the change list onto a fresh copy and compares the two shape by shape and every rerouted net with its record, and judges the output with `signoff run --only routing,grid,frozen` and each proof state that the tool wrote with `--only ir` in four variants (at the block's own budget it writes none). `tests/e2e/feed_landings.py` then checks the start, the output and the replay against the start: no added shape and no signal wire may lie on M7 or V6 over a feed pin. `make e2e-reapply` reapplies the output's own change list onto the same start and `tests/e2e/reapply_check.py` fails unless every record is kept. `tests/e2e/reroute_checks.py RUNFILE OUTPUT WORK` works an output's reroutes through the failing and restoring cases, outside CI, and `tests/e2e/reroute_time.py DATABASE FOLDER` times a reroute's sessions from window DEFs and from the whole DEF.
 
 `make full` rebuilds every full-size result from committed files: the full router (`make router-full`), the revised router (`make rev-full`) and the scratchpad (`make scratchpad-full`). The scratchpad runs beside the two routers, and the revised router's stock flow starts from the full router's placement (`make router-place`), whose floorplan `kept.py compare` finds the same as the final database's, beside the rest of that router's flow, judged runs and tool run. `FULL_PARALLEL_JOBS` (4) sets how many judged runs go side by side in each router part. Each block's target takes it through the stock flow, makes each mode's VCD on its routed netlist, and judges the start and the owner's baseline in four `ir` variants and by the timing and layout checks. It then runs the tool, replays the change list onto a fresh copy, judges both alike and compares them (`tests/e2e/same_result.py`), and writes the bars to `runs/`. The same landing check runs on the start, the baseline, the output and the replay. The proof states are judged on the full router and the scratchpad, but not on the revised router, whose bars therefore list no cell as unfixable. On the revised router the tool is `reapply` of the full router's change list, and `run` from scratch on the same start is judged beside it with bars of its own, so the revised router runs only once the full router's change list is up to date. A tool run that fails or reaches its safety stop keeps its files but is dated back, so that the next call runs the tool again instead of judging that output. A block that fails or misses a bar does not stop the next one, and `make full` exits non-zero if any block did. It is not part of CI, and it has not been run over the three blocks (known issue 23). `make die-drc` runs the kit's deck over the whole die (known issue 16).
 
