@@ -1031,7 +1031,7 @@ module router_tb;
         shares = {shares, $sformatf(" %s %0d", source_name(source), count[source])};
     end
     $display("%s: first flits at port %0d:%s", name, port, order);
-    $display("FIGURE %s%s in %0d cycles, %0d idle, %0d early requests, %0d responses while no request could wait, %0d and %0d turns taken while the other rested",
+    $display("%s:%s in %0d cycles, %0d idle, %0d early requests, %0d responses while no request could wait, %0d and %0d turns taken while the other rested",
              name, shares, cycles, idle, early, cleared, rested[0], rested[1]);
 
     if (stray > 0)
@@ -1278,7 +1278,7 @@ module router_tb;
             end
           end
         end
-        $display("FIGURE priority_share %0d responses %0d requests, longest run of responses %0d",
+        $display("priority_share: %0d responses %0d requests, longest run of responses %0d",
                  response_flits, request_flits, longest);
         if (request_flits * 10 < response_flits + request_flits)
           fail("requests starved at the south port");
@@ -1372,7 +1372,7 @@ module router_tb;
         limit = idle_latency[7] + 2 * (RESPONSE_WEIGHT + 1) * 16 + 2 + 1;
         time_host(latency, busy, waited, limit);
         $display("priority_host: latencies on a busy port:%s", latencies(latency));
-        $display("FIGURE priority_host %0d flits at the south port in %0d cycles", busy, waited);
+        $display("priority_host: %0d flits at the south port in %0d cycles", busy, waited);
         if (busy < waited)
           fail($sformatf("the south port sent nothing in %0d cycles while the streams could send", waited - busy));
         for (int index = 0; index < 8; index++) begin
