@@ -450,7 +450,7 @@ In ``priority`` the reduced tile's two-entry channels cannot keep the south port
 
 The four ``priority_*`` runs send packets of 40 flits from the neighbours, as fast as their credits allow, all for node (3, 0), so that they leave on the south port. Each run first fills the input buffers of its streams, and the south neighbour then returns every credit in the cycle after its flit. In the first three the bench watches the port for 1,000 cycles (twice in ``priority_responses``). It must send a flit in every cycle in which a stream can send. Among the flits of the stage that the run checks, exactly ``RESPONSE_WEIGHT`` response flits must go between two request flits while both classes can send, and the two sources of a class must alternate. The only slack is the cycle in which a channel rests after a tail flit while its next head claims an output channel.
 
-``make router-sim-rev`` builds both configurations of the revision with Verilator and makes every run of its design file. The first version's six runs and ``priority`` are made in both configurations, and ``priority_ports``, ``priority_channels``, ``priority_responses`` and ``priority_host`` in the full one only, so the full configuration has eleven runs and the reduced one seven.
+``make router-sim-rev`` builds both configurations of the revision with Verilator and makes every run of its design file, eleven in each.
 
 .. list-table::
    :header-rows: 1
@@ -467,21 +467,21 @@ The four ``priority_*`` runs send packets of 40 flits from the neighbours, as fa
    * - ``priority``, flits at the south port (responses, requests)
      - 1,124 and 374 (75%), at most 3 responses in a row
      - 837 and 600 (58%), at most 2 responses in a row
-   * - ``priority_ports``, flits at the south port
+   * - ``priority_ports``, flits at the south port, and the same at the north port
      - north 741, east 130, west 129
-     - (not run)
+     - north 656, east 184, west 160
    * - ``priority_channels``, flits at the south port
      - east's request channels 55 and 56, its response channel 334, north 555
-     - (not run)
+     - east's request channel 344, its response channel 656
    * - ``priority_responses``, flits at the south port, second stage
      - north 375, west 376, east 249
-     - (not run)
+     - north 347, west 320, east 333
    * - ``priority_responses``, flits at the south port, first stage
      - east's response channels 301 and 301, its request channel 199, west 199
      - (not run)
    * - ``priority_host``, cycles from handshake to tail on an idle and a busy port
      - 9 to 22 and 19 to 119, against bounds of 27 to 152
-     - (not run)
+     - 9 to 27 and 12 to 43, against bounds of 17 to 77
 
 Size
 ~~~~

@@ -847,14 +847,61 @@ module router_tb;
   int watch_source [NUM_VC];
   int watch_tail [HOST + 1];
   int watch_cycle = 0;
+  bit watch_head = 1'b0;     // the flit in this cycle is a head
+
+  // Flits of each source on their way to the watched port: the rising edge
+  // at which the tile took each from its link, and whether it is a head. Per
+  // channel of the port, the cycles of its last flits, its last tail, and
+  // whether a packet holds it.
+  bit watching = 1'b0;
+  int link_edge = 0;
+  int taken [HOST + 1];       // flits taken from the links
+  int left [HOST + 1];        // of those, flits out of the watched port
+  int taken_edge [int];       // by number * (HOST + 1) + source
+  bit taken_head [int];
+  int channel_sent [NUM_VC][$];
+  int channel_tail [NUM_VC];
+  bit channel_held [NUM_VC];
+
+  always @(posedge clk_link) begin
+    link_edge++;
+    for (int link = 0; link < 4; link++)
+      if (watching && in_valid[link]) begin
+        bit clean;
+        flit_t flit;
+        int source, key;
+        flit = decode(in_flit[link], clean);
+        source = link * NUM_VC + int'(in_vc[link]);
+        key = taken[source] * (HOST + 1) + source;
+        taken_edge[key] = link_edge;
+        taken_head[key] = kind(flit) inside {HEAD, SINGLE};
+        taken[source]++;
+      end
+  end
 
   task automatic watch_start();
+    watching = 1'b1;
     watch_cycle = 0;
     foreach (watch_source[vc])
       watch_source[vc] = -2;
-    foreach (watch_tail[source])
+    foreach (watch_tail[source]) begin
       watch_tail[source] = -1000;
+      taken[source] = 0;
+      left[source] = 0;
+    end
+    taken_edge.delete();
+    taken_head.delete();
+    foreach (channel_tail[vc]) begin
+      channel_sent[vc].delete();
+      channel_tail[vc] = -1000;
+      channel_held[vc] = 1'b0;
+    end
   endtask
+
+  // a source's next flit to leave
+  function automatic int next_key(int source);
+    return left[source] * (HOST + 1) + source;
+  endfunction
 
   // source of the flit on the port in this cycle, -1 for none, -2 for another flit
   function automatic int watch(int port);
@@ -862,10 +909,13 @@ module router_tb;
     flit_t flit;
     int vc, source;
     watch_cycle++;
+    watch_head = 1'b0;
+
     if (!out_valid[port])
       return -1;
     flit = decode(out_flit[port], clean);
     vc = int'(out_vc[port]);
+    watch_head = kind(flit) inside {HEAD, SINGLE};
     if (kind(flit) inside {HEAD, SINGLE}) begin
       int serial;
       serial = int'(flit[SERIAL_W-1:0]);
@@ -879,6 +929,17 @@ module router_tb;
     source = watch_source[vc];
     if (source >= 0 && kind(flit) inside {TAIL, SINGLE})
       watch_tail[source] = watch_cycle;
+    if (source >= 0 && left[source] < taken[source]) begin
+      taken_edge.delete(next_key(source));
+      taken_head.delete(next_key(source));
+      left[source]++;
+    end
+    channel_sent[vc].push_back(watch_cycle);
+    if (channel_sent[vc].size() > ENTRIES)
+      void'(channel_sent[vc].pop_front());
+    channel_held[vc] = kind(flit) == HEAD || kind(flit) == BODY;
+    if (kind(flit) inside {TAIL, SINGLE})
+      channel_tail[vc] = watch_cycle;
     return source;
   endfunction
 
@@ -895,6 +956,54 @@ module router_tb;
 
   function automatic bit resting(int source);
     return source < 0 || watch_cycle - watch_tail[source] <= HEAD_GAP;
+  endfunction
+
+  // With one channel of each class, as in the reduced tile, an output port
+  // has a single channel of a class to give, so two sources of that class
+  // take turns there by packet, through the channel allocation.
+  localparam bit PACKET_TURNS = HALF < 2;
+
+  // A flit that the link register takes at one rising edge is in the buffer
+  // after the next, and in the output register after the one after that, a
+  // head one edge later, after its claim.
+  function automatic bit arrived(int source);
+    if (source < 0 || left[source] >= taken[source])
+      return 1'b0;
+    return link_edge - taken_edge[next_key(source)] >= (taken_head[next_key(source)] ? 3 : 2);
+  endfunction
+
+  // The neighbour returns each credit in the cycle after its flit, and the
+  // tile registers it before its counter takes it, so a credit serves again
+  // three cycles after its flit left. In the reduced tile a channel's two
+  // credits then allow two flits in any three cycles.
+  function automatic bit channel_credit(int vc);
+    int recent;
+    recent = 0;
+    foreach (channel_sent[vc][index])
+      recent += channel_sent[vc][index] >= watch_cycle - 2 && channel_sent[vc][index] < watch_cycle;
+    return recent < ENTRIES;
+  endfunction
+
+  // Whether a source could have sent a flit in this cycle: its flit has
+  // arrived, a body flit's channel has a credit, and a head finds a channel
+  // of its class free since the cycle after its last tail, with a credit.
+  function automatic bit can_send(int source);
+    int first;
+    if (!arrived(source))
+      return 1'b0;
+    if (!taken_head[next_key(source)]) begin
+      foreach (watch_source[vc])
+        if (watch_source[vc] == source && channel_held[vc])
+          return channel_credit(vc);
+      return 1'b0;
+    end
+    if (resting(source))
+      return 1'b0;
+    first = source % NUM_VC >= HALF ? HALF : 0;
+    for (int vc = first; vc < first + HALF; vc++)
+      if (!channel_held[vc] && watch_cycle - channel_tail[vc] > HEAD_GAP && channel_credit(vc))
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Fill the buffer of every stream's input channel. One link cannot fill
@@ -936,8 +1045,12 @@ module router_tb;
   // that of one input port's flits, which its first stage sets. The rules
   // leave no freedom here: a request after exactly RESPONSE_WEIGHT responses,
   // and strict turns within a class. A source misses a turn only while it
-  // rests after its tail flit, so every deviation must be explained by a
-  // rest, and the shares follow with no other slack.
+  // cannot send: it rests after its tail flit, or in the reduced tile its
+  // flit or its credit is still on the way. Every deviation must be
+  // explained so, and the shares follow with no other slack. Where a class's
+  // two sources take turns by packet, a repeat is a head flit from the source
+  // of the class's last packet while the other's head waited, and their
+  // counts may differ by a packet.
   task automatic count_flits(string name, int port, int cycles, int request_first, int request_second,
                              int response_first, int response_second, int competitor);
     int members [2][2];
@@ -968,8 +1081,8 @@ module router_tb;
       if (step < 40)
         order = {order, " ", source_name(source)};
       if (source == -1) begin
-        if (!(resting(request_first) && resting(request_second) && resting(response_first)
-              && resting(response_second) && resting(competitor)))
+        if (can_send(request_first) || can_send(request_second) || can_send(response_first)
+            || can_send(response_second) || can_send(competitor))
           idle++;
         continue;
       end
@@ -990,7 +1103,7 @@ module router_tb;
       // Responses first, a request after RESPONSE_WEIGHT of them. The count
       // clears while no request can wait.
       if (class_index == 1) begin
-        if (resting(request_first) && resting(request_second)) begin
+        if (!can_send(request_first) && !can_send(request_second)) begin
           passed = 0;
           started = 1'b1;
           cleared++;
@@ -1001,7 +1114,7 @@ module router_tb;
         end
       end else begin
         if (started && passed < RESPONSE_WEIGHT) begin
-          if (resting(response_first) && resting(response_second))
+          if (!can_send(response_first) && !can_send(response_second))
             early++;
           else
             short_runs++;
@@ -1010,13 +1123,13 @@ module router_tb;
         started = 1'b1;
       end
 
-      // round-robin within the class
-      if (members[class_index][1] >= 0 && source == last[class_index]) begin
+      // round-robin within the class, by packet where it has one channel
+      if (members[class_index][1] >= 0 && source == last[class_index] && (watch_head || !PACKET_TURNS)) begin
         other = members[class_index][0] == source ? members[class_index][1] : members[class_index][0];
-        if (resting(other))
-          rested[class_index]++;
-        else
+        if (PACKET_TURNS ? arrived(other) : can_send(other))
           repeats[class_index]++;
+        else
+          rested[class_index]++;
       end
       last[class_index] = source;
     end
@@ -1060,19 +1173,29 @@ module router_tb;
                      requests, responses, RESPONSE_WEIGHT));
 
     // Turns alternate, so the two sources of a class differ by at most one
-    // flit, and by one more for each turn taken while the other rested.
+    // flit, and by one more for each turn taken while the other rested, or
+    // by one packet where they take turns by packet.
     for (int index = 0; index < 2; index++)
       if (members[index][1] >= 0) begin
-        int difference;
+        int difference, allowed;
         difference = count[members[index][0]] - count[members[index][1]];
         if (difference < 0)
           difference = -difference;
-        if (difference > 1 + rested[index])
+        allowed = (PACKET_TURNS ? STREAM_LENGTH : 1) * (1 + rested[index]);
+        if (difference > allowed)
           fail($sformatf("%s: %s sent %0d flits and %s %0d, more than %0d apart", name,
                          source_name(members[index][0]), count[members[index][0]],
-                         source_name(members[index][1]), count[members[index][1]], 1 + rested[index]));
+                         source_name(members[index][1]), count[members[index][1]], allowed));
       end
   endtask
+
+  function automatic bit stream_can_send();
+    for (int port = 0; port < 4; port++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        if (stream_dest[port][vc] >= 0 && can_send(port * NUM_VC + vc))
+          return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic string latencies(int latency [8]);
     string text;
@@ -1085,8 +1208,10 @@ module router_tb;
   // Offers 8 requests to node (3, 0) at once and waits until their tails have
   // left or the limit has passed. Each one's latency counts the cycles from
   // its handshake, -1 where it did not leave. Busy gives the cycles of the
-  // wait in which the south port sent a flit.
-  task automatic time_host(output int latency [8], output int busy, output int waited, input int limit);
+  // wait in which the south port sent a flit, and stalled those in which it
+  // sent none while a stream could send.
+  task automatic time_host(output int latency [8], output int busy, output int stalled, output int waited,
+                           input int limit);
     timed_data.delete();
     timed_taken.delete();
     timed_left.delete();
@@ -1097,10 +1222,13 @@ module router_tb;
     host_on = 1'b1;
     waited = 0;
     busy = 0;
+    stalled = 0;
     while (timed_left.size() < 8 && waited < limit) begin
       link_cycles(1);
       if (watch(SOUTH) != -1)
         busy++;
+      else if (stream_can_send())
+        stalled++;
       waited++;
     end
     host_on = 1'b0;
@@ -1291,20 +1419,40 @@ module router_tb;
         credit_percent = 70;
         drain("priority");
       end
-`ifndef ROUTER_CI
       "priority_ports": begin
         // responses from the north, requests from the east and the west, all
         // for node (3, 0), so the two request ports take the south port's
-        // request turns in turn
+        // request turns in turn; then the same at the north port, because in
+        // the reduced tile each output port's own channel allocation sets
+        // these turns
         stream_dest[NORTH][HALF] = {NODE_X, 3'd0};
         stream_dest[EAST][0] = {NODE_X, 3'd0};
-        stream_dest[WEST][1] = {NODE_X, 3'd0};
+        stream_dest[WEST][HALF - 1] = {NODE_X, 3'd0};
         fill_streams(SOUTH);
-        count_flits("priority_ports", SOUTH, 1000, EAST * NUM_VC, WEST * NUM_VC + 1, NORTH * NUM_VC + HALF, -1, -1);
+        count_flits("priority_ports", SOUTH, 1000, EAST * NUM_VC, WEST * NUM_VC + HALF - 1, NORTH * NUM_VC + HALF, -1,
+                    -1);
         stop_streams();
-        drain("priority_ports");
+        drain("priority_ports, south port");
+        stream_dest[SOUTH][HALF] = {NODE_X, 3'd7};
+        stream_dest[EAST][0] = {NODE_X, 3'd7};
+        stream_dest[WEST][HALF - 1] = {NODE_X, 3'd7};
+        fill_streams(NORTH);
+        count_flits("priority_ports_north", NORTH, 1000, EAST * NUM_VC, WEST * NUM_VC + HALF - 1, SOUTH * NUM_VC + HALF,
+                    -1, -1);
+        stop_streams();
+        drain("priority_ports, north port");
       end
       "priority_channels": begin
+`ifdef ROUTER_CI
+        // The reduced tile's east port has one request and one response
+        // channel, and the south port one channel of each class, so no other
+        // port can share it: the east's two channels alone keep it busy, and
+        // their order is that of the east's first stage.
+        stream_dest[EAST][0] = {NODE_X, 3'd0};
+        stream_dest[EAST][HALF] = {NODE_X, 3'd0};
+        fill_streams(SOUTH);
+        count_flits("priority_channels", SOUTH, 1000, EAST * NUM_VC, -1, EAST * NUM_VC + HALF, -1, -1);
+`else
         // The east port's two request channels and a response channel, all
         // for node (3, 0): its request channels take its request turns in
         // turn. Responses from the north share the south port with it,
@@ -1318,6 +1466,7 @@ module router_tb;
         fill_streams(SOUTH);
         count_flits("priority_channels", SOUTH, 1000, EAST * NUM_VC, EAST * NUM_VC + 1, EAST * NUM_VC + HALF, -1,
                     NORTH * NUM_VC + HALF);
+`endif
         stop_streams();
         drain("priority_channels");
       end
@@ -1328,13 +1477,15 @@ module router_tb;
         // in priority_channels). The responses alternate, and every fourth
         // flit is the request.
         stream_dest[NORTH][HALF] = {NODE_X, 3'd0};
-        stream_dest[WEST][HALF + 1] = {NODE_X, 3'd0};
+        stream_dest[WEST][NUM_VC - 1] = {NODE_X, 3'd0};
         stream_dest[EAST][0] = {NODE_X, 3'd0};
         fill_streams(SOUTH);
         count_flits("priority_responses_ports", SOUTH, 1000, EAST * NUM_VC, -1, NORTH * NUM_VC + HALF,
-                    WEST * NUM_VC + HALF + 1, -1);
+                    WEST * NUM_VC + NUM_VC - 1, -1);
         stop_streams();
         drain("priority_responses, second stage");
+`ifndef ROUTER_CI
+        // the reduced tile's ports have a single response channel
         stream_dest[EAST][0] = {NODE_X, 3'd0};
         stream_dest[EAST][HALF] = {NODE_X, 3'd0};
         stream_dest[EAST][HALF + 1] = {NODE_X, 3'd0};
@@ -1344,6 +1495,7 @@ module router_tb;
                     EAST * NUM_VC + HALF + 1, WEST * NUM_VC + 1);
         stop_streams();
         drain("priority_responses, first stage");
+`endif
       end
       "priority_host": begin
         // Transit requests from the east and responses from the north keep
@@ -1354,29 +1506,39 @@ module router_tb;
         // response. Request k's tail, the host's flit 2k + 1, therefore
         // leaves at most 2 (RESPONSE_WEIGHT + 1) (2k + 2) cycles later than
         // on an idle port, and 2 more cover the host clock crossing, whose
-        // synchronisers may take a cycle longer in either run.
+        // synchronisers may take a cycle longer in either run. In the reduced
+        // tile the east's requests would hold the south port's only request
+        // channel for whole packets, so there the host is the port's only
+        // source of requests, and each of its flits waits for at most
+        // RESPONSE_WEIGHT responses: (RESPONSE_WEIGHT + 1) (2k + 2) cycles.
+        // One response stream cannot fill the port, so there it must only
+        // never stand still while the stream can send.
         int idle_latency [8], latency [8];
-        int busy, bound, limit, waited;
+        int busy, stalled, bound, limit, waited;
+        int sources = PACKET_TURNS ? 1 : 2;
         credit_percent = 100;
         gap_percent = 0;
         watch_start();
-        time_host(idle_latency, busy, waited, 1000);
+        time_host(idle_latency, busy, stalled, waited, 1000);
         $display("priority_host: latencies on an idle port:%s", latencies(idle_latency));
         for (int index = 0; index < 8; index++)
           if (idle_latency[index] < 0)
             fail($sformatf("host request %0d did not leave the idle south port", index));
         drain("priority_host, idle port");
-        stream_dest[EAST][0] = {NODE_X, 3'd0};
+        if (sources > 1)
+          stream_dest[EAST][0] = {NODE_X, 3'd0};
         stream_dest[NORTH][HALF] = {NODE_X, 3'd0};
         fill_streams(SOUTH);
-        limit = idle_latency[7] + 2 * (RESPONSE_WEIGHT + 1) * 16 + 2 + 1;
-        time_host(latency, busy, waited, limit);
+        limit = idle_latency[7] + sources * (RESPONSE_WEIGHT + 1) * 16 + 2 + 1;
+        time_host(latency, busy, stalled, waited, limit);
         $display("priority_host: latencies on a busy port:%s", latencies(latency));
         $display("priority_host: %0d flits at the south port in %0d cycles", busy, waited);
-        if (busy < waited)
+        if (sources > 1 && busy < waited)
           fail($sformatf("the south port sent nothing in %0d cycles while the streams could send", waited - busy));
+        if (stalled > 0)
+          fail($sformatf("the south port sent nothing in %0d cycles while a stream could send", stalled));
         for (int index = 0; index < 8; index++) begin
-          bound = idle_latency[index] + 2 * (RESPONSE_WEIGHT + 1) * (2 * index + 2) + 2;
+          bound = idle_latency[index] + sources * (RESPONSE_WEIGHT + 1) * (2 * index + 2) + 2;
           if (latency[index] < 0 || latency[index] > bound)
             fail($sformatf("host request %0d to node (3, 0) left after %0s cycles, bound %0d", index,
                            latency[index] < 0 ? $sformatf("more than %0d", limit) : $sformatf("%0d", latency[index]),
@@ -1385,7 +1547,6 @@ module router_tb;
         stop_streams();
         drain("priority_host");
       end
-`endif
       default: fail($sformatf("unknown test %s", test));
     endcase
 
