@@ -438,17 +438,21 @@ The bench has five runs for the revision. The first version's runs are made on t
    * - ``+test=priority``
      - responses enter from the east and requests from the north and west, all for the south port. The south neighbour holds its credits until the port has stood still for 30 cycles, then returns one credit on every channel at once, 40 times; no response flit may leave after a request flit in any of these bursts, and at least half of them must send both classes. The neighbour then returns every credit for 1,500 cycles, and requests must still get at least 10% of the port's flits. In the full configuration responses must take at least 60% of them.
    * - ``+test=priority_ports``
-     - responses on channel 2 from the north, requests on channel 0 from the east and on channel 1 from the west. The east and the west must take the south port's request turns in turn.
+     - responses from the north and requests from the east and the west, all for the south port, then the same at the north port with the responses from the south. At each port the east and the west must take the request turns in turn. Both ports are watched because in the reduced tile each output port's own channel allocation sets these turns.
    * - ``+test=priority_channels``
-     - requests on channels 0 and 1 and responses on channel 2 from the east, with responses from the north sharing the south port. The east's flits must follow its first stage, its two request channels taking its request turns in turn.
+     - the first stage of each mesh input port in turn. The port sends on its request and response channels (two request channels and one response channel in the full tile) for the south port, or for the north port when the south is tested. Its flits must follow its first stage, and in the full tile its two request channels must take its request turns in turn. There, responses from the east (from the north when the east is tested) share the output port.
    * - ``+test=priority_responses``
-     - first responses from the north and the west against requests from the east, then the east's two response channels and one request channel, with requests from the west sharing the south port. The two response sources must take turns, at the second stage and then at the east's first stage.
+     - responses from the north and the west against requests from the east, all for the south port. The two response sources must take turns at the second stage. In the full tile the east then sends on two response channels and one request channel, with requests from the west sharing the south port, and its response channels must take turns at its first stage.
    * - ``+test=priority_host``
-     - the host's eight requests to node (3, 0), first on an idle south port, then while transit requests from the east and responses from the north keep it busy. Request k (from 0) ends with the host's flit 2k + 1, so by the bound above its tail must leave at most 2 (``RESPONSE_WEIGHT`` + 1)(2k + 2) cycles later than on the idle port, and 2 more cover the host clock crossing. The port must not stand still while a stream can send.
+     - at each mesh output port in turn, the host's eight requests to a node beyond it, first on an idle port, then while responses from the opposite port keep it busy. At the south and north ports of the full tile, transit requests from the east share the port too. Request k (from 0) ends with the host's flit 2k + 1, so by the bound above its tail must leave at most n (``RESPONSE_WEIGHT`` + 1)(2k + 2) cycles later than on the idle port, where n is the number of the port's request sources, and 2 more cover the host clock crossing. The port must not stand still while a stream can send, and a request flit may leave while a response flit could leave only once ``RESPONSE_WEIGHT`` response flits have left since the previous request flit.
 
 In ``priority`` the reduced tile's two-entry channels cannot keep the south port busy, so its share is printed and not checked. On the first version's RTL the run fails in both configurations, in its first burst. With the bursts left out and the full tile's weight set to 1, the share check fails (749 responses and 748 requests), and with the weight set to 100 the starvation check fails (1,458 responses and 39 requests, up to 100 responses in a row).
 
-The four ``priority_*`` runs send packets of 40 flits from the neighbours, as fast as their credits allow, all for node (3, 0), so that they leave on the south port. Each run first fills the input buffers of its streams, and the south neighbour then returns every credit in the cycle after its flit. In the first three the bench watches the port for 1,000 cycles (twice in ``priority_responses``). It must send a flit in every cycle in which a stream can send. Among the flits of the stage that the run checks, exactly ``RESPONSE_WEIGHT`` response flits must go between two request flits while both classes can send, and the two sources of a class must alternate. The only slack is the cycle in which a channel rests after a tail flit while its next head claims an output channel.
+The four ``priority_*`` runs send packets of 40 flits from the neighbours, as fast as their credits allow, all for one node beyond the watched port. Each window first fills the input buffers of its streams, and the watched port's neighbour then returns every credit in the cycle after its flit. In the first three runs the bench watches the port for 1,000 cycles in each window, of which ``priority_ports`` has two, ``priority_channels`` four and ``priority_responses`` two in the full tile and one in the reduced tile, whose ports have a single response channel. The port must send a flit in every cycle in which a stream can send. Among the flits of the stage that the run checks, exactly ``RESPONSE_WEIGHT`` response flits must go between two request flits while both classes can send, and the two sources of a class must alternate. A source may miss its turn only while it cannot send. It rests in the cycle after its tail flit while its next head claims an output channel, and in the reduced tile its flit or its credit may still be on the way, since a channel's two credits allow two flits in any three cycles. Each output port of the reduced tile has a single channel of each class, so there two sources of a class take turns by packet rather than by flit.
+
+In ``priority_host`` the reduced tile's east requests would hold the output port's only request channel for whole packets, so there the host is the only source of requests at every port. At the east and west ports no other port can send requests, and there the full tile's opposite port sends on both of its response channels, because a single channel would drain as fast as its link refills it.
+
+No run watches the local port. Its input carries only the interface's requests and answers, whose arrival at the router the bench cannot see, and its output takes only packets for the interface.
 
 ``make router-sim-rev`` builds both configurations of the revision with Verilator and makes every run of its design file, eleven in each.
 
@@ -467,12 +471,12 @@ The four ``priority_*`` runs send packets of 40 flits from the neighbours, as fa
    * - ``priority``, flits at the south port (responses, requests)
      - 1,124 and 374 (75%), at most 3 responses in a row
      - 837 and 600 (58%), at most 2 responses in a row
-   * - ``priority_ports``, flits at the south port, and the same at the north port
-     - north 741, east 130, west 129
-     - north 656, east 184, west 160
-   * - ``priority_channels``, flits at the south port
-     - east's request channels 55 and 56, its response channel 334, north 555
-     - east's request channel 344, its response channel 656
+   * - ``priority_ports``, flits at the south and at the north port (responses, east, west)
+     - 741, 130 and 129 at each
+     - 656, 184 and 160 at each
+   * - ``priority_channels``, flits of the input port at its output port, at each of the four
+     - request channels 55 and 56, response channel 334, and 555 responses of the other port
+     - request channel 344, response channel 656
    * - ``priority_responses``, flits at the south port, second stage
      - north 375, west 376, east 249
      - north 347, west 320, east 333
@@ -480,8 +484,8 @@ The four ``priority_*`` runs send packets of 40 flits from the neighbours, as fa
      - east's response channels 301 and 301, its request channel 199, west 199
      - (not run)
    * - ``priority_host``, cycles from handshake to tail on an idle and a busy port
-     - 9 to 22 and 19 to 119, against bounds of 27 to 152
-     - 9 to 27 and 12 to 43, against bounds of 17 to 77
+     - south and north 9 to 22 and 19 to 119, against bounds of 27 to 152, east and west 8 to 22 and 14 to 70, against bounds of 18 to 88
+     - 8 to 27 and 11 to 43 at every port, against bounds of 16 to 77
 
 Size
 ~~~~

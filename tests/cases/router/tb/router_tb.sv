@@ -842,6 +842,15 @@ module router_tb;
     endcase
   endfunction
 
+  function automatic string port_name(int port);
+    case (port)
+      NORTH: return "north";
+      EAST: return "east";
+      SOUTH: return "south";
+      default: return "west";
+    endcase
+  endfunction
+
   // The watched output port: the source of the packet on each of its
   // channels, and the cycle in which each source's last tail flit left.
   int watch_source [NUM_VC];
@@ -1197,6 +1206,14 @@ module router_tb;
     return 1'b0;
   endfunction
 
+  function automatic bit response_can_send();
+    for (int port = 0; port < 4; port++)
+      for (int vc = HALF; vc < NUM_VC; vc++)
+        if (stream_dest[port][vc] >= 0 && can_send(port * NUM_VC + vc))
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic string latencies(int latency [8]);
     string text;
     text = "";
@@ -1205,30 +1222,47 @@ module router_tb;
     return text;
   endfunction
 
-  // Offers 8 requests to node (3, 0) at once and waits until their tails have
-  // left or the limit has passed. Each one's latency counts the cycles from
-  // its handshake, -1 where it did not leave. Busy gives the cycles of the
-  // wait in which the south port sent a flit, and stalled those in which it
-  // sent none while a stream could send.
-  task automatic time_host(output int latency [8], output int busy, output int stalled, output int waited,
-                           input int limit);
+  // Offers 8 requests to a node beyond a port at once and waits until their
+  // tails have left or the limit has passed. Each one's latency counts the
+  // cycles from its handshake, -1 where it did not leave. Busy gives the
+  // cycles of the wait in which the port sent a flit, and stalled those in
+  // which it sent none while a stream could send. Early counts the request
+  // flits that left while a response stream could send and fewer than
+  // RESPONSE_WEIGHT response flits had left since the last request flit: at
+  // the output port's second stage a request goes ahead of a waiting response
+  // only once the count has reached the weight, and only response flits
+  // raise it.
+  task automatic time_host(input int port, input logic [5:0] dest, output int latency [8], output int busy,
+                           output int stalled, output int early, output int waited, input int limit);
+    int passed;
     timed_data.delete();
     timed_taken.delete();
     timed_left.delete();
     host_timing = 1'b1;
-    host_dest = {NODE_X, 3'd0};
+    host_dest = dest;
     host_percent = 100;
     host_budget = 8;
     host_on = 1'b1;
     waited = 0;
     busy = 0;
     stalled = 0;
+    early = 0;
+    passed = RESPONSE_WEIGHT;
     while (timed_left.size() < 8 && waited < limit) begin
       link_cycles(1);
-      if (watch(SOUTH) != -1)
+      if (watch(port) == -1) begin
+        if (stream_can_send())
+          stalled++;
+      end else begin
         busy++;
-      else if (stream_can_send())
-        stalled++;
+        if (out_vc[port] >= VC_W'(HALF))
+          passed++;
+        else begin
+          if (passed < RESPONSE_WEIGHT && response_can_send())
+            early++;
+          passed = 0;
+        end
+      end
       waited++;
     end
     host_on = 1'b0;
@@ -1443,32 +1477,45 @@ module router_tb;
         drain("priority_ports, north port");
       end
       "priority_channels": begin
+        // The first stage of every mesh input port in turn, its streams all
+        // for the far side: north (3, 7) from the south, south (3, 0) from
+        // the other three.
+        for (int input_port = 0; input_port < 4; input_port++) begin
+          int output_port, competitor;
+          logic [5:0] dest;
+          string name;
+          dest = input_port == SOUTH ? {NODE_X, 3'd7} : {NODE_X, 3'd0};
+          output_port = route(dest);
+          name = $sformatf("priority_channels_%s", port_name(input_port));
 `ifdef ROUTER_CI
-        // The reduced tile's east port has one request and one response
-        // channel, and the south port one channel of each class, so no other
-        // port can share it: the east's two channels alone keep it busy, and
-        // their order is that of the east's first stage.
-        stream_dest[EAST][0] = {NODE_X, 3'd0};
-        stream_dest[EAST][HALF] = {NODE_X, 3'd0};
-        fill_streams(SOUTH);
-        count_flits("priority_channels", SOUTH, 1000, EAST * NUM_VC, -1, EAST * NUM_VC + HALF, -1, -1);
+          // The reduced tile's input port has one request and one response
+          // channel, and the output port one channel of each class, so no
+          // other port can share it: the input's two channels alone keep it
+          // busy, and their order is that of the input's first stage.
+          stream_dest[input_port][0] = dest;
+          stream_dest[input_port][HALF] = dest;
+          fill_streams(output_port);
+          count_flits(name, output_port, 1000, input_port * NUM_VC, -1, input_port * NUM_VC + HALF, -1, -1);
 `else
-        // The east port's two request channels and a response channel, all
-        // for node (3, 0): its request channels take its request turns in
-        // turn. Responses from the north share the south port with it,
-        // because a port that has an output to itself drains its channels as
-        // fast as one link refills them, and then its SRAM reads, not the
-        // arbitration, decide which channel has a flit. A third request
-        // stream would wait for one of the output's two request channels.
-        for (int vc = 0; vc <= HALF; vc++)
-          stream_dest[EAST][vc] = {NODE_X, 3'd0};
-        stream_dest[NORTH][HALF] = {NODE_X, 3'd0};
-        fill_streams(SOUTH);
-        count_flits("priority_channels", SOUTH, 1000, EAST * NUM_VC, EAST * NUM_VC + 1, EAST * NUM_VC + HALF, -1,
-                    NORTH * NUM_VC + HALF);
+          // The input port's two request channels and a response channel:
+          // its request channels take its request turns in turn. Responses
+          // from the east (from the north where the east is the input) share
+          // the output port with it, because a port that has an output to
+          // itself drains its channels as fast as one link refills them, and
+          // then its SRAM reads, not the arbitration, decide which channel
+          // has a flit. A third request stream would wait for one of the
+          // output's two request channels.
+          competitor = input_port == EAST ? NORTH : EAST;
+          for (int vc = 0; vc <= HALF; vc++)
+            stream_dest[input_port][vc] = dest;
+          stream_dest[competitor][HALF] = dest;
+          fill_streams(output_port);
+          count_flits(name, output_port, 1000, input_port * NUM_VC, input_port * NUM_VC + 1,
+                      input_port * NUM_VC + HALF, -1, competitor * NUM_VC + HALF);
 `endif
-        stop_streams();
-        drain("priority_channels");
+          stop_streams();
+          drain(name);
+        end
       end
       "priority_responses": begin
         // Two responses and a request for node (3, 0), first at the second
@@ -1498,54 +1545,80 @@ module router_tb;
 `endif
       end
       "priority_host": begin
-        // Transit requests from the east and responses from the north keep
-        // the south port busy, and the host sends 8 requests to node (3, 0).
-        // Each of the host's flits waits for at most RESPONSE_WEIGHT
-        // responses, the east's request and RESPONSE_WEIGHT responses again,
-        // and none at the local port's first stage, which carries no
-        // response. Request k's tail, the host's flit 2k + 1, therefore
-        // leaves at most 2 (RESPONSE_WEIGHT + 1) (2k + 2) cycles later than
-        // on an idle port, and 2 more cover the host clock crossing, whose
-        // synchronisers may take a cycle longer in either run. In the reduced
-        // tile the east's requests would hold the south port's only request
-        // channel for whole packets, so there the host is the port's only
-        // source of requests, and each of its flits waits for at most
-        // RESPONSE_WEIGHT responses: (RESPONSE_WEIGHT + 1) (2k + 2) cycles.
-        // One response stream cannot fill the port, so there it must only
-        // never stand still while the stream can send.
+        // At each mesh output port in turn the host sends 8 requests to a
+        // node beyond it, first on an idle port, then while responses from
+        // the opposite port keep it busy, with transit requests from the east
+        // too at the south and north ports. Each of the host's flits waits
+        // for at most RESPONSE_WEIGHT responses, the east's request and
+        // RESPONSE_WEIGHT responses again, and none at the local port's first
+        // stage, which carries no response. Request k's tail, the host's flit
+        // 2k + 1, therefore leaves at most 2 (RESPONSE_WEIGHT + 1) (2k + 2)
+        // cycles later than on an idle port, and 2 more cover the host clock
+        // crossing, whose synchronisers may take a cycle longer in either
+        // run. In the reduced tile the east's requests would hold the output
+        // port's only request channel for whole packets, and at the east and
+        // west ports no other port can send requests, so there the host is
+        // the port's only source of requests, and each of its flits waits
+        // for at most RESPONSE_WEIGHT responses: (RESPONSE_WEIGHT + 1)
+        // (2k + 2) cycles. One response stream cannot fill a port of the
+        // reduced tile, so there the port must only never stand still while
+        // the stream can send.
+        int ports [4] = '{SOUTH, NORTH, WEST, EAST};
         int idle_latency [8], latency [8];
-        int busy, stalled, bound, limit, waited;
-        int sources = PACKET_TURNS ? 1 : 2;
+        int busy, stalled, early, bound, limit, waited;
         credit_percent = 100;
         gap_percent = 0;
-        watch_start();
-        time_host(idle_latency, busy, stalled, waited, 1000);
-        $display("priority_host: latencies on an idle port:%s", latencies(idle_latency));
-        for (int index = 0; index < 8; index++)
-          if (idle_latency[index] < 0)
-            fail($sformatf("host request %0d did not leave the idle south port", index));
-        drain("priority_host, idle port");
-        if (sources > 1)
-          stream_dest[EAST][0] = {NODE_X, 3'd0};
-        stream_dest[NORTH][HALF] = {NODE_X, 3'd0};
-        fill_streams(SOUTH);
-        limit = idle_latency[7] + sources * (RESPONSE_WEIGHT + 1) * 16 + 2 + 1;
-        time_host(latency, busy, stalled, waited, limit);
-        $display("priority_host: latencies on a busy port:%s", latencies(latency));
-        $display("priority_host: %0d flits at the south port in %0d cycles", busy, waited);
-        if (sources > 1 && busy < waited)
-          fail($sformatf("the south port sent nothing in %0d cycles while the streams could send", waited - busy));
-        if (stalled > 0)
-          fail($sformatf("the south port sent nothing in %0d cycles while a stream could send", stalled));
-        for (int index = 0; index < 8; index++) begin
-          bound = idle_latency[index] + sources * (RESPONSE_WEIGHT + 1) * (2 * index + 2) + 2;
-          if (latency[index] < 0 || latency[index] > bound)
-            fail($sformatf("host request %0d to node (3, 0) left after %0s cycles, bound %0d", index,
-                           latency[index] < 0 ? $sformatf("more than %0d", limit) : $sformatf("%0d", latency[index]),
-                           bound));
+        foreach (ports[index]) begin
+          int port, sources;
+          logic [5:0] dest;
+          string name;
+          port = ports[index];
+          case (port)
+            NORTH: dest = {NODE_X, 3'd7};
+            EAST: dest = {3'd7, NODE_Y};
+            SOUTH: dest = {NODE_X, 3'd0};
+            default: dest = {3'd0, NODE_Y};
+          endcase
+          sources = !PACKET_TURNS && (port == NORTH || port == SOUTH) ? 2 : 1;
+          name = $sformatf("priority_host_%s", port_name(port));
+          watch_start();
+          time_host(port, dest, idle_latency, busy, stalled, early, waited, 1000);
+          $display("%s: latencies on an idle port:%s", name, latencies(idle_latency));
+          for (int request = 0; request < 8; request++)
+            if (idle_latency[request] < 0)
+              fail($sformatf("%s: host request %0d did not leave the idle port", name, request));
+          drain($sformatf("%s, idle port", name));
+
+          // Without the east's requests the full tile's opposite port sends
+          // on both of its response channels, because one channel would
+          // drain as fast as its link refills it.
+          if (sources > 1)
+            stream_dest[EAST][0] = dest;
+          for (int vc = HALF; vc < (sources > 1 ? HALF + 1 : NUM_VC); vc++)
+            stream_dest[(port + 2) % 4][vc] = dest;
+          fill_streams(port);
+          limit = idle_latency[7] + sources * (RESPONSE_WEIGHT + 1) * 16 + 2 + 1;
+          time_host(port, dest, latency, busy, stalled, early, waited, limit);
+          $display("%s: latencies on a busy port:%s", name, latencies(latency));
+          $display("%s: %0d flits at the port in %0d cycles, %0d early requests", name, busy, waited, early);
+          if (sources > 1 && busy < waited)
+            fail($sformatf("%s: the port sent nothing in %0d cycles while the streams could send", name,
+                           waited - busy));
+          if (stalled > 0)
+            fail($sformatf("%s: the port sent nothing in %0d cycles while a stream could send", name, stalled));
+          if (early > 0)
+            fail($sformatf("%s: %0d request flits went after fewer than %0d responses while a response could go",
+                           name, early, RESPONSE_WEIGHT));
+          for (int request = 0; request < 8; request++) begin
+            bound = idle_latency[request] + sources * (RESPONSE_WEIGHT + 1) * (2 * request + 2) + 2;
+            if (latency[request] < 0 || latency[request] > bound)
+              fail($sformatf("%s: host request %0d left after %0s cycles, bound %0d", name, request,
+                             latency[request] < 0 ? $sformatf("more than %0d", limit)
+                                                  : $sformatf("%0d", latency[request]), bound));
+          end
+          stop_streams();
+          drain(name);
         end
-        stop_streams();
-        drain("priority_host");
       end
       default: fail($sformatf("unknown test %s", test));
     endcase
