@@ -277,7 +277,7 @@ Instance names are those of the RTL hierarchy under ``scratchpad``.
    * - ``dma_rst_n``
      - ``clk_core``
      - ``dma.ready`` and ``dma_rsp_valid`` (``clk_dma``)
-     - reset: asserted one core edge after ``dma_run``, where ``clk_dma`` has just fallen or stopped, and released at the first rising edge of ``clk_dma`` after the stop, while the inputs of both are low
+     - synchronous reset: asserted one core edge after ``dma_run``, where ``clk_dma`` has just fallen or stopped, and released at the first rising edge of ``clk_dma`` after the stop, while the inputs of both are low
    * - ``dma.in_valid``, ``dma.in_write``, ``dma.in_addr``, ``dma.in_data``
      - ``clk_dma``
      - ``clk_core`` (DMA queue)

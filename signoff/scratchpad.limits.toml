@@ -29,12 +29,6 @@ to = ["*core_reset.stages", "*dma_run.stages"]
 reason = "each reset pin goes through a two-flop synchroniser on clk_core that asserts and releases on that clock"
 
 [[crossing]]
-scheme = "reset"
-from = ["*dma_rst_n"]
-to = ["*dma.ready", "*dma_rsp_valid"]
-reason = "the DMA side's reset follows dma_run one core edge later, where clk_dma has just fallen or stopped, and is released at the first rising edge of clk_dma with the inputs of both registers low"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["*clock_mux.a_enable", "*clock_mux.b_enable"]
 to = ["*clock_mux.a_sync", "*clock_mux.b_sync"]
@@ -44,5 +38,5 @@ reason = "clock mux: each side's enable into the other side's synchroniser, gate
 [[crossing]]
 scheme = "other"
 from = ["*clock_mux.a_enable", "*clock_mux.b_enable"]
-to = ["*clk_core"]
-reason = "clock mux: each enable gates its own clock, and changes only on that clock's falling edge"
+to = ["*arbiter.clk"]
+reason = "clock mux: each enable gates its own clock into the core clock net (arbiter.clk in the flattened netlist), and changes only on that clock's falling edge"
