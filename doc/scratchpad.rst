@@ -514,7 +514,7 @@ The feed gives each supply net eight sites in two columns and four rows. Every p
 Supply and budget
 -----------------
 
-The feed is the router's array: a 50 um per-net pitch, 16 um footprints and the array centred on the core, eight sites a net. The VDD sites lie between y = 23 and 186 um and the VSS sites between 50 and 207 um, so the bottom of the core is 50 um from its nearest VSS site and the top 23 um from its nearest VDD site. The upper bound of a bank's current, from its pin loads, its bit and word lines and its internal capacitance at the 1000 ps clock, is 1.458 mA (tests/cases/scratchpad/memory_currents.csv). At the 900 ps target it would be a ninth higher, about 1.62 mA. The worst variant of the frozen start, func-upper, draws 49.8 mW, 71.2 mA, of which one of eight sites carries 8.9 mA, so the level-above share of both nets is 1.3 mV and the block budget 33.7 mV (run record "Scratchpad frozen start").
+The feed is the router's array: a 50 um per-net pitch, 16 um footprints and the array centred on the core, eight sites a net. The VDD sites lie between y = 23 and 186 um and the VSS sites between 50 and 207 um, so the bottom of the core is 50 um from its nearest VSS site and the top 23 um from its nearest VDD site. The upper bound of a bank's current, from its pin loads, its bit and word lines and its internal capacitance at the 1000 ps clock, is 1.674 mA on the start laid out from the present RTL (tests/cases/scratchpad/memory_currents.csv). At the 900 ps target it would be a ninth higher, about 1.86 mA. That start's worst variant, func-upper, draws 53.9 mW, 77.0 mA, of which one of eight sites carries 9.6 mA, so the level-above share of both nets is 1.4 mV and the block budget 33.6 mV (run record "Test blocks laid out again after the RTL mends").
 
 Size
 ----

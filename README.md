@@ -38,7 +38,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Status
 
-The tool reports version 2.0 (`bin/pdnaugment --version`), but release 2.0's run of `make full` has not been made (known issue 23). The routers' figures below come from the method of commit 83bfbd5; commits 3c6f025 and e84996c then took the coupling budget from every clock net with 1 ps of margin or less, which the routers have not run with. Since 1.0 the
+The tool reports version 2.0 (`bin/pdnaugment --version`), but release 2.0's run of `make full` has not been made (known issue 23). The test blocks' RTL has since been mended (resets that assert and release on the clock of the logic they clear, and a round-robin pointer per class at each switch stage of the revised router), and every block was laid out again from it (run record "Test blocks laid out again after the RTL mends", known issue 28). Every tool figure below comes from the starts before those mends: the frozen starts of the run records named beside each figure, whose RTL is that of commit 3a70bbe. The tool has not run on the new starts. The routers' figures below come from the method of commit 83bfbd5; commits 3c6f025 and e84996c then took the coupling budget from every clock net with 1 ps of margin or less, which the routers have not run with. Since 1.0 the
 selection's caps count work and the wall clock is only a safety stop (exit 3), each reroute session reads a DEF cut
 to its window and holds the nets whose wiring meets its area, every reroute is checked against the whole die before
 the splice, a timed-out session runs once more and then stops the run, the timing bar counts every newly failing
@@ -82,7 +82,7 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 5. CI runs past its 20-minute aim on a loaded machine. On an idle machine a clean clone of commit 0430550 passed `.ci/run` with an empty HOME in 13.5 minutes on all 15 cores (65.6 processor minutes), under the aim. The unit tests and planted faults now run beside the reduced router's flow. A clean clone of commit d505108 passed `.ci/run` with an empty HOME in 26 minutes on all 15 cores, while a whole-die DRC run held 3 of them, and one of commit 706f6bd in 32 minutes on 5 of the 15 cores of a loaded machine, 24 of them in the reduced router's stock flow and 15.5 in its detailed routing (run record "CI time of the reduced router"). Before, a clean clone of commit 78aca30 passed in 39 minutes, and one of 63709cb in 58 minutes on the same 5 cores. The reduced router has about 6,400 cells against the planned 5,000. It already uses the smallest flit, buffers and channel count of the design, and signoff allows 7,500. Its detailed routing costs 56 processor minutes, 7.0 per thousand nets, no more than the full block's 7.6, so the reduced configuration holds no cause, and moving global routes off M2 saved nothing. The flow's other stages take about 8 minutes, more than the specification's 6 for the whole flow, so the aim is missed by the flow alone. CI now also runs `reapply` on the reduced router and the reapply tests, and a clean clone of commit 0f880fc passed in 27.5 minutes beside full-size runs and flows; it has not been timed on an idle machine. CI of commit 716782a, with none of this project's runs beside it, passed in 1,664 s (27.7 minutes).
 6. The memory-current upper bound (run record "Router memory currents") leaves out leakage, short-circuit current and the peak within a cycle, and rests on an estimate of the array's own switched capacitance.
 7. Unfixable proofs are written as their own databases and judged outside the tool (`make e2e-proofs`, and the proof runs of `make full`), and the bars script lists a cell only from its judged proof state. On the full router's release output the main hot spot left is a timing trade-off in the model: with 585 candidates over a coupling budget and 115 refused by the slack guard its proof state reaches 28.4 mV, with the 79 allowed candidates alone 34.9 mV (run record "Release 1.0 on the full router"; 28.1 and 34.6 mV on the output of commit 9f802c0). No cell is unfixable there, so no proof state was written or judged at full size. On the reduced router, one proof state was judged in four variants at a lowered budget (run record "Proof states on the reduced router"). The output of commit 2b3b44f writes its trade-off state as `proofs/trade1` (known issue 15).
-8. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow.
+8. The full start misses three sign-off limits as the stock flow left it (run record "Router start at full size"): setup by 12.7 ps at the slow corner on 6 of 8,257 endpoints in both modes, clock-pin slew at 64.3 ps against 60 ps on 7 pins at the typical corner, and input-pin slew at 320.9 ps against 320 ps on 6 pins at the slow corner. The tool's timing bar is "no worse than the start", so these stay as they are; closing them belongs to the block's flow. These are the figures of the frozen start, before the RTL mends; the start laid out after them is in known issue 28.
 9. Added metal raises the capacitance of signal and clock wires beside it. Coupling is counted up to three layers away, weighed by distance, and a clock net's budget rests on the 0.27 fF per counted micron measured on the full router and an assumed bound of 2 ps per fF for a clock driver at the slow corner. Neither is measured net by net, and re-timing decides.
 10. The input's own timing now traces the worst paths of every check, at most 1,000 endpoints of each, so that their nets are guarded from the first round (recovery at +276 ps on the full router was guarded only once a re-timing round found it worse). Before, the input was timed with no guard and traced only the endpoints under 1 ps, 7 paths in each mode at the slow corner and none at the others. On the input of the full router's run of commit 47a44db, timed again, the guard grows from 1,012 to 2,904 nets, and the candidates that alone reach a guarded net's coupling budget grow from 5,301 to 9,935 of 65,800. Hold paths bring 1,581 of the 1,892 added nets, although added capacitance only delays their data, so only the late checks (setup and recovery) guard their nets: 1,314 nets, and 6,075 candidates refused by the same count.
 11. Within the selection, batches are grafted onto the networks rather than built as the judge's solver builds them. On the reduced router the grafted worst drop read up to 10% above the exact build, so the selection works on a slightly pessimistic model; every reported figure comes from the exact build at the end.
@@ -94,11 +94,14 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 17. The owner's baseline broke the router's checker at 8 places at full size, where `pdngen` ended a strap or a pad inside a spacing rule. The script now grows signal shapes along its straps, and its fixed build passes `routing`, `grid`, `frozen`, `drc` and `lvs` in the release run, where it was also judged by `ir` (21,595 cells over the budget in func-upper against its first build's 21,575). It costs 0.45 ps of setup at the slow corner against the start, and puts 11 input pins over the slew limit against the start's 6.
 18. The selection call that follows a revert can stop on its cap of 500 reviewed candidates: in the revised router's `reapply` run of commit a80bd83 it stopped there with a group of 25 cells that the allowed candidates would fix in the model. In the runs of commits 98831d6 to c84c6a8 the calls after round 1 stopped on the benefit floor after 123 to 144. The cap was set for the first call, which on both full routers stops on the benefit floor after 119 to 144 reviewed candidates.
 19. The release output depends on the machine's load, since the selection of that code stopped on a cap counted on the wall clock. In the release run, which shared the machine with eight judged runs, the selection made the same eleven bulk batches as the run of commit 9f802c0 in 368 s instead of 145 s, reached its cap of 9 minutes 10 s before its widening pass and skipped it. Its change list is then that of commit 87e939d, record for record, and the judge leaves 478 cells over the budget in func-upper against 317 with the widening (run record "Release 1.0 on the full router"). The selection's caps now count work (`[limits] batches` and `reviewed`), its widening pass and its fixes always follow the batches, and `[limits] minutes` is only a safety stop that writes no edits and exits with code 3. A slowed clock gives the same selection as a normal one in the unit tests, and on the full router the run of commit 2b3b44f stopped on the benefit floor after 17 of its 40 batches and 144 of its 500 reviewed candidates, with the widening pass (187 straps). A reroute session that runs past its time limit no longer fails its net: it runs once more alone, and a second time-out stops the run (exit 3), so no wall-clock limit shapes a change list. The full router has not been run with this rule.
-20. The scratchpad is frozen (run record "Scratchpad frozen start", the twentieth start at commit 990e8e0), and the tool's run on it misses bars (run record "The tool on the scratchpad"). Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (eight runs, each reset alone) and document are written (doc/scratchpad.rst), and design review R23, R29, R30 and R31 are fixed. Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Nineteen earlier starts stopped or were stopped, each for a cause that the next fixed (run record "Scratchpad start at full size"). The frozen start misses, as the stock flow left it: five M2 markers of detailed routing (stopped after its 30th iteration, since its first iteration over stubborn tiles did not end in 1 h 40 min), so `routing` and `lvs` fail on one short; setup at the slow corner by 98.7 ps on 944 of 4,314 endpoints; hold by 33.0 ps on 59 to 67 endpoints from the DMA's output registers; port skew of `clk_core`, clock-pin slew, data slew and capacitance limits. The flow's repair had closed setup and hold in its two-corner session, without the hold checks between `clk_core` and `clk_dma` that the flow's copy of the constraints leaves out (design review R31); the flag is the flow's `SCRATCHPAD_FLOW` path, which a shell that exports it would also hand to sign-off. The worst cell drop in func-upper is 56.4 mV against the 33.7 mV block budget, with 1,668 cells over it, most along the bottom of the core, which is 50 um or more from the nearest VSS site of the router's feed array. The tool's model reads the func workload's currents 7.0% apart from the judge's (2.2% on the full router), for a model margin of 2.4 mV; the cause was not found. The owner's baseline leaves 124 cells over the budget in func-upper but breaks `routing`, `drc` and the timing bar. The 65% utilization that the block's plan asks of the area left to standard cells is not met: the routed core needs the wider tier gaps. The flow takes about 4 hours from synthesis, about 2 of them in detailed routing. The tool has run on it twice and written no edits either time (run record "The tool on the scratchpad"): each time its last re-timing round had no worse endpoint but failed the strict timing rule by a few hundredths of a picosecond, which traced no culprit. The first time hold WNS and TNS fell by 0.05 to 0.07 ps at the DMA's failing hold endpoints, under clock nets that had kept the 1 um floor of coupling budget (fixed at commit 3c6f025: a net above a failing check gets none); the second time one setup endpoint launched by a bank went from +0.010 to -0.013 ps under a bank clock net that had kept the same floor (fixed at commit e84996c: a net with 1 ps of margin or less gets none), which has not run. In the model the group at the bottom of the core stays over the budget with every candidate that could reach it (51.8 mV), and four more groups likewise, where the scratchpad allows two unfixable cells, so its cells-over-budget bar is likely to be missed. Both runs took 55 minutes to their last proof, at the run's safety stop, before the trial of refused metal.
+20. The scratchpad is frozen (run record "Scratchpad frozen start", the twentieth start at commit 990e8e0), and the tool's run on it misses bars (run record "The tool on the scratchpad"). Its RTL, Murphi models (each with rejected variants that fail), self-checking testbench (eight runs, each reset alone) and document are written (doc/scratchpad.rst), and design review R23, R29, R30 and R31 are fixed. Yosys gives 32,493 cells, against the estimate of about 25,000; the design was neither padded nor cut. Nineteen earlier starts stopped or were stopped, each for a cause that the next fixed (run record "Scratchpad start at full size"). The frozen start misses, as the stock flow left it: five M2 markers of detailed routing (stopped after its 30th iteration, since its first iteration over stubborn tiles did not end in 1 h 40 min), so `routing` and `lvs` fail on one short; setup at the slow corner by 98.7 ps on 944 of 4,314 endpoints; hold by 33.0 ps on 59 to 67 endpoints from the DMA's output registers; port skew of `clk_core`, clock-pin slew, data slew and capacitance limits. The flow's repair had closed setup and hold in its two-corner session, without the hold checks between `clk_core` and `clk_dma` that the flow's copy of the constraints leaves out (design review R31); the flag is the flow's `SCRATCHPAD_FLOW` path, which a shell that exports it would also hand to sign-off. The worst cell drop in func-upper is 56.4 mV against the 33.7 mV block budget, with 1,668 cells over it, most along the bottom of the core, which is 50 um or more from the nearest VSS site of the router's feed array. The tool's model reads the func workload's currents 7.0% apart from the judge's (2.2% on the full router), for a model margin of 2.4 mV; the cause was not found. The owner's baseline leaves 124 cells over the budget in func-upper but breaks `routing`, `drc` and the timing bar. The 65% utilization that the block's plan asks of the area left to standard cells is not met: the routed core needs the wider tier gaps. The flow takes about 4 hours from synthesis, about 2 of them in detailed routing. The tool has run on it twice and written no edits either time (run record "The tool on the scratchpad"): each time its last re-timing round had no worse endpoint but failed the strict timing rule by a few hundredths of a picosecond, which traced no culprit. The first time hold WNS and TNS fell by 0.05 to 0.07 ps at the DMA's failing hold endpoints, under clock nets that had kept the 1 um floor of coupling budget (fixed at commit 3c6f025: a net above a failing check gets none); the second time one setup endpoint launched by a bank went from +0.010 to -0.013 ps under a bank clock net that had kept the same floor (fixed at commit e84996c: a net with 1 ps of margin or less gets none), which has not run. In the model the group at the bottom of the core stays over the budget with every candidate that could reach it (51.8 mV), and four more groups likewise, where the scratchpad allows two unfixable cells, so its cells-over-budget bar is likely to be missed. Both runs took 55 minutes to their last proof, at the run's safety stop, before the trial of refused metal. These are the figures of the frozen start, before the RTL mends; the start laid out after them is in known issue 28.
 21. Run time against the hour. Both runs on the scratchpad reached their last proof after 55 minutes, at the run file's safety stop, with four re-timing rounds of 3 to 3.5 minutes and reroutes of up to 10 minutes a round (run record "The tool on the scratchpad"). The full router's run of commit 2b3b44f took 68 minutes, 47 of them writing the trade-off proof state's reroutes; the written proof states now rip at most 10 nets together, and at commit eccea15 the full router took 36 minutes and `run` from scratch on the revised router 29, both on a loaded machine. `reapply` on the revised router took 81 minutes at commit a80bd83 and 90 at commit eccea15, and 48, 46 and 57 minutes at commits 98831d6, a0a87d4 and c84c6a8 on a machine shared with a stock flow and other runs. Design review R22 also finds that the run-time table omits the last timing round and the time that 40 batches allow.
 22. The release 1.0 output's judged timing reports were lost with the machine they were made on, so its recount by the strict timing rule was not made. The owner's baseline, judged again, misses the strict rule in 4 of 48 items (runs/router-baseline-timing-recount.md): setup at the slow corner in both modes, WNS -12.66 to -13.10 ps and TNS -26.28 to -26.67 ps, and recovery at the slow corner in both modes, a positive worst slack that fell from 276.3 to 275.0 ps. Under the earlier 1 ps rule the baseline met all four. The output of commit 2b3b44f meets all 48.
 23. Release 2.0's `make full`, over the full router, the revised router and the scratchpad, has not been run. It now runs the scratchpad beside the routers and the revised router's stock flow from the full router's placement, since one block after another would take longer than a working day (the full router's part alone took 4 hours 18 minutes in the release 1.0 run). Its longest part is the scratchpad's, about 4 hours of stock flow on 8 and then 12 threads and about 1.5 hours after it, so the whole run is likely to take more than 5.5 hours, the most that fits a session with its landing; this has not been timed. Its rules were checked by dry runs, and the router's part ran as `make router-start router-vcd` and `make -k -j4 full-results` on a new machine (run record "The full router with the trial of refused metal", section "Commit 83bfbd5 on a new machine"). The scratchpad's memory-current file, upper-case signoff configuration, level-above share and model margin are now committed (run record "Scratchpad frozen start"); its start, baseline and judged start ran through these make rules in this form, its tool run and the judging of an output have not. A tool run depends on its start, the start's SPEF, the memory currents and the constraints, but not on the VCDs, because each block's VCD target writes them again on every call. So a changed workload alone does not run the tool again, and its `figures.json` must be removed by hand. The tool's make targets depend on the dates of its sources, so a new checkout reruns the tool over kept results unless they are touched; a stage should be redone when its inputs' content changes.
 24. On the revised router `reapply` misses the cells-over-budget bar: judged at commit 83bfbd5, 107 cells in func-upper (worst 34.5 mV at `clkbuf_5_0__f_clk_router`; at commit a0a87d4 627 cells and one in aux-upper), where `run` from scratch on the same start meets every bar (judged at commit eccea15; at commit 83bfbd5 it left no cell over the budget in the model in 22 minutes). So on this drop `reapply` saves nothing. Four different fixes have been run: the port trim limited to the moved reference register's clock tree (commit 98831d6, 201 cells in the model), the slew rule of design review R32 (a0a87d4), the bar on failed nets of R33 (c84c6a8, 586 cells in the model), and R34, which leaves the earlier run's decisions on the start that they were made on, since after a netlist drop their net names stand for other nets (83bfbd5, 100 cells in the model, 91 of them in the corner group at cell 50155, worst 34.48 mV, proof verdict `timing`; judged: 107 cells, the other 67 bars met, replay the same). What is left differs from `run` by the 2,194 kept candidates, which stand as chosen from the start and use coupling budgets in the corner ahead of the metal that `run` takes there (run record "Reapply on the revised router", attempt 7).
 25. The bar on failed nets (design review R33) and the slew rule (R32) are covered by unit tests on synthetic grids with the router faked (`tests/unit/test_reroute_bar.py`, `tests/unit/test_retime_slew.py`); a failed reroute has not yet been met on the full router, whose runs at commits a0a87d4, c84c6a8 and 83bfbd5 wrote the same change list as before. On the revised router the bar on failed nets has run at full size: in `reapply` at commits c84c6a8 and 83bfbd5 the reroute of `_16524_` failed and the bar took out the net's 96 other candidates, and the judged output of 83bfbd5 passes `routing`, `grid`, `frozen`, `drc` and `lvs` (run record "Reapply on the revised router", attempt 7). The router's V5 cut spacing marker against the supply's cuts, which fails the reroute of `_16524_` on the revised router, is not fixed. `tests/unit/routed_gcd.sh` builds its block on `GCD_CORES` cores, every core when it is not set, so `make test` uses every core on its first run unless it is given.
 26. The first `reapply` run on the revised router peaked at 47.8 GB resident, beside other work, and an earlier one was killed by the out-of-memory killer. The cause was not found; later runs of the same code path peaked at 7.1 GB, and a memory log (every 15 s, the five largest processes) kept beside the later runs showed no such peak.
-27. The scratchpad misses its clock target. The target of `clk_main` and `clk_aux` is 900 ps (1800 ps on `clk_dma`), set by the clock trial (run record "Scratchpad clock trial"). The block's constraints, bench, workload and layout use 1000 ps (2000 ps on `clk_dma`), and the design file gives both (`period_ns` 1.0, `target_ns` 0.9). The best figure at 900 ps is the fifth start's: post-tree repair stopped at -47.6 ps with 772 endpoints failing, and that start was not routed; it was the only start at 900 ps whose repair ran to its end, since the four before it stopped on flow faults (run record "Scratchpad start at full size"). The cause is wire length: the arbiter's grants and the requesters' data reach banks across the 177 um core, so that placement alone needed 924 ps in the trial. At 1000 ps the frozen start still misses setup by 98.7 ps at the slow corner. The memory-current upper bound, 1.458 mA a bank, was derived at 1000 ps; at 900 ps it would be about 1.62 mA, so the upper-case IR variants are judged at about a tenth less memory current than the target clock would draw.
+27. The scratchpad misses its clock target. The target of `clk_main` and `clk_aux` is 900 ps (1800 ps on `clk_dma`), set by the clock trial (run record "Scratchpad clock trial"). The block's constraints, bench, workload and layout use 1000 ps (2000 ps on `clk_dma`), and the design file gives both (`period_ns` 1.0, `target_ns` 0.9). The best figure at 900 ps is the fifth start's: post-tree repair stopped at -47.6 ps with 772 endpoints failing, and that start was not routed; it was the only start at 900 ps whose repair ran to its end, since the four before it stopped on flow faults (run record "Scratchpad start at full size"). The cause is wire length: the arbiter's grants and the requesters' data reach banks across the 177 um core, so that placement alone needed 924 ps in the trial. At 1000 ps the frozen start still misses setup by 98.7 ps at the slow corner. The memory-current upper bound, 1.674 mA a bank on the start laid out after the RTL mends (1.458 mA on the frozen start), was derived at 1000 ps; at 900 ps it would be about 1.86 mA, so the upper-case IR variants are judged at about a tenth less memory current than the target clock would draw.
+28. The test blocks laid out again after the RTL mends (run record "Test blocks laid out again after the RTL mends", flows at commits f0e387c and 73be944) are judged only in part. NEWSTARTS The owner's baselines of the new starts have not been made or judged, the tool has not run on them, and the scratchpad's level-above share has not been worked again from its new current (LEVELSHARE). So the bars of the second release still rest on the earlier starts.
+29. Reset mends not proved in every regime. The structural check (`tests/unit/test_reset_cones.py`) sees only structure: it models comparators, shifts and reductions coarsely, so that it errs towards reporting too much, and it names registers by heuristics; zero-delay simulation cannot show a reset that falls inside an edge's window. On the router, a stress bench of back-to-back short host resets with `clk_host` three times faster than `clk_router` (0.3 against 0.9 ns, outside the blocks' clocks) saw the host side leave reset 535 times in 20,000 pulses while `link_rst_n` was still high; by analysis the network side is then in reset or its pointers are already at empty, but the rule that the host side waits for the link reset does not hold there, and a four-phase handshake would close it. The request pointer's third stage covers a synchroniser that takes the pin one edge late, but not that together with a path delay of `host_rst_n` near its whole bound. On the scratchpad, the core reset can land on a core edge that is also a rising edge of `clk_dma`, which reaches `ready`, the input register and `core_up` as a same-edge path whose hold check the flow leaves out (sign-off times it at each corner).
+30. Router bench. Verilator 5.046 leaves out the `offer == null` test of the bench's host process, so an offer that the tile has not yet taken can be replaced by a new one in every run; it is left as it is, because a fix would change the func and aux stimulus and so the workload. In the reduced revised tile each class has one channel per port, so the priority runs there cannot tell the first version of the switch from the mended one, and are checked against planted faults instead. No priority run watches the local port. signoff's mutants check of the reduced revised router catches 15 of 20 control mutants (bar 14); its catch of one of them rests on two early request flits, and two survivors are equivalent by argument only, since signoff's prover stopped at its limit.
