@@ -120,7 +120,7 @@ memories, 53.91 mW or 77.0 mA at 0.70 V. One of the eight sites of a net carries
   The scratchpad's run file keeps the frozen start's model margin of 2.4 mV.
 - `gatesim` and `rtl` on the full router and the scratchpad: their first runs went down with the shell at 06:38 and
   were not run again. Both pass on the two reduced routers.
-- The revised router: its flow was started at 03:37 from the new router's placement and reached detailed routing
-  after 2 h 50 min of tree and global-route repair beside the other flows. Detailed routing went down with the shell at
+- The revised router: its flow was started at 03:45 from the new router's placement and reached detailed routing
+  at 05:59, after 42 min in the tree stage and 84 min in global routing with its repair, beside the other flows. Detailed routing went down with the shell at
   06:38, and again at 07:02, when the out-of-memory killer took it (16 GB resident) beside four judged runs. A third
   run was started from its global route at 07:04; nothing of the revised router's new start is judged in this record.
