@@ -14,7 +14,7 @@ machine of 15 cores with each other and with judged runs.
 | reduced revised router | f0e387c | 24 min, 3 | clean, `kept.py compare`: same floorplan | 8c6e98145dd89356 |
 | full router | f0e387c | 2 h 17 min, 10 (tree 24 min, global route 81, detailed route 21) | clean | 399e0789bae6e4f4 |
 | scratchpad | 73be944 | 2 h 42 min, 8 then 12 (tree 15 min, global route 65, detailed route 74) | clean after 17 iterations | 9cc5423726b65436 |
-| revised router | f0e387c, from the new router's 3_place.odb | killed twice in detailed routing, see below | | |
+| revised router | f0e387c, from the new router's 3_place.odb | tree 42 min, global route 84, detailed route 17 (third run), 10 | clean, `kept.py compare`: same floorplan | 96ed744db7f7bab4 |
 
 The scratchpad's detailed routing now ends clean. The frozen start's five M2 markers, which its 30-iteration cap
 left, do not come back on this netlist.
@@ -38,8 +38,8 @@ their own new starts give.
 `ir` in four variants, each in a fresh signoff process, and `timing`, `routing`, `grid`, `drc` and `lvs` in one
 more (make targets of the `full.mk` and `scratchpad.mk` rules, build/signoff/full and build/signoff/scratchpad).
 The cell figure is VDD drop plus VSS rise per standard cell, read from the voltage files by `pdnaugment.bars`.
-Budgets: 33.2 mV on the routers (the full router's level-above share stays 1.8 mV: func-upper draws 24.18 mW of
-logic and 10.32 mW of memories, 1.74 mV), 33.6 mV on the scratchpad (section "Level-above share").
+Budgets: 33.2 mV on the routers (the level-above share stays 1.8 mV: func-upper draws 24.18 mW of logic and
+10.32 mW of memories on the full router, 1.74 mV, and 23.76 mW of logic on the revised router, 1.72 mV), 33.6 mV on the scratchpad (section "Level-above share").
 
 | block | variant | worst VDD drop | worst VSS rise | worst cell | cells over the budget |
 | --- | --- | --- | --- | --- | --- |
@@ -47,6 +47,10 @@ logic and 10.32 mW of memories, 1.74 mV), 33.6 mV on the scratchpad (section "Le
 | full router | func-upper | 48.0 mV | 52.7 mV | 68.11 mV | 37,744 |
 | full router | aux-zero | 34.8 mV | 32.7 mV | 43.87 mV | 16,461 |
 | full router | aux-upper | 47.8 mV | 47.6 mV | 61.18 mV | 36,362 |
+| revised router | func-zero | 34.7 mV | 37.5 mV | 49.16 mV | 22,317 |
+| revised router | func-upper | 47.9 mV | 52.3 mV | 68.61 mV | 38,330 |
+| revised router | aux-zero | 34.7 mV | 33.3 mV | 44.38 mV | 18,293 |
+| revised router | aux-upper | 48.1 mV | 48.1 mV | 62.84 mV | 37,273 |
 | scratchpad | func-zero | 18.2 mV | 16.0 mV | 32.56 mV | 0 |
 | scratchpad | func-upper | 28.5 mV | 40.6 mV | 55.83 mV | 3,505 |
 | scratchpad | aux-zero | 17.6 mV | 15.4 mV | 32.55 mV | 0 |
@@ -59,6 +63,7 @@ Checks, as the stock flow left each start:
 | block | passes | misses |
 | --- | --- | --- |
 | full router | grid, routing, drc, lvs, clocks, corners, parasitics, sdc, constrained, exceptions; `crossings` and `structure` too | setup at the slow corner by 4.3 ps on 3 of 8,265 endpoints and output setup by 21.7 ps on 2 `host_rsp_data` ports, in both modes; input slew 322.6 ps against 320 ps on 6 pins at the fast corner |
+| revised router | grid, routing, drc, lvs, clocks, corners, parasitics, sdc, constrained, exceptions | setup at the slow corner by 2.6 ps on 3 of 8,302 endpoints in both modes; input slew 323.1 ps against 320 ps on 2 pins at the fast corner |
 | scratchpad | grid, routing, drc, lvs, corners, parasitics, constrained, exceptions; `crossings` (after commit 0336323), `structure`, `equiv` | setup at the slow corner by 127.2 ps on 781 of 4,315 endpoints (`dma.slot_tag` to the banks' data registers), hold by 69.3 ps on 71 to 156 endpoints into `dma_rsp_data`, port skew of `clk_core` 54 ps against 50 ps, clock slew 105.8 ps against 60 ps on 34 pins, data slew on 1,244 pins and capacitance on 6 to 10 pins, and `sdc`, which finds the 1000 ps period against the 900 ps target |
 | reduced router | every check run: design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, timing, routing, grid, drc, lvs | none |
 | reduced revised router | all of those but two at first | `bench` and `mutants`, mended by the bench commits below; `design`, `bench`, `coverage` and `mutants` then pass |
@@ -80,6 +85,10 @@ rules), judged like the start:
 | full router | func-upper | 50.38 mV | 23,395 |
 | full router | aux-zero | 32.02 mV | 0 |
 | full router | aux-upper | 45.30 mV | 18,553 |
+| revised router | func-zero | 34.97 mV | 16 |
+| revised router | func-upper | 48.22 mV | 21,906 |
+| revised router | aux-zero | 33.48 mV | 1 |
+| revised router | aux-upper | 44.60 mV | 17,907 |
 | scratchpad | func-zero | 31.81 mV | 0 |
 | scratchpad | func-upper | 46.23 mV | 2,963 |
 | scratchpad | aux-zero | 32.19 mV | 0 |
@@ -88,8 +97,9 @@ rules), judged like the start:
 On the full router the baseline breaks `routing` (2 M4 corner-spacing and 6 M4 end-of-line keep-out markers between
 VSS straps and signal wires) and makes timing worse than the start's (setup at the slow corner -4.8 ps on 4
 endpoints against -4.3 ps on 3). On the scratchpad it passes `routing`, `drc`, `lvs` and `frozen`, and its setup at
-the slow corner fails on 784 endpoints against the start's 781 (WNS -127.0 ps, TNS -23.58 ns against -23.42 ns). The
-landing check finds nothing over a feed pin on either start or baseline.
+the slow corner fails on 784 endpoints against the start's 781 (WNS -127.0 ps, TNS -23.58 ns against -23.42 ns). On the revised router it passes
+`routing`, `drc`, `lvs` and `frozen`, and its setup at the slow corner is worse than the start's (-2.7 ps against
+-2.6 ps on the same 3 endpoints). The landing check finds nothing over a feed pin on any start or baseline.
 
 ## Level-above share
 
@@ -112,6 +122,10 @@ memories, 53.91 mW or 77.0 mA at 0.70 V. One of the eight sites of a net carries
   revised router's detailed routing, had written no report after 35 minutes when the session's shell was restarted
   at 06:38 and took them down with that routing. They were run again two at a time, and the revised router's flow
   was restarted from its global route.
+- The revised router's flow was started at 03:45 from the new router's placement and reached detailed routing
+  at 05:59, after 42 min in the tree stage and 84 min in global routing with its repair, beside the other flows.
+  Detailed routing went down with the shell at 06:38, and again at 07:02, when the out-of-memory killer took it (16
+  GB resident) beside four judged runs. The third run, from its global route at 07:04, ended clean at 07:24.
 
 ## Not run
 
@@ -120,7 +134,4 @@ memories, 53.91 mW or 77.0 mA at 0.70 V. One of the eight sites of a net carries
   The scratchpad's run file keeps the frozen start's model margin of 2.4 mV.
 - `gatesim` and `rtl` on the full router and the scratchpad: their first runs went down with the shell at 06:38 and
   were not run again. Both pass on the two reduced routers.
-- The revised router: its flow was started at 03:45 from the new router's placement and reached detailed routing
-  at 05:59, after 42 min in the tree stage and 84 min in global routing with its repair, beside the other flows. Detailed routing went down with the shell at
-  06:38, and again at 07:02, when the out-of-memory killer took it (16 GB resident) beside four judged runs. A third
-  run was started from its global route at 07:04; nothing of the revised router's new start is judged in this record.
+- The logic groups (`crossings`, `structure`, `gatesim`, `equiv`, `rtl`) on the revised router's new start.
