@@ -135,3 +135,4 @@ memories, 53.91 mW or 77.0 mA at 0.70 V. One of the eight sites of a net carries
 - `gatesim` and `rtl` on the full router and the scratchpad: their first runs went down with the shell at 06:38 and
   were not run again. Both pass on the two reduced routers.
 - The logic groups (`crossings`, `structure`, `gatesim`, `equiv`, `rtl`) on the revised router's new start.
+- The owner's baseline on the two reduced routers, whose new starts have no cell over their 33.9 mV budget.
