@@ -62,14 +62,18 @@ Checks, as the stock flow left each start:
 
 | block | passes | misses |
 | --- | --- | --- |
-| full router | grid, routing, drc, lvs, clocks, corners, parasitics, sdc, constrained, exceptions; `crossings` and `structure` too | setup at the slow corner by 4.3 ps on 3 of 8,265 endpoints and output setup by 21.7 ps on 2 `host_rsp_data` ports, in both modes; input slew 322.6 ps against 320 ps on 6 pins at the fast corner |
-| revised router | grid, routing, drc, lvs, clocks, corners, parasitics, sdc, constrained, exceptions | setup at the slow corner by 2.6 ps on 3 of 8,302 endpoints in both modes; input slew 323.1 ps against 320 ps on 2 pins at the fast corner |
-| scratchpad | grid, routing, drc, lvs, corners, parasitics, constrained, exceptions; `crossings` (after commit 0336323), `structure`, `equiv` | setup at the slow corner by 127.2 ps on 781 of 4,315 endpoints (`dma.slot_tag` to the banks' data registers), hold by 69.3 ps on 71 to 156 endpoints into `dma_rsp_data`, port skew of `clk_core` 54 ps against 50 ps, clock slew 105.8 ps against 60 ps on 34 pins, data slew on 1,244 pins and capacitance on 6 to 10 pins, and `sdc`, which finds the 1000 ps period against the 900 ps target |
+| full router | grid, routing, drc, lvs, clocks, corners, parasitics, sdc, constrained, exceptions; `crossings`, `structure`, `gatesim`, `equiv` and `rtl` too | setup at the slow corner by 4.3 ps on 3 of 8,265 endpoints and output setup by 21.7 ps on 2 `host_rsp_data` ports, in both modes; input slew 322.6 ps against 320 ps on 6 pins at the fast corner |
+| revised router | grid, routing, drc, lvs, clocks, corners, parasitics, sdc, constrained, exceptions; `crossings`, `structure`, `gatesim`, `equiv` and `rtl` too | setup at the slow corner by 2.6 ps on 3 of 8,302 endpoints in both modes; input slew 323.1 ps against 320 ps on 2 pins at the fast corner |
+| scratchpad | grid, routing, drc, lvs, corners, parasitics, constrained, exceptions; `crossings` (after commit 0336323), `structure`, `equiv`, `gatesim`, `rtl` | setup at the slow corner by 127.2 ps on 781 of 4,315 endpoints (`dma.slot_tag` to the banks' data registers), hold by 69.3 ps on 71 to 156 endpoints into `dma_rsp_data`, port skew of `clk_core` 54 ps against 50 ps, clock slew 105.8 ps against 60 ps on 34 pins, data slew on 1,244 pins and capacitance on 6 to 10 pins, and `sdc`, which finds the 1000 ps period against the 900 ps target |
 | reduced router | every check run: design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, timing, routing, grid, drc, lvs | none |
 | reduced revised router | all of those but two at first | `bench` and `mutants`, mended by the bench commits below; `design`, `bench`, `coverage` and `mutants` then pass |
 
 `design`, `bench`, `coverage` and `mutants` pass on the full router, the revised router and the scratchpad
-(signoff/NAME.toml, RTL and bench alone). The scratchpad's start now routes clean, so `routing` and `lvs` pass where
+(signoff/NAME.toml, RTL and bench alone). The logic groups that read the new netlists ran at commit 490844c in one
+signoff process a block (build/signoff/full/logic2, build/signoff/scratchpad/logic3, build/signoff/rev/logic):
+`gatesim` simulated each block's synthesis and final netlists in every bench run from three random power-up states
+and from all ones, and passed 12 of 12 items on the full router, 22 of 22 on the revised router and 18 of 18 on
+the scratchpad. The scratchpad's start now routes clean, so `routing` and `lvs` pass where
 the frozen start failed on its five M2 markers. Its setup and hold misses are larger than the frozen start's (98.7
 and 33.0 ps). The worst setup path crosses the core from a DMA slot's tag to a bank's data register; why the new
 netlist misses by more was not looked into.
@@ -93,13 +97,21 @@ rules), judged like the start:
 | scratchpad | func-upper | 46.23 mV | 2,963 |
 | scratchpad | aux-zero | 32.19 mV | 0 |
 | scratchpad | aux-upper | 43.93 mV | 966 |
+| reduced router | func-zero, func-upper, aux-zero, aux-upper | 19.38, 22.32, 16.97, 20.04 mV | 0 (33.9 mV) |
+| reduced revised router | func-zero, func-upper, aux-zero, aux-upper | 20.01, 23.02, 17.47, 20.61 mV | 0 (33.9 mV) |
 
 On the full router the baseline breaks `routing` (2 M4 corner-spacing and 6 M4 end-of-line keep-out markers between
 VSS straps and signal wires) and makes timing worse than the start's (setup at the slow corner -4.8 ps on 4
 endpoints against -4.3 ps on 3). On the scratchpad it passes `routing`, `drc`, `lvs` and `frozen`, and its setup at
 the slow corner fails on 784 endpoints against the start's 781 (WNS -127.0 ps, TNS -23.58 ns against -23.42 ns). On the revised router it passes
 `routing`, `drc`, `lvs` and `frozen`, and its setup at the slow corner is worse than the start's (-2.7 ps against
--2.6 ps on the same 3 endpoints). The landing check finds nothing over a feed pin on any start or baseline.
+-2.6 ps on the same 3 endpoints). The landing check finds nothing over a feed pin on any start or baseline of the three full-size blocks.
+
+The reduced routers' new starts have no cell over their 33.9 mV budget, so the script straps its 10 um window
+around each start's worst cell (`clkbuf_regs_1_clk_aux`, 25.90 and 26.47 mV in func-upper): on each, two M6 and four
+or five M5 straps a net with their via stacks (build/router_ci/baseline and build/router_rev_ci/baseline, at commit
+490844c, by `baseline/baseline.mk` with the block budget 33.9 mV). Both baselines pass `timing`,
+`routing`, `grid`, `frozen`, `drc` and `lvs`, and `ir` in all four variants; the landing check was not run on them.
 
 ## Level-above share
 
@@ -132,7 +144,4 @@ memories, 53.91 mW or 77.0 mA at 0.70 V. One of the eight sites of a net carries
 - The tool, `run` or `reapply`, on any new start, so the bars of the second release still rest on the earlier
   starts, and the proof states, the model margin (`analyse --judge`) and the whole-die DRC of the new starts.
   The scratchpad's run file keeps the frozen start's model margin of 2.4 mV.
-- `gatesim` and `rtl` on the full router and the scratchpad: their first runs went down with the shell at 06:38 and
-  were not run again. Both pass on the two reduced routers.
-- The logic groups (`crossings`, `structure`, `gatesim`, `equiv`, `rtl`) on the revised router's new start.
-- The owner's baseline on the two reduced routers, whose new starts have no cell over their 33.9 mV budget.
+- The landing check on the reduced routers' baselines.
