@@ -292,7 +292,7 @@ A run works in rounds. Each round chooses metal against a resistor model of the 
 
 3. **Rank.** One adjoint solve per scenario and net gives the sensitivity of the objective to every candidate's conductance. The objective is the sum, over all scenarios and over the standard cells still in the objective, of each instance drop above the internal target, plus a smooth maximum of each net's worst drop in each scenario. The excess is a softplus of the drop over the target with a width of 0.2 mV, the maximum is a log-sum-exp over the cells with a width of 0.5 mV, and the maxima count ten times the excess, so that the worst cells lead while every cell near the target still has a gradient. Each maximum is weighed by the mean of all the start's worst drops over its own start value, so that a cut counts alike on both nets, as the bars count it. Without that weight, the net with the larger drop takes the free tracks around the other net's hot spot. Metal near the feed pins, or on the path by which current reaches a busy region through its neighbour, therefore ranks high even when the worst cell lies elsewhere. A memory beside a busy datapath is the usual case (Full-Chip Verification Methods for DSM Power Distribution Systems, Section 2).
 
-4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is one for each track taken plus 0.05 for each micron of coupled length beside signal nets, so that 20 um of coupling costs as much as a track. The guard covers every clock net, every net with less slack than the guard, the nets on the worst paths of every late check of the input, and the nets of pins within 30 ps of their slew limit. A late check is setup or recovery, at registers or at ports, in one mode and corner. Hold and removal paths are traced too but not guarded, because added metal only slows a data net, which helps those checks, while the clock nets that could hurt them are guarded anyway. Its worst paths end at the endpoints whose slack lies under the guard over the check's own worst slack, or over zero where that slack is negative. The input's own timing traces at most 1,000 of these endpoints for each check, worst first, so that a check whose endpoints crowd near its worst cannot put the whole block under the guard. On the full router there are 104 such paths in each mode at the slow corner, 293 at the typical and 798 at the fast, and the late checks among them bring 302 nets under the guard besides the 1,012 guarded otherwise (the input of the run of commit 47a44db, timed again). No candidate is taken that rips a guarded net. All the candidates taken together add less than a budget of coupled length to any guarded net, 1 um at first: a run beside one of its wires on the same layer counts its length, and a crossing on the next layer counts its overlap. One crossing adds a fraction of a femtofarad, but crossings add up along a path. On the full router, about fifty crossings of each clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router").
+4. **Select.** We take the best batch of candidates that do not conflict with each other, by benefit over cost. The cost is one for each track taken plus 0.05 for each micron of coupled length beside signal nets, so that 20 um of coupling costs as much as a track. The guard covers every clock net, every net with less slack than the guard, the nets on the worst paths of every late check of the input, and the nets of pins within 30 ps of their slew limit. A late check is setup or recovery, at registers or at ports, in one mode and corner. Hold and removal paths are traced too but not guarded under the guard bar, because added metal mostly slows a data net, which helps those checks, while the clock nets that could hurt them are guarded anyway. Mostly, not always: the extractor lowered the capacitance of the scratchpad's ``dma.out_data[62]`` output net from 3.873 to 3.864 fF when metal was added near it, so that its failing hold path sped up by 0.12 ps. A signal net with 1 ps of margin or less in some mode and corner, its setup or hold slack at its driver or the slew slack of one of its pins within 30 ps of the limit, is therefore guarded and gets no coupling budget at all, as a clock net with that margin gets none (below). 1 um of coupling left to such nets made the scratchpad's fourth re-timing round fail with no worse endpoint to trace: setup WNS at the slow corner fell by 0.016 ps, hold WNS by 0.001 ps at every corner, and a net whose pins had 0.064 ps of slew slack at the typical corner got three violators (run record "The tool on the scratchpad", attempt 3). On the scratchpad 5,706 signal nets are such nets, on the full router 127. Its worst paths end at the endpoints whose slack lies under the guard over the check's own worst slack, or over zero where that slack is negative. The input's own timing traces at most 1,000 of these endpoints for each check, worst first, so that a check whose endpoints crowd near its worst cannot put the whole block under the guard. On the full router there are 104 such paths in each mode at the slow corner, 293 at the typical and 798 at the fast, and the late checks among them bring 302 nets under the guard besides the 1,012 guarded otherwise (the input of the run of commit 47a44db, timed again). No candidate is taken that rips a guarded net. All the candidates taken together add less than a budget of coupled length to any guarded net, 1 um at first: a run beside one of its wires on the same layer counts its length, and a crossing on the next layer counts its overlap. One crossing adds a fraction of a femtofarad, but crossings add up along a path. On the full router, about fifty crossings of each clock trunk cost its paths about 2 ps at the slow corner (run record "Tool on the full router").
 
    A clock net gets a larger budget when the cells that it clocks have slack to spare. Coupling on a clock net delays the clock of every cell that the net reaches, directly or through the cells of the tree below it (the snapshot lists them as the net's ``sinks``). That costs setup slack on the paths that those cells launch, and hold or removal slack on the paths that they capture from a cell the net does not reach. The net's margin is the worst of these slacks in the input's timing, over every mode and corner, taken from the slack at each cell's outputs and from the capturing endpoints. On the full router, coupling raised the clock nets' capacitance by 0.27 fF per counted micron (the judged extraction of the output of commit 47a44db against the start's), and we take a clock driver to slow by at most 2 ps per fF at the slow corner, so one counted micron costs at most 0.6 ps. The margin less 1 ps therefore buys coupled length at 0.6 ps per micron, up to 20 um, and a net whose margin is 1 ps or less, or negative, gets no budget at all: the timing bar counts an endpoint that newly fails and a worst or total slack that falls however small the fall, and a fall of a few hundredths of a picosecond traces no endpoint for a revert (run record "The tool on the scratchpad", attempts 1 and 2). On the full router 452 of the 476 clock nets get more than 1 um, 402 of them the whole 20 um, and the nets of the tree above the slow corner's failing paths kept 1 um, which they no longer get. Re-timing still decides, and a clock net traced to a worse path has its budget halved like any other net. After each batch every scenario is solved again. Selection goes on until the stop rule below ends it, and it does not stop at any target.
 

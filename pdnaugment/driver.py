@@ -359,6 +359,7 @@ def _guard_slack(run, snapshot, reference):
     # paths that re-timing compares (each check's endpoints under the guard over its own worst) need the same care.
     slack.update({net["name"]: -1.0 for net in snapshot.nets if net.get("protected") or net["type"] == "CLOCK"})
     slack.update({net: -1.0 for net in _compared_nets(reference, run.timing["guard_ns"])})
+    slack.update({net: -1.0 for net in _spent_nets(snapshot, reference)})
     return slack
 
 
@@ -418,6 +419,29 @@ def _clock_budgets(snapshot, reference, base_um, ns_per_um=CLOCK_NS_PER_UM, cap_
         if margin is not None:
             budgets[net["name"]] = max(0.0, min(cap_um, (margin - fall_ns) / ns_per_um))
     return budgets
+
+
+def _spent_nets(snapshot, reference, fall_ns=timing.POSITIVE_FALL_NS):
+    """The signal nets with no more than fall_ns of margin in some mode and corner: the setup or hold slack at
+    their driver, or the slew slack of their pins within 30 ps of the limit. They are guarded and get no coupling
+    budget. The timing bar counts a WNS that falls however small the fall and a pin that newly violates, and on the
+    scratchpad 1 um of coupling moved each: the worst setup endpoint lost 0.016 ps, a net whose pins had 0.064 ps of
+    slew slack at the typical corner got three violators, and the extractor lowered the capacitance of a data net
+    on a failing hold path when metal was added beside it (3.873 to 3.864 fF), so that the path sped up by 0.12 ps.
+    None of these lost the picosecond that traces a path."""
+    clocks = {net["name"] for net in snapshot.nets if net["type"] == "CLOCK"}
+    spent = set()
+    for timed in reference.values():
+        for net, slacks in timed.nets.items():
+            if any(slack is not None and slack <= fall_ns for slack in slacks):
+                spent.add(net)
+        spent |= {net for net, slack in timed.near.items() if slack <= fall_ns}
+    return spent - clocks
+
+
+def _budgets(snapshot, reference, base_um):
+    """{net: coupling budget in um} that differ from base_um: the clock nets' and none for the spent nets."""
+    return _clock_budgets(snapshot, reference, base_um) | {net: 0.0 for net in _spent_nets(snapshot, reference)}
 
 
 def _compared_nets(reference, guard_ns):
@@ -950,7 +974,8 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
                                  model.counted, model.standard, settings, slack=slack, conflicts=conflict, log=log,
                                  expired=expired)
     clock_budgets = _clock_budgets(snapshot, reference, settings.beside_um)
-    selection.budgets.update(clock_budgets)
+    spent = _spent_nets(snapshot, reference)
+    selection.budgets.update(_budgets(snapshot, reference, settings.beside_um))
     if earlier is not None:
         log(f"reapply: {earlier.decided()}")
         for net, factor in earlier.tightened().items():
@@ -964,6 +989,8 @@ def _method(run, work, snapshot, prepared, reference, powers, log, earlier=None)
     log(f"{len(spare)} of {clocks} clock nets have slack to spare at their sinks: coupling budgets of "
         f"{min(spare, default=0):.1f} to {max(spare, default=0):.1f} um; "
         f"{len(clock_budgets) - len(spare)} have no more than {timing.POSITIVE_FALL_NS * 1e3:g} ps and get none")
+    log(f"{len(spent)} signal nets have no more than {timing.POSITIVE_FALL_NS * 1e3:g} ps of setup, hold or slew "
+        f"margin somewhere and get no coupling budget")
     accepted, accepted_folder, accepted_round, result, stopped = [], None, None, None, None
     # the round figures behind each revert for timing, in the order of the reverts
     causes = []
@@ -1147,6 +1174,6 @@ def reapply(run_path, change_path):
     run, work, snapshot, (prepared, reference, powers) = _start(
         run_path, log, check=lambda run, snapshot, scratch: given.check(run, snapshot, _lefs_of(run, snapshot), scratch))
     kept = keep.Kept(given, run, snapshot, _guard_slack(run, snapshot, reference),
-                     _clock_budgets(snapshot, reference, select.Settings.beside_um), select.Settings.beside_um, log)
+                     _budgets(snapshot, reference, select.Settings.beside_um), select.Settings.beside_um, log)
     kept.check()
     return _method(run, work, snapshot, prepared, reference, powers, log, earlier=kept)
