@@ -57,7 +57,40 @@ nets the revert traced. The bank's clock nets had a margin of 0.01 ps, less than
 which is worth up to 0.6 ps at the specification's rate.
 
 Fix (commit e84996c): a clock net with 1 ps of margin or less gets no coupling budget, the 1 um floor is gone
-(`tests/unit/test_clock_budgets.py`, seen to fail on the code of attempt 2). Not yet run on the scratchpad.
+(`tests/unit/test_clock_budgets.py`, seen to fail on the code of attempt 2).
+
+## Attempt 3: commit 490844c, the start laid out after the RTL mends, no edits written
+
+Started at 08:08 on 2026-12-25 by `make scratchpad-results` beside the full router's tool run, on the start of the
+run record "Test blocks laid out again after the RTL mends" (block budget 33.6 mV, safety stop now 120 minutes).
+143 of 226 clock nets got budgets, 80 none.
+
+| round | candidates | re-timing | reverted | reroutes asked, routed clean, failed |
+| --- | --- | --- | --- | --- |
+| 1 | 1,805 | 14 worse endpoints; 3 slew nets, 2 candidates | 819 | 6 nets of 2 candidates: 6, 0 |
+| 2 | 1,373 | 14 worse endpoints | 350 | 6 nets of 4 candidates: 4, 3 |
+| 3 | 1,366 | 12 worse endpoints; 3 slew nets, 0 candidates | 323 | 6 nets of 3 candidates: 1, 2 |
+| 4 (after the last reverts) | 1,043 | no worse endpoint, not accepted | | none |
+
+The output was the input with no edits, written after 2,048 s; its judging was stopped.
+
+Cause, timed again against the run's reference (build/scratchpad/augment-attempt3/work/round4): three kinds of fall,
+none of the picosecond that traces a path.
+
+- Setup WNS at the slow corner fell from -127.162 to -127.178 ps at `banks[22].data[8]`, whose path nets were
+  guarded with the 1 um coupling budget that every guarded data net kept.
+- Hold WNS fell by 0.001 ps at every corner at `dma.dma_rsp_data[52]`, and 364 hold endpoints lost up to 0.12 ps
+  at the slow corner. `report_checks` on both states for `dma.dma_rsp_data[62]`: the capture clock arrived 0.01 ps
+  later, and the data path was 0.12 ps faster, because the extraction lowered the capacitance of
+  `dma.out_data[62]`'s output net from 3.873 to 3.864 fF and of the next net from 0.553 to 0.548 fF. The
+  specification held that added metal only slows a data net, so hold paths were not guarded.
+- Slew at the typical corner: net `_15035_`, 0.064 ps inside its limit in the reference, got three new violators
+  (at most 0.19 ps over). It was guarded with the same 1 um budget.
+
+Fix (commit 4a2f628): a signal net with 1 ps of margin or less in some mode and corner, its setup or hold slack at
+its driver or the slew slack of a pin within 30 ps of the limit, is guarded and gets no coupling budget, as a
+clock net with that margin already gets none (`tests/unit/test_spent_nets.py`, seen to fail on the code of this
+attempt). On this start that is 5,706 signal nets (281 by slew); on the full router's new start 127.
 
 ## What the model says about the cells over the budget
 
