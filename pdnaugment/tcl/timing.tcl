@@ -41,10 +41,15 @@ foreach side {max min} {
     ::pdnaugment::emit worst $side [::pdnaugment::ns [sta::worst_slack_cmd $side]]
 }
 
-# Worst slack through each signal net, at its driver
+# Worst slack through each signal net, at its driver. A net with no load has no path through it, and the timer
+# gives its driver a slack made of the input delay alone (-0.6 ns on an unloaded input port of gcd at 3 ns), so it
+# is left out.
+set block [ord::get_db_block]
 foreach pin [concat [get_pins -hierarchical * -filter "direction == output"] [lmap port [all_inputs] { sta::get_port_pin $port }]] {
     set net [::pdnaugment::net_name $pin]
     if {$net eq ""} continue
+    set dbnet [$block findNet $net]
+    if {[llength [$dbnet getITerms]] + [llength [$dbnet getBTerms]] < 2} continue
     ::pdnaugment::emit net $net [get_property $pin slack_max] [get_property $pin slack_min]
 }
 

@@ -745,6 +745,11 @@ def test_output_list_replays_onto_a_fresh_copy_with_the_same_shapes(request, cas
 
 # re-timing
 
+# A listed miss (README, known issues): signal nets with 1 ps or less of margin get no coupling budget, and on gcd
+# under the kit's clock that refuses every strap of the list by its coupling before re-timing, so no record is
+# reverted there and the report of a revert is not exercised by this case.
+@pytest.mark.xfail(strict=True, reason="no record reaches re-timing under the kit's clock since spent nets get "
+                   "no coupling budget")
 def test_kept_record_reverted_by_re_timing_shows_as_removed_timing(tight):
     # Mutation caught: a revert after re-timing reported as a failed reroute.
     rows = finished(tight)

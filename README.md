@@ -105,3 +105,4 @@ in func-upper at the start and on this output. A clean clone of commit 98831d6 p
 28. The test blocks were laid out again after the RTL mends (run record "Test blocks laid out again after the RTL mends", flows at commits f0e387c and 73be944, judged at commits dba5a07 to da5cc8e), and the tool has not run on the new starts, so every bar above still rests on the earlier starts. The full router's new start misses setup at the slow corner by 4.3 ps on 3 endpoints, output setup by 21.7 ps on 2 `host_rsp_data` ports and input slew by 2.6 ps on 6 pins, and passes `routing`, `drc`, `lvs`, `grid`, `clocks`, `crossings` and `structure`; its worst cell is 68.1 mV in func-upper, with 37,744 cells over the 33.2 mV budget, and the owner's baseline leaves 23,395 but breaks `routing` on 8 M4 markers and the timing bar. The scratchpad's new start routes clean, so `routing` and `lvs` now pass, but it misses setup by 127.2 ps on 781 endpoints, hold by 69.3 ps, the clock and electrical limits and `sdc`'s check of the 900 ps target (known issue 27); its worst cell is 55.8 mV in func-upper, with 3,505 cells over its budget, now 33.6 mV, since its memory current rose to 1.674 mA a bank and its level-above share to 1.4 mV, and the owner's baseline leaves 2,963 with its timing no better than the start's. The two reduced routers' new starts pass every check that was run on them, the reduced revised router's `bench` and `mutants` only after the bench commits that the run record names. The revised router's new start (its flow went down twice in detailed routing, with the session's shell and then to the out-of-memory killer, and ended clean the third time) misses setup by 2.6 ps on 3 endpoints and input slew by 3.1 ps on 2 pins and passes the layout checks; its worst cell is 68.6 mV in func-upper with 38,330 cells over the budget, and the owner's baseline leaves 21,906 with its setup 0.1 ps worse. `crossings`, `structure`, `gatesim`, `equiv` and `rtl` pass on the three full-size new starts (at commit 490844c). The owner's baseline on the two reduced routers' new starts, which have no cell over their 33.9 mV budget, straps the window around each worst cell and passes the timing and layout checks and `ir` in all four variants; the landing check was not run on it.
 29. Reset mends not proved in every regime. The structural check (`tests/unit/test_reset_cones.py`) sees only structure: it models comparators, shifts and reductions coarsely, so that it errs towards reporting too much, and it names registers by heuristics; zero-delay simulation cannot show a reset that falls inside an edge's window. On the router, a stress bench of back-to-back short host resets with `clk_host` three times faster than `clk_router` (0.3 against 0.9 ns, outside the blocks' clocks) saw the host side leave reset 535 times in 20,000 pulses while `link_rst_n` was still high; by analysis the network side is then in reset or its pointers are already at empty, but the rule that the host side waits for the link reset does not hold there, and a four-phase handshake would close it. The request pointer's third stage covers a synchroniser that takes the pin one edge late, but not that together with a path delay of `host_rst_n` near its whole bound. On the scratchpad, the core reset can land on a core edge that is also a rising edge of `clk_dma`, which reaches `ready`, the input register and `core_up` as a same-edge path whose hold check the flow leaves out (sign-off times it at each corner).
 30. Router bench. Verilator 5.046 leaves out the `offer == null` test of the bench's host process, so an offer that the tile has not yet taken can be replaced by a new one in every run; it is left as it is, because a fix would change the func and aux stimulus and so the workload. In the reduced revised tile each class has one channel per port, so the priority runs there cannot tell the first version of the switch from the mended one, and are checked against planted faults instead. No priority run watches the local port. signoff's mutants check of the reduced revised router catches 15 of 20 control mutants (bar 14); its catch of one of them rests on two early request flits, and two survivors are equivalent by argument only, since signoff's prover stopped at its limit.
+31. One unit test is a listed miss, kept in and marked as expected to fail (strict, so it fails the suite once it passes): `test_kept_record_reverted_by_re_timing_shows_as_removed_timing` in `tests/unit/test_reapply_spec.py`. Its case reapplies a list made at 3 ns onto gcd under the kit's own 310 ps clock and expects re-timing to revert a record. Since signal nets with 1 ps or less of setup, hold or slew margin get no coupling budget, the list's 20 straps there are all dropped for their coupling before re-timing (353 such nets), so no record is reverted and the report of a revert in `reapply` is not exercised by any test. Nets with no load are no longer counted among them: the timer gave an unloaded input port the input delay as its slack (-0.6 ns), which had dropped a strap of the planted case for its coupling.
