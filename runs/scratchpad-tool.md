@@ -92,6 +92,13 @@ its driver or the slew slack of a pin within 30 ps of the limit, is guarded and 
 clock net with that margin already gets none (`tests/unit/test_spent_nets.py`, seen to fail on the code of this
 attempt). On this start that is 5,706 signal nets (281 by slew); on the full router's new start 127.
 
+## Attempt 4: commit 8471d1e, new start, no edits written
+
+The fix of attempt 3 ran, and the output was again the input with no edits. Round 2 lost 0.017 ps of setup WNS at
+the same endpoint, through 0.004 fF that an M3 strap 0.09 um away added to a path net with no budget. That is beyond
+the one track within which the selection counts coupling. The run and its cause are in the run record "The tool on
+the starts laid out after the RTL mends".
+
 ## What the model says about the cells over the budget
 
 In both attempts the selection's first call chose about 2,000 candidates and left the group around cell 40947 at the

@@ -144,4 +144,6 @@ memories, 53.91 mW or 77.0 mA at 0.70 V. One of the eight sites of a net carries
 - The tool, `run` or `reapply`, on any new start, so the bars of the second release still rest on the earlier
   starts, and the proof states, the model margin (`analyse --judge`) and the whole-die DRC of the new starts.
   The scratchpad's run file keeps the frozen start's model margin of 2.4 mV.
+  The tool has since run on the full router's and the scratchpad's new starts (run record "The tool on the starts
+  laid out after the RTL mends").
 - The landing check on the reduced routers' baselines.
