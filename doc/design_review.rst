@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through, and R24 to R28 when the port-check clock trim, the trial of refused metal, the proof states' bound and the fixes of R20 and R21 were worked through, R29 when the scratchpad's clock tree was measured after its sixth start, R30 and R31 when the log of its eighth start was read, R32 and R33 when the revised router's ``reapply`` logs of commits 98831d6 and a0a87d4 were read, and R34 when the header's decisions were read against a netlist drop.
+Before any design work, the method was worked through on concrete inputs on which it might give a wrong or illegal result, and its budgets were recomputed. Each fault that could be shown is listed below with its failing case, its severity, the fix now in the specification, and the test or run that covers it. R1 to R12 were found in the first pass over the plan. R13 to R17 were found when the fixed method was worked through again, R18 when the run records of the first full-size runs were read against the specification, R19 when the first release's timing bar was read against the requirements, R20 to R23 when the work caps, the safety stop, the window reroute sessions, the strict timing rule, ``reapply`` and the scratchpad's plan were worked through, and R24 to R28 when the port-check clock trim, the trial of refused metal, the proof states' bound and the fixes of R20 and R21 were worked through, R29 when the scratchpad's clock tree was measured after its sixth start, R30 and R31 when the log of its eighth start was read, R32 and R33 when the revised router's ``reapply`` logs of commits 98831d6 and a0a87d4 were read, R34 when the header's decisions were read against a netlist drop, and R35 when the router's reset timings were traced through a short network reset.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,8 @@ Before any design work, the method was worked through on concrete inputs on whic
      - high
      - The decisions are carried only when the header's ``input_sha256`` is that of the run file's input. On another start the first round makes a selection call and the run's own re-timing decides.
      - ``tests/unit/test_reapply_carried.py``, ten cases written from the specification, five of which fail on the rule before. On the revised router's ``reapply`` at commit 83bfbd5 the cells over the budget in func-upper fell from 586 (commit c84c6a8) to 100 in the model, not judged; the bar is still missed (run record "Reapply on the revised router", attempt 7)
+   * - R35
+     - A network reset of one cycle of each clock, a quarter of a ``clk_host`` cycle after the host port took a request. ``router_reset`` releases the interface two ``clk_router`` edges after the pin rises, while ``link_rst_n`` falls only two edges after ``host_rst_n``, which asserts at the second ``clk_host`` edge after the pin falls. The interface, out of reset with tag 0 next, found the old request still in the request FIFO and sent it with tag 0, and the host's next request got tag 1.
+     - high
+     - The interface uses neither crossing FIFO after a network reset until it has seen ``link_rst_n`` low (``link_clear``, which a low ``link_rst_n`` sets and the network reset clears), so the old request is cleared with the FIFO. The shortest pulse stays one cycle of each clock.
+     - Bench run ``reset_router_short`` in both configurations of both revisions, which fails on the RTL before the fix (document "Router test block", section "Testbench").

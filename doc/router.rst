@@ -234,7 +234,7 @@ Each reset pin goes through a synchroniser of two flops on the clock of the logi
      - ``rst_rtr_n & rst_host_n``, released once ``link_rst_n`` has been low while ``host_rst_n`` was low
      - host side of both crossing FIFOs and the host's ready flag (``host_rst_n``)
 
-``rst_rtr_n`` alone is the network reset, shared with every router of the mesh. All routers synchronise it in the same way on the same clock, so neighbours enter and leave reset on the same edge with full credit counters, and a neighbour may send from the first rising edge after its own synchroniser has released. The link registers take a flit from that edge on, the third rising edge of ``clk_router`` after the pin rises. Everything in flight in the mesh is lost, and the interface's next tag is set to 0. The host side is reset with it, because both ends of each crossing FIFO must be reset together: requests that the host had handed over are never answered, and the host must drop what it was waiting for. ``d_in_credit`` and ``d_out_valid`` fall, and link inputs are no longer taken, at the second rising edge of ``clk_router`` after the pin falls. ``host_req_ready`` and ``host_rsp_valid`` fall at the second rising edge of ``clk_host``, and the network side of the FIFOs follows as after a host reset. Transfers taken at or before those edges are lost with the rest. The router leaves reset at the second rising edge of ``clk_router`` after the pin rises, and the two sides of the FIFOs leave it as after a host reset. ``rst_rtr_n`` must stay low for at least one whole cycle of ``clk_router`` and one of ``clk_host``, or one of its synchronisers may miss it. At power-up both pins must stay low until the clock mux has settled and every synchroniser has seen two rising edges of its clock. Until then the ports' outputs are undefined, and the bench judges them only from then on.
+``rst_rtr_n`` alone is the network reset, shared with every router of the mesh. All routers synchronise it in the same way on the same clock, so neighbours enter and leave reset on the same edge with full credit counters, and a neighbour may send from the first rising edge after its own synchroniser has released. The link registers take a flit from that edge on, the third rising edge of ``clk_router`` after the pin rises. Everything in flight in the mesh is lost, and the interface's next tag is set to 0. The host side is reset with it, because both ends of each crossing FIFO must be reset together: requests that the host had handed over are never answered, and the host must drop what it was waiting for. ``d_in_credit`` and ``d_out_valid`` fall, and link inputs are no longer taken, at the second rising edge of ``clk_router`` after the pin falls. ``host_req_ready`` and ``host_rsp_valid`` fall at the second rising edge of ``clk_host``, and the network side of the FIFOs follows as after a host reset. Transfers taken at or before those edges are lost with the rest. The router leaves reset at the second rising edge of ``clk_router`` after the pin rises, and the two sides of the FIFOs leave it as after a host reset. After a short pulse the router and the interface leave reset before ``link_reset`` has cleared the network side of the FIFOs, which may then still hold requests that the port took before the reset. The interface therefore uses neither FIFO until it has seen ``link_rst_n`` low since the network reset (``link_clear``), so those requests are cleared with the FIFO and never leave the tile, and the first request after the reset gets tag 0. ``rst_rtr_n`` must stay low for at least one whole cycle of ``clk_router`` and one of ``clk_host``, or one of its synchronisers may miss it. At power-up both pins must stay low until the clock mux has settled and every synchroniser has seen two rising edges of its clock. Until then the ports' outputs are undefined, and the bench judges them only from then on.
 
 ``rst_host_n`` alone resets both crossing FIFOs and the host side. The router keeps routing and keeps its credits, and the loopback keeps answering other nodes. ``host_req_ready`` and ``host_rsp_valid`` fall at the second rising edge of ``clk_host`` after the pin falls, when the host side enters reset, and a request that the port took at or before that edge is never answered. The network side of the FIFOs enters reset at the second rising edge of ``clk_router`` after that. Requests still in the request FIFO then are discarded before they get a tag. Requests that already have a tag stay outstanding, including any that the interface took in the cycles between: when the host reset is seen, the interface counts them (``drop_count``), and their responses are taken into the reorder buffer as usual but freed without being delivered. Responses that the interface reads out towards the host in those cycles are lost with the response FIFO. The host's next request gets the next tag, so a late response can never land in a new request's slot. ``rst_host_n`` must stay low for at least one whole cycle of ``clk_host``. The host side leaves reset at the second rising edge of ``clk_host`` after the pin has risen and ``link_rst_n`` has been seen low, so a short pulse is stretched until the network side has taken it, and the host side stays in reset for at least two cycles. The network side of the FIFOs leaves reset at the second rising edge of ``clk_router`` after the host side has left it, after a network reset too. ``host_req_ready`` rises one cycle after the host side leaves reset.
 
@@ -360,6 +360,8 @@ Testbench
      - ``rst_rtr_n`` alone in mid-traffic while the buffers are backed up, then a packet on every input and a loopback request in the first cycle after the reset ends, and more traffic
    * - ``+test=reset_host``
      - ``rst_host_n`` alone in mid-traffic, the host offering a request from the first cycle after the reset, and more traffic
+   * - ``+test=reset_router_short``
+     - ``rst_rtr_n`` alone for a tenth longer than the longer of the ``clk_noc`` and ``clk_host`` periods, a quarter of a ``clk_host`` cycle after the host port has taken a request, twelve times in mid-traffic and at different phases of the two clocks, with host requests to remote nodes only. No request taken before a reset may leave the tile after it or be answered, and the first request that the host hands over after the reset must carry tag 0.
    * - ``+test=stale``
      - model trace of variant 1: a request to a slow target, a host reset, then new requests; the late answer must be dropped
    * - ``+test=reorder``
@@ -454,7 +456,7 @@ In ``priority_host`` the reduced tile's east requests would hold the output port
 
 No run watches the local port. Its input carries only the interface's requests and answers, whose arrival at the router the bench cannot see, and its output takes only packets for the interface.
 
-``make router-sim-rev`` builds both configurations of the revision with Verilator and makes every run of its design file, eleven in each.
+``make router-sim-rev`` builds both configurations of the revision with Verilator and makes every run of its design file, twelve in each.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +464,7 @@ No run watches the local port. Its input carries only the interface's requests a
    * - run
      - ``router_tile``
      - ``router_tile_ci``
-   * - ``func``, ``aux``, ``reset_router``, ``reset_host``, ``stale``, ``reorder``
+   * - ``func``, ``aux``, ``reset_router``, ``reset_host``, ``reset_router_short``, ``stale``, ``reorder``
      - pass
      - pass
    * - ``priority``, bursts with both classes

@@ -178,8 +178,21 @@ module router_ni #(
   logic [WIDTH-1:0]     send_flit;
   logic                 send_loop;
 
+  // A short network reset can release the interface before link_rst_n has
+  // cleared the network side of the crossings, which then still hold words
+  // from before the reset. Neither crossing is used until link_rst_n has
+  // been low since the network reset.
+  logic link_clear;
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n)
+      link_clear <= 1'b1;
+    else if (!rst_n)
+      link_clear <= 1'b0;
+  end
+
   assign send_loop = send_state == IDLE && loop_count != 0 && loop_vc_ok;
-  assign issue = send_state == IDLE && !send_loop && !request_empty && request_vc_ok
+  assign issue = send_state == IDLE && !send_loop && !request_empty && request_vc_ok && link_clear
                  && outstanding < (ROB_W + 1)'(ROB_DEPTH);
   assign request_pop = issue;
   assign loop_pop = send_state == LOOP_DATA;
@@ -291,7 +304,7 @@ module router_ni #(
 
   assign release_slot = filled[head] && (drop_count != 0 || read);
   assign drop = filled[head] && drop_count != 0;
-  assign read = filled[head] && drop_count == 0 && link_rst_n
+  assign read = filled[head] && drop_count == 0 && link_rst_n && link_clear
                 && response_space > (FIFO_W + 1)'(pending)
                 && !(write && write_tag[0] == head[0]);
   assign outstanding_next = outstanding + issue - release_slot;

@@ -232,6 +232,13 @@ module router_tb;
   host_request host_queue [$];
   int last_tag = -1;
 
+  // requests that a network reset took from the host, and their answers, by data
+  bit     lost_request [longint];
+  bit     lost_answer [longint];
+  bit     await_first = 1'b0;
+  longint first_request = -1;   // first request handed over after the reset
+  int     first_checked = 0;
+
   // traffic settings, per test
   int transit_percent = 0;
   int loop_percent = 0;
@@ -299,6 +306,11 @@ module router_tb;
 
   // a network reset empties the whole mesh, the host side included
   task automatic clear_network();
+    clear_mesh();
+    clear_host();
+  endtask
+
+  task automatic clear_mesh();
     for (int port = 0; port < 4; port++) begin
       send_queue[port].delete();
       sending[port] = null;
@@ -308,7 +320,6 @@ module router_tb;
     transit.delete();
     loop_expect.delete();
     remote.delete();
-    clear_host();
   endtask
 
   task automatic clear_host();
@@ -432,6 +443,14 @@ module router_tb;
       end
       data = flits[1][DATA_W-1:0];
       tag = serial[ADDR_W +: TAG_W];
+      if (lost_request.exists(longint'(data)))
+        fail($sformatf("request %h, taken before the network reset, left port %0d after it with tag %0d",
+                       data, port, tag));
+      if (longint'(data) == first_request) begin
+        if (tag != '0)
+          fail($sformatf("first request after the network reset carried tag %0d", tag));
+        first_checked++;
+      end
       host_tag[longint'(data)] = tag;
       if (host_timing)
         timed_left[longint'(data)] = cycle;
@@ -588,6 +607,10 @@ module router_tb;
   always @(posedge clk_host) begin
     if (host_req_valid && host_req_ready) begin
       host_queue.push_back(offer);
+      if (await_first) begin
+        first_request = longint'(offer.data);
+        await_first = 1'b0;
+      end
       if (host_budget > 0)
         host_budget--;
       if (host_timing) begin
@@ -599,14 +622,19 @@ module router_tb;
     end
     if (reset_acted && host_rsp_valid && host_rsp_ready) begin
       if (host_queue.size() == 0)
-        fail("host received a response that it never asked for");
+        fail(lost_answer.exists(longint'(host_rsp_data))
+             ? "host received the answer to a request taken before the network reset"
+             : "host received a response that it never asked for");
       else begin
         host_request oldest;
         logic [DATA_W-1:0] expected;
         oldest = host_queue.pop_front();
         expected = oldest.dest == NODE ? oldest.data : remote_answer(oldest.dest, oldest.address, oldest.data);
         if (host_rsp_data != expected)
-          fail($sformatf("host response %h, expected %h (node %02o)", host_rsp_data, expected, oldest.dest));
+          fail(lost_answer.exists(longint'(host_rsp_data))
+               ? $sformatf("host response %h is the answer to a request taken before the network reset",
+                           host_rsp_data)
+               : $sformatf("host response %h, expected %h (node %02o)", host_rsp_data, expected, oldest.dest));
         if (oldest.dest != NODE && host_tag.exists(longint'(oldest.data))
             && int'(host_rsp_tag) != host_tag[longint'(oldest.data)])
           fail($sformatf("host response tag %0d, the request carried %0d", host_rsp_tag, host_tag[longint'(oldest.data)]));
@@ -752,6 +780,48 @@ module router_tb;
     host_req_data = offer.data;
     between_host_edges();
     rst_host_n = 1'b1;
+  endtask
+
+  // The shortest network reset, a tenth longer than the longer of the two
+  // periods, a quarter period after the host port has taken a request. The
+  // router then leaves reset before link_rst_n has cleared the network side of
+  // the request FIFO, which may still hold that request. Each side of the
+  // bench is cleared once its own port has stopped, because with so short a
+  // pulse the two ports need not be stopped at the same time.
+  task automatic reset_router_short();
+    int handed;
+    real width;
+    width = 1.1 * (host_ns > noc_ns ? host_ns : noc_ns);
+    handed = host_sent;
+    do between_host_edges(); while (host_sent == handed);
+    rst_rtr_n = 1'b0;
+    #(width);
+    rst_rtr_n = 1'b1;
+    fork
+      begin
+        wait (!link_up);
+        clear_mesh();
+        for (int port = 0; port < 4; port++)
+          for (int vc = 0; vc < NUM_VC; vc++) begin
+            owed[port][vc] = 0;
+            received[port][vc].delete();
+          end
+      end
+      begin
+        wait (!host_up);
+        foreach (host_queue[index]) begin
+          host_request lost;
+          lost = host_queue[index];
+          lost_request[longint'(lost.data)] = 1'b1;
+          lost_answer[longint'(lost.dest == NODE ? lost.data
+                                                 : remote_answer(lost.dest, lost.address, lost.data))] = 1'b1;
+        end
+        clear_host();
+        offer = null;
+        first_request = -1;
+        await_first = 1'b1;
+      end
+    join
   endtask
 
   // keep the south port's sources busy
@@ -1349,6 +1419,25 @@ module router_tb;
         host_on = 1'b1;
         link_cycles(600);
         drain("after host reset");
+      end
+      "reset_router_short": begin
+        // host requests to remote nodes only, so that every one leaves the
+        // tile; the resets meet the clocks at a different phase each time
+        transit_percent = 20;
+        loop_percent = 2;
+        host_percent = 70;
+        self_percent = 0;
+        for (int round = 1; round <= 12; round++) begin
+          generate_on = 1'b1;
+          host_on = 1'b1;
+          link_cycles(150 + $urandom_range(100));
+          reset_router_short();
+          link_cycles(300);
+          drain($sformatf("after short router reset %0d", round));
+          if (first_checked != round)
+            fail($sformatf("the first request after short router reset %0d never left the tile", round));
+        end
+        $display("FIGURE lost_requests %0d", lost_request.size());
       end
       "stale": begin
         // model trace 1: a host reset leaves an answer in the network, and
