@@ -44,7 +44,10 @@ export ROUTER_BUMP_PAD = 16
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 20 ps over the global-route estimate. The start laid out after the reset mends met setup
+# there and missed it by 21.7 ps at the host_rsp_data ports once extracted, where one long high-fanout net of the
+# response FIFO's read pointer is slower than its estimate.
+export SETUP_SLACK_MARGIN = 20
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

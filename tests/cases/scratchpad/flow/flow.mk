@@ -7,7 +7,7 @@ SCRATCHPAD_FLOW_DIR := tests/cases/scratchpad/flow
 SCRATCHPAD_PLACE_CORES := 8
 SCRATCHPAD_CORES ?= 12
 SCRATCHPAD_HOOKS = floorplan=$(SCRATCHPAD_FLOW_DIR)/macros.tcl floorplan=$(ROUTER_FLOW_DIR)/feed.tcl \
-	floorplan=$(ROUTER_FLOW_DIR)/parasitics.tcl cts=$(ROUTER_FLOW_DIR)/cts_pre.tcl \
+	floorplan=$(SCRATCHPAD_FLOW_DIR)/parasitics.tcl cts=$(ROUTER_FLOW_DIR)/cts_pre.tcl \
 	cts=$(ROUTER_FLOW_DIR)/cts_post.tcl cts=$(SCRATCHPAD_FLOW_DIR)/cts_pre.tcl cts=$(SCRATCHPAD_FLOW_DIR)/cts_post.tcl \
 	route=$(SCRATCHPAD_FLOW_DIR)/grt_pre.tcl \
 	final=$(ROUTER_FLOW_DIR)/final.tcl
@@ -23,3 +23,13 @@ scratchpad-start:
 scratchpad-vcd:
 	python3 $(ROUTER_FLOW_DIR)/vcd.py --design designs/scratchpad.json --work build/scratchpad \
 		--netlist $(SCRATCHPAD_RESULTS)/6_final.v $(foreach model,$(wildcard tests/cases/scratchpad/tb/fakeram7_*.sv),--model $(model))
+
+# Layer capacitance fitted to the start's own extraction, printed for parasitics.tcl
+.PHONY: scratchpad-layer-rc
+scratchpad-layer-rc:
+	LAYER_RC_LIBS="$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/*SS*) $(wildcard build/scratchpad/memory/*.lib)" \
+	LAYER_RC_ODB=$(SCRATCHPAD_RESULTS)/6_final.odb LAYER_RC_SPEF=$(SCRATCHPAD_RESULTS)/6_final.spef \
+	LAYER_RC_OUT=build/scratchpad/layer_rc.csv openroad -no_splash -exit $(SCRATCHPAD_FLOW_DIR)/layer_rc.tcl \
+		> build/scratchpad/layer_rc.log 2>&1 || (tail -5 build/scratchpad/layer_rc.log; false)
+	python3 $(SCRATCHPAD_FLOW_DIR)/layer_rc.py build/scratchpad/layer_rc.csv
+
