@@ -323,7 +323,7 @@ The constraints are in ps and arranged by clock and interface (``tests/cases/scr
 
 The lane and DMA ports' input and output delays are 0.4 of their clock's period (400 ps for the lanes on ``clk_core``, 800 ps for the DMA port on ``clk_dma``), with minimum delays of zero. Inputs are driven by a ``BUFx4`` and outputs load 4 fF. The mux synchronisers' inputs and the reset pins are bounded to one core period and have no hold check. Clock uncertainty is 20 ps for setup and 10 ps for hold, and the derate is 5% on the whole design and 10% on the memories, which have one Liberty view for every corner.
 
-When the environment sets ``SCRATCHPAD_FLOW``, as the flow's configuration does, the hold checks from ``clk_core`` to ``clk_dma`` and back become false paths. The flow repairs timing in one session with both corners loaded, and there OpenSTA takes a generated clock's source latency from the fast corner on the early side and from the slow corner on the late side, at either corner. Between the two clocks that gives hold misses of up to 178 ps that neither corner has alone. The eighth start's hold repair found 2,351 failing endpoints, the worst at ``dma.dma_rsp_data[29]``, and inserted 7,619 buffers before detailed placement failed (run record "Scratchpad start at full size"). Sign-off reads the files without the variable and times these hold checks at each corner alone. The flow therefore repairs no hold between the two clocks. On the seventh start's placement, the tree built by hand with the committed hooks and no repair showed misses at each corner alone of up to 19.1 ps from the core to the DMA side and 6.2 ps back, and such misses now reach sign-off as they are.
+When the environment sets ``SCRATCHPAD_FLOW``, as the flow's configuration does, the hold checks from ``clk_core`` to ``clk_dma`` and back become false paths. The flow repairs timing in one session with both corners loaded, and there OpenSTA takes a generated clock's source latency from the fast corner on the early side and from the slow corner on the late side, at either corner. Between the two clocks that gives hold misses of up to 178 ps that neither corner has alone. The eighth start's hold repair found 2,351 failing endpoints, the worst at ``dma.dma_rsp_data[29]``, and inserted 7,619 buffers before detailed placement failed (run record "Scratchpad start at full size"). Sign-off reads the files without the variable and times these hold checks at each corner alone. The flow therefore repairs them after the tree stage in a session of its own with one corner loaded, first the fast corner and then the slow one, without the variable (``tests/cases/scratchpad/flow/hold_crossings.tcl``). Its result stands in for the tree stage's database. Before that step the start laid out after the reset mends missed these checks by 69.3 ps in sign-off, because its DMA registers' clock came about 50 ps after the core registers'. On the next tree the step found 244 endpoints down to -41.9 ps at the fast corner and added 487 hold buffers.
 
 Memories
 --------
@@ -510,6 +510,8 @@ The die is 108.5 by 230.58 um and the core runs from 1 to 107.5 um across and fr
 The banks block M1 to M4, so a wire that crosses a column runs on M6 over the banks or on M2, M4 and M6 in a tier gap, and most of the crossbar's wires cross columns. With tier gaps of 10.96 um global routing overflowed in the middle of the block, mostly on M6, and the taller core removed that (run record "Scratchpad start at full size"). The flow reports an effective utilisation of 61% at the floorplan stage.
 
 The feed gives each supply net eight sites in two columns and four rows. Every pin of a site gets an M7 obstruction across the 16 um footprint, where the level above lands, so over a bank only M5 carries vertical wires under a site. Global routing is left a few dozen overflowing gcells there, so it may end with that congestion, and the tree's root nets give up their non-default rules before it starts, since global routing would otherwise take them off one net at a time, each after another thirty iterations. Global routing derates M2 to M4 by the platform's quarter and M5 to M7 by a tenth. At a quarter everywhere its first pass kept 21 overflowing gcells after 22 minutes of extra iterations, most of them on M7 under the feed's bars, and ran those iterations again in every incremental pass. At a tenth everywhere it cleared them in 2 minutes, but detailed routing then met shorts and end-of-line markers on M2 to M4 in the middle tier gaps and still had 3,626 after four hours. The quarter on the lower layers spreads the gaps' traffic in global routing, and detailed routing's markers fell much faster: 185 after 13 iterations against 3,626, and 64 after 16 (run record "Scratchpad start at full size", runs 17 and 18). With these settings detailed routing keeps five markers on M2 from its 30th iteration on, in a cluster of abutting AND3x1 cells in the top tier gap, and its first iteration over stubborn tiles, the 53rd, did not end in 1 h 40 min (run 19), so it stops after its 30th iteration and the start keeps those five markers as a miss of the stock flow.
+
+The crossbar's wires lie close together, so they carry more capacitance per micron than the platform's layer values, which were fitted on other designs. On the start laid out after the reset mends the extracted wire capacitance was 7 to 27% above them on M2 to M7, and with them the global-route estimate put the worst 300 endpoints 63 ps above their extracted slack, so the flow's repair stopped short. The flow therefore estimates with layer capacitance fitted to that start's extraction (``tests/cases/scratchpad/flow/parasitics.tcl``, written by ``layer_rc.py`` through ``make scratchpad-layer-rc``), and keeps the platform's resistance.
 
 Supply and budget
 -----------------
