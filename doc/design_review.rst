@@ -165,8 +165,8 @@ Before any design work, the method was worked through on concrete inputs on whic
    * - R31
      - The flow repairs timing in one session with the slow and fast corners both loaded. There OpenSTA takes a generated clock's source latency from the fast corner on the early side and from the slow corner on the late side, at either corner, with no reconvergence credit between ``clk_core`` and ``clk_dma``. On the seventh start's tree, which leaves under 20 ps of hold between the domains at each corner alone, such a session read -178.0 ps from the core to the DMA side and -126.8 ps back. The eighth start's hold repair found 2,351 failing endpoints, the worst at -178.0 ps on ``dma.dma_rsp_data[29]``, inserted 7,619 hold buffers, and detailed placement then failed on 603 cells (DPL-0036). Sign-off times each corner in a session of its own and sees none of these misses.
      - high
-     - The flow's copy of the constraints, read with ``SCRATCHPAD_FLOW`` set by the flow's configuration, makes hold from ``clk_core`` to ``clk_dma`` and back a false path. Sign-off reads the same file without the variable and times those checks at each corner alone. The flow then repairs no hold between the two clocks, including what a corner alone shows.
-     - In part. The ninth start's tree stage closed hold with 6,271 buffers, most of them at the banks' inputs, and detailed placement passed, where the eighth had failed (run record "Scratchpad start at full size"). Open: sign-off's ``timing`` of a judged start, to show the hold between the domains at each corner alone, where the seventh start's tree before repair had misses of up to 19.1 ps. No start has been judged yet
+     - The flow's copy of the constraints, read with ``SCRATCHPAD_FLOW`` set by the flow's configuration, makes hold from ``clk_core`` to ``clk_dma`` and back a false path. Sign-off reads the same file without the variable and times those checks at each corner alone. After the tree stage the flow repairs those checks in a session of its own with one corner loaded, the fast corner and then the slow one (``hold_crossings.tcl``).
+     - In part. The ninth start's tree stage closed hold with 6,271 buffers, most of them at the banks' inputs, and detailed placement passed, where the eighth had failed (run record "Scratchpad start at full size"). Sign-off then found hold misses between the domains of 33.0 ps on the frozen start and 69.3 ps on the start laid out after the reset mends, which the flow had left as they were. On the next tree the one-corner step found 244 failing endpoints at the fast corner, down to -41.9 ps, and brought them to +15.1 ps with 487 hold buffers, and detailed placement passed (run record "Test blocks laid out again after the short-reset mend"). No start with the step has been routed and judged yet
    * - R32
      - Re-timing traced a failing slew limit to every net near the limit, in the state and in the input, reverted every candidate beside them and protected them with the slack guard. On the revised router's ``reapply`` at commit 98831d6, round 1 held every endpoint and lost only 0.05 ps of slew at one pin at the typical corner. The rule took out 64 candidates and put three nets under the slack guard for the rest of the run, for a fault of a twentieth of a picosecond.
      - high

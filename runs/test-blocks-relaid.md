@@ -147,3 +147,5 @@ memories, 53.91 mW or 77.0 mA at 0.70 V. One of the eight sites of a net carries
   The tool has since run on the full router's and the scratchpad's new starts (run record "The tool on the starts
   laid out after the RTL mends").
 - The landing check on the reduced routers' baselines.
+
+The four routers were laid out once more after the short-reset mend, with new flow settings for the routers and the scratchpad (run record "Test blocks laid out again after the short-reset mend").
