@@ -107,4 +107,4 @@ in func-upper at the frozen start and on its output. `runs/pictures/router_full_
 30. Router bench. Verilator 5.046 leaves out the `offer == null` test of the bench's host process, so an offer that the tile has not yet taken can be replaced by a new one in every run; it is left as it is, because a fix would change the func and aux stimulus and so the workload. In the reduced revised tile each class has one channel per port, so the priority runs there cannot tell the first version of the switch from the mended one, and are checked against planted faults instead. No priority run watches the local port. signoff's mutants check of the reduced revised router catches 15 of 20 control mutants (bar 14); its catch of one of them rests on two early request flits, and two survivors are equivalent by argument only, since signoff's prover stopped at its limit.
 31. One unit test is a listed miss, kept in and marked as expected to fail (strict, so it fails the suite once it passes): `test_kept_record_reverted_by_re_timing_shows_as_removed_timing` in `tests/unit/test_reapply_spec.py`. Its case reapplies a list made at 3 ns onto gcd under the kit's own 310 ps clock and expects re-timing to revert a record. Since signal nets with 1 ps or less of setup, hold or slew margin get no coupling budget, the list's 20 straps there are all dropped for their coupling before re-timing (353 such nets), so no record is reverted and the report of a revert in `reapply` is not exercised by any test. Nets with no load are no longer counted among them: the timer gave an unloaded input port the input delay as its slack (-0.6 ns), which had dropped a strap of the planted case for its coupling.
 32. On the full router's new start the tool misses the cells-over-budget bar: 6,428 cells over the 33.2 mV budget in func-upper (worst 41.7 mV at `hold11023`, at (15.7, 3.2) um in the bottom-left corner; the model's group there holds 6,344 cells) and 2,755 in aux-upper (worst 37.3 mV at `clkbuf_leaf_367_clk_router`), where the frozen start's run met the bar in every variant (run record "The tool on the starts laid out after the RTL mends"). The trial of refused metal tried 1,517 candidates and kept 135; the first trial re-timing found 214 worse endpoints. The judged trade-off state `trade1` brings the corner to 31.9 mV, but at a timing cost: setup at the slow corner goes from -4.31 to -4.97 ps, with two endpoints newly failing by up to 2.9 ps, and recovery's worst slack falls by 1.8 ps. The two endpoints lie at about (35, 63) and (40, 66) um, and which nets of their paths the corner's metal meets was not traced. Nothing further has been tried.
-33. The scratchpad has no start with its present flow settings. Its earlier new start missed setup by 127.2 ps and hold by 69.3 ps at the slow corner, against 98.7 and 33.0 ps on the frozen start. The causes found (run record "Test blocks laid out again after the short-reset mend") are that the flow's global-route estimate, with the platform's layer capacitance, put the worst 300 endpoints 63 ps above their extracted slack, since the crossbar's wiring carries 7 to 27% more capacitance per micron, and that the flow leaves the hold checks between `clk_core` and `clk_dma` out (design review R31), so that they were whatever the tree gave. The flow now estimates with capacitance fitted to the block's own extraction and repairs those hold checks with one corner loaded after the tree stage, where they fell from -41.9 ps to +15.1 ps with 487 hold buffers. Both runs with these settings were stopped in the repair after global routing, so that the routers could be laid out and judged in the same session: the second after 31 minutes and 1,880 iterations, at -339.9 ps of the fitted estimate on 1,358 endpoints, most of them the DMA queue's entries written from the banks' read data, which the estimate puts lower than extraction does. Until a start is made with these settings, the scratchpad's misses are those of the earlier new start, and whether the settings bring them within the frozen start's is not known.
+33. The scratchpad has no start with its present flow settings. Its earlier new start missed setup by 127.2 ps and hold by 69.3 ps at the slow corner, against 98.7 and 33.0 ps on the frozen start. The causes found (run record "Test blocks laid out again after the short-reset mend") are that the flow's global-route estimate, with the platform's layer capacitance, put the worst 300 endpoints 63 ps above their extracted slack, since the crossbar's wiring carries 7 to 27% more capacitance per micron, and that the flow leaves the hold checks between `clk_core` and `clk_dma` out (design review R31), so that they were whatever the tree gave. The flow now estimates with capacitance fitted to the block's own extraction and repairs those hold checks with one corner loaded after the tree stage, where they fell from -41.9 ps to +15.1 ps with 487 hold buffers. Both runs with these settings were stopped in the repair after global routing, so that the routers could be laid out and judged in the same session: the second after 31 minutes and 1,880 iterations, at -339.9 ps of the fitted estimate on 1,358 endpoints, most of them the DMA queue's entries written from the banks' read data, which the estimate puts lower than extraction does. A third run of that stage on an otherwise idle machine repeated the second iteration for iteration and slowed in the same place to about 12 s an iteration, so that repair would take hours more. Until a start is made with these settings, the scratchpad's misses are those of the earlier new start, and whether the settings bring them within the frozen start's is not known.

@@ -123,9 +123,12 @@ written instead (commit 20f5d42). The run was stopped in the repair after global
 
 The second run took the same tree through the step (487 hold buffers, above) and global routing, which needed 22 extra
 iterations to clear its overflow. Its repair started at -500.5 ps on 1,358 endpoints (TNS -181.6 ns of the estimate)
-and after 31 minutes and 1,880 iterations, the last ones at about 16 s each on the loaded machine, stood at -339.9 ps
+and after 31 minutes and 1,880 iterations, the last ones at about 16 s each, stood at -339.9 ps
 at `dma.entry_data[459]`. It was stopped at 16:18 so that the routers' flows and judged runs could end before the
-landing; on the earlier new start the repair had run for 62 minutes and detailed routing for 74 more. The worst endpoints of the estimate were the
+landing; on the earlier new start the repair had run for 62 minutes and detailed routing for 74 more. A third run of
+the same stage, started at 18:12 on a machine with nothing else running, repeated the second iteration for iteration
+(1,880 at -339.9 ps) and slowed in the same place, to about 12 s an iteration, so the slowness is the repair's own and
+not the machine's load. It was stopped at 18:40. The worst endpoints of the estimate were the
 DMA queue's entries written from the banks' read data. On the earlier new start the platform's estimate also put those
 first (-317 ps at `dma.entry_data[471]` before repair, -95 ps after it), where sign-off found -70.6 ps, so the estimate
 of those paths is pessimistic and the repair spends most of its time on them.
