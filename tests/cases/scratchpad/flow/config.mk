@@ -75,6 +75,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # and stalled at -340 ps (run record "Scratchpad laid out with resistance-aware global routing").
 export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(SCRATCHPAD_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SCRATCHPAD_FLOW)/grt_post.tcl
 # No antenna repair after global routing: the platform has no diode cell, the step found no violation, and after an
 # incremental pass that ends with congestion it leaves no global routes, so the estimate that follows it stopped the
 # stage (EST-0005) after two hours. Detailed routing's antenna step is a separate setting and stays.

@@ -9,7 +9,8 @@ SCRATCHPAD_CORES ?= 12
 SCRATCHPAD_HOOKS = floorplan=$(SCRATCHPAD_FLOW_DIR)/macros.tcl floorplan=$(ROUTER_FLOW_DIR)/feed.tcl \
 	floorplan=$(SCRATCHPAD_FLOW_DIR)/parasitics.tcl cts=$(ROUTER_FLOW_DIR)/cts_pre.tcl \
 	cts=$(ROUTER_FLOW_DIR)/cts_post.tcl cts=$(SCRATCHPAD_FLOW_DIR)/cts_pre.tcl cts=$(SCRATCHPAD_FLOW_DIR)/cts_post.tcl \
-	route=$(SCRATCHPAD_FLOW_DIR)/grt_pre.tcl route=$(SCRATCHPAD_FLOW_DIR)/hold_crossings.tcl \
+	route=$(SCRATCHPAD_FLOW_DIR)/grt_pre.tcl route=$(SCRATCHPAD_FLOW_DIR)/grt_post.tcl \
+	route=$(SCRATCHPAD_FLOW_DIR)/hold_crossings.tcl \
 	final=$(ROUTER_FLOW_DIR)/final.tcl
 SCRATCHPAD_SDC = $(SCRATCHPAD_FLOW_DIR)/func.sdc $(SCRATCHPAD_FLOW_DIR)/aux.sdc
 SCRATCHPAD_RESULTS := build/scratchpad/results/asap7/scratchpad/base

@@ -68,6 +68,31 @@ congestion, then `repair_antennas -iterations 5` as the flow calls it) had globa
 flow now skips antenna repair after global routing (`SKIP_ANTENNA_REPAIR`, read by that stage only); the run with it
 was not made.
 
+## Routed again after the repair
+
+Run C took the flow of commit a30eae0 (no antenna repair after global routing) from the same tree (`make
+scratchpad-start scratchpad-vcd`, started 00:32). Global routing (604 s), `repair_design` (693 buffers, 745 s) and the
+repair after it came out as in run B: setup ended at -58.831 ps with 77 endpoints failing, hold with 111 buffers, and
+the stage wrote its database after 5,814 s. A probe of that database read the estimate at -219.4 ps (TNS -22.6 ns),
+hold +14.7 ps. Its worst path, `spread` to `banks[28].data[30]`, had an OR4x1 driving 51.6 fF with 580 ps of slew,
+on a net of 74 um span. The incremental passes after the repair had again ended with congestion: they
+reroute only the nets that the repair and legalisation touched, with every other route fixed, and took those around
+the congestion, and no repair follows them.
+
+| probe on run C's global-routing database (estimate of global routing) | WNS setup | WNS hold | TNS |
+| --- | --- | --- | --- |
+| as the stage wrote it | -219.4 ps | +14.7 ps | -22.6 ns |
+| every net routed again in full with the first pass's settings (595 s; no overflow left) | -61.2 ps | +11.5 ps | -2.8 ns |
+| a second setup repair on the worst tenth, from -219.4 ps | -89.3 ps after 131 moves, 284 endpoints failing; stopped | | |
+
+The flow now ends the global-routing stage with that full pass (`grt_post.tcl`, `POST_GLOBAL_ROUTE_TCL`), so that
+detailed routing follows routes that end without overflow. Run C's detailed routing, on the congested passes' guides,
+was stopped in its 11th iteration (111 markers after the 10th) at 02:45. To save the stage's 97 minutes, the start was made from run
+C's global-routing database with `grt_post.tcl` applied in a process of its own (after `grt_pre.tcl`'s settings and
+the global-route estimate, as within the stage), which read -219.43 ps before and -61.20 ps and +11.54 ps after, as the
+probe had; detailed routing and the final stage then ran through make from it. A rebuild from committed files runs
+the same script inside the stage, where it was not run.
+
 ## Not run
 
 - Detailed routing, the final stage and sign-off of any start with these settings. The scratchpad's figures remain
