@@ -513,7 +513,7 @@ The feed gives each supply net eight sites in two columns and four rows. Every p
 
 The crossbar's wires lie close together, so they carry more capacitance per micron than the platform's layer values, which were fitted on other designs. On the start laid out after the reset mends the extracted wire capacitance was 7 to 27% above them on M2 to M7, and with them the global-route estimate put the worst 300 endpoints 63 ps above their extracted slack, so the flow's repair stopped short. The flow therefore estimates with layer capacitance fitted to that start's extraction (``tests/cases/scratchpad/flow/parasitics.tcl``, written by ``layer_rc.py`` through ``make scratchpad-layer-rc``), and keeps the platform's resistance.
 
-Each bank's read pin drives a single buffer, which the placer puts near the requesters' multiplexers, often more than 100 um away, and the macro's model gives its output no drive resistance, so the delay of that wire is the wire's own and only its route can shorten it. Global routing therefore weighs wire resistance for the tenth of nets with the least slack (``ENABLE_RESISTANCE_AWARE`` and ``-critical_nets_percentage 10``), and ``grt_pre.tcl`` sets the tree's clocks and the placement estimate first, so that those nets are chosen by slack. Without it, global routing took 38 of the read wires over 300 um around the crowded channels, one of them 475 um for a span of 144 um, and the repair after it stalled at -340 ps of the estimate. On the same tree, resistance-aware routing put the estimate before any repair at -102 ps instead of -762 ps, with 7% less wire, more of it on M7 and less on M5 (run record "Scratchpad laid out with resistance-aware global routing"). The flow's incremental passes of global routing take none of the flow's arguments, so the hook lets them, too, end with congestion. After such a pass the antenna repair leaves no global routes for the estimate that follows it, and the platform has no diode cell for it to place, so the flow skips antenna repair after global routing (``SKIP_ANTENNA_REPAIR``). Under the global-route estimate a move of the repair on the banks' input cones takes seconds, so the repair after global routing works on the worst tenth of its failing endpoints (``TNS_END_PERCENT``, set in ``grt_pre.tcl``); the tree stage's repair keeps every endpoint. With every endpoint, that repair stood at -111 ps of the estimate after 2 h 11 min; with a tenth it ended at -58.8 ps with 77 endpoints failing. The incremental passes after the repair end with congestion and take the nets that the repair and legalisation touched around it, which no repair follows: after them the estimate read -219.4 ps, with an OR4x1 driving 51.6 fF over a span of 74 um. So the stage ends by routing every net again in full with the first pass's settings (``grt_post.tcl``), which ends without overflow, and detailed routing follows that pass; on the same database the estimate then read -61.2 ps and hold +11.5 ps.
+Each bank's read pin drives a single buffer, which the placer puts near the requesters' multiplexers, often more than 100 um away, and the macro's model gives its output no drive resistance, so the delay of that wire is the wire's own and only its route can shorten it. Global routing therefore weighs wire resistance for the tenth of nets with the least slack (``ENABLE_RESISTANCE_AWARE`` and ``-critical_nets_percentage 10``), and ``grt_pre.tcl`` sets the tree's clocks and the placement estimate first, so that those nets are chosen by slack. Without it, global routing took 38 of the read wires over 300 um around the crowded channels, one of them 475 um for a span of 144 um, and the repair after it stalled at -340 ps of the estimate. On the same tree, resistance-aware routing put the estimate before any repair at -102 ps instead of -762 ps, with 7% less wire, more of it on M7 and less on M5 (run record "Scratchpad laid out with resistance-aware global routing"). The flow's incremental passes of global routing take none of the flow's arguments, so the hook lets them, too, end with congestion. After such a pass the antenna repair leaves no global routes for the estimate that follows it, and the platform has no diode cell for it to place, so the flow skips antenna repair after global routing (``SKIP_ANTENNA_REPAIR``). Under the global-route estimate a move of the repair on the banks' input cones takes seconds, so the repair after global routing works on the worst tenth of its failing endpoints (``TNS_END_PERCENT``, set in ``grt_pre.tcl``); the tree stage's repair keeps every endpoint. With every endpoint, that repair stood at -111 ps of the estimate after 2 h 11 min; with a tenth it ended at -58.8 ps with 77 endpoints failing. The incremental passes after the repair end with congestion and take the nets that the repair and legalisation touched around it, which no repair follows: after them the estimate read -219.4 ps, with an OR4x1 driving 51.6 fF over a span of 74 um. So the stage ends by routing every net again in full with the first pass's settings (``grt_post.tcl``), which ends without overflow, and detailed routing follows that pass; on the same database the estimate then read -61.2 ps and hold +11.5 ps. Detailed routing converges more slowly on the routes of that pass than on those of the incremental passes (3,473 markers after its 17th iteration, in the middle tier gaps, against 111 after the 10th), and whether it ends within its 30 iterations is not known.
 
 Supply and budget
 -----------------

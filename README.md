@@ -38,7 +38,7 @@ The run file is described in the specification. `tests/cases/router/ci.run.toml`
 
 ## Status
 
-The tool reports version 2.0 (`bin/pdnaugment --version`), but release 2.0's run of `make full` has not been made (known issue 23). The test blocks' RTL has since been mended (resets that assert and release on the clock of the logic they clear, and a round-robin pointer per class at each switch stage of the revised router), and every block was laid out again from it (run record "Test blocks laid out again after the RTL mends"). A network reset of one cycle of each clock then let a host request taken before it leave the router after it (design review R35). With that mended, the four routers were laid out once more, with setup repaired to 20 ps over the flow's estimate, and the full and reduced routers' new starts meet every timing check (run record "Test blocks laid out again after the short-reset mend", known issue 28). The scratchpad's flow now estimates with layer capacitance fitted to its own extraction, repairs hold between its clocks with one corner loaded and routes resistance-aware globally, but no start of it has yet been made with these settings (known issue 33). The tool has not run on the starts laid out after the short-reset mend. The tool at commit 8471d1e has run on the earlier new starts of the full router and the scratchpad, laid out by the flows of commits f0e387c and 73be944 (run record "The tool on the starts laid out after the RTL mends"). Since commits e84996c and 4a2f628, every clock net and signal net with 1 ps of margin or less gets no coupling budget. On the full router's earlier new start it meets 66 of 68 bars and misses the cells-over-budget bar in func-upper and aux-upper (known issue 32). On the scratchpad it wrote no edits again (known issue 20). Its figures are in the first column of the table below. The other tool figures come from the starts before the mends: the frozen starts of the run records named beside each figure, whose RTL is that of commit 3a70bbe. The revised router's figures come from the method of commit 83bfbd5, and the tool has not run on any of the revised router's new starts. Since 1.0 the
+The tool reports version 2.0 (`bin/pdnaugment --version`), but release 2.0's run of `make full` has not been made (known issue 23). The test blocks' RTL has since been mended (resets that assert and release on the clock of the logic they clear, and a round-robin pointer per class at each switch stage of the revised router), and every block was laid out again from it (run record "Test blocks laid out again after the RTL mends"). A network reset of one cycle of each clock then let a host request taken before it leave the router after it (design review R35). With that mended, the four routers were laid out once more, with setup repaired to 20 ps over the flow's estimate, and the full and reduced routers' new starts meet every timing check (run record "Test blocks laid out again after the short-reset mend", known issue 28). The scratchpad's flow now estimates with layer capacitance fitted to its own extraction, repairs hold between its clocks with one corner loaded, routes resistance-aware globally and routes every net again after the repair, but no start of it has yet been made with these settings (known issue 33). The tool has not run on the starts laid out after the short-reset mend. The tool at commit 8471d1e has run on the earlier new starts of the full router and the scratchpad, laid out by the flows of commits f0e387c and 73be944 (run record "The tool on the starts laid out after the RTL mends"). Since commits e84996c and 4a2f628, every clock net and signal net with 1 ps of margin or less gets no coupling budget. On the full router's earlier new start it meets 66 of 68 bars and misses the cells-over-budget bar in func-upper and aux-upper (known issue 32). On the scratchpad it wrote no edits again (known issue 20). Its figures are in the first column of the table below. The other tool figures come from the starts before the mends: the frozen starts of the run records named beside each figure, whose RTL is that of commit 3a70bbe. The revised router's figures come from the method of commit 83bfbd5, and the tool has not run on any of the revised router's new starts. Since 1.0 the
 selection's caps count work and the wall clock is only a safety stop (exit 3), each reroute session reads a DEF cut
 to its window and holds the nets whose wiring meets its area, every reroute is checked against the whole die before
 the splice, a timed-out session runs once more and then stops the run, the timing bar counts every newly failing
@@ -107,4 +107,4 @@ in func-upper at the frozen start and on its output. `runs/pictures/router_full_
 30. Router bench. Verilator 5.046 leaves out the `offer == null` test of the bench's host process, so an offer that the tile has not yet taken can be replaced by a new one in every run; it is left as it is, because a fix would change the func and aux stimulus and so the workload. In the reduced revised tile each class has one channel per port, so the priority runs there cannot tell the first version of the switch from the mended one, and are checked against planted faults instead. No priority run watches the local port. signoff's mutants check of the reduced revised router catches 15 of 20 control mutants (bar 14); its catch of one of them rests on two early request flits, and two survivors are equivalent by argument only, since signoff's prover stopped at its limit.
 31. One unit test is a listed miss, kept in and marked as expected to fail (strict, so it fails the suite once it passes): `test_kept_record_reverted_by_re_timing_shows_as_removed_timing` in `tests/unit/test_reapply_spec.py`. Its case reapplies a list made at 3 ns onto gcd under the kit's own 310 ps clock and expects re-timing to revert a record. Since signal nets with 1 ps or less of setup, hold or slew margin get no coupling budget, the list's 20 straps there are all dropped for their coupling before re-timing (353 such nets), so no record is reverted and the report of a revert in `reapply` is not exercised by any test. Nets with no load are no longer counted among them: the timer gave an unloaded input port the input delay as its slack (-0.6 ns), which had dropped a strap of the planted case for its coupling.
 32. On the full router's new start the tool misses the cells-over-budget bar: 6,428 cells over the 33.2 mV budget in func-upper (worst 41.7 mV at `hold11023`, at (15.7, 3.2) um in the bottom-left corner; the model's group there holds 6,344 cells) and 2,755 in aux-upper (worst 37.3 mV at `clkbuf_leaf_367_clk_router`), where the frozen start's run met the bar in every variant (run record "The tool on the starts laid out after the RTL mends"). The trial of refused metal tried 1,517 candidates and kept 135; the first trial re-timing found 214 worse endpoints. The judged trade-off state `trade1` brings the corner to 31.9 mV, but at a timing cost: setup at the slow corner goes from -4.31 to -4.97 ps, with two endpoints newly failing by up to 2.9 ps, and recovery's worst slack falls by 1.8 ps. The two endpoints lie at about (35, 63) and (40, 66) um, and which nets of their paths the corner's metal meets was not traced. Nothing further has been tried.
-33. The scratchpad has no start with its present flow settings. Its earlier new start missed setup by 127.2 ps and hold by 69.3 ps at the slow corner, against 98.7 and 33.0 ps on the frozen start. The causes found (run records "Test blocks laid out again after the short-reset mend" and "Scratchpad laid out with resistance-aware global routing") are that the flow's global-route estimate, with the platform's layer capacitance, put the worst 300 endpoints 63 ps above their extracted slack; that the flow leaves the hold checks between `clk_core` and `clk_dma` out (design review R31); and that global routing took the wires from the banks' read pins, which the macro drives with no resistance, up to 3.3 times their span, so that with the fitted capacitance the repair after global routing stalled on those paths at -340 ps of the estimate. The flow now estimates with capacitance fitted to the block's own extraction, repairs those hold checks with one corner loaded after the tree stage, routes resistance-aware for the tenth of nets with the least slack, and repairs the worst tenth of the failing endpoints after global routing. The run with these settings ended that repair at -58.8 ps of the estimate with 77 endpoints failing (on the earlier new start the estimate's worst slack was 49 ps below sign-off's), and then stopped before writing the stage's database: after the last incremental pass, which ended with congestion, the antenna repair left no global routes for the estimate that follows it (EST-0005), and the flow now skips that step, which found nothing to repair on this platform. With every failing endpoint the same repair stood at -111 ps after 2 h 11 min. So no start was laid out, and whether the settings bring the misses within the frozen start's is not known. Until one is, the scratchpad's misses are those of the earlier new start.
+33. The scratchpad has no start with its present flow settings. Its earlier new start missed setup by 127.2 ps and hold by 69.3 ps at the slow corner, against 98.7 and 33.0 ps on the frozen start. The causes found (run records "Test blocks laid out again after the short-reset mend" and "Scratchpad laid out with resistance-aware global routing") are that the flow's global-route estimate, with the platform's layer capacitance, put the worst 300 endpoints 63 ps above their extracted slack; that the flow leaves the hold checks between `clk_core` and `clk_dma` out (design review R31); that global routing took the wires from the banks' read pins, which the macro drives with no resistance, up to 3.3 times their span, so that with the fitted capacitance the repair after global routing stalled on those paths at -340 ps of the estimate; and that the incremental passes of global routing after the repair end with congestion and detour the nets that the repair touched, which no repair follows (the estimate read -219.4 ps after them, where the repair had ended at -58.8 ps). The flow now estimates with capacitance fitted to the block's own extraction, repairs those hold checks with one corner loaded after the tree stage, routes resistance-aware for the tenth of nets with the least slack, repairs the worst tenth of the failing endpoints after global routing, skips the antenna repair after it (which after a congested pass left no global routes for the estimate, and found nothing to repair on this platform), and ends the global-routing stage by routing every net again in full, which gave -61.2 ps of setup and +11.5 ps of hold in the estimate, with no overflow. Detailed routing from that pass (run C, flow of commit 03d6c88, whose stage database had the last step applied in a process of its own) converged slowly: 496 markers after its 16th iteration and 3,473 after its 17th, after its 15th 538 of 544 in three 20 um squares of the middle tier gaps, at up to 20 minutes an iteration, against 111 markers after the 10th on the routes of the congested passes. The full pass puts less wire on M6 and M7 and more on M2 and M3 than the stage's first pass, and why was not found. The routing was stopped at the landing time. So no start was laid out, and whether the settings bring the misses within the frozen start's is not known. Until one is, the scratchpad's misses are those of the earlier new start.

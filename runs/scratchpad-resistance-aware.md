@@ -93,7 +93,28 @@ the global-route estimate, as within the stage), which read -219.43 ps before an
 probe had; detailed routing and the final stage then ran through make from it. A rebuild from committed files runs
 the same script inside the stage, where it was not run.
 
+## Detailed routing after the full pass
+
+Detailed routing of run C from the full pass's routes (12 threads, from 03:01) left these markers after its 0th to
+17th iterations: 28,947, 13,407, 13,813, 5,302, 3,721, 2,993, 2,483, 1,999, 1,712, 1,646, 1,148, 997, 790, 760, 563,
+544, 496 and 3,473. An iteration took 3 to 7 minutes up to the 8th, 7 to 15 minutes from the 9th to the 15th and 20
+minutes for the 16th, with 1.4 to 2 of the 12 threads busy from the 9th on. After the 15th iteration, 538 of the 544 markers lay in
+three 20 um squares of the middle tier gaps (x 60 to 80 um, y 100 to 140 and 160 to 180 um), mostly end-of-line
+keep-out, shorts and end-of-line spacing on M2 to M4. On the stage's own routes, the same detailed routing had left
+111 markers after its 10th iteration. The routing was stopped at the landing time, in its 18th iteration.
+
+The full pass puts less wire on the upper layers than the stage's first pass did: M7 at 24.9% of its capacity against
+28.7%, M6 32.1% against 33.5%, M3 58.3% against 54.9%, M2 38.1% against 36.1%. Summed over the guides' boxes (half
+perimeters), M7 holds 92,019 um against 150,115 um on the stage's routes, M6 124,252 against 174,487, M3 263,587
+against 246,978 and M2 274,457 against 259,170; inside the three squares M2 holds 29,467 against 27,221 um and M3
+27,567 against 25,997, and M4 to M7 hold less. Why the full pass of the repaired netlist keeps less on M7 than the
+first pass of the unrepaired one was not found. It is not the estimate that stands before it: the same full pass with
+`grt_pre.tcl`'s placement estimate in place of the global-route estimate gave the same routes (-61.20 ps, the same
+usage on every layer), since global routing takes the slack that chooses its critical nets from its own partial
+routes.
+
 ## Not run
 
-- Detailed routing, the final stage and sign-off of any start with these settings. The scratchpad's figures remain
-  those of the earlier new start (setup -127.2 ps, hold -69.3 ps at the slow corner).
+- Detailed routing to its end, the final stage and sign-off of any start with these settings. The scratchpad's figures
+  remain those of the earlier new start (setup -127.2 ps, hold -69.3 ps at the slow corner).
+- Detailed routing of the stage's routes without the full pass to its end, and its sign-off.
