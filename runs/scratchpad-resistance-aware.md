@@ -113,6 +113,10 @@ first pass of the unrepaired one was not found. It is not the estimate that stan
 usage on every layer), since global routing takes the slack that chooses its critical nets from its own partial
 routes.
 
+A probe of the full pass with M2 to M4 derated by 0.35 instead of the quarter, to take wire out of the tier gaps, left
+26 overflowing edges (17 on M7) and a total of 1,238,502 demand against 1,065,971, and the estimate read -811.8 ps of
+setup and -9.3 ps of hold; it was not taken further.
+
 ## Not run
 
 - Detailed routing to its end, the final stage and sign-off of any start with these settings. The scratchpad's figures
